@@ -129,16 +129,18 @@ these forms and forwards the eCPRI message that they carry.
      - For types 0 (IQ data) and 2 (real-time control), the stream ID (eAxC ID, 2 bytes) and the sequence ID (2 bytes, the first of which is the sequence number)
 
 The message is the common header and its payload, ``4 + payload size``
-bytes, and starts at byte 14 (untagged) or byte 18 (one VLAN tag). Bytes of
+bytes, and starts at byte 14 (untagged) or byte 18 (one VLAN tag). The
+reserved header bits are ignored. Bytes of
 the frame after the message are Ethernet padding, and are removed. The
 partition forwards exactly the message, realigned so that the common header
 is byte 0 of the first beat. A frame whose ``tlast`` comes before the end of
 the message is a short frame. Its message is forwarded at its stated length
 with zero bytes in place of the missing ones, and counted.
 
-Each frame ends in one of these outcomes. Every frame is counted once in
-``RX_FRAMES`` and once in exactly one of the other counters, except
-``SHORT_FRAMES`` and ``MAC_RESET_CUTS``, which count forwarded frames again.
+Each frame ends in one of these outcomes. Every frame whose start the
+partition has seen is counted once in ``RX_FRAMES`` and once in exactly one
+of the drop or forward counters. ``SHORT_FRAMES`` and ``MAC_RESET_CUTS``
+count forwarded messages again.
 
 .. list-table::
    :header-rows: 1
@@ -146,13 +148,13 @@ Each frame ends in one of these outcomes. Every frame is counted once in
    * - Condition, checked in this order
      - Outcome
      - Counter
-   * - The frame ends before byte 8 of the message
+   * - The frame holds fewer than the first 8 bytes of the message
      - dropped
      - ``DROP_RUNT``
    * - Ethertype, after at most one VLAN tag, is not ``0xAEFE``
      - dropped
      - ``DROP_ETHERTYPE``
-   * - Revision is not 1, or C is 1
+   * - Revision is not 1, C is 1, or the payload size is below 4
      - dropped
      - ``DROP_HEADER``
    * - Message type is not 0, 2 or ``0x80``
@@ -169,8 +171,14 @@ Each frame ends in one of these outcomes. Every frame is counted once in
      - ``FWD_FRAMES``
 
 The runt check is made on the bytes present, so a frame that ends before its
-Ethertype is a runt. A forwarded message is never dropped later. Messages of
-one port that reach one lane keep their order, so do messages of one port to
+Ethertype is a runt. A MAC reset ends a frame as ``tlast`` would, except that
+a forwarded message cut by it is counted in ``MAC_RESET_CUTS`` and not in
+``SHORT_FRAMES``. Its message carries the bytes that reached the parser and
+then zero bytes. Beats still in the staging FIFO at the reset are lost.
+
+A forwarded message is never dropped later, except configuration messages
+from ports 1 to 7 (see Configuration). Messages of one port that reach one
+(lane, carrier) queue keep their order, and so do messages of one port to
 the configuration decoder.
 
 Stream table
@@ -219,7 +227,8 @@ checker never drops a message.
      - written as zero by the checker
 
 If ``seen`` is 1 and the sequence number differs from the expected one, the
-error count and ``SEQ_ERRORS`` go up by one. The entry is then written with
+error count and ``SEQ_ERRORS`` go up by one. ``SEQ_ERRORS`` counts even when
+the entry's error count is saturated. The entry is then written with
 ``seen`` 1 and the expected number set to the received one plus 1, modulo
 256. A stream's first message after its entry was cleared is never an
 error.
@@ -230,8 +239,9 @@ Lane output
 A lane carries the messages aimed at it, one beat per cycle at most. Beats of
 different carriers may interleave. Within one carrier, messages arrive whole
 and in order of their grant. ``tdest`` gives the carrier on every beat.
-``tkeep`` and ``tlast`` follow from the message's payload size. Byte 0 of
-the first beat is byte 0 of the eCPRI common header.
+``tkeep`` and ``tlast`` follow from the message's payload size, and bytes
+outside ``tkeep`` are zero. Byte 0 of the first beat is byte 0 of the eCPRI
+common header.
 
 After a core reset, each lane sends one null transfer on every carrier, in
 carrier order 0 to 15, before any message. A null transfer has ``tdata``
@@ -265,8 +275,10 @@ and its last beat frees it.
 
 Latency, from the cycle in which the partition presents a beat to the
 crossbar to the cycle in which it is written into the destination queue,
-is 5 cycles without contention and never more than 8 for a beat that meets
-no other traffic. The latency monitor (``LAT_MAX``) reports it.
+is 5 cycles without contention and without transit registers, and never more
+than 8 for a beat that meets no other traffic. The latency monitor
+(``LAT_MAX``) reports the largest value seen on beats written to lane
+queues. It is 8 bits wide and saturates at 255.
 
 Configuration
 -------------
@@ -290,7 +302,8 @@ same message type on ports 1 to 7 is dropped in the top and counted in
 
 ``N`` must be 1 to 8. A message with more commands is executed, but it
 stalls the traffic of port 0 behind it until the decoder has room. A
-command occupies one beat.
+command occupies one beat. Bytes after the last whole command are ignored,
+and a message without a command gets no reply.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +331,8 @@ previous one have arrived.
 
 A write and a later read of the same register, in one message or in two,
 return the written value. A command takes effect before the reply to it is
-sent.
+sent. A read or clear of port 0's ``RX_FRAMES`` or ``FWD_FRAMES`` within a
+configuration message may or may not include that message itself.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -406,7 +420,7 @@ Top registers
    * - ``0x001``
      - ``LAT_MAX``
      - read, write clears
-     - largest crossbar latency in cycles since the last clear
+     - largest crossbar latency in cycles since the last clear, zero until a beat has been written after it
    * - ``0x002``
      - ``VENDOR_DROPS``
      - counter
@@ -429,7 +443,8 @@ Resets
 
 ``core_rst_n`` resets every core-clock register of the top and of the eight
 partitions. ``mac{p}_rst_n`` resets the MAC-clock registers of partition
-``p``. Either reset can be asserted alone, at any time.
+``p``. Either reset can be asserted alone, at any time, and must be held
+for at least 8 cycles of the slower of ``core_clk`` and the MAC clock.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,676 @@
+Garfish-FHR specification
+=========================
+
+Garfish-FHR is the eCPRI fronthaul stream router of the distributed-unit SoC.
+It joins eight 25GbE MAC ports to eight baseband lanes, and it is built in
+ASAP7 without the SLVT implant, at 900 MHz, with about 200,000 cells and 48
+SRAMs. The design has two levels. The port partition ``fhr_port`` is hardened
+once and placed eight times (``u_port0`` to ``u_port7``). The top ``fhr_top``
+holds the 8x8 crossbar, its allocator, the configuration decoder and the
+status port, in a spine between two rows of four partitions.
+
+What you see at the ports and in the registers is defined in the Garfish-FHR
+interface specification, which this document does not repeat. The sizes below
+are planning values until the first synthesis and placement of each level
+replace them. No synthesis, placement or later run has been made yet.
+
+Data flow
+---------
+
+A beat is 64 bits of frame data. Each beat takes this path:
+
+1. The MAC writes the staging FIFO in the MAC clock domain. The FIFO is
+   asynchronous, ``STAGING_DEPTH`` beats deep, with Gray-coded pointers
+   behind two-flop synchronizers.
+2. The parser reads the FIFO at up to one beat per core cycle. It finds the
+   Ethernet header, at most one VLAN tag and the eCPRI common header, keeps
+   IQ data (type 0), real-time control (type 2) and the vendor-specific
+   configuration type (``0x80``), and drops all other frames with a counted
+   reason. It forwards exactly the message length stated in the header (4
+   bytes plus the payload size). Ethernet padding is trimmed, and a frame
+   that ends early is padded to that length and counted.
+3. The stream table maps the eAxC ID to a lane and a carrier queue. A miss
+   drops the frame and counts it.
+4. The sequence checker reads the stream's expected sequence number and
+   error count, compares, and writes both back. It never drops a message.
+5. The crossbar sender passes the message to the top over a credit link,
+   cut-through, at most one beat per cycle.
+6. In the top, each crossbar input has a 5-entry input buffer. The
+   allocator arbitrates on the buffer heads, and a granted beat crosses the
+   crossbar to the destination partition.
+7. The destination partition's queue manager writes the beat into its
+   carrier queue and drains the queues to the lane as 64-bit AXI4-Stream,
+   one beat per cycle.
+
+A message is forwarded from the eCPRI common header on. The Ethernet and VLAN
+headers are removed and the message is realigned so that the common header is
+byte 0 of the first beat.
+
+Port partition
+--------------
+
+The partition contains two clock domains. Only the write side of the staging
+FIFO, the synchronizer of its read pointer, ``rx_tready`` and the MAC reset
+synchronizer run on ``mac_clk``. Everything else runs on ``core_clk``.
+
+.. list-table:: Units of the partition
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Contents
+   * - Staging FIFO
+     - ``mac_clk`` write, ``core_clk`` read
+     - ``STAGING_DEPTH`` x 73 bits (data, keep, last) in flops, Gray pointers, reset hand-over in both directions
+   * - Parser
+     - ``core_clk``
+     - Header checks, realignment register, byte counter of the message, drop counters
+   * - Stream lookup
+     - ``core_clk``
+     - Stream table (``fhr_sram_256x32``) and the tag compare
+   * - Sequence checker
+     - ``core_clk``
+     - Sequence table (``fhr_sram_256x32``), compare and write-back
+   * - Crossbar sender
+     - ``core_clk``
+     - Sender register at the pins, credit counter of the input buffer (0 to 5)
+   * - Queue manager
+     - ``core_clk``
+     - Receive register, four banks (``fhr_sram_256x64``), 16 queue pointers and byte counters, read arbiter, credit return
+   * - Lane output
+     - ``core_clk``
+     - Three-entry output buffer at the east edge, null-transfer sequencer
+   * - Register block
+     - ``core_clk``
+     - Configuration bus registers, counters, table access arbiter
+
+The front end is a short pipeline. The realignment needs the previous beat,
+because an untagged message starts at byte 6 of frame beat 1 and a tagged one
+at byte 2 of frame beat 2. Both tables are indexed by the low byte of the eAxC
+ID, which is known once message byte 5 has been parsed. The two tables are
+read in the same cycle.
+
+.. list-table:: Partition front-end stages, for the beat that completes message byte 7
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - F0
+     - FIFO read register loaded
+   * - F1
+     - Ethertype, header and type checks. Realignment register loaded. Table addresses registered
+   * - F2
+     - Both tables read. Tag compare and sequence compare, which is all the logic allowed after the 218 ps access
+   * - F3
+     - Drop or forward decision registered. Sequence entry written back
+   * - F4
+     - Sender register loaded (``xbi_valid``), which is cycle 0 of the latency table
+
+Beats of the message wait in the realignment register and the F2 and F3
+registers until the decision. A partition that is held off by the crossbar
+keeps about three beats in these registers, beside those in the staging FIFO
+and the input buffer. A read-modify-write of the sequence table is in flight
+from F1 to F3. The shortest frame that reaches a table is 22 bytes, three
+beats, so two read-modify-writes of one port never overlap.
+
+Top
+---
+
+.. list-table:: Units of the top
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - Input buffers
+     - One per crossbar input, 5 entries of 72 bits plus the destination, and a credit register back to the sender
+   * - Allocator
+     - Eight output arbiters (round robin), grant registers, 128 credit counters (0 to 64), 128 packet locks, the credit count of destination 8
+   * - Crossbar
+     - Hold register per input, 72-bit 8x8 multiplexer, output register per output
+   * - Configuration decoder
+     - Command buffer of 8 entries, reply buffer, top registers, configuration bus master
+   * - Latency monitor
+     - Age of each buffered beat, ``LAT_MAX``
+   * - Status port
+     - Output register and ready register, placed at the east edge
+
+Crossbar beat
+~~~~~~~~~~~~~
+
+The crossbar moves 72 bits. The destination travels beside the beat on
+``xbi_dest`` (lane 0 to 7, or 8 for the configuration decoder) and does not
+cross the crossbar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:0
+     - Message data, byte 0 in bits 7:0
+   * - 67:64
+     - Carrier
+   * - 68
+     - Last beat of the message
+   * - 71:69
+     - Valid bytes of a last beat, 0 meaning 8
+
+Allocator, credits and locks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each output is granted once per cycle, to one input, by round robin among the
+eligible inputs. An input is eligible for an output when its buffer head is
+valid and aimed at that output, the carrier's credit count is above zero, and
+the carrier's packet lock is free or held by that input. The first beat of a
+message takes the lock and its last beat frees it. The lock belongs to the
+queue (lane and carrier), so beats of different carriers interleave on one
+output, while a message never shares its queue with another. Each input
+requests only the output of its head beat, and no input is granted by two
+outputs.
+
+Each (lane, carrier) queue starts with 64 credits, one for each slot. A grant
+takes one. The queue manager of the lane returns one on ``qcr_valid`` and
+``qcr_carrier`` for each beat that it reads out of its banks. A credit never
+stands for a slot that is still occupied. Each counter has one owner, the
+allocator, which applies a grant and a return in the same cycle together.
+Arbitration, the credit check and the lock check fit in one period because the
+grant register is fed only from registers.
+
+Configuration beats from partitions 1 to 7 (destination 8 on an input other
+than 0) are dropped at the input buffer without a grant and counted in
+``VENDOR_DROPS``. Their entries are freed at once, and the sender's credits
+come back as for a granted beat.
+
+The credit and lock protocol is model-checked before its RTL is written. Two
+Murphi models, run by ``make model``, cover the messages between senders,
+allocator and queue managers (two inputs, one lane, two carriers, two credits,
+resets included) and the allocator pipeline cycle by cycle. The protocol
+models document records what they check and what they leave out.
+
+Credit link and input buffer depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link from a sender to its input buffer runs on credits, and the sender
+starts with one credit per buffer entry. A credit travels this loop:
+
+1. The sender register presents the beat.
+2. The beat is written into the input buffer.
+3. The beat is granted and leaves the buffer. The credit register is loaded.
+4. The sender sees the credit and can present a new beat in the next cycle.
+
+The loop is 4 cycles, so 4 entries carry one beat per cycle with nothing to
+spare. With 4 entries, one more register anywhere in the loop lowers the link
+to 4/5 = 0.8 beats per cycle. The buffer therefore holds 5 entries. A transit
+register on the route adds one cycle in each direction, and so two entries.
+The input buffer depth is ``5 + 2 x T`` for ``T`` transit registers.
+
+Latency
+~~~~~~~
+
+Latency counts from the cycle in which the partition presents a beat to the
+crossbar (the request) to the cycle in which the beat is written into the
+destination's queue bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - The sender register presents the beat (``xbi_valid``)
+   * - 1
+     - The beat is written into the top's input buffer
+   * - 2
+     - The grant register and the input's hold register are loaded
+   * - 3
+     - The crossbar output register is loaded
+   * - 4
+     - The destination partition's receive register is loaded
+   * - 5
+     - The beat is written into its queue bank
+
+Against the budget of 8 cycles, 3 cycles are spare. Writes have priority over
+reads in the banks, which fixes cycle 5. A route that cannot make one cycle
+gets a transit register, which costs one cycle of the spare three and, on the
+sender's link, two input buffer entries. The latency monitor takes the cycles
+that each granted beat waited in its input buffer and adds the 5 fixed cycles,
+and ``LAT_MAX`` keeps the largest value since it was cleared.
+
+Lane throughput
+~~~~~~~~~~~~~~~
+
+A MAC delivers 64 bits per MAC cycle, which is 390.625 / 900 = 0.434 beats per
+core cycle. Each crossbar input and output moves one beat per cycle, and eight
+ports, each aimed at a different lane, pass at line rate.
+
+A carrier queue takes one message at a time, so a lane fed from a single
+carrier gets only the rate of the sender that holds the lock. While a sender
+waits for the lock it fills up and holds about 16 beats (8 in the staging
+FIFO, 5 in the input buffer and about 3 in the front-end registers). When it
+takes the lock, these leave at one beat per cycle while the MAC refills behind
+them at 0.434, which lasts 16 / (1 - 0.434) = 28 cycles. The rest of the
+message follows at 0.434. A 1,500-byte frame carries a message of 186 beats,
+which takes 28 + (186 - 28) / 0.434 = 392 cycles. A single-carrier lane thus
+receives 186 / 392 = 0.47 beats per cycle. Very long messages tend to 0.434.
+
+A lane reaches one beat per cycle when the traffic aimed at it uses at least
+three of its carrier queues, because two senders supply at most 2 x 0.47 =
+0.95 beats per cycle and three supply 3 x 0.434 = 1.30. The throughput
+requirement is measured with each port on a different carrier of the one lane.
+The single-carrier rate is measured too, and this section is where it is
+stated.
+
+Queue manager and lane output
+-----------------------------
+
+Each lane has 16 carrier queues of 64 beats, 1,024 slots in four banks of 256
+x 64. Slot ``s`` of carrier ``c`` is in bank ``s mod 4`` at row ``{c, s div
+4}``. Consecutive beats of one queue fall in consecutive banks.
+
+Each cycle the queue manager makes one write, which has priority, and one
+read, taken round robin among the queues whose head is not in the bank being
+written. A queue that is read and written at once loses its read only when its
+occupancy is a multiple of four. Its occupancy then grows by one, and its head
+and tail fall in different banks again. A single queue therefore still drains
+at one beat per cycle.
+
+A slot holds the 64 data bits only. The read side rebuilds ``tlast`` and
+``tkeep`` from the payload size in the first beat of each message (bytes 2 and
+3), with a byte counter per queue that starts at 4 plus the payload size and
+goes down by 8 per beat. A beat is the last when the count before it is 8 or
+less, and that count is its number of valid bytes. The carrier goes out on
+``tdest``.
+
+The lane output buffer sits at the partition's east edge. Its output register
+advances on the raw ``lane_tready``, and only the ready toward the queue
+manager is registered. That ready is decided one cycle after the buffer state
+that it reflects, and a beat lands in the buffer one cycle after its bank
+read. While ``lane_tready`` is low, the buffer must therefore take the beat in
+its output register and two beats already committed, so it holds three
+entries. With two entries the queue manager could read only every other cycle.
+The input path from ``lane_tready`` to the buffer's enable has 1,111 - 450 -
+33 = 628 ps.
+
+After a core reset, the lane output sends one null transfer per carrier,
+carriers 0 to 15 in order, before the first beat from the banks, because the
+baseband may still hold an open message on any carrier.
+
+Configuration path
+------------------
+
+Partition 0 passes the configuration message to destination 8. The decoder
+reads the first beat (common header and reserved word) as it arrives and
+returns its credit at once. Each later beat is one command and waits in the
+8-entry command buffer. Destination 8 starts with 8 credits, equal to the
+command buffer, and a message carries at most 8 commands. A message therefore
+does not hold port 0's input buffer while it executes. The header beat's
+credit is back within a few cycles, long before the ninth beat of a message
+can follow at 0.434 beats per cycle (about 18 cycles after the header).
+
+The decoder executes one command at a time. Top registers are local. A
+partition access goes over the configuration bus (``cfg_req_*`` and
+``cfg_rsp_*``), which is registered at both ends and carries one access at a
+time. In the partition, a table access waits until the table has no lookup or
+read-modify-write in flight and holds off new lookups while it waits. This
+order keeps a decoder write from being overwritten by a stale write-back. One
+reply per command goes into the reply buffer, and the status port drains it.
+The host sends the next message after the replies to the previous one, as the
+interface specification requires.
+
+After a core reset, each partition writes zero to all 256 rows of both tables,
+the two tables in parallel, which takes 256 cycles. ``rx_tready`` stays low
+until the clear has finished, and no frame meets power-up contents.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Per partition
+     - Total
+     - Power for IR
+   * - Stream table
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 1
+     - 8
+     - 2 mW
+   * - Sequence table
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 1
+     - 8
+     - 2 mW
+   * - Queue banks
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - 4
+     - 32
+     - 4 mW
+
+Each SRAM sits behind its wrapper (``fhr_sram_256x32``, ``fhr_sram_256x64``).
+Both macros have typical-only views. Sign-off derates them by 10%, and figures
+that rest on them are estimates. Their access time is 218 ps (estimate), and
+no logic sits between a read and the next register beyond a compare or a
+multiplexer.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, ``func``
+     - Period, ``shift``
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - 33 / 8 ps
+   * - ``mac0_clk`` to ``mac7_clk`` (``mac_clk`` in the partition)
+     - 2.56 ns (390.625 MHz)
+     - 10 ns
+     - 77 / 8 ps
+
+Each MAC clock is asynchronous to the core clock and to the other MAC clocks.
+Signals cross only through ``fhr_sync`` and the staging FIFO. Clock gates are
+the kit's ICG behind ``fhr_clock_gate``, with the test enable on ``scan_en``.
+
+Staging FIFO depth
+~~~~~~~~~~~~~~~~~~
+
+Within a frame the MAC writes one beat per MAC cycle. After a slot is written,
+its release takes 5 to 7 further MAC cycles to reach the MAC, through the
+pointer synchronizers in both directions and the registered ``rx_tready``. A
+slot therefore carries one beat every 8 MAC cycles at worst, and 8 slots are
+needed for line rate. With 4 slots the MAC would be held off for half of each
+long frame. ``STAGING_DEPTH`` is 8 (planning value), and the first synthesis
+may raise it up to 12. A depth that is not a power of two uses a pointer code
+that changes one bit per step, the wrap included. Each beat of depth costs 73
+flops and their read multiplexer, and the depth moves the partition's size
+more than any other parameter (from 8 to 12 beats adds about 300 flops).
+
+Resets
+~~~~~~
+
+The resets are ``core_rst_n`` and ``mac0_rst_n`` to ``mac7_rst_n``, active
+low. Each is asserted asynchronously and released through a reset synchronizer
+(``fhr_reset_sync``) in its domain. Registers take a synchronous reset from
+the synchronizer, because no scan flop in the kit has an asynchronous reset.
+Each reset is also brought into the other domain of the staging FIFO, and both
+FIFO pointers and their synchronized copies are held clear while either side
+is in reset. No port accepts a transfer while the logic behind it is in reset.
+
+A reset of the core domain alone has these effects:
+
+* All core-clock registers of the top and the eight partitions are reset.
+  Messages in flight are lost, the lanes and the status port stop, and each
+  ``rx_tready`` falls once the core reset has reached the MAC domain.
+* After the release, each partition clears both tables in 256 cycles, and
+  each lane sends its 16 null transfers before new data.
+* ``rx_tready`` rises only after the clear, once the MAC side has seen the
+  core side's acknowledgement of the end of both resets through
+  ``fhr_sync``.
+
+A reset of one MAC domain alone has these effects:
+
+* ``rx_tready`` of that port falls at once and the staging FIFO is emptied.
+  Beats that were still in the FIFO are lost.
+* A message that the partition was forwarding is padded with zero bytes to
+  its stated length, closed toward the lane, counted in
+  ``MAC_RESET_CUTS``, and so frees its carrier lock.
+* Other ports, the lanes, the tables and the core registers are not
+  affected. ``rx_tready`` rises after the core side acknowledges the release.
+
+After any reset the parser discards beats up to and including the next
+``tlast`` whose frame start it has not seen, because the MAC may resume in
+mid-frame.
+
+Modes
+~~~~~
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 and all clocks run at 10 ns (100 MHz). ``test_mode`` makes
+each reset synchronizer pass its reset pin straight through, which gives the
+tester control of the resets. There are 40 scan chains, four in each partition
+and eight in the top.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - Partition
+     - 93 x 140 um (1 : 1.5) at 54% utilization, counting cells, taps and SRAMs
+   * - Rows
+     - Ports 0 to 3 in the north row and 4 to 7 in the south row, west to east, with 10 um channels between partitions
+   * - Orientation
+     - North row R0, south row mirrored (MX), so that the spine side of each partition faces the spine
+   * - Spine
+     - Between the rows, 120 um tall. The crossbar is at its centre, with the allocator and the decoder beside it
+   * - Die
+     - 414 x 414 um
+   * - Keep-out
+     - 40 x 60 um, centred at one third of the die width and half its height, blocking cells and M1 to M7
+   * - Layers
+     - Partition signals and grid on M1 to M5, supply pins on M5. Top signals on M1 to M7, with M6 and M7 over the partitions. M8 and M9 carry the top's grid
+   * - Port traffic
+     - Ingress and lane buses cross the partitions of their own row on M6, with their repeaters in the channels
+
+Die
+~~~
+
+Four partitions and three channels take 4 x 93 + 3 x 10 = 402 um of width, and
+a margin of 6 um on each side for the pin rings makes 414 um. Two partitions
+and the spine take 2 x 140 + 120 = 400 um of height, and a margin of 7 um on
+each side makes 414 um. The die is square, which meets the near-square
+requirement with the 1.5 : 1 partitions.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The outline of 93 x 140 um is 13,020 um2, and at 54% it holds 7,031 um2 of
+cells, taps and SRAMs. The six SRAMs take 4 x 16.72 x 42 + 2 x 8.36 x 42 =
+3,511 um2. That leaves 3,520 um2 for 23,000 cells and their taps, an average
+of 0.153 um2 per cell. The SRAM pin channels (about 1,000 um2) hold only taps
+and buffers. The logic itself is placed at about 3,520 / (13,020 - 3,511 -
+1,000) = 41% density. All of these are planning values. The outline is derived
+again at 54% from the area of the first synthesis, with the SRAM arrangement
+below drawn, and is snapped to the 0.27 um row height.
+
+SRAM arrangement
+~~~~~~~~~~~~~~~~
+
+The SRAM pins are on M4 along one 42 um edge. Each 256 x 64 bank has 139
+signal pins (64 data in, 64 data out, 8 address, enable, write and clock) and
+each 256 x 32 table has 75. A pin channel is routed vertically on M3 (36 nm
+pitch) and M5 (48 nm pitch), which gives 27.8 + 20.8 = 48.6 tracks per um. One
+bank needs 139 / 48.6 = 2.9 um of channel. The 706 SRAM signals of a partition
+need about 14.5 um in all.
+
+Four banks standing side by side with their pins facing sideways need 66.9 um
+of width plus their channels, which does not fit the 93 um side. The banks are
+therefore placed in one row along the outer side as two back-to-back pairs,
+with the pin edges facing outward:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From west to east
+     - Width (um)
+     - Pins served
+   * - Channel
+     - 6
+     - 139 (needs 2.9 um)
+   * - Pair of banks, back to back
+     - 33.4
+     -
+   * - Channel
+     - 12
+     - 278 (needs 5.7 um)
+   * - Pair of banks, back to back
+     - 33.4
+     -
+   * - Channel
+     - 6
+     - 139 (needs 2.9 um)
+
+The row is 91 um wide and 42 um tall, and each channel uses about half its
+tracks. The two tables stand upright in the west half beside the parser, with
+their pins facing east toward it (150 signals, 3.1 um of channel).
+
+Keep-out
+~~~~~~~~
+
+The keep-out is centred at x = 138 um and y = 207 um and spans x = 118 to 158
+um and y = 177 to 237 um. The spine spans y = 147 to 267 um, and the keep-out
+lies inside it with 30 um free above and below, under the column of partitions
+1 and 5. The buses of partitions 0, 1, 4 and 5 must pass it in those two
+bands. Each partition has 156 bus wires (78 on the crossbar input and 78 on
+the crossbar output and credit return). A band carries those of partition 0
+and the input half of partition 1, about 234 wires, against 30 / 0.048 + 30 /
+0.064 = 1,094 horizontal tracks on M4 and M6. The longest bus, from partition
+0 or 4 to the crossbar, is about 250 um.
+
+Pin sides
+~~~~~~~~~
+
+On the die, ingress ports sit on the west edge and the lanes on the east edge,
+each in port order, with each MAC clock and reset beside its port. The status
+port is on the east edge between lanes 3 and 4. ``core_clk``, ``core_rst_n``,
+``test_mode`` and ``scan_en`` are at the centre of the south edge. The scan
+pins of the north row's chains are on the north edge, and those of the south
+row and the top on the south edge.
+
+.. list-table:: Partition pin sides
+   :header-rows: 1
+
+   * - Partition ports
+     - Toward
+     - Edge
+   * - ``rx_*``, ``mac_clk``, ``mac_rst_n``
+     - MAC
+     - West
+   * - ``lane_*``
+     - Lane
+     - East
+   * - ``xbi_data``, ``xbi_dest``, ``xbi_valid``, ``xbi_credit``
+     - Crossbar input
+     - Spine side, west half
+   * - ``xbo_data``, ``xbo_valid``, ``qcr_valid``, ``qcr_carrier``
+     - Crossbar output, credit return
+     - Spine side, east half
+   * - ``cfg_*``, ``core_clk``, ``core_rst_n``
+     - Configuration bus, clock
+     - Spine side, centre
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - Test
+     - Outer side
+
+Each partition port toward the spine has a register right behind the pin, so
+the top's wire gets most of the period. The ``rx_*`` data and the ``lane_*``
+outputs are registered at the pin as well, while ``lane_tready`` goes straight
+to the lane output buffer's enable.
+
+Port traffic over the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ingress buses (77 wires with clock and reset) run east over the partitions
+west of their destination, and lane buses (79 wires) run east from their
+partition to the die edge. Over any partition of a row, M6 carries at most
+three such buses, about 237 wires, against 140 / 0.064 = 2,187 tracks. The
+longest lane route is about 320 um, from partition 0 or 4 to the east edge.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the port registers. The
+top's clock tree must bring the partitions' flops to the same arrival as its
+own, and the tree targets are taken from the partitions' internal latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - External delay
+     - Left inside (period less delay and setup uncertainty)
+   * - ``rx*`` in and ``rx*_tready`` out
+     - 1,100 ps
+     - 2,560 - 1,100 - 77 = 1,383 ps
+   * - ``lane*`` out, ``lane*_tready`` in
+     - 450 ps
+     - 1,111 - 450 - 33 = 628 ps
+   * - ``status_*`` out and in
+     - 500 ps
+     - 1,111 - 500 - 33 = 578 ps
+
+A lane output needs about 275 ps (clock to output and a repeated 320 um
+route), which leaves about 350 ps of the 628 ps. The ``lane_tready`` path has
+the same route and the fanout of the output buffer's enable. These are
+planning values, to be read at the first full pass after clock tree synthesis.
+Before the clock tree, placed slack at SS must be within about 5% of the
+period (56 ps on ``core_clk``, 128 ps on the MAC clocks).
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Partition
+     - Top
+   * - Cells at synthesis
+     - 23,000 planned, limit 46,000
+     - 16,000 planned, limit 32,000
+   * - Static IR drop per rail
+     - 1%
+     - 2%
+   * - RVT share of cells
+     - at least 30%, 40% planned
+     - at least 30%
+   * - SLVT instances
+     - none
+     - none
+   * - Placed slack at SS before the clock tree
+     - within about 5% of the period
+     - within about 5% of the period
+
+Eight partitions and the top make 8 x 23,000 + 16,000 = 200,000 cells and 8 x
+6 = 48 SRAMs. Static IR drop adds from the top's M9 pins through the top's
+grid to the partitions' M5 pins and on through the partition's grid. The 3%
+per rail is therefore shared out as 1% in the partition and 2% in the top. At
+the SS supply of 0.63 V that is 6.3 mV and 12.6 mV. The top takes the larger
+share because its grid carries the current of all eight partitions across the
+die. For IR drop each partition's SRAMs draw 4 x 4 + 2 x 2 = 20 mW, 160 mW for
+the die (estimates, from the typical-only SRAM views).
+
+RVT is the first threshold voltage in the flow, which makes flops, clock
+buffers, ties and fill RVT. LVT goes only where a path needs it. The
+technology set-up copies the ASAP7 platform into the build folder without the
+SLVT libraries and changes nothing else, so no SLVT cell can be chosen at any
+step.
+
+Verification
+------------
+
+The reference model (package ``fhr_model`` in ``model/``) computes, from the
+interface specification, the outcome of each frame, the exact lane beats, the
+counters and tables, the configuration replies and the null transfers after a
+core reset, and the figures derived above. Its tests run with pytest. Where
+the interface specification leaves an outcome to timing, the model returns the
+set of allowed values, and where it gives no outcome, the model raises an
+error instead of guessing.
+
+The self-checking testbench is written from the interface specification, and
+its sustained workload run (``+test=workload``) measures the throughput and
+latency figures. The design review document lists the runs that cover each
+finding of the plan's review. None of these runs exists yet.

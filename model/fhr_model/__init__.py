@@ -1,0 +1,32 @@
+# Garfish-FHR reference model
+
+from .config import AnyOf, Command, LatencyReading, config_message, matches, read, write
+from .frames import Beat, ethernet_frame, pack_beats, pattern, stream_message
+from .lanes import LaneMessage, check_lane, null_transfers
+from .parser import Unspecified, parse_frame
+from .router import FrameResult, Router
+from .tables import sequence_entry, stream_entry
+
+__all__ = [
+    "AnyOf",
+    "Beat",
+    "Command",
+    "FrameResult",
+    "LaneMessage",
+    "LatencyReading",
+    "Router",
+    "Unspecified",
+    "check_lane",
+    "config_message",
+    "ethernet_frame",
+    "matches",
+    "null_transfers",
+    "pack_beats",
+    "parse_frame",
+    "pattern",
+    "read",
+    "sequence_entry",
+    "stream_entry",
+    "stream_message",
+    "write",
+]
