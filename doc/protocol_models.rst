@@ -1,0 +1,217 @@
+Protocol models
+===============
+
+The allocator in the top grants each crossbar output to one input per cycle. An input is eligible for an output when its input buffer head is valid and aimed at that output, the credit count of the (lane, carrier) queue is above zero, and the packet lock of that queue is free or held by the input. A first beat takes the lock and a last beat frees it. A grant takes a credit, and the lane's queue manager returns one for every beat that it reads out of the queue. The credit counters and the locks are read and written in the same cycle, so the protocol was checked with two Murphi models before the allocator RTL was written.
+
+Both models are in ``proto/`` and are run by Rumur. The first model describes the messages between senders, allocator and queue manager. The second model describes the allocator pipeline cycle by cycle. Both use the smallest size at which requests collide: two inputs, one lane, two carriers, two credits and two queue slots per carrier, and packets of one or two beats.
+
+Running the models
+------------------
+
+You run both models with ``make model``. The target installs the ``rumur`` package with apt-get if the command is missing, generates and compiles each verifier in ``build/proto/`` (C compiled with ``-O2 -mcx16``), and runs the verifiers one after the other with four threads. A model fails the target when it reports an error, prints no pass line or runs longer than 300 seconds. When both pass, the target writes the Rumur summary lines to ``build/proto/MODELS_PASSED``. The models are not part of CI.
+
+Message model
+-------------
+
+``fhr_credit_lock.m`` treats every step as one atomic message. Each sender chooses a carrier and a packet length of one or two beats, and writes beats into a two-entry input buffer. The allocator grants any eligible head. Granted beats travel to their queue in order, and each carrier has its own channel. The lane reads beats from any non-empty queue at any time, and the credit returns travel back as messages of their own.
+
+A MAC reset may occur in the middle of any packet. It is modelled as the partition finishing the cut packet with padded beats up to the stated length, so the top sees ordinary beats and a last beat. Inputs and carriers are scalarsets, so Rumur reduces states that differ only by their numbering.
+
+A message that the receiving state does not expect stops the check. The queue manager rejects a first beat inside an open packet, a beat outside a packet, a beat of another input, a beat out of order, a last flag away from the stated length and a write into a full queue. The allocator rejects a credit return when every credit is already home.
+
+Pipeline model
+--------------
+
+``fhr_alloc_pipeline.m`` has one rule, the clock edge. Its parameters are the inputs from outside the allocator in that cycle: whether each sender writes a beat and which packet it starts, and which queue the lane reads. Every register is loaded at the edge from registered values only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loaded at the edge from
+   * - Grant register and round-robin pointer
+     - arbitration on the registered buffer heads, credit counts and locks
+   * - Credit counter of each carrier
+     - the registered count, less one for a grant, plus one for a credit return leaving the return path
+   * - Lock of each carrier
+     - the granted beat. A beat is taken as a first beat when its input holds no lock on that queue
+   * - Input buffer
+     - the granted head is popped, and the sender's beat is written
+   * - Hold register of the granted input
+     - the granted head
+   * - Crossbar output register
+     - the hold register selected by the grant register
+   * - Receive register
+     - the crossbar output register
+   * - Queue
+     - the receive register (write), and the lane's read
+   * - Credit return path
+     - a two-register shift path from the queue read to the counter
+
+There is no stall on the beat path and no bypass anywhere. A credit return that reaches a counter is seen by arbitration one cycle later, and a lock change is seen one cycle later too. The same model was also run once with a three-register return path, and it passed with 911,746 states in 190 seconds.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - How it is checked
+   * - No credit is lost or duplicated
+     - invariant: for each carrier, the credit count plus the beats in flight, the beats in the queue and the credit returns in flight equals the credits at reset
+   * - No queue overflow
+     - assertion at every queue write, before the read of that cycle
+   * - Ownership
+     - invariant: a carrier lock is held exactly by the input that is in the middle of a packet on that carrier. A second invariant replays the beats in flight onto the queue's open packet and requires the result to agree with the lock
+   * - Data and order
+     - assertions at the queue write on the source, index, last flag and stated length of every beat
+   * - No grant without credit
+     - assertion in the pipeline model on the registered count of the granted carrier
+   * - Grant and return on one counter in one cycle
+     - both apply. A cover shows the case is reached, and the conservation invariant fails if either term is dropped
+   * - Round robin
+     - assertion in the pipeline model: an eligible input with priority wins, and an eligible input that loses has priority in the next cycle
+   * - Deadlock freedom
+     - Rumur's deadlock detection, an invariant that some progress rule is enabled unless the system is idle, and an invariant that every blocked head waits on a credit in flight or on a lock owner that is still sending
+   * - Every packet can finish
+     - Rumur liveness: from every reachable state, a state with every sender idle, every buffer empty, every lock free and every credit home can be reached
+
+Results
+-------
+
+The figures below are from ``make model`` on the project machine with four threads, while other jobs were running. The total time of the target, with generation and compilation, was 128 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``fhr_credit_lock``
+     - 198,131
+     - 972,716
+     - 7 s
+     - no error found
+   * - ``fhr_alloc_pipeline``
+     - 539,098
+     - 4,524,386
+     - 110 s
+     - no error found
+
+Every cover was hit in both models. The models found no fault in the protocol as planned. To show that the checks work, each check was made to fail once with a changed copy of a model, outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Model
+     - Check that failed
+   * - Lock check removed from eligibility
+     - both
+     - lock ownership invariant. With the invariants removed, the queue's "first beat inside an open packet"
+   * - MAC reset drops the rest of the frame
+     - message
+     - lock ownership invariant. With the invariants removed, the queue's "first beat inside an open packet"
+   * - Last beat does not free the lock, invariants removed
+     - message
+     - Rumur deadlock detection, and the liveness property when deadlock detection is off
+   * - Grant wins over a credit return in the same cycle
+     - pipeline
+     - credit conservation
+   * - Credit return wins over a grant in the same cycle
+     - pipeline
+     - credit conservation
+   * - Credit return bypassed into the credit check
+     - pipeline
+     - no grant without credit
+   * - Fixed priority instead of round robin
+     - pipeline
+     - round robin
+
+Decisions
+---------
+
+The RTL and the interface specification follow these decisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Question
+     - Decision
+   * - A grant and a credit return reach one counter in the same cycle
+     - Both apply, and the counter keeps its value. If either term wins, a credit is lost or created at every such cycle
+   * - Which credit count arbitration reads
+     - The registered count only. A return reaching the counter in the current cycle is not bypassed into the check. The bypass would keep credits correct, but it puts the return path into the one-period arbitration path
+   * - Width of a credit counter
+     - Seven bits per (lane, carrier), because the count runs from 0 to 64 and resets to 64
+   * - Scope of a lock
+     - One lock per (lane, carrier), a valid bit and a 3-bit owner, so carriers interleave on a lane while a queue holds one packet at a time
+   * - How the allocator knows a first beat
+     - The crossbar beat has no first flag. A head beat counts as a first beat when its input holds no lock on that queue. The ownership invariant shows this equals a packet flag kept per input
+   * - A single-beat packet
+     - It must pass the lock check like any other beat. It neither takes nor keeps the lock
+   * - When the lock is freed
+     - At the grant of the last beat, not at the queue write. This is safe because every beat to one lane takes the same fixed path of hold register, crossbar output register and receive register. A transit register may be added on a whole link, but not between one input's hold register and the crossbar
+   * - A MAC reset cuts a frame
+     - The partition pads the message to its stated length and sends a last beat, which frees the lock. The allocator never clears a lock because of a MAC reset, and it uses no MAC reset
+   * - A core reset
+     - Allocator, input buffers, return path and queues reset together, with every counter at 64 and every lock free. The null transfers that a lane sends after reset return no credit
+   * - Room for a queue write
+     - A write does not count on a slot that a read frees in the same cycle. The credits alone keep the queue from overflowing
+
+What the models leave out
+-------------------------
+
+The models check the lock and credit protocol of one lane at the smallest colliding size. You should know what they do not cover.
+
+* Credits and queue slots are 2, not 64, and packets have at most two beats. A MAC reset therefore cuts a packet just before its last beat.
+* Only two inputs and one output are modelled. Arbitration among eight inputs, the other seven outputs and destination 8 (the configuration decoder, with its own credit count) are not modelled. The round-robin check is exact only for two inputs.
+* The sender's credit link to its input buffer (a 4-cycle loop and 5 entries) is replaced by a buffer of two entries that a sender may write whenever it has room.
+* The pipeline model has no MAC reset, because the top sees a padded frame as ordinary beats and the sender already chooses freely when to send. The message model covers the reset.
+* Neither model has a core reset rule. A core reset of everything together leads from any state to the start state, which is already explored, and such a rule would make the liveness check pass trivially. The core reset synchronizers of the top and the partitions may release one cycle apart, which is harmless because no frame is accepted during the 256 cycles of table clearing after reset. The models do not check this.
+* The queue manager's bank rules and the lane's backpressure are replaced by a free choice of which queue is read, if any.
+* Queue contents are kept as a count. Order is checked where beats enter the queue.
+* Rumur liveness shows that an idle state can always be reached, not that it is reached under every fair schedule.
+
+Counterexamples and bench tests
+-------------------------------
+
+The models as committed found no counterexample. The failures of the changed copies above describe the cases that the RTL must handle, and each is written here as a bench test. The lane and carrier numbers are examples.
+
+Single-beat packet against an open lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the failing trace, input 0 opens a two-beat packet on carrier 1 and its first beat is granted. Input 1 has a one-beat packet for carrier 1 at its head. Without the lock check it is granted and lands inside the packet of input 0.
+
+In the bench test, port 0 sends a 1,500-byte IQ message to lane 2, carrier 5, at line rate. While it is being forwarded, port 1 sends a message of one beat (payload size of 4 bytes) to lane 2, carrier 5. Lane 2 must show the message of port 0 whole on carrier 5, followed by the message of port 1, each with ``tlast`` at its stated length, and ``LOCK[2][5]`` must read free at the end. Give the test a time-out, so that a lock that is not freed fails it.
+
+MAC reset in the middle of a frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the failing trace, input 0 sends the first beat of a two-beat packet on carrier 1, and its MAC is reset. If the rest of the frame is dropped, the lock stays with input 0. Its next packet on carrier 1 is then taken as a continuation and lands inside the cut packet, and a packet of input 1 on carrier 1 waits forever.
+
+In the bench test, port 0 sends a 1,500-byte message to lane 3, carrier 2. Assert ``mac0_rst_n`` after about 50 beats of it have reached the lane, while port 1 has a message for lane 3, carrier 2, waiting. After the reset, port 0 sends one message to lane 3, carrier 2, and one to lane 3, carrier 6. The cut message must arrive padded to its stated length with ``tlast`` and be counted. The message of port 1 must follow whole, both new messages of port 0 must arrive as packets of their own, and ``LOCK[3][2]`` must read free at the end.
+
+Grant and credit return on one counter in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the failing trace, the count of carrier 0 is 1, a credit return for carrier 0 reaches the counter, and a head for carrier 0 is granted in the same cycle. If the grant wins, one credit is lost. If the return wins, one credit is created.
+
+In the bench test, you first hold ``lane6_tready`` low after reset and count the beats that port 4 gets granted to lane 6, carrier 3, before the allocator stops. This count includes the beats held in the lane's skid buffer. Port 4 then streams 2,000 beats to lane 6, carrier 3, with ``lane6_tready`` random at 50%, so that returns and grants meet on that counter many times. After the queue has drained, repeat the first measurement. Both counts must be equal, every beat must arrive, and once the queue has drained ``CREDIT[6][3]`` must read 64.
+
+Credit return in a cycle when the count is zero
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the failing trace, the count of carrier 0 is zero with a head waiting, and a return arrives. A bypass grants in that cycle, on a count of zero.
+
+In the bench test, port 2 sends to lane 1, carrier 0, with ``lane1_tready`` low until ``CREDIT[1][0]`` reads zero and port 2 still has a beat waiting. Raise ``lane1_tready`` for one cycle. The bench checks that no grant goes to a (lane, carrier) whose registered count is zero, and that the waiting beat is granted in the cycle after the counter reads 1.
+
+Two inputs with backlog on one lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the failing trace, fixed priority lets an eligible input lose twice in a row.
+
+In the bench test, ports 0 and 1 each send a burst from a full staging FIFO to lane 5, on carriers 0 and 1. Grants to lane 5 must alternate between the two ports, and lane 5 must receive one beat in every cycle while both have beats waiting.

@@ -1,0 +1,553 @@
+-- Allocator pipeline, cycle by cycle
+
+const
+  INPUTS: 2;
+  CARRIERS: 2;
+  CREDITS: 2;
+  SLOTS: 2;
+  BUFFER_DEPTH: 2;
+  MAX_LENGTH: 2;
+  RETURN_DELAY: 2;
+
+type
+  Input: 0..INPUTS - 1;
+  Carrier: 0..CARRIERS - 1;
+  Index: 0..MAX_LENGTH - 1;
+  Length: 1..MAX_LENGTH;
+  Action: 0..CARRIERS * MAX_LENGTH;
+  Read: 0..CARRIERS;
+
+  Beat: record
+    source: Input;
+    carrier: Carrier;
+    index: Index;
+    last: boolean;
+    length: Length;
+  end;
+
+  Stage: record
+    valid: boolean;
+    beat: Beat;
+  end;
+
+  CreditReturn: record
+    valid: boolean;
+    carrier: Carrier;
+  end;
+
+  Sender: record
+    open: boolean;
+    carrier: Carrier;
+    next: Index;
+    length: Length;
+  end;
+
+  Buffer: record
+    count: 0..BUFFER_DEPTH;
+    entry: array [0..BUFFER_DEPTH - 1] of Beat;
+  end;
+
+  Lock: record
+    held: boolean;
+    owner: Input;
+  end;
+
+  Queue: record
+    count: 0..SLOTS;
+    open: boolean;
+    owner: Input;
+    next: Index;
+    length: Length;
+  end;
+
+var
+  sender: array [Input] of Sender;
+  buffer: array [Input] of Buffer;
+  credit: array [Carrier] of 0..CREDITS;
+  lock: array [Carrier] of Lock;
+  pointer: Input;
+  grant_valid: boolean;
+  grant_input: Input;
+  hold: array [Input] of Beat;
+  crossbar_out: Stage;
+  receive: Stage;
+  queue: array [Carrier] of Queue;
+  credit_return: array [0..RETURN_DELAY - 1] of CreditReturn;
+
+-- Reset every core register
+
+procedure CoreReset();
+begin
+  for i: Input do
+    sender[i].open := false;
+    undefine sender[i].carrier;
+    undefine sender[i].next;
+    undefine sender[i].length;
+    buffer[i].count := 0;
+    undefine buffer[i].entry;
+  end;
+  for c: Carrier do
+    credit[c] := CREDITS;
+    lock[c].held := false;
+    undefine lock[c].owner;
+    queue[c].count := 0;
+    queue[c].open := false;
+    undefine queue[c].owner;
+    undefine queue[c].next;
+    undefine queue[c].length;
+  end;
+  pointer := 0;
+  grant_valid := false;
+  undefine grant_input;
+  undefine hold;
+  crossbar_out.valid := false;
+  undefine crossbar_out.beat;
+  receive.valid := false;
+  undefine receive.beat;
+  for k := 0 to RETURN_DELAY - 1 do
+    credit_return[k].valid := false;
+    undefine credit_return[k].carrier;
+  end;
+end;
+
+-- Decide eligibility from registered state
+
+function Eligible(i: Input): boolean;
+var
+  c: Carrier;
+begin
+  if buffer[i].count = 0 then
+    return false;
+  end;
+  c := buffer[i].entry[0].carrier;
+  return credit[c] > 0 & (!lock[c].held | lock[c].owner = i);
+end;
+
+function Allowed(i: Input; a: Action): boolean;
+begin
+  if a = 0 then
+    return true;
+  end;
+  if buffer[i].count = BUFFER_DEPTH then
+    return false;
+  end;
+  if sender[i].open then
+    return a = 1;
+  end;
+  return true;
+end;
+
+function ReadAllowed(r: Read): boolean;
+begin
+  if r = 0 then
+    return true;
+  end;
+  return queue[r - 1].count > 0;
+end;
+
+-- Find the open packet of an input at the allocator
+
+function MidPacket(i: Input; c: Carrier): boolean;
+begin
+  if buffer[i].count > 0 then
+    return buffer[i].entry[0].index > 0 & buffer[i].entry[0].carrier = c;
+  end;
+  return sender[i].open & sender[i].carrier = c;
+end;
+
+function NextIndex(i: Input): Index;
+begin
+  if buffer[i].count > 0 then
+    return buffer[i].entry[0].index;
+  end;
+  return sender[i].next;
+end;
+
+-- Count the beats of a carrier between grant and queue write
+
+function InFlight(c: Carrier): 0..3;
+var
+  n: 0..3;
+begin
+  n := 0;
+  if grant_valid then
+    if hold[grant_input].carrier = c then
+      n := n + 1;
+    end;
+  end;
+  if crossbar_out.valid then
+    if crossbar_out.beat.carrier = c then
+      n := n + 1;
+    end;
+  end;
+  if receive.valid then
+    if receive.beat.carrier = c then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function Returning(c: Carrier): 0..RETURN_DELAY;
+var
+  n: 0..RETURN_DELAY;
+begin
+  n := 0;
+  for k := 0 to RETURN_DELAY - 1 do
+    if credit_return[k].valid then
+      if credit_return[k].carrier = c then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- Replay the beats in flight onto the queue state
+
+function ChainAgrees(c: Carrier): boolean;
+var
+  open: boolean;
+  owner: Input;
+  next: Index;
+  length: Length;
+  present: boolean;
+  b: Beat;
+begin
+  open := queue[c].open;
+  if open then
+    owner := queue[c].owner;
+    next := queue[c].next;
+    length := queue[c].length;
+  end;
+  for k := 0 to 2 do
+    present := false;
+    if k = 0 & receive.valid then
+      b := receive.beat;
+      present := true;
+    end;
+    if k = 1 & crossbar_out.valid then
+      b := crossbar_out.beat;
+      present := true;
+    end;
+    if k = 2 & grant_valid then
+      b := hold[grant_input];
+      present := true;
+    end;
+    if present then
+      if b.carrier = c then
+        if b.index = 0 then
+          if open then
+            return false;
+          end;
+          if !b.last then
+            open := true;
+            owner := b.source;
+            next := 1;
+            length := b.length;
+          end;
+        else
+          if !open then
+            return false;
+          end;
+          if b.source != owner | b.index != next | b.last != (b.index = length - 1) then
+            return false;
+          end;
+          if b.last then
+            open := false;
+          else
+            next := next + 1;
+          end;
+        end;
+      end;
+    end;
+  end;
+  if open then
+    return lock[c].held & lock[c].owner = owner & NextIndex(owner) = next;
+  end;
+  return !lock[c].held;
+end;
+
+function Quiescent(): boolean;
+begin
+  return (forall i: Input do !sender[i].open & buffer[i].count = 0 end)
+       & (forall c: Carrier do credit[c] = CREDITS & !lock[c].held end);
+end;
+
+function ProgressEnabled(): boolean;
+begin
+  return (exists i: Input do Eligible(i) | (sender[i].open & buffer[i].count < BUFFER_DEPTH) end)
+       | grant_valid | crossbar_out.valid | receive.valid
+       | (exists c: Carrier do queue[c].count > 0 end)
+       | (exists k: 0..RETURN_DELAY - 1 do credit_return[k].valid end);
+end;
+
+-- Check and write one beat into its queue
+
+procedure WriteQueue(b: Beat);
+var
+  c: Carrier;
+begin
+  c := b.carrier;
+  assert queue[c].count < SLOTS "queue overflow";
+  if b.index = 0 then
+    assert !queue[c].open "first beat inside an open packet";
+    if !b.last then
+      queue[c].open := true;
+      queue[c].owner := b.source;
+      queue[c].next := 1;
+      queue[c].length := b.length;
+    end;
+  else
+    assert queue[c].open "beat outside a packet";
+    assert b.source = queue[c].owner "beat of another input inside a packet";
+    assert b.index = queue[c].next "beat out of order";
+    assert b.last = (b.index = queue[c].length - 1) "last beat not at the stated length";
+    if b.last then
+      queue[c].open := false;
+      undefine queue[c].owner;
+      undefine queue[c].next;
+      undefine queue[c].length;
+    else
+      queue[c].next := queue[c].next + 1;
+    end;
+  end;
+  queue[c].count := queue[c].count + 1;
+end;
+
+-- Send one beat from a partition into its input buffer
+
+procedure SendBeat(i: Input; a: Action);
+var
+  b: Beat;
+begin
+  b.source := i;
+  if sender[i].open then
+    b.carrier := sender[i].carrier;
+    b.index := sender[i].next;
+    b.last := sender[i].next = sender[i].length - 1;
+    undefine b.length;
+    if b.last then
+      sender[i].open := false;
+      undefine sender[i].carrier;
+      undefine sender[i].next;
+      undefine sender[i].length;
+    else
+      sender[i].next := sender[i].next + 1;
+    end;
+  else
+    b.carrier := (a - 1) / MAX_LENGTH;
+    b.index := 0;
+    b.length := (a - 1) % MAX_LENGTH + 1;
+    b.last := b.length = 1;
+    if !b.last then
+      sender[i].open := true;
+      sender[i].carrier := b.carrier;
+      sender[i].next := 1;
+      sender[i].length := b.length;
+    end;
+  end;
+  buffer[i].entry[buffer[i].count] := b;
+  buffer[i].count := buffer[i].count + 1;
+end;
+
+startstate "core reset"
+  CoreReset();
+end;
+
+-- Clock edge
+
+ruleset a0: Action; a1: Action; r: Read do
+  rule "clock edge"
+    Allowed(0, a0) & Allowed(1, a1) & ReadAllowed(r)
+  ==>
+  var
+    eligible: array [Input] of boolean;
+    granted: boolean;
+    winner: Input;
+    head: Beat;
+    returned: boolean;
+    returned_carrier: Carrier;
+    written: boolean;
+    written_beat: Beat;
+    decrement: 0..1;
+    increment: 0..1;
+    first: boolean;
+    i: Input;
+  begin
+    -- Arbitrate round robin from registered state
+    for j: Input do
+      eligible[j] := Eligible(j);
+    end;
+    granted := false;
+    for k := 0 to INPUTS - 1 do
+      i := (pointer + k) % INPUTS;
+      if !granted & eligible[i] then
+        granted := true;
+        winner := i;
+      end;
+    end;
+
+    -- Check the grant against registered credits and priority
+    if granted then
+      head := buffer[winner].entry[0];
+      assert credit[head.carrier] > 0 "grant on a zero credit count";
+    end;
+    if eligible[pointer] then
+      assert winner = pointer "eligible input with priority passed over";
+    end;
+
+    -- Sample the registered credit return and queue input
+    returned := credit_return[RETURN_DELAY - 1].valid;
+    if returned then
+      returned_carrier := credit_return[RETURN_DELAY - 1].carrier;
+    end;
+    written := receive.valid;
+    if written then
+      written_beat := receive.beat;
+    end;
+
+    if granted & returned then
+      cover "grant and credit return on one counter in one cycle" head.carrier = returned_carrier;
+    end;
+    if returned then
+      cover "credit return meets a zero count with a head waiting"
+        credit[returned_carrier] = 0 &
+        exists j: Input do
+          buffer[j].count > 0 & buffer[j].entry[0].carrier = returned_carrier
+        end;
+    end;
+    if granted & grant_valid then
+      cover "back-to-back grants to one input" grant_input = winner;
+    end;
+    cover "packets open on both carriers of the lane"
+      forall c: Carrier do lock[c].held end;
+
+    -- Update credit counters, both terms at one edge
+    for c: Carrier do
+      decrement := 0;
+      increment := 0;
+      if granted then
+        if head.carrier = c then
+          decrement := 1;
+        end;
+      end;
+      if returned then
+        if returned_carrier = c then
+          increment := 1;
+        end;
+      end;
+      assert credit[c] - decrement + increment <= CREDITS "credit counter overflow";
+      credit[c] := credit[c] - decrement + increment;
+    end;
+
+    -- Update the packet lock
+    if granted then
+      first := !(lock[head.carrier].held & lock[head.carrier].owner = winner);
+      if first & !head.last then
+        lock[head.carrier].held := true;
+        lock[head.carrier].owner := winner;
+      end;
+      if head.last then
+        lock[head.carrier].held := false;
+        undefine lock[head.carrier].owner;
+      end;
+    end;
+
+    -- Advance the beat path
+    receive := crossbar_out;
+    if grant_valid then
+      crossbar_out.valid := true;
+      crossbar_out.beat := hold[grant_input];
+      undefine hold[grant_input];
+    else
+      crossbar_out.valid := false;
+      undefine crossbar_out.beat;
+    end;
+    grant_valid := granted;
+    if granted then
+      grant_input := winner;
+      hold[winner] := head;
+    else
+      undefine grant_input;
+    end;
+
+    -- Pop the granted head and move the pointer past the winner
+    if granted then
+      for k := 0 to BUFFER_DEPTH - 2 do
+        buffer[winner].entry[k] := buffer[winner].entry[k + 1];
+      end;
+      buffer[winner].count := buffer[winner].count - 1;
+      undefine buffer[winner].entry[buffer[winner].count];
+      pointer := (winner + 1) % INPUTS;
+    end;
+    for j: Input do
+      if eligible[j] & j != winner then
+        assert pointer = j "eligible input that lost has no priority next";
+      end;
+    end;
+
+    -- Take new beats from the senders
+    if a0 > 0 then
+      SendBeat(0, a0);
+    end;
+    if a1 > 0 then
+      SendBeat(1, a1);
+    end;
+
+    -- Write the received beat before the read, so that the overflow check
+    -- never counts on the slot that a read frees in the same cycle.
+    if written then
+      WriteQueue(written_beat);
+    end;
+
+    -- Read a queue and shift the credit return path
+    for k := 1 to RETURN_DELAY - 1 do
+      credit_return[RETURN_DELAY - k] := credit_return[RETURN_DELAY - k - 1];
+    end;
+    if r > 0 then
+      queue[r - 1].count := queue[r - 1].count - 1;
+      credit_return[0].valid := true;
+      credit_return[0].carrier := r - 1;
+    else
+      credit_return[0].valid := false;
+      undefine credit_return[0].carrier;
+    end;
+  end;
+end;
+
+-- Properties
+
+invariant "credits are conserved"
+  forall c: Carrier do
+    credit[c] + InFlight(c) + queue[c].count + Returning(c) = CREDITS
+  end;
+
+invariant "lock is held by exactly the input in mid-packet"
+  forall c: Carrier do
+    forall i: Input do
+      MidPacket(i, c) = (lock[c].held & lock[c].owner = i)
+    end
+  end;
+
+invariant "queue, beats in flight and lock agree"
+  forall c: Carrier do
+    ChainAgrees(c)
+  end;
+
+invariant "some progress rule is enabled"
+  Quiescent() | ProgressEnabled();
+
+invariant "every blocked head waits on work in progress"
+  forall i: Input do
+    buffer[i].count = 0 | Eligible(i) |
+    (credit[buffer[i].entry[0].carrier] = 0 &
+     InFlight(buffer[i].entry[0].carrier) + queue[buffer[i].entry[0].carrier].count
+       + Returning(buffer[i].entry[0].carrier) > 0) |
+    (lock[buffer[i].entry[0].carrier].held &
+     lock[buffer[i].entry[0].carrier].owner != i &
+     MidPacket(lock[buffer[i].entry[0].carrier].owner, buffer[i].entry[0].carrier))
+  end;
+
+liveness "every packet can finish and every credit come home"
+  Quiescent();
