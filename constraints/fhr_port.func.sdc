@@ -1,0 +1,114 @@
+# Port partition, functional mode
+
+# Core clock
+set core_period 1111
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 33 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# MAC clock
+set mac_period 2560
+create_clock -name mac_clk -period $mac_period [get_ports mac_clk]
+set_clock_uncertainty -setup 77 [get_clocks mac_clk]
+set_clock_uncertainty -hold 8 [get_clocks mac_clk]
+
+# Hold scan shift off and the reset synchronizers in use, as in functional operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs twice as much, because their views are typical only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set mac_outside [at_mean_arrival mac_clk]
+
+# Ingress, against the MAC clock. The top allows 1,100 ps outside its pins. The worst port's
+# ingress then crosses three partitions and their channels to reach this one, about 310 um of
+# repeated M6 at some 200 ps, so the partition sees 1,300 ps spent outside its pins.
+set ingress [get_ports {rx_tdata* rx_tkeep* rx_tlast rx_tvalid}]
+set_input_delay {*}$mac_outside -max 1300 $ingress
+set_input_delay {*}$mac_outside -min 0 $ingress
+set_output_delay {*}$mac_outside -max 1300 [get_ports rx_tready]
+set_output_delay {*}$mac_outside -min 0 [get_ports rx_tready]
+
+# Lane, against the core clock. The top allows 450 ps outside its pins, and the route from the
+# east die edge to the farthest partition is about 320 um, some 200 ps, so 650 ps lie outside.
+set lane_out [get_ports {lane_tdata* lane_tkeep* lane_tlast lane_tdest* lane_tvalid}]
+set_output_delay {*}$core_outside -max 650 $lane_out
+set_output_delay {*}$core_outside -min 0 $lane_out
+set_input_delay {*}$core_outside -max 650 [get_ports lane_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports lane_tready]
+
+# Spine, against the core clock. Every spine port has a register right behind its pin, so the
+# top's wires to the crossbar, allocator and decoder get 70% of the period, 778 ps, and the
+# partition keeps 300 ps for the pin's own wire and its register.
+set spine_budget [expr {round(0.7 * $core_period)}]
+set spine_in [get_ports {xbi_credit xbo_data* xbo_valid cfg_req_*}]
+set spine_out [get_ports {xbi_data* xbi_dest* xbi_valid qcr_valid qcr_carrier* cfg_rsp_*}]
+set_input_delay {*}$core_outside -max $spine_budget $spine_in
+set_input_delay {*}$core_outside -min 0 $spine_in
+set_output_delay {*}$core_outside -max $spine_budget $spine_out
+set_output_delay {*}$core_outside -min 0 $spine_out
+
+# Scan chains, at the tester's fifth of the period. A chain may start or end in either domain.
+set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$mac_outside -add_delay -max [expr {0.2 * $mac_period}] [get_ports scan_in*]
+set_input_delay {*}$mac_outside -add_delay -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max [expr {0.2 * $core_period}] [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$mac_outside -add_delay -max [expr {0.2 * $mac_period}] [get_ports scan_out*]
+set_output_delay {*}$mac_outside -add_delay -min 0 [get_ports scan_out*]
+
+# Asynchronous resets
+set core_reset_sync [get_cells -hierarchical u_core_reset_sync/stage*]
+set mac_reset_sync [get_cells -hierarchical u_mac_reset_sync/stage*]
+
+# Bound each reset's assertion from its pin to its synchronizer to one period of that domain. The
+# assertion is asynchronous and the release is retimed there, so it has no hold relation to a clock.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_sync
+set_max_delay $mac_period -ignore_clock_latency -from [get_ports mac_rst_n] -to $mac_reset_sync
+set_false_path -hold -from [get_ports mac_rst_n] -to $mac_reset_sync
+
+# First stages of the two-flop synchronizers in one domain, reset synchronizers left out
+proc synchronizer_inputs {clock} {
+  set pins {}
+  foreach register [all_registers -clock [get_clocks $clock] -cells] {
+    set name [get_full_name $register]
+    if {[string match */stage1* $name] && ![string match *reset_sync/* $name]} {
+      lappend pins [get_pins -of_objects $register -filter "name == D"]
+    }
+  }
+  return $pins
+}
+set core_synchronizers [synchronizer_inputs core_clk]
+set mac_synchronizers [synchronizer_inputs mac_clk]
+
+# Staging FIFO entries, written on the MAC clock and read on the core clock
+set staging_entries [get_cells u_staging_fifo/g_entry*.entry*]
+
+# Bound the Gray pointers, the reset handshakes and the ready acknowledge into each synchronizer to
+# one core period, the shorter clock, so that the bits of a pointer change within one cycle of
+# either clock. Metastability is resolved by the second stage, so these paths have no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks mac_clk] -to $core_synchronizers
+set_false_path -hold -from [get_clocks mac_clk] -to $core_synchronizers
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $mac_synchronizers
+set_false_path -hold -from [get_clocks core_clk] -to $mac_synchronizers
+
+# Bound the FIFO's read of its entries to one core period. An entry is written at least two core
+# cycles before its write pointer clears the synchronizer, so it is stable whenever it is read.
+set_max_delay $core_period -ignore_clock_latency -from $staging_entries -to [get_clocks core_clk]
+set_false_path -hold -from $staging_entries -to [get_clocks core_clk]

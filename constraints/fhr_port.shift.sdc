@@ -1,0 +1,93 @@
+# Port partition, scan shift mode
+
+# Core clock, from the tester
+set shift_period 10000
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
+set_clock_uncertainty -setup 33 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# MAC clock, from the tester
+create_clock -name mac_clk -period $shift_period [get_ports mac_clk]
+set_clock_uncertainty -setup 77 [get_clocks mac_clk]
+set_clock_uncertainty -hold 8 [get_clocks mac_clk]
+
+# Shift with the reset synchronizers bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Hold both resets released, as the tester does while it shifts
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports mac_rst_n]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs twice as much, because their views are typical only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set mac_outside [at_mean_arrival mac_clk]
+
+# Every port at the tester's fifth of the period
+set tester_budget [expr {0.2 * $shift_period}]
+
+# Ingress, against the MAC clock
+set ingress [get_ports {rx_tdata* rx_tkeep* rx_tlast rx_tvalid}]
+set_input_delay {*}$mac_outside -max $tester_budget $ingress
+set_input_delay {*}$mac_outside -min 0 $ingress
+set_output_delay {*}$mac_outside -max $tester_budget [get_ports rx_tready]
+set_output_delay {*}$mac_outside -min 0 [get_ports rx_tready]
+
+# Lane and spine, against the core clock
+set core_in [get_ports {lane_tready xbi_credit xbo_data* xbo_valid cfg_req_*}]
+set core_out [get_ports {lane_tdata* lane_tkeep* lane_tlast lane_tdest* lane_tvalid xbi_data* xbi_dest* xbi_valid qcr_valid qcr_carrier* cfg_rsp_*}]
+set_input_delay {*}$core_outside -max $tester_budget $core_in
+set_input_delay {*}$core_outside -min 0 $core_in
+set_output_delay {*}$core_outside -max $tester_budget $core_out
+set_output_delay {*}$core_outside -min 0 $core_out
+
+# Scan chains. A chain may start or end in either domain.
+set_input_delay {*}$core_outside -max $tester_budget [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$mac_outside -add_delay -max $tester_budget [get_ports scan_in*]
+set_input_delay {*}$mac_outside -add_delay -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max $tester_budget [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$mac_outside -add_delay -max $tester_budget [get_ports scan_out*]
+set_output_delay {*}$mac_outside -add_delay -min 0 [get_ports scan_out*]
+
+# First stages of the two-flop synchronizers in one domain, reset synchronizers left out
+proc synchronizer_inputs {clock} {
+  set pins {}
+  foreach register [all_registers -clock [get_clocks $clock] -cells] {
+    set name [get_full_name $register]
+    if {[string match */stage1* $name] && ![string match *reset_sync/* $name]} {
+      lappend pins [get_pins -of_objects $register -filter "name == D"]
+    }
+  }
+  return $pins
+}
+set core_synchronizers [synchronizer_inputs core_clk]
+set mac_synchronizers [synchronizer_inputs mac_clk]
+
+# Staging FIFO entries, written on the MAC clock and read on the core clock
+set staging_entries [get_cells u_staging_fifo/g_entry*.entry*]
+
+# Bound the functional crossings as in functional mode, one core period into each synchronizer
+# and from the FIFO entries, because the two clocks keep no phase relation at the tester either.
+# Metastability is resolved by the second stage, so these paths have no hold check.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks mac_clk] -to $core_synchronizers
+set_false_path -hold -from [get_clocks mac_clk] -to $core_synchronizers
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to $mac_synchronizers
+set_false_path -hold -from [get_clocks core_clk] -to $mac_synchronizers
+set_max_delay 1111 -ignore_clock_latency -from $staging_entries -to [get_clocks core_clk]
+set_false_path -hold -from $staging_entries -to [get_clocks core_clk]
