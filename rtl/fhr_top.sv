@@ -153,4 +153,486 @@ module fhr_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
+  localparam int AGE_WIDTH = 8;
+  localparam int REPLY_DEPTH = 8;
+
+  logic                             rst_n;
+
+  logic [PORTS-1:0][BEAT_WIDTH-1:0] xbi_data;
+  logic [PORTS-1:0][3:0]            xbi_dest;
+  logic [PORTS-1:0]                 xbi_valid;
+  logic [PORTS-1:0]                 xbi_credit;
+  logic [LANES-1:0][BEAT_WIDTH-1:0] xbo_data;
+  logic [LANES-1:0]                 xbo_valid;
+  logic [LANES-1:0]                 qcr_valid;
+  logic [LANES-1:0][3:0]            qcr_carrier;
+  logic [PORTS-1:0]                 cfg_req_valid;
+  logic                             cfg_req_write;
+  logic [9:0]                       cfg_req_addr;
+  logic [31:0]                      cfg_req_wdata;
+  logic [PORTS-1:0]                 cfg_rsp_valid;
+  logic [PORTS-1:0][31:0]           cfg_rsp_rdata;
+
+  logic [PORTS-1:0]                 head_valid;
+  logic [PORTS-1:0][3:0]            head_dest;
+  logic [PORTS-1:0][CARRIERS-1:0]   head_carrier;
+  logic [PORTS-1:0][3:0]            head_carrier_code;
+  logic [PORTS-1:0]                 head_last;
+  logic [PORTS-1:0][BEAT_WIDTH-1:0] head_data;
+  logic [PORTS-1:0][AGE_WIDTH-1:0]  head_age;
+  logic [PORTS-1:0]                 granted;
+  logic [PORTS-1:0]                 config_drop;
+  logic [LANES-1:0][PORTS-1:0]      lane_grant;
+  logic                             config_grant;
+  logic [LANES-1:0]                 return_valid;
+  logic [LANES-1:0][3:0]            return_carrier;
+  logic [1:0]                       config_return;
+  logic                             config_valid;
+  logic [BEAT_WIDTH-1:0]            config_data;
+  logic [6:0]                       queue_index;
+  logic [6:0]                       queue_credit;
+  logic [3:0]                       queue_lock;
+  logic [7:0]                       latency_max;
+  logic                             latency_clear;
+  logic                             reply_valid;
+  logic [31:0]                      reply_data;
+  logic                             reply_full;
+
+  // Synchronize the core reset
+  fhr_reset_sync u_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n)
+  );
+
+  // Port partition 0
+  fhr_port u_port0 (
+    .mac_clk       (mac0_clk),
+    .mac_rst_n     (mac0_rst_n),
+    .rx_tdata      (rx0_tdata),
+    .rx_tkeep      (rx0_tkeep),
+    .rx_tlast      (rx0_tlast),
+    .rx_tvalid     (rx0_tvalid),
+    .rx_tready     (rx0_tready),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .lane_tdata    (lane0_tdata),
+    .lane_tkeep    (lane0_tkeep),
+    .lane_tlast    (lane0_tlast),
+    .lane_tdest    (lane0_tdest),
+    .lane_tvalid   (lane0_tvalid),
+    .lane_tready   (lane0_tready),
+    .xbi_data      (xbi_data[0]),
+    .xbi_dest      (xbi_dest[0]),
+    .xbi_valid     (xbi_valid[0]),
+    .xbi_credit    (xbi_credit[0]),
+    .xbo_data      (xbo_data[0]),
+    .xbo_valid     (xbo_valid[0]),
+    .qcr_valid     (qcr_valid[0]),
+    .qcr_carrier   (qcr_carrier[0]),
+    .cfg_req_valid (cfg_req_valid[0]),
+    .cfg_req_write (cfg_req_write),
+    .cfg_req_addr  (cfg_req_addr),
+    .cfg_req_wdata (cfg_req_wdata),
+    .cfg_rsp_valid (cfg_rsp_valid[0]),
+    .cfg_rsp_rdata (cfg_rsp_rdata[0]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[3:0]),
+    .scan_out      (scan_out[3:0])
+  );
+
+  // Port partition 1
+  fhr_port u_port1 (
+    .mac_clk       (mac1_clk),
+    .mac_rst_n     (mac1_rst_n),
+    .rx_tdata      (rx1_tdata),
+    .rx_tkeep      (rx1_tkeep),
+    .rx_tlast      (rx1_tlast),
+    .rx_tvalid     (rx1_tvalid),
+    .rx_tready     (rx1_tready),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .lane_tdata    (lane1_tdata),
+    .lane_tkeep    (lane1_tkeep),
+    .lane_tlast    (lane1_tlast),
+    .lane_tdest    (lane1_tdest),
+    .lane_tvalid   (lane1_tvalid),
+    .lane_tready   (lane1_tready),
+    .xbi_data      (xbi_data[1]),
+    .xbi_dest      (xbi_dest[1]),
+    .xbi_valid     (xbi_valid[1]),
+    .xbi_credit    (xbi_credit[1]),
+    .xbo_data      (xbo_data[1]),
+    .xbo_valid     (xbo_valid[1]),
+    .qcr_valid     (qcr_valid[1]),
+    .qcr_carrier   (qcr_carrier[1]),
+    .cfg_req_valid (cfg_req_valid[1]),
+    .cfg_req_write (cfg_req_write),
+    .cfg_req_addr  (cfg_req_addr),
+    .cfg_req_wdata (cfg_req_wdata),
+    .cfg_rsp_valid (cfg_rsp_valid[1]),
+    .cfg_rsp_rdata (cfg_rsp_rdata[1]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[7:4]),
+    .scan_out      (scan_out[7:4])
+  );
+
+  // Port partition 2
+  fhr_port u_port2 (
+    .mac_clk       (mac2_clk),
+    .mac_rst_n     (mac2_rst_n),
+    .rx_tdata      (rx2_tdata),
+    .rx_tkeep      (rx2_tkeep),
+    .rx_tlast      (rx2_tlast),
+    .rx_tvalid     (rx2_tvalid),
+    .rx_tready     (rx2_tready),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .lane_tdata    (lane2_tdata),
+    .lane_tkeep    (lane2_tkeep),
+    .lane_tlast    (lane2_tlast),
+    .lane_tdest    (lane2_tdest),
+    .lane_tvalid   (lane2_tvalid),
+    .lane_tready   (lane2_tready),
+    .xbi_data      (xbi_data[2]),
+    .xbi_dest      (xbi_dest[2]),
+    .xbi_valid     (xbi_valid[2]),
+    .xbi_credit    (xbi_credit[2]),
+    .xbo_data      (xbo_data[2]),
+    .xbo_valid     (xbo_valid[2]),
+    .qcr_valid     (qcr_valid[2]),
+    .qcr_carrier   (qcr_carrier[2]),
+    .cfg_req_valid (cfg_req_valid[2]),
+    .cfg_req_write (cfg_req_write),
+    .cfg_req_addr  (cfg_req_addr),
+    .cfg_req_wdata (cfg_req_wdata),
+    .cfg_rsp_valid (cfg_rsp_valid[2]),
+    .cfg_rsp_rdata (cfg_rsp_rdata[2]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[11:8]),
+    .scan_out      (scan_out[11:8])
+  );
+
+  // Port partition 3
+  fhr_port u_port3 (
+    .mac_clk       (mac3_clk),
+    .mac_rst_n     (mac3_rst_n),
+    .rx_tdata      (rx3_tdata),
+    .rx_tkeep      (rx3_tkeep),
+    .rx_tlast      (rx3_tlast),
+    .rx_tvalid     (rx3_tvalid),
+    .rx_tready     (rx3_tready),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .lane_tdata    (lane3_tdata),
+    .lane_tkeep    (lane3_tkeep),
+    .lane_tlast    (lane3_tlast),
+    .lane_tdest    (lane3_tdest),
+    .lane_tvalid   (lane3_tvalid),
+    .lane_tready   (lane3_tready),
+    .xbi_data      (xbi_data[3]),
+    .xbi_dest      (xbi_dest[3]),
+    .xbi_valid     (xbi_valid[3]),
+    .xbi_credit    (xbi_credit[3]),
+    .xbo_data      (xbo_data[3]),
+    .xbo_valid     (xbo_valid[3]),
+    .qcr_valid     (qcr_valid[3]),
+    .qcr_carrier   (qcr_carrier[3]),
+    .cfg_req_valid (cfg_req_valid[3]),
+    .cfg_req_write (cfg_req_write),
+    .cfg_req_addr  (cfg_req_addr),
+    .cfg_req_wdata (cfg_req_wdata),
+    .cfg_rsp_valid (cfg_rsp_valid[3]),
+    .cfg_rsp_rdata (cfg_rsp_rdata[3]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[15:12]),
+    .scan_out      (scan_out[15:12])
+  );
+
+  // Port partition 4
+  fhr_port u_port4 (
+    .mac_clk       (mac4_clk),
+    .mac_rst_n     (mac4_rst_n),
+    .rx_tdata      (rx4_tdata),
+    .rx_tkeep      (rx4_tkeep),
+    .rx_tlast      (rx4_tlast),
+    .rx_tvalid     (rx4_tvalid),
+    .rx_tready     (rx4_tready),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .lane_tdata    (lane4_tdata),
+    .lane_tkeep    (lane4_tkeep),
+    .lane_tlast    (lane4_tlast),
+    .lane_tdest    (lane4_tdest),
+    .lane_tvalid   (lane4_tvalid),
+    .lane_tready   (lane4_tready),
+    .xbi_data      (xbi_data[4]),
+    .xbi_dest      (xbi_dest[4]),
+    .xbi_valid     (xbi_valid[4]),
+    .xbi_credit    (xbi_credit[4]),
+    .xbo_data      (xbo_data[4]),
+    .xbo_valid     (xbo_valid[4]),
+    .qcr_valid     (qcr_valid[4]),
+    .qcr_carrier   (qcr_carrier[4]),
+    .cfg_req_valid (cfg_req_valid[4]),
+    .cfg_req_write (cfg_req_write),
+    .cfg_req_addr  (cfg_req_addr),
+    .cfg_req_wdata (cfg_req_wdata),
+    .cfg_rsp_valid (cfg_rsp_valid[4]),
+    .cfg_rsp_rdata (cfg_rsp_rdata[4]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[19:16]),
+    .scan_out      (scan_out[19:16])
+  );
+
+  // Port partition 5
+  fhr_port u_port5 (
+    .mac_clk       (mac5_clk),
+    .mac_rst_n     (mac5_rst_n),
+    .rx_tdata      (rx5_tdata),
+    .rx_tkeep      (rx5_tkeep),
+    .rx_tlast      (rx5_tlast),
+    .rx_tvalid     (rx5_tvalid),
+    .rx_tready     (rx5_tready),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .lane_tdata    (lane5_tdata),
+    .lane_tkeep    (lane5_tkeep),
+    .lane_tlast    (lane5_tlast),
+    .lane_tdest    (lane5_tdest),
+    .lane_tvalid   (lane5_tvalid),
+    .lane_tready   (lane5_tready),
+    .xbi_data      (xbi_data[5]),
+    .xbi_dest      (xbi_dest[5]),
+    .xbi_valid     (xbi_valid[5]),
+    .xbi_credit    (xbi_credit[5]),
+    .xbo_data      (xbo_data[5]),
+    .xbo_valid     (xbo_valid[5]),
+    .qcr_valid     (qcr_valid[5]),
+    .qcr_carrier   (qcr_carrier[5]),
+    .cfg_req_valid (cfg_req_valid[5]),
+    .cfg_req_write (cfg_req_write),
+    .cfg_req_addr  (cfg_req_addr),
+    .cfg_req_wdata (cfg_req_wdata),
+    .cfg_rsp_valid (cfg_rsp_valid[5]),
+    .cfg_rsp_rdata (cfg_rsp_rdata[5]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[23:20]),
+    .scan_out      (scan_out[23:20])
+  );
+
+  // Port partition 6
+  fhr_port u_port6 (
+    .mac_clk       (mac6_clk),
+    .mac_rst_n     (mac6_rst_n),
+    .rx_tdata      (rx6_tdata),
+    .rx_tkeep      (rx6_tkeep),
+    .rx_tlast      (rx6_tlast),
+    .rx_tvalid     (rx6_tvalid),
+    .rx_tready     (rx6_tready),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .lane_tdata    (lane6_tdata),
+    .lane_tkeep    (lane6_tkeep),
+    .lane_tlast    (lane6_tlast),
+    .lane_tdest    (lane6_tdest),
+    .lane_tvalid   (lane6_tvalid),
+    .lane_tready   (lane6_tready),
+    .xbi_data      (xbi_data[6]),
+    .xbi_dest      (xbi_dest[6]),
+    .xbi_valid     (xbi_valid[6]),
+    .xbi_credit    (xbi_credit[6]),
+    .xbo_data      (xbo_data[6]),
+    .xbo_valid     (xbo_valid[6]),
+    .qcr_valid     (qcr_valid[6]),
+    .qcr_carrier   (qcr_carrier[6]),
+    .cfg_req_valid (cfg_req_valid[6]),
+    .cfg_req_write (cfg_req_write),
+    .cfg_req_addr  (cfg_req_addr),
+    .cfg_req_wdata (cfg_req_wdata),
+    .cfg_rsp_valid (cfg_rsp_valid[6]),
+    .cfg_rsp_rdata (cfg_rsp_rdata[6]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[27:24]),
+    .scan_out      (scan_out[27:24])
+  );
+
+  // Port partition 7
+  fhr_port u_port7 (
+    .mac_clk       (mac7_clk),
+    .mac_rst_n     (mac7_rst_n),
+    .rx_tdata      (rx7_tdata),
+    .rx_tkeep      (rx7_tkeep),
+    .rx_tlast      (rx7_tlast),
+    .rx_tvalid     (rx7_tvalid),
+    .rx_tready     (rx7_tready),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .lane_tdata    (lane7_tdata),
+    .lane_tkeep    (lane7_tkeep),
+    .lane_tlast    (lane7_tlast),
+    .lane_tdest    (lane7_tdest),
+    .lane_tvalid   (lane7_tvalid),
+    .lane_tready   (lane7_tready),
+    .xbi_data      (xbi_data[7]),
+    .xbi_dest      (xbi_dest[7]),
+    .xbi_valid     (xbi_valid[7]),
+    .xbi_credit    (xbi_credit[7]),
+    .xbo_data      (xbo_data[7]),
+    .xbo_valid     (xbo_valid[7]),
+    .qcr_valid     (qcr_valid[7]),
+    .qcr_carrier   (qcr_carrier[7]),
+    .cfg_req_valid (cfg_req_valid[7]),
+    .cfg_req_write (cfg_req_write),
+    .cfg_req_addr  (cfg_req_addr),
+    .cfg_req_wdata (cfg_req_wdata),
+    .cfg_rsp_valid (cfg_rsp_valid[7]),
+    .cfg_rsp_rdata (cfg_rsp_rdata[7]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[31:28]),
+    .scan_out      (scan_out[31:28])
+  );
+
+  // Leave the top's chains to scan stitching
+  assign scan_out[SCAN_CHAINS-1:PORTS*PORT_SCAN_CHAINS] = '0;
+
+  // Crossbar input buffers
+  for (genvar i = 0; i < PORTS; i++) begin : g_input
+    fhr_xbar_input_buffer #(
+      .AGE_WIDTH   (AGE_WIDTH),
+      .DROP_CONFIG (i != 0)
+    ) u_buffer (
+      .clk          (core_clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .xbi_data     (xbi_data[i]),
+      .xbi_dest     (xbi_dest[i]),
+      .xbi_valid    (xbi_valid[i]),
+      .xbi_credit   (xbi_credit[i]),
+      .head_valid   (head_valid[i]),
+      .head_dest    (head_dest[i]),
+      .head_carrier (head_carrier[i]),
+      .head_last    (head_last[i]),
+      .granted      (granted[i]),
+      .head_data    (head_data[i]),
+      .head_age     (head_age[i]),
+      .config_drop  (config_drop[i])
+    );
+  end
+
+  // Take each head's carrier code from its data
+  for (genvar i = 0; i < PORTS; i++) begin : g_carrier_code
+    assign head_carrier_code[i] = head_data[i][BEAT_CARRIER_LSB +: 4];
+  end
+
+  // Register credit returns from the lanes
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      return_valid <= '0;
+    end else begin
+      return_valid <= qcr_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    return_carrier <= qcr_carrier;
+  end
+
+  // Allocator
+  fhr_allocator u_allocator (
+    .clk               (core_clk),
+    .rst_n             (rst_n),
+    .head_valid        (head_valid),
+    .head_dest         (head_dest),
+    .head_carrier      (head_carrier),
+    .head_carrier_code (head_carrier_code),
+    .head_last         (head_last),
+    .granted           (granted),
+    .lane_grant        (lane_grant),
+    .config_grant      (config_grant),
+    .return_valid      (return_valid),
+    .return_carrier    (return_carrier),
+    .config_return     (config_return),
+    .queue_index       (queue_index),
+    .queue_credit      (queue_credit),
+    .queue_lock        (queue_lock)
+  );
+
+  // Crossbar
+  fhr_crossbar u_crossbar (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .head_valid   (head_valid),
+    .head_data    (head_data),
+    .lane_grant   (lane_grant),
+    .config_grant (config_grant),
+    .lane_valid   (xbo_valid),
+    .lane_data    (xbo_data),
+    .config_valid (config_valid),
+    .config_data  (config_data)
+  );
+
+  // Latency monitor
+  fhr_latency_monitor #(
+    .AGE_WIDTH (AGE_WIDTH)
+  ) u_latency_monitor (
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .granted     (granted),
+    .head_dest   (head_dest),
+    .head_age    (head_age),
+    .clear       (latency_clear),
+    .latency_max (latency_max)
+  );
+
+  // Configuration decoder
+  fhr_cfg_decoder u_cfg_decoder (
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .beat_valid    (config_valid),
+    .beat_data     (config_data),
+    .credit_return (config_return),
+    .cfg_req_valid (cfg_req_valid),
+    .cfg_req_write (cfg_req_write),
+    .cfg_req_addr  (cfg_req_addr),
+    .cfg_req_wdata (cfg_req_wdata),
+    .cfg_rsp_valid (cfg_rsp_valid),
+    .cfg_rsp_rdata (cfg_rsp_rdata),
+    .latency_max   (latency_max),
+    .latency_clear (latency_clear),
+    .config_drop   (config_drop),
+    .queue_index   (queue_index),
+    .queue_credit  (queue_credit),
+    .queue_lock    (queue_lock),
+    .reply_valid   (reply_valid),
+    .reply_data    (reply_data),
+    .reply_full    (reply_full)
+  );
+
+  // Status port
+  fhr_status_port #(
+    .DEPTH (REPLY_DEPTH)
+  ) u_status_port (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .reply_valid  (reply_valid),
+    .reply_data   (reply_data),
+    .reply_full   (reply_full),
+    .status_data  (status_data),
+    .status_valid (status_valid),
+    .status_ready (status_ready)
+  );
+
 endmodule
