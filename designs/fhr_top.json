@@ -2,27 +2,30 @@
   "top": "fhr_top",
   "files": [
     "rtl/fhr_pkg.sv",
-    "rtl/fhr_sync.sv",
-    "rtl/fhr_reset_sync.sv",
     "rtl/fhr_clock_gate.sv",
+    "rtl/fhr_lane_skid.sv",
+    "rtl/fhr_parser.sv",
+    "rtl/fhr_port.sv",
+    "rtl/fhr_port_regs.sv",
+    "rtl/fhr_qm_arbiter.sv",
+    "rtl/fhr_qm_lane_buffer.sv",
+    "rtl/fhr_qm_rebuild.sv",
+    "rtl/fhr_queue_manager.sv",
+    "rtl/fhr_reset_sync.sv",
+    "rtl/fhr_seq_checker.sv",
     "rtl/fhr_sram_256x32.sv",
     "rtl/fhr_sram_256x64.sv",
     "rtl/fhr_staging_fifo.sv",
-    "rtl/fhr_parser.sv",
     "rtl/fhr_stream_table.sv",
-    "rtl/fhr_seq_checker.sv",
+    "rtl/fhr_sync.sv",
     "rtl/fhr_xbar_sender.sv",
-    "rtl/fhr_port_regs.sv",
-    "rtl/fhr_lane_skid.sv",
-    "rtl/fhr_queue_manager.sv",
-    "rtl/fhr_port.sv",
-    "rtl/fhr_xbar_input_buffer.sv",
     "rtl/fhr_allocator.sv",
-    "rtl/fhr_crossbar.sv",
     "rtl/fhr_cfg_decoder.sv",
-    "rtl/fhr_status_port.sv",
+    "rtl/fhr_crossbar.sv",
     "rtl/fhr_latency_monitor.sv",
-    "rtl/fhr_top.sv"
+    "rtl/fhr_status_port.sv",
+    "rtl/fhr_top.sv",
+    "rtl/fhr_xbar_input_buffer.sv"
   ],
   "inc": [],
   "clocks": [
