@@ -137,7 +137,9 @@
       "+test=parser",
       "+test=config",
       "+test=lane_ready",
-      "+test=burst"
+      "+test=burst",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
