@@ -34,21 +34,20 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set mac_outside [at_mean_arrival mac_clk]
 
-# Ingress, against the MAC clock. The top allows 1,100 ps outside its pins. The worst port's
-# ingress then crosses three partitions and their channels to reach this one, about 310 um of
-# repeated M6 at some 200 ps, so the partition sees 1,300 ps spent outside its pins.
+# Ingress, against the MAC clock. The top allows 1,100 ps outside its pins, and its placement
+# measured up to 453 ps from a die pin to the farthest partition, so 1,550 ps lie outside.
 set ingress [get_ports {rx_tdata* rx_tkeep* rx_tlast rx_tvalid}]
-set_input_delay {*}$mac_outside -max 1300 $ingress
+set_input_delay {*}$mac_outside -max 1550 $ingress
 set_input_delay {*}$mac_outside -min 0 $ingress
-set_output_delay {*}$mac_outside -max 1300 [get_ports rx_tready]
+set_output_delay {*}$mac_outside -max 1550 [get_ports rx_tready]
 set_output_delay {*}$mac_outside -min 0 [get_ports rx_tready]
 
-# Lane, against the core clock. The top allows 450 ps outside its pins, and the route from the
-# east die edge to the farthest partition is about 320 um, some 200 ps, so 650 ps lie outside.
+# Lane, against the core clock. The top allows 450 ps outside its pins, and gives the route
+# from the east die edge to the farthest partition 450 ps as for ingress, so 900 ps lie outside.
 set lane_out [get_ports {lane_tdata* lane_tkeep* lane_tlast lane_tdest* lane_tvalid}]
-set_output_delay {*}$core_outside -max 650 $lane_out
+set_output_delay {*}$core_outside -max 900 $lane_out
 set_output_delay {*}$core_outside -min 0 $lane_out
-set_input_delay {*}$core_outside -max 650 [get_ports lane_tready]
+set_input_delay {*}$core_outside -max 900 [get_ports lane_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports lane_tready]
 
 # Spine, against the core clock. Every spine port has a register right behind its pin, so the
@@ -62,15 +61,20 @@ set_input_delay {*}$core_outside -min 0 $spine_in
 set_output_delay {*}$core_outside -max $spine_budget $spine_out
 set_output_delay {*}$core_outside -min 0 $spine_out
 
-# Scan chains, at the tester's fifth of the period. A chain may start or end in either domain.
-set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_input_delay {*}$mac_outside -add_delay -max [expr {0.2 * $mac_period}] [get_ports scan_in*]
-set_input_delay {*}$mac_outside -add_delay -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max [expr {0.2 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
-set_output_delay {*}$mac_outside -add_delay -max [expr {0.2 * $mac_period}] [get_ports scan_out*]
-set_output_delay {*}$mac_outside -add_delay -min 0 [get_ports scan_out*]
+# Scan chains, at the tester's fifth of the period. Each chain keeps to one clock: chain 0 holds
+# the MAC flops and chains 1 to 3 the core flops.
+set mac_scan_in [get_ports {scan_in[0]}]
+set mac_scan_out [get_ports {scan_out[0]}]
+set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$mac_outside -max [expr {0.2 * $mac_period}] $mac_scan_in
+set_input_delay {*}$mac_outside -min 0 $mac_scan_in
+set_output_delay {*}$mac_outside -max [expr {0.2 * $mac_period}] $mac_scan_out
+set_output_delay {*}$mac_outside -min 0 $mac_scan_out
+set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max [expr {0.2 * $core_period}] $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
 
 # Asynchronous resets
 set core_reset_sync [get_cells -hierarchical u_core_reset_sync/stage*]

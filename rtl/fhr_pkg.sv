@@ -11,7 +11,7 @@ package fhr_pkg;
   localparam int DEST_CONFIG = 8;
 
   // Staging FIFO depth in beats
-  localparam int STAGING_DEPTH = 8;
+  localparam int STAGING_DEPTH = 12;
 
   // Crossbar beat fields
   localparam int BEAT_WIDTH = 72;

@@ -27,18 +27,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched on the placed database"
 
-# Port budgets: the top's budgets plus its own route to the die edge
+# Port budgets: the top's budgets plus 450 ps of its route to the die edge
 [[timing.port]]
 name = ["rx_*"]
 modes = ["func"]
-input_ns = [0.0, 1.3]
-output_ns = [0.0, 1.3]
+input_ns = [0.0, 1.55]
+output_ns = [0.0, 1.55]
 
 [[timing.port]]
 name = ["lane_*"]
 modes = ["func"]
-input_ns = [0.0, 0.65]
-output_ns = [0.0, 0.65]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
 
 # Spine ports are registered at the pin, so the top's wires get 70% of the period
 [[timing.port]]

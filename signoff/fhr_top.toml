@@ -23,9 +23,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fhr_port"
-lef = "build/fhr_port/views/fhr_port.lef"
+lef = "build/fhr_top/views/fhr_port.lef"
 gds = "build/fhr_port/final.gds"
-lib = { slow = "build/fhr_port/views/fhr_port_slow.lib", fast = "build/fhr_port/views/fhr_port_fast.lib", typical = "build/fhr_port/views/fhr_port_typical.lib" }
+lib = { slow = "build/fhr_top/views/fhr_port_slow.lib", fast = "build/fhr_top/views/fhr_port_fast.lib", typical = "build/fhr_top/views/fhr_port_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,34 @@
+# Top synthesis settings
+
+top_root := $(abspath $(dir $(DESIGN_CONFIG))../..)
+
+# Design
+export DESIGN_NAME = fhr_top
+export DESIGN_NICKNAME = fhr_top
+export PLATFORM = asap7
+export PLATFORM_DIR = $(top_root)/build/platform/asap7
+
+# Sources, with the partition as a black box
+export VERILOG_FILES := $(shell python3 $(top_root)/flow/common/rtl_files.py fhr_top --rtl $(top_root)/rtl)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = fhr_port
+export SDC_FILE = $(top_root)/constraints/fhr_top.func.sdc
+
+# The partition's SRAM wrappers are parsed with the rest of its sources, so the SRAMs need their Liberty
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Libraries: slow corner, RVT first so that flops, ties and clock buffers are RVT
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+
+# Hierarchy: keep every module, so that cells carry their module's path
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Mapping: the default script. ABC_AREA = 1 maps for delay here and made the top 49,600 cells
+# against 37,200, with the same slack before placement (299 and 311 ps).
+export ABC_AREA = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
