@@ -1,0 +1,93 @@
+# Top flow
+
+FLOW_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ifndef PLATFORM_MK
+include $(FLOW_ROOT)/flow/platform.mk
+endif
+
+NUM_CORES ?= 4
+export NUM_CORES
+
+TOP_BUILD := build/fhr_top
+TOP_RTL = $(shell cd $(FLOW_ROOT) && python3 flow/common/rtl_files.py fhr_top --rtl rtl)
+TOP_STAGE = cd $(FLOW_ROOT) && python3 flow/common/stage.py --name $@ --log $(TOP_BUILD)/logs/$@.log
+
+# Partition views, written from the partition's placed database unless a folder of views is given
+PORT_DB ?= build/fhr_port/4_place.odb
+PORT_VIEWS ?= $(TOP_BUILD)/views
+PORT_VIEW_FILES = $(PORT_VIEWS)/fhr_port.lef $(PORT_VIEWS)/fhr_port_slow.lib $(PORT_VIEWS)/fhr_port_fast.lib \
+  $(PORT_VIEWS)/fhr_port_typical.lib
+
+# Tcl stages read these
+TOP_ENV = FLOW_ROOT=$$PWD PLATFORM_DIR=$$PWD/$(PLATFORM_COPY) TOP_BUILD=$(TOP_BUILD) \
+  PORT_DB=$(PORT_DB) PORT_VIEWS=$(PORT_VIEWS) FUNC_SDC=constraints/fhr_top.func.sdc
+TOP_OPENROAD = openroad -no_init -threads $$NUM_CORES -exit
+
+.PHONY: top-synth top-views top-floorplan top-pdn top-place check-floorplan check-floorplan-selftest
+
+# Synthesis in ORFS, with the partition as a black box. DFFHQx4 is barred on the command line, because
+# the platform sets the list and that flop has no scan twin.
+TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/fhr_top/base
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$$PWD/flow/fhr_top/config.mk WORK_HOME=$$PWD/$(TOP_BUILD)/orfs \
+  'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
+
+top-synth: platform
+	$(TOP_STAGE) --stamp $(TOP_BUILD)/1_synth.stamp \
+	  --inputs $(TOP_RTL) flow/fhr_top/config.mk constraints/fhr_top.func.sdc flow/common/rtl_files.py $(PLATFORM_STAMP) \
+	  --outputs $(TOP_BUILD)/synth.v -- \
+	  "$(TOP_ORFS) clean_synth && $(TOP_ORFS) do-yosys-canonicalize do-yosys \
+	  && cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v \
+	  && awk '/=== design hierarchy ===/ {on = 1} on && /^$$/ && blank++ >= 1 {exit} on' \
+	  $(TOP_BUILD)/orfs/reports/asap7/fhr_top/base/synth_stat.txt | grep -v fhr_clock_gate"
+
+# Partition views. Each corner is written in a session of its own.
+ifeq ($(origin PORT_VIEWS),command line)
+top-views:
+	cd $(FLOW_ROOT) && ls $(PORT_VIEW_FILES)
+else
+top-views: platform
+	$(TOP_STAGE) --stamp $(TOP_BUILD)/views.stamp \
+	  --inputs $(PORT_DB) flow/fhr_top/views.tcl flow/fhr_top/port_views.sdc flow/common/session.tcl $(PLATFORM_STAMP) \
+	  --outputs $(PORT_VIEW_FILES) -- \
+	  "mkdir -p $(PORT_VIEWS) && for corner in abstract slow fast typical; do \
+	  $(TOP_ENV) VIEW_CORNER=\$$corner $(TOP_OPENROAD) flow/fhr_top/views.tcl || exit 1; done"
+endif
+
+top-floorplan: top-synth top-views
+	$(TOP_STAGE) --stamp $(TOP_BUILD)/2_floorplan.stamp \
+	  --inputs $(TOP_BUILD)/1_synth.stamp $(PORT_VIEW_FILES) flow/fhr_top/floorplan.tcl flow/common/session.tcl \
+	  flow/fhr_port/scan_flops.tcl \
+	  --outputs $(TOP_BUILD)/2_floorplan.odb -- \
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/floorplan.tcl"
+
+top-pdn: top-floorplan
+	$(TOP_STAGE) --stamp $(TOP_BUILD)/3_pdn.stamp \
+	  --inputs $(TOP_BUILD)/2_floorplan.stamp flow/fhr_top/pdn.tcl \
+	  --outputs $(TOP_BUILD)/3_pdn.odb -- \
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/pdn.tcl"
+
+top-place: top-pdn
+	$(TOP_STAGE) --stamp $(TOP_BUILD)/4_place.stamp \
+	  --inputs $(TOP_BUILD)/3_pdn.stamp $(PORT_VIEW_FILES) flow/fhr_top/place.tcl flow/fhr_top/image.tcl \
+	  flow/common/session.tcl flow/common/checks.tcl constraints/fhr_top.func.sdc \
+	  --outputs $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.png -- \
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/place.tcl \
+	  && $(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/fhr_top/image.tcl"
+
+# Floorplan and scan targets, on the partition after global placement and on the placed top
+check-floorplan: top-place
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/fhr_port.mk port-gp
+	cd $(FLOW_ROOT) && python3 scripts/check_floorplan.py --level port --db build/fhr_port/4_1_global_place.odb \
+	  --flow flow/common/session.tcl flow/fhr_port/config.mk; port=$$?; \
+	  python3 scripts/check_floorplan.py --level top --db $(TOP_BUILD)/4_place.odb --flow flow/fhr_top/place.tcl; \
+	  top=$$?; test $$port -eq 0 && test $$top -eq 0
+
+# The bad case puts lane0_tdata[0] on the west edge, which the check must report
+check-floorplan-selftest: platform
+	cd $(FLOW_ROOT) && mkdir -p $(TOP_BUILD)/logs && python3 scripts/check_floorplan.py --level top \
+	  --def tests/cases/top_lane_pin_west.def --lef $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
+	  --flow flow/fhr_top/place.tcl > $(TOP_BUILD)/logs/check-floorplan-selftest.log; \
+	  status=$$?; cat $(TOP_BUILD)/logs/check-floorplan-selftest.log; test $$status -eq 1
+	cd $(FLOW_ROOT) && grep -q 'FAIL  pin sides: lane0_tdata\[0\] on west, expected east' \
+	  $(TOP_BUILD)/logs/check-floorplan-selftest.log
+	@echo "check-floorplan-selftest: the check failed on the bad case, as it must"

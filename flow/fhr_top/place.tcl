@@ -1,0 +1,207 @@
+# Top placement
+
+source $::env(FLOW_ROOT)/flow/common/session.tcl
+source $::env(FLOW_ROOT)/flow/common/checks.tcl
+set build $::env(TOP_BUILD)
+
+# Read the libraries, the partition's slow view and the power grid database
+puts "place: reading $build/3_pdn.odb"
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+read_libraries SS
+read_liberty $::env(PORT_VIEWS)/fhr_port_slow.lib
+read_db $build/3_pdn.odb
+
+# Read the constraints, and keep what they report for the checks
+sta::redirect_string_begin
+read_sdc $::env(FUNC_SDC)
+set ::sdc_messages [sta::redirect_string_end]
+puts -nonewline $::sdc_messages
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Bar the fractional drives and the flop without a scan twin, and keep flops, clock gates and ties on RVT
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+set_dont_use {SDF*_ASAP7_75t_L DFF*_ASAP7_75t_L ICG*_ASAP7_75t_L TIE*_ASAP7_75t_L}
+
+# Strip the synthesis buffers, then buffer every port
+remove_buffers
+buffer_ports -inputs -outputs
+
+# Buffer the test pins by hand, since buffer_ports skips inputs under case analysis
+foreach port {test_mode scan_en} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $port -buffer_name input_$port
+}
+
+# Find the port buffers
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      dict set port_buffers [$bterm getName] $inst
+    }
+  }
+}
+puts "place: [dict size $port_buffers] port buffers"
+
+puts "place: global placement"
+global_placement -timing_driven -skip_io -density 0.6
+
+# Move each west and east port buffer onto the rows beside its pin, since placement leaves it next to the
+# partition, with the long wire to the die edge on the buffer's own drive
+set die [$block getDieArea]
+set core [$block getCoreArea]
+dict for {name inst} $port_buffers {
+  set pin [[$block findBTerm $name] getBBox]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {[$pin xMin] == [$die xMin]} {
+    $inst setLocation [$core xMin] $y
+  } elseif {[$pin xMax] == [$die xMax]} {
+    $inst setLocation [expr {[$core xMax] - [[$inst getMaster] getWidth]}] $y
+  }
+}
+
+# Find the channel centres of each row of partitions
+set channels {north {} south {}}
+foreach row {north south} {
+  set edges {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && ([$box yMin] > [$die yMax] / 2) == ($row eq "north")} {
+      lappend edges [list [$box xMin] [$box xMax]]
+    }
+  }
+  set edges [lsort -integer -index 0 $edges]
+  foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+    dict lappend channels $row [expr {([lindex $west 1] + [lindex $east 0]) / 2}]
+  }
+}
+
+# Repeat each port's route across the partitions of its row in the channels that it passes, nearest
+# the driver first, since repair would put the repeaters over the partitions, where there are no rows
+set repeaters 0
+dict for {name buffer} $port_buffers {
+  set bterm [$block findBTerm $name]
+  set pin [$bterm getBBox]
+  if {[$pin xMin] != [$die xMin] && [$pin xMax] != [$die xMax]} continue
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set net [[$buffer findITerm [expr {$input ? "Y" : "A"}]] getNet]
+  set partition_pins {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend partition_pins $iterm
+    }
+  }
+  if {[llength [$net getITerms]] != 2 || [llength $partition_pins] != 1} continue
+  set box [[lindex $partition_pins 0] getBBox]
+  set partition_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set row [expr {[$box yMin] > [$die yMax] / 2 ? "north" : "south"}]
+  set buffer_x [lindex [$buffer getLocation] 0]
+  set driver_x [expr {$input ? $buffer_x : $partition_x}]
+  set crossed {}
+  foreach x [dict get $channels $row] {
+    if {($x - $buffer_x) * ($x - $partition_x) < 0} {
+      lappend crossed [list [expr {abs($x - $driver_x)}] $x]
+    }
+  }
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  foreach channel [lsort -integer -index 0 $crossed] {
+    incr repeaters
+    set location [list [ord::dbu_to_microns [lindex $channel 1]] [ord::dbu_to_microns $y]]
+    set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
+      -buffer_name channel_repeater -location $location]
+    set net [[[$block findInst [get_full_name $repeater]] findITerm Y] getNet]
+  }
+}
+puts "place: $repeaters repeaters in the channels"
+
+# Give each partition's test pins a buffer of their own in the nearest channel or edge strip, since the
+# pins face the die edge, where there are no rows
+set strips [list [expr {[$core xMin] + 1000}] [expr {[$core xMax] - 1000}]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] > [$die yMax] / 2 ? "north" : "south"}]
+  foreach port {test_mode scan_en} {
+    set pin [[$inst findITerm $port] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {$row eq "north" ? [$box yMax] - 2000 : [$box yMin] + 2000}]
+    set channel ""
+    foreach candidate [concat [dict get $channels $row] $strips] {
+      if {$channel eq "" || abs($candidate - $x) < abs($channel - $x)} {
+        set channel $candidate
+      }
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list [$inst getName]/$port] -buffer_name ${port}_leaf \
+      -location [list [ord::dbu_to_microns $channel] [ord::dbu_to_microns $y]]
+  }
+}
+estimate_parasitics -placement
+report_worst_slack -max
+
+# Repair slew, capacitance and fanout. Lift the case analysis on the test pins meanwhile, because the
+# resizer leaves constant nets alone and they reach every scan flop and reset. Aim 10% inside the slew
+# limit, since the slews reported under the constraints' 5% net derate run above those that repair sees.
+puts "place: repairing slew, capacitance and long wires"
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+
+# Repair setup, leaving every buffer in place so that the port buffers stay
+puts "place: repairing setup"
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+detailed_placement
+
+# Repair the slew and capacitance that setup repair left
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+optimize_mirroring
+check_placement
+connect_supplies
+estimate_parasitics -placement
+
+save_stage $build/4_place.odb
+write_def $build/4_place.def
+
+# Report the worst and total negative slack of the paths that one search finds
+proc report_slack {label args} {
+  set failing [find_timing_paths {*}$args -path_delay max -group_path_count 100000 -slack_max 0]
+  set total 0.0
+  foreach path $failing {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  set worst [find_timing_paths {*}$args -path_delay max -group_path_count 1 -sort_by_slack]
+  if {[llength $worst]} {
+    puts [format "place: %-10s WNS %.1f ps, TNS %.1f ps, %d failing endpoints" \
+      $label [get_property [lindex $worst 0] slack] $total [llength $failing]]
+  } else {
+    puts "place: $label has no constrained path"
+  }
+}
+
+puts "place: slack at SS, 5% derates, setup uncertainty, ideal clocks"
+foreach clock [all_clocks] {
+  report_slack [get_name $clock] -path_group [get_name $clock]
+}
+report_slack resets -from [get_ports *rst_n]
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_vt_share
+
+# Stop on a constraint that matched nothing and on an illegal partition
+set failures [check_constraint_warnings]
+incr failures [check_macros]
+if {$failures} {
+  puts "place: $failures check failures"
+  exit 1
+}
+puts "place: constraints and partitions checked"
