@@ -10,19 +10,24 @@ PYTEST := /usr/bin/python3 -m pytest
 port_flow := $(MAKE) --no-print-directory -f flow/fhr_port.mk
 top_flow := $(MAKE) --no-print-directory -f flow/fhr_top.mk
 
-.PHONY: test bench mutants model-test synth place port-gp early check-floorplan check-floorplan-selftest \
-  platform clean
+.PHONY: test test-function test-flow bench model-test synth place early check-floorplan-port \
+  check-floorplan-top check-floorplan-selftest platform clean
 
 include proto/model.mk
 
-# Checks run on every landing
-test: bench model-test port-gp top-synth early check-floorplan check-floorplan-selftest
+# Checks run on every landing, the bench and the flow side by side
+test:
+	$(MAKE) --no-print-directory -j 2 test-function test-flow
 	@echo "test: all checks passed"
+
+test-function: bench model-test
+
+test-flow: early check-floorplan-port check-floorplan-selftest
 
 # Bench and mutants at both levels
 bench:
-	signoff run signoff/fhr_port.toml --only lock,design,bench,mutants --out build/signoff/test_fhr_port
-	signoff run signoff/fhr_top.toml --only lock,design,bench,mutants --out build/signoff/test_fhr_top
+	signoff run signoff/fhr_port.toml --only lock,design,bench,mutants -j 8 --out build/signoff/test_fhr_port
+	signoff run signoff/fhr_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/test_fhr_top
 
 # Reference model
 model-test:
@@ -33,7 +38,7 @@ platform:
 	$(MAKE) --no-print-directory -f flow/platform.mk platform
 
 # Partition and top stages
-port-synth port-floorplan port-pdn port-gp port-place:
+port-synth port-floorplan port-pdn port-gp port-place port-scan port-cts port-route port-finish:
 	$(port_flow) $@
 
 top-synth top-views top-floorplan top-pdn top-place:
@@ -43,13 +48,20 @@ synth: port-synth top-synth
 
 place: port-place top-place
 
-# Constraints and taps before routing
-early: port-gp top-synth
-	signoff run signoff/fhr_port.toml --early build/fhr_port/4_1_global_place.odb --out build/signoff/early_fhr_port
+# Constraints and taps before routing: the partition placed with its chains, the top as synthesized
+early: port-scan top-synth
+	signoff run signoff/fhr_port.toml --early build/fhr_port/5_scan.odb --out build/signoff/early_fhr_port
 	signoff run signoff/fhr_top.toml --early build/fhr_top/synth.v --out build/signoff/early_fhr_top
 
 # Floorplan and scan targets
-check-floorplan check-floorplan-selftest:
+check-floorplan-port: port-scan
+	python3 scripts/check_floorplan.py --level port --db build/fhr_port/5_scan.odb \
+	  --flow flow/common/session.tcl flow/fhr_port/config.mk
+
+check-floorplan-top: top-place
+	python3 scripts/check_floorplan.py --level top --db build/fhr_top/4_place.odb --flow flow/fhr_top/place.tcl
+
+check-floorplan-selftest:
 	$(top_flow) $@
 
 clean:

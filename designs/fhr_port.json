@@ -70,7 +70,10 @@
       "+test=lane_ready",
       "+test=burst",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=queues",
+      "+test=carriers",
+      "+test=frames"
     ]
   },
   "spec": "doc/specification.rst",

@@ -177,6 +177,7 @@ package fhr_tb_pkg;
     bit started;
     bit lost;
     bit generated;
+    bit header_cut;
     Expect message;
 
     function int beats();
@@ -335,6 +336,11 @@ package fhr_tb_pkg;
     int status_ready_percent = 100;
     bit status_hold_low = 0;
 
+    // Lanes stopped and released in bursts
+    bit lane_bursts = 0;
+    bit lane_going [8];
+    int lane_phase_left [8];
+
     // Output hold checks
     logic [63:0] held_data [8];
     logic [7:0] held_keep [8];
@@ -357,6 +363,8 @@ package fhr_tb_pkg;
     bit config_busy = 0;
     bit config_vlan = 0;
     int config_trailer = 0;
+    byte unsigned config_tail [$];
+    int latency_expect = -1;
 
     // Traffic generators
     bit traffic_on [8];
@@ -372,6 +380,8 @@ package fhr_tb_pkg;
       random = new(1);
       for (int p = 0; p < 8; p++) begin
         lane_ready_percent[p] = 100;
+        lane_going[p] = 1;
+        lane_phase_left[p] = 0;
         drive_valid[p] = 1'b0;
         drive_data[p] = '0;
         drive_keep[p] = '0;
@@ -466,6 +476,13 @@ package fhr_tb_pkg;
 
       count(port, RX_FRAMES);
 
+      // A MAC reset ends this frame before byte 8 of its message
+      if (frame.header_cut) begin
+        frame.outcome = OUTCOME_RUNT;
+        count(port, DROP_RUNT);
+        return;
+      end
+
       // Runt check on the bytes present
       if (length >= 14 && frame.data[12] == 8'h81 && frame.data[13] == 8'h00) start = 18;
       frame.message_start = start;
@@ -483,7 +500,7 @@ package fhr_tb_pkg;
         return;
       end
       header = frame.data[start];
-      if (header[7:4] != 4'd1 || header[0]) begin
+      if (header[7:4] != 4'd1 || header[0] || {frame.data[start + 2], frame.data[start + 3]} < 16'd4) begin
         frame.outcome = OUTCOME_HEADER;
         count(port, DROP_HEADER);
         return;
@@ -787,6 +804,14 @@ package fhr_tb_pkg;
       end
 
       // Ready for the next cycle
+      if (lane_bursts) begin
+        if (lane_phase_left[l] == 0) begin
+          lane_going[l] = !lane_going[l];
+          lane_phase_left[l] = lane_going[l] ? random.range(10, 150) : random.range(10, 120);
+        end
+        lane_phase_left[l]--;
+        if (!lane_going[l]) return 0;
+      end
       if (lane_ready_percent[l] >= 100) return 1;
       if (lane_ready_percent[l] <= 0) return 0;
       return random.chance(lane_ready_percent[l]);
@@ -1014,6 +1039,9 @@ package fhr_tb_pkg;
       end else if (address == REG_ID) begin
         want = ID_VALUE;
       end else if (address == REG_LAT_MAX) begin
+        if (latency_expect >= 0 && got !== 32'(latency_expect)) begin
+          fail($sformatf("%s: LAT_MAX reads %0d, expected %0d", label, got, latency_expect));
+        end
         return;
       end else if (address == REG_VENDOR_DROPS) begin
         want = 32'(vendor_drops_model);
@@ -1034,7 +1062,7 @@ package fhr_tb_pkg;
     function Frame config_frame();
       Fields fields = new;
       fields.message_type = 8'h80;
-      fields.payload_size = 4 + 8 * batch.size();
+      fields.payload_size = 4 + 8 * batch.size() + config_tail.size();
       fields.vlan = config_vlan;
       fields.trailer = config_trailer;
       repeat (4) fields.body.push_back(random.nonzero_byte());
@@ -1048,6 +1076,7 @@ package fhr_tb_pkg;
         fields.body.push_back(batch[i].data[15:8]);
         fields.body.push_back(batch[i].data[7:0]);
       end
+      foreach (config_tail[i]) fields.body.push_back(config_tail[i]);
       return make_frame(0, fields);
     endfunction
 
@@ -1066,6 +1095,12 @@ package fhr_tb_pkg;
       end
       if (replies.size() > 0) fail($sformatf("unexpected reply %08x on the status port", replies[0]));
       replies_outstanding = replies_outstanding + batch.size();
+      tx_queue[0].push_back(config_frame());
+    endfunction
+
+    // Configuration message without a whole command, which gets no reply
+    function void send_commandless();
+      batch.delete();
       tx_queue[0].push_back(config_frame());
     endfunction
 
@@ -1240,7 +1275,7 @@ package fhr_tb_pkg;
       ready_fell[p] = 0;
       if (frame == null) return;
       current[p] = null;
-      if (!frame.started || frame.lost) return;
+      if (!frame.started || frame.lost || frame.header_cut) return;
       if (frame.outcome != OUTCOME_FORWARD) fail($sformatf("bench: MAC reset of port %0d cut a frame that was not being forwarded", p));
       present = frame.sent_beats * 8 - frame.message_start;
       if (present >= frame.message_length) fail($sformatf("bench: MAC reset of port %0d came after the message ended", p));
@@ -1526,6 +1561,53 @@ package fhr_tb_pkg;
       sequence_model[port]['h31] = value;
     endfunction
 
+    // Stream entry k of every port leads to queue k, which is lane k mod 8 and carrier k div 8
+    function void queue_streams();
+      for (int p = 0; p < 8; p++) begin
+        for (int k = 0; k < 128; k++) set_stream(p, k, 8'(3 * k + 17 * p + 1), k % 8, k / 8);
+      end
+    endfunction
+
+    // Port that fills queue k. Port 0 carries the register reads, so it fills none.
+    function int filler(int k);
+      return 1 + k % 7;
+    endfunction
+
+    // Payload sizes 0 to 16, in frames that end at the message, after it without padding, or before it
+    function void size_frames(int p);
+      Fields fields;
+      int deltas[$] = '{0, 1, 3, 7, -1, -3};
+      for (int size = 0; size <= 16; size++) begin
+        for (int vlan = 0; vlan < 2; vlan++) begin
+          fields = stream_fields(p, 'h70, size);
+          fields.vlan = vlan == 1;
+          send_fields(p, fields);
+          foreach (deltas[i]) begin
+            fields = stream_fields(p, 'h70, size);
+            fields.vlan = vlan == 1;
+            fields.frame_length = (vlan == 1 ? 18 : 14) + 4 + size + deltas[i];
+            send_fields(p, fields);
+          end
+        end
+      end
+    endfunction
+
+    // Frame that raises one counter of a port
+    function Frame counter_frame(int p, int index);
+      Fields fields = stream_fields(p, 'h70, 40);
+      case (index)
+        DROP_ETHERTYPE: fields.ethertype = 16'h88B5;
+        DROP_HEADER:    fields.revision = 4'd3;
+        DROP_TYPE:      fields.message_type = 8'h06;
+        DROP_RUNT:      fields.frame_length = 17;
+        DROP_UNKNOWN:   fields.stream_id[15:8] = ~fields.stream_id[15:8];
+        SHORT_FRAMES:   fields.frame_length = 14 + 30;
+        SEQ_ERRORS:     fields.sequence_number = fields.sequence_number + 8'd9;
+        default:        fields.vlan = p % 2 == 1;
+      endcase
+      return make_frame(p, fields);
+    endfunction
+
   endclass
 
 endpackage
@@ -1772,14 +1854,14 @@ module fhr_tb;
   endtask
 
   // Wait until every expected message has arrived, then watch for strays
-  task automatic wait_delivered(int timeout);
+  task automatic wait_delivered(int timeout, int quiet = 48);
     int waited = 0;
     while (!bench.ports_idle() || !bench.all_delivered()) begin
       @(posedge core_clk);
       waited++;
       if (waited > timeout) bench.fail($sformatf("messages not delivered after %0d cycles:%s", timeout, bench.outstanding_text()));
     end
-    wait_cycles(48);
+    wait_cycles(quiet);
   endtask
 
   task automatic wait_config_idle();
@@ -2021,20 +2103,24 @@ module fhr_tb;
     bench.figure("single_carrier_lane_rate", $sformatf("%0.4f", real'(bench.window_lane_beats[0]) / 2500.0));
     wait_delivered(8000);
 
-    // Latency without contention
-    bench.phase("workload: latency without contention");
+    // Latency without contention, every port to its own lane
+    bench.phase("workload: latency without contention on every port");
+    bench.latency_expect = 0;
     bench.cfg_write(TARGET_TOP, REG_LAT_MAX, 32'd0);
+    bench.cfg_read(TARGET_TOP, REG_LAT_MAX);
     cfg_flush();
+    bench.latency_expect = -1;
     for (int i = 0; i < 4; i++) begin
-      bench.send(0, bench.iq_frame(0, 'h10, 100 + 37 * i));
-      bench.send(5, bench.iq_frame(5, 'h11, 60 + 51 * i));
+      for (int p = 0; p < 8; p++) bench.send(p, bench.iq_frame(p, i % 2 == 0 ? 'h10 : 'h11, 4 + 37 * i + 7 * p));
       wait_delivered(2000);
     end
     latency = bench.cfg_capture(TARGET_TOP, REG_LAT_MAX);
     cfg_flush();
     bench.figure("xbar_latency_max", $sformatf("%0d", latency.result));
-    if (latency.result < 5 || latency.result > 8) begin
-      bench.fail($sformatf("LAT_MAX reads %0d after uncontended traffic, expected 5 to 8", latency.result));
+
+    // No transit registers on the route, so an uncontended beat takes exactly 5 cycles
+    if (latency.result != 5) begin
+      bench.fail($sformatf("LAT_MAX reads %0d after traffic from every port to its own lane, expected exactly 5", latency.result));
     end
     bench.figure("cycles", $sformatf("%0d", bench.cycle));
     finish_run();
@@ -2154,6 +2240,7 @@ module fhr_tb;
       bench.set_stream(p, 'h51, 8'h72, (p + 7) % 8, carrier[(p + 7) % 8]);
       bench.traffic_streams[p] = '{'h50};
     end
+    for (int p = 0; p < 8; p++) bench.cfg_write(p, REG_COUNTERS + MAC_RESET_CUTS, 32'hFFFF_FFFF);
     cfg_flush();
 
     bench.phase("MAC reset: line-rate traffic on every port");
@@ -2530,6 +2617,225 @@ module fhr_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Every queue: lock contention, credits run out, registers
+  // ---------------------------------------------------------------------
+
+  // All eight ports send to queue k at once. The port that fills queue k later
+  // starts first and takes the lock, and the other seven wait for it. The
+  // leader itself waits at this queue for a credit in its fill round.
+  task automatic contend(int k);
+    int leader = bench.filler(k);
+    for (int p = 0; p < 8; p++) begin
+      if (p == leader) bench.send(p, bench.iq_frame(p, k, 60));
+      else bench.send(p, bench.iq_frame(p, k, 12 + 8 * (p % 3)), 4);
+    end
+    wait_delivered(1500, 0);
+  endtask
+
+  // Fill queues 7r to 7r+6 with their lanes stopped until each sender is held off
+  task automatic fill_round(int round);
+    int first = 7 * round;
+    int last = first + 6 > 127 ? 127 : first + 6;
+    int waited;
+    Command credit [$];
+    Command lock [$];
+
+    for (int l = 0; l < 8; l++) bench.lane_ready_percent[l] = 0;
+    for (int k = first; k <= last; k++) bench.send(bench.filler(k), bench.iq_frame(bench.filler(k), k, 1020));
+
+    // A sender held off behind a stopped lane has a beat waiting for a credit
+    for (int k = first; k <= last; k++) begin
+      waited = 0;
+      while (bench.stall_run[bench.filler(k)] < 16) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 3000) begin
+          bench.fail($sformatf("port %0d was not held off while sending 128 beats to stopped lane %0d carrier %0d, whose queue holds 64",
+                               bench.filler(k), k % 8, k / 8));
+        end
+      end
+    end
+
+    // Out of credit and locked by the sender
+    for (int k = first; k <= last; k++) begin
+      credit.push_back(bench.cfg_capture(TARGET_TOP, REG_CREDIT + 16 * (k % 8) + k / 8));
+      lock.push_back(bench.cfg_capture(TARGET_TOP, REG_LOCK + 16 * (k % 8) + k / 8));
+    end
+    cfg_flush();
+    foreach (credit[i]) begin
+      int k = first + i;
+      if (credit[i].result !== 32'd0) begin
+        bench.fail($sformatf("CREDIT of lane %0d carrier %0d reads %0d while port %0d waits behind the stopped lane, expected 0",
+                             k % 8, k / 8, credit[i].result, bench.filler(k)));
+      end
+      if (lock[i].result !== 32'(8 + bench.filler(k))) begin
+        bench.fail($sformatf("LOCK of lane %0d carrier %0d reads %08x in the middle of port %0d's message, expected %08x",
+                             k % 8, k / 8, lock[i].result, bench.filler(k), 8 + bench.filler(k)));
+      end
+    end
+
+    // Release: the messages arrive whole
+    for (int l = 0; l < 8; l++) bench.lane_ready_percent[l] = 100;
+    wait_delivered(3000, 0);
+  endtask
+
+  task automatic test_queues();
+    bench.watchdog_cycles = 100000;
+    power_on();
+    bench.phase("queues: stream entries from every port to every queue");
+    bench.queue_streams();
+    cfg_flush();
+
+    bench.phase("queues: eight ports send to one queue at once, every queue in turn");
+    for (int k = 0; k < 128; k++) begin
+      contend(k);
+      if (k % 32 == 31) bench.note($sformatf("queues 0 to %0d took eight messages each", k));
+    end
+
+    bench.phase("queues: senders fill their queues behind stopped lanes, then the lanes are released");
+    for (int round = 0; round < 19; round++) begin
+      fill_round(round);
+      if (round % 5 == 4) bench.note($sformatf("%0d queues filled and drained", 7 * (round + 1)));
+    end
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Every carrier of every lane, lanes stopped in bursts
+  // ---------------------------------------------------------------------
+
+  task automatic test_carriers();
+    power_on();
+    bench.phase("carriers: every port on two carriers of every lane");
+    for (int p = 0; p < 8; p++) begin
+      bench.traffic_streams[p].delete();
+      for (int k = 0; k < 16; k++) begin
+        bench.set_stream(p, 'hA0 + k, 8'(16 * p + k), (p + k) % 8, (k + 2 * p) % 16);
+        bench.traffic_streams[p].push_back('hA0 + k);
+      end
+    end
+    cfg_flush();
+
+    bench.phase("carriers: lanes stopped and released in bursts");
+    bench.lane_bursts = 1;
+    for (int p = 0; p < 8; p++) bench.traffic_vlan_percent[p] = 20;
+    start_all(4, 260, 2);
+    wait_cycles(5000);
+    bench.stop_traffic();
+    wait_delivered(20000);
+    bench.lane_bursts = 0;
+
+    bench.phase("carriers: short messages with random lane ready");
+    for (int l = 0; l < 8; l++) bench.lane_ready_percent[l] = 35 + 8 * l;
+    start_all(4, 40);
+    wait_cycles(3000);
+    bench.stop_traffic();
+    wait_delivered(20000);
+    for (int l = 0; l < 8; l++) bench.lane_ready_percent[l] = 100;
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Frame lengths, partial commands, counter clears, header cuts
+  // ---------------------------------------------------------------------
+
+  task automatic counter_round(int index);
+    for (int p = 0; p < 8; p++) begin
+      if (p > 0 || index > FWD_FRAMES) bench.cfg_write(p, REG_COUNTERS + index, bench.random.next());
+    end
+    cfg_flush();
+    for (int p = 0; p < 8; p++) repeat (2) bench.send(p, bench.counter_frame(p, index));
+    wait_delivered(3000);
+    for (int p = 0; p < 8; p++) begin
+      if (p > 0 || index > FWD_FRAMES) bench.cfg_read(p, REG_COUNTERS + index);
+    end
+    cfg_flush();
+  endtask
+
+  // Cut a slow frame after its first beats, before byte 8 of its message
+  task automatic header_cut(int p, int beats, bit vlan);
+    Frame frame = bench.iq_frame(p, 'h70, 90, vlan);
+    int waited = 0;
+    frame.beat_gap = 40;
+    frame.header_cut = 1;
+    bench.send(p, frame);
+    while (frame.sent_beats < beats) begin
+      @(posedge mac_clk[p]);
+      waited++;
+      if (waited > 400) bench.fail($sformatf("bench: port %0d did not send %0d beats", p, beats));
+    end
+    repeat (16) @(posedge mac_clk[p]);
+    mac_reset_pulse(p, 8);
+    bench.send(p, bench.iq_frame(p, 'h70, 50 + 8 * beats, !vlan));
+    wait_port_idle(p, 2000);
+  endtask
+
+  // Untagged frames are cut after one or two beats, tagged ones after up to three
+  task automatic header_cuts(int p);
+    header_cut(p, 1, p % 2 == 1);
+    header_cut(p, 2, p % 2 == 0);
+    header_cut(p, 3, 1);
+  endtask
+
+  task automatic test_frames();
+    byte unsigned partial[$] = '{OP_WRITE, 8'h00, 8'h00, 8'h70, 8'h00, 8'h00, 8'h00};
+
+    power_on();
+    bench.phase("frames: registers read zero after reset");
+    bench.latency_expect = 0;
+    bench.cfg_read(TARGET_TOP, REG_LAT_MAX);
+    bench.check_counters();
+    cfg_flush();
+    bench.latency_expect = -1;
+
+    bench.phase("frames: stream table");
+    for (int p = 0; p < 8; p++) bench.set_stream(p, 'h70, 8'h21 + 8'(p), p, 3 + p);
+    cfg_flush();
+
+    bench.phase("frames: payload sizes 0 to 16, frames ending at, after and before the message, every port");
+    for (int p = 0; p < 8; p++) bench.size_frames(p);
+    wait_delivered(20000);
+    bench.check_counters();
+    cfg_flush();
+
+    // A reply to a partial command would arrive within the wait and fail as unexpected
+    bench.phase("frames: configuration messages ending in part of a command");
+    for (int extra = 1; extra < 8; extra++) begin
+      bench.config_tail.delete();
+      for (int i = 0; i < extra; i++) bench.config_tail.push_back(partial[i]);
+      bench.cfg_read(TARGET_TOP, REG_ID);
+      if (extra % 2 == 1) bench.cfg_read(extra, REG_STREAM + 'h70);
+      cfg_flush();
+      wait_cycles(150);
+      bench.send_commandless();
+      wait_cycles(150);
+    end
+    bench.config_tail.delete();
+    bench.send_commandless();
+    wait_cycles(150);
+    bench.cfg_read(0, REG_STREAM + 'h70);
+    bench.cfg_read(TARGET_TOP, REG_CMD_ERRORS);
+    cfg_flush();
+
+    bench.phase("frames: each counter cleared by a write and counted again, every port");
+    for (int index = 0; index < MAC_RESET_CUTS; index++) counter_round(index);
+
+    bench.phase("frames: MAC reset within the header, then a whole frame, every port");
+    fork
+      header_cuts(0);
+      header_cuts(1);
+      header_cuts(2);
+      header_cuts(3);
+      header_cuts(4);
+      header_cuts(5);
+      header_cuts(6);
+      header_cuts(7);
+    join
+    wait_delivered(3000);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------
 
@@ -2549,6 +2855,9 @@ module fhr_tb;
       "lane_ready": test_lane_ready();
       "burst":      test_burst();
       "random":     test_random();
+      "queues":     test_queues();
+      "carriers":   test_carriers();
+      "frames":     test_frames();
       default:      bench.fail($sformatf("unknown test %s", test_name));
     endcase
   end
