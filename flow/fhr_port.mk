@@ -64,3 +64,82 @@ port-place: port-gp
 	  --outputs $(PORT_BUILD)/4_place.odb $(PORT_BUILD)/4_place.png -- \
 	  "$(PORT_ENV) $(PORT_OPENROAD) flow/fhr_port/place.tcl \
 	  && $(PORT_ENV) python3 flow/common/layout_image.py $(PORT_BUILD)/4_place.def $(PORT_BUILD)/4_place.png"
+
+.PHONY: port-scan
+
+# Scan chains stitched on the placed database, one clock to a chain
+port-scan: port-place
+	$(PORT_STAGE) --stamp $(PORT_BUILD)/5_scan.stamp \
+	  --inputs $(PORT_BUILD)/4_place.stamp flow/fhr_port/scan_stitch.tcl flow/common/session.tcl \
+	  constraints/fhr_port.func.sdc \
+	  --outputs $(PORT_BUILD)/5_scan.odb $(PORT_BUILD)/scan_chains.txt -- \
+	  "$(PORT_ENV) $(PORT_OPENROAD) flow/fhr_port/scan_stitch.tcl"
+
+.PHONY: port-cts
+
+# Clock tree, then setup and hold repair at the slow and fast corners
+port-cts: port-scan
+	$(PORT_STAGE) --stamp $(PORT_BUILD)/6_cts.stamp \
+	  --inputs $(PORT_BUILD)/5_scan.stamp flow/fhr_port/cts.tcl flow/fhr_port/corners.tcl flow/common/session.tcl \
+	  constraints/fhr_port.func.sdc \
+	  --outputs $(PORT_BUILD)/6_cts.odb -- \
+	  "$(PORT_ENV) $(PORT_OPENROAD) flow/fhr_port/cts.tcl"
+
+.PHONY: port-global-route
+
+# Global route with repair on its parasitics. It fails on overflow, or on timing too far off to
+# route in detail.
+port-global-route: port-cts
+	$(PORT_STAGE) --stamp $(PORT_BUILD)/7_1_global_route.stamp \
+	  --inputs $(PORT_BUILD)/6_cts.stamp flow/fhr_port/global_route.tcl flow/fhr_port/corners.tcl \
+	  flow/common/session.tcl constraints/fhr_port.func.sdc \
+	  --outputs $(PORT_BUILD)/7_1_global_route.odb -- \
+	  "$(PORT_ENV) $(PORT_OPENROAD) flow/fhr_port/global_route.tcl"
+
+.PHONY: port-route
+
+# Detailed route. It fails on any marker that the router leaves.
+port-route: port-global-route
+	$(PORT_STAGE) --stamp $(PORT_BUILD)/7_2_route.stamp \
+	  --inputs $(PORT_BUILD)/7_1_global_route.stamp flow/fhr_port/detail_route.tcl flow/common/session.tcl \
+	  --outputs $(PORT_BUILD)/7_2_route.odb -- \
+	  "$(PORT_ENV) $(PORT_OPENROAD) flow/fhr_port/detail_route.tcl"
+
+.PHONY: port-finish
+
+# Fill, final database, netlist and parasitics, then the GDS streamed by KLayout with the platform's
+# layer map. The SRAMs have no layout in the kit, so their cells stay empty.
+PORT_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef $(PLATFORM_COPY)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_COPY)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_COPY)/lef/fakeram7_256x32.lef \
+  $(PLATFORM_COPY)/lef/fakeram_256x64.lef
+PORT_GDS = $(PLATFORM_COPY)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_COPY)/gds/asap7sc7p5t_28_L_220121a.gds
+
+port-finish: port-route
+	$(PORT_STAGE) --stamp $(PORT_BUILD)/final.stamp \
+	  --inputs $(PORT_BUILD)/7_2_route.stamp flow/fhr_port/finish.tcl flow/fhr_port/corners.tcl \
+	  flow/common/session.tcl constraints/fhr_port.func.sdc \
+	  --outputs $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.def $(PORT_BUILD)/final.v $(PORT_BUILD)/final.spef \
+	  $(PORT_BUILD)/final.gds -- \
+	  "$(PORT_ENV) $(PORT_OPENROAD) flow/fhr_port/finish.tcl \
+	  && python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_COPY)/KLayout/asap7.lyt \
+	  --output $(PORT_BUILD)/klayout.lyt --lef-files $(PORT_LEFS) --reference-dir $(PORT_BUILD) \
+	  && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fhr_port -rd in_def=$(PORT_BUILD)/final.def \
+	  -rd in_files='$(PORT_GDS)' -rd seal_file= -rd out_file=$(PORT_BUILD)/final.gds \
+	  -rd tech_file=$(PORT_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py"
+
+.PHONY: port-scan-shift port-scan-shift-selftest
+
+# Shift a pattern through every chain of the final netlist
+port-scan-shift: port-finish
+	cd $(FLOW_ROOT) && python3 scripts/scan_shift_sim.py --odb $(PORT_BUILD)/final.odb \
+	  --manifest $(PORT_BUILD)/scan_chains.txt --work build/scan_shift/fhr_port
+
+# The bad case has a flop whose scan enable is tied low, which the simulation must fail
+port-scan-shift-selftest: platform
+	cd $(FLOW_ROOT) && mkdir -p $(PORT_BUILD)/logs && python3 scripts/scan_shift_sim.py \
+	  --netlist tests/cases/scan_shift_enable_tied_low.v --top scan_shift_case --chains 2 \
+	  --work build/scan_shift/selftest > $(PORT_BUILD)/logs/port-scan-shift-selftest.log; \
+	  status=$$?; cat $(PORT_BUILD)/logs/port-scan-shift-selftest.log; test $$status -eq 1
+	cd $(FLOW_ROOT) && grep -q 'chain 1: FAIL' $(PORT_BUILD)/logs/port-scan-shift-selftest.log \
+	  && grep -q 'chain 0: PASS' $(PORT_BUILD)/logs/port-scan-shift-selftest.log
+	@echo "port-scan-shift-selftest: the simulation failed the bad chain and passed the good one, as it must"

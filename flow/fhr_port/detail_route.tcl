@@ -1,0 +1,20 @@
+# Port partition detailed route
+
+source $::env(FLOW_ROOT)/flow/common/session.tcl
+open_database $::env(BUILD_DIR)/7_1_global_route.odb
+
+# Route along the global route's guides on M2 to M5, and keep the router's markers
+set markers $::env(BUILD_DIR)/7_2_route_drc.rpt
+set_routing_layers -signal M2-M5 -clock M4-M5
+detailed_route -output_drc $markers -output_maze $::env(BUILD_DIR)/7_2_route_maze.log -drc_report_iter_step 10 -verbose 1
+
+save_stage $::env(BUILD_DIR)/7_2_route.odb
+
+# Count what the router left. Signoff allows no marker, so the stage fails on any.
+set stream [open $markers]
+set violations [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+puts "Router violations: $violations"
+if {$violations} {
+  exit 1
+}

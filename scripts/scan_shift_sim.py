@@ -1,0 +1,488 @@
+#!/usr/bin/env python3
+# Scan shift simulation
+
+import argparse
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+KIT_MODELS = ["AO", "INVBUF", "OA", "SIMPLE"]
+
+# Cells that pass a chain along between flops, with whether they invert
+PASSING = [(re.compile(r"^(BUF|HB)\w*_ASAP7_75t_[RL]$"), False), (re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_[RL]$"), True)]
+
+# Ports held during shift, as the tester holds them
+HELD = {"scan_en": 1, "test_mode": 1, "core_rst_n": 1, "mac_rst_n": 1}
+CLOCKS = ["core_clk", "mac_clk"]
+
+# Models of the kit's sequential cells. The kit's own models use specify constructs that Icarus
+# rejects, so these follow the Liberty functions. Outputs change in the nonblocking region, so a
+# flop deep in the clock tree still samples its neighbour's old value.
+SEQUENTIAL = {
+    re.compile(r"^SDFHx\d_ASAP7_75t_[RL]$"): """module {name} (QN, D, SE, SI, CLK);
+  output reg QN;
+  input D, SE, SI, CLK;
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule
+""",
+    re.compile(r"^DFFASRHQNx1_ASAP7_75t_[RL]$"): """module {name} (QN, D, RESETN, SETN, CLK);
+  output reg QN;
+  input D, RESETN, SETN, CLK;
+  always @(posedge CLK or negedge RESETN or negedge SETN)
+    if (!RESETN) QN <= 1'b1;
+    else if (!SETN) QN <= 1'b0;
+    else QN <= ~D;
+endmodule
+""",
+    re.compile(r"^ICGx\w+_ASAP7_75t_[RL]$"): """module {name} (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg open;
+  always @(CLK or ENA or SE) if (!CLK) open = ENA | SE;
+  assign GCLK = CLK & open;
+endmodule
+""",
+}
+
+
+def log(message):
+    print(f"scan_shift: {message}", flush=True)
+
+
+class Netlist:
+    """A flat gate-level module: ports, instances and the pins on each net."""
+
+    def __init__(self, path, top):
+        text = re.sub(r"/\*.*?\*/", " ", path.read_text(), flags=re.S)
+        text = re.sub(r"//[^\n]*", " ", text)
+        text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+        match = re.search(rf"\bmodule\s+{re.escape(top)}\b(.*?)\bendmodule\b", text, flags=re.S)
+        if not match:
+            raise ValueError(f"no module {top} in {path}")
+        self.ports = {}
+        self.instances = {}
+        self.aliases = {}
+        body = match.group(1)
+        body = body[body.index(";") + 1:]
+        for statement in split_statements(body):
+            words = statement.split(None, 1)
+            if not words:
+                continue
+            if words[0] in ("input", "output", "inout"):
+                self.declare_ports(words[0], words[1])
+            elif words[0] in ("wire", "supply0", "supply1", "tri"):
+                continue
+            elif words[0] == "assign":
+                left, right = words[1].split("=", 1)
+                self.aliases[net_name(left)] = net_name(right)
+            else:
+                self.add_instance(statement)
+
+    def declare_ports(self, direction, rest):
+        bus = re.match(r"\s*\[(\d+):(\d+)\]\s*(.*)", rest, flags=re.S)
+        width = abs(int(bus.group(1)) - int(bus.group(2))) + 1 if bus else 1
+        names = bus.group(3) if bus else rest
+        for name in names.split(","):
+            self.ports[net_name(name)] = (direction, width)
+
+    def add_instance(self, statement):
+        match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, flags=re.S)
+        if not match:
+            raise ValueError(f"can't read statement: {statement[:120]}")
+        cell, name, pins = match.groups()
+        connections = {}
+        for pin, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\\\S+)*?)\)", pins):
+            expression = expression.strip()
+            if not expression:
+                continue
+            if expression.startswith("{"):
+                bits = [net_name(bit) for bit in expression.strip("{}").split(",")]
+                for index, bit in enumerate(reversed(bits)):
+                    connections[f"{pin}[{index}]"] = bit
+            else:
+                connections[pin] = net_name(expression)
+        self.instances[net_name(name)] = (cell, connections)
+
+    def resolve(self, net):
+        while net in self.aliases:
+            net = self.aliases[net]
+        return net
+
+
+def split_statements(body):
+    # Split on semicolons outside escaped names, which end at white space
+    statements = []
+    current = []
+    escaped = False
+    for character in body:
+        if escaped:
+            escaped = not character.isspace()
+        elif character == "\\":
+            escaped = True
+        elif character == ";":
+            statements.append("".join(current).strip())
+            current = []
+            continue
+        current.append(character)
+    return statements
+
+
+def net_name(text):
+    text = text.strip()
+    return text[1:] if text.startswith("\\") else text
+
+
+def read_pin_directions(lef_files):
+    directions = defaultdict(dict)
+    for path in lef_files:
+        macro = None
+        pin = None
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif len(words) >= 2 and words[0] == "PIN" and macro:
+                pin = words[1]
+            elif len(words) >= 2 and words[0] == "DIRECTION" and macro and pin:
+                directions[macro][pin] = words[1]
+            elif len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                pin = None
+    return directions
+
+
+def trace_chains(netlist, directions, chains):
+    """Follow each chain from scan_in[k] through buffers, inverters and flops to scan_out[k]."""
+    loads = defaultdict(list)
+    for name, (cell, connections) in netlist.instances.items():
+        for pin, net in connections.items():
+            if directions.get(cell, {}).get(pin.split("[")[0]) == "INPUT":
+                loads[netlist.resolve(net)].append((name, cell, pin))
+    scan_outputs = {netlist.resolve(f"scan_out[{chain}]"): f"scan_out[{chain}]" for chain in range(chains)}
+
+    def output_pin(cell, connections):
+        pins = [pin for pin in connections if directions.get(cell, {}).get(pin) == "OUTPUT"]
+        return connections[pins[0]] if len(pins) == 1 else None
+
+    def next_stops(net):
+        # Every scan input or output port reached through buffers and inverters, with its inversion
+        found = []
+        frontier = [(netlist.resolve(net), False, 0)]
+        seen = set()
+        while frontier:
+            net, inverted, depth = frontier.pop()
+            if net in seen or depth > 8:
+                continue
+            seen.add(net)
+            if net in scan_outputs:
+                found.append(("port", scan_outputs[net], inverted))
+            for name, cell, pin in loads.get(net, []):
+                if pin == "SI" and cell.startswith("SDF"):
+                    found.append(("flop", name, inverted))
+                    continue
+                for pattern, inverts in PASSING:
+                    if pattern.match(cell):
+                        out = output_pin(cell, netlist.instances[name][1])
+                        if out:
+                            frontier.append((netlist.resolve(out), inverted != inverts, depth + 1))
+        return found
+
+    traced = []
+    for chain in range(chains):
+        flops = []
+        inversions = 0
+        problem = None
+        net = f"scan_in[{chain}]"
+        while True:
+            stops = next_stops(net)
+            if len(stops) != 1:
+                where = flops[-1] if flops else f"scan_in[{chain}]"
+                problem = f"after {where} the chain reaches {len(stops)} scan inputs or outputs"
+                break
+            kind, name, inverted = stops[0]
+            inversions += inverted
+            if kind == "port":
+                if name != f"scan_out[{chain}]":
+                    problem = f"the chain ends on {name}"
+                break
+            if name in flops:
+                problem = f"the chain loops at {name}"
+                break
+            flops.append(name)
+            inversions += 1
+            cell, connections = netlist.instances[name]
+            net = connections.get("QN")
+            if net is None:
+                problem = f"{name} has no QN net"
+                break
+        traced.append({"flops": flops, "inverting": inversions % 2 == 1, "problem": problem})
+    return traced
+
+
+def read_manifest(path):
+    chains = {}
+    current = None
+    for line in path.read_text().splitlines():
+        if not line or line.startswith("#"):
+            continue
+        words = line.split()
+        if words[0] == "chain":
+            current = int(words[1])
+            chains[current] = []
+        else:
+            # The database escapes brackets in names, the netlist does not
+            chains[current].append(line.strip().replace("\\", ""))
+    return chains
+
+
+def write_models(work, cells, platform, directions):
+    """Kit models for the logic, with LVT copies; own models for flops and clock gates; SRAM stand-ins."""
+    kit = platform / "verilog" / "stdcell"
+    if not kit.is_dir():
+        kit = FLOW_HOME / "platforms" / "asap7" / "verilog" / "stdcell"
+    files = []
+    defined = set()
+    for group in KIT_MODELS:
+        source = next(kit.glob(f"asap7sc7p5t_{group}_RVT_TT_*.v"))
+        text = source.read_text()
+        files.append(source)
+        defined |= set(re.findall(r"^module\s+(\w+)", text, flags=re.M))
+        lvt = re.sub(r"^primitive\b.*?^endprimitive\b", "", text, flags=re.S | re.M)
+        lvt = re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_L", lvt)
+        copy = work / source.name.replace("RVT", "LVT")
+        copy.write_text(lvt)
+        files.append(copy)
+        defined |= set(re.findall(r"^module\s+(\w+)", lvt, flags=re.M))
+
+    own = ["`timescale 1ns/10ps\n"]
+    missing = []
+    for cell in sorted(cells):
+        if cell in defined:
+            continue
+        model = next((text for pattern, text in SEQUENTIAL.items() if pattern.match(cell)), None)
+        if model:
+            own.append(model.format(name=cell))
+        elif cell.startswith("fakeram"):
+            own.append(sram_stand_in(cell, directions[cell]))
+        else:
+            missing.append(cell)
+    path = work / "own_models.v"
+    path.write_text("\n".join(own))
+    files.append(path)
+    return files, missing
+
+
+def sram_stand_in(cell, pins):
+    # Ports from the LEF, outputs held low: the SRAMs hold no scan state
+    buses = defaultdict(lambda: [None, 0])
+    for pin, direction in pins.items():
+        match = re.match(r"(\w+)\[(\d+)\]$", pin)
+        name, bit = (match.group(1), int(match.group(2))) if match else (pin, None)
+        if direction not in ("INPUT", "OUTPUT"):
+            continue
+        buses[name][0] = direction
+        if bit is not None:
+            buses[name][1] = max(buses[name][1], bit + 1)
+    lines = [f"module {cell} ({', '.join(buses)});"]
+    for name, (direction, width) in buses.items():
+        vector = f" [{width - 1}:0]" if width else ""
+        lines.append(f"  {direction.lower()}{vector} {name};")
+        if direction == "OUTPUT":
+            lines.append(f"  assign {name} = '0;")
+    lines.append("endmodule\n")
+    return "\n".join(lines)
+
+
+def write_bench(work, netlist, top, chains, cycles):
+    connections = []
+    for name, (direction, width) in netlist.ports.items():
+        if direction == "output":
+            connections.append(f".{name}({name})" if name == "scan_out" else f".{name}()")
+        elif name in CLOCKS:
+            connections.append(f".{name}(clock)")
+        elif name == "scan_in":
+            connections.append(f".{name}(scan_in)")
+        elif name in HELD:
+            connections.append(f".{name}(1'b{HELD[name]})")
+        else:
+            connections.append(f".{name}({width}'b0)")
+    bench = work / "scan_shift_bench.v"
+    bench.write_text(f"""`timescale 1ns/10ps
+module scan_shift_bench;
+  reg clock = 1'b0;
+  reg [{chains - 1}:0] scan_in = '0;
+  wire [{chains - 1}:0] scan_out;
+  reg [{chains - 1}:0] pattern [0:{cycles - 1}];
+  integer cycle;
+
+  {top} dut ({", ".join(connections)});
+
+  initial begin
+    $readmemb("{work / 'pattern.mem'}", pattern);
+    #5;
+    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
+      scan_in = pattern[cycle];
+      #5 clock = 1'b1;
+      #3 $display("OUT %0d %b", cycle, scan_out);
+      #2 clock = 1'b0;
+    end
+    $finish;
+  end
+endmodule
+""")
+    return bench
+
+
+def write_netlist(odb, work):
+    netlist = work / "netlist.v"
+    script = work / "write_netlist.tcl"
+    script.write_text(f"""read_db {odb}
+set physical {{}}
+foreach lib [[ord::get_db] getLibs] {{
+  foreach master [$lib getMasters] {{
+    if {{[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]}} {{
+      lappend physical [$master getName]
+    }}
+  }}
+}}
+write_verilog -remove_cells $physical {netlist}
+""")
+    result = subprocess.run(["openroad", "-no_init", "-exit", str(script)], capture_output=True, text=True)
+    if result.returncode != 0 or not netlist.is_file():
+        raise RuntimeError(f"openroad could not write the netlist:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+    return netlist
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a gate-level netlist")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--odb", type=Path, help="database to write the netlist from")
+    source.add_argument("--netlist", type=Path, help="flat gate-level Verilog")
+    parser.add_argument("--top", default="fhr_port")
+    parser.add_argument("--chains", type=int, default=4)
+    parser.add_argument("--manifest", type=Path, help="chains as stitched, to compare with the netlist")
+    parser.add_argument("--platform", type=Path, default=ROOT / "build" / "platform" / "asap7")
+    parser.add_argument("--work", type=Path, help="scratch folder, by default build/scan_shift/TOP")
+    parser.add_argument("--extra", type=int, default=128, help="bits shifted beyond the longest chain")
+    args = parser.parse_args()
+
+    if args.work is None:
+        args.work = ROOT / "build" / "scan_shift" / args.top
+    if shutil.which("iverilog") is None or shutil.which("vvp") is None:
+        log("FAIL: Icarus Verilog is not installed")
+        return 1
+    if args.work.exists():
+        shutil.rmtree(args.work)
+    args.work.mkdir(parents=True)
+
+    # Read the netlist and the pins of its cells
+    try:
+        netlist_path = write_netlist(args.odb.resolve(), args.work) if args.odb else args.netlist
+        log(f"reading {netlist_path}")
+        netlist = Netlist(netlist_path, args.top)
+    except (OSError, ValueError, RuntimeError) as error:
+        log(f"FAIL: {error}")
+        return 1
+    lefs = sorted((args.platform / "lef").glob("*.lef"))
+    if not lefs:
+        log(f"FAIL: no LEF in {args.platform / 'lef'}")
+        return 1
+    directions = read_pin_directions(lefs)
+    cells = {cell for cell, _ in netlist.instances.values()}
+    unknown = sorted(cell for cell in cells if cell not in directions)
+    if unknown:
+        log(f"FAIL: no LEF for {', '.join(unknown)}")
+        return 1
+    scan_flops = {name for name, (cell, _) in netlist.instances.items() if cell.startswith("SDF")}
+    log(f"{len(netlist.instances)} instances, {len(scan_flops)} scan flops")
+
+    # Trace each chain through the netlist
+    traced = trace_chains(netlist, directions, args.chains)
+    failures = 0
+    on_chains = set()
+    for chain, result in enumerate(traced):
+        on_chains |= set(result["flops"])
+        log(f"chain {chain}: {len(result['flops'])} flops, "
+            f"{'inverting' if result['inverting'] else 'not inverting'}"
+            + (f", broken: {result['problem']}" if result["problem"] else ""))
+    off_chains = scan_flops - on_chains
+    if off_chains:
+        log(f"FAIL: {len(off_chains)} scan flops on no chain, such as {sorted(off_chains)[0]}")
+        failures += 1
+    if args.manifest:
+        stitched = read_manifest(args.manifest)
+        for chain, result in enumerate(traced):
+            if stitched.get(chain) != result["flops"]:
+                log(f"FAIL: chain {chain} differs from {args.manifest} "
+                    f"({len(stitched.get(chain, []))} flops stitched, {len(result['flops'])} traced)")
+                failures += 1
+
+    # Build the models and the bench
+    model_files, missing = write_models(args.work, cells, args.platform, directions)
+    if missing:
+        log(f"FAIL: no model for {', '.join(missing)}")
+        return 1
+    cycles = max(len(result["flops"]) for result in traced) + args.extra
+    generator = random.Random(7)
+    pattern = [[generator.randint(0, 1) for _ in range(args.chains)] for _ in range(cycles)]
+    (args.work / "pattern.mem").write_text(
+        "".join("".join(str(bit) for bit in reversed(row)) + "\n" for row in pattern))
+    bench = write_bench(args.work, netlist, args.top, args.chains, cycles)
+
+    # Compile and shift
+    log(f"compiling with Icarus: {len(model_files)} model files")
+    simulation = args.work / "scan_shift.vvp"
+    compiled = subprocess.run(["iverilog", "-g2012", "-o", str(simulation), "-s", "scan_shift_bench",
+                               str(bench), str(netlist_path), *map(str, model_files)],
+                              capture_output=True, text=True)
+    (args.work / "compile.log").write_text(compiled.stdout + compiled.stderr)
+    if compiled.returncode != 0:
+        log(f"FAIL: Icarus could not compile, see {args.work / 'compile.log'}")
+        print(compiled.stderr[-3000:])
+        return 1
+    log(f"shifting {cycles} cycles")
+    run = subprocess.run(["vvp", "-n", str(simulation)], capture_output=True, text=True)
+    (args.work / "simulation.log").write_text(run.stdout + run.stderr)
+    samples = {}
+    for line in run.stdout.splitlines():
+        words = line.split()
+        if len(words) == 3 and words[0] == "OUT":
+            samples[int(words[1])] = words[2][::-1]
+    if run.returncode != 0 or len(samples) != cycles:
+        log(f"FAIL: the simulation stopped after {len(samples)} of {cycles} cycles, see {args.work / 'simulation.log'}")
+        return 1
+
+    # Compare each chain's output with its input, the chain's length later
+    for chain, result in enumerate(traced):
+        length = len(result["flops"])
+        if result["problem"] or length == 0:
+            log(f"chain {chain}: FAIL, {result['problem'] or 'no flops'}")
+            failures += 1
+            continue
+        mismatches = []
+        for cycle in range(length - 1, cycles):
+            wanted = pattern[cycle - length + 1][chain] ^ result["inverting"]
+            seen = samples[cycle][chain]
+            if seen != str(wanted):
+                mismatches.append((cycle, wanted, seen))
+        compared = cycles - length + 1
+        if mismatches:
+            cycle, wanted, seen = mismatches[0]
+            log(f"chain {chain}: FAIL, {len(mismatches)} of {compared} bits wrong, "
+                f"first at cycle {cycle}: {seen} for {wanted}")
+            failures += 1
+        else:
+            log(f"chain {chain}: PASS, {length} flops, {compared} bits out as shifted in")
+
+    log("PASS" if failures == 0 else f"FAIL: {failures} failures")
+    return 0 if failures == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
