@@ -1,0 +1,57 @@
+Garfish-FHR runs
+================
+
+Each row is one level of one run. Flow runs start from a clean clone of the
+named commit with an empty build folder, at four threads. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs, the
+setup uncertainty and ideal clocks. Because the SRAMs have typical views
+only, every slack that includes an SRAM path is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+   * - ``trial``
+     - ``0658014``
+     - ``fhr_port``
+     - placement, scan stitched
+     - +20.0 core, +691.0 MAC
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 15,935 synthesized, 16,066 placed
+   * - ``trial``
+     - ``0658014``
+     - ``fhr_top``
+     - placement
+     - +0.7 core, +801.6 worst MAC
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 37,165 synthesized, 39,715 placed
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - What it decided
+   * - `Trial synthesis <trial_synthesis.rst>`_
+     - the staging FIFO depth and the top's mapping script
+   * - `Trial placement <trial_placement.rst>`_
+     - the partition's port budgets, and that both levels place at 900 MHz
+   * - `Trial bench and mutants <trial_bench.rst>`_
+     - the tests added for surviving mutants
