@@ -3,7 +3,8 @@ Garfish-FHR integration notes
 
 Garfish-FHR is delivered as one hard macro, ``fhr_top``, which contains eight
 placed instances of the hardened partition ``fhr_port``. You integrate it as a
-block of 414 x 414 um (planning value) in ASAP7 without the SLVT implant. Its
+block of 415.248 x 372.060 um in ASAP7 without the SLVT implant. That is the
+die of the first placement (run ``trial``, commit ``0658014``). Its
 ports, formats and registers are defined in the Garfish-FHR interface
 specification, and its construction in the Garfish-FHR specification.
 
@@ -160,15 +161,34 @@ The block has 40 scan chains. Bits ``4p+3 : 4p`` of ``scan_in`` and
 ``shift`` mode, ``scan_en`` and ``test_mode`` are 1 and all clocks run at 100
 MHz. The clock gates take their test enable from ``scan_en``, and
 ``test_mode`` makes each reset synchronizer pass its reset pin straight
-through, which gives the tester control of the resets. Chain lengths are known
-only after scan insertion.
+through, which gives the tester control of the resets. In run ``trial`` the
+four chains of each partition hold 990 flops on the MAC clock (the first
+chain) and 804 flops on the core clock (each of the other three). The top's
+chains are not stitched yet, so their lengths are open.
 
-What is not yet available
--------------------------
+What is available now
+---------------------
 
-At this revision no level has been synthesized or placed, and none of the
-views above exists yet. Everything after placement is still open: clock tree,
-routing, extraction, timing and IR sign-off, DRC and LVS. The block size, cell
-counts and timing figures in these notes are planning values, to be replaced
-by the first synthesis and placement, and the hand-off views will follow from
-the first routed database of each level.
+Both levels have been synthesized and placed at the mission clock in run
+``trial``. The views of that run are placement views only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - State
+   * - Verilog netlist
+     - synthesized and placed netlists of both levels, with the partition's scan chains stitched
+   * - ``fhr_port`` LEF abstract and Liberty models (slow, fast, typical)
+     - written from the placed database. The top is placed against them
+   * - SDC, ``func`` and ``shift`` modes
+     - written for both levels. Synthesis and placement use ``func``
+   * - Technology set-up script
+     - available
+   * - Routed netlists, GDS, SPEF, and LEF and Liberty of ``fhr_top``
+     - open. They follow from the first routed database of each level
+
+The clock tree, hold analysis, routing, extraction, timing and IR sign-off,
+DRC and LVS have not been run. Timing from the Liberty models of the placed
+partition has ideal clocks and no extracted parasitics, and every slack
+through an SRAM is an estimate, because the SRAMs have typical-only views.

@@ -355,7 +355,7 @@ Partition registers
    * - ``0x200``
      - ``RX_FRAMES``
      - counter
-     - frames received (each ``tlast`` accepted)
+     - frames whose start was seen, ended by ``tlast`` or by a MAC reset
    * - ``0x201``
      - ``FWD_FRAMES``
      - counter
@@ -473,5 +473,5 @@ of every port goes to a lane that no other port uses, so a 25GbE MAC at line
 rate is never held off. The crossbar moves one beat per cycle on every input
 and output. A lane sends a beat every cycle while messages for three or more
 of its carriers are waiting. A lane fed from one carrier receives only the
-rate of the single sender that holds the queue's lock, about 0.47 beats per
+rate of the single sender that holds the queue's lock, about 0.48 beats per
 cycle for long frames.

@@ -38,7 +38,7 @@ Top
 ---
 
 The die is 415.248 x 372.060 um. The partitions stand in two rows of four
-with channels of 10 um and a spine of 121.5 um, the south row mirrored. The
+with channels of 10 um and a spine of 120.4 um, the south row mirrored. The
 keep-out of 40 x 60 um is centred at a third of the width and half the
 height. Because the partitions came out shorter than planned, the die is
 1.12:1 instead of square.

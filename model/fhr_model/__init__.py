@@ -3,8 +3,8 @@
 from .config import AnyOf, Command, LatencyReading, config_message, matches, read, write
 from .frames import Beat, ethernet_frame, pack_beats, pattern, stream_message
 from .lanes import LaneMessage, check_lane, null_transfers
-from .parser import Unspecified, parse_frame
-from .router import FrameResult, Router
+from .parser import parse_frame
+from .router import FrameResult, Router, TimingDependent
 from .tables import sequence_entry, stream_entry
 
 __all__ = [
@@ -15,7 +15,7 @@ __all__ = [
     "LaneMessage",
     "LatencyReading",
     "Router",
-    "Unspecified",
+    "TimingDependent",
     "check_lane",
     "config_message",
     "ethernet_frame",

@@ -45,7 +45,7 @@ def apply(router, event):
         return router.core_reset(mid_traffic=event["core_reset"] == "mid_traffic")
     if "mac_reset" in event:
         frame = bytes.fromhex(event["frame"]) if "frame" in event else None
-        return router.mac_reset(event["mac_reset"], frame, event.get("sent", 0))
+        return router.mac_reset(event["mac_reset"], frame, event.get("sent", 0), event.get("reached"))
     if "discard" in event:
         return router.discard(event["discard"])
     raise ValueError(f"unknown event {event}")

@@ -3,7 +3,6 @@
 from dataclasses import dataclass
 
 from .frames import MSG_CONFIG, ecpri_header
-from .parser import Unspecified
 
 OP_READ = 0x01
 OP_WRITE = 0x02
@@ -52,18 +51,16 @@ class AnyOf(frozenset):
 
 
 class LatencyReading:
-    """LAT_MAX is at least the uncontended 5 cycles, or zero when no lane beat crossed since the clear."""
+    """LAT_MAX once a lane beat has been written after the clear, 5 to 255 cycles."""
 
     UNCONTENDED = 5
-
-    def __init__(self, allow_zero):
-        self.allow_zero = allow_zero
+    SATURATED = 0xFF
 
     def __contains__(self, value):
-        return (value == 0 and self.allow_zero) or self.UNCONTENDED <= value <= 0xFFFFFFFF
+        return self.UNCONTENDED <= value <= self.SATURATED
 
     def __repr__(self):
-        return f"LatencyReading({'0 or ' if self.allow_zero else ''}5 and above)"
+        return "LatencyReading(5 to 255)"
 
 
 def matches(expected, observed):
@@ -103,7 +100,7 @@ def config_message(commands, reserved=0):
 
 
 def message_commands(message):
+    # Bytes after the last whole command are ignored
     payload_size = int.from_bytes(message[2:4], "big")
-    if payload_size < 4 or (payload_size - 4) % 8:
-        raise Unspecified(f"configuration payload size {payload_size} is not 4 + 8*N")
-    return [Command.decode(message[i:i + 8]) for i in range(8, len(message), 8)]
+    count = max(0, payload_size - 4) // 8
+    return [Command.decode(message[8 + 8 * k:16 + 8 * k]) for k in range(count)]

@@ -19,10 +19,6 @@ STREAM_TYPES = (MSG_IQ_DATA, MSG_RT_CONTROL)
 FORWARDED_TYPES = STREAM_TYPES + (MSG_CONFIG,)
 
 
-class Unspecified(Exception):
-    """The interface specification gives no outcome for this input."""
-
-
 @dataclass
 class Parsed:
     outcome: str
@@ -63,16 +59,12 @@ def parse_frame(frame):
     concatenation = header[0] & 1
     result.msg_type = header[1]
     result.payload_size = int.from_bytes(header[2:4], "big")
-    if revision != 1 or concatenation:
+    if revision != 1 or concatenation or result.payload_size < 4:
         result.outcome = DROP_HEADER
         return result
     if result.msg_type not in FORWARDED_TYPES:
         result.outcome = DROP_TYPE
         return result
-
-    # Payload below the stream and sequence fields
-    if result.payload_size < 4:
-        raise Unspecified(f"payload size {result.payload_size} is below the 4 bytes of stream and sequence ID")
 
     result.eaxc_id = int.from_bytes(frame[start + 4:start + 6], "big")
     result.sequence = frame[start + 6]

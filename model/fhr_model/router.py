@@ -4,19 +4,23 @@ from dataclasses import dataclass, field
 
 from . import config
 from .config import AnyOf, Command, LatencyReading, PORT_ADDRESS, PORT_COUNTERS
-from .frames import BEAT_BYTES, MSG_CONFIG
+from .figures import STAGING_DEPTH
+from .frames import BEAT_BYTES
 from .lanes import Epoch, LaneMessage, check_lane, epoch_beats
-from .parser import DECISION_BYTES, DROP_UNKNOWN, FORWARD, Unspecified, parse_frame
+from .parser import DROP_UNKNOWN, FORWARD, parse_frame
 from .tables import SequenceTable, StreamTable
 
 PORTS = 8
 LANES = 8
 CARRIERS = 16
 QUEUE_CREDITS = 64
-STAGING_DEPTH = 8
 COUNTER_MASK = 0xFFFFFFFF
 
 DISCARDED = "discarded"
+
+
+class TimingDependent(Exception):
+    """The outcome depends on timing inside the partition that the caller did not give."""
 
 
 @dataclass
@@ -85,32 +89,45 @@ class Router:
         self.command_errors = 0
         self.lane_beats_since_clear = False
 
-    def mac_reset(self, port, frame=None, sent=0, staging_depth=STAGING_DEPTH):
+    def mac_reset(self, port, frame=None, sent=0, reached=None):
         if frame is None or sent == 0:
             return None
-        frame = bytes(frame)
-        sent_bytes = frame[:sent]
+        frame = bytes(frame)[:sent]
 
-        # Beats still in the staging FIFO are lost, so only the bytes ahead of them are sure to be parsed
-        start = parse_frame(frame).start
-        parsed_bytes = sent - BEAT_BYTES * staging_depth
-        if parsed_bytes < start + DECISION_BYTES:
-            raise Unspecified("MAC reset before the forwarding decision is certain")
+        # Up to STAGING_DEPTH beats may still be in the staging FIFO and are lost
+        if reached is None:
+            counts = sorted({max(0, sent - BEAT_BYTES * lost) for lost in range(STAGING_DEPTH + 1)})
+        else:
+            counts = [reached]
 
-        parsed = parse_frame(sent_bytes)
-        route = None
-        if parsed.outcome == FORWARD and parsed.is_stream:
-            route = self.ports[port].stream.lookup(parsed.eaxc_id)
-        if parsed.outcome != FORWARD or (parsed.is_stream and route is None):
-            raise Unspecified(f"MAC reset in a frame that is being dropped ({parsed.outcome})")
+        # The reset ends the frame as tlast would, at the bytes that reached the parser
+        outcomes = {}
+        for count in counts:
+            if count == 0:
+                outcomes[count] = None
+                continue
+            parsed, route = self._classify(port, frame[:count])
+            config_bytes = parsed.message if parsed.outcome == FORWARD and not parsed.is_stream and port == 0 else None
+            outcomes[count] = (parsed.outcome, route, parsed.short, config_bytes)
+        if len(set(outcomes.values())) > 1:
+            raise TimingDependent(
+                f"MAC reset after {sent} bytes: the outcome depends on the beats lost in the staging FIFO, "
+                f"give the bytes that reached the parser ({sorted(set(map(str, outcomes.values())))})"
+            )
 
-        length = len(parsed.message)
-        message_sent = sent_bytes[start:start + length]
-        guaranteed = min(len(message_sent), parsed_bytes - start)
-        if not parsed.is_stream and port == 0 and guaranteed < len(message_sent):
-            raise Unspecified("MAC reset in a configuration message with commands still in the staging FIFO")
+        if outcomes[counts[-1]] is None:
+            return None
+        parsed, route = self._classify(port, frame[:counts[-1]])
+        if parsed.outcome != FORWARD:
+            return self._drop(port, parsed.outcome)
+        if not parsed.short:
+            return self._forward(port, parsed, route)
+
+        # Cut message, zero from the first lost byte
+        present = frame[parsed.start:counts[-1]]
+        guaranteed = counts[0] - parsed.start
         parsed.short = False
-        return self._forward(port, parsed, route, sent=message_sent, guaranteed=guaranteed)
+        return self._forward(port, parsed, route, sent=present, guaranteed=guaranteed)
 
     def discard(self, port):
         result = FrameResult(port=port, outcome=DISCARDED)
@@ -120,23 +137,27 @@ class Router:
     # Ingress
 
     def receive(self, port, frame):
+        parsed, route = self._classify(port, frame)
+        if parsed.outcome != FORWARD:
+            return self._drop(port, parsed.outcome)
+        return self._forward(port, parsed, route)
+
+    def _classify(self, port, frame):
         parsed = parse_frame(frame)
         route = None
         if parsed.outcome == FORWARD and parsed.is_stream:
             route = self.ports[port].stream.lookup(parsed.eaxc_id)
             if route is None:
                 parsed.outcome = DROP_UNKNOWN
-        if parsed.outcome == FORWARD and parsed.msg_type == MSG_CONFIG and port == 0:
-            config.message_commands(parsed.message)
+        return parsed, route
 
-        if parsed.outcome != FORWARD:
-            state = self.ports[port]
-            state.count("RX_FRAMES")
-            state.count(parsed.outcome)
-            result = FrameResult(port=port, outcome=parsed.outcome)
-            self.results.append(result)
-            return result
-        return self._forward(port, parsed, route)
+    def _drop(self, port, outcome):
+        state = self.ports[port]
+        state.count("RX_FRAMES")
+        state.count(outcome)
+        result = FrameResult(port=port, outcome=outcome)
+        self.results.append(result)
+        return result
 
     def _forward(self, port, parsed, route, sent=None, guaranteed=0):
         state = self.ports[port]
@@ -249,7 +270,7 @@ class Router:
             if writing:
                 self.lane_beats_since_clear = False
                 return config.REPLY_WRITE
-            return LatencyReading(allow_zero=not self.lane_beats_since_clear)
+            return LatencyReading() if self.lane_beats_since_clear else 0
         if address == config.TOP_ADDRESS["VENDOR_DROPS"]:
             if writing:
                 self.vendor_drops = 0

@@ -2,7 +2,7 @@
 
 import pytest
 
-from fhr_model import AnyOf, Command, LatencyReading, Unspecified, read, stream_entry, write
+from fhr_model import AnyOf, Command, LatencyReading, read, stream_entry, write
 from fhr_model.config import OP_READ, REPLY_ERROR, TOP_ID, credit_address, lock_address
 from fhr_model.frames import ecpri_header, ethernet_frame
 
@@ -133,16 +133,22 @@ def test_own_counts_of_port_0(router):
 
 
 def test_latency_reading(router):
-    assert 0 in execute(router, read(TOP, LAT_MAX))[0]
+    assert execute(router, read(TOP, LAT_MAX)) == [0]
 
+    # One written beat gives 5 to 255 cycles
     router.ports[1].stream.entries[0x22] = stream_entry(3, 3, 0x00)
     router.receive(1, stream_frame(0x0022, 0, 64))
     reading = execute(router, read(TOP, LAT_MAX))[0]
+    print(f"LAT_MAX after one message: {reading!r}")
     assert isinstance(reading, LatencyReading)
-    assert 5 in reading and 8 in reading and 0 not in reading
+    assert 5 in reading and 255 in reading
+    assert 0 not in reading and 4 not in reading and 256 not in reading
 
-    reading = execute(router, write(TOP, LAT_MAX, 0), read(TOP, LAT_MAX))[1]
-    assert 0 in reading
+    # Zero again after a clear and after a core reset
+    assert execute(router, write(TOP, LAT_MAX, 0), read(TOP, LAT_MAX)) == [0, 0]
+    router.receive(1, stream_frame(0x0022, 1, 64))
+    router.core_reset()
+    assert execute(router, read(TOP, LAT_MAX)) == [0]
 
 
 def test_short_configuration_message(router):
@@ -163,9 +169,30 @@ def test_configuration_sequence_write_seen_by_next_message(router):
     assert execute(router, read(0, 0x133), read(0, SEQ_ERRORS)) == [0x8000_0011, 0]
 
 
-@pytest.mark.parametrize("payload_size", [0, 3, 5, 13])
-def test_payload_not_whole_commands_is_unspecified(router, payload_size):
-    frame = ethernet_frame(ecpri_header(0x80, payload_size) + bytes(max(payload_size, 8)))
-    with pytest.raises(Unspecified):
-        router.receive(0, frame)
-    assert router.counters(0)["RX_FRAMES"] == 0
+def partial_commands(payload_size, commands):
+    body = bytes(4) + b"".join(c.encode() for c in commands)
+    body = (body + bytes(payload_size))[:payload_size]
+    return ethernet_frame(ecpri_header(0x80, payload_size) + body)
+
+
+@pytest.mark.parametrize(
+    "payload_size, replies",
+    [(4, []), (5, []), (11, []), (12, [0]), (13, [0]), (19, [0]), (20, [0, 0x8000_0007]), (27, [0, 0x8000_0007])],
+)
+def test_bytes_after_last_command_ignored(router, payload_size, replies):
+    commands = [write(2, 0x040, 0x8000_0007), read(2, 0x040), write(2, 0x040, 0)]
+    result = router.receive(0, partial_commands(payload_size, commands))
+    print(f"payload size {payload_size}: replies {[hex(r) for r in result.replies]}")
+    assert result.forwarded and result.replies == replies
+    assert router.replies == replies
+    assert router.ports[2].stream.entries[0x40] == (0x8000_0007 if replies else 0)
+    counters = router.counters(0)
+    assert (counters["RX_FRAMES"], counters["FWD_FRAMES"], counters["SHORT_FRAMES"]) == (1, 1, 0)
+    assert router.command_errors == 0
+
+
+@pytest.mark.parametrize("payload_size", [0, 3])
+def test_configuration_payload_below_4_dropped(router, payload_size):
+    result = router.receive(0, partial_commands(payload_size, [read(TOP, ID)]))
+    assert result.outcome == "DROP_HEADER" and router.replies == []
+    assert router.counters(0)["DROP_HEADER"] == 1

@@ -15,9 +15,12 @@ def test_line_rate():
 def test_single_carrier_lane_rate():
     beats = figures.message_beats()
     rate = figures.single_carrier_lane_rate()
-    print(f"1,500-byte frames: {beats} beats a message, single-carrier lane rate {rate:.3f}")
+    planned = figures.single_carrier_lane_rate(buffered=8 + figures.INPUT_BUFFER_DEPTH + figures.SENDER_REGISTERS)
+    print(f"1,500-byte frames: {beats} beats a message, single-carrier lane rate {rate:.3f} (depth 8: {planned:.3f})")
     assert beats == 186
-    assert rate == pytest.approx(0.47, abs=0.006)
+    assert figures.STAGING_DEPTH == 12
+    assert rate == pytest.approx(0.486, abs=0.002)
+    assert planned == pytest.approx(0.47, abs=0.006)
     assert figures.single_carrier_lane_rate(handoff_cycles=1) < rate
 
     # Very long messages fall to the MAC rate, short ones leave the buffer at full rate

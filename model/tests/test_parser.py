@@ -2,7 +2,7 @@
 
 import pytest
 
-from fhr_model import Unspecified, ethernet_frame, parse_frame, stream_message
+from fhr_model import ethernet_frame, parse_frame, stream_message
 from fhr_model.frames import ecpri_header, pattern
 
 from .helpers import route, stream_frame
@@ -137,7 +137,25 @@ def test_runt_boundary(router):
     assert router.receive(0, frame[:21]).outcome == "DROP_RUNT"
 
 
-def test_payload_below_stream_fields_is_unspecified(router):
-    frame = ethernet_frame(ecpri_header(0, 2) + bytes.fromhex("2a11"))
-    with pytest.raises(Unspecified):
-        ingress(router, frame)
+@pytest.mark.parametrize("msg_type", [0x00, 0x02, 0x80, 0x44])
+@pytest.mark.parametrize("payload_size", [0, 1, 2, 3])
+def test_payload_below_4_is_header_drop(router, msg_type, payload_size):
+    frame = ethernet_frame(ecpri_header(msg_type, payload_size) + bytes.fromhex("2a110080") + pattern(8))
+    result = ingress(router, frame, port=4)
+    print(f"type 0x{msg_type:02x}, payload size {payload_size}: {result.outcome}")
+    assert result.outcome == "DROP_HEADER"
+    counters = router.counters(4)
+    assert counters["RX_FRAMES"] == 1 and counters["DROP_HEADER"] == 1
+    assert sum(counters.values()) == 2
+    assert router.register(8, 0x002) == 0 and router.replies == []
+
+
+def test_payload_of_4_is_forwarded(router):
+    frame = ethernet_frame(ecpri_header(0, 4) + bytes.fromhex("2a110080"))
+    result = ingress(router, frame)
+    assert result.forwarded and result.message == frame[14:22]
+
+
+def test_payload_below_4_in_runt_is_runt(router):
+    frame = ethernet_frame(ecpri_header(0, 2) + bytes.fromhex("2a11"), pad=False)
+    assert router.receive(0, frame).outcome == "DROP_RUNT"

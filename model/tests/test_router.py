@@ -2,7 +2,8 @@
 
 import pytest
 
-from fhr_model import Beat, Unspecified, null_transfers, pack_beats, read
+from fhr_model import Beat, TimingDependent, null_transfers, pack_beats, read, write
+from fhr_model.config import REPLY_ERROR
 from fhr_model.frames import ethernet_frame, pattern, stream_message
 
 from .helpers import config_frame, route, stream_frame
@@ -64,6 +65,13 @@ def test_core_reset_in_mid_traffic(router):
     assert router.check_lane(4, null_transfers() + first + null_transfers())
 
 
+DROP_COUNTERS = ("DROP_RUNT", "DROP_ETHERTYPE", "DROP_HEADER", "DROP_TYPE", "DROP_UNKNOWN")
+
+
+def outcome_counts(counters):
+    return counters["RX_FRAMES"], sum(counters[name] for name in DROP_COUNTERS) + counters["FWD_FRAMES"]
+
+
 def test_mac_reset_closes_message(router):
     route(router, 6, 0x0A0B, 1, 3)
     message = stream_message(0x0A0B, 0, pattern(492, 3))
@@ -82,28 +90,113 @@ def test_mac_reset_closes_message(router):
     )
     assert all(v == 0 for port in range(8) if port != 6 for v in router.counters(port).values())
 
-    # Beats lost in the staging FIFO move the cut point earlier
+    # Up to 12 beats lost in the staging FIFO move the cut point earlier
     item = router.lane_messages(1)[0]
-    earlier = message[:286 - 64] + bytes(len(message) - 286 + 64)
+    earlier = message[:286 - 96] + bytes(len(message) - 286 + 96)
     assert item.accepts(earlier) and item.accepts(result.message)
-    assert not item.accepts(message[:286 - 72] + bytes(len(message) - 286 + 72))
+    assert not item.accepts(message[:286 - 104] + bytes(len(message) - 286 + 104))
     assert not item.accepts(message)
     beats = null_transfers() + pack_beats(earlier, tdest=3)
     assert router.check_lane(1, beats) == []
 
 
-def test_mac_reset_too_early_is_unspecified(router):
+def test_mac_reset_with_known_parser_bytes(router):
+    route(router, 6, 0x0A0B, 1, 3)
+    message = stream_message(0x0A0B, 0, pattern(492))
+    result = router.mac_reset(6, ethernet_frame(message), sent=300, reached=22)
+    assert result.forwarded and result.cut
+    assert result.message == message[:8] + bytes(len(message) - 8)
+    assert router.lane_messages(1)[0].accepts(result.message)
+    assert not router.lane_messages(1)[0].accepts(message[:16] + bytes(len(message) - 16))
+
+
+@pytest.mark.parametrize("reached", [1, 8, 13, 14, 21])
+def test_mac_reset_before_message_byte_8_is_runt(router, reached):
     route(router, 6, 0x0A0B, 1, 3)
     frame = ethernet_frame(stream_message(0x0A0B, 0, pattern(492)))
-    with pytest.raises(Unspecified):
-        router.mac_reset(6, frame, sent=14 + 8 + 63)
-    assert router.mac_reset(6, frame, sent=0) is None
+    result = router.mac_reset(6, frame, sent=200, reached=reached)
+    print(f"reset with {reached} bytes at the parser: {result.outcome}")
+    assert result.outcome == "DROP_RUNT"
+    counters = router.counters(6)
+    assert counters["RX_FRAMES"] == 1 and counters["DROP_RUNT"] == 1
+    assert counters["MAC_RESET_CUTS"] == 0 and sum(counters.values()) == 2
+    assert router.lane_messages(1) == []
 
 
-def test_mac_reset_in_dropped_frame_is_unspecified(router):
+def test_mac_reset_before_frame_start_counts_nothing(router):
     frame = ethernet_frame(stream_message(0x0A0B, 0, pattern(492)))
-    with pytest.raises(Unspecified):
-        router.mac_reset(6, frame, sent=200)
+    assert router.mac_reset(6, frame, sent=0) is None
+    assert router.mac_reset(6, frame, sent=64, reached=0) is None
+    assert all(v == 0 for v in router.counters(6).values())
+
+
+@pytest.mark.parametrize(
+    "name, frame, outcome",
+    [
+        ("unknown stream", ethernet_frame(stream_message(0x0A0C, 0, pattern(492))), "DROP_UNKNOWN"),
+        ("ipv4", ethernet_frame(stream_message(0x0A0B, 0, pattern(492)), ethertype=0x0800), "DROP_ETHERTYPE"),
+        ("type 5", ethernet_frame(stream_message(0x0A0B, 0, pattern(492), msg_type=5)), "DROP_TYPE"),
+    ],
+)
+def test_mac_reset_in_dropped_frame_keeps_drop(router, name, frame, outcome):
+    route(router, 6, 0x0A0B, 1, 3)
+    result = router.mac_reset(6, frame, sent=200)
+    print(f"{name}: {result.outcome}")
+    assert result.outcome == outcome
+    counters = router.counters(6)
+    assert counters["RX_FRAMES"] == 1 and counters[outcome] == 1
+    assert counters["MAC_RESET_CUTS"] == 0 and sum(counters.values()) == 2
+
+
+def test_mac_reset_near_decision_needs_parser_bytes(router):
+    route(router, 6, 0x0A0B, 1, 3)
+    frame = ethernet_frame(stream_message(0x0A0B, 0, pattern(492)))
+
+    # Runt or forward, depending on the beats lost in the staging FIFO
+    with pytest.raises(TimingDependent):
+        router.mac_reset(6, frame, sent=14 + 8 + 63)
+    assert all(v == 0 for v in router.counters(6).values())
+    assert router.mac_reset(6, frame, sent=14 + 8 + 63, reached=14 + 8 + 63).cut
+
+
+def test_mac_reset_in_padding_is_not_a_cut(router):
+    route(router, 6, 0x0A0B, 1, 3)
+    message = stream_message(0x0A0B, 0, pattern(5))
+    result = router.mac_reset(6, ethernet_frame(message), sent=56, reached=48)
+    assert result.forwarded and not result.cut and result.message == message
+    counters = router.counters(6)
+    assert (counters["FWD_FRAMES"], counters["MAC_RESET_CUTS"], counters["SHORT_FRAMES"]) == (1, 0, 0)
+
+
+def test_mac_reset_cuts_configuration_message(router):
+    commands = [write(0, 0x005, 0x8000_0005), read(0, 0x005), read(8, 0x000)]
+    result = router.mac_reset(0, config_frame(commands), sent=48, reached=32)
+
+    # Command 1 keeps its opcode and target, command 2 is all zero bytes
+    print(f"replies {[hex(r) for r in result.replies]}")
+    assert result.forwarded and result.cut
+    assert result.replies == [0, 0, REPLY_ERROR]
+    assert router.ports[0].stream.entries[5] == 0x8000_0005
+    assert router.counters(0)["MAC_RESET_CUTS"] == 1 and router.counters(0)["SHORT_FRAMES"] == 0
+
+
+def test_every_frame_counted_once(router):
+    route(router, 3, 0x0A0B, 2, 2)
+    message = stream_message(0x0A0B, 0, pattern(200))
+    router.receive(3, ethernet_frame(message))
+    router.receive(3, ethernet_frame(message, pad=False)[:60])
+    router.receive(3, stream_frame(0x0A0C, 1, 40))
+    router.receive(3, bytes(20))
+    router.mac_reset(3, ethernet_frame(message), sent=160, reached=120)
+    router.mac_reset(3, ethernet_frame(message), sent=160, reached=16)
+    router.mac_reset(3, ethernet_frame(message), sent=160, reached=0)
+    router.discard(3)
+
+    counters = router.counters(3)
+    print(f"port 3 counters: {counters}")
+    assert outcome_counts(counters) == (6, 6)
+    assert (counters["FWD_FRAMES"], counters["SHORT_FRAMES"], counters["MAC_RESET_CUTS"]) == (3, 1, 1)
+    assert (counters["DROP_UNKNOWN"], counters["DROP_RUNT"]) == (1, 2)
 
 
 def test_tail_after_reset_discarded(router):
