@@ -41,12 +41,12 @@ platform:
 port-synth port-floorplan port-pdn port-gp port-place port-scan port-cts port-route port-finish:
 	$(port_flow) $@
 
-top-synth top-views top-floorplan top-pdn top-place:
+top-synth top-views top-floorplan top-pdn top-place top-scan:
 	$(top_flow) $@
 
 synth: port-synth top-synth
 
-place: port-place top-place
+place: port-scan top-scan
 
 # Constraints and taps before routing: the partition placed with its chains, the top as synthesized
 early: port-scan top-synth
@@ -58,8 +58,8 @@ check-floorplan-port: port-scan
 	python3 scripts/check_floorplan.py --level port --db build/fhr_port/5_scan.odb \
 	  --flow flow/common/session.tcl flow/fhr_port/config.mk
 
-check-floorplan-top: top-place
-	python3 scripts/check_floorplan.py --level top --db build/fhr_top/4_place.odb --flow flow/fhr_top/place.tcl
+check-floorplan-top: top-scan
+	python3 scripts/check_floorplan.py --level top --db build/fhr_top/5_scan.odb --flow flow/fhr_top/place.tcl
 
 check-floorplan-selftest:
 	$(top_flow) $@

@@ -13,7 +13,7 @@ TOP_RTL = $(shell cd $(FLOW_ROOT) && python3 flow/common/rtl_files.py fhr_top --
 TOP_STAGE = cd $(FLOW_ROOT) && python3 flow/common/stage.py --name $@ --log $(TOP_BUILD)/logs/$@.log
 
 # Partition views, written from the partition's placed database unless a folder of views is given
-PORT_DB ?= build/fhr_port/4_place.odb
+PORT_DB ?= build/fhr_port/5_scan.odb
 PORT_VIEWS ?= $(TOP_BUILD)/views
 PORT_VIEW_FILES = $(PORT_VIEWS)/fhr_port.lef $(PORT_VIEWS)/fhr_port_slow.lib $(PORT_VIEWS)/fhr_port_fast.lib \
   $(PORT_VIEWS)/fhr_port_typical.lib
@@ -91,3 +91,13 @@ check-floorplan-selftest: platform
 	cd $(FLOW_ROOT) && grep -q 'FAIL  pin sides: lane0_tdata\[0\] on west, expected east' \
 	  $(TOP_BUILD)/logs/check-floorplan-selftest.log
 	@echo "check-floorplan-selftest: the check failed on the bad case, as it must"
+
+.PHONY: top-scan
+
+# The top's own scan chains stitched on the placed database, the partitions' chains checked at the ports
+top-scan: top-place
+	$(TOP_STAGE) --stamp $(TOP_BUILD)/5_scan.stamp \
+	  --inputs $(TOP_BUILD)/4_place.stamp $(PORT_VIEW_FILES) flow/fhr_top/scan_stitch.tcl flow/common/session.tcl \
+	  constraints/fhr_top.func.sdc \
+	  --outputs $(TOP_BUILD)/5_scan.odb $(TOP_BUILD)/scan_chains.txt -- \
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/scan_stitch.tcl"

@@ -446,37 +446,39 @@ def single_input_output(master):
 
 
 def trace_chain(block, start):
-    # Follow a chain from a scan input port to a scan output port, or to a partition's scan input
+    # Follow a chain from a scan input port to a scan output port, or to a partition's scan input. A flop's
+    # output can also feed its logic through buffers and inverters, so every such branch is searched.
     net = start.getNet()
     flops = 0
     seen = set()
     while net is not None:
-        if net.getName() in seen:
-            return flops, "a loop"
-        seen.add(net.getName())
-        for bterm in net.getBTerms():
-            if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
-                return flops, bterm.getName()
-        step = None
-        for iterm in net.getITerms():
-            if iterm.isOutputSignal():
+        frontier = [net]
+        net = None
+        while frontier and net is None:
+            branch = frontier.pop(0)
+            if branch is None:
                 continue
-            inst = iterm.getInst()
-            master = inst.getMaster()
-            pin = iterm.getMTerm().getName()
-            if master.isBlock() and pin.startswith("scan_in"):
-                return flops, f"{inst.getName()}/{pin}"
-            if is_scan_flop(master) and pin == "SI":
-                flops += 1
-                step = [it for it in inst.getITerms() if it.isOutputSignal()]
-                break
-            passing = single_input_output(master)
-            if passing and pin == passing[0]:
-                step = [inst.findITerm(passing[1])]
-                break
-        if not step or step[0] is None:
-            return flops, None
-        net = step[0].getNet()
+            if branch.getName() in seen:
+                return flops, "a loop"
+            seen.add(branch.getName())
+            for bterm in branch.getBTerms():
+                if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
+                    return flops, bterm.getName()
+            for iterm in branch.getITerms():
+                if iterm.isOutputSignal():
+                    continue
+                inst = iterm.getInst()
+                master = inst.getMaster()
+                pin = iterm.getMTerm().getName()
+                if master.isBlock() and pin.startswith("scan_in"):
+                    return flops, f"{inst.getName()}/{pin}"
+                if is_scan_flop(master) and pin == "SI":
+                    flops += 1
+                    net = [it for it in inst.getITerms() if it.isOutputSignal()][0].getNet()
+                    break
+                passing = single_input_output(master)
+                if passing and pin == passing[0]:
+                    frontier.append(inst.findITerm(passing[1]).getNet())
     return flops, None
 
 

@@ -1,0 +1,248 @@
+# Top scan chains
+
+source $::env(FLOW_ROOT)/flow/common/session.tcl
+set build $::env(TOP_BUILD)
+
+# Read the libraries, the partition's slow view and the placed database
+puts "scan: reading $build/4_place.odb"
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+read_libraries SS
+read_liberty $::env(PORT_VIEWS)/fhr_port_slow.lib
+read_db $build/4_place.odb
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set units_per_micron [$block getDbUnitsPerMicron]
+
+# Check that every scan flop is on the core clock
+set core_flops {}
+foreach register [all_registers -clock [get_clocks core_clk] -cells] {
+  dict set core_flops [[sta::sta_to_db_inst $register] getName] 1
+}
+proc flop_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![dict exists $core_flops [$inst getName]]} {
+    error "scan flop [$inst getName] is not clocked by core_clk"
+  }
+  lappend flops [list {*}[flop_centre $inst] [$inst getName]]
+}
+puts "scan: [llength $flops] scan flops, all on core_clk"
+
+# The top holds no fhr_sync, so no chain can end on a synchronizer's first stage. Stop if one
+# appears, since its stages would then have to be chained in pairs as the partition does.
+set first_stages [lsearch -all -inline -glob [lmap flop $flops {lindex $flop 2}] *_sync/stage1*]
+if {[llength $first_stages]} {
+  error "synchronizer first stages at the top: [lrange $first_stages 0 4]"
+}
+
+# Check that each partition's scan pins reach the top's ports through buffers alone
+proc reaches {net target} {
+  for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [$bterm getName] eq $target} {
+        return 1
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {"[$inst getName]/[[$iterm getMTerm] getName]" eq $target} {
+        return 1
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+for {set partition 0} {$partition < 8} {incr partition} {
+  set inst [$block findInst u_port$partition]
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set port [expr {4 * $partition + $chain}]
+    set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+    if {![reaches $net "u_port$partition/scan_in\[$chain\]"]} {
+      error "scan_in\[$port\] does not reach u_port$partition/scan_in\[$chain\]"
+    }
+    set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+    if {![reaches $net "scan_out\[$port\]"]} {
+      error "u_port$partition/scan_out\[$chain\] does not reach scan_out\[$port\]"
+    }
+  }
+}
+puts "scan: the partitions' 32 chains reach the top's ports"
+
+# Remove the tie cell that synthesis shares among the top's scan outputs, and give each output a net of its own
+set top_chains {32 33 34 35 36 37 38 39}
+set ties {}
+foreach port $top_chains {
+  foreach iterm [[[$block findBTerm "scan_out\[$port\]"] getNet] getITerms] {
+    set tie [$iterm getInst]
+    if {![string match TIE* [[$tie getMaster] getName]]} {
+      error "scan_out\[$port\] is driven by [$tie getName], not by a tie cell"
+    }
+    dict set ties [$tie getName] $tie
+  }
+}
+dict for {name tie} $ties {
+  odb::dbInst_destroy $tie
+}
+foreach port $top_chains {
+  set bterm [$block findBTerm "scan_out\[$port\]"]
+  if {[[$bterm getNet] getName] ne [$bterm getName]} {
+    $bterm disconnect
+    $bterm connect [odb::dbNet_create $block [$bterm getName]]
+  }
+}
+puts "scan: [dict size $ties] tie cells removed from the top's scan outputs"
+
+# Split the flops into eight chains by x, each with an eighth of the flops
+set flops [lsort -integer -index 0 $flops]
+set groups {}
+foreach port $top_chains {
+  set k [expr {$port - 32}]
+  lappend groups [lrange $flops [expr {$k * [llength $flops] / 8}] [expr {($k + 1) * [llength $flops] / 8 - 1}]]
+}
+
+# Order a chain's flops in bands 5.4 um tall: up the west half and back down the east half,
+# alternating direction in each band, so that the chain starts and ends at the south, near its pins
+proc serpentine {flops band} {
+  set xs [lsort -integer [lmap flop $flops {lindex $flop 0}]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set west {}
+  set east {}
+  foreach flop $flops {
+    if {[lindex $flop 0] < $middle} {
+      lappend west $flop
+    } else {
+      lappend east $flop
+    }
+  }
+  set order {}
+  foreach half [list $west $east] upward {1 0} {
+    set bands {}
+    foreach flop $half {
+      dict lappend bands [expr {int([lindex $flop 1] / $band)}] $flop
+    }
+    set keys [lsort -integer [dict keys $bands]]
+    if {!$upward} {
+      set keys [lreverse $keys]
+    }
+    set forward 1
+    foreach key $keys {
+      set row [lsort -integer -index 0 [dict get $bands $key]]
+      if {!$forward} {
+        set row [lreverse $row]
+      }
+      lappend order {*}$row
+      set forward [expr {!$forward}]
+    }
+  }
+  return [lmap flop $order {lindex $flop 2}]
+}
+
+# Put a buffer on a scan port, inside the core above the pin
+proc port_buffer {name input_net output_net bterm} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  $buffer setLocation $x [$core yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Stitch each chain from scan_in[k] to scan_out[k], QN to the next SI. The kit's scan flop has
+# only QN, so every link inverts.
+set band [expr {round(5.4 * $units_per_micron)}]
+set manifest [open $build/scan_chains.txt w]
+puts $manifest "# chain input output clock flops"
+foreach port $top_chains group $groups {
+  set chain_flops [serpentine $group $band]
+
+  # Drive the first SI from the input port through a buffer
+  set in_bterm [$block findBTerm "scan_in\[$port\]"]
+  set head [odb::dbNet_create $block "scan_in_${port}_buffered"]
+  port_buffer "scan_in_buffer_$port" [$in_bterm getNet] $head $in_bterm
+
+  # Link each flop's QN to the next flop's SI
+  set previous $head
+  set previous_inst ""
+  set length 0.0
+  foreach name $chain_flops {
+    set inst [$block findInst $name]
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    if {$previous_inst ne ""} {
+      lassign [flop_centre $previous_inst] x0 y0
+      lassign [flop_centre $inst] x1 y1
+      set length [expr {$length + (abs($x1 - $x0) + abs($y1 - $y0)) / double($units_per_micron)}]
+    }
+    set qn [$inst findITerm QN]
+    set previous [$qn getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "${name}_scan"]
+      $qn connect $previous
+    }
+    set previous_inst $inst
+  }
+
+  # Drive the output port from the last QN through a buffer
+  set out_bterm [$block findBTerm "scan_out\[$port\]"]
+  port_buffer "scan_out_buffer_$port" $previous [$out_bterm getNet] $out_bterm
+
+  puts $manifest "chain $port scan_in\[$port\] scan_out\[$port\] core_clk [llength $chain_flops]"
+  foreach name $chain_flops {
+    puts $manifest $name
+  }
+  puts [format "scan: chain %d: %4d flops, %6.0f um between flops, from %s to %s" $port \
+    [llength $chain_flops] $length [lindex $chain_flops 0] [lindex $chain_flops end]]
+}
+close $manifest
+
+# Every scan flop must now be driven from a chain, not from its own QN
+set looped 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
+    puts "  still looped: [$inst getName]"
+    incr looped
+  }
+}
+if {$looped} {
+  error "$looped scan flops are on no chain"
+}
+
+# Repeat the long links, such as those between the spine and the scan pins, which leave the flops'
+# outputs over the slew limit. Bar the same cells as placement does.
+puts "scan: repairing slew and capacitance on the chains"
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+set_dont_use {SDF*_ASAP7_75t_L DFF*_ASAP7_75t_L ICG*_ASAP7_75t_L TIE*_ASAP7_75t_L}
+estimate_parasitics -placement
+repair_design -slew_margin 10
+
+# Legalize the new buffers and check the placement
+puts "scan: legalizing the new buffers"
+connect_supplies
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage $build/5_scan.odb
