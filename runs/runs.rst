@@ -2,7 +2,7 @@ Garfish-FHR runs
 ================
 
 Each row is one level of one run. Flow runs start from a clean clone of the
-named commit with an empty build folder, at four threads. Timing is at the
+named commit with an empty build folder, at the thread count given. Timing is at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs, the
 setup uncertainty and ideal clocks. Because the SRAMs have typical views
 only, every slack that includes an SRAM path is an estimate.
@@ -20,7 +20,7 @@ only, every slack that includes an SRAM path is an estimate.
      - Overflow
      - DRC
      - Cells
-   * - ``trial``
+   * - ``trial``, 4 threads
      - ``0658014``
      - ``fhr_port``
      - placement, scan stitched
@@ -30,7 +30,7 @@ only, every slack that includes an SRAM path is an estimate.
      - not routed
      - not routed
      - 15,935 synthesized, 16,066 placed
-   * - ``trial``
+   * - ``trial``, 4 threads
      - ``0658014``
      - ``fhr_top``
      - placement
@@ -40,6 +40,26 @@ only, every slack that includes an SRAM path is an estimate.
      - not routed
      - not routed
      - 37,165 synthesized, 39,715 placed
+   * - ``trial2``, 6 threads
+     - ``992ce53``
+     - ``fhr_port``
+     - placement, scan stitched
+     - +12.6 core after stitching (+20.0 before)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 15,935 synthesized, 16,066 placed
+   * - ``trial2``, 6 threads
+     - ``992ce53``
+     - ``fhr_top``
+     - placement, scan stitched
+     - -13.0 core after stitching (+0.7 before), +801.6 worst MAC
+     - -201.1
+     - not timed
+     - not routed
+     - not routed
+     - 37,165 synthesized, 39,710 placed
 
 Records
 -------
@@ -55,3 +75,5 @@ Records
      - the partition's port budgets, and that both levels place at 900 MHz
    * - `Trial bench and mutants <trial_bench.rst>`_
      - the tests added for surviving mutants
+   * - `Scan chains at both levels <trial_scan.rst>`_
+     - the clocks against which the top times each partition's chains
