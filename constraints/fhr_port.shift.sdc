@@ -55,15 +55,19 @@ set_input_delay {*}$core_outside -min 0 $core_in
 set_output_delay {*}$core_outside -max $tester_budget $core_out
 set_output_delay {*}$core_outside -min 0 $core_out
 
-# Scan chains. A chain may start or end in either domain.
-set_input_delay {*}$core_outside -max $tester_budget [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_input_delay {*}$mac_outside -add_delay -max $tester_budget [get_ports scan_in*]
-set_input_delay {*}$mac_outside -add_delay -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max $tester_budget [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
-set_output_delay {*}$mac_outside -add_delay -max $tester_budget [get_ports scan_out*]
-set_output_delay {*}$mac_outside -add_delay -min 0 [get_ports scan_out*]
+# Scan chains, each on one clock: chain 0 holds the MAC flops and chains 1 to 3 the core flops
+set mac_scan_in [get_ports {scan_in[0]}]
+set mac_scan_out [get_ports {scan_out[0]}]
+set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$mac_outside -max $tester_budget $mac_scan_in
+set_input_delay {*}$mac_outside -min 0 $mac_scan_in
+set_output_delay {*}$mac_outside -max $tester_budget $mac_scan_out
+set_output_delay {*}$mac_outside -min 0 $mac_scan_out
+set_input_delay {*}$core_outside -max $tester_budget $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max $tester_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
 
 # First stages of the two-flop synchronizers in one domain, reset synchronizers left out
 proc synchronizer_inputs {clock} {

@@ -60,6 +60,16 @@ only, every slack that includes an SRAM path is an estimate.
      - not routed
      - not routed
      - 37,165 synthesized, 39,710 placed
+   * - ``first_pass``, 4 threads
+     - ``a7b876c``
+     - ``fhr_port``
+     - routed, GDS, full sign-off (FAIL)
+     - -79.2 at SS
+     - -79.2
+     - -1.6 at FF
+     - 0
+     - 1 router marker, deck clean
+     - 15,935 synthesized, 17,419 placed
 
 Records
 -------
@@ -75,5 +85,7 @@ Records
      - the partition's port budgets, and that both levels place at 900 MHz
    * - `Trial bench and mutants <trial_bench.rst>`_
      - the tests added for surviving mutants
+   * - `First pass of the partition <first_pass_port.rst>`_
+     - what stands between the routed partition and sign-off
    * - `Scan chains at both levels <trial_scan.rst>`_
      - the clocks against which the top times each partition's chains

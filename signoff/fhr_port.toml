@@ -62,3 +62,9 @@ output_pct = [0.0, 20.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Crossbar beat fields that the partition does not read
+[[allow]]
+what = "unread_input"
+names = ["xbo_data[68]", "xbo_data[69]", "xbo_data[70]", "xbo_data[71]"]
+reason = "a queue slot holds the 64 data bits only; the queue manager rebuilds tlast and tkeep from the message's payload size, so the beat's last flag and byte count are not read"

@@ -50,13 +50,14 @@ proc report_corners {title} {
   }
 }
 
-# Repair hold at both corners with 8 ps of margin, which flat timing at the top takes from a block.
+# Repair hold at both corners with 12 ps of margin. Flat timing at the top takes about 5 ps from a
+# block, and detailed routing took 7 ps from the worst port path that global route had left at 8 ps.
 # The kit's hold buffers (HB*xp67) are freed for this alone: they give one buffer a path where
 # plain buffers needed about two, and the platform bars every fractional drive otherwise.
 proc repair_hold {} {
   set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_R]
   unset_dont_use $hold_buffers
-  repair_timing -hold -hold_margin 8 -verbose
+  repair_timing -hold -hold_margin 12 -verbose
   set_dont_use $hold_buffers
 }
 

@@ -4,6 +4,10 @@ source $::env(FLOW_ROOT)/flow/common/session.tcl
 source $::env(FLOW_ROOT)/flow/fhr_port/corners.tcl
 open_corners $::env(BUILD_DIR)/7_2_route.odb 1
 
+# Count the cells before fill, which would swamp the threshold voltage share
+report_design_area
+report_vt_share
+
 # Fill every gap in the rows, with each threshold voltage's filler beside its own cells. Decap
 # cells are left out, because their M1 can break spacing to wires that are already routed.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
@@ -37,5 +41,3 @@ report_corners "Routed, extracted"
 report_checks -path_delay max -scenes slow -group_path_count 2 -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 2 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-report_vt_share
