@@ -13,9 +13,11 @@ ASAP7 without the SLVT libraries, at 900 MHz.
 
 ## Status
 
-Both levels are placed at full size at 900 MHz (trial netlist). Clock trees,
-routing, GDS, hand-off views and the full sign-off are open, and nothing is
-signed off.
+Both levels are placed and scan-stitched at full size at 900 MHz (trial
+netlist). The partition has had a first routed pass to GDS with the whole
+sign-off, which failed on a few items (run `first_pass`, below). The top's
+clock tree and routing, the hand-off views and the release are open, and
+nothing is signed off.
 
 The figures come from run `trial2` on commit `992ce53`, a clean clone built
 with `make place` (both levels placed and scan-stitched), and the bench run
@@ -42,7 +44,8 @@ estimate.
 | Channels between partitions | at most 12 um | 10 um | met |
 | Keep-out, 40 x 60 um | a third of the width, half the height | placed there, M1 to M7 | met |
 | Scan chains | at most about 1,200 flops | partition 990, 804, 804, 804; top 8 chains of 999 to 1,000 | met |
-| Hold, routing, DRC, LVS, IR drop | clean, 1% partition and 2% top | not run | open |
+| Partition after routing (run `first_pass`, commit `a7b876c`) | setup and hold met, DRC, LVS, IR within 1% | setup -79 ps, hold -1.6 ps, 1 router marker, DRC and LVS clean, IR 0.53% (estimate) | open |
+| Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | not run | open |
 
 These `signoff` checks pass so far: lock, design, bench and mutants at both
 levels (mutants 30 of 30 and 20 of 20 in the partition, 28 of 30 and 20 of
@@ -61,7 +64,11 @@ Known gaps:
 - Two mutants survive at the top. One of them shows that the interface
   specification states no fairness between the carriers of a lane.
 - The staging FIFO's reset handshake rests on timing margins between its
-  synchronizers, not on a proof. The clock-domain crossing check has not run.
+  synchronizers, not on a proof. The crossings check fails until the 892
+  crossings of the partition are listed.
+- The routed partition misses setup by 79 ps on `lane_tready`, which drives
+  the enable of the lane output's clock gate. The fix is an RTL change to a
+  plain enable, not made yet.
 
 ## Using the repository
 
