@@ -24,7 +24,6 @@ module fhr_lane_skid (
   logic        skid_last;
   logic [3:0]  skid_dest;
   logic        skid_clock;
-  logic        output_clock;
   logic        in_transfer;
   logic        output_load;
 
@@ -62,21 +61,15 @@ module fhr_lane_skid (
     skid_dest <= in_dest;
   end
 
-  // Gate the output register with the raw ready, so the pin drives one gate
-  // enable instead of 77 flop enables
-  fhr_clock_gate u_output_gate (
-    .clk       (clk),
-    .enable    (output_load),
-    .scan_en   (scan_en),
-    .gated_clk (output_clock)
-  );
-
-  // Load the output register from the skid entry first
-  always_ff @(posedge output_clock) begin
-    lane_tdata <= skid_valid ? skid_data : in_data;
-    lane_tkeep <= skid_valid ? skid_keep : in_keep;
-    lane_tlast <= skid_valid ? skid_last : in_last;
-    lane_tdest <= skid_valid ? skid_dest : in_dest;
+  // Load the output register from the skid entry first. The raw ready is a
+  // plain enable, so it is captured at the registers' own clock.
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      lane_tdata <= skid_valid ? skid_data : in_data;
+      lane_tkeep <= skid_valid ? skid_keep : in_keep;
+      lane_tlast <= skid_valid ? skid_last : in_last;
+      lane_tdest <= skid_valid ? skid_dest : in_dest;
+    end
   end
 
 endmodule
