@@ -42,12 +42,14 @@ set_input_delay {*}$mac_outside -min 0 $ingress
 set_output_delay {*}$mac_outside -max 1550 [get_ports rx_tready]
 set_output_delay {*}$mac_outside -min 0 [get_ports rx_tready]
 
-# Lane, against the core clock. The top allows 450 ps outside its pins, and gives the route
-# from the east die edge to the farthest partition 450 ps as for ingress, so 900 ps lie outside.
+# Lane, against the core clock. The top allows 450 ps outside its pins. The outputs give the
+# route from the east die edge to the farthest partition 450 ps as for ingress, so 900 ps lie
+# outside. The ready gives it 300 ps, because inside it fans out to the 77 output flops, and
+# the late reference and early capture of the 5% derates take about 65 ps of what is left.
 set lane_out [get_ports {lane_tdata* lane_tkeep* lane_tlast lane_tdest* lane_tvalid}]
 set_output_delay {*}$core_outside -max 900 $lane_out
 set_output_delay {*}$core_outside -min 0 $lane_out
-set_input_delay {*}$core_outside -max 900 [get_ports lane_tready]
+set_input_delay {*}$core_outside -max 750 [get_ports lane_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports lane_tready]
 
 # Spine, against the core clock. Every spine port has a register right behind its pin, so the

@@ -26,6 +26,8 @@ module fhr_lane_skid (
   logic        skid_clock;
   logic        in_transfer;
   logic        output_load;
+  logic [76:0] next_beat;
+  logic [76:0] idle_beat;
 
   // Accept while the skid entry is free, so the ready is a register output
   assign in_ready = !skid_valid;
@@ -61,15 +63,15 @@ module fhr_lane_skid (
     skid_dest <= in_dest;
   end
 
-  // Load the output register from the skid entry first. The raw ready is a
-  // plain enable, so it is captured at the registers' own clock.
+  // Choose the next beat, skid entry first
+  assign next_beat = skid_valid ? {skid_data, skid_keep, skid_last, skid_dest} : {in_data, in_keep, in_last, in_dest};
+
+  // Refill an empty output register or hold a full one, from registers alone
+  assign idle_beat = lane_tvalid ? {lane_tdata, lane_tkeep, lane_tlast, lane_tdest} : next_beat;
+
+  // Select with the raw ready as the last step, because 900 ps of the period lie outside the pin
   always_ff @(posedge clk) begin
-    if (output_load) begin
-      lane_tdata <= skid_valid ? skid_data : in_data;
-      lane_tkeep <= skid_valid ? skid_keep : in_keep;
-      lane_tlast <= skid_valid ? skid_last : in_last;
-      lane_tdest <= skid_valid ? skid_dest : in_dest;
-    end
+    {lane_tdata, lane_tkeep, lane_tlast, lane_tdest} <= lane_tready ? next_beat : idle_beat;
   end
 
 endmodule

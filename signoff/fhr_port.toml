@@ -27,12 +27,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched on the placed database"
 
-# Port budgets: the top's budgets plus 450 ps of its route to the die edge
+# Port budgets: the top's budgets plus 450 ps of its route to the die edge, 300 ps for the lane ready
 [[timing.port]]
 name = ["rx_*"]
 modes = ["func"]
 input_ns = [0.0, 1.55]
 output_ns = [0.0, 1.55]
+
+[[timing.port]]
+name = ["lane_tready"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = ["lane_*"]
@@ -68,3 +73,29 @@ load_ff = 5.0
 what = "unread_input"
 names = ["xbo_data[68]", "xbo_data[69]", "xbo_data[70]", "xbo_data[71]"]
 reason = "a queue slot holds the 64 data bits only; the queue manager rebuilds tlast and tkeep from the message's payload size, so the beat's last flag and byte count are not read"
+
+# Staging FIFO crossings between the MAC and core clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_staging_fifo.write_code", "u_staging_fifo.write_count[4]", "u_staging_fifo.read_code", "u_staging_fifo.read_count[4]"]
+gated_by = ["u_staging_fifo.write_open", "u_staging_fifo.read_open"]
+reason = "FIFO pointers in a code that changes one bit a step, each bit through two flops. Synthesis shares the code's top bit with the count's, which is the same bit. Each side clears its copies while it is closed."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_staging_fifo.write_open", "u_staging_fifo.read_open"]
+gated_by = ["u_staging_fifo.write_open", "u_staging_fifo.open_delay[1]"]
+reason = "each side's open state, a level that stays for many cycles of either clock. The MAC side holds its copy of the core state closed for two cycles after it closes."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_staging_fifo.g_entry[*].entry"]
+to = ["u_staging_fifo.head_data", "u_staging_fifo.head_keep", "u_staging_fifo.head_last"]
+reason = "FIFO words, read only from slots that the synchronized write pointer shows written"
+
+# Resets, asserted asynchronously and released through each domain's synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mac_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release retimed by the two-flop reset synchronizer of the domain"
