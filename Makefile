@@ -10,7 +10,7 @@ PYTEST := /usr/bin/python3 -m pytest
 port_flow := $(MAKE) --no-print-directory -f flow/fhr_port.mk
 top_flow := $(MAKE) --no-print-directory -f flow/fhr_top.mk
 
-.PHONY: test test-function test-flow bench model-test synth place early check-floorplan-port \
+.PHONY: test test-function test-flow bench model-test synth place route views signoff early check-floorplan-port \
   check-floorplan-top check-floorplan-selftest platform clean
 
 include proto/model.mk
@@ -38,10 +38,10 @@ platform:
 	$(MAKE) --no-print-directory -f flow/platform.mk platform
 
 # Partition and top stages
-port-synth port-floorplan port-pdn port-gp port-place port-scan port-cts port-route port-finish:
+port-synth port-floorplan port-pdn port-gp port-place port-scan port-cts port-global-route port-route port-finish:
 	$(port_flow) $@
 
-top-synth top-views top-floorplan top-pdn top-place top-scan:
+top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-global-route top-route top-finish:
 	$(top_flow) $@
 
 synth: port-synth top-synth
@@ -63,6 +63,27 @@ check-floorplan-top: top-scan
 
 check-floorplan-selftest:
 	$(top_flow) $@
+
+# Both levels to GDS
+route: top-finish
+
+# Hand-off views of both levels: GDS, abstract, Liberty for each corner, netlist, parasitics and constraints
+views: top-finish
+	$(top_flow) top-views top-handoff-views
+	mkdir -p build/views/fhr_port build/views/fhr_top
+	cp build/fhr_top/views/fhr_port.lef build/fhr_top/views/fhr_port_*.lib build/views/fhr_port/
+	for level in fhr_port fhr_top; do \
+	  cp build/$$level/final.gds build/views/$$level/$$level.gds \
+	  && cp build/$$level/final.v build/views/$$level/$$level.v \
+	  && cp build/$$level/final.spef build/views/$$level/$$level.spef \
+	  && cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/views/$$level/ || exit 1; \
+	done
+	ls -l build/views/fhr_port build/views/fhr_top
+
+# Every level from its sources to GDS, the sign-off command at each level, and the project's own checks
+signoff: views
+	signoff run signoff/fhr_port.toml -j 8 --out build/signoff/fhr_port
+	signoff run signoff/fhr_top.toml -j 8 --out build/signoff/fhr_top
 
 clean:
 	rm -rf build/*

@@ -12,15 +12,16 @@ TOP_BUILD := build/fhr_top
 TOP_RTL = $(shell cd $(FLOW_ROOT) && python3 flow/common/rtl_files.py fhr_top --rtl rtl)
 TOP_STAGE = cd $(FLOW_ROOT) && python3 flow/common/stage.py --name $@ --log $(TOP_BUILD)/logs/$@.log
 
-# Partition views, written from the partition's placed database unless a folder of views is given
-PORT_DB ?= build/fhr_port/5_scan.odb
+# Partition views, written from the routed partition and its parasitics unless a folder of views is given
+PORT_DB ?= build/fhr_port/final.odb
+PORT_SPEF ?= build/fhr_port/final.spef
 PORT_VIEWS ?= $(TOP_BUILD)/views
 PORT_VIEW_FILES = $(PORT_VIEWS)/fhr_port.lef $(PORT_VIEWS)/fhr_port_slow.lib $(PORT_VIEWS)/fhr_port_fast.lib \
   $(PORT_VIEWS)/fhr_port_typical.lib
 
 # Tcl stages read these
 TOP_ENV = FLOW_ROOT=$$PWD PLATFORM_DIR=$$PWD/$(PLATFORM_COPY) TOP_BUILD=$(TOP_BUILD) \
-  PORT_DB=$(PORT_DB) PORT_VIEWS=$(PORT_VIEWS) FUNC_SDC=constraints/fhr_top.func.sdc
+  PORT_VIEWS=$(PORT_VIEWS) FUNC_SDC=constraints/fhr_top.func.sdc
 TOP_OPENROAD = openroad -no_init -threads $$NUM_CORES -exit
 
 .PHONY: top-synth top-views top-floorplan top-pdn top-place check-floorplan check-floorplan-selftest
@@ -46,11 +47,14 @@ top-views:
 	cd $(FLOW_ROOT) && ls $(PORT_VIEW_FILES)
 else
 top-views: platform
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/fhr_port.mk port-finish
 	$(TOP_STAGE) --stamp $(TOP_BUILD)/views.stamp \
-	  --inputs $(PORT_DB) flow/fhr_top/views.tcl flow/fhr_top/port_views.sdc flow/common/session.tcl $(PLATFORM_STAMP) \
+	  --inputs $(PORT_DB) $(PORT_SPEF) flow/common/views.tcl flow/fhr_port/views.sdc flow/common/session.tcl \
+	  $(PLATFORM_STAMP) \
 	  --outputs $(PORT_VIEW_FILES) -- \
 	  "mkdir -p $(PORT_VIEWS) && for corner in abstract slow fast typical; do \
-	  $(TOP_ENV) VIEW_CORNER=\$$corner $(TOP_OPENROAD) flow/fhr_top/views.tcl || exit 1; done"
+	  $(TOP_ENV) VIEW_DESIGN=fhr_port VIEW_DB=$(PORT_DB) VIEW_SPEF=$(PORT_SPEF) VIEW_SDC=flow/fhr_port/views.sdc \
+	  VIEW_DIR=$(PORT_VIEWS) VIEW_CORNER=\$$corner $(TOP_OPENROAD) flow/common/views.tcl || exit 1; done"
 endif
 
 top-floorplan: top-synth top-views
@@ -101,3 +105,66 @@ top-scan: top-place
 	  constraints/fhr_top.func.sdc \
 	  --outputs $(TOP_BUILD)/5_scan.odb $(TOP_BUILD)/scan_chains.txt -- \
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/scan_stitch.tcl"
+
+.PHONY: top-cts top-global-route top-route top-finish
+
+# Clock tree, then setup and hold repair at the slow and fast corners
+TOP_CORNER_FILES = flow/fhr_top/corners.tcl flow/fhr_port/corners.tcl flow/common/session.tcl constraints/fhr_top.func.sdc
+
+top-cts: top-scan
+	$(TOP_STAGE) --stamp $(TOP_BUILD)/6_cts.stamp \
+	  --inputs $(TOP_BUILD)/5_scan.stamp $(PORT_VIEW_FILES) flow/fhr_top/cts.tcl $(TOP_CORNER_FILES) \
+	  --outputs $(TOP_BUILD)/6_cts.odb -- \
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/cts.tcl"
+
+# Global route with repair on its parasitics. It fails on overflow, or on timing too far off to
+# route in detail.
+top-global-route: top-cts
+	$(TOP_STAGE) --stamp $(TOP_BUILD)/7_1_global_route.stamp \
+	  --inputs $(TOP_BUILD)/6_cts.stamp flow/fhr_top/global_route.tcl $(TOP_CORNER_FILES) \
+	  --outputs $(TOP_BUILD)/7_1_global_route.odb -- \
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/global_route.tcl"
+
+# Detailed route. It fails on any marker that the router leaves.
+top-route: top-global-route
+	$(TOP_STAGE) --stamp $(TOP_BUILD)/7_2_route.stamp \
+	  --inputs $(TOP_BUILD)/7_1_global_route.stamp flow/fhr_top/detail_route.tcl flow/common/session.tcl \
+	  --outputs $(TOP_BUILD)/7_2_route.odb -- \
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/detail_route.tcl"
+
+# Fill, final database, netlist and parasitics, then the GDS with the partitions' layout merged
+TOP_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef $(PLATFORM_COPY)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_COPY)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_COPY)/lef/fakeram7_256x32.lef \
+  $(PLATFORM_COPY)/lef/fakeram_256x64.lef $(PORT_VIEWS)/fhr_port.lef
+TOP_GDS = $(PLATFORM_COPY)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_COPY)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(PORT_GDS_FILE)
+PORT_GDS_FILE ?= build/fhr_port/final.gds
+
+top-finish: top-route
+	$(TOP_STAGE) --stamp $(TOP_BUILD)/final.stamp \
+	  --inputs $(TOP_BUILD)/7_2_route.stamp $(PORT_GDS_FILE) flow/fhr_top/finish.tcl $(TOP_CORNER_FILES) \
+	  --outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
+	  $(TOP_BUILD)/final.gds -- \
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/finish.tcl \
+	  && python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_COPY)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD) \
+	  && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fhr_top -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_files='$(TOP_GDS)' -rd seal_file= -rd out_file=$(TOP_BUILD)/final.gds \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py"
+
+.PHONY: top-handoff-views
+
+# Hand-off views of the routed top: abstract, and a timing model for each corner in a session of its own
+HANDOFF := build/views
+TOP_HANDOFF_FILES = $(HANDOFF)/fhr_top/fhr_top.lef $(HANDOFF)/fhr_top/fhr_top_slow.lib \
+  $(HANDOFF)/fhr_top/fhr_top_fast.lib $(HANDOFF)/fhr_top/fhr_top_typical.lib
+
+top-handoff-views: top-finish
+	$(TOP_STAGE) --stamp $(HANDOFF)/fhr_top.stamp \
+	  --inputs $(TOP_BUILD)/final.stamp $(PORT_VIEW_FILES) flow/common/views.tcl flow/fhr_top/views.sdc \
+	  flow/common/session.tcl \
+	  --outputs $(TOP_HANDOFF_FILES) -- \
+	  "mkdir -p $(HANDOFF)/fhr_top && for corner in abstract slow fast typical; do \
+	  $(TOP_ENV) VIEW_DESIGN=fhr_top VIEW_DB=$(TOP_BUILD)/final.odb VIEW_SPEF=$(TOP_BUILD)/final.spef \
+	  VIEW_SDC=flow/fhr_top/views.sdc VIEW_MACROS=$(PORT_VIEWS) VIEW_DIR=$(HANDOFF)/fhr_top VIEW_CORNER=\$$corner \
+	  $(TOP_OPENROAD) flow/common/views.tcl || exit 1; done"

@@ -62,7 +62,7 @@ proc repair_hold {} {
 }
 
 # Report the clock tree: skew and latency at each corner, and the spread of the registers' and
-# the SRAMs' clock arrival, late edge
+# the SRAMs' or partitions' clock arrival, late edge
 proc report_clock_tree {} {
   foreach corner {slow fast} {
     report_clock_skew -setup -scenes $corner
@@ -71,7 +71,8 @@ proc report_clock_tree {} {
   sta::worst_slack_cmd max
   set arrivals {}
   foreach pin [sta::all_registers -clock_pins] {
-    set kind [expr {[string match fakeram* [[[$pin instance] cell] name]] ? "SRAMs" : "registers"}]
+    set cell [[[$pin instance] cell] name]
+    set kind [expr {[string match fakeram* $cell] ? "SRAMs" : ($cell eq "fhr_port" ? "partitions" : "registers")}]
     set latest {}
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
     while {[$paths has_next]} {

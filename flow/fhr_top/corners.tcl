@@ -1,0 +1,40 @@
+# Top slow and fast corners
+
+source $::env(FLOW_ROOT)/flow/fhr_port/corners.tcl
+
+# Open a database at both corners, each with the partition's view of that corner
+proc open_top_corners {database {clock_tree_built 0}} {
+  puts "Opening $database at the slow and fast corners"
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  read_corner_libraries
+  foreach corner {slow fast} {
+    read_liberty -corner $corner $::env(PORT_VIEWS)/fhr_port_$corner.lib
+  }
+  read_db $database
+  set ::clock_tree_built $clock_tree_built
+  read_top_constraints
+}
+
+# Read the constraints and keep what they report, with the top's layers and cell choices
+proc read_top_constraints {} {
+  puts "Reading $::env(FUNC_SDC)"
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $::env(FUNC_SDC)} error]
+  set ::sdc_messages [sta::redirect_string_end]
+  puts -nonewline $::sdc_messages
+  if {$failed} {
+    error $error
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+  set_dont_use {SDF*_ASAP7_75t_L DFF*_ASAP7_75t_L ICG*_ASAP7_75t_L TIE*_ASAP7_75t_L}
+}
+
+# Read the constraints again once the tree is built, so that port delays count from the
+# registers' mean clock arrival
+proc read_top_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  read_top_constraints
+  set_wire_rc -clock -layer M5
+}

@@ -1,0 +1,43 @@
+# Top finish
+
+source $::env(FLOW_ROOT)/flow/common/session.tcl
+source $::env(FLOW_ROOT)/flow/fhr_top/corners.tcl
+set build $::env(TOP_BUILD)
+open_top_corners $build/7_2_route.odb 1
+
+# Count the cells before fill, which would swamp the threshold voltage share
+report_design_area
+report_vt_share
+
+# Fill the rows of the spine, channels and edge strips, each threshold voltage's filler beside its own cells
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+connect_supplies
+check_placement -verbose
+
+# Write the database, layout and netlist before extraction
+save_stage $build/final.odb
+write_def $build/final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/final.v
+
+# Extract the top's own wires once, and read them into each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
+}
+
+# Report the routed top, the partitions by their views
+report_clock_tree
+report_corners "Routed, extracted"
+report_checks -path_delay max -scenes slow -group_path_count 2 -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 2 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
