@@ -70,7 +70,7 @@
       "+test=lane_ready",
       "+test=burst",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=first_frame +seed=2",
       "+test=queues",
       "+test=carriers",
       "+test=frames"

@@ -10,8 +10,9 @@ reason for none) and the test or run that covers it.
 
 The bench runs named below (``+test=...``) pass on the RTL of both levels in
 run ``trial`` (commit ``0658014``), and the flow runs are that run's
-placement of both levels. A covering run marked planned belongs to the first
-full pass, which has not been run. The reference model tests check the
+placement of both levels. Item R13 and its run ``+test=first_frame`` were
+added later, and the run passes on the RTL of the top. A covering run marked
+planned belongs to the first full pass, which has not been run. The reference model tests check the
 expected values that the testbench uses, not the design.
 
 .. list-table::
@@ -165,3 +166,28 @@ expected values that the testbench uses, not the design.
        cycle after the first beat of a message (see the trial bench record).
        ``+test=workload``: ``xbar_latency_max`` 5. ``+test=queues`` and
        ``+test=carriers``: credits and locks on all 128 queues.
+   * - R13
+     - The plan discards beats up to the next ``tlast`` after any reset. After
+       power-up the host's first configuration message on port 0 arrives
+       whole in the first cycle of ``rx0_tready``, is thrown away and gets no
+       reply. The host waits for the replies before it sends again, so
+       configuration never starts. A core reset between frames clears the
+       tables and hits the same case. A reference model written from the
+       plan would discard the message too, so a comparison would pass.
+     - serious
+     - Already handled in the RTL. The staging FIFO keeps ``frame_open`` in
+       the MAC domain, cleared only by a ``tlast`` transfer or
+       ``mac_rst_n``, and after a close discards up to ``tlast`` only while
+       it is set. The interface specification (Resets) states which
+       transfers each reset discards, and that a MAC restarts at a frame
+       boundary after its own reset. The plan's sentence is corrected in
+       the specification.
+     - ``+test=first_frame``: a configuration message in the first ready
+       cycle of ``rx0`` after power-up, after a core reset with no frame
+       open, after core resets with 0, 1, 2 and 26 beats of a frame left
+       (discarded and counted in no register), and after a MAC reset between
+       frames and in mid-frame, each with all replies checked. The run fails
+       on four altered staging FIFOs: discarding after every close, after
+       every core reset, never, or with ``frame_open`` kept through a MAC
+       reset. The reference model keeps the message after each reset
+       (``test_first_message_after_reset_is_kept``).

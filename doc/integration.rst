@@ -87,8 +87,12 @@ the block stays consistent. At power-up, assert all of them and release them
 in any order. After ``core_rst_n`` is released the block clears its tables for
 256 core cycles and sends 16 null transfers on each lane, and ``rx{p}_tready``
 rises once both resets of port ``p`` are released and the clear has finished.
-Wait for ``rx{p}_tready`` instead of counting cycles. Keep ``test_mode`` and
-``scan_en`` at 0 in functional operation.
+Wait for ``rx{p}_tready`` instead of counting cycles. After
+``mac{p}_rst_n`` the block takes the first transfer on ``rx{p}`` as the start
+of a frame, so the MAC must restart its stream at a frame boundary. After a
+core reset alone the MAC may go on with the frame it was sending, and the
+block discards the rest of it. Keep ``test_mode`` and ``scan_en`` at 0 in
+functional operation.
 
 Pins and edges
 --------------

@@ -460,10 +460,42 @@ for at least 8 cycles of the slower of ``core_clk`` and the MAC clock.
    * - ``mac{p}_rst_n`` released
      - ``rx{p}_tready`` rises a few cycles later. The first frame after it is accepted whole
 
-After any reset the partition discards beats up to and including the next
-``tlast`` that it has not seen the start of. Frames that the MAC starts
-after ``rx{p}_tready`` has risen are accepted whole. A transfer in the first
-cycle in which ``rx{p}_tready`` is high is accepted.
+A transfer in the first cycle in which ``rx{p}_tready`` is high is accepted.
+Each partition records, in the MAC clock domain, whether a frame is open at
+``rx{p}``, that is, whether its first beat has been transferred and its
+``tlast`` beat has not. Of the resets, only ``mac{p}_rst_n`` clears the
+record. When
+``rx{p}_tready`` rises after a reset, the record decides which transfers are
+discarded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Frame open at ``rx{p}``
+     - Transfers discarded after ``rx{p}_tready`` rises
+   * - ``core_rst_n`` alone
+     - no
+     - none
+   * - ``core_rst_n`` alone
+     - yes
+     - the rest of the open frame, up to and including its ``tlast``
+   * - ``mac{p}_rst_n``, alone or together with ``core_rst_n``
+     - cleared by the reset
+     - none
+
+The first transfer that is not discarded starts a frame, and that frame is
+accepted whole. Power-up asserts both resets, so the first frame on each
+port is accepted whole, and so is the first configuration message on port 0
+after power-up or after a core reset. Discarded transfers are counted in no
+register. A frame that the MAC completes while ``rx{p}_tready`` is still high
+in the first cycles of a core reset is lost, and nothing of it is discarded
+later.
+
+After its own reset a MAC must restart its stream at a frame boundary,
+because the partition takes the first transfer as the start of a frame. The
+rest of a frame that the MAC resumed after its reset would be parsed and
+counted as a new frame.
 
 Throughput
 ----------

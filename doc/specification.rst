@@ -437,9 +437,18 @@ A reset of one MAC domain alone has these effects:
 * Other ports, the lanes, the tables and the core registers are not
   affected. ``rx_tready`` rises after the core side acknowledges the release.
 
-After any reset the parser discards beats up to and including the next
-``tlast`` whose frame start it has not seen, because the MAC may resume in
-mid-frame.
+The MAC side of the staging FIFO keeps ``frame_open``, which is set by the
+transfer of a frame's first beat and cleared by the transfer of its
+``tlast`` beat or by ``mac_rst_n``. A core reset does not change it. When
+the MAC side closes because of a core reset, it discards the transfers up to
+and including the next ``tlast`` only if ``frame_open`` is set, because the
+MAC goes on with the frame that the reset interrupted. With no frame open,
+the first transfer after ``rx_tready`` rises starts a frame, and the frame
+is kept whole. The host's first configuration message after power-up or
+after a core reset is such a frame. After a MAC reset nothing is
+discarded, so a MAC must restart its stream at a frame boundary after its
+own reset. The interface specification (Resets) gives the rule as seen at
+the ports.
 
 Modes
 ~~~~~
@@ -655,15 +664,26 @@ include 450 ps of top route on top of the die-level delay.
    * - ``rx_*``, ``rx_tready``
      - 1,550 ps
      - 2,560 - 1,550 - 77 = 933 ps
-   * - ``lane_*``, ``lane_tready``
+   * - ``lane_*`` outputs
      - 900 ps
      - 1,111 - 900 - 33 = 178 ps
+   * - ``lane_tready``
+     - 750 ps
+     - 1,111 - 750 - 33 = 328 ps
 
 In run ``trial`` the partition's worst core path is a lane output, from the
 skid buffer's output register through the port buffer, 157.5 ps with a slack
-of +20.0 ps. The ``lane_tready`` input has the same budget and goes to the
-skid buffer's enable. These slacks are with ideal clocks. They are read again
-at the first full pass after clock tree synthesis, which has not been run.
+of +20.0 ps, with ideal clocks.
+
+``lane_tready`` fans out to the 77 output flops of the skid buffer, so it
+gets less top route (300 ps) and more of the period inside. With the clock
+tree built, the input delay counts from the late arrival at the reference
+register and the capture from the early arrival at the skid buffer, and the
+5% derates on about 330 ps of insertion take about 65 ps of the time left
+inside. At 900 ps the path missed by 72 ps after clock tree repair in the
+first full pass. The ready therefore drives only the last multiplexer in
+front of each output flop, and the choice between holding and refilling
+the register is made from registers alone.
 
 Placed slack
 ~~~~~~~~~~~~

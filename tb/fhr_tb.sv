@@ -2289,6 +2289,174 @@ module fhr_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // First frame after each reset
+  // ---------------------------------------------------------------------
+
+  localparam int FIRST_STREAM = 'h61;
+
+  // Route the stream, then read it back with port 0's drop and cut counters.
+  // RX_FRAMES goes last, because the message counts itself.
+  task automatic queue_first_message(output Frame message);
+    bench.set_stream(0, FIRST_STREAM, 8'hB7, 2, 9);
+    bench.cfg_read(0, REG_STREAM + FIRST_STREAM);
+    bench.cfg_read(0, REG_COUNTERS + DROP_ETHERTYPE);
+    bench.cfg_read(0, REG_COUNTERS + DROP_HEADER);
+    bench.cfg_read(0, REG_COUNTERS + DROP_RUNT);
+    bench.cfg_read(0, REG_COUNTERS + MAC_RESET_CUTS);
+    bench.cfg_read(0, REG_COUNTERS + RX_FRAMES);
+    bench.send_batch();
+    message = bench.tx_queue[0][bench.tx_queue[0].size() - 1];
+  endtask
+
+  // Check that the message's first beat is the one waiting on rx0
+  task automatic expect_offered(Frame message);
+    if (bench.current[0] != message || message.sent_beats != 0 || rx_tvalid[0] !== 1'b1) begin
+      bench.fail("bench: the configuration message is not waiting on rx0 with tvalid high");
+    end
+  endtask
+
+  // Wait for the first ready cycle of port 0 and check what it took
+  task automatic first_ready(Frame message, int tail, string reset_name, output longint rise);
+    int waited = 0;
+    while (!bench.port_live[0]) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 1200) bench.fail($sformatf("rx0_tready did not rise within 1200 cycles of the %s", reset_name));
+    end
+    rise = bench.cycle;
+    if (!bench.first_ready_valid[0]) begin
+      bench.fail($sformatf("port 0: no transfer offered in the first ready cycle after the %s", reset_name));
+    end
+    if (tail == 0 && !message.started) begin
+      bench.fail($sformatf("port 0: the first ready cycle after the %s did not take the message's first beat", reset_name));
+    end
+  endtask
+
+  // Collect the replies and check them against the model
+  task automatic first_replies(string reset_name, longint rise);
+    wait_replies();
+    bench.check_batch();
+    bench.note($sformatf("port 0: %0d replies to the first message after the %s, the last %0d cycles after rx0_tready rose",
+                         bench.batch.size(), reset_name, bench.cycle - rise));
+  endtask
+
+  // Send one message on the routed stream and see it on its lane
+  task automatic expect_forwarded();
+    bench.send(0, bench.iq_frame(0, FIRST_STREAM, 60));
+    wait_delivered(3000);
+  endtask
+
+  // Power up with the message already offered on rx0
+  task automatic first_frame_power_up();
+    Frame message;
+    longint rise;
+
+    bench.phase("first frame: power-up with a configuration message waiting on rx0");
+    for (int p = 0; p < 8; p++) mac_rst_n[p] = 1'b0;
+    core_rst_n = 1'b0;
+    bench.core_reset_model();
+    queue_first_message(message);
+    wait_cycles(12);
+    bench.judge_outputs = 1;
+
+    // Release the MAC resets as power_on does, then the core
+    for (int p = 0; p < 8; p++) begin
+      wait_cycles(2);
+      #(0.1);
+      mac_rst_n[p] = 1'b1;
+    end
+    wait_cycles(4);
+    expect_offered(message);
+    core_reset_release();
+    first_ready(message, 0, "power-up", rise);
+    wait_ready(1200);
+    wait_nulls(400);
+    first_replies("power-up", rise);
+    expect_forwarded();
+  endtask
+
+  // Assert the core reset once rx0 has the given number of beats of a frame left, or with rx0 idle for -1
+  task automatic first_frame_core_reset(int remaining);
+    Frame cut;
+    Frame message;
+    int tail = 0;
+    longint rise;
+
+    if (remaining < 0) begin
+      bench.phase("first frame: core reset with no frame open on rx0");
+      wait_delivered(3000);
+    end else begin
+      bench.phase($sformatf("first frame: core reset with %0d beats of an rx0 frame left", remaining));
+      cut = bench.iq_frame(0, FIRST_STREAM, 400);
+      bench.send(0, cut);
+      while (!cut.started || cut.beats() - cut.sent_beats > remaining) @(posedge mac_clk[0]);
+    end
+    core_reset_assert();
+
+    // Offer the message once rx0_tready has fallen
+    repeat (8) @(posedge mac_clk[0]);
+    if (cut != null) tail = cut.beats() - cut.sent_beats;
+    queue_first_message(message);
+    wait_cycles(40);
+    if (tail == 0) expect_offered(message);
+    core_reset_release();
+    first_ready(message, tail, "core reset", rise);
+    wait_ready(1200);
+    wait_nulls(400);
+    first_replies("core reset", rise);
+    if (cut != null) bench.note($sformatf("port 0: cut frame beats discarded after the reset: %0d", tail));
+    expect_forwarded();
+  endtask
+
+  // Reset port 0's MAC alone, between frames or in mid-frame
+  task automatic first_frame_mac_reset(bit mid_frame);
+    Frame message;
+    longint rise;
+
+    wait_delivered(3000);
+    if (mid_frame) begin
+      bench.phase("first frame: MAC reset of port 0 in mid-frame");
+      bench.send(0, bench.iq_frame(0, FIRST_STREAM, 400));
+      while (!bench.port_mid_frame(0, 8, 12)) @(posedge mac_clk[0]);
+    end else begin
+      bench.phase("first frame: MAC reset of port 0 between frames");
+    end
+    fork
+      mac_reset_pulse(0, 6);
+    join_none
+
+    // The MAC restarts at a frame boundary, with the message
+    while (mac_rst_n[0] !== 1'b0) @(posedge core_clk);
+    queue_first_message(message);
+    while (mac_rst_n[0] !== 1'b1) @(posedge core_clk);
+    expect_offered(message);
+    first_ready(message, 0, "MAC reset", rise);
+    first_replies("MAC reset", rise);
+    expect_forwarded();
+  endtask
+
+  task automatic test_first_frame();
+    first_frame_power_up();
+    first_frame_core_reset(-1);
+    for (int remaining = 4; remaining <= 6; remaining++) first_frame_core_reset(remaining);
+    first_frame_core_reset(30);
+    first_frame_mac_reset(0);
+    first_frame_mac_reset(1);
+
+    bench.phase("first frame: counters, credits and locks");
+    bench.check_counters();
+    cfg_flush();
+    bench.check_queues_idle();
+    cfg_flush();
+    wait_delivered(2000);
+
+    // Go on with the random traffic of this seed from a new power-up, which
+    // keeps the bench at the twelve runs that sign-off allows
+    bench.random = new(seed);
+    test_random();
+  endtask
+
+  // ---------------------------------------------------------------------
   // Parser
   // ---------------------------------------------------------------------
 
@@ -2850,6 +3018,7 @@ module fhr_tb;
       "workload":   test_workload();
       "core_reset": test_core_reset();
       "mac_reset":  test_mac_reset();
+      "first_frame": test_first_frame();
       "parser":     test_parser();
       "config":     test_config();
       "lane_ready": test_lane_ready();

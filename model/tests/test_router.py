@@ -2,7 +2,7 @@
 
 import pytest
 
-from fhr_model import Beat, TimingDependent, null_transfers, pack_beats, read, write
+from fhr_model import AnyOf, Beat, TimingDependent, null_transfers, pack_beats, read, stream_entry, write
 from fhr_model.config import REPLY_ERROR
 from fhr_model.frames import ethernet_frame, pattern, stream_message
 
@@ -204,6 +204,48 @@ def test_tail_after_reset_discarded(router):
     assert router.discard(2).outcome == "discarded"
     assert router.receive(2, stream_frame(0x0303, 0, 64)).forwarded
     assert router.counters(2)["RX_FRAMES"] == 1
+
+
+# Frames of port 0 that stay counted in RX_FRAMES after each reset
+COUNTED_BEFORE_FIRST_MESSAGE = {
+    "power-up": 0,
+    "core reset between frames": 0,
+    "core reset in mid-frame": 0,
+    "MAC reset between frames": 1,
+    "MAC reset in mid-frame": 2,
+}
+
+
+def reset_port_0(router, reset):
+    route(router, 0, 0x0B61, 2, 9)
+    router.receive(0, stream_frame(0x0B61, 0, 64))
+    if reset == "core reset between frames":
+        router.core_reset()
+    elif reset == "core reset in mid-frame":
+        router.core_reset(mid_traffic=True)
+        router.discard(0)
+    elif reset == "MAC reset between frames":
+        assert router.mac_reset(0) is None
+    else:
+        assert router.mac_reset(0, stream_frame(0x0B61, 1, 404), sent=200, reached=160).cut
+
+
+@pytest.mark.parametrize("reset", list(COUNTED_BEFORE_FIRST_MESSAGE))
+def test_first_message_after_reset_is_kept(router, reset):
+    if reset != "power-up":
+        reset_port_0(router, reset)
+    entry = stream_entry(2, 9, 0x0B)
+    commands = [write(0, 0x061, entry), read(0, 0x061), read(0, 0x205), read(0, 0x200)]
+    result = router.receive(0, config_frame(commands))
+    print(f"{reset}: replies {result.replies}")
+
+    # Every command answers, RX_FRAMES may count the message itself, and the write routes the stream
+    counted = COUNTED_BEFORE_FIRST_MESSAGE[reset]
+    assert result.forwarded and len(result.replies) == 4
+    assert result.replies[:3] == [0, entry, 0]
+    assert result.replies[3] == AnyOf({counted, counted + 1})
+    assert router.counters(0)["RX_FRAMES"] == counted + 1
+    assert router.receive(0, stream_frame(0x0B61, 2, 64)).lane == 2
 
 
 def hotspot(router, carriers, messages=2, length=61):
