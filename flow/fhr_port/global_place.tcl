@@ -10,10 +10,31 @@ remove_buffers
 # Buffer every port that switches, so that the top sees one known cell at each pin
 buffer_ports -inputs -outputs
 
+# Keep the cells below the mouth of the middle bank channel at half density, because the pins of
+# both inner banks come down that channel into the logic, and its vertical tracks overflowed. The
+# blockage serves global placement alone, since the legalizer takes the taps inside it as off the rows.
+set block [ord::get_db_block]
+set bank_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend bank_edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin]]
+  }
+}
+set bank_edges [lsort -integer -index 0 $bank_edges]
+set units [$block getDbUnitsPerMicron]
+set mouth_left [expr {[lindex $bank_edges 1 1] - 6 * $units}]
+set mouth_right [expr {[lindex $bank_edges 2 0] + 6 * $units}]
+set mouth_top [expr {[lindex $bank_edges 0 2] - 2 * $units}]
+set mouth [odb::dbBlockage_create $block $mouth_left [expr {$mouth_top - 12 * $units}] $mouth_right $mouth_top]
+$mouth setMaxDensity 50
+puts [format "Channel mouth at half density: x %.2f to %.2f um" \
+  [expr {double($mouth_left) / $units}] [expr {double($mouth_right) / $units}]]
+
 # Place for wire length and timing
 set density [expr {min([gpl::get_global_placement_uniform_density] + 0.2, 0.7)}]
 puts [format "Placement density %.2f" $density]
 global_placement -timing_driven -routability_driven -density $density
+odb::dbBlockage_destroy $mouth
 estimate_parasitics -placement
 connect_supplies
 report_worst_slack -max
