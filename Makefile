@@ -87,3 +87,4 @@ signoff: views
 
 clean:
 	rm -rf build/*
+include flow/checks.mk

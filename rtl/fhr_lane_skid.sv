@@ -63,8 +63,17 @@ module fhr_lane_skid (
     skid_dest <= in_dest;
   end
 
-  // Choose the next beat, skid entry first
-  assign next_beat = skid_valid ? {skid_data, skid_keep, skid_last, skid_dest} : {in_data, in_keep, in_last, in_dest};
+  // Choose the next beat, skid entry first. With neither valid the register keeps its beat, so
+  // that tkeep, tlast and tdest never take the lane buffer's unwritten entries.
+  always_comb begin
+    if (skid_valid) begin
+      next_beat = {skid_data, skid_keep, skid_last, skid_dest};
+    end else if (in_valid) begin
+      next_beat = {in_data, in_keep, in_last, in_dest};
+    end else begin
+      next_beat = {lane_tdata, lane_tkeep, lane_tlast, lane_tdest};
+    end
+  end
 
   // Refill an empty output register or hold a full one, from registers alone
   assign idle_beat = lane_tvalid ? {lane_tdata, lane_tkeep, lane_tlast, lane_tdest} : next_beat;

@@ -1,0 +1,66 @@
+# Own sign-off checks
+
+CHECK_LOGS := build/checks/logs
+
+.PHONY: four-state four-state-selftest vt-share vt-share-selftest flat-timing flat-timing-selftest
+
+# Reset of the whole router in four states, with no traffic
+four-state:
+	python3 scripts/four_state_sim.py --design designs/fhr_top.json --work build/four_state/fhr_top
+
+# The bad case drives a valid from SRAM contents that were never written, which must fail
+four-state-selftest:
+	mkdir -p $(CHECK_LOGS)
+	if python3 scripts/four_state_sim.py --design tests/cases/four_state_unknown_valid.json --cycles 200 \
+	  --work build/four_state/selftest > $(CHECK_LOGS)/four-state-selftest.log; then status=0; else status=$$?; fi; \
+	  cat $(CHECK_LOGS)/four-state-selftest.log; test $$status -eq 1
+	grep -q 'out_valid (control, 1 outputs): FAIL' $(CHECK_LOGS)/four-state-selftest.log
+	grep -q 'ack_valid (control, 1 outputs): PASS' $(CHECK_LOGS)/four-state-selftest.log
+	@echo "four-state-selftest: the simulation failed the unknown valid and passed the reset one, as it must"
+
+# Threshold voltage share of both routed netlists
+vt-share: platform
+	python3 scripts/vt_share.py build/fhr_port/final.v build/fhr_top/final.v
+
+# The bad case holds one SLVT hold buffer inside a submodule
+vt-share-selftest: platform
+	mkdir -p $(CHECK_LOGS)
+	if python3 scripts/vt_share.py tests/cases/vt_share_one_slvt.v > $(CHECK_LOGS)/vt-share-selftest.log; \
+	  then status=0; else status=$$?; fi; cat $(CHECK_LOGS)/vt-share-selftest.log; test $$status -eq 1
+	grep -q 'SLVT FAIL, 1 instances: u_core/u_hold' $(CHECK_LOGS)/vt-share-selftest.log
+	grep -q 'RVT share PASS' $(CHECK_LOGS)/vt-share-selftest.log
+	@echo "vt-share-selftest: the count failed the SLVT cell, as it must"
+
+# Flat timing of the routed top and the eight partition copies, both modes at both corners
+FLAT_TOP_NETLIST ?= build/fhr_top/final.v
+FLAT_TOP_SPEF ?= build/fhr_top/final.spef
+FLAT_PORT_NETLIST ?= build/fhr_port/final.v
+FLAT_PORT_SPEF ?= build/fhr_port/final.spef
+
+flat-timing: platform
+	python3 scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+	  --block-netlist $(FLAT_PORT_NETLIST) --block-spef $(FLAT_PORT_SPEF) --jobs $(NUM_CORES) \
+	  --work build/flat_timing/fhr_top
+
+# A small top over two partition copies: it must pass as written, and fail with a partition SPEF
+# from an older netlist and with an SDC that lost its clock
+FLAT_CASE = python3 scripts/flat_timing.py --top flat_case_top --top-netlist tests/cases/flat_case_top.v \
+  --top-spef tests/cases/flat_case_top.spef --block flat_case_block --block-netlist tests/cases/flat_case_block.v \
+  --instances u_block0 u_block1 --rename --corners slow=SS
+
+flat-timing-selftest: platform
+	mkdir -p $(CHECK_LOGS)
+	$(FLAT_CASE) --block-spef tests/cases/flat_case_block.spef \
+	  --mode func tests/cases/flat_case_top.sdc tests/cases/flat_case_block.sdc --work build/flat_timing/selftest_good
+	if $(FLAT_CASE) --block-spef tests/cases/flat_case_block_stale_net.spef \
+	  --mode func tests/cases/flat_case_top.sdc tests/cases/flat_case_block.sdc --work build/flat_timing/selftest_spef \
+	  > $(CHECK_LOGS)/flat-timing-selftest-spef.log; then status=0; else status=$$?; fi; \
+	  cat $(CHECK_LOGS)/flat-timing-selftest-spef.log; test $$status -eq 1
+	grep -q 'net n_stale not found' $(CHECK_LOGS)/flat-timing-selftest-spef.log
+	grep -q 'func slow: FAIL: .*2 drivers without full parasitics' $(CHECK_LOGS)/flat-timing-selftest-spef.log
+	if $(FLAT_CASE) --block-spef tests/cases/flat_case_block.spef \
+	  --mode func tests/cases/flat_case_top_no_clock.sdc tests/cases/flat_case_block.sdc \
+	  --work build/flat_timing/selftest_clock > $(CHECK_LOGS)/flat-timing-selftest-clock.log; \
+	  then status=0; else status=$$?; fi; cat $(CHECK_LOGS)/flat-timing-selftest-clock.log; test $$status -eq 1
+	grep -q "func slow: FAIL: .*clock arg 'clk' clock not found" $(CHECK_LOGS)/flat-timing-selftest-clock.log
+	@echo "flat-timing-selftest: the good case passed and both bad ones failed, as they must"
