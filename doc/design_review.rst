@@ -10,8 +10,8 @@ reason for none) and the test or run that covers it.
 
 The bench runs named below (``+test=...``) pass on the RTL of both levels in
 run ``trial`` (commit ``0658014``), and the flow runs are that run's
-placement of both levels. Item R13 and its run ``+test=first_frame`` were
-added later, and the run passes on the RTL of the top. A covering run marked
+placement of both levels. Items R13 to R16 were added later, from a second
+review of the plan, and their runs pass on the RTL of both levels. A covering run marked
 planned belongs to the first full pass, which has not been run. The reference model tests check the
 expected values that the testbench uses, not the design.
 
@@ -191,3 +191,28 @@ expected values that the testbench uses, not the design.
        every core reset, never, or with ``frame_open`` kept through a MAC
        reset. The reference model keeps the message after each reset
        (``test_first_message_after_reset_is_kept``).
+   * - R14
+     - Lane 0 takes a beat every second cycle. Ports 0 and 1 send long
+       messages to carrier 0 and port 7 to carrier 1, so both queues fill
+       and their credits come back in turn. The output's round robin moves
+       on every beat, so when carrier 0's lock is free it is back at port 0
+       each time, and port 0 takes the lock with its next message. Port 1
+       never gets it, and its traffic to other lanes stops behind it. A lane
+       that is always ready hides this.
+     - serious
+     - Each lane keeps the order of its last lock awards to the inputs (an
+       age matrix), and a free lock goes to the waiting input that was
+       awarded least recently on that lane. The output's round robin still
+       chooses beat by beat. The hold-back is computed from registers in
+       the same cycle, so a first beat without a rival does not wait.
+     - ``+test=carriers``, last phases (also alone as
+       ``+test=lock_fairness``): the case above for 12,000 cycles. Each of
+       ports 0 and 1 must take at least a third of carrier 0's messages, and
+       port 1's messages to lane 1 must keep arriving. Before the fix port 0
+       took all 24 and port 1 none. With it port 0 took 11 and port 1 12.
+       In eleven rounds the ports send to lane 2 one at a time in a set
+       order, and then seven ports wait behind a slow holder. They must take
+       the lock in the order of their last awards on lane 2. A head waiting
+       on another lane must hold nothing back. The pipeline model checks
+       that no waiting first beat is passed more than once by the other
+       input.

@@ -257,7 +257,27 @@ of the crossbar grants one input per cycle, by round robin among the eligible
 inputs. An input is eligible when the beat at the head of its input buffer
 is aimed at that output, its queue has a credit, and the queue's packet lock
 is free or held by that input. The first beat of a message takes the lock,
-and its last beat frees it.
+and its last beat frees it. Crossbar input ``p`` carries the messages of
+port ``p``.
+
+Each lane keeps the order in which the ports were last awarded a lock on it.
+An award is the grant of the first beat of a message, on any carrier of the
+lane, and it makes that port the most recent on the lane. After a core reset
+the order is by port number, with port 0 as the least recent and port 7 as
+the most recent. A message waits for its queue from the cycle in which its
+first beat is at the head of its crossbar input until that beat is granted.
+When a queue's lock is free, only the waiting port that was awarded a lock on
+that lane least recently can take it. It does so when the queue has a credit
+and the lane's round robin reaches it, while the other ports waiting for that
+queue wait even if the lane has room. A port that holds a lock is never held
+back by this rule.
+
+It follows that while a port's message waits for a queue, each other port
+puts at most one message into that queue ahead of it, so at most 7 in all.
+This holds whatever the backpressure on the lane, the traffic on its other
+carriers and the length of the messages. The rule reads the heads in the
+same cycle, so a first beat without contention is not delayed and the
+latency below holds.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +285,7 @@ and its last beat frees it.
    * - Requests that meet
      - Outcome
    * - Two inputs with messages for one (lane, carrier) queue
-     - The queue takes one message whole, then the other. The order between them is free
+     - The queue takes one message whole, then the other. When the lock is free and both wait, the port that was awarded a lock on that lane less recently goes first
    * - Two inputs with messages for one lane and different carriers
      - Beats interleave on the lane. Each message stays whole within its carrier
    * - A grant and a credit return on one queue in one cycle

@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-The allocator in the top grants each crossbar output to one input per cycle. An input is eligible for an output when its input buffer head is valid and aimed at that output, the credit count of the (lane, carrier) queue is above zero, and the packet lock of that queue is free or held by the input. A first beat takes the lock and a last beat frees it. A grant takes a credit, and the lane's queue manager returns one for every beat that it reads out of the queue. The credit counters and the locks are read and written in the same cycle, so the protocol was checked with two Murphi models before the allocator RTL was written.
+The allocator in the top grants each crossbar output to one input per cycle. An input is eligible for an output when its input buffer head is valid and aimed at that output, the credit count of the (lane, carrier) queue is above zero, and the packet lock of that queue is free or held by the input. A first beat takes the lock and a last beat frees it. A free lock goes to the waiting input that was awarded a lock on that lane least recently. A grant takes a credit, and the lane's queue manager returns one for every beat that it reads out of the queue. The credit counters and the locks are read and written in the same cycle, so the protocol was checked with two Murphi models before the allocator RTL was written.
 
 Both models are in ``proto/`` and are run by Rumur. The first model describes the messages between senders, allocator and queue manager. The second model describes the allocator pipeline cycle by cycle. Both use the smallest size at which requests collide: two inputs, one lane, two carriers, two credits and two queue slots per carrier, and packets of one or two beats.
 
@@ -35,6 +35,10 @@ Pipeline model
      - the registered count, less one for a grant, plus one for a credit return leaving the return path
    * - Lock of each carrier
      - the granted beat. A beat is taken as a first beat when its input holds no lock on that queue
+   * - First-beat flag of each input
+     - the last flag of the granted beat, for the granted input. Set at reset
+   * - Age order of the lane
+     - the grant of a first beat, which makes the winner the most recent. With two inputs the order is one bit, and at reset input 0 is the older
    * - Input buffer
      - the granted head is popped, and the sender's beat is written
    * - Hold register of the granted input
@@ -48,7 +52,7 @@ Pipeline model
    * - Credit return path
      - a two-register shift path from the queue read to the counter
 
-There is no stall on the beat path and no bypass anywhere. A credit return that reaches a counter is seen by arbitration one cycle later, and a lock change is seen one cycle later too. The same model was also run once with a three-register return path, and it passed with 911,746 states in 190 seconds.
+There is no stall on the beat path and no bypass anywhere. An input whose first beat has an older rival for the same carrier is not eligible, which is decided in the same cycle from the registered heads, flags and age order. A credit return that reaches a counter is seen by arbitration one cycle later, and a lock change is seen one cycle later too. Before the age order was added, the model was also run once with a three-register return path, and it passed with 911,746 states in 190 seconds.
 
 Properties
 ----------
@@ -72,15 +76,17 @@ Properties
      - both apply. A cover shows the case is reached, and the conservation invariant fails if either term is dropped
    * - Round robin
      - assertion in the pipeline model: an eligible input with priority wins, and an eligible input that loses has priority in the next cycle
+   * - Order of lock awards
+     - invariant in the pipeline model: while an input's first beat waits for a queue, every other input is awarded that queue at most once. A counter per input, which is not part of the RTL, counts these awards and is cleared at the input's own award. A second invariant requires each first-beat flag to match the input's next beat. Covers show a first beat held back by an older rival, and a younger input waiting for a lock that an older one holds
    * - Deadlock freedom
-     - Rumur's deadlock detection, an invariant that some progress rule is enabled unless the system is idle, and an invariant that every blocked head waits on a credit in flight or on a lock owner that is still sending
+     - Rumur's deadlock detection, an invariant that some progress rule is enabled unless the system is idle, and an invariant that every blocked head waits on a credit in flight, on a lock owner that is still sending, or on an older rival that is not held back itself
    * - Every packet can finish
      - Rumur liveness: from every reachable state, a state with every sender idle, every buffer empty, every lock free and every credit home can be reached
 
 Results
 -------
 
-The figures below are from ``make model`` on the project machine with four threads, while other jobs were running. The total time of the target, with generation and compilation, was 128 seconds.
+The figures below are from ``make model MODEL_THREADS=3`` on the project machine. The total time of the target, with generation and compilation, was 48 seconds. The pipeline model includes the age order of the lane, and input 1 starts packets on carrier 0 only (see below).
 
 .. list-table::
    :header-rows: 1
@@ -93,12 +99,12 @@ The figures below are from ``make model`` on the project machine with four threa
    * - ``fhr_credit_lock``
      - 198,131
      - 972,716
-     - 7 s
+     - 6 s
      - no error found
    * - ``fhr_alloc_pipeline``
-     - 539,098
-     - 4,524,386
-     - 110 s
+     - 235,516
+     - 1,744,351
+     - 38 s
      - no error found
 
 Every cover was hit in both models. The models found no fault in the protocol as planned. To show that the checks work, each check was made to fail once with a changed copy of a model, outside the repository.
@@ -130,6 +136,15 @@ Every cover was hit in both models. The models found no fault in the protocol as
    * - Fixed priority instead of round robin
      - pipeline
      - round robin
+   * - First-beat flag left out of the hold-back, so that a lock holder is held back too
+     - pipeline
+     - some progress rule is enabled
+   * - Age order not updated at an award
+     - pipeline
+     - a waiting first beat is passed at most INPUTS - 1 times
+   * - Younger rival holds a first beat back instead of an older one
+     - pipeline
+     - every blocked head waits on work in progress
 
 Decisions
 ---------
@@ -161,6 +176,8 @@ The RTL and the interface specification follow these decisions.
      - Allocator, input buffers, return path and queues reset together, with every counter at 64 and every lock free. The null transfers that a lane sends after reset return no credit
    * - Room for a queue write
      - A write does not count on a slot that a read frees in the same cycle. The credits alone keep the queue from overflowing
+   * - Who gets a free lock
+     - The waiting input that was awarded a lock on the lane least recently. The output's pointer alone moves on the beats of every carrier and can pass one input at every free lock. The age order is kept per lane, not per queue, which costs 28 flops per lane instead of a last holder per queue, and the hold-back is computed in the same cycle, so a first beat without a rival never waits and a beat inside a packet never waits
 
 What the models leave out
 -------------------------
@@ -175,6 +192,8 @@ The models check the lock and credit protocol of one lane at the smallest collid
 * The queue manager's bank rules and the lane's backpressure are replaced by a free choice of which queue is read, if any.
 * Queue contents are kept as a count. Order is checked where beats enter the queue.
 * Rumur liveness shows that an idle state can always be reached, not that it is reached under every fair schedule.
+* With two inputs, round robin alone already passes a waiting input at most once, so the award-order invariant cannot show the starving case of the design review. That case needs a third input on another carrier of the lane, and the testbench checks it with three ports. The changed copy with a frozen age order shows that the invariant works.
+* In the pipeline model input 1 starts packets on carrier 0 only, which keeps the check well within five minutes. The model with both inputs on both carriers passed once, with 905,684 states in 200 seconds on three threads.
 
 Counterexamples and bench tests
 -------------------------------
@@ -215,3 +234,10 @@ Two inputs with backlog on one lane
 In the failing trace, fixed priority lets an eligible input lose twice in a row.
 
 In the bench test, ports 0 and 1 each send a burst from a full staging FIFO to lane 5, on carriers 0 and 1. Grants to lane 5 must alternate between the two ports, and lane 5 must receive one beat in every cycle while both have beats waiting.
+
+Hold-back of a lock holder
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the failing trace, input 1 takes the lock of carrier 0 with the first beat of a two-beat packet. Input 0, now the older input on the lane, then has a first beat for carrier 0 at its head when input 1's second beat reaches its own. A hold-back that does not check the first-beat flag stops that second beat, and the lock is never freed.
+
+In the bench test (``+test=carriers``, lock fairness phases), ports 0 and 1 send long messages to one queue of a lane that takes a beat every second cycle, and seven ports queue messages behind a slow holder. Every message must arrive whole, and the waiting ports must take the lock in the order of their last awards on the lane.

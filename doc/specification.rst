@@ -126,7 +126,7 @@ Top
    * - Input buffers
      - One per crossbar input, 5 entries of 72 bits plus the destination, and a credit register back to the sender
    * - Allocator
-     - Eight output arbiters (round robin), grant registers, 128 credit counters (0 to 64), 128 packet locks, the credit count of destination 8
+     - Eight output arbiters (round robin), grant registers, 128 credit counters (0 to 64), 128 packet locks, an age matrix per output for the lock award, the credit count of destination 8
    * - Crossbar
      - Hold register per input, 72-bit 8x8 multiplexer, output register per output
    * - Configuration decoder
@@ -169,6 +169,44 @@ queue (lane and carrier), so beats of different carriers interleave on one
 output, while a message never shares its queue with another. Each input
 requests only the output of its head beat, and no input is granted by two
 outputs.
+
+The output's round robin chooses beat by beat among the eligible inputs of all
+carriers. On its own it does not share a queue fairly, because its pointer
+also moves on the beats of other carriers. For example, let lane 0 take a
+beat every second cycle, with ports 0 and 1 on carrier 0 and port 7 on
+carrier 1. Both queues fill and their credits come back in turn, so after
+each message of port 0 the pointer passes port 7 and is back at port 0 when
+carrier 0 has a credit again. Port 1 then never gets the lock, and its
+traffic to other lanes stops behind it.
+
+A free lock therefore goes to the least recently awarded input. Each lane
+keeps an age matrix over the eight inputs, 28 flops in which bit (i, j) for
+i < j is set when input i was awarded a lock on the lane after input j. A
+grant of a first beat on the lane makes its input the most recent. The reset
+value (all bits clear) ranks input 0 as the least recent. A head is a first
+beat when the flag of its input says so. The flag is set at reset and by the
+grant of a last beat, and cleared by the grant of any other beat. Input i is
+held back from a free lock when another input j has a first beat at its head
+for the same lane and carrier and is older than i in the lane's matrix. Only
+a first beat is held back, so an input that holds its queue's lock never is.
+
+The wait is bounded because an input's age changes only by its own award.
+While input i waits with a first beat for a queue, every award of that queue
+goes to an input older than i, which then becomes younger than i and is held
+back by i from that queue until i is served. At most 7 inputs are older than
+i, so i is the oldest waiting input of its queue after at most 7 awards of
+that queue, and it then takes the lock at the next credit and turn of the
+round robin. Awards on other carriers of the lane can only move inputs from
+ahead of i to behind it.
+
+The hold-back term is computed from registers alone (head fields, first-beat
+flags and the age matrix), in parallel with the credit and lock check, and
+joins the request at its final AND. A first beat without a rival is never
+held back, so the latency stays at 5 cycles. The top synthesized to 38,816
+cells (allocator 19,229) with the age matrices, against 37,173 (allocator
+17,540) without a rule for the free lock, in the same flow. In the
+allocator's synthesized netlist at SS, without wires, the worst path into
+the grant registers arrives at 531 ps, against 487 ps without the rule.
 
 Each (lane, carrier) queue starts with 64 credits, one for each slot. A grant
 takes one. The queue manager of the lane returns one on ``qcr_valid`` and

@@ -66,6 +66,9 @@ var
   credit: array [Carrier] of 0..CREDITS;
   lock: array [Carrier] of Lock;
   pointer: Input;
+  first: array [Input] of boolean;
+  recent: boolean;
+  passed: array [Input] of 0..INPUTS;
   grant_valid: boolean;
   grant_input: Input;
   hold: array [Input] of Beat;
@@ -97,6 +100,11 @@ begin
     undefine queue[c].length;
   end;
   pointer := 0;
+  for i: Input do
+    first[i] := true;
+    passed[i] := 0;
+  end;
+  recent := false;
   grant_valid := false;
   undefine grant_input;
   undefine hold;
@@ -110,6 +118,33 @@ begin
   end;
 end;
 
+-- Compare award ages on the lane. The age order of two inputs is one bit,
+-- which is set when input 0 has the more recent award.
+
+function Older(j: Input; i: Input): boolean;
+begin
+  if j = i then
+    return false;
+  end;
+  if j = 0 then
+    return !recent;
+  end;
+  return recent;
+end;
+
+-- Find a first beat for the same queue that holds this one back
+
+function Rival(i: Input; j: Input): boolean;
+begin
+  return i != j & buffer[j].count > 0 & first[j]
+       & buffer[j].entry[0].carrier = buffer[i].entry[0].carrier;
+end;
+
+function Behind(i: Input): boolean;
+begin
+  return first[i] & exists j: Input do Rival(i, j) & Older(j, i) end;
+end;
+
 -- Decide eligibility from registered state
 
 function Eligible(i: Input): boolean;
@@ -120,8 +155,11 @@ begin
     return false;
   end;
   c := buffer[i].entry[0].carrier;
-  return credit[c] > 0 & (!lock[c].held | lock[c].owner = i);
+  return credit[c] > 0 & (!lock[c].held | lock[c].owner = i) & !Behind(i);
 end;
+
+-- Input 1 starts packets on carrier 0 only, which keeps the check within
+-- five minutes
 
 function Allowed(i: Input; a: Action): boolean;
 begin
@@ -134,7 +172,7 @@ begin
   if sender[i].open then
     return a = 1;
   end;
-  return true;
+  return i = 0 | a <= MAX_LENGTH;
 end;
 
 function ReadAllowed(r: Read): boolean;
@@ -372,7 +410,8 @@ ruleset a0: Action; a1: Action; r: Read do
     written_beat: Beat;
     decrement: 0..1;
     increment: 0..1;
-    first: boolean;
+    opens: boolean;
+    award: boolean;
     i: Input;
   begin
     -- Arbitrate round robin from registered state
@@ -393,6 +432,7 @@ ruleset a0: Action; a1: Action; r: Read do
       head := buffer[winner].entry[0];
       assert credit[head.carrier] > 0 "grant on a zero credit count";
     end;
+    award := granted & first[winner];
     if eligible[pointer] then
       assert winner = pointer "eligible input with priority passed over";
     end;
@@ -422,6 +462,13 @@ ruleset a0: Action; a1: Action; r: Read do
     end;
     cover "packets open on both carriers of the lane"
       forall c: Carrier do lock[c].held end;
+    cover "first beat held back by an older rival"
+      exists j: Input do buffer[j].count > 0 & Behind(j) end;
+    cover "younger input waits for a lock held by the older one"
+      exists j: Input do
+        buffer[j].count > 0 & first[j] & lock[buffer[j].entry[0].carrier].held
+        & Older(lock[buffer[j].entry[0].carrier].owner, j)
+      end;
 
     -- Update credit counters, both terms at one edge
     for c: Carrier do
@@ -443,8 +490,8 @@ ruleset a0: Action; a1: Action; r: Read do
 
     -- Update the packet lock
     if granted then
-      first := !(lock[head.carrier].held & lock[head.carrier].owner = winner);
-      if first & !head.last then
+      opens := !(lock[head.carrier].held & lock[head.carrier].owner = winner);
+      if opens & !head.last then
         lock[head.carrier].held := true;
         lock[head.carrier].owner := winner;
       end;
@@ -452,6 +499,25 @@ ruleset a0: Action; a1: Action; r: Read do
         lock[head.carrier].held := false;
         undefine lock[head.carrier].owner;
       end;
+    end;
+
+    -- Count the awards that pass a waiting first beat of the same queue,
+    -- and clear the count of the winner
+    if award then
+      for j: Input do
+        if j != winner & Rival(winner, j) then
+          passed[j] := passed[j] + 1;
+        end;
+      end;
+      passed[winner] := 0;
+    end;
+
+    -- Make the winner the most recent, and follow packet boundaries
+    if award then
+      recent := winner = 0;
+    end;
+    if granted then
+      first[winner] := head.last;
     end;
 
     -- Advance the beat path
@@ -546,7 +612,19 @@ invariant "every blocked head waits on work in progress"
        + Returning(buffer[i].entry[0].carrier) > 0) |
     (lock[buffer[i].entry[0].carrier].held &
      lock[buffer[i].entry[0].carrier].owner != i &
-     MidPacket(lock[buffer[i].entry[0].carrier].owner, buffer[i].entry[0].carrier))
+     MidPacket(lock[buffer[i].entry[0].carrier].owner, buffer[i].entry[0].carrier)) |
+    (Behind(i) & exists j: Input do Rival(i, j) & Older(j, i) & !Behind(j) end)
+  end;
+
+invariant "the first-beat register follows the head"
+  forall i: Input do
+    first[i] = (buffer[i].count = 0 & !sender[i].open
+                | buffer[i].count > 0 & buffer[i].entry[0].index = 0)
+  end;
+
+invariant "a waiting first beat is passed at most INPUTS - 1 times"
+  forall i: Input do
+    passed[i] <= INPUTS - 1
   end;
 
 liveness "every packet can finish and every credit come home"

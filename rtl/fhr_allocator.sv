@@ -43,11 +43,47 @@ module fhr_allocator
   logic                                            config_request;
   logic [LANES-1:0][COUNT_WIDTH-1:0]               lane_read_credit;
   logic [LANES-1:0][3:0]                           lane_read_lock;
+  logic [PORTS-1:0]                                head_first;
+  logic [PORTS-1:0]                                first_next;
+  logic [PORTS-1:0][PORTS-1:0]                     rival;
+  wire  [LANES-1:0][PORTS-1:0]                     award;
+
+  localparam int PAIRS = PORTS * (PORTS - 1) / 2;
+
+  // Number the input pairs i < j
+  function automatic int pair(int i, int j);
+    return i * (2 * PORTS - i - 1) / 2 + j - i - 1;
+  endfunction
+
+  // Follow packet boundaries at the heads
+  assign first_next = (granted & head_last) | (~granted & head_first);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_first <= '1;
+    end else begin
+      head_first <= first_next;
+    end
+  end
+
+  // Find the other first beats waiting for the same queue
+  for (genvar i = 0; i < PORTS; i++) begin : g_rival
+    for (genvar j = 0; j < PORTS; j++) begin : g_other
+      if (j == i) begin : g_self
+        assign rival[i][j] = 1'b0;
+      end else begin : g_pair
+        assign rival[i][j] = head_first[j] && head_valid[j] && head_dest[j] == head_dest[i] && head_carrier_code[j] == head_carrier_code[i];
+      end
+    end
+  end
 
   for (genvar d = 0; d < LANES; d++) begin : g_lane
     logic [PORTS-1:0][CARRIERS-1:0] allowed;
     logic [PORTS-1:0]               request;
     logic [PORTS-1:0]               blocked;
+    logic [PAIRS-1:0]               recent;
+    logic [PORTS-1:0][PORTS-1:0]    older;
+    logic [PORTS-1:0]               behind;
     logic [PORTS-1:0][PORTS-1:0]    ahead;
     logic [PORTS-1:0]               priority_mask;
     logic [PORTS-1:0]               next_mask;
@@ -63,8 +99,23 @@ module fhr_allocator
         assign allowed[i][c] = credit_nonzero[d][c] && (!lock_held[d][c] || lock_owner[d][c] == 3'(i));
       end
 
+      // Compare award ages on this lane, where older[i][j] means that j had its last award before i
+      for (genvar j = 0; j < PORTS; j++) begin : g_age
+        if (j < i) begin : g_below
+          assign older[i][j] = !recent[pair(j, i)];
+        end else if (j > i) begin : g_above
+          assign older[i][j] = recent[pair(i, j)];
+        end else begin : g_self
+          assign older[i][j] = 1'b0;
+        end
+      end
+
+      // Leave a free lock to an older rival. A lock holder's head is never a
+      // first beat, so it is never held back.
+      assign behind[i] = head_first[i] && |(rival[i] & older[i]);
+
       // Request from the registered heads
-      assign request[i] = head_valid[i] && head_dest[i] == 4'(d) && |(head_carrier[i] & allowed[i]);
+      assign request[i] = head_valid[i] && head_dest[i] == 4'(d) && |(head_carrier[i] & allowed[i]) && !behind[i];
 
       // Rank inputs for round robin. The pointer is kept as a mask of the
       // inputs at or above it, which come first in index order, and the
@@ -97,6 +148,25 @@ module fhr_allocator
         lane_grant[d] <= grant[d];
         if (|grant[d]) begin
           priority_mask <= next_mask;
+        end
+      end
+    end
+
+    // Make the input awarded a lock the most recent on this lane
+    assign award[d] = grant[d] & head_first;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        recent <= '0;
+      end else begin
+        for (int i = 0; i < PORTS; i++) begin
+          for (int j = i + 1; j < PORTS; j++) begin
+            if (award[d][i]) begin
+              recent[pair(i, j)] <= 1'b1;
+            end else if (award[d][j]) begin
+              recent[pair(i, j)] <= 1'b0;
+            end
+          end
         end
       end
     end

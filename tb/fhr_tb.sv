@@ -341,6 +341,17 @@ package fhr_tb_pkg;
     bit lane_going [8];
     int lane_phase_left [8];
 
+    // Lanes ready in every second cycle
+    bit lane_alternate [8];
+
+    // Messages delivered in a window, by lane, carrier and port
+    bit count_messages = 0;
+    int window_messages [8][16][8];
+
+    // Ports in the order their messages complete on every queue and lane
+    int queue_ports [8][16][$];
+    int lane_ports [8][$];
+
     // Output hold checks
     logic [63:0] held_data [8];
     logic [7:0] held_keep [8];
@@ -382,6 +393,7 @@ package fhr_tb_pkg;
         lane_ready_percent[p] = 100;
         lane_going[p] = 1;
         lane_phase_left[p] = 0;
+        lane_alternate[p] = 0;
         drive_valid[p] = 1'b0;
         drive_data[p] = '0;
         drive_keep[p] = '0;
@@ -717,6 +729,9 @@ package fhr_tb_pkg;
           delivered_beats = delivered_beats + longint'(head.beats());
           delivered_messages++;
           if (lane_log_on && l == 0 && c == 0) carrier0_ports.push_back(p);
+          if (count_messages) window_messages[l][c][p]++;
+          queue_ports[l][c].push_back(p);
+          lane_ports[l].push_back(p);
           return;
         end
       end
@@ -812,6 +827,7 @@ package fhr_tb_pkg;
         lane_phase_left[l]--;
         if (!lane_going[l]) return 0;
       end
+      if (lane_alternate[l]) return cycle % 2 == 0;
       if (lane_ready_percent[l] >= 100) return 1;
       if (lane_ready_percent[l] <= 0) return 0;
       return random.chance(lane_ready_percent[l]);
@@ -825,6 +841,14 @@ package fhr_tb_pkg;
             if (expected[l][c][p].size() > 0) return 0;
           end
         end
+      end
+      return 1;
+    endfunction
+
+    function bit queue_idle(int l, int c);
+      if (assembly[l][c].size() > 0) return 0;
+      for (int p = 0; p < 8; p++) begin
+        if (expected[l][c][p].size() > 0) return 0;
       end
       return 1;
     endfunction
@@ -2900,6 +2924,267 @@ module fhr_tb;
     bench.stop_traffic();
     wait_delivered(20000);
     for (int l = 0; l < 8; l++) bench.lane_ready_percent[l] = 100;
+    lock_fairness();
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Free lock shared fairly on a backpressured lane
+  // ---------------------------------------------------------------------
+
+  task automatic clear_messages();
+    for (int l = 0; l < 8; l++) begin
+      for (int c = 0; c < 16; c++) begin
+        for (int p = 0; p < 8; p++) bench.window_messages[l][c][p] = 0;
+      end
+    end
+  endtask
+
+  // Keep port 1 busy with long frames to lane 0 carrier 0, each followed by a short one to lane 1
+  int port1_frames = 0;
+
+  task automatic feed_port1(int cycles);
+    repeat (cycles) begin
+      if (bench.tx_queue[1].size() < 2) begin
+        Frame frame;
+        if (port1_frames % 2 == 0) frame = bench.iq_frame(1, 'hC0, bench.random.range(900, 1100));
+        else frame = bench.iq_frame(1, 'hC1, bench.random.range(40, 80));
+        frame.generated = 1;
+        bench.tx_queue[1].push_back(frame);
+        port1_frames++;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Ports 0 and 1 share lane 0 carrier 0 and port 7 sends to carrier 1, while lane 0 takes a
+  // beat every second cycle. Both queues fill, so their credits come back one at a time, and
+  // the free lock of carrier 0 must still pass between ports 0 and 1. Port 1's frames to
+  // lane 1 stop if its head waits at carrier 0 for good.
+  task automatic lock_fairness();
+    int window = 12000;
+    int carrier0;
+    int shares [2];
+    int port7;
+    int lane1_first_half;
+    int lane1;
+    longint stalls [2];
+
+    bench.phase("lock fairness: ports 0 and 1 on lane 0 carrier 0, port 7 on carrier 1, port 1 also on lane 1");
+    bench.set_stream(0, 'hC0, 8'hC0, 0, 0);
+    bench.set_stream(1, 'hC0, 8'hC1, 0, 0);
+    bench.set_stream(1, 'hC1, 8'hC2, 1, 0);
+    bench.set_stream(7, 'hC0, 8'hC7, 0, 1);
+    cfg_flush();
+    bench.traffic_streams[0] = '{'hC0};
+    bench.traffic_streams[7] = '{'hC0};
+    for (int p = 0; p < 8; p++) bench.traffic_vlan_percent[p] = 0;
+
+    bench.phase("lock fairness: lane 0 ready in every second cycle, long frames");
+    bench.lane_alternate[0] = 1;
+    start_traffic(0, 900, 1100);
+    start_traffic(7, 900, 1100);
+    feed_port1(1500);
+    bench.stall_cycles[0] = 0;
+    bench.stall_cycles[7] = 0;
+    bench.count_stalls = 1;
+    clear_messages();
+    bench.count_messages = 1;
+    feed_port1(window / 2);
+    lane1_first_half = bench.window_messages[1][0][1];
+    feed_port1(window / 2);
+    bench.count_messages = 0;
+    bench.count_stalls = 0;
+
+    // Report the counts
+    carrier0 = 0;
+    for (int p = 0; p < 2; p++) begin
+      shares[p] = bench.window_messages[0][0][p];
+      carrier0 = carrier0 + shares[p];
+    end
+    port7 = bench.window_messages[0][1][7];
+    lane1 = bench.window_messages[1][0][1];
+    stalls[0] = bench.stall_cycles[0];
+    stalls[1] = bench.stall_cycles[7];
+    bench.note($sformatf("in %0d cycles lane 0 carrier 0 took %0d messages from port 0 and %0d from port 1",
+                         window, shares[0], shares[1]));
+    bench.note($sformatf("in %0d cycles lane 0 carrier 1 took %0d messages from port 7", window, port7));
+    bench.note($sformatf("in %0d cycles lane 1 carrier 0 took %0d messages from port 1, %0d of them in the second half",
+                         window, lane1, lane1 - lane1_first_half));
+    bench.note($sformatf("MAC held off for %0d cycles on port 0 and %0d on port 7", stalls[0], stalls[1]));
+
+    // Check the set-up, then the shares
+    if (stalls[0] == 0 || stalls[1] == 0) bench.fail("bench: ports 0 and 7 were never held off, so the carrier queues did not fill");
+    if (port7 == 0) bench.fail("bench: lane 0 carrier 1 took no message, so carrier 0 had no competition for credits");
+    if (carrier0 < 16) bench.fail($sformatf("bench: lane 0 carrier 0 took only %0d messages in %0d cycles, expected at least 16", carrier0, window));
+    for (int p = 0; p < 2; p++) begin
+      if (3 * shares[p] < carrier0) begin
+        bench.fail($sformatf("port %0d got %0d of the %0d messages on lane 0 carrier 0, expected at least a third while both ports wait for its lock",
+                             p, shares[p], carrier0));
+      end
+    end
+    if (lane1 == lane1_first_half) begin
+      bench.fail($sformatf("port 1 delivered no message to lane 1 in the last %0d cycles, so its head waits at lane 0 carrier 0", window / 2));
+    end
+
+    bench.stop_traffic();
+    bench.lane_alternate[0] = 0;
+    wait_delivered(20000);
+    lock_order();
+    lock_other_lanes();
+  endtask
+
+  task automatic wait_queue(int l, int c, int timeout, string text);
+    int waited = 0;
+    while (!bench.queue_idle(l, c)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > timeout) bench.fail($sformatf("%s: lane %0d carrier %0d not done after %0d cycles:%s", text, l, c, timeout, bench.outstanding_text()));
+    end
+  endtask
+
+  // Each port in turn puts one message into lane 2 carrier 9, which sets the award order of
+  // lane 2. Then a slow message from the last port holds the lock while every other port
+  // queues a message for the same queue. The waiting ports must take the lock least recently
+  // awarded first. When that order passes over a port that round robin would reach first,
+  // a missing hold-back between the two shows.
+  task automatic lock_order_round(int primer [$]);
+    int holder = primer[7];
+    int last_award [8];
+    int expected [$];
+    Frame slow;
+    string text = "";
+    string primer_text = "";
+    string expected_text = "";
+
+    foreach (primer[k]) primer_text = {primer_text, $sformatf(" %0d", primer[k])};
+    bench.phase($sformatf("lock fairness: ports%s send to lane 2 carrier 9 one at a time", primer_text));
+    foreach (primer[k]) begin
+      bench.send(primer[k], bench.iq_frame(primer[k], 'hC8, 40));
+      wait_delivered(2000);
+    end
+
+    // Rank the ports by their last award on lane 2. Messages went one at a time, so the
+    // order in which they completed is the order of their awards.
+    for (int p = 0; p < 8; p++) last_award[p] = -1;
+    foreach (bench.lane_ports[2][k]) last_award[bench.lane_ports[2][k]] = k;
+    last_award[holder] = bench.lane_ports[2].size();
+    for (int p = 0; p < 8; p++) begin
+      if (p != holder) expected.push_back(p);
+    end
+    expected.sort() with (last_award[item] * 8 + item);
+    expected.push_front(holder);
+    foreach (expected[k]) expected_text = {expected_text, $sformatf(" %0d", expected[k])};
+
+    bench.phase($sformatf("lock fairness: seven ports wait for lane 2 carrier 9 while port %0d holds its lock", holder));
+    bench.queue_ports[2][9].delete();
+    slow = bench.iq_frame(holder, 'hC8, 400);
+    slow.beat_gap = 3;
+    bench.send(holder, slow);
+    while (slow.sent_beats < 10) @(posedge core_clk);
+    for (int p = 0; p < 8; p++) begin
+      if (p != holder) bench.send(p, bench.iq_frame(p, 'hC8, 100));
+    end
+    wait_delivered(6000);
+
+    foreach (bench.queue_ports[2][9][k]) text = {text, $sformatf(" %0d", bench.queue_ports[2][9][k])};
+    bench.note($sformatf("lane 2 carrier 9 took the messages of ports%s, least recently awarded first:%s", text, expected_text));
+    if (bench.queue_ports[2][9].size() != 8) begin
+      bench.fail($sformatf("lane 2 carrier 9 took %0d messages, expected 8", bench.queue_ports[2][9].size()));
+    end else begin
+      foreach (expected[k]) begin
+        if (bench.queue_ports[2][9][k] != expected[k]) begin
+          bench.fail($sformatf("lane 2 carrier 9 took the messages of ports%s, expected%s (least recently awarded on lane 2 first)", text, expected_text));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // Run eleven orders. Together they pass over every port that round robin would reach
+  // before an older port, except a port directly above the older one.
+  task automatic lock_order();
+    int rounds [11][8] = '{
+      '{1, 5, 3, 0, 6, 4, 7, 2},
+      '{0, 7, 4, 3, 1, 6, 2, 5},
+      '{0, 4, 2, 7, 6, 5, 1, 3},
+      '{7, 3, 2, 0, 5, 4, 6, 1},
+      '{5, 2, 6, 4, 1, 0, 3, 7},
+      '{1, 0, 2, 6, 3, 7, 5, 4},
+      '{0, 7, 2, 1, 4, 3, 5, 6},
+      '{4, 3, 6, 5, 0, 7, 1, 2},
+      '{5, 7, 4, 0, 2, 1, 3, 6},
+      '{1, 7, 6, 0, 3, 2, 4, 5},
+      '{3, 2, 5, 4, 0, 6, 1, 7}
+    };
+
+    for (int p = 0; p < 8; p++) bench.set_stream(p, 'hC8, 8'hC8 + 8'(p), 2, 9);
+    cfg_flush();
+    foreach (rounds[r]) begin
+      int primer [$];
+      foreach (rounds[r][k]) primer.push_back(rounds[r][k]);
+      lock_order_round(primer);
+    end
+  endtask
+
+  // With lane L stopped, a blocker's head waits on carrier 6 of lane L, and each sender in turn
+  // sends two short messages to carrier 4 of lane L. After the first one the sender is more
+  // recent on lane L than port 3, whose head waits for carrier 4 of lane 5.
+  task automatic other_lane_round(int k, int lane, int blocker, int senders [$]);
+    int waited = 0;
+
+    bench.lane_ready_percent[lane] = 0;
+    bench.send(blocker, bench.iq_frame(blocker, 'hD4 + k, 1000));
+    while (bench.stall_run[blocker] < 16) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 3000) bench.fail($sformatf("bench: port %0d was not held off while sending 126 beats to stopped lane %0d", blocker, lane));
+    end
+    foreach (senders[i]) begin
+      bench.send(senders[i], bench.iq_frame(senders[i], 'hD0 + k, 12));
+      bench.send(senders[i], bench.iq_frame(senders[i], 'hD0 + k, 12));
+      wait_port_idle(senders[i], 1000);
+      wait_cycles(20);
+    end
+    bench.lane_ready_percent[lane] = 100;
+    wait_queue(lane, 4, 1000, $sformatf("messages to lane %0d carrier 4, while port 3 waits on lane 5 carrier 4", lane));
+    wait_queue(lane, 6, 2000, $sformatf("port %0d's message to lane %0d carrier 6", blocker, lane));
+  endtask
+
+  // Port 3's head waits on stopped lane 5 carrier 4. Messages to carrier 4 of lanes 1, 4 and 7
+  // must pass, although port 3 would be older than each second sender if it waited for their
+  // queue.
+  task automatic lock_other_lanes();
+    int lanes [$] = '{1, 4, 7};
+    int waited = 0;
+
+    bench.phase("lock fairness: port 3 waits on stopped lane 5 carrier 4, the others send to carrier 4 of lanes 1, 4 and 7");
+    foreach (lanes[k]) begin
+      for (int p = 0; p < 8; p++) bench.set_stream(p, 'hD0 + k, 8'hD0 + 8'(p), lanes[k], 4);
+      for (int p = 6; p < 8; p++) bench.set_stream(p, 'hD4 + k, 8'hE0 + 8'(p), lanes[k], 6);
+    end
+    bench.set_stream(3, 'hD8, 8'hD8, 5, 4);
+    cfg_flush();
+    bench.lane_ready_percent[5] = 0;
+    bench.send(3, bench.iq_frame(3, 'hD8, 1000));
+    while (bench.stall_run[3] < 16) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 3000) bench.fail("bench: port 3 was not held off while sending 126 beats to stopped lane 5");
+    end
+
+    foreach (lanes[k]) begin
+      other_lane_round(k, lanes[k], 7, '{4, 5, 6, 0, 1, 2});
+      other_lane_round(k, lanes[k], 6, '{7});
+    end
+    bench.note("every message to carrier 4 of lanes 1, 4 and 7 passed while port 3 waited on lane 5");
+    bench.lane_ready_percent[5] = 100;
+    wait_delivered(4000);
+  endtask
+
+  task automatic test_lock_fairness();
+    power_on();
+    lock_fairness();
     finish_run();
   endtask
 
@@ -3026,6 +3311,7 @@ module fhr_tb;
       "random":     test_random();
       "queues":     test_queues();
       "carriers":   test_carriers();
+      "lock_fairness": test_lock_fairness();
       "frames":     test_frames();
       default:      bench.fail($sformatf("unknown test %s", test_name));
     endcase
