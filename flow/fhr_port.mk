@@ -80,7 +80,7 @@ port-scan: port-place
 # Clock tree, then setup and hold repair at the slow and fast corners
 port-cts: port-scan
 	$(PORT_STAGE) --stamp $(PORT_BUILD)/6_cts.stamp \
-	  --inputs $(PORT_BUILD)/5_scan.stamp flow/fhr_port/cts.tcl flow/fhr_port/corners.tcl flow/common/session.tcl \
+	  --inputs $(PORT_BUILD)/5_scan.stamp flow/fhr_port/cts.tcl flow/fhr_port/corners.tcl flow/common/clock_tree.tcl flow/common/session.tcl \
 	  constraints/fhr_port.func.sdc \
 	  --outputs $(PORT_BUILD)/6_cts.odb -- \
 	  "$(PORT_ENV) $(PORT_OPENROAD) flow/fhr_port/cts.tcl"

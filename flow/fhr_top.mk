@@ -108,14 +108,16 @@ top-scan: top-place
 
 .PHONY: top-cts top-global-route top-route top-finish
 
-# Clock tree, then setup and hold repair at the slow and fast corners
+# Clock tree, the registers' and then the partitions', then setup and hold repair at the slow and
+# fast corners
 TOP_CORNER_FILES = flow/fhr_top/corners.tcl flow/fhr_port/corners.tcl flow/common/session.tcl constraints/fhr_top.func.sdc
 
 top-cts: top-scan
 	$(TOP_STAGE) --stamp $(TOP_BUILD)/6_cts.stamp \
-	  --inputs $(TOP_BUILD)/5_scan.stamp $(PORT_VIEW_FILES) flow/fhr_top/cts.tcl $(TOP_CORNER_FILES) \
+	  --inputs $(TOP_BUILD)/5_scan.stamp $(PORT_VIEW_FILES) flow/fhr_top/cts.tcl flow/fhr_top/cts_partitions.tcl \
+	  $(TOP_CORNER_FILES) \
 	  --outputs $(TOP_BUILD)/6_cts.odb -- \
-	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/cts.tcl"
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/cts.tcl && $(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/cts_partitions.tcl"
 
 # Global route with repair on its parasitics. It fails on overflow, or on timing too far off to
 # route in detail.

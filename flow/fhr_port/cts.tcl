@@ -2,6 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/common/session.tcl
 source $::env(FLOW_ROOT)/flow/fhr_port/corners.tcl
+source $::env(FLOW_ROOT)/flow/common/clock_tree.tcl
 open_corners $::env(BUILD_DIR)/5_scan.odb
 estimate_parasitics -placement
 report_corners "Placed, ideal clocks"
@@ -25,63 +26,9 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable -repair_clock_nets
 
-# Follow a clock net through the tree's buffers to the nets that drive registers
-proc register_leaf_nets {net} {
-  set leaves {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next_nets {}
-    foreach net $nets {
-      set leaf 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[string match BUF* [$master getName]]} {
-          # Dummy loads that balance the tree have no output net
-          set output [[[$iterm getInst] findITerm Y] getNet]
-          if {$output ne "NULL"} {
-            lappend next_nets $output
-          }
-        } elseif {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
-          set leaf 1
-        }
-      }
-      if {$leaf} {
-        lappend leaves $net
-      }
-    }
-    set nets $next_nets
-  }
-  return $leaves
-}
-
 # Clock each SRAM from a buffer of its own, fed three levels above the register leaf nearest its
 # clock pin, so that it is clocked a little ahead of its registers. Its inputs need 50 ps of hold,
 # and its read takes 218 ps of the period.
-proc nearest_leaf {leaves x y} {
-  set best ""
-  set best_distance 0
-  foreach net $leaves {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      lassign [$iterm getAvgXY] found px py
-      set distance [expr {abs($px - $x) + abs($py - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  return $best
-}
-proc net_above {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  return $net
-}
 set index 0
 dict for {name net_name} $sram_clock_nets {
   set inst [$block findInst $name]

@@ -16,8 +16,10 @@ global_route -congestion_report_file $::env(BUILD_DIR)/global_route_congestion.r
 estimate_parasitics -global_routing
 report_corners "Global route"
 
-# Repair slew and capacitance on the routed wires, then reroute what the legalizer moved
-repair_design -verbose
+# Repair slew and capacitance on the routed wires, 10% inside the slew limit, because the slews
+# under the constraints' 5% net derate run above those that repair sees. Then reroute what the
+# legalizer moved.
+repair_design -slew_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/global_route_congestion.rpt

@@ -4,10 +4,10 @@ source $::env(FLOW_ROOT)/flow/common/session.tcl
 open_stage $::env(BUILD_DIR)/4_1_global_place.odb
 estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout. Lift the case analysis on scan_en meanwhile, because the
-# resizer leaves constant nets alone and scan_en reaches every scan flop.
+# Repair slew, capacitance and fanout, 10% inside the slew limit. Lift the case analysis on scan_en
+# meanwhile, because the resizer leaves constant nets alone and scan_en reaches every scan flop.
 unset_case_analysis [get_ports scan_en]
-repair_design -verbose
+repair_design -slew_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize

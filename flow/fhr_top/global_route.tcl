@@ -13,15 +13,16 @@ global_route -congestion_report_file $build/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "Global route"
 
-# Repair slew and capacitance on the routed wires, then reroute what the legalizer moved
-repair_design -verbose
+# Repair slew and capacitance on the routed wires, 10% inside the slew limit, then reroute what
+# the legalizer moved
+repair_design -slew_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 
 # Repair setup, then hold, on the routed wires
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 20 -max_iterations 300 -verbose
 repair_hold
 global_route -start_incremental
 detailed_placement

@@ -110,7 +110,7 @@ dict for {name buffer} $port_buffers {
   foreach channel [lsort -integer -index 0 $crossed] {
     incr repeaters
     set location [list [ord::dbu_to_microns [lindex $channel 1]] [ord::dbu_to_microns $y]]
-    set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
+    set repeater [insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -net [$net getName] \
       -buffer_name channel_repeater -location $location]
     set net [[[$block findInst [get_full_name $repeater]] findITerm Y] getNet]
   }

@@ -1,0 +1,105 @@
+# Top clock tree, partitions
+
+source $::env(FLOW_ROOT)/flow/common/session.tcl
+source $::env(FLOW_ROOT)/flow/fhr_top/corners.tcl
+set build $::env(TOP_BUILD)
+open_top_corners $build/6_1_cts.odb 1
+
+# Read the partition's own insertion, pin to registers, from its slow view
+set stream [open $::env(PORT_VIEWS)/fhr_port_slow.lib]
+set view [read $stream]
+close $stream
+if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view -> insertion]} {
+  error "no max_clock_tree_path on core_clk in the partition's slow view"
+}
+puts [format "Partition insertion from its slow view: %.1f ps" $insertion]
+
+# Give the partitions a branch of their own: a root buffer beside the clock port, and a tree below it
+# that the tree builder balances across the eight pins. This session builds nothing else, because a
+# second tree in one session stops the builder (CTS-0065).
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set port_net [$block findNet core_clk]
+set register_roots {}
+foreach iterm [$port_net getITerms] {
+  lappend register_roots [$iterm getName]
+}
+set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set root_y [expr {[[$block getDieArea] yMin] + 2 * $units}]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] partition_clock_root]
+set branch [odb::dbNet_create $block partition_clock]
+$branch setSigType CLOCK
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $branch
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fhr_port"} {
+    [$inst findITerm core_clk] connect $branch
+  }
+}
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -clk_nets partition_clock -root_buf BUFx12_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -no_insertion_delay -repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# Delay the early side a buffer at a time at its root while the partitions' registers (pin arrival
+# plus the view's insertion) and the top's registers are more than half a step apart at SS
+proc partition_offset {insertion} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fhr_port" *] -filter "name == core_clk"] {
+    lappend times [get_property $pin arrival_max_rise]
+  }
+  set pins [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [expr {$pins + $insertion - [mean_clock_arrival core_clk slow]}]
+}
+set delays 0
+set step 33.0
+set offset [partition_offset $insertion]
+puts [format "Partitions' registers %+.1f ps from the top's registers at SS" $offset]
+while {abs($offset) > max(12.0, $step / 2) && $delays < 12} {
+  set location [list [expr {$root_x / $units}] [expr {$root_y / $units + 1.0}]]
+  if {$offset < 0} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[[$root findITerm A] getNet] getName] \
+      -load_pins [list [[$root findITerm A] getName]] -buffer_name partition_clock_delay -location $location
+  } else {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net core_clk -load_pins $register_roots \
+      -buffer_name register_clock_delay -location $location]
+    set register_roots [list [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]]
+  }
+  estimate_parasitics -placement
+  set previous $offset
+  set offset [partition_offset $insertion]
+  set step [expr {abs($offset - $previous)}]
+  incr delays
+  puts [format "  delayed the %s: %+.1f ps" [expr {$previous < 0 ? "partitions" : "registers"}] $offset]
+}
+puts [format "Partitions' registers %+.1f ps from the top's registers at SS, after %d delay buffers" $offset $delays]
+
+# Legalize the clock buffers
+detailed_placement
+check_placement -verbose
+
+# Time with the built tree, port delays counted from the registers' mean clock arrival
+read_top_constraints_after_tree
+estimate_parasitics -placement
+report_clock_tree
+report_corners "Clock tree built, before repair"
+
+# Repair setup, then hold at both corners with a margin. Setup repair is bounded, because with
+# 900 failing endpoints it worked for over 25 minutes at one worst path. Global route repairs again.
+repair_timing -setup -repair_tns 20 -max_iterations 300 -verbose
+repair_hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners "Clock tree built, after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+connect_supplies
+save_stage $build/6_cts.odb
+report_design_area
+report_vt_share
