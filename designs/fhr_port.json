@@ -67,13 +67,13 @@
       "+test=mac_reset",
       "+test=parser",
       "+test=config",
-      "+test=lane_ready",
       "+test=burst",
       "+test=random +seed=1",
       "+test=first_frame +seed=2",
       "+test=queues",
       "+test=carriers",
-      "+test=frames"
+      "+test=frames",
+      "+test=short"
     ]
   },
   "spec": "doc/specification.rst",

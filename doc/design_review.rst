@@ -10,10 +10,11 @@ reason for none) and the test or run that covers it.
 
 The bench runs named below (``+test=...``) pass on the RTL of both levels in
 run ``trial`` (commit ``0658014``), and the flow runs are that run's
-placement of both levels. Items R13 to R16 were added later, from a second
-review of the plan, and their runs pass on the RTL of both levels. A covering run marked
-planned belongs to the first full pass, which has not been run. The reference model tests check the
-expected values that the testbench uses, not the design.
+placement of both levels. A covering run marked planned belongs to the first
+full pass, which has not been run. The reference model tests check the
+expected values that the testbench uses, not the design. Items R13 to R16
+came from a later review of the plan, and their runs pass on the RTL of both
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,8 @@ expected values that the testbench uses, not the design.
      - The parser forwards exactly 4 bytes plus the payload size, trimming
        padding and padding a frame that ends early. The read side of the
        queue manager rebuilds ``tlast`` and ``tkeep`` from the payload size in
-       the first beat, with a byte counter per queue.
+       the first beat, with a byte counter per queue. R13 later replaced the
+       padding and the rebuilt ``tlast``.
      - ``+test=parser``: every message length modulo 8, with and without
        Ethernet padding and VLAN tag, and frames that end early.
        ``+test=frames``: payload sizes 0 to 16 on every port. The reference
@@ -58,7 +60,8 @@ expected values that the testbench uses, not the design.
      - After a core reset each partition writes zero to all rows of both
        tables (256 cycles) and holds ``rx_tready`` low until it has finished.
      - ``+test=core_reset``: traffic from the first cycle in which
-       ``rx_tready`` is high. The four-state Icarus run (planned).
+       ``rx_tready`` is high. ``make four-state``: no control output of the
+       top is unknown after reset.
    * - R4
      - The sequence checker reads entry 17, the decoder writes entry 17 in
        the idle cycle before the write-back, and the write-back overwrites the
@@ -77,6 +80,7 @@ expected values that the testbench uses, not the design.
      - Destination 8 has its own credit count, equal to the 8-entry command
        buffer, and a message carries at most 8 commands. Configuration beats
        from ports 1 to 7 are dropped at the input buffer without a grant.
+       Since R14 the decoder discards a longer message.
      - ``+test=workload``: configuration messages on port 0 during the
        line-rate phase, with ``port_rate_min`` 0.4337, ``lost_beats`` 0 and
        ``mac_stall_cycles`` 0. ``+test=config``: vendor messages on ports 1
@@ -105,8 +109,8 @@ expected values that the testbench uses, not the design.
        with a four-entry read-ahead buffer in the queue manager behind it.
        The read data of a bank lasts one cycle, so each grant must reserve a
        place before its bank read.
-     - ``+test=lane_ready``: random ``lane_tready`` on every lane, against
-       the scoreboard. ``+test=random``. Trial placement of the partition:
+     - ``+test=carriers``, first phases: random ``lane_tready`` on every
+       lane, against the scoreboard. ``+test=random``. Trial placement of the partition:
        ``lane_*`` paths met at +20.0 ps with 900 ps external delay. Post-CTS
        timing of the first full pass (planned).
    * - R8
@@ -128,8 +132,9 @@ expected values that the testbench uses, not the design.
        east. The bank row fixes the partition width at 91 um, and the outline
        is 93.312 x 123.660 um.
      - Trial placement of the partition: macros legal at 53.9% utilization.
-       Global route of the partition (planned): no overflow at the pin
-       channels.
+       Global route of the partition: no overflow once the cells below the
+       middle channel's mouth are placed at half density (16 overflows on
+       M3 and M5 before).
    * - R10
      - The lane and status outputs were counted with the full clock
        insertion of about 360 ps on the launch side, which left them 40 to
@@ -216,3 +221,42 @@ expected values that the testbench uses, not the design.
        on another lane must hold nothing back. The pipeline model checks
        that no waiting first beat is passed more than once by the other
        input.
+   * - R15
+     - A 64-byte IQ frame of a known stream states a payload size of
+       65,535. The parser pads it to 8,193 beats, 9.1 us at one beat per
+       cycle, while the 12-beat staging FIFO fills within about 30 cycles,
+       so the MAC is held off and the frames behind it are lost. The padding
+       holds the queue's lock, and other ports' messages for that queue wait
+       as long. A MAC reset in a long message does the same up to its stated
+       length.
+     - serious
+     - A short or cut message is closed at once, in the beat of its last
+       byte received, and that beat frees the lock. The queue manager keeps
+       each beat's last bit beside its slot (1,024 flops per partition, as
+       the banks have no spare bit) and ends the message there. ``tkeep``
+       comes from the payload size only in the beat of the stated end.
+     - ``+test=short``: the frame among line-rate frames of port 0, with
+       port 3 on the same queue, and ``mac0_rst_n`` cutting a message of
+       8,004 bytes. Port 0 is never held off, nothing is left undelivered
+       after the window, and port 3 waits at most 59 cycles (limit 400).
+       Before the fix the run failed with 762 MAC stall cycles and port 3
+       held up for 1,776 cycles. The same run sets and clears the end bit
+       of every slot of lane 0, and ends every bank column of every lane.
+   * - R16
+     - A configuration message of table writes ends early, or
+       ``mac0_rst_n`` cuts it, after a command's address. The padded beat
+       looks like a whole command, so the decoder writes zero to the
+       addressed stream-table row and a live stream is dropped as unknown.
+       Further padding is decoded as commands, and the replies look normal.
+     - serious
+     - The sender marks the last beat of a cut configuration message in
+       its carrier field, which destination 8 does not use. The decoder
+       holds a message's commands until its last beat and discards a marked
+       message whole, without replies, counting it in ``MSG_DISCARDS``. A
+       message over 72 bytes is discarded too, as its last beat would need a
+       ninth credit that only its own commands could return.
+     - ``+test=short``: writes ended by ``tlast`` after an address, cut by
+       ``mac0_rst_n`` inside a command's data, and 8 commands with one byte
+       more, each followed by a read-back of the rows and counters.
+       ``+test=config``: a message of 20 commands with port 0's traffic
+       behind it. Before the fix both cuts failed on an unexpected reply.

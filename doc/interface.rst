@@ -129,13 +129,17 @@ these forms and forwards the eCPRI message that they carry.
      - For types 0 (IQ data) and 2 (real-time control), the stream ID (eAxC ID, 2 bytes) and the sequence ID (2 bytes, the first of which is the sequence number)
 
 The message is the common header and its payload, ``4 + payload size``
-bytes, and starts at byte 14 (untagged) or byte 18 (one VLAN tag). The
-reserved header bits are ignored. Bytes of
-the frame after the message are Ethernet padding, and are removed. The
-partition forwards exactly the message, realigned so that the common header
-is byte 0 of the first beat. A frame whose ``tlast`` comes before the end of
-the message is a short frame. Its message is forwarded at its stated length
-with zero bytes in place of the missing ones, and counted.
+bytes (its stated length), and starts at byte 14 (untagged) or byte 18 (one
+VLAN tag). The reserved header bits are ignored. Bytes of the frame after the
+message are Ethernet padding, and are removed. The partition forwards exactly
+the message, realigned so that the common header is byte 0 of the first beat.
+
+A frame whose ``tlast`` comes before the end of the message is a short frame.
+Its message is forwarded with the bytes received and ends at once: the beat
+that holds the last byte received is the message's last beat, or the beat of
+the stated end if that comes first. Bytes of that beat after the last byte
+received are zero. A short frame is counted in ``SHORT_FRAMES`` and costs no
+more time than its own beats.
 
 Each frame ends in one of these outcomes. Every frame whose start the
 partition has seen is counted once in ``RX_FRAMES`` and once in exactly one
@@ -173,8 +177,10 @@ count forwarded messages again.
 The runt check is made on the bytes present, so a frame that ends before its
 Ethertype is a runt. A MAC reset ends a frame as ``tlast`` would, except that
 a forwarded message cut by it is counted in ``MAC_RESET_CUTS`` and not in
-``SHORT_FRAMES``. Its message carries the bytes that reached the parser and
-then zero bytes. Beats still in the staging FIFO at the reset are lost.
+``SHORT_FRAMES``. Its message ends in the same way, at the last byte that
+reached the parser. Beats still in the staging FIFO at the reset are lost. A
+reset that comes after the whole message has reached the parser cuts only
+Ethernet padding, and the message is forwarded whole and not counted again.
 
 A forwarded message is never dropped later, except configuration messages
 from ports 1 to 7 (see Configuration). Messages of one port that reach one
@@ -238,10 +244,34 @@ Lane output
 
 A lane carries the messages aimed at it, one beat per cycle at most. Beats of
 different carriers may interleave. Within one carrier, messages arrive whole
-and in order of their grant. ``tdest`` gives the carrier on every beat.
-``tkeep`` and ``tlast`` follow from the message's payload size, and bytes
-outside ``tkeep`` are zero. Byte 0 of the first beat is byte 0 of the eCPRI
-common header.
+and in order of their grant. ``tdest`` gives the carrier on every beat. Byte
+0 of the first beat is byte 0 of the eCPRI common header.
+
+``tlast`` marks the last beat of each message. ``tkeep`` is all ones on every
+beat except a last beat that holds the stated end, where it covers the bytes
+up to that end. The last beat of a short or cut message (see Ingress frames)
+that ends before the beat of its stated end has ``tkeep`` all ones, and its
+bytes after the last byte received are zero. Bytes outside ``tkeep`` are
+zero.
+
+.. list-table:: Last beat of a message of 100 bytes (``tkeep`` in hex)
+   :header-rows: 1
+
+   * - Frame
+     - Beats
+     - Last ``tkeep``
+   * - whole
+     - 13
+     - ``0F``
+   * - ends after 40 message bytes
+     - 5
+     - ``FF``, all 8 bytes received
+   * - ends after 42 message bytes
+     - 6
+     - ``FF``, bytes 2 to 7 zero
+   * - ends after 99 message bytes
+     - 13
+     - ``0F``, byte 3 zero
 
 After a core reset, each lane sends one null transfer on every carrier, in
 carrier order 0 to 15, before any message. A null transfer has ``tdata``
@@ -290,8 +320,8 @@ latency below holds.
      - Beats interleave on the lane. Each message stays whole within its carrier
    * - A grant and a credit return on one queue in one cycle
      - Both take effect
-   * - A message whose MAC is reset in mid-frame
-     - Its rest is sent as zero bytes up to the stated length and closed with ``tlast``, so the lock is freed
+   * - A short or cut message and a message of another input for the same queue
+     - The short or cut message is closed with ``tlast`` in the beat of its last byte received, which frees the lock. The other message then takes the queue
 
 Latency, from the cycle in which the partition presents a beat to the
 crossbar to the cycle in which it is written into the destination queue,
@@ -314,16 +344,23 @@ same message type on ports 1 to 7 is dropped in the top and counted in
    * - Message bytes
      - Content
    * - 0 to 3
-     - common header, type ``0x80``, payload size ``4 + 8*N``
+     - common header, type ``0x80``, payload size ``4 + 8*N``, at most 68
    * - 4 to 7
      - reserved, ignored
    * - ``8 + 8*k`` to ``15 + 8*k``
      - command ``k``, for ``k`` from 0 to ``N - 1``
 
-``N`` must be 1 to 8. A message with more commands is executed, but it
-stalls the traffic of port 0 behind it until the decoder has room. A
-command occupies one beat. Bytes after the last whole command are ignored,
-and a message without a command gets no reply.
+``N`` is 0 to 8. A command occupies one beat. Bytes after the last whole
+command are ignored, and a message without a command gets no reply.
+
+The decoder executes a message's commands only after the message has
+arrived whole. It discards a message whole, with no reply and no effect, and
+counts it in ``MSG_DISCARDS``, when the message:
+
+* comes from a short frame or from a frame cut by ``mac0_rst_n``
+  (``SHORT_FRAMES`` or ``MAC_RESET_CUTS`` of port 0 counts the frame too), or
+* is longer than 72 bytes (more than 8 commands, or 8 commands and more
+  bytes). Its beats still flow, so port 0's traffic behind it is not held.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +384,8 @@ below returns ``0xFFFFFFFF`` and changes nothing. A write to a read-only
 register is ignored and returns zero. Replies wait in the decoder while
 ``status_ready`` is low, and the decoder stops taking commands when its
 reply buffer is full. Send the next message after the replies to the
-previous one have arrived.
+previous one have arrived. If they do not come, read ``MSG_DISCARDS`` to see
+whether the message was discarded.
 
 A write and a later read of the same register, in one message or in two,
 return the written value. A command takes effect before the reply to it is
@@ -403,7 +441,7 @@ Partition registers
    * - ``0x207``
      - ``SHORT_FRAMES``
      - counter
-     - forwarded messages padded because the frame ended early
+     - forwarded messages whose frame ended before the stated end
    * - ``0x208``
      - ``SEQ_ERRORS``
      - counter
@@ -449,6 +487,10 @@ Top registers
      - ``CMD_ERRORS``
      - counter
      - commands answered with ``0xFFFFFFFF``
+   * - ``0x004``
+     - ``MSG_DISCARDS``
+     - counter
+     - configuration messages discarded whole by the decoder (see Configuration)
    * - ``0x100 + 16*lane + carrier``
      - ``CREDIT[lane][carrier]``
      - read-only
@@ -476,7 +518,7 @@ for at least 8 cycles of the slower of ``core_clk`` and the MAC clock.
    * - ``core_rst_n`` released
      - Each partition clears both tables (256 cycles). Each lane sends its 16 null transfers. ``rx{p}_tready`` rises after the clear, once the port's MAC reset is also released. All registers read zero, credits are 64 and no lock is held
    * - ``mac{p}_rst_n`` asserted
-     - ``rx{p}_tready`` falls at once. A message that port ``p`` was forwarding is closed at its stated length with zero bytes and counted in ``MAC_RESET_CUTS``. Other ports, lanes and all tables are unaffected
+     - ``rx{p}_tready`` falls at once. A message that port ``p`` was forwarding is closed in the beat of its last byte that reached the parser and counted in ``MAC_RESET_CUTS``. A configuration message so cut on port 0 is discarded. Other ports, lanes and all tables are unaffected
    * - ``mac{p}_rst_n`` released
      - ``rx{p}_tready`` rises a few cycles later. The first frame after it is accepted whole
 

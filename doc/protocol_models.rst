@@ -15,7 +15,7 @@ Message model
 
 ``fhr_credit_lock.m`` treats every step as one atomic message. Each sender chooses a carrier and a packet length of one or two beats, and writes beats into a two-entry input buffer. The allocator grants any eligible head. Granted beats travel to their queue in order, and each carrier has its own channel. The lane reads beats from any non-empty queue at any time, and the credit returns travel back as messages of their own.
 
-A MAC reset may occur in the middle of any packet. It is modelled as the partition finishing the cut packet with padded beats up to the stated length, so the top sees ordinary beats and a last beat. Inputs and carriers are scalarsets, so Rumur reduces states that differ only by their numbering.
+A MAC reset may occur in the middle of any packet. The partition closes the cut packet with a last beat, so the top sees ordinary beats and a last beat. The model sends the rest of the packet up to its stated length, which for packets of one or two beats gives the same beats as closing it at once. Inputs and carriers are scalarsets, so Rumur reduces states that differ only by their numbering.
 
 A message that the receiving state does not expect stops the check. The queue manager rejects a first beat inside an open packet, a beat outside a packet, a beat of another input, a beat out of order, a last flag away from the stated length and a write into a full queue. The allocator rejects a credit return when every credit is already home.
 
@@ -171,7 +171,7 @@ The RTL and the interface specification follow these decisions.
    * - When the lock is freed
      - At the grant of the last beat, not at the queue write. This is safe because every beat to one lane takes the same fixed path of hold register, crossbar output register and receive register. A transit register may be added on a whole link, but not between one input's hold register and the crossbar
    * - A MAC reset cuts a frame
-     - The partition pads the message to its stated length and sends a last beat, which frees the lock. The allocator never clears a lock because of a MAC reset, and it uses no MAC reset
+     - The partition closes the message with a last beat, which frees the lock. The allocator never clears a lock because of a MAC reset, and it uses no MAC reset
    * - A core reset
      - Allocator, input buffers, return path and queues reset together, with every counter at 64 and every lock free. The null transfers that a lane sends after reset return no credit
    * - Room for a queue write
@@ -187,7 +187,7 @@ The models check the lock and credit protocol of one lane at the smallest collid
 * Credits and queue slots are 2, not 64, and packets have at most two beats. A MAC reset therefore cuts a packet just before its last beat.
 * Only two inputs and one output are modelled. Arbitration among eight inputs, the other seven outputs and destination 8 (the configuration decoder, with its own credit count) are not modelled. The round-robin check is exact only for two inputs.
 * The sender's credit link to its input buffer (a 4-cycle loop and 5 entries) is replaced by a buffer of two entries that a sender may write whenever it has room.
-* The pipeline model has no MAC reset, because the top sees a padded frame as ordinary beats and the sender already chooses freely when to send. The message model covers the reset.
+* The pipeline model has no MAC reset, because the top sees a cut frame as ordinary beats and a last beat, and the sender already chooses freely when to send. The message model covers the reset.
 * Neither model has a core reset rule. A core reset of everything together leads from any state to the start state, which is already explored, and such a rule would make the liveness check pass trivially. The core reset synchronizers of the top and the partitions may release one cycle apart, which is harmless because no frame is accepted during the 256 cycles of table clearing after reset. The models do not check this.
 * The queue manager's bank rules and the lane's backpressure are replaced by a free choice of which queue is read, if any.
 * Queue contents are kept as a count. Order is checked where beats enter the queue.
@@ -212,7 +212,7 @@ MAC reset in the middle of a frame
 
 In the failing trace, input 0 sends the first beat of a two-beat packet on carrier 1, and its MAC is reset. If the rest of the frame is dropped, the lock stays with input 0. Its next packet on carrier 1 is then taken as a continuation and lands inside the cut packet, and a packet of input 1 on carrier 1 waits forever.
 
-In the bench test, port 0 sends a 1,500-byte message to lane 3, carrier 2. Assert ``mac0_rst_n`` after about 50 beats of it have reached the lane, while port 1 has a message for lane 3, carrier 2, waiting. After the reset, port 0 sends one message to lane 3, carrier 2, and one to lane 3, carrier 6. The cut message must arrive padded to its stated length with ``tlast`` and be counted. The message of port 1 must follow whole, both new messages of port 0 must arrive as packets of their own, and ``LOCK[3][2]`` must read free at the end.
+In the bench test, port 0 sends a 1,500-byte message to lane 3, carrier 2. Assert ``mac0_rst_n`` after about 50 beats of it have reached the lane, while port 1 has a message for lane 3, carrier 2, waiting. After the reset, port 0 sends one message to lane 3, carrier 2, and one to lane 3, carrier 6. The cut message must arrive closed with ``tlast`` in the beat of its last byte that reached the parser, and be counted. The message of port 1 must follow whole, both new messages of port 0 must arrive as packets of their own, and ``LOCK[3][2]`` must read free at the end.
 
 Grant and credit return on one counter in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

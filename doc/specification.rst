@@ -29,8 +29,9 @@ A beat is 64 bits of frame data. Each beat takes this path:
    IQ data (type 0), real-time control (type 2) and the vendor-specific
    configuration type (``0x80``), and drops all other frames with a counted
    reason. It forwards exactly the message length stated in the header (4
-   bytes plus the payload size). Ethernet padding is trimmed, and a frame
-   that ends early is padded to that length and counted.
+   bytes plus the payload size). Ethernet padding is trimmed. A frame that
+   ends early, or that a MAC reset cuts, is forwarded up to its last byte,
+   closed in that beat and counted.
 3. The stream table maps the eAxC ID to a lane and a carrier queue. A miss
    drops the frame and counts it.
 4. The sequence checker reads the stream's expected sequence number and
@@ -78,7 +79,7 @@ synchronizer run on ``mac_clk``. Everything else runs on ``core_clk``.
      - Sender register at the pins, credit counter of the input buffer (0 to 5)
    * - Queue manager
      - ``core_clk``
-     - Receive register, four banks (``fhr_sram_256x64``), 16 queue pointers and byte counters, read arbiter, four-entry read-ahead buffer, credit return
+     - Receive register, four banks (``fhr_sram_256x64``), 1,024 message end bits, 16 queue pointers and byte counters, read arbiter, four-entry read-ahead buffer, credit return
    * - Lane output
      - ``core_clk``
      - Two-entry skid buffer at the east edge, null-transfer sequencer
@@ -130,7 +131,7 @@ Top
    * - Crossbar
      - Hold register per input, 72-bit 8x8 multiplexer, output register per output
    * - Configuration decoder
-     - Command buffer of 8 entries, reply buffer, top registers, configuration bus master
+     - Command buffer of 8 entries that holds a message until its end, reply buffer, top registers, configuration bus master
    * - Latency monitor
      - Age of each buffered beat, ``LAT_MAX``
    * - Status port
@@ -151,11 +152,11 @@ cross the crossbar.
    * - 63:0
      - Message data, byte 0 in bits 7:0
    * - 67:64
-     - Carrier
+     - Carrier. Toward destination 8, which has no carriers, bit 64 of a last beat marks a message that was cut short
    * - 68
      - Last beat of the message
    * - 71:69
-     - Valid bytes of a last beat, 0 meaning 8
+     - Bytes of a last beat up to the stated end, 0 meaning 8. A last beat before the beat of the stated end carries 0
 
 Allocator, credits and locks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,12 +318,28 @@ occupancy is a multiple of four. Its occupancy then grows by one, and its head
 and tail fall in different banks again. A single queue therefore still drains
 at one beat per cycle.
 
-A slot holds the 64 data bits only. The read side rebuilds ``tlast`` and
-``tkeep`` from the payload size in the first beat of each message (bytes 2 and
-3), with a byte counter per queue that starts at 4 plus the payload size and
-goes down by 8 per beat. A beat is the last when the count before it is 8 or
-less, and that count is its number of valid bytes. The carrier goes out on
-``tdest``.
+A bank slot holds the 64 data bits only, so the last bit of each beat (bit 68
+of the crossbar beat) is kept beside the banks in 1,024 flops, one per slot
+(16 queues of 64 slots). It is written with the bank write and read in the
+cycle of the bank read, so it reaches the lane with its data and ends the
+message there. A short or cut message therefore leaves the queue as soon as
+its last beat has, and frees the queue for the next message at once.
+
+The read of the end bits sits beside the bank address on the one-cycle path
+from the grant register. The granted queue's 64 bits are selected from the
+one-hot grant while the head slot (tail less count) is computed, and the
+slot number then selects among them from its lowest bit up, so the late upper
+bits of the subtraction pass a single multiplexer before the register.
+
+``tkeep`` comes from the payload size in the first beat of each message (bytes
+2 and 3), with a byte counter per queue that starts at 4 plus the payload size
+and goes down by 8 per beat. In the beat where the count before it is 8 or
+less, the stated end, the count gives the valid bytes. Any other last beat
+ends a short message and has ``tkeep`` all ones. Its bytes after the data
+received are zero, because the staging FIFO zeroes the bytes outside
+``tkeep`` and the parser fills the rest of a realigned beat with zeros. The
+counter restarts at the first beat after every last beat. The carrier goes
+out on ``tdest``.
 
 The lane output is a two-entry skid buffer (``fhr_lane_skid``) at the
 partition's east edge. Its output register advances on the raw
@@ -350,10 +367,31 @@ Partition 0 passes the configuration message to destination 8. The decoder
 reads the first beat (common header and reserved word) as it arrives and
 returns its credit at once. Each later beat is one command and waits in the
 8-entry command buffer. Destination 8 starts with 8 credits, equal to the
-command buffer, and a message carries at most 8 commands. A message therefore
-does not hold port 0's input buffer while it executes. The header beat's
-credit is back within a few cycles, long before the ninth beat of a message
-can follow at 0.434 beats per cycle (about 18 cycles after the header).
+command buffer.
+
+The decoder holds a message's commands until its last beat has arrived, and
+executes them only if that beat is unmarked. A message that a short frame or a
+MAC reset ended has its last beat marked in the carrier field by the sender,
+and the decoder drops the held commands, with no reply, and counts the
+message in ``MSG_DISCARDS``. Without the mark a cut message would look whole
+to the decoder, because its last beat, ending before the stated end, carries
+a byte count of 0 (eight bytes) like any whole command.
+
+Because the commands wait for the end of their message, a message can have
+at most 8 commands. A ninth command beat, or any byte after 8 commands,
+would need a credit that only the execution of the message's own commands
+could return, and port 0 would stall for good. The decoder therefore checks
+the payload size in the header beat, and discards a message of more than 72
+bytes at once. Its later beats are dropped as they arrive and their credits
+returned, so port 0's traffic keeps flowing.
+
+Credits go back to the allocator on ``config_return``, two a cycle at most. A
+dropped beat (header, partial command, cut end or beat of a long message) and
+a command that starts are returned in the next cycle. The held commands of a
+discarded message, up to 8, are added to a pending count that is paid out
+over the following cycles. The header beat's credit is back within a few
+cycles, long before the ninth beat of a message could follow at 0.434 beats
+per cycle (about 18 cycles after the header).
 
 The decoder executes one command at a time. Top registers are local. A
 partition access goes over the configuration bus (``cfg_req_*`` and
@@ -469,9 +507,10 @@ A reset of one MAC domain alone has these effects:
 
 * ``rx_tready`` of that port falls at once and the staging FIFO is emptied.
   Beats that were still in the FIFO are lost.
-* A message that the partition was forwarding is padded with zero bytes to
-  its stated length, closed toward the lane, counted in
-  ``MAC_RESET_CUTS``, and so frees its carrier lock.
+* A message that the partition was forwarding is closed in the beat of the
+  last byte that reached the parser and counted in ``MAC_RESET_CUTS``. That
+  beat carries ``last`` and frees the carrier lock. A configuration message
+  of port 0 so cut is discarded by the decoder.
 * Other ports, the lanes, the tables and the core registers are not
   affected. ``rx_tready`` rises after the core side acknowledges the release.
 
@@ -556,9 +595,6 @@ The outline is 93.312 x 123.660 um, with a core of 91.152 x 121.500 um. In run
 queue banks with its pin channels fixes the width at 91 um (see below). At
 54% the height then comes to 121.5 um, so the partition is 1 : 1.33 and not
 the planned 1 : 1.5. The outline is snapped to the 0.27 um row height.
-
-SRAM arrangement
-below drawn, and is snapped to the 0.27 um row height.
 
 SRAM arrangement
 ~~~~~~~~~~~~~~~~
@@ -762,7 +798,7 @@ Budgets
      - Partition
      - Top
    * - Cells at synthesis
-     - 15,935 in run ``trial`` (23,000 planned, limit 46,000)
+     - 20,865 in run ``short_frames``, 15,935 in run ``trial`` (23,000 planned, limit 46,000)
      - 37,165 in run ``trial`` (16,000 planned, limit 32,000)
    * - Static IR drop per rail
      - 1%
@@ -779,7 +815,10 @@ Budgets
 
 The plan gave 8 x 23,000 + 16,000 = 200,000 cells and 8 x 6 = 48 SRAMs. Run
 ``trial`` gives 8 x 15,935 + 37,165 = 164,645 cells. The partition's estimate
-was high, and no logic has been added to reach a size. The top came to 37,165
+was high, and no logic has been added to reach a size. The message end bits
+of the queue manager (1,024 flops, 64 clock gates and their read
+multiplexer) later took the partition from 16,183 to 20,865 cells, still
+within its estimate. The top came to 37,165
 cells with the default mapping script of synthesis. Its allocator's 128
 credit counters, 128 packet locks and their read-back take about 17,500
 cells, which the estimate did not allow for. That is above the top's limit of
@@ -815,9 +854,11 @@ it, and the model raises ``TimingDependent`` if you don't.
 
 The self-checking testbench is written from the interface specification. It
 runs on the RTL of both levels with ``+test=workload``, ``core_reset``,
-``mac_reset``, ``parser``, ``config``, ``lane_ready``, ``burst``, ``random``,
-``queues``, ``carriers`` and ``frames``. The sustained workload run measures
-the throughput and latency figures. Run ``trial`` gave these results.
+``mac_reset``, ``parser``, ``config``, ``burst``, ``random`` (two seeds),
+``queues``, ``carriers``, ``frames`` and ``short``. Sign-off takes twelve
+runs at most, so the random lane readiness phases run at the start of
+``carriers``. The sustained workload run measures the throughput and latency
+figures. Run ``trial`` gave these results.
 
 .. list-table::
    :header-rows: 1

@@ -46,12 +46,17 @@ module fhr_cfg_decoder
   localparam logic [15:0] ADDRESS_LAT_MAX = 16'h0001;
   localparam logic [15:0] ADDRESS_VENDOR_DROPS = 16'h0002;
   localparam logic [15:0] ADDRESS_CMD_ERRORS = 16'h0003;
+  localparam logic [15:0] ADDRESS_MSG_DISCARDS = 16'h0004;
   localparam logic [8:0] PAGE_CREDIT = 9'h002;
   localparam logic [8:0] PAGE_LOCK = 9'h004;
   localparam logic [15:0] PORT_ADDRESS_LAST = 16'h0209;
 
   // Stored command: valid, write, target, address and write data
   localparam int COMMAND_WIDTH = 1 + 1 + 4 + 10 + 32;
+
+  // Longest payload that the command buffer holds whole: the reserved word
+  // and one command per credit of destination 8
+  localparam logic [15:0] PAYLOAD_LIMIT = 16'(4 + 8 * BUFFER_DEPTH);
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -64,12 +69,25 @@ module fhr_cfg_decoder
   state_t                         state;
   wire  [BUFFER_DEPTH-1:0][COMMAND_WIDTH-1:0] command;
   logic [INDEX_WIDTH-1:0]         write_index;
+  logic [INDEX_WIDTH-1:0]         commit_index;
   logic [INDEX_WIDTH-1:0]         read_index;
   logic [INDEX_WIDTH:0]           count;
+  logic [INDEX_WIDTH:0]           held;
   logic                           expect_header;
+  logic                           message_drop;
+  logic                           beat_last;
+  logic                           cut_mark;
+  logic                           too_long;
   logic                           partial_beat;
   logic                           beat_drop;
   logic                           command_push;
+  logic                           message_end;
+  logic                           discard;
+  logic                           commit;
+  logic [INDEX_WIDTH:0]           held_next;
+  logic [4:0]                     return_total;
+  logic [1:0]                     return_now;
+  logic [3:0]                     return_pending;
   logic                           start;
   logic [COMMAND_WIDTH-1:0]       head_command;
   logic [7:0]                     beat_opcode;
@@ -96,21 +114,43 @@ module fhr_cfg_decoder
   logic [3:0]                     drop_count;
   logic [31:0]                    vendor_drops;
   logic [31:0]                    command_errors;
+  logic [31:0]                    message_discards;
   logic                           clear_vendor_drops;
   logic                           clear_command_errors;
+  logic                           clear_message_discards;
 
-  // Drop header beats and partial commands, queue whole commands
-  assign partial_beat = beat_data[BEAT_LAST_BIT] && beat_data[BEAT_BYTES_LSB +: 3] != '0;
-  assign beat_drop = beat_valid && (expect_header || partial_beat);
-  assign command_push = beat_valid && !expect_header && !partial_beat;
+  // Split the beat's end, cut mark and payload size
+  assign beat_last = beat_data[BEAT_LAST_BIT];
+  assign cut_mark = beat_data[BEAT_CARRIER_LSB];
+  assign too_long = {beat_data[23:16], beat_data[31:24]} > PAYLOAD_LIMIT;
+
+  // Drop header beats, partial commands, cut ends and the beats of a message
+  // too long to hold, and hold whole commands until the message ends
+  assign partial_beat = beat_last && (beat_data[BEAT_BYTES_LSB +: 3] != '0 || cut_mark);
+  assign beat_drop = beat_valid && (expect_header || message_drop || partial_beat);
+  assign command_push = beat_valid && !expect_header && !message_drop && !partial_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expect_header <= 1'b1;
+      message_drop <= 1'b0;
     end else if (beat_valid) begin
-      expect_header <= beat_data[BEAT_LAST_BIT];
+      expect_header <= beat_last;
+      if (beat_last) begin
+        message_drop <= 1'b0;
+      end else if (expect_header) begin
+        message_drop <= too_long;
+      end
     end
   end
+
+  // Execute a message's commands after its unmarked last beat. Discard a cut
+  // message or one too long to hold, since its last beat would need a credit
+  // that only the execution of its own commands could return.
+  assign message_end = beat_valid && beat_last;
+  assign discard = message_end && (cut_mark || message_drop);
+  assign commit = message_end && !discard;
+  assign held_next = held + (INDEX_WIDTH + 1)'(command_push);
 
   // Split the command beat, big-endian
   assign beat_opcode = beat_data[7:0];
@@ -122,7 +162,7 @@ module fhr_cfg_decoder
   assign opcode_valid = beat_opcode == CMD_READ || beat_opcode == CMD_WRITE;
   assign to_port = beat_target < 8'(PORTS);
   assign to_top = beat_target == 8'(DEST_CONFIG);
-  assign top_address_valid = beat_address <= ADDRESS_CMD_ERRORS
+  assign top_address_valid = beat_address <= ADDRESS_MSG_DISCARDS
                           || beat_address[15:7] == PAGE_CREDIT
                           || beat_address[15:7] == PAGE_LOCK;
   assign beat_command_valid = opcode_valid
@@ -154,18 +194,39 @@ module fhr_cfg_decoder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
+      commit_index <= '0;
       read_index <= '0;
       count <= '0;
-      credit_return <= '0;
+      held <= '0;
     end else begin
-      if (command_push) begin
+      if (discard) begin
+        write_index <= commit_index;
+      end else if (command_push) begin
         write_index <= write_index + 1'b1;
+      end
+      if (commit) begin
+        commit_index <= write_index + INDEX_WIDTH'(command_push);
       end
       if (start) begin
         read_index <= read_index + 1'b1;
       end
-      count <= count + command_push - start;
-      credit_return <= 2'(beat_drop) + 2'(start);
+      count <= count + (commit ? held_next : '0) - (INDEX_WIDTH + 1)'(start);
+      held <= message_end ? '0 : held_next;
+    end
+  end
+
+  // Return credits, at most two a cycle. Dropped beats and started commands
+  // return theirs at once, and the commands of a discarded message follow.
+  assign return_total = 5'(return_pending) + 5'(beat_drop) + 5'(start);
+  assign return_now = return_total > 5'd2 ? 2'd2 : 2'(return_total);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= '0;
+      return_pending <= '0;
+    end else begin
+      credit_return <= return_now;
+      return_pending <= 4'(return_total - 5'(return_now) + (discard ? 5'(held) : 5'd0));
     end
   end
 
@@ -203,11 +264,12 @@ module fhr_cfg_decoder
     end else if (active_address[8]) begin
       top_read_data[6:0] = queue_credit;
     end else begin
-      case (active_address[1:0])
-        ADDRESS_ID[1:0]: top_read_data = TOP_ID;
-        ADDRESS_LAT_MAX[1:0]: top_read_data[7:0] = latency_max;
-        ADDRESS_VENDOR_DROPS[1:0]: top_read_data = vendor_drops;
-        default: top_read_data = command_errors;
+      case (active_address[2:0])
+        ADDRESS_ID[2:0]: top_read_data = TOP_ID;
+        ADDRESS_LAT_MAX[2:0]: top_read_data[7:0] = latency_max;
+        ADDRESS_VENDOR_DROPS[2:0]: top_read_data = vendor_drops;
+        ADDRESS_CMD_ERRORS[2:0]: top_read_data = command_errors;
+        default: top_read_data = message_discards;
       endcase
     end
   end
@@ -215,6 +277,7 @@ module fhr_cfg_decoder
   assign top_done = state == STATE_TOP && !top_wait;
   assign clear_vendor_drops = top_done && active_write && active_address == ADDRESS_VENDOR_DROPS[9:0];
   assign clear_command_errors = top_done && active_write && active_address == ADDRESS_CMD_ERRORS[9:0];
+  assign clear_message_discards = top_done && active_write && active_address == ADDRESS_MSG_DISCARDS[9:0];
 
   // Execute one command
   always_ff @(posedge clk) begin
@@ -278,12 +341,20 @@ module fhr_cfg_decoder
     end
   end
 
-  // Count errors and dropped configuration beats
+  // Count errors, discarded messages and dropped configuration beats
   always_ff @(posedge clk) begin
     if (!rst_n || clear_command_errors) begin
       command_errors <= '0;
     end else if (state == STATE_CHECK && !active_valid) begin
       command_errors <= command_errors + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_message_discards) begin
+      message_discards <= '0;
+    end else if (discard) begin
+      message_discards <= message_discards + 1'b1;
     end
   end
 

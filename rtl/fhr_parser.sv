@@ -40,11 +40,10 @@ module fhr_parser
   output logic        event_drop_runt
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     HEADER,
     BODY,
     TAIL,
-    PAD,
     SKIP
   } state_t;
 
@@ -74,8 +73,8 @@ module fhr_parser
   logic [63:0] previous_data;
   logic [12:0] beats_left;
   logic [2:0]  last_bytes;
-  logic        short_pending;
-  logic        cut_pending;
+  logic [2:0]  tail_bytes;
+  logic        tail_cut;
 
   // Beat decode
   logic [15:0] outer_ethertype;
@@ -100,12 +99,15 @@ module fhr_parser
   logic [2:0]  bytes_now;
   logic [3:0]  bytes_needed;
   logic [4:0]  bytes_present;
+  logic [3:0]  bytes_kept;
+  logic        fits;
   logic        short_now;
+  logic        last_now;
+  logic        tail_short;
   logic        emit_taken;
   logic        emit;
   logic [63:0] current_part;
   logic [63:0] combined;
-  logic [63:0] data_next;
 
   // Decode the header fields
   assign outer_ethertype = {in_data[39:32], in_data[47:40]};
@@ -148,7 +150,8 @@ module fhr_parser
 
   // Find a short frame from the bytes left in this beat and the next
   assign bytes_needed = {bytes_now == 3'd0, bytes_now};
-  assign bytes_present = {1'b0, keep_count(in_keep)} + (vlan ? 5'd6 : 5'd2);
+  assign bytes_kept = keep_count(in_keep);
+  assign bytes_present = {1'b0, bytes_kept} + (vlan ? 5'd6 : 5'd2);
 
   always_comb begin
     if (final_now) begin
@@ -160,12 +163,18 @@ module fhr_parser
     end
   end
 
+  // End a short message in this beat when the frame's last bytes all fit in
+  // it, otherwise in one tail beat. The tail beat carries the rest of the
+  // frame's last beat, or the rest of the previous beat after a MAC reset.
+  assign fits = vlan ? bytes_kept <= 4'd2 : bytes_kept <= 4'd6;
+  assign last_now = state == TAIL || final_now || (in_last && fits);
+  assign tail_short = !final_now || {1'b0, tail_bytes} < bytes_needed;
+
   // Realign the message to the beat
   assign emit_taken = forward_first || (take && state == BODY);
-  assign emit = emit_taken || (active && (state == TAIL || state == PAD));
+  assign emit = emit_taken || (active && state == TAIL);
   assign current_part = state == TAIL ? 64'd0 : in_data;
   assign combined = vlan ? {current_part[15:0], previous_data[63:16]} : {current_part[47:0], previous_data[63:48]};
-  assign data_next = state == PAD ? 64'd0 : combined;
 
   // Look up streams of types 0 and 2
   assign lookup_valid = forward_first && type_lookup;
@@ -188,7 +197,7 @@ module fhr_parser
         state_next = SKIP;
       end
     end else if (emit_taken) begin
-      if (final_now && in_last) begin
+      if (last_now && in_last) begin
         state_next = HEADER;
       end else if (final_now) begin
         state_next = SKIP;
@@ -197,12 +206,8 @@ module fhr_parser
       end else begin
         state_next = BODY;
       end
-    end else if (active && (state == TAIL || state == PAD)) begin
-      if (final_now) begin
-        state_next = HEADER;
-      end else begin
-        state_next = PAD;
-      end
+    end else if (active && state == TAIL) begin
+      state_next = HEADER;
     end else if (take && state == SKIP && in_last) begin
       state_next = HEADER;
     end
@@ -213,8 +218,6 @@ module fhr_parser
     if (!rst_n) begin
       state <= HEADER;
       header_beat <= 2'd0;
-      short_pending <= 1'b0;
-      cut_pending <= 1'b0;
     end else begin
       state <= state_next;
       if (cut_now) begin
@@ -226,14 +229,17 @@ module fhr_parser
           header_beat <= header_beat + 2'd1;
         end
       end
-      if (emit_taken) begin
-        short_pending <= short_now;
-      end
-      if (forward_first) begin
-        cut_pending <= 1'b0;
-      end else if (cut_now && state == BODY) begin
-        cut_pending <= 1'b1;
-      end
+    end
+  end
+
+  // Count the bytes that the tail beat carries
+  always_ff @(posedge clk) begin
+    if (cut_now && state == BODY) begin
+      tail_bytes <= vlan ? 3'd6 : 3'd2;
+      tail_cut <= 1'b1;
+    end else if (emit_taken) begin
+      tail_bytes <= 3'(bytes_kept) - (vlan ? 3'd2 : 3'd6);
+      tail_cut <= 1'b0;
     end
   end
 
@@ -290,13 +296,13 @@ module fhr_parser
 
   always_ff @(posedge clk) begin
     if (advance && emit) begin
-      beat_data <= data_next;
+      beat_data <= combined;
       beat_first <= forward_first;
-      beat_last <= final_now;
-      beat_bytes <= bytes_now;
+      beat_last <= last_now;
+      beat_bytes <= final_now ? bytes_now : 3'd0;
       beat_config <= forward_first && type_config;
-      beat_short <= final_now && (emit_taken ? short_now : short_pending);
-      beat_cut <= final_now && !emit_taken && cut_pending;
+      beat_short <= emit_taken ? last_now && short_now : tail_short && !tail_cut;
+      beat_cut <= !emit_taken && tail_short && tail_cut;
     end
   end
 

@@ -10,8 +10,8 @@ module fhr_qm_rebuild
   input  logic        beat_valid,
   input  logic [3:0]  beat_queue,
   input  logic [63:0] beat_data,
-  output logic [7:0]  beat_keep,
-  output logic        beat_last
+  input  logic        beat_last,
+  output logic [7:0]  beat_keep
 );
 
   logic [CARRIERS-1:0]       message_start;
@@ -21,6 +21,7 @@ module fhr_qm_rebuild
   logic                      beat_start;
   logic [16:0]               beat_remaining;
   logic [15:0]               payload_size;
+  logic                      stated_end;
   logic [2:0]                last_bytes;
   logic [16:0]               next_remaining;
 
@@ -36,14 +37,16 @@ module fhr_qm_rebuild
   // Read the payload size from bytes 2 and 3 of the common header
   assign payload_size = {beat_data[23:16], beat_data[31:24]};
 
-  // Find the last beat and its byte count. The remaining count is in bytes
-  // less one, so a header's count is the payload size plus 3.
-  assign beat_last = beat_start ? payload_size <= 16'd4 : beat_remaining[16:3] == '0;
+  // Find the beat of the stated end and its byte count. The remaining count
+  // is in bytes less one, so a header's count is the payload size plus 3.
+  assign stated_end = beat_start ? payload_size <= 16'd4 : beat_remaining[16:3] == '0;
   assign last_bytes = beat_start ? payload_size[2:0] + 3'd3 : beat_remaining[2:0];
 
+  // Keep every byte of a short message's last beat, which ends before the
+  // stated end and carries zero bytes after the data received
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      beat_keep[i] = !beat_last || 3'(i) <= last_bytes;
+      beat_keep[i] = !(beat_last && stated_end) || 3'(i) <= last_bytes;
     end
   end
 

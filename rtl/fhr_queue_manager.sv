@@ -43,6 +43,7 @@ module fhr_queue_manager
   logic [BANKS-1:0]          write_bank;
   logic [7:0]                write_row;
   logic [63:0]               write_data;
+  logic                      write_last;
 
   // Read arbitration
   logic [CARRIERS-1:0][6:0]  next_count;
@@ -77,6 +78,14 @@ module fhr_queue_manager
   logic [7:0]                read_row;
   logic [BANKS-1:0][63:0]    bank_data;
 
+  // Message end bit of every slot
+  logic [CARRIERS-1:0][63:0] slot_last;
+  logic [CARRIERS-1:0]       write_queue;
+  logic [15:0]               write_group;
+  logic [63:0]               read_queue_last;
+  logic [5:0][63:0]          read_level;
+  logic                      read_last;
+
   // Read data
   logic                      data_valid;
   logic                      data_bypass;
@@ -84,6 +93,8 @@ module fhr_queue_manager
   logic [3:0]                data_queue;
   logic [63:0]               bypass_data;
   logic [63:0]               bank_select;
+  logic                      data_last;
+  logic                      bypass_last;
 
   // Message end rebuild
   logic                      beat_valid;
@@ -152,6 +163,7 @@ module fhr_queue_manager
   always_ff @(posedge clk) begin
     write_row <= {receive_carrier, receive_tail[5:2]};
     write_data <= receive_beat[63:0];
+    write_last <= receive_beat[BEAT_LAST_BIT];
   end
 
   // Advance the tail
@@ -301,6 +313,69 @@ module fhr_queue_manager
     );
   end
 
+  // Store each beat's last bit beside its slot, as the banks have no spare
+  // bit. The write decodes queue, row and bank from registers only.
+  for (genvar q = 0; q < CARRIERS; q++) begin : g_write_queue
+    assign write_queue[q] = write_row[7:4] == 4'(q);
+  end
+
+  for (genvar r = 0; r < 16; r++) begin : g_write_group
+    assign write_group[r] = write_row[3:0] == 4'(r);
+  end
+
+  // Clock the 16 slots of one queue in one bank together, so that each bit
+  // needs only the row select
+  for (genvar q = 0; q < CARRIERS; q++) begin : g_slot_queue
+    for (genvar b = 0; b < BANKS; b++) begin : g_slot_bank
+      logic        slot_clock;
+      logic [15:0] stored_last;
+
+      fhr_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (write_queue[q] && write_bank[b]),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clock)
+      );
+
+      always_ff @(posedge slot_clock) begin
+        for (int r = 0; r < 16; r++) begin
+          if (write_group[r]) begin
+            stored_last[r] <= write_last;
+          end
+        end
+      end
+
+      for (genvar r = 0; r < 16; r++) begin : g_row
+        assign slot_last[q][BANKS * r + b] = stored_last[r];
+      end
+    end
+  end
+
+  // Read the head's last bit in the cycle of its bank read. The granted
+  // queue is selected from registers while the head slot is computed, and
+  // the slot bits then select from the low bit up, so the late upper bits
+  // of the subtraction pass one multiplexer only.
+  always_comb begin
+    read_queue_last = '0;
+    for (int q = 0; q < CARRIERS; q++) begin
+      read_queue_last |= read_grant[q] ? slot_last[q] : '0;
+    end
+  end
+
+  always_comb begin
+    read_level = '0;
+    for (int i = 0; i < 32; i++) begin
+      read_level[0][i] = read_slot[0] ? read_queue_last[2 * i + 1] : read_queue_last[2 * i];
+    end
+    for (int level = 1; level < 6; level++) begin
+      for (int i = 0; i < (32 >> level); i++) begin
+        read_level[level][i] = read_slot[level] ? read_level[level - 1][2 * i + 1] : read_level[level - 1][2 * i];
+      end
+    end
+  end
+
+  assign read_last = read_level[5][0];
+
   // Return a credit for every beat taken out of a queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -317,7 +392,9 @@ module fhr_queue_manager
     data_queue <= read_queue;
     data_bypass <= read_bypass;
     data_bank <= read_bank;
+    data_last <= read_last;
     bypass_data <= write_data;
+    bypass_last <= write_last;
   end
 
   // Take the read data from its bank, or the bypassed beat
@@ -339,9 +416,10 @@ module fhr_queue_manager
   always_ff @(posedge clk) begin
     beat_queue <= data_queue;
     beat_data <= data_bypass ? bypass_data : bank_select;
+    beat_last <= data_bypass ? bypass_last : data_last;
   end
 
-  // Rebuild keep and last from the message length
+  // Rebuild keep from the message length
   fhr_qm_rebuild u_rebuild (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -350,8 +428,8 @@ module fhr_queue_manager
     .beat_valid (beat_valid),
     .beat_queue (beat_queue),
     .beat_data  (beat_data),
-    .beat_keep  (beat_keep),
-    .beat_last  (beat_last)
+    .beat_last  (beat_last),
+    .beat_keep  (beat_keep)
   );
 
   // Hold read beats until the skid buffer takes them

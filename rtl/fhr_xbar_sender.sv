@@ -83,6 +83,8 @@ module fhr_xbar_sender
   logic        sequence_wait;
   logic        send;
   logic [63:0] byte_mask;
+  logic        cut_mark;
+  logic [3:0]  carrier_field;
 
   // Compare the tag right after the entry register
   assign hit = lookup_entry[31] && lookup_entry[15:8] == waiting_data[39:32];
@@ -178,6 +180,11 @@ module fhr_xbar_sender
     end
   end
 
+  // Mark the last beat of a short configuration message in its carrier field,
+  // which destination 8 does not use, so that the decoder discards it
+  assign cut_mark = decided_dest[3] && decided_last && (decided_short || decided_cut);
+  assign carrier_field = {decided_carrier[3:1], decided_carrier[0] || cut_mark};
+
   // Present the beat at the pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,7 +200,7 @@ module fhr_xbar_sender
 
   always_ff @(posedge clk) begin
     if (send) begin
-      xbi_data <= {decided_last ? decided_bytes : 3'd0, decided_last, decided_carrier, decided_data & byte_mask};
+      xbi_data <= {decided_last ? decided_bytes : 3'd0, decided_last, carrier_field, decided_data & byte_mask};
     end
   end
 

@@ -70,6 +70,16 @@ only, every slack that includes an SRAM path is an estimate.
      - 0
      - 1 router marker, deck clean
      - 15,935 synthesized, 17,419 placed
+   * - ``short_frames``, 3 threads
+     - ``ca27b5e`` and working tree
+     - ``fhr_port``
+     - placement, scan stitched
+     - -28.2 core (-19.1 on ``ca27b5e``)
+     - -1,111.1
+     - not timed
+     - not routed
+     - not routed
+     - 20,865 synthesized (16,183 on ``ca27b5e``)
 
 Records
 -------
@@ -89,3 +99,5 @@ Records
      - what stands between the routed partition and sign-off
    * - `Scan chains at both levels <trial_scan.rst>`_
      - the clocks against which the top times each partition's chains
+   * - `Short frames and cut configuration messages <short_frames.rst>`_
+     - closing short messages at once, the end bits in the queue manager and the decoder's discards

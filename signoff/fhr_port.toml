@@ -71,8 +71,8 @@ load_ff = 5.0
 # Crossbar beat fields that the partition does not read
 [[allow]]
 what = "unread_input"
-names = ["xbo_data[68]", "xbo_data[69]", "xbo_data[70]", "xbo_data[71]"]
-reason = "a queue slot holds the 64 data bits only; the queue manager rebuilds tlast and tkeep from the message's payload size, so the beat's last flag and byte count are not read"
+names = ["xbo_data[69]", "xbo_data[70]", "xbo_data[71]"]
+reason = "the queue manager keeps only the beat's last flag beside each slot and rebuilds tkeep from the message's payload size, so the byte count is not read"
 
 # Staging FIFO crossings between the MAC and core clocks
 [[crossing]]

@@ -29,6 +29,7 @@ package fhr_tb_pkg;
   localparam int REG_LAT_MAX = 'h001;
   localparam int REG_VENDOR_DROPS = 'h002;
   localparam int REG_CMD_ERRORS = 'h003;
+  localparam int REG_MSG_DISCARDS = 'h004;
   localparam int REG_CREDIT = 'h100;
   localparam int REG_LOCK = 'h200;
   localparam logic [31:0] ID_VALUE = 32'h4648_5201;
@@ -40,6 +41,9 @@ package fhr_tb_pkg;
 
   // Queue size in beats
   localparam int QUEUE_CREDITS = 64;
+
+  // Longest configuration message that the decoder holds whole
+  localparam int CONFIG_MESSAGE_LIMIT = 72;
 
   // Reply checks
   typedef enum int {
@@ -114,28 +118,37 @@ package fhr_tb_pkg;
     bit cut;
     int cut_min;
     int cut_max;
+    longint start_cycle;
 
     function int beats();
       return (data.size() + 7) / 8;
     endfunction
 
-    // Compare a received message, allowing the zero tail of a cut message
+    // Compare a received message. A cut message ends in the beat of its last
+    // byte received, or at the stated end, and is zero after that byte.
     function bit accepts(input byte unsigned got[$]);
       int first_difference;
-      if (got.size() != data.size()) return 0;
-      first_difference = data.size();
-      for (int i = 0; i < data.size(); i++) begin
+      int last_nonzero;
+      if (!cut && got.size() != data.size()) return 0;
+      if (got.size() > data.size()) return 0;
+      first_difference = got.size();
+      for (int i = 0; i < got.size(); i++) begin
         if (got[i] != data[i]) begin
           first_difference = i;
           break;
         end
       end
       if (!cut) return first_difference == data.size();
-      if (first_difference < cut_min || first_difference > cut_max) return 0;
-      for (int i = first_difference; i < got.size(); i++) begin
-        if (got[i] != 0) return 0;
+      last_nonzero = -1;
+      for (int i = 0; i < got.size(); i++) begin
+        if (got[i] != 0) last_nonzero = i;
       end
-      return 1;
+      for (int reached = cut_min; reached <= cut_max; reached++) begin
+        int size = (reached + 7) / 8 * 8;
+        if (size > data.size()) size = data.size();
+        if (got.size() == size && reached <= first_difference && reached > last_nonzero) return 1;
+      end
+      return 0;
     endfunction
 
     function string describe();
@@ -291,6 +304,7 @@ package fhr_tb_pkg;
     longint unsigned counter_model [8][COUNTERS];
     longint unsigned vendor_drops_model = 0;
     longint unsigned cmd_errors_model = 0;
+    longint unsigned msg_discards_model = 0;
     byte unsigned next_sequence [8][256];
     int serial_count [8];
     bit used_queue [8][16];
@@ -302,6 +316,7 @@ package fhr_tb_pkg;
     longint expected_beats = 0;
     longint delivered_beats = 0;
     longint delivered_messages = 0;
+    longint delivery_max [8];
 
     // Lane 0 log for the burst test
     bit lane_log_on = 0;
@@ -408,6 +423,7 @@ package fhr_tb_pkg;
         stall_run[p] = 0;
         window_rx_beats[p] = 0;
         window_lane_beats[p] = 0;
+        delivery_max[p] = 0;
         held[p] = 0;
         traffic_on[p] = 0;
         traffic_payload_min[p] = 4;
@@ -484,6 +500,7 @@ package fhr_tb_pkg;
       byte unsigned message_type;
       logic [15:0] stream_id;
       logic [31:0] entry;
+      int forwarded;
       Expect message;
 
       count(port, RX_FRAMES);
@@ -526,15 +543,24 @@ package fhr_tb_pkg;
       frame.message_length = 4 + int'({frame.data[start + 2], frame.data[start + 3]});
       frame.short_frame = length < start + frame.message_length;
 
-      // Configuration and vendor messages
+      // A short message ends in the beat of its last byte, or at the stated end
+      forwarded = frame.message_length;
+      if (frame.short_frame) begin
+        forwarded = (length - start + 7) / 8 * 8;
+        if (forwarded > frame.message_length) forwarded = frame.message_length;
+      end
+
+      // Configuration and vendor messages. The decoder discards a short message
+      // and one longer than it can hold, without a reply.
       if (message_type == 8'h80) begin
         count(port, FWD_FRAMES);
         if (frame.short_frame) count(port, SHORT_FRAMES);
         if (port == 0) begin
           frame.outcome = OUTCOME_CONFIG;
+          if (frame.short_frame || frame.message_length > CONFIG_MESSAGE_LIMIT) msg_discards_model++;
         end else begin
           frame.outcome = OUTCOME_VENDOR;
-          vendor_drops_model = vendor_drops_model + longint'(frame.beats_of_message());
+          vendor_drops_model = vendor_drops_model + longint'((forwarded + 7) / 8);
         end
         return;
       end
@@ -552,13 +578,14 @@ package fhr_tb_pkg;
       if (frame.short_frame) count(port, SHORT_FRAMES);
       if (!frame.sequence_race) check_sequence(port, int'(stream_id[7:0]), frame.data[start + 6]);
 
-      // Expected message, with zeros for the bytes a short frame lacks
+      // Expected message, with zeros after the last byte of a short frame
       message = new;
       message.port = port;
       message.serial = frame.serial;
       message.lane = int'(entry[6:4]);
       message.carrier = int'(entry[3:0]);
-      for (int i = 0; i < frame.message_length; i++) begin
+      message.start_cycle = cycle;
+      for (int i = 0; i < forwarded; i++) begin
         message.data.push_back(start + i < length ? frame.data[start + i] : 8'h00);
       end
       frame.message = message;
@@ -728,6 +755,7 @@ package fhr_tb_pkg;
           Expect head = expected[l][c][p].pop_front();
           delivered_beats = delivered_beats + longint'(head.beats());
           delivered_messages++;
+          if (cycle - head.start_cycle > delivery_max[p]) delivery_max[p] = cycle - head.start_cycle;
           if (lane_log_on && l == 0 && c == 0) carrier0_ports.push_back(p);
           if (count_messages) window_messages[l][c][p]++;
           queue_ports[l][c].push_back(p);
@@ -851,6 +879,19 @@ package fhr_tb_pkg;
         if (expected[l][c][p].size() > 0) return 0;
       end
       return 1;
+    endfunction
+
+    // Longest time from a port's first beat to its message's end on a lane, messages still waiting included
+    function longint port_delay(int p);
+      longint delay = delivery_max[p];
+      for (int l = 0; l < 8; l++) begin
+        for (int c = 0; c < 16; c++) begin
+          foreach (expected[l][c][p][i]) begin
+            if (cycle - expected[l][c][p][i].start_cycle > delay) delay = cycle - expected[l][c][p][i].start_cycle;
+          end
+        end
+      end
+      return delay;
     endfunction
 
     function bit lane_open(int l);
@@ -991,7 +1032,7 @@ package fhr_tb_pkg;
 
     function bit address_known(int target, int address);
       if (target < 8) return address >= 0 && address <= REG_COUNTERS + COUNTERS - 1;
-      if (address >= REG_ID && address <= REG_CMD_ERRORS) return 1;
+      if (address >= REG_ID && address <= REG_MSG_DISCARDS) return 1;
       if (address >= REG_CREDIT && address < REG_CREDIT + 128) return 1;
       if (address >= REG_LOCK && address < REG_LOCK + 128) return 1;
       return 0;
@@ -1018,6 +1059,8 @@ package fhr_tb_pkg;
         vendor_drops_model = 0;
       end else if (address == REG_CMD_ERRORS) begin
         cmd_errors_model = 0;
+      end else if (address == REG_MSG_DISCARDS) begin
+        msg_discards_model = 0;
       end
     endfunction
 
@@ -1071,6 +1114,8 @@ package fhr_tb_pkg;
         want = 32'(vendor_drops_model);
       end else if (address == REG_CMD_ERRORS) begin
         want = 32'(cmd_errors_model);
+      end else if (address == REG_MSG_DISCARDS) begin
+        want = 32'(msg_discards_model);
       end else if (address < REG_LOCK) begin
         want = QUEUE_CREDITS;
       end else begin
@@ -1128,6 +1173,18 @@ package fhr_tb_pkg;
       tx_queue[0].push_back(config_frame());
     endfunction
 
+    // Message of pending commands that the decoder must discard whole, without a reply
+    function Frame discarded_message(int commands, int vlan = 0);
+      Frame frame;
+      batch.delete();
+      repeat (commands) batch.push_back(pending.pop_front());
+      config_vlan = vlan;
+      frame = config_frame();
+      config_vlan = 0;
+      batch.delete();
+      return frame;
+    endfunction
+
     function void check_batch();
       foreach (batch[i]) begin
         batch[i].result = replies.pop_front();
@@ -1149,6 +1206,7 @@ package fhr_tb_pkg;
       cfg_read(0, REG_COUNTERS + RX_FRAMES);
       cfg_read(TARGET_TOP, REG_VENDOR_DROPS);
       cfg_read(TARGET_TOP, REG_CMD_ERRORS);
+      cfg_read(TARGET_TOP, REG_MSG_DISCARDS);
       cfg_read(0, REG_COUNTERS + FWD_FRAMES);
     endfunction
 
@@ -1279,6 +1337,7 @@ package fhr_tb_pkg;
       end
       vendor_drops_model = 0;
       cmd_errors_model = 0;
+      msg_discards_model = 0;
       for (int l = 0; l < 8; l++) begin
         null_count[l] = 0;
         for (int c = 0; c < 16; c++) begin
@@ -1290,8 +1349,9 @@ package fhr_tb_pkg;
       replies_outstanding = 0;
     endfunction
 
-    // Cut the frame in progress: the rest of its message must arrive as zero bytes. The cut
-    // frame stays counted in RX_FRAMES and FWD_FRAMES, and MAC_RESET_CUTS counts it again.
+    // Cut the frame in progress: its message must end in the beat of the last byte that reached
+    // the parser. The cut frame stays counted in RX_FRAMES and FWD_FRAMES, and MAC_RESET_CUTS
+    // counts it again. A cut configuration message is discarded without a reply.
     function void mac_reset_asserted(int p);
       Frame frame = current[p];
       int present;
@@ -1299,10 +1359,16 @@ package fhr_tb_pkg;
       ready_fell[p] = 0;
       if (frame == null) return;
       current[p] = null;
+      drive_valid[p] = 1'b0;
       if (!frame.started || frame.lost || frame.header_cut) return;
-      if (frame.outcome != OUTCOME_FORWARD) fail($sformatf("bench: MAC reset of port %0d cut a frame that was not being forwarded", p));
       present = frame.sent_beats * 8 - frame.message_start;
       if (present >= frame.message_length) fail($sformatf("bench: MAC reset of port %0d came after the message ended", p));
+      if (frame.outcome == OUTCOME_CONFIG) begin
+        count(p, MAC_RESET_CUTS);
+        if (frame.message_length <= CONFIG_MESSAGE_LIMIT) msg_discards_model++;
+        return;
+      end
+      if (frame.outcome != OUTCOME_FORWARD) fail($sformatf("bench: MAC reset of port %0d cut a frame that was not being forwarded", p));
       frame.message.cut = 1;
       frame.message.cut_max = present < 0 ? 0 : present;
       frame.message.cut_min = present - 256 < 0 ? 0 : present - 256;
@@ -1492,7 +1558,7 @@ package fhr_tb_pkg;
       int opcodes[$] = '{'h00, 'h03, 'h7F, 'hFF};
       int targets[$] = '{9, 15, 255};
       int port_addresses[$] = '{'h20A, 'h2FF, 'h300, 'h35A, 'h3FF, 'h400, 'h1000, 'h805A, 'hFFFF};
-      int top_addresses[$] = '{'h004, 'h0FF, 'h180, 'h1FF, 'h280, 'h2FF, 'h300, 'h8001, 'hFFFF};
+      int top_addresses[$] = '{'h005, 'h0FF, 'h180, 'h1FF, 'h280, 'h2FF, 'h300, 'h8001, 'hFFFF};
       int entries[$] = '{'h0A, 'h5A, 'hFF, 'h00};
       foreach (opcodes[k]) void'(cfg_command(8'(opcodes[k]), 0, REG_STREAM + 'h5A, 32'hDEAD_BEEF));
       foreach (targets[k]) begin
@@ -2644,15 +2710,27 @@ module fhr_tb;
     bench.note($sformatf("sequence races: %0d writes landed last, %0d messages read the written entry",
                          bench.race_write_last, bench.race_lookup_last));
 
-    // More replies than the decoder holds, with port 0's traffic waiting behind them
-    bench.phase("config: status_ready held low for a message of 20 commands");
-    for (int p = 0; p < 8; p++) begin
+    // A message longer than the decoder holds is discarded whole, and port 0's traffic behind it flows
+    bench.phase("config: a message of 20 commands is discarded whole");
+    for (int p = 0; p < 8; p++) bench.cfg_write(p, REG_STREAM + 'h80, 32'd0);
+    repeat (12) bench.cfg_read(TARGET_TOP, REG_ID);
+    bench.send(0, bench.discarded_message(20));
+    bench.send(0, bench.iq_frame(0, 'h80, 300));
+    wait_delivered(2000, 300);
+    bench.cfg_read(TARGET_TOP, REG_MSG_DISCARDS);
+    for (int p = 0; p < 8; p++) bench.cfg_read(p, REG_STREAM + 'h80);
+    bench.cfg_write(TARGET_TOP, REG_MSG_DISCARDS, 32'd9);
+    bench.cfg_read(TARGET_TOP, REG_MSG_DISCARDS);
+    cfg_flush();
+
+    // Replies held back while status_ready is low, with port 0's traffic behind the message
+    bench.phase("config: status_ready held low for a message of 8 commands");
+    for (int p = 0; p < 4; p++) begin
       bench.cfg_read(p, REG_STREAM + 'h80);
       bench.cfg_read(p, REG_STREAM + 'h31);
     end
-    repeat (4) bench.cfg_read(TARGET_TOP, REG_ID);
     bench.status_hold_low = 1;
-    bench.send_batch(20);
+    bench.send_batch(8);
     bench.send(0, bench.iq_frame(0, 'h80, 300));
     wait_cycles(600);
     if (bench.replies.size() != 0) bench.fail("a reply was transferred while status_ready was low");
@@ -2676,10 +2754,10 @@ module fhr_tb;
   // Random lane readiness
   // ---------------------------------------------------------------------
 
-  task automatic test_lane_ready();
+  // Runs first in the carriers run, as the sign-off bench takes twelve runs at most
+  task automatic lane_ready_phases();
     int percent[$] = '{50, 80, 30, 65, 90, 40, 20, 70};
 
-    power_on();
     bench.phase("lane ready: streams shared between ports");
     bench.random_streams(4, 8);
     cfg_flush();
@@ -2691,7 +2769,8 @@ module fhr_tb;
     wait_cycles(6000);
     bench.stop_traffic();
     wait_delivered(20000);
-    finish_run();
+    for (int l = 0; l < 8; l++) bench.lane_ready_percent[l] = 100;
+    for (int p = 0; p < 8; p++) bench.traffic_vlan_percent[p] = 0;
   endtask
 
   // ---------------------------------------------------------------------
@@ -2898,6 +2977,8 @@ module fhr_tb;
 
   task automatic test_carriers();
     power_on();
+    lane_ready_phases();
+
     bench.phase("carriers: every port on two carriers of every lane");
     for (int p = 0; p < 8; p++) begin
       bench.traffic_streams[p].delete();
@@ -3289,6 +3370,243 @@ module fhr_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Short frames and cut configuration messages
+  // ---------------------------------------------------------------------
+
+  // Longest wait of port 3's messages behind a message of port 0 on their shared queue
+  localparam int HOLD_UP_LIMIT = 400;
+
+  // Port 0 must never be held off, and every message must be on its lane within the window
+  task automatic short_window(string what, int window);
+    longint undelivered;
+    longint hold_up;
+    wait_cycles(window);
+    undelivered = bench.expected_beats - bench.delivered_beats;
+    hold_up = bench.port_delay(3);
+    bench.note($sformatf("%s: port 0 held off for %0d MAC cycles, %0d beats not on their lanes after %0d cycles, port 3 held up to %0d cycles",
+                         what, bench.stall_cycles[0], undelivered, window, hold_up));
+    if (bench.stall_cycles[0] != 0 || undelivered != 0 || hold_up > HOLD_UP_LIMIT) begin
+      bench.fail($sformatf("%s: port 0 held off for %0d MAC cycles, %0d beats not on their lanes after %0d cycles, port 3's messages held up to %0d cycles; expected 0, 0 and at most %0d",
+                           what, bench.stall_cycles[0], undelivered, window, hold_up, HOLD_UP_LIMIT));
+    end
+  endtask
+
+  // Port 0 sends three writes to port 2's stream table, the last one cut after its address by
+  // tlast, or two bytes into its data by mac0_rst_n. No write may land and no reply may come.
+  task automatic short_config_round(bit cut);
+    Frame frame;
+    int waited = 0;
+    bench.cfg_write(2, REG_STREAM + 'h40, bench.stream_entry(1'b0, 8'hE0, 5, 9));
+    bench.cfg_write(2, REG_STREAM + 'h41, bench.stream_entry(1'b1, 8'hE1, 5, 10));
+    bench.cfg_write(2, REG_STREAM + 'h42, bench.stream_entry(1'b1, 8'hE2, 6, 11));
+    frame = bench.discarded_message(3, cut);
+    if (cut) begin
+      frame.beat_gap = 40;
+    end else begin
+      while (frame.data.size() > 14 + 8 + 16 + 4) void'(frame.data.pop_back());
+    end
+    bench.send(0, frame);
+
+    // Six tagged beats hold message bytes 0 to 29, so command 2 lacks its last two bytes
+    if (cut) begin
+      while (frame.sent_beats < 6) begin
+        @(posedge mac_clk[0]);
+        waited++;
+        if (waited > 1000) bench.fail("bench: port 0 did not send 6 beats of the configuration message");
+      end
+      repeat (16) @(posedge mac_clk[0]);
+      mac_reset_pulse(0, 8);
+    end
+    wait_port_idle(0, 2000);
+    wait_cycles(300);
+    bench.note($sformatf("no reply to the message %s", cut ? string'("cut by mac0_rst_n") : string'("ended by tlast")));
+
+    // The next whole message is executed, and the rows are as they were
+    bench.cfg_write(2, REG_STREAM + 'h43, bench.stream_entry(1'b1, 8'hE3, 4, 8));
+    for (int i = 'h40; i <= 'h43; i++) bench.cfg_read(2, REG_STREAM + i);
+    bench.cfg_read(0, REG_COUNTERS + (cut ? MAC_RESET_CUTS : SHORT_FRAMES));
+    bench.cfg_read(TARGET_TOP, REG_MSG_DISCARDS);
+    cfg_flush();
+
+    // The live stream at row 0x42 is still forwarded
+    bench.send(2, bench.iq_frame(2, 'h42, 90));
+    wait_delivered(2000);
+  endtask
+
+  // Frame of a one-beat message, without Ethernet padding
+  function automatic Frame one_beat_frame(int port, int index);
+    Fields fields = bench.stream_fields(port, index, 4);
+    fields.frame_length = 22;
+    return bench.make_frame(port, fields);
+  endfunction
+
+  task automatic wait_senders();
+    for (int p = 1; p < 8; p++) wait_port_idle(p, 8000);
+    wait_cycles(40);
+  endtask
+
+  // Fill the queues of lane 0 while it is stopped, the last queue only after the others, then
+  // release it. The last queue's writes leave the opposite end bits in every slot of the others.
+  task automatic end_bit_round(int last_queue, bit others_single);
+    bench.lane_ready_percent[0] = 0;
+    for (int c = 0; c < 16; c++) begin
+      if (c != last_queue) begin
+        if (others_single) begin
+          for (int i = 0; i < 64; i++) bench.send(1 + (c + i) % 7, one_beat_frame(1 + (c + i) % 7, 'hB0 + c));
+        end else begin
+          bench.send(1 + c % 7, bench.iq_frame(1 + c % 7, 'hB0 + c, 508));
+        end
+      end
+    end
+    wait_senders();
+    if (others_single) begin
+      bench.send(1, bench.iq_frame(1, 'hB0 + last_queue, 508));
+    end else begin
+      for (int i = 0; i < 64; i++) bench.send(1 + i % 7, one_beat_frame(1 + i % 7, 'hB0 + last_queue));
+    end
+    wait_senders();
+    bench.lane_ready_percent[0] = 100;
+    wait_delivered(8000);
+  endtask
+
+  // Fill every queue of every lane with a 61-beat message and three of one beat, from one port
+  // each. The last write of every bank's column then ends a message and no other write of it
+  // does. Queue c starts c slots on, so that queues differ in the slots of their ends.
+  task automatic end_bit_row_round();
+    for (int l = 0; l < 8; l++) begin
+      for (int c = 0; c < 16; c++) begin
+        repeat (c) bench.send(1 + (c + l) % 7, one_beat_frame(1 + (c + l) % 7, 16 * l + c));
+      end
+    end
+    wait_delivered(8000);
+    for (int l = 0; l < 8; l++) bench.lane_ready_percent[l] = 0;
+    for (int l = 0; l < 8; l++) begin
+      for (int c = 0; c < 16; c++) begin
+        bench.send(1 + (c + l) % 7, bench.iq_frame(1 + (c + l) % 7, 16 * l + c, 484));
+        repeat (3) bench.send(1 + (c + l) % 7, one_beat_frame(1 + (c + l) % 7, 16 * l + c));
+      end
+    end
+    wait_senders();
+    for (int l = 0; l < 8; l++) bench.lane_ready_percent[l] = 100;
+    wait_delivered(8000);
+  endtask
+
+  // Port 0 and lane 0 carry the cases, as the partition's mutants are placed in u_port0
+  task automatic test_short();
+    Fields fields;
+    Frame long_frame;
+    int waited;
+
+    power_on();
+    bench.phase("short: stream table");
+    bench.set_stream(0, 'h50, 8'h91, 0, 6);
+    bench.set_stream(3, 'h50, 8'h93, 0, 6);
+    bench.set_stream(0, 'h51, 8'h92, 1, 2);
+    bench.set_stream(2, 'h42, 8'h5C, 4, 7);
+    bench.set_stream(0, 'h42, 8'h5D, 4, 8);
+    for (int p = 1; p < 8; p++) begin
+      for (int c = 0; c < 16; c++) bench.set_stream(p, 'hB0 + c, 8'(16 * p + c), 0, c);
+    end
+    for (int l = 0; l < 8; l++) begin
+      for (int c = 0; c < 16; c++) bench.set_stream(1 + (c + l) % 7, 16 * l + c, 8'(16 * l + c), l, c);
+    end
+    cfg_flush();
+
+    // Port 0 runs at line rate to lane 1, except for one short frame on port 3's queue
+    bench.phase("short: a 64-byte frame stating 65,535 bytes among line-rate frames on port 0, port 3 on the same queue");
+    bench.stall_cycles[0] = 0;
+    bench.delivery_max[3] = 0;
+    bench.count_stalls = 1;
+    repeat (3) bench.send(0, bench.iq_frame(0, 'h51, 200));
+    fields = bench.stream_fields(0, 'h50, 65535);
+    fields.frame_length = 64;
+    bench.send_fields(0, fields);
+    repeat (10) bench.send(0, bench.iq_frame(0, 'h51, 200));
+    repeat (8) bench.send(3, bench.iq_frame(3, 'h50, 120), 20);
+    short_window("short frame", 2000);
+    bench.count_stalls = 0;
+    wait_delivered(20000);
+
+    bench.phase("short: mac0_rst_n cuts a message of 8,004 bytes, port 3 on the same queue");
+    long_frame = bench.iq_frame(0, 'h50, 8000);
+    bench.send(0, long_frame);
+    repeat (8) bench.send(0, bench.iq_frame(0, 'h51, 200));
+    while (long_frame.sent_beats < 40) @(posedge core_clk);
+    fork
+      mac_reset_pulse(0, 6);
+    join_none
+    while (mac_rst_n[0] !== 1'b0) @(posedge core_clk);
+    repeat (6) bench.send(3, bench.iq_frame(3, 'h50, 120), 20);
+    waited = 0;
+    while (!bench.port_live[0]) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 200) bench.fail("rx0_tready did not rise within 200 cycles of the MAC reset");
+    end
+    bench.stall_cycles[0] = 0;
+    bench.delivery_max[3] = 0;
+    bench.count_stalls = 1;
+    short_window("MAC reset cut", 800);
+    bench.count_stalls = 0;
+    wait_delivered(20000);
+
+    // The parser closes the cut message in a tail beat that waits for the sender
+    bench.phase("short: mac0_rst_n cuts a message held behind stopped lane 0");
+    bench.lane_ready_percent[0] = 0;
+    long_frame = bench.iq_frame(0, 'h50, 2000);
+    bench.send(0, long_frame);
+    waited = 0;
+    while (bench.stall_run[0] < 30) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 3000) bench.fail("bench: port 0 was not held off behind stopped lane 0");
+    end
+    mac_reset_pulse(0, 6);
+    wait_cycles(100);
+    bench.lane_ready_percent[0] = 100;
+    wait_delivered(4000);
+
+    // A tail beat that holds the stated end but lacks its last byte, often waiting for the sender
+    bench.phase("short: frames one byte short in their tail beat, behind a slow lane 0");
+    bench.lane_ready_percent[0] = 15;
+    repeat (40) begin
+      fields = bench.stream_fields(0, 'h50, 38);
+      fields.frame_length = 55;
+      bench.send_fields(0, fields);
+    end
+    wait_delivered(8000);
+    bench.lane_ready_percent[0] = 100;
+
+    bench.phase("short: end bits of every slot, set and cleared on lane 0, ending every bank column on every lane");
+    end_bit_round(15, 1);
+
+    // Move every tail on by one slot, so that no long message ends in the same slot twice
+    for (int c = 0; c < 16; c++) bench.send(1 + c % 7, one_beat_frame(1 + c % 7, 'hB0 + c));
+    wait_delivered(2000);
+    end_bit_round(0, 0);
+    end_bit_row_round();
+
+    bench.phase("short: configuration message ended by tlast after a command's address");
+    short_config_round(0);
+
+    bench.phase("short: configuration message cut by mac0_rst_n within a command's data");
+    short_config_round(1);
+
+    // One byte past 8 commands needs a ninth credit, so the message is discarded and its beats flow
+    bench.phase("short: configuration message of 8 commands and one byte more");
+    for (int i = 0; i < 8; i++) bench.cfg_write(2, REG_STREAM + 'h40 + i, 32'hFFFF_FFFF);
+    bench.config_tail.push_back(OP_WRITE);
+    bench.send(0, bench.discarded_message(8));
+    bench.config_tail.delete();
+    bench.send(0, bench.iq_frame(0, 'h42, 40));
+    wait_delivered(2000, 300);
+    for (int i = 0; i < 8; i++) bench.cfg_read(2, REG_STREAM + 'h40 + i);
+    bench.cfg_read(TARGET_TOP, REG_MSG_DISCARDS);
+    cfg_flush();
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------
 
@@ -3306,13 +3624,13 @@ module fhr_tb;
       "first_frame": test_first_frame();
       "parser":     test_parser();
       "config":     test_config();
-      "lane_ready": test_lane_ready();
       "burst":      test_burst();
       "random":     test_random();
       "queues":     test_queues();
       "carriers":   test_carriers();
       "lock_fairness": test_lock_fairness();
       "frames":     test_frames();
+      "short":      test_short();
       default:      bench.fail($sformatf("unknown test %s", test_name));
     endcase
   end

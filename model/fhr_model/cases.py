@@ -9,7 +9,7 @@ from . import config
 from .config import matches
 from .router import Router
 
-TOP_NAMES = {"ID", "LAT_MAX", "VENDOR_DROPS", "CMD_ERRORS"}
+TOP_NAMES = {"ID", "LAT_MAX", "VENDOR_DROPS", "CMD_ERRORS", "MSG_DISCARDS"}
 
 
 def number(text):

@@ -30,9 +30,12 @@ COUNTER_BASE = 0x200
 PORT_ADDRESS = {name: COUNTER_BASE + i for i, name in enumerate(PORT_COUNTERS)}
 
 # Top map
-TOP_ADDRESS = {"ID": 0x000, "LAT_MAX": 0x001, "VENDOR_DROPS": 0x002, "CMD_ERRORS": 0x003}
+TOP_ADDRESS = {"ID": 0x000, "LAT_MAX": 0x001, "VENDOR_DROPS": 0x002, "CMD_ERRORS": 0x003, "MSG_DISCARDS": 0x004}
 CREDIT_BASE = 0x100
 LOCK_BASE = 0x200
+
+# Longest message that the decoder holds whole: header, reserved word and 8 commands
+MESSAGE_LIMIT = 72
 
 
 def credit_address(lane, carrier):

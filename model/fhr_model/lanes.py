@@ -4,6 +4,7 @@ from collections import defaultdict
 from dataclasses import dataclass, field
 
 from .frames import Beat, pack_beats
+from .parser import short_end
 
 CARRIERS = 16
 
@@ -15,6 +16,7 @@ class LaneMessage:
     message: bytes
     sent: bytes = None
     guaranteed: int = 0
+    stated: int = 0
 
     @property
     def cut(self):
@@ -23,24 +25,20 @@ class LaneMessage:
     def beats(self):
         return pack_beats(self.message, tdest=self.carrier)
 
+    def cut_at(self, point):
+        return self.sent[:point] + bytes(short_end(point, self.stated) - point)
+
+    def forms(self):
+        # Any cut point from the guaranteed bytes to the bytes the MAC sent
+        if not self.cut:
+            return [self.message]
+        return [self.cut_at(point) for point in range(self.guaranteed, len(self.sent) + 1)]
+
     def accepts(self, observed):
-        if len(observed) != len(self.message):
-            return False
-        return self.starts_with(observed)
+        return any(observed == form for form in self.forms())
 
     def starts_with(self, partial):
-        if len(partial) > len(self.message):
-            return False
-        if not self.cut:
-            return self.message.startswith(partial)
-        if self.sent.startswith(partial):
-            return True
-
-        # Any cut point from the guaranteed bytes to the bytes the MAC sent
-        for point in range(self.guaranteed, len(self.sent) + 1):
-            if partial[:point] == self.sent[:point] and not any(partial[point:]):
-                return True
-        return False
+        return any(form.startswith(partial) for form in self.forms())
 
 
 @dataclass

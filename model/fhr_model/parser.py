@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass
 
-from .frames import ETHERTYPE_ECPRI, ETHERTYPE_VLAN, MSG_CONFIG, MSG_IQ_DATA, MSG_RT_CONTROL
+from .frames import BEAT_BYTES, ETHERTYPE_ECPRI, ETHERTYPE_VLAN, MSG_CONFIG, MSG_IQ_DATA, MSG_RT_CONTROL
 
 UNTAGGED_START = 14
 TAGGED_START = 18
@@ -69,10 +69,15 @@ def parse_frame(frame):
     result.eaxc_id = int.from_bytes(frame[start + 4:start + 6], "big")
     result.sequence = frame[start + 6]
 
-    # Trim padding or pad a short frame
+    # Trim padding. A short frame's message ends in the beat of its last byte,
+    # or at the stated end, with zero bytes after the last byte received.
     length = 4 + result.payload_size
     present = frame[start:start + length]
     result.short = len(present) < length
     result.trimmed = max(0, len(frame) - start - length)
-    result.message = present + bytes(length - len(present))
+    result.message = present + bytes(short_end(len(present), length) - len(present))
     return result
+
+
+def short_end(present, length):
+    return min(length, -(-present // BEAT_BYTES) * BEAT_BYTES)

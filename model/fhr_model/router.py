@@ -87,6 +87,7 @@ class Router:
             port.counters = dict.fromkeys(PORT_COUNTERS, 0)
         self.vendor_drops = 0
         self.command_errors = 0
+        self.message_discards = 0
         self.lane_beats_since_clear = False
 
     def mac_reset(self, port, frame=None, sent=0, reached=None):
@@ -107,8 +108,9 @@ class Router:
                 outcomes[count] = None
                 continue
             parsed, route = self._classify(port, frame[:count])
-            config_bytes = parsed.message if parsed.outcome == FORWARD and not parsed.is_stream and port == 0 else None
-            outcomes[count] = (parsed.outcome, route, parsed.short, config_bytes)
+            vendor = parsed.outcome == FORWARD and not parsed.is_stream and port != 0
+            vendor_beats = -(-len(parsed.message) // BEAT_BYTES) if vendor else None
+            outcomes[count] = (parsed.outcome, route, parsed.short, vendor_beats)
         if len(set(outcomes.values())) > 1:
             raise TimingDependent(
                 f"MAC reset after {sent} bytes: the outcome depends on the beats lost in the staging FIFO, "
@@ -123,7 +125,7 @@ class Router:
         if not parsed.short:
             return self._forward(port, parsed, route)
 
-        # Cut message, zero from the first lost byte
+        # Cut message, which ends in the beat of the last byte that reached the parser
         present = frame[parsed.start:counts[-1]]
         guaranteed = counts[0] - parsed.start
         parsed.short = False
@@ -176,9 +178,15 @@ class Router:
                 state.count("SEQ_ERRORS")
             result.lane, result.carrier = route
             self.lanes[result.lane][-1].messages.append(
-                LaneMessage(port, result.carrier, parsed.message, sent=sent, guaranteed=guaranteed)
+                LaneMessage(port, result.carrier, parsed.message, sent=sent, guaranteed=guaranteed,
+                            stated=4 + parsed.payload_size)
             )
             self.lane_beats_since_clear = True
+        elif port == 0 and (parsed.short or result.cut or 4 + parsed.payload_size > config.MESSAGE_LIMIT):
+            # The decoder discards a cut message, and one too long to hold, whole
+            for name in own:
+                state.count(name)
+            self.message_discards = bump(self.message_discards)
         elif port == 0:
             commands = config.message_commands(parsed.message)
             result.replies = self._execute(commands, own)
@@ -281,6 +289,11 @@ class Router:
                 self.command_errors = 0
                 return config.REPLY_WRITE
             return self.command_errors
+        if address == config.TOP_ADDRESS["MSG_DISCARDS"]:
+            if writing:
+                self.message_discards = 0
+                return config.REPLY_WRITE
+            return self.message_discards
         if config.CREDIT_BASE <= address < config.CREDIT_BASE + LANES * CARRIERS:
             return config.REPLY_WRITE if writing else QUEUE_CREDITS
         if config.LOCK_BASE <= address < config.LOCK_BASE + LANES * CARRIERS:

@@ -17,6 +17,7 @@ ID = 0x000
 LAT_MAX = 0x001
 VENDOR_DROPS = 0x002
 CMD_ERRORS = 0x003
+MSG_DISCARDS = 0x004
 
 
 def execute(router, *commands):
@@ -64,7 +65,7 @@ def test_counter_cleared_by_any_write(router):
         read(6, 0x300),
         read(6, 0xFFFF),
         write(2, 0x20A, 1),
-        read(TOP, 0x004),
+        read(TOP, 0x005),
         read(TOP, 0x0FF),
         read(TOP, 0x180),
         read(TOP, 0x280),
@@ -105,9 +106,19 @@ def test_replies_in_order(router):
     assert router.replies[-8:] == [0] * 4 + [0x007, 0x107, 0x207, 0x307]
 
 
-def test_more_than_eight_commands_executed(router):
-    commands = [write(0, i, i) for i in range(12)] + [read(0, 11)]
-    assert execute(router, *commands) == [0] * 12 + [11]
+def test_eight_commands_executed(router):
+    commands = [write(0, i, i) for i in range(7)] + [read(0, 6)]
+    assert execute(router, *commands) == [0] * 7 + [6]
+    assert router.message_discards == 0
+
+
+@pytest.mark.parametrize("extra", [0, 1, 7])
+def test_longer_message_discarded(router, extra):
+    commands = [write(0, i, i + 1) for i in range(8 + (extra == 0))]
+    result = router.receive(0, partial_commands(4 + 8 * len(commands) + extra, commands))
+    assert result.forwarded and result.replies == [] and router.replies == []
+    assert router.ports[0].stream.entries[:9] == [0] * 9
+    assert execute(router, read(TOP, MSG_DISCARDS), write(TOP, MSG_DISCARDS, 5), read(TOP, MSG_DISCARDS)) == [1, 0, 0]
 
 
 def test_vendor_message_on_other_ports(router):
@@ -151,15 +162,16 @@ def test_latency_reading(router):
     assert execute(router, read(TOP, LAT_MAX)) == [0]
 
 
-def test_short_configuration_message(router):
-    frame = config_frame([write(0, 0x005, 0x8000_0001), read(0, 0x005)])
+@pytest.mark.parametrize("present", [8, 16, 20, 23])
+def test_short_configuration_message_discarded(router, present):
+    frame = config_frame([write(0, 0x005, 0x8000_0001), write(0, 0x006, 0x8000_0002)])
+    result = router.receive(0, frame[:14 + present])
+    assert result.forwarded and result.replies == [] and router.replies == []
+    assert router.ports[0].stream.entries[5:7] == [0, 0]
+    assert router.counters(0)["SHORT_FRAMES"] == 1
 
-    # Missing command is all zeros, an unknown opcode
-    assert router.receive(0, frame[:14 + 16]).replies == [0, REPLY_ERROR]
-
-    # Partly present command reads STREAM[0], its address bytes being zero
-    assert router.receive(0, frame[:14 + 16 + 3]).replies == [0, 0]
-    assert router.counters(0)["SHORT_FRAMES"] == 2
+    # The next whole message is executed
+    assert execute(router, read(TOP, MSG_DISCARDS), read(0, 0x005)) == [1, 0]
 
 
 def test_configuration_sequence_write_seen_by_next_message(router):

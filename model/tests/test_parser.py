@@ -50,15 +50,21 @@ def test_padding_trimmed(router):
     assert router.counters(0)["SHORT_FRAMES"] == 0
 
 
-@pytest.mark.parametrize("present", [8, 9, 15, 16, 17, 40, 99])
-def test_short_frame_padded(router, present):
+@pytest.mark.parametrize(
+    "present, forwarded, last_keep",
+    [(8, 8, 0xFF), (9, 16, 0xFF), (15, 16, 0xFF), (16, 16, 0xFF), (17, 24, 0xFF), (40, 40, 0xFF), (99, 100, 0x0F)],
+)
+def test_short_frame_ends_in_its_last_beat(router, present, forwarded, last_keep):
     message = stream_message(EAXC, 3, pattern(92, 5))
     frame = ethernet_frame(message, pad=False)[:14 + present]
     result = ingress(router, frame)
-    print(f"frame ends after {present} of {len(message)} message bytes")
+    beats = [b for b in router.lane_beats(LANE) if b.tkeep]
+    print(f"frame ends after {present} of {len(message)} message bytes: {len(beats)} beats")
 
     assert result.forwarded and result.short
-    assert result.message == message[:present] + bytes(len(message) - present)
+    assert result.message == message[:present] + bytes(forwarded - present)
+    assert len(beats) == -(-forwarded // 8) and beats[-1].tlast and beats[-1].tkeep == last_keep
+    assert not any(b.tlast for b in beats[:-1])
     counters = router.counters(0)
     assert (counters["RX_FRAMES"], counters["FWD_FRAMES"], counters["SHORT_FRAMES"]) == (1, 1, 1)
 
@@ -67,8 +73,16 @@ def test_short_frame_with_vlan(router):
     message = stream_message(EAXC, 3, pattern(30))
     frame = ethernet_frame(message, vlan=7, pad=False)[:18 + 20]
     result = ingress(router, frame)
-    assert result.short and len(result.message) == len(message)
-    assert result.message[20:] == bytes(len(message) - 20)
+    assert result.short and result.message == message[:20] + bytes(4)
+
+
+def test_short_frame_stating_65535_bytes(router):
+    message = stream_message(EAXC, 3, pattern(42), payload_size=0xFFFF)
+    frame = ethernet_frame(message, pad=False)[:64]
+    result = ingress(router, frame)
+    beats = [b for b in router.lane_beats(LANE) if b.tkeep]
+    assert result.short and result.message == message[:50] + bytes(6)
+    assert len(beats) == 7 and beats[-1].tlast and beats[-1].tkeep == 0xFF
 
 
 def bad_header(**header):

@@ -80,7 +80,7 @@ def test_mac_reset_closes_message(router):
     print(f"cut message: {len(result.message)} bytes, {result.message.count(0)} zero bytes")
 
     assert result.forwarded and result.cut and not result.short
-    assert result.message == message[:286] + bytes(len(message) - 286)
+    assert result.message == message[:286] + bytes(2)
     counters = router.counters(6)
     assert (counters["RX_FRAMES"], counters["FWD_FRAMES"], counters["MAC_RESET_CUTS"], counters["SHORT_FRAMES"]) == (
         1,
@@ -92,9 +92,10 @@ def test_mac_reset_closes_message(router):
 
     # Up to 12 beats lost in the staging FIFO move the cut point earlier
     item = router.lane_messages(1)[0]
-    earlier = message[:286 - 96] + bytes(len(message) - 286 + 96)
+    earlier = message[:286 - 96] + bytes(2)
     assert item.accepts(earlier) and item.accepts(result.message)
-    assert not item.accepts(message[:286 - 104] + bytes(len(message) - 286 + 104))
+    assert not item.accepts(message[:286 - 104] + bytes(2))
+    assert not item.accepts(message[:286] + bytes(len(message) - 286))
     assert not item.accepts(message)
     beats = null_transfers() + pack_beats(earlier, tdest=3)
     assert router.check_lane(1, beats) == []
@@ -105,9 +106,9 @@ def test_mac_reset_with_known_parser_bytes(router):
     message = stream_message(0x0A0B, 0, pattern(492))
     result = router.mac_reset(6, ethernet_frame(message), sent=300, reached=22)
     assert result.forwarded and result.cut
-    assert result.message == message[:8] + bytes(len(message) - 8)
+    assert result.message == message[:8]
     assert router.lane_messages(1)[0].accepts(result.message)
-    assert not router.lane_messages(1)[0].accepts(message[:16] + bytes(len(message) - 16))
+    assert not router.lane_messages(1)[0].accepts(message[:16])
 
 
 @pytest.mark.parametrize("reached", [1, 8, 13, 14, 21])
@@ -172,12 +173,13 @@ def test_mac_reset_cuts_configuration_message(router):
     commands = [write(0, 0x005, 0x8000_0005), read(0, 0x005), read(8, 0x000)]
     result = router.mac_reset(0, config_frame(commands), sent=48, reached=32)
 
-    # Command 1 keeps its opcode and target, command 2 is all zero bytes
+    # Command 1 has its opcode and target only, and the whole message is discarded
     print(f"replies {[hex(r) for r in result.replies]}")
     assert result.forwarded and result.cut
-    assert result.replies == [0, 0, REPLY_ERROR]
-    assert router.ports[0].stream.entries[5] == 0x8000_0005
+    assert result.replies == [] and router.replies == []
+    assert router.ports[0].stream.entries[5] == 0
     assert router.counters(0)["MAC_RESET_CUTS"] == 1 and router.counters(0)["SHORT_FRAMES"] == 0
+    assert router.register(8, 0x004) == 1
 
 
 def test_every_frame_counted_once(router):
