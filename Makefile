@@ -24,10 +24,10 @@ test-function: bench model-test
 
 test-flow: early check-floorplan-port check-floorplan-selftest
 
-# Bench and mutants at both levels
+# Bench, mutants and coverage at both levels
 bench:
-	signoff run signoff/fhr_port.toml --only lock,design,bench,mutants -j 8 --out build/signoff/test_fhr_port
-	signoff run signoff/fhr_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/test_fhr_top
+	signoff run signoff/fhr_port.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/test_fhr_port
+	signoff run signoff/fhr_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/test_fhr_top
 
 # Reference model
 model-test:
@@ -38,10 +38,12 @@ platform:
 	$(MAKE) --no-print-directory -f flow/platform.mk platform
 
 # Partition and top stages
-port-synth port-floorplan port-pdn port-gp port-place port-scan port-cts port-global-route port-route port-finish:
+port-synth port-floorplan port-pdn port-gp port-place port-scan port-cts port-global-route port-route port-finish \
+  port-scan-shift:
 	$(port_flow) $@
 
-top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-global-route top-route top-finish:
+top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-global-route top-route top-finish \
+  top-scan-shift:
 	$(top_flow) $@
 
 synth: port-synth top-synth
@@ -80,10 +82,15 @@ views: top-finish
 	done
 	ls -l build/views/fhr_port build/views/fhr_top
 
-# Every level from its sources to GDS, the sign-off command at each level, and the project's own checks
+# Every level from its sources to GDS, the sign-off command at each level, and the project's own checks.
+# Every step runs, and the target fails at the end if any of them failed.
 signoff: views
-	signoff run signoff/fhr_port.toml -j 8 --out build/signoff/fhr_port
-	signoff run signoff/fhr_top.toml -j 8 --out build/signoff/fhr_top
+	status=0; \
+	signoff run signoff/fhr_port.toml -j 8 --out build/signoff/fhr_port || status=1; \
+	signoff run signoff/fhr_top.toml -j 8 --out build/signoff/fhr_top || status=1; \
+	$(MAKE) --no-print-directory -k port-scan-shift top-scan-shift four-state vt-share flat-timing \
+	  check-floorplan-top || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: some steps failed"; fi; exit $$status
 
 clean:
 	rm -rf build/*

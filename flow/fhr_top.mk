@@ -120,12 +120,14 @@ top-cts: top-scan
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/cts.tcl && $(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/cts_partitions.tcl"
 
 # Global route with repair on its parasitics. It fails on overflow, or on timing too far off to
-# route in detail.
+# route in detail unless ROUTE_DIRTY is 1.
+ROUTE_DIRTY ?= 0
+
 top-global-route: top-cts
 	$(TOP_STAGE) --stamp $(TOP_BUILD)/7_1_global_route.stamp \
 	  --inputs $(TOP_BUILD)/6_cts.stamp flow/fhr_top/global_route.tcl $(TOP_CORNER_FILES) \
 	  --outputs $(TOP_BUILD)/7_1_global_route.odb -- \
-	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/global_route.tcl"
+	  "$(TOP_ENV) ROUTE_DIRTY=$(ROUTE_DIRTY) $(TOP_OPENROAD) flow/fhr_top/global_route.tcl"
 
 # Detailed route. It fails on any marker that the router leaves.
 top-route: top-global-route
@@ -170,3 +172,33 @@ top-handoff-views: top-finish
 	  $(TOP_ENV) VIEW_DESIGN=fhr_top VIEW_DB=$(TOP_BUILD)/final.odb VIEW_SPEF=$(TOP_BUILD)/final.spef \
 	  VIEW_SDC=flow/fhr_top/views.sdc VIEW_MACROS=$(PORT_VIEWS) VIEW_DIR=$(HANDOFF)/fhr_top VIEW_CORNER=\$$corner \
 	  $(TOP_OPENROAD) flow/common/views.tcl || exit 1; done"
+
+.PHONY: top-scan-shift top-scan-shift-selftest
+
+# Shift a pattern through the top's own chains 32 to 39, with the partitions as black boxes, and check
+# the partitions' chains from port to partition pin. Another database can be given with TOP_SCAN_DB.
+TOP_SCAN_DB ?= $(TOP_BUILD)/final.odb
+ifeq ($(origin TOP_SCAN_DB),command line)
+top-scan-shift: platform
+else
+top-scan-shift: top-finish
+endif
+	cd $(FLOW_ROOT) && python3 scripts/scan_shift_sim.py --odb $(TOP_SCAN_DB) --top fhr_top \
+	  --first-chain 32 --chains 8 --partition fhr_port --lef $(PORT_VIEWS)/fhr_port.lef \
+	  --manifest $(TOP_BUILD)/scan_chains.txt --work build/scan_shift/fhr_top
+
+# The bad case feeds one partition chain through a NAND gate and leaves another unconnected at the
+# partition's output, which the link check must fail while the top's own chains still shift
+top-scan-shift-selftest: platform
+	cd $(FLOW_ROOT) && mkdir -p $(TOP_BUILD)/logs && python3 scripts/scan_shift_sim.py \
+	  --netlist tests/cases/scan_shift_top_link_through_nand.v --top scan_shift_top_case \
+	  --first-chain 4 --chains 2 --partition scan_case_partition --lef tests/cases/scan_shift_case_partition.lef \
+	  --work build/scan_shift/top_selftest > $(TOP_BUILD)/logs/top-scan-shift-selftest.log; \
+	  status=$$?; cat $(TOP_BUILD)/logs/top-scan-shift-selftest.log; test $$status -eq 1
+	cd $(FLOW_ROOT) && log=$(TOP_BUILD)/logs/top-scan-shift-selftest.log \
+	  && grep -q 'link scan_in\[2\] -> u_port1/scan_in\[0\]: FAIL, .*NAND2' $$log \
+	  && grep -q 'link u_port1/scan_out\[1\] -> scan_out\[3\]: FAIL' $$log \
+	  && grep -q 'link u_port0/scan_out\[1\] -> scan_out\[1\]: PASS, stages 1, inversions 1' $$log \
+	  && grep -q '8 links checked: 2 broken' $$log \
+	  && grep -q 'chain 4: PASS' $$log && grep -q 'chain 5: PASS' $$log
+	@echo "top-scan-shift-selftest: the link check failed the two bad links and passed the rest, as it must"

@@ -18,9 +18,10 @@ KIT_MODELS = ["AO", "INVBUF", "OA", "SIMPLE"]
 # Cells that pass a chain along between flops, with whether they invert
 PASSING = [(re.compile(r"^(BUF|HB)\w*_ASAP7_75t_[RL]$"), False), (re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_[RL]$"), True)]
 
-# Ports held during shift, as the tester holds them
-HELD = {"scan_en": 1, "test_mode": 1, "core_rst_n": 1, "mac_rst_n": 1}
-CLOCKS = ["core_clk", "mac_clk"]
+# Ports held during shift, as the tester holds them, with every reset released
+HELD = {"scan_en": 1, "test_mode": 1}
+RESET = re.compile(r"^\w*rst_n$")
+CLOCK = re.compile(r"^(core|mac\d*)_clk$")
 
 # Models of the kit's sequential cells. The kit's own models use specify constructs that Icarus
 # rejects, so these follow the Liberty functions. Outputs change in the nonblocking region, so a
@@ -67,6 +68,7 @@ class Netlist:
         if not match:
             raise ValueError(f"no module {top} in {path}")
         self.ports = {}
+        self.bits = {}
         self.instances = {}
         self.aliases = {}
         body = match.group(1)
@@ -91,6 +93,11 @@ class Netlist:
         names = bus.group(3) if bus else rest
         for name in names.split(","):
             self.ports[net_name(name)] = (direction, width)
+            if bus:
+                low = min(int(bus.group(1)), int(bus.group(2)))
+                self.bits[net_name(name)] = [f"{net_name(name)}[{low + index}]" for index in range(width)]
+            else:
+                self.bits[net_name(name)] = [net_name(name)]
 
     def add_instance(self, statement):
         match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, flags=re.S)
@@ -157,18 +164,36 @@ def read_pin_directions(lef_files):
     return directions
 
 
-def trace_chains(netlist, directions, chains):
-    """Follow each chain from scan_in[k] through buffers, inverters and flops to scan_out[k]."""
+def pin_direction(directions, cell, pin):
+    pins = directions.get(cell, {})
+    return pins.get(pin) or pins.get(pin.split("[")[0])
+
+
+def find_loads(netlist, directions):
     loads = defaultdict(list)
     for name, (cell, connections) in netlist.instances.items():
         for pin, net in connections.items():
-            if directions.get(cell, {}).get(pin.split("[")[0]) == "INPUT":
+            if pin_direction(directions, cell, pin) == "INPUT":
                 loads[netlist.resolve(net)].append((name, cell, pin))
-    scan_outputs = {netlist.resolve(f"scan_out[{chain}]"): f"scan_out[{chain}]" for chain in range(chains)}
+    return loads
 
-    def output_pin(cell, connections):
-        pins = [pin for pin in connections if directions.get(cell, {}).get(pin) == "OUTPUT"]
-        return connections[pins[0]] if len(pins) == 1 else None
+
+def output_net(directions, cell, connections):
+    pins = [pin for pin in connections if pin_direction(directions, cell, pin) == "OUTPUT"]
+    return connections[pins[0]] if len(pins) == 1 else None
+
+
+def passing_inversion(cell):
+    for pattern, inverts in PASSING:
+        if pattern.match(cell):
+            return inverts
+    return None
+
+
+def trace_chains(netlist, directions, chains):
+    """Follow each chain from scan_in[k] through buffers, inverters and flops to scan_out[k]."""
+    loads = find_loads(netlist, directions)
+    scan_outputs = {netlist.resolve(f"scan_out[{chain}]"): f"scan_out[{chain}]" for chain in chains}
 
     def next_stops(net):
         # Every scan input or output port reached through buffers and inverters, with its inversion
@@ -188,13 +213,13 @@ def trace_chains(netlist, directions, chains):
                     continue
                 for pattern, inverts in PASSING:
                     if pattern.match(cell):
-                        out = output_pin(cell, netlist.instances[name][1])
+                        out = output_net(directions, cell, netlist.instances[name][1])
                         if out:
                             frontier.append((netlist.resolve(out), inverted != inverts, depth + 1))
         return found
 
-    traced = []
-    for chain in range(chains):
+    traced = {}
+    for chain in chains:
         flops = []
         inversions = 0
         problem = None
@@ -221,8 +246,66 @@ def trace_chains(netlist, directions, chains):
             if net is None:
                 problem = f"{name} has no QN net"
                 break
-        traced.append({"flops": flops, "inverting": inversions % 2 == 1, "problem": problem})
+        traced[chain] = {"flops": flops, "inverting": inversions % 2 == 1, "problem": problem}
     return traced
+
+
+def trace_links(netlist, directions, partition):
+    """Check that each partition scan pin is wired to its top port through buffers and inverters alone.
+
+    Top chain n * p + k is chain k of instance u_portp, for n chains per partition. Every net on a link
+    must have exactly one load, so a branch to any other pin counts as a fault."""
+    loads = find_loads(netlist, directions)
+    for name, (direction, _) in netlist.ports.items():
+        if direction != "output":
+            continue
+        for bit in netlist.bits[name]:
+            loads[netlist.resolve(bit)].append(("", "port", bit))
+    per_partition = len([pin for pin in directions[partition] if pin.startswith("scan_in[")])
+    instances = []
+    for name, (cell, _) in netlist.instances.items():
+        if cell == partition:
+            number = re.search(r"(\d+)$", name)
+            if not number:
+                raise ValueError(f"partition instance {name} has no number")
+            instances.append((int(number.group(1)), name))
+    instances.sort()
+
+    def follow(net, target):
+        stages = 0
+        inversions = 0
+        for _ in range(64):
+            net = netlist.resolve(net)
+            reached = loads.get(net, [])
+            if len(reached) != 1:
+                where = ", ".join(f"{name}/{pin}" if name else pin for name, _, pin in reached[:3])
+                return stages, inversions, f"net {net} has {len(reached)} loads" + (f" ({where})" if where else "")
+            name, cell, pin = reached[0]
+            if (name, pin) == target:
+                return stages, inversions, None
+            inverts = passing_inversion(cell)
+            if inverts is None:
+                return stages, inversions, f"net {net} goes to {name + '/' if name else ''}{pin} ({cell})"
+            stages += 1
+            inversions += inverts
+            net = output_net(directions, cell, netlist.instances[name][1])
+            if net is None:
+                return stages, inversions, f"{name} ({cell}) has no output"
+        return stages, inversions, "more than 64 stages"
+
+    links = []
+    for index, instance in instances:
+        connections = netlist.instances[instance][1]
+        for chain in range(per_partition):
+            port = per_partition * index + chain
+            inward = follow(f"scan_in[{port}]", (instance, f"scan_in[{chain}]"))
+            source = connections.get(f"scan_out[{chain}]")
+            if source is None:
+                outward = (0, 0, f"{instance}/scan_out[{chain}] is unconnected")
+            else:
+                outward = follow(source, ("", f"scan_out[{port}]"))
+            links.append({"port": port, "instance": instance, "chain": chain, "inward": inward, "outward": outward})
+    return links
 
 
 def read_manifest(path):
@@ -241,8 +324,9 @@ def read_manifest(path):
     return chains
 
 
-def write_models(work, cells, platform, directions):
-    """Kit models for the logic, with LVT copies; own models for flops and clock gates; SRAM stand-ins."""
+def write_models(work, cells, platform, directions, black_boxes=()):
+    """Kit models for the logic, with LVT copies; own models for flops and clock gates; stand-ins for
+    SRAMs and partitions."""
     kit = platform / "verilog" / "stdcell"
     if not kit.is_dir():
         kit = FLOW_HOME / "platforms" / "asap7" / "verilog" / "stdcell"
@@ -268,8 +352,8 @@ def write_models(work, cells, platform, directions):
         model = next((text for pattern, text in SEQUENTIAL.items() if pattern.match(cell)), None)
         if model:
             own.append(model.format(name=cell))
-        elif cell.startswith("fakeram"):
-            own.append(sram_stand_in(cell, directions[cell]))
+        elif cell.startswith("fakeram") or cell in black_boxes:
+            own.append(stand_in(cell, directions[cell]))
         else:
             missing.append(cell)
     path = work / "own_models.v"
@@ -278,8 +362,8 @@ def write_models(work, cells, platform, directions):
     return files, missing
 
 
-def sram_stand_in(cell, pins):
-    # Ports from the LEF, outputs held low: the SRAMs hold no scan state
+def stand_in(cell, pins):
+    # Ports from the LEF, outputs held low. The SRAMs hold no scan state, and partitions are shifted on their own netlist.
     buses = defaultdict(lambda: [None, 0])
     for pin, direction in pins.items():
         match = re.match(r"(\w+)\[(\d+)\]$", pin)
@@ -304,12 +388,14 @@ def write_bench(work, netlist, top, chains, cycles):
     for name, (direction, width) in netlist.ports.items():
         if direction == "output":
             connections.append(f".{name}({name})" if name == "scan_out" else f".{name}()")
-        elif name in CLOCKS:
+        elif CLOCK.match(name):
             connections.append(f".{name}(clock)")
         elif name == "scan_in":
             connections.append(f".{name}(scan_in)")
         elif name in HELD:
             connections.append(f".{name}(1'b{HELD[name]})")
+        elif RESET.match(name):
+            connections.append(f".{name}(1'b1)")
         else:
             connections.append(f".{name}({width}'b0)")
     bench = work / "scan_shift_bench.v"
@@ -365,12 +451,16 @@ def main():
     source.add_argument("--odb", type=Path, help="database to write the netlist from")
     source.add_argument("--netlist", type=Path, help="flat gate-level Verilog")
     parser.add_argument("--top", default="fhr_port")
-    parser.add_argument("--chains", type=int, default=4)
+    parser.add_argument("--chains", type=int, default=4, help="number of chains to shift")
+    parser.add_argument("--first-chain", type=int, default=0, help="index of the first chain to shift")
+    parser.add_argument("--partition", help="cell of the hardened partitions: kept as black boxes, links checked")
+    parser.add_argument("--lef", type=Path, action="append", default=[], help="LEF beyond the platform's")
     parser.add_argument("--manifest", type=Path, help="chains as stitched, to compare with the netlist")
     parser.add_argument("--platform", type=Path, default=ROOT / "build" / "platform" / "asap7")
     parser.add_argument("--work", type=Path, help="scratch folder, by default build/scan_shift/TOP")
     parser.add_argument("--extra", type=int, default=128, help="bits shifted beyond the longest chain")
     args = parser.parse_args()
+    chains = list(range(args.first_chain, args.first_chain + args.chains))
 
     if args.work is None:
         args.work = ROOT / "build" / "scan_shift" / args.top
@@ -393,7 +483,11 @@ def main():
     if not lefs:
         log(f"FAIL: no LEF in {args.platform / 'lef'}")
         return 1
-    directions = read_pin_directions(lefs)
+    missing_lefs = [str(lef) for lef in args.lef if not lef.is_file()]
+    if missing_lefs:
+        log(f"FAIL: no file {', '.join(missing_lefs)}")
+        return 1
+    directions = read_pin_directions(lefs + args.lef)
     cells = {cell for cell, _ in netlist.instances.values()}
     unknown = sorted(cell for cell in cells if cell not in directions)
     if unknown:
@@ -401,12 +495,44 @@ def main():
         return 1
     scan_flops = {name for name, (cell, _) in netlist.instances.items() if cell.startswith("SDF")}
     log(f"{len(netlist.instances)} instances, {len(scan_flops)} scan flops")
+    width = netlist.ports.get("scan_in", (None, 0))[1]
+    if width < chains[-1] + 1 or netlist.ports.get("scan_out", (None, 0))[1] != width:
+        log(f"FAIL: {args.top} has no scan_in and scan_out ports for chains {chains[0]} to {chains[-1]}")
+        return 1
+    failures = 0
+
+    # Check the partition links at the top's ports
+    if args.partition:
+        if args.partition not in cells:
+            log(f"FAIL: no instance of {args.partition} in {args.top}")
+            return 1
+        log(f"checking the links between the top's scan ports and each {args.partition}")
+        try:
+            links = trace_links(netlist, directions, args.partition)
+        except ValueError as error:
+            log(f"FAIL: {error}")
+            return 1
+        broken = 0
+        inverting = 0
+        for link in links:
+            port, instance, chain = link["port"], link["instance"], link["chain"]
+            for (stages, inversions, problem), source, target in [
+                    (link["inward"], f"scan_in[{port}]", f"{instance}/scan_in[{chain}]"),
+                    (link["outward"], f"{instance}/scan_out[{chain}]", f"scan_out[{port}]")]:
+                if problem:
+                    log(f"link {source} -> {target}: FAIL, {problem}")
+                    broken += 1
+                else:
+                    log(f"link {source} -> {target}: PASS, stages {stages}, inversions {inversions}")
+                    inverting += inversions % 2
+        log(f"{2 * len(links)} links checked: {broken} broken, {inverting} with an odd number of inversions")
+        log(f"the chains inside each {args.partition} are shifted on the partition netlist by make port-scan-shift")
+        failures += broken
 
     # Trace each chain through the netlist
-    traced = trace_chains(netlist, directions, args.chains)
-    failures = 0
+    traced = trace_chains(netlist, directions, chains)
     on_chains = set()
-    for chain, result in enumerate(traced):
+    for chain, result in traced.items():
         on_chains |= set(result["flops"])
         log(f"chain {chain}: {len(result['flops'])} flops, "
             f"{'inverting' if result['inverting'] else 'not inverting'}"
@@ -415,25 +541,25 @@ def main():
     if off_chains:
         log(f"FAIL: {len(off_chains)} scan flops on no chain, such as {sorted(off_chains)[0]}")
         failures += 1
-    if args.manifest:
-        stitched = read_manifest(args.manifest)
-        for chain, result in enumerate(traced):
-            if stitched.get(chain) != result["flops"]:
-                log(f"FAIL: chain {chain} differs from {args.manifest} "
-                    f"({len(stitched.get(chain, []))} flops stitched, {len(result['flops'])} traced)")
-                failures += 1
+    stitched = read_manifest(args.manifest) if args.manifest else {}
+    for chain, result in traced.items():
+        if args.manifest and stitched.get(chain) != result["flops"]:
+            log(f"FAIL: chain {chain} differs from {args.manifest} "
+                f"({len(stitched.get(chain, []))} flops stitched, {len(result['flops'])} traced)")
+            failures += 1
 
     # Build the models and the bench
-    model_files, missing = write_models(args.work, cells, args.platform, directions)
+    black_boxes = {args.partition} if args.partition else set()
+    model_files, missing = write_models(args.work, cells, args.platform, directions, black_boxes)
     if missing:
         log(f"FAIL: no model for {', '.join(missing)}")
         return 1
-    cycles = max(len(result["flops"]) for result in traced) + args.extra
+    cycles = max(len(result["flops"]) for result in traced.values()) + args.extra
     generator = random.Random(7)
-    pattern = [[generator.randint(0, 1) for _ in range(args.chains)] for _ in range(cycles)]
+    pattern = [[generator.randint(0, 1) for _ in range(width)] for _ in range(cycles)]
     (args.work / "pattern.mem").write_text(
         "".join("".join(str(bit) for bit in reversed(row)) + "\n" for row in pattern))
-    bench = write_bench(args.work, netlist, args.top, args.chains, cycles)
+    bench = write_bench(args.work, netlist, args.top, width, cycles)
 
     # Compile and shift
     log(f"compiling with Icarus: {len(model_files)} model files")
@@ -459,8 +585,9 @@ def main():
         return 1
 
     # Compare each chain's output with its input, the chain's length later
-    for chain, result in enumerate(traced):
+    for chain, result in traced.items():
         length = len(result["flops"])
+        stitched_length = f", {len(stitched.get(chain, []))} in the manifest" if args.manifest else ""
         if result["problem"] or length == 0:
             log(f"chain {chain}: FAIL, {result['problem'] or 'no flops'}")
             failures += 1
@@ -474,11 +601,11 @@ def main():
         compared = cycles - length + 1
         if mismatches:
             cycle, wanted, seen = mismatches[0]
-            log(f"chain {chain}: FAIL, {len(mismatches)} of {compared} bits wrong, "
+            log(f"chain {chain}: FAIL, {length} flops{stitched_length}, {len(mismatches)} of {compared} bits wrong, "
                 f"first at cycle {cycle}: {seen} for {wanted}")
             failures += 1
         else:
-            log(f"chain {chain}: PASS, {length} flops, {compared} bits out as shifted in")
+            log(f"chain {chain}: PASS, {length} flops{stitched_length}, {compared} bits out as shifted in")
 
     log("PASS" if failures == 0 else f"FAIL: {failures} failures")
     return 0 if failures == 0 else 1

@@ -40,7 +40,7 @@ report_vt_share
 save_stage $build/7_1_global_route.odb
 
 # Stop here rather than route a database that misses by more than 5% of the core period in setup,
-# or that misses hold at all
+# or that misses hold at all, unless a first pass asks for every miss to be seen after routing
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set hold [tcl::mathfunc::min {*}[lmap corner {slow fast} {
   sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
@@ -48,6 +48,10 @@ set hold [tcl::mathfunc::min {*}[lmap corner {slow fast} {
 puts [format "Global route judged: setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
 set period [get_property [get_clocks core_clk] period]
 if {$setup < -0.05 * $period || $hold < 0} {
-  puts "Global route: timing too far off to route in detail"
-  exit 1
+  if {$::env(ROUTE_DIRTY)} {
+    puts "Global route: timing too far off, routed on because ROUTE_DIRTY is set"
+  } else {
+    puts "Global route: timing too far off to route in detail"
+    exit 1
+  }
 }
