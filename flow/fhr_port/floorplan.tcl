@@ -126,8 +126,20 @@ foreach inst [concat $banks $stream_table $sequence_table] {
     [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
+# Take out the rows beside the banks, so that the bank channels carry wires only. With rows there,
+# buffers of the write data landed in the east channel, and their nets to two banks crossed a bank
+# on M2, where it has no tracks (1,079 global-route overflows).
+set removed 0
+foreach row [[ord::get_db_block] getRows] {
+  if {[microns [[$row getBBox] yMax]] > $logic_top} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "  $removed rows beside the banks removed"
+
 # Place taps 25 um apart in the checkerboard, so that every site is within the kit's 30 um of a tap in
-# its own row. The endcaps are taps too, so the short rows in the bank channels are covered.
+# its own row
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 

@@ -90,8 +90,9 @@ report_clock_tree
 report_corners "Clock tree built, before repair"
 
 # Repair setup, then hold at both corners with a margin. Setup repair is bounded, because with
-# 900 failing endpoints it worked for over 25 minutes at one worst path. Global route repairs again.
-repair_timing -setup -repair_tns 20 -max_iterations 300 -verbose
+# 900 failing endpoints an iteration took about 12 s, and 118 of them left the worst path as it was.
+# Global route repairs again.
+repair_timing -setup -repair_tns 20 -max_iterations 50 -verbose
 repair_hold
 detailed_placement
 check_placement -verbose

@@ -22,7 +22,7 @@ global_route -end_incremental -congestion_report_file $build/global_route_conges
 
 # Repair setup, then hold, on the routed wires
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 20 -max_iterations 300 -verbose
+repair_timing -setup -repair_tns 20 -max_iterations 50 -verbose
 repair_hold
 global_route -start_incremental
 detailed_placement
