@@ -20,9 +20,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 
-# Repair setup, then hold, on the routed wires
+# Repair the worst setup path in a few passes, then hold, on the routed wires. Setup repair is
+# bounded because at the clock tree stage it moved the worst path by 25 ps in 40 minutes.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 20 -max_iterations 50 -verbose
+repair_timing -setup -repair_tns 0 -max_passes 10 -verbose
 repair_hold
 global_route -start_incremental
 detailed_placement
