@@ -43,6 +43,7 @@ if {[info exists ::env(VIEW_SPEF)]} {
   }
   if {$placed} {
     estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
   } else {
     puts "views: cells are not placed, so the $corner view has no wire delay"
   }

@@ -3,6 +3,18 @@
 source $::env(FLOW_ROOT)/flow/common/session.tcl
 open_database $::env(BUILD_DIR)/7_1_global_route.odb
 
+# Route the clock nets with the default rule. With the 205 double-spacing rules that the tree builder
+# gives the clock gates' nets, the router spent over 40 minutes in one pass of its first iteration;
+# without them the pass took 4 minutes.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "Default rule restored on $cleared clock nets"
+
 # Route along the global route's guides on M2 to M5, and keep the router's markers
 set markers $::env(BUILD_DIR)/7_2_route_drc.rpt
 set_routing_layers -signal M2-M5 -clock M4-M5
