@@ -111,8 +111,10 @@ levels.
        place before its bank read.
      - ``+test=carriers``, first phases: random ``lane_tready`` on every
        lane, against the scoreboard. ``+test=random``. Trial placement of the partition:
-       ``lane_*`` paths met at +20.0 ps with 900 ps external delay. Post-CTS
-       timing of the first full pass (planned).
+       ``lane_*`` paths met at +20.0 ps with 900 ps external delay. Run
+       ``pass2``, routed partition: ``lane_tready`` meets with 750 ps
+       external delay after the ready was moved to the last multiplexer;
+       the lane outputs miss by 12.3 ps at SS with 900 ps (open).
    * - R8
      - A core reset alone drops ``lane_tvalid`` in mid-message, and the
        baseband joins the next message of that carrier to the open one.
@@ -130,7 +132,7 @@ levels.
        pairs with their pins facing outward into channels (about 91 um). The
        two tables stand upright in the west half with their pins facing
        east. The bank row fixes the partition width at 91 um, and the outline
-       is 93.312 x 123.660 um.
+       is 93.312 x 138.240 um.
      - Trial placement of the partition: macros legal at 53.9% utilization.
        Global route of the partition: no overflow once the cells below the
        middle channel's mouth are placed at half density (16 overflows on
@@ -147,8 +149,10 @@ levels.
        latency.
      - Trial placement of both levels: port budgets met with ideal clocks,
        after the partition budgets were raised to include 450 ps of top
-       route. Post-CTS timing of the first full pass (planned): ``lane*``
-       and ``status_*`` paths at SS, and the flat timing script.
+       route. Run ``pass2``: the top's tree brings the partitions' registers
+       to +52.4 ps of its own at SS. The top's ``lane*`` and ``status_*``
+       paths after routing, and the flat timing script (``make
+       flat-timing``), wait for the routed top (open).
    * - R11
      - With a staging depth of 4, a freed slot returns to the MAC 5 to 7 MAC
        cycles later, and ``rx_tready`` falls during long frames at line

@@ -3,8 +3,8 @@ Garfish-FHR integration notes
 
 Garfish-FHR is delivered as one hard macro, ``fhr_top``, which contains eight
 placed instances of the hardened partition ``fhr_port``. You integrate it as a
-block of 415.248 x 372.060 um in ASAP7 without the SLVT implant. That is the
-die of the first placement (run ``trial``, commit ``0658014``). Its
+block of 415.248 x 401.760 um in ASAP7 without the SLVT implant. That is the
+die of run ``pass2``. Its
 ports, formats and registers are defined in the Garfish-FHR interface
 specification, and its construction in the Garfish-FHR specification.
 
@@ -12,7 +12,10 @@ Hand-off contents
 -----------------
 
 The Makefile of the repository builds the hand-off views from a clean checkout
-with the installed tools.
+with the installed tools. ``make views`` routes both levels and puts the views
+of each level in ``build/views/fhr_port`` and ``build/views/fhr_top``. Each
+Liberty model is written in a session of its own corner, from an SDC without a
+driving cell, with the clocks propagated through the extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -173,26 +176,19 @@ chains are not stitched yet, so their lengths are open.
 What is available now
 ---------------------
 
-Both levels have been synthesized and placed at the mission clock in run
-``trial``. The views of that run are placement views only.
-
 .. list-table::
    :header-rows: 1
 
    * - View
      - State
-   * - Verilog netlist
-     - synthesized and placed netlists of both levels, with the partition's scan chains stitched
-   * - ``fhr_port`` LEF abstract and Liberty models (slow, fast, typical)
-     - written from the placed database. The top is placed against them
+   * - ``fhr_port`` GDS, LEF, Liberty, netlist, SPEF, SDC
+     - built by ``make views`` from the routed partition. Sign-off of the partition has open items (see the README)
+   * - ``fhr_top`` GDS, LEF, Liberty, netlist, SPEF, SDC
+     - built by ``make views`` once the top is routed. The top has not been through detailed routing and sign-off from a clean build yet
    * - SDC, ``func`` and ``shift`` modes
-     - written for both levels. Synthesis and placement use ``func``
+     - written for both levels
    * - Technology set-up script
      - available
-   * - Routed netlists, GDS, SPEF, and LEF and Liberty of ``fhr_top``
-     - open. They follow from the first routed database of each level
 
-The clock tree, hold analysis, routing, extraction, timing and IR sign-off,
-DRC and LVS have not been run. Timing from the Liberty models of the placed
-partition has ideal clocks and no extracted parasitics, and every slack
-through an SRAM is an estimate, because the SRAMs have typical-only views.
+Every slack through an SRAM is an estimate, because the SRAMs have
+typical-only views.

@@ -10,11 +10,10 @@ holds the 8x8 crossbar, its allocator, the configuration decoder and the
 status port, in a spine between two rows of four partitions.
 
 What you see at the ports and in the registers is defined in the Garfish-FHR
-interface specification, which this document does not repeat. Both levels
-have been synthesized and placed once, in run ``trial`` on commit
-``0658014``, and the sizes, outlines and slacks below come from that run where
-it gives them. Values that no run has replaced yet are marked as planning
-values. No clock tree, routing or sign-off run has been made.
+interface specification, which this document does not repeat. Each size,
+outline and slack below names the run that gave it (the run records are in
+the repository's runs folder). Values that no run has replaced yet are
+marked as planning values.
 
 Data flow
 ---------
@@ -559,7 +558,7 @@ Floorplan
    * - Item
      - Plan
    * - Partition
-     - 93.312 x 123.660 um (1 : 1.33) at 53.9% utilization, counting cells, taps and SRAMs
+     - 93.312 x 138.240 um (1 : 1.48) at 54.0% utilization, counting cells, taps and SRAMs
    * - Rows
      - Ports 0 to 3 in the north row and 4 to 7 in the south row, west to east, with 10 um channels between partitions
    * - Orientation
@@ -567,7 +566,7 @@ Floorplan
    * - Spine
      - Between the rows, about 120 um tall. The crossbar is at its centre, with the allocator and the decoder beside it
    * - Die
-     - 415.248 x 372.060 um (1.12 : 1)
+     - 415.248 x 401.760 um (1.03 : 1)
    * - Keep-out
      - 40 x 60 um, centred at one third of the die width and half its height, blocking cells and M1 to M7
    * - Layers
@@ -580,21 +579,25 @@ Die
 
 Four partitions and three channels take 4 x 93.312 + 3 x 10 = 403.248 um of
 width, and a strip of 6 um on each side for the port buffers makes
-415.248 um. Two partitions and the spine take 2 x 123.660 + 120.4 = 367.7 um
+415.248 um. Two partitions and the spine take 2 x 138.240 + 120.4 = 396.9 um
 of height. The rows are snapped to the 2.16 um grid where the rows and the M4
-and M5 tracks meet, and a margin of 2.16 um on each side makes 372.060 um.
-The die is 1.12 : 1 rather than square, because the partitions came out
-shorter than the planned 140 um. These are the figures of run ``trial``.
+and M5 tracks meet, and a margin of 2.16 um on each side makes 401.760 um,
+so the die is 1.03 : 1. These are the figures of run ``pass2``. With the
+partitions of run ``trial``, 123.660 um tall, the die was 372.060 um tall
+and 1.12 : 1.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The outline is 93.312 x 123.660 um, with a core of 91.152 x 121.500 um. In run
-``trial`` it holds 2,386 um2 of cells, 73 um2 of taps and 3,511 um2 of SRAMs
-(4 x 16.72 x 42 + 2 x 8.36 x 42), which is 53.9% of the core. The row of
-queue banks with its pin channels fixes the width at 91 um (see below). At
-54% the height then comes to 121.5 um, so the partition is 1 : 1.33 and not
-the planned 1 : 1.5. The outline is snapped to the 0.27 um row height.
+The outline is 93.312 x 138.240 um, with a core of 91.152 x 136.080 um
+(12,404 um2). The row of queue banks with its pin channels fixes the width
+at 91 um (see below), and the height follows from 54% utilization, counting
+cells, taps and the SRAMs' 3,511 um2 (4 x 16.72 x 42 + 2 x 8.36 x 42). With
+the message end bits the partition holds 20,779 cells at synthesis in run
+``pass2``, and the outline comes to 1 : 1.48, near the planned 1 : 1.5. In
+run ``trial``, before the end bits, it was 93.312 x 123.660 um (1 : 1.33).
+The outline is snapped to the 0.27 um row height. The rows beside the bank
+row are removed, so that the bank channels carry wires only.
 
 SRAM arrangement
 ~~~~~~~~~~~~~~~~
@@ -798,8 +801,8 @@ Budgets
      - Partition
      - Top
    * - Cells at synthesis
-     - 20,865 in run ``short_frames``, 15,935 in run ``trial`` (23,000 planned, limit 46,000)
-     - 37,165 in run ``trial`` (16,000 planned, limit 32,000)
+     - 20,779 in run ``pass2``, 15,935 in run ``trial`` (23,000 planned, limit 46,000)
+     - 39,191 in the working build of commit ``dbd5b15``, 37,165 in run ``trial`` (16,000 planned, limit 32,000)
    * - Static IR drop per rail
      - 1%
      - 2%
@@ -818,10 +821,11 @@ The plan gave 8 x 23,000 + 16,000 = 200,000 cells and 8 x 6 = 48 SRAMs. Run
 was high, and no logic has been added to reach a size. The message end bits
 of the queue manager (1,024 flops, 64 clock gates and their read
 multiplexer) later took the partition from 16,183 to 20,865 cells, still
-within its estimate. The top came to 37,165
-cells with the default mapping script of synthesis. Its allocator's 128
-credit counters, 128 packet locks and their read-back take about 17,500
-cells, which the estimate did not allow for. That is above the top's limit of
+within its estimate (20,779 in run ``pass2``). The top came to 37,165
+cells with the default mapping script of synthesis, and to 39,191 with the
+lock award order and the decoder's message buffer. Its allocator's 128
+credit counters, 128 packet locks, their read-back and the award order take
+19,229 cells, which the estimate did not allow for. That is above the top's limit of
 32,000 cells and within the 1.5 times that the size check of sign-off allows.
 
 Static IR drop adds from the top's M9 pins through the top's grid to the

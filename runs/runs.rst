@@ -80,6 +80,26 @@ only, every slack that includes an SRAM path is an estimate.
      - not routed
      - not routed
      - 20,865 synthesized (16,183 on ``ca27b5e``)
+   * - ``pass2``, 8 threads
+     - ``12d0811`` to ``dbd5b15``
+     - ``fhr_port``
+     - routed, GDS, full sign-off (FAIL on slack)
+     - +1.8 in the flow; -12.3 on lane outputs in sign-off
+     - -198.9 in sign-off
+     - +7.3 at FF
+     - 0
+     - 0 router markers, deck clean
+     - 20,779 synthesized, 23,421 routed before fill
+   * - ``pass2``, 8 threads
+     - ``12d0811`` to ``dbd5b15``
+     - ``fhr_top``
+     - clock tree, hold repair not finished
+     - -10.5 placed; -109.9 after the tree
+     - -113,220 after the tree
+     - -270.8 at SS before repair
+     - not routed
+     - not routed
+     - 39,191 synthesized
 
 Records
 -------
@@ -101,3 +121,7 @@ Records
      - the clocks against which the top times each partition's chains
    * - `Short frames and cut configuration messages <short_frames.rst>`_
      - closing short messages at once, the end bits in the queue manager and the decoder's discards
+   * - `Partition closure and the top's clock tree <flow_closure.rst>`_
+     - the lane ready's logic and budget, the bank channels without rows, and the top's two-session clock tree
+   * - `Second pass <pass2.rst>`_
+     - where both levels stand on the frozen RTL from a clean build

@@ -9,66 +9,84 @@ sequence numbers and queues it for its lane. The top (`fhr_top`) holds the
 and the configuration decoder with its status port. The design is built in
 ASAP7 without the SLVT libraries, at 900 MHz.
 
-![Placed top level](runs/trial/fhr_top_place.png)
+![Routed partition, run pass2](runs/pass2/fhr_port_routed.png)
 
 ## Status
 
-Both levels are placed and scan-stitched at full size at 900 MHz (trial
-netlist). The partition has had a first routed pass to GDS with the whole
-sign-off, which failed on a few items (run `first_pass`, below). The top's
-clock tree and routing, the hand-off views and the release are open, and
-nothing is signed off.
+The RTL is frozen at commit `12d0811`. From then on an RTL change needs a
+reason from a report, a review or a failing test, given in its commit. The
+four cases of the second review of the plan are closed in that RTL: lock
+awards go to the lane's least recently awarded waiting port, short and cut
+messages end at once with an end bit per queue slot, cut configuration
+messages are discarded, and the first frame after every reset is kept.
 
-The figures come from run `trial2` on commit `992ce53`, a clean clone built
-with `make place` (both levels placed and scan-stitched), and the bench run
-of CI on commit `0658014`. The run records
-in `runs/` give the reports behind them. Timing is at SS with 5% derates and
-ideal clocks, and rests in part on the typical-only SRAM views, so it is an
+The partition is routed to GDS from a clean clone (run `pass2`, commits
+`12d0811` to `dbd5b15`) with no router marker, and DRC, LVS and IR drop
+pass. Its sign-off finds one miss: 43 lane outputs are up to 12.3 ps short
+in setup at SS. The top has been through
+placement and its clock tree, but it misses setup by up to 110 ps after the
+tree, its hold repair does not converge on the MAC-clock inputs, and it has
+not been routed from a clean build. Nothing is signed off.
+
+Figures name their run. Timing is at SS (setup) and FF (hold) with 5%
+derates, and rests in part on the typical-only SRAM views, so it is an
 estimate.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock at SS, placed and scan-stitched | 1.111 ns, within about 5% | WNS +12.6 ps partition, -13.0 ps top (TNS -201 ps) | met at placement |
-| MAC clock at SS, placed | 2.56 ns | WNS +691.0 ps partition, +801.6 ps top | met at placement |
-| Port rate, line-rate phase | at least 0.43 beats per cycle | 0.4337 | met |
+| Port rate, line-rate phase | at least 0.43 beats per cycle | 0.4337 (bench, `12d0811`) | met |
 | Lost beats and MAC stall cycles | 0 and 0 | 0 and 0 | met |
 | Hot-spot lane rate | 1.0 beats per cycle | 1.0 | met |
 | Crossbar latency, uncontended | at most 8 cycles | 5 | met |
-| Partition cells | 23,000 estimated, limit 46,000 | 15,935 synthesized | under the estimate |
-| Top cells | 16,000 estimated, limit 32,000 | 37,165 synthesized | over both, within the size check's 48,000 |
-| SLVT instances | none | 0 at placement | met at placement |
-| RVT share | at least 30% | 82.9% partition, 81.3% top | met at placement |
-| Partition utilization | 54% | 53.9% | met |
-| Partition shape | about 1:1.5 | 1:1.33 (93.3 x 123.7 um) | open |
-| Top shape | near square | 1.12:1 (415.2 x 372.1 um) | open |
+| Partition cells | 23,000 estimated, limit 46,000 | 20,779 synthesized (`pass2`) | met |
+| Top cells | 16,000 estimated, limit 32,000 | 39,191 synthesized (working build, `dbd5b15`) | over both, within the size check's 48,000 |
+| Partition shape | about 1:1.5 | 1:1.48 (93.3 x 138.2 um, `pass2`) | met |
+| Top shape | near square | 1.03:1 (415.2 x 401.8 um, `pass2`) | met |
+| Partition utilization | 54% | 54.0% (`pass2`) | met |
+| Partition setup and hold, routed and extracted | met at SS and FF | setup +1.8 ps, hold +7.3 ps in the flow (`pass2`) | open: sign-off reads output setup -12.3 ps at SS on 43 lane outputs |
+| Partition routing, DRC, LVS | clean | 0 router markers; routing, DRC and LVS checks pass (`pass2`) | met |
+| Partition static IR drop | within 1% per rail | 0.31% VDD (`pass2`, estimate) | met |
+| SLVT instances | none | 0 in the routed partition, 0 in the placed top | met |
+| RVT share | at least 30% | 87.9% routed partition, 79.7% placed top | met |
+| Top core clock after the tree | 1.111 ns at SS | setup -109.9 ps, hold -270.8 ps before hold repair (`pass2`) | open |
+| Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | not run from a clean build | open |
 | Channels between partitions | at most 12 um | 10 um | met |
 | Keep-out, 40 x 60 um | a third of the width, half the height | placed there, M1 to M7 | met |
-| Scan chains | at most about 1,200 flops | partition 990, 804, 804, 804; top 8 chains of 999 to 1,000 | met |
-| Partition after routing (run `first_pass`, commit `a7b876c`) | setup and hold met, DRC, LVS, IR within 1% | setup -79 ps, hold -1.6 ps, 1 router marker, DRC and LVS clean, IR 0.53% (estimate) | open |
-| Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | not run | open |
-
-These `signoff` checks pass so far: lock, design, bench and mutants at both
-levels (mutants 30 of 30 and 20 of 20 in the partition, 28 of 30 and 20 of
-20 in the top), and the early constraint checks of both levels. Every other
-check is open, because no level has been routed.
+| Scan chains | at most about 1,200 flops | partition 4 chains of 990 to 1,148; top 8 of 1,028 to 1,029 | met |
 
 Known gaps:
 
-- The top's own logic is 2.3 times its estimate. The allocator's 128 credit
-  counters and locks take about 17,500 cells.
-- The partition came out smaller than planned, so it is 1:1.33 and the die
-  is 1.12:1. The queue banks' row fixes the partition's width at 91 um.
-- A lane fed from a single carrier idles one cycle after the first beat of a
-  message. One beat per cycle is met with three or more carriers waiting,
-  as specified.
-- Two mutants survive at the top. One of them shows that the interface
-  specification states no fairness between the carriers of a lane.
+- The top's own logic is 2.4 times its estimate. The allocator's credit
+  counters, locks, read-back and award order take 19,229 cells.
+- After the top's clock tree, the worst paths run from the input buffers'
+  gated entry flops, clocked late, through the allocator to registers that
+  are clocked early. The top's registers spread over 134 ps at SS, and
+  setup repair moved the worst path by only 25 ps in 40 minutes. The skew
+  between gated and free branches is the open cause.
+- The top's MAC-clock inputs miss hold by up to 271 ps: the top has no
+  register on a MAC clock, so their delays count from the clock at the pin,
+  while the partitions' registers are clocked 250 to 520 ps later. Hold
+  repair stalled at -105 ps after 3,094 buffers in the working build. The
+  plan needs a change here, not more buffers.
+- A lane fed from a single carrier idles one cycle after the first beat of
+  a message. One beat per cycle is met with three or more carriers waiting.
+- Two mutants survive at the top: a reset synchronizer's test mode stuck at
+  1, and the queue manager's read round robin made a fixed priority. The
+  interface specification states no fairness between the carriers of a
+  lane, so the second is not a test gap alone.
 - The staging FIFO's reset handshake rests on timing margins between its
-  synchronizers, not on a proof. The crossings check fails until the 892
-  crossings of the partition are listed.
-- The routed partition misses setup by 79 ps on `lane_tready`, which drives
-  the enable of the lane output's clock gate. The fix is an RTL change to a
-  plain enable, not made yet.
+  synchronizers, not on a proof.
+- The partition's lane outputs miss by 12.3 ps at SS in sign-off: QN, an
+  inverter and the port buffer fill the 178 ps that their budget leaves.
+- The partition's hold margin is 7.3 ps at FF after extraction; flat timing
+  at the top is expected to take a few picoseconds of it.
+- The bench's 12 runs take about 50 s in all, over the 40 s that the design
+  file gives them, which slows gate-level simulation and mutants.
+
+The project's own checks: `make four-state` passes on the RTL; the scan
+shift simulation passes on the partition's chains and on the top's own
+chains and partition links of the placed top; `make vt-share` and
+`make flat-timing` need the routed top and fail until it exists.
 
 ## Using the repository
 
@@ -78,11 +96,16 @@ Icarus Verilog and Python 3. `make test` runs what CI runs.
 
 | Command | What it does |
 |---|---|
-| `make test` | bench and mutants at both levels, the reference model's tests, the partition through global placement (with its checks) and on to scan stitching, the top's synthesis, early sign-off of both levels, and the floorplan check of the partition |
+| `make test` | bench, mutants and coverage at both levels, the reference model's tests, the partition through global placement (with its checks) and on to scan stitching, the top's synthesis, early sign-off of both levels, and the floorplan check of the partition |
 | `make model` | the two Murphi models of the credit and lock protocol (outside CI) |
-| `make place` | both levels through placement and scan stitching |
-| `make check-floorplan-top` | the floorplan check of the placed top (fails until its chains are stitched) |
 | `make synth` | synthesis of both levels |
+| `make place` | both levels through placement and scan stitching |
+| `make route` | both levels to GDS; `ROUTE_DIRTY=1` routes the top on past a timing miss at global route |
+| `make views` | the hand-off views of both levels in `build/views` |
+| `make signoff` | both levels from a clean checkout to GDS, the `signoff` command at each level, and the project's own checks |
+| `make four-state`, `make flat-timing`, `make vt-share` | the four-state simulation of the top, flat timing of the routed hierarchy, and the threshold-voltage count of the routed netlists |
+| `make port-scan-shift`, `make top-scan-shift` | the scan shift simulations |
+| `make check-floorplan-top` | the floorplan check of the placed top |
 
 Build results go to `build/`, which you can make a link to a cache folder.
 Each flow stage saves a database and reruns only when the content of its
