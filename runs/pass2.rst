@@ -27,8 +27,17 @@ at FF. The registers' clock arrivals spread by 55.6 ps at SS (median 306.0
 ps). RVT is 87.9% of the 23,421 cells before fill, and there is no SLVT
 cell.
 
-The whole sign-off (``signoff run signoff/fhr_port.toml -j 4``) gave these
-results.
+The whole sign-off (``signoff run signoff/fhr_port.toml -j 4``, 26 minutes)
+ended with this verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL fhr_port (not signed off): 24 passed; failed: routing; open: slack, record;
+   not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+The routing check failed only on the pending row of run ``first_pass``, under
+which nothing fails any more, and that row has been removed. The checks
+gave these results.
 
 .. list-table::
    :header-rows: 1
