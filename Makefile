@@ -38,7 +38,7 @@ platform:
 	$(MAKE) --no-print-directory -f flow/platform.mk platform
 
 # Partition and top stages
-port-synth port-floorplan port-pdn port-gp port-place port-scan port-cts port-global-route port-route port-finish \
+port-synth port-floorplan port-pdn port-gp port-place port-scan port-cts port-global-route port-route port-eco port-finish \
   port-scan-shift:
 	$(port_flow) $@
 

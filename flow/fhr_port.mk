@@ -105,7 +105,17 @@ port-route: port-global-route
 	  --outputs $(PORT_BUILD)/7_2_route.odb -- \
 	  "$(PORT_ENV) $(PORT_OPENROAD) flow/fhr_port/detail_route.tcl"
 
-.PHONY: port-finish
+.PHONY: port-eco port-finish
+
+# ECO on the routed database: setup repair on extracted wires by swapping cells for others of the same
+# footprint, so that the routing stays as it is. It fails if a cell would move or change its outline.
+port-eco: port-route
+	$(PORT_STAGE) --stamp $(PORT_BUILD)/7_3_eco.stamp \
+	  --inputs $(PORT_BUILD)/7_2_route.stamp flow/fhr_port/eco.tcl flow/fhr_port/corners.tcl flow/common/session.tcl \
+	  constraints/fhr_port.func.sdc \
+	  --outputs $(PORT_BUILD)/7_3_eco.odb -- \
+	  "$(PORT_ENV) $(PORT_OPENROAD) flow/fhr_port/eco.tcl"
+
 
 # Fill, final database, netlist and parasitics, then the GDS streamed by KLayout with the platform's
 # layer map. The SRAMs have no layout in the kit, so their cells stay empty.
@@ -114,9 +124,9 @@ PORT_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef $(PLATFORM_COPY)/lef/a
   $(PLATFORM_COPY)/lef/fakeram_256x64.lef
 PORT_GDS = $(PLATFORM_COPY)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_COPY)/gds/asap7sc7p5t_28_L_220121a.gds
 
-port-finish: port-route
+port-finish: port-eco
 	$(PORT_STAGE) --stamp $(PORT_BUILD)/final.stamp \
-	  --inputs $(PORT_BUILD)/7_2_route.stamp flow/fhr_port/finish.tcl flow/fhr_port/corners.tcl \
+	  --inputs $(PORT_BUILD)/7_3_eco.stamp flow/fhr_port/finish.tcl flow/fhr_port/corners.tcl \
 	  flow/common/session.tcl constraints/fhr_port.func.sdc \
 	  --outputs $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.def $(PORT_BUILD)/final.v $(PORT_BUILD)/final.spef \
 	  $(PORT_BUILD)/final.gds -- \

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/common/session.tcl
 source $::env(FLOW_ROOT)/flow/fhr_port/corners.tcl
-open_corners $::env(BUILD_DIR)/7_2_route.odb 1
+open_corners $::env(BUILD_DIR)/7_3_eco.odb 1
 
 # Count the cells before fill, which would swamp the threshold voltage share
 report_design_area
@@ -31,6 +31,13 @@ write_verilog -remove_cells $physical $::env(BUILD_DIR)/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD_DIR)/final.spef
+}
+
+# Choose the port budgets' reference registers again on the extracted wires, as sign-off does, and
+# read the wires again after the constraints' loads
+read_constraints_after_tree
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD_DIR)/final.spef
 }

@@ -38,3 +38,23 @@ proc read_top_constraints_after_tree {} {
   read_top_constraints
   set_wire_rc -clock -layer M5
 }
+
+# Set the wires, choose the port budgets' reference registers on them, then set the wires again for
+# the constraints' loads. A reference chosen before the wires are known sits off the registers' mean
+# arrival: on the routed partition the lane outputs read 14 ps better than in sign-off. The source is
+# placement, global_routing or a SPEF file.
+proc time_on_wires {source} {
+  set_wires $source
+  read_top_constraints_after_tree
+  set_wires $source
+}
+
+proc set_wires {source} {
+  if {$source in {placement global_routing}} {
+    estimate_parasitics -$source
+  } else {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $source
+    }
+  }
+}

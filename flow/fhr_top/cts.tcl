@@ -24,7 +24,6 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R B
 detailed_placement
 check_placement -verbose
 
-read_top_constraints_after_tree
-estimate_parasitics -placement
+time_on_wires placement
 report_clock_tree
 save_stage $build/6_1_cts.odb

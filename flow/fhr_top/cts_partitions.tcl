@@ -45,8 +45,11 @@ clock_tree_synthesis -clk_nets partition_clock -root_buf BUFx12_ASAP7_75t_R \
 detailed_placement
 estimate_parasitics -placement
 
-# Delay the early side a buffer at a time at its root while the partitions' registers (pin arrival
-# plus the view's insertion) and the top's registers are more than half a step apart at SS
+# Delay the early side a buffer at a time while the partitions' registers (pin arrival plus the
+# view's insertion) and the top's registers are more than 10 ps apart at SS. Each delay buffer stands
+# beside the root that it drives, so that a step is one buffer's delay and not a long wire's: placed at
+# the clock port, the first step moved the offset by 115 ps and left it at +52 ps. A buffer that
+# overshoots is taken out again.
 proc partition_offset {insertion} {
   sta::worst_slack_cmd max
   set times {}
@@ -56,26 +59,48 @@ proc partition_offset {insertion} {
   set pins [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   return [expr {$pins + $insertion - [mean_clock_arrival core_clk slow]}]
 }
+proc pins_centre {pins} {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set box [[[ord::get_db_block] findITerm $pin] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $pins]
+  return [list [ord::dbu_to_microns [expr {$x / $count}]] [expr {[ord::dbu_to_microns [expr {$y / $count}]] + 1.0}]]
+}
 set delays 0
-set step 33.0
 set offset [partition_offset $insertion]
 puts [format "Partitions' registers %+.1f ps from the top's registers at SS" $offset]
-while {abs($offset) > max(12.0, $step / 2) && $delays < 12} {
-  set location [list [expr {$root_x / $units}] [expr {$root_y / $units + 1.0}]]
+while {abs($offset) > 10.0 && $delays < 16} {
   if {$offset < 0} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[[$root findITerm A] getNet] getName] \
-      -load_pins [list [[$root findITerm A] getName]] -buffer_name partition_clock_delay -location $location
+    set loads [list [[$root findITerm A] getName]]
+    set net [[[$root findITerm A] getNet] getName]
+    set name partition_clock_delay
   } else {
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net core_clk -load_pins $register_roots \
-      -buffer_name register_clock_delay -location $location]
-    set register_roots [list [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]]
+    set loads $register_roots
+    set net [[[[ord::get_db_block] findITerm [lindex $register_roots 0]] getNet] getName]
+    set name register_clock_delay
   }
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins $loads -buffer_name $name \
+    -location [pins_centre $loads]]
+  set buffer_name [get_full_name $buffer]
   estimate_parasitics -placement
   set previous $offset
   set offset [partition_offset $insertion]
-  set step [expr {abs($offset - $previous)}]
+  if {abs($offset) >= abs($previous)} {
+    remove_buffers [list $buffer_name]
+    estimate_parasitics -placement
+    set offset [partition_offset $insertion]
+    puts [format "  took out %s, which overshot: %+.1f ps" $buffer_name $offset]
+    break
+  }
+  if {$previous > 0} {
+    set register_roots [list [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]]
+  }
   incr delays
-  puts [format "  delayed the %s: %+.1f ps" [expr {$previous < 0 ? "partitions" : "registers"}] $offset]
+  puts [format "  delayed the %s by %s: %+.1f ps" [expr {$previous < 0 ? "partitions" : "registers"}] $buffer_name $offset]
 }
 puts [format "Partitions' registers %+.1f ps from the top's registers at SS, after %d delay buffers" $offset $delays]
 
@@ -84,8 +109,7 @@ detailed_placement
 check_placement -verbose
 
 # Time with the built tree, port delays counted from the registers' mean clock arrival
-read_top_constraints_after_tree
-estimate_parasitics -placement
+time_on_wires placement
 report_clock_tree
 report_corners "Clock tree built, before repair"
 
@@ -93,7 +117,11 @@ report_corners "Clock tree built, before repair"
 # setup repair over 40 minutes took the worst path from -128 ps only to -103 ps, with 1,941
 # endpoints failing, because the misses come from the clock skew and the allocator's depth.
 repair_hold
-detailed_placement
+
+# Legalize the hold buffers. Those of a partition's scan input start at its pin on the die edge,
+# beside the partition's outer side, where there are no rows, so they may move up to 150 um to the
+# nearest channel.
+detailed_placement -max_displacement {150 60}
 check_placement -verbose
 estimate_parasitics -placement
 report_corners "Clock tree built, after repair"

@@ -31,9 +31,7 @@ write_verilog -remove_cells $physical $build/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
-}
+time_on_wires $build/final.spef
 
 # Report the routed top, the partitions by their views
 report_clock_tree

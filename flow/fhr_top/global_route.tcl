@@ -10,7 +10,7 @@ open_top_corners $build/6_cts.odb 1
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_report_file $build/global_route_congestion.rpt -verbose
-estimate_parasitics -global_routing
+time_on_wires global_routing
 report_corners "Global route"
 
 # Repair slew and capacitance on the routed wires, 10% inside the slew limit, then reroute what
@@ -22,7 +22,7 @@ global_route -end_incremental -congestion_report_file $build/global_route_conges
 
 # Repair the worst setup path in a few passes, then hold, on the routed wires. Setup repair is
 # bounded because at the clock tree stage it moved the worst path by 25 ps in 40 minutes.
-estimate_parasitics -global_routing
+time_on_wires global_routing
 repair_timing -setup -repair_tns 0 -max_passes 10 -verbose
 repair_hold
 global_route -start_incremental
