@@ -107,14 +107,15 @@ port-route: port-global-route
 
 .PHONY: port-eco port-finish
 
-# ECO on the routed database: setup repair on extracted wires by swapping cells for others of the same
-# footprint, so that the routing stays as it is. It fails if a cell would move or change its outline.
+# ECO on the routed database: setup repair on extracted wires by swapping cells for their LVT twins,
+# chosen in one session and applied by OpenDB in a second, so that the routing stays as it is. It
+# fails if a cell would move or change its outline, or a net would lose its wires.
 port-eco: port-route
 	$(PORT_STAGE) --stamp $(PORT_BUILD)/7_3_eco.stamp \
-	  --inputs $(PORT_BUILD)/7_2_route.stamp flow/fhr_port/eco.tcl flow/fhr_port/corners.tcl flow/common/session.tcl \
-	  constraints/fhr_port.func.sdc \
+	  --inputs $(PORT_BUILD)/7_2_route.stamp flow/fhr_port/eco.tcl flow/fhr_port/eco_apply.tcl flow/fhr_port/corners.tcl \
+	  flow/common/session.tcl constraints/fhr_port.func.sdc \
 	  --outputs $(PORT_BUILD)/7_3_eco.odb -- \
-	  "$(PORT_ENV) $(PORT_OPENROAD) flow/fhr_port/eco.tcl"
+	  "$(PORT_ENV) $(PORT_OPENROAD) flow/fhr_port/eco.tcl && $(PORT_ENV) $(PORT_OPENROAD) flow/fhr_port/eco_apply.tcl"
 
 
 # Fill, final database, netlist and parasitics, then the GDS streamed by KLayout with the platform's

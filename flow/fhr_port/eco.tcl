@@ -1,5 +1,6 @@
-# Port partition ECO on the routed database: setup repair on extracted parasitics by cells of the
-# same footprint, which leaves the routing as it is
+# Port partition ECO on the routed database, first session: choose setup repairs on extracted wires
+# among cells of the same outline and pins, which leave the routing as it is. The second session,
+# eco_apply.tcl, applies them.
 
 source $::env(FLOW_ROOT)/flow/common/session.tcl
 source $::env(FLOW_ROOT)/flow/fhr_port/corners.tcl
@@ -49,7 +50,10 @@ repair_timing -setup -setup_margin 8 -sequence vt_swap -skip_pin_swap -skip_gate
   -skip_buffer_removal -skip_last_gasp -verbose
 set_dont_use [get_lib_cells */SDFH*_ASAP7_75t_L]
 
-# Check that every changed cell kept its place and outline
+# Write the swaps for the second session to apply. The resizer's swaps also took the routed wires
+# off every net on a swapped cell (228 nets open in sign-off, on a database saved here), and the
+# extraction above drops the router's patches, so this session's database is not saved.
+set stream [open $::env(BUILD_DIR)/7_3_eco_swaps.txt w]
 set changed 0
 dict for {name was} $before {
   set inst [$block findInst $name]
@@ -61,26 +65,12 @@ dict for {name was} $before {
       || [$old getHeight] != [$master getHeight]} {
     error "ECO: $name changed from $was to $now, which needs routing"
   }
+  puts $stream [list $name [$master getName]]
   incr changed
 }
+close $stream
 if {[llength [$block getInsts]] != [dict size $before]} {
   error "ECO: the repair added or removed cells"
 }
-puts "ECO: $changed cells swapped in place"
-connect_supplies
-save_stage $::env(BUILD_DIR)/7_3_eco.odb
-
-# Time the result on the same wires, which the swaps left as they were
-report_corners "Routed, extracted, after the ECO"
-report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1
-report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
-report_vt_share
-
-# An LVT twin is faster on both edges, so the stage fails if it broke hold anywhere
-set hold [tcl::mathfunc::min {*}[lmap corner {slow fast} {
-  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
-}]]
-if {$hold < 0} {
-  puts [format "ECO: hold missed by %.1f ps after the swaps" $hold]
-  exit 1
-}
+puts "ECO: $changed swaps chosen"
+report_corners "Routed, extracted, with the swaps"
