@@ -21,9 +21,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 
 # Repair the worst setup path in a few passes, then hold, on the routed wires. Setup repair is
-# bounded because at the clock tree stage it moved the worst path by 25 ps in 40 minutes.
+# bounded because at the clock tree stage it moved the worst path by 25 ps in 40 minutes. Its last
+# phase is left out: in run pass3 it took the worst path from -218.2 ps to -119.3 ps in its passes,
+# and then stood at -119.3 ps for over 20 minutes in that phase.
 time_on_wires global_routing
-repair_timing -setup -repair_tns 0 -max_passes 10 -verbose
+repair_timing -setup -repair_tns 0 -max_passes 10 -skip_last_gasp -verbose
 repair_hold
 global_route -start_incremental
 detailed_placement
