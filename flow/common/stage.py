@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import os
 import subprocess
 import sys
 import time
@@ -10,6 +11,11 @@ from pathlib import Path
 
 
 def digest(inputs: list[Path], command: str) -> str:
+    # The shell has already put the checkout's own path into the command (each recipe's $PWD), so
+    # take it out again: a clone in another folder, with the same content, keeps its stamps
+    roots = {os.environ.get("PWD", ""), str(Path.cwd()), str(Path.cwd().resolve())} - {""}
+    for root in sorted(roots, key=len, reverse=True):
+        command = command.replace(root, "<checkout>")
     total = hashlib.sha256(command.encode())
     for path in inputs:
         total.update(f"\n{path}\n".encode())
