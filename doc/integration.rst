@@ -168,10 +168,10 @@ The block has 40 scan chains. Bits ``4p+3 : 4p`` of ``scan_in`` and
 ``shift`` mode, ``scan_en`` and ``test_mode`` are 1 and all clocks run at 100
 MHz. The clock gates take their test enable from ``scan_en``, and
 ``test_mode`` makes each reset synchronizer pass its reset pin straight
-through, which gives the tester control of the resets. In run ``trial`` the
+through, which gives the tester control of the resets. In run ``pass3`` the
 four chains of each partition hold 990 flops on the MAC clock (the first
-chain) and 804 flops on the core clock (each of the other three). The top's
-chains are not stitched yet, so their lengths are open.
+chain) and 1,147 or 1,148 flops on the core clock (each of the other three).
+The top's own eight chains, bits 39 to 32, hold 1,034 or 1,035 flops each.
 
 What is available now
 ---------------------
@@ -182,7 +182,7 @@ What is available now
    * - View
      - State
    * - ``fhr_port`` GDS, LEF, Liberty, netlist, SPEF, SDC
-     - built by ``make views`` from the routed partition. Sign-off of the partition has open items (see the README)
+     - built by ``make views`` from the routed partition, which is signed off (run ``pass3``)
    * - ``fhr_top`` GDS, LEF, Liberty, netlist, SPEF, SDC
      - built by ``make views`` once the top is routed. The top has not been through detailed routing and sign-off from a clean build yet
    * - SDC, ``func`` and ``shift`` modes

@@ -100,6 +100,26 @@ only, every slack that includes an SRAM path is an estimate.
      - not routed
      - not routed
      - 39,191 synthesized
+   * - ``pass3``, 8 threads
+     - ``a346c85`` to ``1eaf046``
+     - ``fhr_port``
+     - GDS, ECO, full sign-off: SIGNOFF PASS
+     - -13.0 before the ECO, +8.0 after it in the flow; +8.7 in sign-off
+     - 0
+     - +4.6 at FF in sign-off
+     - 0
+     - 0 router markers, deck clean
+     - 20,779 synthesized, 23,421 routed before fill (112 swapped to LVT)
+   * - ``pass3``, 8 threads
+     - ``a346c85`` to ``ee800a6``
+     - ``fhr_top``
+     - global route (detailed route running)
+     - -10.5 placed; -120.5 after the tree; -218.2 at global route before repair, -119.3 after ten passes
+     - -113,752 after the tree; -185,694 at global route
+     - -4.3 at FF after the tree's repair; -87.4 at FF at global route before repair
+     - 0
+     - not routed
+     - 39,191 synthesized, 48,132 after the tree (3,927 hold buffers)
 
 Records
 -------
@@ -125,3 +145,5 @@ Records
      - the lane ready's logic and budget, the bank channels without rows, and the top's two-session clock tree
    * - `Second pass <pass2.rst>`_
      - where both levels stand on the frozen RTL from a clean build
+   * - `Third pass <pass3.rst>`_
+     - the partition's ECO stage and its sign-off, and where the top stands at global route

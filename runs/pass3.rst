@@ -1,0 +1,171 @@
+Third pass
+==========
+
+Run ``pass3`` rebuilt both levels from a clone of commit ``a346c85`` at
+eight threads, with ``make route ROUTE_DIRTY=1``, in a build folder copied
+from run ``pass2``. Every stage ran again from synthesis, because the stamps
+of ``pass2`` held its clone's path (see below). The partition's ECO stage
+was replaced after its first sign-off, at ``171cd98``; the run went on from
+that stage, and the stages before it were kept, since their inputs had not
+changed. The figures below come from ``171cd98`` (flow) and ``1eaf046``
+(pending list) unless a paragraph names another commit.
+
+Partition
+---------
+
+Synthesis, placement, the clock tree and routing repeated run ``pass2``
+exactly: the same 20,779 cells, the same setup and hold at global route,
+and detailed route again left no marker (14 minutes at eight threads;
+``pass2`` took longer because its first detailed route had double-spacing
+rules on 205 clock nets).
+
+The difference between the flow and sign-off on the lane outputs had a
+cause in the flow. The flow read the constraints when it opened a routed
+database, before any wire was known, so ``at_mean_arrival`` chose as the
+lane outputs' reference a register that sat about 14 ps from the registers'
+mean arrival once the wires were extracted. Read again after the
+extraction, as sign-off reads it, the flow gives the same figure as
+sign-off did in ``pass2``:
+
+.. code-block:: text
+
+   Routed, extracted, before the ECO
+     slow  setup WNS   -13.0 ps TNS    -231.9 ps  hold WNS    13.2 ps TNS       0.0 ps
+     fast  setup WNS    91.6 ps TNS       0.0 ps  hold WNS     3.2 ps TNS       0.0 ps
+
+The new ECO stage (``port-eco``) repairs setup on the extracted wires with
+LVT twins alone, which have the same outline and pins as the RVT cells, so
+no wire has to be routed again. It took three versions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - What happened
+   * - Sizing and VT swap, legalization, incremental global and detailed route (scratch database)
+     - 110 cells resized and 117 neighbours moved; the detailed router reported 276,535 violations half-way through its first pass over the whole partition, and was stopped
+   * - VT swap by the resizer, database saved in the same session (``a346c85``)
+     - timing in sign-off passed (every slack item), but 228 nets on swapped cells had lost their routed wires, and the extraction before saving had dropped the router's patches: routing, LVS and parasitics failed, with 8,020 minimum-area markers on M2
+   * - VT swap chosen by the resizer, applied by OpenDB in a second session (``171cd98``)
+     - 112 swaps; 23,549 routed signal nets before and after; setup +8.0 ps at SS, hold +3.2 ps at FF in the flow
+
+The scan flops on the lane outputs may take their LVT twin in this stage
+only; elsewhere flops stay RVT. RVT is 87.4% of the 23,421 cells before
+fill, with no SLVT cell.
+
+Sign-off of the partition (``signoff run signoff/fhr_port.toml -j 6
+--record``, 18 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS fhr_port: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, SS
+     - +8.7 ps
+   * - hold slack, FF
+     - +4.6 ps
+   * - clock latency, skew, port skew, clock slew
+     - 280 ps, 54 ps, 22 ps, 23.5 ps
+   * - static IR drop
+     - 0.31% (2.1 mV), ideal supplies over the rail's 17 pin shapes on M5; an estimate, since the SRAMs have typical views only
+   * - power
+     - 41.6 mW at TT
+   * - wire
+     - 145,102 um (M2 32,253, M3 77,148, M4 23,687, M5 12,014)
+   * - bench, gate-level simulation, mutants
+     - 16 of 16 runs (41 s), 24 of 24, both items pass
+
+``lock`` is not applicable in the clone, which has no locked folder beside
+it; it passes in the working tree. The run wrote ``runs/signoff.csv``, so
+the ``record`` check compares the next run with it. The layout is that of
+run ``pass2`` (the ECO changed cells, not wires), so its picture stands.
+
+The hold margin of 4.6 ps at FF is thin: flat timing at the top is expected
+to take a few picoseconds of a block's hold.
+
+Top
+---
+
+The top synthesized to 39,191 cells (the allocator 19,229) and placed at
+67% in a die of 415.248 x 401.760 um (1.03 : 1), with -10.5 ps at SS with
+ideal clocks. The clock tree stage (51 minutes):
+
+.. code-block:: text
+
+   Partitions' registers +167.2 ps from the top's registers at SS
+     delayed the registers by register_clock_delay6639: +130.8 ps
+     ...
+     delayed the registers by register_clock_delay6643: -0.1 ps
+   Clock tree built, before repair
+     slow  setup WNS  -120.5 ps TNS -113716.4 ps  hold WNS  -270.8 ps TNS  -28870.7 ps
+     fast  setup WNS   220.1 ps TNS       0.0 ps  hold WNS  -219.0 ps TNS  -38376.6 ps
+   [INFO RSZ-0032] Inserted 3927 hold buffers.
+   Clock tree built, after repair
+     slow  setup WNS  -120.5 ps TNS -113752.2 ps  hold WNS    12.2 ps TNS       0.0 ps
+     fast  setup WNS   219.5 ps TNS       0.0 ps  hold WNS    -4.3 ps TNS      -5.0 ps
+
+The partitions' branch now meets the registers' mean arrival within
+0.1 ps (``pass2``: +52.4 ps), since each delay buffer stands beside the root
+that it drives. Hold repair converged: the worst endpoint, a partition's
+scan input on the MAC clock, stays at -102 ps for most of the 3,710
+iterations while the repair works through the endpoints inside its 12 ps
+margin, and is mended near the end. Its buffers start at the die edge,
+where there are no rows, and the legalizer now lets them move to the
+nearest channel (``pass2`` stopped there with DPL-0036). The top then has
+48,132 cells, RVT 81.7%, no SLVT.
+
+The paths that miss after the tree, grouped by where they start and end
+(6_cts.odb of this run, read again with its placement wires):
+
+.. code-block:: text
+
+   -124.5     1 lane0_tready -> u_port0
+   -110.3     1 lane4_tready -> u_port4
+   -109.8  1533 g_input.u_buffer -> u_allocator
+   -101.0   244 g_input.u_buffer -> g_input
+    -99.6     1 u_cfg_decoder -> u_port5
+    -95.7    55 status_ready -> u_status_port
+    -72.8    61 g_input.u_buffer -> u_latency_monitor
+    -50.4    36 u_reset_sync -> u_cfg_decoder
+
+The lane ready runs from its pin on the east edge across a row of
+partitions, through the input buffer (68.6 ps) and three channel repeaters
+(120.2, 104.8 and 102.9 ps), and arrives 125 ps after what its 450 ps
+budget leaves. The decoder's address reaches the partitions through 15
+slew buffers in series (``load_slew4673`` to ``load_slew4651``, 770 ps), each
+driving 19 to 35 loads of the decoder's read-back and the partitions: the
+placement stage's slew repair built a chain where a tree was needed.
+
+Global route had no overflow (M2 to M7 at 11.97% of their resources, 887
+mm of wire), but the routed wires read worse than placement's estimate:
+
+.. code-block:: text
+
+   Global route
+     slow  setup WNS  -218.2 ps TNS -185694.1 ps  hold WNS   -41.2 ps TNS    -882.6 ps
+     fast  setup WNS   117.0 ps TNS       0.0 ps  hold WNS   -87.4 ps TNS   -2329.4 ps
+
+Setup repair took the worst path to -119.3 ps in its ten passes and then
+stood there for over 20 minutes in its last phase. The run was stopped, the
+last phase left out at ``ee800a6``, and the stage run again.
+
+Stage stamps and the clone's path
+---------------------------------
+
+Each stage's digest took in its command after the shell had put the
+checkout's path into it (each recipe's ``$PWD``). A clone in another folder
+therefore reran every stage, though no input had changed. The digest is
+made path-free at ``5defd09``, which changes every stamp once. The stamps
+still include the thread count (each recipe's ``NUM_CORES``): a check run at
+four threads in this clone started the partition again from its
+floorplan, and was stopped in its clock tree stage. The six stages from
+floorplan to clock tree were run again at eight threads, so that their
+stamps match again; a stamp is a digest of inputs, so this does not show
+that their databases equal the first ones. The partition's global and
+detailed route, ECO, final database and sign-off come from the first
+eight-thread run, before that check.

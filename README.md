@@ -9,7 +9,7 @@ sequence numbers and queues it for its lane. The top (`fhr_top`) holds the
 and the configuration decoder with its status port. The design is built in
 ASAP7 without the SLVT libraries, at 900 MHz.
 
-![Routed partition, run pass2](runs/pass2/fhr_port_routed.png)
+![Routed partition, run pass2, whose wires run pass3 kept](runs/pass2/fhr_port_routed.png)
 
 ## Status
 
@@ -20,13 +20,19 @@ awards go to the lane's least recently awarded waiting port, short and cut
 messages end at once with an end bit per queue slot, cut configuration
 messages are discarded, and the first frame after every reset is kept.
 
-The partition is routed to GDS from a clean clone (run `pass2`, commits
-`12d0811` to `dbd5b15`) with no router marker, and DRC, LVS and IR drop
-pass. Its sign-off finds one miss: 43 lane outputs are up to 12.3 ps short
-in setup at SS. The top has been through
-placement and its clock tree, but it misses setup by up to 110 ps after the
-tree, its hold repair does not converge on the MAC-clock inputs, and it has
-not been routed from a clean build. Nothing is signed off.
+The partition is signed off: run `pass3` (commits `a346c85` to `1eaf046`)
+rebuilt it from synthesis to GDS, an ECO stage on the routed database
+swapped 112 cells for their LVT twins to close the lane outputs, and
+`signoff run signoff/fhr_port.toml` gave SIGNOFF PASS, with setup +8.7 ps
+at SS and hold +4.6 ps at FF. Its figures are in `runs/signoff.csv`.
+
+The top is not signed off. In run `pass3` it went through placement, scan,
+its clock tree (3,927 hold buffers) and global routing without overflow,
+but it misses setup by 218 ps at SS on the routed wires before repair. Its
+detailed route, its sign-off and the project's checks that need the routed
+top have not run to the end (run record "Third pass"). The project's
+four-state check cannot compile the RTL in Icarus. Nothing at the top
+level is signed off.
 
 Figures name their run. Timing is at SS (setup) and FF (hold) with 5%
 derates, and rests in part on the typical-only SRAM views, so it is an
@@ -38,36 +44,47 @@ estimate.
 | Lost beats and MAC stall cycles | 0 and 0 | 0 and 0 | met |
 | Hot-spot lane rate | 1.0 beats per cycle | 1.0 | met |
 | Crossbar latency, uncontended | at most 8 cycles | 5 | met |
-| Partition cells | 23,000 estimated, limit 46,000 | 20,779 synthesized (`pass2`) | met |
-| Top cells | 16,000 estimated, limit 32,000 | 39,191 synthesized (working build, `dbd5b15`) | over both, within the size check's 48,000 |
-| Partition shape | about 1:1.5 | 1:1.48 (93.3 x 138.2 um, `pass2`) | met |
-| Top shape | near square | 1.03:1 (415.2 x 401.8 um, `pass2`) | met |
-| Partition utilization | 54% | 54.0% (`pass2`) | met |
-| Partition setup and hold, routed and extracted | met at SS and FF | setup +1.8 ps, hold +7.3 ps in the flow (`pass2`) | open: sign-off reads output setup -12.3 ps at SS on 43 lane outputs |
-| Partition routing, DRC, LVS | clean | 0 router markers; routing, DRC and LVS checks pass (`pass2`) | met |
-| Partition static IR drop | within 1% per rail | 0.31% VDD (`pass2`, estimate) | met |
-| SLVT instances | none | 0 in the routed partition, 0 in the placed top | met |
-| RVT share | at least 30% | 87.9% routed partition, 79.7% placed top | met |
-| Top core clock after the tree | 1.111 ns at SS | setup -109.9 ps, hold -270.8 ps before hold repair (`pass2`) | open |
-| Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | not run from a clean build | open |
+| Partition cells | 23,000 estimated, limit 46,000 | 20,779 synthesized (`pass3`; 20,773 in sign-off's count) | met |
+| Top cells | 16,000 estimated, limit 32,000 | 39,191 synthesized, 48,132 after the clock tree and hold repair (`pass3`) | over both, within the size check's 48,000 at synthesis |
+| Partition shape | about 1:1.5 | 1:1.48 (93.3 x 138.2 um, `pass3`) | met |
+| Top shape | near square | 1.03:1 (415.2 x 401.8 um, `pass3`) | met |
+| Partition utilization | 54% | 54.0% placed, 57% routed before fill (`pass3`) | met |
+| Partition setup and hold, routed and extracted | met at SS and FF | setup +8.7 ps, hold +4.6 ps in sign-off (`pass3`) | met |
+| Partition routing, DRC, LVS | clean | 0 router markers; routing, DRC and LVS checks pass (`pass3`) | met |
+| Partition static IR drop | within 1% per rail | 0.31% VDD (`pass3`, estimate) | met |
+| SLVT instances | none | 0 in the routed partition, 0 in the top after its clock tree (`pass3`) | met |
+| RVT share | at least 30% | 87.4% routed partition, 81.7% top after its clock tree (`pass3`) | met |
+| Top core clock, after the tree and at global route | 1.111 ns at SS | setup -120.5 ps after the tree, -218.2 ps at global route before repair (`pass3`) | open |
+| Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | hold -4.3 ps at FF after the tree's repair; global route without overflow; the rest not run yet (`pass3`) | open |
 | Channels between partitions | at most 12 um | 10 um | met |
 | Keep-out, 40 x 60 um | a third of the width, half the height | placed there, M1 to M7 | met |
-| Scan chains | at most about 1,200 flops | partition 4 chains of 990 to 1,148; top 8 of 1,028 to 1,029 | met |
+| Scan chains | at most about 1,200 flops | partition 4 chains of 990 to 1,148; top 8 of 1,034 to 1,035 (`pass3`) | met |
 
 Known gaps:
 
 - The top's own logic is 2.4 times its estimate. The allocator's credit
   counters, locks, read-back and award order take 19,229 cells.
-- After the top's clock tree, the worst paths run from the input buffers'
-  gated entry flops, clocked late, through the allocator to registers that
-  are clocked early. The top's registers spread over 134 ps at SS, and
-  setup repair moved the worst path by only 25 ps in 40 minutes. The skew
-  between gated and free branches is the open cause.
-- The top's MAC-clock inputs miss hold by up to 271 ps: the top has no
-  register on a MAC clock, so their delays count from the clock at the pin,
-  while the partitions' registers are clocked 250 to 520 ps later. Hold
-  repair stalled at -105 ps after 3,094 buffers in the working build. The
-  plan needs a change here, not more buffers.
+- The top misses setup on three kinds of path (`pass3`, after the tree):
+  from the input buffers' gated entry flops through the allocator (1,533
+  endpoints, -109.8 ps), from each lane's ready pin across a row of
+  partitions through three channel repeaters of about 100 ps each
+  (-124.5 ps), and from the configuration decoder's address to the
+  partitions through a chain of 15 slew buffers that placement's repair
+  built (-99.6 ps). The registers' clock arrivals spread over 118 ps at SS,
+  and the gated branches sit at the late end. At global route the worst
+  path read -218.2 ps before repair. This needs a plan change (the
+  allocator's depth, the lane ready's route, a buffer tree for the
+  decoder's address, the skew of the gated branches), not more repair.
+- The top's MAC-clock inputs are timed from the clock at the pin, since the
+  top has no register of its own on a MAC clock and sign-off's mean arrival
+  leaves out the registers inside the partitions. Hold at those inputs is
+  met only by delay: the clock tree stage inserted 3,927 hold buffers in
+  all (`pass3`), most of them on MAC-clock inputs and on the partitions'
+  scan inputs beside the die edge.
+- The project's four-state simulation fails: Icarus 13.0 cannot elaborate
+  the queue manager's read end-bit multiplexer (a loop bound that depends
+  on the outer loop variable), added at `12d0811`. The rewrite with
+  generate loops is an RTL change that rebuilds both levels.
 - A lane fed from a single carrier idles one cycle after the first beat of
   a message. One beat per cycle is met with three or more carriers waiting.
 - Two mutants survive at the top: a reset synchronizer's test mode stuck at
@@ -76,17 +93,20 @@ Known gaps:
   lane, so the second is not a test gap alone.
 - The staging FIFO's reset handshake rests on timing margins between its
   synchronizers, not on a proof.
-- The partition's lane outputs miss by 12.3 ps at SS in sign-off: QN, an
-  inverter and the port buffer fill the 178 ps that their budget leaves.
-- The partition's hold margin is 7.3 ps at FF after extraction; flat timing
-  at the top is expected to take a few picoseconds of it.
+- The partition's hold margin is 4.6 ps at FF in sign-off; flat timing at
+  the top is expected to take a few picoseconds of it.
+- The partition's global-route stage still chooses the port budgets'
+  reference registers before its wires are known; the ECO stage and the
+  final report choose them again on the extracted wires.
+- A stage's stamp includes the thread count (each recipe's `NUM_CORES`), so
+  a run at another count repeats every stage that takes it.
 - The bench's 12 runs take about 50 s in all, over the 40 s that the design
   file gives them, which slows gate-level simulation and mutants.
 
-The project's own checks: `make four-state` passes on the RTL; the scan
-shift simulation passes on the partition's chains and on the top's own
-chains and partition links of the placed top; `make vt-share` and
-`make flat-timing` need the routed top and fail until it exists.
+The project's own checks (`pass3`): the scan shift simulation passes on
+the partition's four chains (990 to 1,148 flops); `make four-state` fails
+as above; `make vt-share`, `make flat-timing` and the top's scan shift need
+the routed top and have not run on it.
 
 ## Using the repository
 
