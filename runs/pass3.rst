@@ -117,7 +117,10 @@ iterations while the repair works through the endpoints inside its 12 ps
 margin, and is mended near the end. Its buffers start at the die edge,
 where there are no rows, and the legalizer now lets them move to the
 nearest channel (``pass2`` stopped there with DPL-0036). The top then has
-48,132 cells, RVT 81.7%, no SLVT.
+48,132 cells, RVT 81.7%, no SLVT. Followed through buffers to the first
+other cell, 1,123 of the hold buffers lead to the partitions' MAC-clock
+inputs (``rx_*``), 24 to their scan inputs, 1 to a lane ready and 2,764 to
+the top's own registers.
 
 The paths that miss after the tree, grouped by where they start and end
 (6_cts.odb of this run, read again with its placement wires):

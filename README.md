@@ -78,9 +78,10 @@ Known gaps:
 - The top's MAC-clock inputs are timed from the clock at the pin, since the
   top has no register of its own on a MAC clock and sign-off's mean arrival
   leaves out the registers inside the partitions. Hold at those inputs is
-  met only by delay: the clock tree stage inserted 3,927 hold buffers in
-  all (`pass3`), most of them on MAC-clock inputs and on the partitions'
-  scan inputs beside the die edge.
+  met only by delay. Of the clock tree stage's 3,927 hold buffers
+  (`pass3`), 1,123 lead to the partitions' MAC-clock inputs and 24 to their
+  scan inputs, and 2,764 to the top's own registers, whose clock arrivals
+  spread over 118 ps at SS.
 - The project's four-state simulation fails: Icarus 13.0 cannot elaborate
   the queue manager's read end-bit multiplexer (a loop bound that depends
   on the outer loop variable), added at `12d0811`. The rewrite with
