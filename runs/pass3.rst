@@ -153,9 +153,22 @@ mm of wire), but the routed wires read worse than placement's estimate:
      slow  setup WNS  -218.2 ps TNS -185694.1 ps  hold WNS   -41.2 ps TNS    -882.6 ps
      fast  setup WNS   117.0 ps TNS       0.0 ps  hold WNS   -87.4 ps TNS   -2329.4 ps
 
-Setup repair took the worst path to -119.3 ps in its ten passes and then
-stood there for over 20 minutes in its last phase. The run was stopped, the
-last phase left out at ``ee800a6``, and the stage run again.
+In the first attempt setup repair took the worst path to -119.3 ps, and
+then stood there for over 20 minutes in its last phase. The run was
+stopped, the last phase left out at ``ee800a6``, and the stage run again
+(33 minutes). Without the last phase, ten passes reach -180.7 ps; the most
+came from that phase, which does not end in useful time here. Hold repair
+then added 314 buffers:
+
+.. code-block:: text
+
+   Global route, after repair
+     slow  setup WNS  -180.7 ps TNS -166029.9 ps  hold WNS    12.0 ps TNS       0.0 ps
+     fast  setup WNS    83.1 ps TNS       0.0 ps  hold WNS   -20.2 ps TNS     -57.0 ps
+   Global route judged: setup WNS -180.7 ps, hold WNS -20.2 ps
+   Global route: timing too far off, routed on because ROUTE_DIRTY is set
+
+The top has 48,898 cells at 68%, RVT 80.7%, no SLVT.
 
 Stage stamps and the clone's path
 ---------------------------------

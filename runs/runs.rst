@@ -114,12 +114,12 @@ only, every slack that includes an SRAM path is an estimate.
      - ``a346c85`` to ``ee800a6``
      - ``fhr_top``
      - global route (detailed route running)
-     - -10.5 placed; -120.5 after the tree; -218.2 at global route before repair, -119.3 after ten passes
-     - -113,752 after the tree; -185,694 at global route
-     - -4.3 at FF after the tree's repair; -87.4 at FF at global route before repair
+     - -10.5 placed; -120.5 after the tree; -218.2 at global route before repair, -180.7 after it
+     - -113,752 after the tree; -166,030 at global route after repair
+     - -20.2 at FF at global route after repair
      - 0
      - not routed
-     - 39,191 synthesized, 48,132 after the tree (3,927 hold buffers)
+     - 39,191 synthesized, 48,132 after the tree (3,927 hold buffers), 48,898 at global route
 
 Records
 -------

@@ -28,8 +28,8 @@ at SS and hold +4.6 ps at FF. Its figures are in `runs/signoff.csv`.
 
 The top is not signed off. In run `pass3` it went through placement, scan,
 its clock tree (3,927 hold buffers) and global routing without overflow,
-but it misses setup by 218 ps at SS on the routed wires before repair. Its
-detailed route, its sign-off and the project's checks that need the routed
+but on the global route's wires it misses setup by 180.7 ps at SS after
+repair, and hold by 20.2 ps at FF. Its detailed route, its sign-off and the project's checks that need the routed
 top have not run to the end (run record "Third pass"). The project's
 four-state check cannot compile the RTL in Icarus. Nothing at the top
 level is signed off.
@@ -54,8 +54,8 @@ estimate.
 | Partition static IR drop | within 1% per rail | 0.31% VDD (`pass3`, estimate) | met |
 | SLVT instances | none | 0 in the routed partition, 0 in the top after its clock tree (`pass3`) | met |
 | RVT share | at least 30% | 87.4% routed partition, 81.7% top after its clock tree (`pass3`) | met |
-| Top core clock, after the tree and at global route | 1.111 ns at SS | setup -120.5 ps after the tree, -218.2 ps at global route before repair (`pass3`) | open |
-| Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | hold -4.3 ps at FF after the tree's repair; global route without overflow; the rest not run yet (`pass3`) | open |
+| Top core clock, after the tree and at global route | 1.111 ns at SS | setup -120.5 ps after the tree; -218.2 ps at global route before repair, -180.7 ps after it (`pass3`) | open |
+| Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | hold -20.2 ps at FF at global route after repair; global route without overflow; the rest not run yet (`pass3`) | open |
 | Channels between partitions | at most 12 um | 10 um | met |
 | Keep-out, 40 x 60 um | a third of the width, half the height | placed there, M1 to M7 | met |
 | Scan chains | at most about 1,200 flops | partition 4 chains of 990 to 1,148; top 8 of 1,034 to 1,035 (`pass3`) | met |
@@ -72,7 +72,7 @@ Known gaps:
   partitions through a chain of 15 slew buffers that placement's repair
   built (-99.6 ps). The registers' clock arrivals spread over 118 ps at SS,
   and the gated branches sit at the late end. At global route the worst
-  path read -218.2 ps before repair. This needs a plan change (the
+  path read -218.2 ps before repair and -180.7 ps after ten passes. This needs a plan change (the
   allocator's depth, the lane ready's route, a buffer tree for the
   decoder's address, the skew of the gated branches), not more repair.
 - The top's MAC-clock inputs are timed from the clock at the pin, since the
