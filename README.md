@@ -121,7 +121,7 @@ Icarus Verilog and Python 3. `make test` runs what CI runs.
 | `make model` | the two Murphi models of the credit and lock protocol (outside CI) |
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through placement and scan stitching |
-| `make route` | both levels to GDS; `ROUTE_DIRTY=1` routes the top on past a timing miss at global route |
+| `make route` | both levels to GDS, with the partition's ECO stage on its routed database; `ROUTE_DIRTY=1` routes the top on past a timing miss at global route; give the same `NUM_CORES` every time, since the stamps include it |
 | `make views` | the hand-off views of both levels in `build/views` |
 | `make signoff` | both levels from a clean checkout to GDS, the `signoff` command at each level, and the project's own checks |
 | `make four-state`, `make flat-timing`, `make vt-share` | the four-state simulation of the top, flat timing of the routed hierarchy, and the threshold-voltage count of the routed netlists |
