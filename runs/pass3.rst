@@ -122,6 +122,15 @@ other cell, 1,123 of the hold buffers lead to the partitions' MAC-clock
 inputs (``rx_*``), 24 to their scan inputs, 1 to a lane ready and 2,764 to
 the top's own registers.
 
+.. image:: pass3/fhr_top_placed.png
+   :width: 320
+
+The placed top's cell density (the flow's own picture of run ``pass3``,
+drawn by the placement stage): the spine's logic gathers in a block of
+about 150 x 120 um at its centre, close to full, while the spine's west and
+east ends hold little beyond the input buffers and repeaters. Every path
+between the centre and a partition at the die's ends crosses up to 200 um.
+
 The paths that miss after the tree, grouped by where they start and end
 (6_cts.odb of this run, read again with its placement wires):
 
