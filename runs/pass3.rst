@@ -127,7 +127,7 @@ the top's own registers.
 
 The placed top's cell density (the flow's own picture of run ``pass3``,
 drawn by the placement stage): the spine's logic gathers in a block of
-about 150 x 120 um at its centre, close to full, while the spine's west and
+about 150 x 120 um at its centre, the densest part of the die, while the spine's west and
 east ends hold little beyond the input buffers and repeaters. Every path
 between the centre and a partition at the die's ends crosses up to 200 um.
 
