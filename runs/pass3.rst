@@ -179,6 +179,25 @@ then added 314 buffers:
 
 The top has 48,898 cells at 68%, RVT 80.7%, no SLVT.
 
+Project checks
+--------------
+
+``make port-scan-shift`` passed on the final partition: chains of 990,
+1,148, 1,147 and 1,147 flops, each the length in the manifest. ``make
+four-state`` failed before simulating, because Icarus 13.0 cannot elaborate
+the queue manager's read end-bit multiplexer:
+
+.. code-block:: text
+
+   rtl/fhr_queue_manager.sv:372: error: A reference to a net or variable (`level') is not allowed in a constant expression.
+   rtl/fhr_queue_manager.sv:372: error: Array index expressions must be constant here.
+   32 error(s) during elaboration.
+
+On a scratch copy of the checkout, the same multiplexer written with
+generate loops compiled, and ``make four-state`` passed (every control
+output known after release; ``status_data`` is data and may stay unknown).
+The change is not made here, since it rebuilds both levels.
+
 Stage stamps and the clone's path
 ---------------------------------
 

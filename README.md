@@ -84,8 +84,10 @@ Known gaps:
   spread over 118 ps at SS.
 - The project's four-state simulation fails: Icarus 13.0 cannot elaborate
   the queue manager's read end-bit multiplexer (a loop bound that depends
-  on the outer loop variable), added at `12d0811`. The rewrite with
-  generate loops is an RTL change that rebuilds both levels.
+  on the outer loop variable), added at `12d0811`. On a scratch copy, the
+  same multiplexer written with generate loops compiled and passed
+  `make four-state`; as an RTL change it rebuilds both levels, so it waits
+  for the next pass.
 - A lane fed from a single carrier idles one cycle after the first beat of
   a message. One beat per cycle is met with three or more carriers waiting.
 - Two mutants survive at the top: a reset synchronizer's test mode stuck at
