@@ -29,10 +29,10 @@ at SS and hold +4.6 ps at FF. Its figures are in `runs/signoff.csv`.
 The top is not signed off. In run `pass3` it went through placement, scan,
 its clock tree (3,927 hold buffers) and global routing without overflow,
 but on the global route's wires it misses setup by 180.7 ps at SS after
-repair, and hold by 20.2 ps at FF. Its detailed route, its sign-off and the project's checks that need the routed
-top have not run to the end (run record "Third pass"). The project's
-four-state check cannot compile the RTL in Icarus. Nothing at the top
-level is signed off.
+repair, and hold by 20.2 ps at FF. Its detailed route, its sign-off and
+the project's checks that need the routed top have not run to the end (run
+record "Third pass"). The project's four-state check cannot compile the
+RTL in Icarus. Nothing at the top level is signed off.
 
 Figures name their run. Timing is at SS (setup) and FF (hold) with 5%
 derates, and rests in part on the typical-only SRAM views, so it is an
@@ -72,9 +72,10 @@ Known gaps:
   partitions through a chain of 15 slew buffers that placement's repair
   built (-99.6 ps). The registers' clock arrivals spread over 118 ps at SS,
   and the gated branches sit at the late end. At global route the worst
-  path read -218.2 ps before repair and -180.7 ps after ten passes. This needs a plan change (the
-  allocator's depth, the lane ready's route, a buffer tree for the
-  decoder's address, the skew of the gated branches), not more repair.
+  path read -218.2 ps before repair and -180.7 ps after ten passes. This
+  needs a plan change (the allocator's depth, the lane ready's route, a
+  buffer tree for the decoder's address, the skew of the gated branches),
+  not more repair.
 - The top's MAC-clock inputs are timed from the clock at the pin, since the
   top has no register of its own on a MAC clock and sign-off's mean arrival
   leaves out the registers inside the partitions. Hold at those inputs is
