@@ -186,8 +186,8 @@ Detailed route of the top started at ``ee800a6`` with ``ROUTE_DIRTY=1``, at
 eight threads. Its log showed pin access and track assignment done; the
 router had not finished when this record was last written, so the top's
 final database, GDS, views, sign-off, flat timing, VT share and scan shift
-on the routed top were not run in this pass. The stamps up to global route
-stand, so the next run starts at detailed route.
+on the routed top were not run in this pass. Since ``5defd09`` changes every
+stamp once, the next run starts again from synthesis.
 
 Project checks
 --------------
