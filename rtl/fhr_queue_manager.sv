@@ -362,17 +362,16 @@ module fhr_queue_manager
     end
   end
 
-  always_comb begin
-    read_level = '0;
-    for (int i = 0; i < 32; i++) begin
-      read_level[0][i] = read_slot[0] ? read_queue_last[2 * i + 1] : read_queue_last[2 * i];
-    end
-    for (int level = 1; level < 6; level++) begin
-      for (int i = 0; i < (32 >> level); i++) begin
-        read_level[level][i] = read_slot[level] ? read_level[level - 1][2 * i + 1] : read_level[level - 1][2 * i];
-      end
-    end
+  for (genvar i = 0; i < 32; i++) begin : g_read_first
+    assign read_level[0][i] = read_slot[0] ? read_queue_last[2 * i + 1] : read_queue_last[2 * i];
   end
+  for (genvar level = 1; level < 6; level++) begin : g_read_level
+    for (genvar i = 0; i < (32 >> level); i++) begin : g_read_bit
+      assign read_level[level][i] = read_slot[level] ? read_level[level - 1][2 * i + 1] : read_level[level - 1][2 * i];
+    end
+    assign read_level[level][63:(32 >> level)] = '0;
+  end
+  assign read_level[0][63:32] = '0;
 
   assign read_last = read_level[5][0];
 
