@@ -91,7 +91,6 @@ module fhr_allocator
     logic [CARRIERS-1:0]            returned;
     logic                           winner_last;
     logic [2:0]                     winner;
-    logic [3:0]                     winner_carrier;
 
     for (genvar i = 0; i < PORTS; i++) begin : g_input
       // Open each queue to inputs with credit and a free or own lock
@@ -171,21 +170,18 @@ module fhr_allocator
       end
     end
 
-    // Decode the granted beat and the credit return
+    // Decode the granted beat and the credit return. The taken carrier comes
+    // from the heads' one-hot carriers, which saves an encoder and a decoder
+    // on the path from the grant to the credit counts.
     always_comb begin
-      winner_carrier = '0;
+      taken = '0;
       winner_last = 1'b0;
       winner = '0;
       for (int i = 0; i < PORTS; i++) begin
-        winner_carrier = winner_carrier | (head_carrier_code[i] & {4{grant[d][i]}});
+        taken = taken | (head_carrier[i] & {CARRIERS{grant[d][i]}});
         winner_last = winner_last | (head_last[i] && grant[d][i]);
         winner = winner | (3'(i) & {3{grant[d][i]}});
       end
-    end
-
-    always_comb begin
-      taken = '0;
-      taken[winner_carrier] = |grant[d];
     end
 
     always_comb begin

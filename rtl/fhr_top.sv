@@ -511,27 +511,23 @@ module fhr_top
       .AGE_WIDTH   (AGE_WIDTH),
       .DROP_CONFIG (i != 0)
     ) u_buffer (
-      .clk          (core_clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .xbi_data     (xbi_data[i]),
-      .xbi_dest     (xbi_dest[i]),
-      .xbi_valid    (xbi_valid[i]),
-      .xbi_credit   (xbi_credit[i]),
-      .head_valid   (head_valid[i]),
-      .head_dest    (head_dest[i]),
-      .head_carrier (head_carrier[i]),
-      .head_last    (head_last[i]),
-      .granted      (granted[i]),
-      .head_data    (head_data[i]),
-      .head_age     (head_age[i]),
-      .config_drop  (config_drop[i])
+      .clk               (core_clk),
+      .rst_n             (rst_n),
+      .scan_en           (scan_en),
+      .xbi_data          (xbi_data[i]),
+      .xbi_dest          (xbi_dest[i]),
+      .xbi_valid         (xbi_valid[i]),
+      .xbi_credit        (xbi_credit[i]),
+      .head_valid        (head_valid[i]),
+      .head_dest         (head_dest[i]),
+      .head_carrier      (head_carrier[i]),
+      .head_carrier_code (head_carrier_code[i]),
+      .head_last         (head_last[i]),
+      .granted           (granted[i]),
+      .head_data         (head_data[i]),
+      .head_age          (head_age[i]),
+      .config_drop       (config_drop[i])
     );
-  end
-
-  // Take each head's carrier code from its data
-  for (genvar i = 0; i < PORTS; i++) begin : g_carrier_code
-    assign head_carrier_code[i] = head_data[i][BEAT_CARRIER_LSB +: 4];
   end
 
   // Register credit returns from the lanes

@@ -20,6 +20,7 @@ module fhr_xbar_input_buffer
   output logic                  head_valid,
   output logic [3:0]            head_dest,
   output logic [CARRIERS-1:0]   head_carrier,
+  output logic [3:0]            head_carrier_code,
   output logic                  head_last,
   input  logic                  granted,
 
@@ -132,10 +133,12 @@ module fhr_xbar_input_buffer
     if (take_next) begin
       head_dest <= next_dest;
       head_carrier <= next_carrier;
+      head_carrier_code <= next_data[BEAT_CARRIER_LSB +: 4];
       head_last <= next_data[BEAT_LAST_BIT];
     end else if (take_link) begin
       head_dest <= xbi_dest;
       head_carrier <= link_carrier;
+      head_carrier_code <= xbi_data[BEAT_CARRIER_LSB +: 4];
       head_last <= xbi_data[BEAT_LAST_BIT];
     end
   end
