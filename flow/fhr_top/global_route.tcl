@@ -23,9 +23,10 @@ global_route -end_incremental -congestion_report_file $build/global_route_conges
 # Repair the worst setup path in a few passes, then hold, on the routed wires. Setup repair is
 # bounded because at the clock tree stage it moved the worst path by 25 ps in 40 minutes. Its last
 # phase is left out: in run pass3 it took the worst path from -218.2 ps to -119.3 ps in its passes,
-# and then stood at -119.3 ps for over 20 minutes in that phase.
+# and then stood at -119.3 ps for over 20 minutes in that phase. Buffers stay, because removing
+# them took two of the three channel repeaters off the lane ready's route in the same run.
 time_on_wires global_routing
-repair_timing -setup -repair_tns 0 -max_passes 10 -skip_last_gasp -verbose
+repair_timing -setup -repair_tns 0 -max_passes 10 -skip_last_gasp -skip_buffer_removal -verbose
 repair_hold
 global_route -start_incremental
 detailed_placement

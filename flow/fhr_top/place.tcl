@@ -46,13 +46,39 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [dict size $port_buffers] port buffers"
 
+# Drive the lane and status ports with BUFx8. The default BUFx2 spent 96 ps on the first 100 um of
+# the lane ready's route in run pass3, where the budget is 450 ps.
+set strong_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set strong 0
+dict for {name inst} $port_buffers {
+  if {[string match lane* $name] || [string match status_* $name]} {
+    $inst swapMaster $strong_buffer
+    incr strong
+  }
+}
+puts "place: $strong lane and status port buffers set to BUFx8"
+
+# Keep the status port in a region beside its pins at the east end of the spine. Placed at the spine's
+# centre in run pass3, its ready missed the 500 ps budget by 45 ps on the route back to the edge.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set status_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set status_region [odb::dbRegion_create $block status_port]
+odb::dbBox_create $status_region [expr {[$core xMax] - [ord::microns_to_dbu 24]}] \
+  [expr {$status_y - [ord::microns_to_dbu 15]}] [$core xMax] [expr {$status_y + [ord::microns_to_dbu 15]}]
+set status_group [odb::dbGroup_create $status_region status_port]
+foreach inst [$block getInsts] {
+  if {[string match u_status_port/* [$inst getName]]} {
+    $status_group addInst $inst
+  }
+}
+puts "place: [llength [$status_group getInsts]] status port cells kept beside their pins"
+
 puts "place: global placement"
 global_placement -timing_driven -skip_io -density 0.6
 
 # Move each west and east port buffer onto the rows beside its pin, since placement leaves it next to the
 # partition, with the long wire to the die edge on the buffer's own drive
-set die [$block getDieArea]
-set core [$block getCoreArea]
 dict for {name inst} $port_buffers {
   set pin [[$block findBTerm $name] getBBox]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -144,8 +170,12 @@ report_worst_slack -max
 # Repair slew, capacitance and fanout. Lift the case analysis on the test pins meanwhile, because the
 # resizer leaves constant nets alone and they reach every scan flop and reset. Aim 10% inside the slew
 # limit, since the slews reported under the constraints' 5% net derate run above those that repair sees.
-puts "place: repairing slew, capacitance and long wires"
+puts "place: repairing slew, capacitance, fanout and long wires"
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Limit fanout in this session only, so that repair builds trees. Slew repair alone strung the decoder's
+# address through 15 buffers in series in run pass3 (770 ps to the farthest partition).
+set_max_fanout 24 [current_design]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
