@@ -58,27 +58,13 @@ dict for {name inst} $port_buffers {
 }
 puts "place: $strong lane and status port buffers set to BUFx8"
 
-# Keep the status port in a region beside its pins at the east end of the spine. Placed at the spine's
-# centre in run pass3, its ready missed the 500 ps budget by 45 ps on the route back to the edge.
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set status_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set status_region [odb::dbRegion_create $block status_port]
-odb::dbBox_create $status_region [expr {[$core xMax] - [ord::microns_to_dbu 24]}] \
-  [expr {$status_y - [ord::microns_to_dbu 15]}] [$core xMax] [expr {$status_y + [ord::microns_to_dbu 15]}]
-set status_group [odb::dbGroup_create $status_region status_port]
-foreach inst [$block getInsts] {
-  if {[string match u_status_port/* [$inst getName]]} {
-    $status_group addInst $inst
-  }
-}
-puts "place: [llength [$status_group getInsts]] status port cells kept beside their pins"
-
 puts "place: global placement"
 global_placement -timing_driven -skip_io -density 0.6
 
 # Move each west and east port buffer onto the rows beside its pin, since placement leaves it next to the
 # partition, with the long wire to the die edge on the buffer's own drive
+set die [$block getDieArea]
+set core [$block getCoreArea]
 dict for {name inst} $port_buffers {
   set pin [[$block findBTerm $name] getBBox]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -88,6 +74,31 @@ dict for {name inst} $port_buffers {
     $inst setLocation [expr {[$core xMax] - [[$inst getMaster] getWidth]}] $y
   }
 }
+
+# Move the status port beside its pins at the east end of the spine, keeping the cells' relative
+# placement. Placed at the spine's centre in run pass3, its ready missed the 500 ps budget by 45 ps on
+# the route back to the edge. A placement region instead made global placement diverge (GPL-0305).
+set status_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_status_port/* [$inst getName]]} {
+    lappend status_cells $inst
+  }
+}
+set xs [lmap inst $status_cells {lindex [$inst getLocation] 0}]
+set ys [lmap inst $status_cells {lindex [$inst getLocation] 1}]
+set x_min [tcl::mathfunc::min {*}$xs]
+set y_min [tcl::mathfunc::min {*}$ys]
+set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_min)}]
+set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_min)}]
+set box_width [ord::microns_to_dbu 22]
+set box_height [ord::microns_to_dbu 30]
+set box_x [expr {[$core xMax] - [ord::microns_to_dbu 2] - $box_width}]
+set box_y [expr {([$die yMin] + [$die yMax]) / 2 - $box_height / 2}]
+foreach inst $status_cells x $xs y $ys {
+  $inst setLocation [expr {$box_x + ($x - $x_min) * $box_width / $x_span}] \
+    [expr {$box_y + ($y - $y_min) * $box_height / $y_span}]
+}
+puts "place: [llength $status_cells] status port cells moved beside their pins"
 
 # Find the channel centres of each row of partitions
 set channels {north {} south {}}
