@@ -143,7 +143,10 @@ dict for {name buffer} $port_buffers {
       lappend crossed [list [expr {abs($x - $driver_x)}] $x]
     }
   }
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  # Stand the repeaters level with the partition's pin, so that the routes between them cross the
+  # partitions on M6. Level with the die pin, near the die's edge, the router took the strip of rows
+  # above the north partitions on M2 and M3, and a stage of 100 um took up to 135 ps (run trial4).
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach channel [lsort -integer -index 0 $crossed] {
     incr repeaters
     set location [list [ord::dbu_to_microns [lindex $channel 1]] [ord::dbu_to_microns $y]]
