@@ -120,14 +120,16 @@ top-cts: top-scan
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/cts.tcl && $(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/cts_partitions.tcl"
 
 # Global route with repair on its parasitics. It fails on overflow, or on timing too far off to
-# route in detail unless ROUTE_DIRTY is 1.
+# route in detail unless ROUTE_DIRTY is 1. The setting goes through the environment, so that it stays
+# out of the stage's stamp: in run pass3 a later make without it started global route again.
 ROUTE_DIRTY ?= 0
+export ROUTE_DIRTY
 
 top-global-route: top-cts
 	$(TOP_STAGE) --stamp $(TOP_BUILD)/7_1_global_route.stamp \
 	  --inputs $(TOP_BUILD)/6_cts.stamp flow/fhr_top/global_route.tcl $(TOP_CORNER_FILES) \
 	  --outputs $(TOP_BUILD)/7_1_global_route.odb -- \
-	  "$(TOP_ENV) ROUTE_DIRTY=$(ROUTE_DIRTY) $(TOP_OPENROAD) flow/fhr_top/global_route.tcl"
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/global_route.tcl"
 
 # Detailed route. It fails on any marker that the router leaves.
 top-route: top-global-route
