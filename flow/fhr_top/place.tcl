@@ -143,10 +143,15 @@ dict for {name buffer} $port_buffers {
       lappend crossed [list [expr {abs($x - $driver_x)}] $x]
     }
   }
-  # Stand the repeaters level with the partition's pin, so that the routes between them cross the
-  # partitions on M6. Level with the die pin, near the die's edge, the router took the strip of rows
-  # above the north partitions on M2 and M3, and a stage of 100 um took up to 135 ps (run trial4).
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # Stand the repeaters level with the die pin, at least 5 um inside the partitions' height, so that
+  # the routes between them cross the partitions on M6. Next to the die's edge the router took the
+  # strip of rows above the north partitions on M2 and M3, and a stage of 100 um took up to 135 ps
+  # (run trial4). Level with the partition's pin, every port's bus ran in one band, and M6 there
+  # detoured by 45 um (run trial5).
+  set partition_box [[[lindex $partition_pins 0] getInst] getBBox]
+  set margin [ord::microns_to_dbu 5]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set y [expr {min(max($y, [$partition_box yMin] + $margin), [$partition_box yMax] - $margin)}]
   foreach channel [lsort -integer -index 0 $crossed] {
     incr repeaters
     set location [list [ord::dbu_to_microns [lindex $channel 1]] [ord::dbu_to_microns $y]]
