@@ -182,12 +182,42 @@ The top has 48,898 cells at 68%, RVT 80.7%, no SLVT.
 Detailed route of the top
 -------------------------
 
-Detailed route of the top started at ``ee800a6`` with ``ROUTE_DIRTY=1``, at
-eight threads. Its log showed pin access and track assignment done; the
-router had not finished when this record was last written, so the top's
-final database, GDS, views, sign-off, flat timing, VT share and scan shift
-on the routed top were not run in this pass. Since ``5defd09`` changes every
-stamp once, the next run starts again from synthesis.
+The first detailed route of the top, started at ``ee800a6`` with
+``ROUTE_DIRTY=1``, was stopped with its session before it ended. It was
+started again from the same global-route database, in the same clone and at
+eight threads, and ended after 2 hours and 2 minutes (20 GB) with no router
+violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 792367 um.
+   [INFO DRT-0267] cpu time = 14:39:12, elapsed time = 02:02:06, memory = 20071.07 (MB), peak = 23791.12 (MB)
+
+Of the wire, 165 mm is on M2, 224 mm on M3, 155 mm on M4, 77 mm on M5,
+162 mm on M6 and 9.5 mm on M7, with 574,369 vias. The finish stage (fill,
+extraction and the GDS with the partitions merged) took 7 minutes. On the
+extracted wires:
+
+.. code-block:: text
+
+   Routed, extracted
+     slow  setup WNS  -128.0 ps TNS -153945.7 ps  hold WNS    16.7 ps TNS       0.0 ps
+     fast  setup WNS    71.1 ps TNS       0.0 ps  hold WNS   -16.8 ps TNS    -154.9 ps
+
+Setup is 52.7 ps better than at global route. The worst path runs from a
+gated input-buffer entry (``g_input[5].u_buffer/g_entry[4].stored_data[64]``)
+to an allocator credit count, the path that trial run ``trial4`` addresses.
+The hold misses at FF are on MAC-clock inputs of the partitions (worst
+``rx5_tkeep[1]`` into ``u_port5``).
+
+After the route, a ``make views`` without ``ROUTE_DIRTY=1`` found a changed
+command for the global-route stage and started it again from the clock
+tree's database. It was stopped, the stage's stamp was written back from
+the digest of its unchanged inputs and command, and the run went on with
+``ROUTE_DIRTY=1``. The restart overwrote the stage's log, so the global
+route figures above come from this record's earlier version. ``f5e2c5d``
+keeps the setting out of the stamp.
 
 Project checks
 --------------
@@ -206,7 +236,28 @@ the queue manager's read end-bit multiplexer:
 On a scratch copy of the checkout, the same multiplexer written with
 generate loops compiled, and ``make four-state`` passed (every control
 output known after release; ``status_data`` is data and may stay unknown).
-The change is not made here, since it rebuilds both levels.
+The change was made after this run, at ``b7505aa``, where ``make
+four-state`` passes; the routed levels of this run keep the earlier form of
+that multiplexer.
+
+On the routed top, in the same clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make vt-share``
+     - pass: the top's 48,898 cells RVT 80.7%, LVT 19.3%, no SLVT; the
+       partition's RVT 87.4%, no SLVT
+   * - ``make top-scan-shift``
+     - pass: 8 chains of 1,034 and 1,035 flops shift as in the manifest on
+       the routed netlist, and the 64 links between the top's scan ports
+       and the partitions' are whole
+   * - ``make check-floorplan-top``
+     - pass: 10 checks on the stitched database (keep-out, pin sides and
+       order, partition orientation, channels of 9.98 to 10.03 um, layers,
+       chains)
 
 Stage stamps and the clone's path
 ---------------------------------

@@ -113,13 +113,23 @@ only, every slack that includes an SRAM path is an estimate.
    * - ``pass3``, 8 threads
      - ``a346c85`` to ``ee800a6``
      - ``fhr_top``
-     - global route (detailed route running)
-     - -10.5 placed; -120.5 after the tree; -218.2 at global route before repair, -180.7 after it
-     - -113,752 after the tree; -166,030 at global route after repair
-     - -20.2 at FF at global route after repair
+     - routed, GDS, full sign-off (SIGNOFF_RESULT)
+     - -10.5 placed; -120.5 after the tree; -180.7 at global route after repair; -128.0 routed and extracted
+     - -166,030 at global route after repair; -153,946 routed
+     - -16.8 at FF routed
      - 0
-     - not routed
-     - 39,191 synthesized, 48,132 after the tree (3,927 hold buffers), 48,898 at global route
+     - 0 router violations; DRC_RESULT
+     - 39,191 synthesized, 48,132 after the tree (3,927 hold buffers), 48,898 routed
+   * - ``trial4``, 6 threads, partition views of ``pass3``
+     - ``3e23cc2``
+     - ``fhr_top``
+     - global route; detailed route stopped for want of memory in its second pass
+     - +1.7 placed; -87.9 after the tree; -158.3 at global route before repair, -85.9 after it
+     - -14,496 after the tree; -31,137 at global route after repair
+     - -1.6 at FF at global route after repair
+     - 0
+     - not routed (7,952 router violations at 90% of the second pass when stopped)
+     - 41,144 synthesized, 51,538 after the tree (2,617 hold buffers), 52,254 at global route
 
 Records
 -------
@@ -146,4 +156,6 @@ Records
    * - `Second pass <pass2.rst>`_
      - where both levels stand on the frozen RTL from a clean build
    * - `Third pass <pass3.rst>`_
-     - the partition's ECO stage and its sign-off, and where the top stands at global route
+     - the partition's ECO stage and its sign-off, and the first routed top with its sign-off
+   * - `Top timing changes, trial <trial4.rst>`_
+     - the input buffer's carrier code, port drive, the status port's place and fanout trees at the top, and what remains in the top's clock tree

@@ -32,3 +32,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched on the placed database"
+
+# Resets, asserted asynchronously and released through each domain's synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release retimed by the top's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "mac*_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.mac_rst_n"]
+modes = ["func"]
+reason = "raw resets into each partition, which releases them through a two-flop synchronizer of its own clock; the partition's sign-off checks that structure"

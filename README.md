@@ -19,6 +19,10 @@ four cases of the second review of the plan are closed in that RTL: lock
 awards go to the lane's least recently awarded waiting port, short and cut
 messages end at once with an end bit per queue slot, cut configuration
 messages are discarded, and the first frame after every reset is kept.
+Two RTL changes followed, each for a failing check: the queue manager's
+read end-bit multiplexer written with generate loops (`b7505aa`, for the
+four-state simulation), and the input buffer's registered carrier code with
+the allocator's one-hot taken decode (`5568199`, for the top's worst path).
 
 The partition is signed off: run `pass3` (commits `a346c85` to `1eaf046`)
 rebuilt it from synthesis to GDS, an ECO stage on the routed database
@@ -26,13 +30,14 @@ swapped 112 cells for their LVT twins to close the lane outputs, and
 `signoff run signoff/fhr_port.toml` gave SIGNOFF PASS, with setup +8.7 ps
 at SS and hold +4.6 ps at FF. Its figures are in `runs/signoff.csv`.
 
-The top is not signed off. In run `pass3` it went through placement, scan,
-its clock tree (3,927 hold buffers) and global routing without overflow,
-but on the global route's wires it misses setup by 180.7 ps at SS after
-repair, and hold by 20.2 ps at FF. Its detailed route, its sign-off and
-the project's checks that need the routed top have not run to the end (run
-record "Third pass"). The project's four-state check cannot compile the
-RTL in Icarus. Nothing at the top level is signed off.
+The top is not signed off. In run `pass3` (`ee800a6`) it was routed to GDS
+with no router violation, and on its extracted wires it misses setup by
+128.0 ps at SS and hold by 16.8 ps at FF. Its sign-off run is listed in
+`signoff/pending` and in the run record "Third pass". Trial run
+`trial4` (`3e23cc2`) took the changes that the paths of `pass3` call for to
+global route: -85.9 ps after repair there, against -180.7 ps in `pass3`
+(run record "Top timing changes, trial"). Nothing at the top level is
+signed off.
 
 Figures name their run. Timing is at SS (setup) and FF (hold) with 5%
 derates, and rests in part on the typical-only SRAM views, so it is an
@@ -45,50 +50,46 @@ estimate.
 | Hot-spot lane rate | 1.0 beats per cycle | 1.0 | met |
 | Crossbar latency, uncontended | at most 8 cycles | 5 | met |
 | Partition cells | 23,000 estimated, limit 46,000 | 20,779 synthesized (`pass3`; 20,773 in sign-off's count) | met |
-| Top cells | 16,000 estimated, limit 32,000 | 39,191 synthesized, 48,132 after the clock tree and hold repair (`pass3`) | over both, within the size check's 48,000 at synthesis |
+| Top cells | 16,000 estimated, limit 32,000 | 39,191 synthesized, 48,898 routed (`pass3`); 41,144 synthesized at `3e23cc2` (`trial4`) | over both, within the size check's 48,000 at synthesis |
 | Partition shape | about 1:1.5 | 1:1.48 (93.3 x 138.2 um, `pass3`) | met |
 | Top shape | near square | 1.03:1 (415.2 x 401.8 um, `pass3`) | met |
 | Partition utilization | 54% | 54.0% placed, 57% routed before fill (`pass3`) | met |
 | Partition setup and hold, routed and extracted | met at SS and FF | setup +8.7 ps, hold +4.6 ps in sign-off (`pass3`) | met |
 | Partition routing, DRC, LVS | clean | 0 router markers; routing, DRC and LVS checks pass (`pass3`) | met |
 | Partition static IR drop | within 1% per rail | 0.31% VDD (`pass3`, estimate) | met |
-| SLVT instances | none | 0 in the routed partition, 0 in the top after its clock tree (`pass3`) | met |
-| RVT share | at least 30% | 87.4% routed partition, 81.7% top after its clock tree (`pass3`) | met |
-| Top core clock, after the tree and at global route | 1.111 ns at SS | setup -120.5 ps after the tree; -218.2 ps at global route before repair, -180.7 ps after it (`pass3`) | open |
-| Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | hold -20.2 ps at FF at global route after repair; global route without overflow; the rest not run yet (`pass3`) | open |
+| SLVT instances | none | 0 in both routed netlists (`pass3`, `make vt-share`) | met |
+| RVT share | at least 30% | 87.4% routed partition, 80.7% routed top (`pass3`, `make vt-share`) | met |
+| Top setup, core clock | 1.111 ns at SS | -128.0 ps routed and extracted (`pass3`); -85.9 ps at global route after repair (`trial4`, against -180.7 ps in `pass3`) | open |
+| Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | hold -16.8 ps at FF; 0 router violations; LVS and the power grid pass in sign-off; DRC and IR in the run record (`pass3`) | open |
 | Channels between partitions | at most 12 um | 10 um | met |
 | Keep-out, 40 x 60 um | a third of the width, half the height | placed there, M1 to M7 | met |
 | Scan chains | at most about 1,200 flops | partition 4 chains of 990 to 1,148; top 8 of 1,034 to 1,035 (`pass3`) | met |
 
 Known gaps:
 
-- The top's own logic is 2.4 times its estimate. The allocator's credit
-  counters, locks, read-back and award order take 19,229 cells.
-- The top misses setup on three kinds of path (`pass3`, after the tree):
-  from the input buffers' gated entry flops through the allocator (1,533
-  endpoints, -109.8 ps), from each lane's ready pin across a row of
-  partitions through three channel repeaters of about 100 ps each
-  (-124.5 ps), and from the configuration decoder's address to the
-  partitions through a chain of 15 slew buffers that placement's repair
-  built (-99.6 ps). The registers' clock arrivals spread over 118 ps at SS,
-  and the gated branches sit at the late end. At global route the worst
-  path read -218.2 ps before repair and -180.7 ps after ten passes. This
-  needs a plan change (the allocator's depth, the lane ready's route, a
-  buffer tree for the decoder's address, the skew of the gated branches),
-  not more repair.
+- The top's own logic is 2.6 times its estimate: 41,144 cells at
+  synthesis at `3e23cc2`, of which the allocator's credit counters, locks,
+  read-back and award order take 21,081. The one-hot taken decode of
+  `5568199` added 1,852 of them.
+- The routed top of `pass3` misses setup by 128.0 ps at SS, on the path
+  from a gated input-buffer entry into the allocator that `5568199`
+  removes. At global route, `trial4` reads -85.9 ps after repair. What
+  remains there has two causes in the clock tree and one in routing. The
+  top's registers spread over 156.5 ps at SS after the tree, because the
+  tree builder gives the 73 clock gates a tree of their own with 414 um
+  wires and balances it with delay buffers; a probe that hung each gate two
+  levels above its nearest register leaf read 122.2 ps. The partitions'
+  branch is set on placement's estimate and at global route clocks the
+  partitions' registers about 110 ps before the top's mean, which every
+  input into a partition loses. And the lane ready's stages across the
+  partitions take 86 to 135 ps on the global route's wires, where about
+  40 ps is possible on M6.
 - The top's MAC-clock inputs are timed from the clock at the pin, since the
   top has no register of its own on a MAC clock and sign-off's mean arrival
   leaves out the registers inside the partitions. Hold at those inputs is
-  met only by delay. Of the clock tree stage's 3,927 hold buffers
-  (`pass3`), 1,123 lead to the partitions' MAC-clock inputs and 24 to their
-  scan inputs, and 2,764 to the top's own registers, whose clock arrivals
-  spread over 118 ps at SS.
-- The project's four-state simulation fails: Icarus 13.0 cannot elaborate
-  the queue manager's read end-bit multiplexer (a loop bound that depends
-  on the outer loop variable), added at `12d0811`. On a scratch copy, the
-  same multiplexer written with generate loops compiled and passed
-  `make four-state`; as an RTL change it rebuilds both levels, so it waits
-  for the next pass.
+  met only by delay, and the routed top of `pass3` misses it by 16.8 ps at
+  FF (`rx5_tkeep[1]`). Of the clock tree stage's 3,927 hold buffers in
+  `pass3`, 1,123 lead to the partitions' MAC-clock inputs.
 - A lane fed from a single carrier idles one cycle after the first beat of
   a message. One beat per cycle is met with three or more carriers waiting.
 - Two mutants survive at the top: a reset synchronizer's test mode stuck at
@@ -103,14 +104,19 @@ Known gaps:
   reference registers before its wires are known; the ECO stage and the
   final report choose them again on the extracted wires.
 - A stage's stamp includes the thread count (each recipe's `NUM_CORES`), so
-  a run at another count repeats every stage that takes it.
+  a run at another count repeats every stage that takes it. `ROUTE_DIRTY`
+  is kept out of the stamps since `f5e2c5d`.
 - The bench's 12 runs take about 50 s in all, over the 40 s that the design
   file gives them, which slows gate-level simulation and mutants.
 
-The project's own checks (`pass3`): the scan shift simulation passes on
-the partition's four chains (990 to 1,148 flops); `make four-state` fails
-as above; `make vt-share`, `make flat-timing` and the top's scan shift need
-the routed top and have not run on it.
+The project's own checks: on the routed levels of `pass3` the scan shift
+simulations pass (the partition's four chains of 990 to 1,148 flops, the
+top's eight of 1,034 and 1,035 and its 64 links), as do `make vt-share`
+and the floorplan check of the top. `make flat-timing` fails in the
+functional mode: setup -178.7 ps at SS on lane 0's outputs and hold
+-16.1 ps at FF from the crossbar into partition 7, a hold miss that the
+partition's timing view hides. `make four-state` passes at
+`b7505aa` and later.
 
 ## Using the repository
 
