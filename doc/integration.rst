@@ -184,7 +184,7 @@ What is available now
    * - ``fhr_port`` GDS, LEF, Liberty, netlist, SPEF, SDC
      - built by ``make views`` from the routed partition, which is signed off (run ``pass3``)
    * - ``fhr_top`` GDS, LEF, Liberty, netlist, SPEF, SDC
-     - built by ``make views`` once the top is routed. The top has not been through detailed routing and sign-off from a clean build yet
+     - built by ``make views`` from the routed top of run ``pass3``, which is not signed off: it misses setup by 128.0 ps at SS and hold by 16.8 ps at FF, and the other misses stand in ``signoff/pending``. Use these views for floorplanning and early integration only
    * - SDC, ``func`` and ``shift`` modes
      - written for both levels
    * - Technology set-up script
