@@ -20,8 +20,10 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# Space the stacked cuts from M5 to M8 to 78 nm, since pdngen's 34 nm breaks the deck's V6 spacing
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# Space the stacked cuts from M5 to M8 to 78 nm, since pdngen's 34 nm breaks the deck's V6 spacing.
+# Keep seven rows of cuts, since a stack across the whole M8 strap leaves M6 landing pads 1.5 um
+# tall, over the deck's 640 nm (M6.W.2 and V7.M7.EN.1 in the sign-off of run pass3).
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 # Space the M8 to M9 cuts wider than pdngen's default, which breaks the deck's via spacing
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
