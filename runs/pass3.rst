@@ -219,6 +219,54 @@ the digest of its unchanged inputs and command, and the run went on with
 route figures above come from this record's earlier version. ``f5e2c5d``
 keeps the setting out of the stamp.
 
+Sign-off of the top
+-------------------
+
+``make views NUM_CORES=8 ROUTE_DIRTY=1`` wrote the top's views, and
+``signoff run signoff/fhr_top.toml -j 6`` then ran every check on the routed
+top (about two and a half hours, beside other runs). Its check lines:
+
+.. code-block:: text
+
+   FAIL  crossings    1 of 2 items passed, 2130 s
+   FAIL  electrical   7 of 13 items passed, 3194 s
+   FAIL  slack        28 of 33 items passed, 3197 s
+   FAIL  drc          3 of 5 items passed, 5666 s
+   FAIL  ir           0 of 2 items passed, 8519 s
+
+Twenty other checks passed, and ``lock``, ``frozen``, ``rebuilt`` and
+``antenna`` were not applicable. The ``routing`` check was still working
+through its tiles when this record was written, so its result and the
+run's last line are not known here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Miss
+     - Cause
+   * - ``slack``
+     - setup -128.0 ps at SS (1,886 of 18,191 endpoints), lane outputs -123.0 ps, hold -16.8 ps at FF on MAC-clock inputs (23 endpoints)
+     - the gated entry's carrier code into the allocator (``5568199``), the lane routes across the row, and the hold delay on the MAC-clock inputs
+   * - ``electrical``
+     - 32 pins over the 320 ps slew limit at SS, worst ``u_crossbar/_6529_/Y`` at 507 ps; one channel repeater's input at 345 ps at TT and FF
+     - the global-route stage's last report already showed a hold buffer's input over the limit (402 ps), after hold repair; the crossbar's net was not read
+   * - ``crossings``
+     - 18 reset inputs without a ``[[crossing]]`` entry
+     - the configuration listed none at the top; the entries are added, and ``crossings`` alone passes with them on this database (``--only crossings``, 4 of 4 items)
+   * - ``drc``
+     - 883 markers of M6.W.2 and 356 of V7.M7.EN.1 in 345 sampled windows
+     - the top grid's via stacks from M5 to the 1.6 um M8 straps leave M6 landing pads 1.536 um tall (``353b7b1`` limits them to seven rows)
+   * - ``ir``
+     - static drop 8.05% on VDD (56.4 mV at ``u_port2``) and 8.58% on VSS (60 mV at ``u_port5``) against 2%, with ideal supplies over the 21 M9 straps of each net
+     - each partition draws 41.6 mW through the top grid's M6 and M7 straps, 0.544 um wide at a 20 um pitch, into its M5 pins; an estimate, since the SRAMs have typical views only
+
+The deck's other 195,815 markers lie in 18 rules that stock blocks break
+too, which sign-off does not judge. LVS, the power grid, power,
+parasitics, corners, clocks, constraints and exceptions, equivalence, the
+bench, gate-level simulation, mutants and coverage pass. ``lock`` is not
+applicable in the clone.
+
 Project checks
 --------------
 

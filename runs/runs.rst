@@ -113,12 +113,12 @@ only, every slack that includes an SRAM path is an estimate.
    * - ``pass3``, 8 threads
      - ``a346c85`` to ``ee800a6``
      - ``fhr_top``
-     - routed, GDS, full sign-off (SIGNOFF_RESULT)
+     - routed, GDS, full sign-off (FAIL: slack, electrical, crossings, drc)
      - -10.5 placed; -120.5 after the tree; -180.7 at global route after repair; -128.0 routed and extracted
      - -166,030 at global route after repair; -153,946 routed
      - -16.8 at FF routed
      - 0
-     - 0 router violations; DRC_RESULT
+     - 0 router violations; 1,239 deck markers in 2 rules that stock blocks keep clean
      - 39,191 synthesized, 48,132 after the tree (3,927 hold buffers), 48,898 routed
    * - ``trial4``, 6 threads, partition views of ``pass3``
      - ``3e23cc2``

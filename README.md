@@ -60,7 +60,7 @@ estimate.
 | SLVT instances | none | 0 in both routed netlists (`pass3`, `make vt-share`) | met |
 | RVT share | at least 30% | 87.4% routed partition, 80.7% routed top (`pass3`, `make vt-share`) | met |
 | Top setup, core clock | 1.111 ns at SS | -128.0 ps routed and extracted (`pass3`); -85.9 ps at global route after repair (`trial4`, against -180.7 ps in `pass3`) | open |
-| Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | hold -16.8 ps at FF; 0 router violations; LVS and the power grid pass in sign-off; DRC and IR in the run record (`pass3`) | open |
+| Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | hold -16.8 ps at FF; 0 router violations; LVS and the power grid pass; DRC fails on 1,239 markers at the grid's via stacks (`pass3`; `353b7b1` changes them, not yet run); static IR drop 8.05% on VDD and 8.58% on VSS against 2% (`pass3`, estimate) | open |
 | Channels between partitions | at most 12 um | 10 um | met |
 | Keep-out, 40 x 60 um | a third of the width, half the height | placed there, M1 to M7 | met |
 | Scan chains | at most about 1,200 flops | partition 4 chains of 990 to 1,148; top 8 of 1,034 to 1,035 (`pass3`) | met |
@@ -90,6 +90,15 @@ Known gaps:
   met only by delay, and the routed top of `pass3` misses it by 16.8 ps at
   FF (`rx5_tkeep[1]`). Of the clock tree stage's 3,927 hold buffers in
   `pass3`, 1,123 lead to the partitions' MAC-clock inputs.
+- The top's sign-off in `pass3` also fails `electrical` (32 pins over the
+  slew limit at SS, worst 507 ps against 320 ps) and `drc` (M6 landing
+  pads of the grid's M5 to M8 via stacks, 1.536 um tall against 640 nm).
+  Its `crossings` failed for want of entries for the 18 reset inputs,
+  which are now listed; run alone on the same database it passes. Its
+  static IR drop is 8.05% on VDD and 8.58% on VSS against 2%, worst at the
+  partitions, which draw their current through M6 and M7 straps of
+  0.544 um at a 20 um pitch. Those straps are the first suspect; no denser
+  grid has been tried yet.
 - A lane fed from a single carrier idles one cycle after the first beat of
   a message. One beat per cycle is met with three or more carriers waiting.
 - Two mutants survive at the top: a reset synchronizer's test mode stuck at
