@@ -224,7 +224,8 @@ Sign-off of the top
 
 ``make views NUM_CORES=8 ROUTE_DIRTY=1`` wrote the top's views, and
 ``signoff run signoff/fhr_top.toml -j 6`` then ran every check on the routed
-top (about two and a half hours, beside other runs). Its check lines:
+top (two and a half hours, beside other runs). Its failing checks and
+last lines:
 
 .. code-block:: text
 
@@ -233,11 +234,15 @@ top (about two and a half hours, beside other runs). Its check lines:
    FAIL  slack        28 of 33 items passed, 3197 s
    FAIL  drc          3 of 5 items passed, 5666 s
    FAIL  ir           0 of 2 items passed, 8519 s
+   PASS  routing      6 of 6 items passed, 9142 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for fhr_top: run once with --record, and commit it
+   SIGNOFF FAIL fhr_top (not signed off): 23 passed; failed: crossings, ir, drc, slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
 
-Twenty other checks passed, and ``lock``, ``frozen``, ``rebuilt`` and
-``antenna`` were not applicable. The ``routing`` check was still working
-through its tiles when this record was written, so its result and the
-run's last line are not known here.
+The run was made without ``--record``, since the top is not signed off, so
+the ``record`` check has no row to compare with. The run's figures include
+345.1 mW at TT, 792,370 um of wire and 39,183 cells in sign-off's count of
+the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +267,7 @@ run's last line are not known here.
      - each partition draws 41.6 mW through the top grid's M6 and M7 straps, 0.544 um wide at a 20 um pitch, into its M5 pins; an estimate, since the SRAMs have typical views only
 
 The deck's other 195,815 markers lie in 18 rules that stock blocks break
-too, which sign-off does not judge. LVS, the power grid, power,
+too, which sign-off does not judge. Routing, LVS, the power grid, power,
 parasitics, corners, clocks, constraints and exceptions, equivalence, the
 bench, gate-level simulation, mutants and coverage pass. ``lock`` is not
 applicable in the clone.

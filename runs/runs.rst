@@ -113,7 +113,7 @@ only, every slack that includes an SRAM path is an estimate.
    * - ``pass3``, 8 threads
      - ``a346c85`` to ``ee800a6``
      - ``fhr_top``
-     - routed, GDS, full sign-off (FAIL: slack, electrical, crossings, drc)
+     - routed, GDS, full sign-off (FAIL: slack, electrical, crossings, drc, ir, record)
      - -10.5 placed; -120.5 after the tree; -180.7 at global route after repair; -128.0 routed and extracted
      - -166,030 at global route after repair; -153,946 routed
      - -16.8 at FF routed

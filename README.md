@@ -32,8 +32,9 @@ at SS and hold +4.6 ps at FF. Its figures are in `runs/signoff.csv`.
 
 The top is not signed off. In run `pass3` (`ee800a6`) it was routed to GDS
 with no router violation, and on its extracted wires it misses setup by
-128.0 ps at SS and hold by 16.8 ps at FF. Its sign-off run is listed in
-`signoff/pending` and in the run record "Third pass". Trial run
+128.0 ps at SS and hold by 16.8 ps at FF. Its sign-off gave SIGNOFF FAIL:
+23 checks pass, and slack, electrical, crossings, DRC, IR drop and record
+fail (run record "Third pass", and `signoff/pending`). Trial run
 `trial4` (`3e23cc2`) took the changes that the paths of `pass3` call for to
 global route: -85.9 ps after repair there, against -180.7 ps in `pass3`
 (run record "Top timing changes, trial"). Nothing at the top level is
