@@ -83,8 +83,8 @@ Known gaps:
   branch is set on placement's estimate and at global route clocks the
   partitions' registers about 110 ps before the top's mean, which every
   input into a partition loses. And the lane ready's stages across the
-  partitions take 86 to 135 ps on the global route's wires, where about
-  40 ps is possible on M6.
+  partitions take 86 to 135 ps on the global route's wires (82 to 143 ps
+  with the repeaters of `0cb6979`), where about 40 ps is possible on M6.
 - The top's MAC-clock inputs are timed from the clock at the pin, since the
   top has no register of its own on a MAC clock and sign-off's mean arrival
   leaves out the registers inside the partitions. Hold at those inputs is
@@ -108,8 +108,9 @@ Known gaps:
   lane, so the second is not a test gap alone.
 - The staging FIFO's reset handshake rests on timing margins between its
   synchronizers, not on a proof.
-- The partition's hold margin is 4.6 ps at FF in sign-off; flat timing at
-  the top is expected to take a few picoseconds of it.
+- The partition's hold margin is 4.6 ps at FF in sign-off. Flat timing of
+  `pass3` misses hold by 16.1 ps at FF from the crossbar's lane 7 output
+  register into `u_port7`, which the partition's timing view shows met.
 - The partition's global-route stage still chooses the port budgets'
   reference registers before its wires are known; the ECO stage and the
   final report choose them again on the extracted wires.
