@@ -37,3 +37,8 @@ name = ["mac*_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.077]
+
+# Outline, from RTL freeze: 93.312 x 138.240 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12900

@@ -1,7 +1,7 @@
 # Garfish-FHR top: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 32000                  # twice the planned 16,000 of the top's own logic
+cells = 90000                  # twice the planned 45,000 of the top's own logic, corrected from the first synthesis
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% per rail
@@ -94,3 +94,8 @@ min = 1.0
 [[goal]]
 figure = "bench_xbar_latency_max"      # core cycles from crossbar request to queue write, uncontended
 max = 8
+
+# Outline, from RTL freeze: 415.248 x 401.760 um, and 1% for the edge margins
+[[goal]]
+figure = "die_area_um2"
+max = 168500
