@@ -198,6 +198,96 @@ module fhr_top
   logic [31:0]                      reply_data;
   logic                             reply_full;
 
+  // Partition side of the boundary slices
+  logic [63:0]                      port0_rx_tdata;
+  logic [7:0]                       port0_rx_tkeep;
+  logic                             port0_rx_tlast;
+  logic                             port0_rx_tvalid;
+  logic                             port0_rx_tready;
+  logic [63:0]                      port0_lane_tdata;
+  logic [7:0]                       port0_lane_tkeep;
+  logic                             port0_lane_tlast;
+  logic [3:0]                       port0_lane_tdest;
+  logic                             port0_lane_tvalid;
+  logic                             port0_lane_tready;
+  logic [63:0]                      port1_rx_tdata;
+  logic [7:0]                       port1_rx_tkeep;
+  logic                             port1_rx_tlast;
+  logic                             port1_rx_tvalid;
+  logic                             port1_rx_tready;
+  logic [63:0]                      port1_lane_tdata;
+  logic [7:0]                       port1_lane_tkeep;
+  logic                             port1_lane_tlast;
+  logic [3:0]                       port1_lane_tdest;
+  logic                             port1_lane_tvalid;
+  logic                             port1_lane_tready;
+  logic [63:0]                      port2_rx_tdata;
+  logic [7:0]                       port2_rx_tkeep;
+  logic                             port2_rx_tlast;
+  logic                             port2_rx_tvalid;
+  logic                             port2_rx_tready;
+  logic [63:0]                      port2_lane_tdata;
+  logic [7:0]                       port2_lane_tkeep;
+  logic                             port2_lane_tlast;
+  logic [3:0]                       port2_lane_tdest;
+  logic                             port2_lane_tvalid;
+  logic                             port2_lane_tready;
+  logic [63:0]                      port3_rx_tdata;
+  logic [7:0]                       port3_rx_tkeep;
+  logic                             port3_rx_tlast;
+  logic                             port3_rx_tvalid;
+  logic                             port3_rx_tready;
+  logic [63:0]                      port3_lane_tdata;
+  logic [7:0]                       port3_lane_tkeep;
+  logic                             port3_lane_tlast;
+  logic [3:0]                       port3_lane_tdest;
+  logic                             port3_lane_tvalid;
+  logic                             port3_lane_tready;
+  logic [63:0]                      port4_rx_tdata;
+  logic [7:0]                       port4_rx_tkeep;
+  logic                             port4_rx_tlast;
+  logic                             port4_rx_tvalid;
+  logic                             port4_rx_tready;
+  logic [63:0]                      port4_lane_tdata;
+  logic [7:0]                       port4_lane_tkeep;
+  logic                             port4_lane_tlast;
+  logic [3:0]                       port4_lane_tdest;
+  logic                             port4_lane_tvalid;
+  logic                             port4_lane_tready;
+  logic [63:0]                      port5_rx_tdata;
+  logic [7:0]                       port5_rx_tkeep;
+  logic                             port5_rx_tlast;
+  logic                             port5_rx_tvalid;
+  logic                             port5_rx_tready;
+  logic [63:0]                      port5_lane_tdata;
+  logic [7:0]                       port5_lane_tkeep;
+  logic                             port5_lane_tlast;
+  logic [3:0]                       port5_lane_tdest;
+  logic                             port5_lane_tvalid;
+  logic                             port5_lane_tready;
+  logic [63:0]                      port6_rx_tdata;
+  logic [7:0]                       port6_rx_tkeep;
+  logic                             port6_rx_tlast;
+  logic                             port6_rx_tvalid;
+  logic                             port6_rx_tready;
+  logic [63:0]                      port6_lane_tdata;
+  logic [7:0]                       port6_lane_tkeep;
+  logic                             port6_lane_tlast;
+  logic [3:0]                       port6_lane_tdest;
+  logic                             port6_lane_tvalid;
+  logic                             port6_lane_tready;
+  logic [63:0]                      port7_rx_tdata;
+  logic [7:0]                       port7_rx_tkeep;
+  logic                             port7_rx_tlast;
+  logic                             port7_rx_tvalid;
+  logic                             port7_rx_tready;
+  logic [63:0]                      port7_lane_tdata;
+  logic [7:0]                       port7_lane_tkeep;
+  logic                             port7_lane_tlast;
+  logic [3:0]                       port7_lane_tdest;
+  logic                             port7_lane_tvalid;
+  logic                             port7_lane_tready;
+
   // Synchronize the core reset
   fhr_reset_sync u_reset_sync (
     .clk       (core_clk),
@@ -206,23 +296,53 @@ module fhr_top
     .rst_n_out (rst_n)
   );
 
+  // Port 0 boundary slices
+  fhr_ingress_slice u_ingress0 (
+    .mac_clk     (mac0_clk),
+    .mac_rst_n   (mac0_rst_n),
+    .test_mode   (test_mode),
+    .rx_tdata    (rx0_tdata),
+    .rx_tkeep    (rx0_tkeep),
+    .rx_tlast    (rx0_tlast),
+    .rx_tvalid   (rx0_tvalid),
+    .rx_tready   (rx0_tready),
+    .port_tdata  (port0_rx_tdata),
+    .port_tkeep  (port0_rx_tkeep),
+    .port_tlast  (port0_rx_tlast),
+    .port_tvalid (port0_rx_tvalid),
+    .port_tready (port0_rx_tready)
+  );
+
+  fhr_slice #(
+    .WIDTH (77)
+  ) u_lane0 (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_data   ({port0_lane_tdata, port0_lane_tkeep, port0_lane_tlast, port0_lane_tdest}),
+    .in_valid  (port0_lane_tvalid),
+    .in_ready  (port0_lane_tready),
+    .out_data  ({lane0_tdata, lane0_tkeep, lane0_tlast, lane0_tdest}),
+    .out_valid (lane0_tvalid),
+    .out_ready (lane0_tready)
+  );
+
   // Port partition 0
   fhr_port u_port0 (
     .mac_clk       (mac0_clk),
     .mac_rst_n     (mac0_rst_n),
-    .rx_tdata      (rx0_tdata),
-    .rx_tkeep      (rx0_tkeep),
-    .rx_tlast      (rx0_tlast),
-    .rx_tvalid     (rx0_tvalid),
-    .rx_tready     (rx0_tready),
+    .rx_tdata      (port0_rx_tdata),
+    .rx_tkeep      (port0_rx_tkeep),
+    .rx_tlast      (port0_rx_tlast),
+    .rx_tvalid     (port0_rx_tvalid),
+    .rx_tready     (port0_rx_tready),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
-    .lane_tdata    (lane0_tdata),
-    .lane_tkeep    (lane0_tkeep),
-    .lane_tlast    (lane0_tlast),
-    .lane_tdest    (lane0_tdest),
-    .lane_tvalid   (lane0_tvalid),
-    .lane_tready   (lane0_tready),
+    .lane_tdata    (port0_lane_tdata),
+    .lane_tkeep    (port0_lane_tkeep),
+    .lane_tlast    (port0_lane_tlast),
+    .lane_tdest    (port0_lane_tdest),
+    .lane_tvalid   (port0_lane_tvalid),
+    .lane_tready   (port0_lane_tready),
     .xbi_data      (xbi_data[0]),
     .xbi_dest      (xbi_dest[0]),
     .xbi_valid     (xbi_valid[0]),
@@ -243,23 +363,53 @@ module fhr_top
     .scan_out      (scan_out[3:0])
   );
 
+  // Port 1 boundary slices
+  fhr_ingress_slice u_ingress1 (
+    .mac_clk     (mac1_clk),
+    .mac_rst_n   (mac1_rst_n),
+    .test_mode   (test_mode),
+    .rx_tdata    (rx1_tdata),
+    .rx_tkeep    (rx1_tkeep),
+    .rx_tlast    (rx1_tlast),
+    .rx_tvalid   (rx1_tvalid),
+    .rx_tready   (rx1_tready),
+    .port_tdata  (port1_rx_tdata),
+    .port_tkeep  (port1_rx_tkeep),
+    .port_tlast  (port1_rx_tlast),
+    .port_tvalid (port1_rx_tvalid),
+    .port_tready (port1_rx_tready)
+  );
+
+  fhr_slice #(
+    .WIDTH (77)
+  ) u_lane1 (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_data   ({port1_lane_tdata, port1_lane_tkeep, port1_lane_tlast, port1_lane_tdest}),
+    .in_valid  (port1_lane_tvalid),
+    .in_ready  (port1_lane_tready),
+    .out_data  ({lane1_tdata, lane1_tkeep, lane1_tlast, lane1_tdest}),
+    .out_valid (lane1_tvalid),
+    .out_ready (lane1_tready)
+  );
+
   // Port partition 1
   fhr_port u_port1 (
     .mac_clk       (mac1_clk),
     .mac_rst_n     (mac1_rst_n),
-    .rx_tdata      (rx1_tdata),
-    .rx_tkeep      (rx1_tkeep),
-    .rx_tlast      (rx1_tlast),
-    .rx_tvalid     (rx1_tvalid),
-    .rx_tready     (rx1_tready),
+    .rx_tdata      (port1_rx_tdata),
+    .rx_tkeep      (port1_rx_tkeep),
+    .rx_tlast      (port1_rx_tlast),
+    .rx_tvalid     (port1_rx_tvalid),
+    .rx_tready     (port1_rx_tready),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
-    .lane_tdata    (lane1_tdata),
-    .lane_tkeep    (lane1_tkeep),
-    .lane_tlast    (lane1_tlast),
-    .lane_tdest    (lane1_tdest),
-    .lane_tvalid   (lane1_tvalid),
-    .lane_tready   (lane1_tready),
+    .lane_tdata    (port1_lane_tdata),
+    .lane_tkeep    (port1_lane_tkeep),
+    .lane_tlast    (port1_lane_tlast),
+    .lane_tdest    (port1_lane_tdest),
+    .lane_tvalid   (port1_lane_tvalid),
+    .lane_tready   (port1_lane_tready),
     .xbi_data      (xbi_data[1]),
     .xbi_dest      (xbi_dest[1]),
     .xbi_valid     (xbi_valid[1]),
@@ -280,23 +430,53 @@ module fhr_top
     .scan_out      (scan_out[7:4])
   );
 
+  // Port 2 boundary slices
+  fhr_ingress_slice u_ingress2 (
+    .mac_clk     (mac2_clk),
+    .mac_rst_n   (mac2_rst_n),
+    .test_mode   (test_mode),
+    .rx_tdata    (rx2_tdata),
+    .rx_tkeep    (rx2_tkeep),
+    .rx_tlast    (rx2_tlast),
+    .rx_tvalid   (rx2_tvalid),
+    .rx_tready   (rx2_tready),
+    .port_tdata  (port2_rx_tdata),
+    .port_tkeep  (port2_rx_tkeep),
+    .port_tlast  (port2_rx_tlast),
+    .port_tvalid (port2_rx_tvalid),
+    .port_tready (port2_rx_tready)
+  );
+
+  fhr_slice #(
+    .WIDTH (77)
+  ) u_lane2 (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_data   ({port2_lane_tdata, port2_lane_tkeep, port2_lane_tlast, port2_lane_tdest}),
+    .in_valid  (port2_lane_tvalid),
+    .in_ready  (port2_lane_tready),
+    .out_data  ({lane2_tdata, lane2_tkeep, lane2_tlast, lane2_tdest}),
+    .out_valid (lane2_tvalid),
+    .out_ready (lane2_tready)
+  );
+
   // Port partition 2
   fhr_port u_port2 (
     .mac_clk       (mac2_clk),
     .mac_rst_n     (mac2_rst_n),
-    .rx_tdata      (rx2_tdata),
-    .rx_tkeep      (rx2_tkeep),
-    .rx_tlast      (rx2_tlast),
-    .rx_tvalid     (rx2_tvalid),
-    .rx_tready     (rx2_tready),
+    .rx_tdata      (port2_rx_tdata),
+    .rx_tkeep      (port2_rx_tkeep),
+    .rx_tlast      (port2_rx_tlast),
+    .rx_tvalid     (port2_rx_tvalid),
+    .rx_tready     (port2_rx_tready),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
-    .lane_tdata    (lane2_tdata),
-    .lane_tkeep    (lane2_tkeep),
-    .lane_tlast    (lane2_tlast),
-    .lane_tdest    (lane2_tdest),
-    .lane_tvalid   (lane2_tvalid),
-    .lane_tready   (lane2_tready),
+    .lane_tdata    (port2_lane_tdata),
+    .lane_tkeep    (port2_lane_tkeep),
+    .lane_tlast    (port2_lane_tlast),
+    .lane_tdest    (port2_lane_tdest),
+    .lane_tvalid   (port2_lane_tvalid),
+    .lane_tready   (port2_lane_tready),
     .xbi_data      (xbi_data[2]),
     .xbi_dest      (xbi_dest[2]),
     .xbi_valid     (xbi_valid[2]),
@@ -317,23 +497,53 @@ module fhr_top
     .scan_out      (scan_out[11:8])
   );
 
+  // Port 3 boundary slices
+  fhr_ingress_slice u_ingress3 (
+    .mac_clk     (mac3_clk),
+    .mac_rst_n   (mac3_rst_n),
+    .test_mode   (test_mode),
+    .rx_tdata    (rx3_tdata),
+    .rx_tkeep    (rx3_tkeep),
+    .rx_tlast    (rx3_tlast),
+    .rx_tvalid   (rx3_tvalid),
+    .rx_tready   (rx3_tready),
+    .port_tdata  (port3_rx_tdata),
+    .port_tkeep  (port3_rx_tkeep),
+    .port_tlast  (port3_rx_tlast),
+    .port_tvalid (port3_rx_tvalid),
+    .port_tready (port3_rx_tready)
+  );
+
+  fhr_slice #(
+    .WIDTH (77)
+  ) u_lane3 (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_data   ({port3_lane_tdata, port3_lane_tkeep, port3_lane_tlast, port3_lane_tdest}),
+    .in_valid  (port3_lane_tvalid),
+    .in_ready  (port3_lane_tready),
+    .out_data  ({lane3_tdata, lane3_tkeep, lane3_tlast, lane3_tdest}),
+    .out_valid (lane3_tvalid),
+    .out_ready (lane3_tready)
+  );
+
   // Port partition 3
   fhr_port u_port3 (
     .mac_clk       (mac3_clk),
     .mac_rst_n     (mac3_rst_n),
-    .rx_tdata      (rx3_tdata),
-    .rx_tkeep      (rx3_tkeep),
-    .rx_tlast      (rx3_tlast),
-    .rx_tvalid     (rx3_tvalid),
-    .rx_tready     (rx3_tready),
+    .rx_tdata      (port3_rx_tdata),
+    .rx_tkeep      (port3_rx_tkeep),
+    .rx_tlast      (port3_rx_tlast),
+    .rx_tvalid     (port3_rx_tvalid),
+    .rx_tready     (port3_rx_tready),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
-    .lane_tdata    (lane3_tdata),
-    .lane_tkeep    (lane3_tkeep),
-    .lane_tlast    (lane3_tlast),
-    .lane_tdest    (lane3_tdest),
-    .lane_tvalid   (lane3_tvalid),
-    .lane_tready   (lane3_tready),
+    .lane_tdata    (port3_lane_tdata),
+    .lane_tkeep    (port3_lane_tkeep),
+    .lane_tlast    (port3_lane_tlast),
+    .lane_tdest    (port3_lane_tdest),
+    .lane_tvalid   (port3_lane_tvalid),
+    .lane_tready   (port3_lane_tready),
     .xbi_data      (xbi_data[3]),
     .xbi_dest      (xbi_dest[3]),
     .xbi_valid     (xbi_valid[3]),
@@ -354,23 +564,53 @@ module fhr_top
     .scan_out      (scan_out[15:12])
   );
 
+  // Port 4 boundary slices
+  fhr_ingress_slice u_ingress4 (
+    .mac_clk     (mac4_clk),
+    .mac_rst_n   (mac4_rst_n),
+    .test_mode   (test_mode),
+    .rx_tdata    (rx4_tdata),
+    .rx_tkeep    (rx4_tkeep),
+    .rx_tlast    (rx4_tlast),
+    .rx_tvalid   (rx4_tvalid),
+    .rx_tready   (rx4_tready),
+    .port_tdata  (port4_rx_tdata),
+    .port_tkeep  (port4_rx_tkeep),
+    .port_tlast  (port4_rx_tlast),
+    .port_tvalid (port4_rx_tvalid),
+    .port_tready (port4_rx_tready)
+  );
+
+  fhr_slice #(
+    .WIDTH (77)
+  ) u_lane4 (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_data   ({port4_lane_tdata, port4_lane_tkeep, port4_lane_tlast, port4_lane_tdest}),
+    .in_valid  (port4_lane_tvalid),
+    .in_ready  (port4_lane_tready),
+    .out_data  ({lane4_tdata, lane4_tkeep, lane4_tlast, lane4_tdest}),
+    .out_valid (lane4_tvalid),
+    .out_ready (lane4_tready)
+  );
+
   // Port partition 4
   fhr_port u_port4 (
     .mac_clk       (mac4_clk),
     .mac_rst_n     (mac4_rst_n),
-    .rx_tdata      (rx4_tdata),
-    .rx_tkeep      (rx4_tkeep),
-    .rx_tlast      (rx4_tlast),
-    .rx_tvalid     (rx4_tvalid),
-    .rx_tready     (rx4_tready),
+    .rx_tdata      (port4_rx_tdata),
+    .rx_tkeep      (port4_rx_tkeep),
+    .rx_tlast      (port4_rx_tlast),
+    .rx_tvalid     (port4_rx_tvalid),
+    .rx_tready     (port4_rx_tready),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
-    .lane_tdata    (lane4_tdata),
-    .lane_tkeep    (lane4_tkeep),
-    .lane_tlast    (lane4_tlast),
-    .lane_tdest    (lane4_tdest),
-    .lane_tvalid   (lane4_tvalid),
-    .lane_tready   (lane4_tready),
+    .lane_tdata    (port4_lane_tdata),
+    .lane_tkeep    (port4_lane_tkeep),
+    .lane_tlast    (port4_lane_tlast),
+    .lane_tdest    (port4_lane_tdest),
+    .lane_tvalid   (port4_lane_tvalid),
+    .lane_tready   (port4_lane_tready),
     .xbi_data      (xbi_data[4]),
     .xbi_dest      (xbi_dest[4]),
     .xbi_valid     (xbi_valid[4]),
@@ -391,23 +631,53 @@ module fhr_top
     .scan_out      (scan_out[19:16])
   );
 
+  // Port 5 boundary slices
+  fhr_ingress_slice u_ingress5 (
+    .mac_clk     (mac5_clk),
+    .mac_rst_n   (mac5_rst_n),
+    .test_mode   (test_mode),
+    .rx_tdata    (rx5_tdata),
+    .rx_tkeep    (rx5_tkeep),
+    .rx_tlast    (rx5_tlast),
+    .rx_tvalid   (rx5_tvalid),
+    .rx_tready   (rx5_tready),
+    .port_tdata  (port5_rx_tdata),
+    .port_tkeep  (port5_rx_tkeep),
+    .port_tlast  (port5_rx_tlast),
+    .port_tvalid (port5_rx_tvalid),
+    .port_tready (port5_rx_tready)
+  );
+
+  fhr_slice #(
+    .WIDTH (77)
+  ) u_lane5 (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_data   ({port5_lane_tdata, port5_lane_tkeep, port5_lane_tlast, port5_lane_tdest}),
+    .in_valid  (port5_lane_tvalid),
+    .in_ready  (port5_lane_tready),
+    .out_data  ({lane5_tdata, lane5_tkeep, lane5_tlast, lane5_tdest}),
+    .out_valid (lane5_tvalid),
+    .out_ready (lane5_tready)
+  );
+
   // Port partition 5
   fhr_port u_port5 (
     .mac_clk       (mac5_clk),
     .mac_rst_n     (mac5_rst_n),
-    .rx_tdata      (rx5_tdata),
-    .rx_tkeep      (rx5_tkeep),
-    .rx_tlast      (rx5_tlast),
-    .rx_tvalid     (rx5_tvalid),
-    .rx_tready     (rx5_tready),
+    .rx_tdata      (port5_rx_tdata),
+    .rx_tkeep      (port5_rx_tkeep),
+    .rx_tlast      (port5_rx_tlast),
+    .rx_tvalid     (port5_rx_tvalid),
+    .rx_tready     (port5_rx_tready),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
-    .lane_tdata    (lane5_tdata),
-    .lane_tkeep    (lane5_tkeep),
-    .lane_tlast    (lane5_tlast),
-    .lane_tdest    (lane5_tdest),
-    .lane_tvalid   (lane5_tvalid),
-    .lane_tready   (lane5_tready),
+    .lane_tdata    (port5_lane_tdata),
+    .lane_tkeep    (port5_lane_tkeep),
+    .lane_tlast    (port5_lane_tlast),
+    .lane_tdest    (port5_lane_tdest),
+    .lane_tvalid   (port5_lane_tvalid),
+    .lane_tready   (port5_lane_tready),
     .xbi_data      (xbi_data[5]),
     .xbi_dest      (xbi_dest[5]),
     .xbi_valid     (xbi_valid[5]),
@@ -428,23 +698,53 @@ module fhr_top
     .scan_out      (scan_out[23:20])
   );
 
+  // Port 6 boundary slices
+  fhr_ingress_slice u_ingress6 (
+    .mac_clk     (mac6_clk),
+    .mac_rst_n   (mac6_rst_n),
+    .test_mode   (test_mode),
+    .rx_tdata    (rx6_tdata),
+    .rx_tkeep    (rx6_tkeep),
+    .rx_tlast    (rx6_tlast),
+    .rx_tvalid   (rx6_tvalid),
+    .rx_tready   (rx6_tready),
+    .port_tdata  (port6_rx_tdata),
+    .port_tkeep  (port6_rx_tkeep),
+    .port_tlast  (port6_rx_tlast),
+    .port_tvalid (port6_rx_tvalid),
+    .port_tready (port6_rx_tready)
+  );
+
+  fhr_slice #(
+    .WIDTH (77)
+  ) u_lane6 (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_data   ({port6_lane_tdata, port6_lane_tkeep, port6_lane_tlast, port6_lane_tdest}),
+    .in_valid  (port6_lane_tvalid),
+    .in_ready  (port6_lane_tready),
+    .out_data  ({lane6_tdata, lane6_tkeep, lane6_tlast, lane6_tdest}),
+    .out_valid (lane6_tvalid),
+    .out_ready (lane6_tready)
+  );
+
   // Port partition 6
   fhr_port u_port6 (
     .mac_clk       (mac6_clk),
     .mac_rst_n     (mac6_rst_n),
-    .rx_tdata      (rx6_tdata),
-    .rx_tkeep      (rx6_tkeep),
-    .rx_tlast      (rx6_tlast),
-    .rx_tvalid     (rx6_tvalid),
-    .rx_tready     (rx6_tready),
+    .rx_tdata      (port6_rx_tdata),
+    .rx_tkeep      (port6_rx_tkeep),
+    .rx_tlast      (port6_rx_tlast),
+    .rx_tvalid     (port6_rx_tvalid),
+    .rx_tready     (port6_rx_tready),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
-    .lane_tdata    (lane6_tdata),
-    .lane_tkeep    (lane6_tkeep),
-    .lane_tlast    (lane6_tlast),
-    .lane_tdest    (lane6_tdest),
-    .lane_tvalid   (lane6_tvalid),
-    .lane_tready   (lane6_tready),
+    .lane_tdata    (port6_lane_tdata),
+    .lane_tkeep    (port6_lane_tkeep),
+    .lane_tlast    (port6_lane_tlast),
+    .lane_tdest    (port6_lane_tdest),
+    .lane_tvalid   (port6_lane_tvalid),
+    .lane_tready   (port6_lane_tready),
     .xbi_data      (xbi_data[6]),
     .xbi_dest      (xbi_dest[6]),
     .xbi_valid     (xbi_valid[6]),
@@ -465,23 +765,53 @@ module fhr_top
     .scan_out      (scan_out[27:24])
   );
 
+  // Port 7 boundary slices
+  fhr_ingress_slice u_ingress7 (
+    .mac_clk     (mac7_clk),
+    .mac_rst_n   (mac7_rst_n),
+    .test_mode   (test_mode),
+    .rx_tdata    (rx7_tdata),
+    .rx_tkeep    (rx7_tkeep),
+    .rx_tlast    (rx7_tlast),
+    .rx_tvalid   (rx7_tvalid),
+    .rx_tready   (rx7_tready),
+    .port_tdata  (port7_rx_tdata),
+    .port_tkeep  (port7_rx_tkeep),
+    .port_tlast  (port7_rx_tlast),
+    .port_tvalid (port7_rx_tvalid),
+    .port_tready (port7_rx_tready)
+  );
+
+  fhr_slice #(
+    .WIDTH (77)
+  ) u_lane7 (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_data   ({port7_lane_tdata, port7_lane_tkeep, port7_lane_tlast, port7_lane_tdest}),
+    .in_valid  (port7_lane_tvalid),
+    .in_ready  (port7_lane_tready),
+    .out_data  ({lane7_tdata, lane7_tkeep, lane7_tlast, lane7_tdest}),
+    .out_valid (lane7_tvalid),
+    .out_ready (lane7_tready)
+  );
+
   // Port partition 7
   fhr_port u_port7 (
     .mac_clk       (mac7_clk),
     .mac_rst_n     (mac7_rst_n),
-    .rx_tdata      (rx7_tdata),
-    .rx_tkeep      (rx7_tkeep),
-    .rx_tlast      (rx7_tlast),
-    .rx_tvalid     (rx7_tvalid),
-    .rx_tready     (rx7_tready),
+    .rx_tdata      (port7_rx_tdata),
+    .rx_tkeep      (port7_rx_tkeep),
+    .rx_tlast      (port7_rx_tlast),
+    .rx_tvalid     (port7_rx_tvalid),
+    .rx_tready     (port7_rx_tready),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
-    .lane_tdata    (lane7_tdata),
-    .lane_tkeep    (lane7_tkeep),
-    .lane_tlast    (lane7_tlast),
-    .lane_tdest    (lane7_tdest),
-    .lane_tvalid   (lane7_tvalid),
-    .lane_tready   (lane7_tready),
+    .lane_tdata    (port7_lane_tdata),
+    .lane_tkeep    (port7_lane_tkeep),
+    .lane_tlast    (port7_lane_tlast),
+    .lane_tdest    (port7_lane_tdest),
+    .lane_tvalid   (port7_lane_tvalid),
+    .lane_tready   (port7_lane_tready),
     .xbi_data      (xbi_data[7]),
     .xbi_dest      (xbi_dest[7]),
     .xbi_valid     (xbi_valid[7]),
