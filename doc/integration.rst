@@ -115,8 +115,10 @@ Pins and edges
      - South, at the centre
    * - ``scan_in``, ``scan_out``, bits 15 to 0 (ports 0 to 3)
      - North
-   * - ``scan_in``, ``scan_out``, bits 39 to 16 (ports 4 to 7 and the top)
+   * - ``scan_in``, ``scan_out``, bits 39 to 16 (ports 4 to 7 and the top's core chains)
      - South
+   * - ``scan_in``, ``scan_out``, bits 47 to 40 (the top's MAC chains)
+     - South, between partitions 4 and 5
 
 The SDC assumes that every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded
 with 5 fF. Your logic outside the block gets these parts of each period.
@@ -163,15 +165,40 @@ partition and 160 mW for the block (estimates).
 Scan
 ----
 
-The block has 40 scan chains. Bits ``4p+3 : 4p`` of ``scan_in`` and
-``scan_out`` belong to partition ``p``, and bits 39 to 32 to the top. In the
+The block has 48 scan chains, and each of them is on one clock. In the
 ``shift`` mode, ``scan_en`` and ``test_mode`` are 1 and all clocks run at 100
 MHz. The clock gates take their test enable from ``scan_en``, and
 ``test_mode`` makes each reset synchronizer pass its reset pin straight
-through, which gives the tester control of the resets. In run ``pass3`` the
-four chains of each partition hold 990 flops on the MAC clock (the first
-chain) and 1,147 or 1,148 flops on the core clock (each of the other three).
-The top's own eight chains, bits 39 to 32, hold 1,034 or 1,035 flops each.
+through, which gives the tester control of the resets. Shift each chain with
+the clock in the table below. Because no chain crosses clocks, the clocks
+can shift together or one at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``scan_in`` and ``scan_out``
+     - Flops
+     - Clock
+     - Length
+   * - ``4p``
+     - Partition ``p``, MAC domain
+     - ``mac{p}_clk``
+     - 990
+   * - ``4p+3 : 4p+1``
+     - Partition ``p``, core domain
+     - ``core_clk``
+     - 1,147 or 1,148
+   * - 39 to 32
+     - The top, core domain
+     - ``core_clk``
+     - 1,195 or 1,196
+   * - ``40+p``
+     - The top, ingress slice of port ``p``
+     - ``mac{p}_clk``
+     - 149
+
+The partitions' lengths are those of run ``pass3``, and the top's those of the
+placed top of commit ``d93b7fe``, which is not routed yet.
 
 What is available now
 ---------------------

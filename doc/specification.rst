@@ -532,22 +532,51 @@ Modes
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and all clocks run at 10 ns (100 MHz). ``test_mode`` makes
 each reset synchronizer pass its reset pin straight through, which gives the
-tester control of the resets. There are 40 scan chains, four in each partition
-and eight in the top. The chains of the partition were stitched in run
-``trial``. The chains of the top are not stitched yet.
+tester control of the resets. The two flops of each reset synchronizer have an
+asynchronous clear, for which the kit has no scan flop, so they are on no
+chain.
 
-.. list-table:: Scan chains of the partition, run ``trial``
+There are 48 scan chains, four in each partition and 16 in the top. Each
+chain holds the flops of one clock only, so no chain needs a lockup latch,
+and the tester shifts each chain with its own clock. A chain must never end
+on the first stage of a two-flop synchronizer. In the partition each first
+stage is followed on its chain by its own second stage. The top has no such
+synchronizer.
+
+.. list-table:: Scan chains
    :header-rows: 1
 
    * - Chain
-     - Clock
      - Flops
-   * - 0
-     - ``mac_clk``
-     - 990
-   * - 1 to 3
+     - Clock
+     - Length
+   * - ``4p``
+     - Partition ``p``, MAC domain
+     - ``mac{p}_clk``
+     - 990 (run ``pass3``)
+   * - ``4p+1`` to ``4p+3``
+     - Partition ``p``, core domain
      - ``core_clk``
-     - 804 each
+     - 1,147 or 1,148 (run ``pass3``)
+   * - 32 to 39
+     - The top's core flops, the lane slices among them, split by position into eight
+     - ``core_clk``
+     - 1,195 or 1,196
+   * - ``40+p``
+     - Ingress slice ``u_ingress{p}``
+     - ``mac{p}_clk``
+     - 149 each
+
+The top's chains are stitched on the placed database in the scan stage. Each
+chain runs from its ``scan_in`` pin through a buffer, then from ``QN`` to
+``SI`` of each flop in turn, and through a buffer to its ``scan_out`` pin.
+The kit's scan flop has only ``QN``, so every link inverts. The stage writes
+``scan_chains.txt`` with each chain's clock and its flops in order. The top's
+lengths are those of the scan stage on the placed top of commit ``d93b7fe``
+(9,562 flops on the core clock and 149 in each ingress slice), which is not a
+recorded run. The core chains are within 4 flops of the 1,200 that the
+floorplan check allows. If the top gains more than 38 core flops, chains 32 to
+39 go past that bar unless the top is given more core chains.
 
 Floorplan
 ---------
@@ -662,7 +691,10 @@ each in port order, with each MAC clock and reset beside its port. The status
 port is on the east edge between lanes 3 and 4. ``core_clk``, ``core_rst_n``,
 ``test_mode`` and ``scan_en`` are at the centre of the south edge. The scan
 pins of the north row's chains are on the north edge, and those of the south
-row and the top on the south edge.
+row and the top on the south edge. The top's core chains have their pins at
+the south centre. The ingress slices' chains 40 to 47 have theirs in the
+westmost channel, between partitions 4 and 5, which leads up to the slices at
+the spine's west end.
 
 .. list-table:: Partition pin sides
    :header-rows: 1

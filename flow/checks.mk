@@ -2,7 +2,8 @@
 
 CHECK_LOGS := build/checks/logs
 
-.PHONY: four-state four-state-selftest vt-share vt-share-selftest flat-timing flat-timing-selftest
+.PHONY: four-state four-state-selftest vt-share vt-share-selftest flat-timing flat-timing-selftest \
+  scan-shift-clock-selftest
 
 # Reset of the whole router in four states, with no traffic
 four-state:
@@ -64,3 +65,19 @@ flat-timing-selftest: platform
 	  then status=0; else status=$$?; fi; cat $(CHECK_LOGS)/flat-timing-selftest-clock.log; test $$status -eq 1
 	grep -q "func slow: FAIL: .*clock arg 'clk' clock not found" $(CHECK_LOGS)/flat-timing-selftest-clock.log
 	@echo "flat-timing-selftest: the good case passed and both bad ones failed, as they must"
+
+# The bad case runs one chain from a MAC clock onto the core clock, and stitches another on mac0_clk where
+# the manifest gives mac1_clk. Both must fail, while the chains on their own clocks shift.
+SCAN_CLOCK_LOG = $(CHECK_LOGS)/scan-shift-clock-selftest.log
+
+scan-shift-clock-selftest: platform
+	mkdir -p $(CHECK_LOGS)
+	if python3 scripts/scan_shift_sim.py --netlist tests/cases/scan_shift_chain_clocks.v --top scan_shift_clock_case \
+	  --chains 4 --manifest tests/cases/scan_shift_chain_clocks.txt --work build/scan_shift/clock_selftest \
+	  > $(SCAN_CLOCK_LOG); then status=0; else status=$$?; fi; cat $(SCAN_CLOCK_LOG); test $$status -eq 1
+	grep -q 'chain 1: FAIL, the chain crosses clocks' $(SCAN_CLOCK_LOG)
+	grep -q 'FAIL: chain 2 is on mac1_clk in .*, but the netlist clocks it by mac0_clk' $(SCAN_CLOCK_LOG)
+	grep -q 'chain 2: FAIL, 2 flops on mac1_clk, .* bits wrong' $(SCAN_CLOCK_LOG)
+	grep -q 'chain 0: PASS, 2 flops on mac0_clk' $(SCAN_CLOCK_LOG)
+	grep -q 'chain 3: PASS, 2 flops on core_clk' $(SCAN_CLOCK_LOG)
+	@echo "scan-shift-clock-selftest: the simulation failed both chains off their clocks and passed the rest, as it must"

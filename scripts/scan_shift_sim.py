@@ -178,6 +178,38 @@ def find_loads(netlist, directions):
     return loads
 
 
+def find_drivers(netlist, directions):
+    drivers = {}
+    for name, (cell, connections) in netlist.instances.items():
+        for pin, net in connections.items():
+            if pin_direction(directions, cell, pin) == "OUTPUT":
+                drivers[netlist.resolve(net)] = (name, cell)
+    return drivers
+
+
+def clock_root(netlist, drivers, net):
+    """Follow a flop's clock back through buffers, inverters and clock gates to a clock port."""
+    for _ in range(64):
+        if net is None:
+            return None, "an open clock input"
+        net = netlist.resolve(net)
+        if net in netlist.ports and netlist.ports[net][0] == "input":
+            if CLOCK.match(net):
+                return net, None
+            return None, f"clocked from port {net}, which is not a clock"
+        if net not in drivers:
+            return None, f"clock net {net} has no driver"
+        name, cell = drivers[net]
+        connections = netlist.instances[name][1]
+        if passing_inversion(cell) is not None:
+            net = connections.get("A")
+        elif cell.startswith("ICG"):
+            net = connections.get("CLK")
+        else:
+            return None, f"clock passes through {name} ({cell})"
+    return None, "more than 64 stages on the clock"
+
+
 def output_net(directions, cell, connections):
     pins = [pin for pin in connections if pin_direction(directions, cell, pin) == "OUTPUT"]
     return connections[pins[0]] if len(pins) == 1 else None
@@ -191,8 +223,11 @@ def passing_inversion(cell):
 
 
 def trace_chains(netlist, directions, chains):
-    """Follow each chain from scan_in[k] through buffers, inverters and flops to scan_out[k]."""
+    """Follow each chain from scan_in[k] through buffers, inverters and flops to scan_out[k], and find the
+    clock port of each flop. A chain whose flops are on more than one clock is broken, since the chains
+    have no lockup latches."""
     loads = find_loads(netlist, directions)
+    drivers = find_drivers(netlist, directions)
     scan_outputs = {netlist.resolve(f"scan_out[{chain}]"): f"scan_out[{chain}]" for chain in chains}
 
     def next_stops(net):
@@ -246,7 +281,19 @@ def trace_chains(netlist, directions, chains):
             if net is None:
                 problem = f"{name} has no QN net"
                 break
-        traced[chain] = {"flops": flops, "inverting": inversions % 2 == 1, "problem": problem}
+        clocks = defaultdict(list)
+        for name in flops:
+            root, fault = clock_root(netlist, drivers, netlist.instances[name][1].get("CLK"))
+            if fault and not problem:
+                problem = f"{name}: {fault}"
+            clocks[root].append(name)
+        clock = None
+        if len(clocks) == 1 and None not in clocks:
+            clock = next(iter(clocks))
+        elif len(clocks) > 1 and not problem:
+            problem = "the chain crosses clocks: " + ", ".join(
+                f"{len(names)} flops on {root or 'no clock'} from {names[0]}" for root, names in clocks.items())
+        traced[chain] = {"flops": flops, "inverting": inversions % 2 == 1, "problem": problem, "clock": clock}
     return traced
 
 
@@ -309,7 +356,9 @@ def trace_links(netlist, directions, partition):
 
 
 def read_manifest(path):
+    # A chain's line reads: chain NUMBER INPUT OUTPUT CLOCK FLOPS
     chains = {}
+    clocks = {}
     current = None
     for line in path.read_text().splitlines():
         if not line or line.startswith("#"):
@@ -318,10 +367,11 @@ def read_manifest(path):
         if words[0] == "chain":
             current = int(words[1])
             chains[current] = []
+            clocks[current] = words[4] if len(words) > 4 else None
         else:
             # The database escapes brackets in names, the netlist does not
             chains[current].append(line.strip().replace("\\", ""))
-    return chains
+    return chains, clocks
 
 
 def write_models(work, cells, platform, directions, black_boxes=()):
@@ -383,13 +433,15 @@ def stand_in(cell, pins):
     return "\n".join(lines)
 
 
-def write_bench(work, netlist, top, chains, cycles):
+def write_bench(work, netlist, top, chains, passes):
+    """Shift in passes, one per clock, with only that clock running and every other clock held low."""
+    clocks = [name for name in netlist.ports if netlist.ports[name][0] == "input" and CLOCK.match(name)]
     connections = []
     for name, (direction, width) in netlist.ports.items():
         if direction == "output":
             connections.append(f".{name}({name})" if name == "scan_out" else f".{name}()")
-        elif CLOCK.match(name):
-            connections.append(f".{name}(clock)")
+        elif name in clocks:
+            connections.append(f".{name}(clock_{name})")
         elif name == "scan_in":
             connections.append(f".{name}(scan_in)")
         elif name in HELD:
@@ -398,10 +450,21 @@ def write_bench(work, netlist, top, chains, cycles):
             connections.append(f".{name}(1'b1)")
         else:
             connections.append(f".{name}({width}'b0)")
+    cycles = sum(count for _, _, count in passes)
+    shifts = []
+    for clock, offset, count in passes:
+        shifts.append(f"""    $display("SHIFT {clock}");
+    for (cycle = {offset}; cycle < {offset + count}; cycle = cycle + 1) begin
+      scan_in = pattern[cycle];
+      #5 clock_{clock} = 1'b1;
+      #3 $display("OUT %0d %b", cycle, scan_out);
+      #2 clock_{clock} = 1'b0;
+    end""")
+    registers = "\n".join(f"  reg clock_{name} = 1'b0;" for name in clocks)
     bench = work / "scan_shift_bench.v"
     bench.write_text(f"""`timescale 1ns/10ps
 module scan_shift_bench;
-  reg clock = 1'b0;
+{registers}
   reg [{chains - 1}:0] scan_in = '0;
   wire [{chains - 1}:0] scan_out;
   reg [{chains - 1}:0] pattern [0:{cycles - 1}];
@@ -412,12 +475,7 @@ module scan_shift_bench;
   initial begin
     $readmemb("{work / 'pattern.mem'}", pattern);
     #5;
-    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
-      scan_in = pattern[cycle];
-      #5 clock = 1'b1;
-      #3 $display("OUT %0d %b", cycle, scan_out);
-      #2 clock = 1'b0;
-    end
+{chr(10).join(shifts)}
     $finish;
   end
 endmodule
@@ -534,19 +592,30 @@ def main():
     on_chains = set()
     for chain, result in traced.items():
         on_chains |= set(result["flops"])
-        log(f"chain {chain}: {len(result['flops'])} flops, "
+        log(f"chain {chain}: {len(result['flops'])} flops on {result['clock'] or 'no single clock'}, "
             f"{'inverting' if result['inverting'] else 'not inverting'}"
             + (f", broken: {result['problem']}" if result["problem"] else ""))
     off_chains = scan_flops - on_chains
     if off_chains:
         log(f"FAIL: {len(off_chains)} scan flops on no chain, such as {sorted(off_chains)[0]}")
         failures += 1
-    stitched = read_manifest(args.manifest) if args.manifest else {}
+    stitched, stitched_clocks = read_manifest(args.manifest) if args.manifest else ({}, {})
     for chain, result in traced.items():
         if args.manifest and stitched.get(chain) != result["flops"]:
             log(f"FAIL: chain {chain} differs from {args.manifest} "
                 f"({len(stitched.get(chain, []))} flops stitched, {len(result['flops'])} traced)")
             failures += 1
+        if args.manifest and result["clock"] and stitched_clocks.get(chain) != result["clock"]:
+            log(f"FAIL: chain {chain} is on {stitched_clocks.get(chain)} in {args.manifest}, "
+                f"but the netlist clocks it by {result['clock']}")
+            failures += 1
+
+    # Shift each chain with the clock that the manifest gives it, or else with the one traced
+    clock_ports = [name for name, (direction, _) in netlist.ports.items() if direction == "input" and CLOCK.match(name)]
+    for chain, result in traced.items():
+        result["shift_clock"] = stitched_clocks.get(chain) or result["clock"]
+        if result["shift_clock"] and result["shift_clock"] not in clock_ports and not result["problem"]:
+            result["problem"] = f"{args.top} has no clock port {result['shift_clock']}"
 
     # Build the models and the bench
     black_boxes = {args.partition} if args.partition else set()
@@ -554,12 +623,25 @@ def main():
     if missing:
         log(f"FAIL: no model for {', '.join(missing)}")
         return 1
-    cycles = max(len(result["flops"]) for result in traced.values()) + args.extra
+    # Shift each clock's chains in a pass of their own, long enough for the longest of them
+    passes = []
+    offset = 0
+    shifted = {chain: result for chain, result in traced.items() if result["shift_clock"] and not result["problem"]}
+    for clock in dict.fromkeys(result["shift_clock"] for result in shifted.values()):
+        count = max(len(result["flops"]) for result in shifted.values() if result["shift_clock"] == clock) + args.extra
+        passes.append((clock, offset, count))
+        on_clock = [str(chain) for chain, result in shifted.items() if result["shift_clock"] == clock]
+        log(f"pass on {clock}: {count} cycles for chains {', '.join(on_clock)}")
+        offset += count
+    if not passes:
+        log("FAIL: no chain can be shifted")
+        return 1
+    cycles = offset
     generator = random.Random(7)
     pattern = [[generator.randint(0, 1) for _ in range(width)] for _ in range(cycles)]
     (args.work / "pattern.mem").write_text(
         "".join("".join(str(bit) for bit in reversed(row)) + "\n" for row in pattern))
-    bench = write_bench(args.work, netlist, args.top, width, cycles)
+    bench = write_bench(args.work, netlist, args.top, width, passes)
 
     # Compile and shift
     log(f"compiling with Icarus: {len(model_files)} model files")
@@ -584,7 +666,7 @@ def main():
         log(f"FAIL: the simulation stopped after {len(samples)} of {cycles} cycles, see {args.work / 'simulation.log'}")
         return 1
 
-    # Compare each chain's output with its input, the chain's length later
+    # Compare each chain's output in its own clock's pass with its input, the chain's length later
     for chain, result in traced.items():
         length = len(result["flops"])
         stitched_length = f", {len(stitched.get(chain, []))} in the manifest" if args.manifest else ""
@@ -593,19 +675,23 @@ def main():
             failures += 1
             continue
         mismatches = []
-        for cycle in range(length - 1, cycles):
-            wanted = pattern[cycle - length + 1][chain] ^ result["inverting"]
-            seen = samples[cycle][chain]
-            if seen != str(wanted):
-                mismatches.append((cycle, wanted, seen))
-        compared = cycles - length + 1
+        for clock, offset, count in passes:
+            if clock != result["shift_clock"]:
+                continue
+            for cycle in range(offset + length - 1, offset + count):
+                wanted = pattern[cycle - length + 1][chain] ^ result["inverting"]
+                seen = samples[cycle][chain]
+                if seen != str(wanted):
+                    mismatches.append((cycle - offset, wanted, seen))
+            compared = count - length + 1
         if mismatches:
             cycle, wanted, seen = mismatches[0]
-            log(f"chain {chain}: FAIL, {length} flops{stitched_length}, {len(mismatches)} of {compared} bits wrong, "
-                f"first at cycle {cycle}: {seen} for {wanted}")
+            log(f"chain {chain}: FAIL, {length} flops on {result['shift_clock']}{stitched_length}, "
+                f"{len(mismatches)} of {compared} bits wrong, first at cycle {cycle}: {seen} for {wanted}")
             failures += 1
         else:
-            log(f"chain {chain}: PASS, {length} flops{stitched_length}, {compared} bits out as shifted in")
+            log(f"chain {chain}: PASS, {length} flops on {result['shift_clock']}{stitched_length}, "
+                f"{compared} bits out as shifted in")
 
     log("PASS" if failures == 0 else f"FAIL: {failures} failures")
     return 0 if failures == 0 else 1

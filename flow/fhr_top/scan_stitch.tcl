@@ -16,30 +16,70 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set units_per_micron [$block getDbUnitsPerMicron]
 
-# Check that every scan flop is on the core clock
-set core_flops {}
-foreach register [all_registers -clock [get_clocks core_clk] -cells] {
-  dict set core_flops [[sta::sta_to_db_inst $register] getName] 1
+# Sort the scan flops by clock: the core clock's go on chains 32 to 39, and port p's MAC clock
+# takes ingress slice p's flops on chain 40 + p
+set clocks [list core_clk]
+for {set p 0} {$p < 8} {incr p} {
+  lappend clocks mac${p}_clk
+}
+set flop_clock {}
+foreach clock $clocks {
+  foreach register [all_registers -clock [get_clocks $clock] -cells] {
+    set inst [sta::sta_to_db_inst $register]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {[dict exists $flop_clock $name]} {
+      error "scan flop $name is clocked by both [dict get $flop_clock $name] and $clock"
+    }
+    dict set flop_clock $name $clock
+  }
 }
 proc flop_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set flops {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {![dict exists $core_flops [$inst getName]]} {
-    error "scan flop [$inst getName] is not clocked by core_clk"
-  }
-  lappend flops [list {*}[flop_centre $inst] [$inst getName]]
+set flops_of {}
+foreach clock $clocks {
+  dict set flops_of $clock {}
 }
-puts "scan: [llength $flops] scan flops, all on core_clk"
+set plain {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match *DFF* $master_name]} {
+    lappend plain [$inst getName]
+  }
+  if {![string match SDFH* $master_name]} continue
+  set name [$inst getName]
+  if {![dict exists $flop_clock $name]} {
+    error "scan flop $name is clocked by none of $clocks"
+  }
+  set clock [dict get $flop_clock $name]
+  if {[regexp {^mac(\d)_clk$} $clock -> p] && ![string match u_ingress$p/* $name]} {
+    error "scan flop $name is on $clock but outside u_ingress$p"
+  }
+  dict lappend flops_of $clock [list {*}[flop_centre $inst] $name]
+}
+foreach clock $clocks {
+  puts "scan: [llength [dict get $flops_of $clock]] scan flops on $clock"
+}
 
-# The top holds no fhr_sync, so no chain can end on a synchronizer's first stage. Stop if one
-# appears, since its stages would then have to be chained in pairs as the partition does.
-set first_stages [lsearch -all -inline -glob [lmap flop $flops {lindex $flop 2}] *_sync/stage1*]
+# Only the reset synchronizers' flops, with their asynchronous clear, should stay plain. They have no
+# scan twin and stay off the chains, and test_mode takes each reset straight from its pin.
+foreach name $plain {
+  if {![string match *u_reset_sync/stage* $name]} {
+    error "plain flop $name is neither scanned nor a reset synchronizer stage"
+  }
+}
+puts "scan: [llength $plain] reset synchronizer flops left off the chains"
+
+# No chain may end on a synchronizer's first stage. The top's only synchronizers are the reset
+# synchronizers, which are on no chain, so stop if a first stage ever turns up among the scan flops.
+set first_stages {}
+dict for {clock flops} $flops_of {
+  lappend first_stages {*}[lsearch -all -inline -glob [lmap flop $flops {lindex $flop 2}] *_sync/stage1*]
+}
 if {[llength $first_stages]} {
-  error "synchronizer first stages at the top: [lrange $first_stages 0 4]"
+  error "synchronizer first stages among the scan flops: [lrange $first_stages 0 4]"
 }
 
 # Check that each partition's scan pins reach the top's ports through buffers alone
@@ -82,7 +122,10 @@ for {set partition 0} {$partition < 8} {incr partition} {
 puts "scan: the partitions' 32 chains reach the top's ports"
 
 # Remove the tie cell that synthesis shares among the top's scan outputs, and give each output a net of its own
-set top_chains {32 33 34 35 36 37 38 39}
+set top_chains {}
+for {set chain 32} {$chain < 48} {incr chain} {
+  lappend top_chains $chain
+}
 set ties {}
 foreach port $top_chains {
   foreach iterm [[[$block findBTerm "scan_out\[$port\]"] getNet] getITerms] {
@@ -105,12 +148,21 @@ foreach port $top_chains {
 }
 puts "scan: [dict size $ties] tie cells removed from the top's scan outputs"
 
-# Split the flops into eight chains by x, each with an eighth of the flops
-set flops [lsort -integer -index 0 $flops]
+# Split the core flops into eight chains by x, each with an eighth of them, and give each ingress
+# slice a chain of its own
+set flops [lsort -integer -index 0 [dict get $flops_of core_clk]]
 set groups {}
-foreach port $top_chains {
-  set k [expr {$port - 32}]
+set chain_clocks {}
+for {set k 0} {$k < 8} {incr k} {
   lappend groups [lrange $flops [expr {$k * [llength $flops] / 8}] [expr {($k + 1) * [llength $flops] / 8 - 1}]]
+  lappend chain_clocks core_clk
+}
+for {set p 0} {$p < 8} {incr p} {
+  if {![llength [dict get $flops_of mac${p}_clk]]} {
+    error "no scan flops on mac${p}_clk for chain [expr {40 + $p}]"
+  }
+  lappend groups [dict get $flops_of mac${p}_clk]
+  lappend chain_clocks mac${p}_clk
 }
 
 # Order a chain's flops in bands 5.4 um tall: up the west half and back down the east half,
@@ -170,8 +222,15 @@ proc port_buffer {name input_net output_net bterm} {
 set band [expr {round(5.4 * $units_per_micron)}]
 set manifest [open $build/scan_chains.txt w]
 puts $manifest "# chain input output clock flops"
-foreach port $top_chains group $groups {
+foreach port $top_chains group $groups clock $chain_clocks {
   set chain_flops [serpentine $group $band]
+
+  # A chain on one clock needs no lockup latch
+  foreach name $chain_flops {
+    if {[dict get $flop_clock $name] ne $clock} {
+      error "chain $port mixes $clock with [dict get $flop_clock $name] at $name"
+    }
+  }
 
   # Drive the first SI from the input port through a buffer
   set in_bterm [$block findBTerm "scan_in\[$port\]"]
@@ -205,11 +264,11 @@ foreach port $top_chains group $groups {
   set out_bterm [$block findBTerm "scan_out\[$port\]"]
   port_buffer "scan_out_buffer_$port" $previous [$out_bterm getNet] $out_bterm
 
-  puts $manifest "chain $port scan_in\[$port\] scan_out\[$port\] core_clk [llength $chain_flops]"
+  puts $manifest "chain $port scan_in\[$port\] scan_out\[$port\] $clock [llength $chain_flops]"
   foreach name $chain_flops {
     puts $manifest $name
   }
-  puts [format "scan: chain %d: %4d flops, %6.0f um between flops, from %s to %s" $port \
+  puts [format "scan: chain %d: %-9s %4d flops, %6.0f um between flops, from %s to %s" $port $clock \
     [llength $chain_flops] $length [lindex $chain_flops 0] [lindex $chain_flops end]]
 }
 close $manifest
