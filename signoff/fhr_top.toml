@@ -42,6 +42,13 @@ modes = ["func"]
 reason = "asynchronous assertion, release retimed by the top's two-flop reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["mac*_rst_n"]
+to = ["u_ingress*.u_reset_sync.stage1", "u_ingress*.u_reset_sync.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release retimed by each ingress slice's two-flop reset synchronizer on its MAC clock"
+
+[[crossing]]
 scheme = "other"
 from = ["core_rst_n", "mac*_rst_n"]
 to = ["u_port*.core_rst_n", "u_port*.mac_rst_n"]
