@@ -31,10 +31,16 @@ CENTRE_SHARE = 0.1
 TOP_LAYER = {"top": "M7", "port": "M5"}
 SUPPLY_PIN_LAYER = "M5"
 
+# Boundary slices within reach of their pins, and the allocator's region in the spine east of the keep-out
+SLICE_REACH = 150.0
+CENTRAL_PREFIXES = ("g_input", "u_allocator/", "u_crossbar/", "u_latency_monitor/")
+CENTRAL_SPAN = (160.0, 300.0)
+REGION_TOLERANCE = 2.0
+
 # Scan chains
 CHAIN_LENGTH_MAX = 1200
 PORT_CHAINS = 4
-TOP_CHAINS = 8
+TOP_CHAINS = 16
 PORTS = 8
 
 
@@ -263,6 +269,67 @@ def check_keepout(report, block):
     if inside:
         detail += f"; {len(inside)} cells inside, first {inside[0]}"
     report.result("keep-out", passed, detail)
+
+
+def cell_centre(block, inst):
+    box = inst.getBBox()
+    return microns(block, (box.xMin() + box.xMax()) / 2), microns(block, (box.yMin() + box.yMax()) / 2)
+
+
+def is_register(master):
+    return master.getName().startswith(("DFF", "SDF", "ICG", "ASYNC_DFF"))
+
+
+def check_slices(report, block):
+    cells = {}
+    for inst in block.getInsts():
+        match = re.match(r"u_(ingress|lane)(\d+)/", inst.getName())
+        if match and is_register(inst.getMaster()):
+            cells.setdefault((match.group(1), int(match.group(2))), []).append(inst)
+    problems = []
+    farthest = 0.0
+    keepout_west = microns(block, block.getDieArea().dx()) / 3 - KEEPOUT_WIDTH / 2
+    for port in range(PORTS):
+        for kind, pins in (("ingress", f"rx{port}_.*"), ("lane", f"lane{port}_.*")):
+            slice_cells = cells.get((kind, port), [])
+            pin_list = placed_pins(matching(block, pins))
+            if not slice_cells or not pin_list:
+                problems.append(f"u_{kind}{port} has {len(slice_cells)} registers and {len(pin_list)} placed pins")
+                continue
+            centres = [cell_centre(block, inst) for inst in slice_cells]
+            x = sum(c[0] for c in centres) / len(centres)
+            y = sum(c[1] for c in centres) / len(centres)
+            pin_x = microns(block, sum(pin_centre(b)[0] for b in pin_list) / len(pin_list))
+            pin_y = microns(block, sum(pin_centre(b)[1] for b in pin_list) / len(pin_list))
+            distance = ((x - pin_x) ** 2 + (y - pin_y) ** 2) ** 0.5
+            farthest = max(farthest, distance)
+            if distance > SLICE_REACH:
+                problems.append(f"u_{kind}{port} stands {distance:.1f} um from its pins")
+            if kind == "ingress" and max(c[0] for c in centres) > keepout_west:
+                problems.append(f"u_ingress{port} reaches east of the keep-out's west edge")
+    detail = (f"16 slices, the registers of each within {farthest:.1f} um of its pins' centre, "
+              f"limit {SLICE_REACH:.0f} um"
+              if not problems else "; ".join(problems[:6]))
+    report.result("boundary slices", not problems, detail)
+
+
+def check_central_region(report, block):
+    low, high = CENTRAL_SPAN
+    central = [inst for inst in block.getInsts()
+               if inst.getName().startswith(CENTRAL_PREFIXES) and is_register(inst.getMaster())]
+    if not central:
+        report.result("central region", False, "no register of the input buffers, allocator, crossbar or monitor")
+        return
+    outside = []
+    for inst in central:
+        box = inst.getBBox()
+        if microns(block, box.xMin()) < low - REGION_TOLERANCE or microns(block, box.xMax()) > high + REGION_TOLERANCE:
+            outside.append(inst.getName())
+    detail = (f"{len(central)} registers and clock gates of the input buffers, allocator, crossbar and monitor "
+              f"within x {low:.0f} to {high:.0f} um")
+    if outside:
+        detail = f"{len(outside)} of {len(central)} registers outside x {low:.0f} to {high:.0f} um, first {outside[0]}"
+    report.result("central region", not outside, detail)
 
 
 def partitions_by_index(block):
@@ -592,6 +659,8 @@ def main():
         check_keepout(report, block)
         check_top_pins(report, block)
         check_top_macros(report, block)
+        check_slices(report, block)
+        check_central_region(report, block)
     else:
         report.note("keep-out", "the partition has none")
         report.note("channel width", "channels are between partitions, at the top")

@@ -58,8 +58,50 @@ dict for {name inst} $port_buffers {
 }
 puts "place: $strong lane and status port buffers set to BUFx8"
 
+# Hold the core logic in regions of the spine while it is placed: the ingress slices at its west end,
+# the lane slices at its east end, and the input buffers, allocator, crossbar and latency monitor in one region east of the
+# keep-out, so that the allocator's loop stays short and only registered links reach the partitions
+proc place_region {name box patterns} {
+  set block [ord::get_db_block]
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts [format "place: region %s %.1f %.1f %.1f %.1f um, %d cells" $name {*}$box $members]
+  if {$members == 0} {
+    error "region $name holds no cell"
+  }
+}
+
+set spine_bottom 143.4
+set spine_top 258.4
+place_region ingress [list 2 $spine_bottom 112 $spine_top] {u_ingress*}
+place_region central [list 160 $spine_bottom 300 $spine_top] \
+  {g_input* u_allocator/* u_crossbar/* u_latency_monitor/* return_*}
+place_region lanes [list 340 $spine_bottom 410 $spine_top] {u_lane*}
+
 puts "place: global placement"
 global_placement -timing_driven -skip_io -density 0.6
+
+# Release the regions once placed. The legalizer treats a region as a fence, and the repair buffers
+# that join no group were then pushed out of the spine, so detailed placement had not ended in 15 minutes.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
 
 # Move each west and east port buffer onto the rows beside its pin, since placement leaves it next to the
 # partition, with the long wire to the die edge on the buffer's own drive
@@ -75,30 +117,48 @@ dict for {name inst} $port_buffers {
   }
 }
 
-# Move the status port beside its pins at the east end of the spine, keeping the cells' relative
-# placement. Placed at the spine's centre in run pass3, its ready missed the 500 ps budget by 45 ps on
-# the route back to the edge. A placement region instead made global placement diverge (GPL-0305).
-set status_cells {}
-foreach inst [$block getInsts] {
-  if {[string match u_status_port/* [$inst getName]]} {
-    lappend status_cells $inst
+# Move a group of cells into a box, keeping their relative placement
+proc move_into_box {pattern box} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend cells $inst
+    }
   }
+  set xs [lmap inst $cells {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $cells {lindex [$inst getLocation] 1}]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_min)}]
+  set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_min)}]
+  lassign [lmap value $box {ord::microns_to_dbu $value}] box_x1 box_y1 box_x2 box_y2
+  foreach inst $cells x $xs y $ys {
+    $inst setLocation [expr {$box_x1 + ($x - $x_min) * ($box_x2 - $box_x1) / $x_span}] \
+      [expr {$box_y1 + ($y - $y_min) * ($box_y2 - $box_y1) / $y_span}]
+  }
+  return [llength $cells]
 }
-set xs [lmap inst $status_cells {lindex [$inst getLocation] 0}]
-set ys [lmap inst $status_cells {lindex [$inst getLocation] 1}]
-set x_min [tcl::mathfunc::min {*}$xs]
-set y_min [tcl::mathfunc::min {*}$ys]
-set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_min)}]
-set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_min)}]
-set box_width [ord::microns_to_dbu 22]
-set box_height [ord::microns_to_dbu 30]
-set box_x [expr {[$core xMax] - [ord::microns_to_dbu 2] - $box_width}]
-set box_y [expr {([$die yMin] + [$die yMax]) / 2 - $box_height / 2}]
-foreach inst $status_cells x $xs y $ys {
-  $inst setLocation [expr {$box_x + ($x - $x_min) * $box_width / $x_span}] \
-    [expr {$box_y + ($y - $y_min) * $box_height / $y_span}]
+
+# Move the status port beside its pins at the east end of the spine. Placed at the spine's centre in
+# run pass3, its ready missed the 500 ps budget by 45 ps on the route back to the edge. Small placement
+# regions made global placement diverge (GPL-0305), for this port in run pass3 and for the slices in
+# run trial7, so the cells are moved once placed.
+set status_x [expr {[ord::dbu_to_microns [$core xMax]] - 24}]
+set spine_middle [expr {[ord::dbu_to_microns [$die yMax]] / 2}]
+set moved [move_into_box u_status_port/* [list $status_x [expr {$spine_middle - 15}] [expr {$status_x + 22}] \
+  [expr {$spine_middle + 15}]]]
+puts "place: $moved status port cells moved beside their pins"
+
+# Stack the slices at the spine's ends in port order from the north, each in a band of its half of the
+# spine, so that every slice stands within about 150 um of its pins
+set band [expr {($spine_top - $spine_bottom) / 8}]
+for {set p 0} {$p < 8} {incr p} {
+  set top [expr {$spine_top - $p * $band}]
+  set ingress [move_into_box u_ingress$p/* [list 2 [expr {$top - $band + 0.5}] 40 [expr {$top - 0.5}]]]
+  set lane [move_into_box u_lane$p/* [list 350 [expr {$top - $band + 0.5}] 388 [expr {$top - 0.5}]]]
+  puts "place: slices of port $p moved, $ingress ingress and $lane lane cells"
 }
-puts "place: [llength $status_cells] status port cells moved beside their pins"
 
 # Find the channel centres of each row of partitions
 set channels {north {} south {}}
@@ -197,20 +257,24 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_fanout 24 [current_design]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
+
+# Let the legalizer reach beyond a partition's half width, because repair strings its wire buffers
+# straight from the lane slices to the east pins, over the partitions, where there are no rows
+set reach {1000 300}
+detailed_placement -max_displacement $reach
 estimate_parasitics -placement
 report_worst_slack -max
 
 # Repair setup, leaving every buffer in place so that the port buffers stay
 puts "place: repairing setup"
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
-detailed_placement
+detailed_placement -max_displacement $reach
 
 # Repair the slew and capacitance that setup repair left
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
+detailed_placement -max_displacement $reach
 optimize_mirroring
 check_placement
 connect_supplies
