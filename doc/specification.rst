@@ -736,6 +736,159 @@ three such buses, about 237 wires, against 123 / 0.064 = 1,920 tracks. The
 longest lane route is about 320 um, from partition 0 or 4 to the east edge
 (planning value).
 
+Top power grid
+~~~~~~~~~~~~~~
+
+The top's grid carries the supply from its M9 straps, which are the block's
+supply pins, down to the partitions' M5 supply pins. Each partition has 17 VDD
+and 17 VSS pins, 0.12 um wide, 0.072 um apart in pairs, every 5.4 um and
+135.6 um long. An M7 strap lies on each pin, lined up with the pin pair's
+outer edges (VSS on the west), and is joined to its pin every 10.8 um by a
+stack of V5, an M6 landing pad and V6. M8 straps cross the die and every M7
+strap, and M9 straps run up the die as before. Over the partitions M6 holds
+only the landing pads, so it stays free for the buses. The spine, the
+channels and the margins keep their M1 and M2 rails and M5 stripes, which
+reach M8 through stacks of seven rows of cuts.
+
+.. list-table:: Top grid, per rail
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+     - Cuts to the layer below
+   * - M9
+     - strap, whole die
+     - 1.6 um
+     - 20 um
+     - 14 x 14 (V8, 114 nm pitch)
+   * - M8
+     - strap, whole die
+     - 1.6 um
+     - 19.936 um
+     - 21 x 7 on each M7 strap (V7)
+   * - M7
+     - strap on each partition pin
+     - 0.544 um
+     - 5.4 um
+     - 7 x 7 (V6, 78 nm pitch)
+   * - M6
+     - landing pad
+     - 0.544 x 0.544 um
+     - 10.8 um along the pin
+     - 7 x 2 (V5, 78 by 57 nm pitch)
+
+Each partition draws 41.6 mW at TT (run ``pass3``), 59.4 mA a rail at
+0.7 V, or 3.5 mA on each pin. The top's share of the drop is 14 mV. The table
+follows that current up from the pins, spread along them as the partition's
+cells draw it, with the extraction rules' resistances (M5 0.463, M7 0.401
+and M8 0.336 ohm a square, and 11.8, 8.2, 8.2 and 6.3 ohm a cut for V5 to
+V8). A run of uniformly loaded wire between two feeds drops I R L / 8.
+
+.. list-table:: Drop per rail, distributed current
+   :header-rows: 1
+
+   * - Element
+     - Choice
+     - Resistance
+     - Current
+     - Drop
+   * - M5 pin between stacks
+     - stacks every 10.8 um
+     - 3.86 ohm/um
+     - 0.026 mA/um
+     - 1.45 mV
+   * - V5
+     - 14 cuts, two columns in the 0.12 um pin
+     - 0.84 ohm
+     - 0.27 mA a stack
+     - 0.23 mV
+   * - V6
+     - 49 cuts
+     - 0.17 ohm
+     - 0.27 mA a stack
+     - 0.05 mV
+   * - M7 between M8 straps
+     - 0.544 um, M8 every 19.936 um
+     - 0.74 ohm/um
+     - 0.026 mA/um
+     - 0.94 mV
+   * - V7
+     - 147 cuts
+     - 0.056 ohm
+     - 0.51 mA
+     - 0.03 mV
+   * - M8 between M9 straps
+     - 1.6 um, M9 every 20 um
+     - 0.21 ohm/um
+     - 8.7 mA a strap over a partition
+     - 0.98 mV
+   * - V8
+     - 196 cuts
+     - 0.032 ohm
+     - 1.8 mA
+     - 0.06 mV
+   * - Total
+     -
+     -
+     -
+     - 3.7 mV
+
+The widths are bounded by the deck: M6 and M7 shapes may be at most 640 nm
+across (M6.W.2, M7.W.2), so the pads and the M7 straps take the 0.544 um of
+the layers' width table, and the pad holds seven rows of cuts at the 78 nm
+pitch that the deck's V6 spacing needs. The stack pitch sets the drop along
+the pins, which neither level's own analysis sees, because the partition's
+sign-off feeds its pins along their whole length.
+
+The drop analysis that reproduces sign-off's figures (below) feeds each
+partition's current in at the centre of each pin shape, so the whole 3.5 mA
+of a pin passes the stack nearest its centre and the M8 strap nearest that
+stack. The grid is placed for that case too. The middle row of stacks straddles the pins' centre (68.85 um from
+the partition's edge), VSS 0.308 um below it and VDD 0.308 um above, and a
+VSS and VDD pair of M8 straps is centred on the pins of both rows of
+partitions (y = 71.0 and 330.2 um). The rows are 13 M8 pitches apart, which
+sets the pitch of 19.936 um. On that path a pin sees 1.19 ohm of M5, 1.01
+ohm of stack and 0.95 ohm of M7 to its M8 strap, and the M8 strap carries
+the whole partition's rail to the M9 straps. If you move the partition's pins
+or outline, move the M7 offset, the M6 rows and the M8 offset with them.
+
+The pads take about 1.2 um of every 10.8 um of height, 12% of the M6 tracks
+over a partition, and the M7 straps about a fifth of M7 there.
+
+The drop was read with OpenROAD's ``analyze_power_grid`` at 0.7 V, with each
+partition at 41.6 mW, the top's own cells at 12.3 mW spread evenly over them
+(the 345.1 mW of run ``pass3``'s sign-off less the partitions), the extraction
+rules' resistances and ideal sources on every M9 strap, as sign-off feeds the
+block's pins. Read the same way, the database of run ``pass3`` gives the
+figures of its sign-off within 0.8 mV, so the method stands for sign-off's at
+the partitions.
+
+.. list-table:: Worst static drop at a partition
+   :header-rows: 1
+
+   * - Grid and database
+     - VDD
+     - VSS
+   * - Run ``pass3``, sign-off
+     - 56.4 mV, 8.05% (``u_port2``)
+     - 60.0 mV, 8.58% (``u_port5``)
+   * - Run ``pass3``, placed, read as above
+     - 55.6 mV, 7.94% (``u_port2``)
+     - 59.3 mV, 8.47% (``u_port5``)
+   * - Seven-row stacks (``353b7b1``), grid stage, partitions alone
+     - 53.7 mV, 7.67% (``u_port2``)
+     - 57.7 mV, 8.24% (``u_port5``)
+   * - This grid, placed top
+     - 9.3 mV, 1.33% (``u_port3``)
+     - 10.4 mV, 1.48% (``u_port3``)
+
+The same analysis puts the worst of the top's own cells far higher (174 mV on
+VDD in run ``pass3``, at the allocator, where sign-off reported nothing above
+56.4 mV), so its figures for the spine, channels and margins do not match
+sign-off's and are not used here.
+
 Timing budgets
 --------------
 
@@ -862,12 +1015,12 @@ credit counters, 128 packet locks, their read-back and the award order take
 
 Static IR drop adds from the top's M9 pins through the top's grid to the
 partitions' M5 pins and on through the partition's grid. The 3% per rail is
-therefore shared out as 1% in the partition and 2% in the top. At the SS
-supply of 0.63 V that is 6.3 mV and 12.6 mV. The top takes the larger share
-because its grid carries the current of all eight partitions across the die.
-For IR drop each partition's SRAMs draw 4 x 4 + 2 x 2 = 20 mW, 160 mW for the
-die (estimates, from the typical-only SRAM views). No IR-drop analysis has
-been run.
+therefore shared out as 1% in the partition and 2% in the top. Sign-off
+judges the drop at TT, where 0.7 V makes that 7 mV and 14 mV. The top takes
+the larger share because its grid carries the current of all eight
+partitions across the die. For IR drop each partition's SRAMs draw 4 x 4 +
+2 x 2 = 20 mW, 160 mW for the die (estimates, from the typical-only SRAM
+views). The top's grid is sized for its share in Top power grid above.
 
 RVT is the first threshold voltage in the flow, which makes flops, clock
 buffers, ties and fill RVT. LVT goes only where a path needs it. The
