@@ -24,6 +24,8 @@
     "rtl/fhr_crossbar.sv",
     "rtl/fhr_latency_monitor.sv",
     "rtl/fhr_status_port.sv",
+    "rtl/fhr_slice.sv",
+    "rtl/fhr_ingress_slice.sv",
     "rtl/fhr_top.sv",
     "rtl/fhr_xbar_input_buffer.sv"
   ],

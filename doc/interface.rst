@@ -50,7 +50,7 @@ Each port ``p`` (0 to 7) has one ingress interface and one lane.
      - 1, 1
      - in, out
      - ``mac{p}_clk``
-     - Handshake. ``tready`` is registered and low while either reset of the port is asserted
+     - Handshake. ``tready`` comes from a register of the ingress slice (see Boundary registers and Resets)
    * - ``lane{p}_tdata``, ``lane{p}_tkeep``, ``lane{p}_tlast``
      - 64, 8, 1
      - out
@@ -65,7 +65,7 @@ Each port ``p`` (0 to 7) has one ingress interface and one lane.
      - 1, 1
      - out, in
      - ``core_clk``
-     - Handshake. ``tready`` may change in any cycle
+     - Handshake. ``tready`` may change in any cycle. ``tvalid`` and the beat come from the lane slice's output register
    * - ``status_data``
      - 32
      - out
@@ -97,16 +97,44 @@ Each port ``p`` (0 to 7) has one ingress interface and one lane.
      -
      - Scan shift enable, held at 0 in functional operation
    * - ``scan_in``, ``scan_out``
-     - 40, 40
+     - 48, 48
      - in, out
      -
-     - Scan chains. Bits ``4p+3 : 4p`` belong to partition ``p``, bits 39 to 32 to the top
+     - Scan chains. Bits ``4p+3 : 4p`` belong to partition ``p``. Bits 39 to 32 are the top's chains on ``core_clk``, and bit ``40+p`` is the chain of the ingress slice on ``mac{p}_clk``
 
 Every handshake follows AXI4-Stream rules. A transfer happens in a cycle in
 which ``tvalid`` and ``tready`` are both high. Once ``tvalid`` is high, the
 sender holds it and the data until the transfer. No port accepts a transfer
 while the logic behind it is in reset, and no output is valid while its
 logic is in reset.
+
+Boundary registers
+------------------
+
+Every signal port of the top has a register beside its pin, in a two-entry
+skid buffer per port and direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Clock and reset
+     - Holds
+     - Seen at the pins
+   * - Ingress slice of port ``p``
+     - ``mac{p}_clk``, ``mac{p}_rst_n`` through its own reset synchronizer
+     - two beats of ``rx{p}_tdata``, ``rx{p}_tkeep``, ``rx{p}_tlast``
+     - ``rx{p}_tready`` is a register, loaded with the partition's ready when the slice's second entry is free. It is therefore the partition's ready one MAC cycle later
+   * - Lane slice of lane ``p``
+     - ``core_clk``, ``core_rst_n``
+     - two beats of ``lane{p}_tdata``, ``tkeep``, ``tlast``, ``tdest``
+     - the lane outputs come from the slice's output register, and ``lane{p}_tready`` steers only the slice
+
+The ingress slice adds one MAC cycle between a transfer at ``rx{p}`` and the
+partition's staging FIFO, and the lane slice adds one core cycle between the
+partition's queue manager and the lane pins. Neither counts in the crossbar
+latency (see Crossbar, allocator and credits). Both pass one beat per cycle,
+so the throughput below is unchanged.
 
 Ingress frames
 --------------
@@ -178,7 +206,8 @@ The runt check is made on the bytes present, so a frame that ends before its
 Ethertype is a runt. A MAC reset ends a frame as ``tlast`` would, except that
 a forwarded message cut by it is counted in ``MAC_RESET_CUTS`` and not in
 ``SHORT_FRAMES``. Its message ends in the same way, at the last byte that
-reached the parser. Beats still in the staging FIFO at the reset are lost. A
+reached the parser. Beats still in the ingress slice (see Boundary
+registers) or the staging FIFO at the reset are lost. A
 reset that comes after the whole message has reached the parser cuts only
 Ethernet padding, and the message is forwarded whole and not counted again.
 
@@ -273,6 +302,20 @@ zero.
      - 13
      - ``0F``, byte 3 zero
 
+The carriers of a lane take turns. The queue manager reads one beat at a
+time from the lane's carrier queues, round robin. After a beat of carrier
+``c``, the next read goes to the first carrier in the order ``c+1`` to 15,
+then 0 to ``c``, that has a beat waiting to be read. In a cycle in which a
+beat arrives for the lane, a carrier whose next beat lies in the queue bank
+being written is passed over. The lane sends the beats in the order in which
+they were read, and up to 8 read beats wait for the lane (4 in the queue
+manager's read-ahead buffer, 2 in the partition's lane skid buffer and 2 in
+the lane slice). So while no beat arrives for a lane, each carrier with beats
+waiting sends its next beat after at most one beat of every other carrier.
+For example, if lane 0 was stopped while carriers 1, 6 and 11 filled, the 8
+beats read before it stopped leave first, and from the ninth beat on the lane
+sends carriers 1, 6 and 11 in turn until a queue is empty.
+
 After a core reset, each lane sends one null transfer on every carrier, in
 carrier order 0 to 15, before any message. A null transfer has ``tdata``
 zero, ``tkeep`` zero, ``tlast`` one and ``tdest`` the carrier. It closes any
@@ -326,7 +369,8 @@ latency below holds.
 Latency, from the cycle in which the partition presents a beat to the
 crossbar to the cycle in which it is written into the destination queue,
 is 5 cycles without contention and without transit registers, and never more
-than 8 for a beat that meets no other traffic. The latency monitor
+than 8 for a beat that meets no other traffic. The boundary slices lie
+outside this path. The latency monitor
 (``LAT_MAX``) reports the largest value seen on beats written to lane
 queues. It is 8 bits wide and saturates at 255.
 
@@ -504,9 +548,10 @@ Resets
 ------
 
 ``core_rst_n`` resets every core-clock register of the top and of the eight
-partitions. ``mac{p}_rst_n`` resets the MAC-clock registers of partition
-``p``. Either reset can be asserted alone, at any time, and must be held
-for at least 8 cycles of the slower of ``core_clk`` and the MAC clock.
+partitions, the lane slices included. ``mac{p}_rst_n`` resets the MAC-clock
+registers of partition ``p`` and the ingress slice of port ``p``. Either
+reset can be asserted alone, at any time, and must be held for at least 8
+cycles of the slower of ``core_clk`` and the MAC clock.
 
 .. list-table::
    :header-rows: 1
@@ -514,45 +559,101 @@ for at least 8 cycles of the slower of ``core_clk`` and the MAC clock.
    * - Event
      - What you see
    * - ``core_rst_n`` asserted
-     - Every ``rx{p}_tready`` falls within 4 MAC cycles. Lanes and the status port stop at once. Messages in flight are lost
+     - ``lane{p}_tvalid`` and ``status_valid`` are low from the first rising edge of ``core_clk`` at which ``core_rst_n`` is low. Every ``rx{p}_tready`` is low from the fourth MAC cycle after the reset reaches ``core_clk`` (see Ready timing). Messages in flight are lost, the lane slices' beats included
    * - ``core_rst_n`` released
      - Each partition clears both tables (256 cycles). Each lane sends its 16 null transfers. ``rx{p}_tready`` rises after the clear, once the port's MAC reset is also released. All registers read zero, credits are 64 and no lock is held
    * - ``mac{p}_rst_n`` asserted
      - ``rx{p}_tready`` falls at once. A message that port ``p`` was forwarding is closed in the beat of its last byte that reached the parser and counted in ``MAC_RESET_CUTS``. A configuration message so cut on port 0 is discarded. Other ports, lanes and all tables are unaffected
    * - ``mac{p}_rst_n`` released
-     - ``rx{p}_tready`` rises a few cycles later. The first frame after it is accepted whole
+     - ``rx{p}_tready`` rises 6 MAC cycles later. The first frame after it is accepted whole
+
+Ready timing
+~~~~~~~~~~~~
+
+``rx{p}_tready`` follows the resets to the cycle. Edges are counted from the
+event, and the first rising edge after it is edge 1. An edge at the same
+instant as the event counts as before it (in silicon, a ``mac{p}_clk`` edge
+within a synchronizer's setup and hold window of the ``core_clk`` edge may
+fall on either side).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``rx{p}_tready``
+   * - ``core_rst_n`` asserted
+     - low from edge 4 of ``mac{p}_clk`` after the first rising edge of ``core_clk`` at which ``core_rst_n`` is low (the partition's ready falls at edge 3). It may fall earlier when the staging FIFO is full or the partition is still closed
+   * - ``core_rst_n`` released
+     - The table clear ends at rising edge 259 of ``core_clk`` after the release (2 for the reset synchronizer, 256 rows, 1 to open the staging FIFO). ``rx{p}_tready`` is high from edge 4 of ``mac{p}_clk`` after that edge
+   * - ``mac{p}_rst_n`` asserted
+     - low from edge 1 of ``mac{p}_clk`` after the assertion
+   * - ``mac{p}_rst_n`` released, after at least 8 MAC cycles in reset, with the core out of reset and its table clear done
+     - high from edge 6 of ``mac{p}_clk`` after the release (2 for the reset synchronizer, 2 for the synchronizer of the core side's state, 1 for the partition's ready, 1 for the slice)
+   * - both released
+     - high from the later of the two edges above
 
 A transfer in the first cycle in which ``rx{p}_tready`` is high is accepted.
+
+Beats around a reset
+~~~~~~~~~~~~~~~~~~~~
+
+The ingress slice of port ``p`` holds the beats that ``rx{p}`` has
+transferred and the partition has not yet taken, at most two. A MAC reset
+clears the slice together with the partition at edge 1 after the assertion,
+so its beats are lost like those in the staging FIFO (see Ingress frames),
+and so is a beat transferred at that edge.
+
+A core reset does not clear the slice. The partition's ready falls one MAC
+cycle before ``rx{p}_tready``, and the slice keeps what it then holds until
+the partition reopens:
+
+* the beats transferred in the last two cycles in which ``rx{p}_tready`` was
+  high, when it was high in both of the two cycles before it fell (the
+  second is the cycle after the partition's ready fell), or
+* otherwise the last zero to two beats transferred, since the partition may
+  have held the slice off while its staging FIFO was full.
+
+Beats that reached the partition before it closed are lost with the core
+reset. The kept beats pass into the partition in order when it reopens,
+ahead of the transfers made after ``rx{p}_tready`` rises, and the partition
+treats them as it treats any transfer.
+
 Each partition records, in the MAC clock domain, whether a frame is open at
-``rx{p}``, that is, whether its first beat has been transferred and its
-``tlast`` beat has not. Of the resets, only ``mac{p}_rst_n`` clears the
-record. When
-``rx{p}_tready`` rises after a reset, the record decides which transfers are
-discarded.
+its input, that is, whether the first beat of a frame has passed from the
+ingress slice into the partition and its ``tlast`` beat has not. Of the
+resets, only ``mac{p}_rst_n`` clears the record. When the partition reopens
+after a reset, the record decides which beats it discards, counting the kept
+beats first.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
-     - Frame open at ``rx{p}``
-     - Transfers discarded after ``rx{p}_tready`` rises
+     - Frame open at the partition's input
+     - Beats discarded after the partition reopens
    * - ``core_rst_n`` alone
      - no
      - none
    * - ``core_rst_n`` alone
      - yes
-     - the rest of the open frame, up to and including its ``tlast``
+     - the kept beats and the transfers after ``rx{p}_tready`` rises, up to and including the open frame's ``tlast``
    * - ``mac{p}_rst_n``, alone or together with ``core_rst_n``
      - cleared by the reset
      - none
 
-The first transfer that is not discarded starts a frame, and that frame is
-accepted whole. Power-up asserts both resets, so the first frame on each
-port is accepted whole, and so is the first configuration message on port 0
-after power-up or after a core reset. Discarded transfers are counted in no
-register. A frame that the MAC completes while ``rx{p}_tready`` is still high
-in the first cycles of a core reset is lost, and nothing of it is discarded
-later.
+The first beat that is not discarded starts a frame, and that frame is
+accepted whole. So, seen at ``rx{p}``:
+
+* A frame whose first beat the slice kept is accepted whole, once the MAC
+  completes it after the rise.
+* A frame of which the partition received a beat before it closed is lost,
+  and the rest of it is discarded, kept beats and later transfers alike.
+* A frame that passed whole into the partition before it closed is lost, and
+  nothing of it is discarded later.
+
+Power-up asserts both resets, so the first frame on each port is accepted
+whole, and so is the first configuration message on port 0 after power-up or
+after a core reset. Discarded transfers are counted in no register.
 
 After its own reset a MAC must restart its stream at a frame boundary,
 because the partition takes the first transfer as the start of a frame. The

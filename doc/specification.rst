@@ -20,10 +20,13 @@ Data flow
 
 A beat is 64 bits of frame data. Each beat takes this path:
 
-1. The MAC writes the staging FIFO in the MAC clock domain. The FIFO is
-   asynchronous, ``STAGING_DEPTH`` beats deep, with Gray-coded pointers
-   behind two-flop synchronizers.
-2. The parser reads the FIFO at up to one beat per core cycle. It finds the
+1. The MAC hands the beat to the top's ingress slice of its port, a
+   two-entry skid buffer on the MAC clock beside the pins, which passes it
+   to the partition one MAC cycle later.
+2. The ingress slice writes the staging FIFO in the MAC clock domain. The
+   FIFO is asynchronous, ``STAGING_DEPTH`` beats deep, with Gray-coded
+   pointers behind two-flop synchronizers.
+3. The parser reads the FIFO at up to one beat per core cycle. It finds the
    Ethernet header, at most one VLAN tag and the eCPRI common header, keeps
    IQ data (type 0), real-time control (type 2) and the vendor-specific
    configuration type (``0x80``), and drops all other frames with a counted
@@ -31,18 +34,19 @@ A beat is 64 bits of frame data. Each beat takes this path:
    bytes plus the payload size). Ethernet padding is trimmed. A frame that
    ends early, or that a MAC reset cuts, is forwarded up to its last byte,
    closed in that beat and counted.
-3. The stream table maps the eAxC ID to a lane and a carrier queue. A miss
+4. The stream table maps the eAxC ID to a lane and a carrier queue. A miss
    drops the frame and counts it.
-4. The sequence checker reads the stream's expected sequence number and
+5. The sequence checker reads the stream's expected sequence number and
    error count, compares, and writes both back. It never drops a message.
-5. The crossbar sender passes the message to the top over a credit link,
+6. The crossbar sender passes the message to the top over a credit link,
    cut-through, at most one beat per cycle.
-6. In the top, each crossbar input has a 5-entry input buffer. The
+7. In the top, each crossbar input has a 5-entry input buffer. The
    allocator arbitrates on the buffer heads, and a granted beat crosses the
    crossbar to the destination partition.
-7. The destination partition's queue manager writes the beat into its
-   carrier queue and drains the queues to the lane as 64-bit AXI4-Stream,
-   one beat per cycle.
+8. The destination partition's queue manager writes the beat into its
+   carrier queue and drains the queues, one beat per cycle, into the top's
+   lane slice, a two-entry skid buffer beside the lane pins whose output
+   register drives the lane as 64-bit AXI4-Stream one core cycle later.
 
 A message is forwarded from the eCPRI common header on. The Ethernet and VLAN
 headers are removed and the message is realigned so that the common header is
@@ -135,6 +139,10 @@ Top
      - Age of each buffered beat, ``LAT_MAX``
    * - Status port
      - Output register and ready register, placed at the east edge
+   * - Ingress slices
+     - Per port, on ``mac{p}_clk``: reset synchronizer, two entries of 73 bits (data, keep, last), registered ``rx{p}_tready``, placed at the spine's west end
+   * - Lane slices
+     - Per lane, on ``core_clk``: two entries of 77 bits (data, keep, last, dest), output register at the pins, registered ready toward the partition, placed at the spine's east end
 
 Crossbar beat
 ~~~~~~~~~~~~~
@@ -269,12 +277,15 @@ destination's queue bank.
    * - 5
      - The beat is written into its queue bank
 
-Against the budget of 8 cycles, 3 cycles are spare. Writes have priority over
-reads in the banks, which fixes cycle 5. A route that cannot make one cycle
-gets a transit register, which costs one cycle of the spare three and, on the
-sender's link, two input buffer entries. The latency monitor takes the cycles
-that each granted beat waited in its input buffer and adds the 5 fixed cycles,
-and ``LAT_MAX`` keeps the largest value since it was cleared.
+The boundary slices lie outside this count. The ingress slice adds one MAC
+cycle before the staging FIFO and the lane slice one core cycle after the
+queue bank read. Against the budget of 8 cycles, 3 cycles are spare. Writes
+have priority over reads in the banks, which fixes cycle 5. A route that
+cannot make one cycle gets a transit register, which costs one cycle of the
+spare three and, on the sender's link, two input buffer entries. The latency
+monitor takes the cycles that each granted beat waited in its input buffer and
+adds the 5 fixed cycles, and ``LAT_MAX`` keeps the largest value since it was
+cleared.
 
 Lane throughput
 ~~~~~~~~~~~~~~~
@@ -295,6 +306,9 @@ which takes 28 + (186 - 28) / 0.434 = 392 cycles. A single-carrier lane thus
 receives 186 / 392 = 0.47 beats per cycle. Very long messages tend to 0.434.
 With the staging FIFO at 12 beats, the sender holds about 20 beats, and the
 same count gives 186 / 383 = 0.486. The ``trial`` bench measured 0.484.
+The ingress slice holds 2 more beats while its port is held off, which this
+count leaves out. With the slices, at commit ``d93b7fe``, the bench measured
+0.4788.
 
 A lane reaches one beat per cycle when the traffic aimed at it uses at least
 three of its carrier queues, because two senders supply at most 2 x 0.486 =
@@ -526,6 +540,23 @@ discarded, so a MAC must restart its stream at a frame boundary after its
 own reset. The interface specification (Resets) gives the rule as seen at
 the ports.
 
+The top's boundary slices follow the domains of their clocks. A lane slice
+is reset with the core, so its beats are lost with the messages in flight,
+and its ``lane_tvalid`` is low from the first core edge of the reset. An
+ingress slice is reset only by its port's MAC reset, through a reset
+synchronizer of its own, and then loses its beats together with the staging
+FIFO. Its ``rx_tready`` register takes the partition's ``rx_tready`` and the
+slice's free second entry, so it is the partition's ready one MAC cycle later
+and is low while either is in reset. In a core reset the partition's ready
+falls at the third MAC edge after the first core edge of the reset, as the
+core side's closed state crosses ``fhr_sync``, and the top's at the fourth.
+The slice keeps the at most two beats that the partition has not taken and
+passes them on when the partition reopens. To the partition they are the
+first transfers after the reset, so ``frame_open`` applies to them as it
+applies to the MAC's. A frame that starts in the kept beats is therefore
+kept whole, and kept beats of a frame whose first beat reached the FIFO are
+discarded with the rest of it.
+
 Modes
 ~~~~~
 
@@ -540,8 +571,8 @@ There are 48 scan chains, four in each partition and 16 in the top. Each
 chain holds the flops of one clock only, so no chain needs a lockup latch,
 and the tester shifts each chain with its own clock. A chain must never end
 on the first stage of a two-flop synchronizer. In the partition each first
-stage is followed on its chain by its own second stage. The top has no such
-synchronizer.
+stage is followed on its chain by its own second stage. The top's only
+synchronizers are its reset synchronizers, which are on no chain.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -1037,17 +1068,29 @@ counters and tables, the configuration replies and the null transfers after a
 core reset, and the figures derived above. Its tests run with pytest. Where
 the interface specification leaves an outcome to timing, the model returns the
 set of allowed values. A MAC reset is the one case in which the model needs
-more than the frame: the beats still in the staging FIFO are lost, so you give
-the number of bytes that reached the parser whenever the outcome depends on
-it, and the model raises ``TimingDependent`` if you don't.
+more than the frame: the beats still in the ingress slice and the staging
+FIFO are lost, so you give the number of bytes that reached the parser
+whenever the outcome depends on it, and the model raises ``TimingDependent``
+if you don't. Its ``boundary`` module gives the edges at which ``rx_tready``
+falls and rises around each reset, the beats that an ingress slice keeps
+through a core reset, and what becomes of the frames that they belong to.
 
 The self-checking testbench is written from the interface specification. It
 runs on the RTL of both levels with ``+test=workload``, ``core_reset``,
 ``mac_reset``, ``parser``, ``config``, ``burst``, ``random`` (two seeds),
-``queues``, ``carriers``, ``frames`` and ``short``. Sign-off takes twelve
-runs at most, so the random lane readiness phases run at the start of
-``carriers``. The sustained workload run measures the throughput and latency
-figures. Run ``trial`` gave these results.
+``queues``, ``carriers``, ``frames`` and ``short``. Sign-off takes twelve runs
+at most, so the random lane readiness phases run at the start of ``carriers``,
+and the tests of the boundary slices join existing runs. Every run holds
+``rx_tready`` to the edges of the interface specification's ready timing after
+each reset, and follows each beat through a model of the ingress slice, whose
+ready is the partition's one MAC cycle late. ``core_reset`` begins with two
+core resets while every port sends short frames at line rate through the
+reset, so that each slice keeps the beats of its last two ready cycles, and
+reads back the counters that the kept frames change. ``carriers`` ends by
+filling three carriers of every lane behind the stopped lanes and checks, beat
+by beat, that the released lanes send their carriers in turn. The sustained
+workload run measures the throughput and latency figures. Run ``trial`` gave
+these results.
 
 .. list-table::
    :header-rows: 1

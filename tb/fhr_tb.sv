@@ -42,6 +42,13 @@ package fhr_tb_pkg;
   // Queue size in beats
   localparam int QUEUE_CREDITS = 64;
 
+  // Ready timing at rx around the resets, in mac{p}_clk edges. The bench sees a
+  // register's new value at the edge after the one that loads it.
+  localparam int TABLE_CLEAR_EDGES = 259;
+  localparam int RESET_FALL_EDGES = 4;
+  localparam int CLEAR_RISE_EDGES = 4;
+  localparam int MAC_RISE_EDGES = 6;
+
   // Longest configuration message that the decoder holds whole
   localparam int CONFIG_MESSAGE_LIMIT = 72;
 
@@ -187,6 +194,7 @@ package fhr_tb_pkg;
     int message_start;
     int message_length;
     int sent_beats;
+    int passed_beats;
     bit started;
     bit lost;
     bit generated;
@@ -318,6 +326,10 @@ package fhr_tb_pkg;
     longint delivered_messages = 0;
     longint delivery_max [8];
 
+    // Carriers of every lane's beats, in the order sent
+    bit turn_log_on = 0;
+    int turn_log [8][$];
+
     // Lane 0 log for the burst test
     bit lane_log_on = 0;
     longint lane_log_cycle [$];
@@ -332,7 +344,11 @@ package fhr_tb_pkg;
     bit ready_fell [8];
     bit first_ready_valid [8];
     int mac_reset_edges [8];
+    int mac_release_edges [8];
+    int mac_reset_held [8];
     int core_reset_mac_edges [8];
+    int table_clear_mac_edges [8];
+    bit rise_checked [8];
     longint stall_cycles [8];
     int stall_run [8];
     bit count_stalls = 0;
@@ -340,6 +356,17 @@ package fhr_tb_pkg;
     logic [7:0] drive_keep [8];
     logic drive_last [8];
     logic drive_valid [8];
+
+    // Ingress slice of each port, beats in the order taken at rx
+    Frame slice_frame [8][$];
+    int slice_beat [8][$];
+    int slice_arrived [8];
+    Frame partition_frame [8];
+
+    // Beats that an ingress slice kept through a core reset
+    int kept_beats = 0;
+    int kept_starts = 0;
+    int kept_discards = 0;
 
     // Rate windows
     bit rate_window = 0;
@@ -379,6 +406,8 @@ package fhr_tb_pkg;
     // Core reset
     int core_reset_edges = 0;
     longint core_release_cycle = -1000;
+    realtime core_reset_time = 0;
+    realtime table_clear_time = -1;
 
     // Configuration
     Command pending [$];
@@ -419,6 +448,10 @@ package fhr_tb_pkg;
         idle_left[p] = 0;
         first_ready_valid[p] = 0;
         mac_reset_edges[p] = 0;
+        mac_release_edges[p] = 1000;
+        mac_reset_held[p] = 0;
+        slice_arrived[p] = 0;
+        partition_frame[p] = null;
         stall_cycles[p] = 0;
         stall_run[p] = 0;
         window_rx_beats[p] = 0;
@@ -467,6 +500,8 @@ package fhr_tb_pkg;
       cycle++;
       if (core_reset_n) core_reset_edges = 0;
       else core_reset_edges++;
+      if (core_reset_edges == 1) core_reset_time = $realtime;
+      if (core_reset_n && cycle == core_release_cycle + TABLE_CLEAR_EDGES) table_clear_time = $realtime;
       if (cycle > watchdog_cycles) fail($sformatf("watchdog: run still busy after %0d core cycles", cycle));
     endfunction
 
@@ -617,11 +652,10 @@ package fhr_tb_pkg;
 
     function void beat_accepted(int p);
       Frame frame = current[p];
-      if (!frame.started) begin
-        frame.started = 1;
-        if (port_live[p]) classify(frame);
-        else frame.lost = 1;
-      end
+      frame.started = 1;
+      slice_frame[p].push_back(frame);
+      slice_beat[p].push_back(frame.sent_beats);
+      slice_arrived[p] = 1;
       frame.sent_beats++;
       if (rate_window) window_rx_beats[p]++;
       if (frame.sent_beats == frame.beats()) begin
@@ -629,17 +663,56 @@ package fhr_tb_pkg;
       end
     endfunction
 
+    // A beat leaves the ingress slice for the partition. A frame is classified by its first
+    // beat there, and is lost if that beat arrives before the partition has reopened after a
+    // core reset. The partition then discards the rest of the frame.
+    function void beat_passed(int p);
+      Frame frame = slice_frame[p].pop_front();
+      int beat = slice_beat[p].pop_front();
+      if (beat == 0) begin
+        if (port_live[p] && !frame.lost) classify(frame);
+        else frame.lost = 1;
+        partition_frame[p] = frame;
+      end
+      frame.passed_beats++;
+      if (beat == frame.beats() - 1) partition_frame[p] = null;
+    endfunction
+
+    // The slice's ready is the partition's ready one MAC cycle late, so a ready seen at this
+    // edge tells whether the partition took the slice's output beat at the edge before. Beats
+    // taken at rx in that edge were not yet at the slice's output.
+    function void slice_edge(int p, logic partition_ready);
+      if (partition_ready === 1'b1 && slice_frame[p].size() > slice_arrived[p]) beat_passed(p);
+      slice_arrived[p] = 0;
+    endfunction
+
+    // Beats that the slice holds when the partition reopens after a core reset
+    function void count_kept(int p);
+      foreach (slice_frame[p][i]) begin
+        kept_beats++;
+        if (slice_beat[p][i] == 0) kept_starts++;
+        else if (slice_frame[p][i].lost) kept_discards++;
+      end
+    endfunction
+
     // One MAC clock edge of port p: sample the handshake, choose the next beat
     function void mac_edge(int p, logic mac_reset_n, logic core_reset_n, logic tready, logic tvalid);
       bit accepted;
 
-      // MAC in reset: prepare the next frame to offer at release
+      // MAC in reset: the slice is cleared, and the next frame waits for the release
       if (!mac_reset_n) begin
         mac_reset_edges[p]++;
+        mac_release_edges[p] = 0;
+        mac_reset_held[p] = mac_reset_edges[p];
+        rise_checked[p] = 0;
         if (judge_outputs && mac_reset_edges[p] >= 2 && tready !== 1'b0) begin
           fail($sformatf("rx%0d_tready is %b while mac%0d_rst_n is asserted", p, tready, p));
         end
         if (tready === 1'b0) ready_fell[p] = 1;
+        slice_frame[p].delete();
+        slice_beat[p].delete();
+        slice_arrived[p] = 0;
+        partition_frame[p] = null;
         if (current[p] == null && tx_queue[p].size() > 0) begin
           current[p] = tx_queue[p].pop_front();
           idle_left[p] = 0;
@@ -648,12 +721,14 @@ package fhr_tb_pkg;
         return;
       end
       mac_reset_edges[p] = 0;
+      if (mac_release_edges[p] < 1000) mac_release_edges[p]++;
 
-      // Ready during and after a core reset
+      // Fall in a core reset, counted from the first core_clk edge that saw it
       if (!core_reset_n) begin
-        core_reset_mac_edges[p]++;
-        if (judge_outputs && core_reset_mac_edges[p] > 4 && tready !== 1'b0) begin
-          fail($sformatf("rx%0d_tready is %b more than 4 MAC cycles into a core reset", p, tready));
+        if (core_reset_edges > 0 && $realtime > core_reset_time) core_reset_mac_edges[p]++;
+        if (judge_outputs && core_reset_mac_edges[p] > RESET_FALL_EDGES && tready !== 1'b0) begin
+          fail($sformatf("rx%0d_tready is %b after MAC edge %0d of the core reset, expected low from edge %0d",
+                         p, tready, core_reset_mac_edges[p] - 1, RESET_FALL_EDGES));
         end
       end else if (tready === 1'b1 && cycle - core_release_cycle < 256) begin
         fail($sformatf("rx%0d_tready rose %0d cycles after the core reset ended, before the 256-cycle table clear",
@@ -661,13 +736,36 @@ package fhr_tb_pkg;
       end
       if (judge_outputs && $isunknown(tready)) fail($sformatf("rx%0d_tready is unknown", p));
 
+      // Rise after the resets, from the end of the table clear and from the MAC reset's release
+      if (core_reset_n && table_clear_time >= 0 && $realtime > table_clear_time && table_clear_mac_edges[p] < 1000) begin
+        table_clear_mac_edges[p]++;
+      end
+      if (judge_outputs && core_reset_n && !rise_checked[p]) begin
+        bit due = table_clear_mac_edges[p] > CLEAR_RISE_EDGES && mac_release_edges[p] > MAC_RISE_EDGES;
+        if (tready === 1'b1) begin
+          rise_checked[p] = 1;
+          if (!due) begin
+            fail($sformatf("rx%0d_tready rose at MAC edge %0d after the table clear and %0d after mac%0d_rst_n's release, expected at edges %0d and %0d or later",
+                           p, table_clear_mac_edges[p] - 1, mac_release_edges[p] - 1, p, CLEAR_RISE_EDGES, MAC_RISE_EDGES));
+          end
+        end else if (due && mac_reset_held[p] >= 8) begin
+          rise_checked[p] = 1;
+          fail($sformatf("rx%0d_tready is still low at MAC edge %0d after the table clear and %0d after mac%0d_rst_n's release, expected high from edges %0d and %0d",
+                         p, table_clear_mac_edges[p] - 1, mac_release_edges[p] - 1, p, CLEAR_RISE_EDGES, MAC_RISE_EDGES));
+        end
+      end
+
       // First ready cycle after a reset
       if (tready !== 1'b1) begin
         ready_fell[p] = 1;
       end else if (ready_fell[p] && !port_live[p]) begin
         port_live[p] = 1;
         first_ready_valid[p] = tvalid;
+        count_kept(p);
       end
+
+      // Beat from the slice into the partition
+      slice_edge(p, tready);
 
       // Handshake
       accepted = tvalid && tready;
@@ -778,6 +876,7 @@ package fhr_tb_pkg;
       int c = int'(dest);
 
       if (rate_window) window_lane_beats[l]++;
+      if (turn_log_on) turn_log[l].push_back(c);
       if (lane_log_on && l == 0) begin
         lane_log_cycle.push_back(cycle);
         lane_log_carrier.push_back(c);
@@ -819,7 +918,7 @@ package fhr_tb_pkg;
     function bit lane_edge(int l, logic core_reset_n, logic valid, logic ready, logic [63:0] data, logic [7:0] keep,
                            logic last, logic [3:0] dest);
       if (!core_reset_n) begin
-        if (judge_outputs && core_reset_edges >= 3 && valid !== 1'b0) begin
+        if (judge_outputs && core_reset_edges >= 2 && valid !== 1'b0) begin
           fail($sformatf("lane%0d_tvalid is %b during core reset", l, valid));
         end
         held[l] = 0;
@@ -961,13 +1060,38 @@ package fhr_tb_pkg;
       return -1;
     endfunction
 
+    // Check that lane l sent its carriers in turn from beat `first` on. Each beat must come
+    // from the first carrier after the one before it, in the order c+1 to 15 and 0 to c,
+    // that still has beats not yet sent.
+    function void check_turns(int l, int first);
+      int left [16];
+      string text = "";
+      for (int c = 0; c < 16; c++) left[c] = 0;
+      foreach (turn_log[l][i]) left[turn_log[l][i]]++;
+      foreach (turn_log[l][i]) begin
+        if (i >= first) begin
+          int previous = turn_log[l][i - 1];
+          int next = -1;
+          for (int step = 1; step <= 16 && next < 0; step++) begin
+            if (left[(previous + step) % 16] > 0) next = (previous + step) % 16;
+          end
+          if (turn_log[l][i] != next) begin
+            for (int k = first > 4 ? first - 4 : 0; k < turn_log[l].size() && k <= i + 4; k++) text = {text, $sformatf(" %0d", turn_log[l][k])};
+            fail($sformatf("lane %0d: beat %0d since the lane was stopped came from carrier %0d, expected carrier %0d, the next one after carrier %0d with beats waiting (carriers around it:%s)",
+                           l, i, turn_log[l][i], next, previous, text));
+          end
+        end
+        left[turn_log[l][i]]--;
+      end
+    endfunction
+
     // -------------------------------------------------------------------
     // Status port
     // -------------------------------------------------------------------
 
     function bit status_edge(logic core_reset_n, logic valid, logic ready, logic [31:0] data);
       if (!core_reset_n) begin
-        if (judge_outputs && core_reset_edges >= 3 && valid !== 1'b0) fail($sformatf("status_valid is %b during core reset", valid));
+        if (judge_outputs && core_reset_edges >= 2 && valid !== 1'b0) fail($sformatf("status_valid is %b during core reset", valid));
         status_held = 0;
       end else if (judge_outputs) begin
         if ($isunknown(valid)) fail("status_valid is unknown");
@@ -1331,10 +1455,13 @@ package fhr_tb_pkg;
         port_live[p] = 0;
         ready_fell[p] = 0;
         core_reset_mac_edges[p] = 0;
+        table_clear_mac_edges[p] = 0;
+        rise_checked[p] = 0;
 
-        // The partition discards the rest of a frame in progress and counts it nowhere
-        if (current[p] != null && current[p].started) current[p].lost = 1;
+        // The partition discards the rest of a frame that it has started and counts it nowhere
+        if (partition_frame[p] != null) partition_frame[p].lost = 1;
       end
+      table_clear_time = -1;
       vendor_drops_model = 0;
       cmd_errors_model = 0;
       msg_discards_model = 0;
@@ -1352,16 +1479,22 @@ package fhr_tb_pkg;
     // Cut the frame in progress: its message must end in the beat of the last byte that reached
     // the parser. The cut frame stays counted in RX_FRAMES and FWD_FRAMES, and MAC_RESET_CUTS
     // counts it again. A cut configuration message is discarded without a reply.
-    function void mac_reset_asserted(int p);
-      Frame frame = current[p];
+    function void mac_reset_asserted(int p, logic tready);
+      Frame frame;
       int present;
+
+      // The partition's take at the last edge, then the beats in the slice are lost
+      slice_edge(p, tready);
+      frame = partition_frame[p];
+      slice_frame[p].delete();
+      slice_beat[p].delete();
+      partition_frame[p] = null;
       port_live[p] = 0;
       ready_fell[p] = 0;
-      if (frame == null) return;
       current[p] = null;
       drive_valid[p] = 1'b0;
-      if (!frame.started || frame.lost || frame.header_cut) return;
-      present = frame.sent_beats * 8 - frame.message_start;
+      if (frame == null || frame.lost || frame.header_cut) return;
+      present = frame.passed_beats * 8 - frame.message_start;
       if (present >= frame.message_length) fail($sformatf("bench: MAC reset of port %0d came after the message ended", p));
       if (frame.outcome == OUTCOME_CONFIG) begin
         count(p, MAC_RESET_CUTS);
@@ -1682,6 +1815,27 @@ package fhr_tb_pkg;
       end
     endfunction
 
+    // Message types with and without a VLAN tag, and a vendor message from ports 1 to 7
+    function void type_frames(int p);
+      int types [$] = '{8'h00, 8'h02, 8'h05, 8'h81};
+      Fields fields;
+      for (int vlan = 0; vlan < 2; vlan++) begin
+        foreach (types[i]) begin
+          fields = stream_fields(p, 'h70, 40 + 8 * i);
+          fields.message_type = 8'(types[i]);
+          fields.vlan = vlan;
+          send_fields(p, fields);
+        end
+        if (p != 0) begin
+          fields = stream_fields(p, 'h70, 20);
+          fields.message_type = 8'h80;
+          fields.vlan = vlan;
+          repeat (fields.payload_size) fields.body.push_back(random.nonzero_byte());
+          send_fields(p, fields);
+        end
+      end
+    endfunction
+
     // Frame that raises one counter of a port
     function Frame counter_frame(int p, int index);
       Fields fields = stream_fields(p, 'h70, 40);
@@ -1736,8 +1890,8 @@ module fhr_tb;
   // Test inputs
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [39:0] scan_in = '0;
-  logic [39:0] scan_out;
+  logic [47:0] scan_in = '0;
+  logic [47:0] scan_out;
 
   fhr_top dut (
     .mac0_clk     (mac_clk[0]),
@@ -2028,7 +2182,7 @@ module fhr_tb;
   task automatic mac_reset_pulse(int p, int mac_cycles);
     @(posedge mac_clk[p]);
     #(0.5);
-    bench.mac_reset_asserted(p);
+    bench.mac_reset_asserted(p, rx_tready[p]);
     mac_rst_n[p] = 1'b0;
     repeat (mac_cycles) @(posedge mac_clk[p]);
     #(0.5);
@@ -2220,10 +2374,52 @@ module fhr_tb;
   // Core reset
   // ---------------------------------------------------------------------
 
+  // Core reset while every port runs at line rate with short frames, so that each ingress
+  // slice holds the beats of its last two ready cycles. Traffic goes on through the reset.
+  task automatic line_rate_core_reset(int round);
+    bench.phase($sformatf("core reset %0d at line rate: stream table", round));
+    for (int p = 0; p < 8; p++) begin
+      bench.set_stream(p, 'h44, 8'h64, p, (p + round) % 16);
+      bench.traffic_streams[p] = '{'h44};
+    end
+    cfg_flush();
+    start_all(4, 48);
+    wait_cycles(150 + 67 * round);
+
+    bench.phase($sformatf("core reset %0d at line rate: asserted", round));
+    bench.kept_beats = 0;
+    bench.kept_starts = 0;
+    bench.kept_discards = 0;
+    core_reset_assert();
+    wait_cycles(24);
+    core_reset_release();
+    wait_ready(1200);
+    wait_nulls(400);
+    wait_cycles(8);
+    for (int p = 0; p < 8; p++) begin
+      if (!bench.first_ready_valid[p]) bench.fail($sformatf("port %0d: no transfer offered in the first ready cycle", p));
+    end
+    bench.note($sformatf("the slices kept %0d beats: %0d frames start in them, %0d beats belong to frames that the partitions discard",
+                         bench.kept_beats, bench.kept_starts, bench.kept_discards));
+    bench.stop_traffic();
+    wait_delivered(3000);
+
+    // Frames after the reset meet an empty stream table
+    for (int p = 1; p < 8; p++) bench.cfg_read(p, REG_COUNTERS + RX_FRAMES);
+    for (int p = 0; p < 8; p++) begin
+      bench.cfg_read(p, REG_COUNTERS + DROP_UNKNOWN);
+      bench.cfg_read(p, REG_COUNTERS + DROP_RUNT);
+    end
+    bench.cfg_read(0, REG_COUNTERS + RX_FRAMES);
+    cfg_flush();
+  endtask
+
   task automatic test_core_reset();
     int mid_frame;
 
     power_on();
+    line_rate_core_reset(0);
+    line_rate_core_reset(1);
     bench.phase("core reset: stream table");
     for (int p = 0; p < 8; p++) begin
       bench.set_stream(p, 'h40, 8'h61, p, (p + 3) % 16);
@@ -2349,7 +2545,7 @@ module fhr_tb;
       end
       q = (p + 1) % 8;
       fork
-        mac_reset_pulse(p, 6);
+        mac_reset_pulse(p, 8);
       join_none
       while (mac_rst_n[p] !== 1'b0) @(posedge core_clk);
 
@@ -2512,7 +2708,7 @@ module fhr_tb;
       bench.phase("first frame: MAC reset of port 0 between frames");
     end
     fork
-      mac_reset_pulse(0, 6);
+      mac_reset_pulse(0, 8);
     join_none
 
     // The MAC restarts at a frame boundary, with the message
@@ -3006,7 +3202,48 @@ module fhr_tb;
     wait_delivered(20000);
     for (int l = 0; l < 8; l++) bench.lane_ready_percent[l] = 100;
     lock_fairness();
+    carrier_turns();
     finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Carriers of a lane take turns
+  // ---------------------------------------------------------------------
+
+  // Lanes that were stopped send up to this many beats read before their release
+  localparam int LANE_READ_AHEAD = 8;
+
+  // Three ports fill three carriers of every lane behind the stopped lanes. Once every beat
+  // is in its queue the lanes are released, and each must then send one beat of each
+  // waiting carrier in carrier order.
+  task automatic carrier_turns();
+    string text;
+
+    bench.phase("carrier turns: three carriers of every lane filled behind stopped lanes");
+    for (int l = 0; l < 8; l++) begin
+      for (int k = 0; k < 3; k++) bench.set_stream((l + 3 * k + 1) % 8, 'hE0 + k, 8'hE0 + 8'(l), l, (l + 5 * k + 1) % 16);
+    end
+    cfg_flush();
+    for (int l = 0; l < 8; l++) begin
+      bench.lane_ready_percent[l] = 0;
+      bench.turn_log[l].delete();
+    end
+    bench.turn_log_on = 1;
+    for (int l = 0; l < 8; l++) begin
+      for (int k = 0; k < 3; k++) bench.send((l + 3 * k + 1) % 8, bench.iq_frame((l + 3 * k + 1) % 8, 'hE0 + k, 356 - 8 * k));
+    end
+    for (int p = 0; p < 8; p++) wait_port_idle(p, 2000);
+    wait_cycles(150);
+
+    bench.phase("carrier turns: lanes released");
+    for (int l = 0; l < 8; l++) bench.lane_ready_percent[l] = 100;
+    wait_delivered(2000, 0);
+    bench.turn_log_on = 0;
+    for (int l = 0; l < 8; l++) bench.check_turns(l, LANE_READ_AHEAD);
+    text = "";
+    for (int i = 0; i < 12; i++) text = {text, $sformatf(" %0d", bench.turn_log[0][i])};
+    bench.note($sformatf("every lane sent its waiting carriers in turn after the first %0d beats; lane 0's first carriers:%s",
+                         LANE_READ_AHEAD, text));
   endtask
 
   // ---------------------------------------------------------------------
@@ -3328,6 +3565,10 @@ module fhr_tb;
 
     bench.phase("frames: payload sizes 0 to 16, frames ending at, after and before the message, every port");
     for (int p = 0; p < 8; p++) bench.size_frames(p);
+
+    // Other message types through every port's tagged and untagged header path
+    bench.phase("frames: message types and vendor messages, tagged and untagged, every port");
+    for (int p = 0; p < 8; p++) bench.type_frames(p);
     wait_delivered(20000);
     bench.check_counters();
     cfg_flush();
@@ -3533,7 +3774,7 @@ module fhr_tb;
     repeat (8) bench.send(0, bench.iq_frame(0, 'h51, 200));
     while (long_frame.sent_beats < 40) @(posedge core_clk);
     fork
-      mac_reset_pulse(0, 6);
+      mac_reset_pulse(0, 8);
     join_none
     while (mac_rst_n[0] !== 1'b0) @(posedge core_clk);
     repeat (6) bench.send(3, bench.iq_frame(3, 'h50, 120), 20);
@@ -3561,7 +3802,7 @@ module fhr_tb;
       waited++;
       if (waited > 3000) bench.fail("bench: port 0 was not held off behind stopped lane 0");
     end
-    mac_reset_pulse(0, 6);
+    mac_reset_pulse(0, 8);
     wait_cycles(100);
     bench.lane_ready_percent[0] = 100;
     wait_delivered(4000);

@@ -1,5 +1,6 @@
 # Garfish-FHR reference model
 
+from . import boundary
 from .config import AnyOf, Command, LatencyReading, config_message, matches, read, write
 from .frames import Beat, ethernet_frame, pack_beats, pattern, stream_message
 from .lanes import LaneMessage, check_lane, null_transfers
@@ -8,6 +9,7 @@ from .router import FrameResult, Router, TimingDependent
 from .tables import sequence_entry, stream_entry
 
 __all__ = [
+    "boundary",
     "AnyOf",
     "Beat",
     "Command",

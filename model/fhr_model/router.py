@@ -4,6 +4,7 @@ from dataclasses import dataclass, field
 
 from . import config
 from .config import AnyOf, Command, LatencyReading, PORT_ADDRESS, PORT_COUNTERS
+from .boundary import INGRESS_SLICE_BEATS
 from .figures import STAGING_DEPTH
 from .frames import BEAT_BYTES
 from .lanes import Epoch, LaneMessage, check_lane, epoch_beats
@@ -95,9 +96,10 @@ class Router:
             return None
         frame = bytes(frame)[:sent]
 
-        # Up to STAGING_DEPTH beats may still be in the staging FIFO and are lost
+        # Beats still in the ingress slice and the staging FIFO are lost
         if reached is None:
-            counts = sorted({max(0, sent - BEAT_BYTES * lost) for lost in range(STAGING_DEPTH + 1)})
+            most = INGRESS_SLICE_BEATS + STAGING_DEPTH
+            counts = sorted({max(0, sent - BEAT_BYTES * lost) for lost in range(most + 1)})
         else:
             counts = [reached]
 
@@ -113,7 +115,7 @@ class Router:
             outcomes[count] = (parsed.outcome, route, parsed.short, vendor_beats)
         if len(set(outcomes.values())) > 1:
             raise TimingDependent(
-                f"MAC reset after {sent} bytes: the outcome depends on the beats lost in the staging FIFO, "
+                f"MAC reset after {sent} bytes: the outcome depends on the beats lost in the ingress slice and the staging FIFO, "
                 f"give the bytes that reached the parser ({sorted(set(map(str, outcomes.values())))})"
             )
 

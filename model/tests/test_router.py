@@ -90,11 +90,11 @@ def test_mac_reset_closes_message(router):
     )
     assert all(v == 0 for port in range(8) if port != 6 for v in router.counters(port).values())
 
-    # Up to 12 beats lost in the staging FIFO move the cut point earlier
+    # Up to 14 beats lost in the ingress slice and the staging FIFO move the cut point earlier
     item = router.lane_messages(1)[0]
-    earlier = message[:286 - 96] + bytes(2)
+    earlier = message[:286 - 112] + bytes(2)
     assert item.accepts(earlier) and item.accepts(result.message)
-    assert not item.accepts(message[:286 - 104] + bytes(2))
+    assert not item.accepts(message[:286 - 120] + bytes(2))
     assert not item.accepts(message[:286] + bytes(len(message) - 286))
     assert not item.accepts(message)
     beats = null_transfers() + pack_beats(earlier, tdest=3)

@@ -102,10 +102,14 @@ Known gaps:
   grid has been tried yet.
 - A lane fed from a single carrier idles one cycle after the first beat of
   a message. One beat per cycle is met with three or more carriers waiting.
-- Two mutants survive at the top: a reset synchronizer's test mode stuck at
-  1, and the queue manager's read round robin made a fixed priority. The
-  interface specification states no fairness between the carriers of a
-  lane, so the second is not a test gap alone.
+- The interface specification now states the cycle at which `rx{p}_tready`
+  rises after each reset and the order in which a lane's carriers take
+  turns, and the bench checks both. In the top's mutant run with the
+  boundary slices, `mac_reset` caught the reset synchronizer's test mode
+  stuck at 1. The fixed-priority round robin was not in that draw. Read from
+  the RTL, a test mode stuck at 1 in an ingress slice's own reset
+  synchronizer changes no output, because the partition's ready keeps the
+  slice closed until both have left reset, so it would survive if drawn.
 - The staging FIFO's reset handshake rests on timing margins between its
   synchronizers, not on a proof.
 - The partition's hold margin is 4.6 ps at FF in sign-off. Flat timing of
@@ -117,8 +121,9 @@ Known gaps:
 - A stage's stamp includes the thread count (each recipe's `NUM_CORES`), so
   a run at another count repeats every stage that takes it. `ROUTE_DIRTY`
   is kept out of the stamps since `f5e2c5d`.
-- The bench's 12 runs take about 50 s in all, over the 40 s that the design
-  file gives them, which slows gate-level simulation and mutants.
+- The bench's 12 runs take 42 to 50 s in all on a loaded machine, over the
+  40 s that the design file gives them, which slows gate-level simulation
+  and mutants.
 
 The project's own checks: on the routed levels of `pass3` the scan shift
 simulations pass (the partition's four chains of 990 to 1,148 flops, the
