@@ -348,9 +348,10 @@ back by this rule.
 It follows that while a port's message waits for a queue, each other port
 puts at most one message into that queue ahead of it, so at most 7 in all.
 This holds whatever the backpressure on the lane, the traffic on its other
-carriers and the length of the messages. The rule reads the heads in the
-same cycle, so a first beat without contention is not delayed and the
-latency below holds.
+carriers and the length of the messages. A first beat that has just reached
+the head of its crossbar input can wait one cycle more while an older port
+has a first beat waiting for another queue of the same lane. A first beat
+without contention is not delayed, and the latency below holds.
 
 .. list-table::
    :header-rows: 1

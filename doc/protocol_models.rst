@@ -32,13 +32,17 @@ Pipeline model
    * - Grant register and round-robin pointer
      - arbitration on the registered buffer heads, credit counts and locks
    * - Credit counter of each carrier
-     - the registered count, less one for a grant, plus one for a credit return leaving the return path
+     - the registered count, less one for the beat in the grant register, plus one for a credit return leaving the return path
    * - Lock of each carrier
-     - the granted beat. A beat is taken as a first beat when its input holds no lock on that queue
+     - the beat in the grant register. A last beat frees the lock, and any other beat holds it for its input
    * - First-beat flag of each input
      - the last flag of the granted beat, for the granted input. Set at reset
    * - Age order of the lane
      - the grant of a first beat, which makes the winner the most recent. With two inputs the order is one bit, and at reset input 0 is the older
+   * - Queue compare of the two heads
+     - both heads valid and on one carrier. Clear at reset
+   * - Kept flag of each input
+     - the head valid and not granted. Clear at reset
    * - Input buffer
      - the granted head is popped, and the sender's beat is written
    * - Hold register of the granted input
@@ -52,7 +56,9 @@ Pipeline model
    * - Credit return path
      - a two-register shift path from the queue read to the counter
 
-There is no stall on the beat path and no bypass anywhere. An input whose first beat has an older rival for the same carrier is not eligible, which is decided in the same cycle from the registered heads, flags and age order. A credit return that reaches a counter is seen by arbitration one cycle later, and a lock change is seen one cycle later too. Before the age order was added, the model was also run once with a three-register return path, and it passed with 911,746 states in 190 seconds.
+There is no stall on the beat path. The counters and locks take a grant one cycle after the grant register, so arbitration reads them corrected for the beat in the grant register: a counter of that beat's carrier counts one less, and its lock is held for the granted input unless the beat was a last beat. This is the one bypass, and it comes from a register. A credit return that reaches a counter is seen by arbitration one cycle later.
+
+An input is eligible when its head's carrier has credit, when its head is not a first beat or the lock is free, and when it is not held back. The first-beat flag stands for the compare with the lock owner. An input is held back when it has a first beat and an older input has a first beat that may share its queue. That is decided from the registered compare of the two heads while both heads are kept, and for any waiting first beat when either head changed at the last edge. In the RTL the wider case is limited to first beats of the same lane, which the model of one lane does not show. Before the age order was added, the model was also run once with a three-register return path, and it passed with 911,746 states in 190 seconds.
 
 Properties
 ----------
@@ -76,6 +82,10 @@ Properties
      - both apply. A cover shows the case is reached, and the conservation invariant fails if either term is dropped
    * - Round robin
      - assertion in the pipeline model: an eligible input with priority wins, and an eligible input that loses has priority in the next cycle
+   * - Hold-back
+     - invariant in the pipeline model: every input with an older first beat of the same queue waiting is held back. Two more invariants require a kept head to be still at its buffer and the registered compare to agree with two kept heads. A cover shows a new head held back by a first beat of the other carrier
+   * - Lock check by the first-beat flag
+     - assertion in the pipeline model at every grant: the winner's first-beat flag is set exactly when it does not hold the lock of its head's queue
    * - Order of lock awards
      - invariant in the pipeline model: while an input's first beat waits for a queue, every other input is awarded that queue at most once. A counter per input, which is not part of the RTL, counts these awards and is cleared at the input's own award. A second invariant requires each first-beat flag to match the input's next beat. Covers show a first beat held back by an older rival, and a younger input waiting for a lock that an older one holds
    * - Deadlock freedom
@@ -86,7 +96,7 @@ Properties
 Results
 -------
 
-The figures below are from ``make model MODEL_THREADS=3`` on the project machine. The total time of the target, with generation and compilation, was 48 seconds. The pipeline model includes the age order of the lane, and input 1 starts packets on carrier 0 only (see below).
+The figures below are from ``make model MODEL_THREADS=3`` on the project machine. The total time of the target, with generation and compilation, was 124 seconds. The pipeline model includes the age order of the lane, the registered head compare and the counters and locks one cycle behind the grant register, and input 1 starts packets on carrier 0 only (see below).
 
 .. list-table::
    :header-rows: 1
@@ -99,12 +109,12 @@ The figures below are from ``make model MODEL_THREADS=3`` on the project machine
    * - ``fhr_credit_lock``
      - 198,131
      - 972,716
-     - 6 s
+     - 8 s
      - no error found
    * - ``fhr_alloc_pipeline``
-     - 235,516
-     - 1,744,351
-     - 38 s
+     - 330,000
+     - 2,889,485
+     - 110 s
      - no error found
 
 Every cover was hit in both models. The models found no fault in the protocol as planned. To show that the checks work, each check was made to fail once with a changed copy of a model, outside the repository.
@@ -145,6 +155,15 @@ Every cover was hit in both models. The models found no fault in the protocol as
    * - Younger rival holds a first beat back instead of an older one
      - pipeline
      - every blocked head waits on work in progress
+   * - Hold-back from the registered compare alone, without the wider hold of a new head
+     - pipeline
+     - every older first beat of the same queue holds a head back
+   * - Credit read without the correction for the grant register
+     - pipeline
+     - credits are conserved
+   * - Lock read without the correction for the grant register
+     - pipeline
+     - queue, beats in flight and lock agree
 
 Decisions
 ---------
@@ -159,7 +178,11 @@ The RTL and the interface specification follow these decisions.
    * - A grant and a credit return reach one counter in the same cycle
      - Both apply, and the counter keeps its value. If either term wins, a credit is lost or created at every such cycle
    * - Which credit count arbitration reads
-     - The registered count only. A return reaching the counter in the current cycle is not bypassed into the check. The bypass would keep credits correct, but it puts the return path into the one-period arbitration path
+     - The registered count, corrected for the beat in the grant register, which the count takes one cycle later. A return reaching the counter in the current cycle is not bypassed into the check. That bypass would keep credits correct, but it puts the return path into the one-period arbitration path
+   * - How a first beat's lock is checked
+     - By the input's first-beat flag. A first beat needs a free lock and any other beat none, because an input holds the lock of its head's queue exactly when its head is not a first beat. The lock owner is read back only
+   * - Which heads the hold-back compares
+     - The compare of two heads is registered one cycle ahead. A head that changed at the last edge is taken to share a queue with every waiting first beat of its lane for that cycle, so the rule never holds back fewer inputs than the exact one
    * - Width of a credit counter
      - Seven bits per (lane, carrier), because the count runs from 0 to 64 and resets to 64
    * - Scope of a lock
@@ -193,7 +216,8 @@ The models check the lock and credit protocol of one lane at the smallest collid
 * Queue contents are kept as a count. Order is checked where beats enter the queue.
 * Rumur liveness shows that an idle state can always be reached, not that it is reached under every fair schedule.
 * With two inputs, round robin alone already passes a waiting input at most once, so the award-order invariant cannot show the starving case of the design review. That case needs a third input on another carrier of the lane, and the testbench checks it with three ports. The changed copy with a frozen age order shows that the invariant works.
-* In the pipeline model input 1 starts packets on carrier 0 only, which keeps the check well within five minutes. The model with both inputs on both carriers passed once, with 905,684 states in 200 seconds on three threads.
+* The pipeline model has one lane, so the wider hold-back of a new head covers every waiting first beat. The lane compare that limits it in the RTL is not modelled. The testbench's workload, which holds ``LAT_MAX`` to 5 with every port on a lane of its own, passes with it.
+* In the pipeline model input 1 starts packets on carrier 0 only, which keeps the check well within five minutes. The model with both inputs on both carriers passed once, with 905,684 states in 200 seconds on three threads, before the registered head compare and the counters behind the grant register were added.
 
 Counterexamples and bench tests
 -------------------------------
@@ -241,3 +265,15 @@ Hold-back of a lock holder
 In the failing trace, input 1 takes the lock of carrier 0 with the first beat of a two-beat packet. Input 0, now the older input on the lane, then has a first beat for carrier 0 at its head when input 1's second beat reaches its own. A hold-back that does not check the first-beat flag stops that second beat, and the lock is never freed.
 
 In the bench test (``+test=carriers``, lock fairness phases), ports 0 and 1 send long messages to one queue of a lane that takes a beat every second cycle, and seven ports queue messages behind a slow holder. Every message must arrive whole, and the waiting ports must take the lock in the order of their last awards on the lane.
+
+Queue state behind the grant register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the failing traces of the copies without the correction, a grant takes the last credit of a carrier or its lock, and in the next cycle arbitration reads the count or the lock as it was before that grant. Without the credit correction a second beat is granted on the same credit, and without the lock correction a first beat of the other input takes the lock that the grant has just taken. The bench tests "Grant and credit return on one counter in one cycle", "Credit return in a cycle when the count is zero" and "Single-beat packet against an open lock" above are the nearest to these cases. Whether they reach a second request in the cycle right after the grant was not checked.
+
+Two first beats for one queue in the same cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the failing trace of the copy without the wider hold, both inputs present a first beat for carrier 0 in the same cycle after reset. In the next cycle both heads are new and the registered compare is still clear, so input 1 takes the free lock although input 0 is the older.
+
+The bench test for it sends, after a core reset, the first beats of one message from port 0 and one from port 1 to the same lane and carrier so that they reach their crossbar inputs in the same cycle. Port 0's message must arrive first and whole, then port 1's. The testbench does not have this test yet.

@@ -130,7 +130,7 @@ Top
    * - Input buffers
      - One per crossbar input, 5 entries of 72 bits plus the destination, and a credit register back to the sender
    * - Allocator
-     - Eight output arbiters (round robin), grant registers, 128 credit counters (0 to 64), 128 packet locks, an age matrix per output for the lock award, the credit count of destination 8
+     - Eight output arbiters (round robin), grant registers, 128 credit counters (0 to 64), 128 packet locks, an age matrix per output for the lock award, a registered queue compare of every two heads, the credit count of destination 8
    * - Crossbar
      - Hold register per input, 72-bit 8x8 multiplexer, output register per output
    * - Configuration decoder
@@ -207,22 +207,12 @@ that queue, and it then takes the lock at the next credit and turn of the
 round robin. Awards on other carriers of the lane can only move inputs from
 ahead of i to behind it.
 
-The hold-back term is computed from registers alone (head fields, first-beat
-flags and the age matrix), in parallel with the credit and lock check, and
-joins the request at its final AND. A first beat without a rival is never
-held back, so the latency stays at 5 cycles. The top synthesized to 38,816
-cells (allocator 19,229) with the age matrices, against 37,173 (allocator
-17,540) without a rule for the free lock, in the same flow. In the
-allocator's synthesized netlist at SS, without wires, the worst path into
-the grant registers arrives at 531 ps, against 487 ps without the rule.
-
 Each (lane, carrier) queue starts with 64 credits, one for each slot. A grant
 takes one. The queue manager of the lane returns one on ``qcr_valid`` and
 ``qcr_carrier`` for each beat that it reads out of its banks. A credit never
 stands for a slot that is still occupied. Each counter has one owner, the
-allocator, which applies a grant and a return in the same cycle together.
-Arbitration, the credit check and the lock check fit in one period because the
-grant register is fed only from registers.
+allocator, which applies a grant and a return on one counter in the same
+cycle together.
 
 Configuration beats from partitions 1 to 7 (destination 8 on an input other
 than 0) are dropped at the input buffer without a grant and counted in
@@ -234,6 +224,113 @@ Murphi models, run by ``make model``, cover the messages between senders,
 allocator and queue managers (two inputs, one lane, two carriers, two credits,
 resets included) and the allocator pipeline cycle by cycle. The protocol
 models document records what they check and what they leave out.
+
+Arbitration loop
+~~~~~~~~~~~~~~~~
+
+Arbitration and the credit and lock check take one period. The heads are
+read, each output grants one input, and the granted heads are popped and the
+grant recorded at the next edge. This loop, from a head through the check,
+the round robin and the grant back to the heads and the queue state, is the
+deepest logic of the top, and it stands in the centre of the spine. The
+registers below take work out of it.
+
+.. list-table:: Registers around the arbitration loop
+   :header-rows: 1
+
+   * - Register
+     - Loaded at each edge with
+     - Read in the next cycle as
+   * - Queue compare, one bit for every two inputs
+     - both heads valid, with equal lane and carrier
+     - the compare of the two heads, while both are kept
+   * - Kept flag, one per input
+     - head valid, not granted, and not a dropped configuration beat
+     - the head has not changed since the last edge
+   * - Grant carrier (one-hot), last flag and input, one set per lane
+     - the granted beat's carrier, last flag and input
+     - the grant that the counts and locks have not taken yet
+   * - Open flag and plenty flag, one each per queue, beside the count
+     - count above zero with the lock free, and count above one
+     - the state of a first beat's queue, and the credit of a queue granted in the last cycle
+
+The hold-back reads no head compare. Input i is held back on lane d when it
+has a first beat at its head and an older input j has a first beat waiting
+on lane d that may share its queue, which means that the registered compare
+is set or that either head is not kept. While both heads are kept the rule
+is exact. A head that has just moved is compared by lane alone for one
+cycle, so it is held back by every older first beat waiting on its lane,
+whatever the carrier, and it holds back every younger one. The rule holds
+back at least every input that the exact rule holds back, so the bound of 7
+awards stands. The wider hold lasts one cycle for each new head, and only
+when another first beat waits on the same lane, so a first beat without
+contention keeps the latency of 5 cycles.
+
+The lock check reads no lock owner. A head inside a message belongs to the
+input that holds its queue's lock, and a first beat never does, so a first
+beat needs an open queue (credit and a free lock) and any other beat needs
+credit alone. The lock owner is kept for the ``LOCK`` read-back.
+
+The counts, their flags and the locks take each grant one cycle after the
+grant register. The grant's own logic therefore ends at the grant carrier
+register of its lane, and the count update, from that register and the
+credit return, lies outside the loop. In the cycle after a grant,
+arbitration reads the granted queue corrected for it: the queue has credit
+when its plenty flag is set, and it is open only when the plenty flag is set
+and the granted beat was a last beat. The credits are the same as with a
+count updated at the grant. ``CREDIT`` and ``LOCK`` read back with the
+registered grant applied, so they read as before.
+
+Each input buffer prepares two heads for the next cycle, the one after a pop
+(the entry behind the head, or else the link) and the one without a pop, and
+the grant picks one of them.
+
+The figures below come from the top's synthesis and placement with the
+partition views of the previous full pass (``make top-place``, three
+threads), at SS with 5% derates and ideal clocks. The loop is every path
+between the input buffers' and the allocator's registers.
+
+.. list-table:: Arbitration loop, before and after these registers
+   :header-rows: 1
+
+   * - Figure
+     - Commit ``d93b7fe``
+     - With the registers
+   * - Top cells at synthesis (allocator)
+     - 53,140 (21,081)
+     - 53,474 (21,450)
+   * - Loop's worst path, synthesized netlist without wires (the base from the top before the boundary slices, with the same allocator and input buffers)
+     - +176.2 ps
+     - +182.9 ps
+   * - Worst slack before placement's setup repair, and failing endpoints
+     - -554.9 ps, 2,812
+     - -405.4 ps, 1,265
+   * - Loop's worst path after placement
+     - -5.7 ps, from a first-beat flag to an input buffer's head carrier
+     - +2.2 ps, from a grant carrier register to an input buffer's head destination
+   * - Loop's worst path after a setup repair with a 55 ps margin
+     - +29.8 ps
+     - +47.4 ps
+   * - Worst path into the credit counts and locks after placement
+     - +2.3 ps, +17.5 ps
+     - +446.6 ps, +626.2 ps
+
+The credit counts and locks have left the loop. Its worst paths now run from
+a head or the grant carrier register through the credit select, the
+hold-back and the round robin to the granted input buffer's head flops, and
+synthesis still places about four gates between the grant and those flops.
+Placement repairs setup up to zero slack only, so a loop that is still
+negative before repair ends within a few picoseconds of zero whatever its
+depth. The placed loop therefore does not show the 55 ps (5% of the period)
+that it is to keep for the spread of the clock tree. The row with a 55 ps
+margin repeats the same repair on each placed database, outside the flow,
+and shows what the loop reaches when the repair is asked for the margin.
+Neither RTL reaches 55 ps there.
+
+A version that also registered both prepared heads and the grant in each
+input buffer, and picked the head after those registers, read -152.1 ps
+after placement, because the registered grant then drives 52 multiplexers
+at the start of the loop. It was not kept.
 
 Credit link and input buffer depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -63,10 +63,14 @@ type
 var
   sender: array [Input] of Sender;
   buffer: array [Input] of Buffer;
+  -- Count and lock registers, which take each grant a cycle after the
+  -- grant register
   credit: array [Carrier] of 0..CREDITS;
   lock: array [Carrier] of Lock;
   pointer: Input;
   first: array [Input] of boolean;
+  kept: array [Input] of boolean;
+  same_queue: boolean;
   recent: boolean;
   passed: array [Input] of 0..INPUTS;
   grant_valid: boolean;
@@ -102,8 +106,10 @@ begin
   pointer := 0;
   for i: Input do
     first[i] := true;
+    kept[i] := false;
     passed[i] := 0;
   end;
+  same_queue := false;
   recent := false;
   grant_valid := false;
   undefine grant_input;
@@ -116,6 +122,41 @@ begin
     credit_return[k].valid := false;
     undefine credit_return[k].carrier;
   end;
+end;
+
+-- Correct the count and lock registers for the grant register, which holds
+-- the grant of the last cycle that they have not taken yet
+
+function Taken(c: Carrier): boolean;
+begin
+  if grant_valid then
+    return hold[grant_input].carrier = c;
+  end;
+  return false;
+end;
+
+function Credit(c: Carrier): 0..CREDITS;
+begin
+  if Taken(c) then
+    return credit[c] - 1;
+  end;
+  return credit[c];
+end;
+
+function LockHeld(c: Carrier): boolean;
+begin
+  if Taken(c) then
+    return !hold[grant_input].last;
+  end;
+  return lock[c].held;
+end;
+
+function HeldBy(c: Carrier; i: Input): boolean;
+begin
+  if Taken(c) then
+    return !hold[grant_input].last & grant_input = i;
+  end;
+  return lock[c].held & lock[c].owner = i;
 end;
 
 -- Compare award ages on the lane. The age order of two inputs is one bit,
@@ -132,12 +173,28 @@ begin
   return recent;
 end;
 
--- Find a first beat for the same queue that holds this one back
+-- Find a first beat waiting for the same queue as the head of input i
+
+function SameQueueRival(i: Input; j: Input): boolean;
+begin
+  return i != j & buffer[i].count > 0 & buffer[j].count > 0 & first[j]
+       & buffer[j].entry[0].carrier = buffer[i].entry[0].carrier;
+end;
+
+function ExactBehind(i: Input): boolean;
+begin
+  return first[i] & exists j: Input do SameQueueRival(i, j) & Older(j, i) end;
+end;
+
+-- Find a rival as the allocator does. The carrier compare of the two heads
+-- is registered, so it holds only while neither head changed at the last
+-- edge. A head that did change is compared by lane alone for one cycle,
+-- which in this model of one lane is any waiting first beat.
 
 function Rival(i: Input; j: Input): boolean;
 begin
   return i != j & buffer[j].count > 0 & first[j]
-       & buffer[j].entry[0].carrier = buffer[i].entry[0].carrier;
+       & (same_queue | !kept[i] | !kept[j]);
 end;
 
 function Behind(i: Input): boolean;
@@ -145,7 +202,9 @@ begin
   return first[i] & exists j: Input do Rival(i, j) & Older(j, i) end;
 end;
 
--- Decide eligibility from registered state
+-- Decide eligibility from registered state. The input's own first-beat flag
+-- stands for the lock owner compare, because an input holds the lock of its
+-- head's queue exactly when its head is not a first beat.
 
 function Eligible(i: Input): boolean;
 var
@@ -155,7 +214,7 @@ begin
     return false;
   end;
   c := buffer[i].entry[0].carrier;
-  return credit[c] > 0 & (!lock[c].held | lock[c].owner = i) & !Behind(i);
+  return Credit(c) > 0 & (!first[i] | !LockHeld(c)) & !Behind(i);
 end;
 
 -- Input 1 starts packets on carrier 0 only, which keeps the check within
@@ -301,15 +360,15 @@ begin
     end;
   end;
   if open then
-    return lock[c].held & lock[c].owner = owner & NextIndex(owner) = next;
+    return HeldBy(c, owner) & NextIndex(owner) = next;
   end;
-  return !lock[c].held;
+  return !LockHeld(c);
 end;
 
 function Quiescent(): boolean;
 begin
   return (forall i: Input do !sender[i].open & buffer[i].count = 0 end)
-       & (forall c: Carrier do credit[c] = CREDITS & !lock[c].held end);
+       & (forall c: Carrier do Credit(c) = CREDITS & !LockHeld(c) end);
 end;
 
 function ProgressEnabled(): boolean;
@@ -410,8 +469,9 @@ ruleset a0: Action; a1: Action; r: Read do
     written_beat: Beat;
     decrement: 0..1;
     increment: 0..1;
-    opens: boolean;
     award: boolean;
+    next_kept: array [Input] of boolean;
+    next_same_queue: boolean;
     i: Input;
   begin
     -- Arbitrate round robin from registered state
@@ -430,9 +490,13 @@ ruleset a0: Action; a1: Action; r: Read do
     -- Check the grant against registered credits and priority
     if granted then
       head := buffer[winner].entry[0];
-      assert credit[head.carrier] > 0 "grant on a zero credit count";
+      assert Credit(head.carrier) > 0 "grant on a zero credit count";
     end;
     award := granted & first[winner];
+    if granted then
+      assert first[winner] = !HeldBy(head.carrier, winner)
+        "first-beat flag disagrees with the lock";
+    end;
     if eligible[pointer] then
       assert winner = pointer "eligible input with priority passed over";
     end;
@@ -452,7 +516,7 @@ ruleset a0: Action; a1: Action; r: Read do
     end;
     if returned then
       cover "credit return meets a zero count with a head waiting"
-        credit[returned_carrier] = 0 &
+        Credit(returned_carrier) = 0 &
         exists j: Input do
           buffer[j].count > 0 & buffer[j].entry[0].carrier = returned_carrier
         end;
@@ -461,23 +525,24 @@ ruleset a0: Action; a1: Action; r: Read do
       cover "back-to-back grants to one input" grant_input = winner;
     end;
     cover "packets open on both carriers of the lane"
-      forall c: Carrier do lock[c].held end;
+      forall c: Carrier do LockHeld(c) end;
     cover "first beat held back by an older rival"
-      exists j: Input do buffer[j].count > 0 & Behind(j) end;
+      exists j: Input do buffer[j].count > 0 & ExactBehind(j) end;
+    cover "new head held back by a rival on another carrier"
+      exists j: Input do buffer[j].count > 0 & Behind(j) & !ExactBehind(j) end;
     cover "younger input waits for a lock held by the older one"
       exists j: Input do
-        buffer[j].count > 0 & first[j] & lock[buffer[j].entry[0].carrier].held
-        & Older(lock[buffer[j].entry[0].carrier].owner, j)
+        buffer[j].count > 0 & first[j] & !HeldBy(buffer[j].entry[0].carrier, j)
+        & exists k: Input do HeldBy(buffer[j].entry[0].carrier, k) & Older(k, j) end
       end;
 
-    -- Update credit counters, both terms at one edge
+    -- Update the count registers from the grant register and the credit
+    -- return, both terms at one edge
     for c: Carrier do
       decrement := 0;
       increment := 0;
-      if granted then
-        if head.carrier = c then
-          decrement := 1;
-        end;
+      if Taken(c) then
+        decrement := 1;
       end;
       if returned then
         if returned_carrier = c then
@@ -488,24 +553,30 @@ ruleset a0: Action; a1: Action; r: Read do
       credit[c] := credit[c] - decrement + increment;
     end;
 
-    -- Update the packet lock
-    if granted then
-      opens := !(lock[head.carrier].held & lock[head.carrier].owner = winner);
-      if opens & !head.last then
-        lock[head.carrier].held := true;
-        lock[head.carrier].owner := winner;
+    -- Update the lock registers from the grant register. A last beat frees
+    -- the lock, and any other beat holds it for its input.
+    if grant_valid then
+      if hold[grant_input].last then
+        lock[hold[grant_input].carrier].held := false;
+        undefine lock[hold[grant_input].carrier].owner;
+      else
+        lock[hold[grant_input].carrier].held := true;
+        lock[hold[grant_input].carrier].owner := grant_input;
       end;
-      if head.last then
-        lock[head.carrier].held := false;
-        undefine lock[head.carrier].owner;
-      end;
+    end;
+
+    -- Register the carrier compare of the heads and which heads stay
+    next_same_queue := buffer[0].count > 0 & buffer[1].count > 0
+                     & buffer[0].entry[0].carrier = buffer[1].entry[0].carrier;
+    for j: Input do
+      next_kept[j] := buffer[j].count > 0 & !(granted & winner = j);
     end;
 
     -- Count the awards that pass a waiting first beat of the same queue,
     -- and clear the count of the winner
     if award then
       for j: Input do
-        if j != winner & Rival(winner, j) then
+        if SameQueueRival(winner, j) then
           passed[j] := passed[j] + 1;
         end;
       end;
@@ -519,6 +590,8 @@ ruleset a0: Action; a1: Action; r: Read do
     if granted then
       first[winner] := head.last;
     end;
+    same_queue := next_same_queue;
+    kept := next_kept;
 
     -- Advance the beat path
     receive := crossbar_out;
@@ -586,13 +659,13 @@ end;
 
 invariant "credits are conserved"
   forall c: Carrier do
-    credit[c] + InFlight(c) + queue[c].count + Returning(c) = CREDITS
+    Credit(c) + InFlight(c) + queue[c].count + Returning(c) = CREDITS
   end;
 
 invariant "lock is held by exactly the input in mid-packet"
   forall c: Carrier do
     forall i: Input do
-      MidPacket(i, c) = (lock[c].held & lock[c].owner = i)
+      MidPacket(i, c) = HeldBy(c, i)
     end
   end;
 
@@ -604,15 +677,29 @@ invariant "queue, beats in flight and lock agree"
 invariant "some progress rule is enabled"
   Quiescent() | ProgressEnabled();
 
+invariant "a kept head is still at the buffer"
+  forall i: Input do
+    kept[i] -> buffer[i].count > 0
+  end;
+
+invariant "the registered compare agrees with kept heads"
+  kept[0] & kept[1] -> same_queue = (buffer[0].entry[0].carrier = buffer[1].entry[0].carrier);
+
+invariant "every older first beat of the same queue holds a head back"
+  forall i: Input do
+    ExactBehind(i) -> Behind(i)
+  end;
+
 invariant "every blocked head waits on work in progress"
   forall i: Input do
     buffer[i].count = 0 | Eligible(i) |
-    (credit[buffer[i].entry[0].carrier] = 0 &
+    (Credit(buffer[i].entry[0].carrier) = 0 &
      InFlight(buffer[i].entry[0].carrier) + queue[buffer[i].entry[0].carrier].count
        + Returning(buffer[i].entry[0].carrier) > 0) |
-    (lock[buffer[i].entry[0].carrier].held &
-     lock[buffer[i].entry[0].carrier].owner != i &
-     MidPacket(lock[buffer[i].entry[0].carrier].owner, buffer[i].entry[0].carrier)) |
+    (LockHeld(buffer[i].entry[0].carrier) & !HeldBy(buffer[i].entry[0].carrier, i) &
+     exists k: Input do
+       HeldBy(buffer[i].entry[0].carrier, k) & MidPacket(k, buffer[i].entry[0].carrier)
+     end) |
     (Behind(i) & exists j: Input do Rival(i, j) & Older(j, i) & !Behind(j) end)
   end;
 

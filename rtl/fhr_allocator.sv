@@ -34,6 +34,13 @@ module fhr_allocator
 
   logic [LANES-1:0][CARRIERS-1:0][COUNT_WIDTH-1:0] credit_count;
   logic [LANES-1:0][CARRIERS-1:0]                  credit_nonzero;
+  logic [LANES-1:0][CARRIERS-1:0]                  credit_plenty;
+  logic [LANES-1:0][CARRIERS-1:0]                  queue_open;
+  logic [LANES-1:0][CARRIERS-1:0]                  pending_take;
+  logic [LANES-1:0]                                pending_last;
+  logic [LANES-1:0][2:0]                           pending_winner;
+  logic [LANES-1:0][CARRIERS-1:0]                  credit_ready;
+  logic [LANES-1:0][CARRIERS-1:0]                  open_ready;
   logic [LANES-1:0][CARRIERS-1:0]                  lock_held;
   logic [LANES-1:0][CARRIERS-1:0][2:0]             lock_owner;
   wire  [LANES-1:0][PORTS-1:0]                     grant;
@@ -45,10 +52,14 @@ module fhr_allocator
   logic [LANES-1:0][3:0]                           lane_read_lock;
   logic [PORTS-1:0]                                head_first;
   logic [PORTS-1:0]                                first_next;
-  logic [PORTS-1:0][PORTS-1:0]                     rival;
+  logic [PORTS-1:0]                                head_kept;
+  logic [PORTS-1:0]                                kept_next;
   wire  [LANES-1:0][PORTS-1:0]                     award;
 
   localparam int PAIRS = PORTS * (PORTS - 1) / 2;
+
+  logic [PAIRS-1:0]                                same_queue;
+  logic [PORTS-1:0][PORTS-1:0]                     may_share;
 
   // Number the input pairs i < j
   function automatic int pair(int i, int j);
@@ -66,19 +77,58 @@ module fhr_allocator
     end
   end
 
-  // Find the other first beats waiting for the same queue
-  for (genvar i = 0; i < PORTS; i++) begin : g_rival
+  // Mark the heads that stay for the next cycle. A configuration beat of a
+  // port other than 0 is dropped without a grant.
+  for (genvar i = 0; i < PORTS; i++) begin : g_kept
+    if (i == 0) begin : g_config
+      assign kept_next[i] = head_valid[i] && !granted[i];
+    end else begin : g_lane_only
+      assign kept_next[i] = head_valid[i] && !granted[i] && head_dest[i] != 4'(DEST_CONFIG);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_kept <= '0;
+    end else begin
+      head_kept <= kept_next;
+    end
+  end
+
+  // Compare the queues of every two heads a cycle ahead, which keeps the
+  // compare out of the arbitration path. The result holds while both heads
+  // stay. A head that has just moved may share a queue with any head of its
+  // lane for that one cycle, so a free lock is never taken past an older
+  // first beat.
+  for (genvar i = 0; i < PORTS; i++) begin : g_pair_row
+    for (genvar j = i + 1; j < PORTS; j++) begin : g_pair
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          same_queue[pair(i, j)] <= 1'b0;
+        end else begin
+          same_queue[pair(i, j)] <= head_valid[i] && head_valid[j] && head_dest[i] == head_dest[j]
+                                    && head_carrier_code[i] == head_carrier_code[j];
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < PORTS; i++) begin : g_share
     for (genvar j = 0; j < PORTS; j++) begin : g_other
-      if (j == i) begin : g_self
-        assign rival[i][j] = 1'b0;
-      end else begin : g_pair
-        assign rival[i][j] = head_first[j] && head_valid[j] && head_dest[j] == head_dest[i] && head_carrier_code[j] == head_carrier_code[i];
+      if (j < i) begin : g_below
+        assign may_share[i][j] = same_queue[pair(j, i)] || !head_kept[i] || !head_kept[j];
+      end else if (j > i) begin : g_above
+        assign may_share[i][j] = same_queue[pair(i, j)] || !head_kept[i] || !head_kept[j];
+      end else begin : g_self
+        assign may_share[i][j] = 1'b0;
       end
     end
   end
 
   for (genvar d = 0; d < LANES; d++) begin : g_lane
-    logic [PORTS-1:0][CARRIERS-1:0] allowed;
+    logic [PORTS-1:0]               aimed;
+    logic [PORTS-1:0]               waiting_first;
+    logic [PORTS-1:0]               queue_ready;
     logic [PORTS-1:0]               request;
     logic [PORTS-1:0]               blocked;
     logic [PAIRS-1:0]               recent;
@@ -92,11 +142,20 @@ module fhr_allocator
     logic                           winner_last;
     logic [2:0]                     winner;
 
+    // Correct the queue state for the grant of the last cycle, which the
+    // counts and locks take one cycle after the grant register
+    for (genvar c = 0; c < CARRIERS; c++) begin : g_ready
+      assign credit_ready[d][c] = pending_take[d][c] ? credit_plenty[d][c] : credit_nonzero[d][c];
+      assign open_ready[d][c] = pending_take[d][c] ? credit_plenty[d][c] && pending_last[d] : queue_open[d][c];
+    end
+
     for (genvar i = 0; i < PORTS; i++) begin : g_input
-      // Open each queue to inputs with credit and a free or own lock
-      for (genvar c = 0; c < CARRIERS; c++) begin : g_carrier
-        assign allowed[i][c] = credit_nonzero[d][c] && (!lock_held[d][c] || lock_owner[d][c] == 3'(i));
-      end
+      assign aimed[i] = head_valid[i] && head_dest[i] == 4'(d);
+      assign waiting_first[i] = aimed[i] && head_first[i];
+
+      // Check credit, and for a first beat a free lock. A head inside a
+      // packet belongs to the lock holder, so it needs credit alone.
+      assign queue_ready[i] = head_first[i] ? |(head_carrier[i] & open_ready[d]) : |(head_carrier[i] & credit_ready[d]);
 
       // Compare award ages on this lane, where older[i][j] means that j had its last award before i
       for (genvar j = 0; j < PORTS; j++) begin : g_age
@@ -111,10 +170,10 @@ module fhr_allocator
 
       // Leave a free lock to an older rival. A lock holder's head is never a
       // first beat, so it is never held back.
-      assign behind[i] = head_first[i] && |(rival[i] & older[i]);
+      assign behind[i] = head_first[i] && |(waiting_first & may_share[i] & older[i]);
 
       // Request from the registered heads
-      assign request[i] = head_valid[i] && head_dest[i] == 4'(d) && |(head_carrier[i] & allowed[i]) && !behind[i];
+      assign request[i] = aimed[i] && queue_ready[i] && !behind[i];
 
       // Rank inputs for round robin. The pointer is kept as a mask of the
       // inputs at or above it, which come first in index order, and the
@@ -172,7 +231,7 @@ module fhr_allocator
 
     // Decode the granted beat and the credit return. The taken carrier comes
     // from the heads' one-hot carriers, which saves an encoder and a decoder
-    // on the path from the grant to the credit counts.
+    // on the path from the grant to its register.
     always_comb begin
       taken = '0;
       winner_last = 1'b0;
@@ -189,38 +248,52 @@ module fhr_allocator
       returned[return_carrier[d]] = return_valid[d];
     end
 
-    // Apply grant and return together, so that a meeting keeps the count
+    // Register the grant's carrier, end and input for the counts and locks
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending_take[d] <= '0;
+      end else begin
+        pending_take[d] <= taken;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pending_last[d] <= winner_last;
+      pending_winner[d] <= winner;
+    end
+
+    // Apply the registered grant and the return together, so that a meeting
+    // keeps the count
     for (genvar c = 0; c < CARRIERS; c++) begin : g_queue
-      logic [COUNT_WIDTH-1:0] count_if_taken;
-      logic [COUNT_WIDTH-1:0] count_if_kept;
-      logic                   nonzero_if_taken;
-      logic                   nonzero_if_kept;
+      logic [COUNT_WIDTH-1:0] count_next;
+      logic                   held_next;
 
-      assign count_if_taken = returned[c] ? credit_count[d][c] : credit_count[d][c] - 1'b1;
-      assign count_if_kept = returned[c] ? credit_count[d][c] + 1'b1 : credit_count[d][c];
-      assign nonzero_if_taken = returned[c] || credit_count[d][c] > 1;
-      assign nonzero_if_kept = returned[c] || credit_nonzero[d][c];
+      assign count_next = credit_count[d][c] - COUNT_WIDTH'(pending_take[d][c]) + COUNT_WIDTH'(returned[c]);
+      assign held_next = pending_take[d][c] ? !pending_last[d] : lock_held[d][c];
 
+      // Keep flags of the count beside it: above zero, above one, and above
+      // zero with the lock free
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           credit_count[d][c] <= COUNT_WIDTH'(QUEUE_CREDITS);
           credit_nonzero[d][c] <= 1'b1;
+          credit_plenty[d][c] <= 1'b1;
+          queue_open[d][c] <= 1'b1;
           lock_held[d][c] <= 1'b0;
-        end else if (taken[c]) begin
-          credit_count[d][c] <= count_if_taken;
-          credit_nonzero[d][c] <= nonzero_if_taken;
-          lock_held[d][c] <= !winner_last;
         end else begin
-          credit_count[d][c] <= count_if_kept;
-          credit_nonzero[d][c] <= nonzero_if_kept;
+          credit_count[d][c] <= count_next;
+          credit_nonzero[d][c] <= count_next != '0;
+          credit_plenty[d][c] <= count_next > 1;
+          queue_open[d][c] <= count_next != '0 && !held_next;
+          lock_held[d][c] <= held_next;
         end
       end
 
       // Record the owner at every grant, which equals taking the lock at a
       // first beat, because only the owner is granted while the lock is held.
       always_ff @(posedge clk) begin
-        if (taken[c]) begin
-          lock_owner[d][c] <= winner;
+        if (pending_take[d][c]) begin
+          lock_owner[d][c] <= pending_winner[d];
         end
       end
     end
@@ -251,11 +324,20 @@ module fhr_allocator
     granted[0] = granted[0] | config_request;
   end
 
-  // Read a queue's credit and lock, carrier first and lane next
+  // Read a queue's credit and lock, carrier first and lane next, with the
+  // registered grant applied
   for (genvar d = 0; d < LANES; d++) begin : g_read
+    logic                   read_pending;
+    logic                   read_held;
+    logic [2:0]             read_owner;
+
+    assign read_pending = pending_take[d][queue_index[3:0]];
+    assign read_held = read_pending ? !pending_last[d] : lock_held[d][queue_index[3:0]];
+    assign read_owner = read_pending ? pending_winner[d] : lock_owner[d][queue_index[3:0]];
+
     always_ff @(posedge clk) begin
-      lane_read_credit[d] <= credit_count[d][queue_index[3:0]];
-      lane_read_lock[d] <= {lock_held[d][queue_index[3:0]], lock_owner[d][queue_index[3:0]] & {3{lock_held[d][queue_index[3:0]]}}};
+      lane_read_credit[d] <= credit_count[d][queue_index[3:0]] - COUNT_WIDTH'(read_pending);
+      lane_read_lock[d] <= {read_held, read_owner & {3{read_held}}};
     end
   end
 

@@ -49,8 +49,16 @@ module fhr_xbar_input_buffer
   logic [CARRIERS-1:0]              link_carrier;
   logic                             drop;
   logic                             pop;
-  logic                             take_next;
-  logic                             take_link;
+  logic                             popped_valid;
+  logic [3:0]                       popped_dest;
+  logic [CARRIERS-1:0]              popped_carrier;
+  logic [3:0]                       popped_carrier_code;
+  logic                             popped_last;
+  logic                             staying_valid;
+  logic [3:0]                       staying_dest;
+  logic [CARRIERS-1:0]              staying_carrier;
+  logic [3:0]                       staying_carrier_code;
+  logic                             staying_last;
 
   // Write entries from the link
   assign entry_write = write_slot & {DEPTH{xbi_valid}};
@@ -112,34 +120,73 @@ module fhr_xbar_input_buffer
   // Drop configuration beats of ports other than 0
   assign drop = DROP_CONFIG && head_valid && head_dest == 4'(DEST_CONFIG);
 
-  // Load the head straight from the link when no entry waits behind it, so
-  // that the allocator sees a beat in the cycle after the sender presents it.
+  // Prepare the head after a pop, the entry behind the head or else the
+  // link. The link loads the head straight when no entry waits behind it,
+  // so that the allocator sees a beat in the cycle after the sender
+  // presents it.
   assign queued_behind = count > 1;
   assign pop = granted | drop;
-  assign take_next = pop & queued_behind;
-  assign take_link = pop ? !queued_behind : !head_valid;
 
+  always_comb begin
+    if (queued_behind) begin
+      popped_valid = 1'b1;
+      popped_dest = next_dest;
+      popped_carrier = next_carrier;
+      popped_carrier_code = next_data[BEAT_CARRIER_LSB +: 4];
+      popped_last = next_data[BEAT_LAST_BIT];
+    end else begin
+      popped_valid = xbi_valid;
+      popped_dest = xbi_dest;
+      popped_carrier = link_carrier;
+      popped_carrier_code = xbi_data[BEAT_CARRIER_LSB +: 4];
+      popped_last = xbi_data[BEAT_LAST_BIT];
+    end
+  end
+
+  // Prepare the head without a grant: a dropped beat pops, a valid head
+  // stays, and an empty head takes the link
+  always_comb begin
+    if (drop) begin
+      staying_valid = popped_valid;
+      staying_dest = popped_dest;
+      staying_carrier = popped_carrier;
+      staying_carrier_code = popped_carrier_code;
+      staying_last = popped_last;
+    end else if (head_valid) begin
+      staying_valid = 1'b1;
+      staying_dest = head_dest;
+      staying_carrier = head_carrier;
+      staying_carrier_code = head_carrier_code;
+      staying_last = head_last;
+    end else begin
+      staying_valid = xbi_valid;
+      staying_dest = xbi_dest;
+      staying_carrier = link_carrier;
+      staying_carrier_code = xbi_data[BEAT_CARRIER_LSB +: 4];
+      staying_last = xbi_data[BEAT_LAST_BIT];
+    end
+  end
+
+  // Load the head. The grant arrives late, so it only picks one of the two.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-    end else if (take_next) begin
-      head_valid <= 1'b1;
-    end else if (take_link) begin
-      head_valid <= xbi_valid;
+    end else begin
+      head_valid <= granted ? popped_valid : staying_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_next) begin
-      head_dest <= next_dest;
-      head_carrier <= next_carrier;
-      head_carrier_code <= next_data[BEAT_CARRIER_LSB +: 4];
-      head_last <= next_data[BEAT_LAST_BIT];
-    end else if (take_link) begin
-      head_dest <= xbi_dest;
-      head_carrier <= link_carrier;
-      head_carrier_code <= xbi_data[BEAT_CARRIER_LSB +: 4];
-      head_last <= xbi_data[BEAT_LAST_BIT];
+    if (granted) begin
+      head_dest <= popped_dest;
+      head_carrier <= popped_carrier;
+      head_carrier_code <= popped_carrier_code;
+      head_last <= popped_last;
+    end else begin
+      head_dest <= staying_dest;
+      head_carrier <= staying_carrier;
+      head_carrier_code <= staying_carrier_code;
+      head_last <= staying_last;
     end
   end
 
