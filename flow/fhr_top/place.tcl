@@ -265,9 +265,11 @@ detailed_placement -max_displacement $reach
 estimate_parasitics -placement
 report_worst_slack -max
 
-# Repair setup, leaving every buffer in place so that the port buffers stay
+# Repair setup to 55 ps, 5% of the core period, leaving every buffer in place so that the port buffers
+# stay. Repair stops at zero slack otherwise, and the allocator's loop then reached the tree with +2.2 ps,
+# which the spread between its registers takes straight off.
 puts "place: repairing setup"
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 55 -repair_tns 100 -skip_buffer_removal
 detailed_placement -max_displacement $reach
 
 # Repair the slew and capacitance that setup repair left
