@@ -159,3 +159,5 @@ Records
      - the partition's ECO stage and its sign-off, and the first routed top with its sign-off
    * - `Top timing changes, trial <trial4.rst>`_
      - the input buffer's carrier code, port drive, the status port's place and fanout trees at the top, and what remains in the top's clock tree
+   * - `Top electrical limits, trial <trial_electrical.rst>`_
+     - the global-route stage's slew margin, its repair after hold repair, and a slew limit on the partitions' inputs

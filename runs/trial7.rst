@@ -41,9 +41,9 @@ done for the status port. Detailed placement failed on one buffer:
 
 Slew repair strings its wire buffers straight from the lane slices to the
 east pins, across the north-east and south-east partitions, where there are
-no rows. The legalizer's default reach (500 sites, 100 rows) is less than
-half a partition. The fourth attempt lets it reach 1,000 sites and 300 rows,
-and passed.
+no rows. The legalizer's default reach (500 sites and 100 rows, 27 um each
+way) is less than half a partition. The fourth attempt gives it a reach of
+1,000 by 300 um, which leaves it unbounded in practice, and passed.
 
 .. image:: trial7/fhr_top_placed.png
    :width: 320

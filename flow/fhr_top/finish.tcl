@@ -5,6 +5,9 @@ source $::env(FLOW_ROOT)/flow/fhr_top/corners.tcl
 set build $::env(TOP_BUILD)
 open_top_corners $build/7_2_route.odb 1
 
+# Hold the partitions' inputs to the cells' slew limit, as global route does
+set_max_transition 320 [current_design]
+
 # Count the cells before fill, which would swamp the threshold voltage share
 report_design_area
 report_vt_share

@@ -5,6 +5,12 @@ source $::env(FLOW_ROOT)/flow/fhr_top/corners.tcl
 set build $::env(TOP_BUILD)
 open_top_corners $build/6_cts.odb 1
 
+# Hold the partitions' inputs to the cells' own slew limit. Their views give the pins no limit, so
+# repair passed them, and in run pass3 168 of them read over 320 ps on extracted wires (up to 1,000 ps
+# on the decoder's data into u_port4). Behind each pin stands a cell of the partition with that limit.
+# The partitions' clock pins get it too, though repair leaves clock nets to the tree stage.
+set_max_transition 320 [current_design]
+
 # Route on M2 to M7, clocks on M4 to M7. Over the partitions only M6 and M7 are free, and the
 # ingress and lane buses cross them there.
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -13,11 +19,18 @@ global_route -congestion_report_file $build/global_route_congestion.rpt -verbose
 time_on_wires global_routing
 report_corners "Global route"
 
-# Repair slew and capacitance on the routed wires, 10% inside the slew limit, then reroute what
-# the legalizer moved
-repair_design -slew_margin 10 -verbose
+# Repair slew and capacitance on the routed wires 40% inside the slew limit, then reroute what the
+# legalizer moved. Extraction reads the top's long nets slower than this estimate, mostly from the
+# coupling to their neighbours in a bus. In run pass3 every pin that read 150 ps or more here read at
+# most 1.64 times as much extracted, and 320 ps / 1.64 is 195 ps. The worst was a crossbar output into
+# u_port0 on INVx1, 308 ps here and 507 ps extracted, which repair at a 10% margin left alone.
+# Buffers on a wire over a partition stand where there are no rows, so they may move up to 150 um
+# to the nearest channel or strip: at the default reach 8 of 1,368 found no place on the global
+# route's database of run pass3.
+set slew_margin 40
+repair_design -slew_margin $slew_margin -verbose
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {150 60}
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 
 # Repair the worst setup path in a few passes, then hold, on the routed wires. Setup repair is
@@ -32,30 +45,56 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 
+# Repair slew and capacitance twice more on the rerouted wires, since setup and hold repair add cells
+# and reroute nets after the first repair. In run pass3 nothing followed them, and the stage ended
+# with a hold buffer's input at 402 ps on a detour over M7. Tried on that database, one round left
+# 49 pins inside the margin, 16 of them on repair's own buffers after legalization. Hold is then
+# repaired again, because repair sizes hold buffers up (hold7047 from HB4xp67 to BUFx2 there), and
+# hold at SS fell from +12.0 to -7.0 ps. Hold buffers can't be kept dont_touch meanwhile: repair
+# then stops with RSZ-3006 on a net that it must buffer ahead of one.
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $slew_margin -verbose
+  global_route -start_incremental
+  detailed_placement -max_displacement {150 60}
+  global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
+}
+estimate_parasitics -global_routing
+repair_hold
+global_route -start_incremental
+detailed_placement -max_displacement {150 60}
+global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
+
 check_placement -verbose
 connect_supplies
 estimate_parasitics -global_routing
 report_clock_tree
 report_corners "Global route, after repair"
+sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical_report [sta::redirect_string_end]
+puts -nonewline $electrical_report
+set electrical [regexp -all -line {\(VIOLATED\)$} $electrical_report]
 report_design_area
 report_vt_share
 
 save_stage $build/7_1_global_route.odb
 
 # Stop here rather than route a database that misses by more than 5% of the core period in setup,
-# or that misses hold at all, unless a first pass asks for every miss to be seen after routing
+# that misses hold at all, or that has a pin over the slew, capacitance or fanout limits, unless a
+# first pass asks for every miss to be seen after routing. No stage after this one repairs them.
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set hold [tcl::mathfunc::min {*}[lmap corner {slow fast} {
   sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
 }]]
-puts [format "Global route judged: setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
+puts [format "Global route judged: setup WNS %.1f ps, hold WNS %.1f ps, %d pins over the electrical limits" \
+  $setup $hold $electrical]
 set period [get_property [get_clocks core_clk] period]
-if {$setup < -0.05 * $period || $hold < 0} {
+if {$setup < -0.05 * $period || $hold < 0 || $electrical} {
   if {$::env(ROUTE_DIRTY)} {
-    puts "Global route: timing too far off, routed on because ROUTE_DIRTY is set"
+    puts "Global route: timing or electrical limits too far off, routed on because ROUTE_DIRTY is set"
   } else {
-    puts "Global route: timing too far off to route in detail"
+    puts "Global route: timing or electrical limits too far off to route in detail"
     exit 1
   }
 }

@@ -258,8 +258,9 @@ set_max_fanout 24 [current_design]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Let the legalizer reach beyond a partition's half width, because repair strings its wire buffers
-# straight from the lane slices to the east pins, over the partitions, where there are no rows
+# Let the legalizer reach beyond a partition's half width and height (the reach is in microns, and the
+# default of 500 sites and 100 rows is 27 um each way), because repair strings its wire buffers straight
+# from the lane slices to the east pins, over the partitions, where there are no rows
 set reach {1000 300}
 detailed_placement -max_displacement $reach
 estimate_parasitics -placement

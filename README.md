@@ -92,7 +92,15 @@ Known gaps:
   FF (`rx5_tkeep[1]`). Of the clock tree stage's 3,927 hold buffers in
   `pass3`, 1,123 lead to the partitions' MAC-clock inputs.
 - The top's sign-off in `pass3` also fails `electrical` (32 pins over the
-  slew limit at SS, worst 507 ps against 320 ps) and `drc` (M6 landing
+  slew limit at SS, worst 507 ps against 320 ps). They are long nets on
+  weak drivers, which extraction read up to 1.64 times slower than the
+  global route's estimate, where repair aimed only 10% inside the limit.
+  The global-route stage now repairs 40% inside it, again after hold
+  repair, and holds the partitions' inputs to 320 ps as well, since their
+  views set no limit and 168 of them read over it extracted. The change
+  was tried on the global route's database of `pass3` and has not been
+  routed yet (run record "Top electrical limits, trial"). The sign-off
+  also fails `drc` (M6 landing
   pads of the grid's M5 to M8 via stacks, 1.536 um tall against 640 nm).
   Its `crossings` failed for want of entries for the 18 reset inputs,
   which are now listed; run alone on the same database it passes. Its
