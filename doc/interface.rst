@@ -593,6 +593,14 @@ fall on either side).
    * - both released
      - high from the later of the two edges above
 
+Across these resets the staging FIFO of each partition reads each beat once,
+in write order, and never a beat that was written before the last hand-over
+of its two sides. This holds for every order of the delays of its
+synchronizers, with a MAC clock period of 2 to 3 core clock periods and each
+reset held as long as stated above. It is not proven for other clock ratios,
+and at the FIFO's depth of 12 the order and overwrite checks are bounded. The
+specification (Staging FIFO hand-over) gives the proof and its limits.
+
 A transfer in the first cycle in which ``rx{p}_tready`` is high is accepted.
 
 Beats around a reset

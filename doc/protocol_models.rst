@@ -10,6 +10,8 @@ Running the models
 
 You run both models with ``make model``. The target installs the ``rumur`` package with apt-get if the command is missing, generates and compiles each verifier in ``build/proto/`` (C compiled with ``-O2 -mcx16``), and runs the verifiers one after the other with four threads. A model fails the target when it reports an error, prints no pass line or runs longer than 300 seconds. When both pass, the target writes the Rumur summary lines to ``build/proto/MODELS_PASSED``. The models are not part of CI.
 
+The same target also proves the reset hand-over of the staging FIFO, which is described below.
+
 Message model
 -------------
 
@@ -277,3 +279,46 @@ Two first beats for one queue in the same cycle
 In the failing trace of the copy without the wider hold, both inputs present a first beat for carrier 0 in the same cycle after reset. In the next cycle both heads are new and the registered compare is still clear, so input 1 takes the free lock although input 0 is the older.
 
 The bench test for it sends, after a core reset, the first beats of one message from port 0 and one from port 1 to the same lane and carrier so that they reach their crossbar inputs in the same cycle. Port 0's message must arrive first and whole, then port 1's. The testbench does not have this test yet.
+
+Staging FIFO hand-over
+----------------------
+
+The reset hand-over of the staging FIFO is checked on its RTL with SymbiYosys, not with Rumur. The specification (Staging FIFO hand-over) gives the assumptions, the properties and the results. The check is ``proto/fhr_staging_reset.sby``. Its top, ``proto/fhr_staging_reset_check.sv``, drives ``fhr_staging_fifo`` and its two ``fhr_reset_sync`` instances from a clock and reset generator and holds the session checks. ``proto/fhr_sync_model.sv`` replaces ``fhr_sync`` with a synchronizer that may catch a bit one edge late, and ``proto/fhr_clock_gate_model.sv`` replaces the kit's clock gate with a latch and an AND gate.
+
+A step of the proof is one core clock edge, and the MAC clock has an edge in every second or third step. The two clocks are gated from the step, and ``formalff -declockgate`` turns every flop into one that is enabled by the edge of its own clock, so that the proof runs on a single clock with ABC's PDR engine.
+
+The check has six tasks. ``make model`` runs ``lemmas``, ``slots``, ``cover`` and ``bad`` after the Murphi models, in about 4.5 minutes on one thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Design and depth
+     - Expected result
+     - Time
+   * - ``lemmas``
+     - ``rtl/fhr_staging_fifo.sv``, 12
+     - every lemma proven
+     - 31 s
+   * - ``slots``
+     - ``rtl/fhr_staging_fifo.sv``, 4
+     - every lemma and both slot properties proven
+     - 155 s
+   * - ``cover``
+     - ``rtl/fhr_staging_fifo.sv``, 12
+     - all three covers reached
+     - 25 s
+   * - ``bad``
+     - ``rtl/fhr_staging_fifo.sv`` patched with ``tests/cases/staging_fifo_core_stays_open.patch``, 12
+     - a failed lemma
+     - 20 to 50 s
+   * - ``slots_full``
+     - ``rtl/fhr_staging_fifo.sv``, 12, with the lemmas taken as given
+     - both slot properties proven, which was not reached (no failure within 60 steps)
+     - stopped after 37 minutes
+   * - ``free``
+     - ``rtl/fhr_staging_fifo.sv``, 12, both clocks free
+     - a failed lemma (see the specification, Clock ratio)
+     - 2 s
+
+A task that ends otherwise, or that runs longer than 900 seconds, fails the target. The logs and traces are in ``build/proto/staging_reset_*``. To run one task alone, for example ``free``, use ``sby -f -d build/proto/staging_reset_free proto/fhr_staging_reset.sby free`` from the top of the repository.

@@ -654,6 +654,144 @@ applies to the MAC's. A frame that starts in the kept beats is therefore
 kept whole, and kept beats of a frame whose first beat reached the FIFO are
 discarded with the rest of it.
 
+Staging FIFO hand-over
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each side of the staging FIFO is open or closed, and it shows its state to the
+other side through ``fhr_sync``. A side closes on its own reset or when it sees
+the other side closed. It then holds its pointer clear, starting a few of its
+own cycles later, so that the other side has stopped using the pointer before
+it jumps. The core side opens once the tables are clear and it sees the MAC
+side closed. The MAC side opens once it sees the core side open, and the core
+side reads only after it sees the MAC side open.
+
+.. list-table:: Waits of the hand-over, counted in edges of the side's own clock
+   :header-rows: 1
+
+   * - Register
+     - Side
+     - Rule
+   * - ``open_delay``
+     - MAC
+     - The write pointer is held clear from the 2nd edge after the close to the 1st edge after the next open. The side opens no sooner than the 3rd edge after the close
+   * - ``closing``
+     - MAC
+     - ``read_open_seen`` is held at closed in the 1st and 2nd edges after the close
+   * - ``close_delay``
+     - core
+     - The read pointer is held clear from the 7th edge after the close to the 6th edge after the next open. The side opens no sooner than the 8th edge after the close
+   * - ``write_open_seen``
+     - core
+     - Reads as open during a core reset, so that the core side waits for the MAC side to close
+
+The hand-over is checked on the RTL with SymbiYosys (``make model``, see
+Protocol models). It takes ``fhr_staging_fifo``, ``fhr_reset_sync`` and
+the package as they are, and replaces ``fhr_sync`` and ``fhr_clock_gate`` with
+models. These assumptions hold in the proof:
+
+* There are 2 or 3 core clock edges between two MAC clock edges, in any
+  sequence and at any phase. This covers the nominal ratio of 2.304.
+* Every bit that crosses through ``fhr_sync`` reaches its output 2 or 3 edges
+  after it changes, chosen freely for every bit and every change. A bit can
+  only be caught late when it changed just before the edge, so a Gray pointer
+  is always seen at its old or its new value.
+* Each reset is held for at least 8 edges of each clock, as the interface
+  specification requires, and both are asserted at power-up.
+* ``rx_tvalid``, ``rx_tlast``, ``head_read`` and ``tables_ready`` are free.
+
+The model marks every beat with the session of the write pointer in which it
+was written. A session of a pointer begins with a period in which it is held
+clear. A read session takes the write session that began since the previous
+read session, or else the next one. The lemmas below are proven first, and
+the properties of the slots are proven with them.
+
+.. list-table:: Properties of the hand-over
+   :header-rows: 1
+
+   * - Property
+     - Kind
+     - Depth 12
+     - Depth 4
+   * - The count, the Gray code and the slot of each pointer agree
+     - lemma
+     - proven
+     - proven
+   * - The write pointer never moves while it is held clear, nor the read pointer
+     - lemma
+     - proven
+     - proven
+   * - The two sides are never two sessions apart
+     - lemma
+     - proven
+     - proven
+   * - ``rx_tready`` is low from the 2nd MAC edge of a MAC reset
+     - lemma
+     - proven
+     - proven
+   * - A read takes a beat of its own read session that was not read yet. With both pointers starting at slot 0 this keeps the order
+     - slot
+     - no failure within 60 steps
+     - proven
+   * - A write never overwrites a beat of its own session that was not read yet
+     - slot
+     - no failure within 60 steps
+     - proven
+
+At the design's depth of 12 the lemmas are proven in about 30 seconds, but
+the slot properties were not closed. PDR, taking the lemmas as given, ran for
+37 minutes and showed that no failure exists within 60 steps
+(a step is one core clock edge) before it was stopped. The slot properties are
+therefore proven with the FIFO at a depth of 4, the smallest that the
+requirements accept, where the lemmas are proven in the same run. The
+hand-over logic is the same at every depth. The pointer width and the number
+of slots change, and so does the code. A depth of 4 uses the whole 3-bit Gray
+code, while 12 uses 24 codes from the middle of the 5-bit one. A cover run
+reaches a read after power-up, after a MAC reset and after a core reset, each
+asserted while beats were waiting (steps 33, 65 and 66).
+
+The proof leaves out the contents of the storage, which is tied to zero, and
+the clock gates, whose model is a latch and an AND gate. It does not check
+that the hand-over ends (a stall forever would pass), and it uses no timing of
+the netlist. The ingress slice of the top and the parser are not part of it.
+
+With one line of the core side changed, so that the core side stays open when
+it sees the MAC side closed, the lemma run fails in 20 to 50 seconds.
+After a MAC reset the MAC side clears its write pointer twice while the core
+side keeps its read session, and the session lemma fails after about 65 steps.
+This bad case is kept with the tests, and ``make model`` requires it to fail.
+
+Three other changes pass the whole check at a depth of 4: the core side
+reopening without waiting for ``close_delay``, the MAC side without its
+``closing`` hold, and every synchronizer one stage shorter. The check
+therefore does not show that these margins are needed at the specified
+clocks.
+
+Clock ratio
+~~~~~~~~~~~
+
+The hand-over rests on the ratio of the clocks, not on the order of the
+synchronizer delays. With both clocks free (task ``free``), the lemma run
+fails in 2 seconds, at step 21. In its trace the MAC clock runs faster than
+the core clock. The core side opens and holds its read pointer clear for its
+next 6 edges. In that time the MAC side sees the core side open, opens, takes
+a beat and writes it, and the core side sees both the MAC side open and the
+new write pointer. The core side then reads while its pointer is still held
+clear, so the pointer does not move and the same beat would be read again.
+With the specified clocks this order cannot occur. The first write comes at
+the 5th MAC edge after the core side opens, which is more than 8 core periods
+later, and the core side needs at least 2 more edges to see it.
+
+The first dependence is removed on the core side by letting ``read_active``
+rise only once the read pointer is no longer held clear::
+
+  read_active <= write_open_seen && close_delay[CLOSE_DELAY-2];
+
+This change is not applied, because the partition is signed off and the check
+passes for the specified clocks. With the change, the check with free clocks
+no longer finds that trace. It fails on the session lemma instead, after two
+MAC resets that a much slower core clock does not see between them, and the
+model does not settle whether that order loses a beat.
+
 Modes
 ~~~~~
 
