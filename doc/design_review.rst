@@ -14,7 +14,10 @@ placement of both levels. A covering run marked planned belongs to the first
 full pass, which has not been run. The reference model tests check the
 expected values that the testbench uses, not the design. Items R13 to R16
 came from a later review of the plan, and their runs pass on the RTL of both
-levels.
+levels. Items R17 to R21 came from the review of the plan's revision after the
+first full pass, and their covering runs are named in each row. R10's
+reasoning is superseded by the boundary slices of that revision, as its row
+says.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +150,11 @@ levels.
        top's tree brings the partitions' flops to its own arrival. About
        275 ps of path remains. The tree targets the partitions' internal
        latency.
-     - Trial placement of both levels: port budgets met with ideal clocks,
+     - Superseded. With the boundary slices (R17) the lane and status
+       outputs start at the top's own registers beside the pins, and the
+       route across the die is a register-to-register path of a whole
+       period, so this reasoning no longer applies. Before that: trial
+       placement of both levels: port budgets met with ideal clocks,
        after the partition budgets were raised to include 450 ps of top
        route. Run ``pass2``: the top's tree brings the partitions' registers
        to +52.4 ps of its own at SS. The top's ``lane*`` and ``status_*``
@@ -264,3 +271,56 @@ levels.
        more, each followed by a read-back of the rows and counters.
        ``+test=config``: a message of 20 commands with port 0's traffic
        behind it. Before the fix both cuts failed on an unexpected reply.
+   * - R17
+     - Slices beside their pins do not fit. The margin beside an outer
+       partition is 6 um, about 2.7 um of rows, and a lane slice with its
+       port buffers would fill 87% of a port's 34.56 um band.
+     - serious
+     - The slices stand in the spine's ends, the ingress slices west of the
+       keep-out and the lane slices beside the status port, each in a band
+       of its half of the spine in port order. The pins and their port
+       buffers stay.
+     - Run ``trial7``: every slice's registers within 140.3 um of its
+       pins' centre (limit 150), checked by the floorplan check's
+       ``boundary slices`` item. Port paths after routing: not yet run.
+   * - R18
+     - The allocator's loop is about 21 cells deep and had +1.7 ps at SS on
+       placement's wires with ideal clocks, so any spread between its
+       registers makes it fail.
+     - serious
+     - The head-to-head queue compare is registered a cycle ahead, the lock
+       is checked by the first-beat flag, and the credit counts and locks
+       take a grant one cycle after the grant register, read corrected
+       from registers. Placement repairs to 55 ps of margin. The pipeline
+       model was changed first.
+     - ``make model``. Run ``trial8``: the loop's worst path +18.2 ps at SS
+       after placement, against the 55 ps target (open).
+   * - R19
+     - A region centred in the spine overlaps the keep-out, and the only
+       region tried before made global placement diverge.
+     - moderate
+     - The region lies east of the keep-out, x 160 to 300 um, during global
+       placement only. Small regions diverged again, so the slices are
+       placed in large regions and then moved into their bands.
+     - Run ``trial7``: four attempts recorded. All 7,122 registers of the
+       region's units lie in it, checked by the floorplan check's
+       ``central region`` item.
+   * - R20
+     - Boundary hold is judged through the partition's view, which hid a
+       16.1 ps miss in run ``pass3``, and skew targets at SS alone allow
+       adverse skew at FF.
+     - moderate
+     - Skew targets hold at SS and FF, paths into partition registers are
+       repaired with 20 ps of hold margin at FF, and flat timing is read on
+       the tree stage's database as well as the routed one.
+     - Open: the tree stage and flat timing on run ``trial8``.
+   * - R21
+     - The top's ``cells`` limit goes from 32,000 to 90,000.
+     - moderate
+     - None. The limit stays at twice the corrected planned size of
+       45,000, as for the partition, because the loop's change and
+       synthesis settings can move the count by half. The count is
+       reported against the requirements' estimate of 16,000 and the
+       plan's 45,000.
+     - Run ``trial8``: 53,474 cells at synthesis, of which the slices take
+       12,000 and the allocator 21,450.

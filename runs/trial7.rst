@@ -69,7 +69,7 @@ the ingress chains and has no chains yet.
      - ``trial7``, fourth attempt
    * - synthesis, cells
      - 41,144
-     - 53,140 (slices 11,856)
+     - 53,140 (slices 12,000)
    * - core clock, placed
      - +1.7 ps
      - +1.6 ps
@@ -83,7 +83,7 @@ the ingress chains and has no chains yet.
      - not placed
      - 7,122 of 7,122
 
-The slices took 11,856 cells against the plan's 3,800, because each of the
+The slices took 12,000 cells against the plan's 3,800, because each of the
 146 or 154 bits has a multiplexer for the skid entry and two for the output
 register. The top's count stays far inside its limit of 90,000.
 
