@@ -55,13 +55,13 @@ set_input_delay {*}$outside -max 500 [get_ports status_ready]
 set_input_delay {*}$outside -min 0 [get_ports status_ready]
 
 # Scan chains, at the tester's fifth of the period. Chain 4p is partition p's MAC chain and
-# chain 40 + p holds ingress slice p, so both are timed against port p's MAC clock. Every other
+# chain 42 + p holds ingress slice p, so both are timed against port p's MAC clock. Every other
 # chain is timed against the core clock.
 set mac_chains {}
 for {set p 0} {$p < 8} {incr p} {
   set mac_outside [at_mean_arrival mac${p}_clk]
   set mac_budget [expr {0.2 * $mac_period}]
-  foreach chain [list [expr {4 * $p}] [expr {40 + $p}]] {
+  foreach chain [list [expr {4 * $p}] [expr {42 + $p}]] {
     lappend mac_chains $chain
     set_input_delay {*}$mac_outside -max $mac_budget [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$mac_outside -min 0 [get_ports "scan_in\[$chain\]"]
@@ -71,7 +71,7 @@ for {set p 0} {$p < 8} {incr p} {
 }
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 48} {incr chain} {
+for {set chain 0} {$chain < 50} {incr chain} {
   if {$chain ni $mac_chains} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"

@@ -54,12 +54,12 @@ set_output_delay {*}$outside -min 0 $core_out
 set_input_delay {*}$outside -max $tester_budget $core_in
 set_input_delay {*}$outside -min 0 $core_in
 
-# Scan chains. Chain 4p is partition p's MAC chain and chain 40 + p holds ingress slice p,
+# Scan chains. Chain 4p is partition p's MAC chain and chain 42 + p holds ingress slice p,
 # both on that port's MAC clock.
 set mac_chains {}
 for {set p 0} {$p < 8} {incr p} {
   set mac_outside [at_mean_arrival mac${p}_clk]
-  foreach chain [list [expr {4 * $p}] [expr {40 + $p}]] {
+  foreach chain [list [expr {4 * $p}] [expr {42 + $p}]] {
     lappend mac_chains $chain
     set_input_delay {*}$mac_outside -max $tester_budget [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$mac_outside -min 0 [get_ports "scan_in\[$chain\]"]
@@ -69,7 +69,7 @@ for {set p 0} {$p < 8} {incr p} {
 }
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 48} {incr chain} {
+for {set chain 0} {$chain < 50} {incr chain} {
   if {$chain ni $mac_chains} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"

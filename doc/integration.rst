@@ -165,7 +165,7 @@ partition and 160 mW for the block (estimates).
 Scan
 ----
 
-The block has 48 scan chains, and each of them is on one clock. In the
+The block has 50 scan chains, and each of them is on one clock. In the
 ``shift`` mode, ``scan_en`` and ``test_mode`` are 1 and all clocks run at 100
 MHz. The clock gates take their test enable from ``scan_en``, and
 ``test_mode`` makes each reset synchronizer pass its reset pin straight
@@ -188,17 +188,19 @@ can shift together or one at a time.
      - Partition ``p``, core domain
      - ``core_clk``
      - 1,147 or 1,148
-   * - 39 to 32
+   * - 41 to 32
      - The top, core domain
      - ``core_clk``
-     - 1,195 or 1,196
-   * - ``40+p``
+     - 1,001 or 1,002 (estimate)
+   * - ``42+p``
      - The top, ingress slice of port ``p``
      - ``mac{p}_clk``
      - 149
 
-The partitions' lengths are those of run ``pass3``, and the top's those of the
-placed top of commit ``d93b7fe``, which is not routed yet.
+The partitions' lengths are those of run ``pass3``. The top's ingress chains
+are those of run ``trial8``'s scan stage. Its 10,014 core flops were on eight
+chains there, and the core chains' lengths above are those flops split ten
+ways, which no run has stitched yet.
 
 What is available now
 ---------------------

@@ -97,10 +97,10 @@ Each port ``p`` (0 to 7) has one ingress interface and one lane.
      -
      - Scan shift enable, held at 0 in functional operation
    * - ``scan_in``, ``scan_out``
-     - 48, 48
+     - 50, 50
      - in, out
      -
-     - Scan chains. Bits ``4p+3 : 4p`` belong to partition ``p``. Bits 39 to 32 are the top's chains on ``core_clk``, and bit ``40+p`` is the chain of the ingress slice on ``mac{p}_clk``
+     - Scan chains. Bits ``4p+3 : 4p`` belong to partition ``p``. Bits 41 to 32 are the top's chains on ``core_clk``, and bit ``42+p`` is the chain of the ingress slice on ``mac{p}_clk``
 
 Every handshake follows AXI4-Stream rules. A transfer happens in a cycle in
 which ``tvalid`` and ``tready`` are both high. Once ``tvalid`` is high, the

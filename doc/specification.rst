@@ -802,7 +802,7 @@ tester control of the resets. The two flops of each reset synchronizer have an
 asynchronous clear, for which the kit has no scan flop, so they are on no
 chain.
 
-There are 48 scan chains, four in each partition and 16 in the top. Each
+There are 50 scan chains, four in each partition and 18 in the top. Each
 chain holds the flops of one clock only, so no chain needs a lockup latch,
 and the tester shifts each chain with its own clock. A chain must never end
 on the first stage of a two-flop synchronizer. In the partition each first
@@ -824,11 +824,11 @@ synchronizers are its reset synchronizers, which are on no chain.
      - Partition ``p``, core domain
      - ``core_clk``
      - 1,147 or 1,148 (run ``pass3``)
-   * - 32 to 39
-     - The top's core flops, the lane slices among them, split by position into eight
+   * - 32 to 41
+     - The top's core flops, the lane slices among them, split by position into ten
      - ``core_clk``
-     - 1,195 or 1,196
-   * - ``40+p``
+     - 1,001 or 1,002 (estimate)
+   * - ``42+p``
      - Ingress slice ``u_ingress{p}``
      - ``mac{p}_clk``
      - 149 each
@@ -837,12 +837,12 @@ The top's chains are stitched on the placed database in the scan stage. Each
 chain runs from its ``scan_in`` pin through a buffer, then from ``QN`` to
 ``SI`` of each flop in turn, and through a buffer to its ``scan_out`` pin.
 The kit's scan flop has only ``QN``, so every link inverts. The stage writes
-``scan_chains.txt`` with each chain's clock and its flops in order. The top's
-lengths are those of the scan stage on the placed top of commit ``d93b7fe``
-(9,562 flops on the core clock and 149 in each ingress slice), which is not a
-recorded run. The core chains are within 4 flops of the 1,200 that the
-floorplan check allows. If the top gains more than 38 core flops, chains 32 to
-39 go past that bar unless the top is given more core chains.
+``scan_chains.txt`` with each chain's clock and its flops in order. In run
+``trial8``'s scan stage the top had 10,014 flops on the core clock and 149 in
+each ingress slice. On eight core chains that made 1,251 or 1,252 flops a
+chain, over the 1,200 that the floorplan check allows, so the top has ten
+core chains. Their lengths above are those flops split ten ways, which no run
+has stitched yet.
 
 Floorplan
 ---------
@@ -958,7 +958,7 @@ port is on the east edge between lanes 3 and 4. ``core_clk``, ``core_rst_n``,
 ``test_mode`` and ``scan_en`` are at the centre of the south edge. The scan
 pins of the north row's chains are on the north edge, and those of the south
 row and the top on the south edge. The top's core chains have their pins at
-the south centre. The ingress slices' chains 40 to 47 have theirs in the
+the south centre. The ingress slices' chains 42 to 49 have theirs in the
 westmost channel, between partitions 4 and 5, which leads up to the slices at
 the spine's west end.
 

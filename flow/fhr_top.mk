@@ -177,7 +177,7 @@ top-handoff-views: top-finish
 
 .PHONY: top-scan-shift top-scan-shift-selftest
 
-# Shift a pattern through the top's own chains 32 to 47, each with its own clock, with the partitions as
+# Shift a pattern through the top's own chains 32 to 49, each with its own clock, with the partitions as
 # black boxes, and check the partitions' chains from port to partition pin. Another database can be given
 # with TOP_SCAN_DB.
 TOP_SCAN_DB ?= $(TOP_BUILD)/final.odb
@@ -187,7 +187,7 @@ else
 top-scan-shift: top-finish
 endif
 	cd $(FLOW_ROOT) && python3 scripts/scan_shift_sim.py --odb $(TOP_SCAN_DB) --top fhr_top \
-	  --first-chain 32 --chains 16 --partition fhr_port --lef $(PORT_VIEWS)/fhr_port.lef \
+	  --first-chain 32 --chains 18 --partition fhr_port --lef $(PORT_VIEWS)/fhr_port.lef \
 	  --manifest $(TOP_BUILD)/scan_chains.txt --work build/scan_shift/fhr_top
 
 # The bad case feeds one partition chain through a NAND gate and leaves another unconnected at the

@@ -40,7 +40,7 @@ package fhr_pkg;
 
   // Scan chains
   localparam int PORT_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int TOP_SCAN_CHAINS = 18;
   localparam int SCAN_CHAINS = PORTS * PORT_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
 endpackage

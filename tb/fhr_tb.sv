@@ -1890,8 +1890,8 @@ module fhr_tb;
   // Test inputs
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [47:0] scan_in = '0;
-  logic [47:0] scan_out;
+  logic [fhr_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [fhr_pkg::SCAN_CHAINS-1:0] scan_out;
 
   fhr_top dut (
     .mac0_clk     (mac_clk[0]),

@@ -182,17 +182,17 @@ dict for {index inst} $partitions {
 
 # Place the core clock, reset and test pins at the south centre, with the spine's own chains beside them
 set pins {}
-for {set chain 32} {$chain < 40} {incr chain} { lappend pins "scan_in\[$chain\]" }
+for {set chain 32} {$chain < 42} {incr chain} { lappend pins "scan_in\[$chain\]" }
 lappend pins core_clk core_rst_n test_mode scan_en
-for {set chain 32} {$chain < 40} {incr chain} { lappend pins "scan_out\[$chain\]" }
+for {set chain 32} {$chain < 42} {incr chain} { lappend pins "scan_out\[$chain\]" }
 set centre [expr {$die_width / 2.0}]
 place_group south M5 $pins [expr {$centre - 4.5}] [expr {$centre + 4.5}]
 
-# Place the ingress slices' chains 40 to 47 in the westmost south channel, between u_port4 and u_port5,
+# Place the ingress slices' chains 42 to 49 in the westmost south channel, between u_port4 and u_port5,
 # which leads up to the slices at the spine's west end
 set pins {}
-for {set chain 40} {$chain < 48} {incr chain} { lappend pins "scan_in\[$chain\]" }
-for {set chain 40} {$chain < 48} {incr chain} { lappend pins "scan_out\[$chain\]" }
+for {set chain 42} {$chain < 50} {incr chain} { lappend pins "scan_in\[$chain\]" }
+for {set chain 42} {$chain < 50} {incr chain} { lappend pins "scan_out\[$chain\]" }
 set channel_west [ord::dbu_to_microns [[[dict get $partitions 4] getBBox] xMax]]
 set channel_east [ord::dbu_to_microns [[[dict get $partitions 5] getBBox] xMin]]
 place_group south M5 $pins [expr {$channel_west + 1.0}] [expr {$channel_east - 1.0}]

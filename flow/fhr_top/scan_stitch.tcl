@@ -16,8 +16,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set units_per_micron [$block getDbUnitsPerMicron]
 
-# Sort the scan flops by clock: the core clock's go on chains 32 to 39, and port p's MAC clock
-# takes ingress slice p's flops on chain 40 + p
+# Sort the scan flops by clock: the core clock's go on chains 32 to 41, and port p's MAC clock
+# takes ingress slice p's flops on chain 42 + p
 set clocks [list core_clk]
 for {set p 0} {$p < 8} {incr p} {
   lappend clocks mac${p}_clk
@@ -123,7 +123,7 @@ puts "scan: the partitions' 32 chains reach the top's ports"
 
 # Remove the tie cell that synthesis shares among the top's scan outputs, and give each output a net of its own
 set top_chains {}
-for {set chain 32} {$chain < 48} {incr chain} {
+for {set chain 32} {$chain < 50} {incr chain} {
   lappend top_chains $chain
 }
 set ties {}
@@ -148,18 +148,20 @@ foreach port $top_chains {
 }
 puts "scan: [dict size $ties] tie cells removed from the top's scan outputs"
 
-# Split the core flops into eight chains by x, each with an eighth of them, and give each ingress
-# slice a chain of its own
+# Split the core flops into ten chains by x, each with a tenth of them, and give each ingress slice a
+# chain of its own. Eight core chains held 1,252 flops each once the allocator's loop was cut.
 set flops [lsort -integer -index 0 [dict get $flops_of core_clk]]
 set groups {}
 set chain_clocks {}
-for {set k 0} {$k < 8} {incr k} {
-  lappend groups [lrange $flops [expr {$k * [llength $flops] / 8}] [expr {($k + 1) * [llength $flops] / 8 - 1}]]
+set core_chains 10
+for {set k 0} {$k < $core_chains} {incr k} {
+  lappend groups [lrange $flops [expr {$k * [llength $flops] / $core_chains}] \
+    [expr {($k + 1) * [llength $flops] / $core_chains - 1}]]
   lappend chain_clocks core_clk
 }
 for {set p 0} {$p < 8} {incr p} {
   if {![llength [dict get $flops_of mac${p}_clk]]} {
-    error "no scan flops on mac${p}_clk for chain [expr {40 + $p}]"
+    error "no scan flops on mac${p}_clk for chain [expr {42 + $p}]"
   }
   lappend groups [dict get $flops_of mac${p}_clk]
   lappend chain_clocks mac${p}_clk
