@@ -130,6 +130,16 @@ only, every slack that includes an SRAM path is an estimate.
      - 0
      - not routed (7,952 router violations at 90% of the second pass when stopped)
      - 41,144 synthesized, 51,538 after the tree (2,617 hold buffers), 52,254 at global route
+   * - ``trial7``, 4 threads, partition views of ``pass4``
+     - ``d93b7fe`` to ``5294fdd``
+     - ``fhr_top``
+     - placement, four attempts (the first three stopped or failed)
+     - +1.6 core placed, +612.3 worst MAC
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 53,140 synthesized
 
 Records
 -------
@@ -161,3 +171,5 @@ Records
      - the input buffer's carrier code, port drive, the status port's place and fanout trees at the top, and what remains in the top's clock tree
    * - `Top electrical limits, trial <trial_electrical.rst>`_
      - the global-route stage's slew margin, its repair after hold repair, and a slew limit on the partitions' inputs
+   * - `Top placement regions, trial <trial7.rst>`_
+     - the allocator's region east of the keep-out during global placement, the slices moved into bands at the spine's ends, and the legalizer's reach
