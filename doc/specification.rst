@@ -1242,6 +1242,167 @@ The top's worst core path runs from an input buffer's head carrier through
 the allocator's eligibility and grant logic to a lock owner register, 21
 cells deep. No hold analysis has been run.
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's core clock is built in two sessions of the tree stage. A trunk of
+BUFx16f buffers, one at the ``core_clk`` port and one every 100 um, runs
+north to the spine's centre line. From its end three branches start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Sinks
+     - Built by
+   * - Central
+     - input buffers, allocator, hold registers, crossbar, latency monitor,
+       configuration decoder and the remaining top registers
+     - the tree builder, from a BUFx12 root at the trunk's end
+   * - East
+     - lane slices ``u_lane*`` and the status port
+     - the tree builder, from its own BUFx12 root at the trunk's end
+   * - Partitions
+     - the eight ``core_clk`` pins
+     - an H of BUFx24 buffers: one per row on the spine's edge, one per pair
+       of partitions, each wire of a level the same length
+
+The trunk and the branch roots carry a non-default rule (``clock_trunk``) of
+double width and double spacing on M6 and M7. The tree builder's own nets
+keep its default rule.
+
+Each clock gate is taken off the clock before the tree is built and placed
+at the centre of the registers that it drives. Once the branch is built, the
+gate is hung two levels above the branch's leaf nearest to it, and the
+second session builds the tree behind each gate. A gate whose registers
+then clock more than 25 ps after the ungated registers' median at SS moves
+one level up, at most twice.
+
+The second session then balances the top's registers at SS. Going down
+each branch from its root, a sub-tree whose registers all clock more than
+25 ps before the latest register gets a BUFx4 in front of it for every
+40 ps that it is early. This repeats for at most ten passes. Because a
+buffer moves its registers by about 35 to 40 ps, a sub-tree less than 25 ps
+early is left alone.
+
+A partition's registers are taken to clock at its pin's arrival plus the
+middle of the shortest and longest clock path in its timing view
+(``min_clock_tree_path`` and ``max_clock_tree_path`` of ``core_clk``). The
+views of run ``pass4`` give these paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pin
+     - SS
+     - FF
+   * - ``core_clk``
+     - 218.6 to 304.4 ps (middle 261.5 ps)
+     - 117.3 to 164.5 ps (middle 140.9 ps)
+   * - ``mac_clk``
+     - 190.1 to 224.1 ps (middle 207.1 ps)
+     - 103.2 to 120.4 ps (middle 111.8 ps)
+
+Each partition pin is delayed a BUFx4 at a time (an HB4xp67 while it is more
+than 100 ps early) while its registers clock more than 20 ps before the mean
+of the top's registers at SS. If every
+partition is more than 30 ps late, both top branches are delayed instead.
+
+Each MAC clock is split at its port into the ingress slice ``u_ingress{p}``,
+which gets its own root and tree, and partition p's ``mac_clk`` pin. The
+early side is delayed while the partition's registers and the slice's
+registers clock more than 40 ps apart at SS. A buffer in front of the
+partition's pin drives the long wire to it and moved the pin by about 90 ps,
+so a tighter bound would only make the two sides take turns.
+
+Targets
+^^^^^^^
+
+These hold at SS and at FF on extracted wires. ``make clock-spread`` reads
+them on the tree stage's database (``CLOCK_SPREAD_DB`` and
+``CLOCK_SPREAD_SPEF`` name another database and its parasitics) and fails
+when one is missed or a file is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Target
+   * - Registers of the central region
+     - within 15 ps of each other
+   * - All top registers on ``core_clk``
+     - within 50 ps of each other
+   * - Each partition's registers (pin plus the view's middle)
+     - within 30 ps of the top registers' mean
+   * - Partition p's registers against ``u_ingress{p}``
+     - within 50 ps
+   * - Insertion (latest top register, or a partition pin plus the view's
+       longest path)
+     - under 500 ps
+
+Results
+^^^^^^^
+
+The stages were run on a placed copy of the top at commit ``d93b7fe``, with
+the slices and the partition views of run ``pass4``. Its scan stitching
+stopped at the ingress slices' flops, which are not on ``core_clk``, so the
+tree stage read the placed database. The figures are on placement's estimate
+of the wires, after hold repair, as ``make clock-spread`` reads them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS
+     - FF
+   * - Central region registers (7,065)
+     - 701.4 to 784.2 ps, spread 82.8 ps
+     - 394.5 to 453.2 ps, spread 58.7 ps
+   * - All top registers on ``core_clk`` (9,564)
+     - spread 82.8 ps, mean 764.1 ps
+     - spread 58.7 ps, mean 427.1 ps
+   * - Partitions against the top's mean
+     - +23.3 to +25.9 ps
+     - +18.1 to +19.8 ps
+   * - Partition p against ``u_ingress{p}``
+     - +1.8 to +30.0 ps
+     - +0.7 to +14.7 ps
+   * - Insertion
+     - 832.8 ps
+     - 470.6 ps
+
+On the scanned top of run ``pass4`` (without slices) the same stages gave,
+before hold repair, top registers from 696.3 to 751.9 ps at SS (55.5 ps) and
+from 391.4 to 434.9 ps at FF (43.4 ps), with the partitions +9.2 to +11.2 ps
+from the top's mean at SS and +20.1 to +21.5 ps at FF. Its hold repair
+was stopped after about 7 minutes, at -121.8 ps on ``u_port7/scan_in[0]``.
+
+Global route of the slices' database stops before routing (GRT-0042,
+``scan_in[40]`` has no shape on a routing layer), so it has no routed
+figures. The partitions and the MAC clocks meet their targets, and the
+spread and the insertion at SS do not. The trunk reaches the partitions' pins at about
+370 ps at SS, so their registers clock at about 630 ps, and the top's
+registers must follow them. The tree builder's branch of six levels and the
+gates put the latest top register at about 740 ps before balancing, and the
+balance only delays. A sub-tree whose own registers spread over more than
+25 ps can't be evened out by delaying it whole, and that leaves the 82.8 ps.
+The first partition delay (an HB4xp67 for a pin 100 ps early) moved the pins
+by 157 ps, so both top branches were delayed once more, by about 30 ps.
+
+Hold into the partitions
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Paths into a partition's pins are repaired for hold with at least 20 ps of
+margin at FF, while every other path keeps the flow's 12 ps. The tree stage
+sets a hold uncertainty of 16 ps (with the setup figure of 33 ps) on the
+partitions' ``core_clk`` and ``mac_clk`` pins for its own repair and removes
+it afterwards. The sign-off constraints do not change. In OpenROAD a pin's
+hold uncertainty replaces the clock's 8 ps rather than adding to it: the
+worst path into the partitions at FF went from +2.4 ps to -5.6 ps when the
+16 ps was set. After repair it has +23.2 ps at FF (``u_port4/xbo_data[56]``)
+with the clock's own uncertainty, and the worst hold path anywhere has
++12.2 ps.
+
 Budgets
 -------
 

@@ -3,7 +3,7 @@
 CHECK_LOGS := build/checks/logs
 
 .PHONY: four-state four-state-selftest vt-share vt-share-selftest flat-timing flat-timing-selftest \
-  scan-shift-clock-selftest
+  scan-shift-clock-selftest clock-spread clock-spread-selftest
 
 # Reset of the whole router in four states, with no traffic
 four-state:
@@ -81,3 +81,33 @@ scan-shift-clock-selftest: platform
 	grep -q 'chain 0: PASS, 2 flops on mac0_clk' $(SCAN_CLOCK_LOG)
 	grep -q 'chain 3: PASS, 2 flops on core_clk' $(SCAN_CLOCK_LOG)
 	@echo "scan-shift-clock-selftest: the simulation failed both chains off their clocks and passed the rest, as it must"
+
+# Clock spread of the top's and the partitions' registers on the tree stage's database, or on another
+# with CLOCK_SPREAD_DB, and CLOCK_SPREAD_SPEF for extracted wires
+CLOCK_SPREAD_DB ?= build/fhr_top/6_cts.odb
+CLOCK_SPREAD_SPEF ?=
+CLOCK_SPREAD_VIEWS ?= build/fhr_top/views
+
+clock-spread: platform
+	python3 scripts/clock_spread.py --odb $(CLOCK_SPREAD_DB) $(if $(CLOCK_SPREAD_SPEF),--spef $(CLOCK_SPREAD_SPEF)) \
+	  --views $(CLOCK_SPREAD_VIEWS) --threads $(NUM_CORES) --work build/clock_spread/fhr_top
+
+# The bad case clocks one central register three buffers after the other, and the check must fail it.
+# Without the partition's views it must fail as well.
+CLOCK_SPREAD_CASE = python3 scripts/clock_spread.py --def tests/cases/clock_spread_skewed.def \
+  --lef build/platform/asap7/lef/asap7_tech_1x_201209.lef build/platform/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  tests/cases/scan_shift_case_partition.lef --partition scan_case_partition --partitions 1 \
+  --sdc tests/cases/clock_spread_case.sdc
+
+clock-spread-selftest: platform
+	mkdir -p $(CHECK_LOGS)
+	if $(CLOCK_SPREAD_CASE) --views tests/cases --work build/clock_spread/selftest \
+	  > $(CHECK_LOGS)/clock-spread-selftest.log; then status=0; else status=$$?; fi; \
+	  cat $(CHECK_LOGS)/clock-spread-selftest.log; test $$status -eq 1
+	grep -q 'central region registers: 2 pins, .* FAIL' $(CHECK_LOGS)/clock-spread-selftest.log
+	grep -q 'FAIL: a spread is over its target' $(CHECK_LOGS)/clock-spread-selftest.log
+	if $(CLOCK_SPREAD_CASE) --views build/clock_spread/no_views --work build/clock_spread/selftest_views \
+	  > $(CHECK_LOGS)/clock-spread-selftest-views.log; then status=0; else status=$$?; fi; \
+	  cat $(CHECK_LOGS)/clock-spread-selftest-views.log; test $$status -eq 2
+	grep -q "FAIL: can't measure: .*scan_case_partition_slow.lib not found" $(CHECK_LOGS)/clock-spread-selftest-views.log
+	@echo "clock-spread-selftest: the skewed case and the one without views both failed, as they must"

@@ -1,4 +1,4 @@
-# Top clock tree, registers
+# Top clock tree, trunk and branches
 
 source $::env(FLOW_ROOT)/flow/common/session.tcl
 source $::env(FLOW_ROOT)/flow/fhr_top/corners.tcl
@@ -7,20 +7,253 @@ open_top_corners $build/5_scan.odb
 estimate_parasitics -placement
 report_corners "Placed, ideal clocks"
 
-# Take the partitions' core clock pins off the net, so that the tree builder builds the registers'
-# tree alone. With the partitions on it, it put them and the clock gates on one macro tree with
-# 300 um wires, and delayed the registers to over 800 ps to match it.
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fhr_port"} {
-    [$inst findITerm core_clk] disconnect
+set units [$block getDbUnitsPerMicron]
+set trunk_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set row_cell [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+set branch_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+
+proc is_register {master} {
+  return [expr {[string match SDF* $master] || [string match DFF* $master]}]
+}
+
+# Core clock branch of a top register: the lane slices and the status port stand at the east end
+proc core_branch {name} {
+  if {[regexp {^(u_lane[0-9]+|u_status_port)/} $name]} {
+    return east
+  }
+  return central
+}
+
+proc place_cell {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc new_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  place_cell $inst $x $y
+  return $net
+}
+
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Take the partitions' core clock pins and the clock gates off the port's net, and sort the
+# registers into the central and east branches
+set port_net [$block findNet core_clk]
+set partition_pins {}
+set gates {}
+set sinks [dict create central {} east {}]
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "fhr_port"} {
+    lappend partition_pins $iterm
+  } elseif {[string match ICG* $master]} {
+    lappend gates $inst
+  } else {
+    dict lappend sinks [core_branch [$inst getName]] $iterm
+  }
+  $iterm disconnect
+}
+puts [format "Core clock sinks: %d central, %d east, %d clock gates, %d partition pins" \
+  [llength [dict get $sinks central]] [llength [dict get $sinks east]] [llength $gates] [llength $partition_pins]]
+
+# Stand each clock gate at the centre of the registers that it drives
+foreach gate $gates {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [centre_of $loads] x y
+  place_cell $gate $x $y
+}
+
+# Run the trunk from the clock port to the spine's centre line, level with the middle of the central
+# registers, with a BUFx16f at the port and one every 100 um after it. The last one drives the
+# branches' roots, halfway between the two rows of partition pins.
+set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[[$block getCoreArea] yMin] + $units}]
+lassign [centre_of [dict get $sinks central]] centre_x
+lassign [centre_of $partition_pins] pins_x centre_y
+set length [expr {abs($centre_x - $port_x) + abs($centre_y - $port_y)}]
+set stages [expr {max(1, int(ceil($length / (100.0 * $units))))}]
+set trunk $port_net
+for {set stage 0} {$stage <= $stages} {incr stage} {
+  set fraction [expr {double($stage) / $stages}]
+  set x [expr {$port_x + $fraction * ($centre_x - $port_x)}]
+  set y [expr {$port_y + $fraction * ($centre_y - $port_y)}]
+  set trunk [new_buffer clock_trunk_$stage $trunk_cell $trunk $x $y]
+}
+puts [format "Trunk: %d buffers over %.0f um" [expr {$stages + 1}] [expr {$length / $units}]]
+
+# Root the central and east branches at the trunk's end
+foreach branch {central east} {
+  set net [new_buffer ${branch}_clock $branch_cell $trunk $centre_x $centre_y]
+  foreach iterm [dict get $sinks $branch] {
+    $iterm connect $net
   }
 }
 
-# Build the registers' tree from RVT buffers, with clock wires estimated on M5 where the trunks run
+# Drive the partitions' pins through an H from the trunk's end: a buffer per row on the spine's
+# edge, and one per pair of partitions that drives their two pins, so that every wire of a level
+# has the same length. It has no root of its own, because the partitions' registers clock 218 to
+# 304 ps after the pin at SS and the pins must be reached that much before the top's registers.
+set rows [dict create]
+foreach iterm $partition_pins {
+  lassign [$iterm getAvgXY] found x y
+  dict lappend rows [expr {$y > $centre_y ? "north" : "south"}] $iterm
+}
+dict for {row pins} $rows {
+  set pins [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+  }}} $pins]
+  lassign [centre_of $pins] row_x row_y
+  set row_y [expr {$row_y + ($row eq "north" ? -3 : 3) * $units}]
+  set row_net [new_buffer partition_row_$row $row_cell $trunk $row_x $row_y]
+  for {set first 0} {$first < [llength $pins]} {incr first 2} {
+    set pair [lrange $pins $first [expr {$first + 1}]]
+    lassign [centre_of $pair] pair_x
+    set net [new_buffer partition_pair_${row}_[expr {$first / 2}] $row_cell $row_net $pair_x $row_y]
+    foreach iterm $pair {
+      $iterm connect $net
+    }
+  }
+}
+
+# Split each MAC clock into the ingress slice's registers and the partition's pin, each with a root
+# of its own, so that the later session can delay either side
+set mac_nets {}
+for {set p 0} {$p < 8} {incr p} {
+  set net [$block findNet mac${p}_clk]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $registers]} continue
+  lassign [centre_of $registers] x y
+  foreach iterm $registers {
+    $iterm disconnect
+  }
+  set slice_net [new_buffer mac${p}_slice_clock $branch_cell $net $x $y]
+  foreach iterm $registers {
+    $iterm connect $slice_net
+  }
+  lappend mac_nets mac${p}_slice_clock
+}
+
+# Build the branches' trees from RVT buffers, with clock wires estimated on M5. The long-wire repair
+# would take LVT buffers otherwise.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -repair_clock_nets
+set_dont_use [get_lib_cells BUF*_ASAP7_75t_L]
+clock_tree_synthesis -clk_nets [list central_clock east_clock {*}$mac_nets] -root_buf BUFx12_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -sink_clustering_enable \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 60 -repair_clock_nets
+unset_dont_use [get_lib_cells BUF*_ASAP7_75t_L]
+
+# Follow a clock net through the tree's buffers to the nets that drive registers
+proc register_leaf_nets {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next_nets {}
+    foreach net $nets {
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master]} {
+          set output [[[$iterm getInst] findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next_nets $output
+          }
+        } elseif {[is_register $master]} {
+          set leaf 1
+        }
+      }
+      if {$leaf} {
+        lappend leaves $net
+      }
+    }
+    set nets $next_nets
+  }
+  return $leaves
+}
+
+proc net_above {net} {
+  if {[regexp {^(central|east)_clock$} [$net getName]]} {
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return $net
+}
+
+# Hang each clock gate two levels above the nearest leaf of its registers' branch, so that the gate
+# and its own small tree take the place of the two buffer levels that the ungated registers pass
+set leaves [dict create]
+foreach branch {central east} {
+  dict set leaves $branch [register_leaf_nets [$block findNet ${branch}_clock]]
+}
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set branch central
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      set branch [core_branch [[$iterm getInst] getName]]
+      break
+    }
+  }
+  lassign [[$gate findITerm CLK] getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach net [dict get $leaves $branch] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  [$gate findITerm CLK] connect [net_above [net_above $best]]
+}
+
+# Route the trunk and the branch roots on M6 and M7 at double width and spacing
+create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+foreach net [$block getNets] {
+  if {[regexp {^(clock_trunk_[0-9]+|central_clock|east_clock|partition_(row|pair)_.*)$} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+
 detailed_placement
 check_placement -verbose
 

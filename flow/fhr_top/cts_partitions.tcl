@@ -1,108 +1,363 @@
-# Top clock tree, partitions
+# Top clock tree, gated trees, balance and hold
 
 source $::env(FLOW_ROOT)/flow/common/session.tcl
 source $::env(FLOW_ROOT)/flow/fhr_top/corners.tcl
 set build $::env(TOP_BUILD)
 open_top_corners $build/6_1_cts.odb 1
 
-# Read the partition's own insertion, pin to registers, from its slow view
-set stream [open $::env(PORT_VIEWS)/fhr_port_slow.lib]
-set view [read $stream]
-close $stream
-if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view -> insertion]} {
-  error "no max_clock_tree_path on core_clk in the partition's slow view"
+# Read the partition's own insertion at each corner, pin to registers, from its views. The partition's
+# registers are taken to clock at the middle of the view's shortest and longest clock path.
+proc view_insertion {corner pin} {
+  set stream [open $::env(PORT_VIEWS)/fhr_port_$corner.lib]
+  set view [read $stream]
+  close $stream
+  set times {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern "pin\\(\"$pin\"\\).*?timing_type : $type;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)"
+    if {![regexp $pattern $view -> time]} {
+      error "no $type on $pin in the partition's $corner view"
+    }
+    lappend times $time
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
-puts [format "Partition insertion from its slow view: %.1f ps" $insertion]
+set insertion [dict create]
+foreach corner {slow fast} {
+  foreach pin {core_clk mac_clk} {
+    dict set insertion $corner $pin [view_insertion $corner $pin]
+  }
+  puts [format "Partition insertion at %s: core_clk %.1f ps, mac_clk %.1f ps" $corner \
+    [dict get $insertion $corner core_clk] [dict get $insertion $corner mac_clk]]
+}
 
-# Give the partitions a branch of their own: a root buffer beside the clock port, and a tree below it
-# that the tree builder balances across the eight pins. This session builds nothing else, because a
-# second tree in one session stops the builder (CTS-0065).
+# Build the trees behind the clock gates without dummy loads: in run trial4 the tree builder crashed
+# in placeDummyCell in a second session until it was given -dont_use_dummy_load.
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set port_net [$block findNet core_clk]
-set register_roots {}
-foreach iterm [$port_net getITerms] {
-  lappend register_roots [$iterm getName]
-}
-set port_box [[lindex [$port_net getBTerms] 0] getBBox]
-set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set root_y [expr {[[$block getDieArea] yMin] + 2 * $units}]
-set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] partition_clock_root]
-set branch [odb::dbNet_create $block partition_clock]
-$branch setSigType CLOCK
-[$root findITerm A] connect $port_net
-[$root findITerm Y] connect $branch
-$root setLocation $root_x $root_y
-$root setPlacementStatus PLACED
+set gated {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fhr_port"} {
-    [$inst findITerm core_clk] connect $branch
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 2} {
+      lappend gated [$net getName]
+    }
   }
 }
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets partition_clock -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -no_insertion_delay -repair_clock_nets
+clock_tree_synthesis -clk_nets [join $gated " "] -root_buf BUFx12_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -no_insertion_delay -repair_clock_nets \
+  -dont_use_dummy_load
 detailed_placement
 estimate_parasitics -placement
 
-# Delay the early side a buffer at a time while the partitions' registers (pin arrival plus the
-# view's insertion) and the top's registers are more than 10 ps apart at SS. Each delay buffer stands
-# beside the root that it drives, so that a step is one buffer's delay and not a long wire's: placed at
-# the clock port, the first step moved the offset by 115 ps and left it at +52 ps. A buffer that
-# overshoots is taken out again.
-proc partition_offset {insertion} {
-  sta::worst_slack_cmd max
+# Latest rising clock arrival at a pin, at one corner
+proc pin_arrival {pin corner} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) } [$path tag] -> path_corner] && $path_corner eq $corner} {
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Clock pins of the top's core clock registers, by the net that drives them
+proc core_leaves {} {
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {!([string match SDF* $master] || [string match DFF* $master])} continue
+    if {[string match u_ingress* [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    dict lappend leaves [$net getName] [$inst getName]/CLK
+  }
+  return $leaves
+}
+
+proc leaf_arrivals {leaves corner} {
+  set arrivals [dict create]
+  dict for {net pins} $leaves {
+    dict set arrivals $net [mean [lmap pin $pins {pin_arrival [sta::find_pin $pin] $corner}]]
+  }
+  return $arrivals
+}
+
+proc top_mean {corner} {
   set times {}
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fhr_port" *] -filter "name == core_clk"] {
-    lappend times [get_property $pin arrival_max_rise]
+  dict for {net pins} [core_leaves] {
+    foreach pin $pins {
+      lappend times [pin_arrival [sta::find_pin $pin] $corner]
+    }
   }
-  set pins [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  return [expr {$pins + $insertion - [mean_clock_arrival core_clk slow]}]
+  return [mean $times]
 }
-proc pins_centre {pins} {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    set box [[[ord::get_db_block] findITerm $pin] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+# Put a delay buffer in front of some loads of a net. Names are looked up as they stand, since many
+# hold brackets that a pattern would read as a bus. A single pin that is far early gets a hold buffer,
+# which is slower.
+proc delay_loads {net loads name {early 0}} {
+  set loads [lmap load $loads {sta::find_pin $load}]
+  set cell BUFx4_ASAP7_75t_R
+  if {[llength $loads] == 1 && $early > 100.0} {
+    set cell HB4xp67_ASAP7_75t_R
   }
-  set count [llength $pins]
-  return [list [ord::dbu_to_microns [expr {$x / $count}]] [expr {[ord::dbu_to_microns [expr {$y / $count}]] + 1.0}]]
+  set buffer [insert_buffer -buffer_cell $cell -net [sta::find_net $net] -load_pins $loads -buffer_name $name]
+  return [get_full_name $buffer]
 }
-set delays 0
-set offset [partition_offset $insertion]
-puts [format "Partitions' registers %+.1f ps from the top's registers at SS" $offset]
-while {abs($offset) > 10.0 && $delays < 16} {
-  if {$offset < 0} {
-    set loads [list [[$root findITerm A] getName]]
-    set net [[[$root findITerm A] getNet] getName]
-    set name partition_clock_delay
-  } else {
-    set loads $register_roots
-    set net [[[[ord::get_db_block] findITerm [lindex $register_roots 0]] getNet] getName]
-    set name register_clock_delay
+unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
+
+# Move each clock gate one level up its branch while its registers clock more than 25 ps after the
+# free registers' median at SS, since the gate and its own tree are slower than the two levels
+# that it was hung above
+proc gate_registers {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [$inst getName]/CLK
+      }
+    }
   }
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins $loads -buffer_name $name \
-    -location [pins_centre $loads]]
-  set buffer_name [get_full_name $buffer]
+  return $pins
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  sta::worst_slack_cmd max
+  set gated_pins {}
+  set gate_times [dict create]
+  foreach gate $gates {
+    set pins [gate_registers $gate]
+    lappend gated_pins {*}$pins
+    if {[llength $pins]} {
+      dict set gate_times [$gate getName] [mean [lmap pin $pins {pin_arrival [sta::find_pin $pin] slow}]]
+    }
+  }
+  set free {}
+  dict for {net pins} [core_leaves] {
+    foreach pin $pins {
+      if {$pin ni $gated_pins} {
+        lappend free [pin_arrival [sta::find_pin $pin] slow]
+      }
+    }
+  }
+  set free [lsort -real $free]
+  set median [lindex $free [expr {[llength $free] / 2}]]
+  set moved 0
+  dict for {name time} $gate_times {
+    if {$time - $median <= 25.0} continue
+    set gate [$block findInst $name]
+    set clock [[$gate findITerm CLK] getNet]
+    set above $clock
+    foreach iterm [$clock getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set above [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$above eq $clock || [regexp {^clock_trunk} [$above getName]]} continue
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $above
+    incr moved
+  }
+  puts [format "Gate pass %d: free registers' median %.1f ps at SS, gated from %.1f to %.1f ps, %d gates moved up" \
+    $pass $median [tcl::mathfunc::min {*}[dict values $gate_times]] [tcl::mathfunc::max {*}[dict values $gate_times]] $moved]
+  if {!$moved} break
   estimate_parasitics -placement
-  set previous $offset
-  set offset [partition_offset $insertion]
-  if {abs($offset) >= abs($previous)} {
-    remove_buffers [list $buffer_name]
-    estimate_parasitics -placement
-    set offset [partition_offset $insertion]
-    puts [format "  took out %s, which overshot: %+.1f ps" $buffer_name $offset]
-    break
-  }
-  if {$previous > 0} {
-    set register_roots [list [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]]
-  }
-  incr delays
-  puts [format "  delayed the %s by %s: %+.1f ps" [expr {$previous < 0 ? "partitions" : "registers"}] $buffer_name $offset]
 }
-puts [format "Partitions' registers %+.1f ps from the top's registers at SS, after %d delay buffers" $offset $delays]
+
+# Latest register arrival below a clock net at SS, through buffers and clock gates
+proc latest_below {net} {
+  set name [$net getName]
+  if {[dict exists $::latest_memo $name]} {
+    return [dict get $::latest_memo $name]
+  }
+  set latest ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set time ""
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      if {$output ne "NULL"} {
+        set time [latest_below $output]
+      }
+    } elseif {[dict exists $::register_times [$inst getName]/CLK]} {
+      set time [dict get $::register_times [$inst getName]/CLK]
+    }
+    if {$time ne "" && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  dict set ::latest_memo $name $latest
+  return $latest
+}
+
+# Delay every branch below a net whose registers all clock more than 25 ps before the target, as
+# high in the tree as it can go, with a buffer for each 40 ps that it is early, and go down into the
+# others
+proc balance_below {net target} {
+  set delayed 0
+  set direct {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      if {$output eq "NULL"} continue
+      set latest [latest_below $output]
+      if {$latest eq ""} continue
+      if {$target - $latest > 25.0} {
+        for {set count 0} {$count < max(1, int(($target - $latest - 5.0) / 40.0))} {incr count} {
+          delay_loads [[$iterm getNet] getName] [list [$iterm getName]] clock_delay
+          incr delayed
+        }
+      } else {
+        incr delayed [balance_below $output $target]
+      }
+    } elseif {[dict exists $::register_times [$inst getName]/CLK]} {
+      lappend direct [$inst getName]/CLK
+    }
+  }
+  if {[llength $direct]} {
+    set latest [tcl::mathfunc::max {*}[lmap pin $direct {dict get $::register_times $pin}]]
+    if {$target - $latest > 25.0} {
+      delay_loads [$net getName] $direct leaf_delay
+      incr delayed
+    }
+  }
+  return $delayed
+}
+
+# Balance the top's registers at SS against the latest one. A delay buffer adds about 30 to 40 ps,
+# so a branch within 25 ps of the target is left as it is. The target stays where the first pass
+# set it, since a branch that overshoots would otherwise raise it pass after pass.
+set target ""
+for {set pass 1} {$pass <= 10} {incr pass} {
+  sta::worst_slack_cmd max
+  set ::register_times [dict create]
+  dict for {net pins} [core_leaves] {
+    foreach pin $pins {
+      dict set ::register_times $pin [pin_arrival [sta::find_pin $pin] slow]
+    }
+  }
+  set times [dict values $::register_times]
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}$times]
+  }
+  set ::latest_memo [dict create]
+  set delayed 0
+  foreach branch {central east} {
+    incr delayed [balance_below [$block findNet ${branch}_clock] $target]
+  }
+  puts [format "Balance pass %d: registers from %.1f to %.1f ps at SS, target %.1f ps, %d delay buffers" $pass \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target $delayed]
+  if {!$delayed} break
+  estimate_parasitics -placement
+}
+
+# Partition registers' arrival, clock pin plus the view's insertion, less the top's registers' mean
+proc partition_offsets {corner pin insertion} {
+  sta::worst_slack_cmd max
+  set offsets [dict create]
+  set reference [top_mean $corner]
+  foreach partition [get_cells -filter "ref_name == fhr_port" *] {
+    set name [get_full_name $partition]
+    set time [pin_arrival [get_pins $name/$pin] $corner]
+    dict set offsets $name [expr {$time + [dict get $insertion $corner $pin] - $reference}]
+  }
+  return $offsets
+}
+
+# Delay each partition's core clock pin while its registers clock more than 20 ps before the top's
+# mean at SS. A buffer moves them about 40 ps, so they end within 20 ps of it. Partitions that are
+# late by more than 30 ps delay both branches of the top's registers instead.
+for {set pass 1} {$pass <= 12} {incr pass} {
+  set offsets [partition_offsets slow core_clk $insertion]
+  set changed 0
+  dict for {name offset} $offsets {
+    puts [format "  %s registers %+.1f ps from the top's mean at SS" $name $offset]
+  }
+  if {[tcl::mathfunc::min {*}[dict values $offsets]] > 30.0} {
+    foreach branch {central east} {
+      set pin [[$block findInst ${branch}_clock] findITerm A]
+      delay_loads [[$pin getNet] getName] [list [$pin getName]] register_delay
+    }
+    set changed 1
+  } else {
+    dict for {name offset} $offsets {
+      if {$offset < -20.0} {
+        set pin [$block findITerm $name/core_clk]
+        delay_loads [[$pin getNet] getName] [list $name/core_clk] ${name}_clock_delay [expr {-$offset}]
+        set changed 1
+      }
+    }
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+
+# Delay the early side of each MAC clock while partition p's registers and its ingress slice's
+# registers clock more than 40 ps apart at SS. A buffer at the partition's pin drives the long wire to
+# it and moved it about 90 ps, so a bound of 10 ps made the two sides take turns.
+set mac_ports {}
+for {set p 0} {$p < 8} {incr p} {
+  if {[$block findInst mac${p}_slice_clock] ne "NULL"} {
+    lappend mac_ports $p
+  }
+}
+for {set pass 1} {$pass <= 12 && [llength $mac_ports]} {incr pass} {
+  sta::worst_slack_cmd max
+  set changed 0
+  foreach p $mac_ports {
+    set times {}
+    foreach inst [$block getInsts] {
+      if {[string match u_ingress${p}/* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        lappend times [pin_arrival [sta::find_pin [$inst getName]/CLK] slow]
+      }
+    }
+    set slice [mean [lsearch -all -inline -not $times {}]]
+    set partition [expr {[pin_arrival [get_pins u_port$p/mac_clk] slow] + [dict get $insertion slow mac_clk]}]
+    set offset [expr {$partition - $slice}]
+    puts [format "  mac%d_clk: partition %+.1f ps from its slice at SS" $p $offset]
+    if {abs($offset) <= 40.0} continue
+    if {$offset > 0} {
+      set pin [[$block findInst mac${p}_slice_clock] findITerm A]
+      delay_loads [[$pin getNet] getName] [list [$pin getName]] mac${p}_slice_delay $offset
+    } else {
+      set pin [$block findITerm u_port$p/mac_clk]
+      delay_loads [[$pin getNet] getName] [list u_port$p/mac_clk] mac${p}_partition_delay [expr {-$offset}]
+    }
+    set changed 1
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+}
 
 # Legalize the clock buffers
 detailed_placement
@@ -111,12 +366,38 @@ check_placement -verbose
 # Time with the built tree, port delays counted from the registers' mean clock arrival
 time_on_wires placement
 report_clock_tree
+foreach corner {slow fast} {
+  set offsets [partition_offsets $corner core_clk $insertion]
+  puts [format "Partitions' registers at %s: %s" $corner [join [lmap {name offset} $offsets {
+    format "%s %+.1f" $name $offset
+  }] ", "]]
+}
 report_corners "Clock tree built, before repair"
 
-# Repair hold at both corners with a margin. Setup is left to global route: here 117 iterations of
-# setup repair over 40 minutes took the worst path from -128 ps only to -103 ps, with 1,941
-# endpoints failing, because the misses come from the clock skew and the allocator's depth.
+# Repair hold at both corners with a margin. Paths into the partitions get 8 ps more than the rest,
+# through a hold uncertainty on the partitions' clock pins in this session alone: the partition's
+# view hid a 16.1 ps hold miss in run pass3 that flat timing showed. A pin's uncertainty replaces the
+# clock's, so the pins carry the clock's setup figure too.
+set partitions [get_cells -filter "ref_name == fhr_port" *]
+set partition_inputs [get_pins -of_objects $partitions -filter "direction == input"]
+set partition_core_pins [get_pins -of_objects $partitions -filter "name == core_clk"]
+set partition_mac_pins [get_pins -of_objects $partitions -filter "name == mac_clk"]
+set partition_clock_pins [concat $partition_core_pins $partition_mac_pins]
+proc report_partition_hold {title} {
+  foreach corner {slow fast} {
+    set path [lindex [find_timing_paths -path_delay min -corner $corner -to $::partition_inputs] 0]
+    puts [format "Hold into the partitions at %s, %s: %.1f ps to %s" $corner $title [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+report_partition_hold "clock's uncertainty"
+set_clock_uncertainty -setup 33 $partition_core_pins
+set_clock_uncertainty -setup 77 $partition_mac_pins
+set_clock_uncertainty -hold 16 $partition_clock_pins
+report_partition_hold "16 ps on the partitions' pins"
 repair_hold
+report_partition_hold "16 ps on the partitions' pins, after repair"
+unset_clock_uncertainty -setup -hold $partition_clock_pins
 
 # Legalize the hold buffers. Those of a partition's scan input start at its pin on the die edge,
 # beside the partition's outer side, where there are no rows, so they may move up to 150 um to the
@@ -125,6 +406,7 @@ detailed_placement -max_displacement {150 60}
 check_placement -verbose
 estimate_parasitics -placement
 report_corners "Clock tree built, after repair"
+report_partition_hold "clock's uncertainty, after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 connect_supplies

@@ -40,7 +40,21 @@ global_route -end_incremental -congestion_report_file $build/global_route_conges
 # them took two of the three channel repeaters off the lane ready's route in the same run.
 time_on_wires global_routing
 repair_timing -setup -repair_tns 0 -max_passes 10 -skip_last_gasp -skip_buffer_removal -verbose
-repair_hold
+
+# Repair hold into the partitions 8 ps further than elsewhere, as at the clock tree stage, through an
+# uncertainty on their clock pins that replaces the clock's in this session alone. The pins keep
+# their clock's setup figure.
+set partitions [get_cells -filter "ref_name == fhr_port" *]
+set partition_core_pins [get_pins -of_objects $partitions -filter "name == core_clk"]
+set partition_mac_pins [get_pins -of_objects $partitions -filter "name == mac_clk"]
+proc repair_hold_with_partition_margin {} {
+  set_clock_uncertainty -setup 33 $::partition_core_pins
+  set_clock_uncertainty -setup 77 $::partition_mac_pins
+  set_clock_uncertainty -hold 16 [concat $::partition_core_pins $::partition_mac_pins]
+  repair_hold
+  unset_clock_uncertainty -setup -hold [concat $::partition_core_pins $::partition_mac_pins]
+}
+repair_hold_with_partition_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
@@ -60,7 +74,7 @@ foreach round {1 2} {
   global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 }
 estimate_parasitics -global_routing
-repair_hold
+repair_hold_with_partition_margin
 global_route -start_incremental
 detailed_placement -max_displacement {150 60}
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
