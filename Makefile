@@ -10,7 +10,7 @@ PYTEST := /usr/bin/python3 -m pytest
 port_flow := $(MAKE) --no-print-directory -f flow/fhr_port.mk
 top_flow := $(MAKE) --no-print-directory -f flow/fhr_top.mk
 
-.PHONY: test test-function test-flow bench model-test synth place route views signoff early check-floorplan-port \
+.PHONY: test test-function test-flow check-selftests bench model-test synth place route views signoff early check-floorplan-port \
   check-floorplan-top check-floorplan-selftest platform clean
 
 include proto/model.mk
@@ -22,7 +22,14 @@ test:
 
 test-function: bench model-test
 
-test-flow: early check-floorplan-port check-floorplan-selftest
+test-flow: early check-floorplan-port check-floorplan-selftest check-selftests
+
+# Each of the project's own checks on its bad case, which must fail it
+check-selftests:
+	$(MAKE) --no-print-directory four-state-selftest vt-share-selftest flat-timing-selftest scan-shift-clock-selftest \
+	  clock-spread-selftest
+	$(top_flow) top-scan-shift-selftest
+	$(port_flow) port-scan-shift-selftest
 
 # Bench, mutants and coverage at both levels
 bench:
