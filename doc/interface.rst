@@ -603,6 +603,35 @@ specification (Staging FIFO hand-over) gives the proof and its limits.
 
 A transfer in the first cycle in which ``rx{p}_tready`` is high is accepted.
 
+Partition ready
+~~~~~~~~~~~~~~~
+
+Inside the top, the ingress slice of port ``p`` takes its ready from the
+``rx_tready`` output of partition ``p``. You only see that pin when you
+verify the partition alone or look into the top (``u_port{p}.rx_tready``).
+It comes from a register on ``mac_clk``, and the partition's MAC-clock
+registers are reset synchronously by the output of the partition's own MAC
+reset synchronizer. Edges are counted as in Ready timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Partition's ``rx_tready``
+   * - ``core_rst_n`` asserted
+     - low from edge 3 of ``mac_clk`` after the first rising edge of ``core_clk`` at which ``core_rst_n`` is low. It may fall earlier when the staging FIFO is full or the partition is still closed
+   * - ``core_rst_n`` released
+     - high from edge 3 of ``mac_clk`` after the edge that ends the table clear
+   * - ``mac_rst_n`` asserted
+     - low from edge 1 of ``mac_clk`` after the assertion, the same edge as ``rx{p}_tready``. The synchronizer's output falls with the assertion, and the ready register takes the reset at the next edge
+   * - ``mac_rst_n`` released, on the conditions above
+     - high from edge 5 of ``mac_clk`` after the release (2 for the reset synchronizer, 2 for the synchronizer of the core side's state, 1 for the ready register)
+   * - both released
+     - high from the later of the two edges above
+
+Around the other events, ``rx{p}_tready`` follows the partition's ready one
+MAC cycle later.
+
 Beats around a reset
 ~~~~~~~~~~~~~~~~~~~~
 

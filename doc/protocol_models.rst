@@ -271,14 +271,42 @@ In the bench test (``+test=carriers``, lock fairness phases), ports 0 and 1 send
 Queue state behind the grant register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the failing traces of the copies without the correction, a grant takes the last credit of a carrier or its lock, and in the next cycle arbitration reads the count or the lock as it was before that grant. Without the credit correction a second beat is granted on the same credit, and without the lock correction a first beat of the other input takes the lock that the grant has just taken. The bench tests "Grant and credit return on one counter in one cycle", "Credit return in a cycle when the count is zero" and "Single-beat packet against an open lock" above are the nearest to these cases. Whether they reach a second request in the cycle right after the grant was not checked.
+In the failing traces of the copies without the correction, a grant takes the last credit of a carrier or its lock, and in the next cycle arbitration reads the count or the lock as it was before that grant. Without the credit correction a second beat is granted on the same credit, and without the lock correction a first beat of the other input takes the lock that the grant has just taken. The bench tests "Grant and credit return on one counter in one cycle", "Credit return in a cycle when the count is zero" and "Single-beat packet against an open lock" above come near these cases. Two cases in ``+test=core_reset`` reach a second request in the cycle right after such a grant by construction, seen from the pins and registers alone. Changed copies of the allocator (see the end of the next section) show that several other runs reach it as well.
+
+For the credit, port 2 sends a message of 113 beats to lane 1, carrier 0, while ``lane1_tready`` is low. The MAC is held off only once port 2's crossbar input is full, and ``CREDIT[1][0]`` then reads zero. The lane takes one beat in a single ready cycle, which returns one credit. Its grant leaves the next beat of the same message at the head in the following cycle, at a count of zero again. ``CREDIT[1][0]`` must read zero afterwards and ``LOCK[1][0]`` must stay with port 2, and the message must arrive whole once the lane is released.
+
+For the lock, the second round of the next test brings port 1's first beat for a queue to the head in the cycle after port 0's first beat for the same queue has taken its free lock.
 
 Two first beats for one queue in the same cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the failing trace of the copy without the wider hold, both inputs present a first beat for carrier 0 in the same cycle after reset. In the next cycle both heads are new and the registered compare is still clear, so input 1 takes the free lock although input 0 is the older.
 
-The bench test for it sends, after a core reset, the first beats of one message from port 0 and one from port 1 to the same lane and carrier so that they reach their crossbar inputs in the same cycle. Port 0's message must arrive first and whole, then port 1's. The testbench does not have this test yet.
+The bench test for it sends, after a core reset, the first beats of one message from port 0 and one from port 1 to the same lane and carrier so that they reach their crossbar inputs in the same cycle. Port 0's message must arrive first and whole, then port 1's.
+
+``+test=core_reset`` runs it after its last core reset, in two rounds. Right after a core reset the award order and the round robin both put port 0 first, so the round robin alone would give port 0 the lock. Each round therefore begins with port 0 sending a long message to lane 4, carrier 1, and port 1 a one-beat message to carrier 2 while it flows. Port 0 then holds the older award on lane 4, and the lane's round robin stands at port 1.
+
+The bench cannot see the crossbar inputs, so it lines the first beats up behind parked beats. Lanes 6 and 7 are stopped, and ports 0 and 1 each send a message of 73 beats to carrier 5 of one of them, followed by their message to lane 4, carrier 3. A stopped lane takes 64 beats into the queue and reads 8 more toward its pins, so each last beat waits at a zero count, with the first beat for lane 4 behind it. Each stopped lane then gets one ready cycle. The returned credit is granted to the parked last beat, and the first beat for lane 4 is at the head in the next cycle. Configuration messages come in on port 0 behind its parked beat, so the bench reads the parked queues only afterwards. Both counts must read zero and both locks free, which shows that each returned credit went to the parked last beat.
+
+In the first round both lanes get their ready cycle together, so the two first beats reach the heads in the same cycle. In the second round lane 7 gets it one cycle later, so port 1's first beat comes in the cycle after port 0's first beat has taken the lock. In both rounds lane 4, carrier 3 must take port 0's message whole, then port 1's.
+
+Each of these cases was made to fail once with a changed copy of the allocator, outside the repository. In the other runs of the bench, only the missing lock correction and the missing credit correction showed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Failure in ``+test=core_reset``
+     - Other runs that failed
+   * - Hold-back from the registered compare alone, without the wider hold of a new head
+     - first round: lane 4, carrier 3 took port 1's message first
+     - none
+   * - Lock read without the correction for the grant register
+     - first round: port 1's first beat landed inside port 0's message
+     - ``workload``, ``mac_reset``, ``random``, ``queues``, ``carriers``
+   * - Credit read without the correction for the grant register
+     - ``CREDIT[1][0]`` read 91 after the single ready cycle
+     - ``random``, ``carriers``, ``short``
 
 Staging FIFO hand-over
 ----------------------

@@ -386,6 +386,9 @@ package fhr_tb_pkg;
     // Lanes ready in every second cycle
     bit lane_alternate [8];
 
+    // Ready cycles given to a stopped lane
+    int lane_pulse [8];
+
     // Messages delivered in a window, by lane, carrier and port
     bit count_messages = 0;
     int window_messages [8][16][8];
@@ -438,6 +441,7 @@ package fhr_tb_pkg;
         lane_going[p] = 1;
         lane_phase_left[p] = 0;
         lane_alternate[p] = 0;
+        lane_pulse[p] = 0;
         drive_valid[p] = 1'b0;
         drive_data[p] = '0;
         drive_keep[p] = '0;
@@ -946,6 +950,10 @@ package fhr_tb_pkg;
       end
 
       // Ready for the next cycle
+      if (lane_pulse[l] > 0) begin
+        lane_pulse[l]--;
+        return 1;
+      end
       if (lane_bursts) begin
         if (lane_phase_left[l] == 0) begin
           lane_going[l] = !lane_going[l];
@@ -2497,6 +2505,8 @@ module fhr_tb;
     bench.phase("core reset: old streams dropped");
     for (int p = 0; p < 8; p++) bench.send(p, bench.iq_frame(p, 'h40, 64));
     wait_delivered(2000);
+    first_beats_meet();
+    last_credit_grant();
 
     bench.phase("core reset: new streams");
     for (int p = 0; p < 8; p++) begin
@@ -2507,6 +2517,123 @@ module fhr_tb;
     start_all(46, 500);
     wait_cycles(1200);
     finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Queue state behind the grant register
+  // ---------------------------------------------------------------------
+
+  task automatic expect_queue(int lane, int carrier, int credit, int lock, string when);
+    Command credit_read = bench.cfg_capture(TARGET_TOP, REG_CREDIT + 16 * lane + carrier);
+    Command lock_read = bench.cfg_capture(TARGET_TOP, REG_LOCK + 16 * lane + carrier);
+    cfg_flush();
+    if (credit_read.result !== 32'(credit)) begin
+      bench.fail($sformatf("CREDIT[%0d][%0d] reads %0d %s, expected %0d", lane, carrier, credit_read.result, when, credit));
+    end
+    if (lock_read.result !== 32'(lock)) begin
+      bench.fail($sformatf("LOCK[%0d][%0d] reads %08x %s, expected %08x", lane, carrier, lock_read.result, when, lock));
+    end
+  endtask
+
+  // Give a stopped lane one ready cycle, clear of the lane's own clock edge
+  task automatic ready_cycle(int lane);
+    #(0.1);
+    bench.lane_pulse[lane] = 1;
+  endtask
+
+  // Ports 0 and 1 each park the last beat of a 73-beat message at stopped lanes 6 and 7,
+  // carrier 5, which hold 64 beats in the queue and read 8 more toward the pins. Each message to
+  // lane 4 carrier 3 then waits right behind a parked beat. One ready cycle on a stopped lane
+  // returns one credit, and the grant of the parked last beat brings the first beat for lane 4
+  // to the head in the next cycle. With both lanes released in the same cycle, two new first
+  // beats meet in that cycle. With lane 7 one cycle later, port 1's first beat comes in the
+  // cycle after port 0's has taken the lock.
+  task automatic meet_round(int delay);
+    bench.phase(delay == 0 ? "core reset: first beats of ports 0 and 1 reach lane 4 carrier 3 in the same cycle"
+                           : "core reset: port 1's first beat for lane 4 carrier 3 comes a cycle after port 0's");
+
+    // Leave port 0 with the older award on lane 4 and the round robin at port 1
+    bench.send(0, bench.iq_frame(0, 'h49, 240));
+    bench.send(1, bench.iq_frame(1, 'h49, 4), 10);
+    wait_delivered(2000, 0);
+
+    // Park the last beats with the pair behind them
+    bench.lane_ready_percent[6] = 0;
+    bench.lane_ready_percent[7] = 0;
+    bench.queue_ports[4][3].delete();
+    bench.send(0, bench.iq_frame(0, 'h4C, 580));
+    bench.send(0, bench.iq_frame(0, 'h4A, 60));
+    bench.send(1, bench.iq_frame(1, 'h4C, 580));
+    bench.send(1, bench.iq_frame(1, 'h4A, 12));
+    wait_port_idle(0, 3000);
+    wait_port_idle(1, 3000);
+    wait_cycles(60);
+    if (bench.queue_ports[4][3].size() != 0) bench.fail("bench: lane 4 carrier 3 took a message before the parked beats moved");
+
+    // Release the parked beats. Configuration messages wait behind port 0's parked beat, so
+    // the queues are read afterwards: a zero count and a free lock show that the one credit
+    // returned went to the parked last beat.
+    @(posedge core_clk);
+    ready_cycle(6);
+    repeat (delay) @(posedge core_clk);
+    ready_cycle(7);
+    wait_cycles(40);
+    expect_queue(6, 5, 0, 0, "after lane 6 took one beat");
+    expect_queue(7, 5, 0, 0, "after lane 7 took one beat");
+
+    // Check that port 0's message went first
+    wait_queue(4, 3, 1000, "messages of ports 0 and 1");
+    if (bench.queue_ports[4][3].size() != 2 || bench.queue_ports[4][3][0] != 0) begin
+      bench.fail($sformatf("lane 4 carrier 3 took the messages of ports %0d and %0d, expected port 0 first",
+                           bench.queue_ports[4][3][0], bench.queue_ports[4][3][1]));
+    end
+    bench.note("lane 4 carrier 3 took port 0's message whole, then port 1's");
+    bench.lane_ready_percent[6] = 100;
+    bench.lane_ready_percent[7] = 100;
+    wait_delivered(3000, 0);
+  endtask
+
+  task automatic first_beats_meet();
+    bench.phase("core reset: stream table for ports 0 and 1 on lanes 4, 6 and 7");
+    bench.set_stream(0, 'h49, 8'h49, 4, 1);
+    bench.set_stream(1, 'h49, 8'h49, 4, 2);
+    bench.set_stream(0, 'h4A, 8'h4A, 4, 3);
+    bench.set_stream(1, 'h4A, 8'h4A, 4, 3);
+    bench.set_stream(0, 'h4C, 8'h4C, 6, 5);
+    bench.set_stream(1, 'h4C, 8'h4C, 7, 5);
+    cfg_flush();
+    meet_round(0);
+    meet_round(1);
+  endtask
+
+  // Port 2 is held off behind stopped lane 1 carrier 0, so its crossbar input is full. One
+  // ready cycle on lane 1 returns one credit, and after its grant the next beat of the same
+  // message is at the head in the following cycle, where the count is zero again.
+  task automatic last_credit_grant();
+    int waited = 0;
+
+    bench.phase("core reset: port 2 held off behind stopped lane 1 carrier 0, then lane 1 takes one beat");
+    bench.set_stream(2, 'h4B, 8'h4B, 1, 0);
+    cfg_flush();
+    bench.lane_ready_percent[1] = 0;
+    bench.send(2, bench.iq_frame(2, 'h4B, 900));
+    while (bench.stall_run[2] < 16) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 3000) bench.fail("bench: port 2 was not held off while sending 113 beats to stopped lane 1");
+    end
+    expect_queue(1, 0, 0, 10, "while port 2 is held off");
+
+    @(posedge core_clk);
+    ready_cycle(1);
+    wait_cycles(40);
+    if (bench.assembly[1][0].size() != 8) begin
+      bench.fail($sformatf("lane 1 carrier 0 delivered %0d bytes in one ready cycle, expected one beat", bench.assembly[1][0].size()));
+    end
+    expect_queue(1, 0, 0, 10, "after lane 1 took one beat");
+    bench.note("lane 1 took one beat, and its credit went to port 2's next beat alone");
+    bench.lane_ready_percent[1] = 100;
+    wait_delivered(3000);
   endtask
 
   // ---------------------------------------------------------------------

@@ -15,6 +15,11 @@ TABLE_CLEAR_CORE_EDGES = 259
 CORE_RESET_FALL_MAC_EDGES = 4
 TABLE_CLEAR_RISE_MAC_EDGES = 4
 MAC_RELEASE_RISE_MAC_EDGES = 6
+MAC_RESET_FALL_MAC_EDGES = 1
+
+# The partition's own rx_tready leads rx{p}_tready by the slice's register, except at a
+# MAC reset's assertion, where both fall at the same edge
+PARTITION_LEAD_MAC_EDGES = 1
 
 KEPT = "kept"
 LOST = "lost"
@@ -30,24 +35,33 @@ def table_clear_edge(core_edges, release):
     return edge_after(core_edges, release, TABLE_CLEAR_CORE_EDGES)
 
 
-def ready_fall(core_edges, mac_edges, core_reset):
-    """Latest MAC edge at which rx{p}_tready goes low in a core reset asserted at core_reset."""
+def ready_fall(core_edges, mac_edges, core_reset, partition=False):
+    """Latest MAC edge at which rx{p}_tready, or the partition's rx_tready, goes low in a core
+    reset asserted at core_reset."""
     first_core_edge = edge_after(core_edges, core_reset, 1)
-    return edge_after(mac_edges, first_core_edge, CORE_RESET_FALL_MAC_EDGES)
+    lead = PARTITION_LEAD_MAC_EDGES if partition else 0
+    return edge_after(mac_edges, first_core_edge, CORE_RESET_FALL_MAC_EDGES - lead)
 
 
-def ready_rise(core_edges, mac_edges, core_release=None, mac_release=None):
-    """MAC edge at which rx{p}_tready rises after the resets, the later of the two rules.
+def ready_fall_mac_reset(mac_edges, mac_reset):
+    """MAC edge at which rx{p}_tready and the partition's rx_tready go low in a MAC reset."""
+    return edge_after(mac_edges, mac_reset, MAC_RESET_FALL_MAC_EDGES)
+
+
+def ready_rise(core_edges, mac_edges, core_release=None, mac_release=None, partition=False):
+    """MAC edge at which rx{p}_tready, or the partition's rx_tready, rises after the resets,
+    the later of the two rules.
 
     core_release is None when the core was not reset, mac_release when the MAC was not.
     The MAC reset must have been held for at least 8 MAC cycles.
     """
+    lead = PARTITION_LEAD_MAC_EDGES if partition else 0
     rises = []
     if core_release is not None:
         clear = table_clear_edge(core_edges, core_release)
-        rises.append(edge_after(mac_edges, clear, TABLE_CLEAR_RISE_MAC_EDGES))
+        rises.append(edge_after(mac_edges, clear, TABLE_CLEAR_RISE_MAC_EDGES - lead))
     if mac_release is not None:
-        rises.append(edge_after(mac_edges, mac_release, MAC_RELEASE_RISE_MAC_EDGES))
+        rises.append(edge_after(mac_edges, mac_release, MAC_RELEASE_RISE_MAC_EDGES - lead))
     return max(rises)
 
 

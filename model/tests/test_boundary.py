@@ -59,6 +59,29 @@ def test_ready_rise_takes_the_later_rule():
     assert late > alone
 
 
+def test_partition_ready_leads_by_one_edge():
+    reset = 10000
+    release = 50000
+    fall = boundary.ready_fall(CORE_EDGES, MAC_EDGES, reset)
+    partition_fall = boundary.ready_fall(CORE_EDGES, MAC_EDGES, reset, partition=True)
+    rise = boundary.ready_rise(CORE_EDGES, MAC_EDGES, core_release=release)
+    partition_rise = boundary.ready_rise(CORE_EDGES, MAC_EDGES, core_release=release, partition=True)
+    print(f"partition 3's rx_tready low from {partition_fall} ps and high from {partition_rise} ps")
+    assert boundary.edge_after(MAC_EDGES, partition_fall, 1) == fall
+    assert boundary.edge_after(MAC_EDGES, partition_rise, 1) == rise
+
+    mac_release = 400000
+    alone = boundary.ready_rise(CORE_EDGES, MAC_EDGES, mac_release=mac_release, partition=True)
+    assert len([edge for edge in MAC_EDGES if mac_release < edge <= alone]) == 5
+
+
+def test_mac_reset_drops_both_readies_at_edge_1():
+    reset = MAC_EDGES[20] + 500
+    fall = boundary.ready_fall_mac_reset(MAC_EDGES, reset)
+    assert fall == MAC_EDGES[21]
+    assert boundary.ready_fall_mac_reset(MAC_EDGES, MAC_EDGES[20]) == MAC_EDGES[21]
+
+
 def test_slice_passes_at_line_rate():
     ready = [1] * 10 + [0] * 6
     valid = [1] * 16
