@@ -13,32 +13,48 @@ ASAP7 without the SLVT libraries, at 900 MHz.
 
 ## Status
 
-The RTL is frozen at commit `12d0811`. From then on an RTL change needs a
+The RTL was frozen at commit `12d0811`. From then on an RTL change needs a
 reason from a report, a review or a failing test, given in its commit. The
-four cases of the second review of the plan are closed in that RTL: lock
-awards go to the lane's least recently awarded waiting port, short and cut
-messages end at once with an end bit per queue slot, cut configuration
-messages are discarded, and the first frame after every reset is kept.
-Two RTL changes followed, each for a failing check: the queue manager's
-read end-bit multiplexer written with generate loops (`b7505aa`, for the
-four-state simulation), and the input buffer's registered carrier code with
-the allocator's one-hot taken decode (`5568199`, for the top's worst path).
+changes since: the queue manager's read end-bit multiplexer written with
+generate loops (`b7505aa`, for the four-state simulation), the input
+buffer's registered carrier code (`5568199`, for the top's worst path),
+and after the first full pass the top's boundary slices (`d93b7fe`), the
+cut of the allocator's loop (`9de8d82`) and ten core scan chains at the top
+(the slices and the cut, from the paths of run `pass3` and the plan's
+revision after it). The partition's RTL has not changed since `b7505aa`.
 
 The partition is signed off: run `pass3` (commits `a346c85` to `1eaf046`)
 rebuilt it from synthesis to GDS, an ECO stage on the routed database
 swapped 112 cells for their LVT twins to close the lane outputs, and
 `signoff run signoff/fhr_port.toml` gave SIGNOFF PASS, with setup +8.7 ps
-at SS and hold +4.6 ps at FF. Its figures are in `runs/signoff.csv`.
+at SS and hold +4.6 ps at FF. Its figures are in `runs/signoff.csv`. Its
+bench has changed since (the top's slices stand between the bench and the
+partition), and on the current bench its mutants pass the bars with one
+survivor, so its sign-off is to be run again on the next full pass.
 
 The top is not signed off. In run `pass3` (`ee800a6`) it was routed to GDS
-with no router violation, and on its extracted wires it misses setup by
-128.0 ps at SS and hold by 16.8 ps at FF. Its sign-off gave SIGNOFF FAIL:
-23 checks pass, and slack, electrical, crossings, DRC, IR drop and record
-fail (run record "Third pass", and `signoff/pending`). Trial run
-`trial4` (`3e23cc2`) took the changes that the paths of `pass3` call for to
-global route: -85.9 ps after repair there, against -180.7 ps in `pass3`
-(run record "Top timing changes, trial"). Nothing at the top level is
-signed off.
+and its sign-off failed on slack, electrical, crossings, DRC, IR drop and
+record (run record "Third pass", and `signoff/pending`). Each miss has a
+change since, judged before detailed routing:
+
+* Boundary slices: a two-entry skid buffer per port on its MAC clock and
+  per lane on the core clock, standing at the spine's ends within 140.3 um
+  of their pins (run `trial7`, "Top placement regions, trial").
+* The allocator's logic in one region east of the keep-out, and its loop
+  cut in the RTL: +18.2 ps placed at SS with ideal clocks (run `trial8`),
+  against a target of 55 ps.
+* A new tree: trunk and balanced branches, clock gates beside their
+  registers. In `trial8` after the tree the partitions' registers stand
+  +7 to +9 ps from the top's mean at SS, and the top's registers spread
+  65.0 ps at SS and 49.0 ps at FF against targets of 15 ps (central region)
+  and 50 ps (run record "Top clock tree and global route, trial").
+* A new grid over the partitions: 9.3 mV (VDD) and 10.4 mV (VSS) estimated
+  on a placed top against 14 mV, not yet through sign-off.
+* Slew repair at global route 40% inside the limit, tried on `pass3`'s
+  database (run record "Top electrical limits, trial").
+
+Nothing at the top level is signed off, and no top with these changes has
+been routed in detail.
 
 Figures name their run. Timing is at SS (setup) and FF (hold) with 5%
 derates, and rests in part on the typical-only SRAM views, so it is an
@@ -68,70 +84,54 @@ estimate.
 
 Known gaps:
 
-- The top's own logic is 2.6 times its estimate: 41,144 cells at
-  synthesis at `3e23cc2`, of which the allocator's credit counters, locks,
-  read-back and award order take 21,081. The one-hot taken decode of
-  `5568199` added 1,852 of them.
-- The routed top of `pass3` misses setup by 128.0 ps at SS, on the path
-  from a gated input-buffer entry into the allocator that `5568199`
-  removes. At global route, `trial4` reads -85.9 ps after repair. What
-  remains there has two causes in the clock tree and one in routing. The
-  top's registers spread over 156.5 ps at SS after the tree, because the
-  tree builder gives the 73 clock gates a tree of their own with 414 um
-  wires and balances it with delay buffers; a probe that hung each gate two
-  levels above its nearest register leaf read 122.2 ps. The partitions'
-  branch is set on placement's estimate and at global route clocks the
-  partitions' registers about 110 ps before the top's mean, which every
-  input into a partition loses. And the lane ready's stages across the
-  partitions take 86 to 135 ps on the global route's wires (82 to 143 ps
-  with the repeaters of `0cb6979`), where about 40 ps is possible on M6.
-- The top's MAC-clock inputs are timed from the clock at the pin, since the
-  top has no register of its own on a MAC clock and sign-off's mean arrival
-  leaves out the registers inside the partitions. Hold at those inputs is
-  met only by delay, and the routed top of `pass3` misses it by 16.8 ps at
-  FF (`rx5_tkeep[1]`). Of the clock tree stage's 3,927 hold buffers in
-  `pass3`, 1,123 lead to the partitions' MAC-clock inputs.
-- The top's sign-off in `pass3` also fails `electrical` (32 pins over the
-  slew limit at SS, worst 507 ps against 320 ps). They are long nets on
-  weak drivers, which extraction read up to 1.64 times slower than the
-  global route's estimate, where repair aimed only 10% inside the limit.
-  The global-route stage now repairs 40% inside it, again after hold
-  repair, and holds the partitions' inputs to 320 ps as well, since their
-  views set no limit and 168 of them read over it extracted. The change
-  was tried on the global route's database of `pass3` and has not been
-  routed yet (run record "Top electrical limits, trial"). The sign-off
-  also fails `drc` (M6 landing
-  pads of the grid's M5 to M8 via stacks, 1.536 um tall against 640 nm).
-  Its `crossings` failed for want of entries for the 18 reset inputs,
-  which are now listed; run alone on the same database it passes. Its
-  static IR drop is 8.05% on VDD and 8.58% on VSS against 2%, worst at the
-  partitions, which draw their current through M6 and M7 straps of
-  0.544 um at a 20 um pitch. Those straps are the first suspect; no denser
-  grid has been tried yet.
+- The top's own logic is 53,474 cells at synthesis (`trial8`), 3.3 times
+  the requirements' estimate of 16,000 and above the plan's 45,000, within
+  the limit of 90,000. The allocator's credit counters, locks, read-back
+  and award order take 21,450, the slices 12,000 (the plan gave them
+  3,800, counting clock-gated registers).
+- The allocator's loop has +18.2 ps at SS after placement with ideal
+  clocks (`trial8`), against the 55 ps that the plan asks. The loop's front
+  end (credit select, hold-back and round robin into the buffer heads)
+  shrank by only 6.7 ps without wires.
+- The top's tree misses three of its targets after the tree stage of
+  `trial8` (placement's wires): the central region spreads 64.2 ps at SS
+  and 48.1 ps at FF against 15 ps, all the top's registers 65.0 ps at SS
+  against 50 ps, and insertion is 729.1 ps at SS against 500 ps. Two MAC
+  clocks miss their 50 ps at FF (`mac3_clk` +52.5 ps, `mac7_clk`
+  +58.7 ps). The partitions are within 30 ps of the top's mean at both
+  corners.
+- The new grid, the slew repair and the tree have not been routed in
+  detail or through sign-off. The grid's drop figures come from the
+  project's own reading with OpenROAD, which matched `pass3`'s sign-off
+  within 0.8 mV at the partitions but read far higher drops than sign-off
+  at the spine's cells.
 - A lane fed from a single carrier idles one cycle after the first beat of
   a message. One beat per cycle is met with three or more carriers waiting.
-- The interface specification now states the cycle at which `rx{p}_tready`
-  rises after each reset and the order in which a lane's carriers take
-  turns, and the bench checks both. In the top's mutant run with the
-  boundary slices, `mac_reset` caught the reset synchronizer's test mode
-  stuck at 1. The fixed-priority round robin was not in that draw. Read from
-  the RTL, a test mode stuck at 1 in an ingress slice's own reset
-  synchronizer changes no output, because the partition's ready keeps the
-  slice closed until both have left reset, so it would survive if drawn.
-- The staging FIFO's reset handshake rests on timing margins between its
-  synchronizers, not on a proof.
+- One partition mutant survives in the partition's mutant run on the
+  current bench: its MAC reset synchronizer's second stage never reset.
+  The top's ingress slice hides the partition's own `rx_tready`, which the
+  interface specification now gives edge by edge. The mutant bars pass
+  (19 of 20 in control logic). Read from the RTL, a test mode stuck at 1 in
+  an ingress slice's own reset synchronizer changes no output, so it would
+  survive if drawn.
+- The staging FIFO's reset hand-over is proven on its RTL at a depth of 4
+  and for 60 steps at its depth of 12, for 2 or 3 core edges between MAC
+  edges and any order of synchronizer delays (`make model`). With free
+  clocks a double read exists that the specified clock ratio excludes.
 - The partition's hold margin is 4.6 ps at FF in sign-off. Flat timing of
   `pass3` misses hold by 16.1 ps at FF from the crossbar's lane 7 output
-  register into `u_port7`, which the partition's timing view shows met.
+  register into `u_port7`, which the partition's timing view shows met. The
+  top now repairs hold into the partitions 8 ps further than elsewhere.
 - The partition's global-route stage still chooses the port budgets'
   reference registers before its wires are known; the ECO stage and the
   final report choose them again on the extracted wires.
-- A stage's stamp includes the thread count (each recipe's `NUM_CORES`), so
-  a run at another count repeats every stage that takes it. `ROUTE_DIRTY`
-  is kept out of the stamps since `f5e2c5d`.
-- The bench's 12 runs take 42 to 50 s in all on a loaded machine, over the
-  40 s that the design file gives them, which slows gate-level simulation
-  and mutants.
+- A stage's stamp leaves out the thread count, which the recipes read from
+  the environment as they run. A later make at another `NUM_CORES` keeps
+  the stages that are up to date, although a stage run at that count
+  would not give the same result. `ROUTE_DIRTY` is kept out of the stamps
+  as well.
+- The bench's runs take 40 to 46 s in all on a loaded machine, against the
+  40 s that sign-off asks, which slows gate-level simulation and mutants.
 
 The project's own checks: on the routed levels of `pass3` the scan shift
 simulations pass (the partition's four chains of 990 to 1,148 flops, the
@@ -140,7 +140,8 @@ and the floorplan check of the top. `make flat-timing` fails in the
 functional mode: setup -178.7 ps at SS on lane 0's outputs and hold
 -16.1 ps at FF from the crossbar into partition 7, a hold miss that the
 partition's timing view hides. `make four-state` passes at
-`b7505aa` and later.
+`b7505aa` and on the RTL of `trial8` with the slices and the allocator's
+cut.
 
 ## Using the repository
 
@@ -150,16 +151,18 @@ Icarus Verilog and Python 3. `make test` runs what CI runs.
 
 | Command | What it does |
 |---|---|
-| `make test` | bench, mutants and coverage at both levels, the reference model's tests, the partition through global placement (with its checks) and on to scan stitching, the top's synthesis, early sign-off of both levels, and the floorplan check of the partition |
-| `make model` | the two Murphi models of the credit and lock protocol (outside CI) |
+| `make test` | bench, mutants and coverage at both levels, the reference model's tests, the partition through global placement (with its checks) and on to scan stitching, the top's synthesis, early sign-off of both levels, the floorplan check of the partition, and every own check on its bad case |
+| `make model` | the two Murphi models of the credit and lock protocol and the staging FIFO's reset proof (outside CI, about 7 minutes) |
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through placement and scan stitching |
-| `make route` | both levels to GDS, with the partition's ECO stage on its routed database; `ROUTE_DIRTY=1` routes the top on past a timing miss at global route; give the same `NUM_CORES` every time, since the stamps include it |
+| `make route` | both levels to GDS, with the partition's ECO stage on its routed database; `ROUTE_DIRTY=1` routes the top on past a timing or electrical miss at global route; give the same `NUM_CORES` every time, so that results repeat |
 | `make views` | the hand-off views of both levels in `build/views` |
 | `make signoff` | both levels from a clean checkout to GDS, the `signoff` command at each level, and the project's own checks |
 | `make four-state`, `make flat-timing`, `make vt-share` | the four-state simulation of the top, flat timing of the routed hierarchy, and the threshold-voltage count of the routed netlists |
 | `make port-scan-shift`, `make top-scan-shift` | the scan shift simulations |
 | `make check-floorplan-top` | the floorplan check of the placed top |
+| `make clock-spread` | the spread of the top's and the partitions' registers on the tree stage's database (`CLOCK_SPREAD_DB`, `CLOCK_SPREAD_SPEF` for another) |
+| `make check-selftests` | each of the project's own checks on its bad case (part of `make test`) |
 
 Build results go to `build/`, which you can make a link to a cache folder.
 Each flow stage saves a database and reruns only when the content of its
@@ -170,7 +173,7 @@ inputs changes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking testbench |
 | `model/` | the Python reference model and its tests |
-| `proto/` | the Murphi models |
+| `proto/` | the Murphi models and the staging FIFO's reset proof |
 | `constraints/` | SDC by level and mode |
 | `flow/` | technology set-up and the flow stages of each level |
 | `signoff/` | sign-off configurations, locked limits and open items |
