@@ -19,16 +19,14 @@ global_route -congestion_report_file $build/global_route_congestion.rpt -verbose
 time_on_wires global_routing
 report_corners "Global route"
 
-# Repair slew and capacitance on the routed wires 40% inside the slew limit, then reroute what the
-# legalizer moved. Extraction reads the top's long nets slower than this estimate, mostly from the
-# coupling to their neighbours in a bus. In run pass3 every pin that read 150 ps or more here read at
-# most 1.64 times as much extracted, and 320 ps / 1.64 is 195 ps. The worst was a crossbar output into
-# u_port0 on INVx1, 308 ps here and 507 ps extracted, which repair at a 10% margin left alone.
+# Repair slew and capacitance on the routed wires, 10% inside the slew limit first, then reroute what
+# the legalizer moved. Every repeater that repair inserts here reroutes its net globally before it is
+# timed, and at 40% the first repair of run trial8 had not passed 30,000 of 65,000 nets after
+# 20 minutes. The rounds after setup and hold repair below aim 40% inside the limit.
 # Buffers on a wire over a partition stand where there are no rows, so they may move up to 150 um
 # to the nearest channel or strip: at the default reach 8 of 1,368 found no place on the global
 # route's database of run pass3.
-set slew_margin 40
-repair_design -slew_margin $slew_margin -verbose
+repair_design -slew_margin 10 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement {150 60}
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
@@ -59,13 +57,19 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 
-# Repair slew and capacitance twice more on the rerouted wires, since setup and hold repair add cells
-# and reroute nets after the first repair. In run pass3 nothing followed them, and the stage ended
-# with a hold buffer's input at 402 ps on a detour over M7. Tried on that database, one round left
+# Repair slew and capacitance twice more on the rerouted wires, 40% inside the slew limit, since
+# extraction reads the top's long nets slower than this estimate, mostly from the coupling to their
+# neighbours in a bus. In run pass3 every pin that read 150 ps or more here read at most 1.64 times
+# as much extracted, and 320 ps / 1.64 is 195 ps. The worst was a crossbar output into u_port0 on
+# INVx1, 308 ps here and 507 ps extracted, which repair at a 10% margin left alone. Setup and hold
+# repair add cells and reroute nets after the first repair as well. In run pass3 nothing followed
+# them, and the stage ended with a hold buffer's input at 402 ps on a detour over M7. Tried on that
+# database, one round left
 # 49 pins inside the margin, 16 of them on repair's own buffers after legalization. Hold is then
 # repaired again, because repair sizes hold buffers up (hold7047 from HB4xp67 to BUFx2 there), and
 # hold at SS fell from +12.0 to -7.0 ps. Hold buffers can't be kept dont_touch meanwhile: repair
 # then stops with RSZ-3006 on a net that it must buffer ahead of one.
+set slew_margin 40
 foreach round {1 2} {
   estimate_parasitics -global_routing
   repair_design -slew_margin $slew_margin -verbose
