@@ -1515,3 +1515,19 @@ these results.
 
 The testbench has not been run on netlists yet. The design review document
 lists the runs that cover each finding of the plan's review.
+
+Inside the top the ingress slice hides the partition's own ``rx_tready``, so
+the partition has a short testbench (``fhr_port_tb``) that drives ``fhr_port``
+alone, with both clocks at their periods and the crossbar and configuration
+inputs idle apart from credit returns and counter reads. Each of its three
+runs (``+phases=0`` to ``2``) releases the power-up resets in a different
+order, then applies two MAC resets and two core resets alone, one of each in
+the middle of a long frame, at phases of ``mac_clk`` that differ from run to
+run. Every edge of ``rx_tready`` must fall on the MAC edge that the Partition
+ready table of the interface specification gives. The beat offered before each
+rise must be taken in the first ready cycle. After a core reset in mid-frame
+that beat continues the open frame, whose rest must be discarded, and every
+new frame must reach ``xbi_data`` whole. The counters are read back after each
+reset. Sign-off runs this testbench for coverage and mutants, but not at a
+release. It catches a MAC reset synchronizer whose second stage is not reset,
+which the top-level testbench cannot see. It has not been run on netlists.

@@ -21,6 +21,12 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x64"
 
+# The partition alone, for its own rx_tready edges, which the top's ingress slices hide
+[[extra_bench]]
+top = "fhr_port_tb"
+files = ["tb/fhr_port_tb.sv"]
+plusargs = ["+phases=0", "+phases=1", "+phases=2"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
