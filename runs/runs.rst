@@ -140,6 +140,16 @@ only, every slack that includes an SRAM path is an estimate.
      - not routed
      - not routed
      - 53,140 synthesized
+   * - ``trial8``, 6 threads, partition views of ``pass4``
+     - ``c77dfba``, tree and global route from ``0d8a0cc`` on
+     - ``fhr_top``
+     - global route (see its record)
+     - +18.2 placed; -67.8 after the tree; -103.7 at global route before repair
+     - -16,338 after the tree; -27,543 at global route before repair
+     - +11.4 at FF after the tree's repair
+     - 0
+     - not routed
+     - 53,474 synthesized, 3,395 hold buffers at the tree
 
 Records
 -------
@@ -173,3 +183,5 @@ Records
      - the global-route stage's slew margin, its repair after hold repair, and a slew limit on the partitions' inputs
    * - `Top placement regions, trial <trial7.rst>`_
      - the allocator's region east of the keep-out during global placement, the slices moved into bands at the spine's ends, and the legalizer's reach
+   * - `Top clock tree and global route, trial <trial8.rst>`_
+     - the 55 ps repair margin at placement, the new tree's spreads, and a 10% first slew repair at global route

@@ -1,0 +1,130 @@
+Top clock tree and global route, trial
+======================================
+
+Run ``trial8`` built the top alone from a clean clone of commit ``c77dfba``
+at six threads, with the partition's views of run ``pass4`` given on the
+command line (``PORT_VIEWS``). It took the boundary slices, the allocator's
+cut (``9de8d82``), the placement regions and the 55 ps setup margin of
+placement's repair through synthesis, placement and scan stitching. The
+tree and global-route stages were then taken from commit ``0d8a0cc`` (the
+new tree, the 8 ps extra hold margin into the partitions, and the slew
+repair at global route), without rerunning the stages before them. The
+scan stage still made eight core chains of 1,251 and 1,252 flops, which led
+to the ten core chains of the next commit. The new grid of ``a05c6b4`` was
+not in this run.
+
+Placement
+---------
+
+Placement's repair now aims 55 ps inside the core period. The core clock
+met with +18.2 ps, on the allocator's loop from one input buffer's carrier
+head, through the credit select, the hold-back and the round robin, back to
+another buffer's head:
+
+.. code-block:: text
+
+   Startpoint: g_input[7].u_buffer/head_carrier[11]$_DFFE_PP_
+   Endpoint: g_input[3].u_buffer/head_carrier[6]$_DFFE_PP_
+     6   19.2   27.0   48.7  246.4 v u_allocator/wire4482/Y (BUFx12f_ASAP7_75t_R)
+     1    0.7   20.6  104.9  351.3 v u_allocator/_27608_/Y (OA211x2_ASAP7_75t_R)
+   ...
+                              18.2   slack (MET)
+
+The path has 20 cells after the launching flop. The cut moved the credit
+counts and locks out of the loop, so the remaining depth is the front end,
+which the plan's 55 ps needs shortened further.
+
+.. image:: trial8/fhr_top_placed.png
+   :width: 320
+
+Clock tree
+----------
+
+The tree stage took 20 minutes and added 3,395 hold buffers (2,617 in
+``trial4``, 3,927 in ``pass3``). Of these, 2,386 lead into the input
+buffers from the partitions' crossbar outputs, 509 into the crossbar and
+238 into the configuration decoder. Hold into the partitions' pins, with
+16 ps of uncertainty on their clock pins during repair, ended at +24.9 ps
+at FF under the clocks' own uncertainty.
+
+Spreads from ``make clock-spread`` on the tree stage's database, with
+placement's wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Target
+     - SS
+     - FF
+   * - central region, 7,517 registers
+     - 15 ps
+     - 64.2 ps
+     - 48.1 ps
+   * - all the top's registers, 10,016
+     - 50 ps
+     - 65.0 ps
+     - 49.0 ps
+   * - each partition from the top's mean
+     - 30 ps
+     - +7.0 to +9.3 ps
+     - +14.4 to +16.2 ps
+   * - partition ``p`` from its ingress slice
+     - 50 ps
+     - -5.8 to +30.2 ps
+     - -3.8 to +58.7 ps (``mac3_clk`` +52.5, ``mac7_clk`` +58.7)
+   * - insertion, latest register
+     - 500 ps
+     - 729.1 ps
+     - 421.9 ps
+
+In ``trial4`` the stock tree spread the top's registers over 156.5 ps at
+SS. The partitions now stand beside the top's mean at both corners.
+Insertion at SS misses because the partitions' own tree takes about 262 ps
+at SS, which the top's registers must match.
+
+Global route
+------------
+
+The first attempt at the global-route stage repaired slew 40% inside the
+limit on the routed wires from the start, as the electrical trial had
+proposed. It had not passed 30,000 of 65,000 nets after 20 minutes and was
+stopped. A stack trace of the process showed where the time goes:
+
+.. code-block:: text
+
+   #1  grt::FastRouteCore::getOverflow2D
+   #4  grt::GlobalRouter::updateDirtyRoutes
+   #5  est::EstimateParasitics::ensureWireParasitic
+   #6  rsz::Resizer::resizeToTargetSlew
+   #7  rsz::RepairDesign::makeRepeater
+
+Each repeater that repair inserts reroutes its net globally before it is
+timed, and a 40% margin asks for many more repeaters. The stage now repairs
+10% inside the limit first, as in ``pass3``, and 40% only in the two rounds
+after setup and hold repair (commit after ``0d8a0cc``).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, SS
+     - ``trial4``
+     - ``trial8``
+   * - synthesis, cells (allocator)
+     - 41,144 (21,081)
+     - 53,474 (21,450)
+   * - placement, ideal clocks
+     - +1.7 ps
+     - +18.2 ps
+   * - clock tree, before repair
+     - -87.9 ps, TNS -14,496 ps
+     - -67.8 ps, TNS -16,338 ps
+   * - clock tree, hold after repair, SS and FF
+     - not recorded
+     - +18.5 ps and +11.4 ps
+   * - global route, before repair
+     - -158.3 ps
+     - -103.7 ps, TNS -27,543 ps, no overflow
