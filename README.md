@@ -67,7 +67,7 @@ estimate.
 | Hot-spot lane rate | 1.0 beats per cycle | 1.0 | met |
 | Crossbar latency, uncontended | at most 8 cycles | 5 | met |
 | Partition cells | 23,000 estimated, limit 46,000 | 20,779 synthesized (`pass3`; 20,773 in sign-off's count) | met |
-| Top cells | 16,000 estimated, limit 32,000 | 39,191 synthesized, 48,898 routed (`pass3`); 41,144 synthesized at `3e23cc2` (`trial4`) | over both, within the size check's 48,000 at synthesis |
+| Top cells | 16,000 estimated, 45,000 planned, limit 90,000 | 53,474 synthesized (`trial8`); 48,898 routed in `pass3` before the slices | over the estimate and the plan, within the limit |
 | Partition shape | about 1:1.5 | 1:1.48 (93.3 x 138.2 um, `pass3`) | met |
 | Top shape | near square | 1.03:1 (415.2 x 401.8 um, `pass3`) | met |
 | Partition utilization | 54% | 54.0% placed, 57% routed before fill (`pass3`) | met |
@@ -76,11 +76,15 @@ estimate.
 | Partition static IR drop | within 1% per rail | 0.31% VDD (`pass3`, estimate) | met |
 | SLVT instances | none | 0 in both routed netlists (`pass3`, `make vt-share`) | met |
 | RVT share | at least 30% | 87.4% routed partition, 80.7% routed top (`pass3`, `make vt-share`) | met |
-| Top setup, core clock | 1.111 ns at SS | -128.0 ps routed and extracted (`pass3`); -85.9 ps at global route after repair (`trial4`, against -180.7 ps in `pass3`) | open |
-| Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | hold -16.8 ps at FF; 0 router violations; LVS and the power grid pass; DRC fails on 1,239 markers at the grid's via stacks (`pass3`; `353b7b1` changes them, not yet run); static IR drop 8.05% on VDD and 8.58% on VSS against 2% (`pass3`, estimate) | open |
+| Top setup, core clock | 1.111 ns at SS | -128.0 ps routed and extracted (`pass3`); +18.2 ps placed, -67.8 ps after the tree, -103.7 ps at global route before repair (`trial8`) | open |
+| Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | `pass3`: hold -16.8 ps at FF; 0 router violations; LVS and the power grid pass; DRC fails on 1,239 markers at the grid's via stacks; static IR drop 8.05% VDD and 8.58% VSS (estimate). The new grid (`a05c6b4`) reads 1.33% and 1.48% on a placed top in the project's own reading, and its via stacks are clean of those two rules in windows run through the deck; neither is through sign-off. `trial8`: hold +11.4 ps at FF after the tree | open |
+| Allocator loop, placed, ideal clocks | at least 55 ps at SS | +18.2 ps (`trial8`) | open |
+| Top clock tree, placement's wires | central region within 15 ps, the top within 50 ps, partitions within 30 ps of the top's mean, insertion under 500 ps, at SS and FF | central 64.2 and 48.1 ps, the top 65.0 and 49.0 ps, partitions +7.0 to +16.2 ps, insertion 729.1 and 421.9 ps at SS and FF (`trial8`, `make clock-spread`) | open |
+| MAC clocks | partition within 50 ps of its ingress slice | -5.8 to +30.2 ps at SS; up to +58.7 ps at FF (`trial8`) | open |
+| Boundary slices | within about 150 um of their pins | at most 140.3 um (`trial7`) | met |
 | Channels between partitions | at most 12 um | 10 um | met |
 | Keep-out, 40 x 60 um | a third of the width, half the height | placed there, M1 to M7 | met |
-| Scan chains | at most about 1,200 flops | partition 4 chains of 990 to 1,148; top 8 of 1,034 to 1,035 (`pass3`) | met |
+| Scan chains | at most about 1,200 flops | partition 4 chains of 990 to 1,148 (`pass3`); top 10 core chains of about 1,000 (10,014 flops in `trial8`, not yet stitched ten ways) and 8 slice chains of 149 (`trial8`) | met on the partition, open on the top |
 
 Known gaps:
 
