@@ -5,11 +5,6 @@ source $::env(FLOW_ROOT)/flow/fhr_top/corners.tcl
 set build $::env(TOP_BUILD)
 open_top_corners $build/6_cts.odb 1
 
-# Hold the partitions' inputs to the cells' own slew limit. Their views give the pins no limit, so
-# repair passed them, and in run pass3 168 of them read over 320 ps on extracted wires (up to 1,000 ps
-# on the decoder's data into u_port4). Behind each pin stands a cell of the partition with that limit.
-# The partitions' clock pins get it too, though repair leaves clock nets to the tree stage.
-set_max_transition 320 [current_design]
 
 # Route on M2 to M7, clocks on M4 to M7. Over the partitions only M6 and M7 are free, and the
 # ingress and lane buses cross them there.
@@ -82,6 +77,13 @@ repair_hold_with_partition_margin
 global_route -start_incremental
 detailed_placement -max_displacement {150 60}
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
+
+# Judge the partitions' inputs by the cells' own slew limit as well. Their views give the pins no
+# limit, and in run pass3 168 of them read over 320 ps on extracted wires (up to 1,000 ps on the
+# decoder's data into u_port4). Placement repairs them. With the limit set ahead of repair here, where
+# each repeater reroutes its net, the first repair of run trial8 stood at 30,000 of 65,000 nets for
+# 30 minutes.
+set_max_transition 320 [current_design]
 
 check_placement -verbose
 connect_supplies

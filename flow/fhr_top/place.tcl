@@ -255,6 +255,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Limit fanout in this session only, so that repair builds trees. Slew repair alone strung the decoder's
 # address through 15 buffers in series in run pass3 (770 ps to the farthest partition).
 set_max_fanout 24 [current_design]
+
+# Hold the partitions' inputs to the cells' own slew limit, which their views leave out. Behind each
+# pin stands a cell of the partition with that limit.
+set_max_transition 320 [current_design]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
