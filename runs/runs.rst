@@ -130,6 +130,16 @@ only, every slack that includes an SRAM path is an estimate.
      - 0
      - not routed (7,952 router violations at 90% of the second pass when stopped)
      - 41,144 synthesized, 51,538 after the tree (2,617 hold buffers), 52,254 at global route
+   * - ``pass4``, 8 threads
+     - ``353b7b1``, sign-off at ``57db816``
+     - ``fhr_port``
+     - GDS, full sign-off: SIGNOFF PASS
+     - +9.9 in the flow; +12.4 in sign-off
+     - 0
+     - +0.1 at FF in the flow; +0.4 in sign-off
+     - 0
+     - 0 router violations, deck clean
+     - 20,626 synthesized
    * - ``trial7``, 4 threads, partition views of ``pass4``
      - ``d93b7fe`` to ``5294fdd``
      - ``fhr_top``
@@ -185,3 +195,5 @@ Records
      - the allocator's region east of the keep-out during global placement, the slices moved into bands at the spine's ends, and the legalizer's reach
    * - `Top clock tree and global route, trial <trial8.rst>`_
      - the 55 ps repair margin at placement, the new tree's spreads, and a 10% first slew repair at global route
+   * - `Partition sign-off on the new bench <pass4.rst>`_
+     - the partition signed off again on the bench with the slices and the partition-alone bench
