@@ -23,14 +23,16 @@ cut of the allocator's loop (`9de8d82`) and ten core scan chains at the top
 (the slices and the cut, from the paths of run `pass3` and the plan's
 revision after it). The partition's RTL has not changed since `b7505aa`.
 
-The partition is signed off: run `pass3` (commits `a346c85` to `1eaf046`)
-rebuilt it from synthesis to GDS, an ECO stage on the routed database
-swapped 112 cells for their LVT twins to close the lane outputs, and
-`signoff run signoff/fhr_port.toml` gave SIGNOFF PASS, with setup +8.7 ps
-at SS and hold +4.6 ps at FF. Its figures are in `runs/signoff.csv`. Its
-bench has changed since (the top's slices stand between the bench and the
-partition), and on the current bench its mutants pass the bars with one
-survivor, so its sign-off is to be run again on the next full pass.
+The partition is signed off. Run `pass3` (commits `a346c85` to `1eaf046`)
+rebuilt it from synthesis to GDS, with an ECO stage on the routed database
+that swapped 112 cells for their LVT twins, and its sign-off passed with
+setup +8.7 ps at SS and hold +4.6 ps at FF. The bench has changed since
+(the top's slices stand between it and the partition, and a
+partition-alone bench checks the partition's own ready), so the partition
+of run `pass4` (built from `353b7b1`, the same RTL and flow) was signed off
+again at commit `57db816`: SIGNOFF PASS, setup +12.4 ps at SS, hold +0.4 ps
+at FF, mutants 30 of 30 and 20 of 20 (run record "Partition sign-off on the
+new bench"). Its figures are in `runs/signoff.csv`.
 
 The top is not signed off. In run `pass3` (`ee800a6`) it was routed to GDS
 and its sign-off failed on slack, electrical, crossings, DRC, IR drop and
@@ -71,7 +73,7 @@ estimate.
 | Partition shape | about 1:1.5 | 1:1.48 (93.3 x 138.2 um, `pass3`) | met |
 | Top shape | near square | 1.03:1 (415.2 x 401.8 um, `pass3`) | met |
 | Partition utilization | 54% | 54.0% placed, 57% routed before fill (`pass3`) | met |
-| Partition setup and hold, routed and extracted | met at SS and FF | setup +8.7 ps, hold +4.6 ps in sign-off (`pass3`) | met |
+| Partition setup and hold, routed and extracted | met at SS and FF | setup +12.4 ps, hold +0.4 ps in sign-off (`pass4`, at `57db816`); +8.7 and +4.6 ps in `pass3` | met |
 | Partition routing, DRC, LVS | clean | 0 router markers; routing, DRC and LVS checks pass (`pass3`) | met |
 | Partition static IR drop | within 1% per rail | 0.31% VDD (`pass3`, estimate) | met |
 | SLVT instances | none | 0 in both routed netlists (`pass3`, `make vt-share`) | met |
@@ -111,18 +113,17 @@ Known gaps:
   at the spine's cells.
 - A lane fed from a single carrier idles one cycle after the first beat of
   a message. One beat per cycle is met with three or more carriers waiting.
-- One partition mutant survives in the partition's mutant run on the
-  current bench: its MAC reset synchronizer's second stage never reset.
-  The top's ingress slice hides the partition's own `rx_tready`, which the
-  interface specification now gives edge by edge. The mutant bars pass
-  (19 of 20 in control logic). Read from the RTL, a test mode stuck at 1 in
-  an ingress slice's own reset synchronizer changes no output, so it would
-  survive if drawn.
+- Read from the RTL, a test mode stuck at 1 in an ingress slice's own
+  reset synchronizer changes no output, so it would survive if drawn. The
+  partition-alone bench counts for mutants and coverage but not at a
+  release, where the partition's MAC reset synchronizer mutant that only it
+  catches would survive (19 of 20 in control logic, above the bar).
 - The staging FIFO's reset hand-over is proven on its RTL at a depth of 4
   and for 60 steps at its depth of 12, for 2 or 3 core edges between MAC
   edges and any order of synchronizer delays (`make model`). With free
   clocks a double read exists that the specified clock ratio excludes.
-- The partition's hold margin is 4.6 ps at FF in sign-off. Flat timing of
+- The partition's hold margin is 0.4 ps at FF in its latest sign-off
+  (`pass4`) and was 4.6 ps in `pass3`. Flat timing of
   `pass3` misses hold by 16.1 ps at FF from the crossbar's lane 7 output
   register into `u_port7`, which the partition's timing view shows met. The
   top now repairs hold into the partitions 8 ps further than elsewhere.
