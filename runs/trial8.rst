@@ -100,9 +100,29 @@ stopped. A stack trace of the process showed where the time goes:
    #7  rsz::RepairDesign::makeRepeater
 
 Each repeater that repair inserts reroutes its net globally before it is
-timed, and a 40% margin asks for many more repeaters. The stage now repairs
-10% inside the limit first, as in ``pass3``, and 40% only in the two rounds
-after setup and hold repair (commit after ``0d8a0cc``).
+timed, and a 40% margin asks for many more repeaters. The second attempt
+repaired 10% inside the limit first, as in ``pass3``, with the partitions'
+input pins held to 320 ps, and stood at the same 30,000 nets for 30 minutes.
+It was stopped too. The third attempt left the pins' limit to placement
+and to the stage's final judgement. Its first repair also stood at 30,000
+nets for about 25 minutes, and then finished: 243 slew violations, 232
+buffers in 166 nets. The pins' limit was therefore not the cause, and
+which nets take the time has not been found. The partitions' input pins
+are now held to 320 ps in placement's repair, which this run's placement
+predates.
+
+Setup repair then took the core clock from -103.7 ps to -89.5 ps at SS
+(TNS -19,914 ps, 532 endpoints), on the allocator's loop:
+
+.. code-block:: text
+
+       0* | ... |  -103.743 |   -17064.3 |   -27543.4 |    629 | u_allocator/lane_read_credit\[41\]$_DFF_P_/D
+    final | ... |   -89.453 |   -13653.5 |   -19913.6 |    532 | g_input\[0\].u_buffer/head_carrier\[6\]$_DFFE_PP_/D
+
+Hold repair added 172 buffers. With the central region's registers spread
+over 64.2 ps at SS, the loop's +18.2 ps of placement becomes a miss once
+the clocks are real: the region's spread and the loop's depth are the two
+causes left.
 
 Figures
 -------
@@ -127,4 +147,7 @@ Figures
      - +18.5 ps and +11.4 ps
    * - global route, before repair
      - -158.3 ps
-     - -103.7 ps, TNS -27,543 ps, no overflow
+     - -103.7 ps, TNS -27,543 ps, no overflow, 1,280.5 mm of wire
+   * - global route, after setup repair
+     - -85.9 ps
+     - -89.5 ps, TNS -19,914 ps
