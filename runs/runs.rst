@@ -154,8 +154,8 @@ only, every slack that includes an SRAM path is an estimate.
      - ``c77dfba``, tree and global route from ``0d8a0cc`` on
      - ``fhr_top``
      - global route (see its record)
-     - +18.2 placed; -67.8 after the tree; -103.7 at global route before repair
-     - -16,338 after the tree; -27,543 at global route before repair
+     - +18.2 placed; -67.8 after the tree; -103.7 at global route before repair, -89.5 after setup repair
+     - -16,338 after the tree; -27,543 at global route before repair, -19,914 after
      - +11.4 at FF after the tree's repair
      - 0
      - not routed
