@@ -1283,7 +1283,22 @@ each branch from its root, a sub-tree whose registers all clock more than
 25 ps before the latest register gets a BUFx4 in front of it for every
 40 ps that it is early. This repeats for at most ten passes. Because a
 buffer moves its registers by about 35 to 40 ps, a sub-tree less than 25 ps
-early is left alone.
+early is left alone. The target is the latest register of the current pass
+whenever that is earlier than the target before, and it never rises. A
+buffer in front of a large sub-tree unloads the net above it, and in run
+``trial8`` this moved the latest register from 683.5 to 666.2 ps between the
+first two passes.
+
+The balance leaves whole sub-trees up to 25 ps apart, while the registers of
+one leaf net clock within 2 ps of each other (1.5 ps for nine leaves in ten
+in run ``trial8``). Each leaf net is therefore trimmed to the 95th percentile
+of the registers' arrival at SS, for at most ten passes. The leaf's driver
+is resized one step a pass within BUFx4 to BUFx16f, which moves the leaf by
+about 5 to 10 ps, and a leaf within 4 ps of the target is left alone. A leaf
+more than 30 ps early, or more than 12 ps early at BUFx4, gets a BUFx4 in
+front of its driver. The target lies near the late end because a larger
+driver loads the net above it and delays the leaf's siblings. With the
+median as the target, the latest register went from 700.0 to 707.9 ps.
 
 A partition's registers are taken to clock at its pin's arrival plus the
 middle of the shortest and longest clock path in its timing view
@@ -1311,9 +1326,14 @@ partition is more than 30 ps late, both top branches are delayed instead.
 Each MAC clock is split at its port into the ingress slice ``u_ingress{p}``,
 which gets its own root and tree, and partition p's ``mac_clk`` pin. The
 early side is delayed while the partition's registers and the slice's
-registers clock more than 40 ps apart at SS. A buffer in front of the
-partition's pin drives the long wire to it and moved the pin by about 90 ps,
-so a tighter bound would only make the two sides take turns.
+registers clock more than 40 ps apart at SS or at FF. A buffer in front of
+the partition's pin drives the long wire to it and moved the pin by about
+90 ps, so a tighter bound would only make the two sides take turns. The
+slice's delays are cells, whose delay at SS is 1.7 to 2 times that at FF,
+while the partition's side is mostly wire (ratio about 1.4). Run ``trial8``
+matched them at SS alone and left ``mac3_clk`` and ``mac7_clk`` 52.5 and
+58.7 ps apart at FF. The side to delay therefore follows the sum of the
+offsets at the two corners.
 
 Targets
 ^^^^^^^
@@ -1343,51 +1363,67 @@ when one is missed or a file is missing.
 Results
 ^^^^^^^
 
-The stages were run on a placed copy of the top at commit ``d93b7fe``, with
-the slices and the partition views of run ``pass4``. Its scan stitching
-stopped at the ingress slices' flops, which are not on ``core_clk``, so the
-tree stage read the placed database. The figures are on placement's estimate
-of the wires, after hold repair, as ``make clock-spread`` reads them.
+Run ``trial8b`` ran the second session again, at 4 threads, on the first
+session's database of run ``trial8`` (the RTL with the slices and the
+allocator's cut, views of run ``pass4``). The figures are on placement's estimate of the
+wires, after hold repair, as ``make clock-spread`` reads them.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - SS
-     - FF
-   * - Central region registers (7,065)
-     - 701.4 to 784.2 ps, spread 82.8 ps
-     - 394.5 to 453.2 ps, spread 58.7 ps
-   * - All top registers on ``core_clk`` (9,564)
-     - spread 82.8 ps, mean 764.1 ps
-     - spread 58.7 ps, mean 427.1 ps
+     - ``trial8`` SS
+     - ``trial8b`` SS
+     - ``trial8`` FF
+     - ``trial8b`` FF
+   * - Central region registers (7,517)
+     - 638.6 to 702.9 ps (64.2 ps)
+     - 651.8 to 697.2 ps (45.3 ps)
+     - 354.2 to 402.3 ps (48.1 ps)
+     - 358.2 to 398.6 ps (40.4 ps)
+   * - All top registers on ``core_clk`` (10,016)
+     - 65.0 ps, mean 676.9 ps
+     - 45.5 ps, mean 671.5 ps
+     - 49.0 ps, mean 382.1 ps
+     - 40.9 ps, mean 378.5 ps
    * - Partitions against the top's mean
-     - +23.3 to +25.9 ps
-     - +18.1 to +19.8 ps
+     - +7.0 to +9.3 ps
+     - +12.4 to +14.6 ps
+     - +14.4 to +16.2 ps
+     - +18.0 to +19.8 ps
    * - Partition p against ``u_ingress{p}``
-     - +1.8 to +30.0 ps
-     - +0.7 to +14.7 ps
+     - +4.6 to +30.2 ps
+     - -41.0 to +30.2 ps
+     - -3.8 to +58.7 ps
+     - -3.8 to +38.1 ps
    * - Insertion
-     - 832.8 ps
-     - 470.6 ps
+     - 729.1 ps
+     - 729.1 ps
+     - 421.9 ps
+     - 421.9 ps
 
-On the scanned top of run ``pass4`` (without slices) the same stages gave,
-before hold repair, top registers from 696.3 to 751.9 ps at SS (55.5 ps) and
-from 391.4 to 434.9 ps at FF (43.4 ps), with the partitions +9.2 to +11.2 ps
-from the top's mean at SS and +20.1 to +21.5 ps at FF. Its hold repair
-was stopped after about 7 minutes, at -121.8 ps on ``u_port7/scan_in[0]``.
+Insertion under 500 ps at SS can't be met with this trunk and the
+partition's own insertion. The partition's longest clock path is 304.4 ps at
+SS, which leaves 195.6 ps from the port to its pin. The trunk alone reaches
+the spine's centre at 204.4 ps (four BUFx16f over 211 um, about 50 ps a
+stage), and the H's two BUFx24 levels bring the pins to about 366 ps, so the
+partitions' latest registers clock at about 670 ps before any pin delay. The
+top's registers must then clock within 30 ps of the partitions' middle (pin
+plus 261.5 ps), and the branch of six levels with the gates reaches 585 ps at
+its median before balancing. In this run the balanced top came to a mean
+about 27 ps after the partitions, so each pin got a BUFx4.
 
-Global route of the slices' database stops before routing (GRT-0042,
-``scan_in[40]`` has no shape on a routing layer), so it has no routed
-figures. The partitions and the MAC clocks meet their targets, and the
-spread and the insertion at SS do not. The trunk reaches the partitions' pins at about
-370 ps at SS, so their registers clock at about 630 ps, and the top's
-registers must follow them. The tree builder's branch of six levels and the
-gates put the latest top register at about 740 ps before balancing, and the
-balance only delays. A sub-tree whose own registers spread over more than
-25 ps can't be evened out by delaying it whole, and that leaves the 82.8 ps.
-The first partition delay (an HB4xp67 for a pin 100 ps early) moved the pins
-by 157 ps, so both top branches were delayed once more, by about 30 ps.
+The top's registers now meet their 50 ps at both corners, and the MAC
+clocks and the partitions meet theirs. The central region does not meet
+15 ps. In a probe of the trim on the balanced tree of run ``trial8``, the
+earliest registers sat on a leaf net whose own registers spread over 40 ps,
+and the latest on the trees of two gates (``g_input[4]``'s entry 2 and the
+crossbar's lane 5) that were late as a whole, with their leaves already at
+BUFx16f. A larger leaf driver can't pull such a tree in, because it loads the
+gate's own root. A BUFx4 in front of the early registers of the wide leaf
+was tried and made the latest registers later (up to 739 ps), so it was
+left out. The trim works at SS only, and the FF spread follows it without
+being trimmed.
 
 Hold into the partitions
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -124,6 +124,58 @@ over 64.2 ps at SS, the loop's +18.2 ps of placement becomes a miss once
 the clocks are real: the region's spread and the loop's depth are the two
 causes left.
 
+Second tree session, ``trial8b``
+--------------------------------
+
+Run ``trial8b`` reran the tree's second session alone at four threads, on
+this run's first-session database, with the changes of ``cts_partitions.tcl``
+that the spreads above called for: the balance target follows the latest
+register down and never rises, each leaf net's driver is sized toward the
+95th percentile of arrival at SS, and the MAC clocks are balanced on the sum
+of their offsets at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``trial8`` SS
+     - ``trial8b`` SS
+     - ``trial8`` FF
+     - ``trial8b`` FF
+   * - central region (15 ps)
+     - 64.2 ps
+     - 45.3 ps
+     - 48.1 ps
+     - 40.4 ps
+   * - all the top's registers (50 ps)
+     - 65.0 ps
+     - 45.5 ps
+     - 49.0 ps
+     - 40.9 ps
+   * - each partition from the top's mean (30 ps)
+     - +7.0 to +9.3 ps
+     - +12.4 to +14.6 ps
+     - +14.4 to +16.2 ps
+     - +18.0 to +19.8 ps
+   * - partition ``p`` from its slice (50 ps)
+     - -5.8 to +30.2 ps
+     - -41.0 to +30.2 ps
+     - -3.8 to +58.7 ps
+     - -3.8 to +38.1 ps
+   * - insertion (500 ps)
+     - 729.1 ps
+     - 729.1 ps
+     - 421.9 ps
+     - 421.9 ps
+
+Its setup figures can't be used: it read the constraints of a later
+commit, whose ingress scan chains are numbered 42 to 49, against this run's
+database with chains 40 to 47, and the session warned of no common period
+between the core and MAC clocks eight times. Hold into the partitions read
++20.1 ps at FF. Insertion at SS can't reach 500 ps with this trunk: the
+trunk reaches the spine's centre at 204.4 ps and the partitions' pins at
+about 366 ps, and their own tree adds up to 304.4 ps.
+
 Figures
 -------
 

@@ -255,8 +255,10 @@ proc balance_below {net target} {
 }
 
 # Balance the top's registers at SS against the latest one. A delay buffer adds about 30 to 40 ps,
-# so a branch within 25 ps of the target is left as it is. The target stays where the first pass
-# set it, since a branch that overshoots would otherwise raise it pass after pass.
+# so a branch within 25 ps of the target is left as it is. The target follows the latest register
+# down but never up. A delay buffer in front of a large sub-tree unloads the net above it, which
+# took the latest register from 683.5 to 666.2 ps in run trial8, while a branch that overshoots
+# would raise the target pass after pass.
 set target ""
 for {set pass 1} {$pass <= 10} {incr pass} {
   sta::worst_slack_cmd max
@@ -267,8 +269,9 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     }
   }
   set times [dict values $::register_times]
-  if {$target eq ""} {
-    set target [tcl::mathfunc::max {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  if {$target eq "" || $latest < $target} {
+    set target $latest
   }
   set ::latest_memo [dict create]
   set delayed 0
@@ -278,6 +281,81 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   puts [format "Balance pass %d: registers from %.1f to %.1f ps at SS, target %.1f ps, %d delay buffers" $pass \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target $delayed]
   if {!$delayed} break
+  estimate_parasitics -placement
+}
+
+# Trim each leaf net of the top's registers to the 95th percentile of their arrival at SS. The delay
+# buffers above move whole sub-trees in steps of 35 to 40 ps and leave them up to 25 ps apart, while
+# the registers of a leaf clock within 2 ps of each other. A leaf's driver is resized one step a pass,
+# about 5 to 10 ps, and a leaf more than 30 ps early, or more than 12 ps early at the smallest size,
+# gets a BUFx4 in front of its driver. The target sits near the latest leaves because a larger driver
+# loads the net above it and slows its siblings, so leaves are mostly slowed. A leaf may turn back
+# once, which keeps it from swapping between two sizes.
+set leaf_sizes [lmap size {4 5 6f 8 10 12 12f 16f} {format BUFx%s_ASAP7_75t_R $size}]
+set trim_target ""
+set last_steps [dict create]
+for {set pass 1} {$pass <= 10} {incr pass} {
+  sta::worst_slack_cmd max
+  set leaf_times [dict create]
+  dict for {net pins} [core_leaves] {
+    dict set leaf_times $net [lmap pin $pins {pin_arrival [sta::find_pin $pin] slow}]
+  }
+  set times [lsort -real [concat {*}[dict values $leaf_times]]]
+  if {$trim_target eq ""} {
+    set trim_target [lindex $times [expr {int([llength $times] * 0.95)}]]
+  }
+
+  # Choose the delays and sizes first: a size changed in the database leaves the estimated wires
+  # stale, and the buffer insertion refuses to run on them
+  set delays {}
+  set swaps {}
+  dict for {name values} $leaf_times {
+    set offset [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0 - $trim_target}]
+    if {abs($offset) <= 4.0} continue
+    set driver ""
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    set size [lsearch -exact $leaf_sizes [[$driver getMaster] getName]]
+    if {$offset < -30.0 || ($offset < -12.0 && $size == 0)} {
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm CLK]
+      }
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        lappend delays [list [[$input getNet] getName] [list [$input getName]]]
+      }
+      continue
+    }
+    if {$size < 0} continue
+    set step [expr {$offset > 0 ? 1 : -1}]
+    set turns 0
+    if {[dict exists $last_steps $name]} {
+      lassign [dict get $last_steps $name] last turns
+      if {$last * $step < 0} {
+        if {$turns} continue
+        set turns 1
+      }
+    }
+    set new_size [expr {max(0, min([llength $leaf_sizes] - 1, $size + $step))}]
+    if {$new_size == $size} continue
+    lappend swaps [list $driver [lindex $leaf_sizes $new_size]]
+    dict set last_steps $name [list $step $turns]
+  }
+
+  foreach delay $delays {
+    delay_loads {*}$delay trim_delay
+  }
+  foreach swap $swaps {
+    lassign $swap driver size
+    $driver swapMaster [[ord::get_db] findMaster $size]
+  }
+  puts [format "Trim pass %d: registers from %.1f to %.1f ps at SS, target %.1f ps, %d leaves resized, %d delayed" \
+    $pass [lindex $times 0] [lindex $times end] $trim_target [llength $swaps] [llength $delays]]
+  if {![llength $swaps] && ![llength $delays]} break
   estimate_parasitics -placement
 }
 
@@ -323,8 +401,10 @@ for {set pass 1} {$pass <= 12} {incr pass} {
 }
 
 # Delay the early side of each MAC clock while partition p's registers and its ingress slice's
-# registers clock more than 40 ps apart at SS. A buffer at the partition's pin drives the long wire to
-# it and moved it about 90 ps, so a bound of 10 ps made the two sides take turns.
+# registers clock more than 40 ps apart at SS or at FF. A buffer at the partition's pin drives the long
+# wire to it and moved it about 90 ps, so a bound of 10 ps made the two sides take turns. The slice's
+# delays are cells and the partition's side is mostly wire, which is slower at FF relative to SS, so
+# the side to delay is chosen by the sum of the two corners' offsets.
 set mac_ports {}
 for {set p 0} {$p < 8} {incr p} {
   if {[$block findInst mac${p}_slice_clock] ne "NULL"} {
@@ -335,23 +415,27 @@ for {set pass 1} {$pass <= 12 && [llength $mac_ports]} {incr pass} {
   sta::worst_slack_cmd max
   set changed 0
   foreach p $mac_ports {
-    set times {}
-    foreach inst [$block getInsts] {
-      if {[string match u_ingress${p}/* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-        lappend times [pin_arrival [sta::find_pin [$inst getName]/CLK] slow]
+    set offsets {}
+    foreach corner {slow fast} {
+      set times {}
+      foreach inst [$block getInsts] {
+        if {[string match u_ingress${p}/* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+          lappend times [pin_arrival [sta::find_pin [$inst getName]/CLK] $corner]
+        }
       }
+      set slice [mean [lsearch -all -inline -not $times {}]]
+      set partition [expr {[pin_arrival [get_pins u_port$p/mac_clk] $corner] + [dict get $insertion $corner mac_clk]}]
+      lappend offsets [expr {$partition - $slice}]
     }
-    set slice [mean [lsearch -all -inline -not $times {}]]
-    set partition [expr {[pin_arrival [get_pins u_port$p/mac_clk] slow] + [dict get $insertion slow mac_clk]}]
-    set offset [expr {$partition - $slice}]
-    puts [format "  mac%d_clk: partition %+.1f ps from its slice at SS" $p $offset]
-    if {abs($offset) <= 40.0} continue
-    if {$offset > 0} {
+    lassign $offsets slow fast
+    puts [format "  mac%d_clk: partition %+.1f ps from its slice at SS, %+.1f ps at FF" $p $slow $fast]
+    if {max(abs($slow), abs($fast)) <= 40.0} continue
+    if {$slow + $fast > 0} {
       set pin [[$block findInst mac${p}_slice_clock] findITerm A]
-      delay_loads [[$pin getNet] getName] [list [$pin getName]] mac${p}_slice_delay $offset
+      delay_loads [[$pin getNet] getName] [list [$pin getName]] mac${p}_slice_delay $slow
     } else {
       set pin [$block findITerm u_port$p/mac_clk]
-      delay_loads [[$pin getNet] getName] [list u_port$p/mac_clk] mac${p}_partition_delay [expr {-$offset}]
+      delay_loads [[$pin getNet] getName] [list u_port$p/mac_clk] mac${p}_partition_delay [expr {-$slow}]
     }
     set changed 1
   }
