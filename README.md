@@ -46,10 +46,11 @@ change since, judged before detailed routing:
   cut in the RTL: +18.2 ps placed at SS with ideal clocks (run `trial8`),
   against a target of 55 ps.
 * A new tree: trunk and balanced branches, clock gates beside their
-  registers. In `trial8` after the tree the partitions' registers stand
-  +7 to +9 ps from the top's mean at SS, and the top's registers spread
-  65.0 ps at SS and 49.0 ps at FF against targets of 15 ps (central region)
-  and 50 ps (run record "Top clock tree and global route, trial").
+  registers. After the tree (`trial8b`) the partitions' registers stand
+  +12.4 to +19.8 ps from the top's mean, and the top's registers spread
+  45.5 ps at SS and 40.9 ps at FF, within 50 ps, but the central region's
+  spread of 45.3 ps misses its 15 ps (run record "Top clock tree and
+  global route, trial").
 * A new grid over the partitions: 9.3 mV (VDD) and 10.4 mV (VSS) estimated
   on a placed top against 14 mV, not yet through sign-off.
 * Slew repair at global route 40% inside the limit, tried on `pass3`'s
@@ -81,8 +82,8 @@ estimate.
 | Top setup, core clock | 1.111 ns at SS | -128.0 ps routed and extracted (`pass3`); +18.2 ps placed, -67.8 ps after the tree, -89.5 ps at global route after repair (`trial8`) | open |
 | Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | `pass3`: hold -16.8 ps at FF; 0 router violations; LVS and the power grid pass; DRC fails on 1,239 markers at the grid's via stacks; static IR drop 8.05% VDD and 8.58% VSS (estimate). The new grid (`a05c6b4`) reads 1.33% and 1.48% on a placed top in the project's own reading, and its via stacks are clean of those two rules in windows run through the deck; neither is through sign-off. `trial8`: hold +11.4 ps at FF after the tree | open |
 | Allocator loop, placed, ideal clocks | at least 55 ps at SS | +18.2 ps (`trial8`) | open |
-| Top clock tree, placement's wires | central region within 15 ps, the top within 50 ps, partitions within 30 ps of the top's mean, insertion under 500 ps, at SS and FF | central 64.2 and 48.1 ps, the top 65.0 and 49.0 ps, partitions +7.0 to +16.2 ps, insertion 729.1 and 421.9 ps at SS and FF (`trial8`, `make clock-spread`) | open |
-| MAC clocks | partition within 50 ps of its ingress slice | -5.8 to +30.2 ps at SS; up to +58.7 ps at FF (`trial8`) | open |
+| Top clock tree, placement's wires | central region within 15 ps, the top within 50 ps, partitions within 30 ps of the top's mean, insertion under 500 ps, at SS and FF | central 45.3 and 40.4 ps, the top 45.5 and 40.9 ps, partitions +12.4 to +19.8 ps, insertion 729.1 and 421.9 ps at SS and FF (`trial8b`, `make clock-spread`) | open (central region, insertion at SS) |
+| MAC clocks | partition within 50 ps of its ingress slice | -41.0 to +30.2 ps at SS, -3.8 to +38.1 ps at FF (`trial8b`) | met on placement's wires |
 | Boundary slices | within about 150 um of their pins | at most 140.3 um (`trial7`) | met |
 | Channels between partitions | at most 12 um | 10 um | met |
 | Keep-out, 40 x 60 um | a third of the width, half the height | placed there, M1 to M7 | met |
@@ -99,13 +100,13 @@ Known gaps:
   clocks (`trial8`), against the 55 ps that the plan asks. The loop's front
   end (credit select, hold-back and round robin into the buffer heads)
   shrank by only 6.7 ps without wires.
-- The top's tree misses three of its targets after the tree stage of
-  `trial8` (placement's wires): the central region spreads 64.2 ps at SS
-  and 48.1 ps at FF against 15 ps, all the top's registers 65.0 ps at SS
-  against 50 ps, and insertion is 729.1 ps at SS against 500 ps. Two MAC
-  clocks miss their 50 ps at FF (`mac3_clk` +52.5 ps, `mac7_clk`
-  +58.7 ps). The partitions are within 30 ps of the top's mean at both
-  corners.
+- The top's tree misses two of its targets after the tree stage
+  (`trial8b`, placement's wires): the central region spreads 45.3 ps at SS
+  and 40.4 ps at FF against 15 ps, and insertion is 729.1 ps at SS against
+  500 ps. The trunk reaches the partitions' pins at about 366 ps and their
+  own tree adds up to 304.4 ps, so this trunk can't meet 500 ps. At global
+  route (`trial8`, before the tree's last changes) the allocator's loop
+  misses by 89.5 ps after repair.
 - The new grid, the slew repair and the tree have not been routed in
   detail or through sign-off. The grid's drop figures come from the
   project's own reading with OpenROAD, which matched `pass3`'s sign-off
