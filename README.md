@@ -21,7 +21,8 @@ buffer's registered carrier code (`5568199`, for the top's worst path),
 and after the first full pass the top's boundary slices (`d93b7fe`), the
 cut of the allocator's loop (`9de8d82`) and ten core scan chains at the top
 (the slices and the cut, from the paths of run `pass3` and the plan's
-revision after it). The partition's RTL has not changed since `b7505aa`.
+revision after it). The partition's logic has not changed since `b7505aa`;
+only the shared package's top-level scan count has.
 
 The partition is signed off. Run `pass3` (commits `a346c85` to `1eaf046`)
 rebuilt it from synthesis to GDS, with an ECO stage on the routed database
@@ -51,8 +52,10 @@ change since, judged before detailed routing:
   45.5 ps at SS and 40.9 ps at FF, within 50 ps, but the central region's
   spread of 45.3 ps misses its 15 ps (run record "Top clock tree and
   global route, trial").
-* A new grid over the partitions: 9.3 mV (VDD) and 10.4 mV (VSS) estimated
-  on a placed top against 14 mV, not yet through sign-off.
+* A new grid over the partitions: 9.3 mV (VDD) and 10.4 mV (VSS) against
+  14 mV, estimated with OpenROAD on a placed top of commit `d93b7fe`, which
+  is not a recorded run (specification, "Top power grid"). Not yet through
+  sign-off.
 * Slew repair at global route 40% inside the limit, tried on `pass3`'s
   database (run record "Top electrical limits, trial").
 
