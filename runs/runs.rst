@@ -153,10 +153,10 @@ only, every slack that includes an SRAM path is an estimate.
    * - ``trial8``, 6 threads, partition views of ``pass4``
      - ``c77dfba``, tree and global route from ``0d8a0cc`` on
      - ``fhr_top``
-     - global route (see its record)
-     - +18.2 placed; -67.8 after the tree; -103.7 at global route before repair, -89.5 after setup repair
-     - -16,338 after the tree; -27,543 at global route before repair, -19,914 after
-     - +11.4 at FF after the tree's repair
+     - global route, judged: setup and 493 pins over the slew limit (491 of them partitions' inputs)
+     - +18.2 placed; -67.8 after the tree; -103.7 at global route before repair, -90.2 at its end
+     - -16,338 after the tree; -27,543 at global route before repair, -18,165 at its end
+     - +12.0 at FF at global route
      - 0
      - not routed
      - 53,474 synthesized, 3,395 hold buffers at the tree

@@ -119,7 +119,23 @@ Setup repair then took the core clock from -103.7 ps to -89.5 ps at SS
        0* | ... |  -103.743 |   -17064.3 |   -27543.4 |    629 | u_allocator/lane_read_credit\[41\]$_DFF_P_/D
     final | ... |   -89.453 |   -13653.5 |   -19913.6 |    532 | g_input\[0\].u_buffer/head_carrier\[6\]$_DFFE_PP_/D
 
-Hold repair added 172 buffers. With the central region's registers spread
+Hold repair added 172 buffers. The two slew rounds at 40% found 1,911 and
+305 violations and inserted 1,496 and 26 buffers, and hold repair then added
+25 more. The stage took 60 minutes and ended:
+
+.. code-block:: text
+
+   Global route, after repair
+     slow  setup WNS   -90.2 ps TNS  -18164.7 ps  hold WNS    18.9 ps TNS       0.0 ps
+     fast  setup WNS   261.6 ps TNS       0.0 ps  hold WNS    12.0 ps TNS       0.0 ps
+   Global route judged: setup WNS -90.2 ps, hold WNS 12.0 ps, 493 pins over the electrical limits
+
+Of the 493 pins, 491 are partitions' inputs, which this run's placement did
+not yet hold to 320 ps: the worst are ``u_port7/core_rst_n`` at 1,592 ps,
+``u_port3/rx_tdata[39]`` at 1,221 ps from its ingress slice and
+``u_port4/cfg_req_wdata[6]`` at 1,215 ps. The other two are a repair buffer's
+input (``wire7262/A``, 510.5 ps) and a test-mode leaf buffer's input
+(380.9 ps, on a net that repair leaves alone under case analysis). With the central region's registers spread
 over 64.2 ps at SS, the loop's +18.2 ps of placement becomes a miss once
 the clocks are real: the region's spread and the loop's depth are the two
 causes left.
@@ -203,3 +219,12 @@ Figures
    * - global route, after setup repair
      - -85.9 ps
      - -89.5 ps, TNS -19,914 ps
+   * - global route, end of stage
+     - -85.9 ps, hold -1.6 ps at FF
+     - -90.2 ps, TNS -18,165 ps, hold +12.0 ps at FF, 493 pins over the slew limit
+   * - cells at global route
+     - 52,254
+     - not counted; 113,530 um2 with the partitions, RVT 78.0%
+
+Not run: detailed routing (the stage misses the 5% setup bound and the
+electrical limits), extraction, flat timing and sign-off.

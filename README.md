@@ -82,7 +82,7 @@ estimate.
 | Partition static IR drop | within 1% per rail | 0.31% VDD (`pass3`, estimate) | met |
 | SLVT instances | none | 0 in both routed netlists (`pass3`, `make vt-share`) | met |
 | RVT share | at least 30% | 87.4% routed partition, 80.7% routed top (`pass3`, `make vt-share`) | met |
-| Top setup, core clock | 1.111 ns at SS | -128.0 ps routed and extracted (`pass3`); +18.2 ps placed, -67.8 ps after the tree, -89.5 ps at global route after repair (`trial8`) | open |
+| Top setup, core clock | 1.111 ns at SS | -128.0 ps routed and extracted (`pass3`); +18.2 ps placed, -67.8 ps after the tree, -90.2 ps at the end of global route (`trial8`) | open |
 | Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | `pass3`: hold -16.8 ps at FF; 0 router violations; LVS and the power grid pass; DRC fails on 1,239 markers at the grid's via stacks; static IR drop 8.05% VDD and 8.58% VSS (estimate). The new grid (`a05c6b4`) reads 1.33% and 1.48% on a placed top in the project's own reading, and its via stacks are clean of those two rules in windows run through the deck; neither is through sign-off. `trial8`: hold +11.4 ps at FF after the tree | open |
 | Allocator loop, placed, ideal clocks | at least 55 ps at SS | +18.2 ps (`trial8`) | open |
 | Top clock tree, placement's wires | central region within 15 ps, the top within 50 ps, partitions within 30 ps of the top's mean, insertion under 500 ps, at SS and FF | central 45.3 and 40.4 ps, the top 45.5 and 40.9 ps, partitions +12.4 to +19.8 ps, insertion 729.1 and 421.9 ps at SS and FF (`trial8b`, `make clock-spread`) | open (central region, insertion at SS) |
