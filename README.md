@@ -56,8 +56,12 @@ change since, judged before detailed routing:
   14 mV, estimated with OpenROAD on a placed top of commit `d93b7fe`, which
   is not a recorded run (specification, "Top power grid"). Not yet through
   sign-off.
-* Slew repair at global route 40% inside the limit, tried on `pass3`'s
-  database (run record "Top electrical limits, trial").
+* Slew repair at global route 40% inside the limit after setup and hold
+  repair, tried on `pass3`'s database (run record "Top electrical limits,
+  trial"). At the end of `trial8`'s global route two cell pins stay over
+  320 ps (510.5 ps worst), and 491 partition inputs, which its placement
+  did not yet hold to the limit (up to 1,592 ps). Placement now holds them,
+  which no run has tried yet.
 
 Nothing at the top level is signed off, and no top with these changes has
 been routed in detail.
