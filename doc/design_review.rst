@@ -2,22 +2,22 @@ Garfish-FHR design review
 =========================
 
 The plan was reviewed against the requirements before design work began, in
-three independent passes that each looked for one kind of fault across the
-whole design: ordinary operation, limits and mode changes, and budgets. Only
-faults that could be shown with a concrete failing case were kept. The table
-gives each one with its severity, the fix now in the specification (or the
-reason for none) and the test or run that covers it.
+three independent passes. Each pass looked for one kind of fault across the
+whole design (ordinary operation, limits and mode changes, or budgets), and
+only faults that could be shown with a concrete failing case were kept. The
+table gives each fault with its severity, the fix now in the specification or
+the reason for none, and the test or run that covers it.
 
-The bench runs named below (``+test=...``) pass on the RTL of both levels in
-run ``trial`` (commit ``0658014``), and the flow runs are that run's
-placement of both levels. A covering run marked planned belongs to the first
-full pass, which has not been run. The reference model tests check the
-expected values that the testbench uses, not the design. Items R13 to R16
-came from a later review of the plan, and their runs pass on the RTL of both
-levels. Items R17 to R21 came from the review of the plan's revision after the
-first full pass, and their covering runs are named in each row. R10's
-reasoning is superseded by the boundary slices of that revision, as its row
-says.
+The testbench runs named below (``+test=...``) pass on the RTL of both levels
+in run ``trial`` (commit ``0658014``). Where a row names trial placement, it
+means the placement of that run. The reference model tests check the expected
+values that the testbench uses, not the design. Items R13 to R16 came from a
+later review of the plan, and their testbench runs pass on the RTL of both
+levels. Every run in the testbench list of sign-off, these included, also
+passed on RTL and on the routed netlists in the sign-off of run ``pass3`` at
+both levels. Items R17 to R21 came from the review of the revision after the
+first full pass, and each row names its covering run. The boundary slices of
+that revision supersede the reasoning of R10, as its row says.
 
 .. list-table::
    :header-rows: 1
@@ -36,12 +36,12 @@ says.
      - The parser forwards exactly 4 bytes plus the payload size, trimming
        padding and padding a frame that ends early. The read side of the
        queue manager rebuilds ``tlast`` and ``tkeep`` from the payload size in
-       the first beat, with a byte counter per queue. R13 later replaced the
+       the first beat, with a byte counter per queue. R15 later replaced the
        padding and the rebuilt ``tlast``.
-     - ``+test=parser``: every message length modulo 8, with and without
-       Ethernet padding and VLAN tag, and frames that end early.
-       ``+test=frames``: payload sizes 0 to 16 on every port. The reference
-       model tests cover the same cases on the expected values.
+     - ``+test=parser`` sends every message length modulo 8, with and
+       without Ethernet padding and a VLAN tag, and frames that end early.
+       ``+test=frames`` sends payload sizes 0 to 16 on every port. The
+       reference model tests cover the same cases on the expected values.
    * - R2
      - Eight ports send 1,500-byte frames to one carrier of one lane. The
        lock serializes them, and each sender gives about 16 stored beats and
@@ -53,8 +53,8 @@ says.
        reaches one beat per cycle when its traffic uses three or more carrier
        queues. The requirement is measured with each port on a different
        carrier, and the specification states the single-carrier bound.
-     - ``+test=workload``: ``hotspot_lane_rate`` 1.0 on eight carriers and
-       ``single_carrier_lane_rate`` 0.484 on one.
+     - ``+test=workload`` measures ``hotspot_lane_rate`` 1.0 on eight
+       carriers and ``single_carrier_lane_rate`` 0.484 on one.
    * - R3
      - After power-up both tables hold random contents. A stray valid entry
        forwards an unknown stream, and a four-state simulation shows X on
@@ -62,9 +62,9 @@ says.
      - moderate
      - After a core reset each partition writes zero to all rows of both
        tables (256 cycles) and holds ``rx_tready`` low until it has finished.
-     - ``+test=core_reset``: traffic from the first cycle in which
-       ``rx_tready`` is high. ``make four-state``: no control output of the
-       top is unknown after reset.
+     - ``+test=core_reset`` sends traffic from the first cycle in which
+       ``rx_tready`` is high. In ``make four-state`` no control output of
+       the top is unknown after reset.
    * - R4
      - The sequence checker reads entry 17, the decoder writes entry 17 in
        the idle cycle before the write-back, and the write-back overwrites the
@@ -73,7 +73,7 @@ says.
      - A decoder table access waits until the table has no lookup or
        read-modify-write in flight, and holds off new lookups meanwhile. The
        interface specification states the resulting order.
-     - ``+test=config``: a write timed into a read-modify-write of the same
+     - ``+test=config`` times a write into a read-modify-write of the same
        entry.
    * - R5
      - A configuration message of 185 commands needs at least 740 cycles to
@@ -83,11 +83,11 @@ says.
      - Destination 8 has its own credit count, equal to the 8-entry command
        buffer, and a message carries at most 8 commands. Configuration beats
        from ports 1 to 7 are dropped at the input buffer without a grant.
-       Since R14 the decoder discards a longer message.
-     - ``+test=workload``: configuration messages on port 0 during the
-       line-rate phase, with ``port_rate_min`` 0.4337, ``lost_beats`` 0 and
-       ``mac_stall_cycles`` 0. ``+test=config``: vendor messages on ports 1
-       to 7.
+       Since R16 the decoder discards a longer message.
+     - ``+test=workload`` sends configuration messages on port 0 during the
+       line-rate phase and measures ``port_rate_min`` 0.4337, ``lost_beats``
+       0 and ``mac_stall_cycles`` 0. ``+test=config`` sends vendor messages
+       on ports 1 to 7.
    * - R6
      - A reset of one MAC alone clears its write pointer while the core's
        read pointer stays at 13. The core then sees 3 or 11 beats that were
@@ -98,9 +98,9 @@ says.
        their synchronized copies are held clear while either side is in
        reset. ``rx_tready`` rises only after the core side acknowledges, and
        the parser discards up to the next ``tlast``.
-     - ``+test=mac_reset``: each MAC reset alone, in mid-frame at line rate,
-       with a transfer in the first cycle after the release.
-       ``+test=core_reset``: the same for the core reset.
+     - ``+test=mac_reset`` applies each MAC reset alone, in mid-frame at
+       line rate, with a transfer in the first cycle after the release.
+       ``+test=core_reset`` does the same for the core reset.
    * - R7
      - With ``lane_tready`` registered at the pin, the output stage advances
        on a stale ready. It loses or repeats a beat at each fall of
@@ -112,20 +112,24 @@ says.
        with a four-entry read-ahead buffer in the queue manager behind it.
        The read data of a bank lasts one cycle, so each grant must reserve a
        place before its bank read.
-     - ``+test=carriers``, first phases: random ``lane_tready`` on every
-       lane, against the scoreboard. ``+test=random``. Trial placement of the partition:
-       ``lane_*`` paths met at +20.0 ps with 900 ps external delay. Run
-       ``pass2``, routed partition: ``lane_tready`` meets with 750 ps
-       external delay after the ready was moved to the last multiplexer;
-       the lane outputs miss by 12.3 ps at SS with 900 ps (open).
+     - The first phases of ``+test=carriers`` drive a random
+       ``lane_tready`` on every lane against the scoreboard, and so does
+       ``+test=random``. In the trial placement of the partition the
+       ``lane_*`` paths met at +20.0 ps with 900 ps external delay. In the
+       routed partition of run ``pass2``, ``lane_tready`` meets with 750 ps
+       external delay after the ready was moved to the last multiplexer,
+       and the lane outputs miss by 12.3 ps at SS with 900 ps. Run
+       ``pass3`` closed them with its ECO stage, and the partition passed
+       sign-off.
    * - R8
      - A core reset alone drops ``lane_tvalid`` in mid-message, and the
        baseband joins the next message of that carrier to the open one.
      - moderate
      - After a core reset each lane sends a null transfer (``tkeep`` zero,
        ``tlast`` set) on each of its 16 carriers before new data.
-     - ``+test=core_reset``: core reset in mid-message with ``lane_tready``
-       low. The reference model tests check the expected null transfers.
+     - ``+test=core_reset`` applies a core reset in mid-message with
+       ``lane_tready`` low. The reference model tests check the expected
+       null transfers.
    * - R9
      - The six SRAMs do not fit along the 93 um outer side with their pin
        channels. Upright with pins sideways, the banks need 66.9 um, and the
@@ -136,10 +140,11 @@ says.
        two tables stand upright in the west half with their pins facing
        east. The bank row fixes the partition width at 91 um, and the outline
        is 93.312 x 138.240 um.
-     - Trial placement of the partition: macros legal at 53.9% utilization.
-       Global route of the partition: no overflow once the cells below the
-       middle channel's mouth are placed at half density (16 overflows on
-       M3 and M5 before).
+     - In the trial placement of the partition the macros are legal at
+       53.9% utilization. Global route of the partition has no overflow
+       once the cells below the mouth of the middle channel are placed at
+       half density, against 16 overflows on M3 and M5 before (run record
+       "Partition closure and the top's clock tree").
    * - R10
      - The lane and status outputs were counted with the full clock
        insertion of about 360 ps on the launch side, which left them 40 to
@@ -153,13 +158,14 @@ says.
      - Superseded. With the boundary slices (R17) the lane and status
        outputs start at the top's own registers beside the pins, and the
        route across the die is a register-to-register path of a whole
-       period, so this reasoning no longer applies. Before that: trial
-       placement of both levels: port budgets met with ideal clocks,
-       after the partition budgets were raised to include 450 ps of top
-       route. Run ``pass2``: the top's tree brings the partitions' registers
-       to +52.4 ps of its own at SS. The top's ``lane*`` and ``status_*``
-       paths after routing, and the flat timing script (``make
-       flat-timing``), wait for the routed top (open).
+       period, so this reasoning no longer applies. Before the slices, the
+       trial placement of both levels met the port budgets with ideal
+       clocks, after the partition budgets were raised to include 450 ps of
+       top route. In run ``pass2`` the tree of the top brought the
+       partitions' registers to +52.4 ps of its own at SS. The routed top
+       of run ``pass3``, without slices, then missed on the lane outputs by
+       123.0 ps at SS in sign-off and by 178.7 ps in the flat timing script
+       (``make flat-timing``), which led to the slices.
    * - R11
      - With a staging depth of 4, a freed slot returns to the MAC 5 to 7 MAC
        cycles later, and ``rx_tready`` falls during long frames at line
@@ -168,7 +174,7 @@ says.
      - The depth is chosen from 8 to 12, and is 12 after the first
        synthesis. A depth that is not a power of two uses a pointer code that
        changes one bit at the wrap.
-     - ``+test=workload``: ``mac_stall_cycles`` 0 at depth 12.
+     - ``+test=workload`` measures ``mac_stall_cycles`` 0 at depth 12.
    * - R12
      - The sender's credit loop is 4 cycles for 4 buffer entries. One more
        register anywhere lowers the input to 0.8 beats per cycle, and a
@@ -176,12 +182,13 @@ says.
      - moderate
      - The input buffer holds 5 beats, and each transit register adds two
        entries.
-     - ``+test=burst``: a burst from a full staging FIFO crosses at one beat
-       per cycle, seen as back-to-back beats on the lane. The run counts them
-       from the second beat, because a lane fed from one carrier idles one
-       cycle after the first beat of a message (see the trial bench record).
-       ``+test=workload``: ``xbar_latency_max`` 5. ``+test=queues`` and
-       ``+test=carriers``: credits and locks on all 128 queues.
+     - In ``+test=burst`` a burst from a full staging FIFO crosses at one
+       beat per cycle, seen as back-to-back beats on the lane. The run
+       counts them from the second beat, because a lane fed from one
+       carrier idles one cycle after the first beat of a message (run
+       record "Trial bench and mutants"). ``+test=workload`` measures
+       ``xbar_latency_max`` 5. ``+test=queues`` and ``+test=carriers``
+       exercise credits and locks on all 128 queues.
    * - R13
      - The plan discards beats up to the next ``tlast`` after any reset. After
        power-up the host's first configuration message on port 0 arrives
@@ -198,15 +205,15 @@ says.
        transfers each reset discards, and that a MAC restarts at a frame
        boundary after its own reset. The plan's sentence is corrected in
        the specification.
-     - ``+test=first_frame``: a configuration message in the first ready
-       cycle of ``rx0`` after power-up, after a core reset with no frame
-       open, after core resets with 0, 1, 2 and 26 beats of a frame left
-       (discarded and counted in no register), and after a MAC reset between
-       frames and in mid-frame, each with all replies checked. The run fails
-       on four altered staging FIFOs: discarding after every close, after
-       every core reset, never, or with ``frame_open`` kept through a MAC
-       reset. The reference model keeps the message after each reset
-       (``test_first_message_after_reset_is_kept``).
+     - ``+test=first_frame`` sends a configuration message in the first
+       ready cycle of ``rx0`` after power-up, after a core reset with no
+       frame open, after core resets with 0, 1, 2 and 26 beats of a frame
+       left (discarded and counted in no register), and after a MAC reset
+       between frames and in mid-frame, each with all replies checked. The
+       run fails on four altered staging FIFOs, which discard after every
+       close, after every core reset or never, or keep ``frame_open``
+       through a MAC reset. The reference model keeps the message after
+       each reset (``test_first_message_after_reset_is_kept``).
    * - R14
      - Lane 0 takes a beat every second cycle. Ports 0 and 1 send long
        messages to carrier 0 and port 7 to carrier 1, so both queues fill
@@ -221,11 +228,12 @@ says.
        awarded least recently on that lane. The output's round robin still
        chooses beat by beat. The hold-back is computed from registers in
        the same cycle, so a first beat without a rival does not wait.
-     - ``+test=carriers``, last phases (also alone as
-       ``+test=lock_fairness``): the case above for 12,000 cycles. Each of
-       ports 0 and 1 must take at least a third of carrier 0's messages, and
-       port 1's messages to lane 1 must keep arriving. Before the fix port 0
-       took all 24 and port 1 none. With it port 0 took 11 and port 1 12.
+     - The last phases of ``+test=carriers`` (also run alone as
+       ``+test=lock_fairness``) run the case above for 12,000 cycles. Each
+       of ports 0 and 1 must take at least a third of carrier 0's messages,
+       and port 1's messages to lane 1 must keep arriving. Before the fix
+       port 0 took all 24 and port 1 none. With it port 0 took 11 and port
+       1 took 12.
        In eleven rounds the ports send to lane 2 one at a time in a set
        order, and then seven ports wait behind a slow holder. They must take
        the lock in the order of their last awards on lane 2. A head waiting
@@ -246,13 +254,14 @@ says.
        each beat's last bit beside its slot (1,024 flops per partition, as
        the banks have no spare bit) and ends the message there. ``tkeep``
        comes from the payload size only in the beat of the stated end.
-     - ``+test=short``: the frame among line-rate frames of port 0, with
-       port 3 on the same queue, and ``mac0_rst_n`` cutting a message of
-       8,004 bytes. Port 0 is never held off, nothing is left undelivered
-       after the window, and port 3 waits at most 59 cycles (limit 400).
-       Before the fix the run failed with 762 MAC stall cycles and port 3
-       held up for 1,776 cycles. The same run sets and clears the end bit
-       of every slot of lane 0, and ends every bank column of every lane.
+     - ``+test=short`` sends the frame among line-rate frames of port 0,
+       with port 3 on the same queue, and cuts a message of 8,004 bytes
+       with ``mac0_rst_n``. Port 0 is not held off, nothing is left
+       undelivered after the window, and port 3 waits at most 59 cycles
+       (limit 400). Before the fix the run failed with 762 MAC stall cycles
+       and port 3 held up for 1,776 cycles (run ``short_frames``). The same
+       run sets and clears the end bit of each slot of lane 0, and ends
+       each bank column of each lane.
    * - R16
      - A configuration message of table writes ends early, or
        ``mac0_rst_n`` cuts it, after a command's address. The padded beat
@@ -266,11 +275,12 @@ says.
        message whole, without replies, counting it in ``MSG_DISCARDS``. A
        message over 72 bytes is discarded too, as its last beat would need a
        ninth credit that only its own commands could return.
-     - ``+test=short``: writes ended by ``tlast`` after an address, cut by
-       ``mac0_rst_n`` inside a command's data, and 8 commands with one byte
-       more, each followed by a read-back of the rows and counters.
-       ``+test=config``: a message of 20 commands with port 0's traffic
-       behind it. Before the fix both cuts failed on an unexpected reply.
+     - ``+test=short`` sends writes ended by ``tlast`` after an address,
+       cut by ``mac0_rst_n`` inside the data of a command, and 8 commands
+       with one byte more, each followed by a read-back of the rows and
+       counters. ``+test=config`` sends a message of 20 commands with
+       traffic of port 0 behind it. Before the fix both cuts failed on an
+       unexpected reply (run ``short_frames``).
    * - R17
      - Slices beside their pins do not fit. The margin beside an outer
        partition is 6 um, about 2.7 um of rows, and a lane slice with its
@@ -280,9 +290,10 @@ says.
        keep-out and the lane slices beside the status port, each in a band
        of its half of the spine in port order. The pins and their port
        buffers stay.
-     - Run ``trial7``: every slice's registers within 140.3 um of its
-       pins' centre (limit 150), checked by the floorplan check's
-       ``boundary slices`` item. Port paths after routing: not yet run.
+     - In run ``trial7`` the registers of each slice lie within 140.3 um
+       of the centre of its pins (limit 150), which the ``boundary
+       slices`` item of the floorplan check holds. The port paths have not
+       yet been timed after routing.
    * - R18
      - The allocator's loop is about 21 cells deep and had +1.7 ps at SS on
        placement's wires with ideal clocks, so any spread between its
@@ -293,8 +304,8 @@ says.
        take a grant one cycle after the grant register, read corrected
        from registers. Placement repairs to 55 ps of margin. The pipeline
        model was changed first.
-     - ``make model``. Run ``trial8``: the loop's worst path +18.2 ps at SS
-       after placement, against the 55 ps target (open).
+     - ``make model``. In run ``trial8`` the worst path of the loop has
+       +18.2 ps at SS after placement, against the 55 ps target (open).
    * - R19
      - A region centred in the spine overlaps the keep-out, and the only
        region tried before made global placement diverge.
@@ -302,9 +313,9 @@ says.
      - The region lies east of the keep-out, x 160 to 300 um, during global
        placement only. Small regions diverged again, so the slices are
        placed in large regions and then moved into their bands.
-     - Run ``trial7``: four attempts recorded. All 7,122 registers of the
-       region's units lie in it, checked by the floorplan check's
-       ``central region`` item.
+     - Run ``trial7`` records four attempts. All 7,122 registers of the
+       units of the region lie in it, which the ``central region`` item of
+       the floorplan check holds.
    * - R20
      - Boundary hold is judged through the partition's view, which hid a
        16.1 ps miss in run ``pass3``, and skew targets at SS alone allow
@@ -313,7 +324,10 @@ says.
      - Skew targets hold at SS and FF, paths into partition registers are
        repaired with 20 ps of hold margin at FF, and flat timing is read on
        the tree stage's database as well as the routed one.
-     - Open: the tree stage and flat timing on run ``trial8``.
+     - Open. In run ``trial8`` the tree stage repaired the paths into the
+       partitions to +24.9 ps at FF, judged through the partition's view.
+       Flat timing has not been run on the tree stage's database or on a
+       routed top with the slices.
    * - R21
      - The top's ``cells`` limit goes from 32,000 to 90,000.
      - moderate
@@ -322,5 +336,5 @@ says.
        synthesis settings can move the count by half. The count is
        reported against the requirements' estimate of 16,000 and the
        plan's 45,000.
-     - Run ``trial8``: 53,474 cells at synthesis, of which the slices take
-       12,000 and the allocator 21,450.
+     - In run ``trial8`` the top has 53,474 cells at synthesis, of which
+       the slices take 12,000 and the allocator 21,450.

@@ -5,8 +5,8 @@ Garfish-FHR routes eCPRI messages from eight 25GbE MAC ports to eight
 baseband lanes. Each port partition (``fhr_port``) takes frames from its MAC,
 parses them, looks up the stream and passes the eCPRI message to the top
 (``fhr_top``), whose crossbar delivers it to the partition that drives the
-destination lane. This document states what you see at the ports and in the
-registers. It is complete enough to write a testbench from.
+destination lane. What you see at the ports and in the registers is
+specified here fully enough to write a testbench from.
 
 Conventions
 -----------
@@ -35,7 +35,7 @@ Each port ``p`` (0 to 7) has one ingress interface and one lane.
      - 1
      - in
      -
-     - MAC clock of port ``p``, 390.625 MHz, asynchronous to every other clock
+     - MAC clock of port ``p``, 390.625 MHz, asynchronous to all other clocks
    * - ``mac{p}_rst_n``
      - 1
      - in
@@ -65,7 +65,7 @@ Each port ``p`` (0 to 7) has one ingress interface and one lane.
      - 1, 1
      - out, in
      - ``core_clk``
-     - Handshake. ``tready`` may change in any cycle. ``tvalid`` and the beat come from the lane slice's output register
+     - Handshake. ``tready`` may change in any cycle. ``tvalid`` and the beat come from the output register of the lane slice
    * - ``status_data``
      - 32
      - out
@@ -122,13 +122,13 @@ skid buffer per port and direction.
      - Holds
      - Seen at the pins
    * - Ingress slice of port ``p``
-     - ``mac{p}_clk``, ``mac{p}_rst_n`` through its own reset synchronizer
+     - ``mac{p}_clk``, ``mac{p}_rst_n`` through a reset synchronizer in the slice
      - two beats of ``rx{p}_tdata``, ``rx{p}_tkeep``, ``rx{p}_tlast``
-     - ``rx{p}_tready`` is a register, loaded with the partition's ready when the slice's second entry is free. It is therefore the partition's ready one MAC cycle later
+     - ``rx{p}_tready`` is a register, loaded with the ready of the partition while the second entry of the slice is free. It therefore follows the partition's ready one MAC cycle later
    * - Lane slice of lane ``p``
      - ``core_clk``, ``core_rst_n``
      - two beats of ``lane{p}_tdata``, ``tkeep``, ``tlast``, ``tdest``
-     - the lane outputs come from the slice's output register, and ``lane{p}_tready`` steers only the slice
+     - the lane outputs come from the output register of the slice, and ``lane{p}_tready`` steers only the slice
 
 The ingress slice adds one MAC cycle between a transfer at ``rx{p}`` and the
 partition's staging FIFO, and the lane slice adds one core cycle between the
@@ -163,11 +163,11 @@ message are Ethernet padding, and are removed. The partition forwards exactly
 the message, realigned so that the common header is byte 0 of the first beat.
 
 A frame whose ``tlast`` comes before the end of the message is a short frame.
-Its message is forwarded with the bytes received and ends at once: the beat
-that holds the last byte received is the message's last beat, or the beat of
-the stated end if that comes first. Bytes of that beat after the last byte
+Its message is forwarded with the bytes received and ends at once. The beat
+that holds the last byte received is the last beat of the message, or the beat
+of the stated end if that comes first. Bytes of that beat after the last byte
 received are zero. A short frame is counted in ``SHORT_FRAMES`` and costs no
-more time than its own beats.
+more time than the beats that it has.
 
 Each frame ends in one of these outcomes. Every frame whose start the
 partition has seen is counted once in ``RX_FRAMES`` and once in exactly one
@@ -211,7 +211,7 @@ registers) or the staging FIFO at the reset are lost. A
 reset that comes after the whole message has reached the parser cuts only
 Ethernet padding, and the message is forwarded whole and not counted again.
 
-A forwarded message is never dropped later, except configuration messages
+Once forwarded, a message is not dropped, except configuration messages
 from ports 1 to 7 (see Configuration). Messages of one port that reach one
 (lane, carrier) queue keep their order, and so do messages of one port to
 the configuration decoder.
@@ -245,7 +245,7 @@ Sequence checker
 
 The sequence table has 256 entries with the same index. Each forwarded
 message of type 0 or 2 reads its entry, compares, and writes it back. The
-checker never drops a message.
+checker drops no message.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +265,7 @@ If ``seen`` is 1 and the sequence number differs from the expected one, the
 error count and ``SEQ_ERRORS`` go up by one. ``SEQ_ERRORS`` counts even when
 the entry's error count is saturated. The entry is then written with
 ``seen`` 1 and the expected number set to the received one plus 1, modulo
-256. A stream's first message after its entry was cleared is never an
+256. The first message of a stream after its entry was cleared is not an
 error.
 
 Lane output
@@ -273,10 +273,10 @@ Lane output
 
 A lane carries the messages aimed at it, one beat per cycle at most. Beats of
 different carriers may interleave. Within one carrier, messages arrive whole
-and in order of their grant. ``tdest`` gives the carrier on every beat. Byte
+and in order of their grant. ``tdest`` gives the carrier on each beat. Byte
 0 of the first beat is byte 0 of the eCPRI common header.
 
-``tlast`` marks the last beat of each message. ``tkeep`` is all ones on every
+``tlast`` marks the last beat of each message. ``tkeep`` is all ones on each
 beat except a last beat that holds the stated end, where it covers the bytes
 up to that end. The last beat of a short or cut message (see Ingress frames)
 that ends before the beat of its stated end has ``tkeep`` all ones, and its
@@ -303,7 +303,7 @@ zero.
      - ``0F``, byte 3 zero
 
 The carriers of a lane take turns. The queue manager reads one beat at a
-time from the lane's carrier queues, round robin. After a beat of carrier
+time from the carrier queues of the lane, round robin. After a beat of carrier
 ``c``, the next read goes to the first carrier in the order ``c+1`` to 15,
 then 0 to ``c``, that has a beat waiting to be read. In a cycle in which a
 beat arrives for the lane, a carrier whose next beat lies in the queue bank
@@ -311,12 +311,12 @@ being written is passed over. The lane sends the beats in the order in which
 they were read, and up to 8 read beats wait for the lane (4 in the queue
 manager's read-ahead buffer, 2 in the partition's lane skid buffer and 2 in
 the lane slice). So while no beat arrives for a lane, each carrier with beats
-waiting sends its next beat after at most one beat of every other carrier.
+waiting sends its next beat after at most one beat of each other carrier.
 For example, if lane 0 was stopped while carriers 1, 6 and 11 filled, the 8
 beats read before it stopped leave first, and from the ninth beat on the lane
 sends carriers 1, 6 and 11 in turn until a queue is empty.
 
-After a core reset, each lane sends one null transfer on every carrier, in
+After a core reset, each lane sends one null transfer on each carrier, in
 carrier order 0 to 15, before any message. A null transfer has ``tdata``
 zero, ``tkeep`` zero, ``tlast`` one and ``tdest`` the carrier. It closes any
 message that the baseband still holds open.
@@ -336,14 +336,14 @@ port ``p``.
 Each lane keeps the order in which the ports were last awarded a lock on it.
 An award is the grant of the first beat of a message, on any carrier of the
 lane, and it makes that port the most recent on the lane. After a core reset
-the order is by port number, with port 0 as the least recent and port 7 as
-the most recent. A message waits for its queue from the cycle in which its
-first beat is at the head of its crossbar input until that beat is granted.
-When a queue's lock is free, only the waiting port that was awarded a lock on
-that lane least recently can take it. It does so when the queue has a credit
-and the lane's round robin reaches it, while the other ports waiting for that
-queue wait even if the lane has room. A port that holds a lock is never held
-back by this rule.
+the order is by port number, with port 0 as the least recent and port 7 as the
+most recent. A message waits for its queue from the cycle in which its first
+beat is at the head of its crossbar input until that beat is granted. When a
+queue's lock is free, only the waiting port that was awarded a lock on that
+lane least recently can take it. It does so when the queue has a credit and
+the round robin of the lane reaches it, while the other ports waiting for that
+queue wait even if the lane has room. This rule does not hold back a port that
+holds a lock.
 
 It follows that while a port's message waits for a queue, each other port
 puts at most one message into that queue ahead of it, so at most 7 in all.
@@ -369,8 +369,8 @@ without contention is not delayed, and the latency below holds.
 
 Latency, from the cycle in which the partition presents a beat to the
 crossbar to the cycle in which it is written into the destination queue,
-is 5 cycles without contention and without transit registers, and never more
-than 8 for a beat that meets no other traffic. The boundary slices lie
+is 5 cycles without contention and without transit registers, and at most
+8 for a beat that meets no other traffic. The boundary slices lie
 outside this path. The latency monitor
 (``LAT_MAX``) reports the largest value seen on beats written to lane
 queues. It is 8 bits wide and saturates at 255.
@@ -398,7 +398,7 @@ same message type on ports 1 to 7 is dropped in the top and counted in
 ``N`` is 0 to 8. A command occupies one beat. Bytes after the last whole
 command are ignored, and a message without a command gets no reply.
 
-The decoder executes a message's commands only after the message has
+The decoder executes the commands of a message only after the message has
 arrived whole. It discards a message whole, with no reply and no effect, and
 counts it in ``MSG_DISCARDS``, when the message:
 
@@ -423,7 +423,7 @@ counts it in ``MSG_DISCARDS``, when the message:
 
 The decoder executes commands one at a time, in order, and returns one
 32-bit reply per command on the status port, in the same order. A read
-returns the register's value. A write returns zero. A command with an
+returns the value of the register. A write returns zero. A command with an
 unknown opcode, a target above 8, or an address that is not in the maps
 below returns ``0xFFFFFFFF`` and changes nothing. A write to a read-only
 register is ignored and returns zero. Replies wait in the decoder while
@@ -504,7 +504,7 @@ that table, and holds off new lookups while it waits. So a write to a
 sequence entry is never overwritten by the write-back of a message that
 read the entry earlier, and a message whose lookup starts after the write
 has taken effect sees the new value. Messages behind the access are delayed
-by a few cycles and never dropped.
+by a few cycles, not dropped.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -598,7 +598,7 @@ in write order, and never a beat that was written before the last hand-over
 of its two sides. This holds for every order of the delays of its
 synchronizers, with a MAC clock period of 2 to 3 core clock periods and each
 reset held as long as stated above. It is not proven for other clock ratios,
-and at the FIFO's depth of 12 the order and overwrite checks are bounded. The
+and at the FIFO depth of 12 the order and overwrite checks are bounded. The
 specification (Staging FIFO hand-over) gives the proof and its limits.
 
 A transfer in the first cycle in which ``rx{p}_tready`` is high is accepted.
@@ -610,8 +610,8 @@ Inside the top, the ingress slice of port ``p`` takes its ready from the
 ``rx_tready`` output of partition ``p``. You only see that pin when you
 verify the partition alone or look into the top (``u_port{p}.rx_tready``).
 It comes from a register on ``mac_clk``, and the partition's MAC-clock
-registers are reset synchronously by the output of the partition's own MAC
-reset synchronizer. Edges are counted as in Ready timing.
+registers are reset synchronously by the output of the MAC reset
+synchronizer of the partition. Edges are counted as in Ready timing.
 
 .. list-table::
    :header-rows: 1
@@ -693,7 +693,7 @@ Power-up asserts both resets, so the first frame on each port is accepted
 whole, and so is the first configuration message on port 0 after power-up or
 after a core reset. Discarded transfers are counted in no register.
 
-After its own reset a MAC must restart its stream at a frame boundary,
+After its reset a MAC must restart its stream at a frame boundary,
 because the partition takes the first transfer as the start of a frame. The
 rest of a frame that the MAC resumed after its reset would be parsed and
 counted as a new frame.
@@ -703,7 +703,7 @@ Throughput
 
 Each port accepts one beat per MAC cycle without stalls while the traffic
 of every port goes to a lane that no other port uses, so a 25GbE MAC at line
-rate is never held off. The crossbar moves one beat per cycle on every input
+rate is not held off. The crossbar moves one beat per cycle on every input
 and output. A lane sends a beat every cycle while messages for three or more
 of its carriers are waiting. A lane fed from one carrier receives only the
 rate of the single sender that holds the queue's lock, about 0.48 beats per

@@ -877,7 +877,9 @@ width, and a strip of 6 um on each side for the port buffers makes
 415.248 um. Two partitions and the spine take 2 x 138.240 + 120.4 = 396.9 um
 of height. The rows are snapped to the 2.16 um grid where the rows and the M4
 and M5 tracks meet, and a margin of 2.16 um on each side makes 401.760 um,
-so the die is 1.03 : 1. These are the figures of run ``pass2``. With the
+so the die is 1.03 : 1. These are the figures of run ``pass2``. The
+partition of run ``pass4`` is 137.700 um tall, which makes the die 401.220 um
+tall (run ``trial8``). With the
 partitions of run ``trial``, 123.660 um tall, the die was 372.060 um tall
 and 1.12 : 1.
 
@@ -938,10 +940,11 @@ their pins facing east toward it (150 signals, 3.1 um of channel).
 Keep-out
 ~~~~~~~~
 
-The keep-out is centred at x = 138.4 um and y = 186.0 um and spans x = 118.4
-to 158.4 um and y = 156.0 to 216.0 um. The spine spans y = 125.8 to 246.2 um,
-and the keep-out lies inside it with 30 um free above and below, under the
-column of partitions 1 and 5. The buses of partitions 0, 1, 4 and 5 must pass it in those two
+The keep-out is centred at one third of the die width and half its height.
+On the die of run ``trial8`` (415.248 x 401.220 um, partitions 137.700 um
+tall) it spans x = 118.4 to 158.4 um and y = 170.6 to 230.6 um. The spine
+spans y = 139.9 to 261.4 um, and the keep-out lies inside it with about 30 um
+free above and below, under the column of partitions 1 and 5. The buses of partitions 0, 1, 4 and 5 must pass it in those two
 bands. Each partition has 156 bus wires (78 on the crossbar input and 78 on
 the crossbar output and credit return). A band carries those of partition 0
 and the input half of partition 1, about 234 wires, against 30 / 0.048 + 30 /

@@ -10,8 +10,8 @@ tree and global-route stages were then taken from commit ``0d8a0cc`` (the
 new tree, the 8 ps extra hold margin into the partitions, and the slew
 repair at global route), without rerunning the stages before them. The
 scan stage still made eight core chains of 1,251 and 1,252 flops, which led
-to the ten core chains of the next commit. The new grid of ``a05c6b4`` was
-not in this run.
+to the ten core chains of the next commit. The new grid of ``a05c6b4``
+was in this run (its grid stage placed 1,768 M6 landing pads on each net).
 
 Placement
 ---------
