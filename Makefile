@@ -76,7 +76,8 @@ check-floorplan-selftest:
 # Both levels to GDS
 route: top-finish
 
-# Hand-off views of both levels: GDS, abstract, Liberty for each corner, netlist, parasitics and constraints
+# Hand-off views of both levels: GDS, abstract, Liberty for each corner, netlist, parasitics, each mode's
+# constraints with the port budgets resolved on the routed tree, and the script that removes SLVT
 views: top-finish
 	$(top_flow) top-views top-handoff-views
 	mkdir -p build/views/fhr_port build/views/fhr_top
@@ -85,9 +86,15 @@ views: top-finish
 	  cp build/$$level/final.gds build/views/$$level/$$level.gds \
 	  && cp build/$$level/final.v build/views/$$level/$$level.v \
 	  && cp build/$$level/final.spef build/views/$$level/$$level.spef \
-	  && cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/views/$$level/ || exit 1; \
+	  || exit 1; \
+	  for mode in func shift; do \
+	  FLOW_ROOT=$$PWD PLATFORM_DIR=$$PWD/build/platform/asap7 VIEW_DESIGN=$$level VIEW_MODE=$$mode \
+	  VIEW_DB=build/$$level/final.odb VIEW_SPEF=build/$$level/final.spef VIEW_DIR=build/views/$$level \
+	  VIEW_MACROS=build/fhr_top/views openroad -no_init -threads 1 -exit flow/common/handoff_sdc.tcl || exit 1; \
+	  done; \
 	done
-	ls -l build/views/fhr_port build/views/fhr_top
+	cp flow/setup_platform.py build/views/
+	ls -l build/views build/views/fhr_port build/views/fhr_top
 
 # Every level from its sources to GDS, the sign-off command at each level, and the project's own checks.
 # Every step runs, and the target fails at the end if any of them failed.

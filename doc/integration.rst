@@ -545,10 +545,16 @@ views to ``build/views/fhr_port`` and ``build/views/fhr_top``.
    * - ``LEVEL.spef``
      - extracted parasitics of the routed level
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - constraints of each mode
+     - constraints of each mode, written by OpenSTA from the routed level
+   * - ``setup_platform.py``
+     - the technology set-up script, which copies the ASAP7 platform without its SLVT views
 
-The SDC files source the ``sdc.tcl`` helper of the sign-off command for
-``at_mean_arrival``, so they can only be read where that file is installed.
+The project's own SDC files source a helper of the sign-off command to place
+each port budget at the mean clock arrival of the registers. The hand-off
+SDC files are written by ``flow/common/handoff_sdc.tcl`` after those
+constraints are read on the routed level, so every budget stands resolved,
+with the register that it counts from as ``-reference_pin``, and the files
+read in any SDC tool.
 
 Each timing model is written by ``flow/common/views.tcl`` in an OpenROAD
 session of its own corner, because a session with several corners gave every
