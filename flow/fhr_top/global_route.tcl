@@ -14,13 +14,13 @@ global_route -congestion_report_file $build/global_route_congestion.rpt -verbose
 time_on_wires global_routing
 report_corners "Global route"
 
-# Repair slew and capacitance on the routed wires, 10% inside the slew limit first, then reroute what
-# the legalizer moved. Every repeater that repair inserts here reroutes its net globally before it is
-# timed, and at 40% the first repair of run trial8 had not passed 30,000 of 65,000 nets after
-# 20 minutes. The rounds after setup and hold repair below aim 40% inside the limit.
-# Buffers on a wire over a partition stand where there are no rows, so they may move up to 150 um
-# to the nearest channel or strip: at the default reach 8 of 1,368 found no place on the global
-# route's database of run pass3.
+# Repair slew and capacitance 10% inside the slew limit first, then reroute what the legalizer moved.
+# Repair runs on placement's wire estimate. On the global route's wires it reroutes every net that it
+# buffers before timing it, and legalizes its buffers within its own 27 um reach: the first repair of
+# run trial8 stood at 30,000 of 65,000 nets for 25 minutes, and in run trial9 two wire buffers over
+# u_port0 found no row within that reach (DPL-0036). Buffers on a wire over a partition stand where
+# there are no rows, so they may move up to 150 um to the nearest channel or strip.
+estimate_parasitics -placement
 repair_design -slew_margin 10 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement {150 60}
@@ -52,7 +52,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 
-# Repair slew and capacitance twice more on the rerouted wires, 40% inside the slew limit, since
+# Repair slew and capacitance twice more, 40% inside the slew limit, on placement's estimate for the
+# reason above, while the judgement below reads the global route's wires. The margin is wide since
 # extraction reads the top's long nets slower than this estimate, mostly from the coupling to their
 # neighbours in a bus. In run pass3 every pin that read 150 ps or more here read at most 1.64 times
 # as much extracted, and 320 ps / 1.64 is 195 ps. The worst was a crossbar output into u_port0 on
@@ -66,7 +67,7 @@ global_route -end_incremental -congestion_report_file $build/global_route_conges
 # then stops with RSZ-3006 on a net that it must buffer ahead of one.
 set slew_margin 40
 foreach round {1 2} {
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
   repair_design -slew_margin $slew_margin -verbose
   global_route -start_incremental
   detailed_placement -max_displacement {150 60}
