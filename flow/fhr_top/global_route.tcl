@@ -19,10 +19,12 @@ report_corners "Global route"
 # buffers before timing it, and legalizes its buffers within its own 27 um reach: the first repair of
 # run trial8 stood at 30,000 of 65,000 nets for 25 minutes, and in run trial9 two wire buffers over
 # u_port0 found no row within that reach (DPL-0036). Buffers on a wire over a partition stand where
-# there are no rows, so they may move up to 150 um to the nearest channel or strip.
+# there are no rows, so they may move up to 150 um to the nearest channel or strip. The incremental
+# route starts ahead of repair, so that it takes in the new nets: started after it, the legalizer
+# crashed in GlobalRouter::addDirtyNet in trial9.
 estimate_parasitics -placement
-repair_design -slew_margin 10 -verbose
 global_route -start_incremental
+repair_design -slew_margin 10 -verbose
 detailed_placement -max_displacement {150 60}
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 
@@ -68,8 +70,8 @@ global_route -end_incremental -congestion_report_file $build/global_route_conges
 set slew_margin 40
 foreach round {1 2} {
   estimate_parasitics -placement
-  repair_design -slew_margin $slew_margin -verbose
   global_route -start_incremental
+  repair_design -slew_margin $slew_margin -verbose
   detailed_placement -max_displacement {150 60}
   global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 }
