@@ -31,9 +31,12 @@ proc place_cell {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Name the buffer apart from its net. The SPEF reader takes a node of a net named like an instance
+# for a pin of that instance, and in run trial8 the trunk's parasitics were read back with 1,000
+# warnings (STA-1652).
 proc new_buffer {name master input x y} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input

@@ -407,7 +407,7 @@ for {set pass 1} {$pass <= 12} {incr pass} {
 # the side to delay is chosen by the sum of the two corners' offsets.
 set mac_ports {}
 for {set p 0} {$p < 8} {incr p} {
-  if {[$block findInst mac${p}_slice_clock] ne "NULL"} {
+  if {[$block findInst mac${p}_slice_clock_buffer] ne "NULL"} {
     lappend mac_ports $p
   }
 }
@@ -431,7 +431,7 @@ for {set pass 1} {$pass <= 12 && [llength $mac_ports]} {incr pass} {
     puts [format "  mac%d_clk: partition %+.1f ps from its slice at SS, %+.1f ps at FF" $p $slow $fast]
     if {max(abs($slow), abs($fast)) <= 40.0} continue
     if {$slow + $fast > 0} {
-      set pin [[$block findInst mac${p}_slice_clock] findITerm A]
+      set pin [[$block findInst mac${p}_slice_clock_buffer] findITerm A]
       delay_loads [[$pin getNet] getName] [list [$pin getName]] mac${p}_slice_delay $slow
     } else {
       set pin [$block findITerm u_port$p/mac_clk]
