@@ -160,6 +160,16 @@ only, every slack that includes an SRAM path is an estimate.
      - 0
      - not routed
      - 53,474 synthesized, 3,395 hold buffers at the tree
+   * - ``trial9``, 4 threads, partition views of ``pass4``
+     - ``7dbd761``, global route from the commits after ``0b9f5bf``
+     - ``fhr_top``
+     - global route, judged: setup and 22 pins over the slew limit
+     - +22.4 placed; -52.7 after the tree; -93.8 at global route before repair, -79.3 at its end
+     - -19,793 at the end of global route
+     - +12.0 at FF at global route
+     - 0
+     - not routed
+     - 3,142 hold buffers at the tree; 113,853 um2 with the partitions at global route
 
 Records
 -------
@@ -197,3 +207,5 @@ Records
      - the 55 ps repair margin at placement, the new tree's spreads, and a 10% first slew repair at global route
    * - `Partition sign-off on the new bench <pass4.rst>`_
      - the partition signed off again on the bench with the slices and the partition-alone bench
+   * - `Top with slew held at placement, trial <trial9.rst>`_
+     - slew repair on placement's estimate at global route, with the incremental route started ahead of it
