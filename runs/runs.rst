@@ -161,7 +161,7 @@ only, every slack that includes an SRAM path is an estimate.
      - not routed
      - 53,474 synthesized, 3,395 hold buffers at the tree
    * - ``trial9``, 4 threads, partition views of ``pass4``
-     - ``7dbd761``, global route from the commits after ``0b9f5bf``
+     - ``7dbd761``, global route from ``9e5c801``
      - ``fhr_top``
      - global route, judged: setup and 22 pins over the slew limit
      - +22.4 placed; -52.7 after the tree; -93.8 at global route before repair, -79.3 at its end

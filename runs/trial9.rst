@@ -7,7 +7,7 @@ given on the command line (``PORT_VIEWS``). It is the first run in which
 placement's repair holds the partitions' input pins to the 320 ps slew
 limit. Its global-route stage failed twice on the flow as committed, and
 the stage was changed and run again from the tree stage's database each
-time (``0b9f5bf``, then the commit after it).
+time (``0b9f5bf``, then ``9e5c801``).
 
 Placement and scan
 ------------------
