@@ -102,7 +102,7 @@ signoff: views
 	status=0; \
 	signoff run signoff/fhr_port.toml -j 8 --out build/signoff/fhr_port || status=1; \
 	signoff run signoff/fhr_top.toml -j 8 --out build/signoff/fhr_top || status=1; \
-	$(MAKE) --no-print-directory -k port-scan-shift top-scan-shift four-state vt-share flat-timing \
+	$(MAKE) --no-print-directory -k port-scan-shift top-scan-shift four-state vt-share flat-timing-tree flat-timing \
 	  check-floorplan-top || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some steps failed"; fi; exit $$status
 

@@ -2,7 +2,7 @@
 
 CHECK_LOGS := build/checks/logs
 
-.PHONY: four-state four-state-selftest vt-share vt-share-selftest flat-timing flat-timing-selftest \
+.PHONY: four-state four-state-selftest vt-share vt-share-selftest flat-timing flat-timing-tree flat-timing-selftest \
   scan-shift-clock-selftest clock-spread clock-spread-selftest
 
 # Reset of the whole router in four states, with no traffic
@@ -42,6 +42,13 @@ flat-timing: platform
 	python3 scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
 	  --block-netlist $(FLAT_PORT_NETLIST) --block-spef $(FLAT_PORT_SPEF) --jobs $(NUM_CORES) \
 	  --work build/flat_timing/fhr_top
+
+# Flat timing of the tree stage's top, on placement's wire estimate, with the routed partitions
+flat-timing-tree: platform
+	$(MAKE) --no-print-directory -f flow/fhr_top.mk top-tree-parasitics
+	python3 scripts/flat_timing.py --top-netlist build/fhr_top/6_cts.v --top-spef build/fhr_top/6_cts_slow.spef \
+	  --block-netlist $(FLAT_PORT_NETLIST) --block-spef $(FLAT_PORT_SPEF) --jobs $(NUM_CORES) \
+	  --work build/flat_timing/fhr_top_tree
 
 # A small top over two partition copies: it must pass as written, and fail with a partition SPEF
 # from an older netlist and with an SDC that lost its clock

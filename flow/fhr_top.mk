@@ -106,7 +106,7 @@ top-scan: top-place
 	  --outputs $(TOP_BUILD)/5_scan.odb $(TOP_BUILD)/scan_chains.txt -- \
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/scan_stitch.tcl"
 
-.PHONY: top-cts top-global-route top-route top-finish
+.PHONY: top-cts top-tree-parasitics top-global-route top-route top-finish
 
 # Clock tree, the registers' and then the partitions', then setup and hold repair at the slow and
 # fast corners
@@ -118,6 +118,13 @@ top-cts: top-scan
 	  $(TOP_CORNER_FILES) \
 	  --outputs $(TOP_BUILD)/6_cts.odb -- \
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/cts.tcl && $(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/cts_partitions.tcl"
+
+# Netlist and placement's wire estimate of the tree stage, for flat timing ahead of routing
+top-tree-parasitics: top-cts
+	$(TOP_STAGE) --stamp $(TOP_BUILD)/6_cts_parasitics.stamp \
+	  --inputs $(TOP_BUILD)/6_cts.stamp flow/fhr_top/tree_parasitics.tcl $(TOP_CORNER_FILES) \
+	  --outputs $(TOP_BUILD)/6_cts.v $(TOP_BUILD)/6_cts_slow.spef -- \
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/tree_parasitics.tcl"
 
 # Global route with repair on its parasitics. It fails on overflow, or on timing too far off to
 # route in detail unless ROUTE_DIRTY is 1. The setting goes through the environment, so that it stays
