@@ -1271,8 +1271,10 @@ north to the spine's centre line. From its end three branches start:
        of partitions, each wire of a level the same length
 
 The trunk and the branch roots carry a non-default rule (``clock_trunk``) of
-double width and double spacing on M6 and M7. The tree builder's own nets
-keep its default rule.
+three times the minimum width and twice the spacing on M6 and M7. The plan's
+double width is an even multiple of the minimum, which the DRC deck bars
+(rules M6.W.3 and M7.W.3, 12 markers each on the trunk of run ``trial8``).
+The tree builder's own nets keep its default rule.
 
 Each clock gate is taken off the clock before the tree is built and placed
 at the centre of the registers that it drives. Once the branch is built, the

@@ -249,8 +249,9 @@ foreach gate $gates {
   [$gate findITerm CLK] connect [net_above [net_above $best]]
 }
 
-# Route the trunk and the branch roots on M6 and M7 at double width and spacing
-create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+# Route the trunk and the branch roots on M6 and M7 at three times the width and twice the spacing.
+# The deck bars an even multiple of the minimum width (M6.W.3 and M7.W.3 on trial8's trunk).
+create_ndr -name clock_trunk -width {M6 *3 M7 *3} -spacing {M6 *2 M7 *2}
 foreach net [$block getNets] {
   if {[regexp {^(clock_trunk_[0-9]+|central_clock|east_clock|partition_(row|pair)_.*)$} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
