@@ -168,12 +168,13 @@ for {set p 0} {$p < 8} {incr p} {
 }
 
 # Build the branches' trees from RVT buffers, with clock wires estimated on M5. The long-wire repair
-# would take LVT buffers otherwise.
+# would take LVT buffers otherwise. Leaves of 24 registers within 60 um, on BUFx8, reached 65 to
+# 145 ps of slew at TT on trial8's routed wires, over sign-off's 60 ps, so leaves are smaller.
 set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells BUF*_ASAP7_75t_L]
 clock_tree_synthesis -clk_nets [list central_clock east_clock {*}$mac_nets] -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -sink_clustering_enable \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 60 -repair_clock_nets
+  -sink_clustering_size 16 -sink_clustering_max_diameter 40 -repair_clock_nets
 unset_dont_use [get_lib_cells BUF*_ASAP7_75t_L]
 
 # Follow a clock net through the tree's buffers to the nets that drive registers

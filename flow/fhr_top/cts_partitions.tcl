@@ -493,6 +493,18 @@ report_corners "Clock tree built, after repair"
 report_partition_hold "clock's uncertainty, after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Report the registers' clock slew, which sign-off limits to 60 ps at TT on the routed wires
+set worst 0
+set over 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > 60} {
+    incr over
+  }
+}
+puts [format "Register clock slew at SS: worst %.1f ps, %d pins over 60 ps" $worst $over]
+
 connect_supplies
 save_stage $build/6_cts.odb
 report_design_area
