@@ -21,6 +21,11 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x64"
 
+# The partition's views carry no power, so each copy draws the partition's own sign-off figure at TT
+# (41.6 mW in run pass4), which the grid must carry
+[power]
+macro_mw.fhr_port = 41.6
+
 [[macro]]
 name = "fhr_port"
 lef = "build/fhr_top/views/fhr_port.lef"
