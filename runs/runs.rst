@@ -160,6 +160,16 @@ only, every slack that includes an SRAM path is an estimate.
      - 0
      - not routed
      - 53,474 synthesized, 3,395 hold buffers at the tree
+   * - ``trial8r``, 8 threads, partition views of ``pass4``
+     - ``trial8``'s global route, routed in its clone
+     - ``fhr_top``
+     - routed, extracted, signed off without the function checks: SIGNOFF FAIL
+     - -115.0 routed and extracted
+     - -21,448 in the finish stage's report
+     - -8.1 at FF (-16.7 flat)
+     - 0
+     - 0 router markers; 12 M6.W.3 and 12 M7.W.3 in the deck
+     - 53,466 synthesized; 1,142.9 mm of wire
    * - ``trial9``, 4 threads, partition views of ``pass4``
      - ``7dbd761``, global route from ``9e5c801``
      - ``fhr_top``
@@ -209,3 +219,5 @@ Records
      - the partition signed off again on the bench with the slices and the partition-alone bench
    * - `Top with slew held at placement, trial <trial9.rst>`_
      - slew repair on placement's estimate at global route, with the incremental route started ahead of it
+   * - `Top routed with slices, tree and grid, trial <trial8_routed.rst>`_
+     - the grid through sign-off (1.37% and 1.50%), the trunk's width, smaller clock leaves, the tree's net names and the partitions' power in sign-off
