@@ -36,16 +36,17 @@ global_route -end_incremental -congestion_report_file $build/global_route_conges
 time_on_wires global_routing
 repair_timing -setup -repair_tns 0 -max_passes 10 -skip_last_gasp -skip_buffer_removal -verbose
 
-# Repair hold into the partitions 8 ps further than elsewhere, as at the clock tree stage, through an
-# uncertainty on their clock pins that replaces the clock's in this session alone. The pins keep
-# their clock's setup figure.
+# Repair hold into the partitions 28 ps further than elsewhere, through an uncertainty on their clock
+# pins that replaces the clock's in this session alone. The pins keep their clock's setup figure. At
+# 16 ps, as at the clock tree stage, a path into u_port5 ended this stage met and read -8.1 ps after
+# routing through the partition's view and -16.7 ps in flat timing (run trial8r).
 set partitions [get_cells -filter "ref_name == fhr_port" *]
 set partition_core_pins [get_pins -of_objects $partitions -filter "name == core_clk"]
 set partition_mac_pins [get_pins -of_objects $partitions -filter "name == mac_clk"]
 proc repair_hold_with_partition_margin {} {
   set_clock_uncertainty -setup 33 $::partition_core_pins
   set_clock_uncertainty -setup 77 $::partition_mac_pins
-  set_clock_uncertainty -hold 16 [concat $::partition_core_pins $::partition_mac_pins]
+  set_clock_uncertainty -hold 36 [concat $::partition_core_pins $::partition_mac_pins]
   repair_hold
   unset_clock_uncertainty -setup -hold [concat $::partition_core_pins $::partition_mac_pins]
 }
