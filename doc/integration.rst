@@ -597,6 +597,9 @@ What the project has measured of the models:
    * - Slew at the partitions' input pins
      - 168 pins over 320 ps on the extracted wires, up to 1,000 ps on ``u_port4/cfg_req_wdata[11]``, unseen by repair and sign-off through the view
      - ``pass3``
+   * - Hold at FF into the partitions, routed top with the slices
+     - -8.1 ps in sign-off through the partition's view, -16.7 ps in flat timing (``u_crossbar/g_lane[5].output_data[64]`` into ``u_port5``)
+     - ``trial8r``
    * - The model of the top against flat timing
      - not yet measured
      -
@@ -607,8 +610,10 @@ Since run ``pass3`` the top repairs hold into the partitions with at least
 20 ps of margin at FF to cover this. In run ``trial8`` those paths ended at
 +24.9 ps at FF after the tree stage, still judged through the partition's
 view. The check for such misses is flat timing of the block (``make
-flat-timing``, on the netlists and parasitics of both levels), which has not
-been run on a top with the slices.
+flat-timing``, on the netlists and parasitics of both levels). On the routed
+top of run ``trial8r`` it read -16.7 ps at FF into ``u_port5``, where sign-off
+through the partition's view read -8.1 ps, so the view hides 8.6 ps there.
+The global-route stage now repairs those paths with 36 ps of margin.
 
 What is available now
 ---------------------

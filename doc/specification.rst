@@ -1444,6 +1444,12 @@ worst path into the partitions at FF went from +2.4 ps to -5.6 ps when the
 with the clock's own uncertainty, and the worst hold path anywhere has
 +12.2 ps.
 
+Routing then takes about 20 ps from these paths, and the partition's view
+reads them 8.6 ps better than flat timing. In run ``trial8r`` a path into
+``u_port5`` that the global route left met read -8.1 ps through the view and
+-16.7 ps flat after routing. The global-route stage therefore repairs hold
+into the partitions with a pin uncertainty of 36 ps.
+
 Budgets
 -------
 

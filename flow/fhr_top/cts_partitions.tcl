@@ -359,6 +359,38 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   estimate_parasitics -placement
 }
 
+# Size up each leaf driver whose registers see over 55 ps of clock slew at SS on placement's wires.
+# Leaves slowed by the trim reached 145 ps at TT on trial8's routed wires, against sign-off's 60 ps.
+set largest [lindex $leaf_sizes end]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  sta::worst_slack_cmd max
+  set swaps {}
+  set left 0
+  dict for {name pins} [core_leaves] {
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property [sta::find_pin $pin] slew_max}]]
+    if {$slew <= 55.0} continue
+    set driver ""
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set size [expr {$driver eq "" ? -1 : [lsearch -exact $leaf_sizes [[$driver getMaster] getName]]}]
+    if {$size < 0 || [lindex $leaf_sizes $size] eq $largest} {
+      incr left
+      continue
+    }
+    lappend swaps [list $driver [lindex $leaf_sizes [expr {$size + 1}]]]
+  }
+  foreach swap $swaps {
+    lassign $swap driver size
+    $driver swapMaster [[ord::get_db] findMaster $size]
+  }
+  puts [format "Slew pass %d: %d leaves sized up, %d over 55 ps that can't be" $pass [llength $swaps] $left]
+  if {![llength $swaps]} break
+  estimate_parasitics -placement
+}
+
 # Partition registers' arrival, clock pin plus the view's insertion, less the top's registers' mean
 proc partition_offsets {corner pin insertion} {
   sta::worst_slack_cmd max
