@@ -9,7 +9,7 @@ sequence numbers and queues it for its lane. The top (`fhr_top`) holds the
 and the configuration decoder with its status port. The design is built in
 ASAP7 without the SLVT libraries, at 900 MHz.
 
-![Routed partition, run pass2, whose wires run pass3 kept](runs/pass2/fhr_port_routed.png)
+![Routed top, run trial8r, with the eight partitions, the spine and the keep-out](runs/trial8/fhr_top_routed.png)
 
 ## Status
 
@@ -35,36 +35,38 @@ again at commit `57db816`: SIGNOFF PASS, setup +12.4 ps at SS, hold +0.4 ps
 at FF, mutants 30 of 30 and 20 of 20 (run record "Partition sign-off on the
 new bench"). Its figures are in `runs/signoff.csv`.
 
-The top is not signed off. In run `pass3` (`ee800a6`) it was routed to GDS
-and its sign-off failed on slack, electrical, crossings, DRC, IR drop and
-record (run record "Third pass", and `signoff/pending`). Each miss has a
-change since, judged before detailed routing:
+The top is not signed off. Run `trial8r` routed the first top with the
+boundary slices, the allocator's region and loop cut, the new clock tree
+and the new grid (built from `c77dfba`, with the tree and global-route
+stages of `0d8a0cc`), and ran sign-off on it without the function checks
+(run record "Top routed with slices, tree and grid, trial"). Against the
+routed top of `pass3`:
 
-* Boundary slices: a two-entry skid buffer per port on its MAC clock and
-  per lane on the core clock, standing at the spine's ends within 140.3 um
-  of their pins (run `trial7`, "Top placement regions, trial").
-* The allocator's logic in one region east of the keep-out, and its loop
-  cut in the RTL: +18.2 ps placed at SS with ideal clocks (run `trial8`),
-  against a target of 55 ps.
-* A new tree: trunk and balanced branches, clock gates beside their
-  registers. After the tree (`trial8b`) the partitions' registers stand
-  +12.4 to +19.8 ps from the top's mean, and the top's registers spread
-  45.5 ps at SS and 40.9 ps at FF, within 50 ps, but the central region's
-  spread of 45.3 ps misses its 15 ps (run record "Top clock tree and
-  global route, trial").
-* A new grid over the partitions: 9.3 mV (VDD) and 10.4 mV (VSS) against
-  14 mV, estimated with OpenROAD on a placed top of commit `d93b7fe`, which
-  is not a recorded run (specification, "Top power grid"). Not yet through
-  sign-off.
-* Slew repair at global route 40% inside the limit after setup and hold
-  repair, tried on `pass3`'s database (run record "Top electrical limits,
-  trial"). At the end of `trial8`'s global route two cell pins stay over
-  320 ps (510.5 ps worst), and 491 partition inputs, which its placement
-  did not yet hold to the limit (up to 1,592 ps). Placement now holds them,
-  which no run has tried yet.
+* Passed now: crossings, and the static drop on the new grid, 1.37% on VDD
+  and 1.50% on VSS against 2% (8.05% and 8.58% in `pass3`; an estimate,
+  with each partition drawing its own sign-off power). LVS, the grid,
+  routing, parasitics, power and the timing set-up pass as before.
+* Slack: setup -115.0 ps at SS on the allocator's loop (-128.0 ps in
+  `pass3`), hold -8.1 ps at FF on 3 paths into `u_port5` (-16.8 ps).
+* Electrical: 2 crossbar pins over the 320 ps slew limit, worst 338.0 ps
+  (32 pins and 507 ps).
+* DRC: none of `pass3`'s 1,239 via-stack markers; 12 markers each of
+  M6.W.3 and M7.W.3 on the trunk's double-width wires.
+* Clocks, new: 89 register clock pins over the 60 ps slew limit at TT
+  (144.9 ps worst) on leaves of 17 to 25 registers.
 
-Nothing at the top level is signed off, and no top with these changes has
-been routed in detail.
+Changes since `trial8r`, not yet routed: the trunk at three times the
+minimum width, clock leaves of 16 registers within 40 um with a slew pass
+on their drivers, the tree's buffers named apart from their nets (Yosys and
+the SPEF reader failed on them), slew repair at global route on
+placement's estimate (run `trial9`: 22 pins over the limit at global route
+against 493, in 23 minutes against 60), 36 ps of hold margin into the
+partitions at global route, and the partitions' power in the top's
+sign-off. The allocator's loop sets the core clock's slack at every stage:
++22.4 ps placed with ideal clocks (`trial9`, target 55 ps), -79.3 ps at the
+end of global route, -115.0 ps routed. A registered look-ahead of each
+head's queue flags, which takes the queue check out of the loop, is under
+way and not yet in the main line.
 
 Figures name their run. Timing is at SS (setup) and FF (hold) with 5%
 derates, and rests in part on the typical-only SRAM views, so it is an
@@ -77,24 +79,25 @@ estimate.
 | Hot-spot lane rate | 1.0 beats per cycle | 1.0 | met |
 | Crossbar latency, uncontended | at most 8 cycles | 5 | met |
 | Partition cells | 23,000 estimated, limit 46,000 | 20,779 synthesized (`pass3`; 20,773 in sign-off's count) | met |
-| Top cells | 16,000 estimated, 45,000 planned, limit 90,000 | 53,474 synthesized (`trial8`); 48,898 routed in `pass3` before the slices | over the estimate and the plan, within the limit |
+| Top cells | 16,000 estimated, 45,000 planned, limit 90,000 | 53,474 synthesized (`trial8`), 53,466 in `trial8r`'s sign-off | over the estimate and the plan, within the limit |
 | Partition shape | about 1:1.5 | 1:1.48 (93.3 x 138.2 um, `pass3`) | met |
-| Top shape | near square | 1.03:1 (415.2 x 401.8 um, `pass3`) | met |
+| Top shape | near square | 1.03:1 (415.2 x 401.2 um, `trial8r`) | met |
 | Partition utilization | 54% | 54.0% placed, 57% routed before fill (`pass3`) | met |
 | Partition setup and hold, routed and extracted | met at SS and FF | setup +12.4 ps, hold +0.4 ps in sign-off (`pass4`, at `57db816`); +8.7 and +4.6 ps in `pass3` | met |
 | Partition routing, DRC, LVS | clean | 0 router markers; routing, DRC and LVS checks pass (`pass3`) | met |
 | Partition static IR drop | within 1% per rail | 0.31% VDD (`pass3`, estimate) | met |
 | SLVT instances | none | 0 in both routed netlists (`pass3`, `make vt-share`) | met |
 | RVT share | at least 30% | 87.4% routed partition, 80.7% routed top (`pass3`, `make vt-share`) | met |
-| Top setup, core clock | 1.111 ns at SS | -128.0 ps routed and extracted (`pass3`); +18.2 ps placed, -67.8 ps after the tree, -90.2 ps at the end of global route (`trial8`) | open |
-| Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | `pass3`: hold -16.8 ps at FF; 0 router violations; LVS and the power grid pass; DRC fails on 1,239 markers at the grid's via stacks; static IR drop 8.05% VDD and 8.58% VSS (estimate). The new grid (`a05c6b4`) reads 1.33% and 1.48% on a placed top in the project's own reading, and its via stacks are clean of those two rules in windows run through the deck; neither is through sign-off. `trial8`: hold +11.4 ps at FF after the tree | open |
-| Allocator loop, placed, ideal clocks | at least 55 ps at SS | +18.2 ps (`trial8`) | open |
-| Top clock tree, placement's wires | central region within 15 ps, the top within 50 ps, partitions within 30 ps of the top's mean, insertion under 500 ps, at SS and FF | central 45.3 and 40.4 ps, the top 45.5 and 40.9 ps, partitions +12.4 to +19.8 ps, insertion 729.1 and 421.9 ps at SS and FF (`trial8b`, `make clock-spread`) | open (central region, insertion at SS) |
-| MAC clocks | partition within 50 ps of its ingress slice | -41.0 to +30.2 ps at SS, -3.8 to +38.1 ps at FF (`trial8b`) | met on placement's wires |
+| Top setup, core clock | 1.111 ns at SS | -115.0 ps routed and extracted (`trial8r`, -128.0 ps in `pass3`); +22.4 ps placed, -52.7 ps after the tree, -79.3 ps at the end of global route (`trial9`) | open |
+| Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | `trial8r`: hold -8.1 ps at FF (-16.7 ps flat); 0 router violations; LVS, routing and the power grid pass; DRC finds 12 M6.W.3 and 12 M7.W.3 markers on the trunk's wires; static IR drop 1.37% VDD and 1.50% VSS (estimate) | IR met; hold and DRC open |
+| Top electrical and clock slew | no pin over 320 ps, register clocks within 60 ps at TT | 2 pins over 320 ps (338.0 ps worst); 89 register clock pins over 60 ps at TT (144.9 ps worst) (`trial8r`) | open |
+| Allocator loop, placed, ideal clocks | at least 55 ps at SS | +22.4 ps (`trial9`) | open |
+| Top clock tree, placement's wires | central region within 15 ps, the top within 50 ps, partitions within 30 ps of the top's mean, insertion under 500 ps, at SS and FF | central 27.8 and 27.4 ps, the top 48.3 and 39.5 ps, partitions -2.9 to +13.7 ps, insertion 764.4 and 440.1 ps at SS and FF (`trial9`, `make clock-spread`) | open (central region, insertion at SS) |
+| MAC clocks | partition within 50 ps of its ingress slice | -35.4 to +30.3 ps at SS, -4.7 to +38.4 ps at FF (`trial9`) | met on placement's wires |
 | Boundary slices | within about 150 um of their pins | at most 140.3 um (`trial7`) | met |
 | Channels between partitions | at most 12 um | 10 um | met |
 | Keep-out, 40 x 60 um | a third of the width, half the height | placed there, M1 to M7 | met |
-| Scan chains | at most about 1,200 flops | partition 4 chains of 990 to 1,148 (`pass3`); top 10 core chains of about 1,000 (10,014 flops in `trial8`, not yet stitched ten ways) and 8 slice chains of 149 (`trial8`) | met on the partition, open on the top |
+| Scan chains | at most about 1,200 flops | partition 4 chains of 990 to 1,148 (`pass3`); top 10 core chains of 1,001 and 1,002 and 8 slice chains of 149, all shifting in `make top-scan-shift` (`trial9`) | met |
 
 Known gaps:
 
@@ -103,22 +106,25 @@ Known gaps:
   the limit of 90,000. The allocator's credit counters, locks, read-back
   and award order take 21,450, the slices 12,000 (the plan gave them
   3,800, counting clock-gated registers).
-- The allocator's loop has +18.2 ps at SS after placement with ideal
-  clocks (`trial8`), against the 55 ps that the plan asks. The loop's front
-  end (credit select, hold-back and round robin into the buffer heads)
-  shrank by only 6.7 ps without wires.
+- The allocator's loop has +22.4 ps at SS after placement with ideal
+  clocks (`trial9`), against the 55 ps that the plan asks, and sets the
+  top's setup slack after the tree, at global route and routed
+  (-115.0 ps in `trial8r`).
 - The top's tree misses two of its targets after the tree stage
-  (`trial8b`, placement's wires): the central region spreads 45.3 ps at SS
-  and 40.4 ps at FF against 15 ps, and insertion is 729.1 ps at SS against
-  500 ps. The trunk reaches the partitions' pins at about 366 ps and their
-  own tree adds up to 304.4 ps, so this trunk can't meet 500 ps. At global
-  route (`trial8`, before the tree's last changes) the allocator's loop
-  misses by 89.5 ps after repair.
-- The new grid, the slew repair and the tree have not been routed in
-  detail or through sign-off. The grid's drop figures come from the
-  project's own reading with OpenROAD, which matched `pass3`'s sign-off
-  within 0.8 mV at the partitions but read far higher drops than sign-off
-  at the spine's cells.
+  (`trial9`, placement's wires): the central region spreads 27.8 ps at SS
+  and 27.4 ps at FF against 15 ps, and insertion is 764.4 ps at SS against
+  500 ps. The trunk reaches the partitions' pins at about 460 ps at SS and
+  their own tree adds up to 304.4 ps, so this trunk can't meet 500 ps.
+- Register clock slew reached 144.9 ps at TT in `trial8r`'s sign-off
+  against 60 ps. On the tree stage's database of `trial9`, with leaves of
+  16 registers, the worst was still 100.2 ps at SS on placement's wires
+  (341 pins over 60 ps). The slew pass on the leaf drivers has not been
+  judged yet.
+- The partitions' input pins carry no slew limit in their views, so
+  sign-off does not judge them: `u_port7/core_rst_n` had 1,413 ps at SS in
+  `trial8r`. The flow holds them to 320 ps since `trial9`, where 16 of them
+  still read up to 542.7 ps at the end of global route (the ingress nets
+  into `u_port0` round the crowded west end).
 - A lane fed from a single carrier idles one cycle after the first beat of
   a message. One beat per cycle is met with three or more carriers waiting.
 - Read from the RTL, a test mode stuck at 1 in an ingress slice's own
@@ -131,10 +137,11 @@ Known gaps:
   edges and any order of synchronizer delays (`make model`). With free
   clocks a double read exists that the specified clock ratio excludes.
 - The partition's hold margin is 0.4 ps at FF in its latest sign-off
-  (`pass4`) and was 4.6 ps in `pass3`. Flat timing of
-  `pass3` misses hold by 16.1 ps at FF from the crossbar's lane 7 output
-  register into `u_port7`, which the partition's timing view shows met. The
-  top now repairs hold into the partitions 8 ps further than elsewhere.
+  (`pass4`), on its input `xbo_data[64]`. Flat timing of `trial8r` misses
+  hold by 16.7 ps at FF from the crossbar's lane 5 output register into
+  that input of `u_port5`, which sign-off through the partition's view
+  reads as -8.1 ps. The top's global route now repairs hold into the
+  partitions with 36 ps of margin, which no run has tried.
 - The partition's global-route stage still chooses the port budgets'
   reference registers before its wires are known; the ECO stage and the
   final report choose them again on the extracted wires.
@@ -147,14 +154,15 @@ Known gaps:
   40 s that sign-off asks, which slows gate-level simulation and mutants.
 
 The project's own checks: on the routed levels of `pass3` the scan shift
-simulations pass (the partition's four chains of 990 to 1,148 flops, the
-top's eight of 1,034 and 1,035 and its 64 links), as do `make vt-share`
-and the floorplan check of the top. `make flat-timing` fails in the
-functional mode: setup -178.7 ps at SS on lane 0's outputs and hold
--16.1 ps at FF from the crossbar into partition 7, a hold miss that the
-partition's timing view hides. `make four-state` passes at
-`b7505aa` and on the RTL of `trial8` with the slices and the allocator's
-cut.
+simulations pass (the partition's four chains of 990 to 1,148 flops), as
+do `make vt-share` and the floorplan check of the top. On `trial9`'s scan
+stage `make top-scan-shift` passes on the top's 18 chains and 64 links.
+Flat timing fails on the routed top of `trial8r` (setup -115.0 ps at SS,
+lane outputs -31.1 ps, hold -16.7 ps at FF into `u_port5`, shift hold
+-3.3 ps) and on `trial9`'s tree stage with placement's wires (`make
+flat-timing-tree`: setup -73.9 ps at SS on `lane6_tready`, hold -6.2 ps at
+FF inside `u_port1`). `make four-state` passes at `b7505aa` and on the RTL
+of `trial8` with the slices and the allocator's cut.
 
 ## Using the repository
 
@@ -169,9 +177,9 @@ Icarus Verilog and Python 3. `make test` runs what CI runs.
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through placement and scan stitching |
 | `make route` | both levels to GDS, with the partition's ECO stage on its routed database; `ROUTE_DIRTY=1` routes the top on past a timing or electrical miss at global route; give the same `NUM_CORES` every time, so that results repeat |
-| `make views` | the hand-off views of both levels in `build/views` |
+| `make views` | the hand-off views of both levels in `build/views`, with each mode's constraints written out with their port budgets resolved |
 | `make signoff` | both levels from a clean checkout to GDS, the `signoff` command at each level, and the project's own checks |
-| `make four-state`, `make flat-timing`, `make vt-share` | the four-state simulation of the top, flat timing of the routed hierarchy, and the threshold-voltage count of the routed netlists |
+| `make four-state`, `make flat-timing`, `make flat-timing-tree`, `make vt-share` | the four-state simulation of the top, flat timing of the routed hierarchy and of the top's tree stage on placement's wires, and the threshold-voltage count of the routed netlists |
 | `make port-scan-shift`, `make top-scan-shift` | the scan shift simulations |
 | `make check-floorplan-top` | the floorplan check of the placed top |
 | `make clock-spread` | the spread of the top's and the partitions' registers on the tree stage's database (`CLOCK_SPREAD_DB`, `CLOCK_SPREAD_SPEF` for another) |
