@@ -69,6 +69,37 @@ from ``make clock-spread`` on its database, with placement's wires:
      - 764.4 ps
      - 440.1 ps
 
+Flat timing on the tree stage's database
+----------------------------------------
+
+The tree stage's netlist and placement's wire estimate (clock wires on M5,
+as the stage times them) were written by ``flow/fhr_top/tree_parasitics.tcl``
+and timed flat with the routed partition of run ``pass4``. The tree's 20
+trunk and branch buffers were first renamed apart from their nets on a copy
+of the database, because the SPEF reader left those nets partly annotated
+(the flat run fails on that, and did on a first attempt). A second attempt
+wrote the clock wires at the platform's default RC and is void too.
+
+.. code-block:: text
+
+   func slow:   setup worst path   -73.9 ps  lane6_tready -> u_lane6/skid_data[60]$_DFFE_PP_/D
+   func fast:   hold worst path     -6.2 ps  u_port1/u_staging_fifo/g_entry[11].entry[72]$_DFF_P_/QN -> u_port1/u_staging_fifo/pin_valid$_SDFF_PN0_/SI
+   shift slow:  PASS
+   shift fast:  PASS
+
+The lane ready's fanout into the lane slice's 77 data registers misses at
+SS with the real clock tree, and a hold path inside ``u_port1`` misses by
+6.2 ps at FF, where the partition alone meets it.
+
+Second tree session with smaller leaves, ``trial9b``
+----------------------------------------------------
+
+The tree stage was run again on this run's scan database with leaves of 16
+registers within 40 um (``6033481``). The registers' clock slew at SS on
+placement's wires was then 100.2 ps at worst, with 341 pins over 60 ps;
+on ``trial8``'s tree-stage database, read the same way, it was 146.2 ps with
+377 pins over 60 ps.
+
 Global route
 ------------
 
