@@ -362,7 +362,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 # Size up each leaf driver whose registers see over 55 ps of clock slew at SS on placement's wires.
 # Leaves slowed by the trim reached 145 ps at TT on trial8's routed wires, against sign-off's 60 ps.
 set largest [lindex $leaf_sizes end]
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 8} {incr pass} {
   sta::worst_slack_cmd max
   set swaps {}
   set left 0
