@@ -100,6 +100,44 @@ placement's wires was then 100.2 ps at worst, with 341 pins over 60 ps;
 on ``trial8``'s tree-stage database, read the same way, it was 146.2 ps with
 377 pins over 60 ps.
 
+Slew pass on the leaf drivers, ``trial9c``
+------------------------------------------
+
+The tree stage was run a third time with a pass after the trim that sizes
+up each leaf driver whose registers see over 55 ps of clock slew at SS, one
+step a pass, four passes (45, 16, 9 and 7 leaves). The registers' clock slew
+fell to 68.6 ps at worst, one pin over 60 ps. The trim's balance suffered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``trial9``
+     - ``trial9c``
+   * - central region spread, SS and FF
+     - 27.8 and 27.4 ps
+     - 44.5 and 28.6 ps
+   * - the top's registers, SS and FF
+     - 48.3 and 39.5 ps
+     - 48.2 and 40.9 ps
+   * - setup after the tree's repair
+     - -52.7 ps
+     - -62.1 ps
+   * - hold after the tree's repair, FF
+     - +9.7 ps
+     - +6.6 ps
+   * - worst register clock slew at SS
+     - not read (146.2 ps on ``trial8``)
+     - 68.6 ps
+
+A sized-up leaf clocks earlier, after the trim has balanced it. A variant
+that also ran the slew pass ahead of the trim, and kept the trim from
+sizing those leaves down again (``trial9d``), read 60.4 ps of clock slew at
+worst but spread the central region over 43.7 ps and the top's registers
+over 52.1 ps at SS, past their 50 ps, and was not kept. The flow keeps the
+pass after the trim, with up to eight passes (``9c4c62d``). Slew against
+spread at the leaves is open.
+
 Global route
 ------------
 
