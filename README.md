@@ -116,10 +116,11 @@ Known gaps:
   500 ps. The trunk reaches the partitions' pins at about 460 ps at SS and
   their own tree adds up to 304.4 ps, so this trunk can't meet 500 ps.
 - Register clock slew reached 144.9 ps at TT in `trial8r`'s sign-off
-  against 60 ps. On the tree stage's database of `trial9`, with leaves of
-  16 registers, the worst was still 100.2 ps at SS on placement's wires
-  (341 pins over 60 ps). The slew pass on the leaf drivers has not been
-  judged yet.
+  against 60 ps. On `trial9`'s placement, leaves of 16 registers read
+  100.2 ps at worst at SS on placement's wires (341 pins over 60 ps), and
+  with the slew pass on the leaf drivers 68.6 ps (one pin over), but the
+  central region then spread over 44.5 ps at SS (`trial9c`), against
+  27.8 ps without the pass.
 - The partitions' input pins carry no slew limit in their views, so
   sign-off does not judge them: `u_port7/core_rst_n` had 1,413 ps at SS in
   `trial8r`. The flow holds them to 320 ps since `trial9`, where 16 of them
