@@ -180,6 +180,16 @@ only, every slack that includes an SRAM path is an estimate.
      - 0
      - not routed
      - 3,142 hold buffers at the tree; 113,853 um2 with the partitions at global route
+   * - ``trial10``, 4 threads, partition views of ``pass4``
+     - ``d37a38f``, second tree session from ``9c4c62d``
+     - ``fhr_top``
+     - global route, judged: setup and 78 pins over the slew limit
+     - -70.0 at the end of global route
+     - -14,506 at the end of global route
+     - +12.0 at FF at global route
+     - 0
+     - not routed
+     - 236 hold buffers in global route's first hold repair
 
 Records
 -------
@@ -221,3 +231,5 @@ Records
      - slew repair on placement's estimate at global route, with the incremental route started ahead of it
    * - `Top routed with slices, tree and grid, trial <trial8_routed.rst>`_
      - the grid through sign-off (1.37% and 1.50%), the trunk's width, smaller clock leaves, the tree's net names and the partitions' power in sign-off
+   * - `Top with this stop's tree and global-route changes, trial <trial10.rst>`_
+     - that the flow's changes after trial8r hold setup and hold at global route, and that the spine's west end now crowds
