@@ -62,7 +62,9 @@ the SPEF reader failed on them), slew repair at global route on
 placement's estimate (run `trial9`: 22 pins over the limit at global route
 against 493, in 23 minutes against 60), 36 ps of hold margin into the
 partitions at global route, and the partitions' power in the top's
-sign-off. The allocator's loop sets the core clock's slack at every stage:
+sign-off. Together, through global route (run `trial10`), they end at
+-70.0 ps of setup with hold met, but with 78 pins over the slew limit at
+the spine's west end, where `trial9` had 22. The allocator's loop sets the core clock's slack at every stage:
 +22.4 ps placed with ideal clocks (`trial9`, target 55 ps), -79.3 ps at the
 end of global route, -115.0 ps routed. A registered look-ahead of each
 head's queue flags, which takes the queue check out of the loop, is under
