@@ -1,16 +1,14 @@
 Protocol models
 ===============
 
-The allocator in the top grants each crossbar output to one input per cycle. An input is eligible for an output when its input buffer head is valid and aimed at that output, the credit count of the (lane, carrier) queue is above zero, and the packet lock of that queue is free or held by the input. A first beat takes the lock and a last beat frees it. A free lock goes to the waiting input that was awarded a lock on that lane least recently. A grant takes a credit, and the lane's queue manager returns one for every beat that it reads out of the queue. The credit counters and the locks are read and written in the same cycle, so the protocol was checked with two Murphi models before the allocator RTL was written.
+The allocator in the top grants each crossbar output to one input per cycle, on the credits and packet locks of the (lane, carrier) queues (Garfish-FHR specification, Allocator, credits and locks). Arbitration reads the credit counts and locks while its own grants and the lanes' credit returns change them, so the protocol was checked with two Murphi models before the allocator RTL was written.
 
-Both models are in ``proto/`` and are run by Rumur. The first model describes the messages between senders, allocator and queue manager. The second model describes the allocator pipeline cycle by cycle. Both use the smallest size at which requests collide: two inputs, one lane, two carriers, two credits and two queue slots per carrier, and packets of one or two beats.
+Both models are in ``proto/`` and are checked with Rumur. The first model describes the messages between senders, allocator and queue manager. The second model describes the allocator pipeline cycle by cycle. Both use the smallest size at which requests collide, which is two inputs, one lane, two carriers, two credits and two queue slots per carrier, and packets of one or two beats.
 
 Running the models
 ------------------
 
-You run both models with ``make model``. The target installs the ``rumur`` package with apt-get if the command is missing, generates and compiles each verifier in ``build/proto/`` (C compiled with ``-O2 -mcx16``), and runs the verifiers one after the other with four threads. A model fails the target when it reports an error, prints no pass line or runs longer than 300 seconds. When both pass, the target writes the Rumur summary lines to ``build/proto/MODELS_PASSED``. The models are not part of CI.
-
-The same target also proves the reset hand-over of the staging FIFO, which is described below.
+You run both models with ``make model``. The target installs the ``rumur`` package with apt-get if the command is missing, generates and compiles each verifier in ``build/proto/`` (C compiled with ``-O2 -mcx16``), and runs the verifiers one after the other with four threads. A model fails the target when it reports an error, prints no pass line or runs longer than 300 seconds. The same target then proves the reset hand-over of the staging FIFO (see Staging FIFO hand-over). When all of these have passed, the target writes their summary lines to ``build/proto/MODELS_PASSED``. The models are not part of CI.
 
 Message model
 -------------
@@ -58,7 +56,7 @@ Pipeline model
    * - Credit return path
      - a two-register shift path from the queue read to the counter
 
-There is no stall on the beat path. The counters and locks take a grant one cycle after the grant register, so arbitration reads them corrected for the beat in the grant register: a counter of that beat's carrier counts one less, and its lock is held for the granted input unless the beat was a last beat. This is the one bypass, and it comes from a register. A credit return that reaches a counter is seen by arbitration one cycle later.
+There is no stall on the beat path. The counters and locks take a grant one cycle after the grant register, so arbitration reads them corrected for the beat in the grant register. The counter of that beat's carrier counts one less, and its lock is held for the granted input unless the beat was a last beat. This is the one bypass, and it comes from a register. A credit return that reaches a counter is seen by arbitration one cycle later.
 
 An input is eligible when its head's carrier has credit, when its head is not a first beat or the lock is free, and when it is not held back. The first-beat flag stands for the compare with the lock owner. An input is held back when it has a first beat and an older input has a first beat that may share its queue. That is decided from the registered compare of the two heads while both heads are kept, and for any waiting first beat when either head changed at the last edge. In the RTL the wider case is limited to first beats of the same lane, which the model of one lane does not show. Before the age order was added, the model was also run once with a three-register return path, and it passed with 911,746 states in 190 seconds.
 
@@ -98,7 +96,7 @@ Properties
 Results
 -------
 
-The figures below are from ``make model MODEL_THREADS=3`` on the project machine. The total time of the target, with generation and compilation, was 124 seconds. The pipeline model includes the age order of the lane, the registered head compare and the counters and locks one cycle behind the grant register, and input 1 starts packets on carrier 0 only (see below).
+The figures below are from ``make model MODEL_THREADS=3`` on the project machine. The two Murphi models took 124 seconds in all, with generation and compilation. The pipeline model includes the age order of the lane, the registered head compare and the counters and locks one cycle behind the grant register, and input 1 starts packets on carrier 0 only (see below).
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +117,7 @@ The figures below are from ``make model MODEL_THREADS=3`` on the project machine
      - 110 s
      - no error found
 
-Every cover was hit in both models. The models found no fault in the protocol as planned. To show that the checks work, each check was made to fail once with a changed copy of a model, outside the repository.
+Every cover was hit in both models. The models found no fault in the protocol. To show that the checks work, each check was made to fail once with a changed copy of a model, outside the repository.
 
 .. list-table::
    :header-rows: 1
@@ -207,17 +205,19 @@ The RTL and the interface specification follow these decisions.
 What the models leave out
 -------------------------
 
-The models check the lock and credit protocol of one lane at the smallest colliding size. You should know what they do not cover.
+The models check the lock and credit protocol of one lane at the smallest colliding size. They leave out the following.
 
 * Credits and queue slots are 2, not 64, and packets have at most two beats. A MAC reset therefore cuts a packet just before its last beat.
-* Only two inputs and one output are modelled. Arbitration among eight inputs, the other seven outputs and destination 8 (the configuration decoder, with its own credit count) are not modelled. The round-robin check is exact only for two inputs.
-* The sender's credit link to its input buffer (a 4-cycle loop and 5 entries) is replaced by a buffer of two entries that a sender may write whenever it has room.
+* Only two inputs and one output are modelled. Arbitration among eight inputs, the other seven outputs and destination 8 (the configuration decoder, with its own credit count) are not modelled, nor are the configuration beats that inputs 1 to 7 drop at their input buffers. The round-robin check is exact only for two inputs.
+* The sender's credit link to its input buffer (a 4-cycle loop and 5 entries) is replaced by a buffer of two entries that a sender may write whenever it has room. The RTL's choice of the next head, from the entry behind the head or straight from the link, is not modelled.
+* A beat carries its source, index, carrier, last flag and stated length. Its data, byte count and realignment are not modelled.
+* The ``CREDIT`` and ``LOCK`` read-back and the latency monitor are not modelled.
 * The pipeline model has no MAC reset, because the top sees a cut frame as ordinary beats and a last beat, and the sender already chooses freely when to send. The message model covers the reset.
 * Neither model has a core reset rule. A core reset of everything together leads from any state to the start state, which is already explored, and such a rule would make the liveness check pass trivially. The core reset synchronizers of the top and the partitions may release one cycle apart, which is harmless because no frame is accepted during the 256 cycles of table clearing after reset. The models do not check this.
 * The queue manager's bank rules and the lane's backpressure are replaced by a free choice of which queue is read, if any.
 * Queue contents are kept as a count. Order is checked where beats enter the queue.
 * Rumur liveness shows that an idle state can always be reached, not that it is reached under every fair schedule.
-* With two inputs, round robin alone already passes a waiting input at most once, so the award-order invariant cannot show the starving case of the design review. That case needs a third input on another carrier of the lane, and the testbench checks it with three ports. The changed copy with a frozen age order shows that the invariant works.
+* With two inputs, round robin alone already passes a waiting input at most once, so the award-order invariant cannot show the starving case in the Garfish-FHR design review. That case needs a third input on another carrier of the lane, and the testbench checks it with three ports. The changed copy with a frozen age order shows that the invariant works.
 * The pipeline model has one lane, so the wider hold-back of a new head covers every waiting first beat. The lane compare that limits it in the RTL is not modelled. The testbench's workload, which holds ``LAT_MAX`` to 5 with every port on a lane of its own, passes with it.
 * In the pipeline model input 1 starts packets on carrier 0 only, which keeps the check well within five minutes. The model with both inputs on both carriers passed once, with 905,684 states in 200 seconds on three threads, before the registered head compare and the counters behind the grant register were added.
 

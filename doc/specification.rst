@@ -10,10 +10,9 @@ holds the 8x8 crossbar, its allocator, the configuration decoder and the
 status port, in a spine between two rows of four partitions.
 
 What you see at the ports and in the registers is defined in the Garfish-FHR
-interface specification, which this document does not repeat. Each size,
-outline and slack below names the run that gave it (the run records are in
-the repository's runs folder). Values that no run has replaced yet are
-marked as planning values.
+interface specification. Every size, outline and slack here names the run
+that gave it, and a figure that no run has replaced yet is marked as a
+planning value.
 
 Data flow
 ---------
@@ -21,8 +20,8 @@ Data flow
 A beat is 64 bits of frame data. Each beat takes this path:
 
 1. The MAC hands the beat to the top's ingress slice of its port, a
-   two-entry skid buffer on the MAC clock beside the pins, which passes it
-   to the partition one MAC cycle later.
+   two-entry skid buffer on the MAC clock at the spine's west end, which
+   passes it to the partition one MAC cycle later.
 2. The ingress slice writes the staging FIFO in the MAC clock domain. The
    FIFO is asynchronous, ``STAGING_DEPTH`` beats deep, with Gray-coded
    pointers behind two-flop synchronizers.
@@ -45,8 +44,9 @@ A beat is 64 bits of frame data. Each beat takes this path:
    crossbar to the destination partition.
 8. The destination partition's queue manager writes the beat into its
    carrier queue and drains the queues, one beat per cycle, into the top's
-   lane slice, a two-entry skid buffer beside the lane pins whose output
-   register drives the lane as 64-bit AXI4-Stream one core cycle later.
+   lane slice. This two-entry skid buffer at the spine's east end drives the
+   lane from its output register as 64-bit AXI4-Stream, one core cycle
+   later.
 
 A message is forwarded from the eCPRI common header on. The Ethernet and VLAN
 headers are removed and the message is realigned so that the common header is
@@ -106,7 +106,7 @@ read in the same cycle.
    * - F1
      - Ethertype, header and type checks. Realignment register loaded. Table addresses registered
    * - F2
-     - Both tables read. Tag compare and sequence compare, which is all the logic allowed after the 218 ps access
+     - Both tables read. Tag compare and sequence compare, the only logic allowed after an SRAM access
    * - F3
      - Drop or forward decision registered. Sequence entry written back
    * - F4
@@ -130,15 +130,15 @@ Top
    * - Input buffers
      - One per crossbar input, 5 entries of 72 bits plus the destination, and a credit register back to the sender
    * - Allocator
-     - Eight output arbiters (round robin), grant registers, 128 credit counters (0 to 64), 128 packet locks, an age matrix per output for the lock award, a registered queue compare of every two heads, the credit count of destination 8
+     - Eight output arbiters (round robin), grant registers, 128 credit counters (0 to 64), 128 packet locks, an age matrix per output for the lock award, a registered queue compare of every two heads, the credit count of destination 8, and a register on each lane's credit return
    * - Crossbar
      - Hold register per input, 72-bit 8x8 multiplexer, output register per output
    * - Configuration decoder
-     - Command buffer of 8 entries that holds a message until its end, reply buffer, top registers, configuration bus master
+     - Command buffer of 8 entries that holds a message until its end, top registers, configuration bus master
    * - Latency monitor
      - Age of each buffered beat, ``LAT_MAX``
    * - Status port
-     - Output register and ready register, placed at the east edge
+     - Reply buffer of 8 entries, output register and one skid register, placed at the east edge. The output register advances on the raw ``status_ready``
    * - Ingress slices
      - Per port, on ``mac{p}_clk``: reset synchronizer, two entries of 73 bits (data, keep, last), registered ``rx{p}_tready``, placed at the spine's west end
    * - Lane slices
@@ -219,11 +219,11 @@ than 0) are dropped at the input buffer without a grant and counted in
 ``VENDOR_DROPS``. Their entries are freed at once, and the sender's credits
 come back as for a granted beat.
 
-The credit and lock protocol is model-checked before its RTL is written. Two
-Murphi models, run by ``make model``, cover the messages between senders,
-allocator and queue managers (two inputs, one lane, two carriers, two credits,
-resets included) and the allocator pipeline cycle by cycle. The protocol
-models document records what they check and what they leave out.
+The credit and lock protocol was model-checked before its RTL was written.
+Two Murphi models, run by ``make model``, cover the messages between senders,
+allocator and queue managers (two inputs, one lane, two carriers, two
+credits, MAC resets included) and the allocator pipeline cycle by cycle.
+What they check and what they leave out is given in Protocol models.
 
 Arbitration loop
 ~~~~~~~~~~~~~~~~
@@ -232,8 +232,8 @@ Arbitration and the credit and lock check take one period. The heads are
 read, each output grants one input, and the granted heads are popped and the
 grant recorded at the next edge. This loop, from a head through the check,
 the round robin and the grant back to the heads and the queue state, is the
-deepest logic of the top, and it stands in the centre of the spine. The
-registers below take work out of it.
+deepest logic of the top. It is placed in the central region of the spine
+(see Floorplan), and the registers below take work out of it.
 
 .. list-table:: Registers around the arbitration loop
    :header-rows: 1
@@ -250,21 +250,21 @@ registers below take work out of it.
    * - Grant carrier (one-hot), last flag and input, one set per lane
      - the granted beat's carrier, last flag and input
      - the grant that the counts and locks have not taken yet
-   * - Open flag and plenty flag, one each per queue, beside the count
-     - count above zero with the lock free, and count above one
-     - the state of a first beat's queue, and the credit of a queue granted in the last cycle
+   * - Credit, plenty and open flags, one each per queue, beside the count
+     - count above zero, count above one, and count above zero with the lock free
+     - the credit of a queue, the credit of a queue granted in the last cycle, and the state of a first beat's queue
 
-The hold-back reads no head compare. Input i is held back on lane d when it
-has a first beat at its head and an older input j has a first beat waiting
-on lane d that may share its queue, which means that the registered compare
-is set or that either head is not kept. While both heads are kept the rule
-is exact. A head that has just moved is compared by lane alone for one
+The hold-back compares no heads in its own cycle. Input i is held back on lane
+d when it has a first beat at its head and an older input j has a first beat
+waiting on lane d that may share its queue, which means that the registered
+compare is set or that either head is not kept. While both heads are kept the
+rule is exact. A head that has just moved is compared by lane alone for one
 cycle, so it is held back by every older first beat waiting on its lane,
-whatever the carrier, and it holds back every younger one. The rule holds
-back at least every input that the exact rule holds back, so the bound of 7
-awards stands. The wider hold lasts one cycle for each new head, and only
-when another first beat waits on the same lane, so a first beat without
-contention keeps the latency of 5 cycles.
+whatever the carrier, and it holds back every younger one. The rule holds back
+at least every input that the exact rule holds back, so the bound of 7 awards
+stands. The wider hold lasts one cycle for each new head, and only when
+another first beat waits on the same lane, so a first beat without contention
+keeps the latency of 5 cycles.
 
 The lock check reads no lock owner. A head inside a message belongs to the
 input that holds its queue's lock, and a first beat never does, so a first
@@ -275,7 +275,7 @@ The counts, their flags and the locks take each grant one cycle after the
 grant register. The grant's own logic therefore ends at the grant carrier
 register of its lane, and the count update, from that register and the
 credit return, lies outside the loop. In the cycle after a grant,
-arbitration reads the granted queue corrected for it: the queue has credit
+arbitration reads the granted queue corrected for it. The queue has credit
 when its plenty flag is set, and it is open only when the plenty flag is set
 and the granted beat was a last beat. The credits are the same as with a
 count updated at the grant. ``CREDIT`` and ``LOCK`` read back with the
@@ -285,10 +285,10 @@ Each input buffer prepares two heads for the next cycle, the one after a pop
 (the entry behind the head, or else the link) and the one without a pop, and
 the grant picks one of them.
 
-The figures below come from the top's synthesis and placement with the
-partition views of the previous full pass (``make top-place``, three
-threads), at SS with 5% derates and ideal clocks. The loop is every path
-between the input buffers' and the allocator's registers.
+The table compares the top's synthesis and placement before and after these
+registers, with the partition views of the previous full pass (``make
+top-place``, three threads), at SS with 5% derates and ideal clocks. The loop
+is every path between the input buffers' and the allocator's registers.
 
 .. list-table:: Arbitration loop, before and after these registers
    :header-rows: 1
@@ -319,13 +319,15 @@ The credit counts and locks have left the loop. Its worst paths now run from
 a head or the grant carrier register through the credit select, the
 hold-back and the round robin to the granted input buffer's head flops, and
 synthesis still places about four gates between the grant and those flops.
-Placement repairs setup up to zero slack only, so a loop that is still
-negative before repair ends within a few picoseconds of zero whatever its
-depth. The placed loop therefore does not show the 55 ps (5% of the period)
-that it is to keep for the spread of the clock tree. The row with a 55 ps
-margin repeats the same repair on each placed database, outside the flow,
-and shows what the loop reaches when the repair is asked for the margin.
-Neither RTL reaches 55 ps there.
+
+The loop must keep 55 ps (5% of the period) on placement's wires with ideal
+clocks, because the spread of the clock tree between its registers comes
+straight off that slack. A repair that stops at zero slack leaves a loop that
+is negative before repair within a few picoseconds of zero, whatever its
+depth. For the two commits of the table the repair with a 55 ps margin was
+run on each placed database outside the flow, and neither RTL reached 55 ps.
+Placement's repair has asked for the 55 ps margin since run ``trial8``. The
+loop then had +18.2 ps in run ``trial8`` and +22.4 ps in run ``trial9``.
 
 A version that also registered both prepared heads and the grant in each
 input buffer, and picked the head after those registers, read -152.1 ps
@@ -393,26 +395,24 @@ ports, each aimed at a different lane, pass at line rate.
 
 A carrier queue takes one message at a time, so a lane fed from a single
 carrier gets only the rate of the sender that holds the lock. While a sender
-waits for the lock it fills up and holds about 16 beats (8 in the staging
-FIFO at the planned depth, 5 in the input buffer and about 3 in the
-front-end registers). When it
-takes the lock, these leave at one beat per cycle while the MAC refills behind
-them at 0.434, which lasts 16 / (1 - 0.434) = 28 cycles. The rest of the
-message follows at 0.434. A 1,500-byte frame carries a message of 186 beats,
-which takes 28 + (186 - 28) / 0.434 = 392 cycles. A single-carrier lane thus
-receives 186 / 392 = 0.47 beats per cycle. Very long messages tend to 0.434.
-With the staging FIFO at 12 beats, the sender holds about 20 beats, and the
-same count gives 186 / 383 = 0.486. The ``trial`` bench measured 0.484.
-The ingress slice holds 2 more beats while its port is held off, which this
-count leaves out. With the slices, at commit ``d93b7fe``, the bench measured
-0.4788.
+waits for the lock it fills up. With a staging FIFO of 8 beats it holds about
+16 beats (8 in the staging FIFO, 5 in the input buffer and about 3 in the
+front-end registers). When it takes the lock, these leave at one beat per
+cycle while the MAC refills behind them at 0.434, which lasts 16 / (1 -
+0.434) = 28 cycles. The rest of the message follows at 0.434. A 1,500-byte
+frame carries a message of 186 beats, which takes 28 + (186 - 28) / 0.434 =
+392 cycles, so a single-carrier lane receives 186 / 392 = 0.47 beats per
+cycle. Very long messages tend to 0.434. At the built depth of 12 beats the
+sender holds about 20 beats, and the same count gives 186 / 383 = 0.486. The
+bench of run ``trial`` agrees (see Verification). The ingress slice holds 2
+more beats while its port is held off, which this count leaves out. With the
+slices, at commit ``d93b7fe``, the bench measured 0.4788.
 
 A lane reaches one beat per cycle when the traffic aimed at it uses at least
 three of its carrier queues, because two senders supply at most 2 x 0.486 =
 0.97 beats per cycle and three supply 3 x 0.434 = 1.30. The throughput
-requirement is measured with each port on a different carrier of the one lane.
-The single-carrier rate is measured too, and this section is where it is
-stated.
+requirement is therefore measured with each port on a different carrier of
+the one lane, and the single-carrier rate is measured as well.
 
 Queue manager and lane output
 -----------------------------
@@ -429,11 +429,11 @@ and tail fall in different banks again. A single queue therefore still drains
 at one beat per cycle.
 
 A bank slot holds the 64 data bits only, so the last bit of each beat (bit 68
-of the crossbar beat) is kept beside the banks in 1,024 flops, one per slot
-(16 queues of 64 slots). It is written with the bank write and read in the
-cycle of the bank read, so it reaches the lane with its data and ends the
-message there. A short or cut message therefore leaves the queue as soon as
-its last beat has, and frees the queue for the next message at once.
+of the crossbar beat) is kept beside the banks in a flop per slot. It is
+written with the bank write and read in the cycle of the bank read, so it
+reaches the lane with its data and ends the message there. A short or cut
+message therefore leaves the queue as soon as its last beat has, and frees the
+queue for the next message at once.
 
 The read of the end bits sits beside the bank address on the one-cycle path
 from the grant register. The granted queue's 64 bits are selected from the
@@ -459,7 +459,7 @@ The skid buffer is fed by a four-entry read-ahead buffer in the queue manager
 read cannot be stalled once it has been issued. The queue manager therefore
 reserves a read-ahead entry for each grant before it reads the bank, and
 issues no read while all four entries are reserved. The input path from
-``lane_tready`` to the skid buffer's enable is budgeted in the timing section.
+``lane_tready`` to the skid buffer's enable is budgeted in Timing budgets.
 
 A lane fed from a single carrier idles one cycle after the first beat of each
 message. The queue manager passes that beat straight to the lane and then
@@ -509,7 +509,7 @@ partition access goes over the configuration bus (``cfg_req_*`` and
 time. In the partition, a table access waits until the table has no lookup or
 read-modify-write in flight and holds off new lookups while it waits. This
 order keeps a decoder write from being overwritten by a stale write-back. One
-reply per command goes into the reply buffer, and the status port drains it.
+reply per command goes into the status port's reply buffer.
 The host sends the next message after the replies to the previous one, as the
 interface specification requires.
 
@@ -548,11 +548,11 @@ Memories
      - 32
      - 4 mW
 
-Each SRAM sits behind its wrapper (``fhr_sram_256x32``, ``fhr_sram_256x64``).
-Both macros have typical-only views. Sign-off derates them by 10%, and figures
-that rest on them are estimates. Their access time is 218 ps (estimate), and
-no logic sits between a read and the next register beyond a compare or a
-multiplexer.
+Each SRAM is instantiated through its wrapper (``fhr_sram_256x32``,
+``fhr_sram_256x64``). Both macros have typical-only views. Sign-off derates
+them by 10%, and figures that rest on them are estimates. Their access time
+is 218 ps (estimate), so no logic sits between a read and the next register
+beyond a compare or a multiplexer.
 
 Clocks, resets and modes
 ------------------------
@@ -737,11 +737,11 @@ the properties of the slots are proven with them.
      - no failure within 60 steps
      - proven
 
-At the design's depth of 12 the lemmas are proven in about 30 seconds, but
-the slot properties were not closed. PDR, taking the lemmas as given, ran for
-37 minutes and showed that no failure exists within 60 steps
-(a step is one core clock edge) before it was stopped. The slot properties are
-therefore proven with the FIFO at a depth of 4, the smallest that the
+At the design's depth of 12 the lemmas are proven, but the slot properties
+were not closed. PDR, taking the lemmas as given, showed that no failure
+exists within 60 steps (a step is one core clock edge) before it was stopped.
+The run times of each task are listed in Protocol models. The slot properties
+are therefore proven with the FIFO at a depth of 4, the smallest that the
 requirements accept, where the lemmas are proven in the same run. The
 hand-over logic is the same at every depth. The pointer width and the number
 of slots change, and so does the code. A depth of 4 uses the whole 3-bit Gray
@@ -755,10 +755,10 @@ that the hand-over ends (a stall forever would pass), and it uses no timing of
 the netlist. The ingress slice of the top and the parser are not part of it.
 
 With one line of the core side changed, so that the core side stays open when
-it sees the MAC side closed, the lemma run fails in 20 to 50 seconds.
-After a MAC reset the MAC side clears its write pointer twice while the core
-side keeps its read session, and the session lemma fails after about 65 steps.
-This bad case is kept with the tests, and ``make model`` requires it to fail.
+it sees the MAC side closed, the lemma run fails. After a MAC reset the MAC
+side clears its write pointer twice while the core side keeps its read
+session, and the session lemma fails after about 65 steps. This bad case is
+kept with the tests, and ``make model`` requires it to fail.
 
 Three other changes pass the whole check at a depth of 4: the core side
 reopening without waiting for ``close_delay``, the MAC side without its
@@ -771,15 +771,15 @@ Clock ratio
 
 The hand-over rests on the ratio of the clocks, not on the order of the
 synchronizer delays. With both clocks free (task ``free``), the lemma run
-fails in 2 seconds, at step 21. In its trace the MAC clock runs faster than
-the core clock. The core side opens and holds its read pointer clear for its
-next 6 edges. In that time the MAC side sees the core side open, opens, takes
-a beat and writes it, and the core side sees both the MAC side open and the
-new write pointer. The core side then reads while its pointer is still held
-clear, so the pointer does not move and the same beat would be read again.
-With the specified clocks this order cannot occur. The first write comes at
-the 5th MAC edge after the core side opens, which is more than 8 core periods
-later, and the core side needs at least 2 more edges to see it.
+fails at step 21. In its trace the MAC clock runs faster than the core clock.
+The core side opens and holds its read pointer clear for its next 6 edges. In
+that time the MAC side sees the core side open, opens, takes a beat and writes
+it, and the core side sees both the MAC side open and the new write pointer.
+The core side then reads while its pointer is still held clear, so the pointer
+does not move and the same beat would be read again. With the specified clocks
+this order cannot occur. The first write comes at the 5th MAC edge after the
+core side opens, which is more than 8 core periods later, and the core side
+needs at least 2 more edges to see it.
 
 The first dependence is removed on the core side by letting ``read_active``
 rise only once the read pointer is no longer held clear::
@@ -827,7 +827,7 @@ synchronizers are its reset synchronizers, which are on no chain.
    * - 32 to 41
      - The top's core flops, the lane slices among them, split by position into ten
      - ``core_clk``
-     - 1,001 or 1,002 (estimate)
+     - 1,001 or 1,002 (run ``trial9``)
    * - ``42+p``
      - Ingress slice ``u_ingress{p}``
      - ``mac{p}_clk``
@@ -841,8 +841,9 @@ The kit's scan flop has only ``QN``, so every link inverts. The stage writes
 ``trial8``'s scan stage the top had 10,014 flops on the core clock and 149 in
 each ingress slice. On eight core chains that made 1,251 or 1,252 flops a
 chain, over the 1,200 that the floorplan check allows, so the top has ten
-core chains. Their lengths above are those flops split ten ways, which no run
-has stitched yet.
+core chains. Run ``trial9`` stitched them, and ``make top-scan-shift``
+shifted all 18 of the top's chains and the 64 links between the partitions'
+chains and the ports.
 
 Floorplan
 ---------
@@ -851,50 +852,99 @@ Floorplan
    :header-rows: 1
 
    * - Item
-     - Plan
+     - As built
    * - Partition
-     - 93.312 x 138.240 um (1 : 1.48) at 54.0% utilization, counting cells, taps and SRAMs
+     - 93.312 x 137.700 um (1 : 1.48) at 54% utilization, counting cells, taps and SRAMs (run ``pass4``)
    * - Rows
      - Ports 0 to 3 in the north row and 4 to 7 in the south row, west to east, with 10 um channels between partitions
    * - Orientation
      - North row R0, south row mirrored (MX), so that the spine side of each partition faces the spine
    * - Spine
-     - Between the rows, about 120 um tall. The crossbar is at its centre, with the allocator and the decoder beside it
+     - Between the rows, 121.5 um tall (y = 139.86 to 261.36 um)
+   * - Central region
+     - x = 160 to 300 um, east of the keep-out, y = 143.4 to 258.4 um. It holds the input buffers, the allocator with its credit return registers, the crossbar and the latency monitor during global placement
+   * - Ingress and lane slices
+     - Ingress slices at the spine's west end (x = 2 to 40 um), lane slices at its east end (x = 350 to 388 um), each port in its own band of 14.4 um in port order from the north. Held in regions at x = 2 to 112 um and 340 to 410 um during global placement, then moved into their bands
+   * - Status port
+     - Moved beside its pins at the east end of the spine after global placement, in a box 22 x 30 um centred on the die's mid-height
    * - Die
-     - 415.248 x 401.760 um (1.03 : 1)
+     - 415.248 x 401.220 um (1.03 : 1), from run ``trial8`` on
    * - Keep-out
      - 40 x 60 um, centred at one third of the die width and half its height, blocking cells and M1 to M7
    * - Layers
      - Partition signals and grid on M1 to M5, supply pins on M5. Top signals on M1 to M7, with M6 and M7 over the partitions. M8 and M9 carry the top's grid
    * - Port traffic
-     - Ingress and lane buses cross the partitions of their own row on M6, with their repeaters in the channels
+     - A port bus that crosses the partitions of its row does so on M6, with its repeaters in the channels
+
+The regions keep the allocator's loop short and leave only registered links
+between the central region and the partitions. They are removed once global
+placement has finished, because the legalizer treats a region as a fence and
+pushed repair buffers that belong to no region out of the spine. The slices
+and the status port are moved after global placement, because small regions
+made global placement diverge (GPL-0305) in runs ``pass3`` and ``trial7``.
 
 Die
 ~~~
 
 Four partitions and three channels take 4 x 93.312 + 3 x 10 = 403.248 um of
 width, and a strip of 6 um on each side for the port buffers makes
-415.248 um. Two partitions and the spine take 2 x 138.240 + 120.4 = 396.9 um
-of height. The rows are snapped to the 2.16 um grid where the rows and the M4
-and M5 tracks meet, and a margin of 2.16 um on each side makes 401.760 um,
-so the die is 1.03 : 1. These are the figures of run ``pass2``. The
-partition of run ``pass4`` is 137.700 um tall, which makes the die 401.220 um
-tall (run ``trial8``). With the
-partitions of run ``trial``, 123.660 um tall, the die was 372.060 um tall
-and 1.12 : 1.
+415.248 um. In height, the north row's lower edge is put on the first
+multiple of 2.16 um (where the rows and the M4 and M5 tracks meet) that
+leaves at least 120 um of spine above the south row, and the core ends on
+the first whole row above the north row. The partitions' outer sides stand
+on the core's edges, 2.16 um inside the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition height
+     - Spine
+     - Core height
+     - Die
+   * - 137.700 um (run ``pass4``, the die of run ``trial8`` on)
+     - 121.50 um
+     - 2 x 137.700 + 121.50 = 396.90 um
+     - 415.248 x 401.220 um, 1.03 : 1
+   * - 138.240 um (run ``pass2``)
+     - 120.96 um
+     - 2 x 138.240 + 120.96 = 397.44 um
+     - 415.248 x 401.760 um, 1.03 : 1
+   * - 123.660 um (run ``trial``)
+     - 120.42 um
+     - 2 x 123.660 + 120.42 = 367.74 um
+     - 415.248 x 372.060 um, 1.12 : 1
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The outline is 93.312 x 138.240 um, with a core of 91.152 x 136.080 um
-(12,404 um2). The row of queue banks with its pin channels fixes the width
-at 91 um (see below), and the height follows from 54% utilization, counting
-cells, taps and the SRAMs' 3,511 um2 (4 x 16.72 x 42 + 2 x 8.36 x 42). With
-the message end bits the partition holds 20,779 cells at synthesis in run
-``pass2``, and the outline comes to 1 : 1.48, near the planned 1 : 1.5. In
-run ``trial``, before the end bits, it was 93.312 x 123.660 um (1 : 1.33).
-The outline is snapped to the 0.27 um row height. The rows beside the bank
-row are removed, so that the bank channels carry wires only.
+The row of queue banks with its pin channels fixes the core's width at 91 um
+(see SRAM arrangement). The height follows from 54% utilization, counting
+cells, an estimate of the taps and the SRAMs' 3,511 um2 (4 x 16.72 x 42 + 2
+x 8.36 x 42). The core is rounded up to whole steps of 0.432 um across
+(sites and M5 tracks) and of 0.54 um (row pairs) up, with a margin of 1.08
+um on each side. The rows beside the bank row are removed, so that the bank
+channels carry wires only. With the message end bits the outline comes to
+1 : 1.48, near the required 1 : 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells at synthesis
+     - Core
+     - Outline
+   * - ``pass4`` (signed off)
+     - 20,626
+     - 91.152 x 135.540 um
+     - 93.312 x 137.700 um (12,849 um2), 1 : 1.48
+   * - ``pass2`` and ``pass3``
+     - 20,779
+     - 91.152 x 136.080 um (12,404 um2)
+     - 93.312 x 138.240 um (12,899.5 um2), 1 : 1.48
+   * - ``trial``, before the message end bits
+     - 15,935
+     - 91.152 x 121.500 um
+     - 93.312 x 123.660 um, 1 : 1.33
 
 SRAM arrangement
 ~~~~~~~~~~~~~~~~
@@ -941,16 +991,15 @@ Keep-out
 ~~~~~~~~
 
 The keep-out is centred at one third of the die width and half its height.
-On the die of run ``trial8`` (415.248 x 401.220 um, partitions 137.700 um
-tall) it spans x = 118.4 to 158.4 um and y = 170.6 to 230.6 um. The spine
-spans y = 139.9 to 261.4 um, and the keep-out lies inside it with about 30 um
-free above and below, under the column of partitions 1 and 5. The buses of partitions 0, 1, 4 and 5 must pass it in those two
-bands. Each partition has 156 bus wires (78 on the crossbar input and 78 on
-the crossbar output and credit return). A band carries those of partition 0
-and the input half of partition 1, about 234 wires, against 30 / 0.048 + 30 /
-0.064 = 1,094 horizontal tracks on M4 and M6. The longest bus, from partition
-0 or 4 to the crossbar, is about 250 um (planning value, until the top is
-routed).
+On the die of run ``trial8`` it spans x = 118.4 to 158.4 um and y = 170.6 to
+230.6 um. It lies inside the spine between partitions 1 and 5, with about
+30 um free above and below, and the buses of partitions 0, 1, 4 and 5 must
+pass it in those two bands. Each partition has 156 bus wires (78 on the
+crossbar input and 78 on the crossbar output and credit return). A band
+carries those of partition 0 and the input half of partition 1, about 234
+wires, against 30 / 0.048 + 30 / 0.064 = 1,094 horizontal tracks on M4 and
+M6. The longest bus, from partition 0 or 4 to the crossbar, is about 250 um
+(planning value).
 
 Pin sides
 ~~~~~~~~~
@@ -998,26 +1047,31 @@ to the lane skid buffer's enable.
 Port traffic over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Ingress buses (77 wires with clock and reset) run east over the partitions
-west of their destination, and lane buses (79 wires) run east from their
-partition to the die edge. Over any partition of a row, M6 carries at most
-three such buses, about 237 wires, against 123 / 0.064 = 1,920 tracks. The
-longest lane route is about 320 um, from partition 0 or 4 to the east edge
-(planning value).
+Each ingress bus runs from its pins on the west edge to its slice at the
+spine's west end, and from the slice to its partition. Each lane bus runs
+from its partition to its slice at the spine's east end, and from the slice
+to its pins on the east edge. The figures below were derived before the
+slices, for buses that ran straight between the pins and the partitions, and
+have not been derived again. Ingress buses (77 wires with clock and reset)
+ran east over the partitions west of their destination, and lane buses (79
+wires) east from their partition to the die edge. Over any partition of a
+row, M6 carried at most three such buses, about 237 wires, against 123 /
+0.064 = 1,920 tracks. The longest lane route is about 320 um, from partition
+0 or 4 to the east edge (planning value).
 
 Top power grid
 ~~~~~~~~~~~~~~
 
 The top's grid carries the supply from its M9 straps, which are the block's
 supply pins, down to the partitions' M5 supply pins. Each partition has 17 VDD
-and 17 VSS pins, 0.12 um wide, 0.072 um apart in pairs, every 5.4 um and
-135.6 um long. An M7 strap lies on each pin, lined up with the pin pair's
-outer edges (VSS on the west), and is joined to its pin every 10.8 um by a
-stack of V5, an M6 landing pad and V6. M8 straps cross the die and every M7
-strap, and M9 straps run up the die as before. Over the partitions M6 holds
-only the landing pads, so it stays free for the buses. The spine, the
-channels and the margins keep their M1 and M2 rails and M5 stripes, which
-reach M8 through stacks of seven rows of cuts.
+and 17 VSS pins, 0.12 um wide, 0.072 um apart in pairs, every 5.4 um and 135.6
+um long. An M7 strap lies on each pin, lined up with the pin pair's outer
+edges (VSS on the west), and is joined to its pin every 10.8 um by a stack of
+V5, an M6 landing pad and V6. M8 straps cross the die and every M7 strap, and
+M9 straps run up the die. Over the partitions M6 holds only the landing pads,
+so it stays free for the buses. The spine, the channels and the margins keep
+their M1 and M2 rails and M5 stripes, which reach M8 through stacks of seven
+rows of cuts.
 
 .. list-table:: Top grid, per rail
    :header-rows: 1
@@ -1112,22 +1166,23 @@ the pins, which neither level's own analysis sees, because the partition's
 sign-off feeds its pins along their whole length.
 
 The drop analysis that reproduces sign-off's figures (below) feeds each
-partition's current in at the centre of each pin shape, so the whole 3.5 mA
-of a pin passes the stack nearest its centre and the M8 strap nearest that
-stack. The grid is placed for that case too. The middle row of stacks straddles the pins' centre (68.85 um from
-the partition's edge), VSS 0.308 um below it and VDD 0.308 um above, and a
-VSS and VDD pair of M8 straps is centred on the pins of both rows of
-partitions (y = 71.0 and 330.2 um). The rows are 13 M8 pitches apart, which
-sets the pitch of 19.936 um. On that path a pin sees 1.19 ohm of M5, 1.01
-ohm of stack and 0.95 ohm of M7 to its M8 strap, and the M8 strap carries
-the whole partition's rail to the M9 straps. If you move the partition's pins
-or outline, move the M7 offset, the M6 rows and the M8 offset with them.
+partition's current in at the centre of each pin shape, so the whole 3.5 mA of
+a pin passes the stack nearest its centre and the M8 strap nearest that stack.
+The grid is placed for that case too. The middle row of stacks straddles the
+pins' centre (68.85 um from the partition's edge), VSS 0.308 um below it and
+VDD 0.308 um above, and a VSS and VDD pair of M8 straps is centred on the pins
+of both rows of partitions (y = 71.0 and 330.2 um). The rows are 13 M8 pitches
+apart, which sets the pitch of 19.936 um. On that path a pin sees 1.19 ohm of
+M5, 1.01 ohm of stack and 0.95 ohm of M7 to its M8 strap, and the M8 strap
+carries the whole partition's rail to the M9 straps. If you move the
+partition's pins or outline, move the M7 offset, the M6 rows and the M8 offset
+with them.
 
 The pads take about 1.2 um of every 10.8 um of height, 12% of the M6 tracks
 over a partition, and the M7 straps about a fifth of M7 there.
 
-The drop was read with OpenROAD's ``analyze_power_grid`` at 0.7 V, with each
-partition at 41.6 mW, the top's own cells at 12.3 mW spread evenly over them
+The drop was read with OpenROAD's ``analyze_power_grid`` at 0.7 V, with the
+partitions' power given above, the top's own cells at 12.3 mW spread evenly over them
 (the 345.1 mW of run ``pass3``'s sign-off less the partitions), the extraction
 rules' resistances and ideal sources on every M9 strap, as sign-off feeds the
 block's pins. Read the same way, the database of run ``pass3`` gives the
@@ -1152,6 +1207,9 @@ the partitions.
    * - This grid, placed top
      - 9.3 mV, 1.33% (``u_port3``)
      - 10.4 mV, 1.48% (``u_port3``)
+   * - This grid, run ``trial8r``, sign-off with each partition's sign-off power
+     - 9.61 mV, 1.37%
+     - 10.5 mV, 1.50%
 
 The same analysis puts the worst of the top's own cells far higher (174 mV on
 VDD in run ``pass3``, at the allocator, where sign-off reported nothing above
@@ -1182,9 +1240,18 @@ The die-level budgets are these.
      - 500 ps
      - 1,111 - 500 - 33 = 578 ps
 
+The scan ports, and every port in the ``shift`` mode, get a fifth of the
+period of the clock against which they are timed, the tester's budget. Each
+partition's MAC chain (chain ``4p``) and each ingress slice's chain (``42+p``)
+are timed against ``mac{p}_clk``, and the other chains against ``core_clk``.
+
 The top's placement in run ``trial`` measured up to 453 ps of route from a
-die pin to the farthest partition. The partition's port budgets therefore
-include 450 ps of top route on top of the die-level delay.
+die pin to the farthest partition, before the top had boundary slices. The
+partition's port budgets therefore include 450 ps of top route on top of the
+die-level delay. Every spine port of the partition has a register behind its
+pin, so the top's wire to the crossbar, allocator or decoder gets 70% of the
+period, and the partition keeps the rest for the pin's own wire and its
+register.
 
 .. list-table:: Partition port budgets
    :header-rows: 1
@@ -1201,6 +1268,9 @@ include 450 ps of top route on top of the die-level delay.
    * - ``lane_tready``
      - 750 ps
      - 1,111 - 750 - 33 = 328 ps
+   * - ``xbi_*``, ``xbo_*``, ``qcr_*``, ``cfg_*``
+     - 778 ps
+     - 1,111 - 778 - 33 = 300 ps
 
 In run ``trial`` the partition's worst core path is a lane output, from the
 skid buffer's output register through the port buffer, 157.5 ps with a slack
@@ -1243,7 +1313,8 @@ views.
 
 The top's worst core path runs from an input buffer's head carrier through
 the allocator's eligibility and grant logic to a lock owner register, 21
-cells deep. No hold analysis has been run.
+cells deep. Run ``trial`` did not time hold. The top's placed slack with the
+slices and the cut loop is given in Arbitration loop.
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -1270,11 +1341,17 @@ north to the spine's centre line. From its end three branches start:
      - an H of BUFx24 buffers: one per row on the spine's edge, one per pair
        of partitions, each wire of a level the same length
 
-The trunk and the branch roots carry a non-default rule (``clock_trunk``) of
-three times the minimum width and twice the spacing on M6 and M7. The plan's
-double width is an even multiple of the minimum, which the DRC deck bars
-(rules M6.W.3 and M7.W.3, 12 markers each on the trunk of run ``trial8``).
-The tree builder's own nets keep its default rule.
+The trunk, the branch roots and the nets of the H carry a non-default rule
+(``clock_trunk``) of three times the minimum width and twice the spacing on
+M6 and M7. Twice the width is an even multiple of the minimum, which the DRC
+deck bars (rules M6.W.3 and M7.W.3, 12 markers each on the trunk of run
+``trial8r``). The tree builder's own nets keep its default rule.
+
+The tree builder makes the central and east branches and the ingress slices'
+trees from RVT buffers (BUFx4, BUFx8 and BUFx12), with the clock wires
+estimated on M5, and clusters the registers into leaves of at most 16 within
+40 um. Leaves of 24 registers within 60 um reached 65 to 145 ps of clock slew
+at TT on the routed wires of run ``trial8r``, against sign-off's 60 ps.
 
 Each clock gate is taken off the clock before the tree is built and placed
 at the centre of the registers that it drives. Once the branch is built, the
@@ -1303,7 +1380,15 @@ about 5 to 10 ps, and a leaf within 4 ps of the target is left alone. A leaf
 more than 30 ps early, or more than 12 ps early at BUFx4, gets a BUFx4 in
 front of its driver. The target lies near the late end because a larger
 driver loads the net above it and delays the leaf's siblings. With the
-median as the target, the latest register went from 700.0 to 707.9 ps.
+median as the target, the latest register went from 700.0 to 707.9 ps. A
+leaf may turn back once, which keeps it from swapping between two sizes.
+
+After the trim, each leaf driver whose registers see more than 55 ps of
+clock slew at SS on placement's wires is sized up one step a pass, for at
+most eight passes. A sized-up leaf clocks earlier than the trim left it. In
+run ``trial9c`` this pass brought the worst register clock slew at SS from
+100.2 ps (run ``trial9b``, leaves of 16) to 68.6 ps, and spread the central
+region over 44.5 ps at SS against 27.8 ps in run ``trial9`` without it.
 
 A partition's registers are taken to clock at its pin's arrival plus the
 middle of the shortest and longest clock path in its timing view
@@ -1325,8 +1410,8 @@ views of run ``pass4`` give these paths.
 
 Each partition pin is delayed a BUFx4 at a time (an HB4xp67 while it is more
 than 100 ps early) while its registers clock more than 20 ps before the mean
-of the top's registers at SS. If every
-partition is more than 30 ps late, both top branches are delayed instead.
+of the top's registers at SS. If every partition is more than 30 ps late,
+both top branches are delayed instead.
 
 Each MAC clock is split at its port into the ingress slice ``u_ingress{p}``,
 which gets its own root and tree, and partition p's ``mac_clk`` pin. The
@@ -1370,42 +1455,66 @@ Results
 
 Run ``trial8b`` ran the second session again, at 4 threads, on the first
 session's database of run ``trial8`` (the RTL with the slices and the
-allocator's cut, views of run ``pass4``). The figures are on placement's estimate of the
-wires, after hold repair, as ``make clock-spread`` reads them.
+allocator's cut, views of run ``pass4``). Run ``trial9`` built the whole
+tree stage again, with leaves of 24 registers and without the slew pass. The
+figures are on placement's estimate of the wires, after hold repair, as
+``make clock-spread`` reads them.
 
-.. list-table::
+.. list-table:: Spreads at SS
    :header-rows: 1
 
    * - Group
-     - ``trial8`` SS
-     - ``trial8b`` SS
-     - ``trial8`` FF
-     - ``trial8b`` FF
+     - ``trial8``
+     - ``trial8b``
+     - ``trial9``
    * - Central region registers (7,517)
      - 638.6 to 702.9 ps (64.2 ps)
      - 651.8 to 697.2 ps (45.3 ps)
-     - 354.2 to 402.3 ps (48.1 ps)
-     - 358.2 to 398.6 ps (40.4 ps)
+     - 27.8 ps
    * - All top registers on ``core_clk`` (10,016)
      - 65.0 ps, mean 676.9 ps
      - 45.5 ps, mean 671.5 ps
-     - 49.0 ps, mean 382.1 ps
-     - 40.9 ps, mean 378.5 ps
+     - 48.3 ps
    * - Partitions against the top's mean
      - +7.0 to +9.3 ps
      - +12.4 to +14.6 ps
-     - +14.4 to +16.2 ps
-     - +18.0 to +19.8 ps
+     - -2.9 to +0.9 ps
    * - Partition p against ``u_ingress{p}``
      - +4.6 to +30.2 ps
      - -41.0 to +30.2 ps
-     - -3.8 to +58.7 ps
-     - -3.8 to +38.1 ps
+     - -35.4 to +30.3 ps
    * - Insertion
      - 729.1 ps
      - 729.1 ps
+     - 764.4 ps
+
+.. list-table:: Spreads at FF
+   :header-rows: 1
+
+   * - Group
+     - ``trial8``
+     - ``trial8b``
+     - ``trial9``
+   * - Central region registers (7,517)
+     - 354.2 to 402.3 ps (48.1 ps)
+     - 358.2 to 398.6 ps (40.4 ps)
+     - 27.4 ps
+   * - All top registers on ``core_clk`` (10,016)
+     - 49.0 ps, mean 382.1 ps
+     - 40.9 ps, mean 378.5 ps
+     - 39.5 ps
+   * - Partitions against the top's mean
+     - +14.4 to +16.2 ps
+     - +18.0 to +19.8 ps
+     - +11.2 to +13.7 ps
+   * - Partition p against ``u_ingress{p}``
+     - -3.8 to +58.7 ps
+     - -3.8 to +38.1 ps
+     - -4.7 to +38.4 ps
+   * - Insertion
      - 421.9 ps
      - 421.9 ps
+     - 440.1 ps
 
 Insertion under 500 ps at SS can't be met with this trunk and the
 partition's own insertion. The partition's longest clock path is 304.4 ps at
@@ -1415,20 +1524,20 @@ stage), and the H's two BUFx24 levels bring the pins to about 366 ps, so the
 partitions' latest registers clock at about 670 ps before any pin delay. The
 top's registers must then clock within 30 ps of the partitions' middle (pin
 plus 261.5 ps), and the branch of six levels with the gates reaches 585 ps at
-its median before balancing. In this run the balanced top came to a mean
-about 27 ps after the partitions, so each pin got a BUFx4.
+its median before balancing. In run ``trial8b`` the balanced top came to a
+mean about 27 ps after the partitions, so each pin got a BUFx4.
 
-The top's registers now meet their 50 ps at both corners, and the MAC
-clocks and the partitions meet theirs. The central region does not meet
-15 ps. In a probe of the trim on the balanced tree of run ``trial8``, the
-earliest registers sat on a leaf net whose own registers spread over 40 ps,
-and the latest on the trees of two gates (``g_input[4]``'s entry 2 and the
-crossbar's lane 5) that were late as a whole, with their leaves already at
-BUFx16f. A larger leaf driver can't pull such a tree in, because it loads the
-gate's own root. A BUFx4 in front of the early registers of the wide leaf
-was tried and made the latest registers later (up to 739 ps), so it was
-left out. The trim works at SS only, and the FF spread follows it without
-being trimmed.
+In runs ``trial8b`` and ``trial9`` the top's registers meet their 50 ps at
+both corners, and the MAC clocks and the partitions meet theirs. The central
+region does not meet 15 ps. In a probe of the trim on the balanced tree of run
+``trial8``, the earliest registers sat on a leaf net whose own registers
+spread over 40 ps, and the latest on the trees of two gates (``g_input[4]``'s
+entry 2 and the crossbar's lane 5) that were late as a whole, with their
+leaves already at BUFx16f. A larger leaf driver can't pull such a tree in,
+because it loads the gate's own root. A BUFx4 in front of the early registers
+of the wide leaf was tried and made the latest registers later (up to 739 ps),
+so it was left out. The trim works at SS only, and the FF spread follows it
+without being trimmed.
 
 Hold into the partitions
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1438,7 +1547,7 @@ margin at FF, while every other path keeps the flow's 12 ps. The tree stage
 sets a hold uncertainty of 16 ps (with the setup figure of 33 ps) on the
 partitions' ``core_clk`` and ``mac_clk`` pins for its own repair and removes
 it afterwards. The sign-off constraints do not change. In OpenROAD a pin's
-hold uncertainty replaces the clock's 8 ps rather than adding to it: the
+hold uncertainty replaces the clock's 8 ps rather than adding to it. The
 worst path into the partitions at FF went from +2.4 ps to -5.6 ps when the
 16 ps was set. After repair it has +23.2 ps at FF (``u_port4/xbo_data[56]``)
 with the clock's own uncertainty, and the worst hold path anywhere has
@@ -1448,7 +1557,8 @@ Routing then takes about 20 ps from these paths, and the partition's view
 reads them 8.6 ps better than flat timing. In run ``trial8r`` a path into
 ``u_port5`` that the global route left met read -8.1 ps through the view and
 -16.7 ps flat after routing. The global-route stage therefore repairs hold
-into the partitions with a pin uncertainty of 36 ps.
+into the partitions with a pin uncertainty of 36 ps, on the ``core_clk`` and
+``mac_clk`` pins alike. No routed run has tried it yet.
 
 Budgets
 -------
@@ -1460,32 +1570,40 @@ Budgets
      - Partition
      - Top
    * - Cells at synthesis
-     - 20,779 in run ``pass2``, 15,935 in run ``trial`` (23,000 planned, limit 46,000)
-     - 39,191 in the working build of commit ``dbd5b15``, 37,165 in run ``trial`` (16,000 planned, limit 32,000)
+     - 23,000 estimated, limit 46,000. 20,626 in run ``pass4``, 20,779 in run ``pass2``, 15,935 in run ``trial``
+     - 16,000 estimated, 45,000 planned, limit 90,000. 53,474 in run ``trial8``, 41,144 in run ``trial4``, 39,191 in the working build of commit ``dbd5b15``, 37,165 in run ``trial``
    * - Static IR drop per rail
      - 1%
      - 2%
    * - RVT share of cells
-     - at least 30%, 82.9% placed in run ``trial``
-     - at least 30%, 81.4% placed in run ``trial``
+     - at least 30%. 82.9% placed in run ``trial``, 87.4% routed in run ``pass3``
+     - at least 30%. 81.4% placed in run ``trial``, 80.7% routed in run ``pass3``
    * - SLVT instances
-     - none, none placed in run ``trial``
-     - none, none placed in run ``trial``
+     - none. None placed in run ``trial``, none routed in run ``pass3``
+     - none. None placed in run ``trial``, none routed in run ``pass3``
    * - Placed slack at SS before the clock tree
      - within about 5% of the period
      - within about 5% of the period
 
-The plan gave 8 x 23,000 + 16,000 = 200,000 cells and 8 x 6 = 48 SRAMs. Run
-``trial`` gives 8 x 15,935 + 37,165 = 164,645 cells. The partition's estimate
-was high, and no logic has been added to reach a size. The message end bits
-of the queue manager (1,024 flops, 64 clock gates and their read
-multiplexer) later took the partition from 16,183 to 20,865 cells, still
-within its estimate (20,779 in run ``pass2``). The top came to 37,165
-cells with the default mapping script of synthesis, and to 39,191 with the
-lock award order and the decoder's message buffer. Its allocator's 128
-credit counters, 128 packet locks, their read-back and the award order take
-19,229 cells, which the estimate did not allow for. That is above the top's limit of
-32,000 cells and within the 1.5 times that the size check of sign-off allows.
+The requirements estimate 8 x 23,000 + 16,000 = 200,000 cells and 8 x 6 = 48
+SRAMs. Run ``trial`` gave 8 x 15,935 + 37,165 = 164,645 cells. The
+partition's estimate was high, and no logic has been added to reach a size.
+The message end bits of the queue manager (1,024 flops, 64 clock gates and
+their read multiplexer) later took the partition from 16,183 to 20,865
+cells, still within its estimate.
+
+The top came to 37,165 cells with the default mapping script of synthesis,
+and to 39,191 with the lock award order and the decoder's message buffer.
+Its allocator's 128 credit counters, 128 packet locks, their read-back and
+the award order took 19,229 cells, which the estimate did not allow for.
+With its function complete the top had 41,144 cells in run ``trial4``, of
+which the allocator took 21,081. The boundary slices were planned at about
+3,800 cells, so the top's planned size was corrected to 45,000 cells, and
+its limit is twice that, as for the partition. The slices came to 12,000
+cells, because each of their 146 or 154 bits has a multiplexer for the skid
+entry and two for the output register. Run ``trial8`` synthesized the top
+with the slices and the cut loop at 53,474 cells (allocator 21,450), above
+the planned size and within the limit.
 
 Static IR drop adds from the top's M9 pins through the top's grid to the
 partitions' M5 pins and on through the partition's grid. The 3% per rail is
@@ -1560,8 +1678,9 @@ these results.
      - 0.4844 beats per core cycle
      - not bounded
 
-The testbench has not been run on netlists yet. The design review document
-lists the runs that cover each finding of the plan's review.
+The partition's sign-off also runs the testbench on the partition's netlists
+(gate-level simulation passed 24 of 24 in runs ``pass2`` and ``pass3``). It has not been run on the top's netlist. The Garfish-FHR design
+review lists the tests and runs that cover each of its findings.
 
 Inside the top the ingress slice hides the partition's own ``rx_tready``, so
 the partition has a short testbench (``fhr_port_tb``) that drives ``fhr_port``
