@@ -15,7 +15,7 @@ top_flow := $(MAKE) --no-print-directory -f flow/fhr_top.mk
 
 include proto/model.mk
 
-# Checks run on every landing, the bench and the flow side by side
+# Checks of every landing
 test:
 	$(MAKE) --no-print-directory -j 2 test-function test-flow
 	@echo "test: all checks passed"
@@ -24,7 +24,7 @@ test-function: bench model-test
 
 test-flow: early check-floorplan-port check-floorplan-selftest check-selftests
 
-# Each of the project's own checks on its bad case, which must fail it
+# Own checks on their bad cases
 check-selftests:
 	$(MAKE) --no-print-directory four-state-selftest vt-share-selftest flat-timing-selftest scan-shift-clock-selftest \
 	  clock-spread-selftest
@@ -57,7 +57,7 @@ synth: port-synth top-synth
 
 place: port-scan top-scan
 
-# Constraints and taps before routing: the partition placed with its chains, the top as synthesized
+# Early sign-off of both levels
 early: port-scan top-synth
 	signoff run signoff/fhr_port.toml --early build/fhr_port/5_scan.odb --out build/signoff/early_fhr_port
 	signoff run signoff/fhr_top.toml --early build/fhr_top/synth.v --out build/signoff/early_fhr_top
@@ -76,8 +76,7 @@ check-floorplan-selftest:
 # Both levels to GDS
 route: top-finish
 
-# Hand-off views of both levels: GDS, abstract, Liberty for each corner, netlist, parasitics, each mode's
-# constraints with the port budgets resolved on the routed tree, and the script that removes SLVT
+# Hand-off views of both levels
 views: top-finish
 	$(top_flow) top-views top-handoff-views
 	mkdir -p build/views/fhr_port build/views/fhr_top
@@ -96,8 +95,8 @@ views: top-finish
 	cp flow/setup_platform.py build/views/
 	ls -l build/views build/views/fhr_port build/views/fhr_top
 
-# Every level from its sources to GDS, the sign-off command at each level, and the project's own checks.
-# Every step runs, and the target fails at the end if any of them failed.
+# Full rebuild and sign-off
+# Run every step and fail at the end, so that one miss does not hide the others.
 signoff: views
 	status=0; \
 	signoff run signoff/fhr_port.toml -j 8 --out build/signoff/fhr_port || status=1; \

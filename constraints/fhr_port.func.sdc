@@ -12,7 +12,7 @@ create_clock -name mac_clk -period $mac_period [get_ports mac_clk]
 set_clock_uncertainty -setup 77 [get_clocks mac_clk]
 set_clock_uncertainty -hold 8 [get_clocks mac_clk]
 
-# Hold scan shift off and the reset synchronizers in use, as in functional operation
+# Functional settings of the test pins
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -34,27 +34,25 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set mac_outside [at_mean_arrival mac_clk]
 
-# Ingress, against the MAC clock. The top allows 1,100 ps outside its pins, and its placement
-# measured up to 453 ps from a die pin to the farthest partition, so 1,550 ps lie outside.
+# Ingress, against the MAC clock
+# Add 450 ps of route (453 ps measured to the farthest partition) to the top's 1,100 ps.
 set ingress [get_ports {rx_tdata* rx_tkeep* rx_tlast rx_tvalid}]
 set_input_delay {*}$mac_outside -max 1550 $ingress
 set_input_delay {*}$mac_outside -min 0 $ingress
 set_output_delay {*}$mac_outside -max 1550 [get_ports rx_tready]
 set_output_delay {*}$mac_outside -min 0 [get_ports rx_tready]
 
-# Lane, against the core clock. The top allows 450 ps outside its pins. The outputs give the
-# route from the east die edge to the farthest partition 450 ps as for ingress, so 900 ps lie
-# outside. The ready gives it 300 ps, because inside it fans out to the 77 output flops, and
-# the late reference and early capture of the 5% derates take about 65 ps of what is left.
+# Lane, against the core clock
+# Add 450 ps of route to the top's 450 ps on the outputs, and 300 ps on the ready, because the
+# ready fans out to the 77 output flops and the 5% derates take about 65 ps more.
 set lane_out [get_ports {lane_tdata* lane_tkeep* lane_tlast lane_tdest* lane_tvalid}]
 set_output_delay {*}$core_outside -max 900 $lane_out
 set_output_delay {*}$core_outside -min 0 $lane_out
 set_input_delay {*}$core_outside -max 750 [get_ports lane_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports lane_tready]
 
-# Spine, against the core clock. Every spine port has a register right behind its pin, so the
-# top's wires to the crossbar, allocator and decoder get 70% of the period, 778 ps, and the
-# partition keeps 300 ps for the pin's own wire and its register.
+# Spine, against the core clock
+# Give the top 70% of the period (778 ps), since every spine port is registered at its pin.
 set spine_budget [expr {round(0.7 * $core_period)}]
 set spine_in [get_ports {xbi_credit xbo_data* xbo_valid cfg_req_*}]
 set spine_out [get_ports {xbi_data* xbi_dest* xbi_valid qcr_valid qcr_carrier* cfg_rsp_*}]
@@ -63,8 +61,7 @@ set_input_delay {*}$core_outside -min 0 $spine_in
 set_output_delay {*}$core_outside -max $spine_budget $spine_out
 set_output_delay {*}$core_outside -min 0 $spine_out
 
-# Scan chains, at the tester's fifth of the period. Each chain keeps to one clock: chain 0 holds
-# the MAC flops and chains 1 to 3 the core flops.
+# Scan chains, at the tester's fifth of the period
 set mac_scan_in [get_ports {scan_in[0]}]
 set mac_scan_out [get_ports {scan_out[0]}]
 set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
@@ -82,8 +79,8 @@ set_output_delay {*}$core_outside -min 0 $core_scan_out
 set core_reset_sync [get_cells -hierarchical u_core_reset_sync/stage*]
 set mac_reset_sync [get_cells -hierarchical u_mac_reset_sync/stage*]
 
-# Bound each reset's assertion from its pin to its synchronizer to one period of that domain. The
-# assertion is asynchronous and the release is retimed there, so it has no hold relation to a clock.
+# Bound each reset's assertion to one period of its domain. It has no hold relation to a clock,
+# because it is asynchronous and the release is retimed.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_sync
 set_max_delay $mac_period -ignore_clock_latency -from [get_ports mac_rst_n] -to $mac_reset_sync
@@ -106,15 +103,15 @@ set mac_synchronizers [synchronizer_inputs mac_clk]
 # Staging FIFO entries, written on the MAC clock and read on the core clock
 set staging_entries [get_cells u_staging_fifo/g_entry*.entry*]
 
-# Bound the Gray pointers, the reset handshakes and the ready acknowledge into each synchronizer to
-# one core period, the shorter clock, so that the bits of a pointer change within one cycle of
-# either clock. Metastability is resolved by the second stage, so these paths have no hold check.
+# Bound the Gray pointers and handshakes into each synchronizer to one core period, so that a
+# pointer's bits change within one cycle of either clock. The second stage resolves
+# metastability, so these paths have no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks mac_clk] -to $core_synchronizers
 set_false_path -hold -from [get_clocks mac_clk] -to $core_synchronizers
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $mac_synchronizers
 set_false_path -hold -from [get_clocks core_clk] -to $mac_synchronizers
 
-# Bound the FIFO's read of its entries to one core period. An entry is written at least two core
-# cycles before its write pointer clears the synchronizer, so it is stable whenever it is read.
+# Bound the read of the FIFO entries to one core period. An entry is stable when read, because it
+# is written two core cycles before its pointer clears the synchronizer.
 set_max_delay $core_period -ignore_clock_latency -from $staging_entries -to [get_clocks core_clk]
 set_false_path -hold -from $staging_entries -to [get_clocks core_clk]

@@ -55,7 +55,7 @@ set_input_delay {*}$core_outside -min 0 $core_in
 set_output_delay {*}$core_outside -max $tester_budget $core_out
 set_output_delay {*}$core_outside -min 0 $core_out
 
-# Scan chains, each on one clock: chain 0 holds the MAC flops and chains 1 to 3 the core flops
+# Scan chains, chain 0 on the MAC clock
 set mac_scan_in [get_ports {scan_in[0]}]
 set mac_scan_out [get_ports {scan_out[0]}]
 set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
@@ -86,9 +86,8 @@ set mac_synchronizers [synchronizer_inputs mac_clk]
 # Staging FIFO entries, written on the MAC clock and read on the core clock
 set staging_entries [get_cells u_staging_fifo/g_entry*.entry*]
 
-# Bound the functional crossings as in functional mode, one core period into each synchronizer
-# and from the FIFO entries, because the two clocks keep no phase relation at the tester either.
-# Metastability is resolved by the second stage, so these paths have no hold check.
+# Bound the crossings as in functional mode, because the clocks keep no phase relation at the
+# tester either. The second stage resolves metastability, so these paths have no hold check.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks mac_clk] -to $core_synchronizers
 set_false_path -hold -from [get_clocks mac_clk] -to $core_synchronizers
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to $mac_synchronizers

@@ -14,7 +14,7 @@ for {set p 0} {$p < 8} {incr p} {
 set_clock_uncertainty -setup 77 [get_clocks mac*_clk]
 set_clock_uncertainty -hold 8 [get_clocks mac*_clk]
 
-# Hold scan shift off and the reset synchronizers in use, as in functional operation
+# Functional settings of the test pins
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -54,9 +54,8 @@ set_output_delay {*}$outside -min 0 [get_ports [list status_data* status_valid]]
 set_input_delay {*}$outside -max 500 [get_ports status_ready]
 set_input_delay {*}$outside -min 0 [get_ports status_ready]
 
-# Scan chains, at the tester's fifth of the period. Chain 4p is partition p's MAC chain and
-# chain 42 + p holds ingress slice p, so both are timed against port p's MAC clock. Every other
-# chain is timed against the core clock.
+# Scan chains, at the tester's fifth of the period
+# Time chains 4p and 42 + p against port p's MAC clock, and the rest against the core clock.
 set mac_chains {}
 for {set p 0} {$p < 8} {incr p} {
   set mac_outside [at_mean_arrival mac${p}_clk]
@@ -84,8 +83,7 @@ set_output_delay {*}$outside -max $scan_budget [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 
 # Asynchronous resets
-# Bound the core reset's assertion to one core period from the pin, so that it reaches every
-# synchronizer of its domain within a cycle. Release is retimed by the synchronizers.
+# Bound the core reset's assertion to one core period, since the synchronizers retime its release
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Bound each MAC reset the same way, to one MAC period
 set_max_delay $mac_period -ignore_clock_latency -from [get_ports mac*_rst_n]

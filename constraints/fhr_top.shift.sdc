@@ -54,8 +54,7 @@ set_output_delay {*}$outside -min 0 $core_out
 set_input_delay {*}$outside -max $tester_budget $core_in
 set_input_delay {*}$outside -min 0 $core_in
 
-# Scan chains. Chain 4p is partition p's MAC chain and chain 42 + p holds ingress slice p,
-# both on that port's MAC clock.
+# Scan chains, 4p and 42 + p on port p's MAC clock
 set mac_chains {}
 for {set p 0} {$p < 8} {incr p} {
   set mac_outside [at_mean_arrival mac${p}_clk]

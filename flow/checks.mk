@@ -5,11 +5,11 @@ CHECK_LOGS := build/checks/logs
 .PHONY: four-state four-state-selftest vt-share vt-share-selftest flat-timing flat-timing-tree flat-timing-selftest \
   scan-shift-clock-selftest clock-spread clock-spread-selftest
 
-# Reset of the whole router in four states, with no traffic
+# Four-state reset simulation
 four-state:
 	python3 scripts/four_state_sim.py --design designs/fhr_top.json --work build/four_state/fhr_top
 
-# The bad case drives a valid from SRAM contents that were never written, which must fail
+# Bad case with a valid from unwritten SRAM
 four-state-selftest:
 	mkdir -p $(CHECK_LOGS)
 	if python3 scripts/four_state_sim.py --design tests/cases/four_state_unknown_valid.json --cycles 200 \
@@ -19,11 +19,11 @@ four-state-selftest:
 	grep -q 'ack_valid (control, 1 outputs): PASS' $(CHECK_LOGS)/four-state-selftest.log
 	@echo "four-state-selftest: the simulation failed the unknown valid and passed the reset one, as it must"
 
-# Threshold voltage share of both routed netlists
+# Threshold voltage share
 vt-share: platform
 	python3 scripts/vt_share.py build/fhr_port/final.v build/fhr_top/final.v
 
-# The bad case holds one SLVT hold buffer inside a submodule
+# Bad case with one SLVT hold buffer
 vt-share-selftest: platform
 	mkdir -p $(CHECK_LOGS)
 	if python3 scripts/vt_share.py tests/cases/vt_share_one_slvt.v > $(CHECK_LOGS)/vt-share-selftest.log; \
@@ -32,7 +32,7 @@ vt-share-selftest: platform
 	grep -q 'RVT share PASS' $(CHECK_LOGS)/vt-share-selftest.log
 	@echo "vt-share-selftest: the count failed the SLVT cell, as it must"
 
-# Flat timing of the routed top and the eight partition copies, both modes at both corners
+# Flat timing of the routed hierarchy
 FLAT_TOP_NETLIST ?= build/fhr_top/final.v
 FLAT_TOP_SPEF ?= build/fhr_top/final.spef
 FLAT_PORT_NETLIST ?= build/fhr_port/final.v
@@ -43,15 +43,15 @@ flat-timing: platform
 	  --block-netlist $(FLAT_PORT_NETLIST) --block-spef $(FLAT_PORT_SPEF) --jobs $(NUM_CORES) \
 	  --work build/flat_timing/fhr_top
 
-# Flat timing of the tree stage's top, on placement's wire estimate, with the routed partitions
+# Flat timing of the tree stage
 flat-timing-tree: platform
 	$(MAKE) --no-print-directory -f flow/fhr_top.mk top-tree-parasitics
 	python3 scripts/flat_timing.py --top-netlist build/fhr_top/6_cts.v --top-spef build/fhr_top/6_cts_slow.spef \
 	  --block-netlist $(FLAT_PORT_NETLIST) --block-spef $(FLAT_PORT_SPEF) --jobs $(NUM_CORES) \
 	  --work build/flat_timing/fhr_top_tree
 
-# A small top over two partition copies: it must pass as written, and fail with a partition SPEF
-# from an older netlist and with an SDC that lost its clock
+# Small top over two partition copies
+# It must pass as written, and fail on a stale partition SPEF and on an SDC without its clock.
 FLAT_CASE = python3 scripts/flat_timing.py --top flat_case_top --top-netlist tests/cases/flat_case_top.v \
   --top-spef tests/cases/flat_case_top.spef --block flat_case_block --block-netlist tests/cases/flat_case_block.v \
   --instances u_block0 u_block1 --rename --corners slow=SS
@@ -73,8 +73,7 @@ flat-timing-selftest: platform
 	grep -q "func slow: FAIL: .*clock arg 'clk' clock not found" $(CHECK_LOGS)/flat-timing-selftest-clock.log
 	@echo "flat-timing-selftest: the good case passed and both bad ones failed, as they must"
 
-# The bad case runs one chain from a MAC clock onto the core clock, and stitches another on mac0_clk where
-# the manifest gives mac1_clk. Both must fail, while the chains on their own clocks shift.
+# Bad case with one chain across clocks and one on the wrong MAC clock
 SCAN_CLOCK_LOG = $(CHECK_LOGS)/scan-shift-clock-selftest.log
 
 scan-shift-clock-selftest: platform
@@ -89,8 +88,7 @@ scan-shift-clock-selftest: platform
 	grep -q 'chain 3: PASS, 2 flops on core_clk' $(SCAN_CLOCK_LOG)
 	@echo "scan-shift-clock-selftest: the simulation failed both chains off their clocks and passed the rest, as it must"
 
-# Clock spread of the top's and the partitions' registers on the tree stage's database, or on another
-# with CLOCK_SPREAD_DB, and CLOCK_SPREAD_SPEF for extracted wires
+# Clock spread on the tree stage
 CLOCK_SPREAD_DB ?= build/fhr_top/6_cts.odb
 CLOCK_SPREAD_SPEF ?=
 CLOCK_SPREAD_VIEWS ?= build/fhr_top/views
@@ -99,8 +97,7 @@ clock-spread: platform
 	python3 scripts/clock_spread.py --odb $(CLOCK_SPREAD_DB) $(if $(CLOCK_SPREAD_SPEF),--spef $(CLOCK_SPREAD_SPEF)) \
 	  --views $(CLOCK_SPREAD_VIEWS) --threads $(NUM_CORES) --work build/clock_spread/fhr_top
 
-# The bad case clocks one central register three buffers after the other, and the check must fail it.
-# Without the partition's views it must fail as well.
+# Bad cases with a skewed central register and with no partition views
 CLOCK_SPREAD_CASE = python3 scripts/clock_spread.py --def tests/cases/clock_spread_skewed.def \
   --lef build/platform/asap7/lef/asap7_tech_1x_201209.lef build/platform/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   tests/cases/scan_shift_case_partition.lef --partition scan_case_partition --partitions 1 \

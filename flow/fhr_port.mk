@@ -18,8 +18,8 @@ PORT_ENV = FLOW_ROOT=$$PWD PLATFORM_DIR=$$PWD/$(PLATFORM_COPY) BUILD_DIR=$(PORT_
   PORT_SDC=constraints/fhr_port.func.sdc
 PORT_OPENROAD = openroad -no_init -threads $$NUM_CORES -exit
 
-# Synthesis in ORFS. DFFHQx4 is barred on the command line, because the platform sets the list
-# and that flop has no scan twin.
+# Synthesis in ORFS
+# Bar DFFHQx4 on the command line, because it has no scan twin and the platform sets the list
 PORT_RESULTS := $(PORT_BUILD)/orfs/results/asap7/fhr_port/base
 PORT_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$$PWD/flow/fhr_port/config.mk WORK_HOME=$$PWD/$(PORT_BUILD)/orfs \
   PORT_RTL_DIR=$$PWD/$(PORT_RTL_DIR) \
@@ -49,7 +49,7 @@ port-pdn: port-floorplan
 	  --outputs $(PORT_BUILD)/3_pdn.odb -- \
 	  "$(PORT_ENV) $(PORT_OPENROAD) flow/fhr_port/pdn.tcl"
 
-# Global placement ends with the checks that CI holds the partition to
+# Global placement and CI checks
 port-gp: port-pdn
 	$(PORT_STAGE) --stamp $(PORT_BUILD)/4_1_global_place.stamp \
 	  --inputs $(PORT_BUILD)/3_pdn.stamp flow/fhr_port/global_place.tcl flow/common/checks.tcl \
@@ -67,7 +67,7 @@ port-place: port-gp
 
 .PHONY: port-scan
 
-# Scan chains stitched on the placed database, one clock to a chain
+# Scan stitching
 port-scan: port-place
 	$(PORT_STAGE) --stamp $(PORT_BUILD)/5_scan.stamp \
 	  --inputs $(PORT_BUILD)/4_place.stamp flow/fhr_port/scan_stitch.tcl flow/common/session.tcl \
@@ -77,7 +77,7 @@ port-scan: port-place
 
 .PHONY: port-cts
 
-# Clock tree, then setup and hold repair at the slow and fast corners
+# Clock tree and repair
 port-cts: port-scan
 	$(PORT_STAGE) --stamp $(PORT_BUILD)/6_cts.stamp \
 	  --inputs $(PORT_BUILD)/5_scan.stamp flow/fhr_port/cts.tcl flow/fhr_port/corners.tcl flow/common/clock_tree.tcl flow/common/session.tcl \
@@ -87,8 +87,7 @@ port-cts: port-scan
 
 .PHONY: port-global-route
 
-# Global route with repair on its parasitics. It fails on overflow, or on timing too far off to
-# route in detail.
+# Global route and repair
 port-global-route: port-cts
 	$(PORT_STAGE) --stamp $(PORT_BUILD)/7_1_global_route.stamp \
 	  --inputs $(PORT_BUILD)/6_cts.stamp flow/fhr_port/global_route.tcl flow/fhr_port/corners.tcl \
@@ -98,7 +97,7 @@ port-global-route: port-cts
 
 .PHONY: port-route
 
-# Detailed route. It fails on any marker that the router leaves.
+# Detailed route
 port-route: port-global-route
 	$(PORT_STAGE) --stamp $(PORT_BUILD)/7_2_route.stamp \
 	  --inputs $(PORT_BUILD)/7_1_global_route.stamp flow/fhr_port/detail_route.tcl flow/common/session.tcl \
@@ -107,9 +106,8 @@ port-route: port-global-route
 
 .PHONY: port-eco port-finish
 
-# ECO on the routed database: setup repair on extracted wires by swapping cells for their LVT twins,
-# chosen in one session and applied by OpenDB in a second, so that the routing stays as it is. It
-# fails if a cell would move or change its outline, or a net would lose its wires.
+# LVT swap ECO on the routed database
+# Apply the swaps through OpenDB in a second session, so that the routing stays as it is.
 port-eco: port-route
 	$(PORT_STAGE) --stamp $(PORT_BUILD)/7_3_eco.stamp \
 	  --inputs $(PORT_BUILD)/7_2_route.stamp flow/fhr_port/eco.tcl flow/fhr_port/eco_apply.tcl flow/fhr_port/corners.tcl \
@@ -118,8 +116,8 @@ port-eco: port-route
 	  "$(PORT_ENV) $(PORT_OPENROAD) flow/fhr_port/eco.tcl && $(PORT_ENV) $(PORT_OPENROAD) flow/fhr_port/eco_apply.tcl"
 
 
-# Fill, final database, netlist and parasitics, then the GDS streamed by KLayout with the platform's
-# layer map. The SRAMs have no layout in the kit, so their cells stay empty.
+# Final database and GDS
+# Allow empty SRAM cells, because the kit has no layout for them.
 PORT_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef $(PLATFORM_COPY)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_COPY)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_COPY)/lef/fakeram7_256x32.lef \
   $(PLATFORM_COPY)/lef/fakeram_256x64.lef
@@ -140,12 +138,12 @@ port-finish: port-eco
 
 .PHONY: port-scan-shift port-scan-shift-selftest
 
-# Shift a pattern through every chain of the final netlist
+# Scan shift simulation
 port-scan-shift: port-finish
 	cd $(FLOW_ROOT) && python3 scripts/scan_shift_sim.py --odb $(PORT_BUILD)/final.odb \
 	  --manifest $(PORT_BUILD)/scan_chains.txt --work build/scan_shift/fhr_port
 
-# The bad case has a flop whose scan enable is tied low, which the simulation must fail
+# Bad case with a scan enable tied low
 port-scan-shift-selftest: platform
 	cd $(FLOW_ROOT) && mkdir -p $(PORT_BUILD)/logs && python3 scripts/scan_shift_sim.py \
 	  --netlist tests/cases/scan_shift_enable_tied_low.v --top scan_shift_case --chains 2 \

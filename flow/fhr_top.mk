@@ -26,8 +26,8 @@ TOP_OPENROAD = openroad -no_init -threads $$NUM_CORES -exit
 
 .PHONY: top-synth top-views top-floorplan top-pdn top-place check-floorplan check-floorplan-selftest
 
-# Synthesis in ORFS, with the partition as a black box. DFFHQx4 is barred on the command line, because
-# the platform sets the list and that flop has no scan twin.
+# Synthesis in ORFS, partition as a black box
+# Bar DFFHQx4 on the command line, because it has no scan twin and the platform sets the list
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/fhr_top/base
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$$PWD/flow/fhr_top/config.mk WORK_HOME=$$PWD/$(TOP_BUILD)/orfs \
   'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
@@ -41,7 +41,7 @@ top-synth: platform
 	  && awk '/=== design hierarchy ===/ {on = 1} on && /^$$/ && blank++ >= 1 {exit} on' \
 	  $(TOP_BUILD)/orfs/reports/asap7/fhr_top/base/synth_stat.txt | grep -v fhr_clock_gate"
 
-# Partition views. Each corner is written in a session of its own.
+# Partition views, one session per corner
 ifeq ($(origin PORT_VIEWS),command line)
 top-views:
 	cd $(FLOW_ROOT) && ls $(PORT_VIEW_FILES)
@@ -78,7 +78,7 @@ top-place: top-pdn
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/place.tcl \
 	  && $(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/fhr_top/image.tcl"
 
-# Floorplan and scan targets, on the partition after global placement and on the placed top
+# Floorplan and scan targets
 check-floorplan: top-place
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/fhr_port.mk port-gp
 	cd $(FLOW_ROOT) && python3 scripts/check_floorplan.py --level port --db build/fhr_port/4_1_global_place.odb \
@@ -98,7 +98,7 @@ check-floorplan-selftest: platform
 
 .PHONY: top-scan
 
-# The top's own scan chains stitched on the placed database, the partitions' chains checked at the ports
+# Scan stitching
 top-scan: top-place
 	$(TOP_STAGE) --stamp $(TOP_BUILD)/5_scan.stamp \
 	  --inputs $(TOP_BUILD)/4_place.stamp $(PORT_VIEW_FILES) flow/fhr_top/scan_stitch.tcl flow/common/session.tcl \
@@ -108,8 +108,7 @@ top-scan: top-place
 
 .PHONY: top-cts top-tree-parasitics top-global-route top-route top-finish
 
-# Clock tree, the registers' and then the partitions', then setup and hold repair at the slow and
-# fast corners
+# Clock tree and repair
 TOP_CORNER_FILES = flow/fhr_top/corners.tcl flow/fhr_port/corners.tcl flow/common/session.tcl constraints/fhr_top.func.sdc
 
 top-cts: top-scan
@@ -119,16 +118,16 @@ top-cts: top-scan
 	  --outputs $(TOP_BUILD)/6_cts.odb -- \
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/cts.tcl && $(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/cts_partitions.tcl"
 
-# Netlist and placement's wire estimate of the tree stage, for flat timing ahead of routing
+# Tree stage parasitics for flat timing
 top-tree-parasitics: top-cts
 	$(TOP_STAGE) --stamp $(TOP_BUILD)/6_cts_parasitics.stamp \
 	  --inputs $(TOP_BUILD)/6_cts.stamp flow/fhr_top/tree_parasitics.tcl $(TOP_CORNER_FILES) \
 	  --outputs $(TOP_BUILD)/6_cts.v $(TOP_BUILD)/6_cts_slow.spef -- \
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/tree_parasitics.tcl"
 
-# Global route with repair on its parasitics. It fails on overflow, or on timing too far off to
-# route in detail unless ROUTE_DIRTY is 1. The setting goes through the environment, so that it stays
-# out of the stage's stamp: in run pass3 a later make without it started global route again.
+# Global route and repair. It stops on overflow, and on timing too far off unless ROUTE_DIRTY is 1.
+# Pass ROUTE_DIRTY through the environment to keep it out of the stamp, or a later make without it
+# starts global route again.
 ROUTE_DIRTY ?= 0
 export ROUTE_DIRTY
 
@@ -138,14 +137,14 @@ top-global-route: top-cts
 	  --outputs $(TOP_BUILD)/7_1_global_route.odb -- \
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/global_route.tcl"
 
-# Detailed route. It fails on any marker that the router leaves.
+# Detailed route
 top-route: top-global-route
 	$(TOP_STAGE) --stamp $(TOP_BUILD)/7_2_route.stamp \
 	  --inputs $(TOP_BUILD)/7_1_global_route.stamp flow/fhr_top/detail_route.tcl flow/common/session.tcl \
 	  --outputs $(TOP_BUILD)/7_2_route.odb -- \
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/detail_route.tcl"
 
-# Fill, final database, netlist and parasitics, then the GDS with the partitions' layout merged
+# Final database and GDS
 TOP_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef $(PLATFORM_COPY)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_COPY)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_COPY)/lef/fakeram7_256x32.lef \
   $(PLATFORM_COPY)/lef/fakeram_256x64.lef $(PORT_VIEWS)/fhr_port.lef
@@ -167,7 +166,7 @@ top-finish: top-route
 
 .PHONY: top-handoff-views
 
-# Hand-off views of the routed top: abstract, and a timing model for each corner in a session of its own
+# Hand-off views, one session per corner
 HANDOFF := build/views
 TOP_HANDOFF_FILES = $(HANDOFF)/fhr_top/fhr_top.lef $(HANDOFF)/fhr_top/fhr_top_slow.lib \
   $(HANDOFF)/fhr_top/fhr_top_fast.lib $(HANDOFF)/fhr_top/fhr_top_typical.lib
@@ -184,9 +183,7 @@ top-handoff-views: top-finish
 
 .PHONY: top-scan-shift top-scan-shift-selftest
 
-# Shift a pattern through the top's own chains 32 to 49, each with its own clock, with the partitions as
-# black boxes, and check the partitions' chains from port to partition pin. Another database can be given
-# with TOP_SCAN_DB.
+# Shift the top's chains 32 to 49 and check the partition links
 TOP_SCAN_DB ?= $(TOP_BUILD)/final.odb
 ifeq ($(origin TOP_SCAN_DB),command line)
 top-scan-shift: platform
@@ -197,8 +194,7 @@ endif
 	  --first-chain 32 --chains 18 --partition fhr_port --lef $(PORT_VIEWS)/fhr_port.lef \
 	  --manifest $(TOP_BUILD)/scan_chains.txt --work build/scan_shift/fhr_top
 
-# The bad case feeds one partition chain through a NAND gate and leaves another unconnected at the
-# partition's output, which the link check must fail while the top's own chains still shift
+# Bad case with one partition chain through a NAND gate and another left open
 top-scan-shift-selftest: platform
 	cd $(FLOW_ROOT) && mkdir -p $(TOP_BUILD)/logs && python3 scripts/scan_shift_sim.py \
 	  --netlist tests/cases/scan_shift_top_link_through_nand.v --top scan_shift_top_case \

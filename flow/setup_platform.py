@@ -77,7 +77,7 @@ def main() -> int:
         shutil.rmtree(staging)
         return 1
 
-    # Refuse a copy in which an SLVT view or a dangling link is left
+    # Refuse a copy with SLVT views or dangling links
     left = [p for p in staging.rglob("*") if SLVT_VIEW.search(p.name)]
     dangling = [p for p in staging.rglob("*") if p.is_symlink() and not p.exists()]
     if left or dangling:

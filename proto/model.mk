@@ -38,7 +38,7 @@ $(MODEL_VERIFIERS): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	@echo "model: compiling $@"
 	cc -O2 -mcx16 -o $@ $< -lpthread
 
-# Run each verifier on every call, one at a time
+# Run each verifier, one at a time
 $(MODEL_LOGS): $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/% model-tools
 	@rm -f $(MODEL_BUILD)/MODELS_PASSED $@
 	@echo "model: checking $* (limit $(MODEL_TIME_LIMIT) s)"
@@ -49,7 +49,7 @@ $(MODEL_LOGS): $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/% model-tools
 
 $(MODEL_BUILD)/fhr_alloc_pipeline.log: | $(MODEL_BUILD)/fhr_credit_lock.log
 
-# Prove the staging FIFO's reset hand-over on the RTL and reach its covers
+# Staging FIFO reset proof
 $(STAGING_CHECK)_lemmas.log $(STAGING_CHECK)_slots.log $(STAGING_CHECK)_cover.log: $(STAGING_CHECK)_%.log: $(STAGING_SOURCES)
 	@mkdir -p $(MODEL_BUILD)
 	@rm -f $(MODEL_BUILD)/MODELS_PASSED $@
@@ -63,7 +63,7 @@ $(STAGING_CHECK)_lemmas.log $(STAGING_CHECK)_slots.log $(STAGING_CHECK)_cover.lo
 
 $(STAGING_CHECK)_slots.log: | $(STAGING_CHECK)_lemmas.log
 
-# Run the lemmas on the bad case, which must fail
+# Run the lemmas on the bad case
 $(STAGING_CHECK)_bad.log: $(STAGING_SOURCES) $(STAGING_BAD_CASE)
 	@mkdir -p $(MODEL_BUILD)/bad_case
 	@rm -f $(MODEL_BUILD)/MODELS_PASSED $@

@@ -95,11 +95,10 @@ module fhr_allocator
     end
   end
 
-  // Compare the queues of every two heads a cycle ahead, which keeps the
-  // compare out of the arbitration path. The result holds while both heads
-  // stay. A head that has just moved may share a queue with any head of its
-  // lane for that one cycle, so a free lock is never taken past an older
-  // first beat.
+  // Compare the queues of every two heads a cycle ahead, out of the
+  // arbitration path. A head that has just moved counts as sharing a queue
+  // with every head of its lane for one cycle, so that a free lock is never
+  // taken past an older first beat.
   for (genvar i = 0; i < PORTS; i++) begin : g_pair_row
     for (genvar j = i + 1; j < PORTS; j++) begin : g_pair
       always_ff @(posedge clk) begin
@@ -153,8 +152,7 @@ module fhr_allocator
       assign aimed[i] = head_valid[i] && head_dest[i] == 4'(d);
       assign waiting_first[i] = aimed[i] && head_first[i];
 
-      // Check credit, and for a first beat a free lock. A head inside a
-      // packet belongs to the lock holder, so it needs credit alone.
+      // Check credit, and a free lock for a first beat
       assign queue_ready[i] = head_first[i] ? |(head_carrier[i] & open_ready[d]) : |(head_carrier[i] & credit_ready[d]);
 
       // Compare award ages on this lane, where older[i][j] means that j had its last award before i
@@ -168,16 +166,14 @@ module fhr_allocator
         end
       end
 
-      // Leave a free lock to an older rival. A lock holder's head is never a
-      // first beat, so it is never held back.
+      // Leave a free lock to an older rival
       assign behind[i] = head_first[i] && |(waiting_first & may_share[i] & older[i]);
 
       // Request from the registered heads
       assign request[i] = aimed[i] && queue_ready[i] && !behind[i];
 
-      // Rank inputs for round robin. The pointer is kept as a mask of the
-      // inputs at or above it, which come first in index order, and the
-      // inputs below it follow.
+      // Rank inputs for round robin, the pointer kept as a mask of the
+      // inputs at or above it
       for (genvar j = 0; j < PORTS; j++) begin : g_rank
         if (j < i) begin : g_below
           assign ahead[i][j] = priority_mask[j] || !priority_mask[i];
@@ -229,9 +225,8 @@ module fhr_allocator
       end
     end
 
-    // Decode the granted beat and the credit return. The taken carrier comes
-    // from the heads' one-hot carriers, which saves an encoder and a decoder
-    // on the path from the grant to its register.
+    // Decode the granted beat and the credit return, from the heads' one-hot
+    // carriers to keep encoders off the grant path
     always_comb begin
       taken = '0;
       winner_last = 1'b0;
@@ -271,8 +266,7 @@ module fhr_allocator
       assign count_next = credit_count[d][c] - COUNT_WIDTH'(pending_take[d][c]) + COUNT_WIDTH'(returned[c]);
       assign held_next = pending_take[d][c] ? !pending_last[d] : lock_held[d][c];
 
-      // Keep flags of the count beside it: above zero, above one, and above
-      // zero with the lock free
+      // Keep flags of the count beside it
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           credit_count[d][c] <= COUNT_WIDTH'(QUEUE_CREDITS);
@@ -289,8 +283,8 @@ module fhr_allocator
         end
       end
 
-      // Record the owner at every grant, which equals taking the lock at a
-      // first beat, because only the owner is granted while the lock is held.
+      // Record the owner at every grant, which only the owner gets while the
+      // lock is held
       always_ff @(posedge clk) begin
         if (pending_take[d][c]) begin
           lock_owner[d][c] <= pending_winner[d];

@@ -63,7 +63,7 @@ module fhr_lane_skid (
     skid_dest <= in_dest;
   end
 
-  // Choose the next beat, skid entry first. With neither valid the register keeps its beat, so
+  // Choose the next beat, skid entry first. Keep the register's beat when neither is valid, so
   // that tkeep, tlast and tdest never take the lane buffer's unwritten entries.
   always_comb begin
     if (skid_valid) begin

@@ -289,7 +289,7 @@ module fhr_port
     .lane_tready (lane_tready)
   );
 
-  // Scan chains are stitched in the layout
+  // Leave the chains to scan stitching
   assign scan_out = '0;
 
 endmodule

@@ -131,9 +131,8 @@ module fhr_queue_manager
   assign receive_carrier = receive_beat[BEAT_CARRIER_LSB +: 4];
   assign receive_queue = receive_valid ? CARRIERS'(1) << receive_carrier : '0;
 
-  // Look up the receiving queue through the one-hot carrier. Each carrier
-  // bit then drives sixteen decoder gates instead of every lookup, which
-  // keeps the bank written next cycle early enough for the read choice.
+  // Look up the receiving queue through the one-hot carrier, which keeps the
+  // next write's bank early enough for the read choice
   for (genvar q = 0; q < CARRIERS; q++) begin : g_tail_bank
     assign tail_bank[q] = BANKS'(1) << tail[q][1:0];
   end
@@ -178,8 +177,7 @@ module fhr_queue_manager
   end
 
   // Arbitrate once for each bank that the next write may take, and once for
-  // no write. The bank written next cycle is known only late in the cycle,
-  // so it merely picks one of the finished choices.
+  // no write, because the written bank is known only late in the cycle
   for (genvar q = 0; q < CARRIERS; q++) begin : g_request
     assign request[BANKS][q] = waiting[q];
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -219,13 +217,9 @@ module fhr_queue_manager
   assign bank_grant = lane_space ? clear_grant : '0;
   assign bank_granted = lane_space && clear_granted;
 
-  // Pass the received beat straight on when its queue has nothing waiting
-  // and no bank read is possible. A cycle then goes without a read only if
-  // every waiting head sits in the written bank and the written queue waits
-  // too, which puts its head and tail in one bank, four or more beats apart.
-  // With lane_tready high and the queues empty, each arriving beat leaves
-  // this way in its own cycle, so the queues stay empty and the lane sends
-  // every beat that the crossbar delivers, up to one per cycle.
+  // Bypass the banks when the beat's queue is empty and no bank read is
+  // possible. With lane_tready high and the queues empty, each beat leaves
+  // in its own cycle, so the lane keeps one beat per cycle.
   assign bypass = lane_space && receive_valid && receive_empty && !bank_granted;
   assign grant = bank_grant | (bypass ? receive_queue : '0);
 
@@ -243,17 +237,14 @@ module fhr_queue_manager
     end
   end
 
-  // Count every received beat until its bank read, a bypassed one included,
-  // so the count never waits for the arbiter. Each step shares one adder, as
-  // only one queue receives and one queue is read in a cycle.
+  // Count every beat until its bank read, bypassed ones included
   for (genvar q = 0; q < CARRIERS; q++) begin : g_count
     assign next_count[q] = read_grant[q] && !receive_queue[q] ? read_count - 7'd1
                          : receive_queue[q] && !read_grant[q] ? receive_count + 7'd1
                          : count[q];
 
-    // Register which queues hold beats not yet granted and the bank of each
-    // head, so the arbiters start from flops. A queue waits while its count
-    // exceeds the read granted now, since that read leaves the count later.
+    // Register the waiting queues and their head banks, so that the arbiters
+    // start from flops
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count[q] <= '0;
@@ -351,10 +342,8 @@ module fhr_queue_manager
     end
   end
 
-  // Read the head's last bit in the cycle of its bank read. The granted
-  // queue is selected from registers while the head slot is computed, and
-  // the slot bits then select from the low bit up, so the late upper bits
-  // of the subtraction pass one multiplexer only.
+  // Read the head's last bit with its bank read. Select from the low slot
+  // bit up, so that the late upper bits pass one multiplexer only.
   always_comb begin
     read_queue_last = '0;
     for (int q = 0; q < CARRIERS; q++) begin

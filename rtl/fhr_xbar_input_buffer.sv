@@ -120,10 +120,9 @@ module fhr_xbar_input_buffer
   // Drop configuration beats of ports other than 0
   assign drop = DROP_CONFIG && head_valid && head_dest == 4'(DEST_CONFIG);
 
-  // Prepare the head after a pop, the entry behind the head or else the
-  // link. The link loads the head straight when no entry waits behind it,
-  // so that the allocator sees a beat in the cycle after the sender
-  // presents it.
+  // Prepare the head after a pop, from the entry behind it or else straight
+  // from the link, so that the allocator sees a beat one cycle after the
+  // sender presents it
   assign queued_behind = count > 1;
   assign pop = granted | drop;
 
@@ -143,8 +142,7 @@ module fhr_xbar_input_buffer
     end
   end
 
-  // Prepare the head without a grant: a dropped beat pops, a valid head
-  // stays, and an empty head takes the link
+  // Prepare the head without a grant
   always_comb begin
     if (drop) begin
       staying_valid = popped_valid;

@@ -12,8 +12,7 @@ try:
 except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-no_init", __file__, *sys.argv[1:]])
 
-# Partition utilization at sizing, counting cells, taps and SRAMs. Repair after placement adds a few
-# points, so a placed partition may read up to 5 points either side.
+# Partition utilization, 5 points either side for repair after placement
 PORT_UTILIZATION = 54.0
 PORT_UTILIZATION_TOLERANCE = 5.0
 
@@ -23,15 +22,15 @@ KEEPOUT_HEIGHT = 60.0
 KEEPOUT_LAYERS = [f"M{n}" for n in range(1, 8)]
 KEEPOUT_TOLERANCE = 0.5
 
-# Channels between partitions, and the share of the die width that counts as its centre
+# Channels and die centre
 CHANNEL_MAX = 12.0
 CENTRE_SHARE = 0.1
 
-# Top routing layer of each level, and the partition's supply pin layer
+# Routing and supply pin layers
 TOP_LAYER = {"top": "M7", "port": "M5"}
 SUPPLY_PIN_LAYER = "M5"
 
-# Boundary slices within reach of their pins, and the allocator's region in the spine east of the keep-out
+# Slice reach and central region
 SLICE_REACH = 150.0
 CENTRAL_PREFIXES = ("g_input", "u_allocator/", "u_crossbar/", "u_latency_monitor/")
 CENTRAL_SPAN = (160.0, 300.0)
@@ -197,7 +196,7 @@ def check_port_pins(report, block):
              ("core_clk", "south"), ("core_rst_n", "south"), ("scan_.*", "north"), ("test_mode", "north")]
     check_sides(report, block, rules)
 
-    # Spine side: crossbar input west half, configuration and core clock centre, crossbar output east half
+    # Spine side in thirds
     die = block.getDieArea()
     width = microns(block, die.dx())
     left = microns(block, die.xMin())
@@ -513,8 +512,8 @@ def single_input_output(master):
 
 
 def trace_chain(block, start):
-    # Follow a chain from a scan input port to a scan output port, or to a partition's scan input. A flop's
-    # output can also feed its logic through buffers and inverters, so every such branch is searched.
+    # Follow a chain from a scan input to a scan output or a partition's scan input
+    # Search every branch, since a flop's output can also reach its logic through buffers.
     net = start.getNet()
     flops = 0
     seen = set()
@@ -550,8 +549,7 @@ def trace_chain(block, start):
 
 
 def chain_driver(flop):
-    # What feeds a scan flop's SI through buffers and inverters: nothing while SI is tied or looped
-    # back from the flop's own output
+    # Find the driver of a scan flop's SI, none while SI is tied or looped back
     net = flop.findITerm("SI").getNet()
     for _ in range(100):
         if net is None:

@@ -75,8 +75,7 @@ def problems(output):
 
 
 def split_expected(trouble):
-    # sta warns of no common period for every pair of asynchronous clocks whose crossings it meets,
-    # bounded or not, so these warnings are counted apart and the slack judges the paths
+    # Count the no-common-period warnings apart, because sta gives one for every asynchronous pair
     expected = [line for line in trouble if line.startswith("Warning 1010:")]
     return [line for line in trouble if line not in expected], expected
 
@@ -115,7 +114,7 @@ if {{[catch {{
             shared.append(line)
         elif "get_cells" in line or "get_pins" in line or "get_nets" in line:
             per_instance.append(line)
-    # Exceptions on ports alone, the global derates and the case analysis of test pins are the top's own
+    # Leave port exceptions, derates and test pin cases to the top
     dropped = len(kept) - len(shared) - len(per_instance)
 
     renames = dict(item.split("=", 1) for item in args.rename)

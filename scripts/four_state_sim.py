@@ -16,7 +16,7 @@ from scan_shift_sim import SEQUENTIAL
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Handshakes and qualifiers: an unknown value here can start or corrupt a transfer
+# Handshakes and qualifiers, where an unknown value can start or corrupt a transfer
 CONTROL = re.compile(r"_(t?ready|t?valid|t?last|t?keep|t?strb|t?dest|t?id|t?user)$")
 SRAM = re.compile(r"^fakeram7?_(\d+)x(\d+)$")
 KIT_CELL = re.compile(r"\b(\w+_ASAP7_75t_[RL])\b")
@@ -62,10 +62,9 @@ def skip_parentheses(text, start):
 
 
 def sram_model(name, words, bits, release_ns):
-    # Unwritten words read as X, which a model with random or zero fill would hide. A write replaces
-    # the word (the kit's model ORs it in). A cycle without enable leaves the read data unknown, as
-    # the kit's model does, so logic that relies on held read data shows up too. Events are counted
-    # from the reset release on.
+    # Read unwritten words as X, which random or zero fill would hide. A write replaces the word,
+    # unlike the kit's model, which ORs it in. A cycle without enable leaves the read data unknown.
+    # Count events from the reset release on.
     address_bits = max(1, (words - 1).bit_length())
     return f"""module {name} (rd_out, addr_in, we_in, wd_in, clk, ce_in);
   output reg [{bits - 1}:0] rd_out;

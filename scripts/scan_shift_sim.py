@@ -23,9 +23,9 @@ HELD = {"scan_en": 1, "test_mode": 1}
 RESET = re.compile(r"^\w*rst_n$")
 CLOCK = re.compile(r"^(core|mac\d*)_clk$")
 
-# Models of the kit's sequential cells. The kit's own models use specify constructs that Icarus
-# rejects, so these follow the Liberty functions. Outputs change in the nonblocking region, so a
-# flop deep in the clock tree still samples its neighbour's old value.
+# Models of the kit's sequential cells, from the Liberty functions, because Icarus rejects the kit's
+# specify blocks. Outputs change in the nonblocking region, so that a flop late in the tree still
+# samples its neighbour's old value.
 SEQUENTIAL = {
     re.compile(r"^SDFHx\d_ASAP7_75t_[RL]$"): """module {name} (QN, D, SE, SI, CLK);
   output reg QN;
@@ -223,9 +223,8 @@ def passing_inversion(cell):
 
 
 def trace_chains(netlist, directions, chains):
-    """Follow each chain from scan_in[k] through buffers, inverters and flops to scan_out[k], and find the
-    clock port of each flop. A chain whose flops are on more than one clock is broken, since the chains
-    have no lockup latches."""
+    """Trace each chain and the clock of each flop. A chain on two clocks is broken, as there are no
+    lockup latches."""
     loads = find_loads(netlist, directions)
     drivers = find_drivers(netlist, directions)
     scan_outputs = {netlist.resolve(f"scan_out[{chain}]"): f"scan_out[{chain}]" for chain in chains}
@@ -298,10 +297,9 @@ def trace_chains(netlist, directions, chains):
 
 
 def trace_links(netlist, directions, partition):
-    """Check that each partition scan pin is wired to its top port through buffers and inverters alone.
+    """Check that each partition scan pin reaches its top port through buffers and inverters alone.
 
-    Top chain n * p + k is chain k of instance u_portp, for n chains per partition. Every net on a link
-    must have exactly one load, so a branch to any other pin counts as a fault."""
+    Top chain n * p + k is chain k of u_portp. A branch to any other pin is a fault."""
     loads = find_loads(netlist, directions)
     for name, (direction, _) in netlist.ports.items():
         if direction != "output":
@@ -375,8 +373,7 @@ def read_manifest(path):
 
 
 def write_models(work, cells, platform, directions, black_boxes=()):
-    """Kit models for the logic, with LVT copies; own models for flops and clock gates; stand-ins for
-    SRAMs and partitions."""
+    """Write the cell models and the stand-ins for SRAMs and partitions."""
     kit = platform / "verilog" / "stdcell"
     if not kit.is_dir():
         kit = FLOW_HOME / "platforms" / "asap7" / "verilog" / "stdcell"
@@ -413,7 +410,7 @@ def write_models(work, cells, platform, directions, black_boxes=()):
 
 
 def stand_in(cell, pins):
-    # Ports from the LEF, outputs held low. The SRAMs hold no scan state, and partitions are shifted on their own netlist.
+    # Hold the outputs low, since SRAMs hold no scan state and partitions shift on their own netlist
     buses = defaultdict(lambda: [None, 0])
     for pin, direction in pins.items():
         match = re.match(r"(\w+)\[(\d+)\]$", pin)

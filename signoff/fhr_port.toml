@@ -33,7 +33,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched on the placed database"
 
-# Port budgets: the top's budgets plus 450 ps of its route to the die edge, 300 ps for the lane ready
+# Port budgets, the top's plus 450 ps of route to the die edge (300 ps for the lane ready)
 [[timing.port]]
 name = ["rx_*"]
 modes = ["func"]

@@ -21,8 +21,7 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x64"
 
-# The partition's views carry no power, so each copy draws the partition's own sign-off figure at TT
-# (41.6 mW in run pass4), which the grid must carry
+# Give each partition copy its sign-off power at TT (41.6 mW in run pass4), because its views carry none
 [power]
 macro_mw.fhr_port = 41.6
 

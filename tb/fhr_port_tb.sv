@@ -330,7 +330,7 @@ module fhr_port_tb;
         end
       end
 
-      // Lane: nothing but the null transfers after a core reset
+      // Lane, with only the null transfers after a core reset
       if ($isunknown(lane_tvalid)) fail("lane_tvalid is unknown");
       if (lane_tvalid && lane_tready) begin
         if (null_count >= 16) fail("lane transfer after the 16 null transfers");
@@ -433,8 +433,8 @@ module fhr_port_tb;
     expect_valid = 1;
   endtask
 
-  // Check the first transfer after the rise: it must fall in the first ready cycle and
-  // start a frame, or carry on the frame that a core reset left open
+  // Check that the first transfer after the rise falls in the first ready cycle and starts a
+  // frame, or carries on the frame that a core reset left open
   task automatic check_first_cycle(string name, bit frame_start);
     longint taken = -1;
     bit first = 0;

@@ -293,8 +293,8 @@ package fhr_tb_pkg;
     return frame;
   endfunction
 
-  // Bench state, model and checks. Verilator never inlines class methods,
-  // which keeps the generated code of the test sequences small.
+  // Bench state, model and checks
+  // Keep them in a class, because Verilator never inlines class methods.
   class Bench;
 
     // Run state
@@ -667,9 +667,8 @@ package fhr_tb_pkg;
       end
     endfunction
 
-    // A beat leaves the ingress slice for the partition. A frame is classified by its first
-    // beat there, and is lost if that beat arrives before the partition has reopened after a
-    // core reset. The partition then discards the rest of the frame.
+    // Pass a beat from the slice into the partition. A frame whose first beat arrives before
+    // the partition reopens after a core reset is lost whole.
     function void beat_passed(int p);
       Frame frame = slice_frame[p].pop_front();
       int beat = slice_beat[p].pop_front();
@@ -682,9 +681,7 @@ package fhr_tb_pkg;
       if (beat == frame.beats() - 1) partition_frame[p] = null;
     endfunction
 
-    // The slice's ready is the partition's ready one MAC cycle late, so a ready seen at this
-    // edge tells whether the partition took the slice's output beat at the edge before. Beats
-    // taken at rx in that edge were not yet at the slice's output.
+    // Track the slice's output, whose ready is the partition's ready one MAC cycle late
     function void slice_edge(int p, logic partition_ready);
       if (partition_ready === 1'b1 && slice_frame[p].size() > slice_arrived[p]) beat_passed(p);
       slice_arrived[p] = 0;
@@ -699,11 +696,11 @@ package fhr_tb_pkg;
       end
     endfunction
 
-    // One MAC clock edge of port p: sample the handshake, choose the next beat
+    // Step one MAC clock edge of port p
     function void mac_edge(int p, logic mac_reset_n, logic core_reset_n, logic tready, logic tvalid);
       bit accepted;
 
-      // MAC in reset: the slice is cleared, and the next frame waits for the release
+      // Clear the slice in a MAC reset and hold the next frame
       if (!mac_reset_n) begin
         mac_reset_edges[p]++;
         mac_release_edges[p] = 0;
@@ -918,7 +915,7 @@ package fhr_tb_pkg;
       end
     endfunction
 
-    // One core clock edge of lane l: hold rule, transfer and the next tready
+    // Step one core clock edge of lane l
     function bit lane_edge(int l, logic core_reset_n, logic valid, logic ready, logic [63:0] data, logic [7:0] keep,
                            logic last, logic [3:0] dest);
       if (!core_reset_n) begin
@@ -1484,9 +1481,8 @@ package fhr_tb_pkg;
       replies_outstanding = 0;
     endfunction
 
-    // Cut the frame in progress: its message must end in the beat of the last byte that reached
-    // the parser. The cut frame stays counted in RX_FRAMES and FWD_FRAMES, and MAC_RESET_CUTS
-    // counts it again. A cut configuration message is discarded without a reply.
+    // Cut the frame in progress at the last byte that reached the parser. It stays counted in
+    // RX_FRAMES and FWD_FRAMES and is counted again in MAC_RESET_CUTS.
     function void mac_reset_asserted(int p, logic tready);
       Frame frame;
       int present;
@@ -2382,8 +2378,7 @@ module fhr_tb;
   // Core reset
   // ---------------------------------------------------------------------
 
-  // Core reset while every port runs at line rate with short frames, so that each ingress
-  // slice holds the beats of its last two ready cycles. Traffic goes on through the reset.
+  // Core reset at line rate, with short frames so that each slice holds two beats
   task automatic line_rate_core_reset(int round);
     bench.phase($sformatf("core reset %0d at line rate: stream table", round));
     for (int p = 0; p < 8; p++) begin
@@ -2541,13 +2536,9 @@ module fhr_tb;
     bench.lane_pulse[lane] = 1;
   endtask
 
-  // Ports 0 and 1 each park the last beat of a 73-beat message at stopped lanes 6 and 7,
-  // carrier 5, which hold 64 beats in the queue and read 8 more toward the pins. Each message to
-  // lane 4 carrier 3 then waits right behind a parked beat. One ready cycle on a stopped lane
-  // returns one credit, and the grant of the parked last beat brings the first beat for lane 4
-  // to the head in the next cycle. With both lanes released in the same cycle, two new first
-  // beats meet in that cycle. With lane 7 one cycle later, port 1's first beat comes in the
-  // cycle after port 0's has taken the lock.
+  // Ports 0 and 1 park the last beat of a 73-beat message at stopped lanes 6 and 7, with a
+  // message to lane 4 carrier 3 right behind it. One ready cycle on each stopped lane brings
+  // the two first beats for lane 4 to the heads, in the same cycle or one cycle apart.
   task automatic meet_round(int delay);
     bench.phase(delay == 0 ? "core reset: first beats of ports 0 and 1 reach lane 4 carrier 3 in the same cycle"
                            : "core reset: port 1's first beat for lane 4 carrier 3 comes a cycle after port 0's");
@@ -2570,9 +2561,7 @@ module fhr_tb;
     wait_cycles(60);
     if (bench.queue_ports[4][3].size() != 0) bench.fail("bench: lane 4 carrier 3 took a message before the parked beats moved");
 
-    // Release the parked beats. Configuration messages wait behind port 0's parked beat, so
-    // the queues are read afterwards: a zero count and a free lock show that the one credit
-    // returned went to the parked last beat.
+    // Release the parked beats, then read the queues behind them
     @(posedge core_clk);
     ready_cycle(6);
     repeat (delay) @(posedge core_clk);
@@ -2606,9 +2595,8 @@ module fhr_tb;
     meet_round(1);
   endtask
 
-  // Port 2 is held off behind stopped lane 1 carrier 0, so its crossbar input is full. One
-  // ready cycle on lane 1 returns one credit, and after its grant the next beat of the same
-  // message is at the head in the following cycle, where the count is zero again.
+  // Hold port 2 off behind stopped lane 1 carrier 0, then return one credit, so that the next
+  // beat of the message reaches the head while the count is zero again
   task automatic last_credit_grant();
     int waited = 0;
 
@@ -2863,8 +2851,7 @@ module fhr_tb;
     cfg_flush();
     wait_delivered(2000);
 
-    // Go on with the random traffic of this seed from a new power-up, which
-    // keeps the bench at the twelve runs that sign-off allows
+    // Go on with this seed's random traffic, since sign-off allows twelve runs
     bench.random = new(seed);
     test_random();
   endtask
@@ -3211,7 +3198,7 @@ module fhr_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // Every queue: lock contention, credits run out, registers
+  // Lock contention and credits on every queue
   // ---------------------------------------------------------------------
 
   // All eight ports send to queue k at once. The port that fills queue k later
@@ -3268,7 +3255,7 @@ module fhr_tb;
       end
     end
 
-    // Release: the messages arrive whole
+    // Release, and check that the messages arrive whole
     for (int l = 0; l < 8; l++) bench.lane_ready_percent[l] = 100;
     wait_delivered(3000, 0);
   endtask
@@ -3488,11 +3475,9 @@ module fhr_tb;
     end
   endtask
 
-  // Each port in turn puts one message into lane 2 carrier 9, which sets the award order of
-  // lane 2. Then a slow message from the last port holds the lock while every other port
-  // queues a message for the same queue. The waiting ports must take the lock least recently
-  // awarded first. When that order passes over a port that round robin would reach first,
-  // a missing hold-back between the two shows.
+  // Set lane 2's award order with one message from each port, then hold the lock of carrier 9
+  // with a slow message while the others queue for it. The lock must go to the least recently
+  // awarded port first, even where round robin would reach another port first.
   task automatic lock_order_round(int primer [$]);
     int holder = primer[7];
     int last_award [8];
@@ -3813,8 +3798,8 @@ module fhr_tb;
     wait_cycles(40);
   endtask
 
-  // Fill the queues of lane 0 while it is stopped, the last queue only after the others, then
-  // release it. The last queue's writes leave the opposite end bits in every slot of the others.
+  // Fill lane 0's queues while it is stopped, the last one after the others, so that its writes
+  // leave the opposite end bits in every slot of the others
   task automatic end_bit_round(int last_queue, bit others_single);
     bench.lane_ready_percent[0] = 0;
     for (int c = 0; c < 16; c++) begin

@@ -1,6 +1,6 @@
 # Placement gate checks
 
-# Fail on any warning while the constraints were read, unmatched objects above all
+# Fail on constraint warnings
 proc check_constraint_warnings {} {
   set failures 0
   foreach line [split $::sdc_messages "\n"] {
@@ -12,8 +12,8 @@ proc check_constraint_warnings {} {
   return $failures
 }
 
-# Fail on unconstrained endpoints, unclocked registers, loops and inputs without a delay. Only the
-# asynchronous resets may lack an input delay, since set_max_delay bounds them.
+# Fail on unconstrained endpoints, unclocked registers, loops and inputs without a delay
+# Let the asynchronous resets lack an input delay, since set_max_delay bounds them.
 proc check_constrained {asynchronous_inputs} {
   sta::redirect_string_begin
   check_setup -verbose
@@ -36,7 +36,7 @@ proc check_constrained {asynchronous_inputs} {
   return $failures
 }
 
-# Check that the macros lie fixed inside the core, on the manufacturing grid and clear of each other
+# Check the macros
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -77,8 +77,8 @@ proc check_macros {} {
   return $failures
 }
 
-# Check every supply pin's net, each grid's connection to its pins, and the vias on the SRAMs' M4 bars.
-# The cells are not on their rows yet, so the grid is checked as in floorplanning.
+# Check the supplies
+# Check the grid as in floorplanning, because the cells are not on their rows yet.
 proc check_supplies {} {
   set block [ord::get_db_block]
   set failures 0

@@ -13,8 +13,7 @@ if {[info exists ::env(VIEW_MACROS)]} {
 read_db $::env(VIEW_DB)
 read_spef $::env(VIEW_SPEF)
 
-# Resolve the port budgets on the built tree, so that the written file needs none of the procedures
-# that the project's constraints source
+# Resolve the port budgets, so that the written file needs none of the project's procedures
 set ::clock_tree_built 1
 read_sdc constraints/$design.$mode.sdc
 write_sdc -no_timestamp $::env(VIEW_DIR)/$design.$mode.sdc

@@ -41,7 +41,7 @@ def main() -> int:
     source.read(str(args.def_file), options)
     top = source.top_cell()
 
-    # Redraw instances as boxes, the M5 straps and the pins on layers of their own
+    # Redraw instances, straps and pins
     picture = db.Layout()
     picture.dbu = source.dbu
     drawing = picture.create_cell("picture")

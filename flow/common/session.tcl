@@ -28,7 +28,7 @@ proc open_database {database} {
   read_db $database
 }
 
-# Read the constraints, and keep what they report for the checks
+# Read the constraints for the checks
 proc read_constraints {} {
   puts "Reading $::env(PORT_SDC)"
   sta::redirect_string_begin
@@ -47,7 +47,7 @@ proc read_constraints {} {
   # Bar the fractional drives, as the platform does, and the flop without a scan twin
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 
-  # Keep flops, clock gates and ties on RVT, so that LVT goes only into the logic of a path that needs it
+  # Keep flops, clock gates and ties on RVT
   set_dont_use {SDF*_ASAP7_75t_L DFF*_ASAP7_75t_L ICG*_ASAP7_75t_L TIE*_ASAP7_75t_L}
 }
 

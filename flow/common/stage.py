@@ -11,8 +11,7 @@ from pathlib import Path
 
 
 def digest(inputs: list[Path], command: str) -> str:
-    # The shell has already put the checkout's own path into the command (each recipe's $PWD), so
-    # take it out again: a clone in another folder, with the same content, keeps its stamps
+    # Take the checkout's path out of the command, so that a clone elsewhere keeps its stamps
     roots = {os.environ.get("PWD", ""), str(Path.cwd()), str(Path.cwd().resolve())} - {""}
     for root in sorted(roots, key=len, reverse=True):
         command = command.replace(root, "<checkout>")

@@ -13,7 +13,7 @@ export VERILOG_FILES := $(shell python3 $(PORT_ROOT)/flow/common/rtl_files.py fh
 export SDC_FILE = $(PORT_ROOT)/constraints/fhr_port.func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
-# Libraries: slow corner, RVT first so that flops, ties and clock buffers are RVT
+# Slow corner, RVT first for flops, ties and clock buffers
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
@@ -21,11 +21,11 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-# Hierarchy: keep every module, so that cells carry their module's path
+# Keep the hierarchy
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# Map for speed: the area script maps for delay, and ABC builds the adders instead of the kit's full-adder cells
+# Map for delay with the area script, and let ABC build the adders
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

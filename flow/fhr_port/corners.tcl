@@ -1,6 +1,7 @@
 # Slow and fast corners
 
-# Read both corners' Liberty, RVT and LVT only. The SRAMs have a typical view alone, so it serves both.
+# Read both corners' Liberty, RVT and LVT only
+# The SRAMs have a typical view alone, so it serves both corners.
 proc read_corner_libraries {} {
   define_corners slow fast
   set nldm $::env(PLATFORM_DIR)/lib/NLDM
@@ -17,7 +18,7 @@ proc read_corner_libraries {} {
   }
 }
 
-# Open a database at both corners, with its constraints
+# Open a database at both corners
 proc open_corners {database {clock_tree_built 0}} {
   puts "Opening $database at the slow and fast corners"
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -27,15 +28,14 @@ proc open_corners {database {clock_tree_built 0}} {
   read_constraints
 }
 
-# Read the constraints again once the tree is built, so that port delays count from the
-# registers' mean clock arrival, and keep the clock wires on M5
+# Reread the constraints after the tree, so that port delays count from the mean clock arrival
 proc read_constraints_after_tree {} {
   set ::clock_tree_built 1
   read_constraints
   set_wire_rc -clock -layer M5
 }
 
-# Report setup and hold at each corner: worst and total negative slack, and failing endpoints
+# Report setup and hold
 proc report_corners {title} {
   puts "$title"
   foreach corner {slow fast} {
@@ -50,10 +50,8 @@ proc report_corners {title} {
   }
 }
 
-# Repair hold at both corners with 12 ps of margin. Flat timing at the top takes about 5 ps from a
-# block, and detailed routing took 7 ps from the worst port path that global route had left at 8 ps.
-# The kit's hold buffers (HB*xp67) are freed for this alone: they give one buffer a path where
-# plain buffers needed about two, and the platform bars every fractional drive otherwise.
+# Repair hold with 12 ps of margin, because flat timing takes about 5 ps and detailed routing 7 ps.
+# Free the kit's hold buffers (HB*xp67) for this alone, since one does the work of about two plain buffers.
 proc repair_hold {} {
   set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_R]
   unset_dont_use $hold_buffers
@@ -61,8 +59,7 @@ proc repair_hold {} {
   set_dont_use $hold_buffers
 }
 
-# Report the clock tree: skew and latency at each corner, and the spread of the registers' and
-# the SRAMs' or partitions' clock arrival, late edge
+# Report the clock tree
 proc report_clock_tree {} {
   foreach corner {slow fast} {
     report_clock_skew -setup -scenes $corner

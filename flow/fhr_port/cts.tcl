@@ -9,8 +9,7 @@ report_corners "Placed, ideal clocks"
 
 set block [ord::get_db_block]
 
-# Take the SRAMs' clock pins off their nets, so that the tree builder balances them with the
-# registers instead of giving them a macro tree of their own
+# Take the SRAMs' clock pins off their nets, or the tree builder gives them a macro tree of their own
 set sram_clock_nets {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -20,15 +19,14 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off: [dict size $sram_clock_nets]"
 
-# Build the tree from RVT buffers, with clock wires estimated on M5 where the trunks run.
-# The platform's clock wire estimate (51 ohm/um) is nearer M2 than M5 (19 ohm/um).
+# Build the tree from RVT buffers
+# Estimate clock wires on M5, since the platform's 51 ohm/um is nearer M2 than M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable -repair_clock_nets
 
-# Clock each SRAM from a buffer of its own, fed three levels above the register leaf nearest its
-# clock pin, so that it is clocked a little ahead of its registers. Its inputs need 50 ps of hold,
-# and its read takes 218 ps of the period.
+# Clock each SRAM a little ahead of its registers, from a buffer three levels above the nearest leaf,
+# because its read takes 218 ps and its inputs need 50 ps of hold
 set index 0
 dict for {name net_name} $sram_clock_nets {
   set inst [$block findInst $name]
@@ -42,7 +40,7 @@ dict for {name net_name} $sram_clock_nets {
   }
   set tap [net_above [net_above [net_above $leaf]]]
 
-  # Place the buffer outside the SRAM beside its pin; legalizing moves it onto a row
+  # Place the buffer beside the SRAM's pin
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "sram_clock_buffer_$index"]
   set clock_net [odb::dbNet_create $block "sram_clock_$index"]
   $clock_net setSigType CLOCK
@@ -60,15 +58,13 @@ dict for {name net_name} $sram_clock_nets {
 detailed_placement
 check_placement -verbose
 
-# Time with the built tree. The constraints are read again, so that port delays count from the
-# registers' mean clock arrival.
+# Time with the built tree
 read_constraints_after_tree
 estimate_parasitics -placement
 report_clock_tree
 report_corners "Clock tree built, before repair"
 
-# Repair setup, then hold at both corners with a margin. The SRAMs' inputs need 50 ps of hold,
-# and the scan links from QN to SI are timed here too.
+# Repair setup, then hold
 repair_timing -setup -repair_tns 100 -verbose
 repair_hold
 detailed_placement

@@ -3,9 +3,8 @@
 source $::env(FLOW_ROOT)/flow/common/session.tcl
 open_database $::env(BUILD_DIR)/7_1_global_route.odb
 
-# Route the clock nets with the default rule. With the 205 double-spacing rules that the tree builder
-# gives the clock gates' nets, the router spent over 40 minutes in one pass of its first iteration;
-# without them the pass took 4 minutes.
+# Route the clock nets with the default rule, because the tree builder's 205 double-spacing rules
+# stretched one router pass from 4 to over 40 minutes
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -15,14 +14,14 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Default rule restored on $cleared clock nets"
 
-# Route along the global route's guides on M2 to M5, and keep the router's markers
+# Route on M2 to M5
 set markers $::env(BUILD_DIR)/7_2_route_drc.rpt
 set_routing_layers -signal M2-M5 -clock M4-M5
 detailed_route -output_drc $markers -output_maze $::env(BUILD_DIR)/7_2_route_maze.log -drc_report_iter_step 10 -verbose 1
 
 save_stage $::env(BUILD_DIR)/7_2_route.odb
 
-# Count what the router left. Signoff allows no marker, so the stage fails on any.
+# Fail on any router marker
 set stream [open $markers]
 set violations [regexp -all -line {^violation type:} [read $stream]]
 close $stream

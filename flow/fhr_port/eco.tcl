@@ -1,13 +1,11 @@
-# Port partition ECO on the routed database, first session: choose setup repairs on extracted wires
-# among cells of the same outline and pins, which leave the routing as it is. The second session,
-# eco_apply.tcl, applies them.
+# Port partition ECO swaps
 
 source $::env(FLOW_ROOT)/flow/common/session.tcl
 source $::env(FLOW_ROOT)/flow/fhr_port/corners.tcl
 open_corners $::env(BUILD_DIR)/7_2_route.odb 1
 set block [ord::get_db_block]
 
-# Extract the routed wires, and read them into each corner
+# Extract the routed wires
 proc read_extracted {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -18,10 +16,8 @@ proc read_extracted {name} {
 }
 read_extracted 7_3_eco_before
 
-# Choose the port budgets' reference registers again on the extracted wires. Read at opening, without
-# wires, the reference of the lane outputs sat 14 ps from the registers' mean arrival, and the flow
-# read +1.8 ps where sign-off read -12.3 ps. The parasitics are read again after the constraints'
-# loads.
+# Choose the budgets' reference registers again on the extracted wires, because without wires the
+# lane outputs' reference sat 14 ps off the mean arrival (+1.8 ps here, -12.3 ps in sign-off)
 read_constraints_after_tree
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD_DIR)/7_3_eco_before.spef
@@ -29,20 +25,17 @@ foreach corner {slow fast} {
 report_corners "Routed, extracted, before the ECO"
 report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1
 
-# Keep each cell's master and place, to find what the repair changes
+# Record masters and places
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair setup by swapping cells for their LVT twins alone, with 8 ps of margin for flat timing at the
-# top. A twin has the same outline and pins, so the routed wires still reach them and nothing is
-# routed again. A first version that also sized cells up, and let the legalizer move their
-# neighbours, changed 227 cells, and the detailed router then reported over 270,000 violations in
-# its first pass over the routed partition. VT swap alone, with flops held on RVT, took the worst
-# lane output from -13.0 ps to -1.4 ps: the remaining path is the output register's clock to QN,
-# so the scan flops may become LVT here. The incremental global route is opened first, because
-# without it the resizer's first swap stopped the session in the global router's callback.
+# Repair setup by LVT swaps alone, with 8 ps of margin for flat timing at the top. A twin keeps the
+# outline and pins, so nothing is routed again. Sizing as well changed 227 cells and left the router
+# over 270,000 violations. Scan flops may go LVT here, because the worst lane output ends at the
+# output register's clock to QN.
+# Open the incremental global route first, or the resizer's first swap stops the session.
 set_routing_layers -signal M2-M5 -clock M4-M5
 global_route -start_incremental
 unset_dont_use [get_lib_cells */SDFH*_ASAP7_75t_L]
@@ -50,9 +43,9 @@ repair_timing -setup -setup_margin 8 -sequence vt_swap -skip_pin_swap -skip_gate
   -skip_buffer_removal -skip_last_gasp -verbose
 set_dont_use [get_lib_cells */SDFH*_ASAP7_75t_L]
 
-# Write the swaps for the second session to apply. The resizer's swaps also took the routed wires
-# off every net on a swapped cell (228 nets open in sign-off, on a database saved here), and the
-# extraction above drops the router's patches, so this session's database is not saved.
+# Write the swaps for eco_apply.tcl
+# Never save this database, because the swaps took the wires off their nets (228 open in sign-off)
+# and extraction dropped the router's patches.
 set stream [open $::env(BUILD_DIR)/7_3_eco_swaps.txt w]
 set changed 0
 dict for {name was} $before {

@@ -1,5 +1,4 @@
-# Port partition ECO, second session: apply the chosen swaps to the routed database with OpenDB
-# alone, which keeps every wire and patch of the router
+# Port partition ECO apply
 
 source $::env(FLOW_ROOT)/flow/common/session.tcl
 source $::env(FLOW_ROOT)/flow/fhr_port/corners.tcl
@@ -8,7 +7,7 @@ read_corner_libraries
 read_db $::env(BUILD_DIR)/7_2_route.odb
 set block [ord::get_db_block]
 
-# Count the routed signal nets before the swaps
+# Count routed nets
 proc routed_nets {block} {
   set routed 0
   foreach net [$block getNets] {
@@ -20,6 +19,7 @@ proc routed_nets {block} {
 }
 set routed [routed_nets $block]
 
+# Apply the swaps through OpenDB alone, which keeps every wire and patch
 set stream [open $::env(BUILD_DIR)/7_3_eco_swaps.txt]
 set swaps 0
 foreach line [split [string trim [read $stream]] \n] {
@@ -44,7 +44,7 @@ if {$after != $routed} {
 connect_supplies
 save_stage $::env(BUILD_DIR)/7_3_eco.odb
 
-# Time the result on the first session's extraction, which holds for the same wires
+# Time on the first session's extraction
 set ::clock_tree_built 1
 read_constraints
 foreach corner {slow fast} {
@@ -59,7 +59,7 @@ report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
 report_vt_share
 
-# An LVT twin is faster on both edges, so the stage fails if it broke hold anywhere
+# Fail on any hold miss
 set hold [tcl::mathfunc::min {*}[lmap corner {slow fast} {
   sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
 }]]

@@ -4,17 +4,16 @@ source $::env(FLOW_ROOT)/flow/common/session.tcl
 source $::env(FLOW_ROOT)/flow/fhr_port/corners.tcl
 open_corners $::env(BUILD_DIR)/7_3_eco.odb 1
 
-# Count the cells before fill, which would swamp the threshold voltage share
+# Count cells before fill, which would swamp the VT share
 report_design_area
 report_vt_share
 
-# Fill every gap in the rows, with each threshold voltage's filler beside its own cells. Decap
-# cells are left out, because their M1 can break spacing to wires that are already routed.
+# Fill the rows without decaps, whose M1 can break spacing to routed wires
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 connect_supplies
 check_placement -verbose
 
-# Write the database, layout and netlist before extraction, which drops the router's patches
+# Write the results before extraction, which drops the router's patches
 save_stage $::env(BUILD_DIR)/final.odb
 write_def $::env(BUILD_DIR)/final.def
 set physical {}
@@ -27,7 +26,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $::env(BUILD_DIR)/final.v
 
-# Extract once, and read the parasitics into each corner
+# Extract the wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/final.spef
@@ -35,8 +34,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD_DIR)/final.spef
 }
 
-# Choose the port budgets' reference registers again on the extracted wires, as sign-off does, and
-# read the wires again after the constraints' loads
+# Choose the budgets' reference registers on the extracted wires
 read_constraints_after_tree
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD_DIR)/final.spef

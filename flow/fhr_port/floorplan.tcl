@@ -3,7 +3,7 @@
 source $::env(FLOW_ROOT)/flow/common/session.tcl
 open_database $::env(BUILD_DIR)/1_synth.odb
 
-# Swap in scan flops before sizing, so that the outline counts them
+# Swap in scan flops before sizing
 source $::env(FLOW_ROOT)/flow/fhr_port/scan_flops.tcl
 read_constraints
 
@@ -17,7 +17,7 @@ proc snap {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
-# Find the macros by master and instance path
+# Find the macros
 set bank_names {}
 set table_names {}
 foreach inst [$block getInsts] {
@@ -59,8 +59,8 @@ set table_width [microns [[$stream_table getMaster] getWidth]]
 set table_height [microns [[$stream_table getMaster] getHeight]]
 puts [format "Cells %d, %.1f um2; macros %.1f um2" $cell_count $cell_area $macro_area]
 
-# Size the core at 54% of cells, taps and SRAMs, 1:1.5, and no narrower than the bank row.
-# Taps are estimated as a tap every 50 um of each row and four endcaps, beside the macros too.
+# Size the core at 54% utilization and 1:1.5, no narrower than the bank row
+# Estimate a tap every 50 um of each row and four endcaps.
 set utilization 0.54
 set aspect 1.5
 set tap_distance 25.0
@@ -75,7 +75,7 @@ for {set pass 0} {$pass < 5} {incr pass} {
   set width [expr {max(sqrt($core_area / $aspect), $bank_row_width)}]
 }
 
-# Round the core up to whole steps of sites and M5 tracks across, and of row pairs up
+# Round the core up to sites, tracks and row pairs
 set core_width [expr {ceil($width / 0.432) * 0.432}]
 set core_height [expr {ceil($core_area / $core_width / 0.54) * 0.54}]
 set margin 1.08
@@ -94,8 +94,8 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 
-# Place the queue banks along the outer (north) side, flush with the core top, as two back-to-back
-# pairs whose pin edges face the channels. The kit's pins are on the west edge, so MY faces them east.
+# Place the queue banks on the north side as two back-to-back pairs
+# Note that the kit's pins are on the west edge, so MY faces them east.
 set spare [expr {$core_width - $bank_row_width}]
 set bank_bottom [snap [expr {$core_top - $bank_height}] 0.048]
 set bank_left [snap [expr {$core_left + $edge_channel + $spare / 2}] 0.054]
@@ -110,8 +110,8 @@ foreach bank $banks place $bank_places {
   place_macro -macro_name [$bank getName] -location [list $x $bank_bottom] -orientation $orient
 }
 
-# Stand the tables upright in the west half, beside each other at mid-height of the logic, pins east.
-# The stream table keeps a 16 um strip to the west for the staging FIFO and a 10 um channel for its pins.
+# Stand the tables upright in the west half, pins east
+# Leave a 16 um strip west of them for the staging FIFO and a 10 um pin channel.
 set halo 2.0
 set logic_top [expr {$bank_bottom - $halo}]
 set table_bottom [snap [expr {($core_bottom + $logic_top - $table_height) / 2}] 0.048]
@@ -126,9 +126,8 @@ foreach inst [concat $banks $stream_table $sequence_table] {
     [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
-# Take out the rows beside the banks, so that the bank channels carry wires only. With rows there,
-# buffers of the write data landed in the east channel, and their nets to two banks crossed a bank
-# on M2, where it has no tracks (1,079 global-route overflows).
+# Take out the rows beside the banks, because write data buffers placed there crossed a bank on M2,
+# which has no tracks (1,079 global-route overflows)
 set removed 0
 foreach row [[ord::get_db_block] getRows] {
   if {[microns [[$row getBBox] yMax]] > $logic_top} {
@@ -138,13 +137,12 @@ foreach row [[ord::get_db_block] getRows] {
 }
 puts "  $removed rows beside the banks removed"
 
-# Place taps 25 um apart in the checkerboard, so that every site is within the kit's 30 um of a tap in
-# its own row
+# Place taps 25 um apart, inside the kit's 30 um
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
-# Place the pins in groups along the edges, evenly spaced on the layer's tracks. The placer notes
-# every pin that it moves off the die edge onto its track, so that note is silenced.
+# Place the pins in groups along the edges
+# Silence the note for each pin moved onto its track.
 suppress_message PPL 70
 proc place_pin_row {names edge from to} {
   set block [ord::get_db_block]
@@ -180,7 +178,7 @@ proc port_names {patterns} {
   return [lsort -unique -dictionary $names]
 }
 
-# Bring the MAC side in on the west edge and the lane out on the east, a 4-track pitch, centred on the logic
+# Place MAC pins west and lane pins east
 set pin_pitch 0.192
 set logic_middle [expr {($core_bottom + $logic_top) / 2}]
 set mac_pins [port_names {rx_* mac_clk mac_rst_n}]
@@ -190,17 +188,17 @@ place_pin_row $mac_pins west [expr {$logic_middle - $half}] [expr {$logic_middle
 set half [expr {[llength $lane_pins] * $pin_pitch / 2}]
 place_pin_row $lane_pins east [expr {$logic_middle - $half}] [expr {$logic_middle + $half}]
 
-# Spread the spine side in thirds: crossbar input west, configuration and core clock centre, crossbar output east
+# Spread the spine side in thirds
 set third [expr {$core_width / 3}]
 place_pin_row [port_names {xbi_*}] south $core_left [expr {$core_left + $third}]
 place_pin_row [port_names {cfg_* core_clk core_rst_n}] south [expr {$core_left + $third}] [expr {$core_left + 2 * $third}]
 place_pin_row [port_names {xbo_* qcr_*}] south [expr {$core_left + 2 * $third}] $core_right
 
-# Put the test pins on the outer side, over the channel between the bank pairs
+# Put the test pins on the outer side
 set channel_left [expr {$bank_left + 2 * $bank_width}]
 place_pin_row [port_names {scan_* test_mode}] north [expr {$channel_left + 1.0}] [expr {$second_pair_left - 1.0}]
 
-# Every port must have a place
+# Check that every port is placed
 set unplaced 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

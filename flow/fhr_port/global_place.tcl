@@ -4,15 +4,15 @@ source $::env(FLOW_ROOT)/flow/common/session.tcl
 source $::env(FLOW_ROOT)/flow/common/checks.tcl
 open_stage $::env(BUILD_DIR)/3_pdn.odb
 
-# Strip the synthesis buffers, so that placement and repair start from plain nets
+# Strip the synthesis buffers
 remove_buffers
 
-# Buffer every port that switches, so that the top sees one known cell at each pin
+# Buffer the switching ports
 buffer_ports -inputs -outputs
 
-# Keep the cells below the mouth of the middle bank channel at half density, because the pins of
-# both inner banks come down that channel into the logic, and its vertical tracks overflowed. The
-# blockage serves global placement alone, since the legalizer takes the taps inside it as off the rows.
+# Hold the cells below the middle bank channel at half density, because the inner banks' pins
+# overflowed its vertical tracks. Use the blockage in global placement alone, since the legalizer
+# takes the taps inside it as off the rows.
 set block [ord::get_db_block]
 set bank_edges {}
 foreach inst [$block getInsts] {
@@ -30,7 +30,7 @@ $mouth setMaxDensity 50
 puts [format "Channel mouth at half density: x %.2f to %.2f um" \
   [expr {double($mouth_left) / $units}] [expr {double($mouth_right) / $units}]]
 
-# Place for wire length and timing
+# Place
 set density [expr {min([gpl::get_global_placement_uniform_density] + 0.2, 0.7)}]
 puts [format "Placement density %.2f" $density]
 global_placement -timing_driven -routability_driven -density $density
@@ -42,7 +42,7 @@ report_tns
 
 save_stage $::env(BUILD_DIR)/4_1_global_place.odb
 
-# Hold the partition to its constraints, macros and supplies
+# Check constraints, macros and supplies
 set failures [check_constraint_warnings]
 incr failures [check_constrained {core_rst_n mac_rst_n}]
 incr failures [check_macros]

@@ -4,9 +4,8 @@ source $::env(FLOW_ROOT)/flow/common/session.tcl
 source $::env(FLOW_ROOT)/flow/fhr_port/corners.tcl
 open_corners $::env(BUILD_DIR)/6_cts.odb 1
 
-# Route on M2 to M5, clocks on M4 and M5. The router stops on any overflow that it can't resolve.
-# The mouth of the channel between the bank pairs carries both pairs' pins and overflows its
-# vertical tracks at the common 25% reserve, so M3 and M5 keep 10%.
+# Route on M2 to M5, clocks on M4 and M5
+# Reserve 10% on M3 and M5, because the channel between the bank pairs overflows at 25%.
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.25
@@ -16,15 +15,13 @@ global_route -congestion_report_file $::env(BUILD_DIR)/global_route_congestion.r
 estimate_parasitics -global_routing
 report_corners "Global route"
 
-# Repair slew and capacitance on the routed wires, 10% inside the slew limit, because the slews
-# under the constraints' 5% net derate run above those that repair sees. Then reroute what the
-# legalizer moved.
+# Repair slew and capacitance 10% inside the limit, because the 5% net derate raises the reported slews
 repair_design -slew_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/global_route_congestion.rpt
 
-# Repair setup, then hold, on the routed wires
+# Repair setup, then hold
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
 repair_hold
@@ -43,8 +40,7 @@ report_vt_share
 
 save_stage $::env(BUILD_DIR)/7_1_global_route.odb
 
-# Stop here rather than route a database that misses by more than 5% of the core period in setup,
-# or that misses hold at all
+# Stop on setup worse than 5% of the period, or any hold miss
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set hold [tcl::mathfunc::min {*}[lmap corner {slow fast} {
   sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]

@@ -4,8 +4,8 @@ source $::env(FLOW_ROOT)/flow/common/session.tcl
 open_stage $::env(BUILD_DIR)/4_1_global_place.odb
 estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout, 10% inside the slew limit. Lift the case analysis on scan_en
-# meanwhile, because the resizer leaves constant nets alone and scan_en reaches every scan flop.
+# Repair slew, capacitance and fanout
+# Lift the case analysis on scan_en meanwhile, because the resizer skips constant nets.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
@@ -14,13 +14,13 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup, sizing and swapping threshold voltage only where a path needs it
+# Repair setup
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
 
-# Check that the placement is legal and every cell is on the grid
+# Check the placement
 check_placement -verbose
 connect_supplies
 check_power_grid -net VDD
@@ -29,7 +29,7 @@ check_power_grid -net VSS
 save_stage $::env(BUILD_DIR)/4_place.odb
 write_def $::env(BUILD_DIR)/4_place.def
 
-# Report setup at SS with the derates of the constraints
+# Report setup at SS
 puts "Setup at SS, placed, ideal clocks"
 foreach clock {core_clk mac_clk} {
   # Sum the slack of every endpoint of the clock

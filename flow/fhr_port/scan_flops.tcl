@@ -1,7 +1,6 @@
 # Scan flops
 
-# Swap each plain flop for its scan twin by hand, because the kit's twin has two more pins and
-# swapMaster refuses it. The asynchronous flops of the reset synchronizers have no twin and stay.
+# Swap each flop for its scan twin by hand, because swapMaster refuses a twin with two more pins
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 set plain 0
@@ -26,7 +25,7 @@ foreach inst [$block getInsts] {
     }
   }
 
-  # Tie SE to scan_en, and loop QN to SI until the chains are stitched, so that each output carries its chain load
+  # Tie SE to scan_en and loop QN to SI, so that each output carries a chain load until stitching
   [$flop findITerm SE] connect $scan_enable
   if {[dict get $nets QN] ne "NULL"} {
     [$flop findITerm SI] connect [dict get $nets QN]
@@ -35,7 +34,7 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops: $swapped of $plain flops swapped, [expr {$plain - $swapped}] left plain"
 
-# List what stays plain, and check that the RTL's clock gates open on scan_en
+# List plain flops and check the clock gates
 set gates 0
 set gates_on_scan 0
 foreach inst [$block getInsts] {

@@ -27,10 +27,8 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops: $scan_flops"
 
-# Pair each synchronizer's first stage with its second, so that the chain passes straight from
-# one to the other. A first stage must feed nothing but the next stage, and must not end a chain.
-# Synthesis may rename the second stage after the output, so it is found through the logic
-# between the two, the synchronous reset.
+# Pair each synchronizer's first stage with its second, so that no logic sits between them on a chain
+# Find the second stage through the synchronous reset, since synthesis may rename it.
 proc next_stages {flop} {
   set found {}
   set nets [list [[$flop findITerm QN] getNet]]
@@ -70,7 +68,7 @@ foreach name [dict keys $flop_clock] {
 }
 puts "Synchronizer first stages: [llength $first_stages]"
 
-# Make units of one flop, or a first stage followed by its second, at the first flop's centre
+# Make units of one flop or a synchronizer pair
 proc flop_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -88,7 +86,7 @@ dict for {name clock} $flop_clock {
   dict lappend units_of $clock [list {*}[flop_centre [$block findInst $name]] $members]
 }
 
-# Split the core flops into three chains by x, each with about a third of the flops
+# Split the core flops into three chains by x
 proc flop_count {units} {
   set count 0
   foreach unit $units {
@@ -112,12 +110,11 @@ foreach unit $core_units {
 }
 lappend groups $group
 
-# Give chain 0 the MAC flops and chains 1 to 3 the core flops, as the constraints time their ports
+# Chain 0 on the MAC clock, 1 to 3 on the core clock
 set chain_units [list [dict get $units_of mac_clk] {*}$groups]
 set chain_clocks {mac_clk core_clk core_clk core_clk}
 
-# Order a chain's units in bands 5.4 um tall: down the west half and back up the east half,
-# alternating direction in each band, so that the chain starts and ends at the top near its pins
+# Order a chain's units in bands, down the west half and up the east
 proc serpentine {units band} {
   set xs [lsort -integer [lmap unit $units {lindex $unit 0}]]
   set middle [lindex $xs [expr {[llength $xs] / 2}]]
@@ -157,7 +154,7 @@ proc serpentine {units band} {
   return $flops
 }
 
-# Check that a chain never ends on a first stage, and that each first stage leads straight to its second
+# Check the synchronizer pairs
 proc check_chain {flops first_stages second_stage_of} {
   if {[lindex $flops end] in $first_stages} {
     error "chain ends on synchronizer stage [lindex $flops end]"
@@ -170,7 +167,7 @@ proc check_chain {flops first_stages second_stage_of} {
   }
 }
 
-# Put a buffer on a scan port, inside the core below the pin
+# Buffer a scan port
 proc port_buffer {name input_net output_net bterm} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -186,8 +183,8 @@ proc port_buffer {name input_net output_net bterm} {
   return $buffer
 }
 
-# Stitch each chain from scan_in[k] to scan_out[k], QN to the next SI. The kit's scan flop has
-# only QN, so every link inverts.
+# Stitch each chain, QN to the next SI
+# Note that every link inverts, because the kit's scan flop has only QN.
 set band [expr {round(5.4 * $units_per_micron)}]
 set manifest [open $::env(BUILD_DIR)/scan_chains.txt w]
 puts $manifest "# chain input output clock flops"
@@ -196,14 +193,14 @@ foreach members $chain_units clock $chain_clocks {
   set flops [serpentine $members $band]
   check_chain $flops $first_stages $second_stage_of
 
-  # A chain on one clock needs no lockup latch
+  # Check for one clock, so that no lockup latch is needed
   foreach name $flops {
     if {[dict get $flop_clock $name] ne $clock} {
       error "chain $chain mixes $clock with [dict get $flop_clock $name] at $name"
     }
   }
 
-  # Drive the first SI from the input port through a buffer
+  # Drive the first SI from the input port
   set in_bterm [$block findBTerm "scan_in\[$chain\]"]
   set head [odb::dbNet_create $block "scan_in_${chain}_buffered"]
   port_buffer "scan_in_buffer_$chain" [$in_bterm getNet] $head $in_bterm
@@ -231,7 +228,7 @@ foreach members $chain_units clock $chain_clocks {
     set previous_inst $inst
   }
 
-  # Drive the output port from the last QN through a buffer, in place of its tie cell
+  # Drive the output port from the last QN
   set out_bterm [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$out_bterm getNet]
   set drivers [$out_net getITerms]
@@ -252,7 +249,7 @@ foreach members $chain_units clock $chain_clocks {
 }
 close $manifest
 
-# Every scan flop must now be driven from a chain, not from its own QN
+# Check that every scan flop is on a chain
 set looped 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -265,7 +262,7 @@ if {$looped} {
   error "$looped scan flops are on no chain"
 }
 
-# Legalize the port buffers and check the placement
+# Legalize the buffers
 connect_supplies
 detailed_placement
 check_placement -verbose

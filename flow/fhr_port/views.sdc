@@ -3,8 +3,8 @@
 create_clock -name core_clk -period 1111 [get_ports core_clk]
 create_clock -name mac_clk -period 2560 [get_ports mac_clk]
 
-# Write the views for functional operation. Test mode only bypasses the reset synchronizers, and the
-# top holds both resets released whenever test mode is on, so no timed path goes through the bypass.
+# Write the views for functional mode. Test mode only bypasses the reset synchronizers, which the
+# top holds released in test.
 set_case_analysis 0 [get_ports test_mode]
 
 # Time each reset against its own clock, so that the model carries its synchronizer's recovery check

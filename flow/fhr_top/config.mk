@@ -14,20 +14,20 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = fhr_port
 export SDC_FILE = $(top_root)/constraints/fhr_top.func.sdc
 
-# The partition's SRAM wrappers are parsed with the rest of its sources, so the SRAMs need their Liberty
+# Read the SRAM Liberty for the partition's wrappers
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-# Libraries: slow corner, RVT first so that flops, ties and clock buffers are RVT
+# Slow corner, RVT first for flops, ties and clock buffers
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 
-# Hierarchy: keep every module, so that cells carry their module's path
+# Keep the hierarchy
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# Mapping: the default script. ABC_AREA = 1 maps for delay here and made the top 49,600 cells
-# against 37,200, with the same slack before placement (299 and 311 ps).
+# Keep the default mapping, because ABC_AREA = 1 made the top 49,600 cells against 37,200 at about
+# the same slack before placement
 export ABC_AREA = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/fhr_port/corners.tcl
 
-# Open a database at both corners, each with the partition's view of that corner
+# Open a database at both corners
 proc open_top_corners {database {clock_tree_built 0}} {
   puts "Opening $database at the slow and fast corners"
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -15,7 +15,7 @@ proc open_top_corners {database {clock_tree_built 0}} {
   read_top_constraints
 }
 
-# Read the constraints and keep what they report, with the top's layers and cell choices
+# Read the constraints and settings
 proc read_top_constraints {} {
   puts "Reading $::env(FUNC_SDC)"
   sta::redirect_string_begin
@@ -31,18 +31,16 @@ proc read_top_constraints {} {
   set_dont_use {SDF*_ASAP7_75t_L DFF*_ASAP7_75t_L ICG*_ASAP7_75t_L TIE*_ASAP7_75t_L}
 }
 
-# Read the constraints again once the tree is built, so that port delays count from the
-# registers' mean clock arrival
+# Reread the constraints after the tree, so that port delays count from the mean clock arrival
 proc read_top_constraints_after_tree {} {
   set ::clock_tree_built 1
   read_top_constraints
   set_wire_rc -clock -layer M5
 }
 
-# Set the wires, choose the port budgets' reference registers on them, then set the wires again for
-# the constraints' loads. A reference chosen before the wires are known sits off the registers' mean
-# arrival: on the routed partition the lane outputs read 14 ps better than in sign-off. The source is
-# placement, global_routing or a SPEF file.
+# Set the wires before the budgets' reference registers are chosen, because a reference chosen
+# without them sits off the mean arrival (14 ps on the routed partition's lane outputs). Set them
+# again for the constraints' loads.
 proc time_on_wires {source} {
   set_wires $source
   read_top_constraints_after_tree

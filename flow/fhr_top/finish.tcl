@@ -8,16 +8,16 @@ open_top_corners $build/7_2_route.odb 1
 # Hold the partitions' inputs to the cells' slew limit, as global route does
 set_max_transition 320 [current_design]
 
-# Count the cells before fill, which would swamp the threshold voltage share
+# Count cells before fill, which would swamp the VT share
 report_design_area
 report_vt_share
 
-# Fill the rows of the spine, channels and edge strips, each threshold voltage's filler beside its own cells
+# Fill the rows
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 connect_supplies
 check_placement -verbose
 
-# Write the database, layout and netlist before extraction
+# Write the results
 save_stage $build/final.odb
 write_def $build/final.def
 set physical {}
@@ -30,13 +30,13 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $build/final.v
 
-# Extract the top's own wires once, and read them into each corner
+# Extract the wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/final.spef
 time_on_wires $build/final.spef
 
-# Report the routed top, the partitions by their views
+# Report the routed top
 report_clock_tree
 report_corners "Routed, extracted"
 report_checks -path_delay max -scenes slow -group_path_count 2 -digits 1

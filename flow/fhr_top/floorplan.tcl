@@ -4,7 +4,7 @@ source $::env(FLOW_ROOT)/flow/common/session.tcl
 set platform $::env(PLATFORM_DIR)
 set build $::env(TOP_BUILD)
 
-# Read the technology, the partition's views and the netlist
+# Read the design
 puts "floorplan: reading the netlist"
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -16,7 +16,7 @@ read_liberty $::env(PORT_VIEWS)/fhr_port_slow.lib
 read_verilog $build/synth.v
 link_design fhr_top
 
-# Swap in scan flops before placing, with the partition's script
+# Swap in scan flops
 source $::env(FLOW_ROOT)/flow/fhr_port/scan_flops.tcl
 
 set block [ord::get_db_block]
@@ -37,30 +37,28 @@ set port_width [ord::dbu_to_microns [$master getWidth]]
 set port_height [ord::dbu_to_microns [$master getHeight]]
 puts "floorplan: partition $port_width x $port_height um"
 
-# Size the die from four partitions a row, two rows and the spine. Strips 6 um wide at the west and
-# east edges hold the port buffers. The partitions' outer sides stand on the core's north and south
-# edges, 2.16 um inside the die, so that no strip of rows lies beyond them, cut off from the grid.
+# Size the die from two rows of four partitions and the spine
+# Put the partitions' outer sides on the core edges, so that no strip of rows is cut off from the grid.
 set channel 10.0
 set spine 120.0
 set side 6.0
 set outer_gap 2.16
 set die_width [expr {4 * $port_width + 3 * $channel + 2 * $side}]
 
-# Put the north row on a multiple of 2.16 um, where rows and the M4 and M5 tracks meet, and end the core
-# on the first whole row above it
+# Put the north row where rows and M4 and M5 tracks meet
 set north_y [expr {$outer_gap + ceil(($port_height + $spine) / 2.16) * 2.16}]
 set core_height [expr {ceil(($north_y - $outer_gap + $port_height) / 0.27 - 1e-6) * 0.27}]
 set die_height [expr {$core_height + 2 * $outer_gap}]
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 
-# Start the rows 1.08 um in from the west and east edges, clear of the pins
+# Keep the rows clear of the pins
 set core_inset 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_inset $outer_gap [expr {$die_width - $core_inset}] [expr {$die_height - $outer_gap}]]
 source $platform/openRoad/make_tracks.tcl
 
-# Place the partitions, north row upright and south row mirrored, so that each spine side faces the spine
+# Place the partitions facing the spine
 dict for {index inst} $partitions {
   set column [expr {$index % 4}]
   set x [expr {$side + $column * ($port_width + $channel)}]
@@ -78,7 +76,7 @@ dict for {index inst} $partitions {
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
 
-# Keep out the process monitor and thermal sensor, a third of the way in from the west at mid-height
+# Keep-out for the monitor and sensor
 set keepout_x [expr {$die_width / 3.0}]
 set keepout_y [expr {$die_height / 2.0}]
 set keepout [list [expr {$keepout_x - 20}] [expr {$keepout_y - 30}] [expr {$keepout_x + 20}] [expr {$keepout_y + 30}]]
@@ -108,7 +106,7 @@ foreach row [$block getRows] {
   odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $site_width
 }
 
-# Place pins of one group along an edge, in list order from the start, on the layer's tracks
+# Place a pin group along an edge
 proc place_group {side layer pins start end} {
   set die [[ord::get_db_block] getDieArea]
   set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
@@ -143,7 +141,7 @@ proc bus {name width} {
   return $bits
 }
 
-# Place ingress on the west, each port beside its partition row, in port order from the north
+# Place ingress pins on the west
 set north_top [expr {$north_y + $port_height}]
 set south_top [expr {$outer_gap + $port_height}]
 set band [expr {$port_height / 4.0}]
@@ -155,7 +153,7 @@ for {set p 0} {$p < 8} {incr p} {
 }
 puts "floorplan: ingress pins placed on the west edge"
 
-# Place lanes on the east in port order from the north, and the status port between lanes 3 and 4
+# Place lane and status pins on the east
 for {set p 0} {$p < 8} {incr p} {
   set top [expr {($p < 4 ? $north_top : $south_top) - ($p % 4) * $band}]
   set pins [concat lane${p}_tvalid lane${p}_tready lane${p}_tlast [bus lane${p}_tdest 4] \
@@ -167,8 +165,7 @@ place_group east M6 [concat status_valid status_ready [bus status_data 32]] \
   [expr {$spine_middle + $band / 2}] [expr {$spine_middle - $band / 2}]
 puts "floorplan: lane and status pins placed on the east edge"
 
-# Place each partition's scan chains on its outer side, north for the north row and south for the south
-# row, each pin across from the partition's own
+# Place partition chains on the outer sides
 dict for {index inst} $partitions {
   set side_name [expr {$index < 4 ? "north" : "south"}]
   for {set chain 0} {$chain < 4} {incr chain} {
@@ -180,7 +177,7 @@ dict for {index inst} $partitions {
   }
 }
 
-# Place the core clock, reset and test pins at the south centre, with the spine's own chains beside them
+# Place clock, reset and test pins
 set pins {}
 for {set chain 32} {$chain < 42} {incr chain} { lappend pins "scan_in\[$chain\]" }
 lappend pins core_clk core_rst_n test_mode scan_en
@@ -188,8 +185,7 @@ for {set chain 32} {$chain < 42} {incr chain} { lappend pins "scan_out\[$chain\]
 set centre [expr {$die_width / 2.0}]
 place_group south M5 $pins [expr {$centre - 4.5}] [expr {$centre + 4.5}]
 
-# Place the ingress slices' chains 42 to 49 in the westmost south channel, between u_port4 and u_port5,
-# which leads up to the slices at the spine's west end
+# Place slice chains 42 to 49 in the westmost south channel
 set pins {}
 for {set chain 42} {$chain < 50} {incr chain} { lappend pins "scan_in\[$chain\]" }
 for {set chain 42} {$chain < 50} {incr chain} { lappend pins "scan_out\[$chain\]" }
@@ -198,7 +194,7 @@ set channel_east [ord::dbu_to_microns [[[dict get $partitions 5] getBBox] xMin]]
 place_group south M5 $pins [expr {$channel_west + 1.0}] [expr {$channel_east - 1.0}]
 puts "floorplan: scan, clock, reset and test pins placed on the north and south edges"
 
-# Insert taps 25 um apart in the checkerboard, inside the kit's 30 um, cutting the rows around the partitions
+# Insert taps 25 um apart, inside the kit's 30 um
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 2 -halo_width_y 2
 puts "floorplan: [llength [get_cells -filter {ref_name == TAPCELL_ASAP7_75t_R}]] taps"

@@ -2,7 +2,7 @@
 
 read_db $::env(TOP_BUILD)/4_place.odb
 
-# Show the density of the top's cells over the partitions and the keep-out, with the grid's metal hidden
+# Show the cell density, grid hidden
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Heat Maps/Placement Density" visible true

@@ -5,42 +5,40 @@ set build $::env(TOP_BUILD)
 puts "pdn: reading the floorplan"
 read_db $build/2_floorplan.odb
 
-# Connect every supply pin, the partitions' included
+# Connect the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# Spine, channel and edge cells: rails, M5 stripes, and the M8 and M9 mesh over the whole die
+# Core grid with M8 and M9 mesh
 define_pdn_grid -name top -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
-# Centre a VSS and VDD pair of M8 straps on the partitions' pins in both rows (y 71.0 and 330.2 um,
-# 13 pitches apart), because the drop analysis feeds each partition's current in at the middle of its pins
+# Centre a pair of M8 straps on the partitions' pins (y 71.0 and 330.2 um), because drop analysis
+# feeds each partition's current in there
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 19.936 -offset 7.478
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# Space the stacked cuts from M5 to M8 to 78 nm, since pdngen's 34 nm breaks the deck's V6 spacing.
-# Keep seven rows of cuts, since a stack across the whole M8 strap leaves M6 landing pads 1.5 um
-# tall, over the deck's 640 nm (M6.W.2 and V7.M7.EN.1 in the sign-off of run pass3).
+# Space the M5 to M8 cuts 78 nm apart, since pdngen's 34 nm breaks the deck's V6 spacing. Keep seven
+# rows of cuts, since a full stack leaves M6 pads 1.5 um tall, over the deck's 640 nm (M6.W.2, V7.M7.EN.1).
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 # Space the M8 to M9 cuts wider than pdngen's default, which breaks the deck's via spacing
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: an M7 strap on each M5 supply pin, with VSS on the west side of each pin pair. The
-# straps line up with the pins' outer edges (VSS ends at 1.44 um, VDD starts at 1.512 um, every
-# 5.4 um), and seventeen pairs keep the last strap off the channel.
+# Put an M7 strap on each partition supply pin
+# Align the straps with the pins' outer edges (VSS ends at 1.44 um, VDD starts at 1.512 um, every
+# 5.4 um). Seventeen pairs keep the last strap off the channel.
 define_pdn_grid -name partitions -macro -cells fhr_port -grid_over_boundary -halo {2 2 2 2} \
   -starts_with GROUND
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.072 -pitch 5.4 -offset 1.168 \
   -number_of_straps 17
 
-# Stack V5, an M6 pad and V6 from each pin to its strap every 10.8 um, with the middle row of
-# stacks straddling the pins' centre, 68.85 um from the partition's edge. pdngen joins crossing shapes only, never a pin and
-# a strap that run along each other, so the stacks are drawn on M6 stripes here and the stripes are
-# cut down to pads after pdngen.
+# Stack V5, an M6 pad and V6 from each pin to its strap every 10.8 um, centred 68.85 um from the edge
+# Draw the stacks on M6 stripes and cut them to pads later, because pdngen never joins a pin to a
+# strap that runs along it.
 add_pdn_stripe -grid partitions -layer M6 -width 0.544 -spacing 0.072 -pitch 10.8 -offset 3.742
 # Fit two columns of V5 cuts in the 0.12 um pin, 33 nm apart as the deck allows
 add_pdn_connect -grid partitions -layers {M5 M6} -cut_pitch {0.057 0.078}
@@ -50,7 +48,7 @@ add_pdn_connect -grid partitions -layers {M7 M8}
 puts "pdn: building the grid"
 pdngen
 
-# Cut the partitions' M6 stripes down to pads under the stacks, and drop cuts that no stack uses
+# Cut the M6 stripes down to pads
 proc via_layers {box} {
   set via [$box getBlockVia]
   if {$via eq "NULL"} {
@@ -118,12 +116,12 @@ proc cut_stripes_to_pads {net_name min_length} {
   puts "pdn: $net_name, $pads M6 landing pads, $dropped cuts without a stack dropped"
 }
 
-# Tell the partitions' stripes from the top's stack pads by length
+# Cut the stripes, told from the pads by length
 cut_stripes_to_pads VDD [ord::microns_to_dbu 20.0]
 cut_stripes_to_pads VSS [ord::microns_to_dbu 20.0]
 
-# Give M8 and M9 the extraction rules' resistance, which the platform leaves at zero, so that drop analysis
-# can run on this grid. No Liberty is read here to set the units, so name them.
+# Give M8 and M9 the extraction rules' resistance, which the platform leaves at zero. Name the units,
+# because no Liberty is read here.
 set_cmd_units -resistance kOhm -distance um
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

@@ -4,14 +4,14 @@ source $::env(FLOW_ROOT)/flow/common/session.tcl
 source $::env(FLOW_ROOT)/flow/common/checks.tcl
 set build $::env(TOP_BUILD)
 
-# Read the libraries, the partition's slow view and the power grid database
+# Read the design
 puts "place: reading $build/3_pdn.odb"
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 read_libraries SS
 read_liberty $::env(PORT_VIEWS)/fhr_port_slow.lib
 read_db $build/3_pdn.odb
 
-# Read the constraints, and keep what they report for the checks
+# Read the constraints for the checks
 sta::redirect_string_begin
 read_sdc $::env(FUNC_SDC)
 set ::sdc_messages [sta::redirect_string_end]
@@ -19,11 +19,11 @@ puts -nonewline $::sdc_messages
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Bar the fractional drives and the flop without a scan twin, and keep flops, clock gates and ties on RVT
+# Bar cells, and keep flops, gates and ties on RVT
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 set_dont_use {SDF*_ASAP7_75t_L DFF*_ASAP7_75t_L ICG*_ASAP7_75t_L TIE*_ASAP7_75t_L}
 
-# Strip the synthesis buffers, then buffer every port
+# Buffer the ports
 remove_buffers
 buffer_ports -inputs -outputs
 
@@ -46,8 +46,8 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [dict size $port_buffers] port buffers"
 
-# Drive the lane and status ports with BUFx8. The default BUFx2 spent 96 ps on the first 100 um of
-# the lane ready's route in run pass3, where the budget is 450 ps.
+# Drive the lane and status ports with BUFx8, because BUFx2 spent 96 ps of the lane ready's 450 ps
+# budget on its first 100 um.
 set strong_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set strong 0
 dict for {name inst} $port_buffers {
@@ -58,9 +58,9 @@ dict for {name inst} $port_buffers {
 }
 puts "place: $strong lane and status port buffers set to BUFx8"
 
-# Hold the core logic in regions of the spine while it is placed: the ingress slices at its west end,
-# the lane slices at its east end, and the input buffers, allocator, crossbar and latency monitor in one region east of the
-# keep-out, so that the allocator's loop stays short and only registered links reach the partitions
+# Hold the spine logic in regions while it is placed
+# Keep the allocator, crossbar and input buffers in one region east of the keep-out, so that the
+# allocator's loop stays short and only registered links reach the partitions.
 proc place_region {name box patterns} {
   set block [ord::get_db_block]
   lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
@@ -93,8 +93,8 @@ place_region lanes [list 340 $spine_bottom 410 $spine_top] {u_lane*}
 puts "place: global placement"
 global_placement -timing_driven -skip_io -density 0.6
 
-# Release the regions once placed. The legalizer treats a region as a fence, and the repair buffers
-# that join no group were then pushed out of the spine, so detailed placement had not ended in 15 minutes.
+# Release the regions once placed, because the legalizer treats them as fences and pushes repair
+# buffers out of the spine (detailed placement then ran past 15 minutes).
 foreach group [$block getGroups] {
   set region [$group getRegion]
   odb::dbGroup_destroy $group
@@ -103,8 +103,7 @@ foreach group [$block getGroups] {
   }
 }
 
-# Move each west and east port buffer onto the rows beside its pin, since placement leaves it next to the
-# partition, with the long wire to the die edge on the buffer's own drive
+# Move the port buffers beside their pins
 set die [$block getDieArea]
 set core [$block getCoreArea]
 dict for {name inst} $port_buffers {
@@ -117,7 +116,7 @@ dict for {name inst} $port_buffers {
   }
 }
 
-# Move a group of cells into a box, keeping their relative placement
+# Move cells into a box, keeping their relative placement
 proc move_into_box {pattern box} {
   set block [ord::get_db_block]
   set cells {}
@@ -140,18 +139,15 @@ proc move_into_box {pattern box} {
   return [llength $cells]
 }
 
-# Move the status port beside its pins at the east end of the spine. Placed at the spine's centre in
-# run pass3, its ready missed the 500 ps budget by 45 ps on the route back to the edge. Small placement
-# regions made global placement diverge (GPL-0305), for this port in run pass3 and for the slices in
-# run trial7, so the cells are moved once placed.
+# Move the status port beside its east pins, because at the spine's centre its ready missed the 500 ps
+# budget by 45 ps. Move it after placement, since small regions made global placement diverge (GPL-0305).
 set status_x [expr {[ord::dbu_to_microns [$core xMax]] - 24}]
 set spine_middle [expr {[ord::dbu_to_microns [$die yMax]] / 2}]
 set moved [move_into_box u_status_port/* [list $status_x [expr {$spine_middle - 15}] [expr {$status_x + 22}] \
   [expr {$spine_middle + 15}]]]
 puts "place: $moved status port cells moved beside their pins"
 
-# Stack the slices at the spine's ends in port order from the north, each in a band of its half of the
-# spine, so that every slice stands within about 150 um of its pins
+# Stack the slices in port order from the north
 set band [expr {($spine_top - $spine_bottom) / 8}]
 for {set p 0} {$p < 8} {incr p} {
   set top [expr {$spine_top - $p * $band}]
@@ -160,7 +156,7 @@ for {set p 0} {$p < 8} {incr p} {
   puts "place: slices of port $p moved, $ingress ingress and $lane lane cells"
 }
 
-# Find the channel centres of each row of partitions
+# Find the channel centres
 set channels {north {} south {}}
 foreach row {north south} {
   set edges {}
@@ -176,8 +172,7 @@ foreach row {north south} {
   }
 }
 
-# Repeat each port's route across the partitions of its row in the channels that it passes, nearest
-# the driver first, since repair would put the repeaters over the partitions, where there are no rows
+# Repeat the port routes in the channels, because repair would put repeaters over the partitions
 set repeaters 0
 dict for {name buffer} $port_buffers {
   set bterm [$block findBTerm $name]
@@ -203,11 +198,9 @@ dict for {name buffer} $port_buffers {
       lappend crossed [list [expr {abs($x - $driver_x)}] $x]
     }
   }
-  # Stand the repeaters level with the die pin, at least 5 um inside the partitions' height, so that
-  # the routes between them cross the partitions on M6. Next to the die's edge the router took the
-  # strip of rows above the north partitions on M2 and M3, and a stage of 100 um took up to 135 ps
-  # (run trial4). Level with the partition's pin, every port's bus ran in one band, and M6 there
-  # detoured by 45 um (run trial5).
+  # Stand the repeaters level with the die pin and 5 um inside the partitions, so that their routes
+  # cross on M6. At the die's edge a 100 um stage took up to 135 ps on M2 and M3 (run trial4), and
+  # level with the partition's pin the buses shared one band and detoured by 45 um (run trial5).
   set partition_box [[[lindex $partition_pins 0] getInst] getBBox]
   set margin [ord::microns_to_dbu 5]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -222,8 +215,7 @@ dict for {name buffer} $port_buffers {
 }
 puts "place: $repeaters repeaters in the channels"
 
-# Give each partition's test pins a buffer of their own in the nearest channel or edge strip, since the
-# pins face the die edge, where there are no rows
+# Buffer each partition's test pins in the nearest channel, since no rows face those pins
 set strips [list [expr {[$core xMin] + 1000}] [expr {[$core xMax] - 1000}]]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -246,38 +238,35 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 report_worst_slack -max
 
-# Repair slew, capacitance and fanout. Lift the case analysis on the test pins meanwhile, because the
-# resizer leaves constant nets alone and they reach every scan flop and reset. Aim 10% inside the slew
-# limit, since the slews reported under the constraints' 5% net derate run above those that repair sees.
+# Repair slew, capacitance and fanout
+# Lift the case analysis on the test pins meanwhile, because the resizer skips constant nets. Aim 10%
+# inside the slew limit, since the 5% net derate raises the reported slews above what repair sees.
 puts "place: repairing slew, capacitance, fanout and long wires"
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Limit fanout in this session only, so that repair builds trees. Slew repair alone strung the decoder's
-# address through 15 buffers in series in run pass3 (770 ps to the farthest partition).
+# Limit fanout in this session only, so that repair builds trees. Slew repair alone put the decoder's
+# address through 15 buffers in series (770 ps to the farthest partition).
 set_max_fanout 24 [current_design]
 
-# Hold the partitions' inputs to the cells' own slew limit, which their views leave out. Behind each
-# pin stands a cell of the partition with that limit.
+# Hold the partitions' inputs to the cells' slew limit, which their views leave out
 set_max_transition 320 [current_design]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Let the legalizer reach beyond a partition's half width and height (the reach is in microns, and the
-# default of 500 sites and 100 rows is 27 um each way), because repair strings its wire buffers straight
-# from the lane slices to the east pins, over the partitions, where there are no rows
+# Let the legalizer reach past half a partition (the default is 27 um each way), because repair puts
+# wire buffers over the partitions, where there are no rows
 set reach {1000 300}
 detailed_placement -max_displacement $reach
 estimate_parasitics -placement
 report_worst_slack -max
 
-# Repair setup to 55 ps, 5% of the core period, leaving every buffer in place so that the port buffers
-# stay. Repair stops at zero slack otherwise, and the allocator's loop then reached the tree with +2.2 ps,
-# which the spread between its registers takes straight off.
+# Repair setup to 55 ps and keep every buffer, so that the port buffers stay. The margin covers the
+# allocator loop's clock spread, which took +2.2 ps straight off at zero margin.
 puts "place: repairing setup"
 repair_timing -setup -setup_margin 55 -repair_tns 100 -skip_buffer_removal
 detailed_placement -max_displacement $reach
 
-# Repair the slew and capacitance that setup repair left
+# Repair slew again
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -290,7 +279,7 @@ estimate_parasitics -placement
 save_stage $build/4_place.odb
 write_def $build/4_place.def
 
-# Report the worst and total negative slack of the paths that one search finds
+# Report WNS and TNS of one search
 proc report_slack {label args} {
   set failing [find_timing_paths {*}$args -path_delay max -group_path_count 100000 -slack_max 0]
   set total 0.0
@@ -317,7 +306,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 report_vt_share
 
-# Stop on a constraint that matched nothing and on an illegal partition
+# Check constraints and partitions
 set failures [check_constraint_warnings]
 incr failures [check_macros]
 if {$failures} {

@@ -3,7 +3,7 @@
 source $::env(FLOW_ROOT)/flow/common/session.tcl
 set build $::env(TOP_BUILD)
 
-# Read the libraries, the partition's slow view and the placed database
+# Read the design
 puts "scan: reading $build/4_place.odb"
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 read_libraries SS
@@ -16,8 +16,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set units_per_micron [$block getDbUnitsPerMicron]
 
-# Sort the scan flops by clock: the core clock's go on chains 32 to 41, and port p's MAC clock
-# takes ingress slice p's flops on chain 42 + p
+# Sort the scan flops by clock
 set clocks [list core_clk]
 for {set p 0} {$p < 8} {incr p} {
   lappend clocks mac${p}_clk
@@ -63,8 +62,7 @@ foreach clock $clocks {
   puts "scan: [llength [dict get $flops_of $clock]] scan flops on $clock"
 }
 
-# Only the reset synchronizers' flops, with their asynchronous clear, should stay plain. They have no
-# scan twin and stay off the chains, and test_mode takes each reset straight from its pin.
+# Allow only the reset synchronizers as plain flops, because they have no scan twin
 foreach name $plain {
   if {![string match *u_reset_sync/stage* $name]} {
     error "plain flop $name is neither scanned nor a reset synchronizer stage"
@@ -72,8 +70,7 @@ foreach name $plain {
 }
 puts "scan: [llength $plain] reset synchronizer flops left off the chains"
 
-# No chain may end on a synchronizer's first stage. The top's only synchronizers are the reset
-# synchronizers, which are on no chain, so stop if a first stage ever turns up among the scan flops.
+# Stop on a synchronizer's first stage among the scan flops
 set first_stages {}
 dict for {clock flops} $flops_of {
   lappend first_stages {*}[lsearch -all -inline -glob [lmap flop $flops {lindex $flop 2}] *_sync/stage1*]
@@ -82,7 +79,7 @@ if {[llength $first_stages]} {
   error "synchronizer first stages among the scan flops: [lrange $first_stages 0 4]"
 }
 
-# Check that each partition's scan pins reach the top's ports through buffers alone
+# Check the partition scan links
 proc reaches {net target} {
   for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {
     foreach bterm [$net getBTerms] {
@@ -121,7 +118,7 @@ for {set partition 0} {$partition < 8} {incr partition} {
 }
 puts "scan: the partitions' 32 chains reach the top's ports"
 
-# Remove the tie cell that synthesis shares among the top's scan outputs, and give each output a net of its own
+# Remove the shared tie on the scan outputs
 set top_chains {}
 for {set chain 32} {$chain < 50} {incr chain} {
   lappend top_chains $chain
@@ -148,8 +145,7 @@ foreach port $top_chains {
 }
 puts "scan: [dict size $ties] tie cells removed from the top's scan outputs"
 
-# Split the core flops into ten chains by x, each with a tenth of them, and give each ingress slice a
-# chain of its own. Eight core chains held 1,252 flops each once the allocator's loop was cut.
+# Split the core flops into ten chains by x, because eight held 1,252 flops each after the loop cut
 set flops [lsort -integer -index 0 [dict get $flops_of core_clk]]
 set groups {}
 set chain_clocks {}
@@ -167,8 +163,7 @@ for {set p 0} {$p < 8} {incr p} {
   lappend chain_clocks mac${p}_clk
 }
 
-# Order a chain's flops in bands 5.4 um tall: up the west half and back down the east half,
-# alternating direction in each band, so that the chain starts and ends at the south, near its pins
+# Order a chain's flops in bands, up the west half and down the east
 proc serpentine {flops band} {
   set xs [lsort -integer [lmap flop $flops {lindex $flop 0}]]
   set middle [lindex $xs [expr {[llength $xs] / 2}]]
@@ -204,7 +199,7 @@ proc serpentine {flops band} {
   return [lmap flop $order {lindex $flop 2}]
 }
 
-# Put a buffer on a scan port, inside the core above the pin
+# Buffer a scan port
 proc port_buffer {name input_net output_net bterm} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -219,22 +214,22 @@ proc port_buffer {name input_net output_net bterm} {
   return $buffer
 }
 
-# Stitch each chain from scan_in[k] to scan_out[k], QN to the next SI. The kit's scan flop has
-# only QN, so every link inverts.
+# Stitch each chain, QN to the next SI
+# Note that every link inverts, because the kit's scan flop has only QN.
 set band [expr {round(5.4 * $units_per_micron)}]
 set manifest [open $build/scan_chains.txt w]
 puts $manifest "# chain input output clock flops"
 foreach port $top_chains group $groups clock $chain_clocks {
   set chain_flops [serpentine $group $band]
 
-  # A chain on one clock needs no lockup latch
+  # Check for one clock, so that no lockup latch is needed
   foreach name $chain_flops {
     if {[dict get $flop_clock $name] ne $clock} {
       error "chain $port mixes $clock with [dict get $flop_clock $name] at $name"
     }
   }
 
-  # Drive the first SI from the input port through a buffer
+  # Drive the first SI from the input port
   set in_bterm [$block findBTerm "scan_in\[$port\]"]
   set head [odb::dbNet_create $block "scan_in_${port}_buffered"]
   port_buffer "scan_in_buffer_$port" [$in_bterm getNet] $head $in_bterm
@@ -262,7 +257,7 @@ foreach port $top_chains group $groups clock $chain_clocks {
     set previous_inst $inst
   }
 
-  # Drive the output port from the last QN through a buffer
+  # Drive the output port from the last QN
   set out_bterm [$block findBTerm "scan_out\[$port\]"]
   port_buffer "scan_out_buffer_$port" $previous [$out_bterm getNet] $out_bterm
 
@@ -275,7 +270,7 @@ foreach port $top_chains group $groups clock $chain_clocks {
 }
 close $manifest
 
-# Every scan flop must now be driven from a chain, not from its own QN
+# Check that every scan flop is on a chain
 set looped 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -288,15 +283,14 @@ if {$looped} {
   error "$looped scan flops are on no chain"
 }
 
-# Repeat the long links, such as those between the spine and the scan pins, which leave the flops'
-# outputs over the slew limit. Bar the same cells as placement does.
+# Repeat the long links, which leave the flops over the slew limit
 puts "scan: repairing slew and capacitance on the chains"
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 set_dont_use {SDF*_ASAP7_75t_L DFF*_ASAP7_75t_L ICG*_ASAP7_75t_L TIE*_ASAP7_75t_L}
 estimate_parasitics -placement
 repair_design -slew_margin 10
 
-# Legalize the new buffers and check the placement
+# Legalize the buffers
 puts "scan: legalizing the new buffers"
 connect_supplies
 detailed_placement

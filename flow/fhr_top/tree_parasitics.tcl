@@ -5,7 +5,7 @@ source $::env(FLOW_ROOT)/flow/fhr_top/corners.tcl
 set build $::env(TOP_BUILD)
 open_top_corners $build/6_cts.odb 1
 
-# Write the netlist without physical cells, as the finish stage does
+# Write the netlist
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -16,8 +16,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $build/6_cts.v
 
-# Write placement's wire estimate, with the tree stage's clock wires on M5. One set of RC values
-# serves both corners.
+# Write placement's wire estimate, one RC set for both corners
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement -spef_file $build/6_cts.spef
 puts "tree_parasitics: wrote $build/6_cts.v and the wire estimate"

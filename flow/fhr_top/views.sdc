@@ -5,8 +5,8 @@ for {set p 0} {$p < 8} {incr p} {
   create_clock -name mac${p}_clk -period 2560 [get_ports mac${p}_clk]
 }
 
-# Write the views for functional operation. Test mode only bypasses the reset synchronizers, and
-# the chip holds the resets released whenever test mode is on.
+# Write the views for functional mode. Test mode only bypasses the reset synchronizers, which the
+# chip holds released in test.
 set_case_analysis 0 [get_ports test_mode]
 
 # Time each reset against its own clock, so that the model carries its synchronizer's recovery check

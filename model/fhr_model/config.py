@@ -47,7 +47,7 @@ def lock_address(lane, carrier):
 
 
 class AnyOf(frozenset):
-    """A reply or counter whose value the specification leaves to timing."""
+    """A reply or counter whose value depends on timing."""
 
     def __repr__(self):
         return "AnyOf(" + ", ".join(f"0x{v:x}" for v in sorted(self)) + ")"
