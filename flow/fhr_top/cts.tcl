@@ -7,15 +7,43 @@ open_top_corners $build/5_scan.odb
 estimate_parasitics -placement
 report_corners "Placed, ideal clocks"
 
+proc is_register {master} {
+  return [expr {[string match SDF* $master] || [string match DFF* $master]}]
+}
+
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+
+# Registers of the central branch within 150 ps of failing setup with ideal clocks, by the worse of
+# their data input and output. Sign-off's 5% on-chip variation counts against a path on both sides of
+# the point where its two clock paths part. Under the central branch's shared root the allocator's loop
+# parted at about 300 ps of insertion and had some 410 ps of clock path on each side below it, which
+# cost 40 ps at global route in run trial10. On a branch of their own the critical registers part
+# below a root that carries the balancing delay, and a smaller tree.
+set critical_slack 150.0
+set critical [dict create]
+sta::worst_slack_cmd max
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![is_register [[$inst getMaster] getName]] || [regexp {^(u_lane[0-9]+|u_status_port|u_ingress)} $name]} {
+    continue
+  }
+  foreach port {D QN Q} {
+    set pin [sta::find_pin $name/$port]
+    if {$pin in {"" NULL}} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $critical_slack} {
+      dict set critical $name 1
+      break
+    }
+  }
+}
+puts [format "Critical registers: %d within %.0f ps of failing setup with ideal clocks" \
+  [dict size $critical] $critical_slack]
 set trunk_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
 set row_cell [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
 set branch_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 
-proc is_register {master} {
-  return [expr {[string match SDF* $master] || [string match DFF* $master]}]
-}
 
 # Core clock branch of a top register: the lane slices and the status port stand at the east end
 proc core_branch {name} {
@@ -58,11 +86,11 @@ proc centre_of {iterms} {
 }
 
 # Take the partitions' core clock pins and the clock gates off the port's net, and sort the
-# registers into the central and east branches
+# registers into the central, critical and east branches
 set port_net [$block findNet core_clk]
 set partition_pins {}
 set gates {}
-set sinks [dict create central {} east {}]
+set sinks [dict create central {} critical {} east {}]
 foreach iterm [$port_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]
@@ -72,12 +100,17 @@ foreach iterm [$port_net getITerms] {
   } elseif {[string match ICG* $master]} {
     lappend gates $inst
   } else {
-    dict lappend sinks [core_branch [$inst getName]] $iterm
+    set branch [core_branch [$inst getName]]
+    if {$branch eq "central" && [dict exists $critical [$inst getName]]} {
+      set branch critical
+    }
+    dict lappend sinks $branch $iterm
   }
   $iterm disconnect
 }
-puts [format "Core clock sinks: %d central, %d east, %d clock gates, %d partition pins" \
-  [llength [dict get $sinks central]] [llength [dict get $sinks east]] [llength $gates] [llength $partition_pins]]
+puts [format "Core clock sinks: %d central, %d critical, %d east, %d clock gates, %d partition pins" \
+  [llength [dict get $sinks central]] [llength [dict get $sinks critical]] [llength [dict get $sinks east]] \
+  [llength $gates] [llength $partition_pins]]
 
 # Stand each clock gate at the centre of the registers that it drives
 foreach gate $gates {
@@ -97,7 +130,7 @@ foreach gate $gates {
 set port_box [[lindex [$port_net getBTerms] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {[[$block getCoreArea] yMin] + $units}]
-lassign [centre_of [dict get $sinks central]] centre_x
+lassign [centre_of [concat [dict get $sinks central] [dict get $sinks critical]]] centre_x
 lassign [centre_of $partition_pins] pins_x centre_y
 set length [expr {abs($centre_x - $port_x) + abs($centre_y - $port_y)}]
 set stages [expr {max(1, int(ceil($length / (100.0 * $units))))}]
@@ -110,9 +143,16 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
 }
 puts [format "Trunk: %d buffers over %.0f um" [expr {$stages + 1}] [expr {$length / $units}]]
 
-# Root the central and east branches at the trunk's end
-foreach branch {central east} {
-  set net [new_buffer ${branch}_clock $branch_cell $trunk $centre_x $centre_y]
+# Root the central and east branches at the trunk's end, and the critical branch at the centre of its
+# registers
+foreach branch {central critical east} {
+  if {![llength [dict get $sinks $branch]]} continue
+  if {$branch eq "critical"} {
+    lassign [centre_of [dict get $sinks critical]] x y
+  } else {
+    lassign [list $centre_x $centre_y] x y
+  }
+  set net [new_buffer ${branch}_clock $branch_cell $trunk $x $y]
   foreach iterm [dict get $sinks $branch] {
     $iterm connect $net
   }
@@ -144,11 +184,28 @@ dict for {row pins} $rows {
   }
 }
 
-# Split each MAC clock into the ingress slice's registers and the partition's pin, each with a root
-# of its own, so that the later session can delay either side
+# Drive each MAC clock from a buffer at its port, and split it there into the ingress slice's
+# registers and the partition's pin, each with a root of its own, so that the later session can delay
+# either side. The port drove the wires to both in run trial10, and the partition's pin read 784.6 ps
+# of slew at global route on u_port1, whose pin lies 110 um east of its clock port.
 set mac_nets {}
 for {set p 0} {$p < 8} {incr p} {
-  set net [$block findNet mac${p}_clk]
+  set port_net [$block findNet mac${p}_clk]
+  set loads [lmap iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {![llength $loads]} continue
+  set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+  set port_x [expr {max([$port_box xMax], [[$block getCoreArea] xMin] + 2 * $units)}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set net [new_buffer mac${p}_port_clock $branch_cell $port_net $port_x $port_y]
+  foreach iterm $loads {
+    $iterm connect $net
+  }
   set registers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [is_register [[[$iterm getInst] getMaster] getName]]} {
@@ -172,7 +229,7 @@ for {set p 0} {$p < 8} {incr p} {
 # 145 ps of slew at TT on trial8's routed wires, over sign-off's 60 ps, so leaves are smaller.
 set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells BUF*_ASAP7_75t_L]
-clock_tree_synthesis -clk_nets [list central_clock east_clock {*}$mac_nets] -root_buf BUFx12_ASAP7_75t_R \
+clock_tree_synthesis -clk_nets [list central_clock critical_clock east_clock {*}$mac_nets] -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -sink_clustering_enable \
   -sink_clustering_size 16 -sink_clustering_max_diameter 40 -repair_clock_nets
 unset_dont_use [get_lib_cells BUF*_ASAP7_75t_L]
@@ -207,7 +264,7 @@ proc register_leaf_nets {net} {
 }
 
 proc net_above {net} {
-  if {[regexp {^(central|east)_clock$} [$net getName]]} {
+  if {[regexp {^(central|critical|east)_clock$} [$net getName]]} {
     return $net
   }
   foreach iterm [$net getITerms] {
@@ -254,7 +311,8 @@ foreach gate $gates {
 # The deck bars an even multiple of the minimum width (M6.W.3 and M7.W.3 on trial8's trunk).
 create_ndr -name clock_trunk -width {M6 *3 M7 *3} -spacing {M6 *2 M7 *2}
 foreach net [$block getNets] {
-  if {[regexp {^(clock_trunk_[0-9]+|central_clock|east_clock|partition_(row|pair)_.*)$} [$net getName]]} {
+  if {[regexp {^(clock_trunk_[0-9]+|(central|critical|east)_clock|partition_(row|pair)_.*|mac[0-9]_port_clock)$} \
+    [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }

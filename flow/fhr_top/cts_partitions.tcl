@@ -179,6 +179,17 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       }
     }
     if {$above eq $clock || [regexp {^clock_trunk} [$above getName]]} continue
+
+    # Leave a gate where it is when the net above already drives 12 loads. In run trial11 a second
+    # pass hung 24 gates on two such nets, which slowed the 1,000 registers below them by about 80 ps
+    # and set the balance's target there.
+    set loads 0
+    foreach iterm [$above getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= 12} continue
     [$gate findITerm CLK] disconnect
     [$gate findITerm CLK] connect $above
     incr moved
@@ -254,8 +265,9 @@ proc balance_below {net target} {
   return $delayed
 }
 
-# Balance the top's registers at SS against the latest one. A delay buffer adds about 30 to 40 ps,
-# so a branch within 25 ps of the target is left as it is. The target follows the latest register
+# Balance the top's registers at SS against the 98th percentile of their arrivals, so that a few late
+# leaves don't delay every other branch. A delay buffer adds about 30 to 40 ps,
+# so a branch within 25 ps of the target is left as it is. The target follows the percentile
 # down but never up. A delay buffer in front of a large sub-tree unloads the net above it, which
 # took the latest register from 683.5 to 666.2 ps in run trial8, while a branch that overshoots
 # would raise the target pass after pass.
@@ -268,18 +280,18 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       dict set ::register_times $pin [pin_arrival [sta::find_pin $pin] slow]
     }
   }
-  set times [dict values $::register_times]
-  set latest [tcl::mathfunc::max {*}$times]
+  set times [lsort -real [dict values $::register_times]]
+  set latest [lindex $times [expr {int([llength $times] * 0.98)}]]
   if {$target eq "" || $latest < $target} {
     set target $latest
   }
   set ::latest_memo [dict create]
   set delayed 0
-  foreach branch {central east} {
+  foreach branch {central critical east} {
     incr delayed [balance_below [$block findNet ${branch}_clock] $target]
   }
   puts [format "Balance pass %d: registers from %.1f to %.1f ps at SS, target %.1f ps, %d delay buffers" $pass \
-    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target $delayed]
+    [lindex $times 0] [lindex $times end] $target $delayed]
   if {!$delayed} break
   estimate_parasitics -placement
 }
@@ -414,8 +426,8 @@ for {set pass 1} {$pass <= 12} {incr pass} {
     puts [format "  %s registers %+.1f ps from the top's mean at SS" $name $offset]
   }
   if {[tcl::mathfunc::min {*}[dict values $offsets]] > 30.0} {
-    foreach branch {central east} {
-      set pin [[$block findInst ${branch}_clock] findITerm A]
+    foreach branch {central critical east} {
+      set pin [[$block findInst ${branch}_clock_buffer] findITerm A]
       delay_loads [[$pin getNet] getName] [list [$pin getName]] register_delay
     }
     set changed 1

@@ -82,6 +82,15 @@ global_route -start_incremental
 detailed_placement -max_displacement {150 60}
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 
+# Repair once more on the global route's own wires. Where the west and east gaps beside the partitions
+# run full, the route detours over a partition, which placement's estimate doesn't see: on trial10's
+# database this took the pins over the limits from 100 to 7 in 7 minutes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -verbose
+detailed_placement -max_displacement {150 60}
+global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
+
 # Judge the partitions' inputs by the cells' own slew limit as well. Their views give the pins no
 # limit, and in run pass3 168 of them read over 320 ps on extracted wires (up to 1,000 ps on the
 # decoder's data into u_port4). Placement repairs them. With the limit set ahead of repair here, where
