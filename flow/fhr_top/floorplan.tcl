@@ -41,7 +41,7 @@ puts "floorplan: partition $port_width x $port_height um"
 # Put the partitions' outer sides on the core edges, so that no strip of rows is cut off from the grid.
 set channel 10.0
 set spine 120.0
-set side 6.0
+set side 8.0
 set outer_gap 2.16
 set die_width [expr {4 * $port_width + 3 * $channel + 2 * $side}]
 
