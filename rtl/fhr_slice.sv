@@ -19,6 +19,8 @@ module fhr_slice #(
   logic             in_transfer;
   logic             output_load;
   logic             skid_next;
+  logic [WIDTH-1:0] next_data;
+  logic [WIDTH-1:0] idle_data;
 
   // The ready is a register, so a beat may arrive only while the skid entry is free
   assign in_transfer = in_valid && in_ready;
@@ -38,18 +40,21 @@ module fhr_slice #(
     end
   end
 
-  // Park an accepted beat that the output register can't take
+  // Park every accepted beat. The skid entry is free whenever a beat is accepted, and it is read
+  // only once the output register has held, so its write needs no ready.
   always_ff @(posedge clk) begin
-    if (in_transfer && !output_load) begin
+    if (in_transfer) begin
       skid_data <= in_data;
     end
   end
 
-  // Refill the output register, skid entry first
+  // Refill the output register, skid entry first, with the raw ready as the last select. The lane
+  // ready arrives 450 ps into the period and must reach all of the register's bits.
+  assign next_data = skid_valid ? skid_data : in_transfer ? in_data : out_data;
+  assign idle_data = out_valid ? out_data : next_data;
+
   always_ff @(posedge clk) begin
-    if (output_load) begin
-      out_data <= skid_valid ? skid_data : in_transfer ? in_data : out_data;
-    end
+    out_data <= out_ready ? next_data : idle_data;
   end
 
 endmodule
