@@ -27,8 +27,11 @@ Outline
      - Outline
      - Run
    * - ``fhr_top``
+     - 419.248 x 401.220 um (1.04 : 1)
+     - ``trial13``, with the partitions of run ``pass4``
+   * - ``fhr_top``
      - 415.248 x 401.220 um (1.03 : 1)
-     - ``trial8``, with the partitions of run ``pass4``
+     - ``trial8`` to ``trial12``
    * - ``fhr_top``, routed
      - 415.248 x 401.760 um (1.03 : 1)
      - ``pass3``
@@ -40,12 +43,14 @@ Outline
      - ``pass3``
 
 The width of the top is four partitions, three channels of 10 um and a strip
-of 6 um for the port buffers at the west and east edges. Its height is two
+of 8 um for the port buffers at the west and east edges (6 um up to run
+``trial12``). Its height is two
 partitions and a spine of about 120 um, snapped to the 2.16 um grid, with a
 margin of 2.16 um at the north and south edges. A partition of another height
 therefore changes the height of the top.
 
-The partitions are placed as follows in run ``trial8``. The north row is
+The partitions are placed as follows in run ``trial13`` (x = 6.000, 109.344,
+212.640 and 315.936 um up to run ``trial12``). The north row is
 upright and the south row is mirrored, so that the spine side of every
 partition faces the spine, which spans y = 139.896 to 261.360 um.
 
@@ -57,10 +62,10 @@ partition faces the spine, which spans y = 139.896 to 261.360 um.
      - Lower-left corners (um)
    * - ``u_port0`` to ``u_port3``
      - R0
-     - x = 6.000, 109.344, 212.640 and 315.936, y = 261.360
+     - x = 8.016, 111.312, 214.656 and 317.952, y = 261.360
    * - ``u_port4`` to ``u_port7``
      - MX
-     - x = 6.000, 109.344, 212.640 and 315.936, y = 2.196
+     - x = 8.016, 111.312, 214.656 and 317.952, y = 2.196
 
 Inside its outline the top routes signals on M1 to M7. Over a partition it
 has only M6 and M7, because the abstract of the partition covers M1 to M5.

@@ -868,7 +868,7 @@ Floorplan
    * - Status port
      - Moved beside its pins at the east end of the spine after global placement, in a box 22 x 30 um centred on the die's mid-height
    * - Die
-     - 415.248 x 401.220 um (1.03 : 1), from run ``trial8`` on
+     - 419.248 x 401.220 um (1.04 : 1, 168,210 um2), from run ``trial13`` on
    * - Keep-out
      - 40 x 60 um, centred at one third of the die width and half its height, blocking cells and M1 to M7
    * - Layers
@@ -887,8 +887,11 @@ Die
 ~~~
 
 Four partitions and three channels take 4 x 93.312 + 3 x 10 = 403.248 um of
-width, and a strip of 6 um on each side for the port buffers makes
-415.248 um. In height, the north row's lower edge is put on the first
+width, and a strip of 8 um on each side makes 419.248 um. The strips hold the
+port buffers, and each carries the pins of four ports or lanes past the edge
+pins of its outer partitions. At 6 um (415.248 um, up to run ``trial12``)
+the global route detoured over the partitions there, and up to 78 pins read
+over the slew limit; at 8 um (run ``trial13``) 3 did. In height, the north row's lower edge is put on the first
 multiple of 2.16 um (where the rows and the M4 and M5 tracks meet) that
 leaves at least 120 um of spine above the south row, and the core ends on
 the first whole row above the north row. The partitions' outer sides stand
@@ -901,7 +904,11 @@ on the core's edges, 2.16 um inside the die.
      - Spine
      - Core height
      - Die
-   * - 137.700 um (run ``pass4``, the die of run ``trial8`` on)
+   * - 137.700 um (run ``pass4``, the die of run ``trial13`` on)
+     - 121.50 um
+     - 2 x 137.700 + 121.50 = 396.90 um
+     - 419.248 x 401.220 um, 1.04 : 1
+   * - 137.700 um (runs ``trial8`` to ``trial12``, 6 um strips)
      - 121.50 um
      - 2 x 137.700 + 121.50 = 396.90 um
      - 415.248 x 401.220 um, 1.03 : 1

@@ -187,7 +187,8 @@ dict for {row pins} $rows {
 # Drive each MAC clock from a buffer at its port, and split it there into the ingress slice's
 # registers and the partition's pin, each with a root of its own, so that the later session can delay
 # either side. The port drove the wires to both in run trial10, and the partition's pin read 784.6 ps
-# of slew at global route on u_port1, whose pin lies 110 um east of its clock port.
+# of slew at global route on u_port1, whose pin lies 110 um east of its clock port. A BUFx12 there
+# still left 340.3 ps (trial13).
 set mac_nets {}
 for {set p 0} {$p < 8} {incr p} {
   set port_net [$block findNet mac${p}_clk]
@@ -202,7 +203,7 @@ for {set p 0} {$p < 8} {incr p} {
   foreach iterm $loads {
     $iterm disconnect
   }
-  set net [new_buffer mac${p}_port_clock $branch_cell $port_net $port_x $port_y]
+  set net [new_buffer mac${p}_port_clock $row_cell $port_net $port_x $port_y]
   foreach iterm $loads {
     $iterm connect $net
   }

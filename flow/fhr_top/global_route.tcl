@@ -84,10 +84,13 @@ global_route -end_incremental -congestion_report_file $build/global_route_conges
 
 # Repair once more on the global route's own wires. Where the west and east gaps beside the partitions
 # run full, the route detours over a partition, which placement's estimate doesn't see: on trial10's
-# database this took the pins over the limits from 100 to 7 in 7 minutes.
+# database this took the pins over the limits from 100 to 7 in 7 minutes. The case analysis on the
+# test pins is lifted meanwhile, because the resizer skips constant nets and shift mode times them.
 estimate_parasitics -global_routing
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement -max_displacement {150 60}
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 
