@@ -17,7 +17,10 @@ levels. Every run in the testbench list of sign-off, these included, also
 passed on RTL and on the routed netlists in the sign-off of run ``pass3`` at
 both levels. Items R17 to R21 came from the review of the revision after the
 first full pass, and each row names its covering run. The boundary slices of
-that revision supersede the reasoning of R10, as its row says.
+that revision supersede the reasoning of R10, as its row says. Items R22 to
+R24 were found in the top's trial runs after ``trial10``. They change the
+floorplan, the boundary slice and the clock tree, and each row names the
+run that showed it and the run that covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -324,10 +327,12 @@ that revision supersede the reasoning of R10, as its row says.
      - Skew targets hold at SS and FF, paths into partition registers are
        repaired with 20 ps of hold margin at FF, and flat timing is read on
        the tree stage's database as well as the routed one.
-     - Open. In run ``trial8`` the tree stage repaired the paths into the
-       partitions to +24.9 ps at FF, judged through the partition's view.
-       Flat timing has not been run on the tree stage's database or on a
-       routed top with the slices.
+     - Open. Flat timing of the routed top of run ``trial8r`` missed hold
+       by 16.7 ps at FF into ``u_port5`` where sign-off through the view
+       read -8.1 ps. Global route now repairs the partitions' inputs with
+       36 ps of margin. On the tree stage of run ``trial13`` flat timing
+       read +8.2 ps across the boundary at FF, and -3.8 ps inside
+       ``u_port1``, which the partition alone meets by 0.4 ps.
    * - R21
      - The top's ``cells`` limit goes from 32,000 to 90,000.
      - moderate
@@ -338,3 +343,35 @@ that revision supersede the reasoning of R10, as its row says.
        plan's 45,000.
      - In run ``trial8`` the top has 53,474 cells at synthesis, of which
        the slices take 12,000 and the allocator 21,450.
+   * - R22
+     - The 6 um strips between the outer partitions and the die's west and
+       east edges carry the pins of four ports or lanes past the
+       partitions' own edge pins. Global route detoured over ``u_port0``:
+       an ingress bit read 951.7 ps of slew and 78 pins were over the limit
+       (run ``trial10``).
+     - moderate
+     - The strips are 8 um, and the die 419.248 um wide (168,210 um2,
+       within the outline's 168,500 um2).
+     - Run ``trial13``: 3 pins over the limits at global route, none in
+       ``trial14`` and ``trial15``.
+   * - R23
+     - The lane ready reaches the enable of all 154 registers of its slice
+       through an OR, 450 ps into the period. It read -178.0 ps at global
+       route in run ``trial12``.
+     - moderate
+     - The skid entry is written on every accepted beat, and the ready is
+       the output register's last select.
+     - Bench and mutants at both levels; run ``trial14``, where the lanes'
+       worst path no longer starts at the ready (-27.7 ps).
+   * - R24
+     - Sign-off's 5% derate counts on the clock paths below the point where
+       launch and capture part. The allocator's loop parted at 308 ps with
+       about 410 ps below it on each side, which cost 40.4 ps of its
+       -70.0 ps at global route (run ``trial10``).
+     - moderate
+     - Registers within 150 ps of failing setup with ideal clocks get a
+       branch of their own, whose balancing delay sits above its root, and
+       the balance aims at the 98th percentile of the arrivals.
+     - Open. The loop read -32.0 ps after the tree in run ``trial11``
+       against -51.4 ps in ``trial10``, and -58.2 ps at global route in
+       ``trial15``.

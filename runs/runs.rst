@@ -190,6 +190,86 @@ only, every slack that includes an SRAM path is an estimate.
      - 0
      - not routed
      - 236 hold buffers in global route's first hold repair
+   * - ``trial11``, 4 threads, partition views of ``pass4``
+     - ``1b68d47`` with part of ``8153425``
+     - ``fhr_top``
+     - global route, judged: setup and 31 pins over the limits
+     - -68.8 after the tree; -57.9 at the end of global route
+     - -12,898 at the end of global route
+     - +6.8 at FF at global route
+     - 0
+     - not routed
+     - critical branch, 829 registers
+   * - ``trial12``, 4 threads, partition views of ``pass4``
+     - ``1b68d47`` with ``8153425``
+     - ``fhr_top``
+     - global route, judged: setup and 36 pins over the limits
+     - -55.5 after the tree; -178.0 at the end of global route
+     - -28,819 at the end of global route
+     - +12.1 at FF at global route
+     - 0
+     - not routed
+     - lane ready detour at the east gap
+   * - ``trial13``, 4 threads, partition views of ``pass4``
+     - ``c1c6754`` with ``8153425`` and ``f022d63``
+     - ``fhr_top``
+     - global route, judged: setup and 3 pins over the limits
+     - -70.4 after the tree; -54.6 at the end of global route
+     - -7,492 at the end of global route
+     - +10.5 at FF at global route
+     - 0
+     - not routed
+     - die 419.248 x 401.220 um
+   * - ``trial14``, 4 threads, partition views of ``pass4``
+     - ``45da944``
+     - ``fhr_top``
+     - global route, judged: setup
+     - -57.6 after the tree; -57.2 at the end of global route
+     - -8,383 at the end of global route
+     - +12.0 at FF at global route
+     - 0
+     - not routed
+     - 1,268 mm of wire, 0 pins over the limits
+   * - ``trial15``, 4 threads, partition views of ``pass4``
+     - ``45da944`` with the changes of ``1ef2441``
+     - ``fhr_top``
+     - global route, judged: setup
+     - -57.6 after the tree; -58.2 at the end of global route
+     - -8,381 at the end of global route
+     - +12.0 at FF at global route
+     - 0
+     - not routed
+     - 0 pins over the limits
+   * - ``trial11r``, 8 threads, partition views of ``pass4``
+     - ``trial11``'s global route, routed in its clone
+     - ``fhr_top``
+     - routed (detailed route 8,871 s, 27.8 GB); the database was lost with the machine before sign-off
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - ``pass5``, 10 threads
+     - ``1ef2441``
+     - ``fhr_port``
+     - routed, extracted, signed off: SIGNOFF PASS
+     - +12.4 in sign-off (+9.9 in the flow's final report)
+     - 0
+     - +0.4 at FF in sign-off
+     - 0
+     - 0 router markers; drc passes
+     - 20,626 synthesized
+   * - ``pass5``, 10 threads
+     - ``1ef2441``
+     - ``fhr_top``
+     - global route, judged: setup; routed on by hand
+     - -57.6 after the tree; -58.2 at the end of global route
+     - -8,381 at the end of global route
+     - +12.0 at FF at global route
+     - 0
+     - not read
+     - 68,188 at global route; 1,265.6 mm of wire
 
 Records
 -------
@@ -233,3 +313,7 @@ Records
      - the grid through sign-off (1.37% and 1.50%), the trunk's width, smaller clock leaves, the tree's net names and the partitions' power in sign-off
    * - `Top with this stop's tree and global-route changes, trial <trial10.rst>`_
      - that the flow's changes after trial8r hold setup and hold at global route, and that the spine's west end now crowds
+   * - `Top tree, gaps and lane slices after trial10, trials <trial11.rst>`_
+     - the critical branch, gate moves onto small nets, the 98th-percentile balance, 8 um edge strips and the lane slice's ready as its last select
+   * - `Full rebuild at 1ef2441 <pass5.rst>`_
+     - that both levels repeat from committed files on a new machine, and the partition signed off on it

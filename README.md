@@ -55,20 +55,27 @@ routed top of `pass3`:
 * Clocks, new: 89 register clock pins over the 60 ps slew limit at TT
   (144.9 ps worst) on leaves of 17 to 25 registers.
 
-Changes since `trial8r`, not yet routed: the trunk at three times the
-minimum width, clock leaves of 16 registers within 40 um with a slew pass
-on their drivers, the tree's buffers named apart from their nets (Yosys and
-the SPEF reader failed on them), slew repair at global route on
-placement's estimate (run `trial9`: 22 pins over the limit at global route
-against 493, in 23 minutes against 60), 36 ps of hold margin into the
-partitions at global route, and the partitions' power in the top's
-sign-off. Together, through global route (run `trial10`), they end at
--70.0 ps of setup with hold met, but with 78 pins over the slew limit at
-the spine's west end, where `trial9` had 22. The allocator's loop sets the core clock's slack at every stage:
-+22.4 ps placed with ideal clocks (`trial9`, target 55 ps), -79.3 ps at the
-end of global route, -115.0 ps routed. A registered look-ahead of each
-head's queue flags, which takes the queue check out of the loop, is under
-way and not yet in the main line.
+Changes since `trial8r`: the trunk at three times the minimum width, clock
+leaves of 16 registers within 40 um with a slew pass on their drivers, the
+tree's buffers named apart from their nets, slew repair at global route on
+placement's estimate and once more on the global route's own wires, 36 ps of
+hold margin into the partitions at global route, the partitions' power in
+the top's sign-off, the loop's critical registers on a clock branch of
+their own, a buffer at each MAC clock port, a balance aimed at the 98th
+percentile of the arrivals, 8 um strips at the west and east edges (die
+419.248 x 401.220 um) and the boundary slice's ready as its last select
+(run record "Top tree, gaps and lane slices after trial10, trials"). With
+the flow of `1ef2441`, run `trial15` ends global route at -58.2 ps of setup
+at SS, hold +12.0 ps at FF and no pin over the electrical limits (`trial10`:
+-70.0 ps and 78 pins). The allocator's loop still sets the core clock's
+slack at every stage. A registered look-ahead of each head's queue flags,
+which takes the queue check out of the loop, was tried and is not in the
+main line.
+
+Run `pass5` rebuilds both levels from a clean clone of `1ef2441` at ten
+threads (run record "Full rebuild at 1ef2441"). Its global route repeats
+`trial15`'s figures exactly, and the top is routed on despite the failed
+judgement so that sign-off can read it.
 
 Figures name their run. Timing is at SS (setup) and FF (hold) with 5%
 derates, and rests in part on the typical-only SRAM views, so it is an
