@@ -33,7 +33,9 @@ partition-alone bench checks the partition's own ready), so the partition
 of run `pass4` (built from `353b7b1`, the same RTL and flow) was signed off
 again at commit `57db816`: SIGNOFF PASS, setup +12.4 ps at SS, hold +0.4 ps
 at FF, mutants 30 of 30 and 20 of 20 (run record "Partition sign-off on the
-new bench"). Its figures are in `runs/signoff.csv`.
+new bench"). Run `pass5` rebuilt it from a clean clone of `1ef2441` on a new
+machine and signed it off again with the same figures, which are in
+`runs/signoff.csv`.
 
 The top is not signed off. Run `trial8r` routed the first top with the
 boundary slices, the allocator's region and loop cut, the new clock tree
@@ -90,18 +92,18 @@ estimate.
 | Partition cells | 23,000 estimated, limit 46,000 | 20,779 synthesized (`pass3`; 20,773 in sign-off's count) | met |
 | Top cells | 16,000 estimated, 45,000 planned, limit 90,000 | 53,474 synthesized (`trial8`), 53,466 in `trial8r`'s sign-off | over the estimate and the plan, within the limit |
 | Partition shape | about 1:1.5 | 1:1.48 (93.3 x 138.2 um, `pass3`) | met |
-| Top shape | near square | 1.03:1 (415.2 x 401.2 um, `trial8r`) | met |
+| Top shape | near square | 1.04:1 (419.2 x 401.2 um, `trial13` to `pass5`) | met |
 | Partition utilization | 54% | 54.0% placed, 57% routed before fill (`pass3`) | met |
-| Partition setup and hold, routed and extracted | met at SS and FF | setup +12.4 ps, hold +0.4 ps in sign-off (`pass4`, at `57db816`); +8.7 and +4.6 ps in `pass3` | met |
+| Partition setup and hold, routed and extracted | met at SS and FF | setup +12.4 ps, hold +0.4 ps in sign-off (`pass5`, at `1ef2441`, and `pass4`); +8.7 and +4.6 ps in `pass3` | met |
 | Partition routing, DRC, LVS | clean | 0 router markers; routing, DRC and LVS checks pass (`pass3`) | met |
 | Partition static IR drop | within 1% per rail | 0.31% VDD (`pass3`, estimate) | met |
 | SLVT instances | none | 0 in both routed netlists (`pass3`, `make vt-share`) | met |
 | RVT share | at least 30% | 87.4% routed partition, 80.7% routed top (`pass3`, `make vt-share`) | met |
-| Top setup, core clock | 1.111 ns at SS | -115.0 ps routed and extracted (`trial8r`, -128.0 ps in `pass3`); +22.4 ps placed, -52.7 ps after the tree, -79.3 ps at the end of global route (`trial9`) | open |
+| Top setup, core clock | 1.111 ns at SS | -58.2 ps at the end of global route (`pass5`, at `1ef2441`, as in `trial15`); -115.0 ps routed and extracted in `trial8r` | open |
 | Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | `trial8r`: hold -8.1 ps at FF (-16.7 ps flat); 0 router violations; LVS, routing and the power grid pass; DRC finds 12 M6.W.3 and 12 M7.W.3 markers on the trunk's wires; static IR drop 1.37% VDD and 1.50% VSS (estimate) | IR met; hold and DRC open |
-| Top electrical and clock slew | no pin over 320 ps, register clocks within 60 ps at TT | 2 pins over 320 ps (338.0 ps worst); 89 register clock pins over 60 ps at TT (144.9 ps worst) (`trial8r`) | open |
+| Top electrical and clock slew | no pin over 320 ps, register clocks within 60 ps at TT | 0 pins over the limits at global route (`pass5`); register clock slew 152.4 ps at SS on placement's wires, 32 pins over 60 ps (`pass5` tree stage); routed: 2 pins over 320 ps and 89 clock pins over 60 ps at TT (`trial8r`) | open |
 | Allocator loop, placed, ideal clocks | at least 55 ps at SS | +22.4 ps (`trial9`) | open |
-| Top clock tree, placement's wires | central region within 15 ps, the top within 50 ps, partitions within 30 ps of the top's mean, insertion under 500 ps, at SS and FF | central 27.8 and 27.4 ps, the top 48.3 and 39.5 ps, partitions -2.9 to +13.7 ps, insertion 764.4 and 440.1 ps at SS and FF (`trial9`, `make clock-spread`) | open (central region, insertion at SS) |
+| Top clock tree, placement's wires | central region within 15 ps, the top within 50 ps, partitions within 30 ps of the top's mean, insertion under 500 ps, at SS and FF | central 48.0 and 41.1 ps, the top 48.0 and 54.5 ps, partitions within 14.7 ps of the mean, insertion 734.0 and 423.9 ps at SS and FF (`trial13`, `make clock-spread`); `trial9`: central 27.8 and 27.4 ps, insertion 764.4 ps at SS | open (central region, the top at FF, insertion at SS) |
 | MAC clocks | partition within 50 ps of its ingress slice | -35.4 to +30.3 ps at SS, -4.7 to +38.4 ps at FF (`trial9`) | met on placement's wires |
 | Boundary slices | within about 150 um of their pins | at most 140.3 um (`trial7`) | met |
 | Channels between partitions | at most 12 um | 10 um | met |
@@ -155,11 +157,11 @@ Known gaps:
 - The partition's global-route stage still chooses the port budgets'
   reference registers before its wires are known; the ECO stage and the
   final report choose them again on the extracted wires.
-- A stage's stamp leaves out the thread count, which the recipes read from
-  the environment as they run. A later make at another `NUM_CORES` keeps
-  the stages that are up to date, although a stage run at that count
-  would not give the same result. `ROUTE_DIRTY` is kept out of the stamps
-  as well.
+- A stage's stamp holds its command with `NUM_CORES` expanded, so a make
+  at another thread count runs every stage again from the floorplan.
+  `ROUTE_DIRTY` is kept out of the stamps. In `pass5` the global-route
+  stamp was written by hand from the kept database, to route on without
+  running global route a second time.
 - The bench's runs take 40 to 46 s in all on a loaded machine, against the
   40 s that sign-off asks, which slows gate-level simulation and mutants.
 
