@@ -47,10 +47,64 @@ figures as ``trial15``, which was built at four threads:
    Global route judged: setup WNS -58.2 ps, hold WNS 12.0 ps, 0 pins over the electrical limits
 
 The global-route stage's stamp was then written by hand from its kept
-database, without running it again, and detailed route started at ten
-threads. Detailed route was still in its guide-tile iterations with one
-router violation when this record was written.
+database, without running it again, and the top was routed at ten threads.
+Detailed route and the final stage took 2 h 59 min together (peak 28.7 GB)
+and ended with 0 router violations. The final stage's report on the
+extracted wires:
 
-Not run in this record: the top's detailed route to its end, its final
-stage, extraction and sign-off, ``make views``, flat timing, the scan
-shift simulations, ``make four-state`` and ``make vt-share``.
+.. code-block:: text
+
+     core_clk slow registers      10016 pins, arrival min 582.9 median 641.3 max 721.1 ps, spread 138.2 ps
+     core_clk fast registers      10016 pins, arrival min 339.6 median 366.9 max 440.6 ps, spread 101.0 ps
+   Routed, extracted
+     slow  setup WNS   -89.5 ps TNS  -14133.1 ps  hold WNS   -19.4 ps TNS     -56.5 ps
+     fast  setup WNS   264.9 ps TNS       0.0 ps  hold WNS   -13.0 ps TNS    -103.7 ps
+
+Setup came out 31.3 ps worse than at global route, where the top had
+gained in earlier trials. The top's registers spread over 138.2 ps at SS
+on the routed wires, against 48.3 ps at placement in the tree stage, so
+the tree's balance does not survive routing. Why it doesn't was not read
+in this run.
+
+``signoff run signoff/fhr_top.toml --only slack,electrical,clocks -j 12``
+on the routed top took 45 minutes:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 1085 s
+           fail slew/func/SS: 1 pins over; worst u_ingress0/u_skid/_0687_/Y 0.3246 ns (at most 0.32)
+   OPEN  slack        26 of 33 items passed, 1086 s
+           fail setup/func/SS: -0.08952 ns (at least 0), g_input[2].u_buffer/head_carrier[12]$_DFFE_PP_/QN to g_input[5].u_buffer/head_carrier[6]$_DFFE_PP_/D; 330 of 24071 endpoints miss
+           fail hold/func/SS: -0.01935 ns (at least 0), u_allocator/lock_held[62]$_SDFF_PN0_/QN to g_input[3].u_buffer/head_carrier[6]$_DFFE_PP_/SI; 10 of 24046 endpoints miss
+           fail hold/func/FF: -0.013047 ns (at least 0), u_cfg_decoder/write_index[0]$_SDFFE_PN0P_/QN to u_cfg_decoder/g_command[2].stored_command[1]$_DFF_P_/SI; 19 of 24046 endpoints miss
+   FAIL  clocks       58 of 59 items passed, 2702 s
+           fail pending/*: nothing fails under the pending row fhr_top:clocks: remove the row
+
+The register clock slew that failed ``trial8r`` (89 pins over 60 ps at TT)
+now passes, so its pending row is removed. The hold misses are on scan
+inputs, which the flow leaves to its hold repair at FF with the test pins
+free, and appear at SS and TT as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``trial8r``
+     - ``pass5``
+   * - setup at SS, routed
+     - -115.0 ps, 499 endpoints
+     - -89.5 ps, 330 endpoints
+   * - hold, routed
+     - -8.1 ps at FF
+     - -19.4 ps at SS, -13.0 ps at FF
+   * - pins over the slew limit
+     - 2 (338.0 ps)
+     - 1 (324.6 ps)
+   * - register clock slew at TT
+     - 89 pins over 60 ps
+     - passes
+
+Not run in this record: the top's full sign-off (function checks, DRC,
+IR drop, LVS and the rest), ``make views``, flat timing, the scan shift
+simulations, ``make four-state`` and ``make vt-share``. No layout picture
+was made of this run.

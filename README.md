@@ -76,8 +76,12 @@ main line.
 
 Run `pass5` rebuilds both levels from a clean clone of `1ef2441` at ten
 threads (run record "Full rebuild at 1ef2441"). Its global route repeats
-`trial15`'s figures exactly, and the top is routed on despite the failed
-judgement so that sign-off can read it.
+`trial15`'s figures exactly. Routed on despite the failed judgement, with
+0 router violations, the top reads setup -89.5 ps at SS on the allocator's
+loop and hold -19.4 ps on scan inputs in sign-off's timing checks, one pin
+over the slew limit (324.6 ps), and register clock slew within its limit.
+Its registers spread over 138.2 ps on the routed wires. The rest of the
+top's sign-off was not run on it.
 
 Figures name their run. Timing is at SS (setup) and FF (hold) with 5%
 derates, and rests in part on the typical-only SRAM views, so it is an
@@ -99,9 +103,9 @@ estimate.
 | Partition static IR drop | within 1% per rail | 0.31% VDD (`pass3`, estimate) | met |
 | SLVT instances | none | 0 in both routed netlists (`pass3`, `make vt-share`) | met |
 | RVT share | at least 30% | 87.4% routed partition, 80.7% routed top (`pass3`, `make vt-share`) | met |
-| Top setup, core clock | 1.111 ns at SS | -58.2 ps at the end of global route (`pass5`, at `1ef2441`, as in `trial15`); -115.0 ps routed and extracted in `trial8r` | open |
+| Top setup, core clock | 1.111 ns at SS | -89.5 ps routed and extracted in sign-off, -58.2 ps at the end of global route (`pass5`, at `1ef2441`); -115.0 ps routed in `trial8r` | open |
 | Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | `trial8r`: hold -8.1 ps at FF (-16.7 ps flat); 0 router violations; LVS, routing and the power grid pass; DRC finds 12 M6.W.3 and 12 M7.W.3 markers on the trunk's wires; static IR drop 1.37% VDD and 1.50% VSS (estimate) | IR met; hold and DRC open |
-| Top electrical and clock slew | no pin over 320 ps, register clocks within 60 ps at TT | 0 pins over the limits at global route (`pass5`); register clock slew 152.4 ps at SS on placement's wires, 32 pins over 60 ps (`pass5` tree stage); routed: 2 pins over 320 ps and 89 clock pins over 60 ps at TT (`trial8r`) | open |
+| Top electrical and clock slew | no pin over 320 ps, register clocks within 60 ps at TT | routed: 1 pin over 320 ps (324.6 ps), register clock slew passes (`pass5` sign-off); 32 pins over 60 ps at SS on placement's wires at the tree stage (`pass5`) | electrical open, clock slew met |
 | Allocator loop, placed, ideal clocks | at least 55 ps at SS | +22.4 ps (`trial9`) | open |
 | Top clock tree, placement's wires | central region within 15 ps, the top within 50 ps, partitions within 30 ps of the top's mean, insertion under 500 ps, at SS and FF | central 48.0 and 41.1 ps, the top 48.0 and 54.5 ps, partitions within 14.7 ps of the mean, insertion 734.0 and 423.9 ps at SS and FF (`trial13`, `make clock-spread`); `trial9`: central 27.8 and 27.4 ps, insertion 764.4 ps at SS | open (central region, the top at FF, insertion at SS) |
 | MAC clocks | partition within 50 ps of its ingress slice | -35.4 to +30.3 ps at SS, -4.7 to +38.4 ps at FF (`trial9`) | met on placement's wires |
