@@ -270,6 +270,16 @@ only, every slack that includes an SRAM path is an estimate.
      - 0
      - not read
      - 68,188 at global route; 1,265.6 mm of wire
+   * - ``trial16``, 10 threads, partition views of ``pass6``
+     - ``65ced6d`` with the allocator change in ``trial16/allocator_registered_check.patch``
+     - ``fhr_top``
+     - scan stitched; not kept
+     - -16.7 with ideal clocks after the scan stage (``u_allocator/head_ready[2]``)
+     - -64.8
+     - not timed
+     - not routed
+     - not routed
+     - 64,936 synthesized (allocator 31,937)
 
 Records
 -------
@@ -317,3 +327,5 @@ Records
      - the critical branch, gate moves onto small nets, the 98th-percentile balance, 8 um edge strips and the lane slice's ready as its last select
    * - `Full rebuild at 1ef2441 <pass5.rst>`_
      - that both levels repeat from committed files on a new machine, and the partition signed off on it
+   * - `Allocator with a registered head check, trial <trial16.rst>`_
+     - that registering the credit check ahead of the round robin leaves the loop as long, because the first beats' hold-back is as deep
