@@ -1337,9 +1337,18 @@ north to the spine's centre line. From its end three branches start:
      - Sinks
      - Built by
    * - Central
-     - input buffers, allocator, hold registers, crossbar, latency monitor,
-       configuration decoder and the remaining top registers
+     - input buffers, allocator, hold registers, crossbar, latency monitor
+       and the remaining top registers east of the keep-out
      - the tree builder, from a BUFx12 root at the trunk's end
+   * - Critical
+     - the central registers within 150 ps of failing setup with ideal
+       clocks, so that their balancing delay sits above their own root
+     - the tree builder, from a BUFx12 root at their centre
+   * - West
+     - registers west of the keep-out's east edge (the configuration
+       decoder's)
+     - the tree builder, from a BUFx12 root at their centre, fed from the
+       last trunk buffer south of the keep-out
    * - East
      - lane slices ``u_lane*`` and the status port
      - the tree builder, from its own BUFx12 root at the trunk's end
@@ -1354,7 +1363,15 @@ M6 and M7. Twice the width is an even multiple of the minimum, which the DRC
 deck bars (rules M6.W.3 and M7.W.3, 12 markers each on the trunk of run
 ``trial8r``). The tree builder's own nets keep its default rule.
 
-The tree builder makes the central and east branches and the ingress slices'
+No branch spans the keep-out. With the decoder's registers on the central
+branch, the tree builder's branch points between them and the region fell
+in the keep-out, and its buffers stood at the keep-out's west edge with
+loads 50 to 80 um east of it; those sub-trees read about 100 ps later on the
+global route's wires than on placement's estimate, which sees no detour
+(run ``pass6``). The west branch's root net passes south of the keep-out
+for the same reason.
+
+The tree builder makes the four branches and the ingress slices'
 trees from RVT buffers (BUFx4, BUFx8 and BUFx12), with the clock wires
 estimated on M5, and clusters the registers into leaves of at most 16 within
 40 um. Leaves of 24 registers within 60 um reached 65 to 145 ps of clock slew

@@ -45,10 +45,28 @@ set row_cell [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
 set branch_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 
 
+# The keep-out's east edge. A register west of it (the configuration decoder's) gets a branch of its
+# own: on one central branch, tree buffers that served both sides stood at the keep-out's west edge
+# with loads 50 to 80 um east of it, and two such sub-trees read about 100 ps later on the global
+# route's wires than on placement's estimate (run pass6), which sees no detour.
+set keepouts [lmap blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set blockage
+}]
+if {[llength $keepouts] != 1} {
+  error "cts: expected the keep-out as the one hard blockage, found [llength $keepouts]"
+}
+set keepout_east [[[lindex $keepouts 0] getBBox] xMax]
+set keepout_south [[[lindex $keepouts 0] getBBox] yMin]
+
 # Core clock branch of a top register: the lane slices and the status port stand at the east end
 proc core_branch {name} {
   if {[regexp {^(u_lane[0-9]+|u_status_port)/} $name]} {
     return east
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL" && [lindex [$inst getLocation] 0] < $::keepout_east} {
+    return west
   }
   return central
 }
@@ -90,7 +108,7 @@ proc centre_of {iterms} {
 set port_net [$block findNet core_clk]
 set partition_pins {}
 set gates {}
-set sinks [dict create central {} critical {} east {}]
+set sinks [dict create central {} critical {} east {} west {}]
 foreach iterm [$port_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]
@@ -108,9 +126,9 @@ foreach iterm [$port_net getITerms] {
   }
   $iterm disconnect
 }
-puts [format "Core clock sinks: %d central, %d critical, %d east, %d clock gates, %d partition pins" \
+puts [format "Core clock sinks: %d central, %d critical, %d east, %d west, %d clock gates, %d partition pins" \
   [llength [dict get $sinks central]] [llength [dict get $sinks critical]] [llength [dict get $sinks east]] \
-  [llength $gates] [llength $partition_pins]]
+  [llength [dict get $sinks west]] [llength $gates] [llength $partition_pins]]
 
 # Stand each clock gate at the centre of the registers that it drives
 foreach gate $gates {
@@ -135,24 +153,39 @@ lassign [centre_of $partition_pins] pins_x centre_y
 set length [expr {abs($centre_x - $port_x) + abs($centre_y - $port_y)}]
 set stages [expr {max(1, int(ceil($length / (100.0 * $units))))}]
 set trunk $port_net
+set south_trunk ""
 for {set stage 0} {$stage <= $stages} {incr stage} {
   set fraction [expr {double($stage) / $stages}]
   set x [expr {$port_x + $fraction * ($centre_x - $port_x)}]
   set y [expr {$port_y + $fraction * ($centre_y - $port_y)}]
   set trunk [new_buffer clock_trunk_$stage $trunk_cell $trunk $x $y]
+  if {$y < $keepout_south} {
+    set south_trunk $trunk
+    set south_xy [list $x $y]
+  }
 }
 puts [format "Trunk: %d buffers over %.0f um" [expr {$stages + 1}] [expr {$length / $units}]]
 
-# Root the central and east branches at the trunk's end, and the critical branch at the centre of its
-# registers
-foreach branch {central critical east} {
+# Root the central and east branches at the trunk's end, and the critical and west branches at the
+# centre of their registers. The west branch leaves the trunk at its last buffer south of the keep-out,
+# so that its root's wire passes beside the keep-out and not round it: from the trunk's end it read
+# about 40 ps later on the global route's wires than the other branches, which placement's estimate
+# doesn't show (run trial17). A tap buffer beside that trunk buffer drives the long wire, which on the
+# trunk's own net slowed every other branch by about 35 ps. The balance delays the west branch to the
+# others.
+if {$south_trunk ne "" && [llength [dict get $sinks west]]} {
+  lassign $south_xy x y
+  set south_trunk [new_buffer west_tap $branch_cell $south_trunk [expr {$x - 3 * $units}] $y]
+}
+foreach branch {central critical east west} {
   if {![llength [dict get $sinks $branch]]} continue
-  if {$branch eq "critical"} {
-    lassign [centre_of [dict get $sinks critical]] x y
+  if {$branch in {critical west}} {
+    lassign [centre_of [dict get $sinks $branch]] x y
   } else {
     lassign [list $centre_x $centre_y] x y
   }
-  set net [new_buffer ${branch}_clock $branch_cell $trunk $x $y]
+  set branch_source [expr {$branch eq "west" && $south_trunk ne "" ? $south_trunk : $trunk}]
+  set net [new_buffer ${branch}_clock $branch_cell $branch_source $x $y]
   foreach iterm [dict get $sinks $branch] {
     $iterm connect $net
   }
@@ -230,7 +263,11 @@ for {set p 0} {$p < 8} {incr p} {
 # 145 ps of slew at TT on trial8's routed wires, over sign-off's 60 ps, so leaves are smaller.
 set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells BUF*_ASAP7_75t_L]
-clock_tree_synthesis -clk_nets [list central_clock critical_clock east_clock {*}$mac_nets] -root_buf BUFx12_ASAP7_75t_R \
+set branch_nets [lmap branch {central critical east west} {
+  if {[$block findNet ${branch}_clock] eq "NULL"} continue
+  set branch ${branch}_clock
+}]
+clock_tree_synthesis -clk_nets [list {*}$branch_nets {*}$mac_nets] -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -sink_clustering_enable \
   -sink_clustering_size 16 -sink_clustering_max_diameter 40 -repair_clock_nets
 unset_dont_use [get_lib_cells BUF*_ASAP7_75t_L]
@@ -265,7 +302,7 @@ proc register_leaf_nets {net} {
 }
 
 proc net_above {net} {
-  if {[regexp {^(central|critical|east)_clock$} [$net getName]]} {
+  if {[regexp {^(central|critical|east|west)_clock$} [$net getName]]} {
     return $net
   }
   foreach iterm [$net getITerms] {
@@ -279,8 +316,9 @@ proc net_above {net} {
 # Hang each clock gate two levels above the nearest leaf of its registers' branch, so that the gate
 # and its own small tree take the place of the two buffer levels that the ungated registers pass
 set leaves [dict create]
-foreach branch {central east} {
-  dict set leaves $branch [register_leaf_nets [$block findNet ${branch}_clock]]
+foreach branch {central east west} {
+  set net [$block findNet ${branch}_clock]
+  dict set leaves $branch [expr {$net eq "NULL" ? {} : [register_leaf_nets $net]}]
 }
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
@@ -290,6 +328,9 @@ foreach gate $gates {
       set branch [core_branch [[$iterm getInst] getName]]
       break
     }
+  }
+  if {![llength [dict get $leaves $branch]]} {
+    set branch central
   }
   lassign [[$gate findITerm CLK] getAvgXY] found x y
   set best ""
@@ -312,7 +353,7 @@ foreach gate $gates {
 # The deck bars an even multiple of the minimum width (M6.W.3 and M7.W.3 on trial8's trunk).
 create_ndr -name clock_trunk -width {M6 *3 M7 *3} -spacing {M6 *2 M7 *2}
 foreach net [$block getNets] {
-  if {[regexp {^(clock_trunk_[0-9]+|(central|critical|east)_clock|partition_(row|pair)_.*|mac[0-9]_port_clock)$} \
+  if {[regexp {^(clock_trunk_[0-9]+|west_tap|(central|critical|east|west)_clock|partition_(row|pair)_.*|mac[0-9]_port_clock)$} \
     [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }

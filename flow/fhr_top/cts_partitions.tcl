@@ -287,8 +287,11 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   }
   set ::latest_memo [dict create]
   set delayed 0
-  foreach branch {central critical east} {
-    incr delayed [balance_below [$block findNet ${branch}_clock] $target]
+  foreach branch {central critical east west} {
+    set net [$block findNet ${branch}_clock]
+    if {$net ne "NULL"} {
+      incr delayed [balance_below $net $target]
+    }
   }
   puts [format "Balance pass %d: registers from %.1f to %.1f ps at SS, target %.1f ps, %d delay buffers" $pass \
     [lindex $times 0] [lindex $times end] $target $delayed]
@@ -426,7 +429,8 @@ for {set pass 1} {$pass <= 12} {incr pass} {
     puts [format "  %s registers %+.1f ps from the top's mean at SS" $name $offset]
   }
   if {[tcl::mathfunc::min {*}[dict values $offsets]] > 30.0} {
-    foreach branch {central critical east} {
+    foreach branch {central critical east west} {
+      if {[$block findInst ${branch}_clock_buffer] eq "NULL"} continue
       set pin [[$block findInst ${branch}_clock_buffer] findITerm A]
       delay_loads [[$pin getNet] getName] [list [$pin getName]] register_delay
     }
