@@ -375,3 +375,32 @@ run that showed it and the run that covers the fix.
      - Open. The loop read -32.0 ps after the tree in run ``trial11``
        against -51.4 ps in ``trial10``, and -58.2 ps at global route in
        ``trial15``.
+   * - R25
+     - The tree stage balances the top's registers on placement's wire
+       estimate, which sees no detour round the keep-out. With the
+       configuration decoder's registers west of the keep-out on the
+       central branch, two sub-trees whose buffers stood at the keep-out's
+       west edge read 87 to 115 ps later on the global route's wires, and
+       the registers spread over 127.4 ps there against 53.6 ps on the
+       estimate (run ``pass6``); the routed top of ``pass5`` spread over
+       138.2 ps.
+     - moderate
+     - Registers west of the keep-out's east edge have a branch of their
+       own, fed by a tap beside the last trunk buffer south of the
+       keep-out, so that no sub-tree and no branch root spans the
+       keep-out.
+     - Run ``trial17``: 61.3 ps of spread on the global route's wires, no
+       sub-tree off the rest, and global route at -51.4 ps against
+       -58.2 ps. Not yet routed.
+   * - R26
+     - The allocator's loop is set by three parts of one depth: the credit
+       and lock check of each head, the hold-back of a first beat behind an
+       older rival, and the round robin with the grant's fanout. Taking
+       the first out by registering it a cycle ahead for both possible next
+       heads left the loop at -16.7 ps with ideal clocks against +22.4 ps,
+       since the hold-back is as deep and the allocator grew by 10,487
+       cells (run ``trial16``).
+     - moderate
+     - None yet. A cut also has to register the hold-back, which depends
+       on every input's grant of the cycle.
+     - Open; the loop's target of 55 ps with ideal clocks stays unmet.

@@ -280,6 +280,16 @@ only, every slack that includes an SRAM path is an estimate.
      - not routed
      - not routed
      - 64,936 synthesized (allocator 31,937)
+   * - ``trial17c``, 4 threads, from ``pass6``'s scan stage
+     - ``65ced6d`` with the tree change of ``7e97f94``
+     - ``fhr_top``
+     - global route, judged: setup
+     - -53.3 after the tree; -51.4 at the end of global route
+     - -6,194 at the end of global route
+     - +12.0 at FF at global route
+     - 0
+     - not routed
+     - 1,267.9 mm of wire, 0 pins over the limits
 
 Records
 -------
@@ -329,3 +339,5 @@ Records
      - that both levels repeat from committed files on a new machine, and the partition signed off on it
    * - `Allocator with a registered head check, trial <trial16.rst>`_
      - that registering the credit check ahead of the round robin leaves the loop as long, because the first beats' hold-back is as deep
+   * - `Top tree clear of the keep-out, trial <trial17.rst>`_
+     - the west branch and its tap south of the keep-out, from the sub-trees that global route's wires made 87 to 115 ps late
