@@ -49,7 +49,7 @@ port-synth port-floorplan port-pdn port-gp port-place port-scan port-cts port-gl
   port-scan-shift:
 	$(port_flow) $@
 
-top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-global-route top-route top-finish \
+top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-global-route top-route top-eco top-finish \
   top-scan-shift:
 	$(top_flow) $@
 

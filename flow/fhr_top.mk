@@ -106,7 +106,7 @@ top-scan: top-place
 	  --outputs $(TOP_BUILD)/5_scan.odb $(TOP_BUILD)/scan_chains.txt -- \
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/scan_stitch.tcl"
 
-.PHONY: top-cts top-tree-parasitics top-global-route top-route top-finish
+.PHONY: top-cts top-tree-parasitics top-global-route top-route top-eco top-finish
 
 # Clock tree and repair
 TOP_CORNER_FILES = flow/fhr_top/corners.tcl flow/fhr_port/corners.tcl flow/common/session.tcl constraints/fhr_top.func.sdc
@@ -143,6 +143,18 @@ top-route: top-global-route
 	  --inputs $(TOP_BUILD)/7_1_global_route.stamp flow/fhr_top/detail_route.tcl flow/common/session.tcl \
 	  --outputs $(TOP_BUILD)/7_2_route.odb -- \
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/detail_route.tcl"
+
+# Hold and slew ECO on the routed database, with 5 ps of hold margin at every corner. Not yet in the
+# chain to the final stage: in run pass6 its repair met hold on the extracted wires with 84 buffers,
+# but its detailed route took up the whole top again (1.47 million violations 30% into the first
+# pass, 32 GB) and was stopped. The final stage reads the routed database.
+TOP_ECO_HOLD_MARGIN := 5
+
+top-eco: top-route
+	$(TOP_STAGE) --stamp $(TOP_BUILD)/7_3_eco.stamp \
+	  --inputs $(TOP_BUILD)/7_2_route.stamp flow/fhr_top/eco.tcl $(TOP_CORNER_FILES) \
+	  --outputs $(TOP_BUILD)/7_3_eco.odb -- \
+	  "TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/eco.tcl"
 
 # Final database and GDS
 TOP_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef $(PLATFORM_COPY)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
