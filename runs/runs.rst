@@ -290,6 +290,16 @@ only, every slack that includes an SRAM path is an estimate.
      - 0
      - not routed
      - 1,267.9 mm of wire, 0 pins over the limits
+   * - ``pass6``, 10 threads
+     - ``65ced6d``
+     - ``fhr_top``
+     - routed (0 router violations, detailed route 11,636 s, 29.0 GB); ECO's repair met hold, its route stopped
+     - -58.2 at global route; -89.5 routed and extracted (flow's report)
+     - -14,133 routed
+     - -19.4 at SS, -13.0 at FF routed; +8.9 and +5.1 after the ECO's repair, not routed
+     - 0
+     - not read
+     - 1,265.6 mm of wire at global route, as ``pass5``
 
 Records
 -------
@@ -341,3 +351,5 @@ Records
      - that registering the credit check ahead of the round robin leaves the loop as long, because the first beats' hold-back is as deep
    * - `Top tree clear of the keep-out, trial <trial17.rst>`_
      - the west branch and its tap south of the keep-out, from the sub-trees that global route's wires made 87 to 115 ps late
+   * - `Rebuild at 65ced6d, tree spread read, top ECO tried <pass6.rst>`_
+     - that the routed spread comes from sub-trees round the keep-out, and that the top's ECO route as written reroutes everything

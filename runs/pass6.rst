@@ -1,0 +1,109 @@
+Rebuild at 65ced6d, tree spread read, top ECO tried
+===================================================
+
+Run ``pass6`` rebuilt both levels from a clean clone of commit ``65ced6d``
+at ten threads on a new machine, which held none of the earlier builds.
+``65ced6d`` differs from ``1ef2441`` (run ``pass5``) only in documents and
+pending rows, so the run repeats ``pass5`` and serves three purposes: a
+tree-stage database to read the cause of the routed clock spread on, a
+routed database for the top's ECO stage, and the partition's views for the
+trials of this stop.
+
+Both levels repeat
+------------------
+
+The partition was built with ``NUM_CORES=10 make top-views`` in the working
+checkout and copied, with its stamps, into the clone, whose stages then
+read as up to date. Its final report and views match ``pass5``.
+
+The top (``ROUTE_DIRTY=1 NUM_CORES=10 make top-route``): tree stage
+1,414 s, global route 1,074 s, detailed route 11,636 s (peak 29.0 GB,
+0 router violations). Every figure read repeats ``pass5``:
+
+.. code-block:: text
+
+   Balance pass 7: registers from 642.1 to 690.9 ps at SS, target 671.0 ps, 0 delay buffers
+   Register clock slew at SS: worst 152.4 ps, 32 pins over 60 ps
+   [INFO GRT-0018] Total wirelength: 1265629 um
+   Global route judged: setup WNS -58.2 ps, hold WNS 12.0 ps, 0 pins over the electrical limits
+   Router violations: 0
+   Routed, extracted, before the ECO
+     slow  setup WNS   -89.5 ps TNS  -14133.1 ps  hold WNS   -19.4 ps TNS     -56.5 ps
+     fast  setup WNS   264.9 ps TNS       0.0 ps  hold WNS   -13.0 ps TNS    -103.7 ps
+
+Why the routed registers spread
+-------------------------------
+
+Each core clock register's arrival at SS was read three times: on the tree
+stage's database with placement's estimate (clock wires on M5, as the tree
+stage balances them), after a global route of that database with its
+wires, and on the routed database with its extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires
+     - Earliest register
+     - Median
+     - Latest
+     - Spread
+   * - placement's estimate
+     - 647.1 ps
+     - 677.2 ps
+     - 700.7 ps
+     - 53.6 ps
+   * - global route
+     - 665.6 ps
+     - 703.8 ps
+     - 793.1 ps
+     - 127.4 ps
+   * - routed, extracted
+     - 582.9 ps
+     - 641.3 ps
+     - 721.1 ps
+     - 138.2 ps
+
+On the global route's wires two sub-trees of the central branch,
+``clkbuf_4_1_0_central_clock`` (160 registers) and
+``clkbuf_4_0_0_central_clock`` (87), read 102 to 115 ps and 87 to 91 ps
+later than on the estimate, and the rest 2 to 45 ps. On the routed wires
+the rest clock 11 to 87 ps earlier than the estimate (median 37 ps
+earlier) and those two sub-trees 17 to 43 ps later; without them the
+routed registers spread over 88.5 ps, and the earliest are the
+configuration decoder's (87 ps earlier than the estimate). The two
+drivers stand at the keep-out's west edge with loads on its far side, and
+the decoder's registers stand west of the keep-out. Run ``trial17`` takes
+that apart (review item R25).
+
+The hold misses that sign-off found on ``pass5`` follow from this: at FF
+``u_cfg_decoder/write_index[0]`` clocks at 305.7 ps and the
+``stored_command`` register that it feeds through its scan input at
+378.9 ps.
+
+The top's ECO stage
+-------------------
+
+``make top-eco`` (``flow/fhr_top/eco.tcl``, added at this stop) ran on the
+routed database. On the extracted wires its repair found one slew
+violation and 75 hold endpoints, inserted one buffer and 84 hold buffers,
+and left setup as it was:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0046] Found 75 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 84 hold buffers.
+     slow  setup WNS   -89.5 ps TNS  -14133.1 ps  hold WNS     8.9 ps TNS       0.0 ps
+     fast  setup WNS   264.9 ps TNS       0.0 ps  hold WNS     5.1 ps TNS       0.0 ps
+   ECO: 0 cells moved, 161 nets to route again
+
+Its detailed route then took up the whole top: 1,471,094 violations 30% of
+the way through its first pass, at 32 GB, against 8,289 at the same point
+of the first detailed route. It was stopped after 10 minutes. The stage is
+kept outside the chain to the final stage (commit ``b8a1be6``), and the
+final stage ran on the routed database as before. Hold after routing stays
+open at the top.
+
+Not run in this record, at the time of writing: the top's sign-off,
+``make views``, flat timing, the scan shift simulations, ``make
+four-state`` and ``make vt-share``.

@@ -74,6 +74,23 @@ slack at every stage. A registered look-ahead of each head's queue flags,
 which takes the queue check out of the loop, was tried and is not in the
 main line.
 
+Run `pass6` rebuilt both levels from a clean clone of `65ced6d` on a new
+machine and repeated `pass5` figure for figure (run record "Rebuild at
+65ced6d, tree spread read, top ECO tried"). On it the routed spread was
+traced to two clock sub-trees whose buffers stood at the keep-out's west
+edge with loads beyond it, and to the configuration decoder's registers
+west of the keep-out: placement's estimate, on which the tree is balanced,
+sees no detour round the keep-out. With those registers on a branch of
+their own, fed south of the keep-out (commit `7e97f94`, run `trial17`),
+the registers spread over 61.3 ps on the global route's wires (127.4 ps
+in `pass6`) and global route ends at -51.4 ps (-58.2 ps); that tree is not
+yet routed. The top's new ECO stage met hold on `pass6`'s extracted wires
+with 84 buffers, but its detailed route rerouted the whole top and was
+stopped, so it stands outside the chain. A second cut of the allocator's
+loop, a registered credit check ahead of the round robin (run `trial16`),
+left the loop at -16.7 ps with ideal clocks and was not kept: the first
+beats' hold-back is as deep as the check it removed (review item R26).
+
 Run `pass5` rebuilds both levels from a clean clone of `1ef2441` at ten
 threads (run record "Full rebuild at 1ef2441"). Its global route repeats
 `trial15`'s figures exactly. Routed on despite the failed judgement, with
@@ -103,11 +120,11 @@ estimate.
 | Partition static IR drop | within 1% per rail | 0.31% VDD (`pass3`, estimate) | met |
 | SLVT instances | none | 0 in both routed netlists (`pass3`, `make vt-share`) | met |
 | RVT share | at least 30% | 87.4% routed partition, 80.7% routed top (`pass3`, `make vt-share`) | met |
-| Top setup, core clock | 1.111 ns at SS | -89.5 ps routed and extracted in sign-off, -58.2 ps at the end of global route (`pass5`, at `1ef2441`); -115.0 ps routed in `trial8r` | open |
+| Top setup, core clock | 1.111 ns at SS | -89.5 ps routed and extracted in sign-off, -58.2 ps at the end of global route (`pass5`, at `1ef2441`; `pass6` repeats both); -51.4 ps at the end of global route with the tree of `7e97f94` (`trial17c`, not routed); -115.0 ps routed in `trial8r` | open |
 | Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | `trial8r`: hold -8.1 ps at FF (-16.7 ps flat); 0 router violations; LVS, routing and the power grid pass; DRC finds 12 M6.W.3 and 12 M7.W.3 markers on the trunk's wires; static IR drop 1.37% VDD and 1.50% VSS (estimate) | IR met; hold and DRC open |
 | Top electrical and clock slew | no pin over 320 ps, register clocks within 60 ps at TT | routed: 1 pin over 320 ps (324.6 ps), register clock slew passes (`pass5` sign-off); 32 pins over 60 ps at SS on placement's wires at the tree stage (`pass5`) | electrical open, clock slew met |
-| Allocator loop, placed, ideal clocks | at least 55 ps at SS | +22.4 ps (`trial9`) | open |
-| Top clock tree, placement's wires | central region within 15 ps, the top within 50 ps, partitions within 30 ps of the top's mean, insertion under 500 ps, at SS and FF | central 48.0 and 41.1 ps, the top 48.0 and 54.5 ps, partitions within 14.7 ps of the mean, insertion 734.0 and 423.9 ps at SS and FF (`trial13`, `make clock-spread`); `trial9`: central 27.8 and 27.4 ps, insertion 764.4 ps at SS | open (central region, the top at FF, insertion at SS) |
+| Allocator loop, placed, ideal clocks | at least 55 ps at SS | +22.4 ps (`trial9`); -16.7 ps with a registered credit check, not kept (`trial16`) | open |
+| Top clock tree, placement's wires | central region within 15 ps, the top within 50 ps, partitions within 30 ps of the top's mean, insertion under 500 ps, at SS and FF | central 48.0 and 41.1 ps, the top 48.0 and 54.5 ps, partitions within 14.7 ps of the mean, insertion 734.0 and 423.9 ps at SS and FF (`trial13`, `make clock-spread`); `trial9`: central 27.8 and 27.4 ps, insertion 764.4 ps at SS. On later wires, the top's registers: 138.2 ps routed (`pass5`, `pass6`), 127.4 ps at global route (`pass6`), 61.3 ps at SS and 65.2 ps at FF at global route (`trial17c`) | open (central region, the top at FF, insertion at SS) |
 | MAC clocks | partition within 50 ps of its ingress slice | -35.4 to +30.3 ps at SS, -4.7 to +38.4 ps at FF (`trial9`) | met on placement's wires |
 | Boundary slices | within about 150 um of their pins | at most 140.3 um (`trial7`) | met |
 | Channels between partitions | at most 12 um | 10 um | met |
@@ -124,7 +141,15 @@ Known gaps:
 - The allocator's loop has +22.4 ps at SS after placement with ideal
   clocks (`trial9`), against the 55 ps that the plan asks, and sets the
   top's setup slack after the tree, at global route and routed
-  (-115.0 ps in `trial8r`).
+  (-89.5 ps in `pass5` and `pass6`). Its depth is shared by the heads'
+  credit check, the first beats' hold-back and the round robin with the
+  grant's fanout; registering the first alone did not shorten it
+  (`trial16`). Many other paths of the region stood within 5 to 20 ps of
+  the period with ideal clocks there, so the loop is not the only limit.
+- Hold at the top after routing: -19.4 ps at SS and -13.0 ps at FF on scan
+  inputs (`pass5`, `pass6`). `make top-eco` repairs it on the extracted
+  wires, but its detailed route reroutes the whole top (`pass6`), so it is
+  not in the chain to the final stage.
 - The top's tree misses two of its targets after the tree stage
   (`trial9`, placement's wires): the central region spreads 27.8 ps at SS
   and 27.4 ps at FF against 15 ps, and insertion is 764.4 ps at SS against
@@ -197,6 +222,7 @@ Icarus Verilog and Python 3. `make test` runs what CI runs.
 | `make signoff` | both levels from a clean checkout to GDS, the `signoff` command at each level, and the project's own checks |
 | `make four-state`, `make flat-timing`, `make flat-timing-tree`, `make vt-share` | the four-state simulation of the top, flat timing of the routed hierarchy and of the top's tree stage on placement's wires, and the threshold-voltage count of the routed netlists |
 | `make port-scan-shift`, `make top-scan-shift` | the scan shift simulations |
+| `make top-eco` | the top's hold and slew ECO on its routed database (outside the chain to GDS; its detailed route reroutes the whole top) |
 | `make check-floorplan-top` | the floorplan check of the placed top |
 | `make clock-spread` | the spread of the top's and the partitions' registers on the tree stage's database (`CLOCK_SPREAD_DB`, `CLOCK_SPREAD_SPEF` for another) |
 | `make check-selftests` | each of the project's own checks on its bad case (part of `make test`) |
