@@ -104,6 +104,21 @@ kept outside the chain to the final stage (commit ``b8a1be6``), and the
 final stage ran on the routed database as before. Hold after routing stays
 open at the top.
 
-Not run in this record, at the time of writing: the top's sign-off,
-``make views``, flat timing, the scan shift simulations, ``make
-four-state`` and ``make vt-share``.
+Hand-off views
+--------------
+
+The final stage then ran from the routed database (301 s). The hand-off
+views were built from it: the top's timing views by ``make -f
+flow/fhr_top.mk top-handoff-views`` (one session a corner), and the rest
+by the steps of ``make views`` run by hand, because a first ``make views``
+started at another thread count had begun to rebuild the partition's early
+stages (its stamps hold ``NUM_CORES``) and was stopped; the partition's
+final database, GDS and views were not touched. ``build/views`` then held,
+for both levels, the GDS (the top's with the partitions merged), LEF,
+Liberty at SS, FF and TT, the netlist, SPEF, one SDC each for the func and
+shift modes, and ``setup_platform.py``. ``make views`` as one command from
+a clean checkout was not run.
+
+Not run in this record, at the time of writing: the top's timing sign-off
+(its figures would be ``pass5``'s), flat timing, the scan shift
+simulations, ``make four-state`` and ``make vt-share``.
