@@ -119,6 +119,57 @@ Liberty at SS, FF and TT, the netlist, SPEF, one SDC each for the func and
 shift modes, and ``setup_platform.py``. ``make views`` as one command from
 a clean checkout was not run.
 
-Not run in this record, at the time of writing: the top's timing sign-off
-(its figures would be ``pass5``'s), flat timing, the scan shift
-simulations, ``make four-state`` and ``make vt-share``.
+Sign-off's layout checks and own checks
+---------------------------------------
+
+``signoff run signoff/fhr_top.toml --only
+lock,design,drc,lvs,ir,power,grid,routing,antenna,parasitics,crossings,structure,size,equiv,macros,placement
+-j 12`` on the routed top, in the clone (where ``lock`` does not apply,
+since the clone has no locked copy beside it):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 39 s
+   PASS  structure    6 of 6 items passed, 54 s
+   PASS  design       14 of 14 items passed, 55 s
+   PASS  equiv        6 of 6 items passed, 57 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 1289 s
+   PASS  crossings    5 of 5 items passed, 1569 s
+   PASS  grid         7 of 7 items passed, 1658 s
+   PASS  power        11 of 11 items passed, 1771 s
+   PASS  macros       7 of 7 items passed, 1868 s
+   PASS  parasitics   3 of 3 items passed, 2181 s
+   FAIL  drc          3 of 4 items passed, 2273 s
+           fail pending/*: nothing fails under the pending row fhr_top:drc: remove the row
+           note: the deck ran on 345 of the die's 1722 windows; --seed draws others
+   PASS  lvs          7 of 7 items passed, 2588 s
+   PASS  ir           2 of 2 items passed, 2920 s
+
+DRC's only failure is the pending row itself: the trunk's M6.W.3 and
+M7.W.3 markers of ``trial8r`` are gone with the trunk at three times the
+minimum width, and the row is removed. The static drop at TT is 1.35% on
+VDD and 1.52% on VSS against 2% (an estimate: each partition draws its
+sign-off power of 41.6 mW and the SRAMs have typical views only). The
+routing check's result is given below if it was read before this record
+landed.
+
+``make vt-share`` on the routed netlists passes: no SLVT cell, RVT 87.7%
+of the partition's 23,480 cells and 80.8% of the top's.
+
+``make flat-timing`` (both modes, SS and FF, 502 s) fails all four
+sessions:
+
+.. code-block:: text
+
+   func slow:   setup worst path             -89.5 ps  g_input[2].u_buffer/head_carrier[12] -> g_input[5].u_buffer/head_carrier[6]
+   func slow:   setup across the boundary    -28.8 ps  u_port1/u_queue_manager/u_lane_skid/lane_tvalid -> u_lane1/out_data[51]
+   func slow:   hold worst path             -19.4 ps  u_allocator/lock_held[62] -> g_input[3].u_buffer/head_carrier[6]/SI
+   func fast:   hold worst path             -13.0 ps  u_cfg_decoder/write_index[0] -> u_cfg_decoder/g_command[2].stored_command[1]/SI
+   func fast:   hold across the boundary    -12.1 ps  u_crossbar/g_lane[5].output_data[53] -> u_port5/u_queue_manager/receive_beat[53]
+   shift slow:  hold worst path             -19.4 ps  (as func slow)
+   shift fast:  hold worst path             -12.9 ps  (as func slow, at FF)
+
+Not run in this record: the top's timing sign-off (its figures would be
+``pass5``'s), the function checks beyond ``design``, the scan shift
+simulations and ``make four-state``. No new layout picture was made.

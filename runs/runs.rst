@@ -298,7 +298,7 @@ only, every slack that includes an SRAM path is an estimate.
      - -14,133 routed
      - -19.4 at SS, -13.0 at FF routed; +8.9 and +5.1 after the ECO's repair, not routed
      - 0
-     - not read
+     - 0 router markers; sign-off's drc passes (345 windows), LVS passes
      - 1,265.6 mm of wire at global route, as ``pass5``
 
 Records

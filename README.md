@@ -121,7 +121,7 @@ estimate.
 | SLVT instances | none | 0 in both routed netlists (`pass3`, `make vt-share`) | met |
 | RVT share | at least 30% | 87.4% routed partition, 80.7% routed top (`pass3`, `make vt-share`) | met |
 | Top setup, core clock | 1.111 ns at SS | -89.5 ps routed and extracted in sign-off, -58.2 ps at the end of global route (`pass5`, at `1ef2441`; `pass6` repeats both); -51.4 ps at the end of global route with the tree of `7e97f94` (`trial17c`, not routed); -115.0 ps routed in `trial8r` | open |
-| Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | `trial8r`: hold -8.1 ps at FF (-16.7 ps flat); 0 router violations; LVS, routing and the power grid pass; DRC finds 12 M6.W.3 and 12 M7.W.3 markers on the trunk's wires; static IR drop 1.37% VDD and 1.50% VSS (estimate) | IR met; hold and DRC open |
+| Top hold, routing, DRC, LVS, IR drop | clean, IR within 2% | `pass6`: hold -19.4 ps at SS and -13.0 ps at FF on scan inputs, -12.1 ps at FF across the boundary in flat timing; 0 router violations; DRC, LVS, the grid and the power checks pass; static IR drop 1.35% VDD and 1.52% VSS (estimate) | DRC, LVS and IR met; hold open |
 | Top electrical and clock slew | no pin over 320 ps, register clocks within 60 ps at TT | routed: 1 pin over 320 ps (324.6 ps), register clock slew passes (`pass5` sign-off); 32 pins over 60 ps at SS on placement's wires at the tree stage (`pass5`) | electrical open, clock slew met |
 | Allocator loop, placed, ideal clocks | at least 55 ps at SS | +22.4 ps (`trial9`); -16.7 ps with a registered credit check, not kept (`trial16`) | open |
 | Top clock tree, placement's wires | central region within 15 ps, the top within 50 ps, partitions within 30 ps of the top's mean, insertion under 500 ps, at SS and FF | central 48.0 and 41.1 ps, the top 48.0 and 54.5 ps, partitions within 14.7 ps of the mean, insertion 734.0 and 423.9 ps at SS and FF (`trial13`, `make clock-spread`); `trial9`: central 27.8 and 27.4 ps, insertion 764.4 ps at SS. On later wires, the top's registers: 138.2 ps routed (`pass5`, `pass6`), 127.4 ps at global route (`pass6`), 61.3 ps at SS and 65.2 ps at FF at global route (`trial17c`) | open (central region, the top at FF, insertion at SS) |
@@ -193,6 +193,12 @@ Known gaps:
   running global route a second time.
 - The bench's runs take 40 to 46 s in all on a loaded machine, against the
   40 s that sign-off asks, which slows gate-level simulation and mutants.
+
+On `pass6`'s routed top, sign-off's DRC, LVS, IR drop, grid, power,
+crossings, placement, macros and parasitics checks pass; the trunk's
+M6.W.3 and M7.W.3 markers of `trial8r` are gone. `make flat-timing` fails
+there as the timing rows say, and `make vt-share` passes (RVT 87.7% and
+80.8%).
 
 The project's own checks: on the routed levels of `pass3` the scan shift
 simulations pass (the partition's four chains of 990 to 1,148 flops), as
