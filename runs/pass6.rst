@@ -145,14 +145,16 @@ since the clone has no locked copy beside it):
            note: the deck ran on 345 of the die's 1722 windows; --seed draws others
    PASS  lvs          7 of 7 items passed, 2588 s
    PASS  ir           2 of 2 items passed, 2920 s
+   PASS  routing      6 of 6 items passed, 3381 s
+   figures: synth_cells=53468 die_area_um2=1.6821e+05 core_area_um2=1.6552e+05 cell_area_um2=10751 wire_length_um=1.1296e+06 power_mw=350.22
+   SIGNOFF FAIL fhr_top (not signed off): 13 passed; failed: drc; not applicable: lock, antenna; not run: bench, coverage, mutants, gatesim, rtl, frozen, corners, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
 DRC's only failure is the pending row itself: the trunk's M6.W.3 and
 M7.W.3 markers of ``trial8r`` are gone with the trunk at three times the
 minimum width, and the row is removed. The static drop at TT is 1.35% on
 VDD and 1.52% on VSS against 2% (an estimate: each partition draws its
 sign-off power of 41.6 mW and the SRAMs have typical views only). The
-routing check's result is given below if it was read before this record
-landed.
+routing check passes.
 
 ``make vt-share`` on the routed netlists passes: no SLVT cell, RVT 87.7%
 of the partition's 23,480 cells and 80.8% of the top's.
