@@ -253,12 +253,12 @@ so every figure below is an estimate.
      - OpenROAD on a placed top of commit ``d93b7fe``, not a recorded run and not sign-off
    * - ``fhr_top``, current design, sign-off
      - 2%
-     - not yet measured
-     - not yet measured
-     -
+     - 1.35% (9.44 mV)
+     - 1.52% (10.6 mV)
+     - run ``pass6``, sign-off, each partition at its sign-off power of 41.6 mW (an estimate)
 
-Added together, the partition of run ``pass4`` and the current grid's
-reading come to 1.64% on ``VDD`` and 1.90% on ``VSS`` against 3%. With the
+Added together, the partition of run ``pass4`` and the top of run ``pass6``
+come to 1.66% on ``VDD`` and 1.94% on ``VSS`` against 3%. With the
 grid of run ``pass3`` the top alone is over the total. The sum is a bound,
 since the worst points of the two levels need not lie on one path. It leaves
 out the drop along a partition's M5 pins between the top's via stacks, which
@@ -605,6 +605,9 @@ What the project has measured of the models:
    * - Hold at FF into the partitions, routed top with the slices
      - -8.1 ps in sign-off through the partition's view, -16.7 ps in flat timing (``u_crossbar/g_lane[5].output_data[64]`` into ``u_port5``)
      - ``trial8r``
+   * - Hold at FF into the partitions, routed top with the current tree
+     - -12.1 ps in flat timing, from ``u_crossbar/g_lane[5].output_data[53]`` into ``u_port5/u_queue_manager/receive_beat[53]``; sign-off through the partition's view was not read on this path
+     - ``pass6``
    * - The model of the top against flat timing
      - not yet measured
      -
@@ -631,7 +634,7 @@ What is available now
    * - ``fhr_port`` views
      - built from the signed-off partition of run ``pass4``, whose abstract and models the top trials ``trial7`` and ``trial8`` used. ``make views`` rebuilds them
    * - ``fhr_top`` views
-     - built only from the routed top of run ``pass3``, which is not signed off (setup -128.0 ps at SS, hold -16.8 ps at FF, the other misses in ``signoff/pending``) and predates the slices, the cut of the allocator loop, the new grid and the new tree. Use them for floorplanning alone. No routed top of the current design exists
+     - built from the routed top of run ``pass6`` (commit ``65ced6d``), which is not signed off: setup -89.5 ps at SS, hold -19.4 ps at SS and -13.0 ps at FF, one pin over the slew limit, the misses in ``signoff/pending``; DRC, LVS and IR drop pass. Its tree predates the west branch of ``7e97f94``. Use them for floorplanning and early integration alone
    * - SDC, ``func`` and ``shift``
      - current for both levels
    * - Technology set-up script
