@@ -172,6 +172,15 @@ sessions:
    shift slow:  hold worst path             -19.4 ps  (as func slow)
    shift fast:  hold worst path             -12.9 ps  (as func slow, at FF)
 
+``make -f flow/fhr_top.mk top-scan-shift TOP_SCAN_DB=build/fhr_top/final.odb``
+on the routed top passes: 18 chains shift (ten core chains and eight slice
+chains), and 64 links between the partitions' chains and the ports hold, 0
+broken. The partition's scan shift simulation
+(``scripts/scan_shift_sim.py`` on its routed database, the steps of
+``make port-scan-shift`` without its stage chain, which the damaged stamps
+would have rerun) passes on its four chains of up to 1,147 flops. ``make
+four-state`` passes on the RTL of ``65ced6d``.
+
 Not run in this record: the top's timing sign-off (its figures would be
-``pass5``'s), the function checks beyond ``design``, the scan shift
-simulations and ``make four-state``. No new layout picture was made.
+``pass5``'s) and the function checks beyond ``design``. No new layout
+picture was made.

@@ -197,8 +197,9 @@ Known gaps:
 On `pass6`'s routed top, sign-off's DRC, LVS, IR drop, grid, power,
 crossings, placement, macros and parasitics checks pass; the trunk's
 M6.W.3 and M7.W.3 markers of `trial8r` are gone. `make flat-timing` fails
-there as the timing rows say, and `make vt-share` passes (RVT 87.7% and
-80.8%).
+there as the timing rows say; `make vt-share` (RVT 87.7% and 80.8%), both
+scan shift simulations (18 chains and 64 links at the top) and `make
+four-state` pass.
 
 The project's own checks: on the routed levels of `pass3` the scan shift
 simulations pass (the partition's four chains of 990 to 1,148 flops), as
