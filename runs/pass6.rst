@@ -181,6 +181,17 @@ broken. The partition's scan shift simulation
 would have rerun) passes on its four chains of up to 1,147 flops. ``make
 four-state`` passes on the RTL of ``65ced6d``.
 
-Not run in this record: the top's timing sign-off (its figures would be
-``pass5``'s) and the function checks beyond ``design``. No new layout
-picture was made.
+``signoff run signoff/fhr_top.toml --only slack,electrical,clocks -j 12``
+repeats ``pass5``'s timing figures to the picosecond:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 1157 s
+           fail slew/func/SS: 1 pins over; worst u_ingress0/u_skid/_0687_/Y 0.3246 ns (at most 0.32)
+   OPEN  slack        26 of 33 items passed, 1158 s
+           fail setup/func/SS: -0.08952 ns (at least 0), g_input[2].u_buffer/head_carrier[12]$_DFFE_PP_/QN to g_input[5].u_buffer/head_carrier[6]$_DFFE_PP_/D; 330 of 24071 endpoints miss
+           fail hold/func/TT: -0.014911 ns (at least 0), u_allocator/lock_held[62]$_SDFF_PN0_/QN to g_input[3].u_buffer/head_carrier[6]$_DFFE_PP_/SI; 12 of 24046 endpoints miss
+           fail hold/func/FF: -0.013047 ns (at least 0), u_cfg_decoder/write_index[0]$_SDFFE_PN0P_/QN to u_cfg_decoder/g_command[2].stored_command[1]$_DFF_P_/SI; 19 of 24046 endpoints miss
+
+Its clocks check had not ended when this record was written. Not run: the
+function checks beyond ``design``. No new layout picture was made.
