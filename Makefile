@@ -96,13 +96,24 @@ views: top-finish
 	ls -l build/views build/views/fhr_port build/views/fhr_top
 
 # Full rebuild and sign-off
-# Run every step and fail at the end, so that one miss does not hide the others.
-signoff: views
+# Run every step and fail at the end, so that one miss does not hide the others. The partition's
+# sign-off runs beside the top's flow once the partition is built, and the project's own checks run
+# beside the top's sign-off; each writes its log under build/signoff and the log is printed after.
+SIGNOFF_JOBS ?= 4
+signoff:
+	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/fhr_port.toml -j 8 --out build/signoff/fhr_port || status=1; \
-	signoff run signoff/fhr_top.toml -j 8 --out build/signoff/fhr_top || status=1; \
+	$(MAKE) --no-print-directory port-finish || status=1; \
+	signoff run signoff/fhr_port.toml -j $(SIGNOFF_JOBS) --out build/signoff/fhr_port \
+	  >build/signoff/fhr_port.log 2>&1 & port=$$!; \
+	$(MAKE) --no-print-directory views || status=1; \
+	wait $$port || status=1; \
+	cat build/signoff/fhr_port.log; \
+	signoff run signoff/fhr_top.toml -j 8 --out build/signoff/fhr_top >build/signoff/fhr_top.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory -k port-scan-shift top-scan-shift four-state vt-share flat-timing-tree flat-timing \
 	  check-floorplan-top || status=1; \
+	wait $$top || status=1; \
+	cat build/signoff/fhr_top.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: some steps failed"; fi; exit $$status
 
 clean:
