@@ -146,8 +146,9 @@ top-route: top-global-route
 
 # Hold and slew ECO on the routed database, with 5 ps of hold margin at every corner. Not yet in the
 # chain to the final stage: in run pass6 its repair met hold on the extracted wires with 84 buffers,
-# but its detailed route took up the whole top again (1.47 million violations 30% into the first
-# pass, 32 GB) and was stopped. The final stage reads the routed database.
+# but its detailed route took up the whole top (1.47 million violations 30% into the first pass,
+# 32 GB) and was stopped. The stage now routes with guides on the touched nets alone, which kept
+# every other net's wiring on the partition, and has not yet routed a top.
 TOP_ECO_HOLD_MARGIN := 5
 
 top-eco: top-route

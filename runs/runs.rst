@@ -353,3 +353,5 @@ Records
      - the west branch and its tap south of the keep-out, from the sub-trees that global route's wires made 87 to 115 ps late
    * - `Rebuild at 65ced6d, tree spread read, top ECO tried <pass6.rst>`_
      - that the routed spread comes from sub-trees round the keep-out, and that the top's ECO route as written reroutes everything
+   * - `ECO routing on the partition <eco_routing.rst>`_
+     - that a fresh session's detailed route keeps every untouched net's wiring, with all guides kept or only the touched nets'

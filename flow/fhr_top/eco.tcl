@@ -33,6 +33,7 @@ foreach inst [$block getInsts] {
 # Repair on the extracted wires. The hold margin covers the gap between this session's figures and
 # sign-off's, which were equal on pass5's routed top.
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
@@ -91,8 +92,21 @@ foreach net [dict values $nets] {
 puts "ECO: [llength $moved] cells moved, [dict size $nets] nets to route again"
 global_route -end_incremental
 
-# Route the changed nets. On pass6's top this rerouted every net (see the makefile's note), so the
-# stage stands outside the chain until the route keeps the untouched wires.
+# Leave guides on the nets to route again alone, so that track assignment and the router take up
+# those nets only. On pass6's top, where this session set no layer adjustment and kept every guide,
+# the route took up the whole top; the cause was not established. On the partition's routed
+# database, eight buffers routed with guides on their 16 nets alone (34 wires in track assignment
+# against 182,000 with every guide kept), and every other net's wiring stayed as it was, as it did
+# with every guide kept and the stage's adjustment set (run record "ECO routing on the partition").
+set cleared 0
+foreach net [$block getNets] {
+  if {![dict exists $nets [$net getName]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "ECO: guides cleared on $cleared nets"
+
 set markers $build/7_3_eco_drc.rpt
 detailed_route -output_drc $markers -drc_report_iter_step 10 -verbose 1
 save_stage $build/7_3_eco.odb
