@@ -300,6 +300,36 @@ only, every slack that includes an SRAM path is an estimate.
      - 0
      - 0 router markers; sign-off's drc passes (345 windows), LVS passes
      - 1,265.6 mm of wire at global route, as ``pass5``
+   * - ``trial18a``, 4 threads, partition of ``pass7``
+     - ``44ba1f4`` with the first part of ``trial18/late_select.patch``
+     - ``fhr_top``
+     - placement, scan stitched
+     - +17.1 core, ideal clocks (the loop, into an input buffer's count)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 59,654 placed
+   * - ``trial18b``, 4 threads, partition of ``pass7``
+     - ``44ba1f4`` with ``trial18/late_select.patch``
+     - ``fhr_top``
+     - placement, scan stitched
+     - +30.7 core, ideal clocks (the loop +33.0)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 60,093 placed
+   * - ``trial18c``, 4 threads, partition of ``pass7``
+     - ``44ba1f4`` with ``trial18b`` and a per-head lane pick
+     - ``fhr_top``
+     - placement, scan stitched
+     - -94.0 core, ideal clocks
+     - not read
+     - not timed
+     - not routed
+     - not routed
+     - not read
 
 Records
 -------
@@ -355,3 +385,5 @@ Records
      - that the routed spread comes from sub-trees round the keep-out, and that the top's ECO route as written reroutes everything
    * - `ECO routing on the partition <eco_routing.rst>`_
      - that a fresh session's detailed route keeps every untouched net's wiring, with all guides kept or only the touched nets'
+   * - `Allocator loop with late selects, trial <trial18.rst>`_
+     - that registered ready flags and late selects of the grant and pop take the loop from +7.3 to +33.0 ps with ideal clocks, and that a per-head lane pick costs more than it saves
