@@ -20,7 +20,8 @@ first full pass, and each row names its covering run. The boundary slices of
 that revision supersede the reasoning of R10, as its row says. Items R22 to
 R24 were found in the top's trial runs after ``trial10``. They change the
 floorplan, the boundary slice and the clock tree, and each row names the
-run that showed it and the run that covers the fix.
+run that showed it and the run that covers the fix. Items R25 to R28 came
+from the runs after ``pass5``.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +405,28 @@ run that showed it and the run that covers the fix.
      - None yet. A cut also has to register the hold-back, which depends
        on every input's grant of the cycle.
      - Open; the loop's target of 55 ps with ideal clocks stays unmet.
+   * - R27
+     - The top's ECO stage, run on the routed top of ``pass6`` in a fresh
+       session, gave every net a global-route guide and no layer
+       adjustment, and its detailed route took up the whole top (1.47
+       million violations 30% into the first pass).
+     - moderate
+     - The ECO stage sets the global-route stage's layer adjustment and
+       clears the guides of every net that it does not touch, so that the
+       router sees only the touched nets.
+     - Run ``eco_routing`` on the routed partition: eight buffers routed
+       with guides on their 16 nets alone left every other net's wiring
+       unchanged. Open at the top, where the stage has not routed.
+   * - R28
+     - The top is synthesized with its hierarchy kept, so ABC sees the
+       grant as an early input of each input buffer. Synthesis folded it
+       into a load enable five gates deep ahead of the head registers,
+       and the registered grant's correction of the lane's ready flags
+       sat behind four fanout buffers at the loop's start (+7.3 ps with
+       ideal clocks on ``pass7``'s scan stage).
+     - moderate
+     - Proposed: register the ready flags a cycle ahead with the grant
+       counted, and take the grant and pop as late selects in a module of
+       their own. Not in the main line.
+     - Run ``trial18``: +33.0 ps with ideal clocks, bench and
+       ``make four-state`` pass. The 55 ps target stays open.
