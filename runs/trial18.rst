@@ -104,7 +104,7 @@ left, and every group lost about 130 ps.
 
 The bench passed on each variant (23 of 23 items, the same throughput and
 latency figures), as did ``make four-state`` on ``trial18b``. Mutants and
-coverage passed on ``trial18a``.
+coverage passed on ``trial18a`` and ``trial18b``.
 
 What follows
 ------------
@@ -114,5 +114,4 @@ of the 55 ps target, and the whole core clock from +7.3 to +30.7 ps. Its
 remaining depth is the head carrier's fanout into the eight lanes' checks
 (about 200 ps from the clock to the first check gate), the check itself,
 and the round robin. It is not in the main line, since ``pass7`` routes the
-RTL of ``6d1124a``. The patch is ``runs/trial18/late_select.patch``; its
-mutants and coverage are in the record of ``pass7``'s stop.
+RTL of ``6d1124a``. The patch is ``runs/trial18/late_select.patch``.
