@@ -1,9 +1,4 @@
-# Top hold and slew ECO on the routed database
-#
-# Routing moves the registers' clock arrivals away from the tree stage's estimate, and the hold
-# and slew misses that sign-off then finds are repaired here on the extracted wires: buffers on the
-# short paths, and repair of the pins over the slew limit. Only new and resized cells move, and
-# only the nets on their pins are routed again.
+# Top hold and slew ECO
 
 source $::env(FLOW_ROOT)/flow/common/session.tcl
 source $::env(FLOW_ROOT)/flow/fhr_top/corners.tcl
