@@ -9,13 +9,13 @@ and the status port. It is built in ASAP7 without the SLVT implant. Its
 ports, formats and registers are defined in the Garfish-FHR interface
 specification, and its construction in the Garfish-FHR specification.
 
-The partition is signed off (runs ``pass3`` and ``pass4``). The top is not.
-The only routed top is that of run ``pass3``, which predates the boundary
-slices, the cut of the allocator loop, the new power grid and the new clock
-tree. The latest top trial, ``trial8``, stopped after global route. Each
-figure below names the run that produced it. Figures that rest on the
-typical-only SRAM views are marked as estimates, and a figure that no run has
-produced for the current design is given as not yet measured.
+Release 1.0 is commit ``6d1124a``, built from a clean clone by run
+``pass7``. The partition is signed off in that run. The top is routed but
+not signed off, and its misses are listed in the README and in
+``signoff/pending``. Each figure below names the run that produced it.
+Figures that rest on the typical-only SRAM views are marked as estimates,
+and a figure that no run has produced for the current design is given as
+not yet measured.
 
 Outline
 -------
@@ -27,30 +27,19 @@ Outline
      - Outline
      - Run
    * - ``fhr_top``
-     - 419.248 x 401.220 um (1.04 : 1)
-     - ``trial13``, with the partitions of run ``pass4``
-   * - ``fhr_top``
-     - 415.248 x 401.220 um (1.03 : 1)
-     - ``trial8`` to ``trial12``
-   * - ``fhr_top``, routed
-     - 415.248 x 401.760 um (1.03 : 1)
-     - ``pass3``
+     - 419.248 x 401.220 um (1.04 : 1), 168,210 um2
+     - ``pass7``, as in every run since ``trial13``
    * - ``fhr_port``
-     - 93.312 x 137.700 um (1 : 1.48)
-     - ``pass4``
-   * - ``fhr_port``
-     - 93.312 x 138.240 um (1 : 1.48)
-     - ``pass3``
+     - 93.312 x 137.700 um (1 : 1.48), 12,849 um2
+     - ``pass7``, as in every run since ``pass4``
 
 The width of the top is four partitions, three channels of 10 um and a strip
-of 8 um for the port buffers at the west and east edges (6 um up to run
-``trial12``). Its height is two
+of 8 um for the port buffers at the west and east edges. Its height is two
 partitions and a spine of about 120 um, snapped to the 2.16 um grid, with a
 margin of 2.16 um at the north and south edges. A partition of another height
 therefore changes the height of the top.
 
-The partitions are placed as follows in run ``trial13`` (x = 6.000, 109.344,
-212.640 and 315.936 um up to run ``trial12``). The north row is
+The partitions are placed as follows in run ``pass7``. The north row is
 upright and the south row is mirrored, so that the spine side of every
 partition faces the spine, which spans y = 139.896 to 261.360 um.
 
@@ -70,7 +59,7 @@ partition faces the spine, which spans y = 139.896 to 261.360 um.
 Inside its outline the top routes signals on M1 to M7. Over a partition it
 has only M6 and M7, because the abstract of the partition covers M1 to M5.
 M8 and M9 carry the power grid. The abstract of the top covers M1 to M9 over
-the whole outline (read on the views of run ``pass3``), so your router does
+the whole outline (read on the views of run ``pass7``), so your router does
 not enter the block.
 
 Pins
@@ -78,7 +67,7 @@ Pins
 
 The signal pins are on M6 at the west and east edges and on M5 at the north
 and south edges. The positions below are read on the database of run
-``trial8``.
+``pass7``.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +86,7 @@ and south edges. The positions below are read on the database of run
      - between lanes 3 and 4, y = 184.77 to 216.48 um
    * - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``
      - South, M5
-     - at the centre, x = 206.98 to 208.30 um
+     - at the centre, x = 209.09 to 210.12 um
    * - ``scan_in``, ``scan_out``, bits 0 to 15
      - North, M5
      - each opposite the scan pin of its partition (``u_port0`` to ``u_port3``)
@@ -118,14 +107,11 @@ Within each band the order from the north is the MAC clock, its reset,
 ``tvalid``, ``tready``, ``tlast``, ``tkeep`` and ``tdata``, with the highest
 bit first. A lane band holds ``tvalid``, ``tready``, ``tlast``, ``tdest``,
 ``tkeep`` and ``tdata`` in that order, and the status port ``status_valid``,
-``status_ready`` and ``status_data``. In run ``trial8`` the south centre held
-eight core chains and the channel held chains 40 to 47. The positions of
-chains 32 to 49 given above follow the floorplan script of the current
-commit, which no recorded run has placed yet.
+``status_ready`` and ``status_data``.
 
 You need the pins of the partition only if you open the block. They are
 given here in the frame of the partition, from its abstract of run
-``pass4``. Its south edge faces the spine.
+``pass7``. Its south edge faces the spine.
 
 .. list-table::
    :header-rows: 1
@@ -170,16 +156,13 @@ It lies in the spine, inside the column of ``u_port1`` and ``u_port5``.
    * - Run
      - x (um)
      - y (um)
-   * - ``trial8``
-     - 118.416 to 158.416
+   * - ``pass7``
+     - 119.749 to 159.749
      - 170.610 to 230.610
-   * - ``pass3``
-     - 118.416 to 158.416
-     - 170.880 to 230.880
 
 Inside the keep-out the block has no cells and no wires on M1 to M7. Its M9
 supply straps at x = 124.28, 127.48, 144.28 and 147.48 um cross it, as do
-three M8 straps of each supply with their vias to M9 (run ``trial8``). The
+three M8 straps of each supply with their vias to M9 (run ``pass7``). The
 buses of ``u_port0``, ``u_port1``, ``u_port4`` and
 ``u_port5`` pass it in the 30 um of spine above and below.
 
@@ -193,7 +176,7 @@ Power
 
 The supply pins of the block are its M9 straps, 21 for ``VDD`` and 21 for
 ``VSS``, 1.6 um wide at a 20 um pitch. They run up the die from y = 2.151 to
-399.069 um (run ``trial8``). The ``VSS`` straps start at x = 4.28 um and the
+399.069 um (run ``pass7``). The ``VSS`` straps start at x = 4.28 um and the
 ``VDD`` straps at x = 7.48 um. Join your grid to them along their length.
 
 .. list-table::
@@ -240,28 +223,17 @@ so every figure below is an estimate.
      - 1%
      - 0.31% (2.15 mV)
      - 0.42% (2.92 mV)
-     - run ``pass4``, sign-off
-   * - ``fhr_top``, grid of run ``pass3``
-     - 2%
-     - 8.05% (56.4 mV at ``u_port2``)
-     - 8.58% (60.0 mV at ``u_port5``)
-     - run ``pass3``, sign-off
-   * - ``fhr_top``, current grid (``a05c6b4``)
-     - 2%
-     - 1.33% (9.3 mV at ``u_port3``)
-     - 1.48% (10.4 mV at ``u_port3``)
-     - OpenROAD on a placed top of commit ``d93b7fe``, not a recorded run and not sign-off
-   * - ``fhr_top``, current design, sign-off
+     - run ``pass7``, sign-off
+   * - ``fhr_top``
      - 2%
      - 1.35% (9.44 mV)
      - 1.52% (10.6 mV)
-     - run ``pass6``, sign-off, each partition at its sign-off power of 41.6 mW (an estimate)
+     - run ``pass7``, sign-off, each partition at its sign-off power of 41.6 mW (an estimate)
 
-Added together, the partition of run ``pass4`` and the top of run ``pass6``
-come to 1.66% on ``VDD`` and 1.94% on ``VSS`` against 3%. With the
-grid of run ``pass3`` the top alone is over the total. The sum is a bound,
-since the worst points of the two levels need not lie on one path. It leaves
-out the drop along a partition's M5 pins between the top's via stacks, which
+Added together, the partition and the top of run ``pass7`` come to 1.66%
+on ``VDD`` and 1.94% on ``VSS`` against 3%. The sum is a bound, since the
+worst points of the two levels need not lie on one path. It leaves out the
+drop along a partition's M5 pins between the top's via stacks, which
 neither level's analysis sees. The specification (Top power grid) puts that
 at 1.45 mV by hand.
 
@@ -277,15 +249,10 @@ simulation has no cell delays, so glitch power is left out.
      - Run
    * - ``fhr_port``
      - 41.6 mW, of which 35.4 mW in the SRAMs (estimate)
-     - ``pass4``, sign-off
+     - ``pass7``, sign-off
    * - ``fhr_top`` with its partitions
-     - 345.1 mW, of which 332.7 mW in the partitions and about 12 mW in the cells of the top itself (estimate)
-     - ``pass3``, sign-off, before the slices
-   * - ``fhr_top``, current design
-     - not yet measured
-     -
-
-At 0.7 V the figure of run ``pass3`` is about 490 mA on each rail.
+     - 350.2 mW (estimate); the power check of run ``pass7`` had not ended when this was written
+     - ``pass6``, sign-off
 
 Clocks
 ------
@@ -329,55 +296,73 @@ every port register within 5% of the period of that mean.
    * - ``fhr_port``, ``core_clk``, mean arrival at the registers
      - 287.6 ps
      - 151.6 ps
-     - ``pass4``, sign-off
+     - ``pass7``, sign-off
    * - ``fhr_port``, ``core_clk``, largest offset of a port register from the mean
      - 30.1 ps
      - 12.8 ps
-     - ``pass4``, sign-off
+     - ``pass7``, sign-off
    * - ``fhr_port``, ``mac_clk``, mean arrival at the registers
      - 229.8 ps
      - 120.9 ps
-     - ``pass4``, sign-off
+     - ``pass7``, sign-off
    * - ``fhr_port``, ``mac_clk``, largest offset of a port register from the mean
      - 17.1 ps
      - 7.8 ps
-     - ``pass4``, sign-off
+     - ``pass7``, sign-off
    * - ``fhr_port``, shortest to longest clock path in its view, ``core_clk``
      - 218.6 to 304.4 ps
      - 117.3 to 164.5 ps
-     - ``pass4``
+     - ``pass7``
    * - ``fhr_port``, shortest to longest clock path in its view, ``mac_clk``
      - 190.1 to 224.1 ps
      - 103.2 to 120.4 ps
-     - ``pass4``
-   * - ``fhr_top``, ``core_clk``, latest register
-     - 729.1 ps
-     - 421.9 ps
-     - ``trial8b``, placement wires
+     - ``pass7``
+   * - ``fhr_top``, latest register of the top or a partition
+     - 691.4 ps
+     - 408.3 ps
+     - ``pass7``, tree stage, placement wires (``make clock-spread``)
    * - ``fhr_top``, ``core_clk``, mean and spread of its registers
-     - 671.5 ps, 45.5 ps
-     - 378.5 ps, 40.9 ps
-     - ``trial8b``, placement wires
+     - 646.4 ps, 51.1 ps
+     - 372.0 ps, 55.3 ps
+     - ``pass7``, tree stage, placement wires
+   * - ``fhr_top``, registers of the central region, spread
+     - 46.9 ps
+     - 45.2 ps
+     - ``pass7``, tree stage, placement wires
    * - ``fhr_top``, registers of the partitions against that mean
-     - +12.4 to +14.6 ps
-     - +18.0 to +19.8 ps
-     - ``trial8b``, placement wires
+     - +0.3 to +2.0 ps
+     - +11.1 to +12.6 ps
+     - ``pass7``, tree stage, placement wires
    * - ``fhr_top``, registers of partition ``p`` against ingress slice ``p`` on ``mac{p}_clk``
-     - -41.0 to +30.2 ps
-     - -3.8 to +38.1 ps
-     - ``trial8b``, placement wires
-   * - ``fhr_top``, largest offset of a port register from the mean, and every figure on the MAC clocks
-     - not yet measured
-     - not yet measured
-     -
-   * - ``fhr_top`` before the slices, ``core_clk``, mean arrival at the registers and largest offset of its 82 port registers
-     - 624.8 ps, 38.6 ps
-     - 350.0 ps, 24.5 ps
-     - ``pass3``, sign-off
+     - -20.3 to +29.7 ps
+     - -1.3 to +34.3 ps
+     - ``pass7``, tree stage, placement wires
+   * - ``fhr_top``, latest register of the top or a partition
+     - 725.1 ps
+     - 441.4 ps
+     - ``pass7``, routed and extracted
+   * - ``fhr_top``, ``core_clk``, mean and spread of its registers
+     - 636.9 ps, 87.9 ps
+     - 373.6 ps, 71.1 ps
+     - ``pass7``, routed and extracted
+   * - ``fhr_top``, registers of the partitions against that mean
+     - +27.6 to +45.4 ps
+     - +28.2 to +44.2 ps
+     - ``pass7``, routed and extracted
+   * - ``fhr_top``, registers of partition ``p`` against ingress slice ``p`` on ``mac{p}_clk``
+     - -68.0 to +51.4 ps
+     - -17.0 to +28.4 ps
+     - ``pass7``, routed and extracted
+   * - ``fhr_top``, port registers against their mean arrival
+     - within the 5% bar of sign-off's ``clocks`` check (58 of 58 items)
+     - within the bar
+     - ``pass7``, sign-off
 
-The tree of the top misses two of its targets in run ``trial8b``. Its
-latest register clocks at 729.1 ps at SS against 500 ps, and the registers
-of the central region spread over 45.3 ps at SS against 15 ps.
+The tree of the top misses three of its targets. On the routed wires of
+run ``pass7`` its latest register clocks at 725.1 ps at SS against 500 ps,
+the registers of the central region spread over 49.4 ps against 15 ps and
+the top's registers over 87.9 ps against 50 ps. The south partitions
+(``u_port4`` and ``u_port5``) clock about 17 ps later than the north ones.
 
 Port budgets
 ------------
@@ -429,7 +414,9 @@ minimum of 0 on every port.
 
 Note that ``lane{p}_tready`` drives the load enable of the lane slice's
 output register with no register in between, so its 450 ps is a hard limit.
-The port paths of the current design have not been timed after routing.
+In run ``pass7`` the port paths meet their budgets in sign-off through the
+partition's views. Flat timing reads -6.0 ps at SS from ``u_port5``'s
+``lane_tvalid`` into ``u_lane5``, inside the block.
 
 Resets
 ------
@@ -492,24 +479,23 @@ level.
    * - ``4p``
      - partition ``p``, MAC domain
      - ``mac{p}_clk``
-     - 990 (``pass3`` and ``pass4``)
+     - 990 (``pass7``)
    * - ``4p+1`` to ``4p+3``
      - partition ``p``, core domain
      - ``core_clk``
-     - 1,148, 1,147 and 1,147 (``pass3`` and ``pass4``)
+     - 1,148, 1,147 and 1,147 (``pass7``)
    * - 32 to 41
      - the top's core flops, lane slices included
      - ``core_clk``
-     - 1,001 or 1,002 (estimate)
+     - 1,001 or 1,002 (``pass7``)
    * - ``42+p``
      - ingress slice ``p``
      - ``mac{p}_clk``
-     - 149 (``trial8``)
+     - 149 (``pass7``)
 
-The lengths of chains 32 to 41 are the 10,014 core flops of run ``trial8``
-split ten ways. That run stitched them on eight chains of 1,251 and 1,252
-flops, and no run has stitched ten yet. On the routed levels of run ``pass3``
-the scan shift simulations passed through every chain of both levels.
+Chains 32 to 41 hold the top's 10,014 core flops. On the routed levels of
+run ``pass7`` both scan shift simulations pass through every chain, and the
+64 links between the top's scan ports and the partitions' chains hold.
 
 Technology set-up
 -----------------
@@ -520,13 +506,13 @@ platform of OpenROAD-flow-scripts (``$FLOW_HOME/platforms/asap7``) into
 Liberty files named ``*_SLVT_*`` and the LEF and GDS of the 28-track SL
 library. It changes nothing else. The script fails when it finds no SLVT
 view, when one is left behind or when a link in the copy dangles, and it
-copies again only when the source changes. In run ``trial8`` it removed 26
-views and kept 172 files. Read the views of the block against this copy, so
+copies again only when the source changes. In run ``pass7`` it removed 26
+views. Read the views of the block against this copy, so
 that your tools see the same libraries as the block.
 
-Both routed netlists of run ``pass3`` hold no SLVT instance, and RVT takes
-87.4% of the cells in the partition and 80.7% in the top (``make
-vt-share``).
+Both routed netlists of run ``pass7`` hold no SLVT instance, and RVT takes
+87.7% of the cells in the partition and 80.6% of the 67,450 in the top
+(``make vt-share``).
 
 Hand-off views
 --------------
@@ -608,6 +594,9 @@ What the project has measured of the models:
    * - Hold at FF into the partitions, routed top with the current tree
      - -12.1 ps in flat timing, from ``u_crossbar/g_lane[5].output_data[53]`` into ``u_port5/u_queue_manager/receive_beat[53]``; sign-off through the partition's view was not read on this path
      - ``pass6``
+   * - Hold at FF into the partitions, routed top of release 1.0
+     - +4.4 ps in flat timing (``u_cfg_decoder/cfg_req_valid[4]`` into ``u_port4``); sign-off through the views misses hold only inside the top
+     - ``pass7``
    * - The model of the top against flat timing
      - not yet measured
      -
@@ -621,7 +610,9 @@ view. The check for such misses is flat timing of the block (``make
 flat-timing``, on the netlists and parasitics of both levels). On the routed
 top of run ``trial8r`` it read -16.7 ps at FF into ``u_port5``, where sign-off
 through the partition's view read -8.1 ps, so the view hides 8.6 ps there.
-The global-route stage now repairs those paths with 36 ps of margin.
+The global-route stage now repairs those paths with 36 ps of margin, and on
+the routed top of run ``pass7`` flat timing reads +4.4 ps at FF across the
+boundary.
 
 What is available now
 ---------------------
@@ -632,9 +623,9 @@ What is available now
    * - Item
      - State
    * - ``fhr_port`` views
-     - built from the signed-off partition of run ``pass4``, whose abstract and models the top trials ``trial7`` and ``trial8`` used. ``make views`` rebuilds them
+     - built by ``make signoff`` in run ``pass7`` (release 1.0, commit ``6d1124a``) from the signed-off partition
    * - ``fhr_top`` views
-     - built from the routed top of run ``pass6`` (commit ``65ced6d``), which is not signed off: setup -89.5 ps at SS, hold -19.4 ps at SS and -13.0 ps at FF, one pin over the slew limit, the misses in ``signoff/pending``; DRC, LVS and IR drop pass. Its tree predates the west branch of ``7e97f94``. Use them for floorplanning and early integration alone
+     - built by ``make signoff`` in run ``pass7`` from the routed top, which is not signed off: setup -72.3 ps at SS on the allocator's loop and hold -4.8 ps at FF on 6 scan inputs, as listed in ``signoff/pending``; DRC, IR drop, clocks and the electrical limits pass. Use them for floorplanning and early integration
    * - SDC, ``func`` and ``shift``
      - current for both levels
    * - Technology set-up script

@@ -330,6 +330,26 @@ only, every slack that includes an SRAM path is an estimate.
      - not routed
      - not routed
      - not read
+   * - ``pass7``, 10 threads, release 1.0
+     - ``6d1124a``
+     - ``fhr_port``
+     - signed off (SIGNOFF PASS)
+     - +12.4 routed and extracted (sign-off)
+     - 0
+     - +0.4 at FF
+     - 0
+     - 0 router markers; drc passes
+     - 20,626 synthesized
+   * - ``pass7``, 10 threads, release 1.0
+     - ``6d1124a``
+     - ``fhr_top``
+     - routed (detailed route 10,060 s, 27.8 GB), views, sign-off read at 4,791 s
+     - -51.4 at global route; -72.3 routed and extracted (sign-off)
+     - -10,784.5 routed (flow's report)
+     - +6.5 at SS, -4.8 at FF routed (sign-off)
+     - 0
+     - 0 router markers; sign-off's drc passes (345 windows)
+     - 1,267.9 mm of wire at global route
 
 Records
 -------
@@ -387,3 +407,5 @@ Records
      - that a fresh session's detailed route keeps every untouched net's wiring, with all guides kept or only the touched nets'
    * - `Allocator loop with late selects, trial <trial18.rst>`_
      - that registered ready flags and late selects of the grant and pop take the loop from +7.3 to +33.0 ps with ideal clocks, and that a per-head lane pick costs more than it saves
+   * - `Release 1.0 build, pass7 <pass7.rst>`_
+     - the release build from a clean clone: the partition signed off, the top routed with the west branch and judged by sign-off
