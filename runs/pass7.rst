@@ -104,8 +104,8 @@ had ended:
            Percentage drop  : 1.35 % (VDD, 9.44 mV)   1.52 % (VSS, 10.6 mV)
 
 No pin is over the slew, capacitance or fanout limits at any corner, so the
-pending row of ``electrical`` is removed and the verdict of this run is
-FAIL on that row alone beside slack. The pin that ``pass5`` and ``pass6``
+pending row of ``electrical`` is removed; with the row in place the check
+fails. The pin that ``pass5`` and ``pass6``
 left at 324.6 ps was ``u_ingress0/u_skid/_0687_/Y``, an ``INVx1`` driving
 20.8 fF (18.5 fF of wire) to ``u_port0``'s ``rx_tdata[24]`` pin 57 um away;
 the repair at global route judges it on placement's estimate.
