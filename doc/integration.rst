@@ -251,8 +251,8 @@ simulation has no cell delays, so glitch power is left out.
      - 41.6 mW, of which 35.4 mW in the SRAMs (estimate)
      - ``pass7``, sign-off
    * - ``fhr_top`` with its partitions
-     - 350.2 mW (estimate); the power check of run ``pass7`` had not ended when this was written
-     - ``pass6``, sign-off
+     - 350 mW (estimate)
+     - ``pass7``, sign-off
 
 Clocks
 ------
@@ -625,7 +625,7 @@ What is available now
    * - ``fhr_port`` views
      - built by ``make signoff`` in run ``pass7`` (release 1.0, commit ``6d1124a``) from the signed-off partition
    * - ``fhr_top`` views
-     - built by ``make signoff`` in run ``pass7`` from the routed top, which is not signed off: setup -72.3 ps at SS on the allocator's loop and hold -4.8 ps at FF on 6 scan inputs, as listed in ``signoff/pending``; DRC, IR drop, clocks and the electrical limits pass. Use them for floorplanning and early integration
+     - built by ``make signoff`` in run ``pass7`` from the routed top, which is not signed off: setup -72.3 ps at SS on the allocator's loop and hold -4.8 ps at FF on 6 scan inputs, as listed in ``signoff/pending``; DRC, LVS, IR drop, clocks and the electrical limits pass. Use them for floorplanning and early integration
    * - SDC, ``func`` and ``shift``
      - current for both levels
    * - Technology set-up script

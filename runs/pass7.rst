@@ -10,7 +10,7 @@ project's own checks. The commit differs from ``65ced6d`` (run ``pass6``)
 in the top's tree (registers west of the keep-out on a branch of their own,
 commit ``7e97f94``), in documents, and in ``make signoff``, which now runs
 the partition's sign-off beside the top's flow and the own checks beside
-the top's sign-off. The run started at 00:46. Its own checks had ended and the top's sign-off was still running at 06:25, when this record was written.
+the top's sign-off. The run took 5 hours 40 minutes (340 minutes wall clock, 00:46 to 06:26) and ended with "signoff: some steps failed".
 
 .. image:: pass7/fhr_top_routed.png
    :width: 320
@@ -49,7 +49,7 @@ Stages
      - 290 s
      - extracted: setup -72.3 ps at SS, hold +6.5 ps at SS and -4.8 ps at FF
    * - views, own checks, top sign-off
-     - views by 04:53; own checks by about 05:20; top sign-off from 04:58, over 4,790 s
+     - views by 04:53; own checks by about 05:20; top sign-off 04:58 to 06:26 (5,546 s)
      - below
 
 .. code-block:: text
@@ -80,15 +80,13 @@ rewritten.
 Top
 ---
 
-Sign-off of the top (``signoff run signoff/fhr_top.toml -j 8``), as read
-at 4,791 s, before the grid, power, LVS, routing, goals and record checks
-had ended:
+Sign-off of the top (``signoff run signoff/fhr_top.toml -j 8``, 5,546 s):
 
 .. code-block:: text
 
    PASS  lock, size, structure, design, equiv, bench, coverage, rtl, crossings, placement,
-         gatesim, mutants, macros, parasitics, corners, ir, drc, exceptions, clocks,
-         constrained, sdc
+         gatesim, mutants, lvs, grid, power, macros, parasitics, corners, ir, drc,
+         exceptions, clocks, constrained, sdc, routing, levels, goals
    FAIL  electrical   13 of 14 items passed, 2359 s
            fail pending/*: nothing fails under the pending row fhr_top:electrical: remove the row
    OPEN  slack        30 of 33 items passed, 2362 s
@@ -102,6 +100,8 @@ had ended:
            note: 232110 markers lie in 18 rules that stock blocks break too, and are not judged
    PASS  ir           2 of 2 items passed, 3863 s
            Percentage drop  : 1.35 % (VDD, 9.44 mV)   1.52 % (VSS, 10.6 mV)
+   OPEN  record       0 of 1 items passed
+   SIGNOFF FAIL fhr_top (not signed off): 27 passed; failed: electrical; open: slack, record; not applicable: frozen, antenna, rebuilt, faults
 
 No pin is over the slew, capacitance or fanout limits at any corner, so the
 pending row of ``electrical`` is removed; with the row in place the check
