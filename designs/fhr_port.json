@@ -57,6 +57,8 @@
       "rtl/fhr_ingress_slice.sv",
       "rtl/fhr_top.sv",
       "rtl/fhr_xbar_input_buffer.sv",
+      "rtl/fhr_late_select.sv",
+      "rtl/fhr_any.sv",
       "tb/fhr_tb.sv"
     ],
     "inc": [],

@@ -27,7 +27,9 @@
     "rtl/fhr_slice.sv",
     "rtl/fhr_ingress_slice.sv",
     "rtl/fhr_top.sv",
-    "rtl/fhr_xbar_input_buffer.sv"
+    "rtl/fhr_xbar_input_buffer.sv",
+    "rtl/fhr_late_select.sv",
+    "rtl/fhr_any.sv"
   ],
   "inc": [],
   "clocks": [

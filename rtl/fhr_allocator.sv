@@ -3,39 +3,38 @@
 module fhr_allocator
   import fhr_pkg::*;
 (
-  input  logic                           clk,
-  input  logic                           rst_n,
+  input  logic                                clk,
+  input  logic                                rst_n,
 
   // Input buffer heads
-  input  logic [PORTS-1:0]               head_valid,
-  input  logic [PORTS-1:0][3:0]          head_dest,
-  input  logic [PORTS-1:0][CARRIERS-1:0] head_carrier,
-  input  logic [PORTS-1:0][3:0]          head_carrier_code,
-  input  logic [PORTS-1:0]               head_last,
-  output logic [PORTS-1:0]               granted,
+  input  logic [PORTS-1:0]                    head_valid,
+  input  logic [PORTS-1:0][3:0]               head_dest,
+  input  logic [PORTS-1:0][LANES-1:0]         head_aim,
+  input  logic [PORTS-1:0][1:0][CARRIERS-1:0] head_carrier,
+  input  logic [PORTS-1:0][3:0]               head_carrier_code,
+  input  logic [PORTS-1:0]                    head_last,
+  output logic [PORTS-1:0]                    granted,
+  output logic [PORTS-1:0]                    granted_head,
 
   // Grant register
-  output logic [LANES-1:0][PORTS-1:0]    lane_grant,
-  output logic                           config_grant,
+  output logic [LANES-1:0][PORTS-1:0]         lane_grant,
+  output logic                                config_grant,
 
   // Credit returns
-  input  logic [LANES-1:0]               return_valid,
-  input  logic [LANES-1:0][3:0]          return_carrier,
-  input  logic [1:0]                     config_return,
+  input  logic [LANES-1:0]                    return_valid,
+  input  logic [LANES-1:0][3:0]               return_carrier,
+  input  logic [1:0]                          config_return,
 
   // Queue state read
-  input  logic [6:0]                     queue_index,
-  output logic [6:0]                     queue_credit,
-  output logic [3:0]                     queue_lock
+  input  logic [6:0]                          queue_index,
+  output logic [6:0]                          queue_credit,
+  output logic [3:0]                          queue_lock
 );
 
   localparam int COUNT_WIDTH = $clog2(QUEUE_CREDITS + 1);
   localparam int CONFIG_WIDTH = $clog2(CONFIG_CREDITS + 1);
 
   logic [LANES-1:0][CARRIERS-1:0][COUNT_WIDTH-1:0] credit_count;
-  logic [LANES-1:0][CARRIERS-1:0]                  credit_nonzero;
-  logic [LANES-1:0][CARRIERS-1:0]                  credit_plenty;
-  logic [LANES-1:0][CARRIERS-1:0]                  queue_open;
   logic [LANES-1:0][CARRIERS-1:0]                  pending_take;
   logic [LANES-1:0]                                pending_last;
   logic [LANES-1:0][2:0]                           pending_winner;
@@ -126,6 +125,7 @@ module fhr_allocator
 
   for (genvar d = 0; d < LANES; d++) begin : g_lane
     logic [PORTS-1:0]               aimed;
+    logic [PORTS-1:0][CARRIERS-1:0] lane_carrier;
     logic [PORTS-1:0]               waiting_first;
     logic [PORTS-1:0]               queue_ready;
     logic [PORTS-1:0]               request;
@@ -141,19 +141,13 @@ module fhr_allocator
     logic                           winner_last;
     logic [2:0]                     winner;
 
-    // Correct the queue state for the grant of the last cycle, which the
-    // counts and locks take one cycle after the grant register
-    for (genvar c = 0; c < CARRIERS; c++) begin : g_ready
-      assign credit_ready[d][c] = pending_take[d][c] ? credit_plenty[d][c] : credit_nonzero[d][c];
-      assign open_ready[d][c] = pending_take[d][c] ? credit_plenty[d][c] && pending_last[d] : queue_open[d][c];
-    end
-
     for (genvar i = 0; i < PORTS; i++) begin : g_input
-      assign aimed[i] = head_valid[i] && head_dest[i] == 4'(d);
+      assign aimed[i] = head_aim[i][d];
+      assign lane_carrier[i] = head_carrier[i][d / 4];
       assign waiting_first[i] = aimed[i] && head_first[i];
 
       // Check credit, and a free lock for a first beat
-      assign queue_ready[i] = head_first[i] ? |(head_carrier[i] & open_ready[d]) : |(head_carrier[i] & credit_ready[d]);
+      assign queue_ready[i] = head_first[i] ? |(lane_carrier[i] & open_ready[d]) : |(lane_carrier[i] & credit_ready[d]);
 
       // Compare award ages on this lane, where older[i][j] means that j had its last award before i
       for (genvar j = 0; j < PORTS; j++) begin : g_age
@@ -232,7 +226,7 @@ module fhr_allocator
       winner_last = 1'b0;
       winner = '0;
       for (int i = 0; i < PORTS; i++) begin
-        taken = taken | (head_carrier[i] & {CARRIERS{grant[d][i]}});
+        taken = taken | (lane_carrier[i] & {CARRIERS{grant[d][i]}});
         winner_last = winner_last | (head_last[i] && grant[d][i]);
         winner = winner | (3'(i) & {3{grant[d][i]}});
       end
@@ -262,25 +256,38 @@ module fhr_allocator
     for (genvar c = 0; c < CARRIERS; c++) begin : g_queue
       logic [COUNT_WIDTH-1:0] count_next;
       logic                   held_next;
+      logic                   credit_ready_next;
+      logic                   open_ready_next;
 
       assign count_next = credit_count[d][c] - COUNT_WIDTH'(pending_take[d][c]) + COUNT_WIDTH'(returned[c]);
       assign held_next = pending_take[d][c] ? !pending_last[d] : lock_held[d][c];
 
-      // Keep flags of the count beside it
+      // Keep the count and lock
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           credit_count[d][c] <= COUNT_WIDTH'(QUEUE_CREDITS);
-          credit_nonzero[d][c] <= 1'b1;
-          credit_plenty[d][c] <= 1'b1;
-          queue_open[d][c] <= 1'b1;
           lock_held[d][c] <= 1'b0;
         end else begin
           credit_count[d][c] <= count_next;
-          credit_nonzero[d][c] <= count_next != '0;
-          credit_plenty[d][c] <= count_next > 1;
-          queue_open[d][c] <= count_next != '0 && !held_next;
           lock_held[d][c] <= held_next;
         end
+      end
+
+      // Register the queue's readiness a cycle ahead, with this cycle's grant counted as the count
+      // and lock will take it a cycle later, so that the round robin starts from registers. The
+      // grant's carrier picks last, and the reset is applied ahead of the select.
+      fhr_late_select #(
+        .WIDTH (2)
+      ) u_ready_select (
+        .select   ({2{taken[c]}}),
+        .selected ({!rst_n || count_next > 1, !rst_n || (count_next > 1 && winner_last)}),
+        .other    ({!rst_n || count_next != '0, !rst_n || (count_next != '0 && !held_next)}),
+        .result   ({credit_ready_next, open_ready_next})
+      );
+
+      always_ff @(posedge clk) begin
+        credit_ready[d][c] <= credit_ready_next;
+        open_ready[d][c] <= open_ready_next;
       end
 
       // Record the owner at every grant, which only the owner gets while the
@@ -309,13 +316,30 @@ module fhr_allocator
     end
   end
 
-  // Pop the granted heads
-  always_comb begin
-    granted = '0;
-    for (int d = 0; d < LANES; d++) begin
-      granted = granted | grant[d];
+  // Pop the granted heads. The heads' select takes a copy of its own, since with one net for the
+  // pop, the credit and the head the grant drove about 60 loads of each input buffer. Each copy is
+  // a module of its own, so that synthesis keeps both.
+  for (genvar i = 0; i < PORTS; i++) begin : g_granted
+    logic [LANES:0] lanes;
+
+    for (genvar d = 0; d < LANES; d++) begin : g_lane
+      assign lanes[d] = grant[d][i];
     end
-    granted[0] = granted[0] | config_request;
+    assign lanes[LANES] = i == 0 && config_request;
+
+    fhr_any #(
+      .WIDTH (LANES + 1)
+    ) u_pop (
+      .bits (lanes),
+      .any  (granted[i])
+    );
+
+    fhr_any #(
+      .WIDTH (LANES + 1)
+    ) u_head (
+      .bits (lanes),
+      .any  (granted_head[i])
+    );
   end
 
   // Read a queue's credit and lock, carrier first and lane next, with the

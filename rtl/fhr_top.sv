@@ -173,14 +173,18 @@ module fhr_top
   logic [PORTS-1:0]                 cfg_rsp_valid;
   logic [PORTS-1:0][31:0]           cfg_rsp_rdata;
 
+  // Each head's carrier, one copy for lanes 0 to 3 and one for lanes 4 to 7
+  logic [PORTS-1:0][1:0][CARRIERS-1:0] head_carrier;
+
   logic [PORTS-1:0]                 head_valid;
   logic [PORTS-1:0][3:0]            head_dest;
-  logic [PORTS-1:0][CARRIERS-1:0]   head_carrier;
+  logic [PORTS-1:0][LANES-1:0]      head_aim;
   logic [PORTS-1:0][3:0]            head_carrier_code;
   logic [PORTS-1:0]                 head_last;
   logic [PORTS-1:0][BEAT_WIDTH-1:0] head_data;
   logic [PORTS-1:0][AGE_WIDTH-1:0]  head_age;
   logic [PORTS-1:0]                 granted;
+  logic [PORTS-1:0]                 granted_head;
   logic [PORTS-1:0]                 config_drop;
   logic [LANES-1:0][PORTS-1:0]      lane_grant;
   logic                             config_grant;
@@ -850,10 +854,12 @@ module fhr_top
       .xbi_credit        (xbi_credit[i]),
       .head_valid        (head_valid[i]),
       .head_dest         (head_dest[i]),
+      .head_aim          (head_aim[i]),
       .head_carrier      (head_carrier[i]),
       .head_carrier_code (head_carrier_code[i]),
       .head_last         (head_last[i]),
       .granted           (granted[i]),
+      .granted_head      (granted_head[i]),
       .head_data         (head_data[i]),
       .head_age          (head_age[i]),
       .config_drop       (config_drop[i])
@@ -879,10 +885,12 @@ module fhr_top
     .rst_n             (rst_n),
     .head_valid        (head_valid),
     .head_dest         (head_dest),
+    .head_aim          (head_aim),
     .head_carrier      (head_carrier),
     .head_carrier_code (head_carrier_code),
     .head_last         (head_last),
     .granted           (granted),
+    .granted_head      (granted_head),
     .lane_grant        (lane_grant),
     .config_grant      (config_grant),
     .return_valid      (return_valid),

@@ -56,3 +56,14 @@ proc set_wires {source} {
     }
   }
 }
+
+# Repair hold at the top with a margin of its own. At the partition's 12 ps, the hold misses that
+# global route left at +12.0 ps read -4.8 ps at FF on pass7's extracted wires, on scan links between
+# neighbouring registers of two clock branches, since the branches' arrivals moved by up to 37 ps
+# from the estimate to the routed wires.
+proc repair_top_hold {} {
+  set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_R]
+  unset_dont_use $hold_buffers
+  repair_timing -hold -hold_margin 20 -verbose
+  set_dont_use $hold_buffers
+}

@@ -47,7 +47,7 @@ proc repair_hold_with_partition_margin {} {
   set_clock_uncertainty -setup 33 $::partition_core_pins
   set_clock_uncertainty -setup 77 $::partition_mac_pins
   set_clock_uncertainty -hold 36 [concat $::partition_core_pins $::partition_mac_pins]
-  repair_hold
+  repair_top_hold
   unset_clock_uncertainty -setup -hold [concat $::partition_core_pins $::partition_mac_pins]
 }
 repair_hold_with_partition_margin

@@ -260,10 +260,12 @@ detailed_placement -max_displacement $reach
 estimate_parasitics -placement
 report_worst_slack -max
 
-# Repair setup to 55 ps and keep every buffer, so that the port buffers stay. The margin covers the
-# allocator loop's clock spread, which took +2.2 ps straight off at zero margin.
+# Repair setup to 85 ps and keep every buffer, so that the port buffers stay. The margin covers the
+# clock spread and the routed wires, which took 80 ps off the allocator's loop from the scan stage to
+# the routed top in run pass7 (+7.3 to -72.3 ps). At 55 ps the loop stopped at the margin (+52.2 ps
+# at the scan stage, run trial19d); at 85 ps it reached +81.8 ps for the same area (trial19e).
 puts "place: repairing setup"
-repair_timing -setup -setup_margin 55 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 85 -repair_tns 100 -skip_buffer_removal
 detailed_placement -max_displacement $reach
 
 # Repair slew again

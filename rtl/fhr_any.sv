@@ -1,0 +1,12 @@
+// OR reduction in a module of its own
+
+module fhr_any #(
+  parameter int WIDTH = 1
+) (
+  input  logic [WIDTH-1:0] bits,
+  output logic             any
+);
+
+  assign any = |bits;
+
+endmodule
