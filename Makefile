@@ -24,7 +24,7 @@ test-function: bench model-test
 
 test-flow: early check-floorplan-port check-floorplan-selftest check-selftests
 
-# Own checks on their bad cases
+# Self-tests on bad cases
 check-selftests:
 	$(MAKE) --no-print-directory four-state-selftest vt-share-selftest flat-timing-selftest scan-shift-clock-selftest \
 	  clock-spread-selftest
@@ -97,8 +97,9 @@ views: top-finish
 
 # Full rebuild and sign-off
 # Run every step and fail at the end, so that one miss does not hide the others. The partition's
-# sign-off runs beside the top's flow once the partition is built, and the project's own checks run
-# beside the top's sign-off; each writes its log under build/signoff and the log is printed after.
+# sign-off runs beside the top's flow once the partition is built, and the project's checks run
+# beside the top's sign-off. Each sign-off writes its log under build/signoff, and the log is
+# printed when it ends.
 SIGNOFF_JOBS ?= 4
 signoff:
 	mkdir -p build/signoff
@@ -118,4 +119,5 @@ signoff:
 
 clean:
 	rm -rf build/*
+
 include flow/checks.mk

@@ -28,6 +28,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 
 # Ingress, against each port's MAC clock

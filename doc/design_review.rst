@@ -156,11 +156,12 @@ from the runs after ``pass5``.
      - moderate
      - None needed in the architecture. Port budgets count from the mean
        clock arrival at the registers, so the insertion cancels when the
-       top's tree brings the partitions' flops to its own arrival. About
+       top's tree brings the partitions' flops to the same arrival as the
+       top's registers. About
        275 ps of path remains. The tree targets the partitions' internal
        latency.
      - Superseded. With the boundary slices (R17) the lane and status
-       outputs start at the top's own registers beside the pins, and the
+       outputs start at registers of the top beside the pins, and the
        route across the die is a register-to-register path of a whole
        period, so this reasoning no longer applies. Before the slices, the
        trial placement of both levels met the port budgets with ideal
@@ -277,8 +278,9 @@ from the runs after ``pass5``.
        its carrier field, which destination 8 does not use. The decoder
        holds a message's commands until its last beat and discards a marked
        message whole, without replies, counting it in ``MSG_DISCARDS``. A
-       message over 72 bytes is discarded too, as its last beat would need a
-       ninth credit that only its own commands could return.
+       message over 72 bytes is discarded too, because its last beat would
+       need a ninth credit that only the commands of that message could
+       return.
      - ``+test=short`` sends writes ended by ``tlast`` after an address,
        cut by ``mac0_rst_n`` inside the data of a command, and 8 commands
        with one byte more, each followed by a read-back of the rows and
@@ -347,8 +349,8 @@ from the runs after ``pass5``.
    * - R22
      - The 6 um strips between the outer partitions and the die's west and
        east edges carry the pins of four ports or lanes past the
-       partitions' own edge pins. Global route detoured over ``u_port0``:
-       an ingress bit read 951.7 ps of slew and 78 pins were over the limit
+       partitions' own edge pins. Global route detoured over ``u_port0``.
+       An ingress bit read 951.7 ps of slew, and 78 pins were over the limit
        (run ``trial10``).
      - moderate
      - The strips are 8 um, and the die 419.248 um wide (168,210 um2,
@@ -362,8 +364,8 @@ from the runs after ``pass5``.
      - moderate
      - The skid entry is written on every accepted beat, and the ready is
        the output register's last select.
-     - Bench and mutants at both levels; run ``trial14``, where the lanes'
-       worst path no longer starts at the ready (-27.7 ps).
+     - Bench and mutants at both levels, and run ``trial14``, where the
+       lanes' worst path no longer starts at the ready (-27.7 ps).
    * - R24
      - Sign-off's 5% derate counts on the clock paths below the point where
        launch and capture part. The allocator's loop parted at 308 ps with
@@ -383,7 +385,7 @@ from the runs after ``pass5``.
        central branch, two sub-trees whose buffers stood at the keep-out's
        west edge read 87 to 115 ps later on the global route's wires, and
        the registers spread over 127.4 ps there against 53.6 ps on the
-       estimate (run ``pass6``); the routed top of ``pass5`` spread over
+       estimate (run ``pass6``). The routed top of ``pass5`` spread over
        138.2 ps.
      - moderate
      - Registers west of the keep-out's east edge have a branch of their
@@ -399,12 +401,12 @@ from the runs after ``pass5``.
        older rival, and the round robin with the grant's fanout. Taking
        the first out by registering it a cycle ahead for both possible next
        heads left the loop at -16.7 ps with ideal clocks against +22.4 ps,
-       since the hold-back is as deep and the allocator grew by 10,487
+       because the hold-back is as deep and the allocator grew by 10,487
        cells (run ``trial16``).
      - moderate
      - None yet. A cut also has to register the hold-back, which depends
        on every input's grant of the cycle.
-     - Open; the loop's target of 55 ps with ideal clocks stays unmet.
+     - Open. The loop's target of 55 ps with ideal clocks stays unmet.
    * - R27
      - The top's ECO stage, run on the routed top of ``pass6`` in a fresh
        session, gave every net a global-route guide and no layer
@@ -414,8 +416,8 @@ from the runs after ``pass5``.
      - The ECO stage sets the global-route stage's layer adjustment and
        clears the guides of every net that it does not touch, so that the
        router sees only the touched nets.
-     - Run ``eco_routing`` on the routed partition: eight buffers routed
-       with guides on their 16 nets alone left every other net's wiring
+     - In run ``eco_routing`` on the routed partition, eight buffers routed
+       with guides on their 16 nets alone left the wiring of every other net
        unchanged. Open at the top, where the stage has not routed.
    * - R28
      - The top is synthesized with its hierarchy kept, so ABC sees the
@@ -423,10 +425,14 @@ from the runs after ``pass5``.
        into a load enable five gates deep ahead of the head registers,
        and the registered grant's correction of the lane's ready flags
        sat behind four fanout buffers at the loop's start (+7.3 ps with
-       ideal clocks on ``pass7``'s scan stage).
+       ideal clocks on the scan stage of ``pass7``).
      - moderate
-     - Proposed: register the ready flags a cycle ahead with the grant
-       counted, and take the grant and pop as late selects in a module of
-       their own. Not in the main line.
-     - Run ``trial18``: +33.0 ps with ideal clocks, bench and
-       ``make four-state`` pass. The 55 ps target stays open.
+     - The ready flags are registered a cycle ahead with the grant
+       counted, and the grant and pop are late selects in a separate
+       module (run ``trial18``). The heads are stored inverted, each head
+       has a lane aim register and its carrier in two halves, and the
+       grant reaches the head select and the pop through two separate OR
+       gates (run ``trial19``). Placement's setup repair asks for 85 ps.
+     - In run ``trial18`` the loop has +33.0 ps with ideal clocks. In run
+       ``trial19e`` it has +81.8 ps at the scan stage, and the testbench,
+       coverage and ``make four-state`` pass on its RTL.

@@ -40,7 +40,7 @@ margin of 2.16 um at the north and south edges. A partition of another height
 therefore changes the height of the top.
 
 The partitions are placed as follows in run ``pass7``. The north row is
-upright and the south row is mirrored, so that the spine side of every
+upright and the south row is mirrored, so that the spine side of each
 partition faces the spine, which spans y = 139.896 to 261.360 um.
 
 .. list-table::
@@ -163,8 +163,8 @@ It lies in the spine, inside the column of ``u_port1`` and ``u_port5``.
 Inside the keep-out the block has no cells and no wires on M1 to M7. Its M9
 supply straps at x = 124.28, 127.48, 144.28 and 147.48 um cross it, as do
 three M8 straps of each supply with their vias to M9 (run ``pass7``). The
-buses of ``u_port0``, ``u_port1``, ``u_port4`` and
-``u_port5`` pass it in the 30 um of spine above and below.
+buses of ``u_port0``, ``u_port1``, ``u_port4`` and ``u_port5`` pass it in
+the 30 um of spine above and below.
 
 Note that the block reserves no route on M1 to M7 from the keep-out to its
 edge, and that its abstract covers the keep-out like the rest of the
@@ -208,7 +208,7 @@ The requirements allow a static drop of 3% per rail. Because the drops of the
 two levels add, the partition takes 1% (7 mV at 0.7 V) from its M5 pins and
 the top 2% (14 mV) from its M9 pins. The drop in your grid up to the M9 pins
 is outside this budget. Sign-off feeds each level with ideal supplies at its
-own pins and takes 4 mW for each 256 x 64 SRAM and 2 mW for each 256 x 32,
+own pins. It takes 4 mW for each 256 x 64 SRAM and 2 mW for each 256 x 32,
 so every figure below is an estimate.
 
 .. list-table::
@@ -361,8 +361,9 @@ every port register within 5% of the period of that mean.
 The tree of the top misses three of its targets. On the routed wires of
 run ``pass7`` its latest register clocks at 725.1 ps at SS against 500 ps,
 the registers of the central region spread over 49.4 ps against 15 ps and
-the top's registers over 87.9 ps against 50 ps. The south partitions
-(``u_port4`` and ``u_port5``) clock about 17 ps later than the north ones.
+the top's registers over 87.9 ps against 50 ps. The clock pins of
+``u_port4`` and ``u_port5`` are reached about 16 ps later than those of the
+other partitions.
 
 Port budgets
 ------------
@@ -459,15 +460,15 @@ the shift SDC time a path through that bypass. Keep ``test_mode`` and
 Scan
 ----
 
-The block has 50 scan chains, and each of them holds the flops of one clock,
-so none needs a lockup latch. In ``shift`` mode, ``scan_en`` and
-``test_mode`` are 1, every clock runs at 100 MHz and the resets are held
-released. The clock gates take their test enable from ``scan_en``. The flops
-of the reset synchronizers have an asynchronous clear, for which the kit has
-no scan flop, so they are on no chain. The kit's scan flop has only ``QN``,
-so every link of a chain inverts. The scan stage writes the chains with their
-clocks and flops in order to ``scan_chains.txt`` in the build folder of each
-level.
+The block has 50 scan chains. Each holds the flops of one clock, so none
+needs a lockup latch. In ``shift`` mode, ``scan_en`` and ``test_mode`` are
+1, every clock runs at 100 MHz and the resets are held released. The clock
+gates take their test enable from ``scan_en``. The flops of the reset
+synchronizers are on no chain, because they have an asynchronous clear and
+the kit has no scan flop with one. Every link of a chain inverts, because
+the kit's scan flop has only ``QN``. The scan stage writes the chains with
+their clocks and flops in order to ``scan_chains.txt`` in the build folder of
+each level.
 
 .. list-table::
    :header-rows: 1
@@ -507,8 +508,8 @@ Liberty files named ``*_SLVT_*`` and the LEF and GDS of the 28-track SL
 library. It changes nothing else. The script fails when it finds no SLVT
 view, when one is left behind or when a link in the copy dangles, and it
 copies again only when the source changes. In run ``pass7`` it removed 26
-views. Read the views of the block against this copy, so
-that your tools see the same libraries as the block.
+views. Read the views of the block against this copy, so that your tools
+see the same libraries as the block.
 
 Both routed netlists of run ``pass7`` hold no SLVT instance, and RVT takes
 87.7% of the cells in the partition and 80.6% of the 67,450 in the top
@@ -540,23 +541,23 @@ views to ``build/views/fhr_port`` and ``build/views/fhr_top``.
    * - ``setup_platform.py``
      - the technology set-up script, which copies the ASAP7 platform without its SLVT views
 
-The project's own SDC files source a helper of the sign-off command to place
+The project's SDC files source a helper of the sign-off command to place
 each port budget at the mean clock arrival of the registers. The hand-off
 SDC files are written by ``flow/common/handoff_sdc.tcl`` after those
-constraints are read on the routed level, so every budget stands resolved,
-with the register that it counts from as ``-reference_pin``, and the files
-read in any SDC tool.
+constraints are read on the routed level. Every budget in them therefore
+stands resolved, with the register that it counts from as
+``-reference_pin``, and the files can be read in any SDC tool.
 
-Each timing model is written by ``flow/common/views.tcl`` in an OpenROAD
-session of its own corner, because a session with several corners gave every
-model the slow clock-to-output. The session reads that corner's RVT and LVT
-libraries and SRAM models (for the top also the partition's model of the same
-corner), the routed database and the extracted parasitics of the routed
+Each timing model is written by ``flow/common/views.tcl`` in a separate
+OpenROAD session for its corner, because a session with several corners gave
+every model the slow clock-to-output. The session reads that corner's RVT and
+LVT libraries and SRAM models (for the top also the partition's model of the
+same corner), the routed database and the extracted parasitics of the routed
 level, and propagates the clocks through them. Its constraints
 (``flow/fhr_port/views.sdc`` and ``flow/fhr_top/views.sdc``) hold only the
 clocks at their functional periods, ``test_mode`` at 0 and each reset timed
 against its own clock, so that the model carries the recovery check of its
-synchronizer. They set no driving cell, since the model would count it into
+synchronizer. They set no driving cell, because the model would count it into
 every arc.
 
 A model leaves out these parts of the timing:
@@ -565,13 +566,14 @@ A model leaves out these parts of the timing:
 * Driving cells, loads, port budgets and derates, which come from your
   constraints.
 * Scan shift, because it is written with ``test_mode`` at 0.
-* Slew limits on the input pins. The views of run ``pass3`` have no
-  ``max_transition`` on any pin, so your tools will not flag a slow input.
+* Slew limits on the input pins. The views of runs ``pass3`` and ``pass7``
+  have no ``max_transition`` on any pin (both levels, every corner), so
+  your tools will not flag a slow input.
   Keep every input within the 320 ps slew limit that sign-off applies.
 * Separate parasitics for the fast corner, because one set of RC rules serves
   the slow and the fast corner.
 
-What the project has measured of the models:
+The project has measured the models in these cases.
 
 .. list-table::
    :header-rows: 1
@@ -592,10 +594,10 @@ What the project has measured of the models:
      - -8.1 ps in sign-off through the partition's view, -16.7 ps in flat timing (``u_crossbar/g_lane[5].output_data[64]`` into ``u_port5``)
      - ``trial8r``
    * - Hold at FF into the partitions, routed top with the current tree
-     - -12.1 ps in flat timing, from ``u_crossbar/g_lane[5].output_data[53]`` into ``u_port5/u_queue_manager/receive_beat[53]``; sign-off through the partition's view was not read on this path
+     - -12.1 ps in flat timing, from ``u_crossbar/g_lane[5].output_data[53]`` into ``u_port5/u_queue_manager/receive_beat[53]``. Sign-off through the partition's view was not read on this path
      - ``pass6``
    * - Hold at FF into the partitions, routed top of release 1.0
-     - +4.4 ps in flat timing (``u_cfg_decoder/cfg_req_valid[4]`` into ``u_port4``); sign-off through the views misses hold only inside the top
+     - +4.4 ps in flat timing (``u_cfg_decoder/cfg_req_valid[4]`` into ``u_port4``). Sign-off through the views misses hold only inside the top
      - ``pass7``
    * - The model of the top against flat timing
      - not yet measured
@@ -625,7 +627,7 @@ What is available now
    * - ``fhr_port`` views
      - built by ``make signoff`` in run ``pass7`` (release 1.0, commit ``6d1124a``) from the signed-off partition
    * - ``fhr_top`` views
-     - built by ``make signoff`` in run ``pass7`` from the routed top, which is not signed off: setup -72.3 ps at SS on the allocator's loop and hold -4.8 ps at FF on 6 scan inputs, as listed in ``signoff/pending``; DRC, LVS, IR drop, clocks and the electrical limits pass. Use them for floorplanning and early integration
+     - built by ``make signoff`` in run ``pass7`` from the routed top, which is not signed off. Setup reads -72.3 ps at SS on the allocator's loop and hold -4.8 ps at FF on 6 scan inputs, as listed in ``signoff/pending``. DRC, LVS, IR drop, clocks and the electrical limits pass. Use them for floorplanning and early integration
    * - SDC, ``func`` and ``shift``
      - current for both levels
    * - Technology set-up script

@@ -102,7 +102,7 @@ Each port ``p`` (0 to 7) has one ingress interface and one lane.
      -
      - Scan chains. Bits ``4p+3 : 4p`` belong to partition ``p``. Bits 41 to 32 are the top's chains on ``core_clk``, and bit ``42+p`` is the chain of the ingress slice on ``mac{p}_clk``
 
-Every handshake follows AXI4-Stream rules. A transfer happens in a cycle in
+Each handshake follows the AXI4-Stream rules. A transfer happens in a cycle in
 which ``tvalid`` and ``tready`` are both high. Once ``tvalid`` is high, the
 sender holds it and the data until the transfer. No port accepts a transfer
 while the logic behind it is in reset, and no output is valid while its
@@ -207,9 +207,9 @@ Ethertype is a runt. A MAC reset ends a frame as ``tlast`` would, except that
 a forwarded message cut by it is counted in ``MAC_RESET_CUTS`` and not in
 ``SHORT_FRAMES``. Its message ends in the same way, at the last byte that
 reached the parser. Beats still in the ingress slice (see Boundary
-registers) or the staging FIFO at the reset are lost. A
-reset that comes after the whole message has reached the parser cuts only
-Ethernet padding, and the message is forwarded whole and not counted again.
+registers) or the staging FIFO at the reset are lost. A reset that comes
+after the whole message has reached the parser cuts only Ethernet padding,
+and the message is forwarded whole and not counted again.
 
 Once forwarded, a message is not dropped, except configuration messages
 from ports 1 to 7 (see Configuration). Messages of one port that reach one
@@ -310,8 +310,9 @@ beat arrives for the lane, a carrier whose next beat lies in the queue bank
 being written is passed over. The lane sends the beats in the order in which
 they were read, and up to 8 read beats wait for the lane (4 in the queue
 manager's read-ahead buffer, 2 in the partition's lane skid buffer and 2 in
-the lane slice). So while no beat arrives for a lane, each carrier with beats
-waiting sends its next beat after at most one beat of each other carrier.
+the lane slice). While no beat arrives for a lane, each carrier with beats
+waiting therefore sends its next beat after at most one beat of each other
+carrier.
 For example, if lane 0 was stopped while carriers 1, 6 and 11 filled, the 8
 beats read before it stopped leave first, and from the ninth beat on the lane
 sends carriers 1, 6 and 11 in turn until a queue is empty.
@@ -346,7 +347,7 @@ queue wait even if the lane has room. This rule does not hold back a port that
 holds a lock.
 
 It follows that while a port's message waits for a queue, each other port
-puts at most one message into that queue ahead of it, so at most 7 in all.
+puts at most one message into that queue ahead of it, at most 7 in all.
 This holds whatever the backpressure on the lane, the traffic on its other
 carriers and the length of the messages. A first beat that has just reached
 the head of its crossbar input can wait one cycle more while an older port
@@ -370,10 +371,9 @@ without contention is not delayed, and the latency below holds.
 Latency, from the cycle in which the partition presents a beat to the
 crossbar to the cycle in which it is written into the destination queue,
 is 5 cycles without contention and without transit registers, and at most
-8 for a beat that meets no other traffic. The boundary slices lie
-outside this path. The latency monitor
-(``LAT_MAX``) reports the largest value seen on beats written to lane
-queues. It is 8 bits wide and saturates at 255.
+8 for a beat that meets no other traffic. The boundary slices lie outside
+this path. The latency monitor (``LAT_MAX``) reports the largest value seen
+on beats written to lane queues. It is 8 bits wide and saturates at 255.
 
 Configuration
 -------------
@@ -500,8 +500,8 @@ Counters are 32 bits wide and wrap. A write of any value clears a counter to
 zero. A counter event in the same cycle as the clearing write is lost.
 
 A table access waits until no lookup or read-modify-write is in flight on
-that table, and holds off new lookups while it waits. So a write to a
-sequence entry is never overwritten by the write-back of a message that
+that table, and holds off new lookups while it waits. A write to a sequence
+entry is therefore never overwritten by the write-back of a message that
 read the entry earlier, and a message whose lookup starts after the write
 has taken effect sees the new value. Messages behind the access are delayed
 by a few cycles, not dropped.
@@ -680,7 +680,7 @@ beats first.
      - none
 
 The first beat that is not discarded starts a frame, and that frame is
-accepted whole. So, seen at ``rx{p}``:
+accepted whole. Seen at ``rx{p}``, this gives the following outcomes:
 
 * A frame whose first beat the slice kept is accepted whole, once the MAC
   completes it after the rise.
@@ -702,9 +702,9 @@ Throughput
 ----------
 
 Each port accepts one beat per MAC cycle without stalls while the traffic
-of every port goes to a lane that no other port uses, so a 25GbE MAC at line
-rate is not held off. The crossbar moves one beat per cycle on every input
-and output. A lane sends a beat every cycle while messages for three or more
-of its carriers are waiting. A lane fed from one carrier receives only the
-rate of the single sender that holds the queue's lock, about 0.48 beats per
-cycle for long frames.
+of every port goes to a lane that no other port uses. A 25GbE MAC at line
+rate is therefore not held off. The crossbar moves one beat per cycle on every
+input and output. A lane sends a beat every cycle while messages for three or
+more of its carriers are waiting. A lane fed from one carrier receives only
+the rate of the single sender that holds the queue's lock, about 0.48 beats
+per cycle for long frames.

@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-The allocator in the top grants each crossbar output to one input per cycle, on the credits and packet locks of the (lane, carrier) queues (Garfish-FHR specification, Allocator, credits and locks). Arbitration reads the credit counts and locks while its own grants and the lanes' credit returns change them, so the protocol was checked with two Murphi models before the allocator RTL was written.
+The allocator in the top grants each crossbar output to one input per cycle, on the credits and packet locks of the (lane, carrier) queues (Garfish-FHR specification, Allocator, credits and locks). Arbitration reads the credit counts and locks while its grants and the credit returns of the lanes change them. The protocol was therefore checked with two Murphi models before the allocator RTL was written.
 
 Both models are in ``proto/`` and are checked with Rumur. The first model describes the messages between senders, allocator and queue manager. The second model describes the allocator pipeline cycle by cycle. Both use the smallest size at which requests collide, which is two inputs, one lane, two carriers, two credits and two queue slots per carrier, and packets of one or two beats.
 
@@ -13,7 +13,7 @@ You run both models with ``make model``. The target installs the ``rumur`` packa
 Message model
 -------------
 
-``fhr_credit_lock.m`` treats every step as one atomic message. Each sender chooses a carrier and a packet length of one or two beats, and writes beats into a two-entry input buffer. The allocator grants any eligible head. Granted beats travel to their queue in order, and each carrier has its own channel. The lane reads beats from any non-empty queue at any time, and the credit returns travel back as messages of their own.
+``fhr_credit_lock.m`` treats every step as one atomic message. Each sender chooses a carrier and a packet length of one or two beats, and writes beats into a two-entry input buffer. The allocator grants any eligible head. Granted beats travel to their queue in order, and each carrier has a separate channel. The lane reads beats from any non-empty queue at any time, and the credit returns travel back as separate messages.
 
 A MAC reset may occur in the middle of any packet. The partition closes the cut packet with a last beat, so the top sees ordinary beats and a last beat. The model sends the rest of the packet up to its stated length, which for packets of one or two beats gives the same beats as closing it at once. Inputs and carriers are scalarsets, so Rumur reduces states that differ only by their numbering.
 
@@ -69,11 +69,11 @@ Properties
    * - Property
      - How it is checked
    * - No credit is lost or duplicated
-     - invariant: for each carrier, the credit count plus the beats in flight, the beats in the queue and the credit returns in flight equals the credits at reset
+     - invariant that for each carrier the credit count plus the beats in flight, the beats in the queue and the credit returns in flight equals the credits at reset
    * - No queue overflow
      - assertion at every queue write, before the read of that cycle
    * - Ownership
-     - invariant: a carrier lock is held exactly by the input that is in the middle of a packet on that carrier. A second invariant replays the beats in flight onto the queue's open packet and requires the result to agree with the lock
+     - invariant that a carrier lock is held exactly by the input that is in the middle of a packet on that carrier. A second invariant replays the beats in flight onto the queue's open packet and requires the result to agree with the lock
    * - Data and order
      - assertions at the queue write on the source, index, last flag and stated length of every beat
    * - No grant without credit
@@ -81,17 +81,17 @@ Properties
    * - Grant and return on one counter in one cycle
      - both apply. A cover shows the case is reached, and the conservation invariant fails if either term is dropped
    * - Round robin
-     - assertion in the pipeline model: an eligible input with priority wins, and an eligible input that loses has priority in the next cycle
+     - assertion in the pipeline model that an eligible input with priority wins, and that an eligible input that loses has priority in the next cycle
    * - Hold-back
-     - invariant in the pipeline model: every input with an older first beat of the same queue waiting is held back. Two more invariants require a kept head to be still at its buffer and the registered compare to agree with two kept heads. A cover shows a new head held back by a first beat of the other carrier
+     - invariant in the pipeline model that every input with an older first beat of the same queue waiting is held back. Two more invariants require a kept head to be still at its buffer and the registered compare to agree with two kept heads. A cover shows a new head held back by a first beat of the other carrier
    * - Lock check by the first-beat flag
-     - assertion in the pipeline model at every grant: the winner's first-beat flag is set exactly when it does not hold the lock of its head's queue
+     - assertion in the pipeline model, at every grant, that the winner's first-beat flag is set exactly when it does not hold the lock of its head's queue
    * - Order of lock awards
-     - invariant in the pipeline model: while an input's first beat waits for a queue, every other input is awarded that queue at most once. A counter per input, which is not part of the RTL, counts these awards and is cleared at the input's own award. A second invariant requires each first-beat flag to match the input's next beat. Covers show a first beat held back by an older rival, and a younger input waiting for a lock that an older one holds
+     - invariant in the pipeline model that, while an input's first beat waits for a queue, each other input is awarded that queue at most once. A counter per input, which is not part of the RTL, counts these awards and is cleared at an award to that input. A second invariant requires each first-beat flag to match the input's next beat. Covers show a first beat held back by an older rival, and a younger input waiting for a lock that an older one holds
    * - Deadlock freedom
      - Rumur's deadlock detection, an invariant that some progress rule is enabled unless the system is idle, and an invariant that every blocked head waits on a credit in flight, on a lock owner that is still sending, or on an older rival that is not held back itself
    * - Every packet can finish
-     - Rumur liveness: from every reachable state, a state with every sender idle, every buffer empty, every lock free and every credit home can be reached
+     - Rumur liveness property that from each reachable state a state with every sender idle, every buffer empty, every lock free and every credit home can be reached
 
 Results
 -------
@@ -200,7 +200,7 @@ The RTL and the interface specification follow these decisions.
    * - Room for a queue write
      - A write does not count on a slot that a read frees in the same cycle. The credits alone keep the queue from overflowing
    * - Who gets a free lock
-     - The waiting input that was awarded a lock on the lane least recently. The output's pointer alone moves on the beats of every carrier and can pass one input at every free lock. The age order is kept per lane, not per queue, which costs 28 flops per lane instead of a last holder per queue, and the hold-back is computed in the same cycle, so a first beat without a rival never waits and a beat inside a packet never waits
+     - The waiting input that was awarded a lock on the lane least recently. The output's pointer alone moves on the beats of every carrier and can pass one input at every free lock. The age order is kept per lane, not per queue, which costs 28 flops per lane instead of a last holder per queue. The hold-back is computed in the same cycle, so neither a first beat without a rival nor a beat inside a packet ever waits
 
 What the models leave out
 -------------------------
@@ -313,7 +313,7 @@ Staging FIFO hand-over
 
 The reset hand-over of the staging FIFO is checked on its RTL with SymbiYosys, not with Rumur. The specification (Staging FIFO hand-over) gives the assumptions, the properties and the results. The check is ``proto/fhr_staging_reset.sby``. Its top, ``proto/fhr_staging_reset_check.sv``, drives ``fhr_staging_fifo`` and its two ``fhr_reset_sync`` instances from a clock and reset generator and holds the session checks. ``proto/fhr_sync_model.sv`` replaces ``fhr_sync`` with a synchronizer that may catch a bit one edge late, and ``proto/fhr_clock_gate_model.sv`` replaces the kit's clock gate with a latch and an AND gate.
 
-A step of the proof is one core clock edge, and the MAC clock has an edge in every second or third step. The two clocks are gated from the step, and ``formalff -declockgate`` turns every flop into one that is enabled by the edge of its own clock, so that the proof runs on a single clock with ABC's PDR engine.
+A step of the proof is one core clock edge, and the MAC clock has an edge in every second or third step. The two clocks are gated from the step, and ``formalff -declockgate`` turns each flop into one that is enabled by the edge of its own clock, so that the proof runs on a single clock with ABC's PDR engine.
 
 The check has six tasks. ``make model`` runs ``lemmas``, ``slots``, ``cover`` and ``bad`` after the Murphi models, in about 4.5 minutes on one thread.
 

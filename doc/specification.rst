@@ -10,7 +10,7 @@ holds the 8x8 crossbar, its allocator, the configuration decoder and the
 status port, in a spine between two rows of four partitions.
 
 What you see at the ports and in the registers is defined in the Garfish-FHR
-interface specification. Every size, outline and slack here names the run
+interface specification. Each size, outline and slack here names the run
 that gave it, and a figure that no run has replaced yet is marked as a
 planning value.
 
@@ -19,9 +19,9 @@ Data flow
 
 A beat is 64 bits of frame data. Each beat takes this path:
 
-1. The MAC hands the beat to the top's ingress slice of its port, a
-   two-entry skid buffer on the MAC clock at the spine's west end, which
-   passes it to the partition one MAC cycle later.
+1. The MAC hands the beat to the ingress slice of its port in the top. The
+   slice is a two-entry skid buffer on the MAC clock at the west end of the
+   spine, and it passes the beat to the partition one MAC cycle later.
 2. The ingress slice writes the staging FIFO in the MAC clock domain. The
    FIFO is asynchronous, ``STAGING_DEPTH`` beats deep, with Gray-coded
    pointers behind two-flop synchronizers.
@@ -29,8 +29,8 @@ A beat is 64 bits of frame data. Each beat takes this path:
    Ethernet header, at most one VLAN tag and the eCPRI common header, keeps
    IQ data (type 0), real-time control (type 2) and the vendor-specific
    configuration type (``0x80``), and drops all other frames with a counted
-   reason. It forwards exactly the message length stated in the header (4
-   bytes plus the payload size). Ethernet padding is trimmed. A frame that
+   reason. The message that it forwards has the length stated in the header
+   (4 bytes plus the payload size). Ethernet padding is trimmed. A frame that
    ends early, or that a MAC reset cuts, is forwarded up to its last byte,
    closed in that beat and counted.
 4. The stream table maps the eAxC ID to a lane and a carrier queue. A miss
@@ -42,11 +42,11 @@ A beat is 64 bits of frame data. Each beat takes this path:
 7. In the top, each crossbar input has a 5-entry input buffer. The
    allocator arbitrates on the buffer heads, and a granted beat crosses the
    crossbar to the destination partition.
-8. The destination partition's queue manager writes the beat into its
-   carrier queue and drains the queues, one beat per cycle, into the top's
-   lane slice. This two-entry skid buffer at the spine's east end drives the
-   lane from its output register as 64-bit AXI4-Stream, one core cycle
-   later.
+8. The queue manager of the destination partition writes the beat into its
+   carrier queue and drains the queues, one beat per cycle, into the lane
+   slice in the top. The lane slice is a two-entry skid buffer at the east
+   end of the spine. It drives the lane from its output register as 64-bit
+   AXI4-Stream, one core cycle later.
 
 A message is forwarded from the eCPRI common header on. The Ethernet and VLAN
 headers are removed and the message is realigned so that the common header is
@@ -116,8 +116,8 @@ Beats of the message wait in the realignment register and the F2 and F3
 registers until the decision. A partition that is held off by the crossbar
 keeps about three beats in these registers, beside those in the staging FIFO
 and the input buffer. A read-modify-write of the sequence table is in flight
-from F1 to F3. The shortest frame that reaches a table is 22 bytes, three
-beats, so two read-modify-writes of one port never overlap.
+from F1 to F3. Because the shortest frame that reaches a table is 22 bytes
+(three beats), two read-modify-writes of one port never overlap.
 
 Top
 ---
@@ -173,8 +173,8 @@ eligible inputs. An input is eligible for an output when its buffer head is
 valid and aimed at that output, the carrier's credit count is above zero, and
 the carrier's packet lock is free or held by that input. The first beat of a
 message takes the lock and its last beat frees it. The lock belongs to the
-queue (lane and carrier), so beats of different carriers interleave on one
-output, while a message never shares its queue with another. Each input
+queue (lane and carrier). Beats of different carriers can therefore interleave
+on one output, while a message never shares its queue with another. Each input
 requests only the output of its head beat, and no input is granted by two
 outputs.
 
@@ -182,9 +182,9 @@ The output's round robin chooses beat by beat among the eligible inputs of all
 carriers. On its own it does not share a queue fairly, because its pointer
 also moves on the beats of other carriers. For example, let lane 0 take a
 beat every second cycle, with ports 0 and 1 on carrier 0 and port 7 on
-carrier 1. Both queues fill and their credits come back in turn, so after
-each message of port 0 the pointer passes port 7 and is back at port 0 when
-carrier 0 has a credit again. Port 1 then never gets the lock, and its
+carrier 1. Because both queues fill and their credits come back in turn, the
+pointer passes port 7 after each message of port 0 and is back at port 0
+when carrier 0 has a credit again. Port 1 then never gets the lock, and its
 traffic to other lanes stops behind it.
 
 A free lock therefore goes to the least recently awarded input. Each lane
@@ -195,17 +195,18 @@ value (all bits clear) ranks input 0 as the least recent. A head is a first
 beat when the flag of its input says so. The flag is set at reset and by the
 grant of a last beat, and cleared by the grant of any other beat. Input i is
 held back from a free lock when another input j has a first beat at its head
-for the same lane and carrier and is older than i in the lane's matrix. Only
-a first beat is held back, so an input that holds its queue's lock never is.
+for the same lane and carrier and is older than i in the matrix of the lane.
+Only a first beat is held back. An input that holds the lock of its queue is
+therefore never held back.
 
-The wait is bounded because an input's age changes only by its own award.
-While input i waits with a first beat for a queue, every award of that queue
-goes to an input older than i, which then becomes younger than i and is held
-back by i from that queue until i is served. At most 7 inputs are older than
-i, so i is the oldest waiting input of its queue after at most 7 awards of
-that queue, and it then takes the lock at the next credit and turn of the
-round robin. Awards on other carriers of the lane can only move inputs from
-ahead of i to behind it.
+The wait is bounded because the age of an input changes only when that
+input is awarded a lock. While input i waits with a first beat for a queue,
+each award of that queue goes to an input older than i, which then becomes
+younger than i and is held back by i from that queue until i is served. At
+most 7 inputs are older than i, so i is the oldest waiting input of its queue
+after at most 7 awards of that queue, and it then takes the lock at the next
+credit and turn of the round robin. Awards on other carriers of the lane can
+only move inputs from ahead of i to behind it.
 
 Each (lane, carrier) queue starts with 64 credits, one for each slot. A grant
 takes one. The queue manager of the lane returns one on ``qcr_valid`` and
@@ -250,45 +251,62 @@ deepest logic of the top. It is placed in the central region of the spine
    * - Grant carrier (one-hot), last flag and input, one set per lane
      - the granted beat's carrier, last flag and input
      - the grant that the counts and locks have not taken yet
-   * - Credit, plenty and open flags, one each per queue, beside the count
-     - count above zero, count above one, and count above zero with the lock free
-     - the credit of a queue, the credit of a queue granted in the last cycle, and the state of a first beat's queue
+   * - Ready flags, credit and open, one each per queue, beside the count
+     - the count and lock as they stand after this cycle's grant. Credit is set when the count is above zero, or above one if this cycle's grant takes the queue. Open is set when there is credit and the lock will be free. For a queue that this cycle's grant takes, the lock will be free only when the granted beat is a last beat
+     - the credit of a queue, and the state of a first beat's queue, with every grant counted
+   * - Lane aim, eight bits one-hot, in each input buffer
+     - the next head's lane, from its valid flag and destination
+     - the head is valid and aimed at the lane
+   * - Head carrier, one-hot, twice in each input buffer
+     - the next head's carrier in the copy for its lane's half (lanes 0 to 3, lanes 4 to 7), zero in the other
+     - the head's carrier, for the four lanes of a half
 
 The hold-back compares no heads in its own cycle. Input i is held back on lane
 d when it has a first beat at its head and an older input j has a first beat
 waiting on lane d that may share its queue, which means that the registered
 compare is set or that either head is not kept. While both heads are kept the
 rule is exact. A head that has just moved is compared by lane alone for one
-cycle, so it is held back by every older first beat waiting on its lane,
-whatever the carrier, and it holds back every younger one. The rule holds back
-at least every input that the exact rule holds back, so the bound of 7 awards
-stands. The wider hold lasts one cycle for each new head, and only when
-another first beat waits on the same lane, so a first beat without contention
-keeps the latency of 5 cycles.
+cycle. It is held back by every older first beat waiting on its lane,
+whatever the carrier, and it holds back every younger one. Because the rule
+holds back at least the inputs that the exact rule holds back, the bound of 7
+awards stands. The wider hold lasts one cycle for each new head, and only when
+another first beat waits on the same lane. A first beat without contention
+therefore keeps the latency of 5 cycles.
 
 The lock check reads no lock owner. A head inside a message belongs to the
-input that holds its queue's lock, and a first beat never does, so a first
-beat needs an open queue (credit and a free lock) and any other beat needs
-credit alone. The lock owner is kept for the ``LOCK`` read-back.
+input that holds the lock of its queue, and a first beat never does. A first
+beat therefore needs an open queue (credit and a free lock), and any other
+beat needs credit alone. The lock owner is kept for the ``LOCK`` read-back.
 
-The counts, their flags and the locks take each grant one cycle after the
-grant register. The grant's own logic therefore ends at the grant carrier
+The counts and the locks take each grant one cycle after the grant
+register. The logic of the grant therefore ends at the grant carrier
 register of its lane, and the count update, from that register and the
-credit return, lies outside the loop. In the cycle after a grant,
-arbitration reads the granted queue corrected for it. The queue has credit
-when its plenty flag is set, and it is open only when the plenty flag is set
-and the granted beat was a last beat. The credits are the same as with a
-count updated at the grant. ``CREDIT`` and ``LOCK`` read back with the
-registered grant applied, so they read as before.
+credit return, lies outside the loop. The ready flags are loaded a cycle
+ahead of the count. Each takes the count and lock as they will stand after
+this cycle's grant, so that arbitration starts from registers. The credits
+are the same as with a count updated at the grant. ``CREDIT`` and ``LOCK``
+read back with the registered grant applied, so they read as before.
 
 Each input buffer prepares two heads for the next cycle, the one after a pop
 (the entry behind the head, or else the link) and the one without a pop, and
-the grant picks one of them.
+the grant picks one of them in a two-way select in a separate module
+(``fhr_late_select``). Because the top is synthesized with its hierarchy
+kept, synthesis takes the grant for an early input of the input buffer.
+Without the module it folded the grant into the load enable of the head
+flops, several gates ahead of the flops. The read pointer and the count take
+the pop in the same way, and the ready flags take the grant's carrier. Each
+reset is applied ahead of its select. The heads are stored inverted, because
+the flops have only an inverted output and an inverter at the output of a
+kept module is not merged into the logic of the next module. The grant
+reaches the head select and the pop through two OR gates, each an instance
+of ``fhr_any``, so that each drives about half of the loads of its input
+buffer.
 
-The table compares the top's synthesis and placement before and after these
-registers, with the partition views of the previous full pass (``make
-top-place``, three threads), at SS with 5% derates and ideal clocks. The loop
-is every path between the input buffers' and the allocator's registers.
+The next table compares the top's synthesis and placement before and after
+the first four registers above, in their first form, with the partition
+views of the previous full pass (``make top-place``, three threads), at SS
+with 5% derates and ideal clocks. The loop is every path between the input
+buffers' and the allocator's registers.
 
 .. list-table:: Arbitration loop, before and after these registers
    :header-rows: 1
@@ -333,6 +351,36 @@ A version that also registered both prepared heads and the grant in each
 input buffer, and picked the head after those registers, read -152.1 ps
 after placement, because the registered grant then drives 52 multiplexers
 at the start of the loop. It was not kept.
+
+The late selects, the registered ready flags, the inverted heads, the lane
+aim and the carrier's halves came in runs ``trial18`` and ``trial19``. Since
+``trial19`` placement's repair has asked for 85 ps, because in run ``pass7``
+the clock spread and the routed wires took 80 ps off the loop between the
+scan stage and the routed top.
+
+.. list-table:: Arbitration loop at the scan stage, ideal clocks, SS
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Placement's margin
+     - Loop's worst path
+   * - ``pass7`` (commit ``6d1124a``)
+     - ready flags corrected for the registered grant
+     - 55 ps
+     - +7.3 ps
+   * - ``trial18b``
+     - ready flags registered a cycle ahead, late selects
+     - 55 ps
+     - +33.0 ps
+   * - ``trial19d``
+     - as ``trial18b``, with inverted heads, the lane aim, the carrier's halves and the grant's two OR gates
+     - 55 ps
+     - +52.2 ps
+   * - ``trial19e``
+     - as ``trial19d``
+     - 85 ps
+     - +81.8 ps (any path of the top: +58.1 ps)
 
 Credit link and input buffer depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -401,12 +449,12 @@ front-end registers). When it takes the lock, these leave at one beat per
 cycle while the MAC refills behind them at 0.434, which lasts 16 / (1 -
 0.434) = 28 cycles. The rest of the message follows at 0.434. A 1,500-byte
 frame carries a message of 186 beats, which takes 28 + (186 - 28) / 0.434 =
-392 cycles, so a single-carrier lane receives 186 / 392 = 0.47 beats per
-cycle. Very long messages tend to 0.434. At the built depth of 12 beats the
-sender holds about 20 beats, and the same count gives 186 / 383 = 0.486. The
-bench of run ``trial`` agrees (see Verification). The ingress slice holds 2
-more beats while its port is held off, which this count leaves out. With the
-slices, at commit ``d93b7fe``, the bench measured 0.4788.
+392 cycles. A single-carrier lane therefore receives 186 / 392 = 0.47 beats
+per cycle. Very long messages tend to 0.434. At the built depth of 12 beats
+the sender holds about 20 beats, and the same count gives 186 / 383 = 0.486.
+The testbench of run ``trial`` agrees (see Verification). The ingress slice
+holds 2 more beats while its port is held off, which this count leaves out.
+With the slices, at commit ``d93b7fe``, the testbench measured 0.4788.
 
 A lane reaches one beat per cycle when the traffic aimed at it uses at least
 three of its carrier queues, because two senders supply at most 2 x 0.486 =
@@ -437,8 +485,8 @@ queue for the next message at once.
 
 The read of the end bits sits beside the bank address on the one-cycle path
 from the grant register. The granted queue's 64 bits are selected from the
-one-hot grant while the head slot (tail less count) is computed, and the
-slot number then selects among them from its lowest bit up, so the late upper
+one-hot grant while the head slot (tail less count) is computed. The slot
+number then selects among them from its lowest bit up, so that the late upper
 bits of the subtraction pass a single multiplexer before the register.
 
 ``tkeep`` comes from the payload size in the first beat of each message (bytes
@@ -489,11 +537,11 @@ a byte count of 0 (eight bytes) like any whole command.
 
 Because the commands wait for the end of their message, a message can have
 at most 8 commands. A ninth command beat, or any byte after 8 commands,
-would need a credit that only the execution of the message's own commands
-could return, and port 0 would stall for good. The decoder therefore checks
-the payload size in the header beat, and discards a message of more than 72
-bytes at once. Its later beats are dropped as they arrive and their credits
-returned, so port 0's traffic keeps flowing.
+would need a credit that only the execution of the commands of that same
+message could return, and port 0 would stall for good. The decoder therefore
+checks the payload size in the header beat, and discards a message of more
+than 72 bytes at once. Its later beats are dropped as they arrive and their
+credits returned, so that port 0's traffic keeps flowing.
 
 Credits go back to the allocator on ``config_return``, two a cycle at most. A
 dropped beat (header, partial command, cut end or beat of a long message) and
@@ -550,9 +598,9 @@ Memories
 
 Each SRAM is instantiated through its wrapper (``fhr_sram_256x32``,
 ``fhr_sram_256x64``). Both macros have typical-only views. Sign-off derates
-them by 10%, and figures that rest on them are estimates. Their access time
-is 218 ps (estimate), so no logic sits between a read and the next register
-beyond a compare or a multiplexer.
+them by 10%, and figures that rest on them are estimates. Because their
+access time is 218 ps (estimate), no logic beyond a compare or a multiplexer
+sits between a read and the next register.
 
 Clocks, resets and modes
 ------------------------
@@ -632,27 +680,27 @@ and including the next ``tlast`` only if ``frame_open`` is set, because the
 MAC goes on with the frame that the reset interrupted. With no frame open,
 the first transfer after ``rx_tready`` rises starts a frame, and the frame
 is kept whole. The host's first configuration message after power-up or
-after a core reset is such a frame. After a MAC reset nothing is
-discarded, so a MAC must restart its stream at a frame boundary after its
-own reset. The interface specification (Resets) gives the rule as seen at
+after a core reset is such a frame. Nothing is discarded after a MAC reset,
+and a MAC must therefore restart its stream at a frame boundary after it has
+been reset. The interface specification (Resets) gives the rule as seen at
 the ports.
 
 The top's boundary slices follow the domains of their clocks. A lane slice
 is reset with the core, so its beats are lost with the messages in flight,
 and its ``lane_tvalid`` is low from the first core edge of the reset. An
-ingress slice is reset only by its port's MAC reset, through a reset
-synchronizer of its own, and then loses its beats together with the staging
-FIFO. Its ``rx_tready`` register takes the partition's ``rx_tready`` and the
-slice's free second entry, so it is the partition's ready one MAC cycle later
-and is low while either is in reset. In a core reset the partition's ready
-falls at the third MAC edge after the first core edge of the reset, as the
-core side's closed state crosses ``fhr_sync``, and the top's at the fourth.
-The slice keeps the at most two beats that the partition has not taken and
-passes them on when the partition reopens. To the partition they are the
-first transfers after the reset, so ``frame_open`` applies to them as it
-applies to the MAC's. A frame that starts in the kept beats is therefore
-kept whole, and kept beats of a frame whose first beat reached the FIFO are
-discarded with the rest of it.
+ingress slice is reset only by the MAC reset of its port, through a
+separate reset synchronizer, and then loses its beats together with the
+staging FIFO. Its ``rx_tready`` register takes the partition's ``rx_tready``
+and the slice's free second entry. It is therefore the partition's ready one
+MAC cycle later, and it is low while either is in reset. In a core reset the
+partition's ready falls at the third MAC edge after the first core edge of the
+reset, as the core side's closed state crosses ``fhr_sync``, and the top's at
+the fourth. The slice keeps the at most two beats that the partition has not
+taken and passes them on when the partition reopens. To the partition they are
+the first transfers after the reset, and ``frame_open`` applies to them as it
+applies to the transfers of the MAC. A frame that starts in the kept beats is
+therefore kept whole, and kept beats of a frame whose first beat reached the
+FIFO are discarded with the rest of it.
 
 Staging FIFO hand-over
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -660,7 +708,7 @@ Staging FIFO hand-over
 Each side of the staging FIFO is open or closed, and it shows its state to the
 other side through ``fhr_sync``. A side closes on its own reset or when it sees
 the other side closed. It then holds its pointer clear, starting a few of its
-own cycles later, so that the other side has stopped using the pointer before
+cycles later, so that the other side has stopped using the pointer before
 it jumps. The core side opens once the tables are clear and it sees the MAC
 side closed. The MAC side opens once it sees the core side open, and the core
 side reads only after it sees the MAC side open.
@@ -691,10 +739,10 @@ models. These assumptions hold in the proof:
 
 * There are 2 or 3 core clock edges between two MAC clock edges, in any
   sequence and at any phase. This covers the nominal ratio of 2.304.
-* Every bit that crosses through ``fhr_sync`` reaches its output 2 or 3 edges
-  after it changes, chosen freely for every bit and every change. A bit can
-  only be caught late when it changed just before the edge, so a Gray pointer
-  is always seen at its old or its new value.
+* Each bit that crosses through ``fhr_sync`` reaches its output 2 or 3 edges
+  after it changes, chosen freely for every bit and every change. Because a
+  bit can only be caught late when it changed just before the edge, a Gray
+  pointer is always seen at its old or its new value.
 * Each reset is held for at least 8 edges of each clock, as the interface
   specification requires, and both are asserted at power-up.
 * ``rx_tvalid``, ``rx_tlast``, ``head_read`` and ``tables_ready`` are free.
@@ -806,7 +854,7 @@ There are 50 scan chains, four in each partition and 18 in the top. Each
 chain holds the flops of one clock only, so no chain needs a lockup latch,
 and the tester shifts each chain with its own clock. A chain must never end
 on the first stage of a two-flop synchronizer. In the partition each first
-stage is followed on its chain by its own second stage. The top's only
+stage is followed on its chain by its second stage. The top's only
 synchronizers are its reset synchronizers, which are on no chain.
 
 .. list-table:: Scan chains
@@ -837,13 +885,13 @@ The top's chains are stitched on the placed database in the scan stage. Each
 chain runs from its ``scan_in`` pin through a buffer, then from ``QN`` to
 ``SI`` of each flop in turn, and through a buffer to its ``scan_out`` pin.
 The kit's scan flop has only ``QN``, so every link inverts. The stage writes
-``scan_chains.txt`` with each chain's clock and its flops in order. In run
-``trial8``'s scan stage the top had 10,014 flops on the core clock and 149 in
-each ingress slice. On eight core chains that made 1,251 or 1,252 flops a
-chain, over the 1,200 that the floorplan check allows, so the top has ten
-core chains. Run ``trial9`` stitched them, and ``make top-scan-shift``
-shifted all 18 of the top's chains and the 64 links between the partitions'
-chains and the ports.
+``scan_chains.txt`` with each chain's clock and its flops in order. In the
+scan stage of run ``trial8`` the top had 10,014 flops on the core clock and
+149 in each ingress slice. On eight core chains that made 1,251 or 1,252
+flops a chain, over the 1,200 that the floorplan check allows. The top
+therefore has ten core chains. Run ``trial9`` stitched them, and
+``make top-scan-shift`` shifted all 18 of the top's chains and the 64 links
+between the partitions' chains and the ports.
 
 Floorplan
 ---------
@@ -889,10 +937,11 @@ Die
 Four partitions and three channels take 4 x 93.312 + 3 x 10 = 403.248 um of
 width, and a strip of 8 um on each side makes 419.248 um. The strips hold the
 port buffers, and each carries the pins of four ports or lanes past the edge
-pins of its outer partitions. At 6 um (415.248 um, up to run ``trial12``)
-the global route detoured over the partitions there, and up to 78 pins read
-over the slew limit; at 8 um (run ``trial13``) 3 did. In height, the north row's lower edge is put on the first
-multiple of 2.16 um (where the rows and the M4 and M5 tracks meet) that
+pins of its outer partitions. With 6 um strips (415.248 um, up to run
+``trial12``) the global route detoured over the partitions there, and up to
+78 pins read over the slew limit. With 8 um strips (run ``trial13``) 3 pins
+did. In height, the north row's lower edge is put on the first multiple of
+2.16 um (where the rows and the M4 and M5 tracks meet) that
 leaves at least 120 um of spine above the south row, and the core ends on
 the first whole row above the north row. The partitions' outer sides stand
 on the core's edges, 2.16 um inside the die.
@@ -1046,10 +1095,10 @@ the spine's west end.
      - Test
      - Outer side
 
-Each partition port toward the spine has a register right behind the pin, so
-the top's wire gets most of the period. The ``rx_*`` data and the ``lane_*``
-outputs are registered at the pin as well, while ``lane_tready`` goes straight
-to the lane skid buffer's enable.
+Each partition port toward the spine has a register right behind the pin,
+which leaves most of the period to the wire in the top. The ``rx_*`` data and
+the ``lane_*`` outputs are registered at the pin as well, while
+``lane_tready`` goes straight to the lane skid buffer's enable.
 
 Port traffic over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1165,11 +1214,11 @@ V8). A run of uniformly loaded wire between two feeds drops I R L / 8.
      -
      - 3.7 mV
 
-The widths are bounded by the deck: M6 and M7 shapes may be at most 640 nm
+The widths are bounded by the deck. M6 and M7 shapes may be at most 640 nm
 across (M6.W.2, M7.W.2), so the pads and the M7 straps take the 0.544 um of
-the layers' width table, and the pad holds seven rows of cuts at the 78 nm
-pitch that the deck's V6 spacing needs. The stack pitch sets the drop along
-the pins, which neither level's own analysis sees, because the partition's
+the layers' width table. The pad holds seven rows of cuts at the 78 nm pitch
+that the deck's V6 spacing needs. The stack pitch sets the drop along the
+pins, which the analysis of neither level sees, because the partition's
 sign-off feeds its pins along their whole length.
 
 The drop analysis that reproduces sign-off's figures (below) feeds each
@@ -1188,13 +1237,13 @@ with them.
 The pads take about 1.2 um of every 10.8 um of height, 12% of the M6 tracks
 over a partition, and the M7 straps about a fifth of M7 there.
 
-The drop was read with OpenROAD's ``analyze_power_grid`` at 0.7 V, with the
-partitions' power given above, the top's own cells at 12.3 mW spread evenly over them
-(the 345.1 mW of run ``pass3``'s sign-off less the partitions), the extraction
-rules' resistances and ideal sources on every M9 strap, as sign-off feeds the
-block's pins. Read the same way, the database of run ``pass3`` gives the
-figures of its sign-off within 0.8 mV, so the method stands for sign-off's at
-the partitions.
+The drop was read with OpenROAD's ``analyze_power_grid`` at 0.7 V. The
+partitions draw the power given above, and the top's own cells draw 12.3 mW
+spread evenly over them (the 345.1 mW of the sign-off of run ``pass3`` less
+the partitions). The resistances are the extraction rules', and ideal sources
+sit on every M9 strap, as sign-off feeds the block's pins. Read the same way,
+the database of run ``pass3`` gives the figures of its sign-off within
+0.8 mV, so the method can stand in for sign-off's at the partitions.
 
 .. list-table:: Worst static drop at a partition
    :header-rows: 1
@@ -1255,10 +1304,10 @@ are timed against ``mac{p}_clk``, and the other chains against ``core_clk``.
 The top's placement in run ``trial`` measured up to 453 ps of route from a
 die pin to the farthest partition, before the top had boundary slices. The
 partition's port budgets therefore include 450 ps of top route on top of the
-die-level delay. Every spine port of the partition has a register behind its
-pin, so the top's wire to the crossbar, allocator or decoder gets 70% of the
-period, and the partition keeps the rest for the pin's own wire and its
-register.
+die-level delay. Because every spine port of the partition has a register
+behind its pin, the top's wire to the crossbar, allocator or decoder gets 70%
+of the period, and the partition keeps the rest for the wire at the pin and
+its register.
 
 .. list-table:: Partition port budgets
    :header-rows: 1
@@ -1361,12 +1410,12 @@ The trunk, the branch roots and the nets of the H carry a non-default rule
 (``clock_trunk``) of three times the minimum width and twice the spacing on
 M6 and M7. Twice the width is an even multiple of the minimum, which the DRC
 deck bars (rules M6.W.3 and M7.W.3, 12 markers each on the trunk of run
-``trial8r``). The tree builder's own nets keep its default rule.
+``trial8r``). The nets that the tree builder makes keep its default rule.
 
 No branch spans the keep-out. With the decoder's registers on the central
 branch, the tree builder's branch points between them and the region fell
 in the keep-out, and its buffers stood at the keep-out's west edge with
-loads 50 to 80 um east of it; those sub-trees read about 100 ps later on the
+loads 50 to 80 um east of it. Those sub-trees read about 100 ps later on the
 global route's wires than on placement's estimate, which sees no detour
 (run ``pass6``). The west branch's root net passes south of the keep-out
 for the same reason.
@@ -1386,11 +1435,12 @@ one level up, at most twice.
 
 The second session then balances the top's registers at SS. Going down
 each branch from its root, a sub-tree whose registers all clock more than
-25 ps before the latest register gets a BUFx4 in front of it for every
-40 ps that it is early. This repeats for at most ten passes. Because a
-buffer moves its registers by about 35 to 40 ps, a sub-tree less than 25 ps
-early is left alone. The target is the latest register of the current pass
-whenever that is earlier than the target before, and it never rises. A
+25 ps before the target gets a BUFx4 in front of it for every 40 ps that
+it is early. This repeats for at most ten passes. Because a buffer moves
+its registers by about 35 to 40 ps, a sub-tree less than 25 ps early is
+left alone. The target is the 98th percentile of the registers' arrivals in
+the current pass whenever that is earlier than the target before, and it
+never rises. A
 buffer in front of a large sub-tree unloads the net above it, and in run
 ``trial8`` this moved the latest register from 683.5 to 666.2 ps between the
 first two passes.
@@ -1540,11 +1590,11 @@ figures are on placement's estimate of the wires, after hold repair, as
      - 421.9 ps
      - 440.1 ps
 
-Insertion under 500 ps at SS can't be met with this trunk and the
-partition's own insertion. The partition's longest clock path is 304.4 ps at
-SS, which leaves 195.6 ps from the port to its pin. The trunk alone reaches
-the spine's centre at 204.4 ps (four BUFx16f over 211 um, about 50 ps a
-stage), and the H's two BUFx24 levels bring the pins to about 366 ps, so the
+Insertion under 500 ps at SS cannot be met with this trunk and the
+insertion of the partition itself. The partition's longest clock path is
+304.4 ps at SS, which leaves 195.6 ps from the port to its pin. The trunk alone
+reaches the spine's centre at 204.4 ps (four BUFx16f over 211 um, about 50 ps
+a stage), and the H's two BUFx24 levels bring the pins to about 366 ps, so the
 partitions' latest registers clock at about 670 ps before any pin delay. The
 top's registers must then clock within 30 ps of the partitions' middle (pin
 plus 261.5 ps), and the branch of six levels with the gates reaches 585 ps at
@@ -1554,11 +1604,11 @@ mean about 27 ps after the partitions, so each pin got a BUFx4.
 In runs ``trial8b`` and ``trial9`` the top's registers meet their 50 ps at
 both corners, and the MAC clocks and the partitions meet theirs. The central
 region does not meet 15 ps. In a probe of the trim on the balanced tree of run
-``trial8``, the earliest registers sat on a leaf net whose own registers
+``trial8``, the earliest registers sat on a leaf net whose registers
 spread over 40 ps, and the latest on the trees of two gates (``g_input[4]``'s
 entry 2 and the crossbar's lane 5) that were late as a whole, with their
-leaves already at BUFx16f. A larger leaf driver can't pull such a tree in,
-because it loads the gate's own root. A BUFx4 in front of the early registers
+leaves already at BUFx16f. A larger leaf driver cannot pull such a tree in,
+because it loads the root of the gate. A BUFx4 in front of the early registers
 of the wide leaf was tried and made the latest registers later (up to 739 ps),
 so it was left out. The trim works at SS only, and the FF spread follows it
 without being trimmed.
@@ -1569,7 +1619,7 @@ Hold into the partitions
 Paths into a partition's pins are repaired for hold with at least 20 ps of
 margin at FF, while every other path keeps the flow's 12 ps. The tree stage
 sets a hold uncertainty of 16 ps (with the setup figure of 33 ps) on the
-partitions' ``core_clk`` and ``mac_clk`` pins for its own repair and removes
+partitions' ``core_clk`` and ``mac_clk`` pins for its repair and removes
 it afterwards. The sign-off constraints do not change. In OpenROAD a pin's
 hold uncertainty replaces the clock's 8 ps rather than adding to it. The
 worst path into the partitions at FF went from +2.4 ps to -5.6 ps when the
@@ -1622,8 +1672,8 @@ Its allocator's 128 credit counters, 128 packet locks, their read-back and
 the award order took 19,229 cells, which the estimate did not allow for.
 With its function complete the top had 41,144 cells in run ``trial4``, of
 which the allocator took 21,081. The boundary slices were planned at about
-3,800 cells, so the top's planned size was corrected to 45,000 cells, and
-its limit is twice that, as for the partition. The slices came to 12,000
+3,800 cells. The top's planned size was therefore corrected to 45,000 cells,
+and its limit is twice that, as for the partition. The slices came to 12,000
 cells, because each of their 146 or 154 bits has a multiplexer for the skid
 entry and two for the output register. Run ``trial8`` synthesized the top
 with the slices and the cut loop at 53,474 cells (allocator 21,450), above
@@ -1641,8 +1691,8 @@ views). The top's grid is sized for its share in Top power grid above.
 RVT is the first threshold voltage in the flow, which makes flops, clock
 buffers, ties and fill RVT. LVT goes only where a path needs it. The
 technology set-up copies the ASAP7 platform into the build folder without the
-SLVT libraries and changes nothing else, so no SLVT cell can be chosen at any
-step.
+SLVT libraries and changes nothing else. No SLVT cell can therefore be chosen
+at any step.
 
 Verification
 ------------
@@ -1653,10 +1703,10 @@ counters and tables, the configuration replies and the null transfers after a
 core reset, and the figures derived above. Its tests run with pytest. Where
 the interface specification leaves an outcome to timing, the model returns the
 set of allowed values. A MAC reset is the one case in which the model needs
-more than the frame: the beats still in the ingress slice and the staging
+more than the frame. The beats still in the ingress slice and the staging
 FIFO are lost, so you give the number of bytes that reached the parser
-whenever the outcome depends on it, and the model raises ``TimingDependent``
-if you don't. Its ``boundary`` module gives the edges at which ``rx_tready``
+whenever the outcome depends on it. The model raises ``TimingDependent`` if
+you do not. Its ``boundary`` module gives the edges at which ``rx_tready``
 falls and rises around each reset, the beats that an ingress slice keeps
 through a core reset, and what becomes of the frames that they belong to.
 
@@ -1703,10 +1753,12 @@ these results.
      - not bounded
 
 The partition's sign-off also runs the testbench on the partition's netlists
-(gate-level simulation passed 24 of 24 in runs ``pass2`` and ``pass3``). It has not been run on the top's netlist. The Garfish-FHR design
-review lists the tests and runs that cover each of its findings.
+(gate-level simulation passed 24 of 24 in runs ``pass2`` and ``pass3``), and
+the top's sign-off runs it on the top's netlist (its ``gatesim`` check passed
+in run ``pass7``). The Garfish-FHR design review lists the
+tests and runs that cover each of its findings.
 
-Inside the top the ingress slice hides the partition's own ``rx_tready``, so
+Inside the top the ingress slice hides the ``rx_tready`` of the partition, so
 the partition has a short testbench (``fhr_port_tb``) that drives ``fhr_port``
 alone, with both clocks at their periods and the crossbar and configuration
 inputs idle apart from credit returns and counter reads. Each of its three

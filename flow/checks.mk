@@ -1,4 +1,4 @@
-# Own sign-off checks
+# Project sign-off checks
 
 CHECK_LOGS := build/checks/logs
 
@@ -50,8 +50,9 @@ flat-timing-tree: platform
 	  --block-netlist $(FLAT_PORT_NETLIST) --block-spef $(FLAT_PORT_SPEF) --jobs $(NUM_CORES) \
 	  --work build/flat_timing/fhr_top_tree
 
-# Small top over two partition copies
-# It must pass as written, and fail on a stale partition SPEF and on an SDC without its clock.
+# Bad cases of flat timing
+# The small top over two partition copies must pass as written, and fail on a stale partition SPEF
+# and on an SDC without its clock.
 FLAT_CASE = python3 scripts/flat_timing.py --top flat_case_top --top-netlist tests/cases/flat_case_top.v \
   --top-spef tests/cases/flat_case_top.spef --block flat_case_block --block-netlist tests/cases/flat_case_block.v \
   --instances u_block0 u_block1 --rename --corners slow=SS

@@ -19,7 +19,7 @@ PORT_ENV = FLOW_ROOT=$$PWD PLATFORM_DIR=$$PWD/$(PLATFORM_COPY) BUILD_DIR=$(PORT_
 PORT_OPENROAD = openroad -no_init -threads $$NUM_CORES -exit
 
 # Synthesis in ORFS
-# Bar DFFHQx4 on the command line, because it has no scan twin and the platform sets the list
+# Bar DFFHQx4 on the command line, because it has no scan twin and the platform sets the list.
 PORT_RESULTS := $(PORT_BUILD)/orfs/results/asap7/fhr_port/base
 PORT_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$$PWD/flow/fhr_port/config.mk WORK_HOME=$$PWD/$(PORT_BUILD)/orfs \
   PORT_RTL_DIR=$$PWD/$(PORT_RTL_DIR) \
@@ -114,7 +114,6 @@ port-eco: port-route
 	  flow/common/session.tcl constraints/fhr_port.func.sdc \
 	  --outputs $(PORT_BUILD)/7_3_eco.odb -- \
 	  "$(PORT_ENV) $(PORT_OPENROAD) flow/fhr_port/eco.tcl && $(PORT_ENV) $(PORT_OPENROAD) flow/fhr_port/eco_apply.tcl"
-
 
 # Final database and GDS
 # Allow empty SRAM cells, because the kit has no layout for them.

@@ -12,7 +12,7 @@ TOP_BUILD := build/fhr_top
 TOP_RTL = $(shell cd $(FLOW_ROOT) && python3 flow/common/rtl_files.py fhr_top --rtl rtl)
 TOP_STAGE = cd $(FLOW_ROOT) && python3 flow/common/stage.py --name $@ --log $(TOP_BUILD)/logs/$@.log
 
-# Partition views, written from the routed partition and its parasitics unless a folder of views is given
+# Partition views, from the routed partition unless PORT_VIEWS is given
 PORT_DB ?= build/fhr_port/final.odb
 PORT_SPEF ?= build/fhr_port/final.spef
 PORT_VIEWS ?= $(TOP_BUILD)/views
@@ -27,7 +27,7 @@ TOP_OPENROAD = openroad -no_init -threads $$NUM_CORES -exit
 .PHONY: top-synth top-views top-floorplan top-pdn top-place check-floorplan check-floorplan-selftest
 
 # Synthesis in ORFS, partition as a black box
-# Bar DFFHQx4 on the command line, because it has no scan twin and the platform sets the list
+# Bar DFFHQx4 on the command line, because it has no scan twin and the platform sets the list.
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/fhr_top/base
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$$PWD/flow/fhr_top/config.mk WORK_HOME=$$PWD/$(TOP_BUILD)/orfs \
   'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
@@ -86,7 +86,7 @@ check-floorplan: top-place
 	  python3 scripts/check_floorplan.py --level top --db $(TOP_BUILD)/4_place.odb --flow flow/fhr_top/place.tcl; \
 	  top=$$?; test $$port -eq 0 && test $$top -eq 0
 
-# The bad case puts lane0_tdata[0] on the west edge, which the check must report
+# Bad case with lane0_tdata[0] on the west edge
 check-floorplan-selftest: platform
 	cd $(FLOW_ROOT) && mkdir -p $(TOP_BUILD)/logs && python3 scripts/check_floorplan.py --level top \
 	  --def tests/cases/top_lane_pin_west.def --lef $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
@@ -125,9 +125,10 @@ top-tree-parasitics: top-cts
 	  --outputs $(TOP_BUILD)/6_cts.v $(TOP_BUILD)/6_cts_slow.spef -- \
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/tree_parasitics.tcl"
 
-# Global route and repair. It stops on overflow, and on timing too far off unless ROUTE_DIRTY is 1.
-# Pass ROUTE_DIRTY through the environment to keep it out of the stamp, or a later make without it
-# starts global route again.
+# Global route and repair
+# The stage stops on overflow, and on timing too far off unless ROUTE_DIRTY is 1. Pass ROUTE_DIRTY
+# through the environment to keep it out of the stamp, or a later make without it starts global
+# route again.
 ROUTE_DIRTY ?= 0
 export ROUTE_DIRTY
 
@@ -144,11 +145,12 @@ top-route: top-global-route
 	  --outputs $(TOP_BUILD)/7_2_route.odb -- \
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/detail_route.tcl"
 
-# Hold and slew ECO on the routed database, with 5 ps of hold margin at every corner. Not yet in the
-# chain to the final stage: in run pass6 its repair met hold on the extracted wires with 84 buffers,
-# but its detailed route took up the whole top (1.47 million violations 30% into the first pass,
-# 32 GB) and was stopped. The stage now routes with guides on the touched nets alone, which kept
-# every other net's wiring on the partition, and has not yet routed a top.
+# Hold and slew ECO on the routed database, 5 ps of hold margin at every corner
+# The stage is not yet in the chain to the final stage. In run pass6 its repair met hold on the
+# extracted wires with 84 buffers, but its detailed route took up the whole top (1.47 million
+# violations 30% into the first pass, 32 GB) and was stopped. The stage now routes with guides on
+# the touched nets alone, which kept every other net's wiring on the partition, and has not yet
+# routed a top.
 TOP_ECO_HOLD_MARGIN := 5
 
 top-eco: top-route

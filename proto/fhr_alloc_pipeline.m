@@ -186,10 +186,10 @@ begin
   return first[i] & exists j: Input do SameQueueRival(i, j) & Older(j, i) end;
 end;
 
--- Find a rival as the allocator does. The carrier compare of the two heads
--- is registered, so it holds only while neither head changed at the last
--- edge. A head that did change is compared by lane alone for one cycle,
--- which in this model of one lane is any waiting first beat.
+-- Find a rival as the allocator does. The carrier compare of the two heads is
+-- registered and holds only while neither head changed at the last edge, so a
+-- changed head is compared by lane alone for one cycle, which in this one-lane
+-- model is any waiting first beat.
 
 function Rival(i: Input; j: Input): boolean;
 begin
@@ -217,7 +217,7 @@ begin
   return Credit(c) > 0 & (!first[i] | !LockHeld(c)) & !Behind(i);
 end;
 
--- Input 1 starts packets on carrier 0 only, which keeps the check within
+-- Let input 1 start packets on carrier 0 only, to keep the check within
 -- five minutes
 
 function Allowed(i: Input; a: Action): boolean;

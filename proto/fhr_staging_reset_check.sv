@@ -91,7 +91,7 @@ module fhr_staging_reset_check
   initial mac_reset_core_edges = '0;
   initial mac_reset_mac_edges = '0;
 
-  // Hold each reset for RESET_EDGES edges of both clocks, so of the slower one
+  // Hold each reset for RESET_EDGES edges of both clocks, and so of the slower one
   assign core_reset_held = int'(core_reset_core_edges) >= RESET_EDGES && int'(core_reset_mac_edges) >= RESET_EDGES;
   assign mac_reset_held = int'(mac_reset_core_edges) >= RESET_EDGES && int'(mac_reset_mac_edges) >= RESET_EDGES;
 
@@ -200,18 +200,17 @@ module fhr_staging_reset_check
   assign write_event = mac_rise && u_fifo.write;
   assign read_event = core_rise && u_fifo.read;
 
-  // A write session begins with each period in which the write pointer is
-  // held clear, and every beat is marked with its session. A read session
-  // takes the write session that began since the last read session, or else
-  // the next one. The reader must take only the beats of its own session, in
-  // write order, and the writer must never overwrite one that is not taken.
+  // Begin a write session with each period in which the write pointer is held clear,
+  // and mark every beat with its session. A read session takes the write session that
+  // began since the last read session, or else the next one, and it must read only its
+  // beats in write order while the writer must not overwrite one that is not taken.
   assign write_session_next = write_session + 2'(write_clear && !write_clearing);
   assign read_session_next = !read_clear ? read_session
                              : (write_cleared || write_clear) ? write_session_next
                              : write_session + 1'b1;
 
-  // Both pointers are held clear through the first reset, which begins the
-  // first session of each side.
+  // Mark both pointers held clear through the first reset, which begins the
+  // first session of each side
   always_ff @(posedge step) begin
     if (!started) begin
       write_clearing <= 1'b1;
@@ -311,10 +310,9 @@ module fhr_staging_reset_check
     end
   end
 
-  // Read only beats of the read session, and never overwrite one of them from
-  // the same write session. Both pointers restart at slot 0 and move one slot at
-  // a time, so this also keeps the order. A beat overwritten from a later write
-  // session is caught if it is read.
+  // Read only beats of the read session, and overwrite none of them from the same write
+  // session. Both pointers restart at slot 0 and move one slot at a time, so this also keeps
+  // the order, and a beat overwritten from a later write session is caught if it is read.
   always_comb begin
     if (SLOTS && started && u_fifo.read) begin
       assert ((u_fifo.read_slot & readable) != '0);

@@ -22,10 +22,9 @@ module fhr_sync #(
     data_past <= data_in;
   end
 
-  // An input that changed in the step before the edge may be caught one edge
-  // late. This gives a latency of two or three edges, and a Gray pointer is
-  // still seen at its old or new value, because only one bit can be that close
-  // to an edge.
+  // Let an input that changed in the step before the edge be caught one edge late,
+  // which gives a latency of two or three edges. A Gray pointer is still seen at its
+  // old or new value, because only one bit can be that close to an edge.
   assign sampled = (late && data_in != data_past) ? data_past : data_in;
 
   always_ff @(posedge clk) begin

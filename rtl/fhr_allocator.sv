@@ -123,6 +123,7 @@ module fhr_allocator
     end
   end
 
+  // Arbitrate each lane
   for (genvar d = 0; d < LANES; d++) begin : g_lane
     logic [PORTS-1:0]               aimed;
     logic [PORTS-1:0][CARRIERS-1:0] lane_carrier;
@@ -273,9 +274,9 @@ module fhr_allocator
         end
       end
 
-      // Register the queue's readiness a cycle ahead, with this cycle's grant counted as the count
-      // and lock will take it a cycle later, so that the round robin starts from registers. The
-      // grant's carrier picks last, and the reset is applied ahead of the select.
+      // Register the queue's readiness a cycle ahead, counting this cycle's grant as the count and
+      // lock will take it a cycle later, so that the round robin starts from registers. The grant's
+      // carrier selects last, and the reset is applied ahead of the select.
       fhr_late_select #(
         .WIDTH (2)
       ) u_ready_select (

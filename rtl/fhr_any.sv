@@ -1,4 +1,4 @@
-// OR reduction in a module of its own
+// OR reduction
 
 module fhr_any #(
   parameter int WIDTH = 1

@@ -169,6 +169,7 @@ module fhr_cfg_decoder
                            && ((to_port && beat_address <= PORT_ADDRESS_LAST) || (to_top && top_address_valid));
   assign beat_command = {beat_command_valid, beat_opcode == CMD_WRITE, beat_target[3:0], beat_address[9:0], beat_write_data};
 
+  // Store the commands behind clock gates
   for (genvar k = 0; k < BUFFER_DEPTH; k++) begin : g_command
     logic                     command_clk;
     logic [COMMAND_WIDTH-1:0] stored_command;

@@ -879,7 +879,7 @@ module fhr_top
     return_carrier <= qcr_carrier;
   end
 
-  // Allocator
+  // Allocate the crossbar outputs
   fhr_allocator u_allocator (
     .clk               (core_clk),
     .rst_n             (rst_n),
@@ -901,7 +901,7 @@ module fhr_top
     .queue_lock        (queue_lock)
   );
 
-  // Crossbar
+  // Switch the granted heads
   fhr_crossbar u_crossbar (
     .clk          (core_clk),
     .rst_n        (rst_n),
@@ -916,7 +916,7 @@ module fhr_top
     .config_data  (config_data)
   );
 
-  // Latency monitor
+  // Measure the crossbar latency
   fhr_latency_monitor #(
     .AGE_WIDTH (AGE_WIDTH)
   ) u_latency_monitor (
@@ -929,7 +929,7 @@ module fhr_top
     .latency_max (latency_max)
   );
 
-  // Configuration decoder
+  // Decode the configuration messages
   fhr_cfg_decoder u_cfg_decoder (
     .clk           (core_clk),
     .rst_n         (rst_n),
@@ -954,7 +954,7 @@ module fhr_top
     .reply_full    (reply_full)
   );
 
-  // Status port
+  // Queue the replies for the status port
   fhr_status_port #(
     .DEPTH (REPLY_DEPTH)
   ) u_status_port (

@@ -156,8 +156,9 @@ clone beside the release run:
 
 The west branch takes the routed spread of the top's registers from
 138.2 ps to 87.9 ps at SS, but the routed wires still move them by up to
-37 ps from the tree stage's estimate, and the south partitions' clock pins
-(``u_port4`` and ``u_port5``) arrive 17 ps later than the north ones.
+37 ps from the tree stage's estimate, and the clock pins of ``u_port4`` and
+``u_port5`` are reached about 16 ps later than those of the other
+partitions (419.4 to 420.7 ps against 403.0 to 405.5 ps).
 Three MAC clocks miss their target on the routed wires at SS, where the
 ingress slices' MAC trees were balanced on placement's estimate.
 

@@ -93,7 +93,7 @@ def placed_pins(bterms):
     return [bterm for bterm in bterms if bterm.getFirstPinPlacementStatus() != "NONE"]
 
 
-# Pins of each pattern on their side, listing the first few that are not
+# Check that each pattern's pins are on their side, listing the first few that are not
 def check_sides(report, block, rules):
     wrong = []
     unmatched = []
@@ -137,7 +137,7 @@ def group_span(block, pattern, axis):
     return (min(values), max(values)) if values else None
 
 
-# Groups in order from north to south along an edge
+# Check that the groups run from north to south along an edge
 def check_order(report, name, block, patterns):
     centres = [group_centre(block, pattern, 1) for pattern in patterns]
     if None in centres:
@@ -166,7 +166,7 @@ def check_top_pins(report, block):
     east = [f"lane{port}_.*" for port in range(4)] + ["status_.*"] + [f"lane{port}_.*" for port in range(4, PORTS)]
     check_order(report, "lane and status order", block, east)
 
-    # Each MAC clock and reset within its port's ingress pins
+    # Check each MAC clock and reset against its port's ingress pins
     apart = []
     for port in range(PORTS):
         span = group_span(block, f"rx{port}_.*", 1)
@@ -177,7 +177,7 @@ def check_top_pins(report, block):
     report.result("MAC clocks beside their ports", not apart,
                   "each within 2 um of its port's ingress pins" if not apart else "apart: " + ", ".join(apart))
 
-    # Core clock, reset and test pins at the south centre
+    # Check the core clock, reset and test pins at the south centre
     die = block.getDieArea()
     middle = microns(block, (die.xMin() + die.xMax()) / 2)
     reach = CENTRE_SHARE * microns(block, die.dx())
@@ -196,7 +196,7 @@ def check_port_pins(report, block):
              ("core_clk", "south"), ("core_rst_n", "south"), ("scan_.*", "north"), ("test_mode", "north")]
     check_sides(report, block, rules)
 
-    # Spine side in thirds
+    # Check the halves of the spine side
     die = block.getDieArea()
     width = microns(block, die.dx())
     left = microns(block, die.xMin())
@@ -380,7 +380,7 @@ def check_top_macros(report, block):
 
 
 def pin_edge(inst):
-    # Side of the placed macro that holds its signal pins
+    # Find the side of the placed macro that holds its signal pins
     master = inst.getMaster()
     xs = []
     for mterm in master.getMTerms():
@@ -430,7 +430,7 @@ def check_port_macros(report, block):
 
 
 def flow_top_layers(files):
-    # Highest layer that each routing-layer setting of the flow allows
+    # Collect the highest layer that each routing-layer setting of the flow allows
     found = []
     for path in files:
         text = Path(path).read_text()
@@ -463,7 +463,7 @@ def check_layers(report, block, level, flow_files):
                 elif not supply and layer_number(name) > limit:
                     problems.append(f"pin {bterm.getName()} on {name}")
 
-    # The partitions' supply pins, as the top sees them
+    # Check the partitions' supply pins as the top sees them
     if level == "top":
         for master in {inst.getMaster() for inst in block.getInsts() if inst.getMaster().isBlock()}:
             for mterm in master.getMTerms():
@@ -473,7 +473,7 @@ def check_layers(report, block, level, flow_files):
                 if layers != {SUPPLY_PIN_LAYER}:
                     problems.append(f"{master.getName()} supply pin {mterm.getName()} on {sorted(layers)}")
 
-    # Routed signal wires, where there are any
+    # Check the routed signal wires, where there are any
     routed = 0
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
@@ -512,8 +512,8 @@ def single_input_output(master):
 
 
 def trace_chain(block, start):
-    # Follow a chain from a scan input to a scan output or a partition's scan input
-    # Search every branch, since a flop's output can also reach its logic through buffers.
+    # Follow a chain from a scan input to a scan output or a partition's scan input.
+    # Search every branch, because a flop's output can also reach its logic through buffers.
     net = start.getNet()
     flops = 0
     seen = set()

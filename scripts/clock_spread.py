@@ -183,6 +183,8 @@ def judge(arrivals, insertion, expected):
     passed = True
     for corner, code in CORNERS.items():
         log(f"{code} ({corner})")
+
+        # Sort the arrivals of this corner by group
         central, top, ingress, partitions = [], [], {}, {}
         for kind, at, clock, pin, time in arrivals:
             if at != corner:
@@ -204,10 +206,14 @@ def judge(arrivals, insertion, expected):
         if not central or not top:
             log(f"  FAIL: no top registers on core_clk at {code}")
             return False
+
+        # Judge the spreads of the top's registers
         passed &= spread_line("central region registers", central, CENTRAL_SPREAD)
         passed &= spread_line("top registers on core_clk", top, TOP_SPREAD)
         mean = sum(top) / len(top)
         latest = max(top)
+
+        # Judge each partition's registers against the top's mean
         if len(partitions) != expected or any("core_clk" not in pins for pins in partitions.values()):
             log(f"  FAIL: {len(partitions)} partitions with a core clock arrival, expected {expected}")
             return False
@@ -222,6 +228,8 @@ def judge(arrivals, insertion, expected):
             log(f"  {name} registers: pin {pins['core_clk']:.1f} ps + insertion {view['core_clk']['min']:.1f} to "
                 f"{view['core_clk']['max']:.1f} ps, middle {offset:+.1f} ps from the top's mean {mean:.1f} ps, "
                 f"target {PARTITION_OFFSET:.0f} ps: {verdict}")
+
+        # Judge each MAC clock against its ingress slice
         mac_middle = (view["mac_clk"]["min"] + view["mac_clk"]["max"]) / 2
         for port in sorted(ingress):
             name = f"u_port{port}"
@@ -234,6 +242,8 @@ def judge(arrivals, insertion, expected):
             passed &= verdict == "PASS"
             log(f"  mac{port}_clk: {name} registers {offset:+.1f} ps from u_ingress{port} "
                 f"({len(ingress[port])} registers, mean {slice_mean:.1f} ps), target {INGRESS_OFFSET:.0f} ps: {verdict}")
+
+        # Judge the latest insertion
         verdict = "PASS" if latest < INSERTION else "FAIL"
         passed &= verdict == "PASS"
         log(f"  insertion, latest register of the top or a partition: {latest:.1f} ps, "
@@ -262,6 +272,7 @@ def main():
     parser.add_argument("--threads", type=int, default=1)
     args = parser.parse_args()
 
+    # Read the partition views, then time the top
     try:
         for path in [args.odb or args.def_file, args.sdc, args.platform / "setRC.tcl", *args.lef,
                      *([args.spef] if args.spef else [])]:
@@ -280,6 +291,8 @@ def main():
     except (OSError, ValueError, RuntimeError, subprocess.TimeoutExpired) as error:
         log(f"FAIL: can't measure: {error}")
         return 2
+
+    # Judge the arrivals
     log(f"{len(arrivals)} clock arrivals read")
     if judge(arrivals, insertion, args.partitions):
         log("PASS: every spread within its target")

@@ -22,7 +22,7 @@ EXCEPTIONS = ("set_max_delay", "set_min_delay", "set_false_path", "set_multicycl
 
 
 def log(message):
-    # One write a line, since sessions report from several threads
+    # Write each line in one call, because sessions report from several threads
     sys.stdout.write(f"flat_timing: {message}\n")
     sys.stdout.flush()
 
@@ -81,7 +81,7 @@ def split_expected(trouble):
 
 
 def block_exceptions(args, mode, block_sdc, libraries, work):
-    """The partition's own exceptions, written out by sta and moved into each instance."""
+    """Write out the partition's exceptions with sta and move them into each instance."""
     written = work / f"{mode}_{args.block}.sdc"
     script = work / f"{mode}_{args.block}.tcl"
     script.write_text(f"""# Partition constraints, {mode}
@@ -105,6 +105,7 @@ if {{[catch {{
         raise RuntimeError(f"sta could not write the {mode} constraints of {args.block}: "
                            f"{trouble[0] if trouble else 'no output'}")
 
+    # Sort the exceptions by the objects they name
     commands = re.sub(r"\\\n\s*", " ", written.read_text()).splitlines()
     kept = [line for line in commands if line.split(" ", 1)[0] in EXCEPTIONS]
     shared = []
@@ -117,6 +118,7 @@ if {{[catch {{
     # Leave port exceptions, derates and test pin cases to the top
     dropped = len(kept) - len(shared) - len(per_instance)
 
+    # Rewrite the exceptions for each instance
     renames = dict(item.split("=", 1) for item in args.rename)
     lines = [f"# {args.block} exceptions from {block_sdc}, written by scripts/flat_timing.py", *shared]
     for instance in args.instances:
@@ -252,6 +254,8 @@ def judge(mode, corner, status, output, seconds, work):
     worst_paths = {}
     annotation = None
     unannotated = []
+
+    # Read the session's results
     for line in output.splitlines():
         words = line.split()
         if line.startswith("FLAT slack "):
@@ -269,6 +273,7 @@ def judge(mode, corner, status, output, seconds, work):
             if len(words) == 6:
                 crossings[words[2]].append((float(words[3]), words[4], words[5]))
 
+    # Judge the session's messages
     trouble = problems(output)
     for report in sorted(work.glob(f"{mode}_{corner}_crossing_*.rpt")):
         trouble += problems(report.read_text())
@@ -284,6 +289,7 @@ def judge(mode, corner, status, output, seconds, work):
         for line in trouble[:5]:
             log(f"{tag}: {line}")
 
+    # Judge setup, hold and the parasitics
     for side, check in (("max", "setup"), ("min", "hold")):
         if side not in slack:
             failures.append(f"no {check} slack")
@@ -352,6 +358,8 @@ def main():
             log(f"missing {path}")
         log(f"FAIL: {len(missing)} inputs missing")
         return 1
+
+    # Find the macros and the Liberty files of each corner
     macros = set()
     for netlist in (args.top_netlist, args.block_netlist):
         defined, used = cell_names(netlist)
@@ -363,12 +371,14 @@ def main():
             log(f"missing {path}")
         log(f"FAIL: {len(missing)} Liberty files missing")
         return 1
+
+    # Start from an empty work folder
     if args.work.exists():
         shutil.rmtree(args.work)
     args.work.mkdir(parents=True)
     log(f"{args.top} with {args.block} as {', '.join(args.instances)}; macros {', '.join(sorted(macros)) or 'none'}")
 
-    # Carry the partition's own exceptions into each instance
+    # Carry the partition's exceptions into each instance
     exceptions = {}
     try:
         for mode, _, block_sdc in modes:

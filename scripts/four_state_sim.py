@@ -62,9 +62,9 @@ def skip_parentheses(text, start):
 
 
 def sram_model(name, words, bits, release_ns):
-    # Read unwritten words as X, which random or zero fill would hide. A write replaces the word,
-    # unlike the kit's model, which ORs it in. A cycle without enable leaves the read data unknown.
-    # Count events from the reset release on.
+    # Return X for unwritten words, because random or zero fill would hide a read of one. A write
+    # replaces the word (the kit's model ORs it in), a cycle without enable leaves the read data
+    # unknown, and events count from the reset release on.
     address_bits = max(1, (words - 1).bit_length())
     return f"""module {name} (rd_out, addr_in, we_in, wd_in, clk, ce_in);
   output reg [{bits - 1}:0] rd_out;
@@ -275,7 +275,7 @@ def main():
     outputs = [name for name, direction in ports if direction == "output"]
     log(f"{top}: {len(files)} RTL files, {len(ports)} ports, {len(outputs)} outputs")
 
-    # Place each clock at its own phase, so that no two edges line up by construction
+    # Draw a phase for each clock, to keep edges from lining up by construction
     draw = random.Random(args.seed)
     for clock in clocks:
         clock["phase_ns"] = round(draw.uniform(0.1, 0.9) * clock["period_ns"], 4)
@@ -283,6 +283,7 @@ def main():
         log(f"clock {clock['port']}: {clock['period_ns']} ns, first rise at {first_rise:.4f} ns")
     reference = clocks[0]["period_ns"]
     slowest = max(clock["period_ns"] for clock in clocks)
+
     # Release the resets off the clock grid
     release_ns = round(args.reset_cycles * slowest + 0.3141, 4)
     timing = {
@@ -294,12 +295,14 @@ def main():
         f"outputs judged from {args.settle} {clocks[0]['port']} cycles after release "
         f"for {args.cycles} cycles")
 
-    # Compile
+    # Write the SRAM and kit cell models
     try:
         models = write_models(work, files, design.get("macros", []), release_ns)
     except (OSError, ValueError) as error:
         log(f"FAIL: {error}")
         return 1
+
+    # Read the port widths from the probe
     started = time.monotonic()
     probe = write_probe(work, top, ports)
     compiled = run(["iverilog", "-g2012", "-o", str(work / "probe.vvp"), "-s", "four_state_probe",
@@ -314,6 +317,8 @@ def main():
     if probed.returncode != 0 or set(widths) != {name for name, _ in ports}:
         log(f"FAIL: could not read the port widths, see {work / 'probe.log'}")
         return 1
+
+    # Compile the bench
     bench = write_bench(work, top, ports, widths, clocks, resets, timing)
     simulation = work / "four_state.vvp"
     compiled = run(["iverilog", "-g2012", "-o", str(simulation), "-s", "four_state_bench",

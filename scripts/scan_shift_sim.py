@@ -23,7 +23,7 @@ HELD = {"scan_en": 1, "test_mode": 1}
 RESET = re.compile(r"^\w*rst_n$")
 CLOCK = re.compile(r"^(core|mac\d*)_clk$")
 
-# Models of the kit's sequential cells, from the Liberty functions, because Icarus rejects the kit's
+# Model the kit's sequential cells from their Liberty functions, because Icarus rejects the kit's
 # specify blocks. Outputs change in the nonblocking region, so that a flop late in the tree still
 # samples its neighbour's old value.
 SEQUENTIAL = {
@@ -299,7 +299,8 @@ def trace_chains(netlist, directions, chains):
 def trace_links(netlist, directions, partition):
     """Check that each partition scan pin reaches its top port through buffers and inverters alone.
 
-    Top chain n * p + k is chain k of u_portp. A branch to any other pin is a fault."""
+    With n chains in each partition, top chain n * p + k is chain k of u_port<p>. A branch to any
+    other pin is a fault."""
     loads = find_loads(netlist, directions)
     for name, (direction, _) in netlist.ports.items():
         if direction != "output":
@@ -354,7 +355,7 @@ def trace_links(netlist, directions, partition):
 
 
 def read_manifest(path):
-    # A chain's line reads: chain NUMBER INPUT OUTPUT CLOCK FLOPS
+    # A chain's line reads chain NUMBER INPUT OUTPUT CLOCK FLOPS, and its flops follow one a line
     chains = {}
     clocks = {}
     current = None
@@ -620,7 +621,8 @@ def main():
     if missing:
         log(f"FAIL: no model for {', '.join(missing)}")
         return 1
-    # Shift each clock's chains in a pass of their own, long enough for the longest of them
+
+    # Shift the chains of each clock in a separate pass, long enough for the longest of them
     passes = []
     offset = 0
     shifted = {chain: result for chain, result in traced.items() if result["shift_clock"] and not result["problem"]}
@@ -663,7 +665,7 @@ def main():
         log(f"FAIL: the simulation stopped after {len(samples)} of {cycles} cycles, see {args.work / 'simulation.log'}")
         return 1
 
-    # Compare each chain's output in its own clock's pass with its input, the chain's length later
+    # Compare each chain's output in its clock's pass with its input, delayed by the chain's length
     for chain, result in traced.items():
         length = len(result["flops"])
         stitched_length = f", {len(stitched.get(chain, []))} in the manifest" if args.manifest else ""

@@ -256,8 +256,8 @@ module fhr_port_tb;
     end
   end
 
-  // Build a configuration message of the given payload in an untagged frame. It goes to
-  // destination 8 without a table entry, and every payload byte is nonzero.
+  // Build a configuration message in an untagged frame, with every payload byte nonzero.
+  // It goes to destination 8 without a table entry.
   function automatic void send_frame(int payload, output byte unsigned message [$]);
     byte unsigned data [$];
     frame_serial++;
@@ -373,9 +373,9 @@ module fhr_port_tb;
   // Ready checks
   // ---------------------------------------------------------------------
 
-  // Check that the partition's rx_tready turns to level at MAC edge `due` after the
-  // reference edge count and stays there. It comes from a register, so the value at
-  // each falling edge is the one loaded at the rising edge before.
+  // Check that rx_tready turns to level at MAC edge `due` after base and stays there.
+  // Sample at the falling edge, because rx_tready is registered and then holds the value
+  // loaded at the rising edge before.
   task automatic watch_ready(string name, longint base, int due, logic level);
     longint seen = -1;
     longint count;
@@ -482,8 +482,8 @@ module fhr_port_tb;
     end
   endtask
 
-  // Release both resets of power-up in the run's order: the MAC reset before the core
-  // reset, during the table clear or after it. Offer a frame before the rise.
+  // Offer a frame, then release the power-up resets in the order of the run, with the MAC
+  // reset released before the core reset, during the table clear or after it.
   task automatic power_on();
     byte unsigned message [$];
     longint mac_base;

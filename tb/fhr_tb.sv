@@ -2366,7 +2366,7 @@ module fhr_tb;
     cfg_flush();
     bench.figure("xbar_latency_max", $sformatf("%0d", latency.result));
 
-    // No transit registers on the route, so an uncontended beat takes exactly 5 cycles
+    // Expect 5 cycles exactly, because the route has no transit registers
     if (latency.result != 5) begin
       bench.fail($sformatf("LAT_MAX reads %0d after traffic from every port to its own lane, expected exactly 5", latency.result));
     end
@@ -3064,7 +3064,7 @@ module fhr_tb;
   // Random lane readiness
   // ---------------------------------------------------------------------
 
-  // Runs first in the carriers run, as the sign-off bench takes twelve runs at most
+  // Run this first in the carriers run, because the sign-off bench takes twelve runs at most
   task automatic lane_ready_phases();
     int percent[$] = '{50, 80, 30, 65, 90, 40, 20, 70};
 
@@ -3201,9 +3201,8 @@ module fhr_tb;
   // Lock contention and credits on every queue
   // ---------------------------------------------------------------------
 
-  // All eight ports send to queue k at once. The port that fills queue k later
-  // starts first and takes the lock, and the other seven wait for it. The
-  // leader itself waits at this queue for a credit in its fill round.
+  // Send from all eight ports to queue k at once. The port that fills queue k later starts first
+  // and takes the lock while the other seven wait, and it waits here for a credit in its fill round.
   task automatic contend(int k);
     int leader = bench.filler(k);
     for (int p = 0; p < 8; p++) begin
@@ -3327,9 +3326,9 @@ module fhr_tb;
   // Lanes that were stopped send up to this many beats read before their release
   localparam int LANE_READ_AHEAD = 8;
 
-  // Three ports fill three carriers of every lane behind the stopped lanes. Once every beat
-  // is in its queue the lanes are released, and each must then send one beat of each
-  // waiting carrier in carrier order.
+  // Fill three carriers of every lane from three ports behind the stopped lanes, and release the
+  // lanes once every beat is in its queue. Each lane must then send one beat of each waiting
+  // carrier in carrier order.
   task automatic carrier_turns();
     string text;
 
@@ -3389,10 +3388,10 @@ module fhr_tb;
     end
   endtask
 
-  // Ports 0 and 1 share lane 0 carrier 0 and port 7 sends to carrier 1, while lane 0 takes a
-  // beat every second cycle. Both queues fill, so their credits come back one at a time, and
-  // the free lock of carrier 0 must still pass between ports 0 and 1. Port 1's frames to
-  // lane 1 stop if its head waits at carrier 0 for good.
+  // Share lane 0 carrier 0 between ports 0 and 1, with port 7 on carrier 1 and lane 0 ready every
+  // second cycle. Both queues fill and their credits come back one at a time, but the free lock of
+  // carrier 0 must still pass between ports 0 and 1, and port 1's frames to lane 1 stop if its head
+  // waits at carrier 0 for good.
   task automatic lock_fairness();
     int window = 12000;
     int carrier0;
@@ -3581,9 +3580,8 @@ module fhr_tb;
     wait_queue(lane, 6, 2000, $sformatf("port %0d's message to lane %0d carrier 6", blocker, lane));
   endtask
 
-  // Port 3's head waits on stopped lane 5 carrier 4. Messages to carrier 4 of lanes 1, 4 and 7
-  // must pass, although port 3 would be older than each second sender if it waited for their
-  // queue.
+  // Hold port 3's head on stopped lane 5 carrier 4. Messages to carrier 4 of lanes 1, 4 and 7 must
+  // pass, although port 3 would be older than each second sender if it waited for their queue.
   task automatic lock_other_lanes();
     int lanes [$] = '{1, 4, 7};
     int waited = 0;
@@ -3822,9 +3820,9 @@ module fhr_tb;
     wait_delivered(8000);
   endtask
 
-  // Fill every queue of every lane with a 61-beat message and three of one beat, from one port
-  // each. The last write of every bank's column then ends a message and no other write of it
-  // does. Queue c starts c slots on, so that queues differ in the slots of their ends.
+  // Fill every queue of every lane, one port per queue, with a 61-beat message and three of one
+  // beat, so that only the last write of each bank column ends a message. Queue c starts c slots
+  // on, so that queues differ in the slots of their ends.
   task automatic end_bit_row_round();
     for (int l = 0; l < 8; l++) begin
       for (int c = 0; c < 16; c++) begin

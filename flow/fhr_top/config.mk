@@ -27,7 +27,7 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Keep the default mapping, because ABC_AREA = 1 made the top 49,600 cells against 37,200 at about
-# the same slack before placement
+# the same slack before placement.
 export ABC_AREA = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

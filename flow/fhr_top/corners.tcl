@@ -47,6 +47,7 @@ proc time_on_wires {source} {
   set_wires $source
 }
 
+# Read or estimate the wires
 proc set_wires {source} {
   if {$source in {placement global_routing}} {
     estimate_parasitics -$source
@@ -58,9 +59,9 @@ proc set_wires {source} {
 }
 
 # Repair hold at the top with a margin of its own. At the partition's 12 ps, the hold misses that
-# global route left at +12.0 ps read -4.8 ps at FF on pass7's extracted wires, on scan links between
-# neighbouring registers of two clock branches, since the branches' arrivals moved by up to 37 ps
-# from the estimate to the routed wires.
+# global route left at +12.0 ps read -4.8 ps at FF on pass7's extracted wires. They were scan links
+# between neighbouring registers of two clock branches, whose arrivals moved by up to 37 ps from the
+# estimate to the routed wires.
 proc repair_top_hold {} {
   set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_R]
   unset_dont_use $hold_buffers

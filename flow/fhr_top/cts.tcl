@@ -7,6 +7,7 @@ open_top_corners $build/5_scan.odb
 estimate_parasitics -placement
 report_corners "Placed, ideal clocks"
 
+# Scan or plain flop
 proc is_register {master} {
   return [expr {[string match SDF* $master] || [string match DFF* $master]}]
 }
@@ -14,12 +15,14 @@ proc is_register {master} {
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# Registers of the central branch within 150 ps of failing setup with ideal clocks, by the worse of
-# their data input and output. Sign-off's 5% on-chip variation counts against a path on both sides of
-# the point where its two clock paths part. Under the central branch's shared root the allocator's loop
-# parted at about 300 ps of insertion and had some 410 ps of clock path on each side below it, which
-# cost 40 ps at global route in run trial10. On a branch of their own the critical registers part
-# below a root that carries the balancing delay, and a smaller tree.
+# Find the critical registers
+# Give the central branch's registers within 150 ps of failing setup with ideal clocks, by the worse
+# of their data input and output, a branch of their own. Sign-off's 5% on-chip variation counts
+# against a path on both sides of the point where its two clock paths part. Under the central
+# branch's shared root the allocator's loop parted at about 300 ps of insertion and had some 410 ps
+# of clock path on each side below it, which cost 40 ps at global route in run trial10. On a branch
+# of their own the critical registers part below a root that carries the balancing delay, in a
+# smaller tree.
 set critical_slack 150.0
 set critical [dict create]
 sta::worst_slack_cmd max
@@ -40,15 +43,17 @@ foreach inst [$block getInsts] {
 }
 puts [format "Critical registers: %d within %.0f ps of failing setup with ideal clocks" \
   [dict size $critical] $critical_slack]
+
+# Trunk, row and branch buffers
 set trunk_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
 set row_cell [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
 set branch_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 
-
-# The keep-out's east edge. A register west of it (the configuration decoder's) gets a branch of its
-# own: on one central branch, tree buffers that served both sides stood at the keep-out's west edge
-# with loads 50 to 80 um east of it, and two such sub-trees read about 100 ps later on the global
-# route's wires than on placement's estimate (run pass6), which sees no detour.
+# Find the keep-out's edges
+# Give the registers west of the keep-out (the configuration decoder's) a branch of their own. On one
+# central branch, tree buffers that served both sides stood at the keep-out's west edge with loads
+# 50 to 80 um east of it, and two such sub-trees read about 100 ps later on the global route's wires
+# than on placement's estimate, which sees no detour (run pass6).
 set keepouts [lmap blockage [$block getBlockages] {
   if {[$blockage isSoft]} continue
   set blockage
@@ -59,7 +64,8 @@ if {[llength $keepouts] != 1} {
 set keepout_east [[[lindex $keepouts 0] getBBox] xMax]
 set keepout_south [[[lindex $keepouts 0] getBBox] yMin]
 
-# Core clock branch of a top register: the lane slices and the status port stand at the east end
+# Core clock branch of a top register
+# The lane slices and the status port stand at the east end.
 proc core_branch {name} {
   if {[regexp {^(u_lane[0-9]+|u_status_port)/} $name]} {
     return east
@@ -71,6 +77,7 @@ proc core_branch {name} {
   return central
 }
 
+# Centre a cell on a point
 proc place_cell {inst x y} {
   set width [[$inst getMaster] getWidth]
   $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y)}]
@@ -91,6 +98,7 @@ proc new_buffer {name master input x y} {
   return $net
 }
 
+# Mean position of pins
 proc centre_of {iterms} {
   set x 0
   set y 0
@@ -104,7 +112,7 @@ proc centre_of {iterms} {
 }
 
 # Take the partitions' core clock pins and the clock gates off the port's net, and sort the
-# registers into the central, critical and east branches
+# registers into the central, critical, east and west branches
 set port_net [$block findNet core_clk]
 set partition_pins {}
 set gates {}
@@ -168,11 +176,11 @@ puts [format "Trunk: %d buffers over %.0f um" [expr {$stages + 1}] [expr {$lengt
 
 # Root the central and east branches at the trunk's end, and the critical and west branches at the
 # centre of their registers. The west branch leaves the trunk at its last buffer south of the keep-out,
-# so that its root's wire passes beside the keep-out and not round it: from the trunk's end it read
+# so that its root's wire passes beside the keep-out and not round it. From the trunk's end it read
 # about 40 ps later on the global route's wires than the other branches, which placement's estimate
 # doesn't show (run trial17). A tap buffer beside that trunk buffer drives the long wire, which on the
-# trunk's own net slowed every other branch by about 35 ps. The balance delays the west branch to the
-# others.
+# trunk's own net slowed every other branch by about 35 ps. The balance delays the west branch to
+# match the others.
 if {$south_trunk ne "" && [llength [dict get $sinks west]]} {
   lassign $south_xy x y
   set south_trunk [new_buffer west_tap $branch_cell $south_trunk [expr {$x - 3 * $units}] $y]
@@ -191,9 +199,9 @@ foreach branch {central critical east west} {
   }
 }
 
-# Drive the partitions' pins through an H from the trunk's end: a buffer per row on the spine's
-# edge, and one per pair of partitions that drives their two pins, so that every wire of a level
-# has the same length. It has no root of its own, because the partitions' registers clock 218 to
+# Drive the partitions' pins through an H from the trunk's end, with a buffer per row on the spine's
+# edge and one per pair of partitions that drives their two pins, so that every wire of a level has
+# the same length. The H has no root of its own, because the partitions' registers clock 218 to
 # 304 ps after the pin at SS and the pins must be reached that much before the top's registers.
 set rows [dict create]
 foreach iterm $partition_pins {
@@ -301,6 +309,7 @@ proc register_leaf_nets {net} {
   return $leaves
 }
 
+# Net one buffer level up, stopping at a branch root
 proc net_above {net} {
   if {[regexp {^(central|critical|east|west)_clock$} [$net getName]]} {
     return $net
@@ -359,9 +368,11 @@ foreach net [$block getNets] {
   }
 }
 
+# Legalize the clock buffers
 detailed_placement
 check_placement -verbose
 
+# Report the tree on placement's wires
 time_on_wires placement
 report_clock_tree
 save_stage $build/6_1_cts.odb

@@ -30,8 +30,8 @@ foreach corner {slow fast} {
     [dict get $insertion $corner core_clk] [dict get $insertion $corner mac_clk]]
 }
 
-# Build the trees behind the clock gates without dummy loads: in run trial4 the tree builder crashed
-# in placeDummyCell in a second session until it was given -dont_use_dummy_load.
+# Build the trees behind the clock gates without dummy loads, because in run trial4 the tree builder
+# crashed in placeDummyCell in a second session until it was given -dont_use_dummy_load.
 set block [ord::get_db_block]
 set gated {}
 foreach inst [$block getInsts] {
@@ -66,6 +66,7 @@ proc pin_arrival {pin corner} {
   return $latest
 }
 
+# Mean of a list
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -84,6 +85,7 @@ proc core_leaves {} {
   return $leaves
 }
 
+# Mean arrival of each leaf net
 proc leaf_arrivals {leaves corner} {
   set arrivals [dict create]
   dict for {net pins} $leaves {
@@ -92,6 +94,7 @@ proc leaf_arrivals {leaves corner} {
   return $arrivals
 }
 
+# Mean arrival of the top's core clock registers
 proc top_mean {corner} {
   set times {}
   dict for {net pins} [core_leaves] {
@@ -114,11 +117,11 @@ proc delay_loads {net loads name {early 0}} {
   set buffer [insert_buffer -buffer_cell $cell -net [sta::find_net $net] -load_pins $loads -buffer_name $name]
   return [get_full_name $buffer]
 }
+
+# Free the hold buffer for the delays
 unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
 
-# Move each clock gate one level up its branch while its registers clock more than 25 ps after the
-# free registers' median at SS, since the gate and its own tree are slower than the two levels
-# that it was hung above
+# Clock pins below a clock gate
 proc gate_registers {gate} {
   set pins {}
   set nets [list [[$gate findITerm GCLK] getNet]]
@@ -140,6 +143,10 @@ proc gate_registers {gate} {
   }
   return $pins
 }
+
+# Move each clock gate one level up its branch while its registers clock more than 25 ps after the
+# free registers' median at SS, since the gate and its own tree are slower than the two levels
+# that it was hung above
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -266,11 +273,11 @@ proc balance_below {net target} {
 }
 
 # Balance the top's registers at SS against the 98th percentile of their arrivals, so that a few late
-# leaves don't delay every other branch. A delay buffer adds about 30 to 40 ps,
-# so a branch within 25 ps of the target is left as it is. The target follows the percentile
-# down but never up. A delay buffer in front of a large sub-tree unloads the net above it, which
-# took the latest register from 683.5 to 666.2 ps in run trial8, while a branch that overshoots
-# would raise the target pass after pass.
+# leaves don't delay every other branch. A delay buffer adds about 30 to 40 ps, so a branch within
+# 25 ps of the target is left as it is. The target follows the percentile down but not up. A delay
+# buffer in front of a large sub-tree unloads the net above it, which took the latest register from
+# 683.5 to 666.2 ps in run trial8, while a branch that overshoots would raise the target pass after
+# pass.
 set target ""
 for {set pass 1} {$pass <= 10} {incr pass} {
   sta::worst_slack_cmd max
@@ -320,8 +327,8 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     set trim_target [lindex $times [expr {int([llength $times] * 0.95)}]]
   }
 
-  # Choose the delays and sizes first: a size changed in the database leaves the estimated wires
-  # stale, and the buffer insertion refuses to run on them
+  # Choose the delays and sizes first, because a size changed in the database leaves the estimated
+  # wires stale and the buffer insertion refuses to run on them
   set delays {}
   set swaps {}
   dict for {name values} $leaf_times {
@@ -506,15 +513,14 @@ foreach corner {slow fast} {
 }
 report_corners "Clock tree built, before repair"
 
-# Repair hold at both corners with a margin. Paths into the partitions get 8 ps more than the rest,
-# through a hold uncertainty on the partitions' clock pins in this session alone: the partition's
-# view hid a 16.1 ps hold miss in run pass3 that flat timing showed. A pin's uncertainty replaces the
-# clock's, so the pins carry the clock's setup figure too.
+# Partitions' input and clock pins
 set partitions [get_cells -filter "ref_name == fhr_port" *]
 set partition_inputs [get_pins -of_objects $partitions -filter "direction == input"]
 set partition_core_pins [get_pins -of_objects $partitions -filter "name == core_clk"]
 set partition_mac_pins [get_pins -of_objects $partitions -filter "name == mac_clk"]
 set partition_clock_pins [concat $partition_core_pins $partition_mac_pins]
+
+# Report the worst hold into the partitions
 proc report_partition_hold {title} {
   foreach corner {slow fast} {
     set path [lindex [find_timing_paths -path_delay min -corner $corner -to $::partition_inputs] 0]
@@ -522,6 +528,11 @@ proc report_partition_hold {title} {
       [get_full_name [get_property $path endpoint]]]
   }
 }
+
+# Repair hold at both corners with a margin. Paths into the partitions get 8 ps more than the rest,
+# through a hold uncertainty on the partitions' clock pins in this session alone, because the
+# partition's view hid a 16.1 ps hold miss in run pass3 that flat timing showed. A pin's uncertainty
+# replaces the clock's, so the pins carry the clock's setup figure too.
 report_partition_hold "clock's uncertainty"
 set_clock_uncertainty -setup 33 $partition_core_pins
 set_clock_uncertainty -setup 77 $partition_mac_pins

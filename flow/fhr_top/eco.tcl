@@ -89,7 +89,7 @@ global_route -end_incremental
 
 # Leave guides on the nets to route again alone, so that track assignment and the router take up
 # those nets only. On pass6's top, where this session set no layer adjustment and kept every guide,
-# the route took up the whole top; the cause was not established. On the partition's routed
+# the route took up the whole top, and the cause was not established. On the partition's routed
 # database, eight buffers routed with guides on their 16 nets alone (34 wires in track assignment
 # against 182,000 with every guide kept), and every other net's wiring stayed as it was, as it did
 # with every guide kept and the stage's adjustment set (run record "ECO routing on the partition").
@@ -102,6 +102,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: guides cleared on $cleared nets"
 
+# Route the touched nets
 set markers $build/7_3_eco_drc.rpt
 detailed_route -output_drc $markers -drc_report_iter_step 10 -verbose 1
 save_stage $build/7_3_eco.odb

@@ -5,7 +5,6 @@ source $::env(FLOW_ROOT)/flow/fhr_top/corners.tcl
 set build $::env(TOP_BUILD)
 open_top_corners $build/6_cts.odb 1
 
-
 # Route on M2 to M7, clocks on M4 to M7. Over the partitions only M6 and M7 are free, and the
 # ingress and lane buses cross them there.
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -14,25 +13,26 @@ global_route -congestion_report_file $build/global_route_congestion.rpt -verbose
 time_on_wires global_routing
 report_corners "Global route"
 
-# Repair slew and capacitance 10% inside the slew limit first, then reroute what the legalizer moved.
-# Repair runs on placement's wire estimate. On the global route's wires it reroutes every net that it
-# buffers before timing it, and legalizes its buffers within its own 27 um reach: the first repair of
+# Repair slew and capacitance 10% inside the slew limit, then reroute what the legalizer moved
+# Repair on placement's wire estimate. On the global route's wires repair reroutes every net that it
+# buffers before timing it, and legalizes its buffers within its own 27 um reach. The first repair of
 # run trial8 stood at 30,000 of 65,000 nets for 25 minutes, and in run trial9 two wire buffers over
 # u_port0 found no row within that reach (DPL-0036). Buffers on a wire over a partition stand where
-# there are no rows, so they may move up to 150 um to the nearest channel or strip. The incremental
-# route starts ahead of repair, so that it takes in the new nets: started after it, the legalizer
-# crashed in GlobalRouter::addDirtyNet in trial9.
+# there are no rows, so they may move up to 150 um to the nearest channel or strip. Start the
+# incremental route ahead of repair so that it takes in the new nets, because started after it the
+# legalizer crashed in GlobalRouter::addDirtyNet in trial9.
 estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin 10 -verbose
 detailed_placement -max_displacement {150 60}
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 
-# Repair the worst setup path in a few passes, then hold, on the routed wires. Setup repair is
-# bounded because at the clock tree stage it moved the worst path by 25 ps in 40 minutes. Its last
-# phase is left out: in run pass3 it took the worst path from -218.2 ps to -119.3 ps in its passes,
-# and then stood at -119.3 ps for over 20 minutes in that phase. Buffers stay, because removing
-# them took two of the three channel repeaters off the lane ready's route in the same run.
+# Repair the worst setup path in a few passes on the routed wires
+# Bound setup repair, because at the clock tree stage it moved the worst path by 25 ps in 40 minutes.
+# Leave out its last phase, because in run pass3 it took the worst path from -218.2 ps to -119.3 ps
+# in its passes and then stood at -119.3 ps for over 20 minutes in that phase. Keep the buffers,
+# because removing them took two of the three channel repeaters off the lane ready's route in the
+# same run.
 time_on_wires global_routing
 repair_timing -setup -repair_tns 0 -max_passes 10 -skip_last_gasp -skip_buffer_removal -verbose
 
@@ -55,19 +55,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 
-# Repair slew and capacitance twice more, 40% inside the slew limit, on placement's estimate for the
-# reason above, while the judgement below reads the global route's wires. The margin is wide since
-# extraction reads the top's long nets slower than this estimate, mostly from the coupling to their
-# neighbours in a bus. In run pass3 every pin that read 150 ps or more here read at most 1.64 times
-# as much extracted, and 320 ps / 1.64 is 195 ps. The worst was a crossbar output into u_port0 on
-# INVx1, 308 ps here and 507 ps extracted, which repair at a 10% margin left alone. Setup and hold
-# repair add cells and reroute nets after the first repair as well. In run pass3 nothing followed
-# them, and the stage ended with a hold buffer's input at 402 ps on a detour over M7. Tried on that
-# database, one round left
-# 49 pins inside the margin, 16 of them on repair's own buffers after legalization. Hold is then
-# repaired again, because repair sizes hold buffers up (hold7047 from HB4xp67 to BUFx2 there), and
-# hold at SS fell from +12.0 to -7.0 ps. Hold buffers can't be kept dont_touch meanwhile: repair
-# then stops with RSZ-3006 on a net that it must buffer ahead of one.
+# Repair slew and capacitance twice more, 40% inside the slew limit
+# Repair on placement's estimate for the reason above, while the judgement below reads the global
+# route's wires. The margin is wide since extraction reads the top's long nets slower than this
+# estimate, mostly from the coupling to their neighbours in a bus. In run pass3 every pin that read
+# 150 ps or more here read at most 1.64 times as much extracted, and 320 ps / 1.64 is 195 ps. The
+# worst was a crossbar output into u_port0 on INVx1, 308 ps here and 507 ps extracted, which repair
+# at a 10% margin left alone. Setup and hold repair add cells and reroute nets after the first repair
+# as well. In run pass3 nothing followed them, and the stage ended with a hold buffer's input at
+# 402 ps on a detour over M7. Tried on that database, one round left 49 pins inside the margin,
+# 16 of them on repair's own buffers after legalization.
 set slew_margin 40
 foreach round {1 2} {
   estimate_parasitics -placement
@@ -76,16 +73,21 @@ foreach round {1 2} {
   detailed_placement -max_displacement {150 60}
   global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 }
+
+# Repair hold again, because repair sizes hold buffers up (hold7047 from HB4xp67 to BUFx2 on that
+# database) and hold at SS fell from +12.0 to -7.0 ps. Hold buffers can't be kept dont_touch
+# meanwhile, because repair then stops with RSZ-3006 on a net that it must buffer ahead of one.
 estimate_parasitics -global_routing
 repair_hold_with_partition_margin
 global_route -start_incremental
 detailed_placement -max_displacement {150 60}
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 
-# Repair once more on the global route's own wires. Where the west and east gaps beside the partitions
-# run full, the route detours over a partition, which placement's estimate doesn't see: on trial10's
-# database this took the pins over the limits from 100 to 7 in 7 minutes. The case analysis on the
-# test pins is lifted meanwhile, because the resizer skips constant nets and shift mode times them.
+# Repair once more on the global route's own wires
+# Where the west and east gaps beside the partitions run full, the route detours over a partition,
+# which placement's estimate doesn't see. On trial10's database this took the pins over the limits
+# from 100 to 7 in 7 minutes. Lift the case analysis on the test pins meanwhile, because the resizer
+# skips constant nets and shift mode times them.
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -101,6 +103,7 @@ global_route -end_incremental -congestion_report_file $build/global_route_conges
 # 30 minutes.
 set_max_transition 320 [current_design]
 
+# Check and report
 check_placement -verbose
 connect_supplies
 estimate_parasitics -global_routing

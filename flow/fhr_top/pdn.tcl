@@ -17,7 +17,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 # Centre a pair of M8 straps on the partitions' pins (y 71.0 and 330.2 um), because drop analysis
-# feeds each partition's current in there
+# feeds each partition's current in there.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 19.936 -offset 7.478
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
@@ -25,7 +25,7 @@ add_pdn_connect -grid top -layers {M2 M5}
 # Space the M5 to M8 cuts 78 nm apart, since pdngen's 34 nm breaks the deck's V6 spacing. Keep seven
 # rows of cuts, since a full stack leaves M6 pads 1.5 um tall, over the deck's 640 nm (M6.W.2, V7.M7.EN.1).
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
-# Space the M8 to M9 cuts wider than pdngen's default, which breaks the deck's via spacing
+# Space the M8 to M9 cuts wider than pdngen's default, which breaks the deck's via spacing.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Put an M7 strap on each partition supply pin
@@ -48,7 +48,7 @@ add_pdn_connect -grid partitions -layers {M7 M8}
 puts "pdn: building the grid"
 pdngen
 
-# Cut the M6 stripes down to pads
+# Layers of a via
 proc via_layers {box} {
   set via [$box getBlockVia]
   if {$via eq "NULL"} {
@@ -57,6 +57,7 @@ proc via_layers {box} {
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
 
+# Cut the M6 stripes down to pads
 proc cut_stripes_to_pads {net_name min_length} {
   set block [ord::get_db_block]
   set m6 [[[ord::get_db] getTech] findLayer M6]
@@ -116,7 +117,7 @@ proc cut_stripes_to_pads {net_name min_length} {
   puts "pdn: $net_name, $pads M6 landing pads, $dropped cuts without a stack dropped"
 }
 
-# Cut the stripes, told from the pads by length
+# Cut the stripes, told apart from pads by their length
 cut_stripes_to_pads VDD [ord::microns_to_dbu 20.0]
 cut_stripes_to_pads VSS [ord::microns_to_dbu 20.0]
 

@@ -58,9 +58,7 @@ dict for {name inst} $port_buffers {
 }
 puts "place: $strong lane and status port buffers set to BUFx8"
 
-# Hold the spine logic in regions while it is placed
-# Keep the allocator, crossbar and input buffers in one region east of the keep-out, so that the
-# allocator's loop stays short and only registered links reach the partitions.
+# Make a region and group of the matching cells
 proc place_region {name box patterns} {
   set block [ord::get_db_block]
   lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
@@ -83,6 +81,9 @@ proc place_region {name box patterns} {
   }
 }
 
+# Hold the spine logic in regions while it is placed
+# Keep the allocator, crossbar and input buffers in one region east of the keep-out, so that the
+# allocator's loop stays short and only registered links reach the partitions.
 set spine_bottom 143.4
 set spine_top 258.4
 place_region ingress [list 2 $spine_bottom 112 $spine_top] {u_ingress*}
@@ -263,7 +264,7 @@ report_worst_slack -max
 # Repair setup to 85 ps and keep every buffer, so that the port buffers stay. The margin covers the
 # clock spread and the routed wires, which took 80 ps off the allocator's loop from the scan stage to
 # the routed top in run pass7 (+7.3 to -72.3 ps). At 55 ps the loop stopped at the margin (+52.2 ps
-# at the scan stage, run trial19d); at 85 ps it reached +81.8 ps for the same area (trial19e).
+# at the scan stage, run trial19d). At 85 ps it reached +81.8 ps for the same area (trial19e).
 puts "place: repairing setup"
 repair_timing -setup -setup_margin 85 -repair_tns 100 -skip_buffer_removal
 detailed_placement -max_displacement $reach

@@ -33,10 +33,14 @@ foreach clock $clocks {
     dict set flop_clock $name $clock
   }
 }
+
+# Centre of an instance
 proc flop_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# Group the scan flops by clock and list the plain ones
 set flops_of {}
 foreach clock $clocks {
   dict set flops_of $clock {}
@@ -79,7 +83,7 @@ if {[llength $first_stages]} {
   error "synchronizer first stages among the scan flops: [lrange $first_stages 0 4]"
 }
 
-# Check the partition scan links
+# Follow a net through buffers to a target pin or port
 proc reaches {net target} {
   for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {
     foreach bterm [$net getBTerms] {
@@ -102,6 +106,8 @@ proc reaches {net target} {
   }
   return 0
 }
+
+# Check the partition scan links
 for {set partition 0} {$partition < 8} {incr partition} {
   set inst [$block findInst u_port$partition]
   for {set chain 0} {$chain < 4} {incr chain} {

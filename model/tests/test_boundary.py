@@ -118,7 +118,7 @@ def test_core_reset_keeps_a_frame_that_starts_in_the_slice():
     beats = [("A", True, False), ("A", False, True), ("B", True, False)]
     assert boundary.core_reset_frames(beats, 2) == {"A": boundary.LOST, "B": boundary.KEPT}
 
-    # Nothing kept: every started frame is lost
+    # With nothing kept, every started frame is lost
     assert boundary.core_reset_frames(beats, 0) == {"A": boundary.LOST, "B": boundary.LOST}
     with pytest.raises(ValueError):
         boundary.core_reset_frames(beats, 3)

@@ -130,11 +130,11 @@ def test_invalid_entry_misses(router):
 
 
 def test_check_order(router):
-    # Bad revision and bad type: the header check comes first
+    # Check the header before the type, with a bad revision and a bad type
     frame = ethernet_frame(ecpri_header(0x44, 20, revision=3) + pattern(20))
     assert router.receive(0, frame).outcome == "DROP_HEADER"
 
-    # Bad type and unknown stream: the type check comes first
+    # Check the type before the stream, with a bad type and an unknown stream
     frame = ethernet_frame(stream_message(0x7777, 0, pattern(8), msg_type=5))
     assert router.receive(0, frame).outcome == "DROP_TYPE"
 
