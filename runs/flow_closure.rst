@@ -28,8 +28,9 @@ still missed by 72 ps:
                 -72.0   slack (VIOLATED)
 
 The input delay counts from the late arrival at the reference register
-(346.5 ps) and the capture from the early arrival at the skid buffer's flop
-(279.6 ps), so the 5% derates take about 65 ps of the 178 ps left inside.
+(346.5 ps) and the capture from the early arrival at the flop of the skid
+buffer (279.6 ps). Between these arrivals the 5% derates take about 65 ps
+of the 178 ps left inside.
 Two changes followed. The ready now drives only the last multiplexer in
 front of each output flop, and the choice between holding and refilling is
 made from registers. The partition's ready budget gives the top route 300 ps
@@ -71,8 +72,8 @@ region below the mouth at half density, and the overflow went to zero.
 With the queue manager's end bits, global route ran its 50 extra iterations
 for over 30 minutes, and a probe with five iterations left 1,079 overflows,
 992 of them on M2 over the bank row. The nets were write-data buffers that
-the placer had put in the east bank channel, each driving pins of two banks,
-so that its wire crossed a bank on M2, where the bank leaves no tracks:
+the placer had put in the east bank channel, each driving pins of two banks.
+Each wire therefore crossed a bank on M2, where the bank leaves no tracks:
 
 .. code-block:: text
 
@@ -81,8 +82,8 @@ so that its wire crossed a bank on M2, where the bank leaves no tracks:
        comment: capacity:0 usage:1 overflow:1
        bbox = (76.3800, 129.9600) - (76.9500, 130.5300)
 
-The rows beside the bank row are now taken out before the taps go in (164
-rows), so the bank channels carry wires only. Global route then finished
+The rows beside the bank row (164 rows) are now taken out before the taps
+go in, and the bank channels carry wires only. Global route then finished
 without overflow at setup +0.5 ps and hold +12.0 ps.
 
 Top clock tree
@@ -93,14 +94,14 @@ clock gates on one macro tree with sink wires of 318 um on average, and
 inserted 58 delay buffers to balance it. The top's registers reached 814 ps
 of insertion, with 546 ps of skew against the partitions' pins.
 
-The tree is now built in two sessions. The first builds the registers' tree
-with the partitions off the net: 8,232 register pins arrive between 458.9
-and 592.7 ps at SS (median 515.0 ps). The second gives the partitions a
-branch of their own from a root buffer at the clock port, balanced across
-the eight pins, and then delays the early side a buffer at a time until the
-partitions' registers, pin arrival plus the 283.9 ps of insertion that their
-view gives, meet the top's. A second tree in one session stops the builder
-with CTS-0065, hence the two sessions.
+The tree is now built in two sessions. The first builds the tree of the
+registers with the partitions off the net, and its 8,232 register pins
+arrive between 458.9 and 592.7 ps at SS (median 515.0 ps). The second gives
+the partitions a separate branch from a root buffer at the clock port,
+balanced across the eight pins. It then delays the early side a buffer at a
+time until the partitions' registers (pin arrival plus the 283.9 ps of
+insertion that their view gives) meet the top's. A second tree in one
+session stops the builder with CTS-0065, hence the two sessions.
 
 .. code-block:: text
 
@@ -111,8 +112,8 @@ with CTS-0065, hence the two sessions.
    Partitions' registers +11.1 ps from the top's registers at SS, after 3 delay buffers
 
 Two other attempts failed. Hanging each partition from the nearest tree
-net loaded the registers' tree with 200 um wires and moved its median from
-517.6 to 714.5 ps. A hand-built branch of three buffer levels arrived at
+net loaded the tree of the registers with 200 um wires and moved its median
+from 517.6 to 714.5 ps. A hand-built branch of three buffer levels arrived at
 555.6 to 575.9 ps, 370 ps past its target, because the long wires gave
 100 to 160 ps stages. Changing the sink clustering, or balancing levels,
 left the registers' spread at 133.8 ps.

@@ -4,14 +4,19 @@ Second pass
 Run ``pass2`` rebuilt both levels from a clean clone with an empty build
 folder at eight threads, with ``make route ROUTE_DIRTY=1``. It started on the
 frozen RTL of commit ``12d0811``. The flow was changed three times while the
-run was going, each time for a cause that the run had shown, and the run
-went on from the first stage that the change touched (the stages rerun
-when the content of their inputs changes): the bank channels lost their
-rows at ``103d5cd`` (from the floorplan on), the top's clock-tree stage
-stopped its setup repair at ``79991e8`` (top only), and the partition's
-clock nets lost their double-spacing rule before detailed routing at
-``dbd5b15`` (from detailed routing on). The run record of the partition's
-closure and the top's clock tree gives the causes.
+run was going, each time for a cause that the run had shown. After each
+change the run went on from the first stage that the change touched, since
+a stage reruns when the content of its inputs changes. The changes were
+these:
+
+* At ``103d5cd`` the bank channels lost their rows (from the floorplan on).
+* At ``79991e8`` the top's clock-tree stage stopped its setup repair (top
+  only).
+* At ``dbd5b15`` the partition's clock nets lost their double-spacing rule
+  before detailed routing (from detailed routing on).
+
+The run record "Partition closure and the top's clock tree" gives the
+causes.
 
 .. image:: pass2/fhr_port_routed.png
    :width: 240
@@ -45,11 +50,11 @@ gave these results.
    * - Check
      - Result
    * - design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings
-     - pass (bench 16 of 16 runs, gate-level simulation 24 of 24). lock is not applicable in the clone, which has no locked folder beside it; it passes in the working tree
+     - pass (bench 16 of 16 runs, gate-level simulation 24 of 24). ``lock`` is not applicable in the clone, which has no locked folder beside it, and passes in the working tree
    * - placement, macros, grid, power, ir, drc, lvs, parasitics, corners, clocks, electrical, sdc, constrained, exceptions
-     - pass. Static IR drop 0.31% on VDD and 0.30% on VSS against 1%, with ideal supplies over the 17 pin shapes of each rail on M5; it rests on the typical-only SRAM views and is an estimate. The slews of run ``first_pass`` that were over the limit are now within it
+     - pass. Static IR drop 0.31% on VDD and 0.30% on VSS against 1%, with ideal supplies over the 17 pin shapes of each rail on M5. It rests on the typical-only SRAM views and is an estimate. The slews of run ``first_pass`` that were over the limit are now within it
    * - routing
-     - all items pass; the pending row of run ``first_pass`` is removed
+     - all items pass, and the pending row of run ``first_pass`` is removed
    * - slack
      - open: output setup -12.3 ps at SS on ``lane_tkeep[7]``, 43 of 198 lane outputs miss, -198.9 ps in all
    * - record
@@ -64,8 +69,9 @@ gave these results.
 
 The lane outputs leave the skid buffer's flops through QN, an inverter and
 the port buffer, 190 ps at the clock-tree stage against the 178 ps that the
-partition's 900 ps budget leaves. The flow's own report read the outputs at
-+1.8 ps, so its extraction and sign-off's differ by about 14 ps on them.
+partition's 900 ps budget leaves. The flow's report read the outputs at
++1.8 ps, which puts the extraction of the flow and that of sign-off about
+14 ps apart on them.
 The fix is either a budget that gives the top route less on the lane
 outputs, as was done for the ready, or a flop with a true output. It is
 not made.
@@ -79,9 +85,10 @@ RVT 79.8%, with no SLVT cell. After the clock tree the partitions' registers
 came to +52.4 ps from the top's at SS after one delay buffer on the
 partitions' branch, and setup read -109.9 ps at SS (TNS -113.2 ns) with hold
 at -270.8 ps. The worst hold misses are the MAC-clock inputs of the
-partitions (data, ready and each partition's MAC scan chain): the top has no
-register on a MAC clock, so their delays count from the clock at the pin,
-while the partitions' registers are clocked 250 to 520 ps later. Hold repair
+partitions (data, ready and the MAC scan chain of each partition). Because
+the top has no register on a MAC clock, their delays count from the clock
+at the pin, while the partitions' registers are clocked 250 to 520 ps
+later. Hold repair
 had not finished when the run was stopped for this record.
 
 In the working build, where the top was built against views of the

@@ -5,25 +5,25 @@ Run ``pass3`` rebuilt both levels from a clone of commit ``a346c85`` at
 eight threads, with ``make route ROUTE_DIRTY=1``, in a build folder copied
 from run ``pass2``. Every stage ran again from synthesis, because the stamps
 of ``pass2`` held its clone's path (see below). The partition's ECO stage
-was replaced after its first sign-off, at ``171cd98``; the run went on from
-that stage, and the stages before it were kept, since their inputs had not
+was replaced after its first sign-off, at ``171cd98``. The run went on from
+that stage and kept the stages before it, since their inputs had not
 changed. The figures below come from ``171cd98`` (flow) and ``1eaf046``
 (pending list) unless a paragraph names another commit.
 
 Partition
 ---------
 
-Synthesis, placement, the clock tree and routing repeated run ``pass2``
-exactly: the same 20,779 cells, the same setup and hold at global route,
-and detailed route again left no marker (14 minutes at eight threads;
-``pass2`` took longer because its first detailed route had double-spacing
-rules on 205 clock nets).
+Synthesis, placement, the clock tree and routing repeated run ``pass2``.
+The partition had the same 20,779 cells and the same setup and hold at
+global route, and detailed route again left no marker. It took 14 minutes
+at eight threads, where ``pass2`` took longer because its first detailed
+route had double-spacing rules on 205 clock nets.
 
 The difference between the flow and sign-off on the lane outputs had a
 cause in the flow. The flow read the constraints when it opened a routed
-database, before any wire was known, so ``at_mean_arrival`` chose as the
-lane outputs' reference a register that sat about 14 ps from the registers'
-mean arrival once the wires were extracted. Read again after the
+database, before any wire was known. ``at_mean_arrival`` therefore chose as
+the reference of the lane outputs a register that sat about 14 ps from the
+registers' mean arrival once the wires were extracted. Read again after the
 extraction, as sign-off reads it, the flow gives the same figure as
 sign-off did in ``pass2``:
 
@@ -34,8 +34,8 @@ sign-off did in ``pass2``:
      fast  setup WNS    91.6 ps TNS       0.0 ps  hold WNS     3.2 ps TNS       0.0 ps
 
 The new ECO stage (``port-eco``) repairs setup on the extracted wires with
-LVT twins alone, which have the same outline and pins as the RVT cells, so
-no wire has to be routed again. It took three versions:
+LVT twins alone. These have the same outline and pins as the RVT cells, and
+no wire has to be routed again. The stage took three versions:
 
 .. list-table::
    :header-rows: 1
@@ -43,14 +43,14 @@ no wire has to be routed again. It took three versions:
    * - Version
      - What happened
    * - Sizing and VT swap, legalization, incremental global and detailed route (scratch database)
-     - 110 cells resized and 117 neighbours moved; the detailed router reported 276,535 violations half-way through its first pass over the whole partition, and was stopped
+     - 110 cells resized and 117 neighbours moved. The detailed router reported 276,535 violations half-way through its first pass over the whole partition, and was stopped
    * - VT swap by the resizer, database saved in the same session (``a346c85``)
-     - timing in sign-off passed (every slack item), but 228 nets on swapped cells had lost their routed wires, and the extraction before saving had dropped the router's patches: routing, LVS and parasitics failed, with 8,020 minimum-area markers on M2
+     - timing in sign-off passed (every slack item), but 228 nets on swapped cells had lost their routed wires, and the extraction before saving had dropped the router's patches. Routing, LVS and parasitics failed, with 8,020 minimum-area markers on M2
    * - VT swap chosen by the resizer, applied by OpenDB in a second session (``171cd98``)
-     - 112 swaps; 23,549 routed signal nets before and after; setup +8.0 ps at SS, hold +3.2 ps at FF in the flow
+     - 112 swaps, 23,549 routed signal nets before and after, setup +8.0 ps at SS and hold +3.2 ps at FF in the flow
 
 The scan flops on the lane outputs may take their LVT twin in this stage
-only; elsewhere flops stay RVT. RVT is 87.4% of the 23,421 cells before
+only, and flops stay RVT elsewhere. RVT is 87.4% of the 23,421 cells before
 fill, with no SLVT cell.
 
 Sign-off of the partition (``signoff run signoff/fhr_port.toml -j 6
@@ -72,7 +72,7 @@ Sign-off of the partition (``signoff run signoff/fhr_port.toml -j 6
    * - clock latency, skew, port skew, clock slew
      - 280 ps, 54 ps, 22 ps, 23.5 ps
    * - static IR drop
-     - 0.31% (2.1 mV), ideal supplies over the rail's 17 pin shapes on M5; an estimate, since the SRAMs have typical views only
+     - 0.31% (2.1 mV) with ideal supplies over the rail's 17 pin shapes on M5, an estimate because the SRAMs have typical views only
    * - power
      - 41.6 mW at TT
    * - wire
@@ -81,19 +81,20 @@ Sign-off of the partition (``signoff run signoff/fhr_port.toml -j 6
      - 16 of 16 runs (41 s), 24 of 24, both items pass
 
 ``lock`` is not applicable in the clone, which has no locked folder beside
-it; it passes in the working tree. The run wrote ``runs/signoff.csv``, so
+it, and passes in the working tree. The run wrote ``runs/signoff.csv``, and
 the ``record`` check compares the next run with it. The layout is that of
-run ``pass2`` (the ECO changed cells, not wires), so its picture stands.
+run ``pass2``, because the ECO changed cells and not wires, and the picture
+of ``pass2`` stands.
 
-The hold margin of 4.6 ps at FF is thin: flat timing at the top is expected
-to take a few picoseconds of a block's hold.
+The hold margin of 4.6 ps at FF is thin, because flat timing at the top is
+expected to take a few picoseconds of a block's hold.
 
 Top
 ---
 
 The top synthesized to 39,191 cells (the allocator 19,229) and placed at
-67% in a die of 415.248 x 401.760 um (1.03 : 1), with -10.5 ps at SS with
-ideal clocks. The clock tree stage (51 minutes):
+67% in a die of 415.248 x 401.760 um (1.03 : 1), and read -10.5 ps at SS
+with ideal clocks. The clock tree stage took 51 minutes:
 
 .. code-block:: text
 
@@ -110,26 +111,27 @@ ideal clocks. The clock tree stage (51 minutes):
      fast  setup WNS   219.5 ps TNS       0.0 ps  hold WNS    -4.3 ps TNS      -5.0 ps
 
 The partitions' branch now meets the registers' mean arrival within
-0.1 ps (``pass2``: +52.4 ps), since each delay buffer stands beside the root
-that it drives. Hold repair converged: the worst endpoint, a partition's
-scan input on the MAC clock, stays at -102 ps for most of the 3,710
-iterations while the repair works through the endpoints inside its 12 ps
-margin, and is mended near the end. Its buffers start at the die edge,
+0.1 ps (+52.4 ps in ``pass2``), since each delay buffer stands beside the
+root that it drives. Hold repair converged. The worst endpoint, a scan
+input of a partition on the MAC clock, stays at -102 ps for most of the
+3,710 iterations while the repair works through the endpoints inside its
+12 ps margin, and is mended near the end. Its buffers start at the die edge,
 where there are no rows, and the legalizer now lets them move to the
 nearest channel (``pass2`` stopped there with DPL-0036). The top then has
 48,132 cells, RVT 81.7%, no SLVT. Followed through buffers to the first
 other cell, 1,123 of the hold buffers lead to the partitions' MAC-clock
 inputs (``rx_*``), 24 to their scan inputs, 1 to a lane ready and 2,764 to
-the top's own registers.
+the top's registers.
 
 .. image:: pass3/fhr_top_placed.png
    :width: 320
 
-The placed top's cell density (the flow's own picture of run ``pass3``,
-drawn by the placement stage): the spine's logic gathers in a block of
-about 150 x 120 um at its centre, the densest part of the die, while the spine's west and
-east ends hold little beyond the input buffers and repeaters. Every path
-between the centre and a partition at the die's ends crosses up to 200 um.
+The picture shows the cell density of the placed top, drawn by the
+placement stage of run ``pass3``. The spine's logic gathers in a block of
+about 150 x 120 um at its centre, the densest part of the die, while the
+west and east ends of the spine hold little beyond the input buffers and
+repeaters. Paths between the centre and a partition at the die's ends
+cross up to 200 um.
 
 The paths that miss after the tree, grouped by where they start and end
 (6_cts.odb of this run, read again with its placement wires):
@@ -150,8 +152,8 @@ partitions, through the input buffer (68.6 ps) and three channel repeaters
 (120.2, 104.8 and 102.9 ps), and arrives 125 ps after what its 450 ps
 budget leaves. The decoder's address reaches the partitions through 15
 slew buffers in series (``load_slew4673`` to ``load_slew4651``, 770 ps), each
-driving 19 to 35 loads of the decoder's read-back and the partitions: the
-placement stage's slew repair built a chain where a tree was needed.
+driving 19 to 35 loads of the decoder's read-back and the partitions. The
+slew repair of the placement stage built a chain where a tree was needed.
 
 Global route had no overflow (M2 to M7 at 11.97% of their resources, 887
 mm of wire), but the routed wires read worse than placement's estimate:
@@ -162,12 +164,12 @@ mm of wire), but the routed wires read worse than placement's estimate:
      slow  setup WNS  -218.2 ps TNS -185694.1 ps  hold WNS   -41.2 ps TNS    -882.6 ps
      fast  setup WNS   117.0 ps TNS       0.0 ps  hold WNS   -87.4 ps TNS   -2329.4 ps
 
-In the first attempt setup repair took the worst path to -119.3 ps, and
-then stood there for over 20 minutes in its last phase. The run was
-stopped, the last phase left out at ``ee800a6``, and the stage run again
-(33 minutes). Without the last phase, ten passes reach -180.7 ps; the most
-came from that phase, which does not end in useful time here. Hold repair
-then added 314 buffers:
+In the first attempt setup repair took the worst path to -119.3 ps, and then
+stood there for over 20 minutes in its last phase. The run was stopped, the
+last phase left out at ``ee800a6``, and the stage run again (33 minutes).
+Without the last phase, ten passes reach -180.7 ps. Most of the gain came
+from that phase, which does not end in useful time here. Hold repair then
+added 314 buffers:
 
 .. code-block:: text
 
@@ -213,10 +215,10 @@ The hold misses at FF are on MAC-clock inputs of the partitions (worst
 
 After the route, a ``make views`` without ``ROUTE_DIRTY=1`` found a changed
 command for the global-route stage and started it again from the clock
-tree's database. It was stopped, the stage's stamp was written back from
-the digest of its unchanged inputs and command, and the run went on with
-``ROUTE_DIRTY=1``. The restart overwrote the stage's log, so the global
-route figures above come from this record's earlier version. ``f5e2c5d``
+tree's database. It was stopped, the stage's stamp was written back from the
+digest of its unchanged inputs and command, and the run went on with
+``ROUTE_DIRTY=1``. Because the restart overwrote the stage's log, the global
+route figures above come from an earlier version of this record. ``f5e2c5d``
 keeps the setting out of the stamp.
 
 Sign-off of the top
@@ -224,8 +226,8 @@ Sign-off of the top
 
 ``make views NUM_CORES=8 ROUTE_DIRTY=1`` wrote the top's views, and
 ``signoff run signoff/fhr_top.toml -j 6`` then ran every check on the routed
-top (two and a half hours, beside other runs). Its failing checks and
-last lines:
+top (two and a half hours, beside other runs). The failing checks and the
+last lines were:
 
 .. code-block:: text
 
@@ -239,8 +241,8 @@ last lines:
            error run: runs/signoff.csv has no row for fhr_top: run once with --record, and commit it
    SIGNOFF FAIL fhr_top (not signed off): 23 passed; failed: crossings, ir, drc, slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The run was made without ``--record``, since the top is not signed off, so
-the ``record`` check has no row to compare with. The run's figures include
+The run was made without ``--record`` because the top is not signed off,
+and the ``record`` check has no row to compare with. The run's figures include
 345.1 mW at TT, 792,370 um of wire and 39,183 cells in sign-off's count of
 the synthesized netlist.
 
@@ -254,17 +256,17 @@ the synthesized netlist.
      - setup -128.0 ps at SS (1,886 of 18,191 endpoints), lane outputs -123.0 ps, hold -16.8 ps at FF on MAC-clock inputs (23 endpoints)
      - the gated entry's carrier code into the allocator (``5568199``), the lane routes across the row, and the hold delay on the MAC-clock inputs
    * - ``electrical``
-     - 32 pins over the 320 ps slew limit at SS, worst ``u_crossbar/_6529_/Y`` at 507 ps; one channel repeater's input at 345 ps at TT and FF
-     - the global-route stage's last report already showed a hold buffer's input over the limit (402 ps), after hold repair; the crossbar's net was not read
+     - 32 pins over the 320 ps slew limit at SS, worst ``u_crossbar/_6529_/Y`` at 507 ps, and one channel repeater's input at 345 ps at TT and FF
+     - the global-route stage's last report already showed a hold buffer's input over the limit (402 ps), after hold repair. The crossbar's net was not read
    * - ``crossings``
      - 18 reset inputs without a ``[[crossing]]`` entry
-     - the configuration listed none at the top; the entries are added, and ``crossings`` alone passes with them on this database (``--only crossings``, 4 of 4 items)
+     - the configuration listed none at the top. The entries are added, and ``crossings`` alone passes with them on this database (``--only crossings``, 4 of 4 items)
    * - ``drc``
      - 883 markers of M6.W.2 and 356 of V7.M7.EN.1 in 345 sampled windows
      - the top grid's via stacks from M5 to the 1.6 um M8 straps leave M6 landing pads 1.536 um tall (``353b7b1`` limits them to seven rows)
    * - ``ir``
      - static drop 8.05% on VDD (56.4 mV at ``u_port2``) and 8.58% on VSS (60 mV at ``u_port5``) against 2%, with ideal supplies over the 21 M9 straps of each net
-     - each partition draws 41.6 mW through the top grid's M6 and M7 straps, 0.544 um wide at a 20 um pitch, into its M5 pins; an estimate, since the SRAMs have typical views only
+     - each partition draws 41.6 mW through the top grid's M6 and M7 straps, 0.544 um wide at a 20 um pitch, into its M5 pins. The drop is an estimate, since the SRAMs have typical views only
 
 The deck's other 195,815 markers lie in 18 rules that stock blocks break
 too, which sign-off does not judge. Routing, LVS, the power grid, power,
@@ -275,8 +277,8 @@ applicable in the clone.
 Project checks
 --------------
 
-``make port-scan-shift`` passed on the final partition: chains of 990,
-1,148, 1,147 and 1,147 flops, each the length in the manifest. ``make
+``make port-scan-shift`` passed on the final partition. Its chains of 990,
+1,148, 1,147 and 1,147 flops each have the length given in the manifest. ``make
 four-state`` failed before simulating, because Icarus 13.0 cannot elaborate
 the queue manager's read end-bit multiplexer:
 
@@ -288,9 +290,9 @@ the queue manager's read end-bit multiplexer:
 
 On a scratch copy of the checkout, the same multiplexer written with
 generate loops compiled, and ``make four-state`` passed (every control
-output known after release; ``status_data`` is data and may stay unknown).
-The change was made after this run, at ``b7505aa``, where ``make
-four-state`` passes; the routed levels of this run keep the earlier form of
+output known after release, while ``status_data`` is data and may stay
+unknown). The change was made after this run, at ``b7505aa``, where ``make
+four-state`` passes. The routed levels of this run keep the earlier form of
 that multiplexer.
 
 On the routed top, in the same clone:
@@ -301,7 +303,7 @@ On the routed top, in the same clone:
    * - Check
      - Result
    * - ``make vt-share``
-     - pass: the top's 48,898 cells RVT 80.7%, LVT 19.3%, no SLVT; the
+     - pass: the top's 48,898 cells RVT 80.7%, LVT 19.3%, no SLVT, and the
        partition's RVT 87.4%, no SLVT
    * - ``make top-scan-shift``
      - pass: 8 chains of 1,034 and 1,035 flops shift as in the manifest on
@@ -317,13 +319,13 @@ Stage stamps and the clone's path
 
 Each stage's digest took in its command after the shell had put the
 checkout's path into it (each recipe's ``$PWD``). A clone in another folder
-therefore reran every stage, though no input had changed. The digest is
+therefore reran all stages, though no input had changed. The digest is
 made path-free at ``5defd09``, which changes every stamp once. The stamps
-still include the thread count (each recipe's ``NUM_CORES``): a check run at
-four threads in this clone started the partition again from its
-floorplan, and was stopped in its clock tree stage. The six stages from
+still include the thread count (each recipe's ``NUM_CORES``). A check run
+at four threads in this clone therefore started the partition again from
+its floorplan, and was stopped in its clock tree stage. The six stages from
 floorplan to clock tree were run again at eight threads, so that their
-stamps match again; a stamp is a digest of inputs, so this does not show
-that their databases equal the first ones. The partition's global and
+stamps match again. Because a stamp is a digest of inputs, this does not
+show that their databases equal the first ones. The partition's global and
 detailed route, ECO, final database and sign-off come from the first
 eight-thread run, before that check.

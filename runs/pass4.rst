@@ -2,14 +2,14 @@ Partition sign-off on the new bench
 ===================================
 
 Run ``pass4`` started a full pass from a clean clone of commit ``353b7b1``
-at eight threads. It built the partition to GDS (the partition's RTL and
-flow are those of ``b7505aa``, and later commits change only the package's
-top-level scan count among its files), and it stopped the top in its clock
-tree stage, to free the machine. The top's later trials (``trial7`` and
-``trial8``) used this partition's views.
+at eight threads. It built the partition to GDS and stopped the top in its
+clock tree stage to free the machine. The partition's RTL and flow are those
+of ``b7505aa``, because among the partition's files later commits change
+only the top-level scan count in the package. The top's later trials
+(``trial7`` and ``trial8``) used this partition's views.
 
-The partition routed with 0 router violations. Its flow's own final report
-read setup +9.9 ps at SS and hold +0.1 ps at FF.
+The partition routed with 0 router violations. The final report of its
+flow read setup +9.9 ps at SS and hold +0.1 ps at FF.
 
 Sign-off
 --------

@@ -10,7 +10,7 @@ The partition
 -------------
 
 The partition's stages took 16 minutes from synthesis to GDS (detailed
-route 526 s). Its flow's final report matches run ``pass4`` to the
+route 526 s). The final report of its flow matches run ``pass4`` to the
 tenth of a picosecond:
 
 .. code-block:: text
@@ -29,7 +29,7 @@ in 19 minutes:
    SIGNOFF PASS fhr_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Its figures (setup +12.4 ps at SS, hold +0.4 ps at FF, 20,626 cells at
-synthesis, 12,849 um2, 41.6 mW at TT) equal those of ``pass4``, so
+synthesis, 12,849 um2, 41.6 mW at TT) equal those of ``pass4``, and
 ``runs/signoff.csv`` is unchanged.
 
 The top
@@ -62,9 +62,9 @@ extracted wires:
 
 Setup came out 31.3 ps worse than at global route, where the top had
 gained in earlier trials. The top's registers spread over 138.2 ps at SS
-on the routed wires, against 48.3 ps at placement in the tree stage, so
-the tree's balance does not survive routing. Why it doesn't was not read
-in this run.
+on the routed wires, against 48.3 ps at placement in the tree stage. The
+balance of the tree therefore does not survive routing, and the reason was
+not read in this run.
 
 ``signoff run signoff/fhr_top.toml --only slack,electrical,clocks -j 12``
 on the routed top took 45 minutes:
@@ -81,7 +81,7 @@ on the routed top took 45 minutes:
            fail pending/*: nothing fails under the pending row fhr_top:clocks: remove the row
 
 The register clock slew that failed ``trial8r`` (89 pins over 60 ps at TT)
-now passes, so its pending row is removed. The hold misses are on scan
+now passes, and its pending row is removed. The hold misses are on scan
 inputs, which the flow leaves to its hold repair at FF with the test pins
 free, and appear at SS and TT as well.
 

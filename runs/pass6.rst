@@ -3,11 +3,11 @@ Rebuild at 65ced6d, tree spread read, top ECO tried
 
 Run ``pass6`` rebuilt both levels from a clean clone of commit ``65ced6d``
 at ten threads on a new machine, which held none of the earlier builds.
-``65ced6d`` differs from ``1ef2441`` (run ``pass5``) only in documents and
-pending rows, so the run repeats ``pass5`` and serves three purposes: a
-tree-stage database to read the cause of the routed clock spread on, a
-routed database for the top's ECO stage, and the partition's views for the
-trials of this stop.
+Because ``65ced6d`` differs from ``1ef2441`` (run ``pass5``) only in
+documents and pending rows, the run repeats ``pass5``. It provides a
+tree-stage database on which to read the cause of the routed clock spread,
+a routed database for the top's ECO stage, and the partition's views for
+the trials that followed.
 
 Both levels repeat
 ------------------
@@ -16,9 +16,9 @@ The partition was built with ``NUM_CORES=10 make top-views`` in the working
 checkout and copied, with its stamps, into the clone, whose stages then
 read as up to date. Its final report and views match ``pass5``.
 
-The top (``ROUTE_DIRTY=1 NUM_CORES=10 make top-route``): tree stage
-1,414 s, global route 1,074 s, detailed route 11,636 s (peak 29.0 GB,
-0 router violations). Every figure read repeats ``pass5``:
+The top was built with ``ROUTE_DIRTY=1 NUM_CORES=10 make top-route``. The
+tree stage took 1,414 s, global route 1,074 s and detailed route 11,636 s
+(peak 29.0 GB, 0 router violations). Every figure read repeats ``pass5``:
 
 .. code-block:: text
 
@@ -68,14 +68,14 @@ On the global route's wires two sub-trees of the central branch,
 ``clkbuf_4_0_0_central_clock`` (87), read 102 to 115 ps and 87 to 91 ps
 later than on the estimate, and the rest 2 to 45 ps. On the routed wires
 the rest clock 11 to 87 ps earlier than the estimate (median 37 ps
-earlier) and those two sub-trees 17 to 43 ps later; without them the
-routed registers spread over 88.5 ps, and the earliest are the
-configuration decoder's (87 ps earlier than the estimate). The two
-drivers stand at the keep-out's west edge with loads on its far side, and
-the decoder's registers stand west of the keep-out. Run ``trial17`` takes
-that apart (review item R25).
+earlier) and those two sub-trees 17 to 43 ps later. Without them the
+routed registers spread over 88.5 ps, and the earliest are those of the
+configuration decoder (87 ps earlier than the estimate). The two drivers
+stand at the west edge of the keep-out with loads on its far side, and the
+decoder's registers stand west of the keep-out. Run ``trial17`` follows
+this up (design review item R25).
 
-The hold misses that sign-off found on ``pass5`` follow from this: at FF
+The hold misses that sign-off found on ``pass5`` follow from this. At FF
 ``u_cfg_decoder/write_index[0]`` clocks at 305.7 ps and the
 ``stored_command`` register that it feeds through its scan input at
 378.9 ps.
@@ -83,7 +83,7 @@ The hold misses that sign-off found on ``pass5`` follow from this: at FF
 The top's ECO stage
 -------------------
 
-``make top-eco`` (``flow/fhr_top/eco.tcl``, added at this stop) ran on the
+``make top-eco`` (``flow/fhr_top/eco.tcl``, a new stage) ran on the
 routed database. On the extracted wires its repair found one slew
 violation and 75 hold endpoints, inserted one buffer and 84 hold buffers,
 and left setup as it was:
@@ -97,8 +97,8 @@ and left setup as it was:
      fast  setup WNS   264.9 ps TNS       0.0 ps  hold WNS     5.1 ps TNS       0.0 ps
    ECO: 0 cells moved, 161 nets to route again
 
-Its detailed route then took up the whole top: 1,471,094 violations 30% of
-the way through its first pass, at 32 GB, against 8,289 at the same point
+Its detailed route then took up the whole top, with 1,471,094 violations 30%
+of the way through its first pass, at 32 GB, against 8,289 at the same point
 of the first detailed route. It was stopped after 10 minutes. The stage is
 kept outside the chain to the final stage (commit ``b8a1be6``), and the
 final stage ran on the routed database as before. Hold after routing stays
@@ -107,20 +107,20 @@ open at the top.
 Hand-off views
 --------------
 
-The final stage then ran from the routed database (301 s). The hand-off
-views were built from it: the top's timing views by ``make -f
+The final stage then ran from the routed database (301 s), and the hand-off
+views were built from it. The top's timing views came from ``make -f
 flow/fhr_top.mk top-handoff-views`` (one session a corner), and the rest
-by the steps of ``make views`` run by hand, because a first ``make views``
-started at another thread count had begun to rebuild the partition's early
-stages (its stamps hold ``NUM_CORES``) and was stopped; the partition's
-final database, GDS and views were not touched. ``build/views`` then held,
-for both levels, the GDS (the top's with the partitions merged), LEF,
-Liberty at SS, FF and TT, the netlist, SPEF, one SDC each for the func and
-shift modes, and ``setup_platform.py``. ``make views`` as one command from
-a clean checkout was not run.
+from the steps of ``make views`` run by hand. A first ``make views``,
+started at another thread count, had begun to rebuild the early stages of
+the partition (its stamps hold ``NUM_CORES``) and was stopped. The
+partition's final database, GDS and views were not touched. ``build/views``
+then held, for both levels, the GDS (the top's with the partitions merged),
+LEF, Liberty at SS, FF and TT, the netlist, SPEF, one SDC each for the func
+and shift modes, and ``setup_platform.py``. ``make views`` as one command
+from a clean checkout was not run.
 
-Sign-off's layout checks and own checks
----------------------------------------
+Sign-off's layout checks and project checks
+-------------------------------------------
 
 ``signoff run signoff/fhr_top.toml --only
 lock,design,drc,lvs,ir,power,grid,routing,antenna,parasitics,crossings,structure,size,equiv,macros,placement
@@ -149,15 +149,15 @@ since the clone has no locked copy beside it):
    figures: synth_cells=53468 die_area_um2=1.6821e+05 core_area_um2=1.6552e+05 cell_area_um2=10751 wire_length_um=1.1296e+06 power_mw=350.22
    SIGNOFF FAIL fhr_top (not signed off): 13 passed; failed: drc; not applicable: lock, antenna; not run: bench, coverage, mutants, gatesim, rtl, frozen, corners, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
-DRC's only failure is the pending row itself: the trunk's M6.W.3 and
-M7.W.3 markers of ``trial8r`` are gone with the trunk at three times the
-minimum width, and the row is removed. The static drop at TT is 1.35% on
-VDD and 1.52% on VSS against 2% (an estimate: each partition draws its
-sign-off power of 41.6 mW and the SRAMs have typical views only). The
+DRC fails only on the pending row itself. The trunk's M6.W.3 and M7.W.3
+markers of ``trial8r`` are gone with the trunk at three times the minimum
+width, and the row is removed. The static drop at TT is 1.35% on VDD and
+1.52% on VSS against 2%. It is an estimate, because each partition draws
+its sign-off power of 41.6 mW and the SRAMs have typical views only. The
 routing check passes.
 
-``make vt-share`` on the routed netlists passes: no SLVT cell, RVT 87.7%
-of the partition's 23,480 cells and 80.8% of the top's.
+``make vt-share`` on the routed netlists passes, with no SLVT cell and RVT
+at 87.7% of the partition's 23,480 cells and 80.8% of the top's.
 
 ``make flat-timing`` (both modes, SS and FF, 502 s) fails all four
 sessions:
@@ -173,13 +173,14 @@ sessions:
    shift fast:  hold worst path             -12.9 ps  (as func slow, at FF)
 
 ``make -f flow/fhr_top.mk top-scan-shift TOP_SCAN_DB=build/fhr_top/final.odb``
-on the routed top passes: 18 chains shift (ten core chains and eight slice
-chains), and 64 links between the partitions' chains and the ports hold, 0
-broken. The partition's scan shift simulation
-(``scripts/scan_shift_sim.py`` on its routed database, the steps of
-``make port-scan-shift`` without its stage chain, which the damaged stamps
-would have rerun) passes on its four chains of up to 1,147 flops. ``make
-four-state`` passes on the RTL of ``65ced6d``.
+passes on the routed top. Its 18 chains shift (ten core chains and eight
+slice chains), and the 64 links between the partitions' chains and the
+ports hold, with 0 broken. The partition's scan shift simulation passes on
+its four chains of up to 1,147 flops. It ran as
+``scripts/scan_shift_sim.py`` on the routed database, which is the steps of
+``make port-scan-shift`` without its stage chain, because the damaged
+stamps would have rerun that chain. ``make four-state`` passes on the RTL
+of ``65ced6d``.
 
 ``signoff run signoff/fhr_top.toml --only slack,electrical,clocks -j 12``
 repeats ``pass5``'s timing figures to the picosecond:

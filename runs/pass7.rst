@@ -1,16 +1,18 @@
 Release 1.0 build, pass7
 ========================
 
-Run ``pass7`` is the release build of commit ``6d1124a``: ``make signoff
-NUM_CORES=10`` in a clean clone beside the project's own folder, so that
-sign-off's ``lock`` check compares the locked limits, with an empty build
-folder and an empty home folder. It rebuilt both levels from synthesis to
-GDS, wrote the hand-off views, ran ``signoff`` at each level and the
+Run ``pass7`` is the release build of commit ``6d1124a``. It ran ``make
+signoff NUM_CORES=10`` in a clean clone beside the project's folder, with
+an empty build folder and an empty home folder, so that sign-off's ``lock``
+check compares the locked limits. It rebuilt both levels from synthesis to
+GDS, wrote the hand-off views, and ran ``signoff`` at each level and the
 project's own checks. The commit differs from ``65ced6d`` (run ``pass6``)
-in the top's tree (registers west of the keep-out on a branch of their own,
-commit ``7e97f94``), in documents, and in ``make signoff``, which now runs
-the partition's sign-off beside the top's flow and the own checks beside
-the top's sign-off. The run took 5 hours 40 minutes (340 minutes wall clock, 00:46 to 06:26) and ended with "signoff: some steps failed".
+in the top's tree (registers west of the keep-out on a separate branch,
+commit ``7e97f94``), in documents, and in ``make signoff``. That target now
+runs the partition's sign-off beside the top's flow and the project's
+checks beside the top's sign-off. The run took 5 hours 40 minutes
+(340 minutes wall clock, 00:46 to 06:26) and ended with "signoff: some
+steps failed".
 
 .. image:: pass7/fhr_top_routed.png
    :width: 320
@@ -29,7 +31,7 @@ Stages
      - Figures
    * - partition, synthesis to final
      - 1,027 s
-     - stamps equal those of ``pass5`` and ``pass6``; 0 router violations
+     - stamps equal those of ``pass5`` and ``pass6``, 0 router violations
    * - partition sign-off, beside the top's flow
      - 1,096 s
      - SIGNOFF PASS
@@ -48,8 +50,8 @@ Stages
    * - top final
      - 290 s
      - extracted: setup -72.3 ps at SS, hold +6.5 ps at SS and -4.8 ps at FF
-   * - views, own checks, top sign-off
-     - views by 04:53; own checks by about 05:20; top sign-off 04:58 to 06:26 (5,546 s)
+   * - views, project checks, top sign-off
+     - views by 04:53, project checks by about 05:20, top sign-off 04:58 to 06:26 (5,546 s)
      - below
 
 .. code-block:: text
@@ -73,8 +75,8 @@ Partition
 
 Setup +12.4 ps at SS, hold +0.4 ps at FF, static drop 0.31% on VDD and
 0.42% on VSS (estimates), 41.6 mW at TT, mutants 100% (control 95%),
-lines 100% and branches 99.6%. Every figure equals its row in
-``runs/signoff.csv`` (the ``record`` check passes), so the file is not
+lines 100% and branches 99.6%. Because every figure equals its row in
+``runs/signoff.csv`` (the ``record`` check passes), the file is not
 rewritten.
 
 Top
@@ -103,12 +105,12 @@ Sign-off of the top (``signoff run signoff/fhr_top.toml -j 8``, 5,546 s):
    OPEN  record       0 of 1 items passed
    SIGNOFF FAIL fhr_top (not signed off): 27 passed; failed: electrical; open: slack, record; not applicable: frozen, antenna, rebuilt, faults
 
-No pin is over the slew, capacitance or fanout limits at any corner, so the
-pending row of ``electrical`` is removed; with the row in place the check
-fails. The pin that ``pass5`` and ``pass6``
-left at 324.6 ps was ``u_ingress0/u_skid/_0687_/Y``, an ``INVx1`` driving
-20.8 fF (18.5 fF of wire) to ``u_port0``'s ``rx_tdata[24]`` pin 57 um away;
-the repair at global route judges it on placement's estimate.
+No pin is over the slew, capacitance or fanout limits at any corner, and
+the pending row of ``electrical`` is removed. With the row in place the
+check fails. The pin that ``pass5`` and ``pass6`` left at 324.6 ps was
+``u_ingress0/u_skid/_0687_/Y``, an ``INVx1`` driving 20.8 fF (18.5 fF of
+wire) to the ``rx_tdata[24]`` pin of ``u_port0``, 57 um away. The repair at
+global route judges it on placement's estimate.
 
 The worst setup path is still the allocator's loop, from
 ``g_input[3].u_buffer/head_carrier[4]`` into
@@ -158,12 +160,12 @@ The west branch takes the routed spread of the top's registers from
 138.2 ps to 87.9 ps at SS, but the routed wires still move them by up to
 37 ps from the tree stage's estimate, and the clock pins of ``u_port4`` and
 ``u_port5`` are reached about 16 ps later than those of the other
-partitions (419.4 to 420.7 ps against 403.0 to 405.5 ps).
-Three MAC clocks miss their target on the routed wires at SS, where the
-ingress slices' MAC trees were balanced on placement's estimate.
+partitions (419.4 to 420.7 ps against 403.0 to 405.5 ps). Three MAC clocks
+miss their target on the routed wires at SS, where the MAC trees of the
+ingress slices were balanced on placement's estimate.
 
-Own checks
-----------
+Project checks
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -177,13 +179,13 @@ Own checks
    * - ``make four-state``
      - pass
    * - ``make vt-share``
-     - pass: no SLVT cell; RVT 87.7% of the partition's cells and 80.6% of the top's 67,450
+     - pass, with no SLVT cell and RVT at 87.7% of the partition's cells and 80.6% of the top's 67,450
    * - ``make check-floorplan-top``
      - pass, 12 checks
    * - ``make flat-timing-tree`` (tree stage, placement's wires)
-     - fail: setup -88.2 ps at SS (``lane5_tready`` into ``u_lane5/out_data[55]``), hold -3.6 ps at FF (inside ``u_port1``); shift passes
+     - fail: setup -88.2 ps at SS (``lane5_tready`` into ``u_lane5/out_data[55]``), hold -3.6 ps at FF (inside ``u_port1``), while shift passes
    * - ``make flat-timing`` (routed)
-     - fail: setup -72.3 ps at SS on the loop, -6.0 ps across the boundary (``u_port5``'s ``lane_tvalid`` into ``u_lane5``); hold -4.8 ps at FF (``u_lane5`` into a decoder scan input), +4.4 ps across the boundary; shift hold -1.4 ps at FF; shift at SS passes
+     - fail: setup -72.3 ps at SS on the loop and -6.0 ps across the boundary (``lane_tvalid`` of ``u_port5`` into ``u_lane5``). Hold -4.8 ps at FF (``u_lane5`` into a decoder scan input) and +4.4 ps across the boundary. Shift hold -1.4 ps at FF, and shift at SS passes
 
 .. code-block:: text
 

@@ -350,6 +350,56 @@ only, every slack that includes an SRAM path is an estimate.
      - 0
      - 0 router markers; sign-off's drc passes (345 windows)
      - 1,267.9 mm of wire at global route
+   * - ``trial19a``, 4 threads, partition of ``pass7``
+     - ``8e91598`` with ``trial18b`` with inverted heads
+     - ``fhr_top``
+     - placement, scan stitched
+     - +29.3 core, ideal clocks (the loop +33.9)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 112,897 um2 placed
+   * - ``trial19b``, 4 threads, partition of ``pass7``
+     - ``8e91598`` with ``trial19a`` with the carrier in two halves
+     - ``fhr_top``
+     - placement, scan stitched
+     - +37.6 core, ideal clocks (the loop +38.6)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 113,011 um2 placed
+   * - ``trial19c``, 4 threads, partition of ``pass7``
+     - ``8e91598`` with ``trial19b`` with the lane aim register
+     - ``fhr_top``
+     - placement, scan stitched
+     - +44.4 core, ideal clocks (the loop +52.1)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 113,077 um2 placed
+   * - ``trial19d``, 4 threads, partition of ``pass7``
+     - ``8e91598`` with ``trial19c`` with two grant ORs
+     - ``fhr_top``
+     - placement, scan stitched
+     - +36.8 core, ideal clocks (the loop +52.2)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 113,061 um2 placed
+   * - ``trial19e``, 4 threads, partition of ``pass7``
+     - ``8e91598`` with ``trial19d``, placement's margin 85 ps
+     - ``fhr_top``
+     - placement, scan stitched
+     - +58.1 core, ideal clocks (the loop +81.8)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 113,064 um2 placed
 
 Records
 -------
@@ -409,3 +459,5 @@ Records
      - that registered ready flags and late selects of the grant and pop take the loop from +7.3 to +33.0 ps with ideal clocks, and that a per-head lane pick costs more than it saves
    * - `Release 1.0 build, pass7 <pass7.rst>`_
      - the release build from a clean clone: the partition signed off, the top routed with the west branch and judged by sign-off
+   * - `Allocator loop from registers of its own, trial <trial19.rst>`_
+     - that inverted heads, a lane aim register, the carrier in two halves and two grant ORs take the loop to +52.2 ps with ideal clocks, and placement's 85 ps margin to +81.8 ps for the same area

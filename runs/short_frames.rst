@@ -8,8 +8,8 @@ message to its stated length. A 64-byte frame that states a payload of
 9.1 us, and a configuration message cut after a command's address was
 executed with zero bytes as its data. Run ``short_frames`` added the bench
 run ``+test=short``, ran it on the design before and after the fix, and
-synthesized and placed the partition. It ran on the working tree of commit ``ca27b5e``
-at three threads.
+synthesized and placed the partition. It ran on the working tree of commit
+``ca27b5e`` at three threads.
 
 Before the fix
 --------------
@@ -30,23 +30,23 @@ from a copy of the testbench with the earlier phases left out.
 
 The last line is the same for the configuration message ended by ``tlast``,
 the one cut by ``mac0_rst_n`` and the one of 8 commands and a byte more. Two
-phases added later for surviving mutants, frames one byte short behind a slow
-lane and the end bits of every slot, pass on the old design, whose padding
-gives the same bytes there.
+phases added later for surviving mutants (frames one byte short behind a
+slow lane, and the end bits of every slot) pass on the old design, whose
+padding gives the same bytes there.
 
 Fix
 ---
 
 The parser closes a short or cut message at once, in the beat of its last
 byte received, and that beat carries ``last`` and frees the lock. The queue
-manager keeps the last bit of every beat beside its slot, 1,024 flops in 64
-groups of 16 behind one clock gate per queue and bank, and ends the message
-at that bit. The read of the bits sits in the cycle of the bank read.
+manager keeps the last bit of each beat beside its slot (1,024 flops in 64
+groups of 16, behind one clock gate per queue and bank) and ends the
+message at that bit. The read of the bits sits in the cycle of the bank read.
 ``tkeep`` still comes from the payload size, in the beat of the stated end
 only. The sender marks the last beat of a cut configuration message in bit
-64 of the carrier field, and the decoder holds each message's commands until
-its last beat, discarding a marked message or one of more than 72 bytes whole
-and counting it in ``MSG_DISCARDS``.
+64 of the carrier field, and the decoder holds the commands of each message
+until its last beat. It discards a marked message, or one of more than
+72 bytes, whole and counts it in ``MSG_DISCARDS``.
 
 .. list-table::
    :header-rows: 1
@@ -71,21 +71,22 @@ Sign-off functions
 ------------------
 
 ``signoff run ... --only lock,design,bench,mutants -j 3`` passed at both
-levels (the lock check is not applicable, as there is no lock folder). The
-bench bars allow twelve runs, so the random lane readiness phases moved to
-the start of ``carriers`` to make room for ``short``.
+levels (the lock check is not applicable, as there is no lock folder).
+Because the bench bars allow twelve runs, the random lane readiness phases
+moved to the start of ``carriers`` to make room for ``short``.
 
 The first mutant runs of the partition left two survivors, both in the new
 logic: the enable of the parser's tail byte count stuck at 1, and an
-inverted queue select in the write of one end bit. The partition's mutants
-are placed in ``u_port0`` alone, so ``+test=short`` now runs through port 0
-and lane 0. It stalls the parser in a tail beat behind a slow lane. It fills
-the queues of lane 0 twice, so that every slot's end bit is both set and
-cleared by its own write while the other queues hold the opposite value, and
-then fills every queue of every lane so that only the last write of each bank
-column ends a message. A top-level run then left one more survivor, an
-inverted row select in the end bits of lane 3, which only the last of these
-fills reaches, as the top draws its mutants from every partition.
+inverted queue select in the write of one end bit. Because the partition's
+mutants are placed in ``u_port0`` alone, ``+test=short`` now runs through
+port 0 and lane 0. It stalls the parser in a tail beat behind a slow lane.
+It fills the queues of lane 0 twice, so that the end bit of each slot is
+both set and cleared by its own write while the other queues hold the
+opposite value. It then fills all queues of all lanes, so that only the
+last write of each bank column ends a message. A top-level run then left
+one more survivor, an inverted row select in the end bits of lane 3. Only
+the last of these fills reaches it, because the top draws its mutants from
+every partition.
 
 .. list-table::
    :header-rows: 1
@@ -106,14 +107,15 @@ fills reaches, as the top draws its mutants from every partition.
      - control logic
      - 20 of 20
 
-The two survivors at the top are the ones that the trial bench record
-already keeps: the ``test_mode`` input of a reset synchronizer stuck at 1,
+The two survivors at the top are the ones that the run record "Trial bench
+and mutants" already keeps: the ``test_mode`` input of a reset
+synchronizer stuck at 1,
 and the queue manager's round robin between carriers turned into a fixed
 priority.
 
 The twelve runs took 33.6 s of processor time in the partition's sign-off
 run, against 15 s before the change. The end bits slow the simulation of
-every run, and ``short`` itself takes 7.6 s.
+all runs, and ``short`` itself takes 7.6 s.
 
 Size
 ----
@@ -146,8 +148,8 @@ standard cell area rises from 2,155 to 2,762 um2 at synthesis.
 Placement
 ---------
 
-``NUM_CORES=3 make port-scan`` placed and stitched both versions. The
-floorplan derives the outline at 54%, so the partition grows in height.
+``NUM_CORES=3 make port-scan`` placed and stitched both versions. Because
+the floorplan derives the outline at 54%, the partition grows in height.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +196,6 @@ What was not run
 
 No clock tree, routing or sign-off timing was run on the fixed design, and
 the top was neither synthesized nor placed again. Gate-level simulation,
-coverage and the Murphi models were not run. The models close a cut packet by sending its
-remaining beats, which for their packets of at most two beats gives the same
-beats as closing it at once.
+coverage and the Murphi models were not run. The models close a cut packet
+by sending its remaining beats, which for their packets of at most two
+beats gives the same beats as closing it at once.

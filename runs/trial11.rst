@@ -22,12 +22,12 @@ the path's -70.0 ps, and the skew between the two registers 18.6 ps.
 The balance pass delays every branch up to the latest register. The second
 pass of moving clock gates up hung 24 gates on two nets, which then drove
 22 and 25 loads and slowed the 1,000 registers below them to 778 ps at SS
-(trial11), while the median register stood at 602 ps. 225 delay buffers
-then brought the rest up to them.
+(trial11), while the median register stood at 602 ps. Then 225 delay
+buffers brought the rest up to them.
 
 The slew misses at the spine's west end come from the 6 um gap between
-``u_port0`` and the die's edge. ``u_port0``'s 77 west pins face it, and the
-300 ingress pins of ports 0 to 3 run down it to their slices. The global
+``u_port0`` and the die's edge. The 77 west pins of ``u_port0`` face it,
+and the 300 ingress pins of ports 0 to 3 run down it to their slices. The global
 route sent part of the load over the partition and along the die's north
 edge. ``rx_tdata[36]``, from the slice at (11, 258) um to its pin at (6,
 308) um, took 50.5 fF of wire and read 951.7 ps. The MAC clock of port 1
@@ -48,10 +48,10 @@ Changes
      - ``1b68d47`` with the tree and global-route changes of ``8153425``
        in part
      - Registers within 150 ps of failing setup with ideal clocks (829) on
-       a branch of their own, so that their balancing delay sits above
-       their own root. A BUFx12 at each MAC clock port drives the slice's
-       root and the partition's pin. Global route repairs once more on its
-       own wires.
+       a separate branch, so that their balancing delay sits above their
+       own root. A BUFx12 at each MAC clock port drives the slice's root
+       and the partition's pin. Global route repairs once more on its
+       wires.
    * - ``trial12``
      - ``1b68d47`` with all of ``8153425``
      - Gates are moved up only onto nets of fewer than 12 loads, and the
@@ -183,19 +183,20 @@ mode, and ``u_port1/mac_clk`` (340.3 ps). Global route took 1,268 mm of
 wire with no overflow. trial15 addresses the last two.
 
 In trial14 the lanes' worst path read -27.7 ps and no longer starts at the
-ready (``u_lane0/skid_valid`` into the output register); the worst paths
+ready (``u_lane0/skid_valid`` into the output register). The worst paths
 were the loop (-57.2 ps), the status port's count into the decoder
 (-52.4 ps, registers of the east branch and of the critical branch) and the
 heads into the latency monitor (-41.4 ps). Global route took 1,268 mm of
 wire with no overflow, and the stage 21 minutes.
 
-Flat timing on trial13's tree stage (``make flat-timing-tree``'s two steps
-run by hand at two threads) failed: setup -70.4 ps at SS from
-``u_status_port/count[2]`` to ``u_cfg_decoder/return_pending[3]``, and
--57.5 ps across the boundary from ``u_port4``'s ``lane_tvalid`` into
-``u_lane4``'s output register; hold -3.8 ps at FF inside ``u_port1``
-(staging FIFO), which the partition's own sign-off gave +0.4 ps. Hold
-across the boundary was +8.2 ps at FF. Shift mode passed.
+Flat timing on the tree stage of trial13 (the two steps of ``make
+flat-timing-tree`` run by hand at two threads) failed. Setup read -70.4 ps
+at SS from ``u_status_port/count[2]`` to
+``u_cfg_decoder/return_pending[3]``, and -57.5 ps across the boundary from
+the ``lane_tvalid`` of ``u_port4`` into the output register of ``u_lane4``.
+Hold read -3.8 ps at FF inside ``u_port1`` (staging FIFO), where the
+partition's sign-off gave +0.4 ps. Hold across the boundary was +8.2 ps at
+FF. Shift mode passed.
 
 Not run on trials 12 to 15: detailed routing, extraction, sign-off. Not
 read on ``trial11r``: extraction, sign-off.

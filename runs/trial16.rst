@@ -4,13 +4,14 @@ Allocator with a registered head check, trial
 Run ``trial16`` built the top from commit ``65ced6d`` with the working
 change in ``trial16/allocator_registered_check.patch``, at ten threads, up
 to the scan stage, with the partition's views of run ``pass6`` (the same
-partition as ``pass5``). It tests one way to cut the allocator's loop: the
+partition as ``pass5``). It tests one way to cut the allocator's loop. The
 input buffers hand the allocator the two beats that each head can load next
 (the beat behind it for a grant, the head kept otherwise), and the
-allocator registers each head's credit and lock check a cycle ahead for
-both, from the next cycle's counts and locks. Only the correction for this
-cycle's grant stays late: an OR over the heads whose grant takes the
-candidate's queue, and the grant's select between the two candidates. The
+allocator registers the credit and lock check of each head a cycle ahead
+for both, from the counts and locks of the next cycle. Only the correction
+for this cycle's grant stays late. It consists of an OR over the heads
+whose grant takes the candidate's queue, and the grant's select between the
+two candidates. The
 heads then request from a register. The change was not kept.
 
 Function
@@ -22,29 +23,29 @@ the check made on the head itself in every cycle with a valid head.
 -j 3`` passed on the changed RTL (bench 23 of 23, mutants and coverage
 passed), with the same figures as before (``bench_cycles`` 12,665,
 ``bench_xbar_latency_max`` 5). Verilator evaluates immediate assertions in
-the bench by default; that the assertion would fire was not tried on a bad
-case. A proof of the same equality was attempted with SymbiYosys on the
-allocator alone, its heads loaded as the buffers load them: k-induction
-with yices did not end in 15 minutes, ABC's ``pdr`` did not end in 20, and
-ABC's ``ind`` at two frames returned undecided. None of these counts as a
+the bench by default. Whether the assertion fires on a bad case was not
+tried. A proof of the same equality was attempted with SymbiYosys on the
+allocator alone, its heads loaded as the buffers load them. The k-induction
+run with yices did not end in 15 minutes, ABC's ``pdr`` did not end in 20,
+and ABC's ``ind`` at two frames returned undecided. None of these counts as a
 proof.
 
 Synthesis and placement
 -----------------------
 
 The allocator grew from 21,450 to 31,937 cells at synthesis, and the top
-from 53,476 to 64,936: each of the 16 candidates selects three flags of
-128 queues and compares its queue with the eight heads. Placement's repair
-started from -893.7 ps on ``u_allocator/head_ready[7]`` and ended at
--8.1 ps; after the scan stage, with ideal clocks at SS on placement's
-wires, the core clock read -16.7 ps (TNS -64.8 ps over seven
+from 53,476 to 64,936, because each of the 16 candidates selects three
+flags of 128 queues and compares its queue with the eight heads.
+Placement's repair started from -893.7 ps on ``u_allocator/head_ready[7]``
+and ended at -8.1 ps. After the scan stage, with ideal clocks at SS on
+placement's wires, the core clock read -16.7 ps (TNS -64.8 ps over seven
 ``head_ready`` endpoints), against +22.4 ps in ``trial9`` before the
 change.
 
-The worst path now starts at ``u_allocator/head_first[6]``: the hold-back
+The worst path now starts at ``u_allocator/head_first[6]``. The hold-back
 of a first beat behind an older rival (``behind``), the request, the round
 robin and the grant reach 725.8 ps, the grant's fanout tree takes 109 ps,
-and the candidate's correction and select the rest:
+and the candidate's correction and select take the rest:
 
 .. code-block:: text
 
@@ -72,11 +73,11 @@ hold-back of first beats is as deep as the credit check was, and the two
 ran side by side before the registers ahead of the round robin. The loop's
 length is set by the hold-back, the round robin over eight inputs and the
 grant's fanout. Cutting it needs the hold-back registered as well, which
-depends on every input's grant of the cycle; that is left open. The
+depends on the grants of all inputs in the cycle. That is left open. The
 other paths at the scan stage stood within 5 to 20 ps of the period with
 ideal clocks (the buffers' carrier codes and counts, the lane slices'
-output registers, the latency monitor's samples), so no change to the loop
-alone closes the top.
+output registers, the latency monitor's samples). No change to the loop
+alone therefore closes the top.
 
 .. image:: trial16/fhr_top_placed.png
    :width: 320

@@ -38,12 +38,12 @@ route's wires, except two sub-trees of the central branch below
 Both drivers stood at the keep-out's west edge, at (117, 193) and
 (119, 190) um, with loads 50 to 80 um east of the keep-out (x 168 to 200 um)
 and, for the second, also at x 60 to 94 um west of it. The central branch
-held the configuration decoder's 72 registers, which are placed west of the
-keep-out, so the tree builder's branch points between them and the region
-fell in the keep-out (x 119.7 to 159.7 um, y 170.6 to 230.6 um, blocked on
-M1 to M7), and its buffers were legalized to its west edge. Their wires run
-round the keep-out, which placement's estimate does not see, so the balance
-was made on wires that global route lengthens.
+held the 72 registers of the configuration decoder, which are placed west
+of the keep-out. The tree builder's branch points between them and the
+region therefore fell in the keep-out (x 119.7 to 159.7 um, y 170.6 to
+230.6 um, blocked on M1 to M7), and its buffers were legalized to its west
+edge. Their wires run round the keep-out, which placement's estimate does
+not see, and the balance was made on wires that global route lengthens.
 
 Changes
 -------
@@ -54,9 +54,9 @@ Changes
    * - Build
      - Change to the tree stage
    * - ``trial17a``
-     - Registers west of the keep-out's east edge on a branch of their own
-       (``west_clock``), rooted from the trunk's end; its root buffer was
-       placed at the critical branch's centre by a slip in the script.
+     - Registers west of the keep-out's east edge on a separate branch
+       (``west_clock``), rooted from the trunk's end. A slip in the script
+       placed its root buffer at the centre of the critical branch.
    * - ``trial17b``
      - The west branch's root at its registers' centre, fed from the last
        trunk buffer south of the keep-out, so that its wire passes beside
@@ -95,16 +95,16 @@ estimate against the global route's wires (the same analysis as on
      - not measured
      - not measured
      - the trunk's net, which also drove the west branch's 180 um wire,
-       slowed every other branch: the balance's latest register went from
-       696.6 to 731.5 ps in the first pass
+       slowed every other branch, and the latest register of the balance
+       went from 696.6 to 731.5 ps in the first pass
    * - ``trial17c``
      - 638.3 ps
      - 51.1 ps
      - 61.3 ps
-     - none; every branch 12 to 45 ps later
+     - none, every branch 12 to 45 ps later
 
-In ``trial17b`` the long wire to the west branch hung on the trunk's own net,
-so the tap of ``trial17c`` drives it instead.
+In ``trial17b`` the long wire to the west branch hung on the trunk's net.
+In ``trial17c`` the tap drives it instead.
 
 The tree stage and global route of ``trial17c`` against ``pass6``, from the
 stages' logs:
@@ -132,9 +132,11 @@ stages' logs:
      - 1,265.6 mm
      - 1,267.9 mm
 
-The change is kept (commit ``7e97f94``). Global route still misses setup by
-4.6% of the period, on the allocator's loop as before
-(``g_input[3].u_buffer/head_carrier[6]``), so ``trial17c`` was not routed.
-The global-route stage's own report gives the registers 61.3 ps of spread
-at SS and 65.2 ps at FF on its wires. Not run: detailed routing, extraction, sign-off. No layout
-picture was made; placement is ``pass6``'s.
+The change is kept (commit ``7e97f94``). ``trial17c`` was not routed,
+because global route still misses setup by 4.6% of the period, on the
+allocator's loop as before (``g_input[3].u_buffer/head_carrier[6]``). The
+report of the global-route stage gives the registers 61.3 ps of spread at
+SS and 65.2 ps at FF on its wires.
+
+Not run: detailed routing, extraction, sign-off. No layout picture was
+made, and the placement is that of ``pass6``.

@@ -6,20 +6,21 @@ flow through the scan stage, at four threads, with the partition of run
 ``pass7`` (commit ``6d1124a``). Each variant was judged with ideal clocks on
 placement's wires at SS by ``runs/trial18/loop_endpoints.tcl``, which
 reports the worst path into each group of the loop's registers. The
-baseline is ``pass7``'s own scan stage, whose placement stamp equals that of
-``pass6``.
+baseline is the scan stage of ``pass7``, whose placement stamp equals that
+of ``pass6``.
 
 Cause
 -----
 
-On ``pass7``'s scan stage the loop ends at +7.3 ps (the README's +22.4 ps
-is from ``trial9``, on an older flow). The worst path spends its first
-264 ps on the fanout of ``pending_last`` (four buffers, about 40 loads) into
-the lane's ready flags, and its last 190 ps inside the input buffer, where
-synthesis had folded the grant into a load enable for the head registers
-(``$_DFFE_PP_``): NOR2, INV, OR2x6 with a fanout of 11, AND3 and AO221 after
-the grant. The top is synthesized with its hierarchy kept, so each module's
-inputs arrive at time zero for ABC, and the late grant gets no priority.
+On ``pass7``'s scan stage the loop ends at +7.3 ps. The figure of +22.4 ps
+quoted before this run is from ``trial9``, on an older flow. The worst path
+spends its first 264 ps on the fanout of ``pending_last`` (four buffers,
+about 40 loads) into the lane's ready flags, and its last 190 ps inside the
+input buffer, where synthesis had folded the grant into a load enable for
+the head registers (``$_DFFE_PP_``): NOR2, INV, OR2x6 with a fanout of 11,
+AND3 and AO221 after the grant. Because the top is synthesized with its
+hierarchy kept, the inputs of each module arrive at time zero for ABC, and
+the late grant gets no priority.
 
 .. code-block:: text
 
@@ -38,7 +39,7 @@ Variants
   beat) are registered a cycle ahead, with the cycle's grant counted as the
   count and lock take it a cycle later, in place of the correction of the
   registered grant after the registers. The head registers take their next
-  value from a two-way select in a module of its own
+  value from a two-way select in a separate module
   (``fhr_late_select``), so that the grant drives only the select.
 * ``trial18b``: as ``trial18a``, and the read pointer and the count also
   take the pop as a late select, the ready flags take the grant's carrier as
@@ -96,8 +97,8 @@ Variants
      - 60,093
      - not read
 
-Placement's setup repair works to a 55 ps margin over the whole top, so
-paths that neither variant changed moved by 10 to 30 ps between runs; the
+Placement's setup repair works to a 55 ps margin over the whole top. Paths
+that no variant changed therefore moved by 10 to 30 ps between runs, and the
 loop's figure is read from its worst group. In ``trial18c`` the destination
 decode drove 24 loads through a ``BUFx2`` at 142 ps of slew, which repair
 left, and every group lost about 130 ps.

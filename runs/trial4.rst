@@ -4,10 +4,10 @@ Top timing changes, trial
 Run ``trial4`` built the top alone from a clean clone of commit ``3e23cc2``
 at six threads, with the partition's views of run ``pass3`` given on the
 command line (``PORT_VIEWS``). It went from synthesis to global route with
-``ROUTE_DIRTY=1``. The partition's RTL at ``3e23cc2`` differs from that of
-``pass3`` only in how the queue manager's read end-bit multiplexer is
-written, so its views stand for it here. The run judges the changes made
-from the paths of ``pass3``.
+``ROUTE_DIRTY=1``. Because the partition's RTL at ``3e23cc2`` differs from
+that of ``pass3`` only in how the queue manager's read end-bit multiplexer
+is written, the views of ``pass3`` stand for it here. The run judges the
+changes made from the paths of ``pass3``.
 
 Changes
 -------
@@ -52,9 +52,9 @@ its place relative to the others.
 .. image:: trial4/fhr_top_placed.png
    :width: 320
 
-The placed top's cell density (the placement stage's picture of this run):
-the status port now stands at the east end of the spine, beside its pins.
-The spine's logic still gathers at its centre.
+The picture shows the cell density of the placed top, drawn by the
+placement stage of this run. The status port now stands at the east end of
+the spine, beside its pins. The spine's logic still gathers at its centre.
 
 Figures
 -------
@@ -84,8 +84,8 @@ Figures
      - -218.2 ps, TNS -185,694 ps
      - -158.3 ps, TNS -53,478 ps
    * - global route, after repair
-     - -180.7 ps, TNS -166,030 ps; hold -20.2 ps at FF
-     - -85.9 ps, TNS -31,137 ps; hold -1.6 ps at FF
+     - -180.7 ps, TNS -166,030 ps, hold -20.2 ps at FF
+     - -85.9 ps, TNS -31,137 ps, hold -1.6 ps at FF
    * - cells at global route
      - 48,898
      - 52,254
@@ -117,24 +117,24 @@ The lane ready is still the worst path before repair at global route:
 
 Two causes stand out. The port budget counts from the registers' mean
 arrival (752 ps), while the partition's clock pin is at 360 ps and its view
-adds about 280 ps inside, so the partition's registers clock about 110 ps
-before the top's mean on the global route's wires, though the clock tree
-stage had set them 5.2 ps apart on placement's estimate. And each repeater
-stage across a partition takes 86 to 135 ps, where 100 um on M6 (11.9 ohm
-and 0.176 fF a micron in the platform's figures) behind a BUFx8 should
-take about 40 ps.
+adds about 280 ps inside. On the global route's wires the partition's
+registers therefore clock about 110 ps before the top's mean, though the
+clock tree stage had set them 5.2 ps apart on placement's estimate. The
+second cause is that each repeater stage across a partition takes 86 to
+135 ps, where 100 um on M6 (11.9 ohm and 0.176 fF a micron in the
+platform's figures) behind a BUFx8 should take about 40 ps.
 
-The top's own registers spread over 156.5 ps at SS after the tree (169.7 ps
+The top's registers spread over 156.5 ps at SS after the tree (169.7 ps
 at global route). Read by unit on the tree stage's database, the input
 buffers' registers arrive from 660 to 807 ps, the crossbar's from 650 to
-782 ps and the allocator's from 697 to 747 ps, so paths from the input
-buffers into the crossbar and the allocator lose up to 150 ps to skew.
+782 ps and the allocator's from 697 to 747 ps. Paths from the input buffers
+into the crossbar and the allocator therefore lose up to 150 ps to skew.
 
 Detailed route
 --------------
 
 Detailed route started at six threads from the global route's database.
-Its first pass left 23,824 violations after 58 minutes; the second had
+Its first pass left 23,824 violations after 58 minutes. The second had
 come down to 7,952 at 90% when the kernel stopped the router for want of
 memory, 2 hours and 7 minutes in:
 
@@ -151,16 +151,16 @@ The router held 23 GB, and the sign-off run of ``pass3``'s top beside it
 (its Python process 9 GB, a timing session 2.6 GB, six DRC windows) took
 the rest of the machine's 47 GB. A top's detailed route and a top's
 sign-off must not run side by side here. The route was not started again,
-so this run has no routed figures.
+and this run has no routed figures.
 
 Probes after the run
 --------------------
 
 Each probe below ran on a placed and stitched copy of the top from the
-same partition views, in its own clone, and judged one idea with the
+same partition views, in a separate clone, and judged one idea with the
 tree builder or the global router alone.
 
-The tree builder gives the 73 clock gates a tree of their own (73 sinks,
+The tree builder gives the 73 clock gates a separate tree (73 sinks,
 414 um of wire to each on average, 17 delay buffers to balance it), and the
 registers another (3,754 sinks, depth 6 to 7). Spread of the top's
 registers at SS after the tree, on placement's estimate:
@@ -188,11 +188,11 @@ registers at SS after the tree, on placement's estimate:
      - 555.5 ps
 
 In the last, the input buffers' registers arrive from 513 to 587 ps and
-the allocator's from 482 to 564 ps, so the spread that is left lies in the
-registers' own tree. The second session's tree builder crashed in
-``placeDummyCell`` until it was given ``-dont_use_dummy_load``. None of
-this is in the flow yet: hold repair and the partitions' branch were not
-run on it.
+the allocator's from 482 to 564 ps. The spread that is left therefore lies
+in the tree of the registers. The tree builder of the second session
+crashed in ``placeDummyCell`` until it was given ``-dont_use_dummy_load``.
+None of this is in the flow yet, because hold repair and the partitions'
+branch were not run on it.
 
 The lane ready's repeaters stood level with the die pin in this run. Two
 placements were routed globally with ideal clocks, and the delay from the
@@ -214,10 +214,10 @@ lane ready's pin to the partition's pin read:
      - 384.9 ps
      - 399.9 ps
 
-Level with the partition's pin, all the north ports' lane buses crossed in
-one band, since the partitions are alike, and M6 there detoured by 45 um.
-The flow keeps the third. Its stages still take 82 to 143 ps, so the route
-is not yet held on M6.
+With the repeaters level with the partition's pin, the lane buses of all
+the north ports crossed in one band, since the partitions are alike, and
+M6 there detoured by 45 um. The flow keeps the third placement. Its stages
+still take 82 to 143 ps, and the route is therefore not yet held on M6.
 
 The next pass therefore needs a balanced register tree at the top, the
 partitions' branch set on routed wires rather than placement's estimate,

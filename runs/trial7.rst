@@ -14,13 +14,13 @@ The first attempt held three groups in placement regions through the whole
 stage: the ingress slices at the spine's west end (x 2 to 112 um), the input
 buffers, allocator, crossbar and latency monitor east of the keep-out (x 160
 to 300 um) and the lane slices at the east end (x 340 to 410 um). Global
-placement converged. The legalizer then treats a region as a fence, and the
-7,132 buffers of slew repair belong to no group, so it had to push every one
-of them out of the spine. Detailed placement had not ended after 15 minutes
+placement converged. The legalizer then treats a region as a fence.
+Because the 7,132 buffers of slew repair belong to no group, it had to push
+all of them out of the spine. Detailed placement had not ended after 15 minutes
 and the run was stopped. The regions are now released after global
 placement.
 
-The second attempt gave each slice a region of its own, a band of 38 x 14.4
+The second attempt gave each slice a separate region, a band of 38 x 14.4
 um. Global placement diverged, as it did for the status port in ``trial4``:
 
 .. code-block:: text
@@ -48,18 +48,18 @@ way) is less than half a partition. The fourth attempt gives it a reach of
 .. image:: trial7/fhr_top_placed.png
    :width: 320
 
-The placed top's cell density: the allocator's region east of the keep-out
-is the only dense part of the spine. The slices stand in bands at the two
-ends.
+The picture shows the cell density of the placed top. The allocator's
+region east of the keep-out is the only dense part of the spine, and the
+slices stand in bands at the two ends.
 
 Figures
 -------
 
-Slack at SS with 5% derates, the setup uncertainty and ideal clocks, from
-the placement stage's report. The floorplan check was run on the placed
-database (``check_floorplan.py --level top --db 4_place.odb``). Its pin side
-and scan items fail there, because that database predates the scan pins of
-the ingress chains and has no chains yet.
+The slacks below are at SS with 5% derates, the setup uncertainty and ideal
+clocks, from the placement stage's report. The floorplan check was run on
+the placed database (``check_floorplan.py --level top --db 4_place.odb``).
+Its pin side and scan items fail there, because that database predates the
+scan pins of the ingress chains and has no chains yet.
 
 .. list-table::
    :header-rows: 1

@@ -31,8 +31,8 @@ another buffer's head:
                               18.2   slack (MET)
 
 The path has 20 cells after the launching flop. The cut moved the credit
-counts and locks out of the loop, so the remaining depth is the front end,
-which the plan's 55 ps needs shortened further.
+counts and locks out of the loop. The remaining depth is the front end,
+which must be shortened further to meet the plan's 55 ps.
 
 .. image:: trial8/fhr_top_placed.png
    :width: 320
@@ -80,8 +80,8 @@ placement's wires:
 
 In ``trial4`` the stock tree spread the top's registers over 156.5 ps at
 SS. The partitions now stand beside the top's mean at both corners.
-Insertion at SS misses because the partitions' own tree takes about 262 ps
-at SS, which the top's registers must match.
+Insertion at SS misses because the tree inside the partitions takes about
+262 ps at SS, which the top's registers must match.
 
 Global route
 ------------
@@ -131,14 +131,14 @@ Hold repair added 172 buffers. The two slew rounds at 40% found 1,911 and
    Global route judged: setup WNS -90.2 ps, hold WNS 12.0 ps, 493 pins over the electrical limits
 
 Of the 493 pins, 491 are partitions' inputs, which this run's placement did
-not yet hold to 320 ps: the worst are ``u_port7/core_rst_n`` at 1,592 ps,
+not yet hold to 320 ps. The worst are ``u_port7/core_rst_n`` at 1,592 ps,
 ``u_port3/rx_tdata[39]`` at 1,221 ps from its ingress slice and
 ``u_port4/cfg_req_wdata[6]`` at 1,215 ps. The other two are a repair buffer's
 input (``wire7262/A``, 510.5 ps) and a test-mode leaf buffer's input
-(380.9 ps, on a net that repair leaves alone under case analysis). With the central region's registers spread
-over 64.2 ps at SS, the loop's +18.2 ps of placement becomes a miss once
-the clocks are real: the region's spread and the loop's depth are the two
-causes left.
+(380.9 ps, on a net that repair leaves alone under case analysis). With
+the central region's registers spread over 64.2 ps at SS, the loop's
++18.2 ps of placement becomes a miss once the clocks are real. The region's
+spread and the loop's depth are the two causes left.
 
 Second tree session, ``trial8b``
 --------------------------------
@@ -184,13 +184,13 @@ of their offsets at SS and FF.
      - 421.9 ps
      - 421.9 ps
 
-Its setup figures can't be used: it read the constraints of a later
+Its setup figures can't be used. It read the constraints of a later
 commit, whose ingress scan chains are numbered 42 to 49, against this run's
 database with chains 40 to 47, and the session warned of no common period
 between the core and MAC clocks eight times. Hold into the partitions read
-+20.1 ps at FF. Insertion at SS can't reach 500 ps with this trunk: the
-trunk reaches the spine's centre at 204.4 ps and the partitions' pins at
-about 366 ps, and their own tree adds up to 304.4 ps.
++20.1 ps at FF. Insertion at SS can't reach 500 ps with this trunk, because
+the trunk reaches the spine's centre at 204.4 ps and the partitions' pins
+at about 366 ps, and the tree inside the partitions adds up to 304.4 ps.
 
 Figures
 -------
@@ -224,7 +224,7 @@ Figures
      - -90.2 ps, TNS -18,165 ps, hold +12.0 ps at FF, 493 pins over the slew limit
    * - cells at global route
      - 52,254
-     - not counted; 113,530 um2 with the partitions, RVT 78.0%
+     - not counted (113,530 um2 with the partitions, RVT 78.0%)
 
 Not run: detailed routing (the stage misses the 5% setup bound and the
 electrical limits), extraction, flat timing and sign-off.

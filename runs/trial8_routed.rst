@@ -4,9 +4,9 @@ Top routed with slices, tree and grid, trial
 Run ``trial8r`` routed the global-route database of run ``trial8`` in
 detail, in the same clone and at eight threads, and ran sign-off on it. It is
 the first routed top with the boundary slices, the allocator's region and
-cut, the new tree and the new grid. Its global route had ended at -90.2 ps
-with 493 pins over the slew limit (``ROUTE_DIRTY``), so it was routed to
-measure, not to sign off.
+cut, the new tree and the new grid. Because its global route had ended at
+-90.2 ps with 493 pins over the slew limit (``ROUTE_DIRTY``), it was routed
+to measure, not to sign off.
 
 Detailed route and finish
 -------------------------
@@ -22,13 +22,13 @@ violation:
 
 Sign-off's first attempt stopped in Yosys on the routed netlist (``Cannot
 add cell `\central_clock' because a signal with the same name was already
-created``), and the finish stage had read its own parasitics back with 1,000
+created``), and the finish stage had read back its parasitics with 1,000
 STA-1652 warnings (``pin clock_trunk_1:27 not found``). The tree stage gave
 its 20 trunk and branch buffers the names of their output nets. A one-off
 script renamed them on the routed database (``NAME_buffer``), and the finish
 stage ran again. The tree stage now names them so (``1cb4c05``). The
-finish stage's own report on the extracted wires read setup -115.0 ps at SS
-and hold -8.1 ps at FF.
+report of the finish stage on the extracted wires read setup -115.0 ps at
+SS and hold -8.1 ps at FF.
 
 .. image:: trial8/fhr_top_routed.png
    :width: 320
@@ -51,16 +51,16 @@ took 86 minutes:
      - ``trial8r``
    * - slack
      - setup -128.0 ps, hold -16.8 ps at FF
-     - setup -115.0 ps at SS (``g_input[6].u_buffer/head_carrier[11]`` to ``g_input[5].u_buffer/head_carrier[6]``, 499 of 24,071 endpoints); hold -8.1 ps at FF (``u_crossbar/g_lane[5].output_data[64]`` into ``u_port5/xbo_data[64]``, 3 endpoints)
+     - setup -115.0 ps at SS (``g_input[6].u_buffer/head_carrier[11]`` to ``g_input[5].u_buffer/head_carrier[6]``, 499 of 24,071 endpoints), hold -8.1 ps at FF (``u_crossbar/g_lane[5].output_data[64]`` into ``u_port5/xbo_data[64]``, 3 endpoints)
    * - electrical
      - 32 pins over 320 ps, worst 507 ps
      - 2 pins, ``u_crossbar/_5718_/Y`` at 338.0 ps and ``_5717_/Y`` at 323.9 ps
    * - crossings
      - failed on the reset inputs
-     - passes; the pending row must go
+     - passes, and the pending row must go
    * - drc
      - 883 M6.W.2 and 356 V7.M7.EN.1 markers at the grid's via stacks
-     - none of those; 12 markers each of M6.W.3 and M7.W.3 (width an even multiple of the minimum) on the trunk's double-width wires at the centre (x 221 to 233 um, y 200 to 201 um), in the deck's 345 sampled windows
+     - none of those, but 12 markers each of M6.W.3 and M7.W.3 (width an even multiple of the minimum) on the trunk's double-width wires at the centre (x 221 to 233 um, y 200 to 201 um), in the deck's 345 sampled windows
    * - ir
      - 8.05% VDD, 8.58% VSS
      - 0.24% VDD, 0.28% VSS, with the partitions drawing no power (their views carry none, see below)
@@ -79,14 +79,14 @@ an even multiple of the minimum width that the deck bars, and is now three
 times the width (``99b40b2``).
 
 Sign-off reads the partitions' power only from Liberty or from the
-configuration, and their views carry none, so the drop above leaves out the
-partitions' 41.6 mW each. The configuration now gives each copy the
-partition's own sign-off power (``77392fd``). With it,
+configuration, and their views carry none. The drop above therefore leaves
+out the 41.6 mW of each partition. The configuration now gives each copy
+the partition's sign-off power (``77392fd``). With it,
 ``signoff run signoff/fhr_top.toml --only power,ir`` on the same database
 read 349.0 mW and a static drop of 9.61 mV (1.37%) on VDD and 10.5 mV
 (1.50%) on VSS, within the top's 2%, against 8.05% and 8.58% on the grid of
 run ``pass3``. The ``ir`` check passes, and its pending row goes. These
-figures rest on the typical-only SRAM views, so they are estimates.
+figures rest on the typical-only SRAM views and are estimates.
 
 Sign-off's electrical check does not see the partitions' input pins, whose
 views give them no slew limit. On this database ``u_port7/core_rst_n`` has
@@ -109,10 +109,10 @@ partition of run ``pass4``:
 The lane outputs, -178.7 ps in ``pass3``, are now a register-to-register
 path into the lane slice and miss by 31.1 ps. The hold miss into ``u_port5``
 reads 8.6 ps worse flat than through the partition's view, on the
-partition's input with the least hold margin of its own (``xbo_data[64]``,
-+0.4 ps in its sign-off). The 16 ps of extra hold margin that the tree and
-global-route stages give the partitions' pins did not cover the route: the
-global route ended at +12.0 ps at FF.
+partition input with the least hold margin inside the partition
+(``xbo_data[64]``, +0.4 ps in its sign-off). The 16 ps of extra hold margin
+that the tree and global-route stages give the partitions' pins did not
+cover the route, and the global route ended at +12.0 ps at FF.
 
 A first flat run read the constraints of the working copy, whose top has
 18 scan chains, against this database's 16, and is void.

@@ -14,8 +14,8 @@ Placement and scan
 
 Placement's repair found 2,795 slew and 480 fanout violations with the
 pins' limit set, and left one. The core clock met with +22.4 ps at SS with
-ideal clocks (``trial8``: +18.2 ps), again on the allocator's loop, now
-from a registered grant's carrier:
+ideal clocks (+18.2 ps in ``trial8``), again on the allocator's loop, now
+from the carrier of a registered grant:
 
 .. code-block:: text
 
@@ -38,7 +38,7 @@ Clock tree
 ----------
 
 The tree stage added 3,142 hold buffers and ended with setup -52.7 ps at SS
-(``trial8``: -67.8 ps) and hold +15.7 ps at SS and +9.7 ps at FF. Spreads
+(-67.8 ps in ``trial8``) and hold +15.7 ps at SS and +9.7 ps at FF. Spreads
 from ``make clock-spread`` on its database, with placement's wires:
 
 .. list-table::
@@ -96,9 +96,9 @@ Second tree session with smaller leaves, ``trial9b``
 
 The tree stage was run again on this run's scan database with leaves of 16
 registers within 40 um (``6033481``). The registers' clock slew at SS on
-placement's wires was then 100.2 ps at worst, with 341 pins over 60 ps;
-on ``trial8``'s tree-stage database, read the same way, it was 146.2 ps with
-377 pins over 60 ps.
+placement's wires was then 100.2 ps at worst, with 341 pins over 60 ps.
+On the tree-stage database of ``trial8``, read the same way, it was
+146.2 ps with 377 pins over 60 ps.
 
 Slew pass on the leaf drivers, ``trial9c``
 ------------------------------------------
@@ -142,14 +142,15 @@ Global route
 ------------
 
 The first attempt stopped in the first slew repair on the global route's
-wires with DPL-0036: two wire buffers on ``u_ingress0``'s outputs stood over
-``u_port0``, and repair legalizes its own buffers within 500 sites and 100
-rows, about 27 um, where no row lies over a partition. Slew repair now runs
-on placement's estimate, so that the stage's own legalization (150 um) places
-its buffers. The second attempt then crashed in the first of the later slew
-rounds (signal 11 in ``GlobalRouter::addDirtyNet`` from the legalizer),
-because the incremental route started after repair had made its nets. The
-third starts the incremental route ahead of each repair, and passed:
+wires with DPL-0036. Two wire buffers on the outputs of ``u_ingress0`` stood
+over ``u_port0``, and repair legalizes the buffers that it inserts within
+500 sites and 100 rows (about 27 um), where no row lies over a partition.
+Slew repair now runs on placement's estimate, so that the stage's
+legalization (150 um) places its buffers. The second attempt then crashed in
+the first of the later slew rounds (signal 11 in
+``GlobalRouter::addDirtyNet`` from the legalizer), because the incremental
+route started after repair had made its nets. The third starts the
+incremental route ahead of each repair, and passed:
 
 .. code-block:: text
 
@@ -162,7 +163,7 @@ Repair found no violation on placement's estimate in its first round. Setup
 repair took the core clock from -93.8 ps to -79.2 ps, on the same loop into
 ``g_input[2].u_buffer/head_carrier[6]``. The first slew round at 40% inside
 the limit found 1,179 violations and inserted 1,703 buffers, the second 11.
-The stage took 23 minutes (``trial8``: 60). Of the 22 pins over 320 ps, 16
+The stage took 23 minutes (60 in ``trial8``). Of the 22 pins over 320 ps, 16
 are on the nets from ``u_ingress0``'s slice into ``u_port0``'s ``rx`` pins
 (``u_port0/rx_tdata[63]`` at 542.7 ps worst), which the global route takes
 round the crowded west end of the spine where placement's estimate runs

@@ -41,8 +41,8 @@ carrier 13. The bench had exercised credits and locks on a few queues only.
 Three runs were added: ``queues`` (lock contention and credit exhaustion on
 all 128 queues, with CREDIT and LOCK read back), ``carriers`` (all 16
 carriers on every lane, with stalls) and ``frames`` (payload sizes 0 to 16
-on every port, partial configuration commands and a clear of every counter).
-``workload`` now holds LAT_MAX to exactly 5 without contention and to 0
+on each port, partial configuration commands and a clear of all counters).
+``workload`` now requires LAT_MAX to equal 5 without contention and 0
 right after a clear.
 
 .. list-table::

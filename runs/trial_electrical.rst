@@ -16,7 +16,7 @@ extracted wires lists the same 32 pins with the same figures as sign-off:
 
 The nets were read on the run's databases (``6_cts.odb`` with placement's
 estimate, ``7_1_global_route.odb`` with its guides, and ``final.odb`` with
-``final.spef``) in sessions of the flow's own set-up. Each is a net of 60
+``final.spef``) in sessions with the flow's set-up. Each is a net of 60
 to 325 um on a weak driver, in one of three classes.
 
 .. list-table::
@@ -48,12 +48,12 @@ to 325 um on a weak driver, in one of three classes.
      - 363 ps at SS, 345 ps at TT, 336 ps at FF, 44.7 fF
 
 On M3 and M4 the repeaters' detour has about 5.3 kOhm of wire in the
-platform's layer figures, so its slew comes from the wire and changes
-little with the corner.
+platform's layer figures. Its slew therefore comes from the wire and
+changes little with the corner.
 
 The hold buffers in question were inserted by the clock tree stage, not at
-global route. Their inputs were long already: the port buffer drove the
-first channel repeater over the same 100 um before it.
+global route. Their inputs were long already, because the port buffer drove
+the first channel repeater over the same 100 um before it.
 
 The flow repairs slew in placement, scan stitching and global route, each
 time at a margin of 10% (288 ps). The tree stage repairs none and reports
@@ -63,8 +63,8 @@ database, only the crossbar's outputs and ``xbi_data[54]`` came within
 coupling. The global route's estimate has the detours but not the
 coupling. The crossbar's lane 0 bus runs side by side along the spine's
 north edge, and ``xbo_data[31]`` took 1.57 times its estimated
-capacitance. Over all 25,469 standard-cell
-pins above 100 ps in both databases, extraction read a median 0.99 times
+capacitance. Over all 25,469 standard-cell pins above 100 ps in both
+databases, extraction read a median 0.99 times
 the global route's slew, 1.33 times at the 99th percentile and at most
 1.64 times where the global route read 150 ps or more. The 32 pins read
 1.08 to 1.64 times their global-route figure, except ``hold7715/A`` (402 ps
@@ -73,13 +73,13 @@ at global route on a detour over M7, 323 ps extracted).
 Repair at a 10% margin also left ``xbo_data[31]`` alone although it read
 308 ps at global route. Run again on the stage's database, repair at 10%
 found 27 slew violations and inserted 3 buffers, with the crossbar's INVx1
-unchanged; at 40% it sized that inverter to INVx2 (160 ps), took
+unchanged. At 40% it sized that inverter to INVx2 (160 ps), took
 ``input590`` to BUFx3 with a buffer (79 ps), and split the repeaters'
 detour (98 ps).
 
 A fourth class is not in sign-off's count. The partition's views give its
-input pins no slew limit, so neither repair nor sign-off looks at them, and
-168 of them read over 320 ps on the extracted wires, up to 1,000 ps on
+input pins no slew limit, and neither repair nor sign-off looks at them. Of
+these pins, 168 read over 320 ps on the extracted wires, up to 1,000 ps on
 ``u_port4/cfg_req_wdata[11]``. A cell of the partition stands behind each
 pin with the 320 ps limit of its library.
 
@@ -110,19 +110,19 @@ Fix
 The global-route stage (``flow/fhr_top/global_route.tcl``) changes in four
 places:
 
-- every pin, the partitions' inputs too, is held to 320 ps;
-- repair aims 40% inside the limit (192 ps), which covers the largest
-  ratio seen above 150 ps (320 / 1.64 = 195 ps);
-- after setup and hold repair and their reroute, two more rounds of repair
-  and reroute follow, and then hold is repaired again, since repair sizes
-  hold buffers up;
-- repair's buffers may move up to 150 um to rows when they are legalized,
-  and the stage stops, as it does on timing, when a pin is left over a
-  limit, unless ``ROUTE_DIRTY`` is set.
+- Every pin, the partitions' inputs too, is held to 320 ps.
+- Repair aims 40% inside the limit (192 ps), which covers the largest
+  ratio seen above 150 ps (320 / 1.64 = 195 ps).
+- After setup and hold repair and their reroute, two more rounds of repair
+  and reroute follow. Hold is then repaired again, since repair sizes hold
+  buffers up.
+- Repair's buffers may move up to 150 um to rows when they are legalized.
+  The stage stops, as it does on timing, when a pin is left over a limit,
+  unless ``ROUTE_DIRTY`` is set.
 
 The finish stage holds the partitions' inputs to the same limit in its
-report. Placement keeps its 10% margin: its estimate has no detours, and
-global route repairs every net again.
+report. Placement keeps its 10% margin, because its estimate has no
+detours and global route repairs every net again.
 
 Trial
 -----
@@ -187,11 +187,12 @@ What was not run or stays open:
 - The stage as a whole. A run from the clock tree's database of ``pass3``
   at two threads was stopped after 18 minutes in its first repair, at
   32,000 of 50,377 nets, since it would not have ended in the time given.
-  The first repair at 40%, before setup repair, is therefore untried; it
-  costs the stage that much time or more.
-- Detailed routing and extraction of the result, so the figures above are
-  the global route's estimate. Extracted, a pin can read up to 1.64 times
-  that estimate, and 28 standard-cell pins still read 192 to 289 ps.
+  The first repair at 40%, before setup repair, is therefore untried, and
+  it costs the stage that much time or more.
+- Detailed routing and extraction of the result. The figures above are
+  therefore the global route's estimate. Extracted, a pin can read up to
+  1.64 times that estimate, and 28 standard-cell pins still read 192 to
+  289 ps.
   Eleven are channel repeaters' inputs (up to 232 ps), nine are on the
   test-mode nets, which repair leaves alone under their case analysis, and
   the two worst (289 and 273 ps) read under 150 ps extracted in ``pass3``.

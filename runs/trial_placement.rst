@@ -15,9 +15,9 @@ Partition
 
 The partition's outline is 93.312 x 123.660 um (core 91.152 x 121.500 um)
 at 53.9% utilization, with 2,386 um2 of cells, 73 um2 of taps and 3,511 um2
-of SRAMs. The queue banks' row with its pin channels sets the width at
-91 um, so at 54% the height comes to 121.5 um and the shape is 1:1.33 rather
-than the planned 1:1.5. The four scan chains hold 990 MAC flops and three
+of SRAMs. The row of queue banks with its pin channels sets the width at
+91 um. At 54% the height then comes to 121.5 um, and the shape is 1:1.33
+rather than the planned 1:1.5. The four scan chains hold 990 MAC flops and three
 times 804 core flops.
 
 The worst core paths are the lane outputs, from the skid buffer's output
@@ -30,8 +30,8 @@ register through the port buffer::
 
 An earlier placement had given the top only 200 ps of route to the die
 edge. The top's placement then measured up to 453 ps from a die pin to the
-farthest partition, so the partition's ingress and lane budgets were raised
-to include 450 ps (1,550 ps on ``rx_*``, 900 ps on ``lane_*``). The
+farthest partition, and the partition's ingress and lane budgets were
+raised to include 450 ps (1,550 ps on ``rx_*``, 900 ps on ``lane_*``). The
 partition still meets them.
 
 Top
@@ -76,5 +76,5 @@ What was not run
 ----------------
 
 No clock tree, hold analysis, global or detailed routing was run on this
-commit. The top's scan chains are not stitched, so the floorplan check fails
-its chain item at the top. No IR-drop or power analysis was run.
+commit. Because the top's scan chains are not stitched, the floorplan check
+fails its chain item at the top. No IR-drop or power analysis was run.

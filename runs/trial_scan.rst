@@ -37,7 +37,7 @@ Clock of the partitions' MAC chains
 -----------------------------------
 
 The first attempt took the partition's views from its stitched database,
-so the top saw the partitions' scan arcs for the first time. The top's SDC
+and the top saw the partitions' scan arcs for the first time. The top's SDC
 timed every scan port against ``core_clk``, while chain 0 of each partition
 runs on ``mac_clk``::
 
