@@ -146,18 +146,18 @@ top-route: top-global-route
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/detail_route.tcl"
 
 # Hold and slew ECO on the routed database, 5 ps of hold margin at every corner
-# The stage is not yet in the chain to the final stage. In run pass6 its repair met hold on the
-# extracted wires with 84 buffers, but its detailed route took up the whole top (1.47 million
-# violations 30% into the first pass, 32 GB) and was stopped. The stage now routes with guides on
-# the touched nets alone, which kept every other net's wiring on the partition, and has not yet
-# routed a top.
+# The stage is not yet in the chain to the final stage. In run pass6 its detailed route took up the
+# whole top (1.47 million violations 30% into the first pass) and was stopped, because the session
+# had extracted the wires itself and so dropped the router's patches. Extraction now runs in a
+# session of its own, and the stage has not yet routed a top.
 TOP_ECO_HOLD_MARGIN := 5
 
 top-eco: top-route
 	$(TOP_STAGE) --stamp $(TOP_BUILD)/7_3_eco.stamp \
-	  --inputs $(TOP_BUILD)/7_2_route.stamp flow/fhr_top/eco.tcl $(TOP_CORNER_FILES) \
+	  --inputs $(TOP_BUILD)/7_2_route.stamp flow/fhr_top/eco_extract.tcl flow/fhr_top/eco.tcl $(TOP_CORNER_FILES) \
 	  --outputs $(TOP_BUILD)/7_3_eco.odb -- \
-	  "TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/eco.tcl"
+	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/eco_extract.tcl \
+	  && TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/eco.tcl"
 
 # Final database and GDS
 TOP_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef $(PLATFORM_COPY)/lef/asap7sc7p5t_28_R_1x_220121a.lef \

@@ -74,3 +74,34 @@ was not run again in this run. The top's ECO stage now sets the adjustment
 of the global-route stage and clears the guides of all nets that it does
 not touch (variant B). Track assignment and the router then see only the
 touched nets. It stays outside the chain to GDS until it has routed a top.
+
+Extraction before the route
+---------------------------
+
+The top's ECO session, unlike both variants, extracted the routed wires
+before its repair and route. ``runs/eco_routing/extraction_test.tcl`` ran
+on the partition's routed database of run ``pass8`` (the same stage stamp
+as above) at one thread. It wrote the nets as DEF, ran
+``extract_parasitics`` as the ECO does, wrote them again, and then ran one
+pass of ``detailed_route`` with no change to the design.
+
+.. code-block:: text
+
+   [INFO RCX-0045] Extract 23616 nets, 222293 rsegs, 222293 caps, 308663 ccs
+   extracted nets 23616 23616 changed 23597 new 0
+   routed statements 463,379 before, 58,100 after; patches (RECT) 36,464 before, 0 after
+       Completing 30% with 294268 violations.
+       Completing 100% with 752992 violations.
+
+Extraction rewrote the wiring of 23,597 of the 23,616 nets into long paths
+and dropped every patch that the router had added. The router then found
+752,992 violations at the end of its first pass, against one in the
+variants above, in which the session did not extract. This matches the
+top's ECO in ``pass6``. The run was stopped after that pass.
+
+The top's ECO stage now extracts in a session of its own
+(``flow/fhr_top/eco_extract.tcl``) that writes the SPEF and is never
+saved, and the ECO session reads the routed database afresh with that
+SPEF. The partition's ECO already kept its extraction out of the saved
+database, because its swaps are applied in a second session. The top's
+stage has not yet routed a top.

@@ -9,10 +9,7 @@ set block [ord::get_db_block]
 # Hold the partitions' inputs to the cells' slew limit, as global route and the final stage do
 set_max_transition 320 [current_design]
 
-# Extract the routed wires and time on them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/7_3_eco_before.spef
+# Time on the routed wires, extracted by eco_extract.tcl
 time_on_wires $build/7_3_eco_before.spef
 set_max_transition 320 [current_design]
 report_corners "Routed, extracted, before the ECO"
@@ -88,11 +85,8 @@ puts "ECO: [llength $moved] cells moved, [dict size $nets] nets to route again"
 global_route -end_incremental
 
 # Leave guides on the nets to route again alone, so that track assignment and the router take up
-# those nets only. On pass6's top, where this session set no layer adjustment and kept every guide,
-# the route took up the whole top, and the cause was not established. On the partition's routed
-# database, eight buffers routed with guides on their 16 nets alone (34 wires in track assignment
-# against 182,000 with every guide kept), and every other net's wiring stayed as it was, as it did
-# with every guide kept and the stage's adjustment set (run record "ECO routing on the partition").
+# those nets only. On the partition's routed database, eight buffers routed this way and every other
+# net's wiring stayed as it was (run record "ECO routing on the partition").
 set cleared 0
 foreach net [$block getNets] {
   if {![dict exists $nets [$net getName]]} {
