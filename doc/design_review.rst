@@ -406,19 +406,25 @@ from the runs after ``pass5``.
      - moderate
      - None yet. A cut also has to register the hold-back, which depends
        on every input's grant of the cycle.
-     - Open. The loop's target of 55 ps with ideal clocks stays unmet.
+     - Closed by the loop's own registers of R28, which meet the target
+       with ideal clocks.
    * - R27
      - The top's ECO stage, run on the routed top of ``pass6`` in a fresh
-       session, gave every net a global-route guide and no layer
-       adjustment, and its detailed route took up the whole top (1.47
-       million violations 30% into the first pass).
+       session, extracted the routed wires before its repair, and its
+       detailed route took up the whole top (1.47 million violations 30%
+       into the first pass). Extraction rewrites every net's wiring and
+       drops the router's patches.
      - moderate
-     - The ECO stage sets the global-route stage's layer adjustment and
-       clears the guides of every net that it does not touch, so that the
-       router sees only the touched nets.
-     - In run ``eco_routing`` on the routed partition, eight buffers routed
-       with guides on their 16 nets alone left the wiring of every other net
-       unchanged. Open at the top, where the stage has not routed.
+     - The ECO extracts in a session of its own that is never saved. The
+       ECO session reads the routed database afresh with that SPEF, sets
+       the global-route stage's layer adjustment, and clears the guides of
+       every net that it does not touch.
+     - In run ``eco_routing`` on the routed partition, extraction changed
+       the wiring of 23,597 of 23,616 nets and dropped all 36,464 patches,
+       and one route pass then found 752,992 violations. Without
+       extraction, eight buffers routed with guides on their 16 nets alone
+       left every other net's wiring unchanged. Open at the top, where the
+       stage has not routed.
    * - R28
      - The top is synthesized with its hierarchy kept, so ABC sees the
        grant as an early input of each input buffer. Synthesis folded it
