@@ -187,11 +187,16 @@ from the runs after ``pass5``.
      - moderate
      - The input buffer holds 5 beats, and each transit register adds two
        entries.
-     - In ``+test=burst`` a burst from a full staging FIFO crosses at one
-       beat per cycle, seen as back-to-back beats on the lane. The run
-       counts them from the second beat, because a lane fed from one
-       carrier idles one cycle after the first beat of a message (run
-       record "Trial bench and mutants"). ``+test=workload`` measures
+     - In ``+test=burst`` every port sends a burst from a full staging FIFO
+       to carrier 0 of every lane, queued behind a slow sender's lock. On
+       each lane the seven other ports wait behind the lane's own port, and
+       each port also bursts on its own lane behind a port four away. Every
+       burst must cross at one beat per cycle, seen as at least 8
+       back-to-back beats on the lane after its first beat. The run takes
+       the longest series among the next 24 beats, since one idle cycle can
+       fall a few beats into a burst. A first phase on port 0 alone counts
+       its series from the second beat (run record "Trial bench and
+       mutants"). ``+test=workload`` measures
        ``xbar_latency_max`` 5. ``+test=queues`` and ``+test=carriers``
        exercise credits and locks on all 128 queues.
    * - R13

@@ -330,10 +330,10 @@ package fhr_tb_pkg;
     bit turn_log_on = 0;
     int turn_log [8][$];
 
-    // Lane 0 log for the burst test
+    // Lane logs for the burst test
     bit lane_log_on = 0;
-    longint lane_log_cycle [$];
-    int lane_log_carrier [$];
+    longint lane_log_cycle [8][$];
+    int lane_log_carrier [8][$];
     int carrier0_ports [$];
 
     // MAC drivers
@@ -878,9 +878,9 @@ package fhr_tb_pkg;
 
       if (rate_window) window_lane_beats[l]++;
       if (turn_log_on) turn_log[l].push_back(c);
-      if (lane_log_on && l == 0) begin
-        lane_log_cycle.push_back(cycle);
-        lane_log_carrier.push_back(c);
+      if (lane_log_on) begin
+        lane_log_cycle[l].push_back(cycle);
+        lane_log_carrier[l].push_back(c);
       end
 
       // Null transfers after a core reset
@@ -1028,36 +1028,61 @@ package fhr_tb_pkg;
       return text;
     endfunction
 
-    // Count the transfers in consecutive cycles from the first one at or after a cycle
-    function int first_run(longint first_cycle, int carrier);
+    // Empty the logs of every lane
+    function void lane_log_clear();
+      for (int l = 0; l < 8; l++) begin
+        lane_log_cycle[l].delete();
+        lane_log_carrier[l].delete();
+      end
+    endfunction
+
+    // Count the transfers of lane l in consecutive cycles from the first one at or after a cycle
+    function int first_run(int l, longint first_cycle, int carrier);
       int run = 0;
       longint previous = 0;
-      foreach (lane_log_cycle[i]) begin
-        if (lane_log_cycle[i] >= first_cycle && (carrier < 0 || lane_log_carrier[i] == carrier)) begin
-          if (run > 0 && lane_log_cycle[i] != previous + 1) return run;
+      foreach (lane_log_cycle[l][i]) begin
+        if (lane_log_cycle[l][i] >= first_cycle && (carrier < 0 || lane_log_carrier[l][i] == carrier)) begin
+          if (run > 0 && lane_log_cycle[l][i] != previous + 1) return run;
           run++;
-          previous = lane_log_cycle[i];
+          previous = lane_log_cycle[l][i];
         end
       end
       return run;
     endfunction
 
-    function string cycles_text(int first, int carrier, int count);
+    function string cycles_text(int l, int first, int carrier, int count);
       string text = "";
-      foreach (lane_log_cycle[i]) begin
-        if (i >= first && count > 0 && (carrier < 0 || lane_log_carrier[i] == carrier)) begin
-          text = {text, $sformatf("%s+%0d", text == "" ? string'("") : string'(" "), lane_log_cycle[i] - lane_log_cycle[first])};
+      foreach (lane_log_cycle[l][i]) begin
+        if (i >= first && count > 0 && (carrier < 0 || lane_log_carrier[l][i] == carrier)) begin
+          text = {text, $sformatf("%s+%0d", text == "" ? string'("") : string'(" "), lane_log_cycle[l][i] - lane_log_cycle[l][first])};
           count--;
         end
       end
       return text;
     endfunction
 
-    // Index in the lane 0 log of the beat after a carrier's first n beats
-    function int log_index_after(int carrier, int beats);
+    // Longest run in consecutive cycles among a carrier's next count beats from index first
+    function int longest_run(int l, int first, int carrier, int count);
+      int longest = 0;
+      int run = 0;
+      longint previous = 0;
+      foreach (lane_log_cycle[l][i]) begin
+        if (i >= first && count > 0 && (carrier < 0 || lane_log_carrier[l][i] == carrier)) begin
+          if (run > 0 && lane_log_cycle[l][i] == previous + 1) run++;
+          else run = 1;
+          if (run > longest) longest = run;
+          previous = lane_log_cycle[l][i];
+          count--;
+        end
+      end
+      return longest;
+    endfunction
+
+    // Index in the log of lane l of the beat after a carrier's first n beats
+    function int log_index_after(int l, int carrier, int beats);
       int seen = 0;
-      foreach (lane_log_cycle[i]) begin
-        if (lane_log_carrier[i] == carrier) begin
+      foreach (lane_log_cycle[l][i]) begin
+        if (lane_log_carrier[l][i] == carrier) begin
           if (seen == beats) return i;
           seen++;
         end
@@ -3087,6 +3112,132 @@ module fhr_tb;
   // Burst from a full staging FIFO
   // ---------------------------------------------------------------------
 
+  // Queue each port on carrier 0 of its own lane behind a slow sender four ports away. The ports
+  // run in two groups of four, because a burst sent right after the port's own slow message would
+  // reach its lane as the lock there is freed, and the port would never be held off.
+  task automatic burst_own_lanes();
+    Frame slow [8];
+    bit waiting;
+    int first;
+    int run;
+
+    for (int half = 0; half < 2; half++) begin
+      int burst_base = 4 * half;
+      int slow_base = 4 - 4 * half;
+
+      bench.phase($sformatf("burst: ports %0d to %0d queued behind locks held by ports %0d to %0d",
+                            burst_base, burst_base + 3, slow_base, slow_base + 3));
+      bench.lane_log_clear();
+      for (int l = 0; l < 8; l++) bench.queue_ports[l][0].delete();
+      bench.lane_log_on = 1;
+
+      // Start the slow senders
+      for (int k = 0; k < 4; k++) begin
+        slow[slow_base + k] = bench.iq_frame(slow_base + k, 'h80 + (slow_base + k + 4) % 8, 400);
+        slow[slow_base + k].beat_gap = 3;
+        bench.send(slow_base + k, slow[slow_base + k]);
+      end
+      do begin
+        @(posedge core_clk);
+        waiting = 0;
+        for (int k = 0; k < 4; k++) if (slow[slow_base + k].sent_beats < 10) waiting = 1;
+      end while (waiting);
+
+      // Queue the bursts behind them
+      bench.count_stalls = 1;
+      for (int k = 0; k < 4; k++) begin
+        bench.stall_cycles[burst_base + k] = 0;
+        bench.send(burst_base + k, bench.iq_frame(burst_base + k, 'h80 + burst_base + k, 600));
+      end
+      wait_delivered(4000);
+      bench.lane_log_on = 0;
+      bench.count_stalls = 0;
+
+      // Check each lane
+      for (int k = 0; k < 4; k++) begin
+        int port = burst_base + k;
+        int sender = slow_base + k;
+
+        if (bench.queue_ports[port][0].size() != 2 || bench.queue_ports[port][0][0] != sender ||
+            bench.queue_ports[port][0][1] != port) begin
+          bench.fail($sformatf("lane %0d carrier 0: port %0d's message did not follow the slow sender's message from port %0d",
+                               port, port, sender));
+        end
+        if (bench.stall_cycles[port] == 0) begin
+          bench.fail($sformatf("bench: port %0d was never held off, so its staging FIFO did not fill", port));
+        end
+
+        // Take the longest run, not the run from the second beat. A gap of the MAC rate that the
+        // partition held through the stall can still reach the lane a few beats into the burst.
+        first = bench.log_index_after(port, 0, slow[sender].message.beats());
+        if (first < 0) bench.fail($sformatf("bench: port %0d's message not found in the lane %0d log", port, port));
+        run = bench.longest_run(port, first + 1, 0, 24);
+        bench.note($sformatf("port %0d was held off for %0d MAC cycles, and its message left lane %0d at cycles %s after the lock was freed",
+                             port, bench.stall_cycles[port], port, bench.cycles_text(port, first, 0, 25)));
+        if (run < 8) begin
+          bench.fail($sformatf("burst from port %0d's full staging FIFO crossed at less than one beat per cycle: longest run %0d beats in consecutive cycles on lane %0d after the first, expected at least 8 (beats at cycles %s)",
+                               port, run, port, bench.cycles_text(port, first, 0, 25)));
+        end
+      end
+    end
+  endtask
+
+  // Queue the seven other ports on carrier 0 of one lane behind a slow message from the lane's own
+  // port. The lock then passes from port to port, and each burst starts from a full staging FIFO.
+  task automatic burst_chain(int lane);
+    Frame slow;
+    Frame burst [8];
+    int first;
+    int run;
+    string text = "";
+
+    bench.phase($sformatf("burst: seven ports queued on lane %0d behind a slow sender on port %0d", lane, lane));
+    bench.lane_log_clear();
+    bench.queue_ports[lane][0].delete();
+    bench.lane_log_on = 1;
+    slow = bench.iq_frame(lane, 'h80 + lane, 200);
+    slow.beat_gap = 3;
+    bench.send(lane, slow);
+    while (slow.sent_beats < 10) @(posedge core_clk);
+
+    // Queue the bursts behind it
+    bench.count_stalls = 1;
+    for (int p = 0; p < 8; p++) begin
+      if (p != lane) begin
+        bench.stall_cycles[p] = 0;
+        burst[p] = bench.iq_frame(p, 'h80 + lane, 300);
+        bench.send(p, burst[p]);
+      end
+    end
+    wait_delivered(4000);
+    bench.lane_log_on = 0;
+    bench.count_stalls = 0;
+
+    // Check each burst in the order the queue took them
+    if (bench.queue_ports[lane][0].size() != 8 || bench.queue_ports[lane][0][0] != lane) begin
+      bench.fail($sformatf("lane %0d carrier 0: took %0d messages, expected the slow sender's message from port %0d first and then the seven bursts",
+                           lane, bench.queue_ports[lane][0].size(), lane));
+    end
+    first = slow.message.beats();
+    for (int k = 1; k < 8; k++) begin
+      int port = bench.queue_ports[lane][0][k];
+      int index = bench.log_index_after(lane, 0, first);
+
+      if (bench.stall_cycles[port] == 0) begin
+        bench.fail($sformatf("bench: port %0d was never held off, so its staging FIFO did not fill", port));
+      end
+      if (index < 0) bench.fail($sformatf("bench: port %0d's message not found in the lane %0d log", port, lane));
+      run = bench.longest_run(lane, index + 1, 0, 24);
+      text = {text, $sformatf("%s%0d (%0d)", k == 1 ? string'("") : string'(", "), port, run)};
+      if (run < 8) begin
+        bench.fail($sformatf("burst from port %0d's full staging FIFO crossed at less than one beat per cycle: longest run %0d beats in consecutive cycles on lane %0d after the first, expected at least 8 (beats at cycles %s)",
+                             port, run, lane, bench.cycles_text(lane, index, 0, 25)));
+      end
+      first += burst[port].message.beats();
+    end
+    bench.note($sformatf("lane %0d took the bursts of ports %s, with the longest run after the first beat in parentheses", lane, text));
+  endtask
+
   task automatic test_burst();
     Frame slow;
     int first;
@@ -3108,8 +3259,7 @@ module fhr_tb;
     slow.beat_gap = 3;
     bench.send(1, slow);
     while (slow.sent_beats < 10) @(posedge core_clk);
-    bench.lane_log_cycle.delete();
-    bench.lane_log_carrier.delete();
+    bench.lane_log_clear();
     bench.carrier0_ports.delete();
     bench.lane_log_on = 1;
     bench.stall_cycles[0] = 0;
@@ -3126,14 +3276,24 @@ module fhr_tb;
 
     // Port 0's first beat follows the slow message on carrier 0. A lane fed from one carrier
     // may pause after a message's first beat, so the burst is counted from the second beat.
-    first = bench.log_index_after(0, slow.message.beats());
+    first = bench.log_index_after(0, 0, slow.message.beats());
     if (first < 0) bench.fail("bench: port 0's message not found in the lane 0 log");
-    run = bench.first_run(bench.lane_log_cycle[first + 1], 0);
-    bench.note($sformatf("port 0's message left lane 0 at cycles %s after the lock was freed", bench.cycles_text(first, 0, 16)));
+    run = bench.first_run(0, bench.lane_log_cycle[0][first + 1], 0);
+    bench.note($sformatf("port 0's message left lane 0 at cycles %s after the lock was freed", bench.cycles_text(0, first, 0, 16)));
     if (run < 8) begin
       bench.fail($sformatf("burst from port 0's full staging FIFO crossed at less than one beat per cycle: %0d beats in consecutive cycles on lane 0 after the first, expected at least 8 (beats at cycles %s)",
-                           run, bench.cycles_text(first, 0, 16)));
+                           run, bench.cycles_text(0, first, 0, 16)));
     end
+
+    // One stream to carrier 0 of every lane on every port
+    bench.phase("burst: streams to every lane on every port");
+    for (int p = 0; p < 8; p++) begin
+      for (int l = 0; l < 8; l++) bench.set_stream(p, 'h80 + l, 8'('hC0 + l), l, 0);
+    end
+    cfg_flush();
+
+    burst_own_lanes();
+    for (int l = 0; l < 8; l++) burst_chain(l);
 
     // Lane 0 held until the credits run out and port 0 is held off
     bench.phase("burst: lane 0 held until port 0 is held off, then released");
@@ -3147,18 +3307,17 @@ module fhr_tb;
       first++;
       if (first > 3000) bench.fail("bench: port 0 was not held off with lane 0 stopped");
     end
-    bench.lane_log_cycle.delete();
-    bench.lane_log_carrier.delete();
+    bench.lane_log_clear();
     bench.lane_log_on = 1;
     release_cycle = bench.cycle;
     bench.lane_ready_percent[0] = 100;
     wait_delivered(4000);
     bench.lane_log_on = 0;
-    run = bench.first_run(release_cycle, -1);
+    run = bench.first_run(0, release_cycle, -1);
     bench.note($sformatf("lane 0 sent %0d beats in consecutive cycles after release", run));
     if (run < 64) begin
       bench.fail($sformatf("lane 0 sent only %0d beats in consecutive cycles from three full carrier queues, expected at least 64 (beats at cycles %s)",
-                           run, bench.cycles_text(0, -1, 80)));
+                           run, bench.cycles_text(0, 0, -1, 80)));
     end
     finish_run();
   endtask
