@@ -174,10 +174,20 @@ design,bench,mutants,coverage -j 1``), as did ``make four-state``:
 The throughput and latency figures equal those of ``pass7``
 (``bench_port_rate_min=0.4337``, ``bench_xbar_latency_max=5``). The top's
 surviving mutant leaves input 2's head without a lane aim for one cycle
-after each pop, so that input can be granted only every second cycle. The
-burst test checks one beat per cycle through the crossbar for port 0 alone,
-so the fault on another input went unseen. The test is extended to every
-port (see below).
+after each pop when its head aims at lane 6, so that input can then be
+granted only every second cycle. The burst test checked one beat per cycle
+through the crossbar for port 0 alone, so the fault went unseen.
+
+The burst test now also queues every port behind a slow sender on its own
+lane and on every other lane, and requires a run of 8 beats in consecutive
+cycles among the 24 beats after the first. With the mutant applied by hand
+to inputs 2, 5 and 7 in turn, it fails with runs of 1 beat. On the final
+bench the top's mutation run (``--only design,bench,mutants,coverage -j
+2``, 1,542 s) caught 30 of 30 mutants, 20 of 20 in control logic, with
+bench and coverage passing. The test lasts 12,202 core cycles in place of
+3,704. On the unchanged RTL some bursts paused for one cycle after 6
+beats, which the specification's lane throughput does not allow. The
+README lists that gap as open.
 
 Tree and global route
 ---------------------
