@@ -393,13 +393,33 @@ only, every slack that includes an SRAM path is an estimate.
    * - ``trial19e``, 4 threads, partition of ``pass7``
      - ``8e91598`` with ``trial19d``, placement's margin 85 ps
      - ``fhr_top``
-     - placement, scan stitched
-     - +58.1 core, ideal clocks (the loop +81.8)
+     - global route at 14 threads; detailed route cut off with its machine
+     - +58.1 core, ideal clocks (the loop +81.8); +3.4 at global route
      - 0
-     - not timed
-     - not routed
+     - +20.0 at global route
+     - not kept
      - not routed
      - 113,064 um2 placed
+   * - ``pass8``, 10 threads
+     - ``afd235f``
+     - ``fhr_port``
+     - signed off (SIGNOFF PASS)
+     - +12.4 routed and extracted (sign-off)
+     - 0
+     - +0.4 at FF
+     - 0
+     - 0 router markers; drc passes
+     - 20,626 synthesized
+   * - ``pass8``, 10 threads
+     - ``afd235f``
+     - ``fhr_top``
+     - global route; detailed route stopped
+     - -17.9 at the tree stage; -1.3 at global route
+     - -1.3 at global route
+     - +9.2 at FF at global route
+     - 0
+     - not routed
+     - 114,155 um2 at global route
 
 Records
 -------
@@ -461,3 +481,5 @@ Records
      - the release build from a clean clone: the partition signed off, the top routed with the west branch and judged by sign-off
    * - `Allocator loop from registers of its own, trial <trial19.rst>`_
      - that inverted heads, a lane aim register, the carrier in two halves and two grant ORs take the loop to +52.2 ps with ideal clocks, and placement's 85 ps margin to +81.8 ps for the same area
+   * - `Main-line rebuild at afd235f, pass8 <pass8.rst>`_
+     - that the partition repeats its sign-off on a new machine, and the main line's top at global route (-1.3 ps, hold +9.2 ps at FF)
