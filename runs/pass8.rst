@@ -34,8 +34,8 @@ Stages
      - 3,652 s
      - setup -1.3 ps, hold +9.2 ps at FF, 0 pins over the electrical limits, 1,265,640 um
    * - top detailed route
-     - over 9,900 s
-     - running at 14:33, about 9,900 s after it started
+     - over 11,900 s
+     - still running when the run was stopped at 15:10 (10,060 s in ``pass7``)
 
 .. code-block:: text
 
