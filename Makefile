@@ -49,7 +49,7 @@ port-synth port-floorplan port-pdn port-gp port-place port-scan port-cts port-gl
   port-scan-shift:
 	$(port_flow) $@
 
-top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-global-route top-route top-eco top-finish \
+top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-global-route top-route top-eco top-eco-hold top-finish \
   top-scan-shift:
 	$(top_flow) $@
 
@@ -99,8 +99,9 @@ views: top-finish
 # Run every step and fail at the end, so that one miss does not hide the others. The partition's
 # sign-off runs beside the top's flow once the partition is built, and the project's checks run
 # beside the top's sign-off. Each sign-off writes its log under build/signoff, and the log is
-# printed when it ends.
+# printed when it ends. TOP_SIGNOFF_FLAGS=--record writes the top's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_FLAGS ?=
 signoff:
 	mkdir -p build/signoff
 	status=0; \
@@ -110,7 +111,7 @@ signoff:
 	$(MAKE) --no-print-directory views || status=1; \
 	wait $$port || status=1; \
 	cat build/signoff/fhr_port.log; \
-	signoff run signoff/fhr_top.toml -j 8 --out build/signoff/fhr_top >build/signoff/fhr_top.log 2>&1 & top=$$!; \
+	signoff run signoff/fhr_top.toml -j 8 $(TOP_SIGNOFF_FLAGS) --out build/signoff/fhr_top >build/signoff/fhr_top.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory -k port-scan-shift top-scan-shift four-state vt-share flat-timing-tree flat-timing \
 	  check-floorplan-top || status=1; \
 	wait $$top || status=1; \

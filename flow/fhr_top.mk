@@ -106,7 +106,7 @@ top-scan: top-place
 	  --outputs $(TOP_BUILD)/5_scan.odb $(TOP_BUILD)/scan_chains.txt -- \
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/scan_stitch.tcl"
 
-.PHONY: top-cts top-tree-parasitics top-global-route top-route top-eco top-finish
+.PHONY: top-cts top-tree-parasitics top-global-route top-route top-eco top-eco-hold top-finish
 
 # Clock tree and repair
 TOP_CORNER_FILES = flow/fhr_top/corners.tcl flow/fhr_port/corners.tcl flow/common/session.tcl constraints/fhr_top.func.sdc
@@ -145,19 +145,33 @@ top-route: top-global-route
 	  --outputs $(TOP_BUILD)/7_2_route.odb -- \
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/detail_route.tcl"
 
-# Hold and slew ECO on the routed database, 5 ps of hold margin at every corner
-# The stage is not yet in the chain to the final stage. In run pass6 its detailed route took up the
-# whole top (1.47 million violations 30% into the first pass) and was stopped, because the session
-# had extracted the wires itself and so dropped the router's patches. Extraction now runs in a
-# session of its own, and the stage has not yet routed a top.
-TOP_ECO_HOLD_MARGIN := 5
+# LVT swap ECO on the routed database
+# Extract in a session of its own and choose the swaps in a second, neither of them saved, and apply
+# the swaps through OpenDB in a third, so that every wire stays as the router left it.
+TOP_ECO_SETUP_MARGIN := 5
+TOP_ECO_HOLD_GUARD := 10
 
 top-eco: top-route
 	$(TOP_STAGE) --stamp $(TOP_BUILD)/7_3_eco.stamp \
-	  --inputs $(TOP_BUILD)/7_2_route.stamp flow/fhr_top/eco_extract.tcl flow/fhr_top/eco.tcl $(TOP_CORNER_FILES) \
-	  --outputs $(TOP_BUILD)/7_3_eco.odb -- \
+	  --inputs $(TOP_BUILD)/7_2_route.stamp flow/fhr_top/eco_extract.tcl flow/fhr_top/eco_swaps.tcl \
+	  flow/fhr_top/eco_apply.tcl $(TOP_CORNER_FILES) \
+	  --outputs $(TOP_BUILD)/7_3_eco.odb $(TOP_BUILD)/7_3_eco_swaps.txt -- \
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/eco_extract.tcl \
-	  && TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/eco.tcl"
+	  && TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD) $(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/eco_swaps.tcl \
+	  && $(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/eco_apply.tcl"
+
+# Hold and slew ECO after the swaps, 5 ps of hold margin at every corner
+# The stage is not in the chain to the final stage. In run pass6 its detailed route took up the
+# whole top (1.47 million violations 30% into the first pass) and was stopped, because the session
+# had extracted the wires itself and so dropped the router's patches. It now times on the swap
+# stage's extraction, and has not yet routed a top.
+TOP_ECO_HOLD_MARGIN := 5
+
+top-eco-hold: top-eco
+	$(TOP_STAGE) --stamp $(TOP_BUILD)/7_4_eco_hold.stamp \
+	  --inputs $(TOP_BUILD)/7_3_eco.stamp flow/fhr_top/eco_hold.tcl $(TOP_CORNER_FILES) \
+	  --outputs $(TOP_BUILD)/7_4_eco_hold.odb -- \
+	  "TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/eco_hold.tcl"
 
 # Final database and GDS
 TOP_LEFS = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef $(PLATFORM_COPY)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -167,9 +181,9 @@ TOP_GDS = $(PLATFORM_COPY)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_COPY)/gds
   $(PORT_GDS_FILE)
 PORT_GDS_FILE ?= build/fhr_port/final.gds
 
-top-finish: top-route
+top-finish: top-eco
 	$(TOP_STAGE) --stamp $(TOP_BUILD)/final.stamp \
-	  --inputs $(TOP_BUILD)/7_2_route.stamp $(PORT_GDS_FILE) flow/fhr_top/finish.tcl $(TOP_CORNER_FILES) \
+	  --inputs $(TOP_BUILD)/7_3_eco.stamp $(PORT_GDS_FILE) flow/fhr_top/finish.tcl $(TOP_CORNER_FILES) \
 	  --outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
 	  $(TOP_BUILD)/final.gds -- \
 	  "$(TOP_ENV) $(TOP_OPENROAD) flow/fhr_top/finish.tcl \

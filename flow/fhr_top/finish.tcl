@@ -3,7 +3,7 @@
 source $::env(FLOW_ROOT)/flow/common/session.tcl
 source $::env(FLOW_ROOT)/flow/fhr_top/corners.tcl
 set build $::env(TOP_BUILD)
-open_top_corners $build/7_2_route.odb 1
+open_top_corners $build/7_3_eco.odb 1
 
 # Hold the partitions' inputs to the cells' slew limit, as global route does
 set_max_transition 320 [current_design]

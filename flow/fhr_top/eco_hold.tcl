@@ -3,7 +3,7 @@
 source $::env(FLOW_ROOT)/flow/common/session.tcl
 source $::env(FLOW_ROOT)/flow/fhr_top/corners.tcl
 set build $::env(TOP_BUILD)
-open_top_corners $build/7_2_route.odb 1
+open_top_corners $build/7_3_eco.odb 1
 set block [ord::get_db_block]
 
 # Hold the partitions' inputs to the cells' slew limit, as global route and the final stage do
@@ -97,9 +97,9 @@ foreach net [$block getNets] {
 puts "ECO: guides cleared on $cleared nets"
 
 # Route the touched nets
-set markers $build/7_3_eco_drc.rpt
+set markers $build/7_4_eco_hold_drc.rpt
 detailed_route -output_drc $markers -drc_report_iter_step 10 -verbose 1
-save_stage $build/7_3_eco.odb
+save_stage $build/7_4_eco_hold.odb
 
 # Fail on any router marker
 set stream [open $markers]

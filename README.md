@@ -130,11 +130,12 @@ Also open, with no pending row since sign-off does not measure them:
   from sub-trees round the keep-out (review item R25), but the central
   region spreads about 45 ps on placement's wires against 15 ps, and the
   latest register clocks at 691.4 ps at SS against 500 ps.
-- `make top-eco` has not routed a top. Its detailed route took up the
-  whole top in `pass6`. The same session had extracted the wires first,
-  and on the routed partition extraction rewrote the wiring of nearly every
-  net and dropped all of the router's patches. The stage now extracts in a
-  session of its own (run record "ECO routing on the partition").
+- `make top-eco-hold` has not routed a top. Its detailed route took up
+  the whole top in `pass6`. The same session had extracted the wires
+  first, and on the routed partition extraction rewrote the wiring of
+  nearly every net and dropped all of the router's patches. The stage now
+  times on the swap stage's extraction (run record "ECO routing on the
+  partition").
 - The top's cells are 3.3 times the requirements' estimate of 16,000,
   within the limit of 90,000. The allocator's credit counters, locks,
   read-back and award order take about 21,000 of them.
@@ -171,12 +172,13 @@ Icarus Verilog and Python 3. `make test` runs what CI runs.
 | `make model` | the two Murphi models of the credit and lock protocol and the staging FIFO's reset proof (outside CI, about 7 minutes) |
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through placement and scan stitching |
-| `make route` | both levels to GDS, with the partition's ECO stage on its routed database; `ROUTE_DIRTY=1` routes the top on past a timing or electrical miss at global route; give the same `NUM_CORES` every time, so that results repeat |
+| `make route` | both levels to GDS, with each level's LVT swap ECO on its routed database; `ROUTE_DIRTY=1` routes the top on past a timing or electrical miss at global route; give the same `NUM_CORES` every time, so that results repeat |
 | `make views` | the hand-off views of both levels in `build/views`, with each mode's constraints written out with their port budgets resolved |
-| `make signoff` | both levels from a clean checkout to GDS and their views, the `signoff` command at each level, and the project's own checks (about 5.6 hours at ten threads) |
+| `make signoff` | both levels from a clean checkout to GDS and their views, the `signoff` command at each level, and the project's own checks (about 5.6 hours at ten threads); `TOP_SIGNOFF_FLAGS=--record` records the top's figures |
 | `make four-state`, `make flat-timing`, `make flat-timing-tree`, `make vt-share` | the four-state simulation of the top, flat timing of the routed hierarchy and of the top's tree stage on placement's wires, and the threshold-voltage count of the routed netlists |
 | `make port-scan-shift`, `make top-scan-shift` | the scan shift simulations |
-| `make top-eco` | the top's hold and slew ECO on its routed database, outside the chain to GDS (extraction in a session of its own, guides on the touched nets alone; not yet run on a top) |
+| `make top-eco` | the top's LVT swap ECO on its routed database, in the chain to GDS: extraction and the choice of swaps in sessions that are never saved, each swap undone that leaves hold under 10 ps and worse, and the swaps applied through OpenDB so that no wire changes |
+| `make top-eco-hold` | the top's hold and slew ECO after the swaps, outside the chain to GDS (guides on the touched nets alone; not yet run on a top) |
 | `make check-floorplan-top` | the floorplan check of the placed top |
 | `make clock-spread` | the spread of the top's and the partitions' registers on the tree stage's database (`CLOCK_SPREAD_DB`, `CLOCK_SPREAD_SPEF` for another) |
 | `make check-selftests` | each of the project's own checks on its bad case (part of `make test`) |
