@@ -420,6 +420,16 @@ only, every slack that includes an SRAM path is an estimate.
      - 0
      - not routed
      - 114,155 um2 at global route
+   * - ``trial20``, 4 threads, scan stage of the build at ``8cb4a8c``
+     - ``8cb4a8c`` with ``runs/trial20/tree.patch``
+     - ``fhr_top``
+     - tree stage
+     - -11.6 at the tree stage
+     - -215.0
+     - +11.0 at FF
+     - not routed
+     - not routed
+     - 113,815 um2 at the tree stage
 
 Records
 -------
@@ -483,3 +493,5 @@ Records
      - that inverted heads, a lane aim register, the carrier in two halves and two grant ORs take the loop to +52.2 ps with ideal clocks, and placement's 85 ps margin to +81.8 ps for the same area
    * - `Main-line rebuild at afd235f, pass8 <pass8.rst>`_
      - that the partition repeats its sign-off on a new machine, and the main line's top at global route (-1.3 ps, hold +9.2 ps at FF)
+   * - `Top tree with the critical branch on the central tree, trial <trial20.rst>`_
+     - that feeding the critical branch from the central tree removes its root delays and its FF offset, and that the trim's delays now set the central region's spread
