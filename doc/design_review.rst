@@ -20,7 +20,7 @@ first full pass, and each row names its covering run. The boundary slices of
 that revision supersede the reasoning of R10, as its row says. Items R22 to
 R24 were found in the top's trial runs after ``trial10``. They change the
 floorplan, the boundary slice and the clock tree, and each row names the
-run that showed it and the run that covers the fix. Items R25 to R28 came
+run that showed it and the run that covers the fix. Items R25 to R29 came
 from the runs after ``pass5``.
 
 .. list-table::
@@ -447,3 +447,16 @@ from the runs after ``pass5``.
      - In run ``trial18`` the loop has +33.0 ps with ideal clocks. In run
        ``trial19e`` it has +81.8 ps at the scan stage, and the testbench,
        coverage and ``make four-state`` pass on its RTL.
+   * - R29
+     - An LVT swap is faster at FF as well as at SS. Swaps chosen for setup
+       alone on the top's global-route database (placement's estimate,
+       a trial margin of 60 ps) took the worst hold at FF from 12.0 ps to
+       0.2 ps, through scan flops whose QN feeds the next flop's scan
+       input.
+     - moderate
+     - The top's swap ECO undoes each swap that leaves hold under 10 ps on
+       one of its pins and worse than without the swap, before it writes
+       the swaps.
+     - On the same database, 2 of 44 swaps were undone, setup went from
+       +20.2 ps to +46.9 ps and hold stayed at 12.0 ps (commit
+       ``e60fea4``). The stage's first routed run is ``pass9``.
