@@ -7,6 +7,9 @@ endif
 
 NUM_CORES ?= 4
 export NUM_CORES
+# Threads for the top's stages; they need not equal the partition's, whose stamps hold NUM_CORES
+TOP_NUM_CORES ?= $(NUM_CORES)
+export TOP_NUM_CORES
 
 TOP_BUILD := build/fhr_top
 TOP_RTL = $(shell cd $(FLOW_ROOT) && python3 flow/common/rtl_files.py fhr_top --rtl rtl)
@@ -22,7 +25,7 @@ PORT_VIEW_FILES = $(PORT_VIEWS)/fhr_port.lef $(PORT_VIEWS)/fhr_port_slow.lib $(P
 # Tcl stages read these
 TOP_ENV = FLOW_ROOT=$$PWD PLATFORM_DIR=$$PWD/$(PLATFORM_COPY) TOP_BUILD=$(TOP_BUILD) \
   PORT_VIEWS=$(PORT_VIEWS) FUNC_SDC=constraints/fhr_top.func.sdc
-TOP_OPENROAD = openroad -no_init -threads $$NUM_CORES -exit
+TOP_OPENROAD = openroad -no_init -threads $$TOP_NUM_CORES -exit
 
 .PHONY: top-synth top-views top-floorplan top-pdn top-place check-floorplan check-floorplan-selftest
 

@@ -21,8 +21,7 @@ set units [$block getDbUnitsPerMicron]
 # against a path on both sides of the point where its two clock paths part. Under the central
 # branch's shared root the allocator's loop parted at about 300 ps of insertion and had some 410 ps
 # of clock path on each side below it, which cost 40 ps at global route in run trial10. On a branch
-# of their own the critical registers part below a root that carries the balancing delay, in a
-# smaller tree.
+# of their own the critical registers part below their own root, in a smaller tree.
 set critical_slack 150.0
 set critical [dict create]
 sta::worst_slack_cmd max
@@ -356,6 +355,52 @@ foreach gate $gates {
     }
   }
   [$gate findITerm CLK] connect [net_above [net_above $best]]
+}
+
+# Output nets of the buffers that a net drives
+proc buffer_outputs {net} {
+  set outputs {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    set output [[[$iterm getInst] findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend outputs $output
+    }
+  }
+  return $outputs
+}
+
+# Feed the critical branch's root from the nearest net two buffer levels below the central branch's
+# root, after the gates are hung, so that no gate lands in its tree. From the trunk's end it was about
+# 140 ps early and took four BUFx4 delays at its root. Those shrink more from SS to FF than the
+# central tree's loaded stages, so its registers clocked 13.6 ps early against the rest at FF (run
+# trial20). The loop's paths still part below the critical root.
+set critical_root [$block findInst critical_clock_buffer]
+set central_net [$block findNet central_clock]
+if {$critical_root ne "NULL" && $central_net ne "NULL"} {
+  set level [list $central_net]
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set level [concat {*}[lmap net $level {buffer_outputs $net}]]
+  }
+  lassign [[$critical_root findITerm A] getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach net $level {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best ne ""} {
+    [$critical_root findITerm A] disconnect
+    [$critical_root findITerm A] connect $best
+    puts [format "Critical branch fed from %s, %.1f um from its root" [$best getName] [expr {$best_distance / $units}]]
+  }
 }
 
 # Route the trunk and the branch roots on M6 and M7 at three times the width and twice the spacing.

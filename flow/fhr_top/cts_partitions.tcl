@@ -272,6 +272,32 @@ proc balance_below {net target} {
   return $delayed
 }
 
+# Find the branches fed from the trunk, through the repair's wire buffers on the way. The critical
+# branch hangs on the central tree, so the balance reaches it through the central branch, and a walk
+# from its own root as well would delay it twice.
+set trunk_branches {}
+foreach branch {central critical east west} {
+  set root [$block findInst ${branch}_clock_buffer]
+  if {$root eq "NULL"} continue
+  set hung 0
+  set net [[$root findITerm A] getNet]
+  while {$net ne "NULL" && !$hung} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+    set hung [regexp {^(central|critical|east|west)_clock_buffer$} [$driver getName]]
+    set net [[$driver findITerm A] getNet]
+  }
+  if {!$hung} {
+    lappend trunk_branches $branch
+  }
+}
+puts "Branches fed from the trunk: [join $trunk_branches {, }]"
+
 # Balance the top's registers at SS against the 98th percentile of their arrivals, so that a few late
 # leaves don't delay every other branch. A delay buffer adds about 30 to 40 ps, so a branch within
 # 25 ps of the target is left as it is. The target follows the percentile down but not up. A delay
@@ -294,11 +320,8 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   }
   set ::latest_memo [dict create]
   set delayed 0
-  foreach branch {central critical east west} {
-    set net [$block findNet ${branch}_clock]
-    if {$net ne "NULL"} {
-      incr delayed [balance_below $net $target]
-    }
+  foreach branch $trunk_branches {
+    incr delayed [balance_below [$block findNet ${branch}_clock] $target]
   }
   puts [format "Balance pass %d: registers from %.1f to %.1f ps at SS, target %.1f ps, %d delay buffers" $pass \
     [lindex $times 0] [lindex $times end] $target $delayed]
@@ -313,14 +336,20 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 # gets a BUFx4 in front of its driver. The target sits near the latest leaves because a larger driver
 # loads the net above it and slows its siblings, so leaves are mostly slowed. A leaf may turn back
 # once, which keeps it from swapping between two sizes.
+# Size up a leaf whose registers see over 55 ps of clock slew at SS in the same passes, and never size
+# it below that again. A slew repair after the trim sized up 70 leaves and took the registers from
+# 657.1 to 684.2 ps at the trim's end to 642.0 to 686.4 ps (run trial20).
 set leaf_sizes [lmap size {4 5 6f 8 10 12 12f 16f} {format BUFx%s_ASAP7_75t_R $size}]
 set trim_target ""
 set last_steps [dict create]
-for {set pass 1} {$pass <= 10} {incr pass} {
+set floors [dict create]
+for {set pass 1} {$pass <= 12} {incr pass} {
   sta::worst_slack_cmd max
   set leaf_times [dict create]
+  set leaf_slews [dict create]
   dict for {net pins} [core_leaves] {
     dict set leaf_times $net [lmap pin $pins {pin_arrival [sta::find_pin $pin] slow}]
+    dict set leaf_slews $net [tcl::mathfunc::max {*}[lmap pin $pins {get_property [sta::find_pin $pin] slew_max}]]
   }
   set times [lsort -real [concat {*}[dict values $leaf_times]]]
   if {$trim_target eq ""} {
@@ -331,9 +360,8 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   # wires stale and the buffer insertion refuses to run on them
   set delays {}
   set swaps {}
+  set sized_up 0
   dict for {name values} $leaf_times {
-    set offset [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0 - $trim_target}]
-    if {abs($offset) <= 4.0} continue
     set driver ""
     foreach iterm [[$block findNet $name] getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -342,7 +370,16 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     }
     if {$driver eq ""} continue
     set size [lsearch -exact $leaf_sizes [[$driver getMaster] getName]]
-    if {$offset < -30.0 || ($offset < -12.0 && $size == 0)} {
+    if {[dict get $leaf_slews $name] > 55.0 && $size >= 0 && $size < [llength $leaf_sizes] - 1} {
+      dict set floors $name [expr {$size + 1}]
+      lappend swaps [list $driver [lindex $leaf_sizes [expr {$size + 1}]]]
+      incr sized_up
+      continue
+    }
+    set floor [expr {[dict exists $floors $name] ? [dict get $floors $name] : 0}]
+    set offset [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0 - $trim_target}]
+    if {abs($offset) <= 4.0} continue
+    if {$offset < -30.0 || ($offset < -12.0 && $size >= 0 && $size <= $floor)} {
       set input [$driver findITerm A]
       if {$input eq "NULL"} {
         set input [$driver findITerm CLK]
@@ -362,7 +399,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
         set turns 1
       }
     }
-    set new_size [expr {max(0, min([llength $leaf_sizes] - 1, $size + $step))}]
+    set new_size [expr {max($floor, min([llength $leaf_sizes] - 1, $size + $step))}]
     if {$new_size == $size} continue
     lappend swaps [list $driver [lindex $leaf_sizes $new_size]]
     dict set last_steps $name [list $step $turns]
@@ -375,14 +412,15 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     lassign $swap driver size
     $driver swapMaster [[ord::get_db] findMaster $size]
   }
-  puts [format "Trim pass %d: registers from %.1f to %.1f ps at SS, target %.1f ps, %d leaves resized, %d delayed" \
-    $pass [lindex $times 0] [lindex $times end] $trim_target [llength $swaps] [llength $delays]]
+  puts [format "Trim pass %d: registers from %.1f to %.1f ps at SS, target %.1f ps, %d leaves resized (%d for slew), %d delayed" \
+    $pass [lindex $times 0] [lindex $times end] $trim_target [llength $swaps] $sized_up [llength $delays]]
   if {![llength $swaps] && ![llength $delays]} break
   estimate_parasitics -placement
 }
 
-# Size up each leaf driver whose registers see over 55 ps of clock slew at SS on placement's wires.
-# Leaves slowed by the trim reached 145 ps at TT on trial8's routed wires, against sign-off's 60 ps.
+# Size up each leaf driver whose registers still see over 55 ps of clock slew at SS on placement's
+# wires. Leaves slowed by the trim reached 145 ps at TT on trial8's routed wires, against sign-off's
+# 60 ps.
 set largest [lindex $leaf_sizes end]
 for {set pass 1} {$pass <= 8} {incr pass} {
   sta::worst_slack_cmd max
@@ -436,8 +474,7 @@ for {set pass 1} {$pass <= 12} {incr pass} {
     puts [format "  %s registers %+.1f ps from the top's mean at SS" $name $offset]
   }
   if {[tcl::mathfunc::min {*}[dict values $offsets]] > 30.0} {
-    foreach branch {central critical east west} {
-      if {[$block findInst ${branch}_clock_buffer] eq "NULL"} continue
+    foreach branch $trunk_branches {
       set pin [[$block findInst ${branch}_clock_buffer] findITerm A]
       delay_loads [[$pin getNet] getName] [list [$pin getName]] register_delay
     }

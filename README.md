@@ -158,7 +158,10 @@ Also open, with no pending row since sign-off does not measure them:
   `xbo_data[64]`.
 - A stage's stamp holds its command with `NUM_CORES` expanded, so a make at
   another thread count runs every stage again from the floorplan. Give the
-  same `NUM_CORES` every time.
+  same `NUM_CORES` every time. The top's stages take their thread count from
+  `TOP_NUM_CORES` (by default `NUM_CORES`), which their stamps hold
+  unexpanded, so that the top can run wider once the partition is built; a
+  run's record gives both counts.
 
 ## Using the repository
 
