@@ -134,6 +134,7 @@ stage's database, the project's other checks and sign-off. The figures rest
 on placement's estimate only, and on the routed wires of ``pass7`` the
 spread grew.
 
-The change is not on the main line. A main-line build routed the top from
-the tree stage of commit ``8cb4a8c`` while this trial ran, and the patch
-waits for a routed judgement of its own.
+The change was kept off the main line while a main-line build routed the
+top from the tree stage of commit ``8cb4a8c``. That build was cut off with
+its machine before its detailed route ended. Commit ``b3d0119`` applies the
+patch to the main line, and run ``pass9`` is the first to route it.
