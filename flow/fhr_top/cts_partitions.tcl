@@ -339,11 +339,16 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 # Size up a leaf whose registers see over 55 ps of clock slew at SS in the same passes, and never size
 # it below that again. A slew repair after the trim sized up 70 leaves and took the registers from
 # 657.1 to 684.2 ps at the trim's end to 642.0 to 686.4 ps (run trial20).
+# Resize a leaf's trim delay before its driver, from BUFx4 to BUFx12. A BUFx4 in front of a BUFx12f
+# or BUFx16f, whose input is 2.2 fF against 1.1 fF on a BUFx12, added 37 to 59 ps at SS, and every
+# register that it left later than 672 ps sat under a driver already at the largest size (run
+# trial20).
 set leaf_sizes [lmap size {4 5 6f 8 10 12 12f 16f} {format BUFx%s_ASAP7_75t_R $size}]
+set delay_sizes [lmap size {4 5 8 10 12} {format BUFx%s_ASAP7_75t_R $size}]
 set trim_target ""
 set last_steps [dict create]
 set floors [dict create]
-for {set pass 1} {$pass <= 12} {incr pass} {
+for {set pass 1} {$pass <= 16} {incr pass} {
   sta::worst_slack_cmd max
   set leaf_times [dict create]
   set leaf_slews [dict create]
@@ -361,6 +366,7 @@ for {set pass 1} {$pass <= 12} {incr pass} {
   set delays {}
   set swaps {}
   set sized_up 0
+  set delays_resized 0
   dict for {name values} $leaf_times {
     set driver ""
     foreach iterm [[$block findNet $name] getITerms] {
@@ -379,17 +385,30 @@ for {set pass 1} {$pass <= 12} {incr pass} {
     set floor [expr {[dict exists $floors $name] ? [dict get $floors $name] : 0}]
     set offset [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0 - $trim_target}]
     if {abs($offset) <= 4.0} continue
-    if {$offset < -30.0 || ($offset < -12.0 && $size >= 0 && $size <= $floor)} {
-      set input [$driver findITerm A]
-      if {$input eq "NULL"} {
-        set input [$driver findITerm CLK]
+
+    # Find the trim delay in front of the driver
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set input_net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    set delay ""
+    if {$input_net ne "NULL"} {
+      foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match trim_delay* [[$iterm getInst] getName]]} {
+          set delay [$iterm getInst]
+        }
       }
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        lappend delays [list [[$input getNet] getName] [list [$input getName]]]
+    }
+    set delay_size [expr {$delay eq "" ? -1 : [lsearch -exact $delay_sizes [[$delay getMaster] getName]]}]
+
+    if {$offset < -30.0 || ($offset < -12.0 && $size >= 0 && $size <= $floor && $delay_size <= 0)} {
+      if {$input_net ne "NULL"} {
+        lappend delays [list [$input_net getName] [list [$input getName]]]
       }
       continue
     }
-    if {$size < 0} continue
+    if {$size < 0 && $delay_size < 0} continue
     set step [expr {$offset > 0 ? 1 : -1}]
     set turns 0
     if {[dict exists $last_steps $name]} {
@@ -399,9 +418,16 @@ for {set pass 1} {$pass <= 12} {incr pass} {
         set turns 1
       }
     }
-    set new_size [expr {max($floor, min([llength $leaf_sizes] - 1, $size + $step))}]
-    if {$new_size == $size} continue
-    lappend swaps [list $driver [lindex $leaf_sizes $new_size]]
+    set new_delay [expr {$delay_size + $step}]
+    if {$delay_size >= 0 && $new_delay >= 0 && $new_delay < [llength $delay_sizes]} {
+      lappend swaps [list $delay [lindex $delay_sizes $new_delay]]
+      incr delays_resized
+    } else {
+      if {$size < 0} continue
+      set new_size [expr {max($floor, min([llength $leaf_sizes] - 1, $size + $step))}]
+      if {$new_size == $size} continue
+      lappend swaps [list $driver [lindex $leaf_sizes $new_size]]
+    }
     dict set last_steps $name [list $step $turns]
   }
 
@@ -412,8 +438,9 @@ for {set pass 1} {$pass <= 12} {incr pass} {
     lassign $swap driver size
     $driver swapMaster [[ord::get_db] findMaster $size]
   }
-  puts [format "Trim pass %d: registers from %.1f to %.1f ps at SS, target %.1f ps, %d leaves resized (%d for slew), %d delayed" \
-    $pass [lindex $times 0] [lindex $times end] $trim_target [llength $swaps] $sized_up [llength $delays]]
+  puts [format "Trim pass %d: registers from %.1f to %.1f ps at SS, target %.1f ps, %d leaves resized (%d for slew, %d at their delay), %d delayed" \
+    $pass [lindex $times 0] [lindex $times end] $trim_target [llength $swaps] $sized_up $delays_resized \
+    [llength $delays]]
   if {![llength $swaps] && ![llength $delays]} break
   estimate_parasitics -placement
 }
