@@ -430,6 +430,16 @@ only, every slack that includes an SRAM path is an estimate.
      - not routed
      - not routed
      - 113,815 um2 at the tree stage
+   * - ``trial21``, 4 threads, scan stage of the build at ``8cb4a8c``
+     - ``8cb4a8c`` with ``runs/trial20/tree.patch`` and ``runs/trial21/tree.patch``
+     - ``fhr_top``
+     - tree stage
+     - -10.6 at the tree stage
+     - -214.0
+     - +11.1 at FF
+     - not routed
+     - not routed
+     - 113,838 um2 at the tree stage
 
 Records
 -------
@@ -495,3 +505,5 @@ Records
      - that the partition repeats its sign-off on a new machine, and the main line's top at global route (-1.3 ps, hold +9.2 ps at FF)
    * - `Top tree with the critical branch on the central tree, trial <trial20.rst>`_
      - that feeding the critical branch from the central tree removes its root delays and its FF offset, and that the trim's delays now set the central region's spread
+   * - `Top tree with resizable trim delays, trial <trial21.rst>`_
+     - that resizing a leaf's trim delay before its driver takes the central region to 26.7 and 26.5 ps, and that late leaves with their delay at BUFx12 and leaves 8 to 12 ps early now set it
