@@ -7,7 +7,7 @@ endif
 
 NUM_CORES ?= 4
 export NUM_CORES
-# Threads for the top's stages; they need not equal the partition's, whose stamps hold NUM_CORES
+# Threads for the top's stages, apart from the partition's; the top's stamps hold the count, as the partition's hold NUM_CORES
 TOP_NUM_CORES ?= $(NUM_CORES)
 export TOP_NUM_CORES
 

@@ -159,9 +159,10 @@ Also open, with no pending row since sign-off does not measure them:
 - A stage's stamp holds its command with `NUM_CORES` expanded, so a make at
   another thread count runs every stage again from the floorplan. Give the
   same `NUM_CORES` every time. The top's stages take their thread count from
-  `TOP_NUM_CORES` (by default `NUM_CORES`), which their stamps hold
-  unexpanded, so that the top can run wider once the partition is built; a
-  run's record gives both counts.
+  `TOP_NUM_CORES` (by default `NUM_CORES`), so that the top can run wider
+  than the partition. Their stamps hold it expanded as well, so a change of
+  `TOP_NUM_CORES` runs the top again from its partition views. A run's
+  record gives both counts.
 
 ## Using the repository
 
