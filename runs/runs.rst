@@ -440,6 +440,26 @@ only, every slack that includes an SRAM path is an estimate.
      - not routed
      - not routed
      - 113,838 um2 at the tree stage
+   * - ``pass9``, 10 threads
+     - ``994b8db``
+     - ``fhr_port``
+     - signed off (SIGNOFF PASS)
+     - +12.4 routed and extracted (sign-off)
+     - 0
+     - +0.4 at FF
+     - 0
+     - 0 router markers; drc passes
+     - 20,626 synthesized
+   * - ``pass9``, 14 threads
+     - ``994b8db``
+     - ``fhr_top``
+     - routed, swap ECO, final; sign-off not ended
+     - -10.6 at the tree stage; -13.0 at global route; -10.7 routed and +5.2 after the swaps (flow's extraction)
+     - -44.7 routed, 0 after the swaps (flow's extraction)
+     - +2.4 at FF (flow's extraction); +3.0 at FF (sign-off)
+     - 0
+     - 0 router violations
+     - 114,161 um2 at global route
 
 Records
 -------
@@ -507,3 +527,5 @@ Records
      - that feeding the critical branch from the central tree removes its root delays and its FF offset, and that the trim's delays now set the central region's spread
    * - `Top tree with resizable trim delays, trial <trial21.rst>`_
      - that resizing a leaf's trim delay before its driver takes the central region to 26.7 and 26.5 ps, and that late leaves with their delay at BUFx12 and leaves 8 to 12 ps early now set it
+   * - `Main-line rebuild with the trimmed tree, pass9 <pass9.rst>`_
+     - the main line's first routed top: the trimmed tree, the swap ECO in the chain, and the top's sign-off on it

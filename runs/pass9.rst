@@ -1,0 +1,232 @@
+Main-line rebuild with the trimmed tree, pass9
+==============================================
+
+Run ``pass9`` rebuilt both levels from a clean clone of commit ``994b8db``
+on a new machine with an empty build folder. The commit carries the top's
+LVT swap ECO in the chain to GDS (commit ``e60fea4``) and the tree changes
+of ``trial20`` and ``trial21`` (commits ``b3d0119`` and ``eb3fc1b``). The
+partition's build inputs equal those of ``pass7`` and ``pass8``. The run
+started at 20:07.
+
+The partition was built with ``make port-finish NUM_CORES=10``, beside the
+top's synthesis, and ``make signoff NUM_CORES=10 TOP_NUM_CORES=12
+TOP_SIGNOFF_FLAGS=--record`` went on from there. It built the top through
+global route at twelve threads and was then stopped, to route the top at
+fourteen threads with nothing beside it. The second make, ``make views
+NUM_CORES=10 TOP_NUM_CORES=14``, built the top again from its partition
+views, because a stage's stamp holds the thread count of its command, and
+the first run's databases were overwritten. At twelve and at fourteen
+threads the tree stage and global route gave the same figures to the last
+digit (setup, hold, wire length, the tree's arrivals).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - partition, synthesis to final, 10 threads
+     - 20:07 to 20:27
+     - 0 router violations
+   * - partition sign-off, -j 4, beside the top's flow
+     - 20:28 to 21:05
+     - SIGNOFF PASS, the figures of ``pass7``
+   * - top views to scan stage, 14 threads
+     - 21:23 to 21:37
+     - 
+   * - top tree stage, 14 threads
+     - 21:37 to 21:55
+     - setup -10.6 ps at SS, hold +22.8 ps at SS and +11.1 ps at FF on placement's wires
+   * - top global route, 14 threads
+     - 21:55 to 22:20
+     - setup -13.0 ps at SS on one endpoint, hold +20.0 ps at FF, 0 pins over the electrical limits, 0 overflow, 1,265,287 um
+   * - top detailed route, 14 threads
+     - 22:20 to 00:03
+     - 0 router violations after 9 passes, 1,125,299 um, 872,642 vias, peak 29.2 GB
+   * - top LVT swap ECO, 14 threads
+     - 00:03 to 00:14
+     - 4 swaps, 0 undone for hold; setup -10.7 to +5.2 ps at SS, hold +2.4 ps at FF before and after, on the flow's own extraction
+   * - top final stage and views, 14 threads
+     - 00:14 to 00:24
+     - 
+
+.. code-block:: text
+
+   Clock tree built, after repair
+     slow  setup WNS   -10.6 ps TNS    -214.0 ps  hold WNS    22.8 ps TNS       0.0 ps
+     fast  setup WNS   264.2 ps TNS       0.0 ps  hold WNS    11.1 ps TNS       0.0 ps
+   Hold into the partitions at fast, 16 ps on the partitions' pins, after repair: 23.9 ps to u_port1/xbo_data[64]
+   Global route, after repair
+     slow  setup WNS   -13.0 ps TNS     -13.0 ps  hold WNS    31.9 ps TNS       0.0 ps
+     fast  setup WNS   265.7 ps TNS       0.0 ps  hold WNS    20.0 ps TNS       0.0 ps
+   Design area 114161 um^2 69% utilization.
+   Threshold voltage: RVT 57223 (81.1%), LVT 13348 (18.9%), SLVT 0
+   Global route judged: setup WNS -13.0 ps, hold WNS 20.0 ps, 0 pins over the electrical limits
+
+Global route's congestion report, from the stage's log:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1698557        489494           28.82%             0 /  0 /  0
+   M3             2027854        614513           30.30%             0 /  0 /  0
+   M4             1606678        380910           23.71%             0 /  0 /  0
+   M5             1455552        226664           15.57%             0 /  0 /  0
+   M6             2065799        168954            8.18%             0 /  0 /  0
+   M7             2665684         69080            2.59%             0 /  0 /  0
+   Total         11520124       1949615           16.92%             0 /  0 /  0
+
+Partition
+---------
+
+.. code-block:: text
+
+   SIGNOFF PASS fhr_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of the partition's sign-off equals that of ``pass7`` and
+``pass8`` (setup +12.4 ps at SS, hold +0.4 ps at FF, 20,626 cells
+synthesized, 41.6 mW at TT).
+
+Top
+---
+
+The tree stage repeats ``trial21``'s figures on the same inputs, at
+fourteen threads against four. Against ``pass8`` (the tree before
+``trial20``), setup at the tree stage went from -17.9 to -10.6 ps and hold
+at FF from +9.3 to +11.1 ps. Global route's hold repair reached its 20 ps
+margin at FF this time (1,037 and then 51 hold buffers), where in
+``pass8`` it stopped at +9.2 ps (``RSZ-0064``). Setup at global route is
+-13.0 ps on a single endpoint, against -1.3 ps in ``pass8``.
+
+Detailed route converged in nine passes, with the router's own count of
+violations after each:
+
+.. code-block:: text
+
+   Start 0th optimization iteration.   Number of violations = 32245.
+   Start 1st optimization iteration.   Number of violations = 7320.
+   Start 2nd optimization iteration.   Number of violations = 5924.
+   Start 3rd optimization iteration.   Number of violations = 295.
+   Start 4th optimization iteration.   Number of violations = 11.
+   (four more passes)                  2, 1, 1, 0
+   [INFO DRT-0267] cpu time = 17:08:43, elapsed time = 01:40:03, memory = 22545.97 (MB), peak = 29218.07 (MB)
+   Router violations: 0
+
+The swap ECO timed the routed top on its own extraction in a session that
+was not saved, chose swaps for setup with a 5 ps margin, undid none for
+hold and applied four through OpenDB (``build/fhr_top/7_3_eco_swaps.txt``):
+
+.. code-block:: text
+
+   Routed, extracted, before the swaps
+     slow  setup WNS   -10.7 ps TNS     -44.7 ps  hold WNS     6.9 ps TNS       0.0 ps
+     fast  setup WNS   278.7 ps TNS       0.0 ps  hold WNS     2.4 ps TNS       0.0 ps
+   ECO: 0 swaps undone for hold
+   ECO: 4 swaps chosen
+   ECO: 4 swaps applied; routed signal nets 72608 before, 72608 after
+   Routed, extracted, after the swaps
+     slow  setup WNS     5.2 ps TNS       0.0 ps  hold WNS     6.9 ps TNS       0.0 ps
+     fast  setup WNS   278.7 ps TNS       0.0 ps  hold WNS     2.4 ps TNS       0.0 ps
+
+Before the swaps the worst setup path ran from
+``u_allocator/head_first[6]`` to ``g_input[3].u_buffer/head_carrier_n[1]``,
+the allocator's loop, with 34 endpoints under the 5 ps margin. The swaps
+took a NAND2, a buffer and two registers of the allocator
+(``head_first[6]`` and ``open_ready[63]``) to LVT. The routed top read
+-10.7 ps before them against -13.0 ps at global route; in ``pass7`` the
+top went from -51.4 ps at global route to -72.3 ps at sign-off. The worst
+hold at FF is +2.4 ps before and after the swaps, under the flow's 10 ps
+guard. The hold ECO (``make top-eco-hold``, outside the chain to GDS) was
+not run.
+
+.. image:: pass9/fhr_top_routed.png
+
+The picture was saved from ``build/fhr_top/final.odb`` by
+``runs/pass9/routed_image.tcl`` (signal layers, supplies hidden).
+
+Top sign-off
+------------
+
+``signoff run signoff/fhr_top.toml -j 8 --record`` started at 00:29 on
+the final top, beside the project's checks. These checks had passed when
+this record was written:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  structure    6 of 6 items passed, 75 s
+   PASS  design       14 of 14 items passed, 99 s
+   PASS  equiv        6 of 6 items passed, 117 s
+   PASS  bench        23 of 23 items passed, 127 s
+   PASS  coverage     3 of 3 items passed, 144 s
+   PASS  rtl          6 of 6 items passed, 290 s
+   PASS  crossings    5 of 5 items passed, 473 s
+   PASS  gatesim      24 of 24 items passed, 557 s
+   PASS  placement    4 of 4 items passed, 573 s
+   PASS  grid         7 of 7 items passed, 682 s
+   PASS  mutants      2 of 2 items passed, 963 s
+   PASS  lvs          7 of 7 items passed, 1306 s
+   PASS  macros       7 of 7 items passed, 1822 s
+   PASS  power        11 of 11 items passed, 2286 s
+
+The slack check's FF sessions had ended, and their reports put the worst
+hold at +3.0 ps in both modes (``timing/func/FF/hold.rpt``, from
+``scan_in[40]`` into ``u_cfg_decoder/response_valid[7]``). Its SS sessions, DRC (178 of 345 windows done at 01:14) and IR drop were still running, so this run gives the top no verdict.
+
+Project checks
+--------------
+
+``make signoff`` ran the project's checks beside the top's sign-off at
+``NUM_CORES=10``. Both scan shift simulations, ``make four-state``,
+``make vt-share`` (RVT 87.7% of the partition, 81.1% of the top) and
+``make check-floorplan-top`` (12 checks) passed. Flat timing failed on the
+routed hierarchy and on the tree stage's database:
+
+.. code-block:: text
+
+   flat_timing: func slow: setup worst path             -27.8 ps  status_ready -> u_status_port/status_data[7]$_DFFE_PP_/D
+   flat_timing: func slow:   setup across the boundary     43.3 ps  u_port0/u_queue_manager/u_lane_skid/lane_tvalid$_SDFF_PN0_/QN -> u_lane0/skid_data[76]$_DFFE_PP_/D
+   flat_timing: func slow:   hold worst path              -8.7 ps  rx3_tdata[48] -> u_ingress3/u_skid/skid_data[57]$_DFFE_PP_/D
+   flat_timing: func fast:   hold worst path              -3.5 ps  u_crossbar/g_lane[5].output_data[62]$_DFF_P_/QN -> u_port5/u_queue_manager/receive_beat[62]$_DFF_P_/D
+   flat_timing: shift fast:  hold worst path              -2.8 ps  u_cfg_decoder/cfg_req_valid[5]$_SDFF_PP0_/QN -> u_port5/u_port_regs/table_write_data[8]$_DFFE_PP_/D
+   flat_timing: FAIL: 3 of 4 sessions                     (routed; shift at SS passes)
+   tree stage: func slow setup -29.7 ps (lane5_tready -> u_lane5/out_data[29]), func fast hold -3.7 ps inside u_port1; shift passes
+
+The routed top's worst setup in flat timing is an input path from
+``status_ready``, not the allocator's loop, which the swaps took to +5.2 ps
+on the top's own timing. The SS hold miss is an input path into ingress
+slice 3, which the top's own timing read at +6.9 ps at SS; flat timing
+reads the partitions from their netlists and extraction, not from their
+views, and the difference on a path that stays at the top was not traced.
+
+``make clock-spread`` on ``final.odb`` with ``final.spef`` (178 s):
+
+.. code-block:: text
+
+   SS  central region registers: 7581 pins, 624.9 to 661.9 ps, spread 37.0 ps, target 15 ps: FAIL
+   SS  top registers on core_clk: 10080 pins, spread 53.0 ps, target 50 ps: FAIL
+   SS  partitions from the top's mean: +9.3 to +37.3 ps (u_port4 to u_port7 over 30 ps)
+   SS  MAC clocks from their ingress slice: -71.3 (mac3), -66.3 (mac7), +52.3 (mac1) ps over 50 ps; the rest within
+   SS  latest register 721.6 ps, target under 500 ps: FAIL
+   FF  central region 35.1 ps, the top 37.5 ps, partitions +20.1 to +43.1 ps, MAC clocks within 50 ps, latest 437.8 ps
+
+Against ``pass7`` on routed wires (central 49.4 and 53.3 ps, the top 87.9
+and 71.1 ps, partitions up to +45.4 ps, latest 725.1 ps at SS), every
+spread fell, and none of the central region's, the top's at SS or the
+insertion's targets is met.
+
+What was not run
+----------------
+
+The hold ECO (``make top-eco-hold``) was not run. The first make's top
+stages up to global route were overwritten by the second at fourteen
+threads, so their logs are those of the second; the tree stage's and
+global route's figures of the first were read before that and are equal.
+A later make reuses this build only at ``NUM_CORES=10 TOP_NUM_CORES=14``.
+
+CI (``.ci/run`` in a clean clone with an empty home folder, beside this
+run at a lower priority) passed on commit ``b3d0119`` in 12.3 minutes.

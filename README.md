@@ -99,6 +99,24 @@ queues every port behind a slow sender on every lane. With it the top's
 mutation run catches 30 of 30 mutants, 20 of 20 in control logic
 (`signoff run --only design,bench,mutants,coverage`).
 
+Run `pass9` rebuilt commit `994b8db` from a clean clone on a new machine,
+the partition at ten threads and the top at fourteen (run record
+"Main-line rebuild with the trimmed tree, pass9"). The commit adds the
+top's LVT swap ECO to the chain to GDS and the tree of `trial20` and
+`trial21`. The partition gave SIGNOFF PASS again with every figure of
+`pass7`. The top read -10.6 ps of setup at the tree stage and -13.0 ps at
+global route with +20.0 ps of hold at FF, and its detailed route ended
+with 0 violations in 1 hour 40 minutes. On the flow's own extraction the
+routed top read -10.7 ps, and +5.2 ps after four LVT swaps, with +2.4 ps
+of hold at FF. The top's sign-off of this build passed lock, design, bench, mutants, coverage, equivalence, gate-level simulation, crossings, placement, the grid, LVS, macros and power, and read hold at FF at +3.0 ps in both modes; its slack at SS, DRC and IR drop had not ended when this was written, so the top has no verdict from this run. `make flat-timing` fails: setup
+-27.8 ps at SS on `status_ready` into the status port, hold -8.7 ps at SS on
+`rx3_tdata[48]` into ingress slice 3 and -3.5 ps at FF from the crossbar
+into `u_port5`. On the routed wires the central region spreads 37.0 ps at
+SS against 49.4 ps in `pass7` (`make clock-spread`), still over its 15 ps.
+Both scan shift simulations, `make four-state`, `make vt-share` and
+`make check-floorplan-top` pass on this build. CI passed on commit
+`b3d0119` in 12.3 minutes.
+
 ## Closed and open
 
 Closed in release 1.0 (run `pass7`, commit `6d1124a`):
