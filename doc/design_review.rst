@@ -459,4 +459,6 @@ from the runs after ``pass5``.
        the swaps.
      - On the same database, 2 of 44 swaps were undone, setup went from
        +20.2 ps to +46.9 ps and hold stayed at 12.0 ps (commit
-       ``e60fea4``). The stage's first routed run is ``pass9``.
+       ``e60fea4``). On the routed top of ``pass9`` the stage chose 4
+       swaps and undid none, setup went from -10.7 ps to +5.2 ps on the
+       flow's extraction, and hold at FF stayed at +2.4 ps.
