@@ -151,8 +151,8 @@ Top sign-off
 ------------
 
 ``signoff run signoff/fhr_top.toml -j 8 --record`` started at 00:29 on
-the final top, beside the project's checks. These checks had passed when
-this record was written:
+the final top, beside the project's checks. By 01:38 every check that had
+ended passed except slack, which failed only on its pending row:
 
 .. code-block:: text
 
@@ -172,10 +172,27 @@ this record was written:
    PASS  lvs          7 of 7 items passed, 1306 s
    PASS  macros       7 of 7 items passed, 1822 s
    PASS  power        11 of 11 items passed, 2286 s
+   PASS  ir           2 of 2 items passed, 3260 s
+   PASS  parasitics   3 of 3 items passed, 3877 s
+   PASS  electrical   13 of 13 items passed, 3877 s
+   FAIL  slack        33 of 34 items passed, 3878 s
+           fail pending/*: nothing fails under the pending row fhr_top:slack: remove the row
+   PASS  corners      11 of 11 items passed, 3878 s
+   PASS  drc          3 of 3 items passed, 3951 s
+           note: the deck ran on 345 of the die's 1722 windows; --seed draws others
+           note: 228556 markers lie in 18 rules that stock blocks break too, and are not judged
 
-The slack check's FF sessions had ended, and their reports put the worst
-hold at +3.0 ps in both modes (``timing/func/FF/hold.rpt``, from
-``scan_in[40]`` into ``u_cfg_decoder/response_valid[7]``). Its SS sessions, DRC (178 of 345 windows done at 01:14) and IR drop were still running, so this run gives the top no verdict.
+The top meets setup and hold in sign-off for the first time. The slack
+check's reports give the worst setup at SS as +5.2 ps and the worst hold
+as +8.4 ps at SS and +3.0 ps at FF in both modes (``timing/*/*/setup.rpt``
+and ``hold.rpt``; the FF hold path runs from ``scan_in[40]`` into
+``u_cfg_decoder/response_valid[7]``). The check fails because the pending
+row ``fhr_top:slack`` from ``pass7`` still stood, and commit ``d88ab57``
+removes it. The checks still running at 01:40 (routing, clocks, sdc, constrained,
+exceptions, goals and record among them) ended with the run when it was
+stopped to land the results, so the run gives the top no verdict. The
+next full run of the top's sign-off on this build is its first chance of
+SIGNOFF PASS.
 
 Project checks
 --------------
@@ -229,4 +246,5 @@ global route's figures of the first were read before that and are equal.
 A later make reuses this build only at ``NUM_CORES=10 TOP_NUM_CORES=14``.
 
 CI (``.ci/run`` in a clean clone with an empty home folder, beside this
-run at a lower priority) passed on commit ``b3d0119`` in 12.3 minutes.
+run at a lower priority) passed on commit ``b3d0119`` in 12.3 minutes and
+on commit ``2aedb36`` in 14.4 minutes.

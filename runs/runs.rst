@@ -453,12 +453,12 @@ only, every slack that includes an SRAM path is an estimate.
    * - ``pass9``, 14 threads
      - ``994b8db``
      - ``fhr_top``
-     - routed, swap ECO, final; sign-off not ended
-     - -10.6 at the tree stage; -13.0 at global route; -10.7 routed and +5.2 after the swaps (flow's extraction)
+     - routed, swap ECO, final; sign-off stopped before its last checks
+     - -10.6 at the tree stage; -13.0 at global route; -10.7 routed and +5.2 after the swaps (flow's extraction); +5.2 at SS (sign-off)
      - -44.7 routed, 0 after the swaps (flow's extraction)
      - +2.4 at FF (flow's extraction); +3.0 at FF (sign-off)
      - 0
-     - 0 router violations
+     - 0 router violations; drc passes (sign-off)
      - 114,161 um2 at global route
 
 Records

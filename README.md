@@ -108,14 +108,14 @@ top's LVT swap ECO to the chain to GDS and the tree of `trial20` and
 global route with +20.0 ps of hold at FF, and its detailed route ended
 with 0 violations in 1 hour 40 minutes. On the flow's own extraction the
 routed top read -10.7 ps, and +5.2 ps after four LVT swaps, with +2.4 ps
-of hold at FF. The top's sign-off of this build passed lock, design, bench, mutants, coverage, equivalence, gate-level simulation, crossings, placement, the grid, LVS, macros and power, and read hold at FF at +3.0 ps in both modes; its slack at SS, DRC and IR drop had not ended when this was written, so the top has no verdict from this run. `make flat-timing` fails: setup
+of hold at FF. The top's sign-off of this build met setup and hold for the first time: +5.2 ps at SS and +3.0 ps of hold at FF in its slack check's reports. Every check of it that ended passed, DRC, LVS, IR drop and the electrical limits among them, except slack, which failed only because `pass7`'s pending row for the top's slack still stood; that row is now removed. Its last checks (routing, clocks, constraints and record among them) had not ended when the run was stopped, so the top still has no verdict. `make flat-timing` fails: setup
 -27.8 ps at SS on `status_ready` into the status port, hold -8.7 ps at SS on
 `rx3_tdata[48]` into ingress slice 3 and -3.5 ps at FF from the crossbar
 into `u_port5`. On the routed wires the central region spreads 37.0 ps at
 SS against 49.4 ps in `pass7` (`make clock-spread`), still over its 15 ps.
 Both scan shift simulations, `make four-state`, `make vt-share` and
 `make check-floorplan-top` pass on this build. CI passed on commit
-`b3d0119` in 12.3 minutes.
+`b3d0119` in 12.3 minutes and on commit `2aedb36` in 14.4 minutes.
 
 ## Closed and open
 
@@ -133,7 +133,9 @@ Closed in release 1.0 (run `pass7`, commit `6d1124a`):
 Open, each in `signoff/pending` with its figure:
 
 - The top's slack: setup -72.3 ps at SS on the allocator's loop (-89.5 ps
-  in `pass6`), hold -4.8 ps at FF on six scan inputs (-13.0 ps).
+  in `pass6`), hold -4.8 ps at FF on six scan inputs (-13.0 ps). On the
+  main line sign-off reads +5.2 ps and +3.0 ps (`pass9`), and its pending
+  row is removed.
 - Flat timing: the same setup and hold misses, -6.0 ps across the boundary
   on lane 5's outputs, shift hold -1.4 ps at FF.
 - The top's clock tree on the routed wires (`clock_spread`).
