@@ -51,14 +51,20 @@ flat-timing-tree: platform
 	  --work build/flat_timing/fhr_top_tree
 
 # Bad cases of flat timing
-# The small top over two partition copies must pass as written, and fail on a stale partition SPEF
-# and on an SDC without its clock.
+# The small top over two partition copies must pass as written, and fail on a stale partition SPEF,
+# on an SDC without its clock and without the partition's model.
+# The partition's model is written by sta from the case itself.
+FLAT_CASE_MODEL = build/flat_timing/selftest_model/flat_case_block_slow.lib
 FLAT_CASE = python3 scripts/flat_timing.py --top flat_case_top --top-netlist tests/cases/flat_case_top.v \
   --top-spef tests/cases/flat_case_top.spef --block flat_case_block --block-netlist tests/cases/flat_case_block.v \
-  --instances u_block0 u_block1 --rename --corners slow=SS
+  --instances u_block0 u_block1 --rename --corners slow=SS \
+  --block-liberty build/flat_timing/selftest_model/flat_case_block_{corner}.lib
 
 flat-timing-selftest: platform
-	mkdir -p $(CHECK_LOGS)
+	mkdir -p $(CHECK_LOGS) $(dir $(FLAT_CASE_MODEL))
+	FLAT_CASE_PLATFORM=build/platform/asap7 FLAT_CASE_MODEL=$(FLAT_CASE_MODEL) \
+	  sta -no_init -no_splash -exit tests/cases/flat_case_block_model.tcl
+	test -s $(FLAT_CASE_MODEL)
 	$(FLAT_CASE) --block-spef tests/cases/flat_case_block.spef \
 	  --mode func tests/cases/flat_case_top.sdc tests/cases/flat_case_block.sdc --work build/flat_timing/selftest_good
 	if $(FLAT_CASE) --block-spef tests/cases/flat_case_block_stale_net.spef \
@@ -72,7 +78,12 @@ flat-timing-selftest: platform
 	  --work build/flat_timing/selftest_clock > $(CHECK_LOGS)/flat-timing-selftest-clock.log; \
 	  then status=0; else status=$$?; fi; cat $(CHECK_LOGS)/flat-timing-selftest-clock.log; test $$status -eq 1
 	grep -q "func slow: FAIL: .*clock arg 'clk' clock not found" $(CHECK_LOGS)/flat-timing-selftest-clock.log
-	@echo "flat-timing-selftest: the good case passed and both bad ones failed, as they must"
+	if $(FLAT_CASE) --block-spef tests/cases/flat_case_block.spef --block-liberty tests/cases/flat_case_block_{corner}.lib \
+	  --mode func tests/cases/flat_case_top.sdc tests/cases/flat_case_block.sdc \
+	  --work build/flat_timing/selftest_model_missing > $(CHECK_LOGS)/flat-timing-selftest-model.log; \
+	  then status=0; else status=$$?; fi; cat $(CHECK_LOGS)/flat-timing-selftest-model.log; test $$status -eq 1
+	grep -q 'missing .*tests/cases/flat_case_block_slow.lib' $(CHECK_LOGS)/flat-timing-selftest-model.log
+	@echo "flat-timing-selftest: the good case passed and the three bad ones failed, as they must"
 
 # Bad case with one chain across clocks and one on the wrong MAC clock
 SCAN_CLOCK_LOG = $(CHECK_LOGS)/scan-shift-clock-selftest.log

@@ -141,6 +141,35 @@ if {{[catch {{
     return path, len(shared), len(per_instance), dropped
 
 
+def budget_script(args, mode, corner, libraries, top_sdc, block_liberty, resolved):
+    return f"""# Port budgets of {args.top}, {mode} mode at the {corner} corner
+suppress_msg 1212
+if {{[catch {{
+  # Read the top over the partition's model
+  foreach library {{{" ".join(map(str, libraries))}}} {{
+    read_liberty $library
+  }}
+  read_liberty {block_liberty}
+  read_verilog {args.top_netlist}
+  link_design {args.top}
+  read_spef {args.top_spef}
+
+  # Resolve each budget against the top's own registers, as in the top's sign-off
+  set clock_tree_built 1
+  read_sdc {top_sdc}
+  write_sdc -no_timestamp {resolved}
+
+  # Report each clock's mean arrival where the constraints measure it
+  foreach clock [expr {{[info commands mean_clock_arrival] eq "" ? {{}} : [all_clocks]}}] {{
+    puts "FLAT mean [get_name $clock] [format %.1f [mean_clock_arrival [get_name $clock]]]"
+  }}
+}} error]}} {{
+  puts "FLAT error $error"
+  exit 1
+}}
+"""
+
+
 def session_script(args, mode, corner, libraries, top_sdc, exceptions, work):
     instances = " ".join(args.instances)
     return f"""# Flat timing, {mode} mode at the {corner} corner
@@ -171,9 +200,9 @@ if {{[catch {{
     read_spef -path $instance {args.block_spef}
   }}
 
-  # Read the constraints with the tree built, so that port budgets count from the mean clock arrival
+  # Read the top's constraints with each port budget already resolved, since the mean clock arrival
+  # of the flat design would take in the partitions' registers
   step "reading constraints"
-  set clock_tree_built 1
   read_sdc {top_sdc}
   read_sdc {exceptions}
   set_propagated_clock [all_clocks]
@@ -328,6 +357,8 @@ def main():
     parser.add_argument("--block", default="fhr_port")
     parser.add_argument("--block-netlist", type=Path, default=ROOT / "build" / "fhr_port" / "final.v")
     parser.add_argument("--block-spef", type=Path, default=ROOT / "build" / "fhr_port" / "final.spef")
+    parser.add_argument("--block-liberty", default="build/fhr_top/views/fhr_port_{corner}.lib",
+                        help="the partition's timing model, {corner} being the corner's name")
     parser.add_argument("--instances", nargs="+", default=[f"u_port{p}" for p in range(8)])
     parser.add_argument("--rename", nargs="*", default=["mac_clk=mac{n}_clk", "mac_rst_n=mac{n}_rst_n"],
                         help="partition clock or port = top name, {n} being the instance's number")
@@ -351,6 +382,8 @@ def main():
         log("FAIL: sta is not installed")
         return 1
     inputs = [args.top_netlist, args.top_spef, args.block_netlist, args.block_spef]
+    models = {corner: (ROOT / args.block_liberty.format(corner=corner)).absolute() for corner, _ in corners}
+    inputs += list(models.values())
     inputs += [ROOT / path for _, top_sdc, block_sdc in modes for path in (top_sdc, block_sdc)]
     missing = [path for path in inputs if not path.is_file()]
     if missing:
@@ -391,26 +424,44 @@ def main():
         log(f"FAIL: {error}")
         return 1
 
-    # Run each mode and corner in its own session
+    # Run each mode and corner in its own session, after resolving the top's port budgets
+    # on the top with the partition's model
     sessions = []
     for mode, top_sdc, _ in modes:
         for corner, _ in corners:
+            resolved = args.work / f"{mode}_{corner}_budgets.sdc"
+            budgets = args.work / f"{mode}_{corner}_budgets.tcl"
+            budgets.write_text(budget_script(args, mode, corner, libraries[corner], ROOT / top_sdc,
+                                             models[corner], resolved))
             script = args.work / f"{mode}_{corner}.tcl"
-            script.write_text(session_script(args, mode, corner, libraries[corner], ROOT / top_sdc,
+            script.write_text(session_script(args, mode, corner, libraries[corner], resolved,
                                              exceptions[mode], args.work))
-            sessions.append((mode, corner, script))
+            sessions.append((mode, corner, budgets, resolved, script))
 
     def run(session):
-        mode, corner, script = session
-        return run_sta(script, args.work / f"{mode}_{corner}.log", args.timeout, f"{mode} {corner}")
+        mode, corner, budgets, resolved, script = session
+        tag = f"{mode} {corner}"
+        log(f"{tag}: resolving the port budgets on {args.top} with {models[corner].name}")
+        status, output, seconds = run_sta(budgets, args.work / f"{mode}_{corner}_budgets.log", args.timeout)
+        trouble, _ = split_expected(problems(output))
+        if status != 0 or trouble or not resolved.is_file():
+            first = trouble[0] if trouble else ("timed out" if status is None else f"exit {status}")
+            output += f"\nFLAT error port budgets not resolved: {first}\n"
+            return status if status else 1, output, seconds
+        for line in output.splitlines():
+            if line.startswith("FLAT mean "):
+                words = line.split()
+                log(f"{tag}: {words[2]} mean arrival at {args.top}'s registers {words[3]} ps")
+        status, flat_output, flat_seconds = run_sta(script, args.work / f"{mode}_{corner}.log", args.timeout, tag)
+        return status, flat_output, seconds + flat_seconds
 
     log(f"running {len(sessions)} sta sessions, {args.jobs} at a time: "
-        f"{', '.join(f'{mode} {corner}' for mode, corner, _ in sessions)}")
+        f"{', '.join(f'{mode} {corner}' for mode, corner, *_ in sessions)}")
     started = time.monotonic()
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         results = list(pool.map(run, sessions))
     failed = 0
-    for (mode, corner, _), (status, output, seconds) in zip(sessions, results):
+    for (mode, corner, *_), (status, output, seconds) in zip(sessions, results):
         failed += bool(judge(mode, corner, status, output, seconds, args.work))
 
     log(f"{len(sessions)} sessions in {time.monotonic() - started:.0f} s, logs in {args.work}")
