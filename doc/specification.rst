@@ -1403,10 +1403,10 @@ north to the spine's centre line. From its end three branches start:
      - the tree builder, from its own BUFx12 root at the trunk's end
    * - Partitions
      - the eight ``core_clk`` pins
-     - an H of BUFx24 buffers: one per row on the spine's edge, one per pair
-       of partitions, each wire of a level the same length
+     - a BUFx24 per row on the spine's edge, which drives a BUFx12 beside
+       each pin of its row
 
-The trunk, the branch roots and the nets of the H carry a non-default rule
+The trunk, the branch roots and the two row nets carry a non-default rule
 (``clock_trunk``) of three times the minimum width and twice the spacing on
 M6 and M7. Twice the width is an even multiple of the minimum, which the DRC
 deck bars (rules M6.W.3 and M7.W.3, 12 markers each on the trunk of run
@@ -1464,10 +1464,23 @@ run ``trial9c`` this pass brought the worst register clock slew at SS from
 100.2 ps (run ``trial9b``, leaves of 16) to 68.6 ps, and spread the central
 region over 44.5 ps at SS against 27.8 ps in run ``trial9`` without it.
 
+Every partition clock pin, ``core_clk`` and ``mac_clk``, is driven by a
+BUFx12 of its own, placed 2 um outside the partition's edge at the pin. A
+timing view holds one clock latency from the pin to the registers, whatever
+the slew at the pin, so it is only right for the edge that it was written
+for. The tree of run ``pass9`` drove the pins from a buffer per pair of
+partitions over long wires, with 37 to 62 ps of slew at FF (up to 121 ps on
+``mac_clk``), while the views assumed an ideal edge. The partitions' registers
+then clocked up to 14 ps later at FF than the views said, and flat timing
+failed hold into ``u_port5`` that the view read at +18.6 ps (design review
+R31). With the pin buffers the pins see 18 to 27 ps at SS on placement's
+wires, and the views are written at 22 ps at SS, 13 ps at FF and 16 ps at TT
+(``PORT_CLOCK_SLEW`` in ``flow/fhr_top.mk``).
+
 A partition's registers are taken to clock at its pin's arrival plus the
 middle of the shortest and longest clock path in its timing view
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``core_clk``). The
-views of run ``pass4`` give these paths.
+views of run ``pass4`` gave these paths with an ideal edge at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -1484,15 +1497,18 @@ views of run ``pass4`` give these paths.
 
 Each partition pin is delayed a BUFx4 at a time (an HB4xp67 while it is more
 than 100 ps early) while its registers clock more than 20 ps before the mean
-of the top's registers at SS. If every partition is more than 30 ps late,
-both top branches are delayed instead.
+of the top's registers at SS. The delay goes ahead of the pin's own buffer,
+because a BUFx4 at the pin gave it 42 to 46 ps of slew at SS (run
+``trial22b``). If every partition is more than 30 ps late, both top branches
+are delayed instead.
 
 Each MAC clock is split at its port into the ingress slice ``u_ingress{p}``,
 which gets its own root and tree, and partition p's ``mac_clk`` pin. The
 early side is delayed while the partition's registers and the slice's
-registers clock more than 40 ps apart at SS or at FF. A buffer in front of
-the partition's pin drives the long wire to it and moved the pin by about
-90 ps, so a tighter bound would only make the two sides take turns. The
+registers clock more than 40 ps apart at SS or at FF. The partition's side
+is delayed ahead of its pin buffer. A buffer that drove the long wire to the
+pin moved it by about 90 ps, so a tighter bound would only make the two
+sides take turns. The
 slice's delays are cells, whose delay at SS is 1.7 to 2 times that at FF,
 while the partition's side is mostly wire (ratio about 1.4). Run ``trial8``
 matched them at SS alone and left ``mac3_clk`` and ``mac7_clk`` 52.5 and
@@ -1594,8 +1610,10 @@ Insertion under 500 ps at SS cannot be met with this trunk and the
 insertion of the partition itself. The partition's longest clock path is
 304.4 ps at SS, which leaves 195.6 ps from the port to its pin. The trunk alone
 reaches the spine's centre at 204.4 ps (four BUFx16f over 211 um, about 50 ps
-a stage), and the H's two BUFx24 levels bring the pins to about 366 ps, so the
-partitions' latest registers clock at about 670 ps before any pin delay. The
+a stage), and the H's two BUFx24 levels brought the pins to about 366 ps, so the
+partitions' latest registers clocked at about 670 ps before any pin delay.
+With a row buffer and a pin buffer the pins are reached at 394 to 408 ps at SS
+(run ``trial22c``), and the latest register at 720.3 ps. The
 top's registers must then clock within 30 ps of the partitions' middle (pin
 plus 261.5 ps), and the branch of six levels with the gates reaches 585 ps at
 its median before balancing. In run ``trial8b`` the balanced top came to a

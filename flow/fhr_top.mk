@@ -45,6 +45,10 @@ top-synth: platform
 	  $(TOP_BUILD)/orfs/reports/asap7/fhr_top/base/synth_stat.txt | grep -v fhr_clock_gate"
 
 # Partition views, one session per corner
+# The clock pins' slew in ps at each corner, which the top's pin buffers deliver. On placement's wires
+# they gave 18 to 27 ps at SS in run trial22c.
+PORT_CLOCK_SLEW := slow 22 fast 13 typical 16
+
 ifeq ($(origin PORT_VIEWS),command line)
 top-views:
 	cd $(FLOW_ROOT) && ls $(PORT_VIEW_FILES)
@@ -57,7 +61,8 @@ top-views: platform
 	  --outputs $(PORT_VIEW_FILES) -- \
 	  "mkdir -p $(PORT_VIEWS) && for corner in abstract slow fast typical; do \
 	  $(TOP_ENV) VIEW_DESIGN=fhr_port VIEW_DB=$(PORT_DB) VIEW_SPEF=$(PORT_SPEF) VIEW_SDC=flow/fhr_port/views.sdc \
-	  VIEW_DIR=$(PORT_VIEWS) VIEW_CORNER=\$$corner $(TOP_OPENROAD) flow/common/views.tcl || exit 1; done"
+	  VIEW_CLOCK_SLEW='$(PORT_CLOCK_SLEW)' VIEW_DIR=$(PORT_VIEWS) VIEW_CORNER=\$$corner \
+	  $(TOP_OPENROAD) flow/common/views.tcl || exit 1; done"
 endif
 
 top-floorplan: top-synth top-views

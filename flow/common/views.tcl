@@ -28,6 +28,15 @@ read_db $::env(VIEW_DB)
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Give the clock pins the slew of the top's pin buffers, since the model keeps one clock latency
+# whatever the slew. At an ideal edge the model read 14 ps less latency than the partition on the
+# 62 ps that pass9's tree delivered at FF.
+if {[info exists ::env(VIEW_CLOCK_SLEW)]} {
+  set slew [dict get $::env(VIEW_CLOCK_SLEW) $corner]
+  set_input_transition $slew [get_ports -quiet {core_clk mac_clk}]
+  puts "views: clock pins at $slew ps of slew"
+}
+
 # Take the wires from the extracted parasitics of a routed level, otherwise from placement
 if {[info exists ::env(VIEW_SPEF)]} {
   read_spef $::env(VIEW_SPEF)

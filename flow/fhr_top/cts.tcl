@@ -97,6 +97,35 @@ proc new_buffer {name master input x y} {
   return $net
 }
 
+# Point just outside a partition's pin, off the edge that the pin sits on
+proc outside_pin {iterm distance} {
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  set gaps [dict create \
+    west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+    south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+  set edge [lindex [lsort -stride 2 -index 1 -real $gaps] 0]
+  switch $edge {
+    west { set x [expr {[$box xMin] - $distance}] }
+    east { set x [expr {[$box xMax] + $distance}] }
+    south { set y [expr {[$box yMin] - $distance}] }
+    north { set y [expr {[$box yMax] + $distance}] }
+  }
+  return [list $x $y]
+}
+
+# Drive a partition's clock pin from a buffer of its own beside the pin. The partition's timing views
+# are written for a clock edge of this buffer's slew, because a view has one clock latency whatever the
+# slew at its pin.
+proc pin_buffer {iterm name master} {
+  set input [$iterm getNet]
+  $iterm disconnect
+  lassign [outside_pin $iterm [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]] x y
+  set net [new_buffer $name $master $input $x $y]
+  $iterm connect $net
+  return $net
+}
+
 # Mean position of pins
 proc centre_of {iterms} {
   set x 0
@@ -198,29 +227,23 @@ foreach branch {central critical east west} {
   }
 }
 
-# Drive the partitions' pins through an H from the trunk's end, with a buffer per row on the spine's
-# edge and one per pair of partitions that drives their two pins, so that every wire of a level has
-# the same length. The H has no root of its own, because the partitions' registers clock 218 to
-# 304 ps after the pin at SS and the pins must be reached that much before the top's registers.
+# Drive the partitions' pins from the trunk's end through a buffer per row on the spine's edge, which
+# feeds a buffer beside each pin. A buffer per pair of partitions between them made the pins' clock
+# 50 ps later at SS than the lane slices could take (trial22). The partitions' registers clock 218 to
+# 304 ps after the pin at SS, so the pins have no root of their own and are reached that much before
+# the top's registers.
 set rows [dict create]
 foreach iterm $partition_pins {
   lassign [$iterm getAvgXY] found x y
   dict lappend rows [expr {$y > $centre_y ? "north" : "south"}] $iterm
 }
 dict for {row pins} $rows {
-  set pins [lsort -command {apply {{a b} {
-    expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
-  }}} $pins]
   lassign [centre_of $pins] row_x row_y
   set row_y [expr {$row_y + ($row eq "north" ? -3 : 3) * $units}]
   set row_net [new_buffer partition_row_$row $row_cell $trunk $row_x $row_y]
-  for {set first 0} {$first < [llength $pins]} {incr first 2} {
-    set pair [lrange $pins $first [expr {$first + 1}]]
-    lassign [centre_of $pair] pair_x
-    set net [new_buffer partition_pair_${row}_[expr {$first / 2}] $row_cell $row_net $pair_x $row_y]
-    foreach iterm $pair {
-      $iterm connect $net
-    }
+  foreach iterm $pins {
+    $iterm connect $row_net
+    pin_buffer $iterm [[$iterm getInst] getName]_core_clock $branch_cell
   }
 }
 
@@ -263,6 +286,11 @@ for {set p 0} {$p < 8} {incr p} {
     $iterm connect $slice_net
   }
   lappend mac_nets mac${p}_slice_clock
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      pin_buffer $iterm [[$iterm getInst] getName]_mac_clock $branch_cell
+    }
+  }
 }
 
 # Build the branches' trees from RVT buffers, with clock wires estimated on M5. The long-wire repair
@@ -403,11 +431,12 @@ if {$critical_root ne "NULL" && $central_net ne "NULL"} {
   }
 }
 
-# Route the trunk and the branch roots on M6 and M7 at three times the width and twice the spacing.
+# Route the trunk, the branch roots and the partitions' row nets on M6 and M7 at three times the
+# width and twice the spacing.
 # The deck bars an even multiple of the minimum width (M6.W.3 and M7.W.3 on trial8's trunk).
 create_ndr -name clock_trunk -width {M6 *3 M7 *3} -spacing {M6 *2 M7 *2}
 foreach net [$block getNets] {
-  if {[regexp {^(clock_trunk_[0-9]+|west_tap|(central|critical|east|west)_clock|partition_(row|pair)_.*|mac[0-9]_port_clock)$} \
+  if {[regexp {^(clock_trunk_[0-9]+|west_tap|(central|critical|east|west)_clock|partition_row_.*|mac[0-9]_port_clock)$} \
     [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }

@@ -492,7 +492,7 @@ proc partition_offsets {corner pin insertion} {
 }
 
 # Delay each partition's core clock pin while its registers clock more than 20 ps before the top's
-# mean at SS. A buffer moves them about 40 ps, so they end within 20 ps of it. Partitions that are
+# mean at SS, ahead of the pin's own buffer so that the pin keeps its sharp edge. A buffer moves them about 40 ps, so they end within 20 ps of it. Partitions that are
 # late by more than 30 ps delay both branches of the top's registers instead.
 for {set pass 1} {$pass <= 12} {incr pass} {
   set offsets [partition_offsets slow core_clk $insertion]
@@ -509,8 +509,8 @@ for {set pass 1} {$pass <= 12} {incr pass} {
   } else {
     dict for {name offset} $offsets {
       if {$offset < -20.0} {
-        set pin [$block findITerm $name/core_clk]
-        delay_loads [[$pin getNet] getName] [list $name/core_clk] ${name}_clock_delay [expr {-$offset}]
+        set pin [[$block findInst ${name}_core_clock_buffer] findITerm A]
+        delay_loads [[$pin getNet] getName] [list [$pin getName]] ${name}_clock_delay [expr {-$offset}]
         set changed 1
       }
     }
@@ -520,8 +520,9 @@ for {set pass 1} {$pass <= 12} {incr pass} {
 }
 
 # Delay the early side of each MAC clock while partition p's registers and its ingress slice's
-# registers clock more than 40 ps apart at SS or at FF. A buffer at the partition's pin drives the long
-# wire to it and moved it about 90 ps, so a bound of 10 ps made the two sides take turns. The slice's
+# registers clock more than 40 ps apart at SS or at FF. A delay on the partition's side goes ahead of
+# its pin buffer. A buffer that drove the long wire to the pin moved it about 90 ps, so a bound of
+# 10 ps made the two sides take turns. The slice's
 # delays are cells and the partition's side is mostly wire, which is slower at FF relative to SS, so
 # the side to delay is chosen by the sum of the two corners' offsets.
 set mac_ports {}
@@ -553,8 +554,8 @@ for {set pass 1} {$pass <= 12 && [llength $mac_ports]} {incr pass} {
       set pin [[$block findInst mac${p}_slice_clock_buffer] findITerm A]
       delay_loads [[$pin getNet] getName] [list [$pin getName]] mac${p}_slice_delay $slow
     } else {
-      set pin [$block findITerm u_port$p/mac_clk]
-      delay_loads [[$pin getNet] getName] [list u_port$p/mac_clk] mac${p}_partition_delay [expr {-$slow}]
+      set pin [[$block findInst u_port${p}_mac_clock_buffer] findITerm A]
+      delay_loads [[$pin getNet] getName] [list [$pin getName]] mac${p}_partition_delay [expr {-$slow}]
     }
     set changed 1
   }
