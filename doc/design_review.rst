@@ -21,7 +21,8 @@ that revision supersede the reasoning of R10, as its row says. Items R22 to
 R24 were found in the top's trial runs after ``trial10``. They change the
 floorplan, the boundary slice and the clock tree, and each row names the
 run that showed it and the run that covers the fix. Items R25 to R29 came
-from the runs after ``pass5``.
+from the runs after ``pass5``, and R30 and R31 from the project's flat
+timing of ``pass9``.
 
 .. list-table::
    :header-rows: 1
@@ -462,3 +463,36 @@ from the runs after ``pass5``.
        ``e60fea4``). On the routed top of ``pass9`` the stage chose 4
        swaps and undid none, setup went from -10.7 ps to +5.2 ps on the
        flow's extraction, and hold at FF stayed at +2.4 ps.
+   * - R30
+     - Flat timing read the top's constraints in the flat design, where the
+       mean clock arrival that places each port budget took in the
+       partitions' registers as well. On the routed top of ``pass9`` it
+       failed ``status_ready`` by 27.8 ps of setup and ``rx3_tdata[48]`` by
+       8.7 ps of hold at SS, paths that sign-off reads at +5.2 ps and
+       +8.4 ps against the top's own registers.
+     - moderate
+     - Flat timing first resolves the budgets in sta on the top over the
+       partition's model of the same corner, and the flat session reads the
+       written constraints (commit ``ddecd99``).
+     - On ``pass9``'s routed top, func at SS passes with +5.2 ps of setup
+       and +7.9 ps of hold. The check's self-test fails without the
+       partition's model.
+   * - R31
+     - The partition's timing model has one clock latency, found with an
+       ideal edge at its clock pins and without the derates. On ``pass9``'s
+       routed top the pins see 37 to 62 ps of slew at FF, and the hold
+       constraint at ``u_port5/xbo_data[62]`` is 89.6 ps in the model,
+       104.0 ps with the model written at 62 ps of slew and about 110 ps in
+       flat timing. The path has +18.6 ps through the model and -3.5 ps
+       flat. At the tree stage a lane path reads -10.6 ps through the model
+       and -28.0 ps flat.
+     - serious
+     - A buffer beside each partition clock pin gives every pin the same
+       sharp edge, and the views are written at that slew. A delay for an
+       early partition goes ahead of the pin's buffer (commit ``5adb375``).
+       The derate on the partition's own clock path is left to the hold
+       margin on the partitions' pins.
+     - In run ``trial22c`` the pins see 18.7 to 30.8 ps at SS, and flat
+       timing passes both modes at SS and FF on global route's wires, with
+       +7.7 ps of hold at FF and +73.5 ps of setup across the boundary at
+       SS. Not yet routed.

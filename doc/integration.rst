@@ -415,9 +415,8 @@ minimum of 0 on every port.
 
 Note that ``lane{p}_tready`` drives the load enable of the lane slice's
 output register with no register in between, so its 450 ps is a hard limit.
-In run ``pass7`` the port paths meet their budgets in sign-off through the
-partition's views. Flat timing reads -6.0 ps at SS from ``u_port5``'s
-``lane_tvalid`` into ``u_lane5``, inside the block.
+In run ``pass9`` the port paths meet their budgets in sign-off through the
+partition's views, and in flat timing at SS as well.
 
 Resets
 ------
@@ -599,6 +598,9 @@ The project has measured the models in these cases.
    * - Hold at FF into the partitions, routed top of release 1.0
      - +4.4 ps in flat timing (``u_cfg_decoder/cfg_req_valid[4]`` into ``u_port4``). Sign-off through the views misses hold only inside the top
      - ``pass7``
+   * - Hold at FF into the partitions, routed top with the trimmed tree
+     - +18.6 ps through the partition's model, -3.5 ps in flat timing (``u_crossbar/g_lane[5].output_data[62]`` into ``u_port5/u_queue_manager/receive_beat[62]``). The model was written with an ideal edge at the clock pins, which saw 37 to 62 ps of slew at FF
+     - ``pass9``
    * - The model of the top against flat timing
      - not yet measured
      -
@@ -616,6 +618,15 @@ The global-route stage now repairs those paths with 36 ps of margin, and on
 the routed top of run ``pass7`` flat timing reads +4.4 ps at FF across the
 boundary.
 
+Each partition model holds one clock latency, found with an ideal edge at
+the partition's clock pins. A slow edge at a pin makes the partition's
+registers clock later than the model says, which the model hides at every
+input for hold and at every output for setup. On ``pass9``'s routed top the
+hold constraint of ``u_port5/xbo_data[62]`` is 89.6 ps in the model and
+104.0 ps with the model written at the pin's 62 ps of slew. Drive each
+partition clock pin with a sharp edge, or write the models at the slew that
+your tree delivers there.
+
 What is available now
 ---------------------
 
@@ -625,9 +636,9 @@ What is available now
    * - Item
      - State
    * - ``fhr_port`` views
-     - built by ``make signoff`` in run ``pass7`` (release 1.0, commit ``6d1124a``) from the signed-off partition
+     - built by ``make signoff`` in run ``pass9`` (commit ``994b8db``) from the signed-off partition, with an ideal edge at the clock pins (see Hand-off views)
    * - ``fhr_top`` views
-     - built by ``make signoff`` in run ``pass7`` from the routed top, which is not signed off. Setup reads -72.3 ps at SS on the allocator's loop and hold -4.8 ps at FF on 6 scan inputs, as listed in ``signoff/pending``. DRC, LVS, IR drop, clocks and the electrical limits pass. Use them for floorplanning and early integration
+     - built in run ``pass9`` from the routed top, which gives SIGNOFF PASS at its level (setup +5.2 ps at SS, hold +3.0 ps at FF). Flat timing misses hold at FF across the partition boundary by 3.5 ps, as listed in ``signoff/pending``, so the block as a whole is not signed off
    * - SDC, ``func`` and ``shift``
      - current for both levels
    * - Technology set-up script

@@ -188,11 +188,58 @@ as +8.4 ps at SS and +3.0 ps at FF in both modes (``timing/*/*/setup.rpt``
 and ``hold.rpt``; the FF hold path runs from ``scan_in[40]`` into
 ``u_cfg_decoder/response_valid[7]``). The check fails because the pending
 row ``fhr_top:slack`` from ``pass7`` still stood, and commit ``d88ab57``
-removes it. The checks still running at 01:40 (routing, clocks, sdc, constrained,
-exceptions, goals and record among them) ended with the run when it was
-stopped to land the results, so the run gives the top no verdict. The
-next full run of the top's sign-off on this build is its first chance of
-SIGNOFF PASS.
+removes it. The checks still running at 01:40 ended with the run when it
+was stopped to land the results.
+
+Full sign-off of the top
+------------------------
+
+On 24 December the same build was signed off again from the checkout at
+commit ``593b0b8``, which differs from ``994b8db`` in documents and
+``signoff/pending`` alone. ``make signoff NUM_CORES=10 TOP_NUM_CORES=14
+SIGNOFF_JOBS=8 TOP_SIGNOFF_FLAGS=--record`` found every stage of both
+levels up to date, signed off the partition again (SIGNOFF PASS, ended at
+02:03) and ran the top's sign-off from 02:03 to 03:38:
+
+.. code-block:: text
+
+   PASS  slack        33 of 33 items passed, 2541 s
+   PASS  drc          3 of 3 items passed, 2980 s
+   PASS  exceptions   3 of 3 items passed, 4671 s
+   PASS  constrained  19 of 19 items passed, 4672 s
+   PASS  clocks       58 of 58 items passed, 4672 s
+   PASS  sdc          28 of 28 items passed, 4673 s
+   PASS  ir           2 of 2 items passed, 4881 s
+   PASS  routing      6 of 6 items passed, 5665 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row fhr_top:record: remove the row
+           note: 20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL fhr_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check of the top passed, with the figures of the first run (setup
++5.2 ps at SS, hold +3.0 ps at FF, 56,232 cells synthesized, 350.4 mW at
+TT with the partitions). The verdict failed only on the pending row that
+said the top had no record. Commit ``1ef4639`` removes that row, and the
+top's sign-off ran once more on the same build from that commit:
+
+.. code-block:: text
+
+   PASS  slack        33 of 33 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed, 6523 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fhr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``signoff run signoff/fhr_top.toml -j 8 --record`` ran from 03:40 to 05:29,
+beside trial runs of the top up to global route. Every figure equals that
+of the run before, and the 20 figures it wrote to ``runs/signoff.csv`` are
+the top's rows there. Both levels of this build are therefore signed off:
+the partition in the ``make signoff`` run at 02:03 and the top here. The
+design as a whole is not, because flat timing and the clock spread fail on
+the same build (below).
 
 Project checks
 --------------
@@ -216,9 +263,44 @@ routed hierarchy and on the tree stage's database:
 The routed top's worst setup in flat timing is an input path from
 ``status_ready``, not the allocator's loop, which the swaps took to +5.2 ps
 on the top's own timing. The SS hold miss is an input path into ingress
-slice 3, which the top's own timing read at +6.9 ps at SS; flat timing
-reads the partitions from their netlists and extraction, not from their
-views, and the difference on a path that stays at the top was not traced.
+slice 3, which the top's own timing read at +6.9 ps at SS.
+
+Both are paths that stay at the top, and both came from the port budgets.
+The constraints place each budget at the mean clock arrival of the
+level's registers. In the flat design that mean took in the partitions'
+registers, which clock later than the top's, and so moved the reference
+register of every port. Commit ``ddecd99`` resolves the budgets first on
+the top over the partition's timing model, as sign-off reads them, and the
+flat session then reads the written constraints. The same build then gave
+(``scripts/flat_timing.py`` on the files of this build, 4 jobs, 4 minutes):
+
+.. code-block:: text
+
+   flat_timing: func slow: core_clk mean arrival at fhr_top's registers 599.0 ps
+   flat_timing: func slow: setup worst path                5.2 ps  u_allocator/head_first[2]$_SDFF_PN1_/QN -> g_input[3].u_buffer/head_carrier_n[1]$_DFF_P_/D
+   flat_timing: func slow: hold worst path                 7.9 ps  scan_in[40] -> u_cfg_decoder/response_valid[7]$_SDFF_PN0_/SI
+   flat_timing: func slow: PASS (230 s)
+   flat_timing: func fast:   hold across the boundary     -3.5 ps  u_crossbar/g_lane[5].output_data[62]$_DFF_P_/QN -> u_port5/u_queue_manager/receive_beat[62]$_DFF_P_/D
+   flat_timing: func fast: FAIL: hold slack -3.5 ps (232 s)
+   flat_timing: shift slow: PASS (207 s)
+   flat_timing: shift fast:   hold across the boundary     -2.8 ps  u_cfg_decoder/cfg_req_valid[5]$_SDFF_PP0_/QN -> u_port5/u_port_regs/table_write_data[8]$_DFFE_PP_/D
+   flat_timing: shift fast: FAIL: hold slack -2.8 ps (214 s)
+
+On the tree stage's database the input path from ``lane5_tready`` is gone
+as well, and setup at SS now fails by 28.0 ps from ``u_port4``'s
+``lane_tvalid`` into ``u_lane4``, a path that crosses the boundary. Hold at
+FF still reads -3.7 ps inside ``u_port1``.
+
+The hold misses left cross the partition boundary. Through the partition's
+model the path into ``u_port5/xbo_data[62]`` has +18.6 ps at FF, and flat
+timing reads -3.5 ps. The model was written with an ideal edge at the
+partition's clock pins, while this tree delivers 37 to 62 ps of slew there
+at FF (48 to 75 ps at SS, and up to 121 ps on ``mac_clk``). The model's hold
+constraint on that pin is 89.6 ps, and 104.0 ps when it is written at
+62 ps of clock slew, which accounts for 14 ps. Most of the rest is the
+5% derate on the partition's own clock path, which a model's check does
+not carry (``write_timing_model`` gave the same figures with the derates set).
+Design review R31 and run ``trial22`` follow this up.
 
 ``make clock-spread`` on ``final.odb`` with ``final.spef`` (178 s):
 

@@ -453,13 +453,33 @@ only, every slack that includes an SRAM path is an estimate.
    * - ``pass9``, 14 threads
      - ``994b8db``
      - ``fhr_top``
-     - routed, swap ECO, final; sign-off stopped before its last checks
+     - signed off (SIGNOFF PASS, at ``1ef4639``)
      - -10.6 at the tree stage; -13.0 at global route; -10.7 routed and +5.2 after the swaps (flow's extraction); +5.2 at SS (sign-off)
      - -44.7 routed, 0 after the swaps (flow's extraction)
      - +2.4 at FF (flow's extraction); +3.0 at FF (sign-off)
      - 0
      - 0 router violations; drc passes (sign-off)
      - 114,161 um2 at global route
+   * - ``trial22``, 7 threads
+     - ``ddecd99`` with pin buffers
+     - ``fhr_top``
+     - global route
+     - -35.9 at the tree stage; -8.0 at global route; flat timing +4.0 at global route
+     - -822.3 at the tree stage, -8.0 at global route
+     - +19.4 at FF at global route; flat timing +9.8 at FF
+     - 0
+     - not routed
+     - 114,188 um2 at global route
+   * - ``trial22c``, 7 threads
+     - ``1ef4639`` with pin buffers, delays ahead of them
+     - ``fhr_top``
+     - global route
+     - -18.1 at the tree stage; -13.2 at global route; flat timing +5.1 at global route
+     - -366.3 at the tree stage, -13.2 at global route
+     - +20.0 at FF at global route; flat timing +7.7 at FF
+     - 0
+     - not routed
+     - 114,168 um2 at global route
 
 Records
 -------
@@ -529,3 +549,5 @@ Records
      - that resizing a leaf's trim delay before its driver takes the central region to 26.7 and 26.5 ps, and that late leaves with their delay at BUFx12 and leaves 8 to 12 ps early now set it
    * - `Main-line rebuild with the trimmed tree, pass9 <pass9.rst>`_
      - the main line's first routed top: the trimmed tree, the swap ECO in the chain, and the top's sign-off on it
+   * - `Partition clock pins driven by buffers of their own, trial <trial22.rst>`_
+     - that a buffer beside each partition clock pin, with the views written at its slew, lets flat timing pass at global route

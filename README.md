@@ -9,32 +9,37 @@ sequence numbers and queues it for its lane. The top (`fhr_top`) holds the
 and the configuration decoder with its status port. The design is built in
 ASAP7 without the SLVT libraries, at 900 MHz.
 
-![Routed top of release 1.0 (run pass7): the eight partitions, the spine and the keep-out](runs/pass7/fhr_top_routed.png)
+![Routed top of the main line (run pass9): the eight partitions, the spine and the keep-out](runs/pass9/fhr_top_routed.png)
 
-## Release 1.0
+## State of the main line
 
-Release 1.0 is commit `6d1124a`. Run `pass7` built it with `make signoff`
-from a clean clone with an empty build folder, at ten threads, in
-5 hours 40 minutes (run record "Release 1.0 build, pass7"). Every figure below comes
-from that run unless it names another.
+Run `pass9` built commit `994b8db` from a clean clone with an empty build
+folder, the partition at ten threads and the top at fourteen (run record
+"Main-line rebuild with the trimmed tree, pass9"). Its sign-off was run
+again from commit `1ef4639`, whose build inputs are the same, since the
+commits between them change documents, `signoff/pending` and the project's
+own checks alone. Every figure below comes from that build unless it names
+another run.
 
-The partition is signed off: SIGNOFF PASS, setup +12.4 ps at SS and hold
-+0.4 ps at FF, the same figures as in `runs/signoff.csv`.
+Both levels are signed off on this build: `SIGNOFF PASS fhr_port` and
+`SIGNOFF PASS fhr_top`, the top with `--record`, so `runs/signoff.csv`
+holds both levels' figures. The top meets setup by 5.2 ps at SS and hold by
+3.0 ps at FF in both modes, with no pin over the electrical limits, DRC and
+LVS clean and 1.35% and 1.52% of static IR drop.
 
-The top is not signed off. Its sign-off in `pass7` ends with
-`SIGNOFF FAIL fhr_top (not signed off): 27 passed; failed: electrical; open: slack, record`.
-Slack misses setup by 72.3 ps at SS on the allocator's loop and hold by
-4.8 ps at FF on six scan inputs. The electrical check failed only on its
-pending row, because no pin is over a limit now, and that row has been
-removed. Every other check passes, LVS, routing, the grid and power among
-them. The misses stand in `signoff/pending` with their figures.
-
-The allocator's loop sets the core clock's setup slack at every stage.
-Three attempts at it missed the target: the loop cut of
-`9de8d82` with the region, a registered credit check in `trial16`, and the
-tree clear of the keep-out in `trial17`. A fourth, late selects of the
-grant in `trial18`, is not in the release, and the main line takes it
-further (see below).
+The design is not signed off. Flat timing of the routed hierarchy
+(`make flat-timing`) misses hold at FF across the partition boundary by
+3.5 ps in the functional mode and 2.8 ps in shift, and the top's clock tree
+misses its targets for the central region, the insertion delay and three
+MAC clocks at SS. Both stand in `signoff/pending`. The partition's model
+reads the boundary paths about 20 ps better than flat timing, because it
+was written with an ideal clock edge at the partition's pins (design review
+R31). Commit `5adb375` drives each partition clock pin from a buffer of its
+own and writes the models at that buffer's slew. In run `trial22c` flat
+timing then passes both modes at SS and FF on global route's wires, and
+every partition and MAC clock meets its tree target on placement's wires.
+No routed build of that commit exists yet, so the figures below are
+`pass9`'s.
 
 Timing is at SS (setup) and FF (hold) with 5% derates. It rests in part on
 the typical-only SRAM views, as do power and IR drop, so those figures are
@@ -47,116 +52,73 @@ estimates.
 | Hot-spot lane rate | 1.0 beats per cycle | 1.0 | met |
 | Crossbar latency, uncontended | at most 8 cycles | 5 cycles | met |
 | Partition cells | 23,000 estimated, 46,000 planned | 20,626 synthesized | met |
-| Top cells | 16,000 estimated, 90,000 limit | 53,468 synthesized | within the limit, 3.3 times the estimate |
+| Top cells | 16,000 estimated, 90,000 limit | 56,232 synthesized | within the limit, 3.5 times the estimate |
 | Partition outline | 12,900 um2, about 1:1.5 | 12,849 um2, 93.3 x 137.7 um (1:1.48) | met |
-| Top outline | 168,500 um2, near square | 168,210 um2, 419.2 x 401.2 um (1.04:1) | met |
+| Top outline | 168,500 um2, near square | 168,211 um2, 419.2 x 401.2 um (1.04:1) | met |
 | Partition utilization | about 54% | 57.2% of the core after routing, fill left out (sign-off) | met |
 | Channels, keep-out | channels at most 12 um; 40 x 60 um keep-out at a third of the width and half the height | 10 um channels; keep-out x 119.7 to 159.7 um, y 170.6 to 230.6 um, M1 to M7 (`make check-floorplan-top`: 12 checks pass) | met |
 | Partition setup and hold | met at SS and FF, routed and extracted | +12.4 ps at SS, +0.4 ps at FF (sign-off) | met |
-| Top setup | met at SS, routed and extracted | -72.3 ps at SS on the allocator's loop, 311 endpoints (sign-off); -51.4 ps at the end of global route | open |
-| Top hold | met at FF and SS | +6.5 ps at SS; -4.8 ps at FF on 6 scan inputs of the configuration decoder (sign-off, both modes) | open |
-| Flat timing, both modes, SS and FF | met | setup -72.3 ps at SS, -6.0 ps across the boundary; hold -4.8 ps at FF, +4.4 ps across the boundary; shift hold -1.4 ps at FF (`make flat-timing`); tree stage -88.2 ps and -3.6 ps (`make flat-timing-tree`) | open |
+| Top setup | met at SS, routed and extracted | +5.2 ps at SS (sign-off); -13.0 ps at global route, +5.2 ps after the swap ECO on the flow's extraction | met |
+| Top hold | met at FF and SS | +8.4 ps at SS, +3.0 ps at FF, both modes (sign-off) | met |
+| Flat timing, both modes, SS and FF | met | func and shift at SS pass (+5.2 ps setup, +7.9 ps hold); hold at FF -3.5 ps (func) and -2.8 ps (shift) across the boundary into `u_port5` (`make flat-timing`, run again with commit `ddecd99`); tree stage -28.0 ps setup and -3.7 ps hold; `trial22c` passes at global route | open |
 | Electrical | no pin over the slew, capacitance or fanout limits | partition: none; top: none (sign-off) | met |
-| DRC, LVS, routing | clean, no class beyond a stock block's | partition: pass (36 of 140 windows); top: DRC passes (345 of 1,722 windows, 232,110 markers in 18 rules that stock blocks break), LVS and routing pass, 0 router violations | met |
+| DRC, LVS, routing | clean, no class beyond a stock block's | partition: pass (36 of 140 windows); top: DRC passes (345 of 1,722 windows, 228,556 markers in 18 rules that stock blocks break), LVS and routing pass, 0 router violations | met |
 | Static IR drop | partition 1%, top 2% per rail | partition 0.31% VDD, 0.42% VSS; top 1.35% VDD, 1.52% VSS (estimates) | met |
-| Power at TT, sustained workload | reported | partition 41.6 mW; top with partitions 350 mW (estimates) | reported |
-| SLVT cells, RVT share | none; RVT at least 30% | no SLVT cell; RVT 87.7% of the partition, 80.6% of the top (`make vt-share`) | met |
-| Allocator loop, placed, ideal clocks | at least 55 ps at SS | +7.3 ps at the scan stage; +81.8 ps in the main line after the release (`trial19e`, commit `1271ab8`) | open in the release, met in the main line |
-| Top clock tree | central region within 15 ps, the top within 50 ps, partitions within 30 ps of the top's mean, insertion under 500 ps, at SS and FF | tree stage, placement's wires: central 46.9 and 45.2 ps, the top 51.1 and 55.3 ps, partitions +0.3 to +12.6 ps, insertion 691.4 and 408.3 ps; routed: central 49.4 and 53.3 ps, the top 87.9 and 71.1 ps, partitions +27.6 to +45.4 ps, insertion 725.1 and 441.4 ps (`make clock-spread`) | open (central region, the top and insertion at SS; partitions routed) |
-| MAC clocks | partition within 50 ps of its ingress slice | -20.3 to +34.3 ps at SS and FF at the tree stage; routed -68.0 to +51.4 ps at SS, -17.0 to +28.4 ps at FF | open (three clocks at SS, routed) |
-| Scan | chains of at most about 1,200 flops, every chain shifts | partition 4 chains of 990 to 1,148 flops; top 10 core chains of 1,001 and 1,002 and 8 slice chains of 149; both scan shift simulations pass, 64 links to the partitions' chains hold | met |
+| Power at TT, sustained workload | reported | partition 41.6 mW; top with partitions 350.4 mW (estimates) | reported |
+| SLVT cells, RVT share | none; RVT at least 30% | no SLVT cell; RVT 87.7% of the partition, 81.1% of the top (`make vt-share`) | met |
+| Allocator loop, placed, ideal clocks | at least 55 ps at SS | +81.8 ps (`trial19e`, commit `1271ab8`); routed, the top's worst setup is +5.2 ps | met |
+| Top clock tree | central region within 15 ps, the top within 50 ps, partitions within 30 ps of the top's mean, insertion under 500 ps, at SS and FF | routed: central 37.0 and 35.1 ps, the top 53.0 and 37.5 ps, partitions +9.3 to +37.3 ps at SS and +20.1 to +43.1 ps at FF, latest register 721.6 and 437.8 ps (`make clock-spread`) | open (central region, insertion at SS, the top at SS, four partitions) |
+| MAC clocks | partition within 50 ps of its ingress slice | routed: -71.3 (mac3), -66.3 (mac7) and +52.3 ps (mac1) at SS, the rest within; all within at FF | open (three clocks at SS) |
+| Scan | chains of at most about 1,200 flops, every chain shifts | partition 4 chains of 990 to 1,148 flops; top 18 chains of 149 to 1,008 flops; both scan shift simulations pass | met |
 | Four-state simulation | no control output unknown after reset | pass (`make four-state`) | met |
 
-## Main line after release 1.0
+## Release 1.0
 
-Commits after `6d1124a` change the top alone. The partition's RTL, flow
-and constraints are left byte for byte as they were, so its build repeats
-`pass7`'s. The allocator's loop now starts from registers of its own:
-inverted heads, a one-hot lane aim register per head, the head's carrier in
-two halves and two grant ORs (commit `1271ab8`). Placement's setup repair
-at the top asks for 85 ps of margin, and global route's hold repair for
-20 ps.
-
-On placement's wires with ideal clocks at SS, run `trial19e` reads +81.8 ps
-on the loop against the specification's 55 ps (+7.3 ps in `pass7`), and
-+58.1 ps on any path of the top, for the same area. At global route it
-read +3.4 ps of setup at SS and +20.0 ps of hold at FF, with no pin over
-the electrical limits (-51.4 ps and -4.8 ps in `pass7`). Its detailed route
-was cut off with the machine that ran it, so no routed figure of the main
-line exists yet (run record "Allocator loop from registers of its own,
-trial").
-
-Run `pass8` rebuilt commit `afd235f` from a clean clone on a new machine
-at ten threads. The partition gave SIGNOFF PASS with every figure of
-`pass7`. The top read -17.9 ps of setup at the tree stage and -1.3 ps at
-global route, with +9.2 ps of hold at FF and no overflow. The run was
-stopped during the top's detailed route, so the main line's top has no
-routed figure and no sign-off verdict (run record "Main-line rebuild at
-afd235f, pass8"). CI passed on commit `d193e1b` in 22.6 minutes. The top's bench, mutants and coverage and `make four-state` pass
-on this RTL. The mutation run left one survivor (input 2's lane aim for
-lane 6 stuck at 0), which the burst test did not see. The burst test now
-queues every port behind a slow sender on every lane. With it the top's
-mutation run catches 30 of 30 mutants, 20 of 20 in control logic
-(`signoff run --only design,bench,mutants,coverage`).
-
-Run `pass9` rebuilt commit `994b8db` from a clean clone on a new machine,
-the partition at ten threads and the top at fourteen (run record
-"Main-line rebuild with the trimmed tree, pass9"). The commit adds the
-top's LVT swap ECO to the chain to GDS and the tree of `trial20` and
-`trial21`. The partition gave SIGNOFF PASS again with every figure of
-`pass7`. The top read -10.6 ps of setup at the tree stage and -13.0 ps at
-global route with +20.0 ps of hold at FF, and its detailed route ended
-with 0 violations in 1 hour 40 minutes. On the flow's own extraction the
-routed top read -10.7 ps, and +5.2 ps after four LVT swaps, with +2.4 ps
-of hold at FF. The top's sign-off of this build met setup and hold for the first time: +5.2 ps at SS and +3.0 ps of hold at FF in its slack check's reports. Every check of it that ended passed, DRC, LVS, IR drop and the electrical limits among them, except slack, which failed only because `pass7`'s pending row for the top's slack still stood; that row is now removed. Its last checks (routing, clocks, constraints and record among them) had not ended when the run was stopped, so the top still has no verdict. `make flat-timing` fails: setup
--27.8 ps at SS on `status_ready` into the status port, hold -8.7 ps at SS on
-`rx3_tdata[48]` into ingress slice 3 and -3.5 ps at FF from the crossbar
-into `u_port5`. On the routed wires the central region spreads 37.0 ps at
-SS against 49.4 ps in `pass7` (`make clock-spread`), still over its 15 ps.
-Both scan shift simulations, `make four-state`, `make vt-share` and
-`make check-floorplan-top` pass on this build. CI passed on commit
-`b3d0119` in 12.3 minutes and on commit `2aedb36` in 14.4 minutes.
+Release 1.0 is commit `6d1124a`, built by run `pass7` with `make signoff`
+from a clean clone in 5 hours 40 minutes (run record "Release 1.0 build,
+pass7"). Its partition is signed off with the figures above. Its top is
+not: the sign-off ended with `SIGNOFF FAIL fhr_top (not signed off): 27
+passed; failed: electrical; open: slack, record`, with setup -72.3 ps at SS
+on the allocator's loop and hold -4.8 ps at FF on six scan inputs. The main
+line differs from it in the top alone. The allocator's loop starts from
+registers of its own (commit `1271ab8`), the tree is trimmed (`trial20`,
+`trial21`), and an LVT swap ECO on the routed top is in the chain to GDS.
+The partition's RTL, flow and constraints are unchanged, so its build
+repeats `pass7`'s.
 
 ## Closed and open
 
-Closed in release 1.0 (run `pass7`, commit `6d1124a`):
+Closed on the main line (run `pass9`, build of commit `994b8db`):
 
-- The partition: SIGNOFF PASS at its level, 29 checks passed, lock
-  included.
-- The top's function checks (bench, mutants, coverage, gate-level
-  simulation, equivalence), crossings, placement, macros, parasitics,
-  clocks, constraints, DRC, the electrical limits and the static drop
-  (1.35% and 1.52%, estimates), in sign-off.
+- The partition: SIGNOFF PASS, 29 checks passed, lock included.
+- The top: SIGNOFF PASS with `--record`, 29 checks passed, slack
+  (+5.2 ps setup at SS, +3.0 ps hold at FF), DRC, LVS, routing, the grid,
+  IR drop and the electrical limits among them.
 - Both scan shift simulations, `make four-state`, `make vt-share` and
-  `make check-floorplan-top`, and `make views` from the clean clone.
+  `make check-floorplan-top`.
 
 Open, each in `signoff/pending` with its figure:
 
-- The top's slack: setup -72.3 ps at SS on the allocator's loop (-89.5 ps
-  in `pass6`), hold -4.8 ps at FF on six scan inputs (-13.0 ps). On the
-  main line sign-off reads +5.2 ps and +3.0 ps (`pass9`), and its pending
-  row is removed.
-- Flat timing: the same setup and hold misses, -6.0 ps across the boundary
-  on lane 5's outputs, shift hold -1.4 ps at FF.
-- The top's clock tree on the routed wires (`clock_spread`).
-- `runs/signoff.csv` holds no row for the top.
+- Flat timing (`flat_timing`): hold at FF across the partition boundary,
+  -3.5 ps in func and -2.8 ps in shift, both into `u_port5`. The cause is
+  the partition's model, which reads these paths about 20 ps better than
+  flat timing (design review R31). `trial22c` passes at global route with a
+  buffer beside each partition clock pin (commit `5adb375`), and has not
+  been routed.
+- The top's clock tree on the routed wires (`clock_spread`): the central
+  region spreads 37.0 ps at SS against 15 ps, the latest register clocks at
+  721.6 ps at SS against 500 ps, four partitions sit more than 30 ps from
+  the top's mean and three MAC clocks more than 50 ps from their slices.
 
 Also open, with no pending row since sign-off does not measure them:
 
-- The allocator's loop with ideal clocks: +7.3 ps against 55 ps in the
-  release. The main line reads +81.8 ps (`trial19e`), which no routed run
-  has yet confirmed.
-- The top's tree targets (see the table). The routed spread no longer comes
-  from sub-trees round the keep-out (review item R25), but the central
-  region spreads about 45 ps on placement's wires against 15 ps, and the
-  latest register clocks at 691.4 ps at SS against 500 ps.
 - `make top-eco-hold` has not routed a top. Its detailed route took up
   the whole top in `pass6`. The same session had extracted the wires
   first, and on the routed partition extraction rewrote the wiring of
   nearly every net and dropped all of the router's patches. The stage now
   times on the swap stage's extraction (run record "ECO routing on the
   partition").
-- The top's cells are 3.3 times the requirements' estimate of 16,000,
+- The top's cells are 3.5 times the requirements' estimate of 16,000,
   within the limit of 90,000. The allocator's credit counters, locks,
   read-back and award order take about 21,000 of them.
 - A lane fed from a single carrier idles one cycle after the first beat of
@@ -199,7 +161,7 @@ Icarus Verilog and Python 3. `make test` runs what CI runs.
 | `make route` | both levels to GDS, with each level's LVT swap ECO on its routed database; `ROUTE_DIRTY=1` routes the top on past a timing or electrical miss at global route; give the same `NUM_CORES` every time, so that results repeat |
 | `make views` | the hand-off views of both levels in `build/views`, with each mode's constraints written out with their port budgets resolved |
 | `make signoff` | both levels from a clean checkout to GDS and their views, the `signoff` command at each level, and the project's own checks (about 5.6 hours at ten threads); `TOP_SIGNOFF_FLAGS=--record` records the top's figures |
-| `make four-state`, `make flat-timing`, `make flat-timing-tree`, `make vt-share` | the four-state simulation of the top, flat timing of the routed hierarchy and of the top's tree stage on placement's wires, and the threshold-voltage count of the routed netlists |
+| `make four-state`, `make flat-timing`, `make flat-timing-tree`, `make vt-share` | the four-state simulation of the top, flat timing of the routed hierarchy and of the top's tree stage on placement's wires (port budgets resolved on the top over the partition's model, as sign-off reads them), and the threshold-voltage count of the routed netlists |
 | `make port-scan-shift`, `make top-scan-shift` | the scan shift simulations |
 | `make top-eco` | the top's LVT swap ECO on its routed database, in the chain to GDS: extraction and the choice of swaps in sessions that are never saved, each swap undone that leaves hold under 10 ps and worse, and the swaps applied through OpenDB so that no wire changes |
 | `make top-eco-hold` | the top's hold and slew ECO after the swaps, outside the chain to GDS (guides on the touched nets alone; not yet run on a top) |
