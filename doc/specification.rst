@@ -1650,7 +1650,11 @@ reads them 8.6 ps better than flat timing. In run ``trial8r`` a path into
 ``u_port5`` that the global route left met read -8.1 ps through the view and
 -16.7 ps flat after routing. The global-route stage therefore repairs hold
 into the partitions with a pin uncertainty of 36 ps, on the ``core_clk`` and
-``mac_clk`` pins alike. No routed run has tried it yet.
+``mac_clk`` pins alike. On the routed top of run ``pass9`` the path into
+``u_port5/xbo_data[62]`` read +18.6 ps through the view and -3.5 ps flat.
+About 14 ps of that gap came from the clock pins' slew, which the view did
+not see (design review R31), and the pin buffers above remove it. The rest
+is the derate on the partition's own clock path, which this margin covers.
 
 Budgets
 -------

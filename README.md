@@ -25,13 +25,13 @@ Both levels are signed off on this build: `SIGNOFF PASS fhr_port` and
 `SIGNOFF PASS fhr_top`, the top with `--record`, so `runs/signoff.csv`
 holds both levels' figures. The top meets setup by 5.2 ps at SS and hold by
 3.0 ps at FF in both modes, with no pin over the electrical limits, DRC and
-LVS clean and 1.35% and 1.52% of static IR drop.
+LVS passing, and 1.35% and 1.52% of static IR drop.
 
 The design is not signed off. Flat timing of the routed hierarchy
 (`make flat-timing`) misses hold at FF across the partition boundary by
 3.5 ps in the functional mode and 2.8 ps in shift, and the top's clock tree
-misses its targets for the central region, the insertion delay and three
-MAC clocks at SS. Both stand in `signoff/pending`. The partition's model
+misses its targets for the central region, four partitions, the insertion
+delay and three MAC clocks. Both stand in `signoff/pending`. The partition's model
 reads the boundary paths about 20 ps better than flat timing, because it
 was written with an ideal clock edge at the partition's pins (design review
 R31). Commit `5adb375` drives each partition clock pin from a buffer of its
