@@ -150,13 +150,28 @@ top-global-route`` started the detailed route of ``trial22c``'s global
 route at 05:29, at fourteen threads, once the top's sign-off of ``pass9``
 had ended.
 
-The route had not ended when this record was written.
+The router's count of violations after each pass, against ``pass9``'s
+route of the same top without the pin buffers:
+
+.. code-block:: text
+
+   pass              trial22c    pass9
+   0th iteration       31,780   32,245
+   1st iteration        6,774    7,320
+   2nd iteration        5,424    5,924
+   peak memory        28.9 GB  29.2 GB
+
+The first pass took 33 minutes, 15 of them beside a CI run, and the second
+and third 40 and 22 minutes. The route was stopped in its fourth pass to
+land these results, so ``trial22c`` has no routed figures. It was
+converging as ``pass9``'s route did, which reached 0 violations in nine
+passes.
 
 What was not run
 ----------------
 
-The trial's stages up to global route ran at seven threads, so a make at
-another thread count builds them again. The flat timing of global route
+The trial's stages up to global route ran at seven threads and its
+detailed route at fourteen, so a make at either count builds them again. The flat timing of global route
 rests on a scratch script's wire estimate, which the flow does not keep.
 The views' slew was set before the slew at the pins was known, and is
 below it by 3 to 11 ps at SS.

@@ -103,8 +103,9 @@ Open, each in `signoff/pending` with its figure:
   -3.5 ps in func and -2.8 ps in shift, both into `u_port5`. The cause is
   the partition's model, which reads these paths about 20 ps better than
   flat timing (design review R31). `trial22c` passes at global route with a
-  buffer beside each partition clock pin (commit `5adb375`), and has not
-  been routed.
+  buffer beside each partition clock pin (commit `5adb375`). Its detailed
+  route was stopped in its fourth pass, converging as `pass9`'s did, so it
+  has no routed figures.
 - The top's clock tree on the routed wires (`clock_spread`): the central
   region spreads 37.0 ps at SS against 15 ps, the latest register clocks at
   721.6 ps at SS against 500 ps, four partitions sit more than 30 ps from
