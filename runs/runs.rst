@@ -473,7 +473,7 @@ only, every slack that includes an SRAM path is an estimate.
    * - ``trial22c``, 7 threads
      - ``1ef4639`` with pin buffers, delays ahead of them
      - ``fhr_top``
-     - global route; detailed route stopped in its fourth pass (5,424 violations after the third)
+     - global route; detailed route stopped in its fifth pass (311 violations after the fourth)
      - -18.1 at the tree stage; -13.2 at global route; flat timing +5.1 at global route
      - -366.3 at the tree stage, -13.2 at global route
      - +20.0 at FF at global route; flat timing +7.7 at FF

@@ -159,10 +159,11 @@ route of the same top without the pin buffers:
    0th iteration       31,780   32,245
    1st iteration        6,774    7,320
    2nd iteration        5,424    5,924
+   3rd iteration          311      295
    peak memory        28.9 GB  29.2 GB
 
 The first pass took 33 minutes, 15 of them beside a CI run, and the second
-and third 40 and 22 minutes. The route was stopped in its fourth pass to
+and third 40 and 22 minutes. The route was stopped in its fifth pass to
 land these results, so ``trial22c`` has no routed figures. It was
 converging as ``pass9``'s route did, which reached 0 violations in nine
 passes.

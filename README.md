@@ -104,7 +104,7 @@ Open, each in `signoff/pending` with its figure:
   the partition's model, which reads these paths about 20 ps better than
   flat timing (design review R31). `trial22c` passes at global route with a
   buffer beside each partition clock pin (commit `5adb375`). Its detailed
-  route was stopped in its fourth pass, converging as `pass9`'s did, so it
+  route was stopped in its fifth pass, converging as `pass9`'s did, so it
   has no routed figures.
 - The top's clock tree on the routed wires (`clock_spread`): the central
   region spreads 37.0 ps at SS against 15 ps, the latest register clocks at
