@@ -49,15 +49,17 @@ timing of ``pass9``.
        reference model tests cover the same cases on the expected values.
    * - R2
      - Eight ports send 1,500-byte frames to one carrier of one lane. The
-       lock serializes them, and each sender gives about 16 stored beats and
-       then 0.434 per cycle, so the lane receives about 0.47 beats per cycle.
+       lock serializes them, and each sender gives the beats it holds and
+       then 0.434 per cycle, so the lane receives about 0.46 beats per cycle
+       (specification, Lane throughput).
      - serious
      - None in the architecture. Keeping the source of every beat beside
        each of the 1,024 slots would cost about 3,000 flops per partition,
        beyond the size estimate, because the banks have no spare bits. A lane
        reaches one beat per cycle when its traffic uses three or more carrier
        queues. The requirement is measured with each port on a different
-       carrier, and the specification states the single-carrier bound.
+       carrier, and the interface specification states the single-carrier
+       bound.
      - ``+test=workload`` measures ``hotspot_lane_rate`` 1.0 on eight
        carriers and ``single_carrier_lane_rate`` 0.484 on one.
    * - R3

@@ -207,7 +207,10 @@ Ethertype is a runt. A MAC reset ends a frame as ``tlast`` would, except that
 a forwarded message cut by it is counted in ``MAC_RESET_CUTS`` and not in
 ``SHORT_FRAMES``. Its message ends in the same way, at the last byte that
 reached the parser. Beats still in the ingress slice (see Boundary
-registers) or the staging FIFO at the reset are lost. A reset that comes
+registers), the staging FIFO or its read register at the reset are lost, up
+to 2 + ``STAGING_DEPTH`` + 1 = 15 for a port that is held off. A beat in the
+read register has not reached the parser, so a message whose last byte is
+there is cut. A reset that comes
 after the whole message has reached the parser cuts only Ethernet padding,
 and the message is forwarded whole and not counted again.
 
@@ -429,8 +432,9 @@ below returns ``0xFFFFFFFF`` and changes nothing. A write to a read-only
 register is ignored and returns zero. Replies wait in the decoder while
 ``status_ready`` is low, and the decoder stops taking commands when its
 reply buffer is full. Send the next message after the replies to the
-previous one have arrived. If they do not come, read ``MSG_DISCARDS`` to see
-whether the message was discarded.
+previous one have arrived. A message that gets no reply can be followed at
+once. If the replies do not come, read ``MSG_DISCARDS`` to see whether the
+message was discarded.
 
 A write and a later read of the same register, in one message or in two,
 return the written value. A command takes effect before the reply to it is
@@ -543,7 +547,7 @@ Top registers
    * - ``0x200 + 16*lane + carrier``
      - ``LOCK[lane][carrier]``
      - read-only
-     - bit 3 set while the queue's lock is held, bits 2 to 0 the holding port
+     - bit 3 set while the queue's lock is held, bits 2 to 0 the holding port, zero while bit 3 is clear
 
 Resets
 ------
@@ -593,6 +597,10 @@ fall on either side).
    * - both released
      - high from the later of the two edges above
 
+A core reset that starts after a MAC reset's release lowers ``rx{p}_tready``
+from its own edge 4, so the rise at edge 6 still happens when edge 6 comes
+first.
+
 Across these resets the staging FIFO of each partition reads each beat once,
 in write order, and never a beat that was written before the last hand-over
 of its two sides. This holds for every order of the delays of its
@@ -638,8 +646,9 @@ Beats around a reset
 The ingress slice of port ``p`` holds the beats that ``rx{p}`` has
 transferred and the partition has not yet taken, at most two. A MAC reset
 clears the slice together with the partition at edge 1 after the assertion,
-so its beats are lost like those in the staging FIFO (see Ingress frames),
-and so is a beat transferred at that edge.
+so its beats are lost like those in the staging FIFO and its read register,
+up to 15 in all (see Ingress frames), and so is a beat transferred at that
+edge.
 
 A core reset does not clear the slice. The partition's ready falls one MAC
 cycle before ``rx{p}_tready``, and the slice keeps what it then holds until
@@ -706,5 +715,7 @@ of every port goes to a lane that no other port uses. A 25GbE MAC at line
 rate is therefore not held off. The crossbar moves one beat per cycle on every
 input and output. A lane sends a beat every cycle while messages for three or
 more of its carriers are waiting. A lane fed from one carrier receives only
-the rate of the single sender that holds the queue's lock, about 0.48 beats
-per cycle for long frames.
+the rate of the single sender that holds the queue's lock. With other senders
+waiting for the lock and the MAC clocks at 390.625 MHz, it receives at least
+0.45 beats per cycle for 1,500-byte frames (the specification, Lane
+throughput, gives the count).

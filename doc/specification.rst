@@ -442,23 +442,36 @@ core cycle. Each crossbar input and output moves one beat per cycle, and eight
 ports, each aimed at a different lane, pass at line rate.
 
 A carrier queue takes one message at a time, so a lane fed from a single
-carrier gets only the rate of the sender that holds the lock. While a sender
-waits for the lock it fills up. With a staging FIFO of 8 beats it holds about
-16 beats (8 in the staging FIFO, 5 in the input buffer and about 3 in the
-front-end registers). When it takes the lock, these leave at one beat per
-cycle while the MAC refills behind them at 0.434, which lasts 16 / (1 -
-0.434) = 28 cycles. The rest of the message follows at 0.434. A 1,500-byte
-frame carries a message of 186 beats, which takes 28 + (186 - 28) / 0.434 =
-392 cycles. A single-carrier lane therefore receives 186 / 392 = 0.47 beats
-per cycle. Very long messages tend to 0.434. At the built depth of 12 beats
-the sender holds about 20 beats, and the same count gives 186 / 383 = 0.486.
-The testbench of run ``trial`` agrees (see Verification). The ingress slice
-holds 2 more beats while its port is held off, which this count leaves out.
-With the slices, at commit ``d93b7fe``, the testbench measured 0.4788.
+carrier gets only the rate of the sender that holds the lock. The count below
+is for 1,500-byte frames, untagged, with the MAC clocks at 390.625 MHz and
+other senders waiting for the lock. Such a frame has 188 beats and carries a
+message of 186.
+
+1. While a sender waits for the lock, its MAC fills everything behind the
+   lock request and then stops: the input buffer (5 beats), the front-end
+   registers (about 3), the FIFO's read register (1), the staging FIFO (12)
+   and the ingress slice (2). With the 2 header beats that the parser has
+   taken, about 25 beats of the frame have been delivered.
+2. When it takes the lock, the held beats leave at one beat per cycle, but
+   the MAC starts again only when the first freed slot reaches it, 5 to 7
+   MAC cycles (11 to 16 core cycles) later (see Staging FIFO depth).
+3. The MAC then delivers the other 188 - 25 = 163 beats at 0.434 beats per
+   cycle, in 376 cycles, and the held beats run out long before that, so the
+   rest of the message leaves at the MAC's rate.
+4. The frame's last beat passes the ingress slice, the FIFO's pointer
+   synchronizer, the front end and the crossbar, about 15 cycles, and frees
+   the lock.
+5. The next sender's first beat is followed by one idle cycle of the lane
+   (see Queue manager and lane output).
+
+A message therefore takes about 14 + 376 + 15 + 1 = 406 cycles from its first
+beat to the next message's first beat, and the lane receives about 186 / 406
+= 0.46 beats per cycle. The interface specification (Throughput) gives 0.45
+as the bound. Very long messages tend to 0.434, the MAC's rate.
 
 A lane reaches one beat per cycle when the traffic aimed at it uses at least
-three of its carrier queues, because two senders supply at most 2 x 0.486 =
-0.97 beats per cycle and three supply 3 x 0.434 = 1.30. The throughput
+three of its carrier queues, because two senders supply at most 2 x 0.46 =
+0.92 beats per cycle and three supply 3 x 0.434 = 1.30. The throughput
 requirement is therefore measured with each port on a different carrier of
 the one lane, and the single-carrier rate is measured as well.
 
@@ -664,7 +677,8 @@ A reset of the core domain alone has these effects:
 A reset of one MAC domain alone has these effects:
 
 * ``rx_tready`` of that port falls at once and the staging FIFO is emptied.
-  Beats that were still in the FIFO are lost.
+  Beats that were still in the ingress slice, the FIFO or its read register
+  (stage F0 of the front end) are lost, up to 2 + ``STAGING_DEPTH`` + 1 = 15.
 * A message that the partition was forwarding is closed in the beat of the
   last byte that reached the parser and counted in ``MAC_RESET_CUTS``. That
   beat carries ``last`` and frees the carrier lock. A configuration message
@@ -1770,9 +1784,9 @@ these results.
    * - Largest crossbar latency
      - 5 cycles
      - at most 8
-   * - Lane rate, one carrier
+   * - Lane rate, one carrier, eight senders, payloads of 800 to 1,000 bytes, 2,500 cycles
      - 0.4844 beats per core cycle
-     - not bounded
+     - not bounded (the interface specification bounds it for 1,500-byte frames)
 
 The partition's sign-off also runs the testbench on the partition's netlists
 (gate-level simulation passed 24 of 24 in runs ``pass2`` and ``pass3``), and

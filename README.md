@@ -25,7 +25,8 @@ Both levels are signed off on this build: `SIGNOFF PASS fhr_port` and
 `SIGNOFF PASS fhr_top`, the top with `--record`, so `runs/signoff.csv`
 holds both levels' figures. The top meets setup by 5.2 ps at SS and hold by
 3.0 ps at FF in both modes, with no pin over the electrical limits, DRC and
-LVS passing, and 1.35% and 1.52% of static IR drop.
+LVS passing, and the static IR drop check passing (its figures, 1.35% and
+1.52%, are those of run `pass7`; run `pass9`'s record holds only the pass).
 
 The design is not signed off. Flat timing of the routed hierarchy
 (`make flat-timing`) misses hold at FF across the partition boundary by
@@ -63,7 +64,7 @@ estimates.
 | Flat timing, both modes, SS and FF | met | func and shift at SS pass (+5.2 ps setup, +7.9 ps hold); hold at FF -3.5 ps (func) and -2.8 ps (shift) across the boundary into `u_port5` (`make flat-timing`, run again with commit `ddecd99`); tree stage -28.0 ps setup and -3.7 ps hold; `trial22c` passes at global route | open |
 | Electrical | no pin over the slew, capacitance or fanout limits | partition: none; top: none (sign-off) | met |
 | DRC, LVS, routing | clean, no class beyond a stock block's | partition: pass (36 of 140 windows); top: DRC passes (345 of 1,722 windows, 228,556 markers in 18 rules that stock blocks break), LVS and routing pass, 0 router violations | met |
-| Static IR drop | partition 1%, top 2% per rail | partition 0.31% VDD, 0.42% VSS; top 1.35% VDD, 1.52% VSS (estimates) | met |
+| Static IR drop | partition 1%, top 2% per rail | partition 0.31% VDD, 0.42% VSS; top 1.35% VDD, 1.52% VSS (run `pass7`, estimates); in `pass9` both levels pass the check | met |
 | Power at TT, sustained workload | reported | partition 41.6 mW; top with partitions 350.4 mW (estimates) | reported |
 | SLVT cells, RVT share | none; RVT at least 30% | no SLVT cell; RVT 87.7% of the partition, 81.1% of the top (`make vt-share`) | met |
 | Allocator loop, placed, ideal clocks | at least 55 ps at SS | +81.8 ps (`trial19e`, commit `1271ab8`); routed, the top's worst setup is +5.2 ps | met |
@@ -122,9 +123,10 @@ Also open, with no pending row since sign-off does not measure them:
 - The top's cells are 3.5 times the requirements' estimate of 16,000,
   within the limit of 90,000. The allocator's credit counters, locks,
   read-back and award order take about 21,000 of them.
-- A lane fed from a single carrier idles one cycle after the first beat of
-  a message (0.4828 beats per cycle in the bench). One beat per cycle is
-  met with three or more carriers waiting.
+- A lane fed from a single carrier receives only its lock holder's rate, at
+  least 0.45 beats per cycle for 1,500-byte frames (interface specification,
+  Throughput). One beat per cycle is met with three or more carriers
+  waiting.
 - A burst from a full staging FIFO can pause for one cycle a few beats in,
   where the specification's lane throughput says that buffered beats leave
   at one beat per cycle. In the burst test on the main line, the bursts of
