@@ -592,7 +592,7 @@ fall on either side).
      - The table clear ends at rising edge 259 of ``core_clk`` after the release (2 for the reset synchronizer, 256 rows, 1 to open the staging FIFO). ``rx{p}_tready`` is high from edge 4 of ``mac{p}_clk`` after that edge
    * - ``mac{p}_rst_n`` asserted
      - low from edge 1 of ``mac{p}_clk`` after the assertion
-   * - ``mac{p}_rst_n`` released, after at least 8 MAC cycles in reset, with the core out of reset and its table clear done
+   * - ``mac{p}_rst_n`` released, after at least 8 MAC cycles in reset, with the core out of reset and its table clear done at the release
      - high from edge 6 of ``mac{p}_clk`` after the release (2 for the reset synchronizer, 2 for the synchronizer of the core side's state, 1 for the partition's ready, 1 for the slice)
    * - both released
      - high from the later of the two edges above
